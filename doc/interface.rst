@@ -1,0 +1,420 @@
+Yecla-LRR interface
+===================
+
+This document gives what you can see at the ports and registers of ``yecla_lrr``, fully enough to
+verify the block from it. The arithmetic that produces a result is in the Yecla-LRR specification,
+section "Arithmetic".
+
+Ports
+-----
+
+Every port is synchronous to the clock named in its row. Inputs are sampled on the rising edge.
+A transfer on a valid/ready interface happens in a cycle in which both are high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Side
+     - Meaning
+   * - core_clk
+     - in
+     - 1
+     -
+     - north
+     - core clock, 75 MHz
+   * - core_rst_n
+     - in
+     - 1
+     - async
+     - north
+     - core reset, active low
+   * - hclk
+     - in
+     - 1
+     -
+     - south
+     - AHB clock, 50 MHz, asynchronous to core_clk
+   * - hresetn
+     - in
+     - 1
+     - hclk
+     - south
+     - AHB reset, active low, released in step with hclk
+   * - cand_valid, cand_ready
+     - in, out
+     - 1, 1
+     - core_clk
+     - west
+     - candidate handshake
+   * - cand_event
+     - in
+     - 4
+     - core_clk
+     - west
+     - event number of the candidate
+   * - cand_road
+     - in
+     - 8
+     - core_clk
+     - west
+     - road ID, 0 to 255
+   * - cand_hits
+     - in
+     - 72
+     - core_clk
+     - west
+     - hit address of layer i in bits 9i+8 to 9i (address in the event's hit buffer)
+   * - cand_last
+     - in
+     - 1
+     - core_clk
+     - west
+     - last candidate of the event
+   * - cand_empty
+     - in
+     - 1
+     - core_clk
+     - west
+     - the event has no candidate; the beat carries no candidate and must have cand_last set
+   * - hit_valid, hit_ready
+     - in, out
+     - 1, 1
+     - core_clk
+     - west
+     - hit write handshake
+   * - hit_event
+     - in
+     - 4
+     - core_clk
+     - west
+     - event number of the hit
+   * - hit_addr
+     - in
+     - 9
+     - core_clk
+     - west
+     - hit address in the event's buffer
+   * - hit_data
+     - in
+     - 32
+     - core_clk
+     - west
+     - hit word (table "Hit word")
+   * - hit_last
+     - in
+     - 1
+     - core_clk
+     - west
+     - last hit of the event
+   * - hit_empty
+     - in
+     - 1
+     - core_clk
+     - west
+     - the event has no hit; the beat writes nothing and must have hit_last set
+   * - res_valid, res_ready
+     - out, in
+     - 1, 1
+     - core_clk
+     - east
+     - result handshake
+   * - res_event, res_road
+     - out
+     - 4, 8
+     - core_clk
+     - east
+     - event number and road of the candidate
+   * - res_signs
+     - out
+     - 8
+     - core_clk
+     - east
+     - bit i set when hit i is taken on its minus side (u = p - r)
+   * - res_dropped
+     - out
+     - 4
+     - core_clk
+     - east
+     - bit 3 set when a hit is dropped, bits 2 to 0 its layer
+   * - res_offset
+     - out
+     - 16
+     - core_clk
+     - east
+     - line position at z = 0, in position units
+   * - res_slope
+     - out
+     - 16
+     - core_clk
+     - east
+     - line slope, signed, in 1/16 position unit per z unit
+   * - res_chi2
+     - out
+     - 24
+     - core_clk
+     - east
+     - chi-square in units of 256 position units squared, clamped to 0 and 2^24 - 1
+   * - res_pass
+     - out
+     - 1
+     - core_clk
+     - east
+     - chi-square within CUT
+   * - res_last, res_empty
+     - out
+     - 1, 1
+     - core_clk
+     - east
+     - last result of the event; result beat of an event without candidates
+   * - hsel, haddr, htrans, hwrite, hsize, hwdata, hready
+     - in
+     - 1, 14, 2, 1, 3, 32, 1
+     - hclk
+     - south
+     - AHB-Lite slave inputs
+   * - hreadyout, hresp, hrdata
+     - out
+     - 1, 1, 32
+     - hclk
+     - south
+     - AHB-Lite slave outputs
+   * - scan_en, test_mode
+     - in
+     - 1, 1
+     -
+     - north
+     - scan shift enable; test mode (bypasses the reset synchronizers); both 0 in functional use
+   * - scan_in, scan_out
+     - in, out
+     - 8, 8
+     -
+     - north
+     - scan chain inputs and outputs
+
+Word formats
+------------
+
+.. list-table:: Hit word (hit_data, hit store)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 9:0
+     - drift radius r, unsigned, in position units
+   * - 15:10
+     - reserved, stored and ignored
+   * - 25:16
+     - straw ID, 0 to 1,023
+   * - 31:26
+     - reserved, stored and ignored
+
+.. list-table:: Wire position word (AHB 0x0000 + 4 x straw)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - wire position p, unsigned, in position units (512 units are about one straw)
+   * - 31:16
+     - reserved, stored and read back, ignored by the fit
+
+.. list-table:: Road word (128 bits, slice n at AHB 0x1000 + 16 x road + 4 x n holds bits 32n+31 to 32n)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 10i+6 to 10i (i = 0 to 7)
+     - z_i, signed, the layer's position along the track in z units (derivative row a_i = (1, z_i))
+   * - 10i+9 to 10i+7
+     - w_i, unsigned weight, 0 masks the layer
+   * - 103:80
+     - K, unsigned mantissa of the covariance scale
+   * - 108:104
+     - E, exponent of the covariance scale; the scale is k = K x 2^-(E+23) = 1/det(A^T W A)
+   * - 127:109
+     - reserved, stored and ignored
+
+Candidate and hit streams
+-------------------------
+
+Every event is sent on both streams, in the same order, with event numbers that count up by one
+modulo 16. An event without hits is one beat with hit_empty and hit_last. An event without
+candidates is one beat with cand_empty and cand_last.
+
+Hits are written into one of two event buffers, each a 512-word hit store. A buffer is empty,
+filling or closed. The write pointer selects the buffer that hits go into. The beat with hit_last
+closes that buffer, records its event number and moves the write pointer to the other buffer.
+hit_ready is low while the buffer under the write pointer is closed, so the stream waits until
+that buffer is freed. The last write to an address within one event wins.
+
+A candidate is accepted against the buffer under the read pointer. cand_ready is high only when the
+core runs (CTRL.run seen as 1 in the core_clk domain), that buffer is closed and a candidate record
+is free. The read pointer moves when a beat with cand_last or cand_empty is accepted. A buffer is
+freed when the fetch of the last candidate that read it has ended, or at once when a cand_empty beat
+is accepted for it.
+
+A hit buffer can therefore never be written and read at the same time, and the order of a hit
+write and a candidate read of the same buffer is fixed: every hit of an event is written before any
+candidate of that event is read.
+
+Event numbers are compared as d = (cand_event - buffer event) modulo 16, read as a signed number from
+-8 to 7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - d
+     - Outcome
+   * - 0
+     - the candidate is taken
+   * - -8 to -1
+     - the candidate is older than the buffer. It is dropped, STATUS.dropped counts it, and no
+       result is sent. The read pointer does not move, even on cand_last.
+   * - 1 to 7
+     - the buffer is older than the candidate. The buffer is freed and the read pointer moves, and
+       the candidate waits for the next buffer. STATUS.skipped counts the freed buffer.
+
+In normal operation d is always 0. The other rows only occur after a reset of the core alone.
+
+Results
+-------
+
+Each taken candidate gives one result beat, and each accepted cand_empty beat gives one beat with
+res_empty and res_last, all other fields 0. Results leave in the order in which candidates were
+accepted. res_last copies cand_last. res_event and res_road copy the candidate's. While res_valid is
+high and res_ready low, every result field holds.
+
+A result's fields follow the section "Selection" of the specification. Latency from the cycle in
+which a candidate is accepted to the cycle in which its res_valid rises is at most 400 core_clk
+cycles when res_ready is high and no earlier candidate is in the block.
+
+Registers
+---------
+
+The AHB-Lite slave accepts 32-bit transfers (hsize = 2) only, with aligned addresses. A transfer
+with another size, an address outside the table below, or a write to a read-only register gets an
+ERROR response and changes nothing. IDLE and BUSY transfers get OKAY with no wait state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Meaning
+   * - 0x0000 - 0x0FFF
+     - WIRE
+     - RW
+     - wire position of straw s at 0x0000 + 4s
+   * - 0x1000 - 0x1FFF
+     - ROAD
+     - RW
+     - road constants, slice n of road r at 0x1000 + 16r + 4n
+   * - 0x2000
+     - ID
+     - R
+     - 0x594C_5201
+   * - 0x2004
+     - CTRL
+     - RW
+     - bit 0 run; other bits read 0
+   * - 0x2008
+     - STATUS
+     - R
+     - bit 0 stopped, bit 1 core in reset, bits 15:8 dropped, bits 23:16 skipped
+   * - 0x200C
+     - CUT
+     - RW
+     - bits 23:0 chi-square cut, in res_chi2 units; other bits read 0
+
+STATUS.stopped is 1 when the core sees CTRL.run as 0 and holds no candidate, record, set or result.
+It is 0 while the core is in reset and for two hclk cycles after hresetn. STATUS.dropped and
+STATUS.skipped count modulo 256 from the last core reset, and read 0 during a core reset.
+
+Access rules
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Condition
+     - Response
+   * - write WIRE, ROAD or CUT
+     - CTRL.run is 0 and STATUS.stopped is 1
+     - OKAY, no wait state
+   * - write WIRE, ROAD or CUT
+     - otherwise
+     - ERROR, nothing written
+   * - read WIRE or ROAD
+     - always
+     - OKAY after two wait states
+   * - write CTRL with run = 0
+     - core not in reset
+     - OKAY at once; run is 0 from the next cycle. Poll STATUS.stopped.
+   * - write CTRL with run = 1, run was 1
+     - core not in reset
+     - OKAY, no change
+   * - write CTRL with run = 1, run was 0
+     - STATUS.stopped is 1
+     - run is set, and the transfer waits until the core has seen it (stopped falls)
+   * - write CTRL with run = 1, run was 0
+     - STATUS.stopped is 0
+     - ERROR, nothing written (the core has not yet stopped)
+   * - write CTRL
+     - core in reset
+     - ERROR, nothing written
+   * - read ID, CTRL, STATUS, CUT
+     - always
+     - OKAY, no wait state
+
+The core copies CUT when its copy of CTRL.run rises, so a result always uses the CUT that was in
+force when the core was started. A write of 0 to CTRL.run stops new candidates from being taken.
+Candidates already accepted are finished and their results sent before stopped rises.
+
+Resets
+------
+
+core_rst_n is asserted asynchronously and released through a two-stage synchronizer on core_clk.
+hresetn is applied directly to the AHB slave and the registers and is released in step with hclk.
+Memory contents survive both resets. Every register that drives an SRAM's chip select, write enable,
+mask or address is reset synchronously by a copy of its domain's reset whose assertion is
+synchronized to that domain's clock, so a reset cannot cut an SRAM access short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it does
+   * - core_rst_n
+     - 8 core_clk cycles
+     - empties both hit buffers, both pointers select buffer 0, frees the records, stops every set
+       and drops every result not yet sent. cand_ready, hit_ready and res_valid are low during the
+       reset. After it the hit receiver discards beats up to and including the first one with
+       hit_last. The core's copy of CTRL.run restarts from the hclk domain's CTRL.run, and the core
+       copies CUT when that copy rises. STATUS.dropped and STATUS.skipped restart at 0.
+   * - hresetn
+     - 4 hclk cycles
+     - clears CTRL.run to 0 and CUT to 0, and ends any AHB transfer. The core sees run fall and
+       stops taking candidates once the synchronizer passes it on; results of candidates already
+       accepted are still sent.
+   * - both together
+     - 8 core_clk cycles and 4 hclk cycles, overlapping
+     - as both rows above
+
+An AHB transfer in the first hclk cycle after hresetn rises is taken. A candidate or hit beat in the
+first core_clk cycle after the core leaves reset is not accepted, because cand_ready and hit_ready
+rise only once the synchronized reset has been released and, for cand_ready, the run copy is 1 and a
+buffer is closed.
+
+Scan
+----
+
+In functional use scan_en and test_mode are 0. With test_mode at 1 the reset synchronizers are
+bypassed, so core_rst_n acts directly. With scan_en at 1 every flip-flop shifts from scan_in[n] to
+scan_out[n] along eight chains, on both clocks driven in phase at 25 MHz.

@@ -1,0 +1,240 @@
+Yecla-LRR microarchitecture
+===========================
+
+The block is one flat level. Each unit is a module in rtl/, and this document gives the signals
+between units so that each can be built and tested on its own. All of them are in the core_clk
+domain except where a row names hclk. Packed arrays hold element n in bits (n+1)W-1 to nW.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Function
+   * - Input
+     - lrr_cand_in, lrr_hit_rx
+     - candidate skid buffer, event numbers, hit write stream, event buffer ownership
+   * - Fetch
+     - lrr_fetch
+     - reads eight hit words, eight wire positions and the road word into one of two records
+   * - Setup
+     - lrr_setup
+     - road part, full-set and drop-one tables, lane start states, parameter steps, fill and read
+       banks, eight pipelined multipliers
+   * - Lanes
+     - lrr_lane (LANES copies)
+     - Gray-code walk, one flip per cycle, best pattern of each set
+   * - Merge
+     - lrr_merge
+     - best over lanes and sets, cut, parameters, job order, result stream
+   * - Configuration
+     - lrr_ahb_slave, lrr_config
+     - AHB-Lite slave, registers, geometry port 0, crossings
+   * - Wrappers
+     - lrr_sram_512x32, lrr_sram_256x32, lrr_clock_gate, lrr_sync, lrr_reset_sync
+     - macros and kit cells
+
+Wrappers
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Ports
+     - Contents
+   * - lrr_sram_512x32
+     - clk0, csb0, web0, wmask0[3:0], addr0[8:0], din0[31:0], dout0[31:0], clk1, csb1, addr1[8:0],
+       dout1[31:0]
+     - one sky130_sram_2kbyte_1rw1r_32x512_8 named u_macro
+   * - lrr_sram_256x32
+     - as above with addr0[7:0] and addr1[7:0]
+     - one sky130_sram_1kbyte_1rw1r_32x256_8 named u_macro
+   * - lrr_clock_gate
+     - clk, enable, test_enable, gated_clk
+     - one sky130_fd_sc_hd__sdlclkp_1 named u_cell (GATE = enable, SCE = test_enable)
+   * - lrr_sync
+     - clk, rst_n, d, q
+     - two flip-flops, reset to 0 by rst_n
+   * - lrr_reset_sync
+     - clk, rst_n, test_mode, rst_n_out
+     - two flip-flops asserted asynchronously by rst_n and released on clk; rst_n_out is rst_n
+       itself when test_mode is 1
+
+Record, fetch to setup
+----------------------
+
+Fetch holds two records and presents the oldest one that setup has not released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - rec_road_valid
+     - fetch to setup
+     - 1
+     - rec_road_word, rec_event, rec_road, rec_last and rec_empty of the presented record are valid
+       and hold until rec_release
+   * - rec_valid
+     - fetch to setup
+     - 1
+     - the whole record is valid (rec_radius and rec_position too); never before rec_road_valid
+   * - rec_empty
+     - fetch to setup
+     - 1
+     - the record is the token of an accepted cand_empty beat; it carries no hits, and rec_valid
+       rises with rec_road_valid
+   * - rec_event, rec_road, rec_last
+     - fetch to setup
+     - 4, 8, 1
+     - the candidate's event, road and cand_last
+   * - rec_road_word
+     - fetch to setup
+     - 128
+     - the road word as stored
+   * - rec_radius
+     - fetch to setup
+     - 8 x 10
+     - r_i, hit word bits 9:0
+   * - rec_position
+     - fetch to setup
+     - 8 x 16
+     - p_i, wire word bits 15:0
+   * - rec_release
+     - setup to fetch
+     - 1
+     - one-cycle pulse; setup no longer needs the presented record
+
+Setup releases a candidate's record once it has built the table of drop-one set 7, and an empty
+token at once after pushing its job.
+
+Jobs, setup to merge
+--------------------
+
+Setup pushes one job for each record when it starts on it, so the merge sends results in candidate
+order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - job_push
+     - setup to merge
+     - 1
+     - one-cycle pulse, pushes the job below
+   * - job_ready
+     - merge to setup
+     - 1
+     - the merge can take a job this cycle
+   * - job_event, job_road, job_last, job_empty
+     - setup to merge
+     - 4, 8, 1, 1
+     - copied from the record
+   * - job_reference
+     - setup to merge
+     - 16
+     - P of the candidate, 0 for an empty token
+
+Sets, setup to lanes and merge
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - table_read
+     - setup to lanes
+     - 36 x 26
+     - read bank, entry T_ik (i <= k) at index 8i - i(i-1)/2 + (k - i)
+   * - table_fill
+     - setup to lanes
+     - 36 x 26
+     - fill bank, the table of the next set, valid in the cycle of set_switch
+   * - set_switch
+     - setup to lanes and merge
+     - 1
+     - one-cycle pulse. At its edge the read bank loads the fill bank, each lane loads its start
+       state and the set information, and the merge closes the set that was walked.
+   * - set_next_valid
+     - setup to lanes and merge
+     - 1
+     - with set_switch: a new set starts. Without it the lanes go idle.
+   * - set_next_index
+     - setup to lanes and merge
+     - 4
+     - with set_switch: 0 for the full set, 1 + j for drop-one set j
+   * - start_y
+     - setup to lanes
+     - LANES x 8 x 31
+     - y_i of each lane's first pattern, valid with set_switch
+   * - start_chi2
+     - setup to lanes
+     - LANES x 35
+     - chi-square of each lane's first pattern, valid with set_switch
+   * - set_usable
+     - setup to merge
+     - 1
+     - with set_switch: the new set is usable
+   * - set_theta
+     - setup to merge
+     - 2 x 32
+     - with set_switch: theta0(0), theta1(0) of the new set
+   * - set_steps
+     - setup to merge
+     - 8 x 2 x 32
+     - with set_switch: d0_k, d1_k of the new set, element 2k + n
+   * - lane_done
+     - lanes to setup
+     - LANES
+     - the lane has visited the last pattern of its share, or is idle
+   * - lane_best_chi2, lane_best_signs
+     - lanes to merge
+     - LANES x 35, LANES x 8
+     - the lane's best chi-square and its pattern as a hit mask, valid while lane_done is high
+   * - merge_hold
+     - merge to setup
+     - 1
+     - setup must not raise set_switch in this cycle
+
+Setup raises set_switch only when every lane_done is high, the next set's table and start states
+are complete or no set is left to walk, and merge_hold is low. The merge raises merge_hold when
+closing the walked set would need a result slot that is still occupied.
+
+Core status and configuration
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - run_core
+     - configuration to input
+     - 1
+     - CTRL.run synchronized into core_clk
+   * - cut_core
+     - configuration to merge
+     - 24
+     - CUT copied when run_core rises
+   * - core_busy
+     - input, fetch, setup, merge to configuration
+     - 1 each
+     - the unit holds a candidate, record, set, job or result
+   * - dropped_gray, skipped_gray
+     - input to configuration
+     - 8, 8
+     - Gray-coded counts for STATUS, synchronized bit by bit into hclk

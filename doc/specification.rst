@@ -1,0 +1,363 @@
+Yecla-LRR specification
+=======================
+
+Yecla-LRR resolves the left-right ambiguity of the eight drift-tube hits of a track candidate and
+finds at most one outlier hit among them. It takes candidates from the track finder on the west
+side, evaluates the straight-line fit of every sign pattern of the full hit set and of the eight
+sets that leave one hit out, and sends the best pattern, the dropped hit, the two line parameters
+and the chi-square to the track output serializer on the east side. Wire positions, road constants
+and the chi-square cut are loaded over a 32-bit AHB-Lite slave on the south side.
+
+The block is one flat level, ``yecla_lrr``, in sky130hd. core_clk runs at 75 MHz (13.333 ns) and
+hclk at 50 MHz. Ports, registers and the order of events at them are in the Yecla-LRR interface
+document. This document gives the function, the arithmetic bit for bit, the units, the cycle
+budget, the floorplan and the clocking.
+
+Operation
+---------
+
+The hit receiver writes each event's hits into one of two hit stores. Fetch takes each candidate,
+reads its eight hit words from the event's hit store, the eight wire positions by straw ID and the
+128-bit road word by road ID, and fills one of two candidate records. Setup builds, for the full hit
+set and then for each of the eight sets that drop one hit, the increment table T, the start state of
+every lane and the parameter steps. The pattern lanes walk every sign pattern of each set in Gray
+order, one flip per cycle, and keep their best pattern. The merge picks the best pattern over lanes
+and sets, applies the cut and sends the result.
+
+Sets are walked in a fixed order: the full set, then drop-one sets 0 to 7. Every set is walked,
+whether or not it is usable (section "Drop-one sets"), so the walk takes the same number of cycles
+for every candidate.
+
+Arithmetic
+----------
+
+All quantities are integers. ``rnd(x, s)`` is ``(x + 2^(s-1)) >> s`` with an arithmetic shift for
+s >= 1, and ``x`` for s = 0. Each named quantity is computed exactly from the stored values of its
+operands, rounded where the table says, and then stored in its width in two's complement. For valid
+inputs (below) no stored value leaves its width. For other inputs a value wraps at its width, and
+the reference model does the same, so the result is still defined bit for bit.
+
+Units: positions and radii are in position units (LSB). Chi-square and T, y values are in LSB^2.
+
+Inputs of one candidate, for layers i = 0 to 7:
+
+- r_i, the drift radius (hit word bits 9:0), unsigned, 10 bits.
+- p_i, the wire position of the hit's straw (wire word bits 15:0), unsigned, 16 bits.
+- z_i (signed 7 bits) and w_i (unsigned 3 bits) from the road word, and the road's K (24 bits) and
+  E (5 bits). The covariance of the line fit is C = k adj(F) with F = A^T W A and k = K 2^-(E+23).
+
+Road part
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Definition
+     - Stored width
+   * - S0, S1, S2
+     - sum of w_i, of w_i z_i and of w_i z_i^2
+     - u6, s13, u18
+   * - Q_ik
+     - S2 - S1 (z_i + z_k) + S0 z_i z_k
+     - s21
+   * - M_ik (i <= k)
+     - (i = k ? w_i 2^28 : 0) - rnd(32 w_i w_k Q_ik K, E). M is symmetric, M_ki = M_ik. Units 2^-28.
+     - s32
+   * - c0_i, c1_i
+     - rnd(32 w_i (S2 - S1 z_i) K, E) and rnd(32 w_i (S0 z_i - S1) K, E). Units 2^-28.
+     - s32, s32
+
+M is the weighted residual operator W - W A C A^T W, and (c0_i, c1_i) is column i of C A^T W, the
+weight of hit i in the fitted line.
+
+Full set
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Definition
+     - Stored width
+   * - P
+     - floor((min + max) / 2) of p_i over the layers with w_i > 0; 0 when no layer is live
+     - u16
+   * - u_i
+     - p_i + r_i - P, the all-plus coordinate relative to P
+     - s18
+   * - v_i
+     - rnd(sum over k of M_ik u_k, 20), (M u)_i in units of 2^-8
+     - s28
+   * - y0_i
+     - rnd(2 r_i v_i, 8)
+     - s31
+   * - c0
+     - rnd(sum over i of v_i u_i, 8), the chi-square of the all-plus pattern
+     - s35
+   * - T_ik (i <= k)
+     - rnd(4 r_i r_k M_ik, 28)
+     - s26
+   * - theta0, theta1
+     - rnd(sum over i of c0_i u_i, 20) and rnd(sum over i of c1_i u_i, 20). Units 2^-8.
+     - s32, s32
+   * - d0_k, d1_k
+     - rnd(2 r_k c0_k, 20) and rnd(2 r_k c1_k, 20), the parameter step of hit k. Units 2^-8.
+     - s32, s32
+
+The reference P keeps u small. The fit never works on absolute wire positions, and the rounding of
+M therefore costs at most 8 LSB^2 of chi-square for any valid candidate, wherever the road lies.
+
+Drop-one sets
+~~~~~~~~~~~~~
+
+Drop-one set j leaves out hit j. It is a rank-one downdate of the full set, always from the full
+set's stored values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Definition
+     - Stored width
+   * - usable_j
+     - w_j > 0 and M_jj >= M_MIN, with M_MIN = 2^24 (0.0625)
+     - 1
+   * - R_j
+     - usable_j ? floor(2^52 / M_jj) : 0. Units 2^-24.
+     - u29
+   * - G_i
+     - rnd(2 r_i M_ij, 16). Units 2^-12.
+     - s27
+   * - H_i
+     - rnd(G_i R_j, 24). Units 2^-12.
+     - s31
+   * - T'_ik (i <= k)
+     - 0 if i = j or k = j, else T_ik - rnd(G_i H_k, 24)
+     - s26
+   * - y0'_i
+     - 0 if i = j, else y0_i - rnd(H_i v_j, 20)
+     - s31
+   * - U
+     - rnd(v_j R_j, 24). Units 2^-8.
+     - s32
+   * - c0'
+     - c0 - rnd(v_j U, 16)
+     - s35
+   * - Z0, Z1
+     - rnd(c0_j R_j, 24) and rnd(c1_j R_j, 24). Units 2^-28.
+     - s36, s36
+   * - d0'_k, d1'_k
+     - 0 if k = j, else d0_k - rnd(Z0 G_k, 32) and d1_k - rnd(Z1 G_k, 32)
+     - s32, s32
+   * - theta0', theta1'
+     - theta0 - rnd(Z0 v_j, 28) and theta1 - rnd(Z1 v_j, 28)
+     - s32, s32
+
+A set that is not usable has R_j = 0. Its table is then the full set's with row and column j cleared.
+Its lanes walk it like any other set, and the merge ignores it. M_jj is zero for a masked layer and
+small for a layer that the fit hardly constrains, and the set is skipped in both cases. The
+downdate divides only by M_jj, never by T_jj, which is zero for a zero radius.
+
+Patterns and the walk
+~~~~~~~~~~~~~~~~~~~~~
+
+A pattern x has x_i = 1 where hit i is taken on its minus side, u_i(x) = u_i - 2 r_i x_i. With the
+table of a set (T, y0, c0), its chi-square and y values are
+
+::
+
+    chi2(x) = c0 - 2 sum_k x_k y0_k + sum_i sum_k x_i x_k T_ik      (s35)
+    y_i(x)  = y0_i - sum_k x_k T_ik                                  (s31)
+
+Flipping hit k from x_k = 0 to 1 adds T_kk - 2 y_k(x) to chi2 and subtracts column k of T from y.
+Flipping it back from 1 to 0 adds T_kk + 2 y_k(x) and adds the column. In integer arithmetic the
+chi-square of a pattern does not depend on the path that reached it.
+
+Gray index g maps to the pattern bits b = g xor (g >> 1). In the full set, Gray bit n is hit n and
+there are N = 256 patterns. In drop-one set j, Gray bits 0 to 6 are the other seven hits in
+ascending layer order (bit n is hit n for n < j and hit n + 1 otherwise), hit j is never flipped,
+and N = 128.
+
+Lane L of LANES walks the Gray indices from floor(L N / LANES) to floor((L + 1) N / LANES) - 1. Its
+first pattern is given by its start state, which setup computes from the closed form above. Each
+later cycle it moves from index g to g + 1 by flipping the Gray bit that is the lowest set bit of
+g + 1. The lane keeps the first pattern of least chi2(x) that it visits (a later pattern replaces
+the best only with a strictly smaller signed value).
+
+Valid inputs
+~~~~~~~~~~~~
+
+A candidate is valid when its road is valid, and the wire positions of its live layers (w_i > 0)
+span at most 14,336 units (28 straws). A road is valid when at least two live layers have different
+z, k = K 2^-(E+23) equals 1/det(F) within a relative 2^-22, and every |c0_i| and |c1_i| is below 8
+(the line's origin z = 0 lies near the live layers). For valid inputs:
+
+- |u_i| < 2^13 on live layers, so every pattern's chi-square is at most S0 (2^14)^2 < 2^34, which
+  fits s35 with the rounding below zero.
+- |(M u)_i| is at most sqrt(w_i chi2) < 2^18.3, so |y_i| < 2^11 x 2^18.3 and fits s31, and
+  |v_i| < 2^26.3 fits s28.
+- |M_ik| <= sqrt(w_i w_k) <= 7, so |T_ik| <= 4 x 1023^2 x 7 < 2^25 fits s26. The downdated values
+  are those of a subset, with the same bounds.
+- R_j <= 2^28, so |H_i| < 2^30 and |Z| < 2^35.
+
+Because chi2(0), y0 and T are each rounded, the chi-square of an exact track can be a few LSB^2 below
+zero. It is carried signed, and nothing saturates before res_chi2.
+
+Selection
+---------
+
+For each set, the merge takes the best over the lanes, a lower lane winning a tie. Since a lower
+lane walks lower Gray indices, the winner is the first pattern of least chi-square in Gray order.
+Over the drop-one sets, only usable sets count, and an earlier set wins a tie. The result therefore
+does not depend on LANES.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Result
+   * - (chi2_full >>> 8) <= CUT, or no drop-one set is usable
+     - the best full-set pattern, res_dropped = 0000
+   * - otherwise
+     - the best pattern of the best usable drop-one set j, res_dropped = 1 followed by j
+
+Then, with chi2 and x the chosen pattern's values and theta(x) = theta(0) - sum over x_k = 1 of d_k
+of its set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - res_signs
+     - x (the sign bit of a dropped hit is 0)
+   * - res_chi2
+     - chi2 >>> 8, clamped to 0 and 2^24 - 1
+   * - res_pass
+     - (chi2 >>> 8) <= CUT, signed against the unsigned CUT
+   * - res_offset
+     - rnd(theta0(x), 8) + P, clamped to 0 and 65,535
+   * - res_slope
+     - rnd(theta1(x), 4), clamped to -32,768 and 32,767
+
+Cycle budget
+------------
+
+One candidate walks 256 + 8 x 128 = 1,280 patterns. The walk of a set takes
+ceil(N / LANES) cycles, the longest lane's share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - LANES = 4
+     - LANES = 5
+   * - Candidate accepted to record complete (road word first, hit words, wire positions)
+     - about 24
+     - about 24
+   * - Full-set table and start states after the record
+     - about 40
+     - about 40
+   * - Walk of the full set
+     - 64
+     - 52
+   * - Walk of the eight drop-one sets
+     - 256
+     - 208
+   * - End of the last set to res_valid
+     - about 6
+     - about 6
+   * - Latency, accepted to res_valid (limit 400)
+     - about 390
+     - about 330
+
+Setup builds each drop-one table while the lanes walk the set before it, and the next candidate's
+full-set table while they walk drop-one set 7. A switch between sets costs no lane cycle: at the
+switch the read bank loads the fill bank in one cycle and each lane loads its start state. Back to
+back candidates therefore cost the walk (320 or 260 cycles) and whatever part of the full-set build
+the walk of set 7 does not hide. The sustained rate must stay at or below 360 cycles a candidate
+(208,000 candidates/s); the measured figures are in runs/.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Content
+     - Port 0 (read-write)
+     - Port 1 (read)
+   * - u_hit_store0, u_hit_store1
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - event buffer 0 and 1
+     - hit receiver writes, core_clk
+     - fetch reads, core_clk
+   * - u_wire_pos0, u_wire_pos1
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - wire positions of straws 0-511 and 512-1023
+     - AHB, hclk
+     - fetch reads, core_clk
+   * - u_road_const0 to u_road_const3
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - slice 0 to 3 of the 128-bit road word of roads 0-255
+     - AHB, hclk
+     - fetch reads, core_clk
+
+The macros have only a typical Liberty view, and read data comes 0.38 to 0.53 ns after the falling
+edge. The kit's older 32x256 macro reads 13 times slower in its 100 C view, which would be about
+6.9 ns here, more than the half cycle (6.67 ns) that a read at core_clk would leave. Every port-1
+read therefore takes two cycles. The read clock of each macro passes through its own clock gate,
+which opens only in the first cycle of a read slot. The read data is registered at the macro's read
+face, with no logic in front of the flop, at the rising edge that ends the slot, 1.5 cycles after the
+falling edge. The path from the macro clock to the face register is a two-cycle path. Its exception
+is proved by a testbench assertion that no face register loads in a cycle whose previous edge
+clocked its macro.
+
+Port 0 of the geometry macros runs on hclk. An AHB geometry read registers the address, reads on the
+next edge and registers the data at the macro face on the edge after, so it takes two wait states.
+Geometry crosses into core_clk only inside the macros, and the stop handshake keeps writes and
+core reads apart.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+     - Uncertainty (hold, setup)
+     - Logic
+   * - core_clk
+     - 13.333 ns
+     - 40 ns
+     - 0.05 ns, 0.4 ns
+     - everything but the AHB slave, the registers and geometry port 0
+   * - hclk
+     - 20 ns
+     - 40 ns
+     - 0.05 ns, 0.6 ns
+     - AHB slave, registers, geometry port 0
+
+The clocks are asynchronous in the func mode. Signals cross only through lrr_sync two-stage
+synchronizers (CTRL.run, stopped, the core reset state, the Gray-coded counters) and as held data
+(CUT, copied when the synchronized run rises). In the shift mode both clocks are driven in phase at
+25 MHz and are timed as synchronous, and a chain that passes from hclk to core_clk flops goes through
+a lockup latch.
+
+Aging is modelled at the slow corner (ss_100C_1v60) by a late cell derate of 1.05 x 1.05 = 1.1025,
+OCV and aging together. All other derates are 0.95 early and 1.05 late, on cells and nets, and the
+macros, which have a typical view only, get 10% on top. Hold is met at every corner, fresh.
+Transition is limited to 1.0 ns on data paths and 0.5 ns on clock paths.
+
+Sizing
+------
+
+LANES is 4 or 5. The architecture's estimate of 36,000 cells assumed 18 x 18 multipliers and a
+64-road record. The arithmetic above needs products up to 36 x 32 bits and a road record of 128
+bits, so the first synthesis at four lanes decides LANES and the planned size, and runs/ records
+the measured counts per unit.
