@@ -361,3 +361,105 @@ LANES is 4 or 5. The architecture's estimate of 36,000 cells assumed 18 x 18 mul
 64-road record. The arithmetic above needs products up to 36 x 32 bits and a road record of 128
 bits, so the first synthesis at four lanes decides LANES and the planned size, and runs/ records
 the measured counts per unit.
+
+Floorplan
+---------
+
+The macros stand in two rows along the north and south edges of the core, with the logic band
+between them. The north row is mirrored (MX) and the south row unrotated (R0), so each macro's read
+data (dout1) and read clock face the band, and its write data, write mask and port-0 read data face
+a 50 um channel along the die edge. Each row holds, from the west, a hit store, a wire-position
+macro and two road-constant macros, with 60 um gaps and a 60 um channel at the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - West to east
+   * - north (MX)
+     - u_hit_store0, u_wire_pos0, u_road_const0, u_road_const1
+   * - south (R0)
+     - u_hit_store1, u_wire_pos1, u_road_const2, u_road_const3
+
+One row is 60 + 683.1 + 60 + 683.1 + 60 + 479.8 + 60 + 479.8 = 2,565.8 um long, which leaves the
+east end of the band free of macros for the merge and the result pins. The hit write bus runs from
+the west pins around the hit stores into both edge channels, and the AHB bus runs from the south
+pins into both edge channels through the gap between the wire-position and road-constant macros.
+
+The band holds, from the west, the input units, fetch along the hit-store and wire-position faces,
+setup along the road-constant faces with the table banks in the middle, the lanes around the banks,
+and the merge at the east end. The AHB slave and the configuration registers sit at the south side
+of the band near their pins. Placement blockages keep standard cells out of the gaps and the edge
+channels, except the registers and buffers that serve macro pins there. The read address pins lie
+on three faces of each macro and the port-0 controls on its west face, so every gap and channel
+carries macro routes.
+
+The die is a rectangle of aspect ratio 1.5 with its long side east-west. At RTL freeze its core is
+sized to 48% utilization, counting standard cells (taps, tree and repair buffers included) and
+macros. The macros cover 1.902 mm2. With a cell area A_cells in mm2, the core area is
+(1.902 + A_cells) / 0.48 and its width is the square root of 1.5 times that. The flow prints the
+derivation from the synthesized area, and runs/ records the result.
+
+Power grid
+----------
+
+The grid has met1 rails, met4 vertical straps and met5 horizontal straps, on the nets VDD and VSS.
+The met4 straps stop at the macro halos, because the macros use met4 over almost their whole width.
+The met5 straps run over the macros and drop vias onto each macro's vccd1 and vssd1 stripes (met4).
+The block's power pins are its met5 straps. Static IR drop is at most 3% on each rail at the
+workload's power, with 5 mW for each SRAM macro.
+
+Clock trees
+-----------
+
+The core_clk pin is at the middle of the north edge and enters the band through the gap between
+the wire-position and road-constant macros. hclk enters from the south edge near the AHB pins. Each
+tree's trunk, from the root to the last buffer level above the leaves, runs on met4 and met5 with a
+non-default rule of twice the minimum width and spacing (met4 0.6 um, met5 3.2 um). Leaf nets run on
+met1 to met3, except the via stack onto a macro's met4 clock pin. The macros' clock pins are sinks
+of the register tree and are balanced with the flip-flops, behind their read-slot clock gates.
+Signals route on met1 to met4, and met5 carries only power and clock trunks.
+
+Scan and clock gating
+---------------------
+
+Full scan uses eight chains whose lengths differ by at most 10% of the longest. Flip-flops are
+swapped for scan flip-flops after the floorplan, and the chains are stitched by location after the
+first global placement. A chain that passes from hclk to core_clk flip-flops goes through a lockup
+latch, and no chain ends on a synchronizer's first stage. Clock gates are sky130_fd_sc_hd__sdlclkp
+cells behind lrr_clock_gate, with the test enable on scan_en, on each lane, on setup and its read
+bank, on the configuration registers and on each macro's read clock.
+
+Hazards
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hazard
+     - Decision
+   * - SRAM read data after the falling edge, and far later when hot
+     - two-cycle read slots with a gated macro clock; the data is registered at the macro face 1.5
+       cycles after the falling edge
+   * - Residual loop under the aging derate
+     - multipliers only in setup; the lane registers its next column early if placed timing needs it
+   * - Table fanout to every lane
+     - read bank of plain flops at the centre of the lanes; each lane's column select sits next to it
+   * - Zero drift radius, zero weight
+     - the downdate divides only by M_jj, and a set below M_MIN is skipped
+   * - Negative or large chi-square
+     - signed and wide inside, clamped only at res_chi2
+   * - Absolute wire positions through a rounded operator
+     - coordinates relative to the candidate's reference P, and an exact adjugate scaled by 1/det
+   * - Core reset alone in mid-traffic
+     - event numbers on both streams and the result; every event is sent on both streams, so the
+       numbers compared stay within one or two events of each other
+   * - Reset asserted during an SRAM access
+     - SRAM control and address flip-flops reset synchronously from a copy whose assertion is
+       synchronized
+   * - Geometry or cut written while running
+     - stop request and acknowledge, ERROR response otherwise; a stop never holds the bus
+   * - Hit store read and written at once
+     - prevented by buffer ownership
+   * - Result dependent on lane count
+     - fixed tie order

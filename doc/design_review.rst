@@ -1,0 +1,144 @@
+Yecla-LRR design review
+=======================
+
+The plan was reviewed before design work by reviewers who had no part in it and who got only the
+requirements and the plan. Each row gives the failing case they worked through, its severity, the
+fix that the plan now carries or the reason for none, and the test or run that covers it. Bench runs
+are named by their plusargs (see the Yecla-LRR verification plan).
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The buffer pointer moved only when a fetch ended, so the next event's candidate or empty beat
+       could read or free the buffer that an earlier candidate was still reading, and new hits
+       overwrote it.
+     - serious
+     - Three buffer states, each candidate tagged with its buffer, pointer moved on accepting
+       cand_last or cand_empty, buffer freed when its last tagged fetch ends.
+     - bench test=edges (back-to-back one-candidate and empty events, hit stream at full rate)
+   * - R2
+     - A record was freed after the full-set table, and candidate n+2 overwrote it while n's
+       drop-one tables still needed it.
+     - serious
+     - Release after the last drop-one table; setup keeps the full-set values as the source of
+       the downdates.
+     - bench test=workload (back-to-back candidates with different roads)
+   * - R3
+     - Rounded chi2(0), y0 and T give -1 for an exact track, which an unsigned or saturating
+       register wraps or clamps.
+     - serious
+     - Signed and wide inside, clamp only res_chi2, res_pass from the unclamped value.
+     - bench test=physics (exact tracks); lane unit bench (every visited pattern against the
+       closed form)
+   * - R4
+     - CTRL.run = 0 followed at once by a road write; the core still ran and read the road.
+     - serious
+     - Stop request and acknowledge; geometry and cut writes only while stopped, ERROR otherwise
+       and during a core reset.
+     - bench test=ahb (stop and reload with a candidate waiting, refused writes change nothing)
+   * - R5
+     - A core reset alone in mid-traffic paired later candidates with the wrong buffer.
+     - serious
+     - Event numbers on both streams and the result; the hit receiver discards beats through the
+       first hit_last after the reset; older candidates dropped and older buffers freed, both
+       counted.
+     - bench test=resets
+   * - R6
+     - A transfer in the first cycle after hresetn met a slave still held by a reset synchronizer.
+     - serious
+     - hresetn resets the slave directly; its release is timed as recovery and removal.
+     - bench test=resets (write and read in the first hclk cycle after hresetn)
+   * - R7
+     - A zero weight gives M_jj = 0 and a 0/0 downdate that could win with a false chi-square.
+     - serious
+     - Minimum M_jj (M_MIN = 2^24, 0.0625); below it the set is skipped.
+     - bench test=edges (zero weight, nearly unconstrained layer, zero radius on each layer)
+   * - R8
+     - The setup product count broke the throughput at five lanes.
+     - serious
+     - Direct rank-one downdate of every quantity, reciprocals during the road part, eight
+       pipelined multipliers, no lane cycle lost at a switch.
+     - bench figures candidate_cycles and latency_cycles; setup unit bench cycle counts
+   * - R9
+     - The macros have a 25 C typical view only; a hot read would miss the half-cycle read.
+     - serious
+     - Superseded by second-round case S2: two-cycle read slots.
+     - face register slack reported in runs/ at each layout
+   * - R10
+     - Macro read address pins lie on three faces, dout0 allows 27.6 fF, address and mask pins ask
+       for 0.04 ns; keeping all logic out of gaps and channels fails the electrical check.
+     - serious
+     - Registers and buffers at macro pins may stand in gaps and channels; the 0.04 ns pins are
+       listed as macro pins with the reason.
+     - electrical check on the first routed layout; floorplan check of keep-outs
+   * - R11
+     - met4 straps over the macros would short to macro wiring.
+     - minor
+     - met4 straps stop at the halos; met5 straps drop onto the macros' met4 supply stripes.
+     - grid, drc and lvs on the first GDS
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Absolute wire positions (about 30,000) through M with a 16-bit covariance give a chi-square
+       error of 24,000 LSB^2 for an exact track, so good tracks fail the cut depending on where
+       they lie.
+     - serious
+     - Coordinates relative to the candidate's reference P; the covariance is carried as 1/det
+       with the adjugate formed exactly, so M is exact to 2^-29.
+     - bench test=physics (exact tracks at positions across the whole range); model self-test
+   * - S2
+     - At 100 C the macro read would take about 6.9 ns after the falling edge, more than the
+       half cycle before the face register.
+     - serious
+     - Port-1 reads in two-cycle slots behind a clock gate per macro; data registered 1.5 cycles
+       after the falling edge; two-cycle path with an assertion as its proof.
+     - RTL assertion on every face register; face register slack with a 13x read time in runs/
+   * - S3
+     - Stopping waited on the AHB bus until the core was empty, which a stalled serializer could
+       hold for ever.
+     - serious
+     - A write of run = 0 completes at once and software polls STATUS.stopped; a restart before
+       stopped gets ERROR.
+     - bench test=ahb (stop with res_ready held low)
+   * - S4
+     - An asynchronous reset could change a macro's address or select inside its setup window
+       and corrupt geometry that must survive the reset.
+     - serious
+     - Macro control and address flip-flops have no asynchronous reset; selects are cleared
+       synchronously from a copy of the reset whose assertion is synchronized.
+     - bench test=resets (geometry read back after resets in mid-write); structure review of the
+       netlist in runs/
+   * - S5
+     - Hitless events were sent on neither stream, so after a core reset the four-bit event
+       numbers could differ by more than eight and match the wrong event.
+     - serious
+     - Every event is sent on both streams (hit_empty beat for an event without hits).
+     - bench test=resets (reset followed by many hitless events)
+   * - S6
+     - Four 128-bit words per road gave 64 roads where the memory organization holds 256, and
+       road 64 aliased road 0.
+     - serious
+     - One 128-bit word per road, 8-bit road IDs, per-layer z and weight codes and a covariance
+       scale; accuracy derived in the specification.
+     - bench test=workload (roads across 0 to 255)
