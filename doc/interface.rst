@@ -251,11 +251,17 @@ closes that buffer, records its event number and moves the write pointer to the 
 hit_ready is low while the buffer under the write pointer is closed, so the stream waits until
 that buffer is freed. The last write to an address within one event wins.
 
-A candidate is accepted against the buffer under the read pointer. cand_ready is high only when the
-core runs (CTRL.run seen as 1 in the core_clk domain), that buffer is closed and a candidate record
-is free. The read pointer moves when a beat with cand_last or cand_empty is accepted. A buffer is
+The hit stream never waits for the candidate stream. The hit source sends the hits of the next
+events whether or not the candidates of earlier events have been taken, and only hit_ready holds it
+back. A source that held its hits back for candidates could deadlock the block after a core reset
+alone, because the candidate input then waits for a closed buffer.
+
+cand_ready is high when the core runs (CTRL.run seen as 1 in the core_clk domain) and the candidate
+input register can take a beat. An accepted beat waits in that register until the buffer under the
+read pointer is closed and, for a candidate, a record is free. It is then compared with that buffer
+(table below). The read pointer moves when a beat with cand_last or cand_empty is taken. A buffer is
 freed when the fetch of the last candidate that read it has ended, or at once when a cand_empty beat
-is accepted for it.
+is taken for it. A cand_empty beat gives its res_empty beat once it is taken.
 
 A hit buffer can therefore never be written and read at the same time, and the order of a hit
 write and a candidate read of the same buffer is fixed: every hit of an event is written before any
@@ -272,11 +278,12 @@ Event numbers are compared as d = (cand_event - buffer event) modulo 16, read as
    * - 0
      - the candidate is taken
    * - -8 to -1
-     - the candidate is older than the buffer. It is dropped, STATUS.dropped counts it, and no
-       result is sent. The read pointer does not move, even on cand_last.
+     - the beat (candidate or cand_empty) is older than the buffer. It is dropped, STATUS.dropped
+       counts it, and no result is sent. The read pointer does not move, even on cand_last.
    * - 1 to 7
-     - the buffer is older than the candidate. The buffer is freed and the read pointer moves, and
-       the candidate waits for the next buffer. STATUS.skipped counts the freed buffer.
+     - the buffer is older than the beat. The buffer is freed, the read pointer moves and
+       STATUS.skipped counts the freed buffer. The beat stays in the input register and is compared
+       with the next buffer once that is closed.
 
 In normal operation d is always 0. The other rows only occur after a reset of the core alone.
 
@@ -333,7 +340,9 @@ ERROR response and changes nothing. IDLE and BUSY transfers get OKAY with no wai
 
 STATUS.stopped is 1 when the core sees CTRL.run as 0 and holds no candidate, record, set or result.
 It is 0 while the core is in reset and for two hclk cycles after hresetn. STATUS.dropped and
-STATUS.skipped count modulo 256 from the last core reset, and read 0 during a core reset.
+STATUS.skipped count modulo 256 from the last core reset. They are not defined while STATUS bit 1
+is set, for three hclk cycles after it falls, and for two hclk cycles after hresetn, because the
+counters cross the clocks bit by bit and a reset clears them at once.
 
 Access rules
 ~~~~~~~~~~~~
@@ -407,7 +416,18 @@ synchronized to that domain's clock, so a reset cannot cut an SRAM access short.
      - 8 core_clk cycles and 4 hclk cycles, overlapping
      - as both rows above
 
-An AHB transfer in the first hclk cycle after hresetn rises is taken. A candidate or hit beat in the
+During hresetn the slave drives hreadyout high and hresp OKAY, as AHB-Lite requires, and the master
+is expected to share hresetn, so that no transfer is started into a slave in reset. An AHB transfer
+in the first hclk cycle after hresetn rises is taken. The synchronized copy of hresetn that clears
+the SRAM selects is released together with hresetn, so that transfer reaches the macros.
+
+A core reset withdraws cand_ready, hit_ready and res_valid asynchronously, without a transfer, so
+that no port takes a beat into logic in reset. The neighbours on the candidate, hit and result
+streams are expected to share core_rst_n.
+
+A geometry write whose data phase is cut by hresetn may leave its own word undefined. Every other
+word survives. Results of candidates taken in the three core_clk cycles around an hresetn that
+clears CUT may use either CUT value. A candidate or hit beat in the
 first core_clk cycle after the core leaves reset is not accepted, because cand_ready and hit_ready
 rise only once the synchronized reset has been released and, for cand_ready, the run copy is 1 and a
 buffer is closed.

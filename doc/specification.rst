@@ -106,7 +106,7 @@ Full set
      - s32, s32
 
 The reference P keeps u small. The fit never works on absolute wire positions, and the rounding of
-M therefore costs at most 8 LSB^2 of chi-square for any valid candidate, wherever the road lies.
+M costs at most 8 LSB^2 of chi-square for any valid candidate, wherever the road lies.
 
 Drop-one sets
 ~~~~~~~~~~~~~
@@ -190,7 +190,7 @@ Valid inputs
 
 A candidate is valid when its road is valid, and the wire positions of its live layers (w_i > 0)
 span at most 14,336 units (28 straws). A road is valid when at least two live layers have different
-z, k = K 2^-(E+23) equals 1/det(F) within a relative 2^-22, and every |c0_i| and |c1_i| is below 8
+z, k = K 2^-(E+23) equals 1/det(F) within a relative 2^-24 (K rounded to the nearest), and every |c0_i| and |c1_i| is below 8
 (the line's origin z = 0 lies near the live layers). For valid inputs:
 
 - |u_i| < 2^13 on live layers, so every pattern's chi-square is at most S0 (2^14)^2 < 2^34, which
@@ -201,16 +201,20 @@ z, k = K 2^-(E+23) equals 1/det(F) within a relative 2^-22, and every |c0_i| and
   are those of a subset, with the same bounds.
 - R_j <= 2^28, so |H_i| < 2^30 and |Z| < 2^35.
 
-Because chi2(0), y0 and T are each rounded, the chi-square of an exact track can be a few LSB^2 below
-zero. It is carried signed, and nothing saturates before res_chi2.
+Because k, M, v, chi2(0), y0 and T are each rounded, the chi-square of an exact track lies within
+about 512 LSB^2 (two res_chi2 units) of zero, and can be below zero. The largest terms are the
+rounding of k (at most 2^-24 of the weighted sum of u^2, below 180 LSB^2) and of v (below 128 LSB^2
+in c0). The chi-square is carried signed, and nothing saturates before res_chi2. A CUT below about 3
+can therefore reject exact tracks.
 
 Selection
 ---------
 
 For each set, the merge takes the best over the lanes, a lower lane winning a tie. Since a lower
 lane walks lower Gray indices, the winner is the first pattern of least chi-square in Gray order.
-Over the drop-one sets, only usable sets count, and an earlier set wins a tie. The result therefore
-does not depend on LANES.
+Over the drop-one sets, only usable sets count, and an earlier set wins a tie. For valid inputs the
+result therefore does not depend on LANES. For other inputs a y value can wrap at 31 bits, and the
+walk, which then differs from the closed form, can depend on where each lane starts.
 
 .. list-table::
    :header-rows: 1
