@@ -142,3 +142,93 @@ Second round
      - One 128-bit word per road, 8-bit road IDs, per-layer z and weight codes and a covariance
        scale; accuracy derived in the specification.
      - bench test=workload (roads across 0 to 255)
+
+Third round, on the revised plan
+--------------------------------
+
+The revised plan (128-bit road record, exact adjugate, two-cycle read slots, hitless events on the
+hit stream) was reviewed again in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - After a core reset in the middle of event E's candidates, a hit source that waits for those
+       candidates before sending E+1 deadlocks with a candidate input that waits for a closed
+       buffer.
+     - serious
+     - The interface requires that the hit stream never waits for the candidate stream.
+     - bench test=resets (hit stream running ahead across the reset)
+   * - T2
+     - The plan did not say where the full-set values live while the next candidate's full set is
+       built, nor how the merge gets the parameters of a drop-one set that won early.
+     - serious
+     - Setup keeps the full-set source values until drop-one set 7 is built; the merge forms each
+       closed set's winning parameters at its switch and keeps a running best.
+     - setup and merge unit benches; bench test=physics (outlier on layer 0)
+   * - T3
+     - About 200 wide products per full-set build leave the four-lane latency with little margin.
+     - serious
+     - Eight multipliers; the measured build time and latency at four and five lanes decide
+       LANES together with the cell count.
+     - bench figure latency_cycles; setup unit bench cycle counts
+   * - T4
+     - Hit writes on port 0 every cycle would, at the hot read time, start before the previous
+       access ends.
+     - serious
+     - Open: the kit gives no hot view of a write. The hit receiver writes at most every second
+       cycle (see runs/ for the state of this change).
+     - open risk, listed in the README
+   * - T5
+     - A core reset asserted just before an edge changes res_valid and cand_ready inside the
+       neighbour's setup window.
+     - minor
+     - The interface states that a core reset withdraws them asynchronously and that the
+       neighbours share core_rst_n.
+     - none beyond the interface statement
+   * - T6
+     - The event-number table did not say what happens to an old cand_empty beat, nor where a
+       waiting beat is held.
+     - minor
+     - cand_empty beats follow the same table; a waiting beat stays in the input register.
+     - bench test=resets
+   * - T7
+     - For inputs outside the valid range a y value can wrap at 31 bits, and the result can then
+       depend on LANES.
+     - minor
+     - The claim is limited to valid inputs, for which y cannot wrap.
+     - model self-test (same result at four and five lanes)
+   * - T8
+     - A reset copy that releases two cycles late loses a geometry read in the first cycle after
+       hresetn; a write cut by hresetn may store garbage.
+     - minor
+     - The copy asserts on the clock and releases with hresetn; a write cut by hresetn may leave its
+       own word undefined, every other word survives.
+     - bench test=resets (read in the first cycle after hresetn)
+   * - T9
+     - The STATUS counts can read wrong values for a few cycles around a reset.
+     - minor
+     - The interface states the windows in which they are not defined.
+     - none beyond the interface statement
+   * - T10
+     - hresetn clearing CUT while the core copies it can give a mixed cut.
+     - minor
+     - The interface states that results in those three cycles may use either value.
+     - none beyond the interface statement
+   * - T11
+     - AHB behaviour during hresetn was not stated.
+     - minor
+     - hreadyout high and OKAY during the reset; the master shares hresetn.
+     - slave unit bench
+   * - T12
+     - The plan understated the chi-square error of exact tracks.
+     - minor
+     - The specification states about 512 LSB^2 and tightens the covariance scale tolerance to
+       2^-24.
+     - model self-test (largest error of exact tracks)
