@@ -1,0 +1,39 @@
+#!/bin/bash
+# Run the configuration unit testbench in the simulator and in Verilator
+set -e
+cd "$(dirname "$0")/../../.."
+
+seed=${1:-1}
+out=build/config
+macros=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
+models="$macros/sky130_sram_2kbyte_1rw1r_32x512_8.v $macros/sky130_sram_1kbyte_1rw1r_32x256_8.v"
+mkdir -p $out
+
+echo "config: lint"
+verilator --lint-only -Wall --timing --top-module lrr_ahb_slave tests/units/config/lint.vlt \
+  rtl/lrr_ahb_slave.sv rtl/lrr_sync.sv
+verilator --lint-only -Wall --timing --top-module lrr_config tests/units/config/lint.vlt \
+  rtl/lrr_config.sv rtl/lrr_sync.sv rtl/lrr_reset_sync.sv rtl/lrr_clock_gate.sv tests/units/config/cell_models.sv
+for wrapper in lrr_sram_512x32 lrr_sram_256x32 lrr_clock_gate lrr_sync lrr_reset_sync; do
+  verilator --lint-only -Wall --timing --top-module $wrapper tests/units/config/lint.vlt \
+    rtl/$wrapper.sv $models tests/units/config/cell_models.sv
+done
+
+echo "config: simulator, seed $seed"
+poppy sim -f tests/units/config/config.f $models --timescale 1ns/1ps --top tb_config --seed $seed \
+  --threads 2 +seed=$seed > $out/poppy.log 2>&1 || status=$?
+grep '^tb_config' $out/poppy.log
+if [ -n "$status" ] || ! grep -q ' 0 failed' $out/poppy.log; then
+  echo "config: simulator run failed, see $out/poppy.log"
+  exit 1
+fi
+
+echo "config: Verilator, seed $seed"
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module tb_config \
+  -Mdir $out/verilator -j 2 -f tests/units/config/config.f $models > $out/verilator_build.log 2>&1
+$out/verilator/Vtb_config +seed=$seed > $out/verilator.log 2>&1 || status=$?
+grep '^tb_config' $out/verilator.log
+if [ -n "$status" ] || ! grep -q ' 0 failed' $out/verilator.log; then
+  echo "config: Verilator run failed, see $out/verilator.log"
+  exit 1
+fi
