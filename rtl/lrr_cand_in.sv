@@ -58,8 +58,8 @@ module lrr_cand_in (
   logic [7:0]  dropped_next;
   logic [7:0]  skipped_next;
 
-  // Accept into the empty head only; every term is a flip-flop output
-  assign cand_ready = run_core && !head_valid && read_closed && record_free;
+  // Accept into the empty input register; the beat then waits there for its buffer
+  assign cand_ready = run_core && !head_valid;
   assign accept     = cand_valid && cand_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
