@@ -29,8 +29,11 @@ if [ -n "$status" ] || ! grep -q ' 0 failed' $out/poppy.log; then
 fi
 
 echo "config: Verilator, seed $seed"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module tb_config \
-  -Mdir $out/verilator -j 2 -f tests/units/config/config.f $models > $out/verilator_build.log 2>&1
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module tb_config \
+  -Mdir $out/verilator -j 2 -f tests/units/config/config.f $models > $out/verilator_build.log 2>&1; then
+  echo "config: Verilator build failed, see $out/verilator_build.log"
+  exit 1
+fi
 $out/verilator/Vtb_config +seed=$seed > $out/verilator.log 2>&1 || status=$?
 grep '^tb_config' $out/verilator.log
 if [ -n "$status" ] || ! grep -q ' 0 failed' $out/verilator.log; then

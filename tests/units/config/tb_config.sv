@@ -25,8 +25,8 @@ module tb_config;
   end
 
   // Resets and modes
-  logic hresetn    = 1'b0;
-  logic core_rst_n = 1'b0;
+  logic hresetn    = 1'b1;
+  logic core_rst_n = 1'b1;
   logic scan_en    = 1'b0;
   logic test_mode  = 1'b0;
 
@@ -173,9 +173,10 @@ module tb_config;
     end
   endtask
 
-  // Core model: busy bits toggle while run_core is high and drain for a while after it falls
+  // Core model: busy bits toggle while run_core is high and drain for a while after it falls.
+  // Once idle with run_core low, the core stays idle.
   int  drain_cycles = 0;
-  bit  core_stall   = 1'b0;
+  logic [3:0] stall_mask = 4'd0;
   bit  count_enable = 1'b0;
   int  dropped_count;
   int  skipped_count;
@@ -190,21 +191,23 @@ module tb_config;
       skipped_gray  <= 8'd0;
     end else begin
       if (run_core) begin
-        core_busy    <= 4'($urandom);
-        drain_cycles <= 5 + ($urandom % 40);
-      end else if (core_stall || drain_cycles > 0) begin
         core_busy    <= 4'($urandom) | (4'b1 << ($urandom % 4));
-        drain_cycles <= drain_cycles > 0 ? drain_cycles - 1 : 0;
+        drain_cycles <= 24 + ($urandom % 40);
+      end else if (stall_mask != 4'd0) begin
+        core_busy <= stall_mask;
+      end else if (drain_cycles > 0 && core_busy != 4'd0) begin
+        core_busy    <= 4'($urandom) | (4'b1 << ($urandom % 4));
+        drain_cycles <= drain_cycles - 1;
       end else begin
         core_busy <= 4'd0;
       end
       if (count_enable && $urandom % 3 == 0) begin
-        dropped_count <= (dropped_count + 1) % 256;
-        dropped_gray  <= 8'((dropped_count + 1) % 256) ^ 8'(((dropped_count + 1) % 256) >> 1);
+        dropped_count <= dropped_count + 1;
+        dropped_gray  <= 8'(dropped_count + 1) ^ (8'(dropped_count + 1) >> 1);
       end
       if (count_enable && $urandom % 5 == 0) begin
-        skipped_count <= (skipped_count + 1) % 256;
-        skipped_gray  <= 8'((skipped_count + 1) % 256) ^ 8'(((skipped_count + 1) % 256) >> 1);
+        skipped_count <= skipped_count + 1;
+        skipped_gray  <= 8'(skipped_count + 1) ^ (8'(skipped_count + 1) >> 1);
       end
     end
   end
@@ -429,10 +432,28 @@ module tb_config;
     check(status[0], "STATUS.stopped rises once the core drains");
   endtask
 
+  task automatic start_run(input string what);
+    result_t result;
+    single(make_op(1'b1, ADDR_CTRL, 32'h1), result);
+    check(!result.error && result.form_ok, $sformatf("%s: run=1 write from stopped is OKAY", what));
+    check(result.waits >= 3 && result.waits <= 8,
+          $sformatf("%s: run=1 write waits %0d cycles for stopped to fall", what, result.waits));
+  endtask
+
   task automatic hclk_cycles(input int count);
     repeat (count) @(posedge hclk);
     #1;
   endtask
+
+  // Assert the core reset in the middle of a transfer
+  event core_reset_request;
+  real  core_reset_delay;
+
+  always begin
+    @(core_reset_request);
+    #(core_reset_delay);
+    core_rst_n = 1'b0;
+  end
 
   // Release resets the way the top does
   task automatic release_core_reset();
@@ -475,8 +496,12 @@ module tb_config;
     void'($urandom(seed));
     $display("tb_config: seed %0d", seed);
 
-    // Power up, and load the geometry once the macro selects are reset
+    // Power up with a falling edge on both resets, and load the geometry once the macro
+    // selects are reset
     $display("tb_config: power up");
+    #1;
+    hresetn    = 1'b0;
+    core_rst_n = 1'b0;
     repeat (4) @(posedge hclk);
     preload_geometry();
     release_core_reset();
@@ -629,6 +654,297 @@ module tb_config;
     expect_okay(make_op(1'b0, ADDR_CUT), 0, 32'h00ab_cdef, "CUT read, upper bits 0");
     expect_okay(make_op(1'b1, ADDR_CTRL, 32'hffff_fffe), 0, 0, "CTRL write run=0 with other bits set");
     expect_okay(make_op(1'b0, ADDR_CTRL), 0, 32'h0, "CTRL reads other bits 0");
+
+    // Run and stop against the core model
+    $display("tb_config: run and stop handshake");
+    for (int round = 0; round < 6; round++) begin
+      cut_expected = 24'($urandom);
+      expect_okay(make_op(1'b1, ADDR_CUT, {8'($urandom), cut_expected}), 0, 0, "CUT write before a run");
+      start_run("run and stop");
+      check(run_core === 1'b1, "run_core is high when the run=1 write completes");
+      check(cut_core === cut_expected, "cut_core holds CUT once the run=1 write completes");
+      read_register(ADDR_STATUS, data);
+      check(data[0] == 1'b0, "STATUS.stopped is 0 after the start");
+      read_register(ADDR_CTRL, data);
+      check(data == 32'h1, "CTRL reads run=1");
+
+      // Refused while running
+      straw = $urandom % 1024;
+      expect_error(make_op(1'b1, wire_address(straw), ~wire_expected[straw]), "WIRE write while running");
+      road  = $urandom % 256;
+      slice = $urandom % 4;
+      expect_error(make_op(1'b1, road_address(road, slice), ~road_expected[slice][road]), "ROAD write while running");
+      expect_error(make_op(1'b1, ADDR_CUT, ~cut_expected), "CUT write while running");
+      expect_okay(make_op(1'b0, ADDR_CUT), 0, {8'd0, cut_expected}, "CUT unchanged by the refused write");
+      expect_okay(make_op(1'b0, wire_address(straw)), 2, wire_expected[straw], "WIRE read while running");
+      expect_okay(make_op(1'b0, road_address(road, slice)), 2, road_expected[slice][road], "ROAD read while running");
+      expect_okay(make_op(1'b1, ADDR_CTRL, 32'h1), 0, 0, "run=1 write while run is 1");
+      check(cut_core === cut_expected, "cut_core unchanged by a second run=1 write");
+      hclk_cycles($urandom % 30);
+
+      // Stop, with the core held busy on some rounds
+      if (round % 2 == 1)
+        stall_mask = 4'b1 << (round / 2);
+      op_queue.push_back(make_op(1'b1, ADDR_CTRL, 32'h0));
+      op_queue.push_back(make_op(1'b0, ADDR_CTRL));
+      op_queue.push_back(make_op(1'b1, wire_address(straw), 32'h5a5a_0000));
+      op_queue.push_back(make_op(1'b1, ADDR_CTRL, 32'h1));
+      op_queue.push_back(make_op(1'b0, ADDR_CTRL));
+      run_queue();
+      check(!result_queue[0].error && result_queue[0].waits == 0, "run=0 write completes at once");
+      check(result_queue[1].rdata == 32'h0, "run is 0 in the cycle after the run=0 write");
+      check(result_queue[2].error && result_queue[2].form_ok, "WIRE write before stopped is refused");
+      check(result_queue[3].error && result_queue[3].form_ok, "run=1 write before stopped is refused");
+      check(result_queue[4].rdata == 32'h0, "refused run=1 write leaves run at 0");
+      if (stall_mask != 4'd0) begin
+        hclk_cycles(100);
+        read_register(ADDR_STATUS, data);
+        check(data[0] == 1'b0, $sformatf("busy bit %0d alone keeps STATUS.stopped at 0", round / 2));
+        expect_error(make_op(1'b1, ADDR_CUT, 32'h1), "CUT write while the core drains");
+        check(run_core === 1'b0, "run_core falls while the core drains");
+        stall_mask = 4'd0;
+      end
+      wait_stopped(100);
+      check_geometry("after a run");
+      value = $urandom;
+      expect_okay(make_op(1'b1, wire_address(straw), value), 0, 0, "WIRE write once stopped");
+      wire_expected[straw] = value;
+    end
+    check(cut_core_checks > 0 && cut_core_errors == 0,
+          $sformatf("cut_core held its copy over %0d running core cycles", cut_core_checks));
+
+    // STATUS counts
+    $display("tb_config: dropped and skipped counts");
+    count_enable = 1'b1;
+    for (int count = 0; count < 100; count++) begin
+      hclk_cycles($urandom % 20);
+      read_register(ADDR_STATUS, data);
+      check(8'(dropped_count - int'(data[15:8])) < 8'd4 && 8'(skipped_count - int'(data[23:16])) < 8'd4,
+            $sformatf("counts while counting: %0d, %0d near %0d, %0d", data[15:8], data[23:16],
+                      dropped_count % 256, skipped_count % 256));
+    end
+    count_enable = 1'b0;
+    hclk_cycles(4);
+    read_register(ADDR_STATUS, data);
+    check(data[15:8] == 8'(dropped_count) && data[23:16] == 8'(skipped_count),
+          $sformatf("counts %0d, %0d, expected %0d, %0d", data[15:8], data[23:16], dropped_count % 256,
+                    skipped_count % 256));
+    check(dropped_count > 256, "dropped count wrapped");
+
+    // Core reset alone while stopped
+    $display("tb_config: core reset alone");
+    read_register(ADDR_STATUS, data);
+    check(data[0] == 1'b1 && data[15:8] != 8'd0, "stopped with counts before the core reset");
+    core_reset_delay = 17.0;
+    -> core_reset_request;
+    read_register(ADDR_STATUS, data);
+    check(data == 32'h2, $sformatf("STATUS in the first cycle of a core reset reads %h, 00000002 expected", data));
+    read_register(ADDR_STATUS, data);
+    check(data == 32'h2, $sformatf("STATUS during a core reset reads %h, 00000002 expected", data));
+    expect_error(make_op(1'b1, ADDR_CTRL, 32'h0), "run=0 write during a core reset");
+    expect_error(make_op(1'b1, ADDR_CTRL, 32'h1), "run=1 write during a core reset");
+    expect_error(make_op(1'b1, wire_address(9), 32'h9), "WIRE write during a core reset");
+    expect_error(make_op(1'b1, road_address(9, 1), 32'h9), "ROAD write during a core reset");
+    expect_error(make_op(1'b1, ADDR_CUT, 32'h9), "CUT write during a core reset");
+    expect_okay(make_op(1'b0, wire_address(9)), 2, wire_expected[9], "WIRE read during a core reset");
+    expect_okay(make_op(1'b0, ADDR_CTRL), 0, 32'h0, "CTRL unchanged by writes during a core reset");
+    expect_okay(make_op(1'b0, ADDR_CUT), 0, {8'd0, cut_expected}, "CUT unchanged by writes during a core reset");
+    release_core_reset();
+    hclk_cycles(1);
+    wait_stopped(20);
+    read_register(ADDR_STATUS, data);
+    check(data == 32'h1, $sformatf("STATUS after a core reset reads %h, 00000001 expected", data));
+    check_geometry("after a core reset");
+
+    // Core reset while a run=1 write waits
+    cut_expected = 24'($urandom);
+    expect_okay(make_op(1'b1, ADDR_CUT, {8'd0, cut_expected}), 0, 0, "CUT write");
+    core_reset_delay = 43.3;
+    -> core_reset_request;
+    single(make_op(1'b1, ADDR_CTRL, 32'h1), result);
+    check(!result.error && result.form_ok, "run=1 write that meets a core reset ends OKAY");
+    hclk_cycles(4);
+    check(run_core === 1'b0, "run_core is 0 during the core reset");
+    read_register(ADDR_CTRL, data);
+    check(data == 32'h1, "CTRL.run survives a core reset");
+    pulse_core_reset(8);
+    hclk_cycles(4);
+    check(run_core === 1'b1, "run_core restarts from CTRL.run after the core reset");
+    check(cut_core === cut_expected, "cut_core copied again when run_core rises after the core reset");
+
+    // Core reset in the middle of geometry reads while running
+    count_enable = 1'b1;
+    for (int count = 0; count < 24; count++) begin
+      straw = $urandom % 1024;
+      op_queue.push_back(make_op(1'b0, wire_address(straw)));
+    end
+    core_reset_delay = 211.1;
+    -> core_reset_request;
+    run_queue();
+    count_enable = 1'b0;
+    waits = 0;
+    foreach (result_queue[index])
+      if (result_queue[index].error || result_queue[index].waits != 2)
+        waits++;
+    check(waits == 0, "geometry reads unaffected by a core reset");
+    read_register(ADDR_STATUS, data);
+    check(data[15:8] == 8'd0 && data[23:16] == 8'd0 && data[1] == 1'b1, "counts read 0 during a core reset");
+    release_core_reset();
+    hclk_cycles(6);
+    read_register(ADDR_STATUS, data);
+    check(data[15:8] == 8'd0 && data[23:16] == 8'd0 && data[1:0] == 2'b00, "counts restart at 0 after a core reset");
+    expect_okay(make_op(1'b1, ADDR_CTRL, 32'h0), 0, 0, "stop after the core reset");
+    wait_stopped(100);
+    check_geometry("after core resets while running");
+
+    // hresetn while a run=1 write waits
+    $display("tb_config: hresetn alone");
+    cut_expected = 24'($urandom);
+    expect_okay(make_op(1'b1, ADDR_CUT, {8'd0, cut_expected}), 0, 0, "CUT write");
+    hsel   = 1'b1;
+    haddr  = ADDR_CTRL;
+    htrans = NONSEQ;
+    hwrite = 1'b1;
+    hsize  = 3'd2;
+    @(posedge hclk);
+    #1;
+    htrans = IDLE;
+    hsel   = 1'b0;
+    hwdata = 32'h1;
+    hclk_cycles(3);
+    check(!hreadyout && !hresp, "run=1 write waits");
+    check(run_core === 1'b1, "the core sees run before the wait ends");
+    #4.5;
+    assert_hresetn();
+    #0.1;
+    check(hreadyout && !hresp, "hresetn ends the waiting transfer at once");
+    check(reg_run === 1'b0 && reg_cut === 24'd0, "hresetn clears CTRL.run and CUT");
+    hclk_cycles(4);
+    @(posedge hclk);
+    #1;
+    release_hresetn();
+    read_register(ADDR_CUT, data);
+    check(data == 32'h0, "CUT reads 0 after hresetn");
+    wait_stopped(100);
+    check(run_core === 1'b0 && cut_core === cut_expected, "the core saw run fall and kept its CUT");
+
+    // hresetn while the core runs busy
+    start_run("start");
+    stall_mask = 4'b0100;
+    hclk_cycles(5);
+    #2.2;
+    assert_hresetn();
+    hclk_cycles(6);
+    check(run_core === 1'b0, "the core sees run fall after hresetn");
+    release_hresetn();
+    hclk_cycles(20);
+    read_register(ADDR_STATUS, data);
+    check(data[0] == 1'b0, "a busy core keeps stopped at 0 after hresetn");
+    stall_mask = 4'd0;
+    wait_stopped(100);
+
+    // hresetn just before the edge at which a macro takes a write
+    for (int round = 0; round < 8; round++) begin
+      straw = $urandom % 1024;
+      road  = $urandom % 256;
+      slice = $urandom % 4;
+      value = $urandom;
+      hsel   = 1'b1;
+      haddr  = round % 2 ? road_address(road, slice) : wire_address(straw);
+      htrans = NONSEQ;
+      hwrite = 1'b1;
+      hsize  = 3'd2;
+      @(posedge hclk);
+      #1;
+      htrans = IDLE;
+      hsel   = 1'b0;
+      hwdata = value;
+      #(18.0 + 0.2 * round);
+      assert_hresetn();
+      @(posedge hclk);
+      #1;
+      hwdata = $urandom;
+      if (round % 2)
+        road_expected[slice][road] = value;
+      else
+        wire_expected[straw] = value;
+      hclk_cycles(4);
+      release_hresetn();
+      check_geometry($sformatf("hresetn just before a write's macro edge, round %0d", round));
+      if (round % 2)
+        expect_okay(make_op(1'b0, road_address(road, slice)), 2, value, "read back of that write");
+      else
+        expect_okay(make_op(1'b0, wire_address(straw)), 2, value, "read back of that write");
+    end
+
+    // hresetn just before the edge that ends a write's address phase
+    for (int round = 0; round < 4; round++) begin
+      hclk_cycles(3);
+      straw = $urandom % 1024;
+      value = $urandom;
+      data  = wire_expected[straw];
+      hsel   = 1'b1;
+      haddr  = wire_address(straw);
+      htrans = NONSEQ;
+      hwrite = 1'b1;
+      hsize  = 3'd2;
+      #(17.5 + 0.5 * round);
+      assert_hresetn();
+      @(posedge hclk);
+      #1;
+      hwdata = value;
+      hclk_cycles(4);
+      release_hresetn();
+      @(negedge hclk);
+      #1;
+      check(wire_memory(straw) === data || wire_memory(straw) === value, "a write cut by hresetn lands whole or not");
+      wire_expected[straw] = wire_memory(straw);
+      check_geometry("hresetn in a write's address phase");
+    end
+
+    // hresetn in a geometry read and in an ERROR response
+    for (int round = 0; round < 4; round++) begin
+      hsel   = 1'b1;
+      haddr  = round < 2 ? wire_address(round * 300) : ADDR_STATUS;
+      htrans = NONSEQ;
+      hwrite = round >= 2;
+      hsize  = 3'd2;
+      @(posedge hclk);
+      #1;
+      htrans = IDLE;
+      hsel   = 1'b0;
+      hclk_cycles(round % 2);
+      #3.0;
+      assert_hresetn();
+      #0.1;
+      check(hreadyout && !hresp, "hresetn ends a read or an ERROR response");
+      hclk_cycles(4);
+      release_hresetn();
+      straw = round * 300;
+      expect_okay(make_op(1'b0, wire_address(straw)), 2, wire_expected[straw], "read after hresetn");
+      check_geometry("hresetn in a read or an ERROR");
+    end
+
+    // Both resets together
+    $display("tb_config: both resets");
+    start_run("start");
+    hclk_cycles(3);
+    #1.7;
+    core_rst_n = 1'b0;
+    #5.0;
+    assert_hresetn();
+    hclk_cycles(6);
+    release_core_reset();
+    @(posedge hclk);
+    #1;
+    release_hresetn();
+    read_register(ADDR_STATUS, data);
+    check(data[0] == 1'b0, "STATUS.stopped is 0 just after both resets");
+    read_register(ADDR_CTRL, data);
+    check(data == 32'h0, "CTRL.run is 0 after both resets");
+    wait_stopped(20);
+    check(run_core === 1'b0, "run_core is 0 after both resets");
+    check_geometry("after both resets");
 
     $display("tb_config: %0d passed, %0d failed", passed, failed);
     if (failed > 0)
