@@ -45,23 +45,1025 @@ module lrr_setup #(
   output logic                     core_busy
 );
 
-  assign rec_release    = 1'b0;
-  assign job_push       = 1'b0;
-  assign job_event      = '0;
-  assign job_road       = '0;
-  assign job_last       = 1'b0;
-  assign job_empty      = 1'b0;
-  assign job_reference  = '0;
-  assign table_read     = '0;
-  assign table_fill     = '0;
-  assign set_switch     = 1'b0;
-  assign set_next_valid = 1'b0;
-  assign set_next_index = '0;
-  assign start_y        = '0;
-  assign start_chi2     = '0;
-  assign set_usable     = 1'b0;
-  assign set_theta      = '0;
-  assign set_steps      = '0;
-  assign core_busy      = 1'b0;
+  // ---------------------------------------------------------------------------
+  // Operations of the multiplier bank
+
+  typedef enum logic [4:0] {
+    OP_NONE,
+    OP_ROAD_C0,
+    OP_ROAD_C1,
+    OP_ROAD_M,
+    OP_FULL_T,
+    OP_FULL_V,
+    OP_FULL_C0,
+    OP_FULL_Y0,
+    OP_FULL_TH0,
+    OP_FULL_TH1,
+    OP_FULL_D0,
+    OP_FULL_D1,
+    OP_DROP_G,
+    OP_DROP_ZU,
+    OP_DROP_H,
+    OP_DROP_TC,
+    OP_DROP_Y0,
+    OP_DROP_T,
+    OP_DROP_D0,
+    OP_DROP_D1
+  } operation_t;
+
+  // Program lengths in cycles, each including its pipeline tail
+  localparam logic [3:0] ROAD_LAST = 4'd9;
+  localparam logic [4:0] FULL_LAST = 5'd22;
+  localparam logic [4:0] DROP_LAST = 5'd17;
+
+  // First step of the start-state pass in each program
+  localparam logic [4:0] FULL_PASS = 5'd12;
+  localparam logic [4:0] DROP_PASS = 5'd7;
+
+  function automatic int entry_index(input int i, input int k);
+    int row;
+    int column;
+    row    = (i <= k) ? i : k;
+    column = (i <= k) ? k : i;
+    return 8 * row - row * (row - 1) / 2 + (column - row);
+  endfunction
+
+  function automatic int entry_row(input int e);
+    int row;
+    row = 0;
+    for (int i = 0; i < 8; i++) begin
+      if (e >= entry_index(i, i)) begin
+        row = i;
+      end
+    end
+    return row;
+  endfunction
+
+  function automatic int entry_column(input int e);
+    return e - entry_index(entry_row(e), entry_row(e)) + entry_row(e);
+  endfunction
+
+  // Road part: c0 and c1 rows around the M table
+  function automatic operation_t road_operation(input logic [3:0] step);
+    case (step)
+      4'd3:    return OP_ROAD_C0;
+      4'd4,
+      4'd5,
+      4'd6,
+      4'd7,
+      4'd8:    return OP_ROAD_M;
+      4'd9:    return OP_ROAD_C1;
+      default: return OP_NONE;
+    endcase
+  endfunction
+
+  // Full set: M u first, then T split around y0 and c0 so that the pass can start early
+  function automatic operation_t full_operation(input logic [4:0] step);
+    case (step)
+      5'd0, 5'd1, 5'd2, 5'd3,
+      5'd4, 5'd5, 5'd6, 5'd7:  return OP_FULL_V;
+      5'd8, 5'd9:              return OP_FULL_T;
+      5'd10:                   return OP_FULL_C0;
+      5'd11:                   return OP_FULL_Y0;
+      5'd12, 5'd13, 5'd14:     return OP_FULL_T;
+      5'd15:                   return OP_FULL_TH0;
+      5'd16:                   return OP_FULL_TH1;
+      5'd17:                   return OP_FULL_D0;
+      5'd18:                   return OP_FULL_D1;
+      default:                 return OP_NONE;
+    endcase
+  endfunction
+
+  function automatic logic [2:0] full_step_index(input logic [4:0] step);
+    case (step)
+      5'd9:    return 3'd1;
+      5'd12:   return 3'd2;
+      5'd13:   return 3'd3;
+      5'd14:   return 3'd4;
+      default: return (step < 5'd8) ? step[2:0] : 3'd0;
+    endcase
+  endfunction
+
+  // Drop-one set: G, then Z and U, then H, then everything that needs them
+  function automatic operation_t drop_operation(input logic [4:0] step);
+    case (step)
+      5'd0:    return OP_DROP_G;
+      5'd1:    return OP_DROP_ZU;
+      5'd2:    return OP_DROP_H;
+      5'd3:    return OP_DROP_TC;
+      5'd4:    return OP_DROP_Y0;
+      5'd5,
+      5'd6,
+      5'd7,
+      5'd8,
+      5'd9:    return OP_DROP_T;
+      5'd10:   return OP_DROP_D0;
+      5'd11:   return OP_DROP_D1;
+      default: return OP_NONE;
+    endcase
+  endfunction
+
+  function automatic logic [63:0] round_addend(input int shift);
+    return 64'd1 << (shift - 1);
+  endfunction
+
+  // Subtracting the rounded product from a source is one sum, because
+  // src - floor((x + 2^(s-1)) / 2^s) = floor((src 2^s - x - 2^(s-1) + 2^s - 1) / 2^s),
+  // and the multiplier forms -x - 2 from the inverted halves
+  function automatic logic [63:0] downdate_addend(input logic [63:0] source, input int shift);
+    return (source << shift) + (64'd1 << (shift - 1)) + 64'd1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Clock gates
+
+  logic work_enable;
+  logic work_clk;
+  logic read_clk;
+
+  lrr_clock_gate u_work_gate (
+    .clk         (clk),
+    .enable      (work_enable),
+    .test_enable (scan_en),
+    .gated_clk   (work_clk)
+  );
+
+  lrr_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (set_switch),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Record fields
+
+  logic signed [6:0]  road_z [8];
+  logic        [2:0]  road_w [8];
+  logic signed [9:0]  road_wz [8];
+  logic        [23:0] road_k;
+  logic        [1:0]  road_shift_code;
+  logic        [2:0]  road_fine_shift;
+  logic        [9:0]  radius [8];
+  logic        [15:0] position [8];
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      road_z[i]   = signed'(rec_road_word[10*i +: 7]);
+      road_w[i]   = rec_road_word[10*i+7 +: 3];
+      road_wz[i]  = 10'(road_z[i] * signed'({1'b0, road_w[i]}));
+      radius[i]   = rec_radius[10*i +: 10];
+      position[i] = rec_position[16*i +: 16];
+    end
+  end
+
+  // The scale 2^-E is split as 2^-(8 E_hi + 7) 2^(7 - E_lo); the fine part
+  // shifts the road operands, so a product is rounded at 2, 10, 18 or 26 bits
+  assign road_k          = rec_road_word[103:80];
+  assign road_shift_code = rec_road_word[108:107];
+  assign road_fine_shift = 3'd7 - rec_road_word[106:104];
+
+  logic [4:0] road_shift;
+  assign road_shift = {road_shift_code, 3'b010};
+
+  // ---------------------------------------------------------------------------
+  // Sequencer
+
+  logic       rec_taken;
+  logic       rec_is_empty;
+  logic       job_done;
+  logic       release_q;
+
+  logic       road_run;
+  logic [3:0] road_step;
+  logic       road_done;
+  logic       prep_run;
+  logic [1:0] prep_step;
+  logic       prep_done;
+  logic       full_run;
+  logic [4:0] full_step;
+  logic       full_started;
+  logic       drop_run;
+  logic       drop_wait;
+  logic [4:0] drop_step;
+  logic [2:0] drop_j;
+
+  logic       next_ready;
+  logic [3:0] next_index;
+  logic       next_usable;
+  logic       walking;
+  logic [3:0] walk_index;
+
+  logic       road_run_d;
+  logic [3:0] road_step_d;
+  logic       full_run_d;
+  logic [4:0] full_step_d;
+  logic       drop_run_d;
+  logic [4:0] drop_step_d;
+  logic [2:0] drop_j_d;
+
+  logic       take;
+  logic       road_start;
+  logic       prep_start;
+  logic       full_start;
+  logic       full_end;
+  logic       drop_end;
+  logic       drop_launch;
+  logic [2:0] drop_launch_j;
+  logic       switch_to_build;
+
+  logic [7:0] usable;
+  logic [7:0] recip_ready;
+
+  operation_t issue_op;
+  logic [2:0] issue_t;
+  operation_t issue_op_d;
+  logic [2:0] issue_t_d;
+
+  assign take        = rec_road_valid && !rec_taken && !release_q;
+  assign job_push    = rec_taken && !job_done && (rec_is_empty || prep_done) && job_ready;
+  assign road_start  = rec_taken && !rec_is_empty && !road_run && !road_done;
+  assign prep_start  = rec_taken && !rec_is_empty && rec_valid && !prep_run && !prep_done;
+  assign full_start  = rec_taken && !rec_is_empty && road_done && prep_done && job_done
+                       && !full_started && !full_run && !next_ready && !drop_run && !drop_wait;
+  assign full_end    = full_run && (full_step == FULL_LAST);
+  assign drop_end    = drop_run && (drop_step == DROP_LAST);
+
+  // Switch when every lane is done and the next set is built, or close the
+  // last set of a candidate at once so that its result is not held back
+  assign set_switch      = (&lane_done) && !merge_hold
+                           && (next_ready || (walking && walk_index == 4'd8));
+  assign switch_to_build = set_switch && next_ready && (next_index <= 4'd7);
+  assign drop_launch_j   = switch_to_build ? next_index[2:0] : drop_j;
+  assign drop_launch     = (switch_to_build || drop_wait) && recip_ready[drop_launch_j];
+
+  // Step the programs
+  always_comb begin
+    road_run_d  = road_run;
+    road_step_d = road_step;
+    if (road_start) begin
+      road_run_d  = 1'b1;
+      road_step_d = '0;
+    end else if (road_run) begin
+      road_run_d  = (road_step != ROAD_LAST);
+      road_step_d = road_step + 4'd1;
+    end
+
+    full_run_d  = full_run;
+    full_step_d = full_step;
+    if (full_start) begin
+      full_run_d  = 1'b1;
+      full_step_d = '0;
+    end else if (full_run) begin
+      full_run_d  = !full_end;
+      full_step_d = full_step + 5'd1;
+    end
+
+    drop_run_d  = drop_run;
+    drop_step_d = drop_step;
+    drop_j_d    = drop_j;
+    if (drop_launch) begin
+      drop_run_d  = 1'b1;
+      drop_step_d = '0;
+      drop_j_d    = drop_launch_j;
+    end else if (drop_run) begin
+      drop_run_d  = !drop_end;
+      drop_step_d = drop_step + 5'd1;
+    end
+
+    issue_op_d = OP_NONE;
+    issue_t_d  = '0;
+    if (road_run_d) begin
+      issue_op_d = road_operation(road_step_d);
+      issue_t_d  = 3'(road_step_d - 4'd4);
+    end else if (full_run_d) begin
+      issue_op_d = full_operation(full_step_d);
+      issue_t_d  = full_step_index(full_step_d);
+    end else if (drop_run_d) begin
+      issue_op_d = drop_operation(drop_step_d);
+      issue_t_d  = 3'(drop_step_d - 5'd5);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_taken    <= 1'b0;
+      rec_is_empty <= 1'b0;
+      job_done     <= 1'b0;
+      release_q    <= 1'b0;
+      road_run     <= 1'b0;
+      road_step    <= '0;
+      road_done    <= 1'b0;
+      prep_run     <= 1'b0;
+      prep_step    <= '0;
+      prep_done    <= 1'b0;
+      full_run     <= 1'b0;
+      full_step    <= '0;
+      full_started <= 1'b0;
+      drop_run     <= 1'b0;
+      drop_wait    <= 1'b0;
+      drop_step    <= '0;
+      drop_j       <= '0;
+      next_ready   <= 1'b0;
+      next_index   <= '0;
+      next_usable  <= 1'b0;
+      walking      <= 1'b0;
+      walk_index   <= '0;
+      issue_op     <= OP_NONE;
+      issue_t      <= '0;
+    end else begin
+      release_q <= 1'b0;
+
+      // Take a record, push its job, release an empty token at once
+      if (take) begin
+        rec_taken    <= 1'b1;
+        rec_is_empty <= rec_empty;
+        job_done     <= 1'b0;
+        road_done    <= 1'b0;
+        prep_done    <= 1'b0;
+        full_started <= 1'b0;
+      end
+      if (job_push) begin
+        job_done <= 1'b1;
+        if (rec_is_empty) begin
+          rec_taken <= 1'b0;
+          release_q <= 1'b1;
+        end
+      end
+
+      // Run the road part, the reference and the full set
+      road_run  <= road_run_d;
+      road_step <= road_step_d;
+      if (road_run && road_step == ROAD_LAST) begin
+        road_done <= 1'b1;
+      end
+      if (prep_start) begin
+        prep_run  <= 1'b1;
+        prep_step <= '0;
+      end else if (prep_run) begin
+        prep_step <= prep_step + 2'd1;
+        if (prep_step == 2'd2) begin
+          prep_run  <= 1'b0;
+          prep_done <= 1'b1;
+        end
+      end
+      full_run  <= full_run_d;
+      full_step <= full_step_d;
+      if (full_start) begin
+        full_started <= 1'b1;
+      end
+
+      // Build the drop-one sets one behind the walk
+      drop_run  <= drop_run_d;
+      drop_step <= drop_step_d;
+      drop_j    <= drop_j_d;
+      if (drop_launch) begin
+        drop_wait <= 1'b0;
+      end else if (switch_to_build) begin
+        drop_wait <= 1'b1;
+      end
+
+      // Hand over built sets
+      if (set_switch) begin
+        walking    <= next_ready;
+        walk_index <= next_index;
+        next_ready <= 1'b0;
+      end
+      if (full_end) begin
+        next_ready  <= 1'b1;
+        next_index  <= 4'd0;
+        next_usable <= 1'b1;
+      end
+      if (drop_end) begin
+        next_ready  <= 1'b1;
+        next_index  <= {1'b0, drop_j} + 4'd1;
+        next_usable <= usable[drop_j];
+        if (drop_j == 3'd7) begin
+          rec_taken <= 1'b0;
+          release_q <= 1'b1;
+        end
+      end
+
+      issue_op <= issue_op_d;
+      issue_t  <= issue_t_d;
+    end
+  end
+
+  assign rec_release = release_q;
+  assign work_enable = rec_road_valid || rec_taken || release_q || walking || next_ready
+                       || drop_run || drop_wait;
+  assign core_busy   = rec_taken || walking || next_ready || drop_run || drop_wait;
+
+  // ---------------------------------------------------------------------------
+  // Job
+
+  logic [15:0] reference;
+
+  assign job_event     = rec_event;
+  assign job_road      = rec_road;
+  assign job_last      = rec_last;
+  assign job_empty     = rec_is_empty;
+  assign job_reference = rec_is_empty ? 16'd0 : reference;
+
+  // ---------------------------------------------------------------------------
+  // Road sums and operands
+
+  logic        [5:0]  sum_w;
+  logic signed [12:0] sum_wz;
+  logic        [17:0] sum_wzz;
+  logic signed [20:0] road_a [8];
+  logic signed [14:0] road_b [8];
+  logic signed [29:0] alpha [8];
+  logic signed [23:0] beta [8];
+  logic signed [33:0] x_term [8];
+
+  always_ff @(posedge work_clk) begin
+    // Step 0 sums the road
+    if (road_run && road_step == 4'd0) begin
+      sum_w   <= sum_w_value(road_w);
+      sum_wz  <= sum_wz_value(road_wz);
+      sum_wzz <= sum_wzz_value(road_wz, road_z);
+    end
+
+    // Step 1 forms S2 - S1 z_i and S0 z_i - S1
+    if (road_run && road_step == 4'd1) begin
+      for (int i = 0; i < 8; i++) begin
+        road_a[i] <= 21'(signed'({3'b000, sum_wzz})) - 21'(sum_wz * road_z[i]);
+        road_b[i] <= 15'(signed'({1'b0, sum_w}) * road_z[i]) - 15'(sum_wz);
+      end
+    end
+
+    // Step 2 weights them and applies the fine shift
+    if (road_run && road_step == 4'd2) begin
+      for (int i = 0; i < 8; i++) begin
+        alpha[i] <= 30'(road_a[i] * signed'({1'b0, road_w[i]})) <<< road_fine_shift;
+        beta[i]  <= 24'(road_b[i] * signed'({1'b0, road_w[i]})) <<< road_fine_shift;
+      end
+    end
+  end
+
+  function automatic logic [5:0] sum_w_value(input logic [2:0] w [8]);
+    logic [5:0] total;
+    total = '0;
+    for (int i = 0; i < 8; i++) begin
+      total = total + 6'(w[i]);
+    end
+    return total;
+  endfunction
+
+  function automatic logic signed [12:0] sum_wz_value(input logic signed [9:0] wz [8]);
+    logic signed [12:0] total;
+    total = '0;
+    for (int i = 0; i < 8; i++) begin
+      total = total + 13'(wz[i]);
+    end
+    return total;
+  endfunction
+
+  function automatic logic [17:0] sum_wzz_value(input logic signed [9:0] wz [8],
+                                                input logic signed [6:0] z [8]);
+    logic signed [18:0] total;
+    total = '0;
+    for (int i = 0; i < 8; i++) begin
+      total = total + 19'(wz[i] * z[i]);
+    end
+    return total[17:0];
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Reference and all-plus coordinates
+
+  logic [15:0]        low_half [2];
+  logic [15:0]        high_half [2];
+  logic               live_half [2];
+  logic signed [17:0] coordinate [8];
+
+  always_ff @(posedge work_clk) begin
+    // Step 0 takes the extremes of each half of the live layers
+    if (prep_run && prep_step == 2'd0) begin
+      for (int h = 0; h < 2; h++) begin
+        low_half[h]  <= extreme(position, road_w, h, 1'b1);
+        high_half[h] <= extreme(position, road_w, h, 1'b0);
+        live_half[h] <= |{road_w[4*h], road_w[4*h+1], road_w[4*h+2], road_w[4*h+3]};
+      end
+    end
+
+    // Step 1 takes the middle of the span
+    if (prep_run && prep_step == 2'd1) begin
+      reference <= middle(low_half, high_half, live_half);
+    end
+
+    // Step 2 forms u_i = p_i + r_i - P
+    if (prep_run && prep_step == 2'd2) begin
+      for (int i = 0; i < 8; i++) begin
+        coordinate[i] <= 18'({2'b00, position[i]} + {8'd0, radius[i]}) - 18'({2'b00, reference});
+      end
+    end
+  end
+
+  function automatic logic [15:0] extreme(input logic [15:0] p [8], input logic [2:0] w [8],
+                                          input int half, input logic lowest);
+    logic [15:0] best;
+    best = lowest ? 16'hffff : 16'h0000;
+    for (int n = 0; n < 4; n++) begin
+      if (w[4*half+n] != 3'd0) begin
+        if (lowest ? (p[4*half+n] < best) : (p[4*half+n] > best)) begin
+          best = p[4*half+n];
+        end
+      end
+    end
+    return best;
+  endfunction
+
+  function automatic logic [15:0] middle(input logic [15:0] low [2], input logic [15:0] high [2],
+                                         input logic live [2]);
+    logic [15:0] least;
+    logic [15:0] most;
+    least = (low[0] < low[1]) ? low[0] : low[1];
+    most  = (high[0] > high[1]) ? high[0] : high[1];
+    return (live[0] || live[1]) ? 16'(({1'b0, least} + {1'b0, most}) >> 1) : 16'd0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Stored values of the candidate
+
+  logic signed [31:0] m_store [36];
+  logic signed [31:0] c_store [2][8];
+  logic signed [27:0] v_store [8];
+  logic signed [30:0] y0_full [8];
+  logic signed [34:0] c0_full;
+  logic signed [31:0] theta_full [2];
+  logic signed [31:0] steps_full [16];
+  logic signed [25:0] t_full [36];
+  logic        [28:0] recip [8];
+  logic signed [26:0] g_store [8];
+  logic signed [30:0] h_store [8];
+  logic signed [35:0] z_store [2];
+  logic signed [31:0] u_store;
+  logic        [21:0] radius_product [8];
+
+  // Next set
+  logic signed [25:0] fill [36];
+  logic signed [30:0] y0_next [8];
+  logic signed [34:0] c0_next;
+  logic signed [31:0] theta_next [2];
+  logic signed [31:0] steps_next [16];
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      usable[j] = (road_w[j] != 3'd0) && (m_store[entry_index(j, j)] >= 32'sd16777216);
+    end
+  end
+
+  // Broadcast values of the dropped hit
+  logic        [28:0] recip_j;
+  logic signed [27:0] v_j;
+  logic signed [31:0] c0_j;
+  logic signed [31:0] c1_j;
+
+  assign recip_j = recip[drop_j];
+  assign v_j     = v_store[drop_j];
+  assign c0_j    = c_store[0][drop_j];
+  assign c1_j    = c_store[1][drop_j];
+
+  // ---------------------------------------------------------------------------
+  // Multiplier bank
+
+  logic signed [35:0] operand_a [8];
+  logic signed [29:0] operand_b [8];
+  logic        [63:0] addend [8];
+  logic               negate [8];
+  logic        [63:0] product [8];
+
+  operation_t stage_op;
+  logic [2:0] stage_t;
+  operation_t sum_op;
+  logic [2:0] sum_t;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_op <= OP_NONE;
+      stage_t  <= '0;
+      sum_op   <= OP_NONE;
+      sum_t    <= '0;
+    end else begin
+      stage_op <= issue_op;
+      stage_t  <= issue_t;
+      sum_op   <= stage_op;
+      sum_t    <= stage_t;
+    end
+  end
+
+  for (genvar m = 0; m < 8; m++) begin : g_mult
+
+    // Select the operands of this multiplier
+    always_comb begin
+      operand_a[m] = '0;
+      operand_b[m] = '0;
+      addend[m]    = '0;
+      negate[m]    = 1'b0;
+      case (issue_op)
+        OP_ROAD_C0: begin
+          operand_a[m] = 36'(alpha[m]);
+          operand_b[m] = 30'(road_k);
+          addend[m]    = round_addend(int'(road_shift));
+        end
+        OP_ROAD_C1: begin
+          operand_a[m] = 36'(beta[m]);
+          operand_b[m] = 30'(road_k);
+          addend[m]    = round_addend(int'(road_shift));
+        end
+        OP_ROAD_M: begin
+          operand_a[m] = 36'(x_term[m]);
+          operand_b[m] = 30'(road_k);
+          negate[m]    = 1'b1;
+          addend[m]    = downdate_addend(64'd0, int'(road_shift));
+          for (int t = 0; t < 5; t++) begin
+            if (issue_t == 3'(t) && 8*t+m < 36 && entry_row(8*t+m) == entry_column(8*t+m)) begin
+              addend[m] = downdate_addend(64'(road_w[entry_row(8*t+m)]) << 28, int'(road_shift));
+            end
+          end
+        end
+        OP_FULL_T: begin
+          for (int t = 0; t < 5; t++) begin
+            if (issue_t == 3'(t) && 8*t+m < 36) begin
+              operand_a[m] = 36'(m_store[8*t+m]);
+            end
+          end
+          operand_b[m] = 30'(radius_product[m]);
+          addend[m]    = round_addend(28);
+        end
+        OP_FULL_V: begin
+          for (int t = 0; t < 8; t++) begin
+            if (issue_t == 3'(t)) begin
+              operand_a[m] = 36'(m_store[entry_index(t, m)]);
+            end
+          end
+          operand_b[m] = 30'(coordinate[m]);
+          addend[m]    = (m == 0) ? round_addend(20) : 64'd0;
+        end
+        OP_FULL_C0: begin
+          operand_a[m] = 36'(v_store[m]);
+          operand_b[m] = 30'(coordinate[m]);
+          addend[m]    = (m == 0) ? round_addend(8) : 64'd0;
+        end
+        OP_FULL_Y0: begin
+          operand_a[m] = 36'(v_store[m]);
+          operand_b[m] = 30'({radius[m], 1'b0});
+          addend[m]    = round_addend(8);
+        end
+        OP_FULL_TH0,
+        OP_FULL_TH1: begin
+          operand_a[m] = 36'(c_store[(issue_op == OP_FULL_TH1) ? 1 : 0][m]);
+          operand_b[m] = 30'(coordinate[m]);
+          addend[m]    = (m == 0) ? round_addend(20) : 64'd0;
+        end
+        OP_FULL_D0,
+        OP_FULL_D1: begin
+          operand_a[m] = 36'(c_store[(issue_op == OP_FULL_D1) ? 1 : 0][m]);
+          operand_b[m] = 30'({radius[m], 1'b0});
+          addend[m]    = round_addend(20);
+        end
+        OP_DROP_G: begin
+          for (int j = 0; j < 8; j++) begin
+            if (drop_j == 3'(j)) begin
+              operand_a[m] = 36'(m_store[entry_index(m, j)]);
+            end
+          end
+          operand_b[m] = 30'({radius[m], 1'b0});
+          addend[m]    = round_addend(16);
+        end
+        OP_DROP_ZU: begin
+          if (m == 0) begin
+            operand_a[m] = 36'(c0_j);
+          end else if (m == 1) begin
+            operand_a[m] = 36'(c1_j);
+          end else if (m == 2) begin
+            operand_a[m] = 36'(v_j);
+          end
+          operand_b[m] = 30'(recip_j);
+          addend[m]    = round_addend(24);
+        end
+        OP_DROP_H: begin
+          operand_a[m] = 36'(recip_j);
+          operand_b[m] = 30'(g_store[m]);
+          addend[m]    = round_addend(24);
+        end
+        OP_DROP_TC: begin
+          negate[m] = 1'b1;
+          if (m == 0) begin
+            operand_a[m] = z_store[0];
+            addend[m]    = downdate_addend(64'(theta_full[0]), 28);
+          end else if (m == 1) begin
+            operand_a[m] = z_store[1];
+            addend[m]    = downdate_addend(64'(theta_full[1]), 28);
+          end else if (m == 2) begin
+            operand_a[m] = 36'(u_store);
+            addend[m]    = downdate_addend(64'(c0_full), 16);
+          end
+          operand_b[m] = 30'(v_j);
+        end
+        OP_DROP_Y0: begin
+          operand_a[m] = 36'(h_store[m]);
+          operand_b[m] = 30'(v_j);
+          negate[m]    = 1'b1;
+          addend[m]    = downdate_addend(64'(y0_full[m]), 20);
+        end
+        OP_DROP_T: begin
+          for (int t = 0; t < 5; t++) begin
+            if (issue_t == 3'(t) && 8*t+m < 36) begin
+              operand_a[m] = 36'(h_store[entry_column(8*t+m)]);
+              operand_b[m] = 30'(g_store[entry_row(8*t+m)]);
+              addend[m]    = downdate_addend(64'(t_full[8*t+m]), 24);
+            end
+          end
+          negate[m] = 1'b1;
+        end
+        OP_DROP_D0,
+        OP_DROP_D1: begin
+          operand_a[m] = z_store[(issue_op == OP_DROP_D1) ? 1 : 0];
+          operand_b[m] = 30'(g_store[m]);
+          negate[m]    = 1'b1;
+          addend[m]    = downdate_addend(64'(steps_full[2*m + ((issue_op == OP_DROP_D1) ? 1 : 0)]), 32);
+        end
+        default: begin
+        end
+      endcase
+    end
+
+    lrr_multiplier u_multiplier (
+      .clk    (work_clk),
+      .a      (operand_a[m]),
+      .b      (operand_b[m]),
+      .addend (addend[m]),
+      .negate (negate[m]),
+      .result (product[m])
+    );
+
+  end
+
+  // Form the road M operands and 4 r_i r_k one cycle ahead of their issue
+  logic [2:0] full_next_t;
+  assign full_next_t = full_step_index(full_step + 5'd1);
+
+  always_ff @(posedge work_clk) begin
+    for (int m = 0; m < 8; m++) begin
+      for (int t = 0; t < 5; t++) begin
+        if (8*t+m < 36) begin
+          if (road_run && road_step == 4'(t + 3)) begin
+            x_term[m] <= 34'(alpha[entry_row(8*t+m)] * signed'({1'b0, road_w[entry_column(8*t+m)]}))
+                       + 34'(beta[entry_row(8*t+m)] * road_wz[entry_column(8*t+m)]);
+          end
+          if (full_run && full_next_t == 3'(t)) begin
+            radius_product[m] <= {20'(radius[entry_row(8*t+m)]) * 20'(radius[entry_column(8*t+m)]), 2'b00};
+          end
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Results of the multipliers and of the sum unit
+
+  logic [51:0] product_q [8];
+  logic [51:0] product_sum;
+
+  // Take bits 2, 10, 18 or 26 up of a road product
+  function automatic logic [31:0] road_slice(input logic [55:0] value, input logic [1:0] code);
+    case (code)
+      2'd0:    return value[31:0];
+      2'd1:    return value[39:8];
+      2'd2:    return value[47:16];
+      default: return value[55:24];
+    endcase
+  endfunction
+
+  always_comb begin
+    product_sum = '0;
+    for (int m = 0; m < 8; m++) begin
+      product_sum = product_sum + product_q[m];
+    end
+  end
+
+  always_ff @(posedge work_clk) begin
+    for (int m = 0; m < 8; m++) begin
+      product_q[m] <= product[m][51:0];
+    end
+
+    for (int m = 0; m < 8; m++) begin
+      case (stage_op)
+        OP_ROAD_C0: c_store[0][m] <= road_slice(product[m][57:2], road_shift_code);
+        OP_ROAD_C1: c_store[1][m] <= road_slice(product[m][57:2], road_shift_code);
+        OP_ROAD_M: begin
+          if (8*int'(stage_t)+m < 36) begin
+            m_store[8*int'(stage_t)+m] <= road_slice(product[m][57:2], road_shift_code);
+          end
+        end
+        OP_FULL_T: begin
+          if (8*int'(stage_t)+m < 36) begin
+            fill[8*int'(stage_t)+m]   <= product[m][53:28];
+            t_full[8*int'(stage_t)+m] <= product[m][53:28];
+          end
+        end
+        OP_FULL_Y0: begin
+          y0_full[m] <= product[m][38:8];
+          y0_next[m] <= product[m][38:8];
+        end
+        OP_FULL_D0: begin
+          steps_full[2*m] <= product[m][51:20];
+          steps_next[2*m] <= product[m][51:20];
+        end
+        OP_FULL_D1: begin
+          steps_full[2*m+1] <= product[m][51:20];
+          steps_next[2*m+1] <= product[m][51:20];
+        end
+        OP_DROP_G: g_store[m] <= product[m][42:16];
+        OP_DROP_ZU: begin
+          if (m == 0) begin
+            z_store[0] <= product[m][59:24];
+          end else if (m == 1) begin
+            z_store[1] <= product[m][59:24];
+          end else if (m == 2) begin
+            u_store <= product[m][55:24];
+          end
+        end
+        OP_DROP_H: h_store[m] <= product[m][54:24];
+        OP_DROP_TC: begin
+          if (m == 0) begin
+            theta_next[0] <= product[m][59:28];
+          end else if (m == 1) begin
+            theta_next[1] <= product[m][59:28];
+          end else if (m == 2) begin
+            c0_next <= product[m][50:16];
+          end
+        end
+        OP_DROP_Y0: y0_next[m] <= (drop_j == 3'(m)) ? 31'd0 : product[m][50:20];
+        OP_DROP_T: begin
+          if (8*int'(stage_t)+m < 36) begin
+            if (entry_row(8*int'(stage_t)+m) == int'(drop_j)
+                || entry_column(8*int'(stage_t)+m) == int'(drop_j)) begin
+              fill[8*int'(stage_t)+m] <= '0;
+            end else begin
+              fill[8*int'(stage_t)+m] <= product[m][49:24];
+            end
+          end
+        end
+        OP_DROP_D0: steps_next[2*m]   <= (drop_j == 3'(m)) ? 32'd0 : product[m][63:32];
+        OP_DROP_D1: steps_next[2*m+1] <= (drop_j == 3'(m)) ? 32'd0 : product[m][63:32];
+        default: begin
+        end
+      endcase
+    end
+
+    case (sum_op)
+      OP_FULL_V:   v_store[sum_t] <= product_sum[47:20];
+      OP_FULL_C0: begin
+        c0_full <= product_sum[42:8];
+        c0_next <= product_sum[42:8];
+      end
+      OP_FULL_TH0: begin
+        theta_full[0] <= product_sum[51:20];
+        theta_next[0] <= product_sum[51:20];
+      end
+      OP_FULL_TH1: begin
+        theta_full[1] <= product_sum[51:20];
+        theta_next[1] <= product_sum[51:20];
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reciprocals
+
+  logic        divide_run;
+  logic [3:0]  divide_index;
+  logic        divide_start;
+  logic        divide_done;
+  logic [28:0] divide_quotient;
+  logic [30:0] divide_divisor;
+
+  assign divide_start   = road_done && !divide_run && !divide_index[3] && usable[divide_index[2:0]];
+
+  always_comb begin
+    divide_divisor = '0;
+    for (int j = 0; j < 8; j++) begin
+      if (divide_index[2:0] == 3'(j)) begin
+        divide_divisor = m_store[entry_index(j, j)][30:0];
+      end
+    end
+  end
+
+  lrr_divider u_divider (
+    .clk      (work_clk),
+    .rst_n    (rst_n),
+    .start    (divide_start),
+    .divisor  (divide_divisor),
+    .done     (divide_done),
+    .quotient (divide_quotient)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divide_run   <= 1'b0;
+      divide_index <= '0;
+      recip_ready  <= '0;
+    end else begin
+      if (road_start) begin
+        divide_index <= '0;
+        recip_ready  <= '0;
+      end else if (divide_start) begin
+        divide_run <= 1'b1;
+      end else if (divide_run && divide_done) begin
+        divide_run                        <= 1'b0;
+        recip_ready[divide_index[2:0]]    <= 1'b1;
+        divide_index                      <= divide_index + 4'd1;
+      end else if (road_done && !divide_run && !divide_index[3]) begin
+        recip_ready[divide_index[2:0]] <= 1'b1;
+        divide_index                   <= divide_index + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge work_clk) begin
+    if (divide_run && divide_done) begin
+      recip[divide_index[2:0]] <= divide_quotient;
+    end else if (road_done && !divide_run && !divide_index[3] && !usable[divide_index[2:0]]) begin
+      recip[divide_index[2:0]] <= '0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Start states
+
+  logic       pass_valid;
+  logic [2:0] pass_column;
+  logic [3:0] pass_set;
+  logic [8*31-1:0] y0_packed;
+  logic [36*26-1:0] fill_packed;
+
+  always_comb begin
+    pass_valid  = 1'b0;
+    pass_column = '0;
+    pass_set    = 4'd0;
+    if (full_run && full_step >= FULL_PASS && full_step < FULL_PASS + 5'd8) begin
+      pass_valid  = 1'b1;
+      pass_column = 3'(full_step - FULL_PASS);
+    end
+    if (drop_run) begin
+      pass_set = {1'b0, drop_j} + 4'd1;
+      if (drop_step >= DROP_PASS && drop_step < DROP_PASS + 5'd8) begin
+        pass_valid  = 1'b1;
+        pass_column = 3'(drop_step - DROP_PASS);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      y0_packed[i*31 +: 31] = y0_next[i];
+    end
+    for (int e = 0; e < 36; e++) begin
+      fill_packed[e*26 +: 26] = fill[e];
+    end
+  end
+
+  lrr_setup_start #(
+    .LANES (LANES)
+  ) u_start (
+    .clk         (work_clk),
+    .step_valid  (pass_valid),
+    .step_column (pass_column),
+    .set_index   (pass_set),
+    .table_fill  (fill_packed),
+    .y0          (y0_packed),
+    .c0          (c0_next),
+    .start_y     (start_y[LANES*8*31-1:8*31]),
+    .start_chi2  (start_chi2[LANES*35-1:35])
+  );
+
+  // ---------------------------------------------------------------------------
+  // Read bank and set outputs
+
+  always_ff @(posedge read_clk) begin
+    table_read <= fill_packed;
+  end
+
+  assign table_fill        = fill_packed;
+  assign start_y[8*31-1:0] = y0_packed;
+  assign start_chi2[34:0]  = c0_next;
+  assign set_next_valid    = next_ready;
+  assign set_next_index    = next_index;
+  assign set_usable        = next_usable;
+
+  always_comb begin
+    for (int n = 0; n < 2; n++) begin
+      set_theta[n*32 +: 32] = theta_next[n];
+    end
+    for (int n = 0; n < 16; n++) begin
+      set_steps[n*32 +: 32] = steps_next[n];
+    end
+  end
 
 endmodule

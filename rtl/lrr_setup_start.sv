@@ -1,0 +1,147 @@
+// Lane start states
+
+module lrr_setup_start #(
+  parameter int LANES = 4
+) (
+  input  logic                       clk,
+  input  logic                       step_valid,
+  input  logic [2:0]                 step_column,
+  input  logic [3:0]                 set_index,
+  input  logic [36*26-1:0]           table_fill,
+  input  logic [8*31-1:0]            y0,
+  input  logic [34:0]                c0,
+  output logic [(LANES-1)*8*31-1:0]  start_y,
+  output logic [(LANES-1)*35-1:0]    start_chi2
+);
+
+  localparam int OTHERS = LANES - 1;
+
+  // Return the first pattern of a lane as a hit mask
+  function automatic logic [7:0] first_pattern(input int lane, input int set);
+    int first;
+    logic [7:0] gray;
+    logic [7:0] hits;
+    first = (set == 0) ? (lane * 256) / LANES : (lane * 128) / LANES;
+    gray  = 8'(first ^ (first >> 1));
+    hits  = '0;
+    for (int n = 0; n < 8; n++) begin
+      if (set == 0) begin
+        hits[n] = gray[n];
+      end else if (n < 7) begin
+        hits[(n < set - 1) ? n : n + 1] = gray[n];
+      end
+    end
+    return hits;
+  endfunction
+
+  function automatic int entry_index(input int i, input int k);
+    int row;
+    int column;
+    row    = (i <= k) ? i : k;
+    column = (i <= k) ? k : i;
+    return 8 * row - row * (row - 1) / 2 + (column - row);
+  endfunction
+
+  logic [7:0]        mask [OTHERS];
+  logic [25:0]       column [8];
+  logic [25:0]       column_q [8];
+  logic              valid_p2;
+  logic              valid_p3;
+  logic              valid_p4;
+  logic [2:0]        column_p2;
+  logic [2:0]        column_p3;
+  logic              first_p2;
+  logic              first_p3;
+  logic              first_p4;
+  logic signed [31:0] dot [OTHERS];
+  logic signed [31:0] dot_q [OTHERS];
+  logic signed [34:0] term_q [OTHERS];
+  logic signed [30:0] y_q [OTHERS][8];
+  logic signed [34:0] chi2_q [OTHERS];
+  logic signed [30:0] y0_k;
+
+  // Look up the first pattern of every lane but lane 0 for this set
+  always_comb begin
+    for (int lane = 1; lane < LANES; lane++) begin
+      mask[lane-1] = '0;
+      for (int set = 0; set < 9; set++) begin
+        if (int'(set_index) == set) begin
+          mask[lane-1] = first_pattern(lane, set);
+        end
+      end
+    end
+  end
+
+  // Select column k of the fill bank
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      column[i] = '0;
+      for (int k = 0; k < 8; k++) begin
+        if (int'(step_column) == k) begin
+          column[i] = table_fill[entry_index(i, k)*26 +: 26];
+        end
+      end
+    end
+  end
+
+  // Sum the masked column of each lane
+  always_comb begin
+    for (int lane = 0; lane < OTHERS; lane++) begin
+      dot[lane] = '0;
+      for (int i = 0; i < 8; i++) begin
+        if (mask[lane][i]) begin
+          dot[lane] = dot[lane] + 32'(signed'(column_q[i]));
+        end
+      end
+    end
+  end
+
+  assign y0_k = signed'(y0[column_p3*31 +: 31]);
+
+  always_ff @(posedge clk) begin
+    // Stage 1 registers the column
+    if (step_valid) begin
+      column_q <= column;
+    end
+    valid_p2  <= step_valid;
+    column_p2 <= step_column;
+    first_p2  <= (step_column == 3'd0);
+
+    // Stage 2 registers the masked sums
+    if (valid_p2) begin
+      dot_q <= dot;
+    end
+    valid_p3  <= valid_p2;
+    column_p3 <= column_p2;
+    first_p3  <= first_p2;
+
+    // Stage 3 writes y_k and the chi-square term x_k (y0_k + y_k), with y_k
+    // taken unwrapped so that the chi-square wraps only at its own width
+    if (valid_p3) begin
+      for (int lane = 0; lane < OTHERS; lane++) begin
+        y_q[lane][column_p3] <= 31'(35'(y0_k) - 35'(dot_q[lane]));
+        term_q[lane] <= mask[lane][column_p3] ? (35'(y0_k) * 35'sd2 - 35'(dot_q[lane])) : '0;
+      end
+    end
+    valid_p4 <= valid_p3;
+    first_p4 <= first_p3;
+
+    // Stage 4 accumulates the chi-square from c0
+    if (valid_p4) begin
+      for (int lane = 0; lane < OTHERS; lane++) begin
+        chi2_q[lane] <= (first_p4 ? signed'(c0) : chi2_q[lane]) - term_q[lane];
+      end
+    end
+  end
+
+  // Pack the outputs
+  always_comb begin
+    for (int lane = 0; lane < OTHERS; lane++) begin
+      start_chi2[lane*35 +: 35] = chi2_q[lane];
+      for (int i = 0; i < 8; i++) begin
+        start_y[(lane*8+i)*31 +: 31] = y_q[lane][i];
+      end
+    end
+  end
+
+endmodule
