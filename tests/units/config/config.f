@@ -5,5 +5,4 @@ rtl/lrr_sram_512x32.sv
 rtl/lrr_sram_256x32.sv
 rtl/lrr_ahb_slave.sv
 rtl/lrr_config.sv
-tests/units/config/cell_models.sv
 tests/units/config/tb_config.sv

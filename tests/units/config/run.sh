@@ -6,17 +6,18 @@ cd "$(dirname "$0")/../../.."
 seed=${1:-1}
 out=build/config
 macros=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
-models="$macros/sky130_sram_2kbyte_1rw1r_32x512_8.v $macros/sky130_sram_1kbyte_1rw1r_32x256_8.v"
+cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+models="-DFUNCTIONAL -DUNIT_DELAY= $cells/primitives.v $cells/sky130_fd_sc_hd.v
+  $macros/sky130_sram_2kbyte_1rw1r_32x512_8.v $macros/sky130_sram_1kbyte_1rw1r_32x256_8.v"
 mkdir -p $out
 
 echo "config: lint"
-verilator --lint-only -Wall --timing --top-module lrr_ahb_slave tests/units/config/lint.vlt \
+verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module lrr_ahb_slave tests/units/config/lint.vlt \
   rtl/lrr_ahb_slave.sv rtl/lrr_sync.sv
-verilator --lint-only -Wall --timing --top-module lrr_config tests/units/config/lint.vlt \
-  rtl/lrr_config.sv rtl/lrr_sync.sv rtl/lrr_reset_sync.sv rtl/lrr_clock_gate.sv tests/units/config/cell_models.sv
+verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module lrr_config tests/units/config/lint.vlt \
+  rtl/lrr_config.sv rtl/lrr_sync.sv rtl/lrr_reset_sync.sv rtl/lrr_clock_gate.sv $models
 for wrapper in lrr_sram_512x32 lrr_sram_256x32 lrr_clock_gate lrr_sync lrr_reset_sync; do
-  verilator --lint-only -Wall --timing --top-module $wrapper tests/units/config/lint.vlt \
-    rtl/$wrapper.sv $models tests/units/config/cell_models.sv
+  verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module $wrapper tests/units/config/lint.vlt rtl/$wrapper.sv $models
 done
 
 echo "config: simulator, seed $seed"
