@@ -303,8 +303,8 @@ Registers
 ---------
 
 The AHB-Lite slave accepts 32-bit transfers (hsize = 2) only, with aligned addresses. A transfer
-with another size, an address outside the table below, or a write to a read-only register gets an
-ERROR response and changes nothing. IDLE and BUSY transfers get OKAY with no wait state.
+with another size, an unaligned address, an address outside the table below, or a write to a
+read-only register gets an ERROR response and changes nothing. IDLE and BUSY transfers get OKAY with no wait state.
 
 .. list-table::
    :header-rows: 1
@@ -337,6 +337,11 @@ ERROR response and changes nothing. IDLE and BUSY transfers get OKAY with no wai
      - CUT
      - RW
      - bits 23:0 chi-square cut, in res_chi2 units; other bits read 0
+
+The hclk domain sees the core's reset state through a synchronizer, so STATUS bit 1 and the rules
+that depend on it follow a core reset one hclk edge after it asserts and three after it releases.
+Because STATUS.stopped reads 0 for two hclk cycles after hresetn, a WIRE, ROAD or CUT write or a
+run = 1 write in those cycles gets ERROR; reads and a write of run = 0 succeed.
 
 STATUS.stopped is 1 when the core sees CTRL.run as 0 and holds no candidate, record, set or result.
 It is 0 while the core is in reset and for two hclk cycles after hresetn. STATUS.dropped and
