@@ -2,7 +2,10 @@
 
 package lrr_model_pkg;
 
-  typedef logic signed [127:0] wide_t;
+  // Every product and sum below is formed from stored values, whose widths
+  // bound it below 2^63 for any input (the largest is Z v_j, under 2^62), so
+  // 64 bits compute each quantity exactly, wrapped inputs included.
+  typedef logic signed [63:0] wide_t;
 
   typedef struct {
     logic signed [25:0] t [36];
@@ -48,8 +51,8 @@ package lrr_model_pkg;
 
   function automatic wide_t wrap_signed(input wide_t x, input int width);
     wide_t shifted;
-    shifted = x <<< (128 - width);
-    return shifted >>> (128 - width);
+    shifted = x <<< ($bits(wide_t) - width);
+    return shifted >>> ($bits(wide_t) - width);
   endfunction
 
   function automatic wide_t wrap_unsigned(input wide_t x, input int width);
@@ -356,15 +359,19 @@ package lrr_model_pkg;
     return (lane + 1) * lrr_set_size(set_index) / lanes - 1;
   endfunction
 
+  // Sum the table in its stored order, off-diagonal entries twice.
   function automatic logic signed [34:0] lrr_closed_chi2(input lrr_table_t tab, input logic [7:0] x);
     wide_t sum;
+    int index;
     sum = wide_t'(tab.c0);
-    for (int k = 0; k < 8; k++) begin
-      if (x[k]) begin
-        sum -= 2 * wide_t'(tab.y0[k]);
-        for (int i = 0; i < 8; i++)
-          if (x[i])
-            sum += wide_t'(tab.t[lrr_table_index(i, k)]);
+    index = 0;
+    for (int i = 0; i < 8; i++) begin
+      if (x[i])
+        sum -= 2 * wide_t'(tab.y0[i]);
+      for (int k = i; k < 8; k++) begin
+        if (x[i] && x[k])
+          sum += ((i == k) ? 1 : 2) * wide_t'(tab.t[index]);
+        index++;
       end
     end
     return 35'(wrap_signed(sum, 35));
@@ -372,14 +379,22 @@ package lrr_model_pkg;
 
   function automatic void lrr_closed_y(input lrr_table_t tab, input logic [7:0] x,
                                        output logic signed [30:0] y [8]);
-    wide_t sum;
+    wide_t sum [8];
+    int index;
+    for (int i = 0; i < 8; i++)
+      sum[i] = wide_t'(tab.y0[i]);
+    index = 0;
     for (int i = 0; i < 8; i++) begin
-      sum = wide_t'(tab.y0[i]);
-      for (int k = 0; k < 8; k++)
+      for (int k = i; k < 8; k++) begin
         if (x[k])
-          sum -= wide_t'(tab.t[lrr_table_index(i, k)]);
-      y[i] = 31'(wrap_signed(sum, 31));
+          sum[i] -= wide_t'(tab.t[index]);
+        if (x[i] && k != i)
+          sum[k] -= wide_t'(tab.t[index]);
+        index++;
+      end
     end
+    for (int i = 0; i < 8; i++)
+      y[i] = 31'(wrap_signed(sum[i], 31));
   endfunction
 
   function automatic void lrr_start_state(input lrr_table_t tab, input int set_index,
