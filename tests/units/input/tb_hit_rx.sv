@@ -229,9 +229,10 @@ module tb_hit_rx;
     end
   end
 
-  // Check hit_ready against the reference in every cycle
+  // Check hit_ready against the reference in every cycle, off the whole nanoseconds at which
+  // the bench moves the reset
   always @(posedge clk) begin
-    #3;
+    #3.5;
     if (rst_n) begin
       logic expect_ready;
       expect_ready = !first_cycle && !model_closed[model_write];
