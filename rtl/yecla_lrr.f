@@ -7,6 +7,9 @@ rtl/lrr_event_buffers.sv
 rtl/lrr_hit_rx.sv
 rtl/lrr_cand_in.sv
 rtl/lrr_fetch.sv
+rtl/lrr_multiplier.sv
+rtl/lrr_divider.sv
+rtl/lrr_setup_start.sv
 rtl/lrr_setup.sv
 rtl/lrr_lane.sv
 rtl/lrr_merge.sv
