@@ -1,0 +1,44 @@
+# Yecla-LRR power grid
+
+source [file dirname [info script]]/setup.tcl
+load_design 2_pins
+set block [ord::get_db_block]
+
+# supply connections
+add_global_connection -net VDD -pin_pattern {^VPWR$} -power
+add_global_connection -net VDD -pin_pattern {^VPB$}
+add_global_connection -net VDD -pin_pattern {^vccd1$}
+add_global_connection -net VSS -pin_pattern {^VGND$} -ground
+add_global_connection -net VSS -pin_pattern {^VNB$}
+add_global_connection -net VSS -pin_pattern {^vssd1$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+# The met4 straps stop at the macro halos; met5 runs over everything and is the block's supply pin.
+define_pdn_grid -name core -voltage_domains CORE -pins met5
+add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
+add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
+add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch 27.2 -offset 13.6
+add_pdn_connect -grid core -layers {met1 met4}
+add_pdn_connect -grid core -layers {met4 met5}
+
+# macro grid
+# The met5 straps drop vias onto each macro's vccd1 and vssd1 stripes on met4.
+define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo {2 2 2 2} -grid_over_boundary
+add_pdn_connect -grid sram -layers {met4 met5}
+
+pdngen
+
+# check the supplies
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set kind [[$iterm getMTerm] getSigType]
+        if {$kind ni {POWER GROUND}} continue
+        if {[$iterm getNet] eq "NULL"} { error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected" }
+    }
+}
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+save_design 3_pdn
