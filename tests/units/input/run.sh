@@ -1,0 +1,62 @@
+#!/bin/bash
+# Input and fetch unit benches
+
+cd "$(dirname "$0")/../../.."
+seed=${SEED:-1}
+benches=${*:-event_buffers hit_rx cand_in fetch}
+out=build/input/tests
+mkdir -p $out
+
+macros=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog
+cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+models="-DFUNCTIONAL -DUNIT_DELAY= -v $cells/primitives.v -v $cells/sky130_fd_sc_hd.v
+  $macros/sky130_sram_2kbyte_1rw1r_32x512_8.v $macros/sky130_sram_1kbyte_1rw1r_32x256_8.v"
+passed=0
+failed=0
+
+# Report a run from its log; the macro models log every access, so those lines are left out
+check() {
+  grep -v "Reading\|Writing\|warning" $2 | grep "bench:\|ERROR" | tail -4
+  if grep -q "bench: PASS" $2; then
+    passed=$((passed + 1))
+  else
+    echo "$1: FAIL, see $2"
+    failed=$((failed + 1))
+  fi
+}
+
+# Lint the units and the top
+echo "input: lint"
+for unit in lrr_event_buffers lrr_hit_rx lrr_cand_in lrr_fetch yecla_lrr; do
+  if verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module $unit tests/units/input/lint.vlt \
+      $models -f rtl/yecla_lrr.f > $out/lint_$unit.log 2>&1; then
+    passed=$((passed + 1))
+  else
+    grep "%" $out/lint_$unit.log | head -10
+    echo "input: lint of $unit failed"
+    failed=$((failed + 1))
+  fi
+done
+
+for bench in $benches; do
+  echo "input: $bench in Verilator, seed $seed"
+  if verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 2 --timescale 1ns/1ps \
+      --top-module tb_$bench -Mdir $out/$bench.obj -o tb $models -f tests/units/input/$bench.f \
+      > $out/$bench.build.log 2>&1; then
+    $out/$bench.obj/tb +verilator+seed+$seed > $out/$bench.verilator.log 2>&1
+    check $bench $out/$bench.verilator.log
+  else
+    echo "$bench: Verilator build failed, see $out/$bench.build.log"
+    failed=$((failed + 1))
+  fi
+
+  # Run the simulator through the command that tools/ gives, called as: COMMAND FILELIST TOP SEED
+  if [ -n "$SIM_RUN" ]; then
+    echo "input: $bench in the simulator, seed $seed"
+    $SIM_RUN "$models -f tests/units/input/$bench.f" tb_$bench $seed > $out/$bench.sim.log 2>&1
+    check $bench $out/$bench.sim.log
+  fi
+done
+
+echo "input: $passed passed, $failed failed"
+[ $failed -eq 0 ]
