@@ -1,0 +1,45 @@
+# Yecla-LRR synthesis with gatesyn
+
+set top $::env(SYNTH_TOP)
+set out $::env(SYNTH_OUT)
+set threads $::env(SYNTH_THREADS)
+file mkdir $out
+
+# libraries, slow cells first for the time unit
+set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+read_liberty $cells/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+foreach view $::env(SYNTH_MACRO_LIBS) { read_liberty $view }
+foreach view $::env(TECH_LEFS) { read_lef $view }
+foreach view $::env(SYNTH_MACRO_LEFS) { read_lef -library $view }
+
+# barred cells
+set_dont_use [concat $::env(DONT_USE_CELLS) $::env(SYNTH_DONT_USE)]
+
+# design rules
+set_thread_count $threads
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# sources, from the file list
+set sources {}
+set list [open $::env(SYNTH_FILES)]
+foreach line [split [read $list] "\n"] {
+    set line [string trim [regsub {//.*|#.*} $line ""]]
+    if {$line ne ""} { lappend sources $line }
+}
+close $list
+read_rtl -top $top {*}$sources
+
+# constraints
+link_design $top
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+synthesize -stages $out/stages
+write_netlist $out/$top.v
+
+# reports
+report_cell_usage > $out/cell_usage.rpt
+report_design_area > $out/area.rpt
+report_checks -path_count 20 > $out/timing.rpt
+report_wns > $out/wns.rpt
