@@ -1,0 +1,173 @@
+# Yecla-LRR build
+
+SHELL := /bin/bash
+TOP := yecla_lrr
+
+# Results of placement depend on the thread count, so it stays fixed.
+THREADS := 8
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export FLOW_DIR := build/flow
+export FLOW_VIEWS := $(FLOW_DIR)/views
+export FLOW_NETLIST := $(FLOW_DIR)/synth/$(TOP).v
+export FLOW_SDC := constraints/func.sdc
+STAMPS := $(FLOW_DIR)/stamps
+LOGS := $(FLOW_DIR)/logs
+
+RTL_LIST := rtl/$(TOP).f
+RTL_FILES = $(shell sed -e 's://.*::' $(RTL_LIST) 2>/dev/null)
+
+# kit views
+PLATFORM := $(FLOW_HOME)/platforms/sky130hd
+SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TECH_LEFS := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
+SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+MACRO_LIBS := $(foreach sram,$(SRAMS),$(FLOW_VIEWS)/$(sram).lib)
+MACRO_LEFS := $(foreach sram,$(SRAMS),$(FLOW_VIEWS)/$(sram).lef)
+
+# cells left out
+export DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+# Enable flip-flops become sedfxtp under scan, which costs twice the delay of a plain scan flip-flop and a mux.
+SYNTH_DONT_USE := sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
+
+# log patterns that stop the flow
+SDC_UNMATCHED := STA-036[0-9]|does nothing: one of its lists is empty
+UNCONSTRAINED := unconstrained endpoint
+
+.PHONY: all views synth floorplan place report picture early equiv check-floorplan check-floorplan-bad \
+	check-design-list signoff-design ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: report picture
+
+include tools/tools.mk
+
+# Write a content stamp. Its date moves only when the hash of the listed files changes, so a stage is redone
+# when the content of its inputs changes and not when they are merely touched.
+define stamp
+$(STAMPS)/$(1).hash: $(3) FORCE
+	@mkdir -p $(STAMPS)
+	@{ echo "threads $(THREADS)"; sha256sum $(2) $(3); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Run one layout stage, keep its log and time, and stop on a constraint that matches nothing.
+define layout
+	@mkdir -p $(LOGS)
+	@echo "layout: $(1)"
+	@start=$$(date +%s); \
+	$(LAYOUT) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt
+	@if grep -E '$(SDC_UNMATCHED)' $(LOGS)/$(1).log; then echo "$(1): a constraint matches nothing"; exit 1; fi
+endef
+
+# SRAM views
+$(eval $(call stamp,views,flow/sram_views.py))
+$(FLOW_VIEWS)/views.ok: $(STAMPS)/views.hash
+	@python3 flow/sram_views.py $(FLOW_VIEWS)
+	@touch $@
+
+views: $(FLOW_VIEWS)/views.ok
+
+# synthesis, in tools/tools.mk
+$(eval $(call stamp,synth,$(SYNTH_INPUTS),$(FLOW_VIEWS)/views.ok))
+synth: $(FLOW_NETLIST)
+
+# layout stages
+FLOW_COMMON := flow/setup.tcl $(FLOW_SDC)
+
+$(eval $(call stamp,floorplan,$(FLOW_COMMON) flow/floorplan.tcl,$(FLOW_NETLIST) $(FLOW_VIEWS)/views.ok))
+$(FLOW_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.hash
+	$(call layout,floorplan)
+	@sed -n '/^Die derivation/,/^  die /p' $(LOGS)/floorplan.log
+
+$(eval $(call stamp,pins,$(FLOW_COMMON) flow/pins.tcl,$(FLOW_DIR)/1_floorplan.odb))
+$(FLOW_DIR)/2_pins.odb: $(STAMPS)/pins.hash
+	$(call layout,pins)
+
+$(eval $(call stamp,pdn,$(FLOW_COMMON) flow/pdn.tcl,$(FLOW_DIR)/2_pins.odb))
+$(FLOW_DIR)/3_pdn.odb: $(STAMPS)/pdn.hash
+	$(call layout,pdn)
+
+$(eval $(call stamp,scan_swap,$(FLOW_COMMON) flow/scan_swap.tcl,$(FLOW_DIR)/3_pdn.odb))
+$(FLOW_DIR)/4_scan.odb: $(STAMPS)/scan_swap.hash
+	$(call layout,scan_swap)
+	@grep "^scan swap" $(LOGS)/scan_swap.log
+
+$(eval $(call stamp,place,$(FLOW_COMMON) flow/place.tcl,$(FLOW_DIR)/4_scan.odb))
+$(FLOW_DIR)/5_global.odb: $(STAMPS)/place.hash
+	$(call layout,place)
+
+$(eval $(call stamp,scan_stitch,$(FLOW_COMMON) flow/scan_stitch.tcl,$(FLOW_DIR)/5_global.odb))
+$(FLOW_DIR)/6_place.odb: $(STAMPS)/scan_stitch.hash
+	$(call layout,scan_stitch)
+	@grep "^scan stitch" $(LOGS)/scan_stitch.log
+
+$(FLOW_DIR)/6_place.def $(FLOW_DIR)/6_place.v: $(FLOW_DIR)/6_place.odb
+
+floorplan: $(FLOW_DIR)/3_pdn.odb
+place: $(FLOW_DIR)/6_place.odb
+
+# placed timing, failing on an unconstrained endpoint
+$(eval $(call stamp,report,$(FLOW_COMMON) flow/report.tcl,$(FLOW_DIR)/6_place.odb))
+$(FLOW_DIR)/reports/placed_summary.txt: $(STAMPS)/report.hash
+	$(call layout,report)
+	@if grep -i '$(UNCONSTRAINED)' -A20 $(LOGS)/report.log; then echo "report: unconstrained endpoints"; exit 1; fi
+	@cat $@
+
+report: $(FLOW_DIR)/reports/placed_summary.txt
+
+# picture of the placed layout, drawn by OpenROAD from the DEF
+$(eval $(call stamp,picture,flow/picture.tcl,$(FLOW_DIR)/6_place.def))
+$(FLOW_DIR)/reports/placed.png: $(STAMPS)/picture.hash
+	@mkdir -p $(FLOW_DIR)/reports
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/6_place.def PICTURE=$@ \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+	@echo "picture: $@"
+
+picture: $(FLOW_DIR)/reports/placed.png
+
+# constraints and taps on the placed layout
+EARLY_INPUTS := signoff/$(TOP).toml signoff/$(TOP).limits.toml design.json constraints/func.sdc constraints/shift.sdc
+$(eval $(call stamp,early,$(EARLY_INPUTS),$(FLOW_DIR)/6_place.def))
+$(FLOW_DIR)/early.ok: $(STAMPS)/early.hash
+	@rm -f $@
+	@echo "sign-off, early: constraints and taps on the placed DEF"
+	@signoff run signoff/$(TOP).toml -j $(THREADS) --early $(FLOW_DIR)/6_place.def --out $(FLOW_DIR)/early > $(LOGS)/early.log 2>&1; \
+	    status=$$?; tail -3 $(LOGS)/early.log; exit $$status
+	@touch $@
+
+early: $(FLOW_DIR)/early.ok
+
+# equivalence, in tools/tools.mk
+$(eval $(call stamp,equiv,$(EQUIV_INPUTS),$(FLOW_DIR)/6_place.v $(FLOW_NETLIST)))
+equiv: $(FLOW_DIR)/equiv.ok
+
+# floorplan check, and the same check seen to fail on a bad floorplan
+FLOORPLAN_CHECK = checks/floorplan_check.py
+check-floorplan: $(FLOW_DIR)/6_place.def
+	@python3 $(FLOORPLAN_CHECK) --def $(FLOW_DIR)/6_place.def --flow flow
+
+check-floorplan-bad:
+	@mkdir -p $(LOGS)
+	@echo "floorplan check on tests/cases/bad_floorplan.def, which must fail"
+	@if python3 $(FLOORPLAN_CHECK) --def tests/cases/bad_floorplan.def --flow flow > $(LOGS)/bad_floorplan.log 2>&1; then \
+	    cat $(LOGS)/bad_floorplan.log; echo "floorplan check passed a bad floorplan"; exit 1; fi
+	@grep FAIL $(LOGS)/bad_floorplan.log
+	@echo "floorplan check failed the bad floorplan, as it must"
+
+# design and bench, isolated from other sign-off runs
+check-design-list:
+	@python3 checks/design_files.py
+
+signoff-design: check-design-list
+	@signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench --out $(FLOW_DIR)/signoff-design
+
+ci: signoff-design report picture equiv early check-floorplan check-floorplan-bad
+	@echo "ci: all steps passed"
+
+clean:
+	rm -rf $(FLOW_DIR)
+
+FORCE:
