@@ -139,8 +139,9 @@ module lrr_fetch (
     end
   end
 
+  // Follow the input register while idle, so that the hand-over enables only a few flip-flops
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (!active) begin
       engine_slot   <= claim_slot;
       engine_buffer <= take_buffer;
       engine_hits   <= take_hits;
@@ -310,14 +311,8 @@ module lrr_fetch (
     end
   end
 
-  // Fill record words; an empty token clears them
+  // Fill record words
   always_ff @(posedge clk) begin
-    if (take && take_empty) begin
-      slot_road_word[claim_slot] <= '0;
-      slot_radius[claim_slot]    <= '0;
-      slot_position[claim_slot]  <= '0;
-    end
-
     if (capture_road) begin
       slot_road_word[engine_slot] <= {road_face[3], road_face[2], road_face[1], road_face[0]};
     end
@@ -338,9 +333,10 @@ module lrr_fetch (
   assign rec_event      = slot_event[present_slot];
   assign rec_road       = slot_road[present_slot];
   assign rec_last       = slot_last[present_slot];
-  assign rec_road_word  = slot_road_word[present_slot];
-  assign rec_radius     = slot_radius[present_slot];
-  assign rec_position   = slot_position[present_slot];
+  // An empty token presents zero words, whatever its slot held before
+  assign rec_road_word  = rec_empty ? '0 : slot_road_word[present_slot];
+  assign rec_radius     = rec_empty ? '0 : slot_radius[present_slot];
+  assign rec_position   = rec_empty ? '0 : slot_position[present_slot];
 
   // Report claims and the buffer still being read
   assign record_free = !slot_valid[claim_slot];
