@@ -304,7 +304,7 @@ module lrr_fetch (
       if (active && (step == 5'(LAST_STEP))) begin
         slot_full_ready[engine_slot] <= 1'b1;
       end
-      if (rec_release) begin
+      if (rec_release && slot_valid[present_slot]) begin
         present_slot             <= !present_slot;
         slot_valid[present_slot] <= 1'b0;
       end
