@@ -427,15 +427,23 @@ in the first hclk cycle after hresetn rises is taken. The synchronized copy of h
 the SRAM selects is released together with hresetn, so that transfer reaches the macros.
 
 A core reset withdraws cand_ready, hit_ready and res_valid asynchronously, without a transfer, so
-that no port takes a beat into logic in reset. The neighbours on the candidate, hit and result
-streams are expected to share core_rst_n.
+that no port takes a beat into logic in reset. A neighbour that is not reset with the core must
+therefore sample them only in its own clock domain's timing, as for any reset of another domain.
+
+Every core reset, power-up included, makes the hit receiver discard the hit stream up to and
+including the first beat with hit_last, because the block cannot tell whether the hit source was in
+the middle of an event. A source that starts from reset together with the core therefore begins
+with one event without hits (a hit_empty beat), and the candidate stream with the matching
+cand_empty beat. That cand_empty beat is then older than the first closed buffer and is dropped
+(STATUS.dropped counts it). After a core reset alone, in mid-traffic, both streams simply go on.
+
+A candidate or hit beat in the first core_clk cycle after the core leaves reset is not taken,
+because cand_ready and hit_ready rise only once the synchronized reset has been released and, for
+cand_ready, the run copy is 1.
 
 A geometry write whose data phase is cut by hresetn may leave its own word undefined. Every other
 word survives. Results of candidates taken in the three core_clk cycles around an hresetn that
-clears CUT may use either CUT value. A candidate or hit beat in the
-first core_clk cycle after the core leaves reset is not accepted, because cand_ready and hit_ready
-rise only once the synchronized reset has been released and, for cand_ready, the run copy is 1 and a
-buffer is closed.
+clears CUT may use either CUT value.
 
 Scan
 ----
