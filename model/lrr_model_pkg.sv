@@ -70,26 +70,15 @@ package lrr_model_pkg;
   // ---------------------------------------------------------------------------
   // Road word fields
 
-  function automatic wide_t road_z(input logic [127:0] road_word, input int i);
-    wide_t field;
-    field = road_word[10 * i +: 7];
-    return wrap_signed(field, 7);
-  endfunction
-
-  function automatic wide_t road_w(input logic [127:0] road_word, input int i);
-    wide_t field;
-    field = road_word[10 * i + 7 +: 3];
-    return field;
-  endfunction
-
-  function automatic wide_t road_k(input logic [127:0] road_word);
-    wide_t field;
-    field = road_word[103:80];
-    return field;
-  endfunction
-
-  function automatic int road_e(input logic [127:0] road_word);
-    return int'(road_word[108:104]);
+  // Only bits 108:0 of the road word carry fields.
+  function automatic void unpack_road(input logic [108:0] fields, output wide_t z [8],
+                                      output wide_t w [8], output wide_t k, output int e);
+    for (int i = 0; i < 8; i++) begin
+      z[i] = wrap_signed({57'd0, fields[10 * i +: 7]}, 7);
+      w[i] = {61'd0, fields[10 * i + 7 +: 3]};
+    end
+    k = {40'd0, fields[103:80]};
+    e = int'(fields[108:104]);
   endfunction
 
   function automatic logic [127:0] lrr_make_road(input int z [8], input int w [8]);
@@ -98,7 +87,6 @@ package lrr_model_pkg;
     longint s1;
     longint s2;
     longint det;
-    longint scale;
     int exponent;
 
     // pack layers
@@ -109,9 +97,9 @@ package lrr_model_pkg;
     for (int i = 0; i < 8; i++) begin
       road_word[10 * i +: 7] = z[i][6:0];
       road_word[10 * i + 7 +: 3] = w[i][2:0];
-      s0 += w[i];
-      s1 += w[i] * z[i];
-      s2 += w[i] * z[i] * z[i];
+      s0 += longint'(w[i]);
+      s1 += longint'(w[i] * z[i]);
+      s2 += longint'(w[i] * z[i] * z[i]);
     end
 
     // normalize 1/det to a 24-bit mantissa, rounded to nearest
@@ -121,8 +109,7 @@ package lrr_model_pkg;
     exponent = 0;
     while ((longint'(1) << exponent) < det)
       exponent++;
-    scale = ((longint'(1) << (exponent + 24)) + det) / (2 * det);
-    road_word[103:80] = scale[23:0];
+    road_word[103:80] = 24'(((longint'(1) << (exponent + 24)) + det) / (2 * det));
     road_word[108:104] = exponent[4:0];
     return road_word;
   endfunction
@@ -152,7 +139,7 @@ package lrr_model_pkg;
     if (!any_live)
       return 16'd0;
     sum = {1'b0, low} + {1'b0, high};
-    return sum[16:1];
+    return 16'(sum >> 1);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -173,13 +160,10 @@ package lrr_model_pkg;
     int e;
 
     // unpack inputs
-    k = road_k(road_word);
-    e = road_e(road_word);
+    unpack_road(road_word[108:0], z, state.w, k, e);
     for (int i = 0; i < 8; i++) begin
-      z[i] = road_z(road_word, i);
-      state.w[i] = road_w(road_word, i);
-      state.r[i] = wide_t'(radii[10 * i +: 10]);
-      p[i] = wide_t'(positions[16 * i +: 16]);
+      state.r[i] = {54'd0, radii[10 * i +: 10]};
+      p[i] = {48'd0, positions[16 * i +: 16]};
     end
 
     // sums of the road
@@ -436,7 +420,10 @@ package lrr_model_pkg;
                                         input int lane, input int lanes,
                                         output logic signed [34:0] best_chi2,
                                         output logic [7:0] best_signs);
+    // Lint does not see the inout use of y in lrr_flip.
+    /* verilator lint_off UNUSEDSIGNAL */
     logic signed [30:0] y [8];
+    /* verilator lint_on UNUSEDSIGNAL */
     logic signed [34:0] chi2;
     logic [7:0] x;
     int first;
@@ -528,7 +515,7 @@ package lrr_model_pkg;
     result.pass = (scaled <= wide_t'(cut));
     if (scaled < 0)
       result.chi2 = '0;
-    else if (scaled > 24'hFF_FFFF)
+    else if (scaled > wide_t'(24'hFF_FFFF))
       result.chi2 = '1;
     else
       result.chi2 = 24'(scaled);
@@ -560,8 +547,11 @@ package lrr_model_pkg;
   // ---------------------------------------------------------------------------
   // Valid inputs
 
+  // The reserved bits 127:109 of the road word are unused.
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic bit lrr_candidate_valid(input logic [127:0] road_word,
                                              input logic [127:0] positions);
+  /* verilator lint_on UNUSEDSIGNAL */
     wide_t z [8];
     wide_t w [8];
     wide_t s0;
@@ -577,6 +567,7 @@ package lrr_model_pkg;
     bit spread;
 
     // live layers at two different z
+    unpack_road(road_word[108:0], z, w, k, e);
     spread = 0;
     s0 = 0;
     s1 = 0;
@@ -584,8 +575,6 @@ package lrr_model_pkg;
     low = 65535;
     high = 0;
     for (int i = 0; i < 8; i++) begin
-      z[i] = road_z(road_word, i);
-      w[i] = road_w(road_word, i);
       s0 += w[i];
       s1 += w[i] * z[i];
       s2 += w[i] * z[i] * z[i];
@@ -593,7 +582,7 @@ package lrr_model_pkg;
         for (int j = 0; j < i; j++)
           if (w[j] > 0 && z[j] != z[i])
             spread = 1;
-        p = wide_t'(positions[16 * i +: 16]);
+        p = {48'd0, positions[16 * i +: 16]};
         if (p < low)
           low = p;
         if (p > high)
@@ -607,13 +596,11 @@ package lrr_model_pkg;
     if (high - low > 14336)
       return 0;
 
-    // covariance scale within a relative 2^-22 of 1/det
-    k = road_k(road_word);
-    e = road_e(road_word);
+    // covariance scale within a relative 2^-24 of 1/det
     det = s0 * s2 - s1 * s1;
-    if (k * det - (wide_t'(1) <<< (e + 23)) > (wide_t'(1) <<< (e + 1)))
+    if (2 * (k * det - (wide_t'(1) <<< (e + 23))) > (wide_t'(1) <<< e))
       return 0;
-    if ((wide_t'(1) <<< (e + 23)) - k * det > (wide_t'(1) <<< (e + 1)))
+    if (2 * ((wide_t'(1) <<< (e + 23)) - k * det) > (wide_t'(1) <<< e))
       return 0;
 
     // hit weights below 8, checked on the rounded value so that it fits s32
