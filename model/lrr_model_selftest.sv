@@ -614,10 +614,11 @@ module lrr_model_selftest;
              worst_offset_error, worst_slope_error);
     for (int check = 0; check < 6; check++)
       $display("[selftest] %s: %0d errors", CHECK_NAMES[check], check_errors[check]);
-    if (errors == 0)
-      $display("SELFTEST PASS");
-    else
-      $display("SELFTEST FAIL (%0d errors)", errors);
+
+    // exit non-zero on a failure
+    if (errors != 0)
+      $fatal(1, "SELFTEST FAIL (%0d errors)", errors);
+    $display("SELFTEST PASS");
     $finish;
   end
 
