@@ -417,7 +417,7 @@ package lrr_model_pkg;
     x[hit] = ~x[hit];
   endfunction
 
-  function automatic int lrr_lowest_set_bit(input int value);
+  function automatic int lowest_set_bit(input int value);
     for (int n = 0; n < 31; n++)
       if (value[n])
         return n;
@@ -444,7 +444,7 @@ package lrr_model_pkg;
     best_chi2 = chi2;
     best_signs = x;
     for (int g = first + 1; g <= last; g++) begin
-      lrr_flip(tab, lrr_gray_hit(set_index, lrr_lowest_set_bit(g)), x, y, chi2);
+      lrr_flip(tab, lrr_gray_hit(set_index, lowest_set_bit(g)), x, y, chi2);
       if (chi2 < best_chi2) begin
         best_chi2 = chi2;
         best_signs = x;
