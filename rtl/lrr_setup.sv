@@ -71,14 +71,24 @@ module lrr_setup #(
     OP_DROP_D1
   } operation_t;
 
-  // Program lengths in cycles, each including its pipeline tail
-  localparam logic [3:0] ROAD_LAST = 4'd9;
-  localparam logic [4:0] FULL_LAST = 5'd22;
-  localparam logic [4:0] DROP_LAST = 5'd17;
+  // Last steps of the programs; the road part ends with its last issue, since
+  // the full set reads the late rows of M only after they are written, and the
+  // other two include their pipeline tails
+  localparam logic [3:0] ROAD_LAST = 4'd12;
+  localparam logic [4:0] FULL_LAST = 5'd23;
+  localparam logic [4:0] DROP_LAST = 5'd20;
 
   // First step of the start-state pass in each program
-  localparam logic [4:0] FULL_PASS = 5'd12;
-  localparam logic [4:0] DROP_PASS = 5'd7;
+  localparam logic [4:0] FULL_PASS = 5'd13;
+  localparam logic [4:0] DROP_PASS = 5'd10;
+
+  // Rounding positions of the multipliers; codes 0 to 3 are the road's
+  localparam logic [3:0] SHIFT_8  = 4'd4;
+  localparam logic [3:0] SHIFT_16 = 4'd5;
+  localparam logic [3:0] SHIFT_20 = 4'd6;
+  localparam logic [3:0] SHIFT_24 = 4'd7;
+  localparam logic [3:0] SHIFT_28 = 4'd8;
+  localparam logic [3:0] SHIFT_32 = 4'd9;
 
   function automatic int entry_index(input int i, input int k);
     int row;
@@ -106,13 +116,13 @@ module lrr_setup #(
   // Road part: c0 and c1 rows around the M table
   function automatic operation_t road_operation(input logic [3:0] step);
     case (step)
-      4'd3:    return OP_ROAD_C0;
-      4'd4,
-      4'd5,
-      4'd6,
-      4'd7,
-      4'd8:    return OP_ROAD_M;
-      4'd9:    return OP_ROAD_C1;
+      4'd6:    return OP_ROAD_C0;
+      4'd7:    return OP_ROAD_C1;
+      4'd8,
+      4'd9,
+      4'd10,
+      4'd11,
+      4'd12:   return OP_ROAD_M;
       default: return OP_NONE;
     endcase
   endfunction
@@ -122,10 +132,10 @@ module lrr_setup #(
     case (step)
       5'd0, 5'd1, 5'd2, 5'd3,
       5'd4, 5'd5, 5'd6, 5'd7:  return OP_FULL_V;
-      5'd8, 5'd9:              return OP_FULL_T;
-      5'd10:                   return OP_FULL_C0;
+      5'd8, 5'd9, 5'd10:       return OP_FULL_T;
       5'd11:                   return OP_FULL_Y0;
-      5'd12, 5'd13, 5'd14:     return OP_FULL_T;
+      5'd12:                   return OP_FULL_C0;
+      5'd13, 5'd14:            return OP_FULL_T;
       5'd15:                   return OP_FULL_TH0;
       5'd16:                   return OP_FULL_TH1;
       5'd17:                   return OP_FULL_D0;
@@ -137,7 +147,7 @@ module lrr_setup #(
   function automatic logic [2:0] full_step_index(input logic [4:0] step);
     case (step)
       5'd9:    return 3'd1;
-      5'd12:   return 3'd2;
+      5'd10:   return 3'd2;
       5'd13:   return 3'd3;
       5'd14:   return 3'd4;
       default: return (step < 5'd8) ? step[2:0] : 3'd0;
@@ -149,29 +159,18 @@ module lrr_setup #(
     case (step)
       5'd0:    return OP_DROP_G;
       5'd1:    return OP_DROP_ZU;
-      5'd2:    return OP_DROP_H;
-      5'd3:    return OP_DROP_TC;
-      5'd4:    return OP_DROP_Y0;
-      5'd5,
-      5'd6,
+      5'd3:    return OP_DROP_H;
+      5'd4:    return OP_DROP_TC;
+      5'd5:    return OP_DROP_D0;
+      5'd6:    return OP_DROP_Y0;
       5'd7,
       5'd8,
-      5'd9:    return OP_DROP_T;
-      5'd10:   return OP_DROP_D0;
-      5'd11:   return OP_DROP_D1;
+      5'd9,
+      5'd10,
+      5'd11:   return OP_DROP_T;
+      5'd12:   return OP_DROP_D1;
       default: return OP_NONE;
     endcase
-  endfunction
-
-  function automatic logic [63:0] round_addend(input int shift);
-    return 64'd1 << (shift - 1);
-  endfunction
-
-  // Subtracting the rounded product from a source is one sum, because
-  // src - floor((x + 2^(s-1)) / 2^s) = floor((src 2^s - x - 2^(s-1) + 2^s - 1) / 2^s),
-  // and the multiplier forms -x - 2 from the inverted halves
-  function automatic logic [63:0] downdate_addend(input logic [63:0] source, input int shift);
-    return (source << shift) + (64'd1 << (shift - 1)) + 64'd1;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -203,7 +202,7 @@ module lrr_setup #(
   logic signed [9:0]  road_wz [8];
   logic        [23:0] road_k;
   logic        [1:0]  road_shift_code;
-  logic        [2:0]  road_fine_shift;
+  logic        [3:0]  road_fine_shift;
   logic        [9:0]  radius [8];
   logic        [15:0] position [8];
 
@@ -217,14 +216,11 @@ module lrr_setup #(
     end
   end
 
-  // The scale 2^-E is split as 2^-(8 E_hi + 7) 2^(7 - E_lo); the fine part
-  // shifts the road operands, so a product is rounded at 2, 10, 18 or 26 bits
+  // The scale 2^-E is split as 2^-(8 E_hi + 8) 2^(8 - E_lo); the fine part
+  // shifts the road operands, so a product is rounded at 3, 11, 19 or 27 bits
   assign road_k          = rec_road_word[103:80];
   assign road_shift_code = rec_road_word[108:107];
-  assign road_fine_shift = 3'd7 - rec_road_word[106:104];
-
-  logic [4:0] road_shift;
-  assign road_shift = {road_shift_code, 3'b010};
+  assign road_fine_shift = 4'd8 - {1'b0, rec_road_word[106:104]};
 
   // ---------------------------------------------------------------------------
   // Sequencer
@@ -266,6 +262,7 @@ module lrr_setup #(
   logic       road_start;
   logic       prep_start;
   logic       full_start;
+  logic       road_end;
   logic       full_end;
   logic       drop_end;
   logic       drop_launch;
@@ -282,10 +279,11 @@ module lrr_setup #(
 
   assign take        = rec_road_valid && !rec_taken && !release_q;
   assign job_push    = rec_taken && !job_done && (rec_is_empty || prep_done) && job_ready;
-  assign road_start  = rec_taken && !rec_is_empty && !road_run && !road_done;
+  assign road_start  = take && !rec_empty;
   assign prep_start  = rec_taken && !rec_is_empty && rec_valid && !prep_run && !prep_done;
-  assign full_start  = rec_taken && !rec_is_empty && road_done && prep_done && job_done
+  assign full_start  = rec_taken && !rec_is_empty && (road_done || road_end) && prep_done && job_done
                        && !full_started && !full_run && !next_ready && !drop_run && !drop_wait;
+  assign road_end    = road_run && (road_step == ROAD_LAST);
   assign full_end    = full_run && (full_step == FULL_LAST);
   assign drop_end    = drop_run && (drop_step == DROP_LAST);
 
@@ -335,13 +333,13 @@ module lrr_setup #(
     issue_t_d  = '0;
     if (road_run_d) begin
       issue_op_d = road_operation(road_step_d);
-      issue_t_d  = 3'(road_step_d - 4'd4);
+      issue_t_d  = 3'(road_step_d - 4'd8);
     end else if (full_run_d) begin
       issue_op_d = full_operation(full_step_d);
       issue_t_d  = full_step_index(full_step_d);
     end else if (drop_run_d) begin
       issue_op_d = drop_operation(drop_step_d);
-      issue_t_d  = 3'(drop_step_d - 5'd5);
+      issue_t_d  = 3'(drop_step_d - 5'd7);
     end
   end
 
@@ -402,7 +400,7 @@ module lrr_setup #(
         prep_step <= '0;
       end else if (prep_run) begin
         prep_step <= prep_step + 2'd1;
-        if (prep_step == 2'd2) begin
+        if (prep_step == 2'd3) begin
           prep_run  <= 1'b0;
           prep_done <= 1'b1;
         end
@@ -473,31 +471,60 @@ module lrr_setup #(
   logic        [17:0] sum_wzz;
   logic signed [20:0] road_a [8];
   logic signed [14:0] road_b [8];
-  logic signed [29:0] alpha [8];
-  logic signed [23:0] beta [8];
-  logic signed [33:0] x_term [8];
+  logic signed [28:0] road_a_shifted [8];
+  logic signed [22:0] road_b_shifted [8];
+  logic signed [30:0] alpha [8];
+  logic signed [24:0] beta [8];
+  logic signed [31:0] x_term [8];
+  logic        [2:0]  x_weight [8];
+  logic signed [6:0]  z_q [8];
+  logic        [2:0]  weight_q [8];
+  logic signed [9:0]  weight_z_q [8];
+  logic        [14:0] weight_zz_q [8];
 
   always_ff @(posedge work_clk) begin
-    // Step 0 sums the road
+    // Step 0 registers the layers with their weights
     if (road_run && road_step == 4'd0) begin
-      sum_w   <= sum_w_value(road_w);
-      sum_wz  <= sum_wz_value(road_wz);
-      sum_wzz <= sum_wzz_value(road_wz, road_z);
-    end
-
-    // Step 1 forms S2 - S1 z_i and S0 z_i - S1
-    if (road_run && road_step == 4'd1) begin
       for (int i = 0; i < 8; i++) begin
-        road_a[i] <= 21'(signed'({3'b000, sum_wzz})) - 21'(sum_wz * road_z[i]);
-        road_b[i] <= 15'(signed'({1'b0, sum_w}) * road_z[i]) - 15'(sum_wz);
+        z_q[i]        <= road_z[i];
+        weight_q[i]   <= road_w[i];
+        weight_z_q[i] <= road_wz[i];
       end
     end
 
-    // Step 2 weights them and applies the fine shift
-    if (road_run && road_step == 4'd2) begin
+    // Step 1 sums the weights and forms w z^2
+    if (road_run && road_step == 4'd1) begin
+      sum_w  <= sum_w_value(weight_q);
+      sum_wz <= sum_wz_value(weight_z_q);
       for (int i = 0; i < 8; i++) begin
-        alpha[i] <= 30'(road_a[i] * signed'({1'b0, road_w[i]})) <<< road_fine_shift;
-        beta[i]  <= 24'(road_b[i] * signed'({1'b0, road_w[i]})) <<< road_fine_shift;
+        weight_zz_q[i] <= 15'(weight_z_q[i] * z_q[i]);
+      end
+    end
+
+    // Step 2 sums w z^2
+    if (road_run && road_step == 4'd2) begin
+      sum_wzz <= sum_wzz_value(weight_zz_q);
+    end
+
+    // Step 3 forms S2 - S1 z_i and S0 z_i - S1
+    if (road_run && road_step == 4'd3) begin
+      for (int i = 0; i < 8; i++) begin
+        road_a[i] <= 21'(signed'({3'b000, sum_wzz})) - 21'(sum_wz * z_q[i]);
+        road_b[i] <= 15'(signed'({1'b0, sum_w}) * z_q[i]) - 15'(sum_wz);
+      end
+    end
+
+    // Step 4 applies the fine shift and step 5 the weights
+    if (road_run && road_step == 4'd4) begin
+      for (int i = 0; i < 8; i++) begin
+        road_a_shifted[i] <= 29'(road_a[i]) <<< road_fine_shift;
+        road_b_shifted[i] <= 23'(road_b[i]) <<< road_fine_shift;
+      end
+    end
+    if (road_run && road_step == 4'd5) begin
+      for (int i = 0; i < 8; i++) begin
+        alpha[i] <= 31'(road_a_shifted[i] * signed'({1'b0, weight_q[i]}));
+        beta[i]  <= 25'(road_b_shifted[i] * signed'({1'b0, weight_q[i]}));
       end
     end
   end
@@ -520,68 +547,76 @@ module lrr_setup #(
     return total;
   endfunction
 
-  function automatic logic [17:0] sum_wzz_value(input logic signed [9:0] wz [8],
-                                                input logic signed [6:0] z [8]);
-    logic signed [18:0] total;
+  function automatic logic [17:0] sum_wzz_value(input logic [14:0] wzz [8]);
+    logic [17:0] total;
     total = '0;
     for (int i = 0; i < 8; i++) begin
-      total = total + 19'(wz[i] * z[i]);
+      total = total + 18'(wzz[i]);
     end
-    return total[17:0];
+    return total;
   endfunction
 
   // ---------------------------------------------------------------------------
   // Reference and all-plus coordinates
 
-  logic [15:0]        low_half [2];
-  logic [15:0]        high_half [2];
-  logic               live_half [2];
+  logic [15:0]        pair_low [4];
+  logic [15:0]        pair_high [4];
+  logic [15:0]        quad_low [2];
+  logic [15:0]        quad_high [2];
+  logic               quad_live [2];
+  logic        [16:0] position_plus [8];
   logic signed [17:0] coordinate [8];
 
   always_ff @(posedge work_clk) begin
-    // Step 0 takes the extremes of each half of the live layers
+    // Steps 0 and 1 take the extremes of the live layers by pairs and by fours;
+    // a layer that is not live gives no lower low and no higher high
     if (prep_run && prep_step == 2'd0) begin
-      for (int h = 0; h < 2; h++) begin
-        low_half[h]  <= extreme(position, road_w, h, 1'b1);
-        high_half[h] <= extreme(position, road_w, h, 1'b0);
-        live_half[h] <= |{road_w[4*h], road_w[4*h+1], road_w[4*h+2], road_w[4*h+3]};
+      for (int n = 0; n < 4; n++) begin
+        pair_low[n]  <= lower(live_low(3'(2*n)), live_low(3'(2*n+1)));
+        pair_high[n] <= higher(live_high(3'(2*n)), live_high(3'(2*n+1)));
+      end
+      for (int i = 0; i < 8; i++) begin
+        position_plus[i] <= {1'b0, position[i]} + {7'd0, radius[i]};
+      end
+    end
+    if (prep_run && prep_step == 2'd1) begin
+      for (int n = 0; n < 2; n++) begin
+        quad_low[n]  <= lower(pair_low[2*n], pair_low[2*n+1]);
+        quad_high[n] <= higher(pair_high[2*n], pair_high[2*n+1]);
+        quad_live[n] <= |{road_w[4*n], road_w[4*n+1], road_w[4*n+2], road_w[4*n+3]};
       end
     end
 
-    // Step 1 takes the middle of the span
-    if (prep_run && prep_step == 2'd1) begin
-      reference <= middle(low_half, high_half, live_half);
+    // Step 2 takes the middle of the span
+    if (prep_run && prep_step == 2'd2) begin
+      reference <= (quad_live[0] || quad_live[1])
+                   ? 16'(({1'b0, lower(quad_low[0], quad_low[1])}
+                          + {1'b0, higher(quad_high[0], quad_high[1])}) >> 1)
+                   : 16'd0;
     end
 
-    // Step 2 forms u_i = p_i + r_i - P
-    if (prep_run && prep_step == 2'd2) begin
+    // Step 3 forms u_i = p_i + r_i - P
+    if (prep_run && prep_step == 2'd3) begin
       for (int i = 0; i < 8; i++) begin
-        coordinate[i] <= 18'({2'b00, position[i]} + {8'd0, radius[i]}) - 18'({2'b00, reference});
+        coordinate[i] <= 18'({1'b0, position_plus[i]}) - 18'({2'b00, reference});
       end
     end
   end
 
-  function automatic logic [15:0] extreme(input logic [15:0] p [8], input logic [2:0] w [8],
-                                          input int half, input logic lowest);
-    logic [15:0] best;
-    best = lowest ? 16'hffff : 16'h0000;
-    for (int n = 0; n < 4; n++) begin
-      if (w[4*half+n] != 3'd0) begin
-        if (lowest ? (p[4*half+n] < best) : (p[4*half+n] > best)) begin
-          best = p[4*half+n];
-        end
-      end
-    end
-    return best;
+  function automatic logic [15:0] live_low(input logic [2:0] layer);
+    return (road_w[layer] != 3'd0) ? position[layer] : 16'hffff;
   endfunction
 
-  function automatic logic [15:0] middle(input logic [15:0] low [2], input logic [15:0] high [2],
-                                         input logic live [2]);
-    logic [15:0] least;
-    logic [15:0] most;
-    least = (low[0] < low[1]) ? low[0] : low[1];
-    most  = (high[0] > high[1]) ? high[0] : high[1];
-    return (live[0] || live[1]) ? 16'(({1'b0, least} + {1'b0, most}) >> 1) : 16'd0;
+  function automatic logic [15:0] live_high(input logic [2:0] layer);
+    return (road_w[layer] != 3'd0) ? position[layer] : 16'h0000;
+  endfunction
+
+  function automatic logic [15:0] lower(input logic [15:0] first, input logic [15:0] second);
+    return (second < first) ? second : first;
+  endfunction
+
+  function automatic logic [15:0] higher(input logic [15:0] first, input logic [15:0] second);
+    return (second > first) ? second : first;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -631,26 +666,35 @@ module lrr_setup #(
 
   logic signed [35:0] operand_a [8];
   logic signed [29:0] operand_b [8];
-  logic        [63:0] addend [8];
+  logic signed [35:0] source [8];
+  logic        [3:0]  shift [8];
+  logic               round [8];
   logic               negate [8];
   logic        [63:0] product [8];
 
+  operation_t operand_op;
+  logic [2:0] operand_t;
   operation_t stage_op;
   logic [2:0] stage_t;
   operation_t sum_op;
   logic [2:0] sum_t;
 
+  // Follow each issue through the operand and product stages to its write
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_op <= OP_NONE;
-      stage_t  <= '0;
-      sum_op   <= OP_NONE;
-      sum_t    <= '0;
+      operand_op <= OP_NONE;
+      operand_t  <= '0;
+      stage_op   <= OP_NONE;
+      stage_t    <= '0;
+      sum_op     <= OP_NONE;
+      sum_t      <= '0;
     end else begin
-      stage_op <= issue_op;
-      stage_t  <= issue_t;
-      sum_op   <= stage_op;
-      sum_t    <= stage_t;
+      operand_op <= issue_op;
+      operand_t  <= issue_t;
+      stage_op   <= operand_op;
+      stage_t    <= operand_t;
+      sum_op     <= stage_op;
+      sum_t      <= stage_t;
     end
   end
 
@@ -660,27 +704,29 @@ module lrr_setup #(
     always_comb begin
       operand_a[m] = '0;
       operand_b[m] = '0;
-      addend[m]    = '0;
+      source[m]    = '0;
+      shift[m]     = SHIFT_8;
+      round[m]     = 1'b1;
       negate[m]    = 1'b0;
       case (issue_op)
         OP_ROAD_C0: begin
           operand_a[m] = 36'(alpha[m]);
           operand_b[m] = 30'(road_k);
-          addend[m]    = round_addend(int'(road_shift));
+          shift[m]     = {2'b00, road_shift_code};
         end
         OP_ROAD_C1: begin
           operand_a[m] = 36'(beta[m]);
           operand_b[m] = 30'(road_k);
-          addend[m]    = round_addend(int'(road_shift));
+          shift[m]     = {2'b00, road_shift_code};
         end
         OP_ROAD_M: begin
-          operand_a[m] = 36'(x_term[m]);
+          operand_a[m] = 36'(x_term[m] * signed'({1'b0, x_weight[m]}));
           operand_b[m] = 30'(road_k);
+          shift[m]     = {2'b00, road_shift_code};
           negate[m]    = 1'b1;
-          addend[m]    = downdate_addend(64'd0, int'(road_shift));
           for (int t = 0; t < 5; t++) begin
             if (issue_t == 3'(t) && 8*t+m < 36 && entry_row(8*t+m) == entry_column(8*t+m)) begin
-              addend[m] = downdate_addend(64'(road_w[entry_row(8*t+m)]) << 28, int'(road_shift));
+              source[m] = 36'({road_w[entry_row(8*t+m)], 28'd0});
             end
           end
         end
@@ -691,7 +737,7 @@ module lrr_setup #(
             end
           end
           operand_b[m] = 30'(radius_product[m]);
-          addend[m]    = round_addend(28);
+          shift[m]     = SHIFT_28;
         end
         OP_FULL_V: begin
           for (int t = 0; t < 8; t++) begin
@@ -700,29 +746,30 @@ module lrr_setup #(
             end
           end
           operand_b[m] = 30'(coordinate[m]);
-          addend[m]    = (m == 0) ? round_addend(20) : 64'd0;
+          shift[m]     = SHIFT_20;
+          round[m]     = (m == 0);
         end
         OP_FULL_C0: begin
           operand_a[m] = 36'(v_store[m]);
           operand_b[m] = 30'(coordinate[m]);
-          addend[m]    = (m == 0) ? round_addend(8) : 64'd0;
+          round[m]     = (m == 0);
         end
         OP_FULL_Y0: begin
           operand_a[m] = 36'(v_store[m]);
           operand_b[m] = 30'({radius[m], 1'b0});
-          addend[m]    = round_addend(8);
         end
         OP_FULL_TH0,
         OP_FULL_TH1: begin
           operand_a[m] = 36'(c_store[(issue_op == OP_FULL_TH1) ? 1 : 0][m]);
           operand_b[m] = 30'(coordinate[m]);
-          addend[m]    = (m == 0) ? round_addend(20) : 64'd0;
+          shift[m]     = SHIFT_20;
+          round[m]     = (m == 0);
         end
         OP_FULL_D0,
         OP_FULL_D1: begin
           operand_a[m] = 36'(c_store[(issue_op == OP_FULL_D1) ? 1 : 0][m]);
           operand_b[m] = 30'({radius[m], 1'b0});
-          addend[m]    = round_addend(20);
+          shift[m]     = SHIFT_20;
         end
         OP_DROP_G: begin
           for (int j = 0; j < 8; j++) begin
@@ -731,7 +778,7 @@ module lrr_setup #(
             end
           end
           operand_b[m] = 30'({radius[m], 1'b0});
-          addend[m]    = round_addend(16);
+          shift[m]     = SHIFT_16;
         end
         OP_DROP_ZU: begin
           if (m == 0) begin
@@ -742,49 +789,55 @@ module lrr_setup #(
             operand_a[m] = 36'(v_j);
           end
           operand_b[m] = 30'(recip_j);
-          addend[m]    = round_addend(24);
+          shift[m]     = SHIFT_24;
         end
         OP_DROP_H: begin
           operand_a[m] = 36'(recip_j);
           operand_b[m] = 30'(g_store[m]);
-          addend[m]    = round_addend(24);
+          shift[m]     = SHIFT_24;
         end
         OP_DROP_TC: begin
           negate[m] = 1'b1;
           if (m == 0) begin
             operand_a[m] = z_store[0];
-            addend[m]    = downdate_addend(64'(theta_full[0]), 28);
+            source[m]    = 36'(theta_full[0]);
+            shift[m]     = SHIFT_28;
           end else if (m == 1) begin
             operand_a[m] = z_store[1];
-            addend[m]    = downdate_addend(64'(theta_full[1]), 28);
+            source[m]    = 36'(theta_full[1]);
+            shift[m]     = SHIFT_28;
           end else if (m == 2) begin
             operand_a[m] = 36'(u_store);
-            addend[m]    = downdate_addend(64'(c0_full), 16);
+            source[m]    = 36'(c0_full);
+            shift[m]     = SHIFT_16;
           end
           operand_b[m] = 30'(v_j);
         end
         OP_DROP_Y0: begin
           operand_a[m] = 36'(h_store[m]);
           operand_b[m] = 30'(v_j);
+          source[m]    = 36'(y0_full[m]);
+          shift[m]     = SHIFT_20;
           negate[m]    = 1'b1;
-          addend[m]    = downdate_addend(64'(y0_full[m]), 20);
         end
         OP_DROP_T: begin
           for (int t = 0; t < 5; t++) begin
             if (issue_t == 3'(t) && 8*t+m < 36) begin
               operand_a[m] = 36'(h_store[entry_column(8*t+m)]);
               operand_b[m] = 30'(g_store[entry_row(8*t+m)]);
-              addend[m]    = downdate_addend(64'(t_full[8*t+m]), 24);
+              source[m]    = 36'(t_full[8*t+m]);
             end
           end
+          shift[m]  = SHIFT_24;
           negate[m] = 1'b1;
         end
         OP_DROP_D0,
         OP_DROP_D1: begin
           operand_a[m] = z_store[(issue_op == OP_DROP_D1) ? 1 : 0];
           operand_b[m] = 30'(g_store[m]);
+          source[m]    = 36'(steps_full[2*m + ((issue_op == OP_DROP_D1) ? 1 : 0)]);
+          shift[m]     = SHIFT_32;
           negate[m]    = 1'b1;
-          addend[m]    = downdate_addend(64'(steps_full[2*m + ((issue_op == OP_DROP_D1) ? 1 : 0)]), 32);
         end
         default: begin
         end
@@ -795,29 +848,59 @@ module lrr_setup #(
       .clk    (work_clk),
       .a      (operand_a[m]),
       .b      (operand_b[m]),
-      .addend (addend[m]),
+      .source (source[m]),
+      .shift  (shift[m]),
+      .round  (round[m]),
       .negate (negate[m]),
       .result (product[m])
     );
 
   end
 
-  // Form the road M operands and 4 r_i r_k one cycle ahead of their issue
-  logic [2:0] full_next_t;
-  assign full_next_t = full_step_index(full_step + 5'd1);
+  // Form the road M operands and 4 r_i r_k for the next issue, picking the
+  // operands one cycle before the product
+  logic [2:0]         full_next_t;
+  logic [2:0]         road_next_t;
+  logic signed [30:0] row_alpha [8];
+  logic signed [24:0] row_beta [8];
+  logic        [2:0]  column_w [8];
+  logic signed [6:0]  column_z [8];
+  logic        [9:0]  row_radius [8];
+  logic        [9:0]  column_radius [8];
+  logic        [14:0] radius_low [8];
+  logic        [14:0] radius_high [8];
+
+  assign full_next_t = full_step_index(full_step + 5'd3);
+  assign road_next_t = 3'(road_step - 4'd6);
 
   always_ff @(posedge work_clk) begin
     for (int m = 0; m < 8; m++) begin
-      for (int t = 0; t < 5; t++) begin
-        if (8*t+m < 36) begin
-          if (road_run && road_step == 4'(t + 3)) begin
-            x_term[m] <= 34'(alpha[entry_row(8*t+m)] * signed'({1'b0, road_w[entry_column(8*t+m)]}))
-                       + 34'(beta[entry_row(8*t+m)] * road_wz[entry_column(8*t+m)]);
-          end
-          if (full_run && full_next_t == 3'(t)) begin
-            radius_product[m] <= {20'(radius[entry_row(8*t+m)]) * 20'(radius[entry_column(8*t+m)]), 2'b00};
+      if (road_run) begin
+        row_alpha[m] <= '0;
+        row_beta[m]  <= '0;
+        column_w[m]  <= '0;
+        column_z[m]  <= '0;
+        for (int t = 0; t < 5; t++) begin
+          if (8*t+m < 36 && road_next_t == 3'(t)) begin
+            row_alpha[m] <= alpha[entry_row(8*t+m)];
+            row_beta[m]  <= beta[entry_row(8*t+m)];
+            column_w[m]  <= weight_q[entry_column(8*t+m)];
+            column_z[m]  <= z_q[entry_column(8*t+m)];
           end
         end
+        x_term[m]   <= row_alpha[m] + 32'(row_beta[m] * column_z[m]);
+        x_weight[m] <= column_w[m];
+      end
+      if (full_run) begin
+        for (int t = 0; t < 5; t++) begin
+          if (8*t+m < 36 && full_next_t == 3'(t)) begin
+            row_radius[m]    <= radius[entry_row(8*t+m)];
+            column_radius[m] <= radius[entry_column(8*t+m)];
+          end
+        end
+        radius_low[m]     <= 15'(row_radius[m]) * 15'(column_radius[m][4:0]);
+        radius_high[m]    <= 15'(row_radius[m]) * 15'(column_radius[m][9:5]);
+        radius_product[m] <= {20'(radius_low[m]) + {radius_high[m], 5'b00000}, 2'b00};
       end
     end
   end
@@ -828,7 +911,7 @@ module lrr_setup #(
   logic [51:0] product_q [8];
   logic [51:0] product_sum;
 
-  // Take bits 2, 10, 18 or 26 up of a road product
+  // Take bits 3, 11, 19 or 27 up of a road product
   function automatic logic [31:0] road_slice(input logic [55:0] value, input logic [1:0] code);
     case (code)
       2'd0:    return value[31:0];
@@ -852,19 +935,8 @@ module lrr_setup #(
 
     for (int m = 0; m < 8; m++) begin
       case (stage_op)
-        OP_ROAD_C0: c_store[0][m] <= road_slice(product[m][57:2], road_shift_code);
-        OP_ROAD_C1: c_store[1][m] <= road_slice(product[m][57:2], road_shift_code);
-        OP_ROAD_M: begin
-          if (8*int'(stage_t)+m < 36) begin
-            m_store[8*int'(stage_t)+m] <= road_slice(product[m][57:2], road_shift_code);
-          end
-        end
-        OP_FULL_T: begin
-          if (8*int'(stage_t)+m < 36) begin
-            fill[8*int'(stage_t)+m]   <= product[m][53:28];
-            t_full[8*int'(stage_t)+m] <= product[m][53:28];
-          end
-        end
+        OP_ROAD_C0: c_store[0][m] <= road_slice(product[m][58:3], road_shift_code);
+        OP_ROAD_C1: c_store[1][m] <= road_slice(product[m][58:3], road_shift_code);
         OP_FULL_Y0: begin
           y0_full[m] <= product[m][38:8];
           y0_next[m] <= product[m][38:8];
@@ -898,21 +970,31 @@ module lrr_setup #(
           end
         end
         OP_DROP_Y0: y0_next[m] <= (drop_j == 3'(m)) ? 31'd0 : product[m][50:20];
-        OP_DROP_T: begin
-          if (8*int'(stage_t)+m < 36) begin
-            if (entry_row(8*int'(stage_t)+m) == int'(drop_j)
-                || entry_column(8*int'(stage_t)+m) == int'(drop_j)) begin
-              fill[8*int'(stage_t)+m] <= '0;
-            end else begin
-              fill[8*int'(stage_t)+m] <= product[m][49:24];
-            end
-          end
-        end
         OP_DROP_D0: steps_next[2*m]   <= (drop_j == 3'(m)) ? 32'd0 : product[m][63:32];
         OP_DROP_D1: steps_next[2*m+1] <= (drop_j == 3'(m)) ? 32'd0 : product[m][63:32];
         default: begin
         end
       endcase
+    end
+
+    // Write each table entry from its own multiplier, e = 8 t + m
+    for (int e = 0; e < 36; e++) begin
+      if (stage_t == 3'(e / 8)) begin
+        if (stage_op == OP_ROAD_M) begin
+          m_store[e] <= road_slice(product[e % 8][58:3], road_shift_code);
+        end
+        if (stage_op == OP_FULL_T) begin
+          fill[e]   <= product[e % 8][53:28];
+          t_full[e] <= product[e % 8][53:28];
+        end
+        if (stage_op == OP_DROP_T) begin
+          if (entry_row(e) == int'(drop_j) || entry_column(e) == int'(drop_j)) begin
+            fill[e] <= '0;
+          end else begin
+            fill[e] <= product[e % 8][49:24];
+          end
+        end
+      end
     end
 
     case (sum_op)

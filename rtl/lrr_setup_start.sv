@@ -43,6 +43,7 @@ module lrr_setup_start #(
   endfunction
 
   logic [7:0]        mask [OTHERS];
+  logic [7:0]        mask_q [OTHERS];
   logic [25:0]       column [8];
   logic [25:0]       column_q [8];
   logic              valid_p2;
@@ -53,14 +54,18 @@ module lrr_setup_start #(
   logic              first_p2;
   logic              first_p3;
   logic              first_p4;
-  logic signed [31:0] dot [OTHERS];
-  logic signed [31:0] dot_q [OTHERS];
+  logic signed [28:0] dot_low [OTHERS];
+  logic signed [28:0] dot_high [OTHERS];
+  logic signed [28:0] dot_low_q [OTHERS];
+  logic signed [28:0] dot_high_q [OTHERS];
   logic signed [34:0] term_q [OTHERS];
   logic signed [30:0] y_q [OTHERS][8];
   logic signed [34:0] chi2_q [OTHERS];
   logic signed [30:0] y0_k;
+  logic [OTHERS-1:0]  taken_k;
 
-  // Look up the first pattern of every lane but lane 0 for this set
+  // Look up the first pattern of every lane but lane 0 for this set; the set
+  // index is steady for some cycles before the first step
   always_comb begin
     for (int lane = 1; lane < LANES; lane++) begin
       mask[lane-1] = '0;
@@ -70,6 +75,10 @@ module lrr_setup_start #(
         end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    mask_q <= mask;
   end
 
   // Select column k of the fill bank
@@ -84,19 +93,22 @@ module lrr_setup_start #(
     end
   end
 
-  // Sum the masked column of each lane
+  // Sum the masked column of each lane in two halves
   always_comb begin
     for (int lane = 0; lane < OTHERS; lane++) begin
-      dot[lane] = '0;
-      for (int i = 0; i < 8; i++) begin
-        if (mask[lane][i]) begin
-          dot[lane] = dot[lane] + 32'(signed'(column_q[i]));
+      dot_low[lane]  = '0;
+      dot_high[lane] = '0;
+      for (int i = 0; i < 4; i++) begin
+        if (mask_q[lane][i]) begin
+          dot_low[lane] = dot_low[lane] + 29'(signed'(column_q[i]));
+        end
+        if (mask_q[lane][i+4]) begin
+          dot_high[lane] = dot_high[lane] + 29'(signed'(column_q[i+4]));
         end
       end
     end
   end
 
-  assign y0_k = signed'(y0[column_p3*31 +: 31]);
 
   always_ff @(posedge clk) begin
     // Stage 1 registers the column
@@ -107,9 +119,14 @@ module lrr_setup_start #(
     column_p2 <= step_column;
     first_p2  <= (step_column == 3'd0);
 
-    // Stage 2 registers the masked sums
+    // Stage 2 registers the masked sums with y0_k and x_k
     if (valid_p2) begin
-      dot_q <= dot;
+      dot_low_q  <= dot_low;
+      dot_high_q <= dot_high;
+      y0_k  <= signed'(y0[column_p2*31 +: 31]);
+      for (int lane = 0; lane < OTHERS; lane++) begin
+        taken_k[lane] <= mask_q[lane][column_p2];
+      end
     end
     valid_p3  <= valid_p2;
     column_p3 <= column_p2;
@@ -119,8 +136,9 @@ module lrr_setup_start #(
     // taken unwrapped so that the chi-square wraps only at its own width
     if (valid_p3) begin
       for (int lane = 0; lane < OTHERS; lane++) begin
-        y_q[lane][column_p3] <= 31'(35'(y0_k) - 35'(dot_q[lane]));
-        term_q[lane] <= mask[lane][column_p3] ? (35'(y0_k) * 35'sd2 - 35'(dot_q[lane])) : '0;
+        y_q[lane][column_p3] <= 31'(35'(y0_k) - 35'(dot_low_q[lane]) - 35'(dot_high_q[lane]));
+        term_q[lane] <= taken_k[lane]
+                        ? (35'(y0_k) * 35'sd2 - 35'(dot_low_q[lane]) - 35'(dot_high_q[lane])) : '0;
       end
     end
     valid_p4 <= valid_p3;

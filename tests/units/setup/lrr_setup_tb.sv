@@ -126,6 +126,7 @@ module lrr_setup_tb;
   int measure_from;
   int first_switch_worst;
   int first_switch_best;
+  int cold_switch_worst;
   int rate_worst;
   int rate_total;
   int rate_count;
@@ -284,7 +285,7 @@ module lrr_setup_tb;
         continue;
       end
       rec = to_present.pop_front();
-      repeat (rec.gap) @(posedge clk);
+      repeat ((rec.gap > 0) ? rec.gap : 0) @(posedge clk);
       rec_road_valid <= 1'b1;
       rec_valid      <= rec.empty || (rec.valid_delay == 0);
       rec_empty      <= rec.empty;
@@ -513,14 +514,18 @@ module lrr_setup_tb;
                 end
               end
               full_switch_cycle[walking_record.serial] = cycle;
-              if (valid_seen_cycle.exists(walking_record.serial) && walking_record.valid_delay > 0) begin
+              if (valid_seen_cycle.exists(walking_record.serial) && walking_record.gap < 0) begin
                 int delay;
                 delay = cycle - valid_seen_cycle[walking_record.serial];
-                if (delay > first_switch_worst) begin
-                  first_switch_worst = delay;
-                end
-                if (delay < first_switch_best) begin
-                  first_switch_best = delay;
+                if (walking_record.valid_delay > 0) begin
+                  if (delay > first_switch_worst) begin
+                    first_switch_worst = delay;
+                  end
+                  if (delay < first_switch_best) begin
+                    first_switch_best = delay;
+                  end
+                end else if (delay > cold_switch_worst) begin
+                  cold_switch_worst = delay;
                 end
               end
             end
@@ -590,6 +595,7 @@ module lrr_setup_tb;
     measure_from       = 1 << 30;
     first_switch_worst = 0;
     first_switch_best  = 1 << 30;
+    cold_switch_worst  = 0;
     rate_worst         = 0;
     rate_total         = 0;
     rate_count         = 0;
@@ -603,16 +609,23 @@ module lrr_setup_tb;
     rst_n <= 1'b1;
     repeat (3) @(posedge clk);
 
-    // Isolated candidates, road word 18 cycles ahead of the rest of the record
+    // Isolated candidates, road word 18 cycles ahead of the rest of the record,
+    // then with the whole record at once; a negative gap marks them for timing
     $display("lrr_setup_tb: LANES=%0d seed %0d, isolated candidates", LANES, seed);
-    for (int n = 0; n < 3; n++) begin
+    for (int n = 0; n < 6; n++) begin
       rec = make_record(KIND_TRACK);
-      rec.valid_delay = 18;
+      rec.valid_delay = (n < 3) ? 18 : 0;
+      rec.gap         = -1;
       submit(rec);
       wait_idle();
     end
     $display("lrr_setup_tb: record complete to full set switched in: %0d to %0d cycles",
              first_switch_best, first_switch_worst);
+    $display("lrr_setup_tb: whole record at once to full set switched in: %0d cycles",
+             cold_switch_worst);
+    $display("lrr_setup_tb: latency estimate 24 + %0d + %0d + 6 = %0d cycles", first_switch_worst,
+             walk_cycles(0) + 8 * walk_cycles(1),
+             30 + first_switch_worst + walk_cycles(0) + 8 * walk_cycles(1));
 
     // Back-to-back candidates with different roads, nothing stalled
     $display("lrr_setup_tb: back-to-back candidates");
