@@ -589,12 +589,18 @@ module lrr_model_selftest;
       check_resolve(cand);
       tracks++;
 
-      // same track with one displaced hit
+      // same track with one displaced hit, or a new track after 50 tries
       begin
         candidate_t displaced;
+        int tries;
         displaced = cand;
+        tries = 0;
         while (!add_outlier(displaced)) begin
           rejected++;
+          tries++;
+          if (tries % 50 == 0)
+            while (!make_track(cand) || !clean_is_clear(cand))
+              rejected++;
           displaced = cand;
         end
         check_walks(displaced);
