@@ -17,6 +17,10 @@ module lrr_multiplier (
   logic        [3:0]  shift_q;
   logic               round_q;
   logic               negate_q;
+  logic        [43:0] high_part;
+  logic        [45:0] middle_part;
+  logic        [45:0] low_part;
+  logic               negate_p;
   logic        [63:0] high_term;
   logic        [63:0] middle_term;
   logic        [63:0] low_term;
@@ -61,15 +65,20 @@ module lrr_multiplier (
   end
 
   // Split b into three slices so that each part product closes in one cycle,
-  // and invert them here for a downdate; the sum is taken modulo 2^64
+  // and invert them here for a downdate; the sum is taken modulo 2^64, so the
+  // high part keeps only the bits below 2^64
   always_ff @(posedge clk) begin
-    high_term   <= {44'(a_q * $signed(b_q[29:20])), 20'b0} ^ {64{negate_q}};
-    middle_term <= {54'(a_q * $signed({1'b0, b_q[19:10]})), 10'b0} ^ {64{negate_q}};
-    low_term    <= 64'(a_q * $signed({1'b0, b_q[9:0]})) ^ {64{negate_q}};
+    high_part   <= 44'(a_q * $signed(b_q[29:20])) ^ {44{negate_q}};
+    middle_part <= 46'(a_q * $signed({1'b0, b_q[19:10]})) ^ {46{negate_q}};
+    low_part    <= 46'(a_q * $signed({1'b0, b_q[9:0]})) ^ {46{negate_q}};
+    negate_p    <= negate_q;
     addend_q    <= addend;
   end
 
   // Add the parts to the addend
-  assign result = addend_q + high_term + middle_term + low_term;
+  assign high_term   = {high_part, {20{negate_p}}};
+  assign middle_term = {{8{middle_part[45]}}, middle_part, {10{negate_p}}};
+  assign low_term    = {{18{low_part[45]}}, low_part};
+  assign result      = addend_q + high_term + middle_term + low_term;
 
 endmodule
