@@ -44,7 +44,6 @@ module lrr_setup #(
 
   output logic                     core_busy
 );
-
   // ---------------------------------------------------------------------------
   // Operations of the multiplier bank
 
@@ -71,16 +70,25 @@ module lrr_setup #(
     OP_DROP_D1
   } operation_t;
 
-  // Last steps of the programs; the road part ends with its last issue, since
-  // the full set reads the late rows of M only after they are written, and the
-  // other two include their pipeline tails
-  localparam logic [3:0] ROAD_LAST = 4'd12;
-  localparam logic [4:0] FULL_LAST = 5'd23;
-  localparam logic [4:0] DROP_LAST = 5'd20;
+  // Four multipliers take a row of eight in two halves (t = 0, 1) and a table
+  // of 36 entries in nine issues, entry 4 t + n on multiplier n
+  localparam int MULTIPLIERS = 4;
+
+  // Last steps of the programs
+  localparam logic [4:0] ROAD_LAST = 5'd18;
+  localparam logic [5:0] FULL_LAST = 6'd41;
+  localparam logic [4:0] DROP_LAST = 5'd24;
+
+  // The full set may start this many steps before the road part ends, since
+  // its first three steps only fetch radius products
+  localparam logic [4:0] ROAD_OVERLAP = 5'd15;
 
   // First step of the start-state pass in each program
-  localparam logic [4:0] FULL_PASS = 5'd13;
-  localparam logic [4:0] DROP_PASS = 5'd10;
+  localparam logic [5:0] FULL_PASS = 6'd30;
+  localparam logic [4:0] DROP_PASS = 5'd14;
+
+  // Drop-one step at which the table of the set is written
+  localparam logic [4:0] DROP_TABLE = 5'd18;
 
   // Rounding positions of the multipliers; codes 0 to 3 are the road's
   localparam logic [3:0] SHIFT_8  = 4'd4;
@@ -113,65 +121,78 @@ module lrr_setup #(
     return e - entry_index(entry_row(e), entry_row(e)) + entry_row(e);
   endfunction
 
-  // Road part: c0 and c1 rows around the M table
-  function automatic operation_t road_operation(input logic [3:0] step);
+  // Road part: c0 and c1 rows, then the M table
+  function automatic operation_t road_operation(input logic [4:0] step);
     case (step)
-      4'd6:    return OP_ROAD_C0;
-      4'd7:    return OP_ROAD_C1;
-      4'd8,
-      4'd9,
-      4'd10,
-      4'd11,
-      4'd12:   return OP_ROAD_M;
-      default: return OP_NONE;
+      5'd6, 5'd7:  return OP_ROAD_C0;
+      5'd8, 5'd9:  return OP_ROAD_C1;
+      5'd10, 5'd11, 5'd12, 5'd13, 5'd14,
+      5'd15, 5'd16, 5'd17, 5'd18:
+                   return OP_ROAD_M;
+      default:     return OP_NONE;
     endcase
   endfunction
 
-  // Full set: M u first, then T split around y0 and c0 so that the pass can start early
-  function automatic operation_t full_operation(input logic [4:0] step);
+  function automatic logic [3:0] road_index(input logic [4:0] step);
+    return (step >= 5'd10) ? 4'(step - 5'd10) : {3'b000, step[0]};
+  endfunction
+
+  // Full set: T while the reference settles, M u by rows, then y0 and c0 as
+  // soon as their rows of v are in, with theta and d in the gaps
+  function automatic operation_t full_operation(input logic [5:0] step);
     case (step)
-      5'd0, 5'd1, 5'd2, 5'd3,
-      5'd4, 5'd5, 5'd6, 5'd7:  return OP_FULL_V;
-      5'd8, 5'd9, 5'd10:       return OP_FULL_T;
-      5'd11:                   return OP_FULL_Y0;
-      5'd12:                   return OP_FULL_C0;
-      5'd13, 5'd14:            return OP_FULL_T;
-      5'd15:                   return OP_FULL_TH0;
-      5'd16:                   return OP_FULL_TH1;
-      5'd17:                   return OP_FULL_D0;
-      5'd18:                   return OP_FULL_D1;
-      default:                 return OP_NONE;
+      6'd3, 6'd4, 6'd5, 6'd6, 6'd7,
+      6'd8, 6'd9, 6'd10, 6'd11:         return OP_FULL_T;
+      6'd24, 6'd32:                      return OP_FULL_Y0;
+      6'd29, 6'd30:                      return OP_FULL_TH0;
+      6'd31, 6'd35:                      return OP_FULL_D0;
+      6'd33, 6'd34:                      return OP_FULL_C0;
+      6'd36, 6'd37:                      return OP_FULL_TH1;
+      6'd38, 6'd39:                      return OP_FULL_D1;
+      default:                           return (step >= 6'd12 && step <= 6'd28) ? OP_FULL_V : OP_NONE;
     endcase
   endfunction
 
-  function automatic logic [2:0] full_step_index(input logic [4:0] step);
+  function automatic logic [3:0] full_index(input logic [5:0] step);
+    if (step >= 6'd3 && step <= 6'd11) begin
+      return 4'(step - 6'd3);
+    end
+    if (step >= 6'd12 && step <= 6'd23) begin
+      return 4'(step - 6'd12);
+    end
+    if (step >= 6'd25 && step <= 6'd28) begin
+      return 4'(step - 6'd13);
+    end
     case (step)
-      5'd9:    return 3'd1;
-      5'd10:   return 3'd2;
-      5'd13:   return 3'd3;
-      5'd14:   return 3'd4;
-      default: return (step < 5'd8) ? step[2:0] : 3'd0;
+      6'd24, 6'd29, 6'd31, 6'd33, 6'd36, 6'd38: return 4'd0;
+      default:                                  return 4'd1;
     endcase
   endfunction
 
   // Drop-one set: G, then Z and U, then H, then everything that needs them
   function automatic operation_t drop_operation(input logic [4:0] step);
     case (step)
-      5'd0:    return OP_DROP_G;
-      5'd1:    return OP_DROP_ZU;
-      5'd3:    return OP_DROP_H;
-      5'd4:    return OP_DROP_TC;
-      5'd5:    return OP_DROP_D0;
-      5'd6:    return OP_DROP_Y0;
-      5'd7,
-      5'd8,
-      5'd9,
-      5'd10,
-      5'd11:   return OP_DROP_T;
-      5'd12:   return OP_DROP_D1;
-      default: return OP_NONE;
+      5'd0, 5'd1:    return OP_DROP_G;
+      5'd2:          return OP_DROP_ZU;
+      5'd3, 5'd4:    return OP_DROP_H;
+      5'd5:          return OP_DROP_TC;
+      5'd6, 5'd7:    return OP_DROP_Y0;
+      5'd8, 5'd9, 5'd10, 5'd11, 5'd12,
+      5'd13, 5'd14, 5'd15, 5'd16:
+                     return OP_DROP_T;
+      5'd17, 5'd18:  return OP_DROP_D0;
+      5'd19, 5'd20:  return OP_DROP_D1;
+      default:       return OP_NONE;
     endcase
   endfunction
+
+  function automatic logic [3:0] drop_index(input logic [4:0] step);
+    case (step)
+      5'd1, 5'd4, 5'd7, 5'd18, 5'd20: return 4'd1;
+      default:                        return (step >= 5'd8 && step <= 5'd16) ? 4'(step - 5'd8) : 4'd0;
+    endcase
+  endfunction
+
 
   // ---------------------------------------------------------------------------
   // Clock gates
@@ -221,7 +242,6 @@ module lrr_setup #(
   assign road_k          = rec_road_word[103:80];
   assign road_shift_code = rec_road_word[108:107];
   assign road_fine_shift = 4'd8 - {1'b0, rec_road_word[106:104]};
-
   // ---------------------------------------------------------------------------
   // Sequencer
 
@@ -231,18 +251,19 @@ module lrr_setup #(
   logic       release_q;
 
   logic       road_run;
-  logic [3:0] road_step;
+  logic [4:0] road_step;
   logic       road_done;
   logic       prep_run;
   logic [1:0] prep_step;
   logic       prep_done;
   logic       full_run;
-  logic [4:0] full_step;
+  logic [5:0] full_step;
   logic       full_started;
   logic       drop_run;
   logic       drop_wait;
   logic [4:0] drop_step;
   logic [2:0] drop_j;
+  logic       drop_usable;
 
   logic       next_ready;
   logic [3:0] next_index;
@@ -251,9 +272,9 @@ module lrr_setup #(
   logic [3:0] walk_index;
 
   logic       road_run_d;
-  logic [3:0] road_step_d;
+  logic [4:0] road_step_d;
   logic       full_run_d;
-  logic [4:0] full_step_d;
+  logic [5:0] full_step_d;
   logic       drop_run_d;
   logic [4:0] drop_step_d;
   logic [2:0] drop_j_d;
@@ -268,29 +289,33 @@ module lrr_setup #(
   logic       drop_launch;
   logic [2:0] drop_launch_j;
   logic       switch_to_build;
+  logic       switch_allowed;
 
   logic [7:0] usable;
   logic [7:0] recip_ready;
 
   operation_t issue_op;
-  logic [2:0] issue_t;
+  logic [3:0] issue_t;
   operation_t issue_op_d;
-  logic [2:0] issue_t_d;
+  logic [3:0] issue_t_d;
 
   assign take        = rec_road_valid && !rec_taken && !release_q;
   assign job_push    = rec_taken && !job_done && (rec_is_empty || prep_done) && job_ready;
   assign road_start  = take && !rec_empty;
   assign prep_start  = rec_taken && !rec_is_empty && rec_valid && !prep_run && !prep_done;
-  assign full_start  = rec_taken && !rec_is_empty && (road_done || road_end) && prep_done && job_done
+  assign full_start  = rec_taken && !rec_is_empty && rec_valid
+                       && (road_done || (road_run && road_step >= ROAD_OVERLAP))
                        && !full_started && !full_run && !next_ready && !drop_run && !drop_wait;
   assign road_end    = road_run && (road_step == ROAD_LAST);
   assign full_end    = full_run && (full_step == FULL_LAST);
   assign drop_end    = drop_run && (drop_step == DROP_LAST);
 
   // Switch when every lane is done and the next set is built, or close the
-  // last set of a candidate at once so that its result is not held back
-  assign set_switch      = (&lane_done) && !merge_hold
-                           && (next_ready || (walking && walk_index == 4'd8));
+  // last set of a candidate at once so that its result is not held back; the
+  // full set waits for its job, which the merge may still refuse
+  assign switch_allowed  = next_ready ? ((next_index != 4'd0) || job_done)
+                                      : (walking && walk_index == 4'd8);
+  assign set_switch      = (&lane_done) && !merge_hold && switch_allowed;
   assign switch_to_build = set_switch && next_ready && (next_index <= 4'd7);
   assign drop_launch_j   = switch_to_build ? next_index[2:0] : drop_j;
   assign drop_launch     = (switch_to_build || drop_wait) && recip_ready[drop_launch_j];
@@ -303,8 +328,8 @@ module lrr_setup #(
       road_run_d  = 1'b1;
       road_step_d = '0;
     end else if (road_run) begin
-      road_run_d  = (road_step != ROAD_LAST);
-      road_step_d = road_step + 4'd1;
+      road_run_d  = !road_end;
+      road_step_d = road_step + 5'd1;
     end
 
     full_run_d  = full_run;
@@ -314,7 +339,7 @@ module lrr_setup #(
       full_step_d = '0;
     end else if (full_run) begin
       full_run_d  = !full_end;
-      full_step_d = full_step + 5'd1;
+      full_step_d = full_step + 6'd1;
     end
 
     drop_run_d  = drop_run;
@@ -329,17 +354,19 @@ module lrr_setup #(
       drop_step_d = drop_step + 5'd1;
     end
 
+    // The programs never issue in the same cycle: the full set starts after
+    // the last road issue is near, and the next road after the last drop issue
     issue_op_d = OP_NONE;
     issue_t_d  = '0;
-    if (road_run_d) begin
+    if (road_run_d && road_operation(road_step_d) != OP_NONE) begin
       issue_op_d = road_operation(road_step_d);
-      issue_t_d  = 3'(road_step_d - 4'd8);
-    end else if (full_run_d) begin
+      issue_t_d  = road_index(road_step_d);
+    end else if (full_run_d && full_operation(full_step_d) != OP_NONE) begin
       issue_op_d = full_operation(full_step_d);
-      issue_t_d  = full_step_index(full_step_d);
+      issue_t_d  = full_index(full_step_d);
     end else if (drop_run_d) begin
       issue_op_d = drop_operation(drop_step_d);
-      issue_t_d  = 3'(drop_step_d - 5'd7);
+      issue_t_d  = drop_index(drop_step_d);
     end
   end
 
@@ -362,6 +389,7 @@ module lrr_setup #(
       drop_wait    <= 1'b0;
       drop_step    <= '0;
       drop_j       <= '0;
+      drop_usable  <= 1'b0;
       next_ready   <= 1'b0;
       next_index   <= '0;
       next_usable  <= 1'b0;
@@ -392,7 +420,7 @@ module lrr_setup #(
       // Run the road part, the reference and the full set
       road_run  <= road_run_d;
       road_step <= road_step_d;
-      if (road_run && road_step == ROAD_LAST) begin
+      if (road_end) begin
         road_done <= 1'b1;
       end
       if (prep_start) begin
@@ -416,9 +444,17 @@ module lrr_setup #(
       drop_step <= drop_step_d;
       drop_j    <= drop_j_d;
       if (drop_launch) begin
-        drop_wait <= 1'b0;
+        drop_wait   <= 1'b0;
+        drop_usable <= usable[drop_launch_j];
       end else if (switch_to_build) begin
         drop_wait <= 1'b1;
+      end
+
+      // Release the record once the table of drop-one set 7 is written; the
+      // rest of that set reads no record field
+      if (drop_run && drop_step == DROP_TABLE && drop_j == 3'd7) begin
+        rec_taken <= 1'b0;
+        release_q <= 1'b1;
       end
 
       // Hand over built sets
@@ -435,11 +471,7 @@ module lrr_setup #(
       if (drop_end) begin
         next_ready  <= 1'b1;
         next_index  <= {1'b0, drop_j} + 4'd1;
-        next_usable <= usable[drop_j];
-        if (drop_j == 3'd7) begin
-          rec_taken <= 1'b0;
-          release_q <= 1'b1;
-        end
+        next_usable <= drop_usable;
       end
 
       issue_op <= issue_op_d;
@@ -449,8 +481,9 @@ module lrr_setup #(
 
   assign rec_release = release_q;
   assign work_enable = rec_road_valid || rec_taken || release_q || walking || next_ready
-                       || drop_run || drop_wait;
+                       || drop_run || drop_wait || full_run;
   assign core_busy   = rec_taken || walking || next_ready || drop_run || drop_wait;
+
 
   // ---------------------------------------------------------------------------
   // Job
@@ -475,8 +508,8 @@ module lrr_setup #(
   logic signed [22:0] road_b_shifted [8];
   logic signed [30:0] alpha [8];
   logic signed [24:0] beta [8];
-  logic signed [31:0] x_term [8];
-  logic        [2:0]  x_weight [8];
+  logic signed [31:0] x_term [MULTIPLIERS];
+  logic        [2:0]  x_weight [MULTIPLIERS];
   logic signed [6:0]  z_q [8];
   logic        [2:0]  weight_q [8];
   logic signed [9:0]  weight_z_q [8];
@@ -484,7 +517,7 @@ module lrr_setup #(
 
   always_ff @(posedge work_clk) begin
     // Step 0 registers the layers with their weights
-    if (road_run && road_step == 4'd0) begin
+    if (road_run && road_step == 5'd0) begin
       for (int i = 0; i < 8; i++) begin
         z_q[i]        <= road_z[i];
         weight_q[i]   <= road_w[i];
@@ -493,7 +526,7 @@ module lrr_setup #(
     end
 
     // Step 1 sums the weights and forms w z^2
-    if (road_run && road_step == 4'd1) begin
+    if (road_run && road_step == 5'd1) begin
       sum_w  <= sum_w_value(weight_q);
       sum_wz <= sum_wz_value(weight_z_q);
       for (int i = 0; i < 8; i++) begin
@@ -502,12 +535,12 @@ module lrr_setup #(
     end
 
     // Step 2 sums w z^2
-    if (road_run && road_step == 4'd2) begin
+    if (road_run && road_step == 5'd2) begin
       sum_wzz <= sum_wzz_value(weight_zz_q);
     end
 
     // Step 3 forms S2 - S1 z_i and S0 z_i - S1
-    if (road_run && road_step == 4'd3) begin
+    if (road_run && road_step == 5'd3) begin
       for (int i = 0; i < 8; i++) begin
         road_a[i] <= 21'(signed'({3'b000, sum_wzz})) - 21'(sum_wz * z_q[i]);
         road_b[i] <= 15'(signed'({1'b0, sum_w}) * z_q[i]) - 15'(sum_wz);
@@ -515,13 +548,13 @@ module lrr_setup #(
     end
 
     // Step 4 applies the fine shift and step 5 the weights
-    if (road_run && road_step == 4'd4) begin
+    if (road_run && road_step == 5'd4) begin
       for (int i = 0; i < 8; i++) begin
         road_a_shifted[i] <= 29'(road_a[i]) <<< road_fine_shift;
         road_b_shifted[i] <= 23'(road_b[i]) <<< road_fine_shift;
       end
     end
-    if (road_run && road_step == 4'd5) begin
+    if (road_run && road_step == 5'd5) begin
       for (int i = 0; i < 8; i++) begin
         alpha[i] <= 31'(road_a_shifted[i] * signed'({1'b0, weight_q[i]}));
         beta[i]  <= 25'(road_b_shifted[i] * signed'({1'b0, weight_q[i]}));
@@ -635,7 +668,7 @@ module lrr_setup #(
   logic signed [30:0] h_store [8];
   logic signed [35:0] z_store [2];
   logic signed [31:0] u_store;
-  logic        [21:0] radius_product [8];
+  logic        [21:0] radius_product [MULTIPLIERS];
 
   // Next set
   logic signed [25:0] fill [36];
@@ -660,24 +693,23 @@ module lrr_setup #(
   assign v_j     = v_store[drop_j];
   assign c0_j    = c_store[0][drop_j];
   assign c1_j    = c_store[1][drop_j];
-
   // ---------------------------------------------------------------------------
   // Multiplier bank
 
-  logic signed [35:0] operand_a [8];
-  logic signed [29:0] operand_b [8];
-  logic signed [35:0] source [8];
-  logic        [3:0]  shift [8];
-  logic               round [8];
-  logic               negate [8];
-  logic        [63:0] product [8];
+  logic signed [35:0] operand_a [MULTIPLIERS];
+  logic signed [29:0] operand_b [MULTIPLIERS];
+  logic signed [35:0] source [MULTIPLIERS];
+  logic        [3:0]  shift [MULTIPLIERS];
+  logic               round [MULTIPLIERS];
+  logic               negate [MULTIPLIERS];
+  logic        [63:0] product [MULTIPLIERS];
 
   operation_t operand_op;
-  logic [2:0] operand_t;
+  logic [3:0] operand_t;
   operation_t stage_op;
-  logic [2:0] stage_t;
+  logic [3:0] stage_t;
   operation_t sum_op;
-  logic [2:0] sum_t;
+  logic [3:0] sum_t;
 
   // Follow each issue through the operand and product stages to its write
   always_ff @(posedge clk or negedge rst_n) begin
@@ -698,146 +730,149 @@ module lrr_setup #(
     end
   end
 
-  for (genvar m = 0; m < 8; m++) begin : g_mult
+  for (genvar n = 0; n < MULTIPLIERS; n++) begin : g_mult
 
-    // Select the operands of this multiplier
+    // Select the operands of this multiplier; a row operation works on
+    // element 4 t + n, a table operation on entry 4 t + n
     always_comb begin
-      operand_a[m] = '0;
-      operand_b[m] = '0;
-      source[m]    = '0;
-      shift[m]     = SHIFT_8;
-      round[m]     = 1'b1;
-      negate[m]    = 1'b0;
+      int m;
+      m = MULTIPLIERS * int'(issue_t[0]) + n;
+      operand_a[n] = '0;
+      operand_b[n] = '0;
+      source[n]    = '0;
+      shift[n]     = SHIFT_8;
+      round[n]     = 1'b1;
+      negate[n]    = 1'b0;
       case (issue_op)
         OP_ROAD_C0: begin
-          operand_a[m] = 36'(alpha[m]);
-          operand_b[m] = 30'(road_k);
-          shift[m]     = {2'b00, road_shift_code};
+          operand_a[n] = 36'(alpha[m]);
+          operand_b[n] = 30'(road_k);
+          shift[n]     = {2'b00, road_shift_code};
         end
         OP_ROAD_C1: begin
-          operand_a[m] = 36'(beta[m]);
-          operand_b[m] = 30'(road_k);
-          shift[m]     = {2'b00, road_shift_code};
+          operand_a[n] = 36'(beta[m]);
+          operand_b[n] = 30'(road_k);
+          shift[n]     = {2'b00, road_shift_code};
         end
         OP_ROAD_M: begin
-          operand_a[m] = 36'(x_term[m] * signed'({1'b0, x_weight[m]}));
-          operand_b[m] = 30'(road_k);
-          shift[m]     = {2'b00, road_shift_code};
-          negate[m]    = 1'b1;
-          for (int t = 0; t < 5; t++) begin
-            if (issue_t == 3'(t) && 8*t+m < 36 && entry_row(8*t+m) == entry_column(8*t+m)) begin
-              source[m] = 36'({road_w[entry_row(8*t+m)], 28'd0});
+          operand_a[n] = 36'(x_term[n] * signed'({1'b0, x_weight[n]}));
+          operand_b[n] = 30'(road_k);
+          shift[n]     = {2'b00, road_shift_code};
+          negate[n]    = 1'b1;
+          for (int t = 0; t < 9; t++) begin
+            if (issue_t == 4'(t) && entry_row(MULTIPLIERS*t+n) == entry_column(MULTIPLIERS*t+n)) begin
+              source[n] = 36'({road_w[entry_row(MULTIPLIERS*t+n)], 28'd0});
             end
           end
         end
         OP_FULL_T: begin
-          for (int t = 0; t < 5; t++) begin
-            if (issue_t == 3'(t) && 8*t+m < 36) begin
-              operand_a[m] = 36'(m_store[8*t+m]);
+          for (int t = 0; t < 9; t++) begin
+            if (issue_t == 4'(t)) begin
+              operand_a[n] = 36'(m_store[MULTIPLIERS*t+n]);
             end
           end
-          operand_b[m] = 30'(radius_product[m]);
-          shift[m]     = SHIFT_28;
+          operand_b[n] = 30'(radius_product[n]);
+          shift[n]     = SHIFT_28;
         end
         OP_FULL_V: begin
-          for (int t = 0; t < 8; t++) begin
-            if (issue_t == 3'(t)) begin
-              operand_a[m] = 36'(m_store[entry_index(t, m)]);
+          for (int t = 0; t < 16; t++) begin
+            if (issue_t == 4'(t)) begin
+              operand_a[n] = 36'(m_store[entry_index(t / 2, MULTIPLIERS*(t % 2)+n)]);
+              operand_b[n] = 30'(coordinate[MULTIPLIERS*(t % 2)+n]);
             end
           end
-          operand_b[m] = 30'(coordinate[m]);
-          shift[m]     = SHIFT_20;
-          round[m]     = (m == 0);
+          shift[n]     = SHIFT_20;
+          round[n]     = (n == 0) && !issue_t[0];
         end
         OP_FULL_C0: begin
-          operand_a[m] = 36'(v_store[m]);
-          operand_b[m] = 30'(coordinate[m]);
-          round[m]     = (m == 0);
+          operand_a[n] = 36'(v_store[m]);
+          operand_b[n] = 30'(coordinate[m]);
+          round[n]     = (n == 0) && !issue_t[0];
         end
         OP_FULL_Y0: begin
-          operand_a[m] = 36'(v_store[m]);
-          operand_b[m] = 30'({radius[m], 1'b0});
+          operand_a[n] = 36'(v_store[m]);
+          operand_b[n] = 30'({radius[m], 1'b0});
         end
         OP_FULL_TH0,
         OP_FULL_TH1: begin
-          operand_a[m] = 36'(c_store[(issue_op == OP_FULL_TH1) ? 1 : 0][m]);
-          operand_b[m] = 30'(coordinate[m]);
-          shift[m]     = SHIFT_20;
-          round[m]     = (m == 0);
+          operand_a[n] = 36'(c_store[(issue_op == OP_FULL_TH1) ? 1 : 0][m]);
+          operand_b[n] = 30'(coordinate[m]);
+          shift[n]     = SHIFT_20;
+          round[n]     = (n == 0) && !issue_t[0];
         end
         OP_FULL_D0,
         OP_FULL_D1: begin
-          operand_a[m] = 36'(c_store[(issue_op == OP_FULL_D1) ? 1 : 0][m]);
-          operand_b[m] = 30'({radius[m], 1'b0});
-          shift[m]     = SHIFT_20;
+          operand_a[n] = 36'(c_store[(issue_op == OP_FULL_D1) ? 1 : 0][m]);
+          operand_b[n] = 30'({radius[m], 1'b0});
+          shift[n]     = SHIFT_20;
         end
         OP_DROP_G: begin
           for (int j = 0; j < 8; j++) begin
             if (drop_j == 3'(j)) begin
-              operand_a[m] = 36'(m_store[entry_index(m, j)]);
+              operand_a[n] = 36'(m_store[entry_index(m, j)]);
             end
           end
-          operand_b[m] = 30'({radius[m], 1'b0});
-          shift[m]     = SHIFT_16;
+          operand_b[n] = 30'({radius[m], 1'b0});
+          shift[n]     = SHIFT_16;
         end
         OP_DROP_ZU: begin
-          if (m == 0) begin
-            operand_a[m] = 36'(c0_j);
-          end else if (m == 1) begin
-            operand_a[m] = 36'(c1_j);
-          end else if (m == 2) begin
-            operand_a[m] = 36'(v_j);
+          if (n == 0) begin
+            operand_a[n] = 36'(c0_j);
+          end else if (n == 1) begin
+            operand_a[n] = 36'(c1_j);
+          end else if (n == 2) begin
+            operand_a[n] = 36'(v_j);
           end
-          operand_b[m] = 30'(recip_j);
-          shift[m]     = SHIFT_24;
+          operand_b[n] = 30'(recip_j);
+          shift[n]     = SHIFT_24;
         end
         OP_DROP_H: begin
-          operand_a[m] = 36'(recip_j);
-          operand_b[m] = 30'(g_store[m]);
-          shift[m]     = SHIFT_24;
+          operand_a[n] = 36'(recip_j);
+          operand_b[n] = 30'(g_store[m]);
+          shift[n]     = SHIFT_24;
         end
         OP_DROP_TC: begin
-          negate[m] = 1'b1;
-          if (m == 0) begin
-            operand_a[m] = z_store[0];
-            source[m]    = 36'(theta_full[0]);
-            shift[m]     = SHIFT_28;
-          end else if (m == 1) begin
-            operand_a[m] = z_store[1];
-            source[m]    = 36'(theta_full[1]);
-            shift[m]     = SHIFT_28;
-          end else if (m == 2) begin
-            operand_a[m] = 36'(u_store);
-            source[m]    = 36'(c0_full);
-            shift[m]     = SHIFT_16;
+          negate[n] = 1'b1;
+          if (n == 0) begin
+            operand_a[n] = z_store[0];
+            source[n]    = 36'(theta_full[0]);
+            shift[n]     = SHIFT_28;
+          end else if (n == 1) begin
+            operand_a[n] = z_store[1];
+            source[n]    = 36'(theta_full[1]);
+            shift[n]     = SHIFT_28;
+          end else if (n == 2) begin
+            operand_a[n] = 36'(u_store);
+            source[n]    = 36'(c0_full);
+            shift[n]     = SHIFT_16;
           end
-          operand_b[m] = 30'(v_j);
+          operand_b[n] = 30'(v_j);
         end
         OP_DROP_Y0: begin
-          operand_a[m] = 36'(h_store[m]);
-          operand_b[m] = 30'(v_j);
-          source[m]    = 36'(y0_full[m]);
-          shift[m]     = SHIFT_20;
-          negate[m]    = 1'b1;
+          operand_a[n] = 36'(h_store[m]);
+          operand_b[n] = 30'(v_j);
+          source[n]    = 36'(y0_full[m]);
+          shift[n]     = SHIFT_20;
+          negate[n]    = 1'b1;
         end
         OP_DROP_T: begin
-          for (int t = 0; t < 5; t++) begin
-            if (issue_t == 3'(t) && 8*t+m < 36) begin
-              operand_a[m] = 36'(h_store[entry_column(8*t+m)]);
-              operand_b[m] = 30'(g_store[entry_row(8*t+m)]);
-              source[m]    = 36'(t_full[8*t+m]);
+          for (int t = 0; t < 9; t++) begin
+            if (issue_t == 4'(t)) begin
+              operand_a[n] = 36'(h_store[entry_column(MULTIPLIERS*t+n)]);
+              operand_b[n] = 30'(g_store[entry_row(MULTIPLIERS*t+n)]);
+              source[n]    = 36'(t_full[MULTIPLIERS*t+n]);
             end
           end
-          shift[m]  = SHIFT_24;
-          negate[m] = 1'b1;
+          shift[n]  = SHIFT_24;
+          negate[n] = 1'b1;
         end
         OP_DROP_D0,
         OP_DROP_D1: begin
-          operand_a[m] = z_store[(issue_op == OP_DROP_D1) ? 1 : 0];
-          operand_b[m] = 30'(g_store[m]);
-          source[m]    = 36'(steps_full[2*m + ((issue_op == OP_DROP_D1) ? 1 : 0)]);
-          shift[m]     = SHIFT_32;
-          negate[m]    = 1'b1;
+          operand_a[n] = z_store[(issue_op == OP_DROP_D1) ? 1 : 0];
+          operand_b[n] = 30'(g_store[m]);
+          source[n]    = 36'(steps_full[2*m + ((issue_op == OP_DROP_D1) ? 1 : 0)]);
+          shift[n]     = SHIFT_32;
+          negate[n]    = 1'b1;
         end
         default: begin
         end
@@ -846,61 +881,60 @@ module lrr_setup #(
 
     lrr_multiplier u_multiplier (
       .clk    (work_clk),
-      .a      (operand_a[m]),
-      .b      (operand_b[m]),
-      .source (source[m]),
-      .shift  (shift[m]),
-      .round  (round[m]),
-      .negate (negate[m]),
-      .result (product[m])
+      .a      (operand_a[n]),
+      .b      (operand_b[n]),
+      .source (source[n]),
+      .shift  (shift[n]),
+      .round  (round[n]),
+      .negate (negate[n]),
+      .result (product[n])
     );
 
   end
 
-  // Form the road M operands and 4 r_i r_k for the next issue, picking the
-  // operands one cycle before the product
-  logic [2:0]         full_next_t;
-  logic [2:0]         road_next_t;
-  logic signed [30:0] row_alpha [8];
-  logic signed [24:0] row_beta [8];
-  logic        [2:0]  column_w [8];
-  logic signed [6:0]  column_z [8];
-  logic        [9:0]  row_radius [8];
-  logic        [9:0]  column_radius [8];
-  logic        [14:0] radius_low [8];
-  logic        [14:0] radius_high [8];
+  // Form the road M operands and 4 r_i r_k ahead of their issues
+  logic [3:0]         full_next_t;
+  logic [3:0]         road_next_t;
+  logic signed [30:0] row_alpha [MULTIPLIERS];
+  logic signed [24:0] row_beta [MULTIPLIERS];
+  logic        [2:0]  column_w [MULTIPLIERS];
+  logic signed [6:0]  column_z [MULTIPLIERS];
+  logic        [9:0]  row_radius [MULTIPLIERS];
+  logic        [9:0]  column_radius [MULTIPLIERS];
+  logic        [14:0] radius_low [MULTIPLIERS];
+  logic        [14:0] radius_high [MULTIPLIERS];
 
-  assign full_next_t = full_step_index(full_step + 5'd3);
-  assign road_next_t = 3'(road_step - 4'd6);
+  assign full_next_t = full_step[3:0];
+  assign road_next_t = 4'(road_step - 5'd8);
 
   always_ff @(posedge work_clk) begin
-    for (int m = 0; m < 8; m++) begin
+    for (int n = 0; n < MULTIPLIERS; n++) begin
       if (road_run) begin
-        row_alpha[m] <= '0;
-        row_beta[m]  <= '0;
-        column_w[m]  <= '0;
-        column_z[m]  <= '0;
-        for (int t = 0; t < 5; t++) begin
-          if (8*t+m < 36 && road_next_t == 3'(t)) begin
-            row_alpha[m] <= alpha[entry_row(8*t+m)];
-            row_beta[m]  <= beta[entry_row(8*t+m)];
-            column_w[m]  <= weight_q[entry_column(8*t+m)];
-            column_z[m]  <= z_q[entry_column(8*t+m)];
+        row_alpha[n] <= '0;
+        row_beta[n]  <= '0;
+        column_w[n]  <= '0;
+        column_z[n]  <= '0;
+        for (int t = 0; t < 9; t++) begin
+          if (road_next_t == 4'(t)) begin
+            row_alpha[n] <= alpha[entry_row(MULTIPLIERS*t+n)];
+            row_beta[n]  <= beta[entry_row(MULTIPLIERS*t+n)];
+            column_w[n]  <= weight_q[entry_column(MULTIPLIERS*t+n)];
+            column_z[n]  <= z_q[entry_column(MULTIPLIERS*t+n)];
           end
         end
-        x_term[m]   <= row_alpha[m] + 32'(row_beta[m] * column_z[m]);
-        x_weight[m] <= column_w[m];
+        x_term[n]   <= row_alpha[n] + 32'(row_beta[n] * column_z[n]);
+        x_weight[n] <= column_w[n];
       end
       if (full_run) begin
-        for (int t = 0; t < 5; t++) begin
-          if (8*t+m < 36 && full_next_t == 3'(t)) begin
-            row_radius[m]    <= radius[entry_row(8*t+m)];
-            column_radius[m] <= radius[entry_column(8*t+m)];
+        for (int t = 0; t < 9; t++) begin
+          if (full_next_t == 4'(t)) begin
+            row_radius[n]    <= radius[entry_row(MULTIPLIERS*t+n)];
+            column_radius[n] <= radius[entry_column(MULTIPLIERS*t+n)];
           end
         end
-        radius_low[m]     <= 15'(row_radius[m]) * 15'(column_radius[m][4:0]);
-        radius_high[m]    <= 15'(row_radius[m]) * 15'(column_radius[m][9:5]);
-        radius_product[m] <= {20'(radius_low[m]) + {radius_high[m], 5'b00000}, 2'b00};
+        radius_low[n]     <= 15'(row_radius[n]) * 15'(column_radius[n][4:0]);
+        radius_high[n]    <= 15'(row_radius[n]) * 15'(column_radius[n][9:5]);
+        radius_product[n] <= {20'(radius_low[n]) + {radius_high[n], 5'b00000}, 2'b00};
       end
     end
   end
@@ -908,8 +942,10 @@ module lrr_setup #(
   // ---------------------------------------------------------------------------
   // Results of the multipliers and of the sum unit
 
-  logic [51:0] product_q [8];
+  logic [51:0] product_q [MULTIPLIERS];
   logic [51:0] product_sum;
+  logic [51:0] partial_sum;
+  logic [51:0] total_sum;
 
   // Take bits 3, 11, 19 or 27 up of a road product
   function automatic logic [31:0] road_slice(input logic [55:0] value, input logic [1:0] code);
@@ -921,100 +957,106 @@ module lrr_setup #(
     endcase
   endfunction
 
+  // Sum a half row; the second half adds the first, taken one cycle before
   always_comb begin
     product_sum = '0;
-    for (int m = 0; m < 8; m++) begin
-      product_sum = product_sum + product_q[m];
+    for (int n = 0; n < MULTIPLIERS; n++) begin
+      product_sum = product_sum + product_q[n];
     end
   end
 
+  assign total_sum = partial_sum + product_sum;
+
   always_ff @(posedge work_clk) begin
-    for (int m = 0; m < 8; m++) begin
-      product_q[m] <= product[m][51:0];
+    for (int n = 0; n < MULTIPLIERS; n++) begin
+      product_q[n] <= product[n][51:0];
+    end
+    partial_sum <= product_sum;
+
+    for (int n = 0; n < MULTIPLIERS; n++) begin
+      for (int h = 0; h < 2; h++) begin
+        if (stage_t[0] == 1'(h)) begin
+          case (stage_op)
+            OP_ROAD_C0: c_store[0][MULTIPLIERS*h+n] <= road_slice(product[n][58:3], road_shift_code);
+            OP_ROAD_C1: c_store[1][MULTIPLIERS*h+n] <= road_slice(product[n][58:3], road_shift_code);
+            OP_FULL_Y0: begin
+              y0_full[MULTIPLIERS*h+n] <= product[n][38:8];
+              y0_next[MULTIPLIERS*h+n] <= product[n][38:8];
+            end
+            OP_FULL_D0: begin
+              steps_full[2*(MULTIPLIERS*h+n)] <= product[n][51:20];
+              steps_next[2*(MULTIPLIERS*h+n)] <= product[n][51:20];
+            end
+            OP_FULL_D1: begin
+              steps_full[2*(MULTIPLIERS*h+n)+1] <= product[n][51:20];
+              steps_next[2*(MULTIPLIERS*h+n)+1] <= product[n][51:20];
+            end
+            OP_DROP_G: g_store[MULTIPLIERS*h+n] <= product[n][42:16];
+            OP_DROP_H: h_store[MULTIPLIERS*h+n] <= product[n][54:24];
+            OP_DROP_Y0: y0_next[MULTIPLIERS*h+n] <= (drop_j == 3'(MULTIPLIERS*h+n)) ? 31'd0 : product[n][50:20];
+            OP_DROP_D0: steps_next[2*(MULTIPLIERS*h+n)] <= (drop_j == 3'(MULTIPLIERS*h+n)) ? 32'd0 : product[n][63:32];
+            OP_DROP_D1: steps_next[2*(MULTIPLIERS*h+n)+1] <= (drop_j == 3'(MULTIPLIERS*h+n)) ? 32'd0 : product[n][63:32];
+            default: begin
+            end
+          endcase
+        end
+      end
     end
 
-    for (int m = 0; m < 8; m++) begin
-      case (stage_op)
-        OP_ROAD_C0: c_store[0][m] <= road_slice(product[m][58:3], road_shift_code);
-        OP_ROAD_C1: c_store[1][m] <= road_slice(product[m][58:3], road_shift_code);
-        OP_FULL_Y0: begin
-          y0_full[m] <= product[m][38:8];
-          y0_next[m] <= product[m][38:8];
-        end
-        OP_FULL_D0: begin
-          steps_full[2*m] <= product[m][51:20];
-          steps_next[2*m] <= product[m][51:20];
-        end
-        OP_FULL_D1: begin
-          steps_full[2*m+1] <= product[m][51:20];
-          steps_next[2*m+1] <= product[m][51:20];
-        end
-        OP_DROP_G: g_store[m] <= product[m][42:16];
-        OP_DROP_ZU: begin
-          if (m == 0) begin
-            z_store[0] <= product[m][59:24];
-          end else if (m == 1) begin
-            z_store[1] <= product[m][59:24];
-          end else if (m == 2) begin
-            u_store <= product[m][55:24];
-          end
-        end
-        OP_DROP_H: h_store[m] <= product[m][54:24];
-        OP_DROP_TC: begin
-          if (m == 0) begin
-            theta_next[0] <= product[m][59:28];
-          end else if (m == 1) begin
-            theta_next[1] <= product[m][59:28];
-          end else if (m == 2) begin
-            c0_next <= product[m][50:16];
-          end
-        end
-        OP_DROP_Y0: y0_next[m] <= (drop_j == 3'(m)) ? 31'd0 : product[m][50:20];
-        OP_DROP_D0: steps_next[2*m]   <= (drop_j == 3'(m)) ? 32'd0 : product[m][63:32];
-        OP_DROP_D1: steps_next[2*m+1] <= (drop_j == 3'(m)) ? 32'd0 : product[m][63:32];
-        default: begin
-        end
-      endcase
+    // Write the single values of the dropped hit
+    if (stage_op == OP_DROP_ZU) begin
+      z_store[0] <= product[0][59:24];
+      z_store[1] <= product[1][59:24];
+      u_store    <= product[2][55:24];
+    end
+    if (stage_op == OP_DROP_TC) begin
+      theta_next[0] <= product[0][59:28];
+      theta_next[1] <= product[1][59:28];
+      c0_next       <= product[2][50:16];
     end
 
-    // Write each table entry from its own multiplier, e = 8 t + m
+    // Write each table entry from its own multiplier, e = 4 t + n
     for (int e = 0; e < 36; e++) begin
-      if (stage_t == 3'(e / 8)) begin
+      if (stage_t == 4'(e / MULTIPLIERS)) begin
         if (stage_op == OP_ROAD_M) begin
-          m_store[e] <= road_slice(product[e % 8][58:3], road_shift_code);
+          m_store[e] <= road_slice(product[e % MULTIPLIERS][58:3], road_shift_code);
         end
         if (stage_op == OP_FULL_T) begin
-          fill[e]   <= product[e % 8][53:28];
-          t_full[e] <= product[e % 8][53:28];
+          fill[e]   <= product[e % MULTIPLIERS][53:28];
+          t_full[e] <= product[e % MULTIPLIERS][53:28];
         end
         if (stage_op == OP_DROP_T) begin
           if (entry_row(e) == int'(drop_j) || entry_column(e) == int'(drop_j)) begin
             fill[e] <= '0;
           end else begin
-            fill[e] <= product[e % 8][49:24];
+            fill[e] <= product[e % MULTIPLIERS][49:24];
           end
         end
       end
     end
 
-    case (sum_op)
-      OP_FULL_V:   v_store[sum_t] <= product_sum[47:20];
-      OP_FULL_C0: begin
-        c0_full <= product_sum[42:8];
-        c0_next <= product_sum[42:8];
-      end
-      OP_FULL_TH0: begin
-        theta_full[0] <= product_sum[51:20];
-        theta_next[0] <= product_sum[51:20];
-      end
-      OP_FULL_TH1: begin
-        theta_full[1] <= product_sum[51:20];
-        theta_next[1] <= product_sum[51:20];
-      end
-      default: begin
-      end
-    endcase
+    // Write the sums once both halves are in
+    if (sum_t[0]) begin
+      case (sum_op)
+        OP_FULL_V:   v_store[sum_t[3:1]] <= total_sum[47:20];
+        OP_FULL_C0: begin
+          c0_full <= total_sum[42:8];
+          c0_next <= total_sum[42:8];
+        end
+        OP_FULL_TH0: begin
+          theta_full[0] <= total_sum[51:20];
+          theta_next[0] <= total_sum[51:20];
+        end
+        OP_FULL_TH1: begin
+          theta_full[1] <= total_sum[51:20];
+          theta_next[1] <= total_sum[51:20];
+        end
+        default: begin
+        end
+      endcase
+    end
   end
+
 
   // ---------------------------------------------------------------------------
   // Reciprocals
@@ -1089,7 +1131,7 @@ module lrr_setup #(
     pass_valid  = 1'b0;
     pass_column = '0;
     pass_set    = 4'd0;
-    if (full_run && full_step >= FULL_PASS && full_step < FULL_PASS + 5'd8) begin
+    if (full_run && full_step >= FULL_PASS && full_step < FULL_PASS + 6'd8) begin
       pass_valid  = 1'b1;
       pass_column = 3'(full_step - FULL_PASS);
     end

@@ -54,6 +54,9 @@ module lrr_setup_start #(
   logic              first_p2;
   logic              first_p3;
   logic              first_p4;
+  logic              last_p2;
+  logic              last_p3;
+  logic              last_p4;
   logic signed [28:0] dot_low [OTHERS];
   logic signed [28:0] dot_high [OTHERS];
   logic signed [28:0] dot_low_q [OTHERS];
@@ -118,6 +121,7 @@ module lrr_setup_start #(
     valid_p2  <= step_valid;
     column_p2 <= step_column;
     first_p2  <= (step_column == 3'd0);
+    last_p2   <= (step_column == 3'd7);
 
     // Stage 2 registers the masked sums with y0_k and x_k
     if (valid_p2) begin
@@ -131,6 +135,7 @@ module lrr_setup_start #(
     valid_p3  <= valid_p2;
     column_p3 <= column_p2;
     first_p3  <= first_p2;
+    last_p3   <= last_p2;
 
     // Stage 3 writes y_k and the chi-square term x_k (y0_k + y_k), with y_k
     // taken unwrapped so that the chi-square wraps only at its own width
@@ -143,11 +148,13 @@ module lrr_setup_start #(
     end
     valid_p4 <= valid_p3;
     first_p4 <= first_p3;
+    last_p4  <= last_p3;
 
-    // Stage 4 accumulates the chi-square from c0
+    // Stage 4 accumulates the terms and adds c0 with the last one, so that
+    // c0 may arrive after the pass has started
     if (valid_p4) begin
       for (int lane = 0; lane < OTHERS; lane++) begin
-        chi2_q[lane] <= (first_p4 ? signed'(c0) : chi2_q[lane]) - term_q[lane];
+        chi2_q[lane] <= (first_p4 ? 35'sd0 : chi2_q[lane]) - term_q[lane] + (last_p4 ? signed'(c0) : 35'sd0);
       end
     end
   end

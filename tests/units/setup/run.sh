@@ -6,6 +6,7 @@ out=${OUT:-$root/build/setup/tests}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 seed=${SEED:-1}
 mkdir -p "$out"
+out=$(cd "$out" && pwd)
 
 # List the sources, kit cell models first
 cat > "$out/setup.f" <<LIST
