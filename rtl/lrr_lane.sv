@@ -132,7 +132,8 @@ module lrr_lane #(
   assign start_next    = hits_of(start_full ? flip_of(FULL_AHEAD[7:0]) : flip_of(DROP_AHEAD[7:0]),
                                  start_full, start_dropped);
 
-  // Flip the hit of the registered column
+  // Flip the hit of the registered column. The column is stored inverted when it is subtracted, so
+  // only the carry into each y adder waits on the direction.
   logic [30:0]        y_flip;
   logic [34:0]        twice_y;
   logic [34:0]        chi2_step;
@@ -148,8 +149,7 @@ module lrr_lane #(
     chi2_step = back ? twice_y : ~twice_y;
     chi2_next = chi2 + {{9{diagonal[25]}}, diagonal} + chi2_step + {34'd0, ~back};
     for (int i = 0; i < 8; i++) begin
-      y_next[i*31 +: 31] = back ? y[i*31 +: 31] + {{5{column[i*26+25]}}, column[i*26 +: 26]}
-                                : y[i*31 +: 31] - {{5{column[i*26+25]}}, column[i*26 +: 26]};
+      y_next[i*31 +: 31] = y[i*31 +: 31] + {{5{column[i*26+25]}}, column[i*26 +: 26]} + {30'd0, ~back};
     end
   end
 
@@ -181,7 +181,7 @@ module lrr_lane #(
         best_signs <= start_pattern;
         flip_hit   <= start_flip;
         next_hit   <= start_next;
-        column     <= column_of(table_fill, start_flip);
+        column     <= column_of(table_fill, start_flip) ^ {8*26{!(|(start_pattern & start_flip))}};
         diagonal   <= diagonal_of(table_fill, start_flip);
         back       <= |(start_pattern & start_flip);
       end
@@ -192,7 +192,7 @@ module lrr_lane #(
       chi2       <= chi2_next;
       flip_hit   <= next_hit;
       next_hit   <= hits_of(flip_of(ahead[7:0] + 8'd1), full, dropped);
-      column     <= column_of(table_read, next_hit);
+      column     <= column_of(table_read, next_hit) ^ {8*26{!(|(pattern & next_hit))}};
       diagonal   <= diagonal_of(table_read, next_hit);
       back       <= |(pattern & next_hit);
       if (chi2 < best_chi2) begin

@@ -2,7 +2,8 @@
 # Run the lane testbench in Verilator and in the simulator at LANES 4 and 5
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=${OUT:-$root/build/lane/tests}
+out=${OUT:-$root/build/lane/lane}
+model=${MODEL:-$root/model/lrr_model_pkg.sv}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 mkdir -p "$out"
 
@@ -14,7 +15,7 @@ sed -n '/ifndef SKY130_FD_SC_HD__SDLCLKP_1_FUNCTIONAL_V/,/endif  \/\/ SKY130_FD_
 # List the sources
 cat > "$out/lane.f" <<LIST
 $out/cells.v
-$root/model/lrr_model_pkg.sv
+$model
 $root/rtl/lrr_clock_gate.sv
 $root/rtl/lrr_lane.sv
 $root/tests/units/lane/lrr_lane_tb.sv
