@@ -1,0 +1,48 @@
+#!/bin/sh
+# Run the merge testbench in Verilator and in the simulator at LANES 4 and 5
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=${OUT:-$root/build/lane/merge}
+model=${MODEL:-$root/model/lrr_model_pkg.sv}
+cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+mkdir -p "$out"
+
+# Copy the functional model of the clock gate cell out of the kit, to keep builds short
+sed -n '/^primitive sky130_fd_sc_hd__udp_dlatch\$P (/,/^endprimitive/p' "$cells/primitives.v" > "$out/cells.v"
+sed -n '/ifndef SKY130_FD_SC_HD__SDLCLKP_1_FUNCTIONAL_V/,/endif  \/\/ SKY130_FD_SC_HD__SDLCLKP_1_FUNCTIONAL_V/p' \
+  "$cells/sky130_fd_sc_hd.v" >> "$out/cells.v"
+
+# List the sources
+cat > "$out/merge.f" <<LIST
+$out/cells.v
+$model
+$root/rtl/lrr_clock_gate.sv
+$root/rtl/lrr_lane.sv
+$root/rtl/lrr_merge.sv
+$root/tests/units/merge/lrr_merge_tb.sv
+LIST
+
+status=0
+for lanes in 4 5; do
+  echo "== merge bench, Verilator, LANES=$lanes"
+  rm -rf "$out/verilator$lanes"
+  verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 \
+    --top-module lrr_merge_tb -GLANES=$lanes -f "$out/merge.f" \
+    --Mdir "$out/verilator$lanes" -o merge_tb > "$out/verilator$lanes.build.log" 2>&1 ||
+    { echo "Verilator build failed, see $out/verilator$lanes.build.log"; status=1; continue; }
+  "$out/verilator$lanes/merge_tb" +verilator+seed+$lanes | tee "$out/verilator$lanes.log" | grep -v "^ *$" | tail -6
+  grep -q "MERGE TEST PASS" "$out/verilator$lanes.log" || status=1
+
+  echo "== merge bench, simulator, LANES=$lanes"
+  (cd "$out" && poppy sim --timescale 1ns/1ps -f "$out/merge.f" --top lrr_merge_tb -G LANES=$lanes --seed $lanes --threads 2 \
+    > "$out/sim$lanes.log" 2>&1) || status=1
+  tail -6 "$out/sim$lanes.log"
+  grep -q "MERGE TEST PASS" "$out/sim$lanes.log" || status=1
+done
+
+if [ $status -eq 0 ]; then
+  echo "merge benches passed"
+else
+  echo "merge benches FAILED"
+fi
+exit $status
