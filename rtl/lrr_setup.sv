@@ -75,13 +75,13 @@ module lrr_setup #(
   localparam int MULTIPLIERS = 4;
 
   // Last steps of the programs
-  localparam logic [4:0] ROAD_LAST = 5'd18;
+  localparam logic [4:0] ROAD_LAST = 5'd19;
   localparam logic [5:0] FULL_LAST = 6'd41;
   localparam logic [4:0] DROP_LAST = 5'd24;
 
   // The full set may start this many steps before the road part ends, since
   // its first three steps only fetch radius products
-  localparam logic [4:0] ROAD_OVERLAP = 5'd15;
+  localparam logic [4:0] ROAD_OVERLAP = 5'd16;
 
   // First step of the start-state pass in each program
   localparam logic [5:0] FULL_PASS = 6'd30;
@@ -121,20 +121,20 @@ module lrr_setup #(
     return e - entry_index(entry_row(e), entry_row(e)) + entry_row(e);
   endfunction
 
-  // Road part: c0 and c1 rows, then the M table
+  // Road part: the M table as the layers come in, then the c0 and c1 rows
   function automatic operation_t road_operation(input logic [4:0] step);
     case (step)
-      5'd6, 5'd7:  return OP_ROAD_C0;
-      5'd8, 5'd9:  return OP_ROAD_C1;
-      5'd10, 5'd11, 5'd12, 5'd13, 5'd14,
-      5'd15, 5'd16, 5'd17, 5'd18:
-                   return OP_ROAD_M;
-      default:     return OP_NONE;
+      5'd7, 5'd8, 5'd9, 5'd10, 5'd11,
+      5'd12, 5'd13, 5'd14, 5'd15:
+                     return OP_ROAD_M;
+      5'd16, 5'd17:  return OP_ROAD_C0;
+      5'd18, 5'd19:  return OP_ROAD_C1;
+      default:       return OP_NONE;
     endcase
   endfunction
 
   function automatic logic [3:0] road_index(input logic [4:0] step);
-    return (step >= 5'd10) ? 4'(step - 5'd10) : {3'b000, step[0]};
+    return (step <= 5'd15) ? 4'(step - 5'd7) : {3'b000, step[0]};
   endfunction
 
   // Full set: T while the reference settles, M u by rows, then y0 and c0 as
@@ -502,63 +502,46 @@ module lrr_setup #(
   logic        [5:0]  sum_w;
   logic signed [12:0] sum_wz;
   logic        [17:0] sum_wzz;
-  logic signed [20:0] road_a [8];
-  logic signed [14:0] road_b [8];
-  logic signed [28:0] road_a_shifted [8];
-  logic signed [22:0] road_b_shifted [8];
+  logic        [14:0] weight_zz_q [8];
+  logic        [2:0]  layer_a_index;
+  logic        [2:0]  layer_c_index;
+  logic signed [20:0] layer_a;
+  logic signed [14:0] layer_b;
+  logic signed [28:0] layer_a_shifted;
+  logic signed [22:0] layer_b_shifted;
   logic signed [30:0] alpha [8];
   logic signed [24:0] beta [8];
   logic signed [31:0] x_term [MULTIPLIERS];
   logic        [2:0]  x_weight [MULTIPLIERS];
-  logic signed [6:0]  z_q [8];
-  logic        [2:0]  weight_q [8];
-  logic signed [9:0]  weight_z_q [8];
-  logic        [14:0] weight_zz_q [8];
+
+  // One layer a step from step 2 on: S2 - S1 z_i and S0 z_i - S1, then the
+  // fine shift, then the weight, so that alpha_i and beta_i are in at step i + 5
+  assign layer_a_index = 3'(road_step - 5'd2);
+  assign layer_c_index = 3'(road_step - 5'd4);
 
   always_ff @(posedge work_clk) begin
-    // Step 0 registers the layers with their weights
+    // Step 0 sums the weights and forms w z^2
     if (road_run && road_step == 5'd0) begin
+      sum_w  <= sum_w_value(road_w);
+      sum_wz <= sum_wz_value(road_wz);
       for (int i = 0; i < 8; i++) begin
-        z_q[i]        <= road_z[i];
-        weight_q[i]   <= road_w[i];
-        weight_z_q[i] <= road_wz[i];
+        weight_zz_q[i] <= 15'(road_wz[i] * road_z[i]);
       end
     end
 
-    // Step 1 sums the weights and forms w z^2
+    // Step 1 sums w z^2
     if (road_run && road_step == 5'd1) begin
-      sum_w  <= sum_w_value(weight_q);
-      sum_wz <= sum_wz_value(weight_z_q);
-      for (int i = 0; i < 8; i++) begin
-        weight_zz_q[i] <= 15'(weight_z_q[i] * z_q[i]);
-      end
-    end
-
-    // Step 2 sums w z^2
-    if (road_run && road_step == 5'd2) begin
       sum_wzz <= sum_wzz_value(weight_zz_q);
     end
 
-    // Step 3 forms S2 - S1 z_i and S0 z_i - S1
-    if (road_run && road_step == 5'd3) begin
-      for (int i = 0; i < 8; i++) begin
-        road_a[i] <= 21'(signed'({3'b000, sum_wzz})) - 21'(sum_wz * z_q[i]);
-        road_b[i] <= 15'(signed'({1'b0, sum_w}) * z_q[i]) - 15'(sum_wz);
-      end
-    end
-
-    // Step 4 applies the fine shift and step 5 the weights
-    if (road_run && road_step == 5'd4) begin
-      for (int i = 0; i < 8; i++) begin
-        road_a_shifted[i] <= 29'(road_a[i]) <<< road_fine_shift;
-        road_b_shifted[i] <= 23'(road_b[i]) <<< road_fine_shift;
-      end
-    end
-    if (road_run && road_step == 5'd5) begin
-      for (int i = 0; i < 8; i++) begin
-        alpha[i] <= 31'(road_a_shifted[i] * signed'({1'b0, weight_q[i]}));
-        beta[i]  <= 25'(road_b_shifted[i] * signed'({1'b0, weight_q[i]}));
-      end
+    // Run the layer pipeline
+    layer_a         <= 21'(signed'({3'b000, sum_wzz})) - 21'(sum_wz * road_z[layer_a_index]);
+    layer_b         <= 15'(signed'({1'b0, sum_w}) * road_z[layer_a_index]) - 15'(sum_wz);
+    layer_a_shifted <= 29'(layer_a) <<< road_fine_shift;
+    layer_b_shifted <= 23'(layer_b) <<< road_fine_shift;
+    if (road_run && road_step >= 5'd4 && road_step <= 5'd11) begin
+      alpha[layer_c_index] <= 31'(layer_a_shifted * signed'({1'b0, road_w[layer_c_index]}));
+      beta[layer_c_index]  <= 25'(layer_b_shifted * signed'({1'b0, road_w[layer_c_index]}));
     end
   end
 
@@ -597,7 +580,6 @@ module lrr_setup #(
   logic [15:0]        quad_low [2];
   logic [15:0]        quad_high [2];
   logic               quad_live [2];
-  logic        [16:0] position_plus [8];
   logic signed [17:0] coordinate [8];
 
   always_ff @(posedge work_clk) begin
@@ -607,9 +589,6 @@ module lrr_setup #(
       for (int n = 0; n < 4; n++) begin
         pair_low[n]  <= lower(live_low(3'(2*n)), live_low(3'(2*n+1)));
         pair_high[n] <= higher(live_high(3'(2*n)), live_high(3'(2*n+1)));
-      end
-      for (int i = 0; i < 8; i++) begin
-        position_plus[i] <= {1'b0, position[i]} + {7'd0, radius[i]};
       end
     end
     if (prep_run && prep_step == 2'd1) begin
@@ -631,7 +610,7 @@ module lrr_setup #(
     // Step 3 forms u_i = p_i + r_i - P
     if (prep_run && prep_step == 2'd3) begin
       for (int i = 0; i < 8; i++) begin
-        coordinate[i] <= 18'({1'b0, position_plus[i]}) - 18'({2'b00, reference});
+        coordinate[i] <= 18'({2'b00, position[i]}) + 18'({8'd0, radius[i]}) - 18'({2'b00, reference});
       end
     end
   end
@@ -905,7 +884,7 @@ module lrr_setup #(
   logic        [14:0] radius_high [MULTIPLIERS];
 
   assign full_next_t = full_step[3:0];
-  assign road_next_t = 4'(road_step - 5'd8);
+  assign road_next_t = 4'(road_step - 5'd5);
 
   always_ff @(posedge work_clk) begin
     for (int n = 0; n < MULTIPLIERS; n++) begin
@@ -918,8 +897,8 @@ module lrr_setup #(
           if (road_next_t == 4'(t)) begin
             row_alpha[n] <= alpha[entry_row(MULTIPLIERS*t+n)];
             row_beta[n]  <= beta[entry_row(MULTIPLIERS*t+n)];
-            column_w[n]  <= weight_q[entry_column(MULTIPLIERS*t+n)];
-            column_z[n]  <= z_q[entry_column(MULTIPLIERS*t+n)];
+            column_w[n]  <= road_w[entry_column(MULTIPLIERS*t+n)];
+            column_z[n]  <= road_z[entry_column(MULTIPLIERS*t+n)];
           end
         end
         x_term[n]   <= row_alpha[n] + 32'(row_beta[n] * column_z[n]);
