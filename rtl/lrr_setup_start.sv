@@ -42,8 +42,57 @@ module lrr_setup_start #(
     return 8 * row - row * (row - 1) / 2 + (column - row);
   endfunction
 
+  // Count the hits of a lane's first pattern, at most over the sets
+  function automatic int lane_terms(input int lane);
+    int most;
+    int count;
+    most = 0;
+    for (int set = 0; set < 9; set++) begin
+      count = 0;
+      for (int n = 0; n < 8; n++) begin
+        count += int'(first_pattern(lane, set)[n]);
+      end
+      if (count > most) begin
+        most = count;
+      end
+    end
+    return most;
+  endfunction
+
+  function automatic int all_terms();
+    int most;
+    most = 1;
+    for (int lane = 1; lane < LANES; lane++) begin
+      if (lane_terms(lane) > most) begin
+        most = lane_terms(lane);
+      end
+    end
+    return most;
+  endfunction
+
+  localparam int TERMS = all_terms();
+
+  // Return the layer of hit p of a first pattern, and whether there is one
+  function automatic logic [3:0] term_layer(input int lane, input int set, input int p);
+    logic [7:0] hits;
+    int seen;
+    hits = first_pattern(lane, set);
+    seen = 0;
+    for (int n = 0; n < 8; n++) begin
+      if (hits[n]) begin
+        if (seen == p) begin
+          return {1'b1, 3'(n)};
+        end
+        seen++;
+      end
+    end
+    return 4'd0;
+  endfunction
+
   logic [7:0]        mask [OTHERS];
   logic [7:0]        mask_q [OTHERS];
+  logic [3:0]        layer [OTHERS][TERMS];
+  logic [3:0]        layer_q [OTHERS][TERMS];
   logic [25:0]       column [8];
   logic [25:0]       column_q [8];
   logic              valid_p2;
@@ -72,16 +121,23 @@ module lrr_setup_start #(
   always_comb begin
     for (int lane = 1; lane < LANES; lane++) begin
       mask[lane-1] = '0;
+      for (int p = 0; p < TERMS; p++) begin
+        layer[lane-1][p] = '0;
+      end
       for (int set = 0; set < 9; set++) begin
         if (int'(set_index) == set) begin
           mask[lane-1] = first_pattern(lane, set);
+          for (int p = 0; p < TERMS; p++) begin
+            layer[lane-1][p] = term_layer(lane, set, p);
+          end
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    mask_q <= mask;
+    mask_q  <= mask;
+    layer_q <= layer;
   end
 
   // Select column k of the fill bank
@@ -96,17 +152,19 @@ module lrr_setup_start #(
     end
   end
 
-  // Sum the masked column of each lane in two halves
+  // Sum the column entries of each lane's hits in two halves; a lane takes
+  // only as many terms as its first patterns have hits
   always_comb begin
     for (int lane = 0; lane < OTHERS; lane++) begin
       dot_low[lane]  = '0;
       dot_high[lane] = '0;
-      for (int i = 0; i < 4; i++) begin
-        if (mask_q[lane][i]) begin
-          dot_low[lane] = dot_low[lane] + 29'(signed'(column_q[i]));
-        end
-        if (mask_q[lane][i+4]) begin
-          dot_high[lane] = dot_high[lane] + 29'(signed'(column_q[i+4]));
+      for (int p = 0; p < TERMS; p++) begin
+        if (p < lane_terms(lane + 1) && layer_q[lane][p][3]) begin
+          if (p < (lane_terms(lane + 1) + 1) / 2) begin
+            dot_low[lane] = dot_low[lane] + 29'(signed'(column_q[layer_q[lane][p][2:0]]));
+          end else begin
+            dot_high[lane] = dot_high[lane] + 29'(signed'(column_q[layer_q[lane][p][2:0]]));
+          end
         end
       end
     end
