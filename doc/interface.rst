@@ -290,8 +290,8 @@ In normal operation d is always 0. The other rows only occur after a reset of th
 Results
 -------
 
-Each taken candidate gives one result beat, and each accepted cand_empty beat gives one beat with
-res_empty and res_last, all other fields 0. Results leave in the order in which candidates were
+Each taken candidate gives one result beat, and each taken cand_empty beat gives one beat with
+res_empty, res_last and the event's res_event, all other fields 0. Results leave in the order in which candidates were
 accepted. res_last copies cand_last. res_event and res_road copy the candidate's. While res_valid is
 high and res_ready low, every result field holds.
 

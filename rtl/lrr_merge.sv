@@ -420,7 +420,7 @@ module lrr_merge #(
       res_chi2    <= use_full ? full_chi2 : drop_chi2;
       res_pass    <= use_full ? full_pass : drop_pass;
     end else if (emit_empty) begin
-      res_event   <= '0;
+      res_event   <= queue_event[queue_head];
       res_road    <= '0;
       res_last    <= 1'b1;
       res_empty   <= 1'b1;
