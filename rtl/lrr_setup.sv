@@ -292,7 +292,7 @@ module lrr_setup #(
   logic       switch_allowed;
 
   logic [7:0] usable;
-  logic [7:0] recip_ready;
+  logic       recip_ready;
 
   operation_t issue_op;
   logic [3:0] issue_t;
@@ -318,7 +318,7 @@ module lrr_setup #(
   assign set_switch      = (&lane_done) && !merge_hold && switch_allowed;
   assign switch_to_build = set_switch && next_ready && (next_index <= 4'd7);
   assign drop_launch_j   = switch_to_build ? next_index[2:0] : drop_j;
-  assign drop_launch     = (switch_to_build || drop_wait) && recip_ready[drop_launch_j];
+  assign drop_launch     = (switch_to_build || drop_wait) && recip_ready;
 
   // Step the programs
   always_comb begin
@@ -642,7 +642,6 @@ module lrr_setup #(
   logic signed [31:0] theta_full [2];
   logic signed [31:0] steps_full [16];
   logic signed [25:0] t_full [36];
-  logic        [28:0] recip [8];
   logic signed [26:0] g_store [8];
   logic signed [30:0] h_store [8];
   logic signed [35:0] z_store [2];
@@ -668,7 +667,6 @@ module lrr_setup #(
   logic signed [31:0] c0_j;
   logic signed [31:0] c1_j;
 
-  assign recip_j = recip[drop_j];
   assign v_j     = v_store[drop_j];
   assign c0_j    = c_store[0][drop_j];
   assign c1_j    = c_store[1][drop_j];
@@ -723,13 +721,9 @@ module lrr_setup #(
       round[n]     = 1'b1;
       negate[n]    = 1'b0;
       case (issue_op)
-        OP_ROAD_C0: begin
-          operand_a[n] = 36'(alpha[m]);
-          operand_b[n] = 30'(road_k);
-          shift[n]     = {2'b00, road_shift_code};
-        end
+        OP_ROAD_C0,
         OP_ROAD_C1: begin
-          operand_a[n] = 36'(beta[m]);
+          operand_a[n] = 36'(x_term[n] * signed'({1'b0, x_weight[n]}));
           operand_b[n] = 30'(road_k);
           shift[n]     = {2'b00, road_shift_code};
         end
@@ -901,6 +895,19 @@ module lrr_setup #(
             column_z[n]  <= road_z[entry_column(MULTIPLIERS*t+n)];
           end
         end
+
+        // Pass alpha_i or beta_i alone for the c0 and c1 rows
+        for (int h = 0; h < 2; h++) begin
+          if (road_next_t == 4'(9 + h)) begin
+            row_alpha[n] <= alpha[MULTIPLIERS*h+n];
+            column_w[n]  <= 3'd1;
+          end
+          if (road_next_t == 4'(11 + h)) begin
+            row_beta[n] <= beta[MULTIPLIERS*h+n];
+            column_z[n] <= 7'sd1;
+            column_w[n] <= 3'd1;
+          end
+        end
         x_term[n]   <= row_alpha[n] + 32'(row_beta[n] * column_z[n]);
         x_weight[n] <= column_w[n];
       end
@@ -1041,18 +1048,21 @@ module lrr_setup #(
   // Reciprocals
 
   logic        divide_run;
-  logic [3:0]  divide_index;
+  logic        divide_pending;
+  logic [2:0]  divide_index;
   logic        divide_start;
   logic        divide_done;
   logic [28:0] divide_quotient;
   logic [30:0] divide_divisor;
 
-  assign divide_start   = road_done && !divide_run && !divide_index[3] && usable[divide_index[2:0]];
+  // Divide for drop-one set 0 once M is in, and for set j + 1 when set j
+  // starts, so that one quotient is kept at a time
+  assign divide_start = divide_pending && !divide_run && usable[divide_index];
 
   always_comb begin
     divide_divisor = '0;
     for (int j = 0; j < 8; j++) begin
-      if (divide_index[2:0] == 3'(j)) begin
+      if (divide_index == 3'(j)) begin
         divide_divisor = m_store[entry_index(j, j)][30:0];
       end
     end
@@ -1069,31 +1079,44 @@ module lrr_setup #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      divide_run   <= 1'b0;
-      divide_index <= '0;
-      recip_ready  <= '0;
+      divide_run     <= 1'b0;
+      divide_pending <= 1'b0;
+      divide_index   <= '0;
+      recip_ready    <= 1'b0;
+    end else if (road_start) begin
+      divide_run     <= 1'b0;
+      divide_pending <= 1'b0;
+      divide_index   <= '0;
+      recip_ready    <= 1'b0;
     end else begin
-      if (road_start) begin
-        divide_index <= '0;
-        recip_ready  <= '0;
-      end else if (divide_start) begin
+      if (road_end) begin
+        divide_pending <= 1'b1;
+      end
+      if (divide_start) begin
         divide_run <= 1'b1;
-      end else if (divide_run && divide_done) begin
-        divide_run                        <= 1'b0;
-        recip_ready[divide_index[2:0]]    <= 1'b1;
-        divide_index                      <= divide_index + 4'd1;
-      end else if (road_done && !divide_run && !divide_index[3]) begin
-        recip_ready[divide_index[2:0]] <= 1'b1;
-        divide_index                   <= divide_index + 4'd1;
+      end else if (divide_pending && !divide_run) begin
+        divide_pending <= 1'b0;
+        recip_ready    <= 1'b1;
+      end
+      if (divide_run && divide_done) begin
+        divide_run     <= 1'b0;
+        divide_pending <= 1'b0;
+        recip_ready    <= 1'b1;
+      end
+      if (drop_launch) begin
+        recip_ready <= 1'b0;
+        if (drop_launch_j != 3'd7) begin
+          divide_index   <= drop_launch_j + 3'd1;
+          divide_pending <= 1'b1;
+        end
       end
     end
   end
 
+  // Take the quotient, or zero for a set that is not usable, as the set starts
   always_ff @(posedge work_clk) begin
-    if (divide_run && divide_done) begin
-      recip[divide_index[2:0]] <= divide_quotient;
-    end else if (road_done && !divide_run && !divide_index[3] && !usable[divide_index[2:0]]) begin
-      recip[divide_index[2:0]] <= '0;
+    if (drop_launch) begin
+      recip_j <= usable[drop_launch_j] ? divide_quotient : '0;
     end
   end
 
