@@ -641,7 +641,7 @@ module lrr_setup #(
   logic signed [34:0] c0_full;
   logic signed [31:0] theta_full [2];
   logic signed [31:0] steps_full [16];
-  logic signed [25:0] t_full [36];
+  logic signed [25:0] t_chain [MULTIPLIERS][9];
   logic signed [26:0] g_store [8];
   logic signed [30:0] h_store [8];
   logic signed [35:0] z_store [2];
@@ -674,6 +674,9 @@ module lrr_setup #(
   // Multiplier bank
 
   logic signed [35:0] operand_a [MULTIPLIERS];
+  logic signed [31:0] narrow_a [MULTIPLIERS];
+  logic signed [35:0] wide_a [MULTIPLIERS];
+  logic               use_wide [MULTIPLIERS];
   logic signed [29:0] operand_b [MULTIPLIERS];
   logic signed [35:0] source [MULTIPLIERS];
   logic        [3:0]  shift [MULTIPLIERS];
@@ -714,7 +717,9 @@ module lrr_setup #(
     always_comb begin
       int m;
       m = MULTIPLIERS * int'(issue_t[0]) + n;
-      operand_a[n] = '0;
+      narrow_a[n] = '0;
+      wide_a[n]   = '0;
+      use_wide[n] = 1'b0;
       operand_b[n] = '0;
       source[n]    = '0;
       shift[n]     = SHIFT_8;
@@ -723,12 +728,14 @@ module lrr_setup #(
       case (issue_op)
         OP_ROAD_C0,
         OP_ROAD_C1: begin
-          operand_a[n] = 36'(x_term[n] * signed'({1'b0, x_weight[n]}));
+          use_wide[n]  = 1'b1;
+          wide_a[n]    = 36'(x_term[n] * signed'({1'b0, x_weight[n]}));
           operand_b[n] = 30'(road_k);
           shift[n]     = {2'b00, road_shift_code};
         end
         OP_ROAD_M: begin
-          operand_a[n] = 36'(x_term[n] * signed'({1'b0, x_weight[n]}));
+          use_wide[n]  = 1'b1;
+          wide_a[n]    = 36'(x_term[n] * signed'({1'b0, x_weight[n]}));
           operand_b[n] = 30'(road_k);
           shift[n]     = {2'b00, road_shift_code};
           negate[n]    = 1'b1;
@@ -741,7 +748,7 @@ module lrr_setup #(
         OP_FULL_T: begin
           for (int t = 0; t < 9; t++) begin
             if (issue_t == 4'(t)) begin
-              operand_a[n] = 36'(m_store[MULTIPLIERS*t+n]);
+              narrow_a[n] = 32'(m_store[MULTIPLIERS*t+n]);
             end
           end
           operand_b[n] = 30'(radius_product[n]);
@@ -750,7 +757,7 @@ module lrr_setup #(
         OP_FULL_V: begin
           for (int t = 0; t < 16; t++) begin
             if (issue_t == 4'(t)) begin
-              operand_a[n] = 36'(m_store[entry_index(t / 2, MULTIPLIERS*(t % 2)+n)]);
+              narrow_a[n] = 32'(m_store[entry_index(t / 2, MULTIPLIERS*(t % 2)+n)]);
               operand_b[n] = 30'(coordinate[MULTIPLIERS*(t % 2)+n]);
             end
           end
@@ -758,31 +765,31 @@ module lrr_setup #(
           round[n]     = (n == 0) && !issue_t[0];
         end
         OP_FULL_C0: begin
-          operand_a[n] = 36'(v_store[m]);
+          narrow_a[n] = 32'(v_store[m]);
           operand_b[n] = 30'(coordinate[m]);
           round[n]     = (n == 0) && !issue_t[0];
         end
         OP_FULL_Y0: begin
-          operand_a[n] = 36'(v_store[m]);
+          narrow_a[n] = 32'(v_store[m]);
           operand_b[n] = 30'({radius[m], 1'b0});
         end
         OP_FULL_TH0,
         OP_FULL_TH1: begin
-          operand_a[n] = 36'(c_store[(issue_op == OP_FULL_TH1) ? 1 : 0][m]);
+          narrow_a[n] = 32'(c_store[(issue_op == OP_FULL_TH1) ? 1 : 0][m]);
           operand_b[n] = 30'(coordinate[m]);
           shift[n]     = SHIFT_20;
           round[n]     = (n == 0) && !issue_t[0];
         end
         OP_FULL_D0,
         OP_FULL_D1: begin
-          operand_a[n] = 36'(c_store[(issue_op == OP_FULL_D1) ? 1 : 0][m]);
+          narrow_a[n] = 32'(c_store[(issue_op == OP_FULL_D1) ? 1 : 0][m]);
           operand_b[n] = 30'({radius[m], 1'b0});
           shift[n]     = SHIFT_20;
         end
         OP_DROP_G: begin
           for (int j = 0; j < 8; j++) begin
             if (drop_j == 3'(j)) begin
-              operand_a[n] = 36'(m_store[entry_index(m, j)]);
+              narrow_a[n] = 32'(m_store[entry_index(m, j)]);
             end
           end
           operand_b[n] = 30'({radius[m], 1'b0});
@@ -790,39 +797,41 @@ module lrr_setup #(
         end
         OP_DROP_ZU: begin
           if (n == 0) begin
-            operand_a[n] = 36'(c0_j);
+            narrow_a[n] = 32'(c0_j);
           end else if (n == 1) begin
-            operand_a[n] = 36'(c1_j);
+            narrow_a[n] = 32'(c1_j);
           end else if (n == 2) begin
-            operand_a[n] = 36'(v_j);
+            narrow_a[n] = 32'(v_j);
           end
           operand_b[n] = 30'(recip_j);
           shift[n]     = SHIFT_24;
         end
         OP_DROP_H: begin
-          operand_a[n] = 36'(recip_j);
+          narrow_a[n] = 32'(recip_j);
           operand_b[n] = 30'(g_store[m]);
           shift[n]     = SHIFT_24;
         end
         OP_DROP_TC: begin
           negate[n] = 1'b1;
           if (n == 0) begin
-            operand_a[n] = z_store[0];
+            use_wide[n]  = 1'b1;
+            wide_a[n]    = z_store[0];
             source[n]    = 36'(theta_full[0]);
             shift[n]     = SHIFT_28;
           end else if (n == 1) begin
-            operand_a[n] = z_store[1];
+            use_wide[n]  = 1'b1;
+            wide_a[n]    = z_store[1];
             source[n]    = 36'(theta_full[1]);
             shift[n]     = SHIFT_28;
           end else if (n == 2) begin
-            operand_a[n] = 36'(u_store);
+            narrow_a[n] = 32'(u_store);
             source[n]    = 36'(c0_full);
             shift[n]     = SHIFT_16;
           end
           operand_b[n] = 30'(v_j);
         end
         OP_DROP_Y0: begin
-          operand_a[n] = 36'(h_store[m]);
+          narrow_a[n] = 32'(h_store[m]);
           operand_b[n] = 30'(v_j);
           source[n]    = 36'(y0_full[m]);
           shift[n]     = SHIFT_20;
@@ -831,17 +840,18 @@ module lrr_setup #(
         OP_DROP_T: begin
           for (int t = 0; t < 9; t++) begin
             if (issue_t == 4'(t)) begin
-              operand_a[n] = 36'(h_store[entry_column(MULTIPLIERS*t+n)]);
+              narrow_a[n] = 32'(h_store[entry_column(MULTIPLIERS*t+n)]);
               operand_b[n] = 30'(g_store[entry_row(MULTIPLIERS*t+n)]);
-              source[n]    = 36'(t_full[MULTIPLIERS*t+n]);
             end
           end
+          source[n] = 36'(t_chain[n][0]);
           shift[n]  = SHIFT_24;
           negate[n] = 1'b1;
         end
         OP_DROP_D0,
         OP_DROP_D1: begin
-          operand_a[n] = z_store[(issue_op == OP_DROP_D1) ? 1 : 0];
+          use_wide[n]  = 1'b1;
+          wide_a[n]    = z_store[(issue_op == OP_DROP_D1) ? 1 : 0];
           operand_b[n] = 30'(g_store[m]);
           source[n]    = 36'(steps_full[2*m + ((issue_op == OP_DROP_D1) ? 1 : 0)]);
           shift[n]     = SHIFT_32;
@@ -850,6 +860,7 @@ module lrr_setup #(
         default: begin
         end
       endcase
+      operand_a[n] = use_wide[n] ? wide_a[n] : 36'(narrow_a[n]);
     end
 
     lrr_multiplier u_multiplier (
@@ -1008,8 +1019,7 @@ module lrr_setup #(
           m_store[e] <= road_slice(product[e % MULTIPLIERS][58:3], road_shift_code);
         end
         if (stage_op == OP_FULL_T) begin
-          fill[e]   <= product[e % MULTIPLIERS][53:28];
-          t_full[e] <= product[e % MULTIPLIERS][53:28];
+          fill[e] <= product[e % MULTIPLIERS][53:28];
         end
         if (stage_op == OP_DROP_T) begin
           if (entry_row(e) == int'(drop_j) || entry_column(e) == int'(drop_j)) begin
@@ -1018,6 +1028,18 @@ module lrr_setup #(
             fill[e] <= product[e % MULTIPLIERS][49:24];
           end
         end
+      end
+    end
+
+    // Keep the full-set T of each multiplier in a ring in issue order: the
+    // full set shifts its entries in, and every drop-one issue reads the head
+    // and turns the ring once, so that after nine issues it is back in place
+    for (int n = 0; n < MULTIPLIERS; n++) begin
+      if (stage_op == OP_FULL_T || issue_op == OP_DROP_T) begin
+        for (int t = 0; t < 8; t++) begin
+          t_chain[n][t] <= t_chain[n][t+1];
+        end
+        t_chain[n][8] <= (issue_op == OP_DROP_T) ? t_chain[n][0] : product[n][53:28];
       end
     end
 
