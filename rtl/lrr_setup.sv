@@ -77,7 +77,7 @@ module lrr_setup #(
   // Last steps of the programs
   localparam logic [4:0] ROAD_LAST = 5'd19;
   localparam logic [5:0] FULL_LAST = 6'd41;
-  localparam logic [4:0] DROP_LAST = 5'd24;
+  localparam logic [4:0] DROP_LAST = 5'd25;
 
   // The full set may start this many steps before the road part ends, since
   // its first three steps only fetch radius products
@@ -85,7 +85,7 @@ module lrr_setup #(
 
   // First step of the start-state pass in each program
   localparam logic [5:0] FULL_PASS = 6'd30;
-  localparam logic [4:0] DROP_PASS = 5'd14;
+  localparam logic [4:0] DROP_PASS = 5'd15;
 
   // Drop-one step at which the table of the set is written
   localparam logic [4:0] DROP_TABLE = 5'd18;
@@ -119,6 +119,33 @@ module lrr_setup #(
 
   function automatic int entry_column(input int e);
     return e - entry_index(entry_row(e), entry_row(e)) + entry_row(e);
+  endfunction
+
+  // Entry of the T table that multiplier n takes at issue t. Each entry goes
+  // to the multiplier of its row or its column modulo four, which already
+  // reads that entry of M for M u and G, to keep its M operand to 16 entries.
+  function automatic int table_entry(input int n, input int t);
+    int entries [4][9];
+    entries = '{
+      '{0, 3, 4, 7, 11, 17, 22, 26, 29},
+      '{1, 5, 8, 12, 13, 18, 23, 27, 30},
+      '{2, 6, 9, 15, 19, 24, 28, 31, 33},
+      '{10, 14, 16, 20, 21, 25, 32, 34, 35}
+    };
+    return entries[n][t];
+  endfunction
+
+  // Place T entry e of multiplier n in the M operand of that multiplier:
+  // bits 2:0 give the other index, bit 3 the half of its own index
+  function automatic int table_other(input int n, input int t);
+    int row;
+    int column;
+    row    = entry_row(table_entry(n, t));
+    column = entry_column(table_entry(n, t));
+    if (column % MULTIPLIERS == n) begin
+      return row + 8 * (column / MULTIPLIERS);
+    end
+    return column + 8 * (row / MULTIPLIERS);
   endfunction
 
   // Road part: the M table as the layers come in, then the c0 and c1 rows
@@ -675,6 +702,7 @@ module lrr_setup #(
 
   logic signed [35:0] operand_a [MULTIPLIERS];
   logic signed [31:0] narrow_a [MULTIPLIERS];
+  logic signed [31:0] m_value [MULTIPLIERS];
   logic signed [35:0] wide_a [MULTIPLIERS];
   logic               use_wide [MULTIPLIERS];
   logic signed [29:0] operand_b [MULTIPLIERS];
@@ -746,21 +774,13 @@ module lrr_setup #(
           end
         end
         OP_FULL_T: begin
-          for (int t = 0; t < 9; t++) begin
-            if (issue_t == 4'(t)) begin
-              narrow_a[n] = 32'(m_store[MULTIPLIERS*t+n]);
-            end
-          end
+          narrow_a[n] = m_value[n];
           operand_b[n] = 30'(radius_product[n]);
           shift[n]     = SHIFT_28;
         end
         OP_FULL_V: begin
-          for (int t = 0; t < 16; t++) begin
-            if (issue_t == 4'(t)) begin
-              narrow_a[n] = 32'(m_store[entry_index(t / 2, MULTIPLIERS*(t % 2)+n)]);
-              operand_b[n] = 30'(coordinate[MULTIPLIERS*(t % 2)+n]);
-            end
-          end
+          narrow_a[n]  = m_value[n];
+          operand_b[n] = 30'(coordinate[m]);
           shift[n]     = SHIFT_20;
           round[n]     = (n == 0) && !issue_t[0];
         end
@@ -787,11 +807,7 @@ module lrr_setup #(
           shift[n]     = SHIFT_20;
         end
         OP_DROP_G: begin
-          for (int j = 0; j < 8; j++) begin
-            if (drop_j == 3'(j)) begin
-              narrow_a[n] = 32'(m_store[entry_index(m, j)]);
-            end
-          end
+          narrow_a[n] = m_value[n];
           operand_b[n] = 30'({radius[m], 1'b0});
           shift[n]     = SHIFT_16;
         end
@@ -840,8 +856,8 @@ module lrr_setup #(
         OP_DROP_T: begin
           for (int t = 0; t < 9; t++) begin
             if (issue_t == 4'(t)) begin
-              narrow_a[n] = 32'(h_store[entry_column(MULTIPLIERS*t+n)]);
-              operand_b[n] = 30'(g_store[entry_row(MULTIPLIERS*t+n)]);
+              narrow_a[n] = 32'(h_store[entry_column(table_entry(n, t))]);
+              operand_b[n] = 30'(g_store[entry_row(table_entry(n, t))]);
             end
           end
           source[n] = 36'(t_chain[n][0]);
@@ -861,6 +877,32 @@ module lrr_setup #(
         end
       endcase
       operand_a[n] = use_wide[n] ? wide_a[n] : 36'(narrow_a[n]);
+    end
+
+    // Read M once for every operation: entry (x, 4 h + n), with x the row of
+    // M u, the dropped hit of G, or the other index of a T entry
+    always_comb begin
+      logic [2:0] x;
+      logic       h;
+      x = issue_t[3:1];
+      h = issue_t[0];
+      if (issue_op == OP_DROP_G) begin
+        x = drop_j;
+      end
+      if (issue_op == OP_FULL_T) begin
+        for (int t = 0; t < 9; t++) begin
+          if (issue_t == 4'(t)) begin
+            x = 3'(table_other(n, t));
+            h = 1'(table_other(n, t) >> 3);
+          end
+        end
+      end
+      m_value[n] = '0;
+      for (int k = 0; k < 16; k++) begin
+        if ({x, h} == 4'(k)) begin
+          m_value[n] = m_store[entry_index(k / 2, MULTIPLIERS*(k % 2)+n)];
+        end
+      end
     end
 
     lrr_multiplier u_multiplier (
@@ -925,8 +967,8 @@ module lrr_setup #(
       if (full_run) begin
         for (int t = 0; t < 9; t++) begin
           if (full_next_t == 4'(t)) begin
-            row_radius[n]    <= radius[entry_row(MULTIPLIERS*t+n)];
-            column_radius[n] <= radius[entry_column(MULTIPLIERS*t+n)];
+            row_radius[n]    <= radius[entry_row(table_entry(n, t))];
+            column_radius[n] <= radius[entry_column(table_entry(n, t))];
           end
         end
         radius_low[n]     <= 15'(row_radius[n]) * 15'(column_radius[n][4:0]);
@@ -1012,20 +1054,27 @@ module lrr_setup #(
       c0_next       <= product[2][50:16];
     end
 
-    // Write each table entry from its own multiplier, e = 4 t + n
+    // Write each M entry from its own multiplier, e = 4 t + n
     for (int e = 0; e < 36; e++) begin
-      if (stage_t == 4'(e / MULTIPLIERS)) begin
-        if (stage_op == OP_ROAD_M) begin
-          m_store[e] <= road_slice(product[e % MULTIPLIERS][58:3], road_shift_code);
-        end
-        if (stage_op == OP_FULL_T) begin
-          fill[e] <= product[e % MULTIPLIERS][53:28];
-        end
-        if (stage_op == OP_DROP_T) begin
-          if (entry_row(e) == int'(drop_j) || entry_column(e) == int'(drop_j)) begin
-            fill[e] <= '0;
-          end else begin
-            fill[e] <= product[e % MULTIPLIERS][49:24];
+      if (stage_t == 4'(e / MULTIPLIERS) && stage_op == OP_ROAD_M) begin
+        m_store[e] <= road_slice(product[e % MULTIPLIERS][58:3], road_shift_code);
+      end
+    end
+
+    // Write each T entry from the multiplier that the table gives it
+    for (int n = 0; n < MULTIPLIERS; n++) begin
+      for (int t = 0; t < 9; t++) begin
+        if (stage_t == 4'(t)) begin
+          if (stage_op == OP_FULL_T) begin
+            fill[table_entry(n, t)] <= product[n][53:28];
+          end
+          if (stage_op == OP_DROP_T) begin
+            if (entry_row(table_entry(n, t)) == int'(drop_j)
+                || entry_column(table_entry(n, t)) == int'(drop_j)) begin
+              fill[table_entry(n, t)] <= '0;
+            end else begin
+              fill[table_entry(n, t)] <= product[n][49:24];
+            end
           end
         end
       end
