@@ -741,7 +741,8 @@ module lrr_setup #(
   for (genvar n = 0; n < MULTIPLIERS; n++) begin : g_mult
 
     // Select the operands of this multiplier; a row operation works on
-    // element 4 t + n, a table operation on entry 4 t + n
+    // element 4 t + n. The full-set y0 and d take 2^13 r for 2 r, so that
+    // they leave the multiplier in the bits of their downdates.
     always_comb begin
       int m;
       m = MULTIPLIERS * int'(issue_t[0]) + n;
@@ -791,7 +792,8 @@ module lrr_setup #(
         end
         OP_FULL_Y0: begin
           narrow_a[n] = 32'(v_store[m]);
-          operand_b[n] = 30'({radius[m], 1'b0});
+          operand_b[n] = 30'({radius[m], 13'd0});
+          shift[n]     = SHIFT_20;
         end
         OP_FULL_TH0,
         OP_FULL_TH1: begin
@@ -803,8 +805,8 @@ module lrr_setup #(
         OP_FULL_D0,
         OP_FULL_D1: begin
           narrow_a[n] = 32'(c_store[(issue_op == OP_FULL_D1) ? 1 : 0][m]);
-          operand_b[n] = 30'({radius[m], 1'b0});
-          shift[n]     = SHIFT_20;
+          operand_b[n] = 30'({radius[m], 13'd0});
+          shift[n]     = SHIFT_32;
         end
         OP_DROP_G: begin
           narrow_a[n] = m_value[n];
@@ -933,48 +935,48 @@ module lrr_setup #(
   assign full_next_t = full_step[3:0];
   assign road_next_t = 4'(road_step - 5'd5);
 
+  // Run these pipelines every cycle, since only the issues read them
   always_ff @(posedge work_clk) begin
     for (int n = 0; n < MULTIPLIERS; n++) begin
-      if (road_run) begin
-        row_alpha[n] <= '0;
-        row_beta[n]  <= '0;
-        column_w[n]  <= '0;
-        column_z[n]  <= '0;
-        for (int t = 0; t < 9; t++) begin
-          if (road_next_t == 4'(t)) begin
-            row_alpha[n] <= alpha[entry_row(MULTIPLIERS*t+n)];
-            row_beta[n]  <= beta[entry_row(MULTIPLIERS*t+n)];
-            column_w[n]  <= road_w[entry_column(MULTIPLIERS*t+n)];
-            column_z[n]  <= road_z[entry_column(MULTIPLIERS*t+n)];
-          end
+      row_alpha[n] <= '0;
+      row_beta[n]  <= '0;
+      column_w[n]  <= '0;
+      column_z[n]  <= '0;
+      for (int t = 0; t < 9; t++) begin
+        if (road_next_t == 4'(t)) begin
+          row_alpha[n] <= alpha[entry_row(MULTIPLIERS*t+n)];
+          row_beta[n]  <= beta[entry_row(MULTIPLIERS*t+n)];
+          column_w[n]  <= road_w[entry_column(MULTIPLIERS*t+n)];
+          column_z[n]  <= road_z[entry_column(MULTIPLIERS*t+n)];
         end
+      end
 
-        // Pass alpha_i or beta_i alone for the c0 and c1 rows
-        for (int h = 0; h < 2; h++) begin
-          if (road_next_t == 4'(9 + h)) begin
-            row_alpha[n] <= alpha[MULTIPLIERS*h+n];
-            column_w[n]  <= 3'd1;
-          end
-          if (road_next_t == 4'(11 + h)) begin
-            row_beta[n] <= beta[MULTIPLIERS*h+n];
-            column_z[n] <= 7'sd1;
-            column_w[n] <= 3'd1;
-          end
+      // Pass alpha_i or beta_i alone for the c0 and c1 rows
+      for (int h = 0; h < 2; h++) begin
+        if (road_next_t == 4'(9 + h)) begin
+          row_alpha[n] <= alpha[MULTIPLIERS*h+n];
+          column_w[n]  <= 3'd1;
         end
-        x_term[n]   <= row_alpha[n] + 32'(row_beta[n] * column_z[n]);
-        x_weight[n] <= column_w[n];
-      end
-      if (full_run) begin
-        for (int t = 0; t < 9; t++) begin
-          if (full_next_t == 4'(t)) begin
-            row_radius[n]    <= radius[entry_row(table_entry(n, t))];
-            column_radius[n] <= radius[entry_column(table_entry(n, t))];
-          end
+        if (road_next_t == 4'(11 + h)) begin
+          row_beta[n] <= beta[MULTIPLIERS*h+n];
+          column_z[n] <= 7'sd1;
+          column_w[n] <= 3'd1;
         end
-        radius_low[n]     <= 15'(row_radius[n]) * 15'(column_radius[n][4:0]);
-        radius_high[n]    <= 15'(row_radius[n]) * 15'(column_radius[n][9:5]);
-        radius_product[n] <= {20'(radius_low[n]) + {radius_high[n], 5'b00000}, 2'b00};
       end
+      x_term[n]   <= row_alpha[n] + 32'(row_beta[n] * column_z[n]);
+      x_weight[n] <= column_w[n];
+
+      row_radius[n]    <= '0;
+      column_radius[n] <= '0;
+      for (int t = 0; t < 9; t++) begin
+        if (full_next_t == 4'(t)) begin
+          row_radius[n]    <= radius[entry_row(table_entry(n, t))];
+          column_radius[n] <= radius[entry_column(table_entry(n, t))];
+        end
+      end
+      radius_low[n]     <= 15'(row_radius[n]) * 15'(column_radius[n][4:0]);
+      radius_high[n]    <= 15'(row_radius[n]) * 15'(column_radius[n][9:5]);
+      radius_product[n] <= {20'(radius_low[n]) + {radius_high[n], 5'b00000}, 2'b00};
     end
   end
 
@@ -1019,16 +1021,16 @@ module lrr_setup #(
             OP_ROAD_C0: c_store[0][MULTIPLIERS*h+n] <= road_slice(product[n][58:3], road_shift_code);
             OP_ROAD_C1: c_store[1][MULTIPLIERS*h+n] <= road_slice(product[n][58:3], road_shift_code);
             OP_FULL_Y0: begin
-              y0_full[MULTIPLIERS*h+n] <= product[n][38:8];
-              y0_next[MULTIPLIERS*h+n] <= product[n][38:8];
+              y0_full[MULTIPLIERS*h+n] <= product[n][50:20];
+              y0_next[MULTIPLIERS*h+n] <= product[n][50:20];
             end
             OP_FULL_D0: begin
-              steps_full[2*(MULTIPLIERS*h+n)] <= product[n][51:20];
-              steps_next[2*(MULTIPLIERS*h+n)] <= product[n][51:20];
+              steps_full[2*(MULTIPLIERS*h+n)] <= product[n][63:32];
+              steps_next[2*(MULTIPLIERS*h+n)] <= product[n][63:32];
             end
             OP_FULL_D1: begin
-              steps_full[2*(MULTIPLIERS*h+n)+1] <= product[n][51:20];
-              steps_next[2*(MULTIPLIERS*h+n)+1] <= product[n][51:20];
+              steps_full[2*(MULTIPLIERS*h+n)+1] <= product[n][63:32];
+              steps_next[2*(MULTIPLIERS*h+n)+1] <= product[n][63:32];
             end
             OP_DROP_G: g_store[MULTIPLIERS*h+n] <= product[n][42:16];
             OP_DROP_H: h_store[MULTIPLIERS*h+n] <= product[n][54:24];

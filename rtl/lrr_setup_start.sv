@@ -111,6 +111,7 @@ module lrr_setup_start #(
   logic signed [28:0] dot_low_q [OTHERS];
   logic signed [28:0] dot_high_q [OTHERS];
   logic signed [34:0] term_q [OTHERS];
+  logic signed [34:0] y_k [OTHERS];
   logic signed [30:0] y_q [OTHERS][8];
   logic signed [34:0] chi2_q [OTHERS];
   logic signed [30:0] y0_k;
@@ -171,24 +172,26 @@ module lrr_setup_start #(
   end
 
 
+  always_comb begin
+    for (int lane = 0; lane < OTHERS; lane++) begin
+      y_k[lane] = 35'(y0_k) - 35'(dot_low_q[lane]) - 35'(dot_high_q[lane]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     // Stage 1 registers the column
-    if (step_valid) begin
-      column_q <= column;
-    end
+    column_q  <= column;
     valid_p2  <= step_valid;
     column_p2 <= step_column;
     first_p2  <= (step_column == 3'd0);
     last_p2   <= (step_column == 3'd7);
 
     // Stage 2 registers the masked sums with y0_k and x_k
-    if (valid_p2) begin
-      dot_low_q  <= dot_low;
-      dot_high_q <= dot_high;
-      y0_k  <= signed'(y0[column_p2*31 +: 31]);
-      for (int lane = 0; lane < OTHERS; lane++) begin
-        taken_k[lane] <= mask_q[lane][column_p2];
-      end
+    dot_low_q  <= dot_low;
+    dot_high_q <= dot_high;
+    y0_k       <= signed'(y0[column_p2*31 +: 31]);
+    for (int lane = 0; lane < OTHERS; lane++) begin
+      taken_k[lane] <= mask_q[lane][column_p2];
     end
     valid_p3  <= valid_p2;
     column_p3 <= column_p2;
@@ -197,12 +200,11 @@ module lrr_setup_start #(
 
     // Stage 3 writes y_k and the chi-square term x_k (y0_k + y_k), with y_k
     // taken unwrapped so that the chi-square wraps only at its own width
-    if (valid_p3) begin
-      for (int lane = 0; lane < OTHERS; lane++) begin
-        y_q[lane][column_p3] <= 31'(35'(y0_k) - 35'(dot_low_q[lane]) - 35'(dot_high_q[lane]));
-        term_q[lane] <= taken_k[lane]
-                        ? (35'(y0_k) * 35'sd2 - 35'(dot_low_q[lane]) - 35'(dot_high_q[lane])) : '0;
+    for (int lane = 0; lane < OTHERS; lane++) begin
+      if (valid_p3) begin
+        y_q[lane][column_p3] <= 31'(y_k[lane]);
       end
+      term_q[lane] <= taken_k[lane] ? 35'(y0_k) + y_k[lane] : '0;
     end
     valid_p4 <= valid_p3;
     first_p4 <= first_p3;
