@@ -22,6 +22,8 @@ $(FLOW_NETLIST): $(STAMPS)/synth.hash
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with
 # its inputs one level down. Scan outputs come off both sides, and scan_en is held at 0.
 EQUIV_DIR = $(realpath $(FLOW_DIR))/equiv
+comma := ,
+space := $(subst ,, )
 EQUIV_INPUTS := tools/tools.mk tools/equiv_netlist.py $(RTL_LIST) $(RTL_FILES)
 
 $(FLOW_DIR)/equiv.ok: $(STAMPS)/equiv.hash
@@ -39,7 +41,7 @@ $(FLOW_DIR)/equiv.ok: $(STAMPS)/equiv.hash
 	    "  - ['in/net.v', 'in/ref.v.boxes']" \
 	    "verilog_design1_top: '$(TOP)'" \
 	    "verilog_design2_top: '$(TOP)'" \
-	    "liberty_files: ['$(SLOW_LIB)']" \
+	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIB) $(abspath $(MACRO_LIBS)),'$(lib)'))]" \
 	    "mode: replace" \
 	    "golden_x: free" \
 	    "coarse_cells: true" \
