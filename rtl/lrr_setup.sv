@@ -49,9 +49,7 @@ module lrr_setup #(
 
   typedef enum logic [4:0] {
     OP_NONE,
-    OP_ROAD_C0,
-    OP_ROAD_C1,
-    OP_ROAD_M,
+    OP_ROAD,
     OP_FULL_T,
     OP_FULL_V,
     OP_FULL_C0,
@@ -148,20 +146,40 @@ module lrr_setup #(
     return column + 8 * (row / MULTIPLIERS);
   endfunction
 
-  // Road part: the M table as the layers come in, then the c0 and c1 rows
+  // Road part: row i of M from (i, i) to (i, 7), then c0_i and c1_i, for
+  // each row in turn, four items to an issue; item p goes to multiplier p % 4
+  function automatic int road_row(input int p);
+    int start;
+    start = 0;
+    for (int i = 0; i < 8; i++) begin
+      if (p < start + 10 - i) begin
+        return i;
+      end
+      start += 10 - i;
+    end
+    return 7;
+  endfunction
+
+  function automatic int road_row_start(input int i);
+    int start;
+    start = 0;
+    for (int k = 0; k < i; k++) begin
+      start += 10 - k;
+    end
+    return start;
+  endfunction
+
+  // Return the column of an M item, 8 for c0 and 9 for c1
+  function automatic int road_column(input int p);
+    return road_row(p) + p - road_row_start(road_row(p));
+  endfunction
+
   function automatic operation_t road_operation(input logic [4:0] step);
-    case (step)
-      5'd7, 5'd8, 5'd9, 5'd10, 5'd11,
-      5'd12, 5'd13, 5'd14, 5'd15:
-                     return OP_ROAD_M;
-      5'd16, 5'd17:  return OP_ROAD_C0;
-      5'd18, 5'd19:  return OP_ROAD_C1;
-      default:       return OP_NONE;
-    endcase
+    return (step >= 5'd7 && step <= 5'd19) ? OP_ROAD : OP_NONE;
   endfunction
 
   function automatic logic [3:0] road_index(input logic [4:0] step);
-    return (step <= 5'd15) ? 4'(step - 5'd7) : {3'b000, step[0]};
+    return 4'(step - 5'd7);
   endfunction
 
   // Full set: T while the reference settles, M u by rows, then y0 and c0 as
@@ -281,7 +299,7 @@ module lrr_setup #(
   logic [4:0] road_step;
   logic       road_done;
   logic       prep_run;
-  logic [1:0] prep_step;
+  logic [3:0] prep_step;
   logic       prep_done;
   logic       full_run;
   logic [5:0] full_step;
@@ -454,8 +472,8 @@ module lrr_setup #(
         prep_run  <= 1'b1;
         prep_step <= '0;
       end else if (prep_run) begin
-        prep_step <= prep_step + 2'd1;
-        if (prep_step == 2'd3) begin
+        prep_step <= prep_step + 4'd1;
+        if (prep_step == 4'd9) begin
           prep_run  <= 1'b0;
           prep_done <= 1'b1;
         end
@@ -536,15 +554,31 @@ module lrr_setup #(
   logic signed [14:0] layer_b;
   logic signed [28:0] layer_a_shifted;
   logic signed [22:0] layer_b_shifted;
-  logic signed [30:0] alpha [8];
-  logic signed [24:0] beta [8];
+  logic               layer_c_valid;
+  logic signed [30:0] newer_alpha;
+  logic signed [24:0] newer_beta;
+  logic signed [30:0] older_alpha;
+  logic signed [24:0] older_beta;
   logic signed [31:0] x_term [MULTIPLIERS];
   logic        [2:0]  x_weight [MULTIPLIERS];
 
-  // One layer a step from step 2 on: S2 - S1 z_i and S0 z_i - S1, then the
-  // fine shift, then the weight, so that alpha_i and beta_i are in at step i + 5
-  assign layer_a_index = 3'(road_step - 5'd2);
-  assign layer_c_index = 3'(road_step - 5'd4);
+  // Form row i two steps ahead of its first issue: S2 - S1 z_i and S0 z_i - S1,
+  // then the fine shift, then the weight. An issue spans two rows at most, so
+  // the newest row and the one before it are kept.
+  always_comb begin
+    layer_a_index = '0;
+    layer_c_index = '0;
+    layer_c_valid = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      if (int'(road_step) == 2 + road_row_start(i) / MULTIPLIERS) begin
+        layer_a_index = 3'(i);
+      end
+      if (int'(road_step) == 4 + road_row_start(i) / MULTIPLIERS) begin
+        layer_c_index = 3'(i);
+        layer_c_valid = 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge work_clk) begin
     // Step 0 sums the weights and forms w z^2
@@ -566,9 +600,11 @@ module lrr_setup #(
     layer_b         <= 15'(signed'({1'b0, sum_w}) * road_z[layer_a_index]) - 15'(sum_wz);
     layer_a_shifted <= 29'(layer_a) <<< road_fine_shift;
     layer_b_shifted <= 23'(layer_b) <<< road_fine_shift;
-    if (road_run && road_step >= 5'd4 && road_step <= 5'd11) begin
-      alpha[layer_c_index] <= 31'(layer_a_shifted * signed'({1'b0, road_w[layer_c_index]}));
-      beta[layer_c_index]  <= 25'(layer_b_shifted * signed'({1'b0, road_w[layer_c_index]}));
+    if (road_run && layer_c_valid) begin
+      older_alpha <= newer_alpha;
+      older_beta  <= newer_beta;
+      newer_alpha <= 31'(layer_a_shifted * signed'({1'b0, road_w[layer_c_index]}));
+      newer_beta  <= 25'(layer_b_shifted * signed'({1'b0, road_w[layer_c_index]}));
     end
   end
 
@@ -602,40 +638,30 @@ module lrr_setup #(
   // ---------------------------------------------------------------------------
   // Reference and all-plus coordinates
 
-  logic [15:0]        pair_low [4];
-  logic [15:0]        pair_high [4];
-  logic [15:0]        quad_low [2];
-  logic [15:0]        quad_high [2];
-  logic               quad_live [2];
+  logic [15:0]        span_low;
+  logic [15:0]        span_high;
+  logic               span_live;
+  logic [2:0]         prep_layer;
   logic signed [17:0] coordinate [8];
 
+  assign prep_layer = prep_step[2:0];
+
   always_ff @(posedge work_clk) begin
-    // Steps 0 and 1 take the extremes of the live layers by pairs and by fours;
+    // Steps 0 to 7 take one layer each into the extremes of the live layers;
     // a layer that is not live gives no lower low and no higher high
-    if (prep_run && prep_step == 2'd0) begin
-      for (int n = 0; n < 4; n++) begin
-        pair_low[n]  <= lower(live_low(3'(2*n)), live_low(3'(2*n+1)));
-        pair_high[n] <= higher(live_high(3'(2*n)), live_high(3'(2*n+1)));
-      end
-    end
-    if (prep_run && prep_step == 2'd1) begin
-      for (int n = 0; n < 2; n++) begin
-        quad_low[n]  <= lower(pair_low[2*n], pair_low[2*n+1]);
-        quad_high[n] <= higher(pair_high[2*n], pair_high[2*n+1]);
-        quad_live[n] <= |{road_w[4*n], road_w[4*n+1], road_w[4*n+2], road_w[4*n+3]};
-      end
+    if (prep_run && !prep_step[3]) begin
+      span_low  <= lower((prep_step == 4'd0) ? 16'hffff : span_low, live_low(prep_layer));
+      span_high <= higher((prep_step == 4'd0) ? 16'h0000 : span_high, live_high(prep_layer));
+      span_live <= ((prep_step == 4'd0) ? 1'b0 : span_live) || (road_w[prep_layer] != 3'd0);
     end
 
-    // Step 2 takes the middle of the span
-    if (prep_run && prep_step == 2'd2) begin
-      reference <= (quad_live[0] || quad_live[1])
-                   ? 16'(({1'b0, lower(quad_low[0], quad_low[1])}
-                          + {1'b0, higher(quad_high[0], quad_high[1])}) >> 1)
-                   : 16'd0;
+    // Step 8 takes the middle of the span
+    if (prep_run && prep_step == 4'd8) begin
+      reference <= span_live ? 16'(({1'b0, span_low} + {1'b0, span_high}) >> 1) : 16'd0;
     end
 
-    // Step 3 forms u_i = p_i + r_i - P
-    if (prep_run && prep_step == 2'd3) begin
+    // Step 9 forms u_i = p_i + r_i - P
+    if (prep_run && prep_step == 4'd9) begin
       for (int i = 0; i < 8; i++) begin
         coordinate[i] <= 18'({2'b00, position[i]}) + 18'({8'd0, radius[i]}) - 18'({2'b00, reference});
       end
@@ -755,22 +781,17 @@ module lrr_setup #(
       round[n]     = 1'b1;
       negate[n]    = 1'b0;
       case (issue_op)
-        OP_ROAD_C0,
-        OP_ROAD_C1: begin
+        OP_ROAD: begin
           use_wide[n]  = 1'b1;
           wide_a[n]    = 36'(x_term[n] * signed'({1'b0, x_weight[n]}));
           operand_b[n] = 30'(road_k);
           shift[n]     = {2'b00, road_shift_code};
-        end
-        OP_ROAD_M: begin
-          use_wide[n]  = 1'b1;
-          wide_a[n]    = 36'(x_term[n] * signed'({1'b0, x_weight[n]}));
-          operand_b[n] = 30'(road_k);
-          shift[n]     = {2'b00, road_shift_code};
-          negate[n]    = 1'b1;
-          for (int t = 0; t < 9; t++) begin
-            if (issue_t == 4'(t) && entry_row(MULTIPLIERS*t+n) == entry_column(MULTIPLIERS*t+n)) begin
-              source[n] = 36'({road_w[entry_row(MULTIPLIERS*t+n)], 28'd0});
+          for (int t = 0; t < 13; t++) begin
+            if (issue_t == 4'(t) && road_column(MULTIPLIERS*t+n) < 8) begin
+              negate[n] = 1'b1;
+              if (road_column(MULTIPLIERS*t+n) == road_row(MULTIPLIERS*t+n)) begin
+                source[n] = 36'({road_w[road_row(MULTIPLIERS*t+n)], 28'd0});
+              end
             end
           end
         end
@@ -942,25 +963,21 @@ module lrr_setup #(
       row_beta[n]  <= '0;
       column_w[n]  <= '0;
       column_z[n]  <= '0;
-      for (int t = 0; t < 9; t++) begin
+      for (int t = 0; t < 13; t++) begin
         if (road_next_t == 4'(t)) begin
-          row_alpha[n] <= alpha[entry_row(MULTIPLIERS*t+n)];
-          row_beta[n]  <= beta[entry_row(MULTIPLIERS*t+n)];
-          column_w[n]  <= road_w[entry_column(MULTIPLIERS*t+n)];
-          column_z[n]  <= road_z[entry_column(MULTIPLIERS*t+n)];
-        end
-      end
-
-      // Pass alpha_i or beta_i alone for the c0 and c1 rows
-      for (int h = 0; h < 2; h++) begin
-        if (road_next_t == 4'(9 + h)) begin
-          row_alpha[n] <= alpha[MULTIPLIERS*h+n];
-          column_w[n]  <= 3'd1;
-        end
-        if (road_next_t == 4'(11 + h)) begin
-          row_beta[n] <= beta[MULTIPLIERS*h+n];
-          column_z[n] <= 7'sd1;
-          column_w[n] <= 3'd1;
+          if (road_column(MULTIPLIERS*t+n) != 9) begin
+            row_alpha[n] <= (road_row(MULTIPLIERS*t+n) == road_row(MULTIPLIERS*t+3)) ? newer_alpha : older_alpha;
+          end
+          if (road_column(MULTIPLIERS*t+n) != 8) begin
+            row_beta[n] <= (road_row(MULTIPLIERS*t+n) == road_row(MULTIPLIERS*t+3)) ? newer_beta : older_beta;
+          end
+          if (road_column(MULTIPLIERS*t+n) < 8) begin
+            column_w[n] <= road_w[road_column(MULTIPLIERS*t+n)];
+            column_z[n] <= road_z[road_column(MULTIPLIERS*t+n)];
+          end else begin
+            column_w[n] <= 3'd1;
+            column_z[n] <= (road_column(MULTIPLIERS*t+n) == 9) ? 7'sd1 : 7'sd0;
+          end
         end
       end
       x_term[n]   <= row_alpha[n] + 32'(row_beta[n] * column_z[n]);
@@ -1018,8 +1035,6 @@ module lrr_setup #(
       for (int h = 0; h < 2; h++) begin
         if (stage_t[0] == 1'(h)) begin
           case (stage_op)
-            OP_ROAD_C0: c_store[0][MULTIPLIERS*h+n] <= road_slice(product[n][58:3], road_shift_code);
-            OP_ROAD_C1: c_store[1][MULTIPLIERS*h+n] <= road_slice(product[n][58:3], road_shift_code);
             OP_FULL_Y0: begin
               y0_full[MULTIPLIERS*h+n] <= product[n][50:20];
               y0_next[MULTIPLIERS*h+n] <= product[n][50:20];
@@ -1056,10 +1071,18 @@ module lrr_setup #(
       c0_next       <= product[2][50:16];
     end
 
-    // Write each M entry from its own multiplier, e = 4 t + n
-    for (int e = 0; e < 36; e++) begin
-      if (stage_t == 4'(e / MULTIPLIERS) && stage_op == OP_ROAD_M) begin
-        m_store[e] <= road_slice(product[e % MULTIPLIERS][58:3], road_shift_code);
+    // Write the road items, each from its own multiplier
+    for (int n = 0; n < MULTIPLIERS; n++) begin
+      for (int t = 0; t < 13; t++) begin
+        if (stage_op == OP_ROAD && stage_t == 4'(t)) begin
+          if (road_column(MULTIPLIERS*t+n) < 8) begin
+            m_store[entry_index(road_row(MULTIPLIERS*t+n), road_column(MULTIPLIERS*t+n))]
+              <= road_slice(product[n][58:3], road_shift_code);
+          end else begin
+            c_store[road_column(MULTIPLIERS*t+n) - 8][road_row(MULTIPLIERS*t+n)]
+              <= road_slice(product[n][58:3], road_shift_code);
+          end
+        end
       end
     end
 
