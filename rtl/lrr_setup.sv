@@ -88,13 +88,28 @@ module lrr_setup #(
   // Drop-one step at which the table of the set is written
   localparam logic [4:0] DROP_TABLE = 5'd18;
 
-  // Rounding positions of the multipliers; codes 0 to 3 are the road's
-  localparam logic [3:0] SHIFT_8  = 4'd4;
-  localparam logic [3:0] SHIFT_16 = 4'd5;
-  localparam logic [3:0] SHIFT_20 = 4'd6;
-  localparam logic [3:0] SHIFT_24 = 4'd7;
-  localparam logic [3:0] SHIFT_28 = 4'd8;
-  localparam logic [3:0] SHIFT_32 = 4'd9;
+  // Place the rounding constant, and for a downdate the source above it:
+  // src 2^s + 2^(s-1) + 2 less the product, with -x = ~high + ~middle + ~low + 3,
+  // gives src - floor((x + 2^(s-1)) / 2^s) in bits s and up; every s is at
+  // least 3, so the three parts never overlap
+  function automatic logic [63:0] place(input logic signed [35:0] value, input logic subtract,
+                                        input logic half, input int s);
+    if (subtract) begin
+      return (64'(value) << s) | (64'd1 << (s - 1)) | 64'd2;
+    end
+    return half ? (64'd1 << (s - 1)) : 64'd0;
+  endfunction
+
+  // The scale of a road product is rounded at bit 3, 11, 19 or 27
+  function automatic logic [63:0] road_addend(input logic signed [35:0] value,
+                                              input logic subtract, input logic [1:0] code);
+    case (code)
+      2'd0:    return place(value, subtract, 1'b1, 3);
+      2'd1:    return place(value, subtract, 1'b1, 11);
+      2'd2:    return place(value, subtract, 1'b1, 19);
+      default: return place(value, subtract, 1'b1, 27);
+    endcase
+  endfunction
 
   function automatic int entry_index(input int i, input int k);
     int row;
@@ -732,9 +747,9 @@ module lrr_setup #(
   logic signed [35:0] wide_a [MULTIPLIERS];
   logic               use_wide [MULTIPLIERS];
   logic signed [29:0] operand_b [MULTIPLIERS];
-  logic signed [35:0] source [MULTIPLIERS];
-  logic        [3:0]  shift [MULTIPLIERS];
-  logic               round [MULTIPLIERS];
+  logic        [63:0] addend [MULTIPLIERS];
+  logic signed [35:0] road_source [MULTIPLIERS];
+  logic               shift_a [MULTIPLIERS];
   logic               negate [MULTIPLIERS];
   logic        [63:0] product [MULTIPLIERS];
 
@@ -767,72 +782,69 @@ module lrr_setup #(
   for (genvar n = 0; n < MULTIPLIERS; n++) begin : g_mult
 
     // Select the operands of this multiplier; a row operation works on
-    // element 4 t + n. The full-set y0 and d take 2^13 r for 2 r, so that
-    // they leave the multiplier in the bits of their downdates.
+    // element 4 t + n. The full-set y0 and d take 2^13 r for 2 r and the
+    // drop-one T takes 16 H, so that each value leaves the multiplier in the
+    // bits of the other value written to its register. The addend carries the
+    // rounding constant, and for a downdate the source, at the fixed rounding
+    // position of each operation.
     always_comb begin
       int m;
       m = MULTIPLIERS * int'(issue_t[0]) + n;
-      narrow_a[n] = '0;
-      wide_a[n]   = '0;
-      use_wide[n] = 1'b0;
+      narrow_a[n]  = '0;
+      wide_a[n]    = '0;
+      use_wide[n]  = 1'b0;
+      shift_a[n]   = 1'b0;
       operand_b[n] = '0;
-      source[n]    = '0;
-      shift[n]     = SHIFT_8;
-      round[n]     = 1'b1;
+      addend[n]    = place(36'sd0, 1'b0, 1'b1, 8);
       negate[n]    = 1'b0;
       case (issue_op)
         OP_ROAD: begin
           use_wide[n]  = 1'b1;
           wide_a[n]    = 36'(x_term[n] * signed'({1'b0, x_weight[n]}));
           operand_b[n] = 30'(road_k);
-          shift[n]     = {2'b00, road_shift_code};
           for (int t = 0; t < 13; t++) begin
             if (issue_t == 4'(t) && road_column(MULTIPLIERS*t+n) < 8) begin
               negate[n] = 1'b1;
-              if (road_column(MULTIPLIERS*t+n) == road_row(MULTIPLIERS*t+n)) begin
-                source[n] = 36'({road_w[road_row(MULTIPLIERS*t+n)], 28'd0});
-              end
             end
           end
+          addend[n] = road_addend(road_source[n], negate[n], road_shift_code);
         end
         OP_FULL_T: begin
-          narrow_a[n] = m_value[n];
+          narrow_a[n]  = m_value[n];
           operand_b[n] = 30'(radius_product[n]);
-          shift[n]     = SHIFT_28;
+          addend[n]    = place(36'sd0, 1'b0, 1'b1, 28);
         end
         OP_FULL_V: begin
           narrow_a[n]  = m_value[n];
           operand_b[n] = 30'(coordinate[m]);
-          shift[n]     = SHIFT_20;
-          round[n]     = (n == 0) && !issue_t[0];
+          addend[n]    = place(36'sd0, 1'b0, (n == 0) && !issue_t[0], 20);
         end
         OP_FULL_C0: begin
-          narrow_a[n] = 32'(v_store[m]);
+          narrow_a[n]  = 32'(v_store[m]);
           operand_b[n] = 30'(coordinate[m]);
-          round[n]     = (n == 0) && !issue_t[0];
+          addend[n]    = place(36'sd0, 1'b0, (n == 0) && !issue_t[0], 8);
         end
         OP_FULL_Y0: begin
-          narrow_a[n] = 32'(v_store[m]);
+          narrow_a[n]  = 32'(v_store[m]);
           operand_b[n] = 30'({radius[m], 13'd0});
-          shift[n]     = SHIFT_20;
+          addend[n]    = place(36'sd0, 1'b0, 1'b1, 20);
         end
         OP_FULL_TH0,
         OP_FULL_TH1: begin
-          narrow_a[n] = 32'(c_store[(issue_op == OP_FULL_TH1) ? 1 : 0][m]);
+          narrow_a[n]  = 32'(c_store[(issue_op == OP_FULL_TH1) ? 1 : 0][m]);
           operand_b[n] = 30'(coordinate[m]);
-          shift[n]     = SHIFT_20;
-          round[n]     = (n == 0) && !issue_t[0];
+          addend[n]    = place(36'sd0, 1'b0, (n == 0) && !issue_t[0], 20);
         end
         OP_FULL_D0,
         OP_FULL_D1: begin
-          narrow_a[n] = 32'(c_store[(issue_op == OP_FULL_D1) ? 1 : 0][m]);
+          narrow_a[n]  = 32'(c_store[(issue_op == OP_FULL_D1) ? 1 : 0][m]);
           operand_b[n] = 30'({radius[m], 13'd0});
-          shift[n]     = SHIFT_32;
+          addend[n]    = place(36'sd0, 1'b0, 1'b1, 32);
         end
         OP_DROP_G: begin
-          narrow_a[n] = m_value[n];
+          narrow_a[n]  = m_value[n];
           operand_b[n] = 30'({radius[m], 1'b0});
-          shift[n]     = SHIFT_16;
+          addend[n]    = place(36'sd0, 1'b0, 1'b1, 16);
         end
         OP_DROP_ZU: begin
           if (n == 0) begin
@@ -843,63 +855,70 @@ module lrr_setup #(
             narrow_a[n] = 32'(v_j);
           end
           operand_b[n] = 30'(recip_j);
-          shift[n]     = SHIFT_24;
+          addend[n]    = place(36'sd0, 1'b0, 1'b1, 24);
         end
         OP_DROP_H: begin
-          narrow_a[n] = 32'(recip_j);
+          narrow_a[n]  = 32'(recip_j);
           operand_b[n] = 30'(g_store[m]);
-          shift[n]     = SHIFT_24;
+          addend[n]    = place(36'sd0, 1'b0, 1'b1, 24);
         end
         OP_DROP_TC: begin
-          negate[n] = 1'b1;
-          if (n == 0) begin
-            use_wide[n]  = 1'b1;
-            wide_a[n]    = z_store[0];
-            source[n]    = 36'(theta_full[0]);
-            shift[n]     = SHIFT_28;
-          end else if (n == 1) begin
-            use_wide[n]  = 1'b1;
-            wide_a[n]    = z_store[1];
-            source[n]    = 36'(theta_full[1]);
-            shift[n]     = SHIFT_28;
-          end else if (n == 2) begin
-            narrow_a[n] = 32'(u_store);
-            source[n]    = 36'(c0_full);
-            shift[n]     = SHIFT_16;
-          end
+          negate[n]    = 1'b1;
           operand_b[n] = 30'(v_j);
+          if (n == 2) begin
+            narrow_a[n] = 32'(u_store);
+            addend[n]   = place(36'(c0_full), 1'b1, 1'b1, 16);
+          end else begin
+            use_wide[n] = 1'b1;
+            wide_a[n]   = z_store[n % 2];
+            addend[n]   = place(36'(theta_full[n % 2]), 1'b1, 1'b1, 28);
+          end
         end
         OP_DROP_Y0: begin
-          narrow_a[n] = 32'(h_store[m]);
+          narrow_a[n]  = 32'(h_store[m]);
           operand_b[n] = 30'(v_j);
-          source[n]    = 36'(y0_full[m]);
-          shift[n]     = SHIFT_20;
+          addend[n]    = place(36'(y0_full[m]), 1'b1, 1'b1, 20);
           negate[n]    = 1'b1;
         end
         OP_DROP_T: begin
           for (int t = 0; t < 9; t++) begin
             if (issue_t == 4'(t)) begin
-              narrow_a[n] = 32'(h_store[entry_column(table_entry(n, t))]);
+              narrow_a[n]  = 32'(h_store[entry_column(table_entry(n, t))]);
               operand_b[n] = 30'(g_store[entry_row(table_entry(n, t))]);
             end
           end
-          source[n] = 36'(t_chain[n][0]);
-          shift[n]  = SHIFT_24;
-          negate[n] = 1'b1;
+          shift_a[n] = 1'b1;
+          addend[n]  = place(36'(t_chain[n][0]), 1'b1, 1'b1, 28);
+          negate[n]  = 1'b1;
         end
         OP_DROP_D0,
         OP_DROP_D1: begin
           use_wide[n]  = 1'b1;
           wide_a[n]    = z_store[(issue_op == OP_DROP_D1) ? 1 : 0];
           operand_b[n] = 30'(g_store[m]);
-          source[n]    = 36'(steps_full[2*m + ((issue_op == OP_DROP_D1) ? 1 : 0)]);
-          shift[n]     = SHIFT_32;
+          addend[n]    = place(36'(steps_full[2*m + ((issue_op == OP_DROP_D1) ? 1 : 0)]), 1'b1, 1'b1, 32);
           negate[n]    = 1'b1;
         end
         default: begin
         end
       endcase
-      operand_a[n] = use_wide[n] ? wide_a[n] : 36'(narrow_a[n]);
+      if (use_wide[n]) begin
+        operand_a[n] = wide_a[n];
+      end else if (shift_a[n]) begin
+        operand_a[n] = {narrow_a[n], 4'd0};
+      end else begin
+        operand_a[n] = 36'(narrow_a[n]);
+      end
+    end
+
+    // Take the diagonal weight as the source of a road M entry
+    always_comb begin
+      road_source[n] = '0;
+      for (int t = 0; t < 13; t++) begin
+        if (issue_t == 4'(t) && road_column(MULTIPLIERS*t+n) == road_row(MULTIPLIERS*t+n)) begin
+          road_source[n] = 36'({road_w[road_row(MULTIPLIERS*t+n)], 28'd0});
+        end
+      end
     end
 
     // Read M once for every operation: entry (x, 4 h + n), with x the row of
@@ -932,9 +951,7 @@ module lrr_setup #(
       .clk    (work_clk),
       .a      (operand_a[n]),
       .b      (operand_b[n]),
-      .source (source[n]),
-      .shift  (shift[n]),
-      .round  (round[n]),
+      .addend (addend[n]),
       .negate (negate[n]),
       .result (product[n])
     );
@@ -1098,7 +1115,7 @@ module lrr_setup #(
                 || entry_column(table_entry(n, t)) == int'(drop_j)) begin
               fill[table_entry(n, t)] <= '0;
             end else begin
-              fill[table_entry(n, t)] <= product[n][49:24];
+              fill[table_entry(n, t)] <= product[n][53:28];
             end
           end
         end
