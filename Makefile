@@ -4,7 +4,7 @@ SHELL := /bin/bash
 TOP := yecla_lrr
 
 # Results of placement depend on the thread count, so it stays fixed.
-THREADS := 8
+override THREADS := 8
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
@@ -122,8 +122,10 @@ report: $(FLOW_DIR)/reports/placed_summary.txt
 $(eval $(call stamp,picture,flow/picture.tcl,$(FLOW_DIR)/6_place.def))
 $(FLOW_DIR)/reports/placed.png: $(STAMPS)/picture.hash
 	@mkdir -p $(FLOW_DIR)/reports
-	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/6_place.def PICTURE=$@ \
-	    openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+	@start=$$(date +%s); \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/6_place.def PICTURE=$@ \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }; \
+	echo "picture $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt
 	@echo "picture: $@"
 
 picture: $(FLOW_DIR)/reports/placed.png
@@ -134,8 +136,9 @@ $(eval $(call stamp,early,$(EARLY_INPUTS),$(FLOW_DIR)/6_place.def))
 $(FLOW_DIR)/early.ok: $(STAMPS)/early.hash
 	@rm -f $@
 	@echo "sign-off, early: constraints and taps on the placed DEF"
-	@signoff run signoff/$(TOP).toml -j $(THREADS) --early $(FLOW_DIR)/6_place.def --out $(FLOW_DIR)/early > $(LOGS)/early.log 2>&1; \
-	    status=$$?; tail -3 $(LOGS)/early.log; exit $$status
+	@start=$$(date +%s); \
+	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(FLOW_DIR)/6_place.def --out $(FLOW_DIR)/early > $(LOGS)/early.log 2>&1; \
+	    status=$$?; echo "early $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt; tail -3 $(LOGS)/early.log; exit $$status
 	@touch $@
 
 early: $(FLOW_DIR)/early.ok
@@ -162,9 +165,11 @@ check-design-list:
 	@python3 checks/design_files.py
 
 signoff-design: check-design-list
+	@echo "sign-off of design and bench"
 	@signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench --out $(FLOW_DIR)/signoff-design
 
-ci: signoff-design report picture equiv early check-floorplan check-floorplan-bad
+# The sign-off of design and bench comes last, so that a failing bench still leaves the layout results.
+ci: check-design-list report picture equiv early check-floorplan check-floorplan-bad signoff-design
 	@echo "ci: all steps passed"
 
 clean:

@@ -11,7 +11,11 @@ check_setup -unconstrained_endpoints -verbose
 
 # slow corner with aging
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew capacitance fanout} -digits 3 > $reports/placed_setup.rpt
+foreach clock {core_clk hclk} {
+    report_checks -path_delay max -path_group $clock -group_path_count 10 -endpoint_path_count 1 \
+        -fields {slew capacitance fanout} -digits 3 > $reports/placed_setup_$clock.rpt
+}
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 3 > $reports/placed_setup_groups.rpt
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 3 > $reports/placed_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placed_limits.rpt
 
