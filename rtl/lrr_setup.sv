@@ -75,7 +75,7 @@ module lrr_setup #(
   // Last steps of the programs
   localparam logic [4:0] ROAD_LAST = 5'd19;
   localparam logic [5:0] FULL_LAST = 6'd41;
-  localparam logic [4:0] DROP_LAST = 5'd25;
+  localparam logic [4:0] DROP_LAST = 5'd26;
 
   // The full set may start this many steps before the road part ends, since
   // its first three steps only fetch radius products
@@ -229,7 +229,9 @@ module lrr_setup #(
     endcase
   endfunction
 
-  // Drop-one set: G, then Z and U, then H, then everything that needs them
+  // Drop-one set: G, then Z and U, then H, then everything that needs them.
+  // The full-set d is formed again into the step registers before its
+  // downdate, which takes fewer cells than keeping a copy of it.
   function automatic operation_t drop_operation(input logic [4:0] step);
     case (step)
       5'd0, 5'd1:    return OP_DROP_G;
@@ -240,15 +242,18 @@ module lrr_setup #(
       5'd8, 5'd9, 5'd10, 5'd11, 5'd12,
       5'd13, 5'd14, 5'd15, 5'd16:
                      return OP_DROP_T;
-      5'd17, 5'd18:  return OP_DROP_D0;
-      5'd19, 5'd20:  return OP_DROP_D1;
+      5'd17, 5'd18:  return OP_FULL_D0;
+      5'd19, 5'd20:  return OP_FULL_D1;
+      5'd21, 5'd22:  return OP_DROP_D0;
+      5'd23, 5'd24:  return OP_DROP_D1;
       default:       return OP_NONE;
     endcase
   endfunction
 
   function automatic logic [3:0] drop_index(input logic [4:0] step);
     case (step)
-      5'd1, 5'd4, 5'd7, 5'd18, 5'd20: return 4'd1;
+      5'd1, 5'd4, 5'd7, 5'd18, 5'd20, 5'd22, 5'd24:
+              return 4'd1;
       default:                        return (step >= 5'd8 && step <= 5'd16) ? 4'(step - 5'd8) : 4'd0;
     endcase
   endfunction
@@ -708,7 +713,7 @@ module lrr_setup #(
   logic signed [30:0] y0_full [8];
   logic signed [34:0] c0_full;
   logic signed [31:0] theta_full [2];
-  logic signed [31:0] steps_full [16];
+  logic        [9:0]  radius_q [8];
   logic signed [25:0] t_chain [MULTIPLIERS][9];
   logic signed [26:0] g_store [8];
   logic signed [30:0] h_store [8];
@@ -838,12 +843,12 @@ module lrr_setup #(
         OP_FULL_D0,
         OP_FULL_D1: begin
           narrow_a[n]  = 32'(c_store[(issue_op == OP_FULL_D1) ? 1 : 0][m]);
-          operand_b[n] = 30'({radius[m], 13'd0});
+          operand_b[n] = 30'({radius_q[m], 13'd0});
           addend[n]    = place(36'sd0, 1'b0, 1'b1, 32);
         end
         OP_DROP_G: begin
           narrow_a[n]  = m_value[n];
-          operand_b[n] = 30'({radius[m], 1'b0});
+          operand_b[n] = 30'({radius_q[m], 1'b0});
           addend[n]    = place(36'sd0, 1'b0, 1'b1, 16);
         end
         OP_DROP_ZU: begin
@@ -896,7 +901,7 @@ module lrr_setup #(
           use_wide[n]  = 1'b1;
           wide_a[n]    = z_store[(issue_op == OP_DROP_D1) ? 1 : 0];
           operand_b[n] = 30'(g_store[m]);
-          addend[n]    = place(36'(steps_full[2*m + ((issue_op == OP_DROP_D1) ? 1 : 0)]), 1'b1, 1'b1, 32);
+          addend[n]    = place(36'(steps_next[2*m + ((issue_op == OP_DROP_D1) ? 1 : 0)]), 1'b1, 1'b1, 32);
           negate[n]    = 1'b1;
         end
         default: begin
@@ -1056,14 +1061,8 @@ module lrr_setup #(
               y0_full[MULTIPLIERS*h+n] <= product[n][50:20];
               y0_next[MULTIPLIERS*h+n] <= product[n][50:20];
             end
-            OP_FULL_D0: begin
-              steps_full[2*(MULTIPLIERS*h+n)] <= product[n][63:32];
-              steps_next[2*(MULTIPLIERS*h+n)] <= product[n][63:32];
-            end
-            OP_FULL_D1: begin
-              steps_full[2*(MULTIPLIERS*h+n)+1] <= product[n][63:32];
-              steps_next[2*(MULTIPLIERS*h+n)+1] <= product[n][63:32];
-            end
+            OP_FULL_D0: steps_next[2*(MULTIPLIERS*h+n)]   <= product[n][63:32];
+            OP_FULL_D1: steps_next[2*(MULTIPLIERS*h+n)+1] <= product[n][63:32];
             OP_DROP_G: g_store[MULTIPLIERS*h+n] <= product[n][42:16];
             OP_DROP_H: h_store[MULTIPLIERS*h+n] <= product[n][54:24];
             OP_DROP_Y0: y0_next[MULTIPLIERS*h+n] <= (drop_j == 3'(MULTIPLIERS*h+n)) ? 31'd0 : product[n][50:20];
@@ -1156,6 +1155,13 @@ module lrr_setup #(
     end
   end
 
+
+  // Keep the radii for the drop-one sets, which may run after the release
+  always_ff @(posedge work_clk) begin
+    if (full_start) begin
+      radius_q <= radius;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Reciprocals
