@@ -62,14 +62,14 @@ def main():
             driver[net] = name
 
     # Give each register the unit of its name, and each gate the unit of the first register that it feeds.
-    owner, copies = {}, defaultdict(set)
+    owner, heads = {}, {}
     queue = deque()
     for name in sorted(cells):
         cell = cells[name][0]
         unit, head = unit_of(name)
         if REGISTER.search(cell) and unit:
-            owner[name] = unit
-            copies[unit].add(head)
+            owner[name] = head
+            heads[head] = unit
             queue.append(name)
     while queue:
         name = queue.popleft()
@@ -87,12 +87,14 @@ def main():
         count[unit] += 1
         area[unit] += area_of.get(cell, 0.0)
         registers[unit] += bool(REGISTER.search(cell))
-    order = [unit for unit, _ in UNITS] + ["top"]
-    lines = ["Gates count with the unit of the first register that they feed; top holds the rest.",
-             f"{'unit':8} {'copies':>6} {'cells':>8} {'registers':>9} {'area um2':>10}"]
-    for unit in order:
-        lines.append(f"{unit:8} {len(copies[unit]) or '':>6} {count[unit]:8d} {registers[unit]:9d} {area[unit]:10.0f}")
-    lines.append(f"{'total':8} {'':>6} {sum(count.values()):8d} {sum(registers.values()):9d} {sum(area.values()):10.0f}")
+    rank = {unit: index for index, (unit, _) in enumerate(UNITS)}
+    order = sorted(heads, key=lambda head: (rank[heads[head]], head)) + ["top"]
+    heads["top"] = "top"
+    lines = ["Gates count with the instance of the first register that they feed; top holds the rest.",
+             f"{'unit':8} {'instance':16} {'cells':>8} {'registers':>9} {'area um2':>10}"]
+    for head in order:
+        lines.append(f"{heads[head]:8} {head:16} {count[head]:8d} {registers[head]:9d} {area[head]:10.0f}")
+    lines.append(f"{'total':8} {'':16} {sum(count.values()):8d} {sum(registers.values()):9d} {sum(area.values()):10.0f}")
     Path(out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
 
