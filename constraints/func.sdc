@@ -67,11 +67,11 @@ set_output_delay {*}$core_edge -max 6.7 $result_out
 set_output_delay {*}$core_edge -min 0.0 $result_out
 
 # scan ports
-# In this mode the chains are idle, so the scan ports get the core_clk budget of the candidate side.
+# The chains are idle in this mode, so the scan ports get a short 2 ns budget against core_clk.
 set scan_in [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$core_edge -max 6.0 $scan_in
+set_input_delay {*}$core_edge -max 2.0 $scan_in
 set_input_delay {*}$core_edge -min 0.0 $scan_in
-set_output_delay {*}$core_edge -max 6.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -max 2.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0.0 [get_ports {scan_out[*]}]
 
 # hclk ports

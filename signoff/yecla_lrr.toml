@@ -25,8 +25,8 @@ load_ff = 20
 [[timing.port]]
 name = ["scan_en", "test_mode", "scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 6.0]
-output_ns = [0.0, 6.0]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
 
