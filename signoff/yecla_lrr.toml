@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/yecla_lrr.v"
-def = "build/flow/final/yecla_lrr.def"
-gds = "build/flow/final/yecla_lrr.gds"
+def = "build/flow/8_route.def"
+gds = "build/flow/yecla_lrr.gds"
 
 [[mode]]
 name = "func"
