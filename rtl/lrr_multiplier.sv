@@ -11,7 +11,6 @@ module lrr_multiplier (
 
   logic signed [35:0] a_q;
   logic signed [29:0] b_q;
-  logic        [63:0] addend_p;
   logic               negate_q;
   logic        [43:0] high_part;
   logic        [45:0] middle_part;
@@ -26,7 +25,6 @@ module lrr_multiplier (
   always_ff @(posedge clk) begin
     a_q      <= a;
     b_q      <= b;
-    addend_p <= addend;
     negate_q <= negate;
   end
 
@@ -38,7 +36,7 @@ module lrr_multiplier (
     middle_part <= 46'(a_q * $signed({1'b0, b_q[19:10]})) ^ {46{negate_q}};
     low_part    <= 46'(a_q * $signed({1'b0, b_q[9:0]})) ^ {46{negate_q}};
     negate_p    <= negate_q;
-    addend_q    <= addend_p;
+    addend_q    <= addend;
   end
 
   // Add the parts to the addend

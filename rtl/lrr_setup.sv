@@ -134,6 +134,16 @@ module lrr_setup #(
     return e - entry_index(entry_row(e), entry_row(e)) + entry_row(e);
   endfunction
 
+  // Negate the road items of M, not those of c0 and c1
+  function automatic logic road_negate(input int n, input logic [3:0] t);
+    for (int k = 0; k < 13; k++) begin
+      if (t == 4'(k)) begin
+        return road_column(MULTIPLIERS*k+n) < 8;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // Entry of the T table that multiplier n takes at issue t. Each entry goes
   // to the multiplier of its row or its column modulo four, which already
   // reads that entry of M for M u and G, to keep its M operand to 16 entries.
@@ -789,67 +799,52 @@ module lrr_setup #(
     // Select the operands of this multiplier; a row operation works on
     // element 4 t + n. The full-set y0 and d take 2^13 r for 2 r and the
     // drop-one T takes 16 H, so that each value leaves the multiplier in the
-    // bits of the other value written to its register. The addend carries the
-    // rounding constant, and for a downdate the source, at the fixed rounding
-    // position of each operation.
+    // bits of the other value written to its register.
     always_comb begin
-      int m;
-      m = MULTIPLIERS * int'(issue_t[0]) + n;
+      logic [2:0] m;
+      m = 3'(MULTIPLIERS * int'(issue_t[0]) + n);
       narrow_a[n]  = '0;
       wide_a[n]    = '0;
       use_wide[n]  = 1'b0;
       shift_a[n]   = 1'b0;
       operand_b[n] = '0;
-      addend[n]    = place(36'sd0, 1'b0, 1'b1, 8);
       negate[n]    = 1'b0;
       case (issue_op)
         OP_ROAD: begin
           use_wide[n]  = 1'b1;
           wide_a[n]    = 36'(x_term[n] * signed'({1'b0, x_weight[n]}));
           operand_b[n] = 30'(road_k);
-          for (int t = 0; t < 13; t++) begin
-            if (issue_t == 4'(t) && road_column(MULTIPLIERS*t+n) < 8) begin
-              negate[n] = 1'b1;
-            end
-          end
-          addend[n] = road_addend(road_source[n], negate[n], road_shift_code);
+          negate[n]    = road_negate(n, issue_t);
         end
         OP_FULL_T: begin
           narrow_a[n]  = m_value[n];
           operand_b[n] = 30'(radius_product[n]);
-          addend[n]    = place(36'sd0, 1'b0, 1'b1, 28);
         end
         OP_FULL_V: begin
           narrow_a[n]  = m_value[n];
           operand_b[n] = 30'(coordinate[m]);
-          addend[n]    = place(36'sd0, 1'b0, (n == 0) && !issue_t[0], 20);
         end
         OP_FULL_C0: begin
           narrow_a[n]  = 32'(v_store[m]);
           operand_b[n] = 30'(coordinate[m]);
-          addend[n]    = place(36'sd0, 1'b0, (n == 0) && !issue_t[0], 8);
         end
         OP_FULL_Y0: begin
           narrow_a[n]  = 32'(v_store[m]);
           operand_b[n] = 30'({radius[m], 13'd0});
-          addend[n]    = place(36'sd0, 1'b0, 1'b1, 20);
         end
         OP_FULL_TH0,
         OP_FULL_TH1: begin
           narrow_a[n]  = 32'(c_store[(issue_op == OP_FULL_TH1) ? 1 : 0][m]);
           operand_b[n] = 30'(coordinate[m]);
-          addend[n]    = place(36'sd0, 1'b0, (n == 0) && !issue_t[0], 20);
         end
         OP_FULL_D0,
         OP_FULL_D1: begin
           narrow_a[n]  = 32'(c_store[(issue_op == OP_FULL_D1) ? 1 : 0][m]);
           operand_b[n] = 30'({radius_q[m], 13'd0});
-          addend[n]    = place(36'sd0, 1'b0, 1'b1, 32);
         end
         OP_DROP_G: begin
           narrow_a[n]  = m_value[n];
           operand_b[n] = 30'({radius_q[m], 1'b0});
-          addend[n]    = place(36'sd0, 1'b0, 1'b1, 16);
         end
         OP_DROP_ZU: begin
           if (n == 0) begin
@@ -860,29 +855,24 @@ module lrr_setup #(
             narrow_a[n] = 32'(v_j);
           end
           operand_b[n] = 30'(recip_j);
-          addend[n]    = place(36'sd0, 1'b0, 1'b1, 24);
         end
         OP_DROP_H: begin
           narrow_a[n]  = 32'(recip_j);
           operand_b[n] = 30'(g_store[m]);
-          addend[n]    = place(36'sd0, 1'b0, 1'b1, 24);
         end
         OP_DROP_TC: begin
           negate[n]    = 1'b1;
           operand_b[n] = 30'(v_j);
           if (n == 2) begin
             narrow_a[n] = 32'(u_store);
-            addend[n]   = place(36'(c0_full), 1'b1, 1'b1, 16);
           end else begin
             use_wide[n] = 1'b1;
             wide_a[n]   = z_store[n % 2];
-            addend[n]   = place(36'(theta_full[n % 2]), 1'b1, 1'b1, 28);
           end
         end
         OP_DROP_Y0: begin
           narrow_a[n]  = 32'(h_store[m]);
           operand_b[n] = 30'(v_j);
-          addend[n]    = place(36'(y0_full[m]), 1'b1, 1'b1, 20);
           negate[n]    = 1'b1;
         end
         OP_DROP_T: begin
@@ -893,7 +883,6 @@ module lrr_setup #(
             end
           end
           shift_a[n] = 1'b1;
-          addend[n]  = place(36'(t_chain[n][0]), 1'b1, 1'b1, 28);
           negate[n]  = 1'b1;
         end
         OP_DROP_D0,
@@ -901,7 +890,6 @@ module lrr_setup #(
           use_wide[n]  = 1'b1;
           wide_a[n]    = z_store[(issue_op == OP_DROP_D1) ? 1 : 0];
           operand_b[n] = 30'(g_store[m]);
-          addend[n]    = place(36'(steps_next[2*m + ((issue_op == OP_DROP_D1) ? 1 : 0)]), 1'b1, 1'b1, 32);
           negate[n]    = 1'b1;
         end
         default: begin
@@ -916,14 +904,42 @@ module lrr_setup #(
       end
     end
 
-    // Take the diagonal weight as the source of a road M entry
+    // Select the addend one cycle after the operands, as the multiplier takes
+    // it with its part products. It carries the rounding constant, and for a
+    // downdate the source, at the fixed rounding position of the operation.
+    // The ring has turned by then, so its entry is at the tail.
     always_comb begin
+      logic [2:0] m;
+      m = 3'(MULTIPLIERS * int'(operand_t[0]) + n);
       road_source[n] = '0;
       for (int t = 0; t < 13; t++) begin
-        if (issue_t == 4'(t) && road_column(MULTIPLIERS*t+n) == road_row(MULTIPLIERS*t+n)) begin
+        if (operand_t == 4'(t) && road_column(MULTIPLIERS*t+n) == road_row(MULTIPLIERS*t+n)) begin
           road_source[n] = 36'({road_w[road_row(MULTIPLIERS*t+n)], 28'd0});
         end
       end
+      addend[n] = place(36'sd0, 1'b0, 1'b1, 8);
+      case (operand_op)
+        OP_ROAD:      addend[n] = road_addend(road_source[n], road_negate(n, operand_t), road_shift_code);
+        OP_FULL_T:    addend[n] = place(36'sd0, 1'b0, 1'b1, 28);
+        OP_FULL_V,
+        OP_FULL_TH0,
+        OP_FULL_TH1:  addend[n] = place(36'sd0, 1'b0, (n == 0) && !operand_t[0], 20);
+        OP_FULL_C0:   addend[n] = place(36'sd0, 1'b0, (n == 0) && !operand_t[0], 8);
+        OP_FULL_Y0:   addend[n] = place(36'sd0, 1'b0, 1'b1, 20);
+        OP_FULL_D0,
+        OP_FULL_D1:   addend[n] = place(36'sd0, 1'b0, 1'b1, 32);
+        OP_DROP_G:    addend[n] = place(36'sd0, 1'b0, 1'b1, 16);
+        OP_DROP_ZU,
+        OP_DROP_H:    addend[n] = place(36'sd0, 1'b0, 1'b1, 24);
+        OP_DROP_TC:   addend[n] = (n == 2) ? place(36'(c0_full), 1'b1, 1'b1, 16)
+                                           : place(36'(theta_full[n % 2]), 1'b1, 1'b1, 28);
+        OP_DROP_Y0:   addend[n] = place(36'(y0_full[m]), 1'b1, 1'b1, 20);
+        OP_DROP_T:    addend[n] = place(36'(t_chain[n][8]), 1'b1, 1'b1, 28);
+        OP_DROP_D0:   addend[n] = place(36'(steps_next[2*m]), 1'b1, 1'b1, 32);
+        OP_DROP_D1:   addend[n] = place(36'(steps_next[2*m+1]), 1'b1, 1'b1, 32);
+        default: begin
+        end
+      endcase
     end
 
     // Read M once for every operation: entry (x, 4 h + n), with x the row of

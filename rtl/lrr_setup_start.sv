@@ -89,9 +89,8 @@ module lrr_setup_start #(
     return 4'd0;
   endfunction
 
-  logic [7:0]        mask [OTHERS];
+  logic [3:0]        set_q;
   logic [7:0]        mask_q [OTHERS];
-  logic [3:0]        layer [OTHERS][TERMS];
   logic [3:0]        layer_q [OTHERS][TERMS];
   logic [25:0]       column [8];
   logic [25:0]       column_q [8];
@@ -117,28 +116,29 @@ module lrr_setup_start #(
   logic signed [30:0] y0_k;
   logic [OTHERS-1:0]  taken_k;
 
-  // Look up the first pattern of every lane but lane 0 for this set; the set
-  // index is steady for some cycles before the first step
+  // Look up the first pattern of every lane but lane 0 for this set from a
+  // copy of the set index, which is steady for some cycles before the first
+  // step; the lookup after the register lets synthesis see which layers a
+  // lane can take
+  always_ff @(posedge clk) begin
+    set_q <= set_index;
+  end
+
   always_comb begin
     for (int lane = 1; lane < LANES; lane++) begin
-      mask[lane-1] = '0;
+      mask_q[lane-1] = '0;
       for (int p = 0; p < TERMS; p++) begin
-        layer[lane-1][p] = '0;
+        layer_q[lane-1][p] = '0;
       end
       for (int set = 0; set < 9; set++) begin
-        if (int'(set_index) == set) begin
-          mask[lane-1] = first_pattern(lane, set);
+        if (int'(set_q) == set) begin
+          mask_q[lane-1] = first_pattern(lane, set);
           for (int p = 0; p < TERMS; p++) begin
-            layer[lane-1][p] = term_layer(lane, set, p);
+            layer_q[lane-1][p] = term_layer(lane, set, p);
           end
         end
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    mask_q  <= mask;
-    layer_q <= layer;
   end
 
   // Select column k of the fill bank
