@@ -25,6 +25,7 @@ RATIO = 1.5
 CHAINS = 8
 HALO = 2.0
 KEEPOUT_DENSITY = 0.25
+SYNC_FIRST = re.compile(r"\.meta\$|\.meta$")
 
 failures = []
 
@@ -187,10 +188,12 @@ def check_chains(parts, nets):
                 driven[(inst, pin)] = net
     lengths = []
     broken = []
+    exposed = []
     for chain in range(CHAINS):
         net = f"scan_in[{chain}]"
         length = 0
         seen = set()
+        previous = None
         while True:
             ahead = [net]
             found = []
@@ -209,14 +212,19 @@ def check_chains(parts, nets):
                 break
             seen.add(found[0])
             inst, pin = found[0]
+            if (inst == "port" or pin == "D") and previous and SYNC_FIRST.search(previous):
+                exposed.append(previous)
             if inst == "port":
                 if pin != f"scan_out[{chain}]":
                     broken.append(f"chain {chain} ends at {pin}")
                 break
             if pin == "SCD":
                 length += 1
+            previous = inst
             net = driven.get((inst, "Q"))
         lengths.append(length)
+    judge("scan/synchronizers", not exposed, "no chain ends on a synchronizer's first stage or feeds a lockup latch from one"
+          if not exposed else f"first stages at a chain end or lockup latch: {' '.join(exposed[:4])}")
     judge("scan/stitched", not broken, "eight chains from scan_in to scan_out" if not broken else "; ".join(broken[:3]))
     balanced = lengths and min(lengths) >= 0.9 * max(lengths) and len(lengths) == CHAINS
     judge("scan/balance", balanced, f"chain lengths {' '.join(map(str, lengths))} (within 10% of the longest)")
