@@ -91,7 +91,7 @@ module lrr_setup #(
   // Place the rounding constant, and for a downdate the source above it:
   // src 2^s + 2^(s-1) + 1 less the product, with -x = ~high + ~low + 2,
   // gives src - floor((x + 2^(s-1)) / 2^s) in bits s and up; every s is at
-  // least 3, so the three parts never overlap
+  // least 3, so the three terms never overlap
   function automatic logic [63:0] place(input logic signed [35:0] value, input logic subtract,
                                         input logic half, input int s);
     if (subtract) begin

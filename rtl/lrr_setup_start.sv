@@ -98,7 +98,6 @@ module lrr_setup_start #(
   logic              valid_p3;
   logic              valid_p4;
   logic [2:0]        column_p2;
-  logic [2:0]        column_p3;
   logic              first_p2;
   logic              first_p3;
   logic              first_p4;
@@ -194,15 +193,19 @@ module lrr_setup_start #(
       taken_k[lane] <= mask_q[lane][column_p2];
     end
     valid_p3  <= valid_p2;
-    column_p3 <= column_p2;
     first_p3  <= first_p2;
     last_p3   <= last_p2;
 
-    // Stage 3 writes y_k and the chi-square term x_k (y0_k + y_k), with y_k
-    // taken unwrapped so that the chi-square wraps only at its own width
+    // Stage 3 shifts y_k into the lane's y registers, which hold the columns
+    // in order after the last step, and forms the chi-square term
+    // x_k (y0_k + y_k), with y_k unwrapped so that the chi-square wraps only at
+    // its own width
     for (int lane = 0; lane < OTHERS; lane++) begin
       if (valid_p3) begin
-        y_q[lane][column_p3] <= 31'(y_k[lane]);
+        for (int i = 0; i < 7; i++) begin
+          y_q[lane][i] <= y_q[lane][i+1];
+        end
+        y_q[lane][7] <= 31'(y_k[lane]);
       end
       term_q[lane] <= taken_k[lane] ? 35'(y0_k) + y_k[lane] : '0;
     end
