@@ -155,7 +155,7 @@ module lrr_setup #(
       '{2, 6, 9, 15, 19, 24, 28, 31, 33},
       '{10, 14, 16, 20, 21, 25, 32, 34, 35}
     };
-    return entries[n][t];
+    return entries[n % 4][t % 9];
   endfunction
 
   // Place T entry e of multiplier n in the M operand of that multiplier:
@@ -1041,7 +1041,10 @@ module lrr_setup #(
   logic [51:0] product_q [MULTIPLIERS];
   logic [51:0] product_sum;
   logic [51:0] partial_sum;
+  // No sum is read below bit 8; the low bits only carry into the rest
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [51:0] total_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Take bits 3, 11, 19 or 27 up of a road product
   function automatic logic [31:0] road_slice(input logic [55:0] value, input logic [1:0] code);
