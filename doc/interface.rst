@@ -249,7 +249,8 @@ Hits are written into one of two event buffers, each a 512-word hit store. A buf
 filling or closed. The write pointer selects the buffer that hits go into. The beat with hit_last
 closes that buffer, records its event number and moves the write pointer to the other buffer.
 hit_ready is low while the buffer under the write pointer is closed, so the stream waits until
-that buffer is freed. The last write to an address within one event wins.
+that buffer is freed. It is also low in the cycle after a hit is written, so a hit store is written
+at most every second cycle, because the kit gives no hot view of a write. The last write to an address within one event wins.
 
 The hit stream never waits for the candidate stream. The hit source sends the hits of the next
 events whether or not the candidates of earlier events have been taken, and only hit_ready holds it

@@ -69,6 +69,7 @@ module lrr_fetch (
   localparam int MACROS = 8;
 
   logic               memory_rst_n;
+  logic               memory_clear;
 
   logic               active;
   logic [4:0]         step;
@@ -122,6 +123,9 @@ module lrr_fetch (
     .d     (rst_n),
     .q     (memory_rst_n)
   );
+
+  // Release the copy together with the reset, so that a read right after the reset reaches the macros
+  assign memory_clear = !memory_rst_n && !rst_n;
 
   // Run the fetch engine, one candidate at a time
   assign start = take && !take_empty;
@@ -178,7 +182,7 @@ module lrr_fetch (
 
   // Drive selects and addresses from flip-flops without asynchronous reset
   always_ff @(posedge clk) begin
-    if (!memory_rst_n) begin
+    if (memory_clear) begin
       select_n <= '1;
     end else begin
       select_n <= select_n_next;

@@ -34,7 +34,9 @@ module lrr_hit_rx (
   logic discarding;
   logic accept;
   logic write_hit;
+  logic wrote;
   logic memory_rst_n;
+  logic memory_clear;
 
   // Hold hit_ready low in the first cycle after reset
   always_ff @(posedge clk or negedge rst_n) begin
@@ -45,7 +47,17 @@ module lrr_hit_rx (
     end
   end
 
-  assign hit_ready = running && write_open;
+  // Write each hit store at most every second cycle, because the kit gives no hot view of a write
+  // and its hot read takes longer than half a cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wrote <= 1'b0;
+    end else begin
+      wrote <= write_hit;
+    end
+  end
+
+  assign hit_ready = running && write_open && !wrote;
   assign accept    = hit_valid && hit_ready;
 
   // Discard the rest of the event that a reset cut
@@ -70,6 +82,9 @@ module lrr_hit_rx (
     .q     (memory_rst_n)
   );
 
+  // Release the copy together with the reset, so that a write right after the reset reaches the store
+  assign memory_clear = !memory_rst_n && !rst_n;
+
   // Register port 0 of each store; these flip-flops have no asynchronous reset
   for (genvar b = 0; b < 2; b++) begin : g_store
     logic write_store;
@@ -77,7 +92,7 @@ module lrr_hit_rx (
     assign write_store = write_hit && (write_pointer == b[0]);
 
     always_ff @(posedge clk) begin
-      if (!memory_rst_n) begin
+      if (memory_clear) begin
         store_csb0[b] <= 1'b1;
         store_web0[b] <= 1'b1;
       end else begin
