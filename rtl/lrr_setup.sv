@@ -134,6 +134,25 @@ module lrr_setup #(
     return e - entry_index(entry_row(e), entry_row(e)) + entry_row(e);
   endfunction
 
+  // Find the drop-one items of the dropped hit; with a zero operand and a
+  // zero source the multiplier gives their zero values itself
+  function automatic logic dropped_item(input operation_t op, input logic [3:0] t, input int n,
+                                        input logic [2:0] j);
+    logic hit;
+    hit = 1'b0;
+    if (op == OP_DROP_Y0 || op == OP_DROP_D0 || op == OP_DROP_D1) begin
+      hit = (j == 3'(MULTIPLIERS * int'(t[0]) + n));
+    end
+    if (op == OP_DROP_T) begin
+      for (int k = 0; k < 9; k++) begin
+        if (t == 4'(k)) begin
+          hit = (j == 3'(entry_row(table_entry(n, k)))) || (j == 3'(entry_column(table_entry(n, k))));
+        end
+      end
+    end
+    return hit;
+  endfunction
+
   // Negate the road items of M, not those of c0 and c1
   function automatic logic road_negate(input int n, input logic [3:0] t);
     for (int k = 0; k < 13; k++) begin
@@ -895,7 +914,9 @@ module lrr_setup #(
         default: begin
         end
       endcase
-      if (use_wide[n]) begin
+      if (dropped_item(issue_op, issue_t, n, drop_j)) begin
+        operand_a[n] = '0;
+      end else if (use_wide[n]) begin
         operand_a[n] = wide_a[n];
       end else if (shift_a[n]) begin
         operand_a[n] = {narrow_a[n], 4'd0};
@@ -910,7 +931,9 @@ module lrr_setup #(
     // The ring has turned by then, so its entry is at the tail.
     always_comb begin
       logic [2:0] m;
-      m = 3'(MULTIPLIERS * int'(operand_t[0]) + n);
+      logic       kept;
+      m    = 3'(MULTIPLIERS * int'(operand_t[0]) + n);
+      kept = !dropped_item(operand_op, operand_t, n, drop_j);
       road_source[n] = '0;
       for (int t = 0; t < 13; t++) begin
         if (operand_t == 4'(t) && road_column(MULTIPLIERS*t+n) == road_row(MULTIPLIERS*t+n)) begin
@@ -933,10 +956,10 @@ module lrr_setup #(
         OP_DROP_H:    addend[n] = place(36'sd0, 1'b0, 1'b1, 24);
         OP_DROP_TC:   addend[n] = (n == 2) ? place(36'(c0_full), 1'b1, 1'b1, 16)
                                            : place(36'(theta_full[n % 2]), 1'b1, 1'b1, 28);
-        OP_DROP_Y0:   addend[n] = place(36'(y0_full[m]), 1'b1, 1'b1, 20);
-        OP_DROP_T:    addend[n] = place(36'(t_chain[n][8]), 1'b1, 1'b1, 28);
-        OP_DROP_D0:   addend[n] = place(36'(steps_next[2*m]), 1'b1, 1'b1, 32);
-        OP_DROP_D1:   addend[n] = place(36'(steps_next[2*m+1]), 1'b1, 1'b1, 32);
+        OP_DROP_Y0:   addend[n] = place(kept ? 36'(y0_full[m]) : 36'sd0, 1'b1, 1'b1, 20);
+        OP_DROP_T:    addend[n] = place(kept ? 36'(t_chain[n][8]) : 36'sd0, 1'b1, 1'b1, 28);
+        OP_DROP_D0:   addend[n] = place(kept ? 36'(steps_next[2*m]) : 36'sd0, 1'b1, 1'b1, 32);
+        OP_DROP_D1:   addend[n] = place(kept ? 36'(steps_next[2*m+1]) : 36'sd0, 1'b1, 1'b1, 32);
         default: begin
         end
       endcase
@@ -1084,9 +1107,9 @@ module lrr_setup #(
             OP_FULL_D1: steps_next[2*(MULTIPLIERS*h+n)+1] <= product[n][63:32];
             OP_DROP_G: g_store[MULTIPLIERS*h+n] <= product[n][42:16];
             OP_DROP_H: h_store[MULTIPLIERS*h+n] <= product[n][54:24];
-            OP_DROP_Y0: y0_next[MULTIPLIERS*h+n] <= (drop_j == 3'(MULTIPLIERS*h+n)) ? 31'd0 : product[n][50:20];
-            OP_DROP_D0: steps_next[2*(MULTIPLIERS*h+n)] <= (drop_j == 3'(MULTIPLIERS*h+n)) ? 32'd0 : product[n][63:32];
-            OP_DROP_D1: steps_next[2*(MULTIPLIERS*h+n)+1] <= (drop_j == 3'(MULTIPLIERS*h+n)) ? 32'd0 : product[n][63:32];
+            OP_DROP_Y0: y0_next[MULTIPLIERS*h+n] <= product[n][50:20];
+            OP_DROP_D0: steps_next[2*(MULTIPLIERS*h+n)] <= product[n][63:32];
+            OP_DROP_D1: steps_next[2*(MULTIPLIERS*h+n)+1] <= product[n][63:32];
             default: begin
             end
           endcase
@@ -1125,16 +1148,8 @@ module lrr_setup #(
     for (int n = 0; n < MULTIPLIERS; n++) begin
       for (int t = 0; t < 9; t++) begin
         if (stage_t == 4'(t)) begin
-          if (stage_op == OP_FULL_T) begin
+          if (stage_op == OP_FULL_T || stage_op == OP_DROP_T) begin
             fill[table_entry(n, t)] <= product[n][53:28];
-          end
-          if (stage_op == OP_DROP_T) begin
-            if (entry_row(table_entry(n, t)) == int'(drop_j)
-                || entry_column(table_entry(n, t)) == int'(drop_j)) begin
-              fill[table_entry(n, t)] <= '0;
-            end else begin
-              fill[table_entry(n, t)] <= product[n][53:28];
-            end
           end
         end
       end
