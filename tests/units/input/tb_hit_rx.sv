@@ -69,6 +69,7 @@ module tb_hit_rx;
   logic       discarding;
   logic       model_write;
   logic [1:0] model_closed;
+  logic       model_wrote = 1'b0;
 
   int errors = 0;
   int beats = 0;
@@ -92,6 +93,7 @@ module tb_hit_rx;
     discarding   = 1'b1;
     model_write  = 1'b0;
     model_closed = '0;
+    model_wrote  = 1'b0;
   endtask
 
   // Record each transfer at the edge
@@ -120,6 +122,7 @@ module tb_hit_rx;
     if (!empty) begin
       filling[addr] = data;
       written++;
+      model_wrote = 1'b1;
     end
     if (last) begin
       s.event_number = event_number;
@@ -235,12 +238,13 @@ module tb_hit_rx;
     #3.5;
     if (rst_n) begin
       logic expect_ready;
-      expect_ready = !first_cycle && !model_closed[model_write];
+      expect_ready = !first_cycle && !model_closed[model_write] && !model_wrote;
       if (hit_ready !== expect_ready) begin
         fail($sformatf("hit_ready %b, expected %b", hit_ready, expect_ready));
       end
-      if (!hit_ready && !first_cycle) ready_low_closed++;
+      if (!hit_ready && !first_cycle && !model_wrote) ready_low_closed++;
       first_cycle = 1'b0;
+      model_wrote = 1'b0;
     end
   end
 
