@@ -59,3 +59,8 @@ $(FLOW_DIR)/equiv.ok: $(STAMPS)/equiv.hash
 	tail -5 $(EQUIV_DIR)/run.log; \
 	if [ $$status -ne 0 ]; then echo "equivalence: not proved (exit $$status)"; exit 1; fi
 	@touch $@
+
+# simulator for the checks
+# Each run takes a file list with the kit's cell models and defines, compiles and runs at once in four states,
+# and exits non-zero on an error.
+CHECK_SIMULATE = poppy sim --timescale 1ns/1ps --seed 1 --threads $(CHECK_THREADS)
