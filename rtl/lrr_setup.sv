@@ -816,9 +816,9 @@ module lrr_setup #(
   for (genvar n = 0; n < MULTIPLIERS; n++) begin : g_mult
 
     // Select the operands of this multiplier; a row operation works on
-    // element 4 t + n. The full-set y0 and d take 2^13 r for 2 r and the
-    // drop-one T takes 16 H, so that each value leaves the multiplier in the
-    // bits of the other value written to its register.
+    // element 4 t + n. Every product with a radius takes 2^13 r for 2 r, and
+    // the drop-one T takes 16 H, so that each value leaves the multiplier in
+    // the bits of the other value written to its register.
     always_comb begin
       logic [2:0] m;
       m = 3'(MULTIPLIERS * int'(issue_t[0]) + n);
@@ -849,7 +849,7 @@ module lrr_setup #(
         end
         OP_FULL_Y0: begin
           narrow_a[n]  = 32'(v_store[m]);
-          operand_b[n] = 30'({radius[m], 13'd0});
+          operand_b[n] = 30'({radius_q[m], 13'd0});
         end
         OP_FULL_TH0,
         OP_FULL_TH1: begin
@@ -863,7 +863,7 @@ module lrr_setup #(
         end
         OP_DROP_G: begin
           narrow_a[n]  = m_value[n];
-          operand_b[n] = 30'({radius_q[m], 1'b0});
+          operand_b[n] = 30'({radius_q[m], 13'd0});
         end
         OP_DROP_ZU: begin
           if (n == 0) begin
@@ -951,7 +951,7 @@ module lrr_setup #(
         OP_FULL_Y0:   addend[n] = place(36'sd0, 1'b0, 1'b1, 20);
         OP_FULL_D0,
         OP_FULL_D1:   addend[n] = place(36'sd0, 1'b0, 1'b1, 32);
-        OP_DROP_G:    addend[n] = place(36'sd0, 1'b0, 1'b1, 16);
+        OP_DROP_G:    addend[n] = place(36'sd0, 1'b0, 1'b1, 28);
         OP_DROP_ZU,
         OP_DROP_H:    addend[n] = place(36'sd0, 1'b0, 1'b1, 24);
         OP_DROP_TC:   addend[n] = (n == 2) ? place(36'(c0_full), 1'b1, 1'b1, 16)
@@ -1048,8 +1048,8 @@ module lrr_setup #(
       column_radius[n] <= '0;
       for (int t = 0; t < 9; t++) begin
         if (full_next_t == 4'(t)) begin
-          row_radius[n]    <= radius[entry_row(table_entry(n, t))];
-          column_radius[n] <= radius[entry_column(table_entry(n, t))];
+          row_radius[n]    <= radius_q[entry_row(table_entry(n, t))];
+          column_radius[n] <= radius_q[entry_column(table_entry(n, t))];
         end
       end
       radius_low[n]     <= 15'(row_radius[n]) * 15'(column_radius[n][4:0]);
@@ -1105,7 +1105,7 @@ module lrr_setup #(
             end
             OP_FULL_D0: steps_next[2*(MULTIPLIERS*h+n)]   <= product[n][63:32];
             OP_FULL_D1: steps_next[2*(MULTIPLIERS*h+n)+1] <= product[n][63:32];
-            OP_DROP_G: g_store[MULTIPLIERS*h+n] <= product[n][42:16];
+            OP_DROP_G: g_store[MULTIPLIERS*h+n] <= product[n][54:28];
             OP_DROP_H: h_store[MULTIPLIERS*h+n] <= product[n][54:24];
             OP_DROP_Y0: y0_next[MULTIPLIERS*h+n] <= product[n][50:20];
             OP_DROP_D0: steps_next[2*(MULTIPLIERS*h+n)] <= product[n][63:32];
@@ -1190,7 +1190,8 @@ module lrr_setup #(
   end
 
 
-  // Keep the radii for the drop-one sets, which may run after the release
+  // Keep the radii for the full set and the drop-one sets, which may run
+  // after the release
   always_ff @(posedge work_clk) begin
     if (full_start) begin
       radius_q <= radius;
