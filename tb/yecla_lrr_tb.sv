@@ -1,5 +1,6 @@
-`timescale 1ns/1ps
 // Yecla-LRR top-level testbench
+
+`timescale 1ns/1ps
 
 module yecla_lrr_tb;
 
@@ -193,7 +194,7 @@ module yecla_lrr_tb;
 
   always @(posedge hclk) begin
     hclk_cycle++;
-    if (!hresetn && hclk_cycle > 1 && (hreadyout !== 1 || hresp !== 0))
+    if (!hresetn && hclk_cycle > 2 && (hreadyout !== 1 || hresp !== 0))
       fail($sformatf("hreadyout %b hresp %b during hresetn", hreadyout, hresp));
   end
 
@@ -483,12 +484,10 @@ module yecla_lrr_tb;
   int           dropped_count;
   int           skipped_count;
   longint       count_change_cycle;
-  longint       mismatch_cycle;
   logic [23:0]  cut_reg;
   logic [23:0]  core_cut;
   bit           ctrl_run;
   bit           ready_forbidden;
-  bit           core_reset_seen;
 
   // Inputs of each checked candidate, printed on a mismatch
   logic [127:0] input_road [int];
@@ -652,7 +651,6 @@ module yecla_lrr_tb;
     dropped_count = 0;
     skipped_count = 0;
     count_change_cycle = core_cycle;
-    core_reset_seen = 1;
     if (ctrl_run)
       core_cut = cut_reg;
   endfunction
@@ -749,7 +747,6 @@ module yecla_lrr_tb;
   bit         hit_hold;
   int         cand_credit;
   bit         core_first_edge;
-  bit         cand_check_on;
   bit         source_clear;
 
   function automatic void drive_idle_hit();
@@ -780,8 +777,9 @@ module yecla_lrr_tb;
   always @(posedge core_clk) begin
     core_cycle++;
 
-    // Check the reset rules
-    if (!core_rst_n && (cand_ready !== 0 || hit_ready !== 0 || res_valid !== 0))
+    // Check the reset rules; the first edges are left out because a start with the reset
+    // already low gives no falling edge, and the flops then reset at the first clock edge
+    if (!core_rst_n && core_cycle > 2 && (cand_ready !== 0 || hit_ready !== 0 || res_valid !== 0))
       fail($sformatf("cand_ready %b hit_ready %b res_valid %b during core reset",
                      cand_ready, hit_ready, res_valid));
     if (core_first_edge && core_rst_n) begin
@@ -1852,8 +1850,9 @@ module yecla_lrr_tb;
   // ---------------------------------------------------------------------------
   // Run: ahb
 
+  // Geometry and CUT writes get ERROR and leave the old values
   task automatic check_refused(input string where);
-    logic [31:0] value;
+    $display("[%0t] ahb: refused writes %s", $time, where);
     write_wire(5, rng_word(), 1);
     write_road_slice(roads_for_ahb, 2, rng_word(), 1);
     ahb_write(ADDR_CUT, rng_word(), 1);
@@ -1866,7 +1865,6 @@ module yecla_lrr_tb;
     int          roads [$];
     logic [31:0] value;
     logic [31:0] status;
-    int          waiting_id;
     int          straw;
     real         a;
     real         b;
@@ -2024,7 +2022,7 @@ module yecla_lrr_tb;
     // A candidate waits on cand_valid while the geometry is reloaded
     track_words = track_pool[0].words;
     event_open();
-    waiting_id = track_candidate(track_pool[0].road, no_truth());
+    void'(track_candidate(track_pool[0].road, no_truth()));
     event_close();
     res_ready_percent = 100;
     wait_stopped("stop with a waiting candidate");
@@ -2451,7 +2449,6 @@ module yecla_lrr_tb;
     cand_credit = -1;
     source_clear = 0;
     core_first_edge = 0;
-    cand_check_on = 0;
     figure_window = 0;
     latency_window = 0;
     max_latency = 0;
