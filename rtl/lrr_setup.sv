@@ -89,13 +89,12 @@ module lrr_setup #(
   localparam logic [4:0] DROP_TABLE = 5'd18;
 
   // Place the rounding constant, and for a downdate the source above it:
-  // src 2^s + 2^(s-1) + 1 less the product, with -x = ~high + ~low + 2,
-  // gives src - floor((x + 2^(s-1)) / 2^s) in bits s and up; every s is at
-  // least 3, so the three terms never overlap
+  // src 2^s + 2^(s-1) plus the inverted product, which is -x - 1, gives
+  // src - floor((x + 2^(s-1)) / 2^s) in bits s and up
   function automatic logic [63:0] place(input logic signed [35:0] value, input logic subtract,
                                         input logic half, input int s);
     if (subtract) begin
-      return (64'(value) << s) | (64'd1 << (s - 1)) | 64'd1;
+      return (64'(value) << s) | (64'd1 << (s - 1));
     end
     return half ? (64'd1 << (s - 1)) : 64'd0;
   endfunction
