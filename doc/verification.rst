@@ -177,6 +177,11 @@ moves res_chi2 (units of 256 LSB^2) or a pattern choice only rarely, so the test
 rounding only through the result fields. The lane and setup unit testbenches check those values
 bit for bit.
 
+A copy of the RTL with the lane's tie rule changed (``chi2 <= best_chi2`` in place of the strict
+comparison, so that the last of equal patterns wins) failed the edges run with 31 result errors and
+the physics run with 17, all in res_signs: the zero radii, masked layers and noise-free tracks give
+exact ties.
+
 Readings of the documents
 -------------------------
 
