@@ -21,11 +21,11 @@ for wrapper in lrr_sram_512x32 lrr_sram_256x32 lrr_clock_gate lrr_sync lrr_reset
 done
 
 echo "config: simulator, seed $seed"
-poppy sim -f tests/units/config/config.f $models --timescale 1ns/1ps --top tb_config --seed $seed \
-  --threads 2 +seed=$seed > $out/poppy.log 2>&1 || status=$?
-grep '^tb_config' $out/poppy.log
-if [ -n "$status" ] || ! grep -q ' 0 failed' $out/poppy.log; then
-  echo "config: simulator run failed, see $out/poppy.log"
+tools/simulate tb_config $seed -f tests/units/config/config.f $models --timescale 1ns/1ps \
+  --threads 2 +seed=$seed > $out/simulator.log 2>&1 || status=$?
+grep '^tb_config' $out/simulator.log
+if [ -n "$status" ] || ! grep -q ' 0 failed' $out/simulator.log; then
+  echo "config: simulator run failed, see $out/simulator.log"
   exit 1
 fi
 

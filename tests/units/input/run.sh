@@ -50,12 +50,9 @@ for bench in $benches; do
     failed=$((failed + 1))
   fi
 
-  # Run the simulator through the command that tools/ gives, called as: COMMAND FILELIST TOP SEED
-  if [ -n "$SIM_RUN" ]; then
-    echo "input: $bench in the simulator, seed $seed"
-    $SIM_RUN "$models -f tests/units/input/$bench.f" tb_$bench $seed > $out/$bench.sim.log 2>&1
-    check $bench $out/$bench.sim.log
-  fi
+  echo "input: $bench in the simulator, seed $seed"
+  tools/simulate tb_$bench $seed $models -f tests/units/input/$bench.f > $out/$bench.sim.log 2>&1
+  check $bench $out/$bench.sim.log
 done
 
 echo "input: $passed passed, $failed failed"

@@ -33,7 +33,7 @@ for lanes in 4 5; do
   grep -q "LANE TEST PASS" "$out/verilator$lanes.log" || status=1
 
   echo "== lane bench, simulator, LANES=$lanes"
-  (cd "$out" && poppy sim --timescale 1ns/1ps -f "$out/lane.f" --top lrr_lane_tb -G LANES=$lanes --seed $lanes --threads 2 \
+  (cd "$out" && "$root/tools/simulate" lrr_lane_tb $lanes --timescale 1ns/1ps -f "$out/lane.f" -G LANES=$lanes --threads 2 \
     > "$out/sim$lanes.log" 2>&1) || status=1
   tail -6 "$out/sim$lanes.log"
   grep -q "LANE TEST PASS" "$out/sim$lanes.log" || status=1

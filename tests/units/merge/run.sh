@@ -34,7 +34,7 @@ for lanes in 4 5; do
   grep -q "MERGE TEST PASS" "$out/verilator$lanes.log" || status=1
 
   echo "== merge bench, simulator, LANES=$lanes"
-  (cd "$out" && poppy sim --timescale 1ns/1ps -f "$out/merge.f" --top lrr_merge_tb -G LANES=$lanes --seed $lanes --threads 2 \
+  (cd "$out" && "$root/tools/simulate" lrr_merge_tb $lanes --timescale 1ns/1ps -f "$out/merge.f" -G LANES=$lanes --threads 2 \
     > "$out/sim$lanes.log" 2>&1) || status=1
   tail -6 "$out/sim$lanes.log"
   grep -q "MERGE TEST PASS" "$out/sim$lanes.log" || status=1
