@@ -60,7 +60,8 @@ Checks in every run
      - cand_ready, hit_ready and res_valid are low during it, and cand_ready and hit_ready are
        low at the first core_clk edge after it
    * - Hit buffers
-     - hit_ready is low while the buffer under the write pointer is closed
+     - hit_ready is low while the buffer under the write pointer is closed, and in the cycle after
+       a hit was written
    * - Run control
      - cand_ready stays low once CTRL.run = 0 has had 12 core_clk cycles to cross
    * - AHB responses

@@ -748,6 +748,7 @@ module yecla_lrr_tb;
   int         cand_credit;
   bit         core_first_edge;
   bit         source_clear;
+  bit         hit_written;
 
   function automatic void drive_idle_hit();
     hit_valid <= 0;
@@ -792,6 +793,8 @@ module yecla_lrr_tb;
     if (core_rst_n && !finished) begin
       if (hit_ready === 1 && write_buffer_closed())
         fail("hit_ready high while the buffer under the write pointer is closed");
+      if (hit_ready === 1 && hit_written)
+        fail("hit_ready high in the cycle after a hit was written");
       if (cand_ready === 1 && ready_forbidden)
         fail("cand_ready high while CTRL.run is 0");
     end
@@ -831,6 +834,7 @@ module yecla_lrr_tb;
     // Restart both sources, dropping what they still hold
     if (source_clear) begin
       source_clear = 0;
+      hit_written = 0;
       hit_queue.delete();
       cand_queue.delete();
       drive_idle_hit();
@@ -838,7 +842,9 @@ module yecla_lrr_tb;
     end else begin
 
     // Take transfers, hits first
+    hit_written = 0;
     if (hit_valid && hit_ready === 1) begin
+      hit_written = !hit_discard && !hit_current.empty;
       hit_transfer(hit_current);
       hit_valid <= 0;
     end
@@ -2448,6 +2454,7 @@ module yecla_lrr_tb;
     hit_hold = 0;
     cand_credit = -1;
     source_clear = 0;
+    hit_written = 0;
     core_first_edge = 0;
     figure_window = 0;
     latency_window = 0;
