@@ -176,3 +176,106 @@ clean:
 	rm -rf $(FLOW_DIR)
 
 FORCE:
+
+# checks beside the sign-off
+CHECKS := build/checks
+CHECK_THREADS := 3
+export CHECK_OPENROAD := openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
+CHECK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CHECK_PAIRS := $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),$(mode):$(corner)))
+
+.PHONY: checks checks-bad check-scan-shift check-scan-shift-bad check-reset-x check-reset-x-rtl check-reset-x-netlist \
+	check-reset-x-bad check-clock-slew check-clock-slew-bad check-clock-trunks check-clock-trunks-bad \
+	check-aging check-aging-bad check-face-hot check-face-hot-bad
+
+checks: check-scan-shift check-reset-x check-clock-slew check-clock-trunks check-aging check-face-hot
+checks-bad: check-scan-shift-bad check-reset-x-bad check-clock-slew-bad check-clock-trunks-bad check-aging-bad \
+	check-face-hot-bad
+
+# Run a check on a bad input in a make of its own. It must fail, and its log must show the expected finding.
+define expect_failure
+	@mkdir -p $(CHECKS)/bad
+	@echo "$(1): on a bad input, which must fail"
+	@if $(MAKE) --no-print-directory $(2) > $(CHECKS)/bad/$(1).log 2>&1; then \
+	    cat $(CHECKS)/bad/$(1).log; echo "$(1): passed a bad input"; exit 1; fi
+	@grep -E '$(3)' $(CHECKS)/bad/$(1).log || { tail -20 $(CHECKS)/bad/$(1).log; echo "$(1): failed for another reason"; exit 1; }
+	@echo "$(1): failed the bad input, as it must"
+endef
+
+# The layout checks read the routed DEF once it exists, with the clocks propagated through the tree. Until then
+# they read the placed DEF, on which the timing checks keep the clocks ideal. CHECK_SPEF_DIR names a folder of
+# CORNER.spef files, such as the sign-off's parasitics; without it the wires are estimated from the placement.
+ROUTED_DEF = $(FLOW_DIR)/$(or $(FINAL),8_route).def
+CHECK_DEF ?= $(if $(wildcard $(ROUTED_DEF)),$(ROUTED_DEF),$(FLOW_DIR)/6_place.def)
+CHECK_CLOCKS ?= $(if $(wildcard $(ROUTED_DEF)),propagated,ideal)
+export CHECK_SPEF_DIR
+
+# scan shift of the stitched netlist
+SCAN_NETLIST ?= $(FLOW_DIR)/6_place.v
+SCAN_OUT ?= $(CHECKS)/scan_shift
+
+check-scan-shift:
+	@python3 checks/scan_shift.py prepare --netlist $(SCAN_NETLIST) --stitch-log $(LOGS)/scan_stitch.log --out $(SCAN_OUT)
+	@set -o pipefail; $(CHECK_SIMULATE) -f $(SCAN_OUT)/files.f --top scan_shift_tb 2>&1 | tee $(SCAN_OUT)/sim.log \
+	    | grep --line-buffered '^scan shift' || { tail -20 $(SCAN_OUT)/sim.log; echo "scan shift: FAIL simulation stopped"; exit 1; }
+	@python3 checks/scan_shift.py judge --out $(SCAN_OUT) --log $(SCAN_OUT)/sim.log
+
+SCAN_BAD := check-scan-shift SCAN_NETLIST=$(CHECKS)/scan_shift_bad/broken.v SCAN_OUT=$(CHECKS)/scan_shift_bad
+check-scan-shift-bad:
+	@python3 checks/scan_shift.py break --netlist $(SCAN_NETLIST) --output $(CHECKS)/scan_shift_bad/broken.v
+	$(call expect_failure,check-scan-shift,$(SCAN_BAD),^FAIL chain)
+
+# control outputs after reset from an unknown state, in the RTL and the synthesized netlist
+RESET_NETLIST ?= $(FLOW_NETLIST)
+RESET_OUT ?= $(CHECKS)/reset_x
+
+check-reset-x: check-reset-x-rtl check-reset-x-netlist
+
+check-reset-x-rtl:
+	@python3 checks/reset_x.py prepare --rtl $(RTL_LIST) --out $(RESET_OUT)/rtl
+	@status=0; $(CHECK_SIMULATE) -f $(RESET_OUT)/rtl/files.f --top reset_x_tb > $(RESET_OUT)/rtl/sim.log 2>&1 || status=$$?; \
+	    python3 checks/reset_x.py judge --log $(RESET_OUT)/rtl/sim.log --status $$status
+
+check-reset-x-netlist:
+	@python3 checks/reset_x.py prepare --netlist $(RESET_NETLIST) --out $(RESET_OUT)/netlist
+	@status=0; $(CHECK_SIMULATE) -f $(RESET_OUT)/netlist/files.f --top reset_x_tb > $(RESET_OUT)/netlist/sim.log 2>&1 \
+	    || status=$$?; python3 checks/reset_x.py judge --log $(RESET_OUT)/netlist/sim.log --status $$status
+
+RESET_BAD := check-reset-x-netlist RESET_NETLIST=$(CHECKS)/reset_x_bad/no_reset.v RESET_OUT=$(CHECKS)/reset_x_bad
+check-reset-x-bad:
+	@python3 checks/reset_x.py strip --netlist $(RESET_NETLIST) --port res_valid --output $(CHECKS)/reset_x_bad/no_reset.v
+	$(call expect_failure,check-reset-x,$(RESET_BAD),FAIL res_valid is x)
+
+# clock pin slew at each corner and mode, always through the propagated tree
+check-clock-slew:
+	@CHECK_DEF=$(CHECK_DEF) CHECK_CLOCKS=propagated checks/run_sessions.sh checks/clock_slew.tcl $(CHECKS)/clock_slew $(CHECK_PAIRS)
+
+SLEW_BAD := check-clock-slew CHECK_DEF=tests/cases/clock_slew_bad.def CHECK_SDC=tests/cases/clock_slew_bad.sdc \
+	CHECK_PAIRS=func:ss_100C_1v60
+check-clock-slew-bad:
+	$(call expect_failure,check-clock-slew,$(SLEW_BAD),^FAIL core_clk)
+
+# clock trunk and leaf layers on the routed layout
+check-clock-trunks:
+	@python3 checks/clock_trunks.py --def $(ROUTED_DEF) --macro-lef $(MACRO_LEFS) --report $(CHECKS)/clock_trunks.rpt
+
+check-clock-trunks-bad:
+	@python3 checks/clock_trunks.py --def tests/cases/clock_trunks_good.def --macro-lef $(MACRO_LEFS) \
+	    --report $(CHECKS)/clock_trunks_good.rpt
+	$(call expect_failure,check-clock-trunks,check-clock-trunks ROUTED_DEF=tests/cases/clock_trunks_bad.def,^FAIL core_clk trunk)
+
+# derates as the sign-off reads the constraints
+check-aging:
+	@CHECK_DEF=$(CHECK_DEF) CHECK_CLOCKS=$(CHECK_CLOCKS) checks/run_sessions.sh checks/aging.tcl $(CHECKS)/aging $(CHECK_PAIRS)
+
+AGING_BAD := check-aging CHECK_SDC=tests/cases/func_no_aging.sdc CHECK_PAIRS=func:ss_100C_1v60
+check-aging-bad:
+	$(call expect_failure,check-aging,$(AGING_BAD),late on every cell and net: 1.05. expected 1.1025)
+
+# face register slack with the SRAM read at 13 times its typical delay
+check-face-hot:
+	@CHECK_DEF=$(CHECK_DEF) CHECK_CLOCKS=$(CHECK_CLOCKS) checks/run_sessions.sh checks/face_hot.tcl $(CHECKS)/face_hot \
+	    func:ss_100C_1v60
+
+check-face-hot-bad:
+	$(call expect_failure,check-face-hot,check-face-hot CHECK_SDC=tests/cases/func_single_cycle_read.sdc,^FAIL u_)

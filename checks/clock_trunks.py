@@ -1,0 +1,300 @@
+#!/usr/bin/env python3
+# Yecla-LRR clock trunk and leaf routing check
+
+import argparse
+import os
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+PLATFORM_LEF = FLOW_HOME / "platforms/sky130hd/lef"
+CLOCKS = ["core_clk", "hclk"]
+TRUNK_LAYERS = {"met4", "met5"}
+LEAF_LAYERS = {"met1", "met2", "met3"}
+# Cells that carry the clock on from an input to their output; every other input on a clock net is a sink.
+PASSING = re.compile(r"^sky130_fd_sc_hd__(clk)?(buf|inv|dlygate|clkdlybuf|mux2|mux2i|sdlclkp|dlclkp)")
+GATE = re.compile(r"clkp_\d+$")
+
+
+def fail(message):
+    print(f"clock trunks: FAIL {message}")
+    sys.exit(1)
+
+
+def read_lefs(paths):
+    """Pin directions and shapes of each macro, routing layer minima and via layers."""
+    pins, sizes, minima, vias = defaultdict(dict), {}, {}, {}
+    for path in paths:
+        if not path.is_file():
+            fail(f"missing LEF {path}")
+        text = path.read_text(errors="replace")
+        for name, body in re.findall(r"^LAYER (\S+)\s*\n(.*?)^END \1", text, re.M | re.S):
+            if not re.search(r"TYPE ROUTING", body):
+                continue
+            width = re.search(r"^\s*WIDTH ([\d.]+)", body, re.M)
+            spacing = re.search(r"^\s*SPACING ([\d.]+)", body, re.M) or \
+                re.search(r"SPACINGTABLE.*?WIDTH 0 ([\d.]+)", body, re.S)
+            if width and spacing:
+                minima[name] = (float(width.group(1)), float(spacing.group(1)))
+        for name, body in re.findall(r"^VIA (\S+).*?\n(.*?)^END \1", text, re.M | re.S):
+            vias[name] = re.findall(r"LAYER (\S+)", body)
+        for name, body in re.findall(r"^MACRO (\S+)\s*\n(.*?)^END\s+\1", text, re.M | re.S):
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            if size:
+                sizes[name] = (float(size.group(1)), float(size.group(2)))
+            for pin, pin_body in re.findall(r"^\s*PIN (\S+)\s*\n(.*?)^\s*END \1", body, re.M | re.S):
+                direction = re.search(r"DIRECTION (\w+)", pin_body)
+                shapes = []
+                for layer, rects in re.findall(r"LAYER (\S+) ;(.*?)(?=LAYER|END)", pin_body, re.S):
+                    for rect in re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", rects):
+                        shapes.append((layer, tuple(map(float, rect))))
+                pins[name][pin] = (direction.group(1) if direction else "INPUT", shapes)
+    return pins, sizes, minima, vias
+
+
+def place_rect(rect, origin, orient, size):
+    """Move a pin rectangle of a macro to its place on the die."""
+    x1, y1, x2, y2 = rect
+    width, height = size
+    flip_x = orient in ("S", "FN")
+    flip_y = orient in ("S", "FS")
+    if orient not in ("N", "S", "FN", "FS"):
+        fail(f"macro orientation {orient} is not handled")
+    if flip_x:
+        x1, x2 = width - x2, width - x1
+    if flip_y:
+        y1, y2 = height - y2, height - y1
+    return (origin[0] + x1, origin[1] + y1, origin[0] + x2, origin[1] + y2)
+
+
+def section(text, name):
+    found = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
+    return found.group(1) if found else ""
+
+
+def read_def(path, vias):
+    text = path.read_text(errors="replace")
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not units:
+        fail(f"{path} has no UNITS line")
+    units = float(units.group(1))
+
+    components = {}
+    for name, master, x, y, orient in re.findall(
+            r"^\s*- (\S+) (\S+)(?: \+ \w+ \S+)*? \+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)",
+            section(text, "COMPONENTS"), re.M):
+        components[name] = (master, (float(x) / units, float(y) / units), orient)
+
+    rules = {}
+    for name, body in re.findall(r"^\s*- (\S+)(.*?);", section(text, "NONDEFAULTRULES"), re.M | re.S):
+        rules[name] = {layer: (float(width) / units, float(spacing) / units if spacing else None)
+                       for layer, width, spacing in re.findall(
+                           r"\+ LAYER (\S+) WIDTH (\d+)(?: DIAGWIDTH \d+)?(?: SPACING (\d+))?", body)}
+
+    for name, body in re.findall(r"^\s*- (\S+)(.*?);", section(text, "VIAS"), re.M | re.S):
+        layers = re.findall(r"\+ LAYERS (\S+) (\S+) (\S+)", body)
+        vias[name] = list(layers[0]) if layers else re.findall(r"\+ RECT (\S+)", body)
+
+    nets = {}
+    body = section(text, "NETS")
+    for block in re.split(r"\n\s*- ", "\n" + body)[1:]:
+        block = block.rsplit(";", 1)[0]
+        name = block.split(None, 1)[0]
+        head = re.split(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD)", block, maxsplit=1)
+        connections = re.findall(r"\( (\S+) (\S+)(?: \+ SYNTHESIZED)? \)", head[0])
+        rule = re.search(r"\+ NONDEFAULTRULE (\S+)", block)
+        nets[name] = {"connections": connections, "rule": rule.group(1) if rule else None,
+                      "wiring": wiring(head[1], units, vias) if len(head) > 1 else []}
+    return components, rules, nets
+
+
+def wiring(text, units, vias):
+    """Wires as (layer, length in um, tapered, points) and vias as ('via', name, point), from a net's routing."""
+    items = []
+    text = re.split(r"\+ (?!ROUTED|FIXED|COVER|NOSHIELD)[A-Z]", text)[0]
+    for path in re.split(r"\bNEW\b", text):
+        tokens = re.findall(r"\(|\)|[^\s()]+", path)
+        if not tokens:
+            continue
+        layer = tokens[0]
+        tapered = False
+        points = []
+        index = 1
+        while index < len(tokens):
+            token = tokens[index]
+            if token in ("TAPER", "TAPERRULE", "STYLE", "MASK", "VIRTUAL"):
+                tapered |= token.startswith("TAPER")
+                index += 2 if token in ("TAPERRULE", "STYLE", "MASK") else 1
+                continue
+            if token == "RECT":
+                items.append(("patch", layer, 0.0, False, points[-1:] or None))
+                index += 7
+                continue
+            if token == "(":
+                x, y = tokens[index + 1], tokens[index + 2]
+                previous = points[-1] if points else (0.0, 0.0)
+                point = (previous[0] if x == "*" else float(x) / units, previous[1] if y == "*" else float(y) / units)
+                if points:
+                    length = abs(point[0] - previous[0]) + abs(point[1] - previous[1])
+                    if length > 0:
+                        items.append(("wire", layer, length, tapered, (previous, point)))
+                points.append(point)
+                index = tokens.index(")", index) + 1
+                continue
+            # a via switches the path to its other metal
+            layers = vias.get(token)
+            if layers is None:
+                fail(f"unknown via {token} in routing")
+            items.append(("via", token, 0.0, False, points[-1] if points else None))
+            metals = [name for name in layers if name.startswith(("met", "li"))]
+            if layer in metals and len(metals) == 2:
+                layer = metals[1] if metals[0] == layer else metals[0]
+            index += 1
+            if index < len(tokens) and tokens[index] in ("N", "S", "E", "W", "FN", "FS", "FE", "FW"):
+                index += 1
+    return items
+
+
+def inside(point, rect, margin):
+    return rect[0] - margin <= point[0] <= rect[2] + margin and rect[1] - margin <= point[1] <= rect[3] + margin
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="layout", required=True)
+    parser.add_argument("--macro-lef", nargs="*", default=[])
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    layout = Path(args.layout)
+    if not layout.is_file():
+        fail(f"no routed database: {layout} does not exist, so no clock net can be judged yet")
+
+    # read the views and the layout
+    print(f"clock trunks: reading {layout}")
+    pins, sizes, minima, vias = read_lefs([PLATFORM_LEF / "sky130_fd_sc_hd.tlef",
+                                           PLATFORM_LEF / "sky130_fd_sc_hd_merged.lef"] + [Path(p) for p in args.macro_lef])
+    for layer in TRUNK_LAYERS:
+        if layer not in minima:
+            fail(f"the technology LEF gives no width and spacing for {layer}")
+    components, rules, nets = read_def(layout, vias)
+    if not any(net["wiring"] for net in nets.values()):
+        fail(f"no routed database: {layout} holds no routed wire")
+
+    # index the pins of every net
+    net_of = {}
+    for name, net in nets.items():
+        for inst, pin in net["connections"]:
+            net_of[(inst, pin)] = name
+
+    # Walk each clock from its port, and sort the nets into trunk nets, which drive only buffers and gates,
+    # and leaf nets, which drive at least one sink.
+    report = []
+    findings = 0
+    for clock in CLOCKS:
+        start = net_of.get(("PIN", clock))
+        if start is None:
+            fail(f"no net on port {clock}")
+        queue, seen = [start], set()
+        counts = defaultdict(float)
+        trunk_nets = leaf_nets = stacks = 0
+        while queue:
+            name = queue.pop()
+            if name in seen:
+                continue
+            seen.add(name)
+            net = nets[name]
+            sinks = []
+            macro_pins = []
+            for inst, pin in net["connections"]:
+                if inst == "PIN":
+                    continue
+                if inst not in components:
+                    fail(f"net {name} names {inst}, which has no placed component")
+                master, origin, orient = components[inst]
+                if master not in pins or pin not in pins[master]:
+                    fail(f"no LEF pin {master}/{pin}")
+                direction, shapes = pins[master][pin]
+                if direction == "OUTPUT":
+                    continue
+                if PASSING.match(master) and (not GATE.search(master) or pin == "CLK"):
+                    for out_pin, (out_direction, _) in pins[master].items():
+                        if out_direction == "OUTPUT" and (inst, out_pin) in net_of:
+                            queue.append(net_of[(inst, out_pin)])
+                    continue
+                sinks.append(f"{inst}/{pin}")
+                if master in sizes and any(layer == "met4" for layer, _ in shapes):
+                    macro_pins.extend(place_rect(rect, origin, orient, sizes[master])
+                                      for layer, rect in shapes if layer == "met4")
+
+            kind = "leaf" if sinks else "trunk"
+            problems = []
+            lengths = defaultdict(float)
+            via_count = 0
+            for item, layer, length, tapered, where in net["wiring"]:
+                if item == "via":
+                    via_count += 1
+                    metals = [name for name in vias[layer] if name.startswith("met")]
+                    if kind == "leaf" and "met4" in metals:
+                        if any(inside(where, rect, 0.5) for rect in macro_pins):
+                            stacks += 1
+                        else:
+                            problems.append(f"via {layer} at ({where[0]:.2f}, {where[1]:.2f}) away from a macro clock pin")
+                    continue
+                lengths[layer] += length
+                if item != "wire":
+                    continue
+                if kind == "trunk":
+                    if layer not in TRUNK_LAYERS:
+                        problems.append(f"{length:.2f} um on {layer}")
+                    elif tapered:
+                        problems.append(f"{length:.2f} um tapered to the default width on {layer}")
+                elif layer not in LEAF_LAYERS:
+                    ends = where
+                    if layer == "met4" and any(inside(ends[0], rect, 0.5) and inside(ends[1], rect, 0.5)
+                                               for rect in macro_pins):
+                        continue
+                    problems.append(f"{length:.2f} um on {layer}")
+            if not net["wiring"]:
+                problems.append("not routed")
+            if kind == "trunk":
+                rule = rules.get(net["rule"]) if net["rule"] else None
+                if rule is None:
+                    problems.append("no non-default rule" if not net["rule"] else f"rule {net['rule']} is not defined")
+                else:
+                    for layer in sorted(TRUNK_LAYERS):
+                        width, spacing = rule.get(layer, (None, None))
+                        least_width, least_spacing = minima[layer]
+                        if width is None or abs(width - 2 * least_width) > 0.001 or spacing is None \
+                                or abs(spacing - 2 * least_spacing) > 0.001:
+                            problems.append(f"rule {net['rule']} gives {layer} width {width} and spacing {spacing}, "
+                                            f"not {2 * least_width:g} and {2 * least_spacing:g}")
+                trunk_nets += 1
+            else:
+                leaf_nets += 1
+            for layer, length in lengths.items():
+                counts[layer] += length
+            wires = ", ".join(f"{layer} {length:.1f}" for layer, length in sorted(lengths.items()))
+            verdict = "FAIL" if problems else "PASS"
+            report.append(f"{verdict} {clock} {kind} {name}: {len(sinks)} sinks, {via_count} vias, wires {wires or 'none'} um"
+                          + (f"; {'; '.join(problems)}" if problems else ""))
+            if problems:
+                findings += 1
+                if findings <= 20:
+                    print(report[-1])
+
+        total = ", ".join(f"{layer} {length:.0f}" for layer, length in sorted(counts.items()))
+        print(f"clock trunks: {clock}: {trunk_nets} trunk nets, {leaf_nets} leaf nets, "
+              f"{stacks} via stacks onto macro met4 clock pins, wire um by layer: {total or 'none'}")
+
+    Path(args.report).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.report).write_text("\n".join(report) + "\n")
+    if findings:
+        fail(f"{findings} clock nets break the trunk or leaf rules, see {args.report}")
+    print(f"clock trunks: PASS, every clock net of {' and '.join(CLOCKS)} keeps to its layers")
+
+
+if __name__ == "__main__":
+    main()

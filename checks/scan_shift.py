@@ -1,0 +1,227 @@
+#!/usr/bin/env python3
+# Yecla-LRR scan shift check
+
+import argparse
+import json
+import os
+import re
+import sys
+from pathlib import Path
+
+PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
+CELL_MODELS = PDK_ROOT / "sky130A/libs.ref/sky130_fd_sc_hd/verilog"
+SRAM_MODELS = PDK_ROOT / "sky130A/libs.ref/sky130_sram_macros/verilog"
+SRAMS = ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"]
+CHAINS = 8
+HALF_PERIOD_NS = 20
+SCAN_FLOP = re.compile(r"^\s*(sky130_fd_sc_hd__s(?:e)?df\w+)\s+(\S+)\s*\(", re.M)
+STITCH = re.compile(r"scan stitch: (\d+) flip-flops in (\d+) chains of (\d+) to (\d+), (\d+) lockup latch")
+TAIL = 160
+
+
+def fail(message):
+    print(f"scan shift: FAIL {message}")
+    sys.exit(1)
+
+
+def stream(chain, cycle):
+    """Bit shifted into a chain in a cycle: a walking one, a gap as long as 4 plus the chain number, then 0011."""
+    if cycle == 0:
+        return 1
+    if cycle <= 4 + chain:
+        return 0
+    return 1 if (cycle - 5 - chain) % 4 >= 2 else 0
+
+
+def stitch_report(log):
+    if not log.is_file():
+        fail(f"no scan stitch log at {log}")
+    found = STITCH.findall(log.read_text(errors="replace"))
+    if not found:
+        fail(f"{log} has no 'scan stitch: ... chains of ...' line")
+    total, chains, shortest, longest, lockups = map(int, found[-1])
+    if chains != CHAINS:
+        fail(f"the stitch reports {chains} chains, expected {CHAINS}")
+    return {"total": total, "shortest": shortest, "longest": longest, "lockups": lockups}
+
+
+# Write black boxes for the macros from the kit's port lists, since shift never reads them.
+def sram_boxes(path):
+    lines = []
+    for sram in SRAMS:
+        text = (SRAM_MODELS / f"{sram}.v").read_text()
+        params = dict(re.findall(r"parameter\s+(\w+)\s*=\s*(\d+)", text))
+        lines.append(f"module {sram} (")
+        ports = []
+        for direction, width, names in re.findall(r"^\s*(input|output)\s*(\[[^\]]+\])?\s*([\w\s,]+);", text, re.M):
+            if width:
+                width = re.sub(r"\w+", lambda word: params.get(word.group(0), word.group(0)), width)
+            for name in names.replace(",", " ").split():
+                ports.append(f"  {direction} {width or ''} {name}".replace("  ", " ", 1))
+        lines.append(",\n".join(ports))
+        lines.append(");")
+        lines.append("endmodule")
+        lines.append("")
+    path.write_text("\n".join(lines))
+
+
+def testbench(path, cycles):
+    path.write_text(f"""// Yecla-LRR scan shift testbench
+
+module scan_shift_tb;
+  localparam int CYCLES = {cycles};
+
+  logic clock = 1'b0;
+  logic [7:0] scan_in = '0;
+  wire  [7:0] scan_out;
+
+  yecla_lrr dut (
+    .core_clk(clock), .hclk(clock), .core_rst_n(1'b1), .hresetn(1'b1),
+    .scan_en(1'b1), .test_mode(1'b1), .scan_in(scan_in), .scan_out(scan_out),
+    .cand_valid(1'b0), .cand_event(4'd0), .cand_road(8'd0), .cand_hits(72'd0), .cand_last(1'b0), .cand_empty(1'b0),
+    .hit_valid(1'b0), .hit_event(4'd0), .hit_addr(9'd0), .hit_data(32'd0), .hit_last(1'b0), .hit_empty(1'b0),
+    .res_ready(1'b1),
+    .hsel(1'b0), .haddr(14'd0), .htrans(2'd0), .hwrite(1'b0), .hsize(3'd2), .hwdata(32'd0), .hready(1'b1),
+    .cand_ready(), .hit_ready(), .res_valid(), .res_event(), .res_road(), .res_signs(), .res_dropped(),
+    .res_offset(), .res_slope(), .res_chi2(), .res_pass(), .res_last(), .res_empty(),
+    .hreadyout(), .hresp(), .hrdata()
+  );
+
+  function automatic logic stream(int chain, int cycle);
+    if (cycle == 0) return 1'b1;
+    if (cycle <= 4 + chain) return 1'b0;
+    return ((cycle - 5 - chain) % 4) >= 2;
+  endfunction
+
+  // shift with both clocks in phase
+  initial begin
+    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+      clock = 1'b0;
+      for (int chain = 0; chain < 8; chain++) scan_in[chain] = stream(chain, cycle);
+      #{HALF_PERIOD_NS - 1};
+      $display("shift %0d %b", cycle, scan_out);
+      if (cycle % 500 == 0) $display("scan shift: cycle %0d of %0d", cycle, CYCLES);
+      #1 clock = 1'b1;
+      #{HALF_PERIOD_NS};
+    end
+    $display("scan shift: done");
+    $finish;
+  end
+endmodule
+""")
+
+
+def prepare(args):
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    netlist = Path(args.netlist)
+    if not netlist.is_file():
+        fail(f"no netlist at {netlist}")
+
+    # read the stitch report
+    report = stitch_report(Path(args.stitch_log))
+    print(f"scan shift: stitch reports {report['total']} flip-flops in {CHAINS} chains of "
+          f"{report['shortest']} to {report['longest']}, {report['lockups']} lockup latches")
+
+    # count scan flip-flops in the netlist
+    text = netlist.read_text()
+    flops = SCAN_FLOP.findall(text)
+    print(f"scan shift: {len(flops)} scan flip-flops in {netlist}")
+    if len(flops) != report["total"]:
+        fail(f"the netlist has {len(flops)} scan flip-flops, the stitch report {report['total']}")
+    for port in ("scan_in", "scan_out", "scan_en", "test_mode"):
+        if not re.search(rf"^\s*(input|output)\s.*\b{port}\b", text, re.M):
+            fail(f"the netlist has no port {port}")
+
+    # write the testbench and file list
+    cycles = report["longest"] + TAIL
+    sram_boxes(out / "srams.v")
+    testbench(out / "scan_shift_tb.sv", cycles)
+    (out / "files.f").write_text("\n".join([
+        "+define+FUNCTIONAL", "+define+UNIT_DELAY=#1",
+        str(CELL_MODELS / "primitives.v"), str(CELL_MODELS / "sky130_fd_sc_hd.v"),
+        str((out / "srams.v").resolve()), str(netlist.resolve()), str((out / "scan_shift_tb.sv").resolve()), ""]))
+    report["cycles"] = cycles
+    report["netlist"] = str(netlist)
+    (out / "expect.json").write_text(json.dumps(report, indent=1))
+    print(f"scan shift: testbench shifts {cycles} cycles at 25 MHz, files in {out}")
+
+
+def judge(args):
+    out = Path(args.out)
+    expect = json.loads((out / "expect.json").read_text())
+    log = Path(args.log)
+    if not log.is_file():
+        fail(f"no simulation log at {log}")
+    samples = {}
+    for cycle, bits in re.findall(r"^shift (\d+) ([01xzXZ]{8})$", log.read_text(errors="replace"), re.M):
+        samples[int(cycle)] = bits.lower()[::-1]
+    if len(samples) != expect["cycles"]:
+        fail(f"the simulation printed {len(samples)} of {expect['cycles']} cycles, see {log}")
+
+    # Take each chain's length from the first known bit, which must be the walking one, and compare the rest.
+    errors = 0
+    lengths = []
+    for chain in range(CHAINS):
+        output = [samples[cycle][chain] for cycle in range(expect["cycles"])]
+        known = [cycle for cycle, bit in enumerate(output) if bit in "01"]
+        if not known:
+            print(f"FAIL chain {chain}: scan_out[{chain}] never leaves X")
+            errors += 1
+            continue
+        length = known[0]
+        lengths.append(length)
+        mismatches = [cycle for cycle in range(length, expect["cycles"])
+                      if output[cycle] != str(stream(chain, cycle - length))]
+        in_range = expect["shortest"] <= length <= expect["longest"]
+        passed = in_range and not mismatches
+        detail = f"length {length}, {expect['cycles'] - length} bits compared, {len(mismatches)} mismatches"
+        if mismatches:
+            first = mismatches[0]
+            detail += f", first at cycle {first} (saw {output[first]}, expected {stream(chain, first - length)})"
+        if not in_range:
+            detail += f", outside the stitched {expect['shortest']} to {expect['longest']}"
+        print(f"{'PASS' if passed else 'FAIL'} chain {chain}: {detail}")
+        errors += not passed
+
+    if len(lengths) == CHAINS and sum(lengths) != expect["total"]:
+        print(f"FAIL chains hold {sum(lengths)} flip-flops, the stitch placed {expect['total']}")
+        errors += 1
+    if errors:
+        fail(f"{errors} findings on {expect['netlist']}")
+    print(f"scan shift: PASS, {sum(lengths)} flip-flops in {CHAINS} chains shift at 25 MHz")
+
+
+# Swap the scan data inputs of two flip-flops a third of the netlist apart.
+def break_chain(args):
+    text = Path(args.netlist).read_text()
+    connections = list(re.finditer(r"\.SCD\(([^()]+?)\)", text))
+    if len(connections) < 2:
+        fail(f"{args.netlist} has fewer than two scan data connections")
+    first, second = connections[len(connections) // 3], connections[2 * len(connections) // 3]
+    pieces = [text[:first.start(1)], second.group(1), text[first.end(1):second.start(1)], first.group(1),
+              text[second.end(1):]]
+    Path(args.output).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.output).write_text("".join(pieces))
+    print(f"scan shift: {args.output} has scan data nets {first.group(1)} and {second.group(1)} swapped")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    command = commands.add_parser("prepare")
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--stitch-log", required=True)
+    command.add_argument("--out", required=True)
+    command = commands.add_parser("judge")
+    command.add_argument("--out", required=True)
+    command.add_argument("--log", required=True)
+    command = commands.add_parser("break")
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--output", required=True)
+    args = parser.parse_args()
+    {"prepare": prepare, "judge": judge, "break": break_chain}[args.command](args)
+
+
+if __name__ == "__main__":
+    main()
