@@ -106,8 +106,8 @@ def read_def(path, vias):
         connections = re.findall(r"\( (\S+) (\S+)(?: \+ SYNTHESIZED)? \)", head[0])
         rule = re.search(r"\+ NONDEFAULTRULE (\S+)", block)
         nets[name] = {"connections": connections, "rule": rule.group(1) if rule else None,
-                      "wiring": wiring(head[1], units, vias) if len(head) > 1 else []}
-    return components, rules, nets
+                      "routing": head[1] if len(head) > 1 else ""}
+    return components, rules, nets, units
 
 
 def wiring(text, units, vias):
@@ -179,8 +179,8 @@ def main():
     for layer in TRUNK_LAYERS:
         if layer not in minima:
             fail(f"the technology LEF gives no width and spacing for {layer}")
-    components, rules, nets = read_def(layout, vias)
-    if not any(net["wiring"] for net in nets.values()):
+    components, rules, nets, units = read_def(layout, vias)
+    if not any(net["routing"] for net in nets.values()):
         fail(f"no routed database: {layout} holds no routed wire")
 
     # index the pins of every net
@@ -233,31 +233,42 @@ def main():
             problems = []
             lengths = defaultdict(float)
             via_count = 0
-            for item, layer, length, tapered, where in net["wiring"]:
+            segments = []
+            items = wiring(net["routing"], units, vias)
+            for item, layer, length, tapered, where in items:
+                problem = None
                 if item == "via":
                     via_count += 1
                     metals = [name for name in vias[layer] if name.startswith("met")]
+                    place = f"at ({where[0]:.2f}, {where[1]:.2f})" if where else ""
+                    note = ""
                     if kind == "leaf" and "met4" in metals:
                         if any(inside(where, rect, 0.5) for rect in macro_pins):
                             stacks += 1
+                            note = "  onto a macro clock pin"
                         else:
-                            problems.append(f"via {layer} at ({where[0]:.2f}, {where[1]:.2f}) away from a macro clock pin")
-                    continue
-                lengths[layer] += length
-                if item != "wire":
-                    continue
-                if kind == "trunk":
-                    if layer not in TRUNK_LAYERS:
-                        problems.append(f"{length:.2f} um on {layer}")
-                    elif tapered:
-                        problems.append(f"{length:.2f} um tapered to the default width on {layer}")
-                elif layer not in LEAF_LAYERS:
-                    ends = where
-                    if layer == "met4" and any(inside(ends[0], rect, 0.5) and inside(ends[1], rect, 0.5)
-                                               for rect in macro_pins):
-                        continue
-                    problems.append(f"{length:.2f} um on {layer}")
-            if not net["wiring"]:
+                            problem = f"via {layer} {place} away from a macro clock pin"
+                    segments.append(f"    via  {layer} {place}{note}")
+                else:
+                    lengths[layer] += length
+                    if item == "wire" and kind == "trunk":
+                        if layer not in TRUNK_LAYERS:
+                            problem = f"{length:.2f} um on {layer}"
+                        elif tapered:
+                            problem = f"{length:.2f} um tapered to the default width on {layer}"
+                    elif item == "wire" and layer not in LEAF_LAYERS:
+                        if not (layer == "met4" and any(inside(where[0], rect, 0.5) and inside(where[1], rect, 0.5)
+                                                        for rect in macro_pins)):
+                            problem = f"{length:.2f} um on {layer}"
+                    if item == "wire":
+                        (x1, y1), (x2, y2) = where
+                        segments.append(f"    wire {layer} {length:.2f} um ({x1:.2f}, {y1:.2f}) to ({x2:.2f}, {y2:.2f})")
+                    else:
+                        segments.append(f"    patch {layer}")
+                if problem:
+                    problems.append(problem)
+                    segments[-1] += "  FAIL"
+            if not items:
                 problems.append("not routed")
             if kind == "trunk":
                 rule = rules.get(net["rule"]) if net["rule"] else None
@@ -278,12 +289,14 @@ def main():
                 counts[layer] += length
             wires = ", ".join(f"{layer} {length:.1f}" for layer, length in sorted(lengths.items()))
             verdict = "FAIL" if problems else "PASS"
-            report.append(f"{verdict} {clock} {kind} {name}: {len(sinks)} sinks, {via_count} vias, wires {wires or 'none'} um"
-                          + (f"; {'; '.join(problems)}" if problems else ""))
+            summary = f"{verdict} {clock} {kind} {name}: {len(sinks)} sinks, {via_count} vias, wires {wires or 'none'} um" \
+                + (f"; {'; '.join(problems)}" if problems else "")
+            report.append(summary)
+            report.extend(segments)
             if problems:
                 findings += 1
                 if findings <= 20:
-                    print(report[-1])
+                    print(summary)
 
         total = ", ".join(f"{layer} {length:.0f}" for layer, length in sorted(counts.items()))
         print(f"clock trunks: {clock}: {trunk_nets} trunk nets, {leaf_nets} leaf nets, "
