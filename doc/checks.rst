@@ -1,0 +1,220 @@
+Yecla-LRR checks beside the sign-off
+====================================
+
+The sign-off command times the layout, simulates the testbench and runs the decks, but it does not
+trace scan chains, look for unknown values after reset, read the slew at each pin of a clock tree,
+follow clock wires layer by layer, ask whether the constraints carry the aging derate, or time the
+SRAM reads hot. The project checks these six properties with scripts of its own in ``checks/``.
+Each one is a make target, prints its progress as it runs, and exits non-zero on a miss, on a
+missing input and on anything it cannot parse. Output goes to ``build/checks/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Property
+     - Reads
+     - Time
+   * - check-scan-shift
+     - every chain shifts a pattern at 25 MHz with both clocks in phase
+     - stitched netlist, scan stitch log
+     - 5 s
+   * - check-reset-x
+     - no control output is unknown after both resets from an unknown state
+     - RTL, synthesized netlist
+     - 2 s
+   * - check-clock-slew
+     - no clock tree pin has a slew over 0.5 ns, at three corners in two modes
+     - layout, constraints
+     - 2.5 min
+   * - check-clock-trunks
+     - trunk nets on met4 and met5 under their non-default rule, leaf nets on met1 to met3
+     - routed DEF
+     - seconds
+   * - check-aging
+     - the derates that the sign-off reads, at three corners in two modes
+     - layout, constraints
+     - 1 min
+   * - check-face-hot
+     - face register slack with every SRAM read 13 times slower than its typical view
+     - layout, constraints
+     - 20 s
+
+Run all six with ``make checks``. None of them rebuilds the flow, so you run ``make place`` (or the
+route stage) first, and a check stops with a message naming the file that it misses.
+
+Scan shift
+----------
+
+``checks/scan_shift.py`` writes a testbench and a file list, the simulator runs them, and the same
+script judges the output. The testbench holds test_mode and scan_en at 1 and both resets released,
+and drives core_clk and hclk from one 25 MHz clock. Each cycle it sets scan_in on the falling edge
+and samples scan_out just before the rising edge. Chain n receives a one, then 4 + n zeros, then
+0011 repeated, so that every chain carries a pattern of its own. The run lasts the longest stitched
+chain plus 160 cycles.
+
+Cells run from the kit's functional models, with a unit delay on flip-flop outputs so that a flop
+behind a clock gate or a clock buffer never sees its neighbour's new value. The sdlclkp gates and
+the dlxtn lockup latch are the kit's latch models. The SRAMs are empty boxes, because shift never
+reads them. Every flip-flop starts unknown, so the first known bit at scan_out is the walking one,
+and its cycle is the chain length. The check then compares every later bit with the pattern.
+
+A chain passes when its length lies within the range that the scan stitch log reports, and every
+compared bit matches. The lengths must add up to the stitched flip-flop count, which must also be
+the number of scan flip-flops in the netlist. ``SCAN_NETLIST`` selects the netlist (default
+``build/flow/6_place.v``). Point it at the routed netlist once that exists.
+
+Capture is not simulated, so a fault in the scan mux's functional input or in the test_mode reset
+bypass stays hidden, and the unit delay shows no hold problem between flip-flops.
+
+Control outputs after reset
+---------------------------
+
+``checks/reset_x.py`` writes a four-state testbench, which runs twice: on the RTL and on the
+synthesized netlist (``RESET_NETLIST``, default ``build/flow/synth/yecla_lrr.v``), with the kit's
+cell and SRAM models. Both clocks run at their functional periods with a 3.1 ns offset, scan_en and
+test_mode are 0, and every input is idle (valids low, res_ready low, AHB IDLE with hready high).
+Both resets leave the unknown start together and are held for their minimum lengths from the
+Yecla-LRR interface (section "Resets"): 8 core_clk edges and 4 hclk edges. hresetn is released
+just after an hclk edge and core_rst_n between edges.
+
+From the release on, cand_ready, hit_ready, res_valid and scan_out are sampled before every
+core_clk edge, and hreadyout and hresp before every hclk edge, for 100 core_clk cycles. Any X or Z
+fails the run. res_ready is held low, so a result flag without a reset keeps its unknown value
+instead of being cleared by the handshake.
+
+The check does not cover the values during reset, the data outputs, or the placed netlist. On the
+placed netlist scan_out carries the last flip-flop of each chain, which has no reset, so it stays
+unknown in the functional mode until the first capture (``make check-reset-x-netlist
+RESET_NETLIST=build/flow/6_place.v`` shows it).
+
+Clock pin slew
+--------------
+
+``checks/clock_slew.tcl`` runs in one OpenROAD session for each mode and corner, as the sign-off
+does. The session reads the cell and SRAM views of the corner, the layout and its parasitics, sets
+SIGNOFF_CORNER, SIGNOFF_ROLE and SIGNOFF_MODE, and sources the mode's SDC. The script then walks
+each clock from its port through buffers, inverters, muxes and the clock pin of each gate, down to
+the register, latch and macro pins, and reads the worst slew of every pin on the way, inputs and
+outputs. The timer marks only the sinks as clock pins, which is why the script walks the tree
+itself. A pin over 0.5 ns fails.
+
+The layout is the routed DEF once it exists (``build/flow/8_route.def``), else the placed DEF.
+With ``CHECK_SPEF_DIR`` set to a folder of ``CORNER.spef`` files, such as the sign-off's
+``parasitics`` folder, the wires come from extraction. Without it they are estimated from the
+placement. The report of each session, ``build/checks/clock_slew/MODE.CORNER.rpt``, lists every pin
+with its cell and slew, worst first. The enable pins of the clock gates and the scan_en tree are not
+clock pins and are not read, and the slews are the timer's, without crosstalk.
+
+Clock trunks and leaves
+-----------------------
+
+``checks/clock_trunks.py`` reads the routed DEF with the technology, cell and SRAM LEFs. It follows
+each clock from its port, and a net that reaches at least one register, latch or macro clock pin is
+a leaf, while every other clock net belongs to the trunk. A trunk net must name a non-default rule
+whose met4 and met5 width and spacing are twice the LEF minimum (0.6 um and 3.2 um), and every wire
+of it must lie on met4 or met5 at that width. Its vias down to the buffer pins are counted, not
+judged. A leaf net may have wires on met1 to met3 only. The one exception is the via stack onto a
+macro's met4 clock pin, which is accepted within 0.5 um of the pin and counted.
+
+The report ``build/checks/clock_trunks.rpt`` gives every clock net with its wire length by layer,
+followed by each of its wires and vias. Until the routed DEF exists, the check fails with "no
+routed database". It reads only geometry, not the router's own record of rule violations.
+
+Derates
+-------
+
+``checks/aging.tcl`` loads the layout as the slew check does and wraps set_timing_derate before the
+SDC is sourced, so that each derate is recorded, with its later settings replacing earlier ones as
+in the timer, and then applied. After the SDC it compares what was set with the specification:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Derate
+     - Slow corner
+     - Typical and fast corners
+   * - cell delay, early and late
+     - 0.95, 1.1025
+     - 0.95, 1.05
+   * - net delay, early and late
+     - 0.95, 1.05
+     - 0.95, 1.05
+   * - SRAM cell delay, early and late
+     - 0.855, 1.21275
+     - 0.855, 1.155
+
+A macro's derate counts when it is set on its master or on every instance of it, and both SRAM
+masters must be placed. A derate with an empty object list stops the check, because the timer would
+apply it to the whole design. Derates on checks and on clock or data paths alone are recorded but
+not judged.
+
+Hot SRAM reads
+--------------
+
+``checks/face_hot.tcl`` times the functional mode at ss_100C_1v60. For each SRAM it sets the delay
+of every clk1 to dout1 arc to 13 times the arc's delay in the typical view, the ratio of the kit's
+older 32x256 macro between its 100 C and typical views. The SDC's macro derate of 1.21275 still
+applies on top, so the check is conservative. It follows each dout1 pin through buffers and
+inverters to the face registers and reports the worst setup slack among them, which must not be
+negative. Logic other than buffers in front of a face register fails the check too.
+
+On the placed layout the clocks stay ideal (``CHECK_CLOCKS=ideal``), since there is no tree yet.
+Once the routed DEF exists they are propagated. The report also holds the worst read path in full.
+
+Bad inputs
+----------
+
+Each check has a target that runs it on a bad input and passes only when the check fails with the
+expected finding. Run them all with ``make checks-bad``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bad input
+     - Expected finding
+   * - check-scan-shift-bad
+     - the stitched netlist with the scan data nets of two flip-flops swapped, written by the script
+     - ``FAIL chain``
+   * - check-reset-x-bad
+     - the synthesized netlist with the flip-flop behind res_valid made a plain one, written by the
+       script
+     - ``FAIL res_valid is x``
+   * - check-clock-slew-bad
+     - ``tests/cases/clock_slew_bad.def``: one clkbuf_1 for 48 flip-flops on a 900 um ring
+     - ``FAIL core_clk``
+   * - check-clock-trunks-bad
+     - ``tests/cases/clock_trunks_bad.def``: a trunk wire on met2 and a leaf wire on met4 (the clean
+       ``clock_trunks_good.def`` must pass first)
+     - ``FAIL core_clk trunk``
+   * - check-aging-bad
+     - ``tests/cases/func_no_aging.sdc``: the functional SDC with a late cell derate of 1.05 at every
+       corner
+     - late cell derate 1.05, expected 1.1025
+   * - check-face-hot-bad
+     - ``tests/cases/func_single_cycle_read.sdc``: the functional SDC without the two-cycle read
+     - ``FAIL u_``, a negative face register slack
+
+Results on the placed layout
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - check-scan-shift
+     - pass: 16,671 flip-flops in chains of 2,083 and 2,084, one lockup latch
+   * - check-reset-x
+     - pass on the RTL and the synthesized netlist, 534 samples each
+   * - check-clock-slew
+     - fail at every corner and mode: with no tree, core_clk drives 16,453 pins from the port, up to
+       443 ns at ss_100C_1v60
+   * - check-clock-trunks
+     - fail: no routed database
+   * - check-aging
+     - pass at all six corner and mode pairs
+   * - check-face-hot
+     - pass: worst face register slack 10.4 ns (u_wire_pos1), reads 4.9 to 6.4 ns hot before the
+       derate
