@@ -790,8 +790,6 @@ module lrr_setup #(
   logic [3:0] operand_t;
   operation_t stage_op;
   logic [3:0] stage_t;
-  operation_t sum_op;
-  logic [3:0] sum_t;
 
   // Follow each issue through the operand and product stages to its write
   always_ff @(posedge clk or negedge rst_n) begin
@@ -800,15 +798,11 @@ module lrr_setup #(
       operand_t  <= '0;
       stage_op   <= OP_NONE;
       stage_t    <= '0;
-      sum_op     <= OP_NONE;
-      sum_t      <= '0;
     end else begin
       operand_op <= issue_op;
       operand_t  <= issue_t;
       stage_op   <= operand_op;
       stage_t    <= operand_t;
-      sum_op     <= stage_op;
-      sum_t      <= stage_t;
     end
   end
 
@@ -1060,7 +1054,6 @@ module lrr_setup #(
   // ---------------------------------------------------------------------------
   // Results of the multipliers and of the sum unit
 
-  logic [51:0] product_q [MULTIPLIERS];
   logic [51:0] product_sum;
   logic [51:0] partial_sum;
   // No sum is read below bit 8; the low bits only carry into the rest
@@ -1082,16 +1075,13 @@ module lrr_setup #(
   always_comb begin
     product_sum = '0;
     for (int n = 0; n < MULTIPLIERS; n++) begin
-      product_sum = product_sum + product_q[n];
+      product_sum = product_sum + product[n][51:0];
     end
   end
 
   assign total_sum = partial_sum + product_sum;
 
   always_ff @(posedge work_clk) begin
-    for (int n = 0; n < MULTIPLIERS; n++) begin
-      product_q[n] <= product[n][51:0];
-    end
     partial_sum <= product_sum;
 
     for (int n = 0; n < MULTIPLIERS; n++) begin
@@ -1167,9 +1157,9 @@ module lrr_setup #(
     end
 
     // Write the sums once both halves are in
-    if (sum_t[0]) begin
-      case (sum_op)
-        OP_FULL_V:   v_store[sum_t[3:1]] <= total_sum[47:20];
+    if (stage_t[0]) begin
+      case (stage_op)
+        OP_FULL_V:   v_store[stage_t[3:1]] <= total_sum[47:20];
         OP_FULL_C0: begin
           c0_full <= total_sum[42:8];
           c0_next <= total_sum[42:8];
