@@ -210,8 +210,9 @@ CHECK_DEF ?= $(if $(wildcard $(ROUTED_DEF)),$(ROUTED_DEF),$(FLOW_DIR)/6_place.de
 CHECK_CLOCKS ?= $(if $(wildcard $(ROUTED_DEF)),propagated,ideal)
 export CHECK_SPEF_DIR
 
-# scan shift of the stitched netlist
-SCAN_NETLIST ?= $(FLOW_DIR)/6_place.v
+# scan shift of the stitched netlist, the routed one once it exists
+ROUTED_NETLIST = $(FLOW_DIR)/$(or $(FINAL),8_route).v
+SCAN_NETLIST ?= $(if $(wildcard $(ROUTED_NETLIST)),$(ROUTED_NETLIST),$(FLOW_DIR)/6_place.v)
 SCAN_OUT ?= $(CHECKS)/scan_shift
 
 check-scan-shift:

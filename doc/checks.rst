@@ -61,8 +61,8 @@ and its cycle is the chain length. The check then compares every later bit with 
 
 A chain passes when its length lies within the range that the scan stitch log reports, and every
 compared bit matches. The lengths must add up to the stitched flip-flop count, which must also be
-the number of scan flip-flops in the netlist. ``SCAN_NETLIST`` selects the netlist (default
-``build/flow/6_place.v``). Point it at the routed netlist once that exists.
+the number of scan flip-flops in the netlist. ``SCAN_NETLIST`` selects the netlist. It defaults to
+the routed netlist once that exists, and to ``build/flow/6_place.v`` before.
 
 Capture is not simulated, so a fault in the scan mux's functional input or in the test_mode reset
 bypass stays hidden, and the unit delay shows no hold problem between flip-flops.
