@@ -68,8 +68,8 @@ module lrr_setup #(
     OP_DROP_D1
   } operation_t;
 
-  // Four multipliers take a row of eight in two halves (t = 0, 1) and a table
-  // of 36 entries in nine issues, entry 4 t + n on multiplier n
+  // Four multipliers take a row of eight in two halves (t = 0, 1), element
+  // 4 t + n on multiplier n, and a table of 36 entries in nine issues
   localparam int MULTIPLIERS = 4;
 
   // Last steps of the programs
@@ -447,8 +447,9 @@ module lrr_setup #(
       drop_step_d = drop_step + 5'd1;
     end
 
-    // The programs never issue in the same cycle: the full set starts after
-    // the last road issue is near, and the next road after the last drop issue
+    // The programs never issue in the same cycle: the full set issues only
+    // after the last road issue, and a road part only after the last drop-one
+    // issue
     issue_op_d = OP_NONE;
     issue_t_d  = '0;
     if (road_run_d && road_operation(road_step_d) != OP_NONE) begin
@@ -610,7 +611,7 @@ module lrr_setup #(
   logic signed [31:0] x_term [MULTIPLIERS];
   logic        [2:0]  x_weight [MULTIPLIERS];
 
-  // Form row i two steps ahead of its first issue: S2 - S1 z_i and S0 z_i - S1,
+  // Form row i in time for its first issue: S2 - S1 z_i and S0 z_i - S1,
   // then the fine shift, then the weight. An issue spans two rows at most, so
   // the newest row and the one before it are kept.
   always_comb begin
@@ -919,7 +920,7 @@ module lrr_setup #(
     end
 
     // Select the addend one cycle after the operands, as the multiplier takes
-    // it with its part products. It carries the rounding constant, and for a
+    // it with its product. It carries the rounding constant, and for a
     // downdate the source, at the fixed rounding position of the operation.
     // The ring has turned by then, so its entry is at the tail.
     always_comb begin
