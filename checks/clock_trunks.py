@@ -16,6 +16,8 @@ LEAF_LAYERS = {"met1", "met2", "met3"}
 # Cells that carry the clock on from an input to their output; every other input on a clock net is a sink.
 PASSING = re.compile(r"^sky130_fd_sc_hd__(clk)?(buf|inv|dlygate|clkdlybuf|mux2|mux2i|sdlclkp|dlclkp)")
 GATE = re.compile(r"clkp_\d+$")
+# Antenna diodes hang on clock nets without being sinks.
+DIODE = re.compile(r"^sky130_fd_sc_hd__diode_")
 
 
 def fail(message):
@@ -217,7 +219,7 @@ def main():
                 if master not in pins or pin not in pins[master]:
                     fail(f"no LEF pin {master}/{pin}")
                 direction, shapes = pins[master][pin]
-                if direction == "OUTPUT":
+                if direction == "OUTPUT" or DIODE.match(master):
                     continue
                 if PASSING.match(master) and (not GATE.search(master) or pin == "CLK"):
                     for out_pin, (out_direction, _) in pins[master].items():
@@ -230,7 +232,7 @@ def main():
                                       for layer, rect in shapes if layer == "met4")
 
             kind = "leaf" if sinks else "trunk"
-            problems = []
+            problems = {}
             lengths = defaultdict(float)
             via_count = 0
             segments = []
@@ -247,41 +249,43 @@ def main():
                             stacks += 1
                             note = "  onto a macro clock pin"
                         else:
-                            problem = f"via {layer} {place} away from a macro clock pin"
+                            problem = (f"{layer} vias away from a macro clock pin", 0.0)
                     segments.append(f"    via  {layer} {place}{note}")
                 else:
                     lengths[layer] += length
                     if item == "wire" and kind == "trunk":
                         if layer not in TRUNK_LAYERS:
-                            problem = f"{length:.2f} um on {layer}"
+                            problem = (f"wires on {layer}", length)
                         elif tapered:
-                            problem = f"{length:.2f} um tapered to the default width on {layer}"
+                            problem = (f"wires tapered to the default width on {layer}", length)
                     elif item == "wire" and layer not in LEAF_LAYERS:
                         if not (layer == "met4" and any(inside(where[0], rect, 0.5) and inside(where[1], rect, 0.5)
                                                         for rect in macro_pins)):
-                            problem = f"{length:.2f} um on {layer}"
+                            problem = (f"wires on {layer}", length)
                     if item == "wire":
                         (x1, y1), (x2, y2) = where
                         segments.append(f"    wire {layer} {length:.2f} um ({x1:.2f}, {y1:.2f}) to ({x2:.2f}, {y2:.2f})")
                     else:
                         segments.append(f"    patch {layer}")
                 if problem:
-                    problems.append(problem)
+                    kind_of_problem, amount = problem
+                    count, total = problems.get(kind_of_problem, (0, 0.0))
+                    problems[kind_of_problem] = (count + 1, total + amount)
                     segments[-1] += "  FAIL"
             if not items:
-                problems.append("not routed")
+                problems["not routed"] = (1, 0.0)
             if kind == "trunk":
                 rule = rules.get(net["rule"]) if net["rule"] else None
                 if rule is None:
-                    problems.append("no non-default rule" if not net["rule"] else f"rule {net['rule']} is not defined")
+                    problems["no non-default rule" if not net["rule"] else f"rule {net['rule']} not defined"] = (1, 0.0)
                 else:
                     for layer in sorted(TRUNK_LAYERS):
                         width, spacing = rule.get(layer, (None, None))
                         least_width, least_spacing = minima[layer]
                         if width is None or abs(width - 2 * least_width) > 0.001 or spacing is None \
                                 or abs(spacing - 2 * least_spacing) > 0.001:
-                            problems.append(f"rule {net['rule']} gives {layer} width {width} and spacing {spacing}, "
-                                            f"not {2 * least_width:g} and {2 * least_spacing:g}")
+                            problems[f"rule {net['rule']} gives {layer} width {width} and spacing {spacing}, "
+                                     f"not {2 * least_width:g} and {2 * least_spacing:g}"] = (1, 0.0)
                 trunk_nets += 1
             else:
                 leaf_nets += 1
@@ -290,7 +294,8 @@ def main():
             wires = ", ".join(f"{layer} {length:.1f}" for layer, length in sorted(lengths.items()))
             verdict = "FAIL" if problems else "PASS"
             summary = f"{verdict} {clock} {kind} {name}: {len(sinks)} sinks, {via_count} vias, wires {wires or 'none'} um" \
-                + (f"; {'; '.join(problems)}" if problems else "")
+                + "".join(f"; {count} {what if count > 1 else what.replace('wires', 'wire').replace('vias', 'via')}"
+                          + (f" ({total:.1f} um)" if total else "") for what, (count, total) in problems.items())
             report.append(summary)
             report.extend(segments)
             if problems:
