@@ -560,14 +560,14 @@ module lrr_merge_tb;
           errors++;
         end else if ({res_event, res_road, res_signs, res_dropped, res_offset, res_slope, res_chi2,
                       res_pass, res_last, res_empty} !==
-                     {jobs[received].event_number & {4{!jobs[received].empty}},
+                     {jobs[received].event_number,
                       jobs[received].road, jobs[received].signs, jobs[received].dropped,
                       jobs[received].offset, jobs[received].slope, jobs[received].chi2,
                       jobs[received].pass, jobs[received].last, jobs[received].empty}) begin
           $error("result %0d: event %0d road %0d signs %b dropped %b offset %0d slope %0d chi2 %0d pass %b last %b empty %b; expected event %0d road %0d signs %b dropped %b offset %0d slope %0d chi2 %0d pass %b last %b empty %b",
                  received, res_event, res_road, res_signs, res_dropped, res_offset, $signed(res_slope),
                  res_chi2, res_pass, res_last, res_empty,
-                 jobs[received].empty ? 0 : jobs[received].event_number, jobs[received].road,
+                 jobs[received].event_number, jobs[received].road,
                  jobs[received].signs, jobs[received].dropped, jobs[received].offset,
                  $signed(jobs[received].slope), jobs[received].chi2, jobs[received].pass,
                  jobs[received].last, jobs[received].empty);
