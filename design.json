@@ -56,7 +56,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=latency +seed=1",
+      "+test=physics +seed=1",
+      "+test=physics +seed=2",
+      "+test=edges +seed=1",
+      "+test=edges +seed=2",
+      "+test=ahb +seed=1",
+      "+test=ahb +seed=2",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
