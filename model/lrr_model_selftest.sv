@@ -416,7 +416,7 @@ module lrr_model_selftest;
   // Golden vectors
 
   // Expected values from a second, independent integer implementation of the
-  // arithmetic: road, radii, positions, CUT and P, the hashes of the full and
+  // arithmetic (model/golden_vectors.py, which prints a line a vector): road, radii, positions, CUT and P, the hashes of the full and
   // drop-one tables, the result fields for LANES = 4 and 5, and the hashes of
   // every chi-square that the lanes visit for LANES = 4 and 5. Vectors 8 to 15
   // are raw random words. In vectors 8 to 12 a y value wraps during the walk,
