@@ -64,3 +64,11 @@ $(FLOW_DIR)/equiv.ok: $(STAMPS)/equiv.hash
 # Each run takes a file list with the kit's cell models and defines, compiles and runs at once in four states,
 # and exits non-zero on an error.
 CHECK_SIMULATE = poppy sim --timescale 1ns/1ps --seed 1 --threads $(CHECK_THREADS)
+
+# the project's synthesis, layout, simulation and equivalence tools must be installed
+.PHONY: tools-check
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	    command -v $$tool > /dev/null || { echo "tools: $$tool is missing"; exit 1; }; \
+	done
+	@echo "tools: synthesis, layout, simulation and equivalence tools found"
