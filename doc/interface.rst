@@ -286,7 +286,12 @@ Event numbers are compared as d = (cand_event - buffer event) modulo 16, read as
        STATUS.skipped counts the freed buffer. The beat stays in the input register and is compared
        with the next buffer once that is closed.
 
-In normal operation d is always 0. The other rows only occur after a reset of the core alone.
+In normal operation d is always 0. The other rows only occur after a reset of the core alone. Each
+core reset empties both buffers, which lets the hit stream run up to two more events ahead. If the
+candidate stream is held back through three or more core resets while the hit stream goes on, the
+hit stream can get 16 events ahead, and from then on every candidate is taken against the buffer of
+the event 16 later. The system's reset sequence must avoid that case, for example by resetting the
+hit source together with the core after a second reset in a row.
 
 Results
 -------

@@ -23,7 +23,7 @@ Units
    * - Setup
      - lrr_setup
      - road part, full-set and drop-one tables, lane start states, parameter steps, fill and read
-       banks, eight pipelined multipliers
+       banks, four pipelined multipliers and a divider
    * - Lanes
      - lrr_lane (LANES copies)
      - Gray-code walk, one flip per cycle, best pattern of each set

@@ -248,8 +248,9 @@ of its set:
 Cycle budget
 ------------
 
-One candidate walks 256 + 8 x 128 = 1,280 patterns. The walk of a set takes
-ceil(N / LANES) cycles, the longest lane's share.
+One candidate walks 256 + 8 x 128 = 1,280 patterns. The walk of a set takes ceil(N / LANES) cycles,
+the longest lane's share. The table gives the figures that the unit benches and the top-level
+bench measure at LANES = 4, with the five-lane figures for comparison.
 
 .. list-table::
    :header-rows: 1
@@ -257,31 +258,37 @@ ceil(N / LANES) cycles, the longest lane's share.
    * - Step
      - LANES = 4
      - LANES = 5
-   * - Candidate accepted to record complete (road word first, hit words, wire positions)
-     - about 24
-     - about 24
-   * - Full-set table and start states after the record
-     - about 40
-     - about 40
+   * - Candidate accepted to rec_road_valid, to rec_valid
+     - 6, 24
+     - 6, 24
+   * - rec_valid to the full set switched in (road part started at rec_road_valid)
+     - 43
+     - 43
    * - Walk of the full set
      - 64
      - 52
-   * - Walk of the eight drop-one sets
+   * - Walk of the eight drop-one sets (each table built in 27 steps)
      - 256
-     - 208
+     - 208 and up to 16 stall cycles
    * - End of the last set to res_valid
-     - about 6
-     - about 6
+     - 6 to 7
+     - 6 to 7
    * - Latency, accepted to res_valid (limit 400)
-     - about 390
-     - about 330
+     - 395 (bench, latency run)
+     - about 333
+   * - Sustained cycles a candidate (limit 360)
+     - 337 (bench, workload run)
+     - about 301
 
 Setup builds each drop-one table while the lanes walk the set before it, and the next candidate's
-full-set table while they walk drop-one set 7. A switch between sets costs no lane cycle: at the
-switch the read bank loads the fill bank in one cycle and each lane loads its start state. Back to
-back candidates therefore cost the walk (320 or 260 cycles) and whatever part of the full-set build
-the walk of set 7 does not hide. The sustained rate must stay at or below 360 cycles a candidate
-(208,000 candidates/s); the measured figures are in runs/.
+road part and full-set table while they walk the last drop-one sets. A switch between sets costs
+no lane cycle at four lanes: at the switch the read bank loads the fill bank in one cycle and each
+lane loads its start state. Back-to-back candidates therefore cost the walk of 320 cycles and the
+part of the next full-set build that the walk does not hide. At 75 MHz, 337 cycles a candidate is
+222,600 candidates/s.
+
+Setup uses four pipelined multipliers, which every product of the tables shares in a fixed
+schedule, and one radix-4 divider for the reciprocals, each divided just before its set is built.
 
 Memories
 --------
@@ -361,10 +368,50 @@ Transition is limited to 1.0 ns on data paths and 0.5 ns on clock paths.
 Sizing
 ------
 
-LANES is 4 or 5. The architecture's estimate of 36,000 cells assumed 18 x 18 multipliers and a
-64-road record. The arithmetic above needs products up to 36 x 32 bits and a road record of 128
-bits, so the first synthesis at four lanes decides LANES and the planned size, and runs/ records
-the measured counts per unit.
+LANES is 4 or 5. The architecture's estimate of 36,000 cells assumed 16-bit table entries, 18-bit
+y values, 18 x 18 multipliers and a 64-road record. The arithmetic above is exact to its stated
+widths for every valid input, needs products up to 36 x 32 bits and carries y in 31 bits and the
+chi-square in 35, so the block is larger. The first synthesis at four lanes gave 152,287 cells, of
+which setup held about 95,000 with eight multipliers. Setup was then rebuilt around four shared
+multipliers with the same results bit for bit.
+
+.. list-table:: Synthesized cells at LANES = 4 (ss_100C_1v60, before scan)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+   * - input (candidate input, event buffers, hit receiver)
+     - 578
+     - 224
+   * - fetch
+     - 2,205
+     - 1,057
+   * - setup
+     - 54,921
+     - 10,147
+   * - lanes, four
+     - 21,332
+     - 2,400
+   * - merge
+     - 9,121
+     - 2,190
+   * - AHB slave and configuration
+     - 419
+     - 310
+   * - top level
+     - 246
+     - 2
+   * - total
+     - 88,822
+     - 16,330
+
+Five lanes add one lane (about 5,200 cells) and about 3,500 cells of start-state logic in setup.
+Four lanes bring the total nearer the architecture's 36,000, and meet the latency (395 of 400
+cycles) and the rate (337 of 360), so LANES is 4. The planned size is corrected to the measured
+88,800 cells, which is 2.5 times the architecture's estimate, and the core grows with it at 48%
+utilization (section "Floorplan"). Synthesis-inferred clock gating, measured on setup alone, would
+remove a further 10,000 cells and is not used yet.
 
 Floorplan
 ---------
@@ -457,7 +504,10 @@ Hazards
      - coordinates relative to the candidate's reference P, and an exact adjugate scaled by 1/det
    * - Core reset alone in mid-traffic
      - event numbers on both streams and the result; every event is sent on both streams, so the
-       numbers compared stay within one or two events of each other
+       numbers compared stay within a few events of each other. If the candidate stream is held
+       back through three or more core resets while the hit stream goes on, the hit stream can get
+       16 events ahead and the numbers no longer tell the events apart. The interface leaves that
+       case to the system's reset sequence.
    * - Reset asserted during an SRAM access
      - SRAM control and address flip-flops reset synchronously from a copy whose assertion is
        synchronized
