@@ -1,0 +1,58 @@
+Runs
+====
+
+One row a run that decided something. WNS and TNS are core_clk setup at ss_100C_1v60 with the aging
+derate, hold at ff_n40C_1v95; a dash is a figure the stage does not give. Area is standard-cell area
+without macros. Each record below gives the reports and the diagnosis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (mm2)
+   * - trial synthesis, eight multipliers
+     - e74eeee to fc33b5d
+     - synthesis
+     - -0.57 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 152,287
+     - 1.29
+   * - first placement
+     - 1b1e7a3
+     - global placement with scan
+     - -0.012
+     - -0.012
+     - -
+     - -
+     - -
+     - 89,840
+     - 0.870
+   * - synthesis after the setup rebuild
+     - 4c0481b
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 88,822
+     - 0.846
+
+Records
+-------
+
+.. toctree::
+
+   trial_synthesis
+   first_placement
