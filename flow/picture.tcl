@@ -8,6 +8,10 @@ foreach sram {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_
 }
 read_def $::env(PICTURE_DEF)
 
+# Take the width from PICTURE_WIDTH, 2400 pixels by default
+set picture_width 2400
+if {[info exists ::env(PICTURE_WIDTH)]} { set picture_width $::env(PICTURE_WIDTH) }
+
 # Draw cells, macros, pins and blockages, without rows, tracks and supply straps.
 proc draw {} {
     gui::fit
@@ -19,6 +23,6 @@ proc draw {} {
     gui::set_display_controls "Blockages/*" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
     gui::set_display_controls "Instances/Physical/*" visible false
-    save_image -width 2400 $::env(PICTURE)
+    save_image -width $::picture_width $::env(PICTURE)
 }
 gui::show draw false
