@@ -22,6 +22,8 @@ foreach name $clock_names {
     set seen {}
     while {[llength $nets]} {
         set nets [lassign $nets net]
+        # An output that drives nothing gives the null net.
+        if {$net eq "NULL"} continue
         set net_name [get_full_name $net]
         if {[dict exists $seen $net_name]} continue
         dict set seen $net_name 1

@@ -16,6 +16,8 @@ proc face_pins {pin} {
             set inst [$load instance]
             if {$inst eq "NULL"} continue
             set cell [get_property $inst ref_name]
+            # Antenna diodes load the read data without being registers.
+            if {[string match *__diode_* $cell]} continue
             if {[regexp $::passing $cell]} {
                 lappend nets {*}[get_nets -quiet -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
             } else {

@@ -111,10 +111,11 @@ Clock trunks and leaves
 
 ``checks/clock_trunks.py`` reads the routed DEF with the technology, cell and SRAM LEFs. It follows
 each clock from its port, and a net that reaches at least one register, latch or macro clock pin is
-a leaf, while every other clock net belongs to the trunk. A trunk net must name a non-default rule
-whose met4 and met5 width and spacing are twice the LEF minimum (0.6 um and 3.2 um), and every wire
-of it must lie on met4 or met5 at that width. Its vias down to the buffer pins are counted, not
-judged. A leaf net may have wires on met1 to met3 only. The one exception is the via stack onto a
+a leaf, while every other clock net belongs to the trunk. Antenna diodes are no sinks. A trunk net
+must name a non-default rule whose met4 and met5 width and spacing are twice the LEF minimum (0.6 um
+and 3.2 um), and every wire of it must lie on met4 or met5 at that width. Its vias down to the
+buffer pins are counted, not judged, but a short jog on met1 to met3 at a buffer pin is a wire and
+fails like any other. A leaf net may have wires on met1 to met3 only. The one exception is the via stack onto a
 macro's met4 clock pin, which is accepted within 0.5 um of the pin and counted.
 
 The report ``build/checks/clock_trunks.rpt`` gives every clock net with its wire length by layer,
@@ -156,7 +157,7 @@ Hot SRAM reads
 of every clk1 to dout1 arc to 13 times the arc's delay in the typical view, the ratio of the kit's
 older 32x256 macro between its 100 C and typical views. The SDC's macro derate of 1.21275 still
 applies on top, so the check is conservative. It follows each dout1 pin through buffers and
-inverters to the face registers and reports the worst setup slack among them, which must not be
+inverters, past antenna diodes, to the face registers and reports the worst setup slack among them, which must not be
 negative. Logic other than buffers in front of a face register fails the check too.
 
 On the placed layout the clocks stay ideal (``CHECK_CLOCKS=ideal``), since there is no tree yet.
