@@ -59,8 +59,10 @@ proc clock_nets {} {
 }
 
 # trunk and leaf layers
-# The trunk runs on met4 and met5 at twice the minimum width and spacing; leaves stay on met1 to met3.
-create_ndr -name clock_trunk -width {met4 0.6 met5 3.2} -spacing {met4 0.6 met5 3.2}
+# The trunk runs on met4 and met5 at twice the minimum spacing, and on met4 at twice the minimum width; leaves
+# stay on met1 to met3. At 3.2 um the router laid no trunk wire on met5 and ran 23 mm of it on met3 instead,
+# so met5 keeps its minimum width of 1.6 um.
+create_ndr -name clock_trunk -width {met4 0.6 met5 1.6} -spacing {met4 0.6 met5 3.2}
 lassign [clock_nets] trunk leaves
 foreach net $trunk {
     assign_ndr -ndr clock_trunk -net [$net getName]
