@@ -36,7 +36,8 @@ SDC_UNMATCHED := STA-036[0-9]|does nothing: one of its lists is empty
 UNCONSTRAINED := unconstrained endpoint
 
 .PHONY: all views synth floorplan place report picture early equiv check-floorplan check-floorplan-bad \
-	check-design-list signoff-design ci clean FORCE
+	check-design-list signoff-design ci clean FORCE \
+	clock route gds handoff layout-picture signoff-targets signoff
 .DELETE_ON_ERROR:
 
 all: report picture
@@ -129,6 +130,87 @@ $(FLOW_DIR)/reports/placed.png: $(STAMPS)/picture.hash
 	@echo "picture: $@"
 
 picture: $(FLOW_DIR)/reports/placed.png
+
+# clock trees and routing
+LAYOUT_SCRIPTS := $(FLOW_COMMON) flow/corners.tcl
+
+$(eval $(call stamp,clock,$(LAYOUT_SCRIPTS) flow/clock.tcl,$(FLOW_DIR)/6_place.odb))
+$(FLOW_DIR)/7_clock.odb: $(STAMPS)/clock.hash
+	$(call layout,clock)
+	@grep -E "^clock:" $(LOGS)/clock.log
+
+$(eval $(call stamp,route,$(LAYOUT_SCRIPTS) flow/route.tcl,$(FLOW_DIR)/7_clock.odb))
+$(FLOW_DIR)/8_route.odb: $(STAMPS)/route.hash
+	$(call layout,route)
+	@grep -E "^(global|detailed) route:" $(LOGS)/route.log
+
+$(FLOW_DIR)/8_route.def $(FLOW_DIR)/8_route.v: $(FLOW_DIR)/8_route.odb
+
+clock: $(FLOW_DIR)/7_clock.odb
+route: $(FLOW_DIR)/8_route.odb
+
+# final layout
+FINAL := 8_route
+export FLOW_FINAL := $(FINAL)
+
+# GDS, streamed by KLayout from the final DEF with the cell and SRAM layouts
+$(eval $(call stamp,gds,flow/gds.py,$(FLOW_DIR)/$(FINAL).def))
+$(FLOW_DIR)/$(TOP).gds: $(STAMPS)/gds.hash
+	@mkdir -p $(LOGS)
+	@echo "gds: $(FINAL).def"
+	@start=$$(date +%s); \
+	klayout -zz -r flow/gds.py -rd def_file=$(FLOW_DIR)/$(FINAL).def -rd gds_file=$@ > $(LOGS)/gds.log 2>&1 \
+	    || { tail -20 $(LOGS)/gds.log; exit 1; }; \
+	echo "gds $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt
+	@grep "^gds:" $(LOGS)/gds.log
+
+gds: $(FLOW_DIR)/$(TOP).gds
+
+# hand-off views: abstract, netlist, parasitics and constraints, then a timing view of each corner in a session of its own
+HANDOFF := $(FLOW_DIR)/handoff
+$(eval $(call stamp,handoff,$(LAYOUT_SCRIPTS) flow/handoff.tcl flow/timing_view.tcl,$(FLOW_DIR)/$(FINAL).odb))
+$(HANDOFF)/handoff.ok: $(STAMPS)/handoff.hash
+	@rm -f $@
+	$(call layout,handoff)
+	@for corner in slow fast; do \
+	    echo "layout: timing view, $$corner corner"; \
+	    VIEW_CORNER=$$corner $(LAYOUT) flow/timing_view.tcl > $(LOGS)/timing_view_$$corner.log 2>&1 \
+	        || { tail -30 $(LOGS)/timing_view_$$corner.log; exit 1; }; \
+	done
+	@ls $(HANDOFF)
+	@touch $@
+
+handoff: $(HANDOFF)/handoff.ok
+
+# picture of the routed layout
+$(eval $(call stamp,layout_picture,flow/layout_picture.tcl,$(FLOW_DIR)/$(FINAL).def))
+$(FLOW_DIR)/reports/layout.png: $(STAMPS)/layout_picture.hash
+	@mkdir -p $(FLOW_DIR)/reports
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/$(FINAL).def PICTURE=$@ \
+	    openroad -no_init -no_splash -exit flow/layout_picture.tcl > $(LOGS)/layout_picture.log 2>&1 \
+	    || { tail -20 $(LOGS)/layout_picture.log; exit 1; }
+	@echo "picture: $@"
+
+layout-picture: $(FLOW_DIR)/reports/layout.png
+
+# whole sign-off
+# Every stage is rebuilt as its inputs require, up to the GDS and the hand-off views. The project's own checks
+# run first and the sign-off command last, in the func and shift modes. A check target that does not exist
+# stops the run at once.
+SIGNOFF_CHECKS := check-scan-shift check-reset-x check-clock-slew check-clock-trunks check-aging check-floorplan
+
+signoff-targets:
+	@for target in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory -q $$target > /dev/null 2>&1; \
+	    if [ $$? -eq 2 ]; then echo "sign-off: there is no make target $$target"; exit 1; fi; \
+	done
+
+signoff: signoff-targets $(FLOW_DIR)/$(TOP).gds $(HANDOFF)/handoff.ok $(SIGNOFF_CHECKS)
+	@mkdir -p $(LOGS)
+	@echo "sign-off: $(FINAL) in the func and shift modes"
+	@start=$$(date +%s); \
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(FLOW_DIR)/signoff > $(LOGS)/signoff.log 2>&1; \
+	    status=$$?; echo "signoff $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt; tail -40 $(LOGS)/signoff.log; exit $$status
 
 # constraints and taps on the placed layout
 EARLY_INPUTS := signoff/$(TOP).toml signoff/$(TOP).limits.toml design.json constraints/func.sdc constraints/shift.sdc
