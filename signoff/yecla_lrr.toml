@@ -1,10 +1,17 @@
 include = "signoff/yecla_lrr.limits.toml"
 design = "design.json"
 
+# 90,000 cells and eight SRAMs take about an hour at the default time-outs
+patience = 3
+
+# build folder; -D flow=FOLDER judges a copy of its results
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/yecla_lrr.v"
-def = "build/flow/8_route.def"
-gds = "build/flow/yecla_lrr.gds"
+synth = "$flow/synth/yecla_lrr.v"
+def = "$flow/8_route.def"
+gds = "$flow/yecla_lrr.gds"
 
 [[mode]]
 name = "func"
@@ -48,11 +55,11 @@ load_ff = 20
 # SRAMs, with the run-time LEF that carries antenna gate areas
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.macro_pin]]
 name = ["u_*.u_macro/addr0*", "u_*.u_macro/addr1*", "u_*.u_macro/wmask0*"]
