@@ -39,9 +39,7 @@ if cell is None:
     sys.exit(f"gds: no cell {top} in {def_file}")
 
 # check that every placed cell has a layout
-empty = sorted({layout.cell(inst.cell_index).name for inst in cell.each_inst() if layout.cell(inst.cell_index).is_empty()})
-fill_like = [name for name in empty if "__fill_" in name or "__tapvpwrvgnd" in name]
-missing = [name for name in empty if name not in fill_like]
+missing = sorted({layout.cell(inst.cell_index).name for inst in cell.each_inst() if layout.cell(inst.cell_index).is_empty()})
 if missing:
     sys.exit(f"gds: {len(missing)} cells have no layout, such as {missing[:5]}")
 print(f"gds: {cell.child_instances()} instances, every placed cell has a layout")
