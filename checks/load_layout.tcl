@@ -60,6 +60,28 @@ if {$spef ne "none"} {
     if {![file readable $spef]} { check_fail "missing input $spef" }
     read_spef $spef
     set parasitics "extracted from $spef"
+
+    # Stop where a loaded net lacks its parasitics, because the timer would then guess its wires.
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    set missing {}
+    set section ""
+    foreach line [split $annotation "\n"] {
+        if {[regexp {^Found \d+ (partially )?unannotated} $line -> partial]} {
+            set section [expr {$partial eq "" ? "none" : "partial"}]
+        } elseif {[regexp {^ (\S+)$} $line -> driver] && $section eq "partial"} {
+            lappend missing "$driver (partly)"
+        } elseif {[regexp {^ (\S+)$} $line -> driver] && $section eq "none"} {
+            set block [ord::get_db_block]
+            set term [expr {[string first / $driver] < 0 ? [$block findBTerm $driver] : [$block findITerm $driver]}]
+            set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
+            if {$net ne "NULL" && [llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]} {
+                lappend missing $driver
+            }
+        }
+    }
+    if {[llength $missing]} {
+        check_fail "[llength $missing] loaded nets lack parasitics in $spef, such as [lrange $missing 0 4]"
+    }
 } else {
     estimate_parasitics -placement
     set parasitics "estimated from the placement"

@@ -102,7 +102,9 @@ itself. A pin over 0.5 ns fails.
 The layout is the routed DEF once it exists (``build/flow/8_route.def``), else the placed DEF.
 With ``CHECK_SPEF_DIR`` set to a folder of ``CORNER.spef`` files, such as the sign-off's
 ``parasitics`` folder, the wires come from extraction. Without it they are estimated from the
-placement. The report of each session, ``build/checks/clock_slew/MODE.CORNER.rpt``, lists every pin
+placement. A loaded net that the SPEF leaves without parasitics, wholly or in part, stops the
+session, since the timer would otherwise guess its wires. The same holds for the derate and hot
+read checks, which load the layout the same way. The report of each session, ``build/checks/clock_slew/MODE.CORNER.rpt``, lists every pin
 with its cell and slew, worst first. The enable pins of the clock gates and the scan_en tree are not
 clock pins and are not read, and the slews are the timer's, without crosstalk.
 
