@@ -5,6 +5,16 @@ source [file dirname [info script]]/corners.tcl
 load_design 6_place
 set block [ord::get_db_block]
 
+# Rename each net that shares its name with an instance, as the scan lockup latches and their outputs do,
+# because a Verilog netlist can't hold both and the netlist readers of the sign-off stop on it.
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_q
+        puts "clock: net $name renamed ${name}_q"
+    }
+}
+
 # build the trees
 # The SRAM clock pins stay on the register tree behind their read-slot gates, so they are balanced with the
 # flip-flops. The slew aim at the slow corner keeps register clock pins near 150 ps at the typical one.
