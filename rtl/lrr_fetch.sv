@@ -321,12 +321,16 @@ module lrr_fetch (
       slot_road_word[engine_slot] <= {road_face[3], road_face[2], road_face[1], road_face[0]};
     end
 
-    if (issue_wire) begin
-      slot_radius[engine_slot][10*wire_index +: 10] <= hit_word[9:0];
-    end
-
-    if (capture_position) begin
-      slot_position[engine_slot][16*position_index +: 16] <= wire_face[wire_select[position_index]];
+    // Write each field under a constant part-select. A variable part-select on a word of the
+    // slot array elaborates to a shift whose offset falls outside the source, and Verilator then
+    // loses every field of that netlist but the first.
+    for (int i = 0; i < 8; i++) begin
+      if (issue_wire && wire_index == 3'(i)) begin
+        slot_radius[engine_slot][10*i +: 10] <= hit_word[9:0];
+      end
+      if (capture_position && position_index == 3'(i)) begin
+        slot_position[engine_slot][16*i +: 16] <= wire_face[wire_select[position_index]];
+      end
     end
   end
 
