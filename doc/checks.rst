@@ -199,25 +199,35 @@ expected finding. Run them all with ``make checks-bad``.
      - ``tests/cases/func_single_cycle_read.sdc``: the functional SDC without the two-cycle read
      - ``FAIL u_``, a negative face register slack
 
-Results on the placed layout
-----------------------------
+Results
+-------
+
+The placed layout has no clock tree yet, so its clocks reach 16,453 pins straight from the port. The
+first routed layout was judged with wires estimated from the placement, before any extraction.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Result
+     - Placed layout
+     - First routed layout
    * - check-scan-shift
-     - pass: 16,671 flip-flops in chains of 2,083 and 2,084, one lockup latch
+     - pass: 16,671 flip-flops in chains of 2,083 and 2,084
+     - pass: 16,303 flip-flops in chains of 2,037 and 2,038, one lockup latch
    * - check-reset-x
      - pass on the RTL and the synthesized netlist, 534 samples each
+     - same
    * - check-clock-slew
-     - fail at every corner and mode: with no tree, core_clk drives 16,453 pins from the port, up to
-       443 ns at ss_100C_1v60
+     - fail at every corner and mode, up to 443 ns at ss_100C_1v60
+     - pass at every corner and mode, worst 0.484 ns (hclk leaf buffer input, ss_100C_1v60)
    * - check-clock-trunks
      - fail: no routed database
+     - fail: all 378 trunk nets, because the rule gives met5 a width of 1.6 um, and 1.5 mm of trunk
+       wire lies on met1 to met3 (over 5 um in 101 nets). The 897 leaf nets pass, with 12 via
+       stacks onto macro clock pins.
    * - check-aging
      - pass at all six corner and mode pairs
+     - same
    * - check-face-hot
-     - pass: worst face register slack 10.4 ns (u_wire_pos1), reads 4.9 to 6.4 ns hot before the
-       derate
+     - pass: worst face register slack 10.4 ns, ideal clocks
+     - pass: worst 10.3 ns (u_wire_pos0), propagated clocks
