@@ -83,10 +83,11 @@ core_clk edge, and hreadyout and hresp before every hclk edge, for 100 core_clk 
 fails the run. res_ready is held low, so a result flag without a reset keeps its unknown value
 instead of being cleared by the handshake.
 
-The check does not cover the values during reset, the data outputs, or the placed netlist. On the
-placed netlist scan_out carries the last flip-flop of each chain, which has no reset, so it stays
-unknown in the functional mode until the first capture (``make check-reset-x-netlist
-RESET_NETLIST=build/flow/6_place.v`` shows it).
+The check does not cover the values during reset, the data outputs, or the netlists with scan
+chains. In the placed and routed netlists scan_out carries the last flip-flop of each chain, which
+has no reset, so all eight bits stay unknown in the functional mode until the first capture, while
+the other control outputs are known (``make check-reset-x-netlist RESET_NETLIST=build/flow/8_route.v``
+shows it).
 
 Clock pin slew
 --------------
@@ -99,14 +100,14 @@ the register, latch and macro pins, and reads the worst slew of every pin on the
 outputs. The timer marks only the sinks as clock pins, which is why the script walks the tree
 itself. A pin over 0.5 ns fails.
 
-The layout is the routed DEF once it exists (``build/flow/8_route.def``), else the placed DEF.
-With ``CHECK_SPEF_DIR`` set to a folder of ``CORNER.spef`` files, such as the sign-off's
-``parasitics`` folder, the wires come from extraction. Without it they are estimated from the
-placement. A loaded net that the SPEF leaves without parasitics, wholly or in part, stops the
-session, since the timer would otherwise guess its wires. The same holds for the derate and hot
-read checks, which load the layout the same way. The report of each session, ``build/checks/clock_slew/MODE.CORNER.rpt``, lists every pin
-with its cell and slew, worst first. The enable pins of the clock gates and the scan_en tree are not
-clock pins and are not read, and the slews are the timer's, without crosstalk.
+The layout is the routed DEF once it exists (``build/flow/8_route.def``), else the placed DEF. With
+``CHECK_SPEF_DIR`` set to a folder of ``CORNER.spef`` files, such as the sign-off's ``parasitics``
+folder, the wires come from extraction. Without it they are estimated from the placement. A loaded
+net that the SPEF leaves without parasitics, wholly or in part, stops the session, since the timer
+would otherwise guess its wires. The same holds for the derate and hot read checks, which load the
+layout the same way. The report of each session, ``build/checks/clock_slew/MODE.CORNER.rpt``, lists
+every pin with its cell and slew, worst first. The enable pins of the clock gates and the scan_en
+tree are not clock pins and are not read, and the slews are the timer's, without crosstalk.
 
 Clock trunks and leaves
 -----------------------
@@ -117,8 +118,8 @@ a leaf, while every other clock net belongs to the trunk. Antenna diodes are no 
 must name a non-default rule whose met4 and met5 width and spacing are twice the LEF minimum (0.6 um
 and 3.2 um), and every wire of it must lie on met4 or met5 at that width. Its vias down to the
 buffer pins are counted, not judged, but a short jog on met1 to met3 at a buffer pin is a wire and
-fails like any other. A leaf net may have wires on met1 to met3 only. The one exception is the via stack onto a
-macro's met4 clock pin, which is accepted within 0.5 um of the pin and counted.
+fails like any other. A leaf net may have wires on met1 to met3 only. The one exception is the via
+stack onto a macro's met4 clock pin, which is accepted within 0.5 um of the pin and counted.
 
 The report ``build/checks/clock_trunks.rpt`` gives every clock net with its wire length by layer,
 followed by each of its wires and vias. Until the routed DEF exists, the check fails with "no
