@@ -126,9 +126,12 @@ def prepare(args):
     # count scan flip-flops in the netlist
     text = netlist.read_text()
     flops = SCAN_FLOP.findall(text)
-    print(f"scan shift: {len(flops)} scan flip-flops in {netlist}")
+    latches = len(re.findall(r"^\s*sky130_fd_sc_hd__dlxtn_\d+\s", text, re.M))
+    print(f"scan shift: {len(flops)} scan flip-flops and {latches} lockup latches in {netlist}")
     if len(flops) != report["total"]:
         fail(f"the netlist has {len(flops)} scan flip-flops, the stitch report {report['total']}")
+    if latches != report["lockups"]:
+        fail(f"the netlist has {latches} dlxtn latches, the stitch report {report['lockups']} lockup latches")
     for port in ("scan_in", "scan_out", "scan_en", "test_mode"):
         if not re.search(rf"^\s*(input|output)\s.*\b{port}\b", text, re.M):
             fail(f"the netlist has no port {port}")

@@ -61,7 +61,8 @@ and its cycle is the chain length. The check then compares every later bit with 
 
 A chain passes when its length lies within the range that the scan stitch log reports, and every
 compared bit matches. The lengths must add up to the stitched flip-flop count, which must also be
-the number of scan flip-flops in the netlist. ``SCAN_NETLIST`` selects the netlist. It defaults to
+the number of scan flip-flops in the netlist, and the netlist must hold as many dlxtn latches as the
+log reports lockup latches. ``SCAN_NETLIST`` selects the netlist. It defaults to
 the routed netlist once that exists, and to ``build/flow/6_place.v`` before.
 
 Capture is not simulated, so a fault in the scan mux's functional input or in the test_mode reset
