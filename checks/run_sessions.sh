@@ -17,9 +17,9 @@ for pair in "$@"; do
     [ -n "${CHECK_SPEF_DIR:-}" ] && spef=$CHECK_SPEF_DIR/$corner.spef
     echo "$(basename "$script" .tcl): $mode at $corner"
     CHECK_MODE=$mode CHECK_CORNER=$corner CHECK_SPEF=$spef CHECK_SDC=${CHECK_SDC:-constraints/$mode.sdc} \
-        CHECK_REPORT=$out/$mode.$corner.rpt $CHECK_OPENROAD "$script" > "$log" 2>&1
-    status=$?
-    grep -E '^(PASS|FAIL) |^[a-z ]+: (PASS|FAIL)' "$log"
+        CHECK_REPORT=$out/$mode.$corner.rpt $CHECK_OPENROAD "$script" 2>&1 | tee "$log" \
+        | grep --line-buffered -E '^(PASS|FAIL) |^[a-z ]+: '
+    status=${PIPESTATUS[0]}
     if [ $status -ne 0 ]; then
         failed=1
         grep -q FAIL "$log" || { tail -5 "$log"; echo "$(basename "$script" .tcl): session stopped, see $log"; }
