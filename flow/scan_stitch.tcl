@@ -169,6 +169,15 @@ foreach part $parts {
             odb::dbInst_destroy [$driver getInst]
         }
     }
+    # Gate the chain's end with scan_en, so that scan_out holds 0 in functional use
+    set last [lindex $part end 0]
+    set gate [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__and2_1] "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+    set net [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm X] connect $net
+    $gate setLocation {*}[$last getLocation]
+    $gate setPlacementStatus PLACED
     $port connect $net
     incr chain
 }
