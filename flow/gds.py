@@ -20,8 +20,21 @@ technology.load(f"{platform}/sky130hd.lyt")
 options = technology.load_layout_options
 lefdef = options.lefdef_config
 lefdef.read_lef_with_def = False
+
+# Give each SRAM abstract a FOREIGN line in a scratch copy. Without one the reader places a mirrored macro
+# from its GDS origin, a whole macro height away from where the DEF puts it.
+def foreign_lef(name):
+    text = open(f"{views}/{name}.lef").read()
+    if "FOREIGN" not in text:
+        text = text.replace(f"MACRO {name}\n", f"MACRO {name}\n   FOREIGN {name} ;\n", 1)
+    path = os.path.join(os.path.dirname(os.path.abspath(gds_file)), f"{name}.foreign.lef")
+    with open(path, "w") as copy:
+        copy.write(text)
+    return path
+
+
 lefdef.lef_files = [f"{platform}/lef/sky130_fd_sc_hd.tlef", f"{platform}/lef/sky130_fd_sc_hd_merged.lef"] + [
-    f"{views}/{sram}.lef" for sram in srams
+    foreign_lef(sram) for sram in srams
 ]
 
 # Take every cell's layout from its GDS, never from the LEF abstract.
