@@ -84,11 +84,10 @@ core_clk edge, and hreadyout and hresp before every hclk edge, for 100 core_clk 
 fails the run. res_ready is held low, so a result flag without a reset keeps its unknown value
 instead of being cleared by the handshake.
 
-The check does not cover the values during reset, the data outputs, or the netlists with scan
-chains. In the placed and routed netlists scan_out carries the last flip-flop of each chain, which
-has no reset, so all eight bits stay unknown in the functional mode until the first capture, while
-the other control outputs are known (``make check-reset-x-netlist RESET_NETLIST=build/flow/8_route.v``
-shows it).
+The check does not cover the values during reset or the data outputs. It runs on the RTL and the
+synthesized netlist by default. In the stitched netlists each chain's end is gated with scan_en, so
+scan_out is 0 in the functional mode (``make check-reset-x-netlist RESET_NETLIST=build/flow/6_place.v``
+passes on the placed netlist of commit 1506b65).
 
 Clock pin slew
 --------------
