@@ -247,8 +247,8 @@ check-design-list:
 	@python3 checks/design_files.py
 
 signoff-design: check-design-list
-	@echo "sign-off of design, bench and coverage"
-	@signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage --out $(FLOW_DIR)/signoff-design
+	@echo "sign-off of design, bench, coverage and mutants"
+	@signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(FLOW_DIR)/signoff-design
 
 # The sign-off of design and bench comes last, so that a failing bench still leaves the layout results.
 ci: check-design-list report picture equiv early check-floorplan check-floorplan-bad signoff-design
