@@ -112,20 +112,24 @@ with Verilator. Together the runs take about 30 s of simulation.
        hit stream at full rate; res_ready at 30%; zero radius on each layer; zero weight on each
        layer; layers whose M_jj lies near M_MIN and a lone far layer; collinear wires with equal
        radii; two identical layers displaced alike (a tie between drop-one sets); slope, offset and
-       chi-square clamps; roads with one z and with every layer masked; an event split by a core
-       reset
-     - against the model only
+       chi-square clamps; roads with one z and with every layer masked; roads with two live layers
+       and K set 1/128 below 1/det, whose full set fails the cut with no usable drop-one set; an
+       event split by a core reset
+     - counts the results that fail the cut with res_dropped 0000 and fails if there are none
      - R1, R7
    * - ``+test=ahb +seed=1``, ``+seed=2``
      - ID, masks of CTRL and CUT, writes to ID and STATUS, unmapped and unaligned addresses, every
        hsize other than 2, IDLE and BUSY, an unselected transfer, a transfer held by hready;
        geometry load and readback; geometry and CUT writes while running and during a core reset;
        CTRL writes during a core reset; stop with res_ready held low, restart before stopped,
-       reload of the wire and road of a candidate waiting on cand_valid, restart
+       reload of the wire and road of a candidate waiting on cand_valid, restart; a candidate
+       stream that leaves three events in four out (135 skipped buffers), then sends a beat of
+       an older event ahead of each event (48 dropped beats)
      - refused writes change nothing (read back), geometry reads take exactly two wait states,
        run = 0 completes with no wait state, run = 1 waits at least one cycle, STATUS in a core
        reset, stopped stays 0 while results are held, the waiting candidate's result uses the new
-       geometry and CUT
+       geometry and CUT, STATUS.skipped and STATUS.dropped after every 27 skipped buffers and
+       every 24 dropped beats, and the run fails below 128 and 32
      - R4, S3
    * - ``+test=resets +seed=1``, ``+seed=2``
      - core reset alone in the hits of an event, with a candidate waiting, with results held back,
@@ -196,6 +200,13 @@ Readings of the documents
 - The word of a geometry write cut by hresetn is treated as unknown and written again.
 - A transfer held by another slave's wait state (hready low) is a rule of AHB-Lite rather than of
   the interface document. The testbench checks that it is taken once, when hready rises.
+- A core reset skips or drops only a few events, so the ahb run reaches counts of 32 and more by
+  sending events on the hit stream alone and beats of older events on the candidate stream. The
+  event comparison table of the interface document gives the outcome of both, although a source
+  in normal operation sends every event on both streams.
+- For a valid road, a set of two live layers fits every pair of hits exactly, and a set of three
+  or more always has a usable drop-one set. A full set that fails the cut with no usable drop-one
+  set therefore needs a road word outside the valid inputs, here one whose K is 1/128 low.
 - If the candidate source stalls over three or more core resets while the hit stream runs on, the
   two streams can drift eight or more events apart. The four-bit comparison then skips buffers,
   and once the distance reaches 16 every candidate is taken against the buffer of an event 16

@@ -151,6 +151,7 @@ module yecla_lrr_tb;
 
   longint  ahb_reset_cycle;
   int      other_results;
+  int      full_set_failures;
 
   localparam logic [13:0] UNMAPPED [6] = '{14'h2010, 14'h2014, 14'h2FFC, 14'h3000, 14'h3800, 14'h3FFC};
 
@@ -416,8 +417,9 @@ module yecla_lrr_tb;
     return none;
   endfunction
 
-  // Shuffle the hits, put stale writes ahead of some, and queue the event on both streams
-  function automatic void event_close();
+  // Shuffle the hits, put stale writes ahead of some, and queue the event on both streams, or
+  // on the hit stream alone for an event that the candidate stream jumps over
+  function automatic void event_close(input bit with_candidates = 1);
     hit_beat_t  shuffled [$];
     hit_beat_t  ordered [$];
     hit_beat_t  beat;
@@ -456,6 +458,8 @@ module yecla_lrr_tb;
       hit_queue.push_back(ordered[n]);
     end
 
+    if (!with_candidates)
+      return;
     if (build_cands.size() == 0) begin
       cand.road = 8'(rng_range(0, 255));
       cand.hits = {rng_word()[7:0], rng_word(), rng_word()};
@@ -716,6 +720,8 @@ module yecla_lrr_tb;
         fields = {fields, " (inputs not known to the bench)"};
     end
     results_checked++;
+    if (fields == "" && entry.known && !got.empty && got.dropped == 4'b0000 && !got.pass)
+      full_set_failures++;
     if (fields != "") begin
       fail($sformatf("result of candidate %0d differs in%s\n    got      %s\n    expected %s",
                      entry.id, fields, result_text(got), result_text(want)));
@@ -1377,11 +1383,24 @@ module yecla_lrr_tb;
     event_close();
   endfunction
 
-  function automatic void empty_event(input bit with_hits);
+  function automatic void empty_event(input bit with_hits, input bit with_candidates = 1);
     event_open();
     if (with_hits)
       add_noise_hits(rng_range(1, 5));
-    event_close();
+    event_close(with_candidates);
+  endfunction
+
+  // Candidate or cand_empty beat of an event that is age events older than the next one
+  function automatic void stale_beat(input int age);
+    cand_beat_t cand;
+    cand.event_no = 4'(event_counter - age);
+    cand.road = 8'(rng_range(0, 255));
+    cand.hits = {rng_word()[7:0], rng_word(), rng_word()};
+    cand.empty = rng_chance(50);
+    cand.last = cand.empty || rng_chance(50);
+    cand.id = -1;
+    cand.accept_cycle = 0;
+    cand_queue.push_back(cand);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -1833,10 +1852,32 @@ module yecla_lrr_tb;
     far_candidate(next_road, 3000);
     event_close();
 
+    // Full set above the cut with no usable drop-one set. Two live layers fit any pair of hits
+    // exactly, so K is set 1/128 low: the full set keeps 1/128 of the hits' weight as its
+    // chi-square, and every M_jj, w_j/128, stays below M_MIN.
+    for (int n = 0; n < 3; n++) begin
+      while (road_needed[next_road])
+        next_road++;
+      z = '{-26, -18, -10, -2, 6, 14, 22, 30};
+      w = '{0, 0, 0, 0, 0, 0, 0, 0};
+      w[n] = 7;
+      w[7 - n] = rng_range(1, 7);
+      define_road(next_road, z, w);
+      road_plan[next_road][103:80] = road_plan[next_road][103:80] - (road_plan[next_road][103:80] >> 7);
+      event_open();
+      far_candidate(next_road, 12000);
+      far_candidate(next_road, 6000);
+      event_close();
+    end
+
     load_geometry();
     start_core(24'd8);
     drain("edges special cases");
     check_status("edges special cases");
+    $display("[%0t] edges: %0d results above the cut without a usable drop-one set", $time,
+             full_set_failures);
+    if (full_set_failures == 0)
+      fail("edges: no result above the cut without a usable drop-one set");
 
     // An event that a core reset splits, then traffic again
     for (int n = 0; n < 4; n++)
@@ -2044,6 +2085,46 @@ module yecla_lrr_tb;
     start_core(24'd3);
     drain("reload");
     check_status("reload");
+
+    out_of_step_events();
+  endtask
+
+  // Candidate stream out of step with the hit stream until both STATUS counts have passed 32,
+  // skipped also 128, with the counts compared after every step
+  task automatic out_of_step_events();
+    hit_gap_percent = 0;
+    cand_gap_percent = 10;
+    res_ready_percent = 100;
+
+    // Leave three events in four out of the candidate stream, so each beat skips three buffers
+    for (int round = 0; round < 5; round++) begin
+      for (int n = 0; n < 36; n++) begin
+        if (n % 4 != 3)
+          empty_event(rng_chance(40), 0);
+        else if (n % 12 == 11)
+          pool_event(1);
+        else
+          empty_event(rng_chance(40));
+      end
+      drain("skipped buffers");
+      check_status($sformatf("skipped buffers, round %0d", round));
+    end
+
+    // Send a beat of an older event ahead of each event
+    for (int round = 0; round < 2; round++) begin
+      for (int n = 0; n < 24; n++) begin
+        stale_beat(rng_range(1, 8));
+        if (n % 8 == 7)
+          pool_event(1);
+        else
+          empty_event(rng_chance(40));
+      end
+      drain("dropped beats");
+      check_status($sformatf("dropped beats, round %0d", round));
+    end
+    if (skipped_count < 128 || dropped_count < 32)
+      fail($sformatf("ahb: only %0d buffers skipped and %0d beats dropped", skipped_count,
+                     dropped_count));
   endtask
 
   task automatic idle_transfers();
@@ -2464,6 +2545,7 @@ module yecla_lrr_tb;
     accept_total = 0;
     ahb_reset_cycle = -100;
     other_results = 0;
+    full_set_failures = 0;
     ready_forbidden = 0;
     run_generation = 0;
     ctrl_run = 0;
