@@ -207,6 +207,9 @@ def check_chains(parts, nets):
                         found.append((inst, pin))
                     elif re.search(r"__(clk)?buf_|__dlygate", master) and pin == "A":
                         ahead.append(driven.get((inst, "X")))
+                    elif inst.startswith("scan_out_gate_") and "__and2" in master and pin == "A":
+                        # the chain's end passes the scan_en gate on its way to scan_out
+                        ahead.append(driven.get((inst, "X")))
             if len(found) != 1 or found[0] in seen:
                 broken.append(f"chain {chain} after {length} cells: {found[:3]}")
                 break
