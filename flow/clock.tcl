@@ -15,14 +15,20 @@ foreach net [$block getNets] {
     }
 }
 
+# port buffers
+# Every port that switches gets a buffer of its own. The test inputs under case analysis are left out, as
+# their trees were built with the scan chains.
+buffer_ports -inputs -outputs
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
 # build the trees
 # The SRAM clock pins stay on the register tree behind their read-slot gates, so they are balanced with the
 # flip-flops. The slew aim at the slow corner keeps register clock pins near 150 ps at the typical one.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -max_slew 0.18 -max_skew 0.25 -apply_ndr none
+    -max_slew 0.18 -max_skew 0.15 -apply_ndr none
 report_clock_skew -digits 3
 
 # Read the constraints again behind the tree, so that port budgets count from the mean clock arrival.
