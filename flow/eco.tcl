@@ -1,15 +1,90 @@
 # Yecla-LRR ECO round
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/corners.tcl
+set ::clock_tree_built 1
 load_design 8_route
-set_propagated_clock [all_clocks]
+load_corners
+set block [ord::get_db_block]
+set reports $flow_dir/reports
+file mkdir $reports
 
-# Apply the round's edits inside an incremental global route, then route what they touched.
+# Time each corner with the sign-off's own extraction of the routed layout, so that repair sees the slack
+# that the sign-off reports rather than an estimate.
+set parasitics $::env(ECO_PARASITICS)
+foreach {corner name} {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95} {
+    foreach mode {"" shift_} { read_spef -corner $mode$corner $parasitics/$name.spef }
+}
+report_corners
+
+# Name the clock leaf nets that reach a port register over a limit earlier than the mean register arrival of
+# the slow corner. The registers of a port path are held to 0.5 ns of that mean.
+proc early_leaves {clock limit} {
+    set ports {}
+    foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only] { dict set ports [get_full_name [get_cells -of_objects $pin]] 1 }
+    foreach pin [get_fanin -to [all_outputs] -startpoints_only] { catch { dict set ports [get_full_name [get_cells -of_objects $pin]] 1 } }
+    set pins [dict get [::clock_arrival::sinks $clock] slow]
+    set mean [::clock_arrival::mean $pins]
+    set nets {}
+    set earliest 0.0
+    dict for {pin time} $pins {
+        if {![dict exists $ports [get_full_name [get_cells -of_objects $pin]]]} continue
+        set earliest [expr {min($earliest, $time - $mean)}]
+        if {$time - $mean < -$limit} { dict set nets [get_full_name [get_nets -of_objects $pin]] 1 }
+    }
+    puts [format "eco: %s mean arrival %.3f ns, earliest port register %.3f ns, %d leaf nets over %.2f ns early" \
+        $clock $mean $earliest [dict size $nets] $limit]
+    return [dict keys $nets]
+}
+
+# edits inside an incremental route
+remove_fillers
+set masters {}
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 global_route -start_incremental
-source $::env(FLOW_ECO)
+
+# Delay each such leaf by a buffer behind its driver. The tree balances its gated branches, which clock most
+# registers, against the free ones only coarsely, so the free leaves at the ports arrive early.
+set delayed 0
+foreach round {1 2} {
+    foreach clock {core_clk hclk} {
+        foreach net [early_leaves $clock 0.3] {
+            insert_buffer -net $net -buffer_cell sky130_fd_sc_hd__clkbuf_4 -buffer_name eco_skew_$delayed -net_name eco_skew_$delayed
+            incr delayed
+        }
+    }
+}
+foreach clock {core_clk hclk} { early_leaves $clock 0.3 }
+puts "eco: $delayed clock leaves delayed"
+
+# repair
+repair_design -case_ports
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+
+# Lock the cells that the repair left as they were around legalization, so that only new and resized
+# cells move.
+set locked {}
+dict for {name master} $masters {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 global_route -end_incremental
-detailed_route
+
+# route what the repair touched
+detailed_route -output_drc $reports/eco_drc.rpt -droute_time_limit 1200 -verbose 1
+set violations [llength [regexp -all -inline -line {^violation type} [read [open $reports/eco_drc.rpt]]]]
+puts "eco: $violations routing violations"
+check_antennas -report_file $reports/eco_antenna.rpt
+
+# fill
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement
 
 save_design 9_eco {odb def v}
