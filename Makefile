@@ -37,7 +37,7 @@ UNCONSTRAINED := unconstrained endpoint
 
 .PHONY: all views synth floorplan place report picture early equiv check-floorplan check-floorplan-bad \
 	check-design-list signoff-design ci clean FORCE \
-	clock route gds handoff layout-picture signoff-targets signoff
+	clock route eco gds handoff layout-picture signoff-targets signoff
 .DELETE_ON_ERROR:
 
 all: report picture
@@ -149,8 +149,21 @@ $(FLOW_DIR)/8_route.def $(FLOW_DIR)/8_route.v: $(FLOW_DIR)/8_route.odb
 clock: $(FLOW_DIR)/7_clock.odb
 route: $(FLOW_DIR)/8_route.odb
 
-# final layout
-FINAL := 8_route
+# ECO round on the routed layout, timed with the parasitics of an earlier sign-off (ECO_PARASITICS=FOLDER)
+ECO_PARASITICS ?=
+export ECO_PARASITICS
+$(eval $(call stamp,eco,$(LAYOUT_SCRIPTS) flow/eco.tcl,$(FLOW_DIR)/8_route.odb $(wildcard $(ECO_PARASITICS)/*.spef)))
+$(FLOW_DIR)/9_eco.odb: $(STAMPS)/eco.hash
+	@if [ -z "$(ECO_PARASITICS)" ]; then echo "eco: give ECO_PARASITICS, the parasitics folder of a sign-off run"; exit 1; fi
+	$(call layout,eco)
+	@grep -E "^eco:" $(LOGS)/eco.log
+
+$(FLOW_DIR)/9_eco.def $(FLOW_DIR)/9_eco.v: $(FLOW_DIR)/9_eco.odb
+
+eco: $(FLOW_DIR)/9_eco.odb
+
+# final layout, the ECO round's where one is asked for
+FINAL := $(if $(ECO_PARASITICS),9_eco,8_route)
 export FLOW_FINAL := $(FINAL)
 
 # GDS, streamed by KLayout from the final DEF with the cell and SRAM layouts
@@ -209,7 +222,7 @@ signoff: signoff-targets $(FLOW_DIR)/$(TOP).gds $(HANDOFF)/handoff.ok $(SIGNOFF_
 	@mkdir -p $(LOGS)
 	@echo "sign-off: $(FINAL) in the func and shift modes"
 	@start=$$(date +%s); \
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(FLOW_DIR)/signoff > $(LOGS)/signoff.log 2>&1; \
+	signoff run signoff/$(TOP).toml -D final=$(FINAL) -j $(THREADS) --out $(FLOW_DIR)/signoff > $(LOGS)/signoff.log 2>&1; \
 	    status=$$?; echo "signoff $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt; tail -40 $(LOGS)/signoff.log; exit $$status
 
 # constraints and taps on the placed layout
