@@ -4,13 +4,14 @@ design = "design.json"
 # 90,000 cells and eight SRAMs take about an hour at the default time-outs
 patience = 3
 
-# build folder; -D flow=FOLDER judges a copy of its results
+# build folder and final layout; -D flow=FOLDER judges a copy of the results, -D final=9_eco an ECO round
 [vars]
 flow = "build/flow"
+final = "8_route"
 
 [files]
 synth = "$flow/synth/yecla_lrr.v"
-def = "$flow/8_route.def"
+def = "$flow/$final.def"
 gds = "$flow/yecla_lrr.gds"
 
 [[mode]]
@@ -71,6 +72,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flip-flops, chains and scan_en tree are added in the layout after the floorplan and the first placement"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the AHB slave treats SEQ and NONSEQ transfers alike, so only htrans[1] tells an active transfer from IDLE and BUSY"
 
 [[allow]]
 what = "latch"
