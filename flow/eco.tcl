@@ -48,14 +48,28 @@ global_route -start_incremental
 set delayed 0
 foreach round {1 2} {
     foreach clock {core_clk hclk} {
-        foreach net [early_leaves $clock 0.3] {
+        foreach net [early_leaves $clock 0.4] {
             insert_buffer -net $net -buffer_cell sky130_fd_sc_hd__clkbuf_4 -buffer_name eco_skew_$delayed -net_name eco_skew_$delayed
             incr delayed
         }
     }
 }
-foreach clock {core_clk hclk} { early_leaves $clock 0.3 }
+foreach clock {core_clk hclk} { early_leaves $clock 0.4 }
 puts "eco: $delayed clock leaves delayed"
+
+# Buffer each output port that a cell other than a buffer drives, as a chain end can.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] || [regexp {__(clk)?buf_} [[[$iterm getInst] getMaster] getName]]} continue
+        insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_2 -buffer_name eco_port_$port_buffers \
+            -net_name eco_port_$port_buffers
+        incr port_buffers
+    }
+}
+puts "eco: $port_buffers output ports buffered"
 
 # repair
 repair_design -case_ports
