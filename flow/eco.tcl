@@ -72,7 +72,7 @@ foreach bterm [$block getBTerms] {
 puts "eco: $port_buffers output ports buffered"
 
 # repair
-repair_design -case_ports
+repair_design_with_test_inputs
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 

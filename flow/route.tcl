@@ -39,7 +39,7 @@ puts "global route: no overflow"
 global_route -start_incremental
 estimate_parasitics -global_routing
 report_corners
-repair_design -case_ports
+repair_design_with_test_inputs
 repair_timing -setup
 repair_timing -hold -hold_margin 0.05
 detailed_placement
