@@ -56,3 +56,5 @@ Records
 
    trial_synthesis
    first_placement
+   rtl_freeze
+   first_routed_signoff

@@ -1,0 +1,95 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit 6712aed, the last change to rtl/. After it an RTL change needs a reason
+from a report, a review or a failing test. Every figure below comes from that RTL.
+
+Synthesized and placed cells
+----------------------------
+
+Cells count with the unit of the first register they feed (flow/unit_counts.py). The synthesized
+netlist is build/flow/synth/yecla_lrr.v, the placed one build/flow/6_place.v after scan swap,
+global placement, scan stitch and the scan enable tree. The placed top level holds the tap cells,
+the port and scan enable buffers, the lockup latch and the chain-end gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Synthesized cells
+     - Placed cells
+     - Registers
+   * - input (u_cand_in, u_event_buffers, u_hit_rx)
+     - 583
+     - 688
+     - 224
+   * - fetch
+     - 2,339
+     - 3,224
+     - 1,057
+   * - setup
+     - 55,517
+     - 61,514
+     - 10,147
+   * - lanes (four)
+     - 21,457
+     - 24,293
+     - 2,400
+   * - merge
+     - 9,191
+     - 9,917
+     - 2,190
+   * - AHB slave and configuration
+     - 425
+     - 1,525
+     - 310
+   * - top level
+     - 233
+     - 61,144
+     - 2
+   * - total
+     - 89,745
+     - 162,305
+     - 16,330
+
+The sign-off counts 109,222 placed cells without taps and fill on the first routed layout, with
+1.081 mm2 of cell area.
+
+Outline
+-------
+
+The floorplan stage derives the core from the synthesized area at 48% utilization:
+
+::
+
+    Die derivation
+      flip-flops to scan                      16303
+      synthesized cells                      855094 um2
+      tree and repair buffers, 15%           128264 um2
+      scan flip-flops over plain ones        101993 um2
+      taps                                    73496 um2
+      macros                                1901004 um2
+      core at 48% utilization               6374690 um2
+      core                                  3096.72 x 2056.32 um
+      die                                   3116.96 x 2078.08 um, ratio 1.500
+
+The core is (0.855 + 0.128 + 0.102 + 0.073 + 1.901) / 0.48 = 6.37 mm2, and its width is the square
+root of 1.5 times that, rounded to the site and row grid. The die adds a 10 um margin on each side.
+The first routed layout measured 48.0% utilization (cells 1.081 mm2 and macros 1.901 mm2 over the
+6.37 mm2 core), so the allowances held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die
+     - 3,116.96 x 2,078.08 um (6.477 mm2), ratio 1.500, long side east-west
+   * - core
+     - 3,096.72 x 2,056.32 um (6.368 mm2)
+   * - macro area
+     - 1.901 mm2 (eight macros)
+   * - standard-cell area, routed
+     - 1.081 mm2
+   * - utilization, routed
+     - 48.0%
