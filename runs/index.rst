@@ -48,6 +48,26 @@ without macros. Each record below gives the reports and the diagnosis.
      - -
      - 88,822
      - 0.846
+   * - first routed sign-off, run 1
+     - 83b971e
+     - sign-off, stopped before DRC
+     - -
+     - -
+     - -0.106 (func), -1.693 (shift)
+     - 0
+     - not run
+     - -
+     - -
+   * - first routed sign-off, run 2
+     - 3138a2a
+     - sign-off, both modes, all corners
+     - +0.247
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 109,222
+     - 1.081
 
 Records
 -------
