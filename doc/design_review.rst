@@ -73,19 +73,20 @@ First round
      - The macros have a 25 C typical view only; a hot read would miss the half-cycle read.
      - serious
      - Superseded by second-round case S2: two-cycle read slots.
-     - face register slack reported in runs/ at each layout
+     - make check-face-hot (face register slack with a 13 times slower read), run on each layout
    * - R10
      - Macro read address pins lie on three faces, dout0 allows 27.6 fF, address and mask pins ask
        for 0.04 ns; keeping all logic out of gaps and channels fails the electrical check.
      - serious
      - Registers and buffers at macro pins may stand in gaps and channels; the 0.04 ns pins are
        listed as macro pins with the reason.
-     - electrical check on the first routed layout; floorplan check of keep-outs
+     - sign-off electrical check on the first routed layout (the listed macro pins pass); floorplan
+       check of keep-outs
    * - R11
      - met4 straps over the macros would short to macro wiring.
      - minor
      - met4 straps stop at the halos; met5 straps drop onto the macros' met4 supply stripes.
-     - grid, drc and lvs on the first GDS
+     - sign-off grid, drc and lvs on the first GDS (runs/first_routed_signoff.rst): all pass
 
 Second round
 ------------
@@ -113,7 +114,8 @@ Second round
      - serious
      - Port-1 reads in two-cycle slots behind a clock gate per macro; data registered 1.5 cycles
        after the falling edge; two-cycle path with an assertion as its proof.
-     - RTL assertion on every face register; face register slack with a 13x read time in runs/
+     - RTL assertion face_after_slot on every face register; make check-face-hot, worst slack
+       10.3 ns on the first routed layout
    * - S3
      - Stopping waited on the AHB bus until the core was empty, which a stalled serializer could
        hold for ever.
