@@ -6,44 +6,53 @@ and of the eight sets that leave one hit out, and reports the best pattern, the 
 line parameters and the chi-square. It is one flat block, `yecla_lrr`, in sky130hd at 75 MHz, with
 eight SRAM macros, built for a 15-year run without access (aged timing at the slow corner).
 
-![Placed layout](doc/placed.png)
+![Routed layout](doc/layout.png)
 
-The picture shows the placed layout of commit 1b1e7a3: the macro rows along the north and south
-edges and the logic band between them.
+The picture shows the first routed layout (commit 3138a2a): the macro rows along the north and
+south edges, the logic band between them and the pins on their sides.
 
 ## Status
 
-The RTL, the reference model, the testbench and the flow through global placement with scan are in
-place, and the block is **not signed off**. The clock tree, routing, GDS and the full sign-off run
-are being brought up; signoff/pending lists every open check with its reason.
+The RTL is frozen at commit 6712aed (runs/rtl_freeze.rst). The block is routed to GDS and the whole
+sign-off has run on it in both modes; it is **not signed off**. The second routed sign-off
+(runs/first_routed_signoff.rst, commit 3138a2a) passed every check but electrical (scan enable
+slews) and record, and signoff/pending lists what is open with its figure.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Latency, accepted to result | at most 400 core cycles | 395 cycles | bench `+test=latency`, 4942871 |
-| Throughput | at least 208,000 candidates/s | 337 cycles a candidate, 222,600/s | bench `+test=workload`, 4942871 |
-| Setup, aged (ss, derate 1.1025, OCV) | met | -0.012 ns placed, ideal clocks | runs/first_placement.rst, 1b1e7a3 |
-| Hold, ss and ff fresh | met | not measured (no clock tree yet) | |
-| Transition | 1.0 ns data, 0.5 ns clock | no placed violation; clock not measured | runs/first_placement.rst |
-| Port budgets | west 6.0/5.3 ns, east 6.7 ns, south 8.0 ns | constrained, early sign-off passes | `make ci` |
-| Outline | rectangle 1.5:1, long side east-west | 3,125.2 x 2,083.5 um die, ratio 1.500 | runs/first_placement.rst |
-| Utilization | 48% at RTL freeze | 47.1% placed, before tree and repair | runs/first_placement.rst |
-| Layers | signals met1-met4, met5 power and trunks | set in the flow; checked after routing | |
-| Static IR | 3% per rail | not measured | |
-| Clock trunks | met4/met5 at double width | not measured | |
-| Size | about 36,000 cells (planned) | 88,822 cells synthesized at four lanes | runs/trial_synthesis.rst, 4c0481b |
+| Setup, aged | met at ss with derate and OCV | +0.247 ns (func, ss_100C_1v60, derate 1.1025) | routed sign-off, 3138a2a |
+| Hold | met at ss and ff, fresh | +0.070 ns worst (func ff), shift met | routed sign-off, 3138a2a |
+| Transition | 1.0 ns data, 0.5 ns clock | clock 0.484 ns worst at ss (met); data: 359 scan enable pins up to 2.33 ns (open) | make check-clock-slew; routed sign-off, 3138a2a |
+| Candidate input | west, 6.0 ns | constrained, met | routed sign-off, 3138a2a |
+| Hit write stream | west, 5.3 ns | constrained, met | routed sign-off, 3138a2a |
+| Result output | east, 6.7 ns | constrained, met | routed sign-off, 3138a2a |
+| AHB-Lite | south, 8.0 ns in and out | constrained, met | routed sign-off, 3138a2a |
+| Outline | rectangle 1.5:1, long side east-west | 3,116.96 x 2,078.08 um, ratio 1.500 | runs/rtl_freeze.rst, 6712aed |
+| Utilization | 48% at RTL freeze | 48.0% routed | routed sign-off, 3138a2a |
+| Layers | signals met1-met4, met5 power and trunks | signals met1-met4; routing 0 violations | routed sign-off, 3138a2a |
+| Static IR | 3% per rail, 5 mW per SRAM | 0.04% at 152 mW (fed over the met5 pins) | routed sign-off, 3138a2a |
+| Latency | at most 400 core cycles | 395 cycles | bench +test=latency, 6712aed |
+| Throughput | at least 208,000 candidates/s | 337 cycles a candidate, 222,560/s | bench +test=workload, 6712aed |
+| Clock trunks | every trunk segment on met4/met5 at double width | met5 trunk at 1.6 um, not 3.2 um; 1.5 mm of trunk on met1-met3 (open) | make check-clock-trunks |
+| Size | about 36,000 cells (planned) | 89,745 cells synthesized at four lanes | runs/rtl_freeze.rst, 6712aed |
 
-The block is 2.5 times the planned size, because the fit is exact to its stated widths for every
-valid input (doc/specification.rst, "Sizing").
+DRC (0 markers), LVS, antennas, the power grid, gate-level simulation of both netlists,
+equivalence, crossings, coverage (96.8% of lines, 93.3% of branches) and mutants (29 of 30 and 19
+of 20 caught) pass. The block is 2.5 times the planned size, because the fit is exact to its stated
+widths for every valid input (doc/specification.rst, "Sizing").
 
 ## Open items
 
-- Clock trees, routing, GDS and the whole sign-off in both modes.
-- Mutants: the sign-off's reading of the RTL disagrees with the simulators on the result fields, so
-  the mutant draw cannot start yet.
-- Hot SRAM timing: the macros have only a typical view. Reads use two-cycle slots and hit writes
-  are spaced two cycles apart, but no hot view confirms either.
+- Electrical: the scan enable tree's slews at the slow corner (being repaired in the flow's ECO
+  round) and runs/signoff.csv, which a full run with --record writes.
+- Clock trunks: the router keeps the met5 trunk only at its minimum width, so the double-width rule
+  on met5 is not met, and short trunk pieces fall on met1 to met3.
+- Hot SRAM timing: the macros have only a typical view. Reads use two-cycle slots (worst face
+  register slack 10.3 ns with a 13 times slower read) and hit writes are spaced two cycles apart,
+  but no hot view confirms either.
 - Event numbers after repeated core resets with the candidate stream held back
   (doc/interface.rst, "Candidate and hit streams").
+- Synthesis-inferred clock gating would save about 10,000 cells and is not used yet.
 
 ## Using it
 
