@@ -132,13 +132,41 @@ port buffering. The core_clk port registers of the first layout were early becau
 its gated branches, which clock most registers, only coarsely against the free leaves at the ports.
 The second layout met the port skew (0.313 ns) without a change.
 
-Next fix
---------
+ECO round
+---------
 
-The ECO round (``make eco ECO_PARASITICS=...``) reads the sign-off's parasitics, buffers every output
-port that a non-buffer drives, delays the free clock leaves whose port registers come over 0.4 ns
-early, repairs slew, setup and hold in both modes, and routes what changed. On the first layout it
-took the earliest port register from -0.62 to -0.30 ns of the mean with 0 routing violations.
+The ECO round (``make eco ECO_PARASITICS=FOLDER``) reads the sign-off's parasitics, buffers every
+output port that a non-buffer drives, delays the free clock leaves whose port registers come over
+0.4 ns early, repairs slew with scan_en and test_mode free of case analysis, repairs setup and hold in
+both modes, and routes what changed. On the first layout it took the earliest port register from
+-0.62 to -0.30 ns of the mean. On the second it buffered 4 output ports, delayed no clock leaf, and
+routed with 0 violations in 1.5 minutes. The sign-off then read, on that ECO layout:
 
-Not checked: flat timing of the hand-off views against the block, and the project's own checks
-(make signoff runs them, this record's sign-off runs did not).
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Second run
+     - After the ECO round
+   * - electrical, slew at ss
+     - 359 pins, worst 2.328 ns
+     - 7 pins at 1.000 ns; with a tenth in hand, none
+   * - electrical, port buffers
+     - scan_out[7]
+     - met
+   * - slack, worst setup and hold
+     - +0.247, +0.070 ns
+     - +0.223, +0.123 ns
+   * - clocks
+     - met
+     - met
+
+The first ECO round left 7 pins at the limit itself. The repair now keeps a tenth of each slew limit
+in hand, and the round after that change passed electrical and slack with no miss. The flow's routing
+stage repairs slew the same way, so a fresh build should route without these
+misses. The next step is to rebuild, route, run the ECO round only if the sign-off still finds a
+miss, and record the figures with a whole run.
+
+Not checked: the ECO layout's DRC, LVS, logic and power (only electrical, slack and clocks ran on
+it), flat timing of the hand-off views against the block, and the project's own checks, which make
+signoff runs and these sign-off runs did not.
