@@ -36,7 +36,7 @@ for lanes in ${LANES_LIST:-4 5}; do
 
   if [ -z "$NO_SIM" ]; then
     echo "== setup bench, simulator, LANES=$lanes"
-    (cd "$out" && poppy sim -f "$out/setup.f" --top lrr_setup_tb -G LANES=$lanes --seed $seed --threads 3 \
+    (cd "$out" && "$root/tools/simulate" lrr_setup_tb $seed -f "$out/setup.f" -G LANES=$lanes --threads 3 \
       +seed=$seed > "$out/sim$lanes.log" 2>&1) || status=1
     grep "^lrr_setup_tb\|passed\|SETUP" "$out/sim$lanes.log"
     grep -q "SETUP TEST PASS" "$out/sim$lanes.log" || status=1
