@@ -22,7 +22,7 @@ slews) and record, and signoff/pending lists what is open with its figure.
 |---|---|---|---|
 | Setup, aged | met at ss with derate and OCV | +0.247 ns (func, ss_100C_1v60, derate 1.1025) | routed sign-off, 3138a2a |
 | Hold | met at ss and ff, fresh | +0.070 ns worst (func ff), shift met | routed sign-off, 3138a2a |
-| Transition | 1.0 ns data, 0.5 ns clock | clock 0.484 ns worst at ss (met); data: 359 scan enable pins up to 2.33 ns (open) | make check-clock-slew; routed sign-off, 3138a2a |
+| Transition | 1.0 ns data, 0.5 ns clock | clock 0.484 ns worst at ss (met); data met on the rebuilt layout (359 scan enable pins up to 2.33 ns at 3138a2a) | make check-clock-slew; electrical, f1666da |
 | Candidate input | west, 6.0 ns | constrained, met | routed sign-off, 3138a2a |
 | Hit write stream | west, 5.3 ns | constrained, met | routed sign-off, 3138a2a |
 | Result output | east, 6.7 ns | constrained, met | routed sign-off, 3138a2a |
@@ -43,8 +43,10 @@ widths for every valid input (doc/specification.rst, "Sizing").
 
 ## Open items
 
-- Electrical: the scan enable tree's slews at the slow corner (being repaired in the flow's ECO
-  round) and runs/signoff.csv, which a full run with --record writes.
+- Electrical: on the layout rebuilt with the latest flow, slew and capacitance pass and setup
+  (+0.253 ns) and hold (+0.061 ns) are met in both modes, but scan_out[7] has no port buffer
+  (`--only electrical,slack`, commit f1666da). A whole sign-off with --record on that layout is
+  still to be run.
 - Clock trunks: the router keeps the met5 trunk only at its minimum width, so the double-width rule
   on met5 is not met, and short trunk pieces fall on met1 to met3.
 - Hot SRAM timing: the macros have only a typical view. Reads use two-cycle slots (worst face
