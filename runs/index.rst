@@ -68,6 +68,16 @@ without macros. Each record below gives the reports and the diagnosis.
      - 0
      - 109,222
      - 1.081
+   * - layout rebuilt with the slew repair (electrical and slack only)
+     - f1666da
+     - routed, GDS
+     - +0.253
+     - 0
+     - +0.061
+     - 0
+     - not run
+     - -
+     - -
 
 Records
 -------
