@@ -93,3 +93,8 @@ max = 400
 figure = "candidates_per_s"
 value = "1e9 / (period_ns * bench_candidate_cycles)"
 min = 208000
+
+# outline at RTL freeze: 48% utilization gives a die of 3,116.96 x 2,078.08 um
+[[goal]]
+figure = "die_area_um2"
+max = 6477300
