@@ -76,6 +76,7 @@ it is committed.
 
 - doc/specification.rst: function, arithmetic, cycle budget, memories, clocks, floorplan, grid.
 - doc/interface.rst: ports, registers, ordering rules and resets, enough to verify from.
+- doc/integration.rst: outline, pins, clocks, resets, port budgets and margins, scan, supplies and views for the chip.
 - doc/microarchitecture.rst: units and the signals between them.
 - doc/design_review.rst: the review findings, their fixes and the tests that cover them.
 - doc/verification.rst, doc/reference_model.rst, doc/checks.rst: testbench, model and own checks.
