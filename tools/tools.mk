@@ -2,6 +2,9 @@
 
 LAYOUT = laypnr -no_init -no_splash -threads $(THREADS) -exit
 
+# procedures that the layout scripts call where OpenROAD has no command of its own
+export LAYOUT_HOOKS := $(abspath tools/layout_hooks.tcl)
+
 # synthesis
 SYNTH_DIR := $(FLOW_DIR)/synth
 SYNTH_INPUTS := tools/synth.tcl tools/tools.mk flow/unit_counts.py $(FLOW_SDC) $(RTL_LIST) $(RTL_FILES)
