@@ -37,7 +37,7 @@ UNCONSTRAINED := unconstrained endpoint
 
 .PHONY: all views synth floorplan place report picture early equiv check-floorplan check-floorplan-bad \
 	check-design-list signoff-design ci clean FORCE \
-	clock route eco gds handoff layout-picture signoff-targets signoff
+	clock groute route eco gds handoff layout-picture signoff-targets signoff
 .DELETE_ON_ERROR:
 
 all: report picture
@@ -132,21 +132,29 @@ $(FLOW_DIR)/reports/placed.png: $(STAMPS)/picture.hash
 picture: $(FLOW_DIR)/reports/placed.png
 
 # clock trees and routing
-LAYOUT_SCRIPTS := $(FLOW_COMMON) flow/corners.tcl
+LAYOUT_SCRIPTS := $(FLOW_COMMON) flow/corners.tcl tools/layout_hooks.tcl
 
 $(eval $(call stamp,clock,$(LAYOUT_SCRIPTS) flow/clock.tcl,$(FLOW_DIR)/6_place.odb))
 $(FLOW_DIR)/7_clock.odb: $(STAMPS)/clock.hash
 	$(call layout,clock)
 	@grep -E "^clock:" $(LOGS)/clock.log
 
-$(eval $(call stamp,route,$(LAYOUT_SCRIPTS) flow/route.tcl,$(FLOW_DIR)/7_clock.odb))
+$(eval $(call stamp,groute,$(LAYOUT_SCRIPTS) flow/groute.tcl,$(FLOW_DIR)/7_clock.odb))
+$(FLOW_DIR)/8_groute.odb: $(STAMPS)/groute.hash
+	$(call layout,groute)
+	@grep -E "^global route:" $(LOGS)/groute.log
+
+$(FLOW_DIR)/8_groute.guide: $(FLOW_DIR)/8_groute.odb
+
+$(eval $(call stamp,route,$(LAYOUT_SCRIPTS) flow/route.tcl,$(FLOW_DIR)/8_groute.odb))
 $(FLOW_DIR)/8_route.odb: $(STAMPS)/route.hash
 	$(call layout,route)
-	@grep -E "^(global|detailed) route:" $(LOGS)/route.log
+	@grep -E "^detailed route:" $(LOGS)/route.log
 
 $(FLOW_DIR)/8_route.def $(FLOW_DIR)/8_route.v: $(FLOW_DIR)/8_route.odb
 
 clock: $(FLOW_DIR)/7_clock.odb
+groute: $(FLOW_DIR)/8_groute.odb
 route: $(FLOW_DIR)/8_route.odb
 
 # ECO round on the routed layout, timed with the parasitics of an earlier sign-off (ECO_PARASITICS=FOLDER)

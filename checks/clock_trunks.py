@@ -18,6 +18,9 @@ PASSING = re.compile(r"^sky130_fd_sc_hd__(clk)?(buf|inv|dlygate|clkdlybuf|mux2|m
 GATE = re.compile(r"clkp_\d+$")
 # Antenna diodes hang on clock nets without being sinks.
 DIODE = re.compile(r"^sky130_fd_sc_hd__diode_")
+# A trunk net reaches a cell pin or port below met4 through a via stack with its landing pads on met1 to
+# met3. Every piece of such a net below met4 must lie within this distance of a pin of the net.
+PIN_ACCESS_UM = 2.0
 
 
 def fail(message):
@@ -43,7 +46,7 @@ def read_lefs(paths):
         for name, body in re.findall(r"^VIA (\S+).*?\n(.*?)^END \1", text, re.M | re.S):
             vias[name] = re.findall(r"LAYER (\S+)", body)
         for name, body in re.findall(r"^MACRO (\S+)\s*\n(.*?)^END\s+\1", text, re.M | re.S):
-            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             if size:
                 sizes[name] = (float(size.group(1)), float(size.group(2)))
             for pin, pin_body in re.findall(r"^\s*PIN (\S+)\s*\n(.*?)^\s*END \1", body, re.M | re.S):
@@ -89,6 +92,16 @@ def read_def(path, vias):
             section(text, "COMPONENTS"), re.M):
         components[name] = (master, (float(x) / units, float(y) / units), orient)
 
+    ports = {}
+    for name, body in re.findall(r"^\s*- (\S+) \+ NET (.*?);", section(text, "PINS"), re.M | re.S):
+        shape = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", body)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", body)
+        if shape and place:
+            layer, x1, y1, x2, y2 = shape.groups()
+            px, py = int(place.group(1)), int(place.group(2))
+            ports[name] = (layer, ((px + int(x1)) / units, (py + int(y1)) / units,
+                                   (px + int(x2)) / units, (py + int(y2)) / units))
+
     rules = {}
     for name, body in re.findall(r"^\s*- (\S+)(.*?);", section(text, "NONDEFAULTRULES"), re.M | re.S):
         rules[name] = {layer: (float(width) / units, float(spacing) / units if spacing else None)
@@ -109,7 +122,7 @@ def read_def(path, vias):
         rule = re.search(r"\+ NONDEFAULTRULE (\S+)", block)
         nets[name] = {"connections": connections, "rule": rule.group(1) if rule else None,
                       "routing": head[1] if len(head) > 1 else ""}
-    return components, rules, nets, units
+    return components, rules, nets, units, ports
 
 
 def wiring(text, units, vias):
@@ -181,7 +194,7 @@ def main():
     for layer in TRUNK_LAYERS:
         if layer not in minima:
             fail(f"the technology LEF gives no width and spacing for {layer}")
-    components, rules, nets, units = read_def(layout, vias)
+    components, rules, nets, units, ports = read_def(layout, vias)
     if not any(net["routing"] for net in nets.values()):
         fail(f"no routed database: {layout} holds no routed wire")
 
@@ -232,6 +245,16 @@ def main():
                                       for layer, rect in shapes if layer == "met4")
 
             kind = "leaf" if sinks else "trunk"
+            pin_rects = []
+            for inst, pin in net["connections"]:
+                if inst == "PIN":
+                    if pin in ports:
+                        pin_rects.append((f"port {pin}", ports[pin][1]))
+                    continue
+                master, origin, orient = components[inst]
+                for layer, rect in pins[master][pin][1]:
+                    pin_rects.append((f"{inst}/{pin}", place_rect(rect, origin, orient, sizes[master])))
+            access = 0.0
             problems = {}
             lengths = defaultdict(float)
             via_count = 0
@@ -253,9 +276,16 @@ def main():
                     segments.append(f"    via  {layer} {place}{note}")
                 else:
                     lengths[layer] += length
+                    note = ""
                     if item == "wire" and kind == "trunk":
                         if layer not in TRUNK_LAYERS:
-                            problem = (f"wires on {layer}", length)
+                            near = [name for name, rect in pin_rects
+                                    if inside(where[0], rect, PIN_ACCESS_UM) and inside(where[1], rect, PIN_ACCESS_UM)]
+                            if near:
+                                access += length
+                                note = f"  pin access at {near[0]}"
+                            else:
+                                problem = (f"wires on {layer} away from the net's pins", length)
                         elif tapered:
                             problem = (f"wires tapered to the default width on {layer}", length)
                     elif item == "wire" and layer not in LEAF_LAYERS:
@@ -264,7 +294,7 @@ def main():
                             problem = (f"wires on {layer}", length)
                     if item == "wire":
                         (x1, y1), (x2, y2) = where
-                        segments.append(f"    wire {layer} {length:.2f} um ({x1:.2f}, {y1:.2f}) to ({x2:.2f}, {y2:.2f})")
+                        segments.append(f"    wire {layer} {length:.2f} um ({x1:.2f}, {y1:.2f}) to ({x2:.2f}, {y2:.2f}){note}")
                     else:
                         segments.append(f"    patch {layer}")
                 if problem:
@@ -294,6 +324,7 @@ def main():
             wires = ", ".join(f"{layer} {length:.1f}" for layer, length in sorted(lengths.items()))
             verdict = "FAIL" if problems else "PASS"
             summary = f"{verdict} {clock} {kind} {name}: {len(sinks)} sinks, {via_count} vias, wires {wires or 'none'} um" \
+                + (f", pin access below met4 {access:.2f} um" if kind == "trunk" else "") \
                 + "".join(f"; {count} {what if count > 1 else what.replace('wires', 'wire').replace('vias', 'via')}"
                           + (f" ({total:.1f} um)" if total else "") for what, (count, total) in problems.items())
             report.append(summary)

@@ -4,6 +4,8 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/corners.tcl
 load_design 6_place
 set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
 
 # Rename each net that shares its name with an instance, as the scan lockup latches and their outputs do,
 # because a Verilog netlist can't hold both and the netlist readers of the sign-off stop on it.
@@ -16,20 +18,389 @@ foreach net [$block getNets] {
 }
 
 # port buffers
-# Every port that switches gets a buffer of its own. The test inputs under case analysis are left out, as
-# their trees were built with the scan chains.
+# Buffering leaves out ports that are constant, and under the func mode's case analysis the scan outputs
+# are, since each chain ends in a gate with scan_en. Free the test inputs while the ports are buffered.
+set test_inputs [get_ports {scan_en test_mode}]
+unset_case_analysis $test_inputs
 buffer_ports -inputs -outputs
+set_case_analysis 0 $test_inputs
+
+# check that every output port has a buffer of its own
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set iterms [[$bterm getNet] getITerms]
+    set master [[[lindex $iterms 0] getInst] getMaster]
+    if {[llength $iterms] != 1 || ![regexp {__buf_\d+$} [$master getName]]} {
+        error "output port [$bterm getName] has no port buffer"
+    }
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
-# build the trees
-# The SRAM clock pins stay on the register tree behind their read-slot gates, so they are balanced with the
-# flip-flops. The slew aim at the slow corner keeps register clock pins near 150 ps at the typical one.
-estimate_parasitics -placement
-clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
-    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -max_slew 0.18 -max_skew 0.15 -apply_ndr none
-report_clock_skew -digits 3
+# The trees are built to a plan rather than by the tree builder, so that the trunk stays short, shallow and
+# regular. The logic band is cut into columns about 240 um wide. A leaf driver drives one cluster of sinks
+# on met1 to met3: a buffer for registers that are not gated, and a copy of the clock gate for registers
+# behind one. For core_clk each column has two met4 ribs, north and south of a row of met5 tracks at the
+# middle of the band, and each rib drives the leaf drivers that stand on it. The root buffer stands at the
+# port, and its feed runs down to two drivers at the middle of the columns, one for each half. These drive
+# a section driver for each group of three columns, which drives the rib drivers of its columns. hclk has
+# few sinks, so its half drivers drive its leaf drivers, which stand on its met5 track. No trunk net is
+# longer than about 1.2 mm of met4 and met5 wire, which keeps the slew at the slow corner near 0.35 ns.
+set root_cell sky130_fd_sc_hd__clkbuf_16
+set leaf_cell sky130_fd_sc_hd__clkbuf_8
+set gate_cell sky130_fd_sc_hd__sdlclkp_4
+set column_width 240.0
+set section_columns 3
+set leaf_size 32
+set gated_leaf_size 18
+set cluster_span 200.0
+set rib_load 36
+set feed_limit 1200.0
+
+# trunk rule, twice the minimum width and spacing on met4 and met5
+set trunk_width {met4 0.6 met5 3.2}
+set trunk_spacing {met4 0.6 met5 3.2}
+create_ndr -name clock_trunk -width $trunk_width -spacing $trunk_spacing
+
+# find the logic band between the macro rows
+set core [$block getCoreArea]
+set band_bottom [expr {[$core yMin] / double($dbu)}]
+set band_top [expr {[$core yMax] / double($dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MX"} {
+        set band_top [expr {min($band_top, [$box yMin] / double($dbu))}]
+    } else {
+        set band_bottom [expr {max($band_bottom, [$box yMax] / double($dbu))}]
+    }
+}
+puts [format "clock: logic band from %.1f to %.1f um" $band_bottom $band_top]
+# Find the track nearest to a place on a trunk layer that keeps the rule's spacing from every supply strap.
+# The met5 straps stand 13.6 um apart, so exactly one met5 track between two straps can take the trunk.
+proc trunk_lane {layer place {taken {}}} {
+    global block dbu trunk_width trunk_spacing
+    set tech_layer [[[ord::get_db] getTech] findLayer $layer]
+    set vertical [expr {[$tech_layer getDirection] eq "VERTICAL"}]
+    set straps {}
+    foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+                if {$vertical} {
+                    lappend straps [list [$box xMin] [$box xMax]]
+                } else {
+                    lappend straps [list [$box yMin] [$box yMax]]
+                }
+            }
+        }
+    }
+    set half [expr {round([dict get $trunk_width $layer] * $dbu / 2)}]
+    set spacing [expr {round([dict get $trunk_spacing $layer] * $dbu)}]
+    set grid [$block findTrackGrid $tech_layer]
+    set tracks [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
+    set best ""
+    foreach track $tracks {
+        set free 1
+        foreach strap $straps {
+            lassign $strap low high
+            if {$track + $half + $spacing > $low && $track - $half - $spacing < $high} { set free 0; break }
+        }
+        if {!$free || [lsearch -real $taken [expr {$track / double($dbu)}]] >= 0} continue
+        if {$best eq "" || abs($track - $place * $dbu) < abs($best - $place * $dbu)} { set best $track }
+    }
+    if {$best eq ""} { error "no $layer track keeps the trunk rule's spacing from the straps" }
+    return [expr {$best / double($dbu)}]
+}
+
+# Place a new cell with the middle of its west edge at a point, on the nearest row and site.
+proc place_cell {inst x y} {
+    global dbu
+    set master [$inst getMaster]
+    set x [expr {round(($x - [$master getWidth] / 2.0 / $dbu) / 0.46) * 0.46}]
+    set y [expr {round(($y - 10.88) / 2.72) * 2.72 + 10.88}]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc new_net {name} {
+    global block
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+proc new_cell {master name} {
+    global block db
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    if {$inst eq "NULL"} { error "cannot create $name" }
+    return $inst
+}
+
+# Sort the sinks of a clock port by the clock gate in front of them, with "" for sinks without one. A sink
+# is given as its pin and the pin's place in microns.
+proc clock_sinks {port} {
+    global block dbu
+    set sinks [dict create]
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set cell [[$inst getMaster] getName]
+        if {[regexp {clkp_\d+$} $cell]} {
+            dict set sinks [$inst getName] {}
+            foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+                if {[$load isOutputSignal]} continue
+                if {[regexp {clkp_\d+$|__(clk)?(buf|inv)} [[[$load getInst] getMaster] getName]]} {
+                    error "clock gate [$inst getName] drives [[$load getInst] getName], not a sink"
+                }
+                dict lappend sinks [$inst getName] [pin_place $load]
+            }
+        } elseif {[regexp {__(clk)?(buf|inv)} $cell]} {
+            error "clock port $port is buffered already at [$inst getName]"
+        } else {
+            dict lappend sinks "" [pin_place $iterm]
+        }
+    }
+    return $sinks
+}
+
+proc pin_place {iterm} {
+    global dbu
+    set box [$iterm getBBox]
+    return [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Split sinks into clusters: by the column, by the side of the rib, then up the column in runs of at most
+# size sinks and cluster_span microns.
+proc clusters {sinks columns size} {
+    global cluster_span
+    set groups [dict create]
+    foreach sink $sinks {
+        lassign $sink iterm x y
+        set best 0
+        foreach rib $columns index [lsearch -all $columns *] {
+            if {abs($x - $rib) < abs($x - [lindex $columns $best])} { set best $index }
+        }
+        set side [expr {$x < [lindex $columns $best] ? 0 : 1}]
+        dict lappend groups "$best $side" $sink
+    }
+    set result {}
+    foreach key [lsort [dict keys $groups]] {
+        set column [lindex $key 0]
+        set cluster {}
+        foreach sink [lsort -real -index 2 [dict get $groups $key]] {
+            if {[llength $cluster] >= $size || ([llength $cluster] && [lindex $sink 2] - [lindex $cluster 0 2] > $cluster_span)} {
+                lappend result [list $column $cluster]
+                set cluster {}
+            }
+            lappend cluster $sink
+        }
+        if {[llength $cluster]} { lappend result [list $column $cluster] }
+    }
+    return $result
+}
+
+# Connect a new driver cell between a net and a new net, and place it.
+proc driver {name net x y {master ""}} {
+    global root_cell
+    set inst [new_cell [expr {$master eq "" ? $root_cell : $master}] $name]
+    place_cell $inst $x $y
+    [$inst findITerm A] connect $net
+    set output [new_net [string map {clock_ ""} $name]]
+    [$inst findITerm X] connect $output
+    return $output
+}
+
+# Build one clock's tree on the given columns and met5 tracks, and return its trunk nets and leaf nets.
+proc build_tree {port columns lane feed_lane section_lane with_ribs} {
+    global block dbu leaf_cell gate_cell band_bottom band_top section_columns leaf_size gated_leaf_size feed_limit rib_load
+    set port_net [[$block findBTerm $port] getNet]
+    set sinks [clock_sinks $port]
+    set trunk [list $port_net]
+    set leaves {}
+
+    # root buffer at the port
+    set core [$block getCoreArea]
+    set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set pin_x [trunk_lane met4 [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+    set root_y [expr {min(max($pin_y, [$core yMin] / double($dbu) + 6.0), [$core yMax] / double($dbu) - 6.0)}]
+    foreach iterm [$port_net getITerms] { $iterm disconnect }
+    set feed [driver clock_root_$port $port_net $pin_x $root_y]
+    lappend trunk $feed
+
+    # feed down to the middle, through a repeater on the feed track where it would be too long
+    set middle [trunk_lane met4 [expr {([lindex $columns 0] + [lindex $columns end]) / 2.0}]]
+    if {abs($root_y - $lane) + abs($pin_x - $middle) > $feed_limit} {
+        set feed [driver clock_feed_$port $feed $pin_x $feed_lane]
+        lappend trunk $feed
+    }
+
+    # Cluster the sinks, and give each side of a column as many ribs as keep each rib to rib_load leaf
+    # drivers, the nearest clusters on the first rib. Further ribs run on met4 tracks beside the first.
+    set planned {}
+    set sides [dict create]
+    dict for {gate gate_sinks} $sinks {
+        foreach cluster [clusters $gate_sinks $columns [expr {$gate eq "" ? $leaf_size : $gated_leaf_size}]] {
+            lassign $cluster column members
+            if {$with_ribs} {
+                set ys [lmap sink $members { lindex $sink 2 }]
+                set y [expr {[tcl::mathfunc::max {*}$ys] / 2.0 + [tcl::mathfunc::min {*}$ys] / 2.0}]
+                set y [expr {min(max($y, $band_bottom + 8.0), $band_top - 8.0)}]
+            } else {
+                set y $lane
+            }
+            set side [expr {$y >= $lane ? "north" : "south"}]
+            dict lappend sides $column,$side [llength $planned]
+            lappend planned [list $gate $column $side $y $members]
+        }
+    }
+    set rib_of [dict create]
+    set ribs [dict create]
+    dict for {key indices} $sides {
+        set distances [lmap index $indices { list $index [expr {abs([lindex $planned $index 3] - $lane)}] }]
+        set order [lmap pair [lsort -real -index 1 $distances] { lindex $pair 0 }]
+        set count [expr {$with_ribs ? ([llength $order] + $rib_load - 1) / $rib_load : 1}]
+        for {set position 0} {$position < [llength $order]} {incr position} {
+            dict set rib_of [lindex $order $position] [expr {$position * $count / [llength $order]}]
+        }
+        dict set ribs $key $count
+    }
+
+    # half drivers, and below them the section and rib drivers or the leaf drivers
+    set feeds [dict create]
+    set places [dict create]
+    foreach half {west east} offset {-4.0 4.0} {
+        set members {}
+        foreach column $columns {
+            if {($half eq "west") == ($column < $middle)} { lappend members $column }
+        }
+        if {![llength $members]} continue
+        set half_net [driver clock_half_${port}_$half $feed [expr {$middle + $offset}] $lane]
+        lappend trunk $half_net
+        if {!$with_ribs} {
+            foreach column $members {
+                set index [lsearch -real $columns $column]
+                foreach side {north south} { dict set feeds $index,$side,0 $half_net; dict set places $index,$side,0 $column }
+            }
+            continue
+        }
+        for {set first 0} {$first < [llength $members]} {incr first $section_columns} {
+            set group [lrange $members $first [expr {$first + $section_columns - 1}]]
+            set centre [trunk_lane met4 [expr {([lindex $group 0] + [lindex $group end]) / 2.0}]]
+            set index [lsearch -real $columns [lindex $group 0]]
+            set section [driver clock_section_${port}_$index $half_net $centre $section_lane]
+            lappend trunk $section
+            foreach column $group {
+                set index [lsearch -real $columns $column]
+                set used {}
+                foreach side {north south} step {4.0 -4.0} {
+                    if {![dict exists $ribs $index,$side]} continue
+                    for {set rib 0} {$rib < [dict get $ribs $index,$side]} {incr rib} {
+                        set x [trunk_lane met4 [expr {$column + 2.76 * [llength $used]}] $used]
+                        lappend used $x
+                        set rib_net [driver clock_rib_${port}_${index}_${side}_$rib $section $x [expr {$lane + $step}]]
+                        lappend trunk $rib_net
+                        dict set feeds $index,$side,$rib $rib_net
+                        dict set places $index,$side,$rib $x
+                    }
+                }
+            }
+        }
+    }
+
+    # leaf drivers
+    set count 0
+    set seen {}
+    foreach item $planned {
+        lassign $item gate column side y members
+        set key $column,$side,[dict get $rib_of $count]
+        if {$gate eq ""} {
+            set driver [new_cell $leaf_cell clock_leaf_${port}_$count]
+            set input A
+            set output X
+            set leaf [new_net ${port}_leaf_$count]
+        } elseif {$gate ni $seen} {
+            lappend seen $gate
+            set driver [$block findInst $gate]
+            $driver swapMaster [[ord::get_db] findMaster $gate_cell]
+            set input CLK
+            set output GCLK
+            [$driver findITerm CLK] disconnect
+            set leaf [[$driver findITerm GCLK] getNet]
+            $leaf rename ${port}_leaf_$count
+        } else {
+            set original [$block findInst $gate]
+            set driver [new_cell $gate_cell ${gate}_$count]
+            foreach pin {GATE SCE} { [$driver findITerm $pin] connect [[$original findITerm $pin] getNet] }
+            set input CLK
+            set output GCLK
+            set leaf [new_net ${port}_leaf_$count]
+        }
+        place_cell $driver [dict get $places $key] $y
+        [$driver findITerm $input] connect [dict get $feeds $key]
+        if {[[$driver findITerm $output] getNet] eq "NULL"} { [$driver findITerm $output] connect $leaf }
+        foreach sink $members {
+            set iterm [lindex $sink 0]
+            if {[$iterm getNet] ne $leaf} {
+                $iterm disconnect
+                $iterm connect $leaf
+            }
+        }
+        lappend leaves $leaf
+        incr count
+    }
+    puts [format "clock: %s has %d trunk nets and %d leaf drivers over %d columns" $port [llength $trunk] $count [llength $columns]]
+    return [list $trunk $leaves]
+}
+
+# Cut a span of sink places into columns of about the given width, on met4 tracks clear of the straps.
+proc columns {xs width} {
+    set west [tcl::mathfunc::min {*}$xs]
+    set east [tcl::mathfunc::max {*}$xs]
+    set count [expr {max(1, round(($east - $west) / $width))}]
+    set columns {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend columns [trunk_lane met4 [expr {$west + ($index + 0.5) * ($east - $west) / $count}]]
+    }
+    return $columns
+}
+
+# columns and met5 tracks
+set core_sinks [concat {*}[dict values [clock_sinks core_clk]]]
+set core_columns [columns [lmap sink $core_sinks { lindex $sink 1 }] $column_width]
+set ys [lsort -real [lmap sink $core_sinks { lindex $sink 2 }]]
+set taken {}
+foreach name {core_lane core_section_lane core_feed_lane bus_lane bus_feed_lane} offset {0 13.6 27.2 -13.6 -27.2} {
+    set $name [trunk_lane met5 [expr {[lindex $ys [expr {[llength $ys] / 2}]] + $offset}] $taken]
+    lappend taken [set $name]
+}
+set bus_columns [columns [lmap sink [concat {*}[dict values [clock_sinks hclk]]] { lindex $sink 1 }] [expr {2 * $column_width}]]
+puts [format "clock: core_clk columns at x %s um" [join [lmap column $core_columns { format %.2f $column }]]]
+puts [format "clock: met5 tracks at y %s um" [join [lmap lane $taken { format %.2f $lane }]]]
+
+# build both trees
+lassign [build_tree core_clk $core_columns $core_lane $core_feed_lane $core_section_lane 1] core_trunk core_leaves
+lassign [build_tree hclk $bus_columns $bus_lane $bus_feed_lane "" 0] bus_trunk bus_leaves
+set trunk [concat $core_trunk $bus_trunk]
+set leaves [concat $core_leaves $bus_leaves]
+
+# Give the trunk its rule and layers, and keep the leaves below met4. Repair leaves the tree as built.
+foreach net $trunk {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+net_layers [lmap net $trunk { $net getName }] met4-met5
+net_layers [lmap net $leaves { $net getName }] met1-met3
+foreach inst [$block getInsts] {
+    if {[regexp {^clock_(root|feed|half|section|rib|leaf)_} [$inst getName]] || [regexp {clkp_\d+$} [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+puts "clock: [llength $trunk] trunk nets, [llength $leaves] leaf nets"
+
+# legalize the tree with the rest
+detailed_placement
+check_placement
 
 # Read the constraints again behind the tree, so that port budgets count from the mean clock arrival.
 set ::clock_tree_built 1
@@ -39,55 +410,16 @@ set_propagated_clock [all_clocks]
 # corners
 load_corners
 
-# repair timing
+# report the tree
 estimate_parasitics -placement
+report_clock_skew -digits 3
 report_corners
+
+# repair timing
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement
-
-# Find the clock nets below each clock port, through buffers, inverters and clock gates. A net that reaches a
-# register or macro clock pin is a leaf; the rest form the trunk.
-proc clock_nets {} {
-    set block [ord::get_db_block]
-    set trunk {}
-    set leaves {}
-    set queue [lmap port {core_clk hclk} { [$block findBTerm $port] getNet }]
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        set leaf 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            set cell [[$inst getMaster] getName]
-            if {[regexp {__(clk)?(buf|inv|dlygate)|dlclkp} $cell]} {
-                foreach out [$inst getITerms] {
-                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
-                }
-            } else {
-                set leaf 1
-            }
-        }
-        if {$leaf} { lappend leaves $net } else { lappend trunk $net }
-    }
-    return [list $trunk $leaves]
-}
-
-# trunk and leaf layers
-# The trunk runs on met4 and met5 at twice the minimum spacing, and on met4 at twice the minimum width; leaves
-# stay on met1 to met3. At 3.2 um the router laid no trunk wire on met5 and ran 23 mm of it on met3 instead,
-# so met5 keeps its minimum width of 1.6 um.
-create_ndr -name clock_trunk -width {met4 0.6 met5 1.6} -spacing {met4 0.6 met5 3.2}
-lassign [clock_nets] trunk leaves
-foreach net $trunk {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    set_net_routing -layers met4-met5 [get_nets [$net getName]]
-}
-foreach net $leaves {
-    set_net_routing -layers met1-met3 [get_nets [$net getName]]
-}
-puts "clock: [llength $trunk] trunk nets, [llength $leaves] leaf nets"
 
 estimate_parasitics -placement
 report_corners

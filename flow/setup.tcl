@@ -5,6 +5,7 @@ set platform $::env(FLOW_HOME)/platforms/sky130hd
 set cell_kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 set srams {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
 set top yecla_lrr
+source $::env(LAYOUT_HOOKS)
 
 # physical views
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
