@@ -187,21 +187,7 @@ $(FLOW_DIR)/$(TOP).gds: $(STAMPS)/gds.hash
 
 gds: $(FLOW_DIR)/$(TOP).gds
 
-# hand-off views: abstract, netlist, parasitics and constraints, then a timing view of each corner in a session of its own
-HANDOFF := $(FLOW_DIR)/handoff
-$(eval $(call stamp,handoff,$(LAYOUT_SCRIPTS) flow/handoff.tcl flow/timing_view.tcl,$(FLOW_DIR)/$(FINAL).odb))
-$(HANDOFF)/handoff.ok: $(STAMPS)/handoff.hash
-	@rm -f $@
-	$(call layout,handoff)
-	@for corner in slow fast; do \
-	    echo "layout: timing view, $$corner corner"; \
-	    VIEW_CORNER=$$corner $(LAYOUT) flow/timing_view.tcl > $(LOGS)/timing_view_$$corner.log 2>&1 \
-	        || { tail -30 $(LOGS)/timing_view_$$corner.log; exit 1; }; \
-	done
-	@ls $(HANDOFF)
-	@touch $@
-
-handoff: $(HANDOFF)/handoff.ok
+include handoff.mk
 
 # picture of the routed layout
 $(eval $(call stamp,layout_picture,flow/layout_picture.tcl,$(FLOW_DIR)/$(FINAL).def))
