@@ -166,11 +166,83 @@ negative. Logic other than buffers in front of a face register fails the check t
 On the placed layout the clocks stay ideal (``CHECK_CLOCKS=ideal``), since there is no tree yet.
 Once the routed DEF exists they are propagated. The report also holds the worst read path in full.
 
+Hand-off pins
+-------------
+
+Three more checks compare the hand-off views of ``make handoff`` with each other and with the
+layout. Run them with ``make check-views`` after ``make handoff``, and their bad inputs with ``make
+check-views-bad``. The timing check writes its reports to ``build/checks/view_timing``.
+
+``checks/view_pins.py`` reads the abstract ``yecla_lrr.lef``, the routed DEF, the hand-off netlist
+and the pin order file ``flow/pin_order.txt``. The netlist's ports, bit by bit, must be exactly the
+signal pins of the abstract, those of the DEF and the names in the order file. In both views, every
+pin must have one shape, on the side and layer that the order file gives it, and the pins of a side
+sorted by their centre must come in the order of the file (south to north on the west and east
+sides, west to east on the north and south sides). The abstract and the DEF must give each pin the
+same rectangle and the die the same outline.
+
+The check also reads the supply pins and the obstructions of the abstract. VDD and VSS must be on
+met5 only, and met1 to met5 must each be obstructed. The top joins the supply straps on met5 from
+the block edge, so no met5 obstruction may overlap a strap, while both ends of every met5 wire of
+the routed DEF (the clock trunks) must lie under one. ``flow/handoff.tcl`` writes the abstract with
+whole-die obstructions and then cuts the met5 one into the bands between the straps.
+
+The bad input is ``tests/cases/pin_order_swapped.txt``, the pin order with hit_ready and hit_valid
+swapped, against which the west side of both views fails.
+
+Timing views
+------------
+
+``checks/view_timing.tcl`` runs in OpenSTA, twice for each corner. The first session times the
+flat block, the hand-off netlist with its SPEF, at the corner's cell library. The second times a
+wrapper module that holds the block as its timing view, ``yecla_lrr_slow.lib`` or
+``yecla_lrr_fast.lib``, and compares. Both read the functional constraints that the hand-off wrote
+for that corner, ``yecla_lrr_func_CORNER.sdc``, without the port budgets, the clock uncertainty and
+the driving cells. Each port is instead given a delay of 0 against its own clock, so that the slack
+reads the setup and hold constraint of an input and the latest and earliest clock to output of an
+output, at a load of 0.020 pF.
+
+The flat session keeps every exception and derate of the constraints, with the clocks propagated.
+The wrapper keeps only what applies at the block's boundary: the clocks, loads, case analysis, the
+derates on the whole design and the exceptions between clocks and ports. The view's checks already
+hold the block's derates, while its delay arcs carry none, as for any library cell, so the top's
+derates apply to them. The top must therefore time the view with the corner's derates, as it times
+its own cells. The wrapper's clocks are propagated too, because with ideal clocks the timer takes
+the block's own clock tree delay off the view's checks.
+
+Every figure must agree within 50 ps. The view holds each arc as a table over clock slew, data slew
+and output load, and the flat run falls between its points. The worst difference seen was 26 ps.
+A port that is untimed in one run must be untimed in the other. At the slow corner the flat block is
+timed a second time with the late cell derates divided by the aging factor 1.05. Wherever that fresh
+run and the aged one differ by more than 0.1 ns, the view must lie nearer to the aged run, and at
+least one figure must be judged so.
+
+One figure is listed but not compared. The chain head behind scan_in[0] is an hclk flip-flop, and
+the crossing bound from core_clk to hclk ignores clock latency, which the view holds inside its
+arcs. The check finds such inputs itself, as those whose worst setup path ends on the other clock.
+
+The bad input is a slow view that the target writes from ``tests/cases/func_no_aging.sdc``, whose
+late cell derate is 1.05. Its setup and hold constraints follow the fresh run, so it fails with
+``FAIL aging``.
+
+GDS and abstract
+----------------
+
+``checks/view_gds.py`` runs in Python with the KLayout module and reads the top cell of the GDS. Its
+boundary (235/4) must be the abstract's outline and hold every shape of the cell. Every pin
+rectangle of the abstract must be a pin shape (datatype 16) on its layer, with a label of the pin's
+name (datatype 5) inside, and the GDS may hold no other pin shape or label. The comparison is exact
+to the 1 nm grid.
+
+The bad input is a copy of the abstract with cand_valid moved by one met3 track, which the script
+writes itself. The check then finds no GDS pin shape for it and one GDS pin that is not in the
+abstract.
+
 Bad inputs
 ----------
 
 Each check has a target that runs it on a bad input and passes only when the check fails with the
-expected finding. Run them all with ``make checks-bad``.
+expected finding. Run them all with ``make checks-bad`` and ``make check-views-bad``.
 
 .. list-table::
    :header-rows: 1
@@ -199,6 +271,15 @@ expected finding. Run them all with ``make checks-bad``.
    * - check-face-hot-bad
      - ``tests/cases/func_single_cycle_read.sdc``: the functional SDC without the two-cycle read
      - ``FAIL u_``, a negative face register slack
+   * - check-view-pins-bad
+     - ``tests/cases/pin_order_swapped.txt``: hit_ready and hit_valid swapped
+     - ``FAIL abstract west``
+   * - check-view-timing-bad
+     - a slow timing view written from ``tests/cases/func_no_aging.sdc``
+     - ``FAIL aging``
+   * - check-view-gds-bad
+     - the abstract with cand_valid one track further north, written by the script
+     - ``FAIL cand_valid``
 
 Results
 -------
@@ -232,3 +313,53 @@ first routed layout was judged with wires estimated from the placement, before a
    * - check-face-hot
      - pass: worst face register slack 10.4 ns, ideal clocks
      - pass: worst 10.3 ns (u_wire_pos0), propagated clocks
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the final layout into ``build/flow/handoff``, and ``make gds``
+the GDS beside it. None of them is committed. The timing views and the constraints of a corner are
+written in a session of their own, so that no other corner's delays reach them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``yecla_lrr.gds`` (in ``build/flow``)
+     - layout, with the pins on datatypes 16 and 20 and their labels on 5
+   * - ``yecla_lrr.lef``
+     - abstract: outline, signal pins, VDD and VSS on the met5 straps, obstructions on every layer in
+       use, met5 open along the straps
+   * - ``yecla_lrr.v``, ``yecla_lrr.spef``
+     - scan-inserted netlist of the final layout and its extracted parasitics
+   * - ``yecla_lrr_slow.lib``
+     - timing view at ss_100C_1v60 with aging (late cell derate 1.1025)
+   * - ``yecla_lrr_fast.lib``
+     - timing view at ff_n40C_1v95, fresh
+   * - ``yecla_lrr_MODE_CORNER.sdc``
+     - constraints of the func and shift modes at the slow and the fast corner, resolved: port budgets
+       on their reference registers, the corner's derates, no sourced file and no path
+   * - ``model_CORNER.sdc``
+     - the functional constraints from which the timing view of the corner was written
+
+The target fails if a constraint file names a path from the root or sources a file. The pin order
+comes from ``flow/pin_order.txt``, which the pins stage reads, so you change the pins there and
+rebuild from the pins stage on.
+
+On a layout built with the flow of commit fe0f8ee and the pins of cb59f2f (routed with 0
+violations), the three checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - check-view-pins
+     - pass: 332 signal pins on 4 sides in file order in both views, 151 supply straps open, all
+       1,641 met5 wires obstructed
+   * - check-view-timing
+     - pass: 634 figures at each corner, worst difference 26 ps at the slow corner and 9 ps at the
+       fast one, 381 figures showing the aging
+   * - check-view-gds
+     - pass: 334 pins with 483 shapes and their labels, outline 3,116.96 x 2,078.08 um
