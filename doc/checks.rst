@@ -347,7 +347,7 @@ The target fails if a constraint file names a path from the root or sources a fi
 comes from ``flow/pin_order.txt``, which the pins stage reads, so you change the pins there and
 rebuild from the pins stage on.
 
-On a layout built with the flow of commit fe0f8ee and the pins of cb59f2f (routed with 0
+On the layout built with the flow of commit b344535 and the pins of cb59f2f (routed with 0
 violations), the three checks passed:
 
 .. list-table::
@@ -356,10 +356,10 @@ violations), the three checks passed:
    * - Check
      - Result
    * - check-view-pins
-     - pass: 332 signal pins on 4 sides in file order in both views, 151 supply straps open, all
-       1,641 met5 wires obstructed
+     - pass: 332 signal pins on 4 sides in file order in both views, 151 supply straps open, both
+       met5 wires of the routed nets obstructed
    * - check-view-timing
-     - pass: 634 figures at each corner, worst difference 26 ps at the slow corner and 9 ps at the
-       fast one, 381 figures showing the aging
+     - pass: 634 figures at each corner, worst difference 26 ps at the slow corner (cand_valid hold)
+       and 12 ps at the fast one, 379 figures showing the aging
    * - check-view-gds
      - pass: 334 pins with 483 shapes and their labels, outline 3,116.96 x 2,078.08 um
