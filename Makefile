@@ -204,7 +204,7 @@ layout-picture: $(FLOW_DIR)/reports/layout.png
 # Every stage is rebuilt as its inputs require, up to the GDS and the hand-off views. The project's own checks
 # run first and the sign-off command last, in the func and shift modes. A check target that does not exist
 # stops the run at once.
-SIGNOFF_CHECKS := check-scan-shift check-reset-x check-clock-slew check-clock-trunks check-aging check-floorplan
+SIGNOFF_CHECKS := check-scan-shift check-reset-x check-clock-slew check-clock-trunks check-aging check-floorplan check-views
 
 signoff-targets:
 	@for target in $(SIGNOFF_CHECKS); do \
