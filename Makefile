@@ -83,7 +83,7 @@ $(FLOW_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.hash
 	$(call layout,floorplan)
 	@sed -n '/^Die derivation/,/^  die /p' $(LOGS)/floorplan.log
 
-$(eval $(call stamp,pins,$(FLOW_COMMON) flow/pins.tcl,$(FLOW_DIR)/1_floorplan.odb))
+$(eval $(call stamp,pins,$(FLOW_COMMON) flow/pins.tcl flow/pin_order.txt,$(FLOW_DIR)/1_floorplan.odb))
 $(FLOW_DIR)/2_pins.odb: $(STAMPS)/pins.hash
 	$(call layout,pins)
 

@@ -18,9 +18,10 @@ PASSING = re.compile(r"^sky130_fd_sc_hd__(clk)?(buf|inv|dlygate|clkdlybuf|mux2|m
 GATE = re.compile(r"clkp_\d+$")
 # Antenna diodes hang on clock nets without being sinks.
 DIODE = re.compile(r"^sky130_fd_sc_hd__diode_")
-# A trunk net reaches a cell pin or port below met4 through a via stack with its landing pads on met1 to
-# met3. Every piece of such a net below met4 must lie within this distance of a pin of the net.
-PIN_ACCESS_UM = 2.0
+# A trunk net reaches a cell pin or port below met4 through a via stack with landing pads on met1 to met3,
+# and a leaf net reaches an SRAM clock pin from met4. The stack may step one trunk pitch aside where a
+# met4 strap or a rib lies over the pin: every such piece must lie within this distance of a pin of the net.
+PIN_ACCESS_UM = 5.0
 
 
 def fail(message):
@@ -240,9 +241,8 @@ def main():
                             queue.append(net_of[(inst, out_pin)])
                     continue
                 sinks.append(f"{inst}/{pin}")
-                if master in sizes and any(layer == "met4" for layer, _ in shapes):
-                    macro_pins.extend(place_rect(rect, origin, orient, sizes[master])
-                                      for layer, rect in shapes if layer == "met4")
+                if master in sizes and re.match(r"^sky130_sram", master):
+                    macro_pins.extend(place_rect(rect, origin, orient, sizes[master]) for layer, rect in shapes)
 
             kind = "leaf" if sinks else "trunk"
             pin_rects = []
@@ -268,7 +268,7 @@ def main():
                     place = f"at ({where[0]:.2f}, {where[1]:.2f})" if where else ""
                     note = ""
                     if kind == "leaf" and "met4" in metals:
-                        if any(inside(where, rect, 0.5) for rect in macro_pins):
+                        if any(inside(where, rect, PIN_ACCESS_UM) for rect in macro_pins):
                             stacks += 1
                             note = "  onto a macro clock pin"
                         else:
@@ -289,8 +289,8 @@ def main():
                         elif tapered:
                             problem = (f"wires tapered to the default width on {layer}", length)
                     elif item == "wire" and layer not in LEAF_LAYERS:
-                        if not (layer == "met4" and any(inside(where[0], rect, 0.5) and inside(where[1], rect, 0.5)
-                                                        for rect in macro_pins)):
+                        if not (layer == "met4" and any(inside(where[0], rect, PIN_ACCESS_UM)
+                                                        and inside(where[1], rect, PIN_ACCESS_UM) for rect in macro_pins)):
                             problem = (f"wires on {layer}", length)
                     if item == "wire":
                         (x1, y1), (x2, y2) = where

@@ -113,14 +113,54 @@ proc trunk_lane {layer place {taken {}}} {
     return [expr {$best / double($dbu)}]
 }
 
-# Place a new cell with the middle of its west edge at a point, on the nearest row and site.
-proc place_cell {inst x y} {
-    global dbu
+# rows, and the cells fixed in them
+set row_spans [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set taken_spans [dict create]
+foreach inst [$block getInsts] {
+    if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend taken_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+# Place a tree cell with the middle of one pin over a track, in the nearest row where it overlaps no fixed
+# cell and no other tree cell, and lock it there. A trunk then reaches the pin with a plain via stack, and
+# repair and legalization move other cells round the tree.
+proc place_cell {inst x y {pin A}} {
+    global dbu row_spans taken_spans
     set master [$inst getMaster]
-    set x [expr {round(($x - [$master getWidth] / 2.0 / $dbu) / 0.46) * 0.46}]
-    set y [expr {round(($y - 10.88) / 2.72) * 2.72 + 10.88}]
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $inst setPlacementStatus PLACED
+    set width [$master getWidth]
+    set pin_box [[$master findMTerm $pin] getBBox]
+    set origin [expr {round(($x * $dbu - ([$pin_box xMin] + [$pin_box xMax]) / 2.0 - 10120) / 460.0) * 460 + 10120}]
+    set nearest [expr {round(($y * $dbu - 10880) / 2720.0)}]
+    for {set distance 0} {$distance < 160} {incr distance} {
+        set step [expr {$distance % 2 ? ($distance + 1) / 2 : -$distance / 2}]
+        set row_y [expr {10880 + 2720 * ($nearest + $step)}]
+        if {![dict exists $row_spans $row_y]} continue
+        set row ""
+        foreach span [dict get $row_spans $row_y] {
+            lassign $span low high orient
+            if {$origin >= $low && $origin + $width <= $high} { set row $orient }
+        }
+        if {$row eq ""} continue
+        set free 1
+        if {[dict exists $taken_spans $row_y]} {
+            foreach span [dict get $taken_spans $row_y] {
+                lassign $span low high
+                if {$origin < $high && $origin + $width > $low} { set free 0; break }
+            }
+        }
+        if {!$free} continue
+        $inst setOrient $row
+        $inst setLocation $origin $row_y
+        $inst setPlacementStatus LOCKED
+        dict lappend taken_spans $row_y [list $origin [expr {$origin + $width}]]
+        return
+    }
+    error "no free row for [$inst getName] near ($x, $y)"
 }
 
 proc new_net {name} {
@@ -201,10 +241,10 @@ proc clusters {sinks columns size} {
 }
 
 # Connect a new driver cell between a net and a new net, and place it.
-proc driver {name net x y {master ""}} {
+proc driver {name net x y {pin A}} {
     global root_cell
-    set inst [new_cell [expr {$master eq "" ? $root_cell : $master}] $name]
-    place_cell $inst $x $y
+    set inst [new_cell $root_cell $name]
+    place_cell $inst $x $y $pin
     [$inst findITerm A] connect $net
     set output [new_net [string map {clock_ ""} $name]]
     [$inst findITerm X] connect $output
@@ -226,7 +266,7 @@ proc build_tree {port columns lane feed_lane section_lane with_ribs} {
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
     set root_y [expr {min(max($pin_y, [$core yMin] / double($dbu) + 6.0), [$core yMax] / double($dbu) - 6.0)}]
     foreach iterm [$port_net getITerms] { $iterm disconnect }
-    set feed [driver clock_root_$port $port_net $pin_x $root_y]
+    set feed [driver clock_root_$port $port_net $pin_x $root_y X]
     lappend trunk $feed
 
     # feed down to the middle, through a repeater on the feed track where it would be too long
@@ -270,13 +310,13 @@ proc build_tree {port columns lane feed_lane section_lane with_ribs} {
     # half drivers, and below them the section and rib drivers or the leaf drivers
     set feeds [dict create]
     set places [dict create]
-    foreach half {west east} offset {-4.0 4.0} {
+    foreach half {west east} offset {-8.0 8.0} {
         set members {}
         foreach column $columns {
             if {($half eq "west") == ($column < $middle)} { lappend members $column }
         }
         if {![llength $members]} continue
-        set half_net [driver clock_half_${port}_$half $feed [expr {$middle + $offset}] $lane]
+        set half_net [driver clock_half_${port}_$half $feed [trunk_lane met4 [expr {$middle + $offset}]] $lane X]
         lappend trunk $half_net
         if {!$with_ribs} {
             foreach column $members {
@@ -299,7 +339,7 @@ proc build_tree {port columns lane feed_lane section_lane with_ribs} {
                     for {set rib 0} {$rib < [dict get $ribs $index,$side]} {incr rib} {
                         set x [trunk_lane met4 [expr {$column + 2.76 * [llength $used]}] $used]
                         lappend used $x
-                        set rib_net [driver clock_rib_${port}_${index}_${side}_$rib $section $x [expr {$lane + $step}]]
+                        set rib_net [driver clock_rib_${port}_${index}_${side}_$rib $section $x [expr {$lane + $step}] X]
                         lappend trunk $rib_net
                         dict set feeds $index,$side,$rib $rib_net
                         dict set places $index,$side,$rib $x
@@ -337,7 +377,7 @@ proc build_tree {port columns lane feed_lane section_lane with_ribs} {
             set output GCLK
             set leaf [new_net ${port}_leaf_$count]
         }
-        place_cell $driver [dict get $places $key] $y
+        place_cell $driver [dict get $places $key] $y $input
         [$driver findITerm $input] connect [dict get $feeds $key]
         if {[[$driver findITerm $output] getNet] eq "NULL"} { [$driver findITerm $output] connect $leaf }
         foreach sink $members {

@@ -15,9 +15,103 @@ set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "detailed route: from setup %.3f ns, hold %.3f ns at the worst corner" $setup $hold]
 if {$setup < -0.1 || $hold < -0.1} { error "timing on global routes is too far from met for detailed routing" }
 
+# Route the met5 trunk at the layer's own width of 1.6 um with its spacing grown by the difference to the
+# rule, and widen it to the rule's 3.2 um after, which leaves the rule's spacing all round. The detailed
+# router lays no met5 wire at all at any other width (tried 1.7 and 3.2 um), and at 1.6 um it writes the
+# trunk as a taper to the default width, so the widening rewrites those paths with the rule.
+set block [ord::get_db_block]
+set met5 [[[ord::get_db] getTech] findLayer met5]
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set trunk_met5 [$trunk_rule getLayerRule $met5]
+set dbu [$block getDbUnitsPerMicron]
+set final_width [$trunk_met5 getWidth]
+set final_spacing [$trunk_met5 getSpacing]
+$trunk_met5 setWidth [$met5 getWidth]
+$trunk_met5 setSpacing [expr {$final_spacing + ($final_width - [$met5 getWidth]) / 2}]
+
+# Rewrite a net's wire with every path on a layer under the net's rule for that layer. The wire is read
+# into a list first, because encoding starts the wire afresh, and junctions are renumbered on the way.
+proc widen_paths {net layer layer_rule} {
+    set wire [$net getWire]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set ops {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        switch $op \
+            $odb::dbWireDecoder_PATH { lappend ops [list path [$decoder getLayer] [$decoder getWireType] NULL] } \
+            $odb::dbWireDecoder_JUNCTION { lappend ops [list junction [$decoder getJunctionValue] [$decoder getWireType] NULL [$decoder getLayer]] } \
+            $odb::dbWireDecoder_RULE { lset ops end 3 [$decoder getRule] } \
+            $odb::dbWireDecoder_POINT { lappend ops [list point [$decoder getJunctionId] {*}[$decoder getPoint]] } \
+            $odb::dbWireDecoder_POINT_EXT { lappend ops [list point_ext [$decoder getJunctionId] {*}[$decoder getPoint_ext]] } \
+            $odb::dbWireDecoder_VIA { lappend ops [list via [$decoder getJunctionId] [$decoder getVia]] } \
+            $odb::dbWireDecoder_TECH_VIA { lappend ops [list tech_via [$decoder getJunctionId] [$decoder getTechVia]] } \
+            $odb::dbWireDecoder_RECT { lappend ops [list rect {*}[$decoder getRect]] } \
+            $odb::dbWireDecoder_ITERM { lappend ops [list iterm [$decoder getITerm]] } \
+            $odb::dbWireDecoder_BTERM { lappend ops [list bterm [$decoder getBTerm]] } \
+            default { error "widen_paths: wire code $op of [$net getName] is not handled" }
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    set ids [dict create]
+    set widened 0
+    foreach item $ops {
+        set rest [lassign $item kind]
+        switch $kind {
+            path - junction {
+                lassign $rest start type rule path_layer
+                if {$kind eq "path"} {
+                    set path_layer $start
+                } else {
+                    set start [dict get $ids $start]
+                }
+                set pending [list $start $type $rule $path_layer]
+            }
+            point - point_ext - via - tech_via {
+                set old_id [lindex $rest 0]
+                if {[info exists pending]} {
+                    lassign $pending start type rule path_layer
+                    unset pending
+                    if {$rule eq "NULL" && [$path_layer getName] eq $layer} {
+                        set rule $layer_rule
+                        incr widened
+                    }
+                    if {$rule eq "NULL"} {
+                        $encoder newPath $start $type
+                    } else {
+                        $encoder newPath $start $type $rule
+                    }
+                }
+                switch $kind {
+                    point { dict set ids $old_id [$encoder addPoint {*}[lrange $rest 1 2]] }
+                    point_ext { dict set ids $old_id [$encoder addPoint {*}[lrange $rest 1 3]] }
+                    via { dict set ids $old_id [$encoder addVia [lindex $rest 1]] }
+                    tech_via { dict set ids $old_id [$encoder addTechVia [lindex $rest 1]] }
+                }
+            }
+            rect { $encoder addRect {*}$rest }
+            iterm { $encoder addITerm [lindex $rest 0] }
+            bterm { $encoder addBTerm [lindex $rest 0] }
+        }
+    }
+    $encoder end
+    return $widened
+}
+
 # detailed route
 # The time limit stops a route that does not converge; the violations then left are reported, not hidden.
 detailed_route -output_drc $reports/route_drc.rpt -droute_time_limit 1200 -verbose 1
+
+# trunk to its full width
+$trunk_met5 setWidth $final_width
+$trunk_met5 setSpacing $final_spacing
+set widened 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne $trunk_rule || [$net getWire] eq "NULL"} continue
+    incr widened [widen_paths $net met5 $trunk_met5]
+}
+puts "detailed route: $widened met5 trunk paths rewritten under the trunk rule"
+puts [format "detailed route: met5 trunk widened to %.1f um with %.1f um spacing" \
+    [expr {$final_width / double($dbu)}] [expr {$final_spacing / double($dbu)}]]
 set violations [llength [regexp -all -inline -line {^violation type} [read [open $reports/route_drc.rpt]]]]
 puts "detailed route: $violations violations"
 check_antennas -report_file $reports/antenna.rpt
