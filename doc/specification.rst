@@ -464,11 +464,90 @@ Clock trees
 -----------
 
 The core_clk pin is at the middle of the north edge and enters the band through the gap between
-the wire-position and road-constant macros. hclk enters from the south edge near the AHB pins. Each
-tree's trunk, from the root to the last buffer level above the leaves, runs on met4 and met5 with a
-non-default rule of twice the minimum width and spacing (met4 0.6 um, met5 3.2 um). Leaf nets run on
-met1 to met3, except the via stack onto a macro's met4 clock pin. The macros' clock pins are sinks
-of the register tree and are balanced with the flip-flops, behind their read-slot clock gates.
+the wire-position and road-constant macros. hclk enters from the south edge near the AHB pins. Both
+trees are built to a plan by the clock stage, not by a tree builder, so that the trunk is short,
+shallow and regular. The trunk is every net from the port to the last driver level above the sinks,
+and the leaves are the nets that reach register, latch and macro clock pins.
+
+The logic band is cut into columns about 240 um wide over the span of the core_clk sinks, and the
+hclk columns stand halfway between them. Six met5 tracks near the middle of the band carry the
+horizontal trunk. Each column has met4 ribs running north and south from these tracks. The levels
+of each tree are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Placed
+     - Drives
+   * - root
+     - clkbuf_16
+     - at the port, inside the core
+     - the feed to the half drivers, on met4 and met5
+   * - feed repeater (hclk)
+     - clkbuf_16
+     - under the port on a met5 track
+     - the feed along that track, where the feed would pass 1.2 mm
+   * - half driver, west and east
+     - clkbuf_16
+     - on a met5 track at the middle of the columns
+     - the section drivers of its half, on met5
+   * - section driver
+     - clkbuf_16
+     - on a met5 track at the middle of its section, the half's columns split evenly in groups of
+       about three
+     - the rib drivers of those columns, on met5
+   * - rib driver
+     - clkbuf_16
+     - 10 um north or south of the met5 tracks, output under the rib
+     - one met4 rib with at most 36 leaf drivers
+   * - leaf driver
+     - clkbuf_8, or a copy of the domain's clock gate (sdlclkp_4)
+     - on the rib, input under the rib, at the height of its cluster
+     - one cluster on met1 to met3: at most 32 sinks without a gate, or 16 behind one, within 120 um
+       of height on one side of the rib
+
+A column side gets a further rib, 4.6 um beside the last, for each 36 leaf drivers, so that a rib
+driver's input stack keeps the rule's spacing from the next rib. Sinks behind a clock gate are clustered apart from the others, and each cluster gets its
+own copy of the gate, with the gate's enable and scan_en. The RTL's gate cell drives the first
+cluster, so every copy is an sdlclkp like the gate it copies, and the routed netlist is proved equal
+to the RTL with the copies in place. Macro clock pins are clustered like other sinks, with their
+leaf driver at the edge of the band nearest the pin. Tree cells are placed with the pin that meets
+the trunk under its met4 track, and locked, so that repair and legalization move other cells round
+them.
+
+Each trunk net is no longer than about 1.2 mm of met4 and met5 wire, and a rib carries at most 36
+leaf drivers, so that a clkbuf_16 drives at most about 0.25 pF and the trunk slew at the slow corner
+stays near 0.35 ns. Every sink is reached through five cells: the root, half, section, rib and leaf
+drivers.
+
+Trunk wiring
+~~~~~~~~~~~~
+
+The trunk runs on met4 and met5 under a non-default rule of twice the minimum width and spacing
+(met4 0.6 um wide at 0.6 um, met5 3.2 um wide at 3.2 um). The met5 supply straps are 1.6 um wide
+and stand 13.6 um apart, so 12.0 um lies between two straps. A 3.2 um trunk with 3.2 um on each
+side needs 9.6 um of it, and exactly one met5 track (3.4 um pitch) lies where that fits, so every
+gap between straps holds one trunk track. The plan picks its six met5 tracks and its ribs' met4
+tracks with the rule's spacing from every strap.
+
+A trunk net reaches each of its cell pins and its port through a via stack from met4 down to the
+pin. The stack's landing pads on met1 to met3, and a step aside where a met4 strap or another trunk
+lies over the pin, must lie within 5 um of a pin of the net. The bound is one strap width (1.6 um)
+plus the met4 rule width and spacing (1.2 um) beside the pin's own extent, with margin. Every other
+piece of a trunk net below met4, and every trunk wire narrower than the rule, fails the trunk
+check, which lists the pieces at pins by net with their lengths. Leaf nets run on met1 to met3,
+except a step onto met4 within 5 um of an SRAM clock pin, where the macro's obstructions leave the
+pin reachable only from above.
+
+The global router gives no met5 capacity to a net whose rule widens met5 or its spacing at all, and
+plans such a trunk on met3. The detailed router lays no met5 wire at any width but the layer's own
+1.6 um. The trunk is therefore planned with its met4 rule and met5 at the default width, routed
+with met5 at 1.6 um and its spacing grown by the 0.8 um that widening adds on each side (4.0 um),
+and its met5 paths are rewritten at 3.2 um after detailed routing. The result keeps 3.2 um of met5
+spacing all round and is checked in the routed DEF.
+
 Signals route on met1 to met4, and met5 carries only power and clock trunks.
 
 Scan and clock gating

@@ -38,22 +38,23 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
 # The trees are built to a plan rather than by the tree builder, so that the trunk stays short, shallow and
-# regular. The logic band is cut into columns about 240 um wide. A leaf driver drives one cluster of sinks
-# on met1 to met3: a buffer for registers that are not gated, and a copy of the clock gate for registers
-# behind one. For core_clk each column has two met4 ribs, north and south of a row of met5 tracks at the
-# middle of the band, and each rib drives the leaf drivers that stand on it. The root buffer stands at the
-# port, and its feed runs down to two drivers at the middle of the columns, one for each half. These drive
-# a section driver for each group of three columns, which drives the rib drivers of its columns. hclk has
-# few sinks, so its half drivers drive its leaf drivers, which stand on its met5 track. No trunk net is
-# longer than about 1.2 mm of met4 and met5 wire, which keeps the slew at the slow corner near 0.35 ns.
+# regular. The logic band is cut into columns about 240 um wide, and hclk's columns stand halfway between
+# those of core_clk. A leaf driver drives one cluster of sinks on met1 to met3: a buffer for registers
+# that are not gated, and a copy of the clock gate for registers behind one. Each column has met4 ribs
+# north and south of a row of met5 tracks at the middle of the band, and each rib drives the leaf drivers
+# that stand on it. The root buffer stands at the port, and its feed runs to two drivers at the middle of
+# the columns, one for each half. Each half driver drives a section driver for every three columns or so,
+# which drives the rib drivers of its columns. No trunk net is much longer than 1.2 mm of met4 and met5
+# wire, and no rib has more than 36 leaf drivers, which keeps the trunk's slew at the slow corner near
+# 0.35 ns.
 set root_cell sky130_fd_sc_hd__clkbuf_16
 set leaf_cell sky130_fd_sc_hd__clkbuf_8
 set gate_cell sky130_fd_sc_hd__sdlclkp_4
 set column_width 240.0
 set section_columns 3
 set leaf_size 32
-set gated_leaf_size 18
-set cluster_span 200.0
+set gated_leaf_size 16
+set cluster_span 120.0
 set rib_load 36
 set feed_limit 1200.0
 
@@ -126,15 +127,16 @@ foreach inst [$block getInsts] {
     dict lappend taken_spans [$box yMin] [list [$box xMin] [$box xMax]]
 }
 
-# Place a tree cell with the middle of one pin over a track, in the nearest row where it overlaps no fixed
-# cell and no other tree cell, and lock it there. A trunk then reaches the pin with a plain via stack, and
+# Place a tree cell with the middle of one pin, or the west finger of a buffer's output, over a track, in
+# the nearest row where it overlaps no fixed cell and no other tree cell, and lock it there. A trunk then reaches the pin with a plain via stack, and
 # repair and legalization move other cells round the tree.
 proc place_cell {inst x y {pin A}} {
     global dbu row_spans taken_spans
     set master [$inst getMaster]
     set width [$master getWidth]
     set pin_box [[$master findMTerm $pin] getBBox]
-    set origin [expr {round(($x * $dbu - ([$pin_box xMin] + [$pin_box xMax]) / 2.0 - 10120) / 460.0) * 460 + 10120}]
+    set pin_x [expr {$pin eq "X" ? [$pin_box xMin] + 130 : ([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+    set origin [expr {round(($x * $dbu - $pin_x - 10120) / 460.0) * 460 + 10120}]
     set nearest [expr {round(($y * $dbu - 10880) / 2720.0)}]
     for {set distance 0} {$distance < 160} {incr distance} {
         set step [expr {$distance % 2 ? ($distance + 1) / 2 : -$distance / 2}]
@@ -254,6 +256,7 @@ proc driver {name net x y {pin A}} {
 # Build one clock's tree on the given columns and met5 tracks, and return its trunk nets and leaf nets.
 proc build_tree {port columns lane feed_lane section_lane with_ribs} {
     global block dbu leaf_cell gate_cell band_bottom band_top section_columns leaf_size gated_leaf_size feed_limit rib_load
+    set lanes $::taken
     set port_net [[$block findBTerm $port] getNet]
     set sinks [clock_sinks $port]
     set trunk [list $port_net]
@@ -277,7 +280,8 @@ proc build_tree {port columns lane feed_lane section_lane with_ribs} {
     }
 
     # Cluster the sinks, and give each side of a column as many ribs as keep each rib to rib_load leaf
-    # drivers, the nearest clusters on the first rib. Further ribs run on met4 tracks beside the first.
+    # drivers, the nearest clusters on the first rib. Further ribs run 4.6 um apart, which keeps a rib
+    # driver's input stack clear of the next rib.
     set planned {}
     set sides [dict create]
     dict for {gate gate_sinks} $sinks {
@@ -325,8 +329,12 @@ proc build_tree {port columns lane feed_lane section_lane with_ribs} {
             }
             continue
         }
-        for {set first 0} {$first < [llength $members]} {incr first $section_columns} {
-            set group [lrange $members $first [expr {$first + $section_columns - 1}]]
+        # Split the half's columns evenly into sections of about section_columns each.
+        set sections [expr {max(1, round([llength $members] / double($section_columns)))}]
+        for {set section_index 0} {$section_index < $sections} {incr section_index} {
+            set first [expr {$section_index * [llength $members] / $sections}]
+            set last [expr {($section_index + 1) * [llength $members] / $sections - 1}]
+            set group [lrange $members $first $last]
             set centre [trunk_lane met4 [expr {([lindex $group 0] + [lindex $group end]) / 2.0}]]
             set index [lsearch -real $columns [lindex $group 0]]
             set section [driver clock_section_${port}_$index $half_net $centre $section_lane]
@@ -334,12 +342,13 @@ proc build_tree {port columns lane feed_lane section_lane with_ribs} {
             foreach column $group {
                 set index [lsearch -real $columns $column]
                 set used {}
-                foreach side {north south} step {4.0 -4.0} {
+                # rib drivers stand clear of the met5 tracks, so that the stacks onto those tracks keep room
+                foreach side {north south} place [list [expr {[tcl::mathfunc::max {*}$lanes] + 10.0}] [expr {[tcl::mathfunc::min {*}$lanes] - 10.0}]] {
                     if {![dict exists $ribs $index,$side]} continue
                     for {set rib 0} {$rib < [dict get $ribs $index,$side]} {incr rib} {
-                        set x [trunk_lane met4 [expr {$column + 2.76 * [llength $used]}] $used]
+                        set x [trunk_lane met4 [expr {$column + 4.6 * [llength $used]}] $used]
                         lappend used $x
-                        set rib_net [driver clock_rib_${port}_${index}_${side}_$rib $section $x [expr {$lane + $step}] X]
+                        set rib_net [driver clock_rib_${port}_${index}_${side}_$rib $section $x $place X]
                         lappend trunk $rib_net
                         dict set feeds $index,$side,$rib $rib_net
                         dict set places $index,$side,$rib $x
@@ -411,17 +420,26 @@ set core_sinks [concat {*}[dict values [clock_sinks core_clk]]]
 set core_columns [columns [lmap sink $core_sinks { lindex $sink 1 }] $column_width]
 set ys [lsort -real [lmap sink $core_sinks { lindex $sink 2 }]]
 set taken {}
-foreach name {core_lane core_section_lane core_feed_lane bus_lane bus_feed_lane} offset {0 13.6 27.2 -13.6 -27.2} {
+foreach name {core_lane core_section_lane core_feed_lane bus_lane bus_feed_lane bus_section_lane} offset {0 13.6 27.2 -13.6 -27.2 -40.8} {
     set $name [trunk_lane met5 [expr {[lindex $ys [expr {[llength $ys] / 2}]] + $offset}] $taken]
     lappend taken [set $name]
 }
-set bus_columns [columns [lmap sink [concat {*}[dict values [clock_sinks hclk]]] { lindex $sink 1 }] [expr {2 * $column_width}]]
+# hclk's columns stand halfway between those of core_clk, over the span of its own sinks
+set bus_xs [lmap sink [concat {*}[dict values [clock_sinks hclk]]] { lindex $sink 1 }]
+set bus_west [expr {[tcl::mathfunc::min {*}$bus_xs] - $column_width / 2}]
+set bus_east [expr {[tcl::mathfunc::max {*}$bus_xs] + $column_width / 2}]
+set bus_columns {}
+foreach column [lrange $core_columns 0 end-1] next [lrange $core_columns 1 end] {
+    set middle [expr {($column + $next) / 2.0}]
+    if {$middle >= $bus_west && $middle <= $bus_east} { lappend bus_columns [trunk_lane met4 $middle] }
+}
+puts [format "clock: hclk columns at x %s um" [join [lmap column $bus_columns { format %.2f $column }]]]
 puts [format "clock: core_clk columns at x %s um" [join [lmap column $core_columns { format %.2f $column }]]]
 puts [format "clock: met5 tracks at y %s um" [join [lmap lane $taken { format %.2f $lane }]]]
 
 # build both trees
 lassign [build_tree core_clk $core_columns $core_lane $core_feed_lane $core_section_lane 1] core_trunk core_leaves
-lassign [build_tree hclk $bus_columns $bus_lane $bus_feed_lane "" 0] bus_trunk bus_leaves
+lassign [build_tree hclk $bus_columns $bus_lane $bus_feed_lane $bus_section_lane 1] bus_trunk bus_leaves
 set trunk [concat $core_trunk $bus_trunk]
 set leaves [concat $core_leaves $bus_leaves]
 
