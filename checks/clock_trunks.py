@@ -123,7 +123,16 @@ def read_def(path, vias):
         rule = re.search(r"\+ NONDEFAULTRULE (\S+)", block)
         nets[name] = {"connections": connections, "rule": rule.group(1) if rule else None,
                       "routing": head[1] if len(head) > 1 else ""}
-    return components, rules, nets, units, ports
+    straps = []
+    for layer, width, x1, y1, x2, y2 in re.findall(
+            r"(met5) (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)", section(text, "SPECIALNETS")):
+        half = int(width) / 2 / units
+        x2 = x1 if x2 == "*" else x2
+        y2 = y1 if y2 == "*" else y2
+        left, right = sorted((int(x1) / units, int(x2) / units))
+        low, high = sorted((int(y1) / units, int(y2) / units))
+        straps.append((left - (half if left == right else 0), low - half, right + (half if left == right else 0), high + half))
+    return components, rules, nets, units, ports, straps
 
 
 def wiring(text, units, vias):
@@ -195,7 +204,7 @@ def main():
     for layer in TRUNK_LAYERS:
         if layer not in minima:
             fail(f"the technology LEF gives no width and spacing for {layer}")
-    components, rules, nets, units, ports = read_def(layout, vias)
+    components, rules, nets, units, ports, straps = read_def(layout, vias)
     if not any(net["routing"] for net in nets.values()):
         fail(f"no routed database: {layout} holds no routed wire")
 
@@ -209,6 +218,7 @@ def main():
     # and leaf nets, which drive at least one sink.
     report = []
     findings = 0
+    trunk_met5 = []
     for clock in CLOCKS:
         start = net_of.get(("PIN", clock))
         if start is None:
@@ -260,6 +270,14 @@ def main():
             via_count = 0
             segments = []
             items = wiring(net["routing"], units, vias)
+            if kind == "trunk" and net["rule"] in rules:
+                half = rules[net["rule"]].get("met5", (minima["met5"][0], None))[0] / 2
+                for item, layer, length, tapered, where in items:
+                    if item == "wire" and layer == "met5":
+                        (x1, y1), (x2, y2) = where
+                        width = minima["met5"][0] / 2 if tapered else half
+                        trunk_met5.append((name, (min(x1, x2) - width, min(y1, y2) - width,
+                                                  max(x1, x2) + width, max(y1, y2) + width)))
             for item, layer, length, tapered, where in items:
                 problem = None
                 if item == "via":
@@ -337,6 +355,32 @@ def main():
         total = ", ".join(f"{layer} {length:.0f}" for layer, length in sorted(counts.items()))
         print(f"clock trunks: {clock}: {trunk_nets} trunk nets, {leaf_nets} leaf nets, "
               f"{stacks} via stacks onto macro met4 clock pins, wire um by layer: {total or 'none'}")
+
+    # Measure the spacing of the met5 trunk, as drawn at its full width, to the straps and to other trunks.
+    def gap(a, b):
+        dx = max(b[0] - a[2], a[0] - b[2], 0.0)
+        dy = max(b[1] - a[3], a[1] - b[3], 0.0)
+        return (dx * dx + dy * dy) ** 0.5
+    need = min(spacing for rule in rules.values() for layer, (width, spacing) in rule.items()
+               if layer == "met5" and spacing) if any("met5" in rule for rule in rules.values()) else None
+    close = []
+    if need:
+        for index, (name, rect) in enumerate(trunk_met5):
+            for strap in straps:
+                if gap(rect, strap) < need - 0.001:
+                    close.append(f"FAIL met5 trunk {name} lies {gap(rect, strap):.2f} um from a supply strap")
+            for other, other_rect in trunk_met5[index + 1:]:
+                if other != name and gap(rect, other_rect) < need - 0.001:
+                    close.append(f"FAIL met5 trunk {name} lies {gap(rect, other_rect):.2f} um from trunk {other}")
+    close = sorted(set(close))
+    for line in close[:20]:
+        print(line)
+    report.extend(close)
+    print(f"clock trunks: {len(trunk_met5)} met5 trunk wires measured at full width against {len(straps)} met5 straps, "
+          f"{len(close)} closer than {need} um")
+    if need and not straps:
+        fail("no met5 supply strap found in the layout, so the trunk spacing can't be measured")
+    findings += len(close)
 
     Path(args.report).parent.mkdir(parents=True, exist_ok=True)
     Path(args.report).write_text("\n".join(report) + "\n")

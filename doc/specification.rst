@@ -527,10 +527,15 @@ Trunk wiring
 
 The trunk runs on met4 and met5 under a non-default rule of twice the minimum width and spacing
 (met4 0.6 um wide at 0.6 um, met5 3.2 um wide at 3.2 um). The met5 supply straps are 1.6 um wide
-and stand 13.6 um apart, so 12.0 um lies between two straps. A 3.2 um trunk with 3.2 um on each
-side needs 9.6 um of it, and exactly one met5 track (3.4 um pitch) lies where that fits, so every
-gap between straps holds one trunk track. The plan picks its six met5 tracks and its ribs' met4
-tracks with the rule's spacing from every strap.
+and stand 13.6 um apart, centred on met5 tracks: the tracks lie at y = 1.7 + 3.4k um in die
+coordinates, and the grid's offset of 14.62 um from the core's lower edge (10.88 um) puts the first
+strap on the track at 25.5 um. Each strap gap then holds three tracks, 3.4, 6.8 and 10.2 um above a
+strap centre. A 3.2 um trunk with 3.2 um to each strap must be centred 5.6 to 8.0 um from both, so
+exactly the middle track takes it, with 4.4 um to each strap. The offset matters: with the straps
+centred half-way between tracks, as a plain offset of 13.6 um puts them, the track that fits keeps
+only 3.38 um on one side, too little for the routing spacing below. The plan picks its six met5
+tracks and its ribs' met4 tracks with the rule's spacing from every strap, and the clock stage stops
+if none is free.
 
 A trunk net reaches each of its cell pins and its port through a via stack from met4 down to the
 pin. The stack's landing pads on met1 to met3, and a step aside where a met4 strap or another trunk
@@ -538,15 +543,19 @@ lies over the pin, must lie within 5 um of a pin of the net. The bound is one st
 plus the met4 rule width and spacing (1.2 um) beside the pin's own extent, with margin. Every other
 piece of a trunk net below met4, and every trunk wire narrower than the rule, fails the trunk
 check, which lists the pieces at pins by net with their lengths. Leaf nets run on met1 to met3,
-except a step onto met4 within 5 um of an SRAM clock pin, where the macro's obstructions leave the
-pin reachable only from above.
+except a step onto met4 within 5 um of an SRAM clock pin. The macros' clk1 pins are on met4, and
+their met3 obstruction leaves no room for a via under a met3 pin, so the router reaches both kinds
+from met4 beside the pin.
 
 The global router gives no met5 capacity to a net whose rule widens met5 or its spacing at all, and
 plans such a trunk on met3. The detailed router lays no met5 wire at any width but the layer's own
 1.6 um. The trunk is therefore planned with its met4 rule and met5 at the default width, routed
-with met5 at 1.6 um and its spacing grown by the 0.8 um that widening adds on each side (4.0 um),
-and its met5 paths are rewritten at 3.2 um after detailed routing. The result keeps 3.2 um of met5
-spacing all round and is checked in the routed DEF.
+with met5 at 1.6 um and its spacing grown by twice the 0.8 um that widening adds on each side and at
+each line end (4.8 um), and its met5 paths are rewritten at 3.2 um after detailed routing. Two
+widened trunks then stand at least 3.2 um apart, and a trunk 4.4 um from a strap. A 1.6 um
+wire with 4.8 um of spacing must be centred at least 6.4 um from a strap, which only the middle
+track (6.8 um) allows. The trunk check measures the met5 trunk at its full width
+against the straps and every other trunk.
 
 Signals route on met1 to met4, and met5 carries only power and clock trunks.
 

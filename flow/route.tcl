@@ -15,10 +15,11 @@ set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "detailed route: from setup %.3f ns, hold %.3f ns at the worst corner" $setup $hold]
 if {$setup < -0.1 || $hold < -0.1} { error "timing on global routes is too far from met for detailed routing" }
 
-# Route the met5 trunk at the layer's own width of 1.6 um with its spacing grown by the difference to the
-# rule, and widen it to the rule's 3.2 um after, which leaves the rule's spacing all round. The detailed
-# router lays no met5 wire at all at any other width (tried 1.7 and 3.2 um), and at 1.6 um it writes the
-# trunk as a taper to the default width, so the widening rewrites those paths with the rule.
+# Route the met5 trunk at the layer's own width of 1.6 um with its spacing grown by twice what widening
+# adds on each side (4.8 um), and widen it to the rule's 3.2 um after. Two widened trunks, and a widened
+# line end, then keep the rule's 3.2 um. The detailed router lays no met5 wire at all at any other width
+# (tried 1.7 and 3.2 um), and at 1.6 um it writes some trunk paths as a taper to the default width, so
+# the widening rewrites those paths with the rule.
 set block [ord::get_db_block]
 set met5 [[[ord::get_db] getTech] findLayer met5]
 set trunk_rule [$block findNonDefaultRule clock_trunk]
@@ -27,7 +28,7 @@ set dbu [$block getDbUnitsPerMicron]
 set final_width [$trunk_met5 getWidth]
 set final_spacing [$trunk_met5 getSpacing]
 $trunk_met5 setWidth [$met5 getWidth]
-$trunk_met5 setSpacing [expr {$final_spacing + ($final_width - [$met5 getWidth]) / 2}]
+$trunk_met5 setSpacing [expr {$final_spacing + $final_width - [$met5 getWidth]}]
 
 # Rewrite a net's wire with every path on a layer under the net's rule for that layer. The wire is read
 # into a list first, because encoding starts the wire afresh, and junctions are renumbered on the way.
