@@ -143,6 +143,8 @@ $(eval $(call stamp,groute,$(LAYOUT_SCRIPTS) flow/groute.tcl,$(FLOW_DIR)/7_clock
 $(FLOW_DIR)/8_groute.odb: $(STAMPS)/groute.hash
 	$(call layout,groute)
 	@grep -E "^global route:" $(LOGS)/groute.log
+	@set -o pipefail; python3 checks/clock_trunks.py --def $(FLOW_DIR)/8_groute.def --guides $(FLOW_DIR)/8_groute.guide \
+	    --macro-lef $(MACRO_LEFS) --report $(FLOW_DIR)/reports/clock_trunk_guides.rpt | tail -1
 
 $(FLOW_DIR)/8_groute.guide: $(FLOW_DIR)/8_groute.odb
 
@@ -353,6 +355,7 @@ check-clock-trunks-bad:
 	@python3 checks/clock_trunks.py --def tests/cases/clock_trunks_good.def --macro-lef $(MACRO_LEFS) \
 	    --report $(CHECKS)/clock_trunks_good.rpt
 	$(call expect_failure,check-clock-trunks,check-clock-trunks ROUTED_DEF=tests/cases/clock_trunks_bad.def,^FAIL core_clk trunk)
+	$(call expect_failure,check-clock-trunks,check-clock-trunks ROUTED_DEF=tests/cases/clock_trunks_close.def,^FAIL met5 trunk)
 
 # derates as the sign-off reads the constraints
 check-aging:

@@ -182,6 +182,31 @@ def wiring(text, units, vias):
     return items
 
 
+def read_guides(path, units):
+    """Guide boxes of each net as (layer, rect in um)."""
+    if not path.is_file():
+        fail(f"no guide file {path}")
+    guides = {}
+    text = path.read_text(errors="replace")
+    for name, body in re.findall(r"^(\S+)\n\(\n(.*?)^\)", text, re.M | re.S):
+        boxes = []
+        for line in body.splitlines():
+            fields = line.split()
+            if len(fields) != 5:
+                fail(f"unreadable guide line for {name}: {line}")
+            x1, y1, x2, y2 = (int(value) / units for value in fields[:4])
+            boxes.append((fields[4], (x1, y1, x2, y2)))
+        guides[name] = boxes
+    if not guides:
+        fail(f"{path} holds no guides")
+    return guides
+
+
+def touches(rect, other, margin):
+    return rect[0] <= other[2] + margin and other[0] <= rect[2] + margin and \
+        rect[1] <= other[3] + margin and other[1] <= rect[3] + margin
+
+
 def inside(point, rect, margin):
     return rect[0] - margin <= point[0] <= rect[2] + margin and rect[1] - margin <= point[1] <= rect[3] + margin
 
@@ -191,6 +216,7 @@ def main():
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--macro-lef", nargs="*", default=[])
     parser.add_argument("--report", required=True)
+    parser.add_argument("--guides", help="judge the global routing guides of this file instead of the DEF's wires")
     args = parser.parse_args()
 
     layout = Path(args.layout)
@@ -205,7 +231,11 @@ def main():
         if layer not in minima:
             fail(f"the technology LEF gives no width and spacing for {layer}")
     components, rules, nets, units, ports, straps = read_def(layout, vias)
-    if not any(net["routing"] for net in nets.values()):
+    guides = None
+    if args.guides:
+        guides = read_guides(Path(args.guides), units)
+        print(f"clock trunks: judging the guides of {args.guides}; widths and spacing are not judged on guides")
+    elif not any(net["routing"] for net in nets.values()):
         fail(f"no routed database: {layout} holds no routed wire")
 
     # index the pins of every net
@@ -269,7 +299,13 @@ def main():
             lengths = defaultdict(float)
             via_count = 0
             segments = []
-            items = wiring(net["routing"], units, vias)
+            if guides is not None:
+                if name not in guides:
+                    fail(f"net {name} has no guides")
+                items = [("guide", layer, max(rect[2] - rect[0], rect[3] - rect[1]), False, rect)
+                         for layer, rect in guides[name]]
+            else:
+                items = wiring(net["routing"], units, vias)
             if kind == "trunk" and net["rule"] in rules:
                 half = rules[net["rule"]].get("met5", (minima["met5"][0], None))[0] / 2
                 for item, layer, length, tapered, where in items:
@@ -280,6 +316,29 @@ def main():
                                                   max(x1, x2) + width, max(y1, y2) + width)))
             for item, layer, length, tapered, where in items:
                 problem = None
+                if item == "guide":
+                    lengths[layer] += length
+                    rect = where
+                    box = f"({rect[0]:.2f}, {rect[1]:.2f}) to ({rect[2]:.2f}, {rect[3]:.2f})"
+                    if kind == "trunk" and layer not in TRUNK_LAYERS:
+                        near = [pin for pin, pin_rect in pin_rects if touches(rect, pin_rect, PIN_ACCESS_UM)]
+                        if near:
+                            access += length
+                            segments.append(f"    guide {layer} {box}  pin access at {near[0]}")
+                        else:
+                            problem = (f"guides on {layer} away from the net's pins", length)
+                            segments.append(f"    guide {layer} {box}")
+                    elif kind == "leaf" and layer not in LEAF_LAYERS | {"li1"}:
+                        if any(touches(rect, pin_rect, PIN_ACCESS_UM) for pin_rect in macro_pins):
+                            segments.append(f"    guide {layer} {box}  onto an SRAM clock pin")
+                        else:
+                            problem = (f"guides on {layer}", length)
+                            segments.append(f"    guide {layer} {box}")
+                    if problem:
+                        count, total = problems.get(problem[0], (0, 0.0))
+                        problems[problem[0]] = (count + 1, total + problem[1])
+                        segments[-1] += "  FAIL"
+                    continue
                 if item == "via":
                     via_count += 1
                     metals = [name for name in vias[layer] if name.startswith("met")]
@@ -364,7 +423,7 @@ def main():
     need = min(spacing for rule in rules.values() for layer, (width, spacing) in rule.items()
                if layer == "met5" and spacing) if any("met5" in rule for rule in rules.values()) else None
     close = []
-    if need:
+    if need and guides is None:
         for index, (name, rect) in enumerate(trunk_met5):
             for strap in straps:
                 if gap(rect, strap) < need - 0.001:
@@ -376,16 +435,23 @@ def main():
     for line in close[:20]:
         print(line)
     report.extend(close)
-    print(f"clock trunks: {len(trunk_met5)} met5 trunk wires measured at full width against {len(straps)} met5 straps, "
-          f"{len(close)} closer than {need} um")
-    if need and not straps:
+    if guides is None:
+        print(f"clock trunks: {len(trunk_met5)} met5 trunk wires measured at full width against {len(straps)} "
+              f"met5 straps, {len(close)} closer than {need} um")
+    if need and not straps and guides is None:
         fail("no met5 supply strap found in the layout, so the trunk spacing can't be measured")
     findings += len(close)
 
     Path(args.report).parent.mkdir(parents=True, exist_ok=True)
     Path(args.report).write_text("\n".join(report) + "\n")
+    # The global router plans short jogs below met4 that the detailed router often routes on the trunk
+    # layers, so the guides are reported here and judged only on the routed layout.
+    if guides is not None:
+        print(f"clock trunks: guides: {findings} clock nets planned off their layers away from pins, "
+              f"see {args.report}; the routed layout is judged by the same check without --guides")
+        return
     if findings:
-        fail(f"{findings} clock nets break the trunk or leaf rules, see {args.report}")
+        fail(f"{findings} clock nets or met5 trunk spacings break the trunk or leaf rules, see {args.report}")
     print(f"clock trunks: PASS, every clock net of {' and '.join(CLOCKS)} keeps to its layers")
 
 

@@ -23,6 +23,10 @@ PINS 2 ;
     - hclk + NET hclk + DIRECTION INPUT + USE CLOCK
       + PORT + LAYER met2 ( -140 0 ) ( 140 280 ) + PLACED ( 50000 0 ) N ;
 END PINS
+SPECIALNETS 1 ;
+    - VDD ( * VPWR ) + USE POWER
+      + ROUTED met5 1600 + SHAPE STRIPE ( 0 500000 ) ( 1000000 500000 ) ;
+END SPECIALNETS
 NETS 4 ;
     - core_clk ( PIN core_clk ) ( root A ) + USE CLOCK + NONDEFAULTRULE clock_trunk
       + ROUTED met5 ( 100000 998400 ) ( * 901000 ) M4M5_PR

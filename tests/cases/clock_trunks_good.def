@@ -23,6 +23,10 @@ PINS 2 ;
     - hclk + NET hclk + DIRECTION INPUT + USE CLOCK
       + PORT + LAYER met2 ( -140 0 ) ( 140 280 ) + PLACED ( 50000 0 ) N ;
 END PINS
+SPECIALNETS 1 ;
+    - VDD ( * VPWR ) + USE POWER
+      + ROUTED met5 1600 + SHAPE STRIPE ( 0 500000 ) ( 1000000 500000 ) ;
+END SPECIALNETS
 NETS 4 ;
     - core_clk ( PIN core_clk ) ( root A ) + USE CLOCK + NONDEFAULTRULE clock_trunk
       + ROUTED met5 ( 100000 998400 ) ( * 901000 ) M4M5_PR
@@ -32,7 +36,7 @@ NETS 4 ;
       NEW met1 ( 100000 901000 ) L1M1_PR ;
     - clock_branch ( root X ) ( branch A ) + USE CLOCK + NONDEFAULTRULE clock_trunk
       + ROUTED met4 ( 103000 901000 ) ( * 501000 ) M3M4_PR
-      NEW met3 ( 103000 901000 ) M2M3_PR
+      NEW met3 ( 103000 901000 ) ( 104500 * ) M2M3_PR
       NEW met2 ( 103000 901000 ) M1M2_PR
       NEW met1 ( 103000 901000 ) L1M1_PR
       NEW met3 ( 103000 501000 ) M2M3_PR
