@@ -116,14 +116,32 @@ Clock trunks and leaves
 each clock from its port, and a net that reaches at least one register, latch or macro clock pin is
 a leaf, while every other clock net belongs to the trunk. Antenna diodes are no sinks. A trunk net
 must name a non-default rule whose met4 and met5 width and spacing are twice the LEF minimum (0.6 um
-and 3.2 um), and every wire of it must lie on met4 or met5 at that width. Its vias down to the
-buffer pins are counted, not judged, but a short jog on met1 to met3 at a buffer pin is a wire and
-fails like any other. A leaf net may have wires on met1 to met3 only. The one exception is the via
-stack onto a macro's met4 clock pin, which is accepted within 0.5 um of the pin and counted.
+and 3.2 um), and every wire of it on met4 or met5 must be drawn at that width: a wire that the DEF
+tapers to the default width fails. A trunk wire on met1 to met3 is accepted only as pin access,
+within 5 um of a pin of the net (a cell pin or the port), and listed with its length and the pin.
+Every other trunk wire below met4 fails. A leaf net may have wires on met1 to met3 only, except a
+step onto met4 within 5 um of an SRAM clock pin, which is counted.
 
-The report ``build/checks/clock_trunks.rpt`` gives every clock net with its wire length by layer,
-followed by each of its wires and vias. Until the routed DEF exists, the check fails with "no
-routed database". It reads only geometry, not the router's own record of rule violations.
+The met5 trunk is then measured as drawn at its full width, with the line ends extended by half
+the width as in the DEF, against every met5 supply strap of the DEF's special nets and every met5
+wire of another trunk net. Each gap must be at least the rule's met5 spacing (3.2 um). A layout
+with a met5 trunk but no met5 strap fails, since the spacing can't be measured.
+
+The report ``build/checks/clock_trunks.rpt`` gives every clock net with its wire length by layer and
+its pin-access length, followed by each of its wires and vias, the pieces at pins marked with the
+pin. Until the routed DEF exists, the check fails with "no routed database". It reads only geometry,
+not the router's own record of rule violations.
+
+After global routing, the flow runs the same check on the routing guides (``--guides``) and writes
+``reports/clock_trunk_guides.rpt``. Guides give layers and not widths, so only the layers are read,
+and a guide box below met4 counts as pin access where it touches a pin of the net within 5 um. The
+global router plans short jogs below met4 on some trunk nets that the detailed router then keeps on
+met4 and met5, so the guide report is printed and the routed layout is the one judged.
+
+The bad inputs are ``tests/cases/clock_trunks_bad.def`` (a 201 um trunk wire on met2 and a leaf wire
+on met4) and ``tests/cases/clock_trunks_close.def`` (a met5 strap 1.4 um from the met5 trunk). The
+check passes ``tests/cases/clock_trunks_good.def``, which holds a strap and a 1.5 um pin-access
+step.
 
 Derates
 -------
@@ -264,6 +282,9 @@ expected finding. Run them all with ``make checks-bad`` and ``make check-views-b
      - ``tests/cases/clock_trunks_bad.def``: a trunk wire on met2 and a leaf wire on met4 (the clean
        ``clock_trunks_good.def`` must pass first)
      - ``FAIL core_clk trunk``
+   * - check-clock-trunks-bad
+     - ``tests/cases/clock_trunks_close.def``: a met5 strap 1.4 um from the met5 trunk
+     - ``FAIL met5 trunk``
    * - check-aging-bad
      - ``tests/cases/func_no_aging.sdc``: the functional SDC with a late cell derate of 1.05 at every
        corner
