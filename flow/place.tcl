@@ -4,9 +4,9 @@ source [file dirname [info script]]/setup.tcl
 load_design 4_scan
 
 # place
-# A target density of 0.45 spreads the logic over the band. At 0.6 it sat in an oval at the centre, and
-# 2.4% of the die was over the router's capacity on met2 to met4 there, against 0.4% at 0.45. Fences by
-# unit were tried and dropped: the merge fenced to the east end left global route with overflow.
+# A target density of 0.45 spreads the logic over the band. At 0.6 it sat in an oval at the centre, where
+# global routing filled 2.4% of the die beyond what detailed routing can take, against 0.4% at 0.45.
+# Fences for the units along the data flow were dropped, because they cost setup or overflowed.
 global_placement -timing_driven -density 0.45
 estimate_parasitics -placement
 report_worst_slack -max
