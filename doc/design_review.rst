@@ -234,3 +234,84 @@ hit stream) was reviewed again in the same way.
      - The specification states about 512 LSB^2 and tightens the covariance scale tolerance to
        2^-24.
      - model self-test (largest error of exact tracks)
+
+Clock trees built to a plan
+---------------------------
+
+The clock trees were later rebuilt to a plan of their own (the Clock trees section of the
+specification), and the met5 straps were moved onto met5 tracks. One reviewer who had no part in
+the change got the requirements and the changed plan, and worked cases through it with the kit's
+Liberty and LEF data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Whether a met5 track fits the trunk between two straps depends on the straps' offset, which
+       the plan did not give. With straps centred on multiples of 13.6 um the nearest tracks keep
+       2.7 um to a strap, less than the 3.2 um rule, in every gap.
+     - serious
+     - The straps are centred on met5 tracks (offset 14.62 um from the core edge), so the middle
+       track of each gap keeps 4.4 um to both straps. The clock stage stops if no track is free.
+     - clock stage; check-clock-trunks (met5 spacing measured at full width)
+   * - C2
+     - Routing at 1.6 um with 4.0 um of spacing and widening to 3.2 um leaves two facing line ends
+       2.4 um apart, and a wire on a track 3.4 um from a strap would end 1.0 um from it.
+     - serious
+     - The trunk is routed with 4.8 um of spacing, which only the middle track allows, and the
+       check measures the widened trunk against straps and other trunks. Three line ends at 3.01 um
+       were found this way on a layout routed at 4.0 um.
+     - check-clock-trunks and its bad input clock_trunks_close.def
+   * - C3
+     - The plan did not say how the trunk rule changes between global and detailed routing, and
+       with its own rule the global router plans the trunk on met3.
+     - moderate
+     - The specification states the planning rule (met4 rule, met5 at its default) and the routing
+       rule; the trunk check judges the routed layout and reports the guides.
+     - check-clock-trunks on the guides and on the routed DEF
+   * - C4
+     - SRAM clk0 pins and registers outside the band are reached by leaves of up to about 1.1 mm.
+     - minor
+     - Their leaf drivers stand at the edge of the band nearest the pin; the slew check reads every
+       such pin at every corner.
+     - check-clock-slew
+   * - C5
+     - With ribs 2.76 um apart a rib driver's input can fall under an inner rib and need a 7.4 um
+       step, beyond the 5 um pin-access bound.
+     - moderate
+     - Ribs stand 4.6 um apart, and rib drivers are placed with the west finger of their output
+       under their rib, so that the input lies 2.2 um from it and clear of the next rib.
+     - check-clock-trunks
+   * - C6
+     - The plan claimed equivalence with the gate copies in place without saying how the copies
+       are matched.
+     - moderate
+     - Every copy is an sdlclkp with the original's enable and test enable. The sign-off's netlist
+       checks compare the final netlist, copies included, with the synthesized netlist and the RTL.
+     - sign-off equiv and rtl
+   * - C7
+     - Nothing fixed the RTL's gate to a cell that can drive 16 sinks (sdlclkp_1 gives 0.86 to
+       1.27 ns of slew).
+     - moderate
+     - The clock stage resizes the RTL's gate to sdlclkp_4, the cell of its copies.
+     - check-clock-slew
+   * - C8
+     - The root and the hclk feed repeater stand in the edge channels, which carry placement
+       blockages.
+     - minor
+     - The blockages are soft and bind global placement only; the tree cells are placed by the
+       clock stage and locked.
+     - check-floorplan; clock stage
+   * - C9
+     - A section driver reaches 0.5 ns of slew at about 30 rib drivers, a limit the plan did not
+       state.
+     - minor
+     - Sections of about three columns carry at most 18 rib drivers on the layouts built so far;
+       the slew check reads every section driver's input and output net.
+     - check-clock-slew

@@ -473,6 +473,10 @@ estimate_parasitics -placement
 report_clock_skew -digits 3
 report_corners
 
+# Repair slew first: every clock gate's enable and test enable now reach each copy of the gate, so the
+# enable net of the setup unit's gate, for one, has some 580 loads.
+repair_design_with_test_inputs
+
 # repair timing
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
