@@ -78,6 +78,16 @@ without macros. Each record below gives the reports and the diagnosis.
      - not run
      - -
      - -
+   * - placement from the data flow, density 0.45
+     - 2ec44d8
+     - global route with repair
+     - +0.826
+     - 0
+     - +0.095
+     - 0
+     - not run
+     - -
+     - -
 
 Records
 -------
@@ -88,3 +98,4 @@ Records
    first_placement
    rtl_freeze
    first_routed_signoff
+   placement_dataflow
