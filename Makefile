@@ -275,7 +275,7 @@ export CHECK_OPENROAD := openroad -no_init -no_splash -threads $(CHECK_THREADS) 
 CHECK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CHECK_PAIRS := $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),$(mode):$(corner)))
 
-.PHONY: checks checks-bad check-scan-shift check-scan-shift-bad check-reset-x check-reset-x-rtl check-reset-x-netlist \
+.PHONY: report-clock-cost checks checks-bad check-scan-shift check-scan-shift-bad check-reset-x check-reset-x-rtl check-reset-x-netlist \
 	check-reset-x-bad check-clock-slew check-clock-slew-bad check-clock-trunks check-clock-trunks-bad \
 	check-aging check-aging-bad check-face-hot check-face-hot-bad
 
@@ -364,6 +364,11 @@ check-aging:
 AGING_BAD := check-aging CHECK_SDC=tests/cases/func_no_aging.sdc CHECK_PAIRS=func:ss_100C_1v60
 check-aging-bad:
 	$(call expect_failure,check-aging,$(AGING_BAD),late on every cell and net: 1.05. expected 1.1025)
+
+# clock latency and spread, and the derate that the worst setup paths pay on unshared clock latency
+report-clock-cost:
+	@CHECK_DEF=$(CHECK_DEF) CHECK_CLOCKS=propagated checks/run_sessions.sh checks/clock_cost.tcl $(CHECKS)/clock_cost \
+	    func:ss_100C_1v60 func:tt_025C_1v80 func:ff_n40C_1v95
 
 # face register slack with the SRAM read at 13 times its typical delay
 check-face-hot:
