@@ -206,7 +206,10 @@ layout-picture: $(FLOW_DIR)/reports/layout.png
 # Every stage is rebuilt as its inputs require, up to the GDS and the hand-off views. The project's own checks
 # run first and the sign-off command last, in the func and shift modes. A check target that does not exist
 # stops the run at once.
-SIGNOFF_CHECKS := check-scan-shift check-reset-x check-clock-slew check-clock-trunks check-aging check-floorplan check-views
+# SIGNOFF_ARGS=--record writes runs/signoff.csv from the run, for the record check of later runs.
+SIGNOFF_ARGS ?=
+SIGNOFF_CHECKS := check-scan-shift check-reset-x check-clock-slew check-clock-trunks check-aging check-face-hot check-floorplan \
+	check-views
 
 signoff-targets:
 	@for target in $(SIGNOFF_CHECKS); do \
@@ -218,7 +221,7 @@ signoff: signoff-targets $(FLOW_DIR)/$(TOP).gds $(HANDOFF)/handoff.ok $(SIGNOFF_
 	@mkdir -p $(LOGS)
 	@echo "sign-off: $(FINAL) in the func and shift modes"
 	@start=$$(date +%s); \
-	signoff run signoff/$(TOP).toml -D final=$(FINAL) -j $(THREADS) --out $(FLOW_DIR)/signoff > $(LOGS)/signoff.log 2>&1; \
+	signoff run signoff/$(TOP).toml -D final=$(FINAL) -j $(THREADS) $(SIGNOFF_ARGS) --out $(FLOW_DIR)/signoff > $(LOGS)/signoff.log 2>&1; \
 	    status=$$?; echo "signoff $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt; tail -40 $(LOGS)/signoff.log; exit $$status
 
 # constraints and taps on the placed layout
