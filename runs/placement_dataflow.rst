@@ -138,6 +138,34 @@ are of the kept run.
      - 175 tracks
      - 87 tracks
 
+Both densities were run again on commit 596aecf, whose clock stage repairs slew once the trees are
+built. The gain held:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Density on 596aecf
+     - Overflow
+     - Setup (ns)
+     - Hold (ns)
+     - Wirelength (m)
+     - Over capacity
+     - Overflow at 0.2
+   * - 0.6
+     - 0
+     - +0.498
+     - +0.116
+     - 8.39
+     - 2.1%
+     - 253
+   * - 0.45
+     - 0
+     - +0.779
+     - +0.105
+     - 9.17
+     - 0.5%
+     - 114
+
 The longer wires cost 8% more wirelength. Whether the margin allows global routing to keep some met2
 to met4 capacity in reserve is left to the routing scripts. Not checked: detailed routing and the
 sign-off on the new placement, the port budgets, and clock script changes made after e8a7449.
