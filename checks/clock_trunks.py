@@ -19,9 +19,10 @@ GATE = re.compile(r"clkp_\d+$")
 # Antenna diodes hang on clock nets without being sinks.
 DIODE = re.compile(r"^sky130_fd_sc_hd__diode_")
 # A trunk net reaches a cell pin or port below met4 through a via stack with landing pads on met1 to met3,
-# and a leaf net reaches an SRAM clock pin from met4. The stack may step one trunk pitch aside where a
-# met4 strap or a rib lies over the pin: every such piece must lie within this distance of a pin of the net.
-PIN_ACCESS_UM = 5.0
+# and a leaf net reaches an SRAM clock pin from met4. Where a met4 strap, a rib or the stack of a driver
+# 4.6 um away lies over the pin, the stack steps aside by up to that pitch plus the met4 rule's width and
+# spacing: every such piece must lie within this distance of a pin of the net.
+PIN_ACCESS_UM = 8.0
 
 
 def fail(message):

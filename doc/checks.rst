@@ -118,9 +118,9 @@ a leaf, while every other clock net belongs to the trunk. Antenna diodes are no 
 must name a non-default rule whose met4 and met5 width and spacing are twice the LEF minimum (0.6 um
 and 3.2 um), and every wire of it on met4 or met5 must be drawn at that width: a wire that the DEF
 tapers to the default width fails. A trunk wire on met1 to met3 is accepted only as pin access,
-within 5 um of a pin of the net (a cell pin or the port), and listed with its length and the pin.
+within 8 um of a pin of the net (a cell pin or the port), and listed with its length and the pin.
 Every other trunk wire below met4 fails. A leaf net may have wires on met1 to met3 only, except a
-step onto met4 within 5 um of an SRAM clock pin, which is counted.
+step onto met4 within 8 um of an SRAM clock pin, which is counted.
 
 The met5 trunk is then measured as drawn at its full width, with the line ends extended by half
 the width as in the DEF, against every met5 supply strap of the DEF's special nets and every met5
@@ -134,7 +134,7 @@ not the router's own record of rule violations.
 
 After global routing, the flow runs the same check on the routing guides (``--guides``) and writes
 ``reports/clock_trunk_guides.rpt``. Guides give layers and not widths, so only the layers are read,
-and a guide box below met4 counts as pin access where it touches a pin of the net within 5 um. The
+and a guide box below met4 counts as pin access where it touches a pin of the net within 8 um. The
 global router plans short jogs below met4 on some trunk nets that the detailed router then keeps on
 met4 and met5, so the guide report is printed and the routed layout is the one judged.
 

@@ -257,16 +257,19 @@ Liberty and LEF data.
        the plan did not give. With straps centred on multiples of 13.6 um the nearest tracks keep
        2.7 um to a strap, less than the 3.2 um rule, in every gap.
      - serious
-     - The straps are centred on met5 tracks (offset 14.62 um from the core edge), so the middle
-       track of each gap keeps 4.4 um to both straps. The clock stage stops if no track is free.
+     - The straps are centred on met5 tracks (offset 14.62 um from the core edge) and are 4.0 um
+       wide, so the middle track of each gap keeps 4.0 um to both straps and the outer tracks can
+       carry no met5 at all. The clock stage stops if no track is free.
      - clock stage; check-clock-trunks (met5 spacing measured at full width)
    * - C2
      - Routing at 1.6 um with 4.0 um of spacing and widening to 3.2 um leaves two facing line ends
        2.4 um apart, and a wire on a track 3.4 um from a strap would end 1.0 um from it.
      - serious
-     - The trunk is routed with 4.8 um of spacing, which only the middle track allows, and the
-       check measures the widened trunk against straps and other trunks. Three line ends at 3.01 um
-       were found this way on a layout routed at 4.0 um.
+     - The trunk is routed with 4.8 um of spacing, and the check measures the widened trunk against
+       straps and other trunks. It found three line ends at 3.01 um on a layout routed at 4.0 um,
+       and, at 4.8 um with 1.6 um straps, a trunk step onto an outer track 1.0 um from a strap: the
+       router keeps the rule's spacing to routed nets, not to straps. The 4.0 um straps leave the
+       outer tracks too close for any met5 wire.
      - check-clock-trunks and its bad input clock_trunks_close.def
    * - C3
      - The plan did not say how the trunk rule changes between global and detailed routing, and
@@ -286,7 +289,9 @@ Liberty and LEF data.
        step, beyond the 5 um pin-access bound.
      - moderate
      - Ribs stand 4.6 um apart, and rib drivers are placed with the west finger of their output
-       under their rib, so that the input lies 2.2 um from it and clear of the next rib.
+       under their rib, so that the input lies 2.2 um from it and clear of the next rib. A layout
+       still showed a 6.0 um step between the input stacks of two rib drivers 4.6 um apart, so the
+       bound is 8 um: that pitch plus the met4 rule's width and spacing.
      - check-clock-trunks
    * - C6
      - The plan claimed equivalence with the gate copies in place without saying how the copies

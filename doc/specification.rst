@@ -455,6 +455,9 @@ Power grid
 ----------
 
 The grid has met1 rails, met4 vertical straps and met5 horizontal straps, on the nets VDD and VSS.
+The met4 straps are 1.6 um wide at a pitch of 27.14 um for each net. The met5 straps are 4.0 um wide
+at a pitch of 27.2 um for each net, so that a VDD and a VSS strap alternate every 13.6 um, and they
+are centred on met5 tracks to leave a lane for the clock trunk between each pair (see Trunk wiring).
 The met4 straps stop at the macro halos, because the macros use met4 over almost their whole width.
 The met5 straps run over the macros and drop vias onto each macro's vccd1 and vssd1 stripes (met4).
 The block's power pins are its met5 straps. Static IR drop is at most 3% on each rail at the
@@ -496,7 +499,7 @@ of each tree are:
    * - section driver
      - clkbuf_16
      - on a met5 track at the middle of its section, the half's columns split evenly in groups of
-       about three
+       about two
      - the rib drivers of those columns, on met5
    * - rib driver
      - clkbuf_16
@@ -509,13 +512,14 @@ of each tree are:
        of height on one side of the rib
 
 A column side gets a further rib, 4.6 um beside the last, for each 36 leaf drivers, so that a rib
-driver's input stack keeps the rule's spacing from the next rib. Sinks behind a clock gate are clustered apart from the others, and each cluster gets its
-own copy of the gate, with the gate's enable and scan_en. The RTL's gate cell drives the first
-cluster, so every copy is an sdlclkp like the gate it copies, and the routed netlist is proved equal
-to the RTL with the copies in place. Macro clock pins are clustered like other sinks, with their
-leaf driver at the edge of the band nearest the pin. Tree cells are placed with the pin that meets
-the trunk under its met4 track, and locked, so that repair and legalization move other cells round
-them.
+driver's input stack keeps the rule's spacing from the next rib. Sinks behind a clock gate are
+clustered apart from the others, and each cluster gets its own copy of the gate, with the gate's
+enable and scan_en. The RTL's gate cell, resized to sdlclkp_4, drives the first cluster, so every
+copy is the cell it copies, and the sign-off proves the routed netlist equal to the synthesized one
+with the copies in place. Macro clock pins are clustered like other sinks, with their leaf driver
+20 um inside the edge of the band nearest the pin. Tree cells are placed with the pin that meets the
+trunk under its met4 track, and locked, so that repair and legalization move other cells round
+them. The feeds and the half and section drivers keep off the met4 tracks that the ribs may take.
 
 Each trunk net is no longer than about 1.2 mm of met4 and met5 wire, and a rib carries at most 36
 leaf drivers, so that a clkbuf_16 drives at most about 0.25 pF and the trunk slew at the slow corner
@@ -526,24 +530,26 @@ Trunk wiring
 ~~~~~~~~~~~~
 
 The trunk runs on met4 and met5 under a non-default rule of twice the minimum width and spacing
-(met4 0.6 um wide at 0.6 um, met5 3.2 um wide at 3.2 um). The met5 supply straps are 1.6 um wide
+(met4 0.6 um wide at 0.6 um, met5 3.2 um wide at 3.2 um). The met5 supply straps are 4.0 um wide
 and stand 13.6 um apart, centred on met5 tracks: the tracks lie at y = 1.7 + 3.4k um in die
 coordinates, and the grid's offset of 14.62 um from the core's lower edge (10.88 um) puts the first
-strap on the track at 25.5 um. Each strap gap then holds three tracks, 3.4, 6.8 and 10.2 um above a
-strap centre. A 3.2 um trunk with 3.2 um to each strap must be centred 5.6 to 8.0 um from both, so
-exactly the middle track takes it, with 4.4 um to each strap. The offset matters: with the straps
-centred half-way between tracks, as a plain offset of 13.6 um puts them, the track that fits keeps
-only 3.38 um on one side, too little for the routing spacing below. The plan picks its six met5
-tracks and its ribs' met4 tracks with the rule's spacing from every strap, and the clock stage stops
-if none is free.
+strap on the track at 25.5 um. Each strap gap then holds three tracks, 3.4, 6.8 and 10.2 um from a
+strap centre. A met5 wire of the minimum 1.6 um on the outer two would pass 0.6 um from a strap,
+less than the 1.6 um minimum spacing, so only the middle track can carry met5 at all. A 1.6 um wire
+there keeps 4.0 um to both straps, and the trunk, once widened to 3.2 um, keeps exactly the rule's
+3.2 um. With 1.6 um straps, or with straps half-way between tracks as a plain offset of 13.6 um
+puts them, the router was free to step a trunk onto the outer tracks, which ended 1.0 um from a
+strap once widened. The plan picks its six met5 tracks and its ribs' met4 tracks with the rule's
+spacing from every strap, and the clock stage stops if none is free.
 
 A trunk net reaches each of its cell pins and its port through a via stack from met4 down to the
 pin. The stack's landing pads on met1 to met3, and a step aside where a met4 strap or another trunk
-lies over the pin, must lie within 5 um of a pin of the net. The bound is one strap width (1.6 um)
-plus the met4 rule width and spacing (1.2 um) beside the pin's own extent, with margin. Every other
+lies over the pin, must lie within 8 um of a pin of the net. The bound is the 4.6 um pitch at which
+rib drivers stand side by side, whose input stacks can block each other, plus the met4 rule width
+and spacing (1.2 um), with margin. Every other
 piece of a trunk net below met4, and every trunk wire narrower than the rule, fails the trunk
 check, which lists the pieces at pins by net with their lengths. Leaf nets run on met1 to met3,
-except a step onto met4 within 5 um of an SRAM clock pin. The macros' clk1 pins are on met4, and
+except a step onto met4 within 8 um of an SRAM clock pin. The macros' clk1 pins are on met4, and
 their met3 obstruction leaves no room for a via under a met3 pin, so the router reaches both kinds
 from met4 beside the pin.
 
@@ -552,10 +558,12 @@ plans such a trunk on met3. The detailed router lays no met5 wire at any width b
 1.6 um. The trunk is therefore planned with its met4 rule and met5 at the default width, routed
 with met5 at 1.6 um and its spacing grown by twice the 0.8 um that widening adds on each side and at
 each line end (4.8 um), and its met5 paths are rewritten at 3.2 um after detailed routing. Two
-widened trunks then stand at least 3.2 um apart, and a trunk 4.4 um from a strap. A 1.6 um
-wire with 4.8 um of spacing must be centred at least 6.4 um from a strap, which only the middle
-track (6.8 um) allows. The trunk check measures the met5 trunk at its full width
-against the straps and every other trunk.
+widened trunks then stand at least 3.2 um apart, sides and line ends alike. The router keeps the
+rule's spacing to other routed nets only, not to the straps, which is why the straps themselves
+must leave no other track. The router also tapers some met4 trunk paths to the default width near driver pins,
+and those are rewritten under the rule in the same step. The router's own design rule check runs on
+the widened layout. The trunk check measures the met5 trunk at its full width against the straps
+and every other trunk.
 
 Signals route on met1 to met4, and met5 carries only power and clock trunks.
 

@@ -25,15 +25,12 @@ unset_case_analysis $test_inputs
 buffer_ports -inputs -outputs
 set_case_analysis 0 $test_inputs
 
-# check that every output port has a buffer of its own
+# Keep the port buffers through timing repair, which otherwise removes some of them.
 foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT"} continue
-    set iterms [[$bterm getNet] getITerms]
-    set master [[[lindex $iterms 0] getInst] getMaster]
-    if {[llength $iterms] != 1 || ![regexp {__buf_\d+$} [$master getName]]} {
-        error "output port [$bterm getName] has no port buffer"
-    }
+    if {[$bterm getName] in {core_clk hclk} || [$bterm getNet] eq "NULL"} continue
+    foreach iterm [[$bterm getNet] getITerms] { [$iterm getInst] setDoNotTouch 1 }
 }
+check_port_buffers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
@@ -43,7 +40,7 @@ detailed_placement
 # that are not gated, and a copy of the clock gate for registers behind one. Each column has met4 ribs
 # north and south of a row of met5 tracks at the middle of the band, and each rib drives the leaf drivers
 # that stand on it. The root buffer stands at the port, and its feed runs to two drivers at the middle of
-# the columns, one for each half. Each half driver drives a section driver for every three columns or so,
+# the columns, one for each half. Each half driver drives a section driver for every two columns or so,
 # which drives the rib drivers of its columns. No trunk net is much longer than 1.2 mm of met4 and met5
 # wire, and no rib has more than 36 leaf drivers, which keeps the trunk's slew at the slow corner near
 # 0.35 ns.
@@ -51,7 +48,7 @@ set root_cell sky130_fd_sc_hd__clkbuf_16
 set leaf_cell sky130_fd_sc_hd__clkbuf_8
 set gate_cell sky130_fd_sc_hd__sdlclkp_4
 set column_width 240.0
-set section_columns 3
+set section_columns 2
 set leaf_size 32
 set gated_leaf_size 16
 set cluster_span 120.0
@@ -265,7 +262,7 @@ proc build_tree {port columns lane feed_lane section_lane with_ribs} {
     # root buffer at the port
     set core [$block getCoreArea]
     set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-    set pin_x [trunk_lane met4 [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]]
+    set pin_x [clear_lane [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
     set root_y [expr {min(max($pin_y, [$core yMin] / double($dbu) + 6.0), [$core yMax] / double($dbu) - 6.0)}]
     foreach iterm [$port_net getITerms] { $iterm disconnect }
@@ -273,7 +270,7 @@ proc build_tree {port columns lane feed_lane section_lane with_ribs} {
     lappend trunk $feed
 
     # feed down to the middle, through a repeater on the feed track where it would be too long
-    set middle [trunk_lane met4 [expr {([lindex $columns 0] + [lindex $columns end]) / 2.0}]]
+    set middle [clear_lane [expr {([lindex $columns 0] + [lindex $columns end]) / 2.0}]]
     if {abs($root_y - $lane) + abs($pin_x - $middle) > $feed_limit} {
         set feed [driver clock_feed_$port $feed $pin_x $feed_lane]
         lappend trunk $feed
@@ -290,7 +287,7 @@ proc build_tree {port columns lane feed_lane section_lane with_ribs} {
             if {$with_ribs} {
                 set ys [lmap sink $members { lindex $sink 2 }]
                 set y [expr {[tcl::mathfunc::max {*}$ys] / 2.0 + [tcl::mathfunc::min {*}$ys] / 2.0}]
-                set y [expr {min(max($y, $band_bottom + 8.0), $band_top - 8.0)}]
+                set y [expr {min(max($y, $band_bottom + 20.0), $band_top - 20.0)}]
             } else {
                 set y $lane
             }
@@ -320,7 +317,7 @@ proc build_tree {port columns lane feed_lane section_lane with_ribs} {
             if {($half eq "west") == ($column < $middle)} { lappend members $column }
         }
         if {![llength $members]} continue
-        set half_net [driver clock_half_${port}_$half $feed [trunk_lane met4 [expr {$middle + $offset}]] $lane X]
+        set half_net [driver clock_half_${port}_$half $feed [clear_lane [expr {$middle + $offset}]] $lane X]
         lappend trunk $half_net
         if {!$with_ribs} {
             foreach column $members {
@@ -335,7 +332,7 @@ proc build_tree {port columns lane feed_lane section_lane with_ribs} {
             set first [expr {$section_index * [llength $members] / $sections}]
             set last [expr {($section_index + 1) * [llength $members] / $sections - 1}]
             set group [lrange $members $first $last]
-            set centre [trunk_lane met4 [expr {([lindex $group 0] + [lindex $group end]) / 2.0}]]
+            set centre [clear_lane [expr {([lindex $group 0] + [lindex $group end]) / 2.0}]]
             set index [lsearch -real $columns [lindex $group 0]]
             set section [driver clock_section_${port}_$index $half_net $centre $section_lane]
             lappend trunk $section
@@ -436,6 +433,21 @@ foreach column [lrange $core_columns 0 end-1] next [lrange $core_columns 1 end] 
 puts [format "clock: hclk columns at x %s um" [join [lmap column $bus_columns { format %.2f $column }]]]
 puts [format "clock: core_clk columns at x %s um" [join [lmap column $core_columns { format %.2f $column }]]]
 puts [format "clock: met5 tracks at y %s um" [join [lmap lane $taken { format %.2f $lane }]]]
+
+# Keep the feeds and the half and section drivers off the met4 tracks that the ribs may take: each column
+# may use up to six ribs from its own track eastward, and a drop beside them has no room.
+set rib_zones [lmap column [concat $core_columns $bus_columns] { list [expr {$column - 4.0}] [expr {$column + 4.6 * 5 + 4.0}] }]
+proc clear_lane {x} {
+    global rib_zones
+    set lane [trunk_lane met4 $x]
+    foreach zone $rib_zones {
+        lassign $zone west east
+        if {$lane > $west && $lane < $east} {
+            set lane [trunk_lane met4 [expr {$x - $west < $east - $x ? $west - 1.0 : $east + 1.0}]]
+        }
+    }
+    return $lane
+}
 
 # build both trees
 lassign [build_tree core_clk $core_columns $core_lane $core_feed_lane $core_section_lane 1] core_trunk core_leaves

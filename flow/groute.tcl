@@ -42,6 +42,8 @@ detailed_placement
 check_placement
 global_route -end_incremental
 
+check_port_buffers
+
 # antennas
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 check_antennas

@@ -19,9 +19,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
-# The met5 straps are centred on met5 tracks (y = 1.7 + 3.4k um from the die edge; the core starts at
-# 10.88 um), so that the track midway between two straps keeps 6.8 um to both and takes the clock trunk.
-add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch 27.2 -offset 14.62
+# The met5 straps are 4.0 um wide and centred on met5 tracks (y = 1.7 + 3.4k um from the die edge; the
+# core starts at 10.88 um). The track midway between two straps then keeps 4.0 um to both, and a 3.2 um
+# clock trunk on it 3.2 um, while the tracks beside a strap are too close to it for any met5 wire, so
+# that no trunk can step onto them.
+add_pdn_stripe -grid core -layer met5 -width 4.0 -pitch 27.2 -offset 14.62
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 

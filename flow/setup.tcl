@@ -54,3 +54,15 @@ proc save_design {stage {formats {odb}}} {
     if {"def" in $formats} { write_def $flow_dir/$stage.def }
     if {"v" in $formats} { write_verilog $flow_dir/$stage.v }
 }
+
+# Stop unless every port but the clocks meets exactly one buffer and nothing else.
+proc check_port_buffers {} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getName] in {core_clk hclk}} continue
+        set iterms [[$bterm getNet] getITerms]
+        set master [[[lindex $iterms 0] getInst] getMaster]
+        if {[llength $iterms] != 1 || ![regexp {__buf_\d+$} [$master getName]]} {
+            error "port [$bterm getName] has no port buffer of its own"
+        }
+    }
+}
