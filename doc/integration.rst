@@ -27,12 +27,34 @@ Outline and pins
      - 48.0% (1.081 mm2 of cells, 1.901 mm2 of macros)
      - first routed sign-off, run 2, 3138a2a
    * - obstructions
-     - met1 to met5 over the whole outline
-     - LEF abstract of 3138a2a
+     - li1 and met1 to met4 over the whole outline, met5 in bands between the supply straps
+     - LEF abstract, flow/handoff.tcl of 78b4e3a
 
-Every signal pin sits on the die edge. The positions below are pin centres in the block's
-coordinates (origin at the south-west corner), read from the routed DEF of the layout rebuilt at
-f1666da. The pin placement has not changed since 3138a2a.
+The pins are placed from a hand-written pin order file, ``flow/pin_order.txt``, which the pins stage
+(``flow/pins.tcl``) reads. The layout and the abstract therefore give every pin the same side, layer
+and order by construction, and ``make check-views`` confirms it.
+
+The file has one line for each side, naming the side (west, east, south or north) and its pin layer,
+followed by the pins of that side in order. On the west and east sides the order runs from south to
+north, on the north and south sides from west to east. A bus is written NAME[A:B] and stands for
+bits A to B in that order. Every signal port must be listed exactly once, and core_clk must be the
+first pin of the north side. The pins stage stops on a name that is no port, a port that is missing,
+or a line it cannot read.
+
+The pins stage puts each side's pins on every second routing track of the side's layer, so they
+stand 1.36 um apart on met3 and 0.92 um apart on met2, in one group centred in the side's region.
+The region of the west and east sides is the logic band between the two macro rows, less 20 um at
+each end (y 503.80 to 1,579.06 um). The region of the south and north sides is the east end of the
+edge, which is free of macros, from 20 um east of the last macro to 20 um short of the corner (x
+2,595.88 to 3,096.96 um). core_clk is placed on its own on the north edge, at the middle of the gap
+between u_wire_pos0 and u_road_const0. To move a pin, you edit the file. Make reruns the pins stage
+and every later stage when the file changes.
+
+The positions below are pin centres in the block's coordinates (origin at the south-west corner),
+read from the routed DEF of the layout on which the hand-off checks passed (flow of b344535, pins of
+cb59f2f, results at 5178ef0). Neither the floorplan nor the pin order file has changed since
+cb59f2f, so every later layout has the same pins, as the routed DEF of build/t6
+(runs/clock_trunks.rst) shows.
 
 .. list-table::
    :header-rows: 1
@@ -46,41 +68,40 @@ f1666da. The pin placement has not changed since 3138a2a.
      - 49
      - west
      - met3
-     - y 613.70 to 678.98
+     - y 948.94 (hit_ready) to 1,014.22 (hit_data[31])
    * - cand_* (candidates)
      - 88
      - west
      - met3
-     - y 680.34 to 798.66
+     - y 1,015.58 (cand_ready) to 1,133.90 (cand_hits[71])
    * - res_* (results)
      - 85
      - east
      - met3
-     - y 846.26 to 960.50
+     - y 984.30 (res_ready) to 1,098.54 (res_chi2[23])
    * - hclk, hresetn and the AHB-Lite slave
      - 90
      - south
      - met2
-     - x 2,596.01 to 2,676.97 (hclk at 2,607.05), htrans[0] at 3,095.57
+     - x 2,805.31 (hclk) to 2,887.19 (hrdata[31])
    * - core_clk
      - 1
      - north
      - met2
      - x 1,526.51
-   * - core_rst_n, scan_en, test_mode, scan_in, scan_out
+   * - core_rst_n, test_mode, scan_en, scan_in, scan_out
      - 19
      - north
      - met2
-     - x 2,596.01 to 2,610.73, scan_in[1] and scan_in[0] at 3,095.57 and 3,096.49
+     - x 2,837.97 (core_rst_n) to 2,854.53 (scan_out[7])
 
-The west and east pins are 0.8 x 0.3 um on met3, the north and south pins 0.14 x 0.485 um on met2.
-The west and east groups face the logic band between the two macro rows. The south and north pins
-other than core_clk lie at the east end, which is free of macros. htrans[0] is not read by the block
-(the slave treats SEQ and NONSEQ alike), so its value does not matter.
+Within each group the pins follow the order of the file. The west and east pins are 0.8 x 0.3 um on
+met3, the north and south pins 0.14 x 0.49 um on met2, each touching the die edge. htrans[0] is not
+read by the block (the slave treats SEQ and NONSEQ alike), so its value does not matter.
 
-core_clk enters at the middle of the north edge, over the 60 um gap between u_wire_pos0 and
-u_road_const0, and its trunk runs south through that gap into the band. hclk enters at the south
-edge beside the AHB pins (Yecla-LRR specification, sections "Floorplan" and "Clock trees").
+core_clk enters near the middle of the north edge and its trunk runs south through the gap between
+the macros into the band. hclk enters at the south edge as the first of the AHB pins (Yecla-LRR
+specification, sections "Floorplan" and "Clock trees").
 
 Clocks
 ------
@@ -92,21 +113,37 @@ Clocks
      - Func
      - Shift
      - Uncertainty, setup and hold
-     - Latency at ss, tt, ff
    * - core_clk
      - 13.333 ns (75 MHz)
      - 40 ns (25 MHz)
      - 0.4 ns, 0.05 ns
-     - 5.59, 2.95, 1.94 ns
    * - hclk
      - 20 ns (50 MHz)
      - 40 ns (25 MHz)
      - 0.6 ns, 0.05 ns
-     - 3.48, 1.87, 1.25 ns
 
-The latencies are the mean arrival at the registers, from the first routed sign-off, run 2
-(3138a2a). At that run the trees had a skew of 0.514 ns at ss, and every port register lay within
-0.313 ns of its clock's mean. The rebuilt layout at f1666da has not had its clocks measured yet.
+Both trees are built to a plan (Yecla-LRR specification, section "Clock trees"). A root buffer
+stands inside the core at each clock port and drives a feed on met4 and met5 to a half driver for
+the west and one for the east half of the band. Each half driver drives the section drivers of its
+half, each section driver the rib drivers of its columns, and each rib driver one met4 rib with its
+leaf drivers. A leaf driver is a clock buffer or a copy of the domain's clock gate, and drives one
+cluster of registers or macro clock pins on met1 to met3. Every sink is therefore reached through
+five cells. The trunk, from the root to the rib drivers, runs on met4 and met5 at twice the minimum
+width and spacing, and its met5 lanes lie between the met5 supply straps (see "Supplies").
+
+The latency and skew of the planned trees on the current layout are given in README and
+runs/clock_trunks.rst, and will be refreshed on the final layout. ``make report-clock-cost`` reports
+the latency spread of each tree on any built layout. The earlier layout, whose trees came from
+the tree builder, had mean register latencies of 5.59, 2.95 and 1.94 ns on core_clk and 3.48, 1.87
+and 1.25 ns on hclk at ss, tt and ff, and 0.514 ns of skew at ss (first routed sign-off, run 2,
+3138a2a). Those figures do not apply to the planned trees.
+
+The constraints time each clock port, like every input, as driven by a sky130_fd_sc_hd__buf_2
+(set_driving_cell on all inputs in constraints/func.sdc and constraints/shift.sdc). They set no
+input transition of their own, and they limit every clock transition inside the block to 0.5 ns.
+Drive core_clk and hclk with a sky130_fd_sc_hd__buf_2 or a stronger driver, so that the root buffer
+sees an edge no slower than the one the block was closed with. The timing views are written without
+the driving cells, so they take the transition that your clock net delivers.
 
 In functional use the two clocks are asynchronous. Every crossing inside the block goes through a
 two-stage synchronizer or is held data (Yecla-LRR specification, section "Clocks, resets and
@@ -117,7 +154,8 @@ two pins the chains tolerate is not measured yet.
 The block was closed at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with derates of 0.95 early and
 1.05 late on cells and nets, except the late cell derate at ss_100C_1v60, which is 1.1025 (aging and
 on-chip variation). The SRAM macros get 10% more at every corner. Hold is met fresh at every corner.
-Use the same derates on the paths between your logic and the block.
+Use the same derates on the paths between your logic and the block, and apply the cell derates to
+the block's instance as well when you time it with its timing views (see "Views").
 
 Resets
 ------
@@ -178,8 +216,8 @@ Port budgets
 The constraints (constraints/func.sdc) give each port group a budget against its clock. The budgets
 are measured from the clock edge as it arrives at the block's registers, at their mean latency at
 each corner, and not from the clock pin. Your logic at the other end of a port must therefore see
-its clock edge when the block's registers see theirs, which is the latency in the table under
-"Clocks" after the edge at the clock pin. The Liberty views carry that latency in their arcs.
+its clock edge when the block's registers see theirs, which is the tree latency (see "Clocks") after
+the edge at the clock pin. The Liberty views carry that latency in their arcs.
 
 An input budget is the time that your logic may take from the edge to the pin. An output budget is
 the time left to your logic from the pin to the next edge, so the block delivers its outputs within
@@ -237,8 +275,10 @@ Two cases need care:
 - hreadyout and hresp depend on hwdata[0] without a register between them, because the slave decides
   a CTRL write in its data phase. The path through the block has the AHB budgets at both ends
   (8.0 + 8.0 ns of the 20 ns period), and its slack is in "Port margins".
-- scan_out[7] leaves the block straight from its chain-end gate, with no port buffer, on the layout
-  rebuilt at f1666da (signoff/pending). Keep its load within the 20 fF.
+- scan_out[7] left the block straight from its chain-end gate, with no port buffer, on the layout
+  rebuilt at f1666da, so its margins below are those of the gate. The flow now keeps a buffer of its
+  own at every port but the two clocks, and the clock and global route stages stop if one is missing
+  (4f660ba). Keep the load of every output within the 20 fF.
 
 Port margins
 ------------
@@ -401,8 +441,9 @@ Supplies
 --------
 
 The block has one supply pair, VDD and VSS, nominally 1.8 V. Its supply pins are the met5 straps of
-its grid, which run east-west across the whole core. The table reads them from the routed DEF of the
-layout rebuilt at f1666da.
+its grid, which run east-west across the whole core. The figures follow from flow/pdn.tcl of
+4f660ba, which centres the straps on met5 tracks with a grid offset of 14.62 um from the core's
+lower edge (10.88 um), and match the routed DEF of build/t6 (runs/clock_trunks.rst).
 
 .. list-table::
    :header-rows: 1
@@ -411,28 +452,41 @@ layout rebuilt at f1666da.
      - Straps
      - Width
      - Pitch
+     - Centres
      - Extent
-   * - VDD
-     - 75 on met5
-     - 1.6 um
-     - 27.2 um, first at y 38.08 um
-     - x 10.12 to 3,106.84 um
    * - VSS
      - 76 on met5
-     - 1.6 um
-     - 27.2 um, first at y 24.48 um
+     - 4.0 um
+     - 27.2 um
+     - y 25.50 to 2,065.50 um
+     - x 10.12 to 3,106.84 um
+   * - VDD
+     - 75 on met5
+     - 4.0 um
+     - 27.2 um
+     - y 39.10 to 2,051.90 um
      - x 10.12 to 3,106.84 um
 
-VDD and VSS straps alternate 13.6 um apart. Under them the grid has met4 straps (1.6 um at 27.14 um)
-and met1 rails, and the met5 straps drop onto the macros' own met4 stripes. None of these lower
-layers is a pin, and the abstract obstructs met1 to met5 over the whole outline, so your grid meets
-the block on its met5 straps.
+VSS and VDD straps alternate every 13.6 um, starting with VSS at the south. The met5 track midway
+between two neighbouring straps (y 32.30 um plus multiples of 13.6 um) is kept for the clock trunks,
+which are 3.2 um wide there and keep 3.2 um from both straps. No other met5 wire fits between the
+straps. Under the straps the grid has met4 straps (1.6 um at 27.14 um) and met1 rails, and the met5
+straps drop onto the macros' own met4 stripes. None of these lower layers is a pin.
 
-The chip's static IR budget is 3% on each rail. At the workload's 152 mW (tt_025C_1v80, 5 mW per
-SRAM macro), the block's own grid drops 0.594 mV on VDD (0.033%) and 0.636 mV on VSS (0.035%), about
-1.2% of the budget, so about 2.96% is left to the chip grid (first routed sign-off, run 2, 3138a2a).
-That figure holds every strap at its ideal voltage, so your grid must feed every strap. The drop
-added by the chip's connection to the straps is not measured yet.
+The abstract obstructs li1 and met1 to met4 over the whole outline. Its met5 obstruction is cut into
+bands between the straps (flow/handoff.tcl), so met5 stays open along every strap over the full
+width of the die, from the west edge to the east edge, while the trunk lanes stay covered. Your grid
+therefore meets the block on its met5 straps, running met5 onto each strap from the block edge
+across the 10.12 um between the die edge and the strap end. Your met5 must not enter the bands
+between the straps.
+
+The chip's static IR budget is 3% on each rail. On the earlier layout, with 1.6 um met5 straps, at
+the workload's 152 mW (tt_025C_1v80, 5 mW per SRAM macro), the block's own grid dropped 0.594 mV on
+VDD (0.033%) and 0.636 mV on VSS (0.035%), about 1.2% of the budget, so about 2.96% was left to the
+chip grid (first routed sign-off, run 2, 3138a2a). The 4.0 um straps have not been measured yet, and
+the figure will be refreshed on the final layout. The drop was computed with every strap held at its
+ideal voltage, so your grid must feed every strap. The drop added by the chip's connection to the
+straps is not measured yet.
 
 Estimates
 ---------
@@ -464,59 +518,103 @@ Views
 -----
 
 ``make handoff`` writes the views under build/flow/handoff from the final layout, which is the ECO
-round's when one is run. ``make gds`` streams the GDS, and ``make signoff`` builds both before it
-signs off.
+round's when one is run, and streams the GDS beside them. It stops if a constraint file names a path
+from the root or sources a file. ``make check-views`` then compares the views with each other and
+with the layout (doc/checks.rst, "Hand-off pins", "Timing views" and "GDS and abstract"), and ``make
+signoff`` runs both. None of the views is committed, so run ``make handoff`` on the final layout
+before you take them.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File under build/flow
+     - File
      - Use it for
      - Target
    * - GDS
-     - yecla_lrr.gds
+     - build/flow/yecla_lrr.gds
      - chip assembly and DRC
-     - make gds
+     - make handoff, make gds
    * - LEF abstract
-     - handoff/yecla_lrr.lef
-     - floorplan and routing of the chip: outline, pins, antenna data, obstructions
+     - build/flow/handoff/yecla_lrr.lef
+     - floorplan and routing of the chip: outline, signal pins, VDD and VSS on the met5 straps,
+       antenna data, obstructions with met5 open along the straps
      - make handoff
+   * - pin order
+     - flow/pin_order.txt (committed)
+     - the side, layer and order of every signal pin, from which the layout places them. Change
+       pins here, not in the abstract.
+     - read by the pins stage
    * - netlist
-     - handoff/yecla_lrr.v
+     - build/flow/handoff/yecla_lrr.v
      - gate-level simulation and flat timing. It has no supply pins, and no netlist with them is
        among the views yet, so chip LVS of the block is not prepared.
      - make handoff
    * - SPEF
-     - handoff/yecla_lrr.spef
+     - build/flow/handoff/yecla_lrr.spef
      - flat timing with the netlist. It is one extraction, not one per corner.
      - make handoff
    * - Liberty, slow aged
-     - handoff/yecla_lrr_slow.lib
-     - chip setup at ss_100C_1v60, with the aging derate of 1.1025
+     - build/flow/handoff/yecla_lrr_slow.lib
+     - chip setup at ss_100C_1v60, with the block's aging inside its checks. Apply the corner's
+       derates to the instance.
      - make handoff
    * - Liberty, fast fresh
-     - handoff/yecla_lrr_fast.lib
-     - chip hold at ff_n40C_1v95, with 0.95 early and 1.05 late
+     - build/flow/handoff/yecla_lrr_fast.lib
+     - chip hold at ff_n40C_1v95. Apply the corner's derates to the instance.
      - make handoff
-   * - SDC, func
-     - handoff/yecla_lrr.sdc, constraints/func.sdc
-     - timing of the block on its own netlist and SPEF. The written copy names this layout's
-       registers as the clock references.
+   * - SDC, resolved
+     - build/flow/handoff/yecla_lrr_func_slow.sdc, yecla_lrr_func_fast.sdc,
+       yecla_lrr_shift_slow.sdc, yecla_lrr_shift_fast.sdc
+     - timing of the block on its own netlist and SPEF, in each mode at each corner. Each file is
+       resolved, with the port budgets on this layout's reference registers, the corner's derates
+       written out, and no sourced helper or path of this machine.
      - make handoff
-   * - SDC, shift
-     - constraints/shift.sdc
-     - timing of scan shift. No timing view is made for this mode.
-     - none
-   * - pin order
-     - none
-     - the flow writes no pin order file. The pin positions are in the LEF abstract and the DEF.
+   * - SDC, model
+     - build/flow/handoff/model_slow.sdc, model_fast.sdc
+     - the functional constraints, without the port driving cells, from which each timing view was
+       written
+     - make handoff
+   * - SDC, source
+     - constraints/func.sdc, constraints/shift.sdc
+     - the project's own constraints. They read the corner from the environment and source a helper
+       of the sign-off, so use the resolved files outside the project.
      - none
 
-Both Liberty views are made in the func mode, without the port driving cells. They leave out the
-exceptions given with -to (the bounds and hold exceptions of the clock crossings), so they can be
-tighter than the block. Flat timing of the views against the block has not been compared yet, and
-there is no typical view.
+Each timing view and each resolved constraint file is written in a session of its own for its
+corner, so that no other corner's delays reach it. Both views are made in the func mode. Scan shift
+has no timing view, and you time it with the shift constraints on the netlist and SPEF. There is no
+typical view.
 
-The views now in build/flow/handoff come from the second routed layout (3138a2a), while the GDS and
-8_route.def come from the layout rebuilt at f1666da. Run ``make handoff`` before you take the views.
+The Liberty views hold the block's derates in their setup and hold checks, but not in their
+clock-to-output arcs, which carry no derate, as the arcs of any library cell. You must therefore
+time the block's instance with the corner's cell derates, as you time your own cells: 0.95 early at
+both corners, and 1.1025 late at the slow corner (aging on top of on-chip variation, see
+constraints/func.sdc) or 1.05 late at the fast one. Without them every clock-to-output reads about
+9% optimistic at the slow corner. On a layout with the tree builder's trees, the slow view timed
+without derates gave res_valid 8.22 ns after the core_clk edge at the pin, against 9.06 ns in the
+flat block with aging, 0.84 ns optimistic. On the layout of the hand-off checks below, the slow view
+gives res_valid 4.84 ns without derates and 5.34 ns with them, against 5.32 ns flat and aged
+(check-view-timing, 5178ef0).
+
+On the layout built with the flow of b344535 and the pins of cb59f2f, the hand-off checks passed
+(doc/checks.rst, "Hand-off views", 5178ef0). They have not been run on the layout of 4f660ba yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - check-view-pins
+     - 332 signal pins on 4 sides in the order of the file in both the abstract and the DEF, 151
+       supply straps open, both met5 wires of the routed nets under the obstruction
+   * - check-view-timing
+     - 634 figures at each corner, the view within 26 ps of the flat block at the slow corner
+       (cand_valid hold) and 12 ps at the fast one, 379 figures following the aging
+   * - check-view-gds
+     - 334 pins with 483 shapes and their labels, outline 3,116.96 x 2,078.08 um
+
+The timing check lists the setup figure of scan_in[0] without comparing it. The chain head behind
+scan_in[0] is an hclk flip-flop, and the crossing bound from core_clk ignores clock latency, which
+the view holds inside its arcs. In the slow view that figure reads -0.036 ns against 1.934 ns flat,
+so time scan_in[0] on the netlist and SPEF, not on the view.
