@@ -472,7 +472,7 @@ trees are built to a plan by the clock stage, not by a tree builder, so that the
 shallow and regular. The trunk is every net from the port to the last driver level above the sinks,
 and the leaves are the nets that reach register, latch and macro clock pins.
 
-The logic band is cut into columns about 240 um wide over the span of the core_clk sinks, and the
+The logic band is cut into columns about 120 um wide over the span of the core_clk sinks, and the
 hclk columns stand halfway between them. Six met5 tracks near the middle of the band carry the
 horizontal trunk. Each column has met4 ribs running north and south from these tracks. The levels
 of each tree are:
@@ -499,7 +499,7 @@ of each tree are:
    * - section driver
      - clkbuf_16
      - on a met5 track at the middle of its section, the half's columns split evenly in groups of
-       about two
+       about four
      - the rib drivers of those columns, on met5
    * - rib driver
      - clkbuf_16
@@ -508,7 +508,7 @@ of each tree are:
    * - leaf driver
      - clkbuf_8, or a copy of the domain's clock gate (sdlclkp_4)
      - on the rib, input under the rib, at the height of its cluster
-     - one cluster on met1 to met3: at most 32 sinks without a gate, or 16 behind one, within 120 um
+     - one cluster on met1 to met3: at most 10 sinks without a gate, or 6 behind one, within 40 um
        of height on one side of the rib
 
 A column side gets a further rib, 4.6 um beside the last, for each 36 leaf drivers, so that a rib
@@ -521,10 +521,15 @@ with the copies in place. Macro clock pins are clustered like other sinks, with 
 trunk under its met4 track, and locked, so that repair and legalization move other cells round
 them. The feeds and the half and section drivers keep off the met4 tracks that the ribs may take.
 
-Each trunk net is no longer than about 1.2 mm of met4 and met5 wire, and a rib carries at most 36
-leaf drivers, so that a clkbuf_16 drives at most about 0.25 pF and the trunk slew at the slow corner
-stays near 0.35 ns. Every sink is reached through five cells: the root, half, section, rib and leaf
-drivers.
+The clusters are small because the sign-off holds every register clock pin to 150 ps of slew at
+the typical corner. An sdlclkp_4 gives 150 ps there at about 0.045 pF, six sinks (about 0.012 pF)
+and the wire from the rib across half a column (60 um) and round the cluster. A clkbuf_8 takes ten
+sinks for the same slew. At the same load the two cells differ by about 0.07 ns at the slow corner,
+so gated and free registers arrive together, and the port registers stay within the sign-off's
+0.5 ns of the mean register arrival. Each trunk net is no longer than about 1.2 mm of met4 and met5
+wire, and a rib carries at most 36 leaf drivers, so that a clkbuf_16 drives at most about 0.25 pF
+and the trunk slew at the slow corner stays near 0.35 ns. Every sink is reached through five
+cells: the root, half, section, rib and leaf drivers.
 
 Trunk wiring
 ~~~~~~~~~~~~

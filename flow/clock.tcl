@@ -27,7 +27,7 @@ set_case_analysis 0 $test_inputs
 
 # Keep the port buffers through timing repair, which otherwise removes some of them.
 foreach bterm [$block getBTerms] {
-    if {[$bterm getName] in {core_clk hclk} || [$bterm getNet] eq "NULL"} continue
+    if {[$bterm getName] in {core_clk hclk} || [$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} continue
     foreach iterm [[$bterm getNet] getITerms] { [$iterm getInst] setDoNotTouch 1 }
 }
 check_port_buffers
@@ -35,23 +35,24 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
 # The trees are built to a plan rather than by the tree builder, so that the trunk stays short, shallow and
-# regular. The logic band is cut into columns about 240 um wide, and hclk's columns stand halfway between
+# regular. The logic band is cut into columns about 120 um wide, and hclk's columns stand halfway between
 # those of core_clk. A leaf driver drives one cluster of sinks on met1 to met3: a buffer for registers
 # that are not gated, and a copy of the clock gate for registers behind one. Each column has met4 ribs
 # north and south of a row of met5 tracks at the middle of the band, and each rib drives the leaf drivers
 # that stand on it. The root buffer stands at the port, and its feed runs to two drivers at the middle of
-# the columns, one for each half. Each half driver drives a section driver for every two columns or so,
+# the columns, one for each half. Each half driver drives a section driver for every four columns or so,
 # which drives the rib drivers of its columns. No trunk net is much longer than 1.2 mm of met4 and met5
 # wire, and no rib has more than 36 leaf drivers, which keeps the trunk's slew at the slow corner near
-# 0.35 ns.
+# 0.35 ns. Clusters are small, because the sign-off holds register clock pins to 150 ps at the typical
+# corner: six sinks on a gate copy, ten on a buffer, which also arrive within 0.1 ns of each other.
 set root_cell sky130_fd_sc_hd__clkbuf_16
 set leaf_cell sky130_fd_sc_hd__clkbuf_8
 set gate_cell sky130_fd_sc_hd__sdlclkp_4
-set column_width 240.0
-set section_columns 2
-set leaf_size 32
-set gated_leaf_size 16
-set cluster_span 120.0
+set column_width 120.0
+set section_columns 4
+set leaf_size 10
+set gated_leaf_size 6
+set cluster_span 40.0
 set rib_load 36
 set feed_limit 1200.0
 

@@ -55,13 +55,15 @@ proc save_design {stage {formats {odb}}} {
     if {"v" in $formats} { write_verilog $flow_dir/$stage.v }
 }
 
-# Stop unless every port but the clocks meets exactly one buffer and nothing else.
+# Stop unless every port but the clocks and unread inputs meets exactly one buffer and nothing else.
 proc check_port_buffers {} {
     foreach bterm [[ord::get_db_block] getBTerms] {
-        if {[$bterm getName] in {core_clk hclk}} continue
+        if {[$bterm getName] in {core_clk hclk} || [$bterm getSigType] in {POWER GROUND}} continue
         set iterms [[$bterm getNet] getITerms]
+        # An input that nothing reads, such as htrans[0], needs no buffer.
+        if {![llength $iterms]} continue
         set master [[[lindex $iterms 0] getInst] getMaster]
-        if {[llength $iterms] != 1 || ![regexp {__buf_\d+$} [$master getName]]} {
+        if {[llength $iterms] != 1 || ![regexp {__(clk)?buf_\d+$} [$master getName]]} {
             error "port [$bterm getName] has no port buffer of its own"
         }
     }
