@@ -20,7 +20,7 @@ GATE = re.compile(r"clkp_\d+$")
 DIODE = re.compile(r"^sky130_fd_sc_hd__diode_")
 # A trunk net reaches a cell pin or port below met4 through a via stack with landing pads on met1 to met3,
 # and a leaf net reaches an SRAM clock pin from met4. Where a met4 strap, a rib or the stack of a driver
-# 4.6 um away lies over the pin, the stack steps aside by up to that pitch plus the met4 rule's width and
+# 5.52 um away lies over the pin, the stack steps aside by up to that pitch plus the met4 rule's width and
 # spacing: every such piece must lie within this distance of a pin of the net.
 PIN_ACCESS_UM = 8.0
 
@@ -365,7 +365,13 @@ def main():
                             else:
                                 problem = (f"wires on {layer} away from the net's pins", length)
                         elif tapered:
-                            problem = (f"wires tapered to the default width on {layer}", length)
+                            near = [name for name, rect in pin_rects
+                                    if inside(where[0], rect, PIN_ACCESS_UM) and inside(where[1], rect, PIN_ACCESS_UM)]
+                            if layer == "met4" and near:
+                                access += length
+                                note = f"  tapered onto {near[0]}"
+                            else:
+                                problem = (f"wires tapered to the default width on {layer}", length)
                     elif item == "wire" and layer not in LEAF_LAYERS:
                         if not (layer == "met4" and any(inside(where[0], rect, PIN_ACCESS_UM)
                                                         and inside(where[1], rect, PIN_ACCESS_UM) for rect in macro_pins)):

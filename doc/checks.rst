@@ -117,7 +117,8 @@ each clock from its port, and a net that reaches at least one register, latch or
 a leaf, while every other clock net belongs to the trunk. Antenna diodes are no sinks. A trunk net
 must name a non-default rule whose met4 and met5 width and spacing are twice the LEF minimum (0.6 um
 and 3.2 um), and every wire of it on met4 or met5 must be drawn at that width: a wire that the DEF
-tapers to the default width fails. A trunk wire on met1 to met3 is accepted only as pin access,
+tapers to the default width fails, except a met4 taper within 8 um of a pin of the net, where the
+router narrows the trunk onto the pin, which counts as pin access. A trunk wire on met1 to met3 is accepted only as pin access,
 within 8 um of a pin of the net (a cell pin or the port), and listed with its length and the pin.
 Every other trunk wire below met4 fails. A leaf net may have wires on met1 to met3 only, except a
 step onto met4 within 8 um of an SRAM clock pin, which is counted.

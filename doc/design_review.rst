@@ -269,7 +269,9 @@ Liberty and LEF data.
        straps and other trunks. It found three line ends at 3.01 um on a layout routed at 4.0 um,
        and, at 4.8 um with 1.6 um straps, a trunk step onto an outer track 1.0 um from a strap: the
        router keeps the rule's spacing to routed nets, not to straps. The 4.0 um straps leave the
-       outer tracks too close for any met5 wire.
+       outer tracks too close for any met5 wire. With 120 um columns, two trunks ended 0.25 um apart
+       on one track, since the router keeps only 1.6 um at line ends; a run-time copy of the
+       technology LEF gives met5 a 4.8 um end-of-line spacing for routing.
      - check-clock-trunks and its bad input clock_trunks_close.def
    * - C3
      - The plan did not say how the trunk rule changes between global and detailed routing, and
@@ -288,10 +290,10 @@ Liberty and LEF data.
      - With ribs 2.76 um apart a rib driver's input can fall under an inner rib and need a 7.4 um
        step, beyond the 5 um pin-access bound.
      - moderate
-     - Ribs stand 4.6 um apart, and rib drivers are placed with the west finger of their output
-       under their rib, so that the input lies 2.2 um from it and clear of the next rib. A layout
-       still showed a 6.0 um step between the input stacks of two rib drivers 4.6 um apart, so the
-       bound is 8 um: that pitch plus the met4 rule's width and spacing.
+     - Ribs stand 5.52 um (six met4 tracks) apart, and rib drivers are placed with the west finger
+       of their output under their rib, so that the input drop lies 2.2 um from it and every
+       vertical line of the trunk keeps three tracks from the next. The bound is 8 um: the rib pitch
+       plus the met4 rule's width and spacing.
      - check-clock-trunks
    * - C6
      - The plan claimed equivalence with the gate copies in place without saying how the copies

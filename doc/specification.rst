@@ -495,24 +495,31 @@ of each tree are:
    * - half driver, west and east
      - clkbuf_16
      - on a met5 track at the middle of the columns
-     - the section drivers of its half, on met5
+     - the quarter drivers of its half, or its section drivers where the half spans less than
+       0.9 mm (hclk), on met5
+   * - quarter driver (core_clk)
+     - clkbuf_16
+     - on the feed's met5 track at the middle of its quarter
+     - the section drivers of its quarter, on met5
    * - section driver
      - clkbuf_16
-     - on a met5 track at the middle of its section, the half's columns split evenly in groups of
-       about four
+     - on a met5 track at the middle of its section, the quarter's columns split evenly in groups
+       of about two
      - the rib drivers of those columns, on met5
    * - rib driver
      - clkbuf_16
      - 10 um north or south of the met5 tracks, output under the rib
      - one met4 rib with at most 36 leaf drivers
    * - leaf driver
-     - clkbuf_8, or a copy of the domain's clock gate (sdlclkp_4)
+     - clkbuf_8 (clkbuf_16 for a free cluster more than 100 um from its rib, such as an SRAM clk0
+       pin), or a copy of the domain's clock gate (sdlclkp_4)
      - on the rib, input under the rib, at the height of its cluster
-     - one cluster on met1 to met3: at most 10 sinks without a gate, or 6 behind one, within 40 um
+     - one cluster on met1 to met3: at most 8 sinks without a gate, or 6 behind one, within 40 um
        of height on one side of the rib
 
-A column side gets a further rib, 4.6 um beside the last, for each 36 leaf drivers, so that a rib
-driver's input stack keeps the rule's spacing from the next rib. Sinks behind a clock gate are
+A column side gets a further rib, 5.52 um (six met4 tracks) beside the last, for each 36 leaf
+drivers. A rib driver's input drop lies 2.2 um west of its rib, so at that pitch every vertical line
+of the trunk keeps the rule's three tracks from the next. Sinks behind a clock gate are
 clustered apart from the others, and each cluster gets its own copy of the gate, with the gate's
 enable and scan_en. The RTL's gate cell, resized to sdlclkp_4, drives the first cluster, so every
 copy is the cell it copies, and the sign-off proves the routed netlist equal to the synthesized one
@@ -523,13 +530,14 @@ them. The feeds and the half and section drivers keep off the met4 tracks that t
 
 The clusters are small because the sign-off holds every register clock pin to 150 ps of slew at
 the typical corner. An sdlclkp_4 gives 150 ps there at about 0.045 pF, six sinks (about 0.012 pF)
-and the wire from the rib across half a column (60 um) and round the cluster. A clkbuf_8 takes ten
-sinks for the same slew. At the same load the two cells differ by about 0.07 ns at the slow corner,
+and the wire from the rib across half a column (60 um) and round the cluster. A clkbuf_8 takes about
+ten sinks for the same slew, and is given eight, since the placement estimate of the first layout
+built this way still put 27 register clock pins between 150 and 164 ps. At the same load the two cells differ by about 0.07 ns at the slow corner,
 so gated and free registers arrive together, and the port registers stay within the sign-off's
 0.5 ns of the mean register arrival. Each trunk net is no longer than about 1.2 mm of met4 and met5
 wire, and a rib carries at most 36 leaf drivers, so that a clkbuf_16 drives at most about 0.25 pF
-and the trunk slew at the slow corner stays near 0.35 ns. Every sink is reached through five
-cells: the root, half, section, rib and leaf drivers.
+and the trunk slew at the slow corner stays near 0.35 ns. A core_clk sink is reached through six
+cells (the root, half, quarter, section, rib and leaf drivers), an hclk sink through five or six.
 
 Trunk wiring
 ~~~~~~~~~~~~
@@ -549,12 +557,13 @@ spacing from every strap, and the clock stage stops if none is free.
 
 A trunk net reaches each of its cell pins and its port through a via stack from met4 down to the
 pin. The stack's landing pads on met1 to met3, and a step aside where a met4 strap or another trunk
-lies over the pin, must lie within 8 um of a pin of the net. The bound is the 4.6 um pitch at which
+lies over the pin, must lie within 8 um of a pin of the net. The bound is the 5.52 um pitch at which
 rib drivers stand side by side, whose input stacks can block each other, plus the met4 rule width
-and spacing (1.2 um), with margin. Every other
-piece of a trunk net below met4, and every trunk wire narrower than the rule, fails the trunk
-check, which lists the pieces at pins by net with their lengths. Leaf nets run on met1 to met3,
-except a step onto met4 within 8 um of an SRAM clock pin. The macros' clk1 pins are on met4, and
+and spacing (1.2 um), with margin. Where the router narrows a met4 trunk
+wire to the default width as it lands on a pin, that taper is part of the pin access under the
+same bound. Every other piece of a trunk net below met4, and every other trunk wire narrower than
+the rule, fails the trunk check, which lists the pieces at pins by net with their lengths. Leaf
+nets run on met1 to met3, except a step onto met4 within 8 um of an SRAM clock pin. The macros' clk1 pins are on met4, and
 their met3 obstruction leaves no room for a via under a met3 pin, so the router reaches both kinds
 from met4 beside the pin.
 
@@ -564,11 +573,12 @@ plans such a trunk on met3. The detailed router lays no met5 wire at any width b
 with met5 at 1.6 um and its spacing grown by twice the 0.8 um that widening adds on each side and at
 each line end (4.8 um), and its met5 paths are rewritten at 3.2 um after detailed routing. Two
 widened trunks then stand at least 3.2 um apart, sides and line ends alike. The router keeps the
-rule's spacing to other routed nets only, not to the straps, which is why the straps themselves
-must leave no other track. The router also tapers some met4 trunk paths to the default width near driver pins,
-and those are rewritten under the rule in the same step. The router's own design rule check runs on
-the widened layout. The trunk check measures the met5 trunk at its full width against the straps
-and every other trunk.
+rule's spacing along the sides of other routed nets only, not to the straps, which is why the
+straps themselves must leave no other track, and at line ends it keeps only the layer's 1.6 um. A
+run-time copy of the technology LEF therefore adds a met5 end-of-line spacing of 4.8 um for the
+router (the kit's own rules are unchanged and are what the sign-off reads). The router's own design
+rule check runs on the widened layout. The trunk check measures the met5 trunk at its full width
+against the straps and every other trunk.
 
 Signals route on met1 to met4, and met5 carries only power and clock trunks.
 

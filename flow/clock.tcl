@@ -40,17 +40,18 @@ detailed_placement
 # that are not gated, and a copy of the clock gate for registers behind one. Each column has met4 ribs
 # north and south of a row of met5 tracks at the middle of the band, and each rib drives the leaf drivers
 # that stand on it. The root buffer stands at the port, and its feed runs to two drivers at the middle of
-# the columns, one for each half. Each half driver drives a section driver for every four columns or so,
-# which drives the rib drivers of its columns. No trunk net is much longer than 1.2 mm of met4 and met5
+# the columns, one for each half. A half driver drives two quarter drivers where its half is wide, and
+# they drive a section driver for every two columns or so, which drives the rib drivers of its columns. No trunk net is much longer than 1.2 mm of met4 and met5
 # wire, and no rib has more than 36 leaf drivers, which keeps the trunk's slew at the slow corner near
 # 0.35 ns. Clusters are small, because the sign-off holds register clock pins to 150 ps at the typical
-# corner: six sinks on a gate copy, ten on a buffer, which also arrive within 0.1 ns of each other.
+# corner: six sinks on a gate copy, eight on a buffer, which also arrive within 0.1 ns of each other.
 set root_cell sky130_fd_sc_hd__clkbuf_16
 set leaf_cell sky130_fd_sc_hd__clkbuf_8
+set far_leaf_cell sky130_fd_sc_hd__clkbuf_16
 set gate_cell sky130_fd_sc_hd__sdlclkp_4
 set column_width 120.0
-set section_columns 4
-set leaf_size 10
+set section_columns 2
+set leaf_size 8
 set gated_leaf_size 6
 set cluster_span 40.0
 set rib_load 36
@@ -251,9 +252,11 @@ proc driver {name net x y {pin A}} {
     return $output
 }
 
-# Build one clock's tree on the given columns and met5 tracks, and return its trunk nets and leaf nets.
-proc build_tree {port columns lane feed_lane section_lane with_ribs} {
-    global block dbu leaf_cell gate_cell band_bottom band_top section_columns leaf_size gated_leaf_size feed_limit rib_load
+# Build one clock's tree on the given columns and met5 tracks, and return its trunk nets and leaf nets. A
+# half wider than quarter_span is split in two quarters, whose drivers use the feed track.
+proc build_tree {port columns lane feed_lane section_lane quarter_span} {
+    global block dbu leaf_cell far_leaf_cell gate_cell band_bottom band_top section_columns leaf_size gated_leaf_size \
+        feed_limit rib_load
     set lanes $::taken
     set port_net [[$block findBTerm $port] getNet]
     set sinks [clock_sinks $port]
@@ -278,20 +281,22 @@ proc build_tree {port columns lane feed_lane section_lane with_ribs} {
     }
 
     # Cluster the sinks, and give each side of a column as many ribs as keep each rib to rib_load leaf
-    # drivers, the nearest clusters on the first rib. Further ribs run 4.6 um apart, which keeps a rib
-    # driver's input stack clear of the next rib.
+    # drivers, the nearest clusters on the first rib. Further ribs run 5.52 um (six met4 tracks) apart: a
+    # rib driver's input drop lies 2.2 um west of its rib, and at that pitch every vertical line of the
+    # trunk keeps the rule's three tracks from the next.
     set planned {}
     set sides [dict create]
     dict for {gate gate_sinks} $sinks {
         foreach cluster [clusters $gate_sinks $columns [expr {$gate eq "" ? $leaf_size : $gated_leaf_size}]] {
             lassign $cluster column members
-            if {$with_ribs} {
-                set ys [lmap sink $members { lindex $sink 2 }]
-                set y [expr {[tcl::mathfunc::max {*}$ys] / 2.0 + [tcl::mathfunc::min {*}$ys] / 2.0}]
-                set y [expr {min(max($y, $band_bottom + 20.0), $band_top - 20.0)}]
-            } else {
-                set y $lane
-            }
+            set ys [lmap sink $members { lindex $sink 2 }]
+            set y [expr {[tcl::mathfunc::max {*}$ys] / 2.0 + [tcl::mathfunc::min {*}$ys] / 2.0}]
+            set y [expr {min(max($y, $band_bottom + 20.0), $band_top - 20.0)}]
+            # Keep leaf drivers out of the row of met5 tracks and rib drivers, where the trunk's drops to
+            # the rib drivers need the met4 tracks.
+            set low [expr {[tcl::mathfunc::min {*}$lanes] - 16.0}]
+            set high [expr {[tcl::mathfunc::max {*}$lanes] + 16.0}]
+            if {$y > $low && $y < $high} { set y [expr {$y - $low < $high - $y ? $low : $high}] }
             set side [expr {$y >= $lane ? "north" : "south"}]
             dict lappend sides $column,$side [llength $planned]
             lappend planned [list $gate $column $side $y $members]
@@ -302,14 +307,14 @@ proc build_tree {port columns lane feed_lane section_lane with_ribs} {
     dict for {key indices} $sides {
         set distances [lmap index $indices { list $index [expr {abs([lindex $planned $index 3] - $lane)}] }]
         set order [lmap pair [lsort -real -index 1 $distances] { lindex $pair 0 }]
-        set count [expr {$with_ribs ? ([llength $order] + $rib_load - 1) / $rib_load : 1}]
+        set count [expr {([llength $order] + $rib_load - 1) / $rib_load}]
         for {set position 0} {$position < [llength $order]} {incr position} {
             dict set rib_of [lindex $order $position] [expr {$position * $count / [llength $order]}]
         }
         dict set ribs $key $count
     }
 
-    # half drivers, and below them the section and rib drivers or the leaf drivers
+    # half drivers, and below them the quarter, section and rib drivers
     set feeds [dict create]
     set places [dict create]
     foreach half {west east} offset {-8.0 8.0} {
@@ -320,36 +325,47 @@ proc build_tree {port columns lane feed_lane section_lane with_ribs} {
         if {![llength $members]} continue
         set half_net [driver clock_half_${port}_$half $feed [clear_lane [expr {$middle + $offset}]] $lane X]
         lappend trunk $half_net
-        if {!$with_ribs} {
-            foreach column $members {
-                set index [lsearch -real $columns $column]
-                foreach side {north south} { dict set feeds $index,$side,0 $half_net; dict set places $index,$side,0 $column }
+        # A half wider than quarter_span gets two quarter drivers, each at the middle of its quarter on the
+        # feed track, so that no net of the half level runs much over 0.8 mm.
+        set quarters [list $members]
+        set quarter_nets [list $half_net]
+        if {[lindex $members end] - [lindex $members 0] > $quarter_span} {
+            set split [expr {[llength $members] / 2}]
+            set quarters [list [lrange $members 0 [expr {$split - 1}]] [lrange $members $split end]]
+            set quarter_nets {}
+            foreach quarter $quarters part {0 1} {
+                set centre [clear_lane [expr {([lindex $quarter 0] + [lindex $quarter end]) / 2.0}]]
+                set quarter_net [driver clock_quarter_${port}_${half}_$part $half_net $centre $feed_lane X]
+                lappend trunk $quarter_net
+                lappend quarter_nets $quarter_net
             }
-            continue
         }
-        # Split the half's columns evenly into sections of about section_columns each.
-        set sections [expr {max(1, round([llength $members] / double($section_columns)))}]
-        for {set section_index 0} {$section_index < $sections} {incr section_index} {
-            set first [expr {$section_index * [llength $members] / $sections}]
-            set last [expr {($section_index + 1) * [llength $members] / $sections - 1}]
-            set group [lrange $members $first $last]
-            set centre [clear_lane [expr {([lindex $group 0] + [lindex $group end]) / 2.0}]]
-            set index [lsearch -real $columns [lindex $group 0]]
-            set section [driver clock_section_${port}_$index $half_net $centre $section_lane]
-            lappend trunk $section
-            foreach column $group {
-                set index [lsearch -real $columns $column]
-                set used {}
-                # rib drivers stand clear of the met5 tracks, so that the stacks onto those tracks keep room
-                foreach side {north south} place [list [expr {[tcl::mathfunc::max {*}$lanes] + 10.0}] [expr {[tcl::mathfunc::min {*}$lanes] - 10.0}]] {
-                    if {![dict exists $ribs $index,$side]} continue
-                    for {set rib 0} {$rib < [dict get $ribs $index,$side]} {incr rib} {
-                        set x [trunk_lane met4 [expr {$column + 4.6 * [llength $used]}] $used]
-                        lappend used $x
-                        set rib_net [driver clock_rib_${port}_${index}_${side}_$rib $section $x $place X]
-                        lappend trunk $rib_net
-                        dict set feeds $index,$side,$rib $rib_net
-                        dict set places $index,$side,$rib $x
+
+        # Split each quarter's columns evenly into sections of about section_columns each.
+        foreach quarter $quarters quarter_net $quarter_nets {
+            set sections [expr {max(1, round([llength $quarter] / double($section_columns)))}]
+            for {set section_index 0} {$section_index < $sections} {incr section_index} {
+                set first [expr {$section_index * [llength $quarter] / $sections}]
+                set last [expr {($section_index + 1) * [llength $quarter] / $sections - 1}]
+                set group [lrange $quarter $first $last]
+                set centre [clear_lane [expr {([lindex $group 0] + [lindex $group end]) / 2.0}]]
+                set index [lsearch -real $columns [lindex $group 0]]
+                set section [driver clock_section_${port}_$index $quarter_net $centre $section_lane]
+                lappend trunk $section
+                foreach column $group {
+                    set index [lsearch -real $columns $column]
+                    set used {}
+                    # rib drivers stand clear of the met5 tracks, so that the stacks onto those tracks keep room
+                    foreach side {north south} place [list [expr {[tcl::mathfunc::max {*}$lanes] + 10.0}] [expr {[tcl::mathfunc::min {*}$lanes] - 10.0}]] {
+                        if {![dict exists $ribs $index,$side]} continue
+                        for {set rib 0} {$rib < [dict get $ribs $index,$side]} {incr rib} {
+                            set x [trunk_lane met4 [expr {$column + 5.52 * [llength $used]}] $used]
+                            lappend used $x
+                            set rib_net [driver clock_rib_${port}_${index}_${side}_$rib $section $x $place X]
+                            lappend trunk $rib_net
+                            dict set feeds $index,$side,$rib $rib_net
+                            dict set places $index,$side,$rib $x
+                        }
                     }
                 }
             }
@@ -362,8 +378,14 @@ proc build_tree {port columns lane feed_lane section_lane with_ribs} {
     foreach item $planned {
         lassign $item gate column side y members
         set key $column,$side,[dict get $rib_of $count]
+        # A free cluster that lies far from its rib, such as an SRAM clock pin across its macro or the
+        # registers in an edge channel, gets the strongest buffer, to keep 150 ps at the typical corner.
+        set reach 0.0
+        foreach sink $members {
+            set reach [expr {max($reach, abs([lindex $sink 1] - [dict get $places $key]) + abs([lindex $sink 2] - $y))}]
+        }
         if {$gate eq ""} {
-            set driver [new_cell $leaf_cell clock_leaf_${port}_$count]
+            set driver [new_cell [expr {$reach > 100.0 ? $far_leaf_cell : $leaf_cell}] clock_leaf_${port}_$count]
             set input A
             set output X
             set leaf [new_net ${port}_leaf_$count]
@@ -437,7 +459,7 @@ puts [format "clock: met5 tracks at y %s um" [join [lmap lane $taken { format %.
 
 # Keep the feeds and the half and section drivers off the met4 tracks that the ribs may take: each column
 # may use up to six ribs from its own track eastward, and a drop beside them has no room.
-set rib_zones [lmap column [concat $core_columns $bus_columns] { list [expr {$column - 4.0}] [expr {$column + 4.6 * 5 + 4.0}] }]
+set rib_zones [lmap column [concat $core_columns $bus_columns] { list [expr {$column - 4.0}] [expr {$column + 5.52 * 5 + 4.0}] }]
 proc clear_lane {x} {
     global rib_zones
     set lane [trunk_lane met4 $x]
@@ -451,8 +473,8 @@ proc clear_lane {x} {
 }
 
 # build both trees
-lassign [build_tree core_clk $core_columns $core_lane $core_feed_lane $core_section_lane 1] core_trunk core_leaves
-lassign [build_tree hclk $bus_columns $bus_lane $bus_feed_lane $bus_section_lane 1] bus_trunk bus_leaves
+lassign [build_tree core_clk $core_columns $core_lane $core_feed_lane $core_section_lane 900.0] core_trunk core_leaves
+lassign [build_tree hclk $bus_columns $bus_lane $bus_feed_lane $bus_section_lane 1e9] bus_trunk bus_leaves
 set trunk [concat $core_trunk $bus_trunk]
 set leaves [concat $core_leaves $bus_leaves]
 
@@ -463,7 +485,7 @@ foreach net $trunk {
 net_layers [lmap net $trunk { $net getName }] met4-met5
 net_layers [lmap net $leaves { $net getName }] met1-met3
 foreach inst [$block getInsts] {
-    if {[regexp {^clock_(root|feed|half|section|rib|leaf)_} [$inst getName]] || [regexp {clkp_\d+$} [[$inst getMaster] getName]]} {
+    if {[regexp {^clock_(root|feed|half|quarter|section|rib|leaf)_} [$inst getName]] || [regexp {clkp_\d+$} [[$inst getMaster] getName]]} {
         $inst setDoNotTouch 1
     }
 }

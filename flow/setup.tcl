@@ -8,7 +8,7 @@ set top yecla_lrr
 source $::env(LAYOUT_HOOKS)
 
 # physical views
-read_lef $platform/lef/sky130_fd_sc_hd.tlef
+read_lef $::env(FLOW_VIEWS)/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 foreach sram $srams { read_lef $::env(FLOW_VIEWS)/$sram.lef }
 

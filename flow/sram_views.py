@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# SRAM run-time views
+# Run-time views of the SRAMs and the technology
 
 import os
 import re
@@ -8,6 +8,7 @@ from pathlib import Path
 
 MACROS = ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"]
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A/libs.ref/sky130_sram_macros"
+PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/sky130hd"
 
 
 def liberty(text):
@@ -21,6 +22,16 @@ def lef(text):
     return re.sub(r"^(\s*)DIRECTION INPUT ;\n", r"\1DIRECTION INPUT ;\n\1ANTENNAGATEAREA 0.06 ;\n", text, flags=re.M)
 
 
+def technology(text):
+    # Hold met5 line ends to 4.8 um for the router. It keeps a non-default rule's spacing along the sides of
+    # the clock trunk but only the layer's 1.6 um at its line ends, and the trunk is widened after routing.
+    rule = "  SPACING 4.8 ENDOFLINE 3.3 WITHIN 0.5 ;\n"
+    text, count = re.subn(r"(^LAYER met5\n(?:.*\n)*?  AREA 4 ;.*\n)", lambda match: match.group(1) + rule, text, count=1, flags=re.M)
+    if count != 1:
+        sys.exit("technology view: the met5 layer of the technology LEF was not found")
+    return text
+
+
 def main():
     out = Path(sys.argv[1])
     out.mkdir(parents=True, exist_ok=True)
@@ -32,6 +43,8 @@ def main():
         view = lef(source)
         (out / f"{name}.lef").write_text(view)
         print(f"{name}: {removed} pin limits removed, {view.count('ANTENNAGATEAREA')} input pins given a gate area")
+    (out / "sky130_fd_sc_hd.tlef").write_text(technology((PLATFORM / "lef/sky130_fd_sc_hd.tlef").read_text()))
+    print("technology: met5 line ends held to 4.8 um for routing")
 
 
 if __name__ == "__main__":
