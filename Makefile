@@ -217,12 +217,20 @@ signoff-targets:
 	    if [ $$? -eq 2 ]; then echo "sign-off: there is no make target $$target"; exit 1; fi; \
 	done
 
-signoff: signoff-targets $(FLOW_DIR)/$(TOP).gds $(HANDOFF)/handoff.ok $(SIGNOFF_CHECKS)
+# Each project check runs in a make of its own, so that one that fails still leaves the others and the
+# sign-off to run; the target fails at the end if any of them failed.
+signoff: signoff-targets $(FLOW_DIR)/$(TOP).gds $(HANDOFF)/handoff.ok
 	@mkdir -p $(LOGS)
-	@echo "sign-off: $(FINAL) in the func and shift modes"
-	@start=$$(date +%s); \
+	@failed=""; \
+	for target in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	echo "sign-off: $(FINAL) in the func and shift modes, ECO round $(if $(ECO_PARASITICS),run,not run)"; \
+	start=$$(date +%s); \
 	signoff run signoff/$(TOP).toml -D final=$(FINAL) -j $(THREADS) $(SIGNOFF_ARGS) --out $(FLOW_DIR)/signoff > $(LOGS)/signoff.log 2>&1; \
-	    status=$$?; echo "signoff $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt; tail -40 $(LOGS)/signoff.log; exit $$status
+	status=$$?; echo "signoff $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt; tail -40 $(LOGS)/signoff.log; \
+	if [ -n "$$failed" ]; then echo "sign-off: project checks failed:$$failed"; exit 1; fi; \
+	exit $$status
 
 # constraints and taps on the placed layout
 EARLY_INPUTS := signoff/$(TOP).toml signoff/$(TOP).limits.toml design.json constraints/func.sdc constraints/shift.sdc
