@@ -5,8 +5,9 @@ Yecla-LRR integration guide
 routes its signals on met1 to met4 and brings its supply out as met5 straps, so you place it, feed
 its straps and connect its 332 signal pins at the edges. Nothing of the chip routes over it. This
 guide gives what you need for that, with each figure's run and commit from the run table
-(runs/index.rst). The block is not signed off yet (README, "Status"). A figure that depends on the
-layout comes from the latest run that measured it, and will be refreshed on the final layout.
+(runs/index.rst). The block is not signed off yet (README, "Status"). The figures that depend on the
+layout come from the layout of commit 561ce38, built from a clean checkout, and its sign-off run,
+unless a figure names another run. They will be refreshed on the final layout.
 
 Outline and pins
 ----------------
@@ -24,8 +25,8 @@ Outline and pins
      - 3,096.72 x 2,056.32 um, inset 10.12 um east and west, 10.88 um north and south
      - RTL freeze, 6712aed
    * - utilization
-     - 48.0% (1.081 mm2 of cells, 1.901 mm2 of macros)
-     - first routed sign-off, run 2, 3138a2a
+     - 48.8% (1.130 mm2 of cells, 1.901 mm2 of macros), 108,801 placed cells
+     - sign-off of the layout of commit 561ce38
    * - obstructions
      - li1 and met1 to met4 over the whole outline, met5 in bands between the supply straps
      - LEF abstract, flow/handoff.tcl of 78b4e3a
@@ -51,10 +52,8 @@ between u_wire_pos0 and u_road_const0. To move a pin, you edit the file. Make re
 and every later stage when the file changes.
 
 The positions below are pin centres in the block's coordinates (origin at the south-west corner),
-read from the routed DEF of the layout on which the hand-off checks passed (flow of b344535, pins of
-cb59f2f, results at 5178ef0). Neither the floorplan nor the pin order file has changed since
-cb59f2f, so every later layout has the same pins, as the routed DEF of build/t6
-(runs/clock_trunks.rst) shows.
+read from the routed DEF of the layout of commit 561ce38. They are the same as on every layout since
+the pins of cb59f2f, because neither the floorplan nor the pin order file has changed since.
 
 .. list-table::
    :header-rows: 1
@@ -131,12 +130,56 @@ cluster of registers or macro clock pins on met1 to met3. Every sink is therefor
 five cells. The trunk, from the root to the rib drivers, runs on met4 and met5 at twice the minimum
 width and spacing, and its met5 lanes lie between the met5 supply straps (see "Supplies").
 
-The latency and skew of the planned trees on the current layout are given in README and
-runs/clock_trunks.rst, and will be refreshed on the final layout. ``make report-clock-cost`` reports
-the latency spread of each tree on any built layout. The earlier layout, whose trees came from
-the tree builder, had mean register latencies of 5.59, 2.95 and 1.94 ns on core_clk and 3.48, 1.87
-and 1.25 ns on hclk at ss, tt and ff, and 0.514 ns of skew at ss (first routed sign-off, run 2,
-3138a2a). Those figures do not apply to the planned trees.
+On the layout of commit 561ce38 the trees have 166 trunk nets (132 on core_clk, 34 on hclk) and
+3,080 leaf nets (3,010 and 70). The table gives the mean clock arrival at the registers from the
+sign-off, and the range and spread of the register latencies that ``make report-clock-cost`` gives
+on any built layout. That report estimates the parasitics from the placement, so its figures differ
+from the sign-off's, whose register latencies at ss run from 2.645 to 3.586 ns on core_clk and from
+2.819 to 3.342 ns on hclk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival (sign-off)
+     - Register latency (clock cost)
+     - Spread
+   * - core_clk
+     - ss_100C_1v60
+     - 3.312 ns
+     - 2.848 to 3.701 ns
+     - 0.852 ns
+   * - core_clk
+     - tt_025C_1v80
+     - 1.751 ns
+     - 1.592 to 2.059 ns
+     - 0.467 ns
+   * - core_clk
+     - ff_n40C_1v95
+     - 1.154 ns
+     - 1.100 to 1.427 ns
+     - 0.327 ns
+   * - hclk
+     - ss_100C_1v60
+     - 3.134 ns
+     - 2.978 to 3.409 ns
+     - 0.431 ns
+   * - hclk
+     - tt_025C_1v80
+     - 1.648 ns
+     - 1.668 to 1.905 ns
+     - 0.237 ns
+   * - hclk
+     - ff_n40C_1v95
+     - 1.079 ns
+     - 1.152 to 1.328 ns
+     - 0.176 ns
+
+The sign-off measured 0.941 ns of skew over all register clock pins at ss. The port skew, from the
+mean to the port register furthest from it, is 0.668, 0.350 and 0.232 ns on core_clk and 0.219,
+0.121 and 0.084 ns on hclk at ss, tt and ff. The core_clk figure at ss exceeds its 0.5 ns limit (see
+"Port budgets"), and every other figure is within its limit (0.5 ns on core_clk, 0.6 ns on hclk).
 
 The constraints time each clock port, like every input, as driven by a sky130_fd_sc_hd__buf_2
 (set_driving_cell on all inputs in constraints/func.sdc and constraints/shift.sdc). They set no
@@ -219,6 +262,17 @@ each corner, and not from the clock pin. Your logic at the other end of a port m
 its clock edge when the block's registers see theirs, which is the tree latency (see "Clocks") after
 the edge at the clock pin. The Liberty views carry that latency in their arcs.
 
+On the layout of commit 561ce38 the port registers of core_clk do not all see the edge at that mean.
+At ss, 73 of the 284 core_clk port registers see it more than the 0.5 ns that the sign-off allows
+before the mean of 3.312 ns, the earliest (u_hit_rx.store_din0[4]) 0.668 ns before it. They sit
+behind the hit and candidate pins on the west edge, on lightly loaded branches at the end of the
+band. Those inputs are therefore captured, and hit_ready is launched, up to 0.668 ns before the edge
+from which their budgets are measured, which costs input setup and output hold margin. The margins
+in "Port margins" come from the same timing, with each register at its own latency, so they already
+include it, and the timing views follow the flat block at every port (see "Views"). You need no
+allowance of your own as long as you keep to the budgets. The miss is an open item of the block
+(the tree is not yet balanced by load), so these figures can change on the final layout.
+
 An input budget is the time that your logic may take from the edge to the pin. An output budget is
 the time left to your logic from the pin to the next edge, so the block delivers its outputs within
 the period less that budget. Every minimum delay is 0 ns. Your inputs must not change before the
@@ -276,18 +330,29 @@ Two cases need care:
   a CTRL write in its data phase. The path through the block has the AHB budgets at both ends
   (8.0 + 8.0 ns of the 20 ns period), and its slack is in "Port margins".
 - scan_out[7] left the block straight from its chain-end gate, with no port buffer, on the layout
-  rebuilt at f1666da, so its margins below are those of the gate. The flow now keeps a buffer of its
-  own at every port but the two clocks, and the clock and global route stages stop if one is missing
-  (4f660ba). Keep the load of every output within the 20 fF.
+  rebuilt at f1666da. The flow now keeps a buffer of its own at every port but the two clocks, and
+  the clock and global route stages stop if one is missing (4f660ba). On the layout of commit
+  561ce38 every one of the 128 outputs, scan_out[7] included, is driven by its own output buffer.
+  Keep the load of every output within the 20 fF.
 
 Port margins
 ------------
 
-The table gives the worst slack of each port group beyond its budget, from the electrical and slack
-run on the layout rebuilt at f1666da, in the func mode. A hold margin of an input is how much
-earlier than the edge your logic may change it. A hold margin of an output is how much hold time
-your capturing register may ask for. The shift mode gives the same input figures. scan_out in shift
-has 1.290, 0.589 and 0.343 ns of hold at ss, tt and ff.
+The table gives the worst slack of each port group beyond its budget on the layout of commit
+561ce38, in the func mode, from the timing tables of its sign-off run (timing/func/<corner>/sta.tsv
+under the sign-off's output folder). A hold margin of an input is how much earlier than the edge
+your logic may change it. A hold margin of an output is how much hold time your capturing register
+may ask for.
+
+The figures were taken as follows. The tables hold the worst path to every endpoint with its
+startpoint. An input's figure is the least slack among the endpoints whose worst path starts at a
+port of the group, and an output's figure is the least slack among the group's output ports. The
+setup column is read at ss_100C_1v60, which carries the aging, and the hold columns at each corner.
+Because only each endpoint's worst path is kept, a port path to an endpoint whose worst path comes
+from elsewhere is not seen, so an input figure can be better than the port's own worst path. The
+hresetn row takes recovery and removal together with setup and hold to the reset synchronizer, and
+recovery and removal are the worse at every corner. The worst setup and hold paths to hreadyout and
+hresp start at hwdata[0] at every corner, so these two outputs appear only in the last row.
 
 .. list-table::
    :header-rows: 1
@@ -298,64 +363,67 @@ has 1.290, 0.589 and 0.343 ns of hold at ss, tt and ff.
      - Hold, tt
      - Hold, ff
    * - candidate inputs
-     - 1.597 ns
-     - 0.470 ns
-     - 0.337 ns
-     - 0.174 ns
-   * - hit inputs
-     - 1.898 ns
-     - 0.387 ns
-     - 0.279 ns
-     - 0.133 ns
-   * - res_ready
-     - 0.384 ns
-     - 0.283 ns
-     - 0.272 ns
-     - 0.154 ns
-   * - AHB inputs
-     - 3.240 ns
-     - 0.106 ns
-     - 0.148 ns
-     - 0.099 ns
-   * - hresetn (recovery, removal)
-     - 7.998 ns
-     - 0.466 ns
-     - 0.404 ns
-     - 0.268 ns
-   * - scan_in
-     - 1.611 ns
-     - 0.097 ns
-     - 0.202 ns
-     - 0.125 ns
-   * - cand_ready
-     - 2.560 ns
-     - 2.299 ns
-     - 1.148 ns
-     - 0.708 ns
-   * - hit_ready
-     - 4.593 ns
-     - 1.357 ns
-     - 0.671 ns
-     - 0.420 ns
-   * - result outputs
-     - 2.685 ns
-     - 1.675 ns
-     - 0.860 ns
-     - 0.537 ns
-   * - hrdata, hreadyout, hresp from registers
-     - 2.421 ns
-     - 1.934 ns
-     - 0.945 ns
-     - 0.578 ns
-   * - hwdata[0] to hreadyout and hresp
-     - 1.264 ns
-     - 1.466 ns
-     - 0.756 ns
+     - 2.926 ns
      - 0.476 ns
+     - 0.261 ns
+     - 0.131 ns
+   * - hit inputs
+     - 2.784 ns
+     - 0.705 ns
+     - 0.387 ns
+     - 0.215 ns
+   * - res_ready
+     - 0.641 ns
+     - 0.955 ns
+     - 0.532 ns
+     - 0.320 ns
+   * - AHB inputs
+     - 3.963 ns
+     - 0.198 ns
+     - 0.175 ns
+     - 0.113 ns
+   * - hresetn (recovery, removal)
+     - 7.833 ns
+     - 0.140 ns
+     - 0.227 ns
+     - 0.159 ns
+   * - scan_in
+     - 1.422 ns
+     - 1.436 ns
+     - 0.814 ns
+     - 0.504 ns
+   * - cand_ready
+     - 2.069 ns
+     - 1.999 ns
+     - 1.014 ns
+     - 0.631 ns
+   * - hit_ready
+     - 4.965 ns
+     - 0.989 ns
+     - 0.476 ns
+     - 0.285 ns
+   * - result outputs
+     - 2.531 ns
+     - 1.455 ns
+     - 0.764 ns
+     - 0.482 ns
+   * - hrdata from registers
+     - 1.827 ns
+     - 1.681 ns
+     - 0.856 ns
+     - 0.532 ns
+   * - hwdata[0] to hreadyout and hresp
+     - 1.705 ns
+     - 0.963 ns
+     - 0.481 ns
+     - 0.297 ns
 
-res_ready has the least setup margin, 0.384 ns behind its 6.7 ns budget at ss aged, so your logic
-must not exceed that budget. The least hold margin at the ports is at the AHB and scan inputs,
-about 0.1 ns.
+res_ready has the least setup margin, 0.641 ns behind its 6.7 ns budget at ss aged, so your logic
+must not exceed that budget. The least hold margins at the ports are those of the AHB inputs,
+0.113 ns at ff, and of hresetn removal, 0.140 ns at ss.
+
+The shift mode gives the same hold figures at the inputs, and does not time hresetn. scan_out,
+which is constant in the func mode, has 1.532, 0.803 and 0.506 ns of hold in shift at ss, tt and ff.
 
 AHB-Lite registers
 ------------------
@@ -426,10 +494,10 @@ is gated with scan_en, so scan_out holds 0 in functional use.
      - 2,038 flip-flops each
      - core_clk
 
-The lengths are those of the scan stitch log of the layout at 3138a2a (8 chains of 2,037 to 2,038,
-one lockup latch), which the layout at f1666da keeps. make check-scan-shift measured the same length
-for each chain on the routed netlist of 83b971e. A full load takes 2,038 shift cycles, 81.5 us at
-25 MHz.
+The lengths are those of the scan stitch log of the layout of commit 561ce38 (8 chains of 2,037 to
+2,038, one lockup latch), the same as on every layout since 3138a2a. make check-scan-shift shifted
+all eight chains at 25 MHz on the routed netlist of that layout and found the same lengths. A full
+load takes 2,038 shift cycles, 81.5 us at 25 MHz.
 
 The one lockup latch, scan_lockup_0 (sky130_fd_sc_hd__dlxtn_1), sits in chain 0 where it passes from
 hclk to core_clk flip-flops. It is open while hclk is low and gives the first core_clk flip-flop
@@ -443,7 +511,7 @@ Supplies
 The block has one supply pair, VDD and VSS, nominally 1.8 V. Its supply pins are the met5 straps of
 its grid, which run east-west across the whole core. The figures follow from flow/pdn.tcl of
 4f660ba, which centres the straps on met5 tracks with a grid offset of 14.62 um from the core's
-lower edge (10.88 um), and match the routed DEF of build/t6 (runs/clock_trunks.rst).
+lower edge (10.88 um), and match the routed DEF of the layout of commit 561ce38.
 
 .. list-table::
    :header-rows: 1
@@ -480,13 +548,11 @@ therefore meets the block on its met5 straps, running met5 onto each strap from 
 across the 10.12 um between the die edge and the strap end. Your met5 must not enter the bands
 between the straps.
 
-The chip's static IR budget is 3% on each rail. On the earlier layout, with 1.6 um met5 straps, at
-the workload's 152 mW (tt_025C_1v80, 5 mW per SRAM macro), the block's own grid dropped 0.594 mV on
-VDD (0.033%) and 0.636 mV on VSS (0.035%), about 1.2% of the budget, so about 2.96% was left to the
-chip grid (first routed sign-off, run 2, 3138a2a). The 4.0 um straps have not been measured yet, and
-the figure will be refreshed on the final layout. The drop was computed with every strap held at its
-ideal voltage, so your grid must feed every strap. The drop added by the chip's connection to the
-straps is not measured yet.
+The chip's static IR budget is 3% on each rail. On the layout of commit 561ce38, with the 4.0 um
+straps, at the workload's 162.8 mW (tt_025C_1v80, 5 mW per SRAM macro), the block's own grid drops
+0.482 mV on VDD and 0.520 mV on VSS (0.029%), about 1.0% of the budget, so about 2.97% is left to
+the chip grid. The drop was computed with every strap held at its ideal voltage, so your grid must
+feed every strap. The drop added by the chip's connection to the straps is not measured yet.
 
 Estimates
 ---------
@@ -504,8 +570,8 @@ that no view gives, both in the RTL frozen at 6712aed, and neither is confirmed 
    * - hot read, about 13 times the typical delay
      - every read on the core side takes a two-cycle slot, and the data is registered at the macro
        face 1.5 cycles after the falling edge
-     - worst face register slack 10.309 ns with every read at 13 times its typical delay (make
-       check-face-hot, first routed layout, 83b971e, parasitics estimated from the placement)
+     - worst face register slack 10.890 ns with every read at 13 times its typical delay (make
+       check-face-hot, layout of commit 561ce38, parasitics estimated from the placement)
    * - hot write on the hit stores
      - hit_ready falls for one cycle after every hit written, so a hit store is written at most
        every second core_clk cycle (26.7 ns)
@@ -591,14 +657,12 @@ clock-to-output arcs, which carry no derate, as the arcs of any library cell. Yo
 time the block's instance with the corner's cell derates, as you time your own cells: 0.95 early at
 both corners, and 1.1025 late at the slow corner (aging on top of on-chip variation, see
 constraints/func.sdc) or 1.05 late at the fast one. Without them every clock-to-output reads about
-9% optimistic at the slow corner. On a layout with the tree builder's trees, the slow view timed
-without derates gave res_valid 8.22 ns after the core_clk edge at the pin, against 9.06 ns in the
-flat block with aging, 0.84 ns optimistic. On the layout of the hand-off checks below, the slow view
-gives res_valid 4.84 ns without derates and 5.34 ns with them, against 5.32 ns flat and aged
-(check-view-timing, 5178ef0).
+9% optimistic at the slow corner. On the layout of commit 561ce38 the slow view with the derates
+gives res_valid 7.109 ns after the core_clk edge at the pin, against 7.094 ns in the flat block with
+aging and 6.759 ns without it (check-view-timing). The check does not time the view without derates,
+so this layout gives no figure for the error you would make without them.
 
-On the layout built with the flow of b344535 and the pins of cb59f2f, the hand-off checks passed
-(doc/checks.rst, "Hand-off views", 5178ef0). They have not been run on the layout of 4f660ba yet.
+The hand-off checks passed on the layout of commit 561ce38 (doc/checks.rst, "Hand-off views").
 
 .. list-table::
    :header-rows: 1
@@ -607,14 +671,15 @@ On the layout built with the flow of b344535 and the pins of cb59f2f, the hand-o
      - Result
    * - check-view-pins
      - 332 signal pins on 4 sides in the order of the file in both the abstract and the DEF, 151
-       supply straps open, both met5 wires of the routed nets under the obstruction
+       supply straps open, all 99 met5 trunk wires under the obstruction at both ends
    * - check-view-timing
-     - 634 figures at each corner, the view within 26 ps of the flat block at the slow corner
-       (cand_valid hold) and 12 ps at the fast one, 379 figures following the aging
+     - 634 figures at each corner, the view within 39 ps of the flat block at the slow corner and
+       27 ps at the fast one (hrdata[1] earliest at both), 379 figures following the aging
    * - check-view-gds
      - 334 pins with 483 shapes and their labels, outline 3,116.96 x 2,078.08 um
 
 The timing check lists the setup figure of scan_in[0] without comparing it. The chain head behind
 scan_in[0] is an hclk flip-flop, and the crossing bound from core_clk ignores clock latency, which
-the view holds inside its arcs. In the slow view that figure reads -0.036 ns against 1.934 ns flat,
-so time scan_in[0] on the netlist and SPEF, not on the view.
+the view holds inside its arcs. In the slow view that figure reads 2.807 ns against 5.406 ns flat,
+and in the fast view 0.853 ns against 1.893 ns, so time scan_in[0] on the netlist and SPEF, not on
+the view.
