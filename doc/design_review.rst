@@ -319,6 +319,7 @@ Liberty and LEF data.
      - A section driver reaches 0.5 ns of slew at about 30 rib drivers, a limit the plan did not
        state.
      - minor
-     - Sections of about three columns carry at most 18 rib drivers on the layouts built so far;
-       the slew check reads every section driver's input and output net.
+     - Sections of about two columns carry at most 12 rib drivers on the layout of commit 561ce38,
+       and halves wider than 0.9 mm drive quarter drivers; the slew check reads every pin of the
+       tree.
      - check-clock-slew

@@ -88,6 +88,26 @@ without macros. Each record below gives the reports and the diagnosis.
      - not run
      - -
      - -
+   * - planned clock trees, sign-off (clock_trunks)
+     - bd0d546
+     - sign-off, both modes, all corners
+     - +0.730
+     - 0
+     - +0.094
+     - 0
+     - 2 (m5.2, one trunk step)
+     - 106,939
+     - 1.085
+   * - planned trees with 120 um columns, release layout (clock_trunks)
+     - 561ce38
+     - sign-off, both modes, all corners
+     - +0.563
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 108,801
+     - 1.130
 
 Records
 -------
@@ -99,3 +119,4 @@ Records
    rtl_freeze
    first_routed_signoff
    placement_dataflow
+   clock_trunks
