@@ -8,65 +8,75 @@ eight SRAM macros, built for a 15-year run without access (aged timing at the sl
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the first routed layout (commit 3138a2a): the macro rows along the north and
-south edges, the logic band between them and the pins on their sides.
+The picture shows the routed layout of commit 561ce38, which the release run rebuilt to the byte:
+the macro rows along the north and south edges, the logic band between them with the met5 clock
+trunk along its middle, and the pins on their sides.
 
 ## Status
 
-The RTL is frozen at commit 6712aed (runs/rtl_freeze.rst). The block is routed to GDS and the whole
-sign-off has run on it in both modes; it is **not signed off**. The second routed sign-off
-(runs/first_routed_signoff.rst, commit 3138a2a) passed every check but electrical (scan enable
-slews) and record, and signoff/pending lists what is open with its figure.
+The RTL is frozen at commit 6712aed (runs/rtl_freeze.rst). The block is routed to GDS and signed off
+in both modes at every corner except two items, so it is **not signed off**. The clock trunk now
+runs on met4 and met5 at double width, with 5 of its 166 nets still stepping below met4 away from
+their pins, and the port registers at the ends of the logic band receive the clock up to 0.668 ns
+before the mean, against 0.5 ns. Both stand in signoff/pending with their figures.
+
+Figures are those of the release run (see Release 1.0), the sign-off of the layout of commit
+561ce38 unless a row names another run.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Setup, aged | met at ss with derate and OCV | +0.247 ns (func, ss_100C_1v60, derate 1.1025) | routed sign-off, 3138a2a |
-| Hold | met at ss and ff, fresh | +0.070 ns worst (func ff), shift met | routed sign-off, 3138a2a |
-| Transition | 1.0 ns data, 0.5 ns clock | clock 0.484 ns worst at ss (met); data met on the rebuilt layout (359 scan enable pins up to 2.33 ns at 3138a2a) | make check-clock-slew; electrical, f1666da |
-| Candidate input | west, 6.0 ns | constrained, met | routed sign-off, 3138a2a |
-| Hit write stream | west, 5.3 ns | constrained, met | routed sign-off, 3138a2a |
-| Result output | east, 6.7 ns | constrained, met | routed sign-off, 3138a2a |
-| AHB-Lite | south, 8.0 ns in and out | constrained, met | routed sign-off, 3138a2a |
+| Setup, aged | met at ss with derate and OCV | +0.563 ns (func, ss_100C_1v60, derate 1.1025) | release run, 561ce38 |
+| Hold | met at ss and ff, fresh | +0.090 ns worst (ff), shift met | release run, 561ce38 |
+| Transition | 1.0 ns data, 0.5 ns clock | met; clock 0.416 ns worst at ss at every tree pin | release run; make check-clock-slew |
+| Candidate input | west, 6.0 ns | constrained, met | release run, 561ce38 |
+| Hit write stream | west, 5.3 ns | constrained, met | release run, 561ce38 |
+| Result output | east, 6.7 ns | constrained, met | release run, 561ce38 |
+| AHB-Lite | south, 8.0 ns in and out | constrained, met | release run, 561ce38 |
 | Outline | rectangle 1.5:1, long side east-west | 3,116.96 x 2,078.08 um, ratio 1.500 | runs/rtl_freeze.rst, 6712aed |
-| Utilization | 48% at RTL freeze | 48.0% routed | routed sign-off, 3138a2a |
-| Layers | signals met1-met4, met5 power and trunks | signals met1-met4; routing 0 violations | routed sign-off, 3138a2a |
-| Static IR | 3% per rail, 5 mW per SRAM | 0.04% at 152 mW (fed over the met5 pins) | routed sign-off, 3138a2a |
-| Latency | at most 400 core cycles | 395 cycles | bench +test=latency, 6712aed |
-| Throughput | at least 208,000 candidates/s | 337 cycles a candidate, 222,560/s | bench +test=workload, 6712aed |
-| Clock trunks | every trunk segment on met4/met5 at double width | met5 trunk at 1.6 um, not 3.2 um; 1.5 mm of trunk on met1-met3 (open) | make check-clock-trunks |
+| Utilization | 48% at RTL freeze | 48.0% at freeze, 48.8% routed | release run, 561ce38 |
+| Layers | signals met1-met4, met5 power and trunks | signals met1-met4; met5 holds only straps and 9.1 mm of clock trunk | release run, 561ce38 |
+| Static IR | 3% per rail, 5 mW per SRAM | 0.029% (0.52 mV) at 162.8 mW | release run, 561ce38 |
+| Latency | at most 400 core cycles | 395 cycles | release run bench, 6712aed RTL |
+| Throughput | at least 208,000 candidates/s | 337 cycles a candidate, 222,557/s | release run bench, 6712aed RTL |
+| Clock trunks | every trunk segment on met4/met5 at double width | met5 trunk 3.2 um with 3.2 um spacing throughout; 161 of 166 trunk nets pass, 5 keep steps of 4.8 to 47.6 um below met4 or narrowed (open) | make check-clock-trunks, 561ce38 |
 | Size | about 36,000 cells (planned) | 89,745 cells synthesized at four lanes | runs/rtl_freeze.rst, 6712aed |
 
-DRC (0 markers), LVS, antennas, the power grid, gate-level simulation of both netlists,
-equivalence, crossings, coverage (96.8% of lines, 93.3% of branches) and mutants (29 of 30 and 19
-of 20 caught) pass. The block is 2.5 times the planned size, because the fit is exact to its stated
-widths for every valid input (doc/specification.rst, "Sizing").
+DRC (0 markers), LVS, antennas, routing, the power grid, gate-level simulation of both netlists,
+equivalence (with the clock gate copies), crossings, coverage (99.8% of lines, 99.2% of branches)
+and mutants (96.7%) pass, as do the project's scan shift, reset, clock slew, derate, hot read,
+floorplan and hand-off view checks. The block is 2.5 times the planned size, because the fit is
+exact to its stated widths for every valid input (doc/specification.rst, "Sizing").
 
 ## Open items
 
-- Electrical: on the layout rebuilt with the latest flow, slew and capacitance pass and setup
-  (+0.253 ns) and hold (+0.061 ns) are met in both modes, but scan_out[7] has no port buffer
-  (`--only electrical,slack`, commit f1666da). A whole sign-off with --record on that layout is
-  still to be run.
-- Clock trunks: the router keeps the met5 trunk only at its minimum width, so the double-width rule
-  on met5 is not met, and short trunk pieces fall on met1 to met3.
+- Clock trunks: 5 of 166 trunk nets keep met3 steps of 5.5 to 16.1 um away from their pins, or met4
+  tapers beyond 8 um of a pin (runs/clock_trunks.rst). The global router gives no met5 capacity to a
+  widened rule and the detailed router lays met5 only at 1.6 um, so the trunk is routed at 1.6 um
+  and widened by script; the steps are the router's.
+- Port register skew: 73 of 284 core_clk port registers arrive up to 0.668 ns before the mean at the
+  slow corner (limit 0.5 ns). The planned tree's lightly loaded branches at the ends of the band are
+  fast; balancing it by load is the next step.
 - Hot SRAM timing: the macros have only a typical view. Reads use two-cycle slots (worst face
-  register slack 10.3 ns with a 13 times slower read) and hit writes are spaced two cycles apart,
-  but no hot view confirms either.
+  register slack 10.89 ns with a 13 times slower read) and hit writes are spaced two cycles apart,
+  but no hot view confirms either. Every figure that rests on the SRAM view is an estimate.
+- Timing views: the slow view carries the aging derate in its checks but not in its
+  clock-to-output arcs; doc/integration.rst says how to apply it.
 - Event numbers after repeated core resets with the candidate stream held back
   (doc/interface.rst, "Candidate and hit streams").
-- Synthesis-inferred clock gating would save about 10,000 cells and is not used yet.
+- Synthesis-inferred clock gating would save about 10,000 cells and is not used.
 
 ## Using it
 
-You need the sign-off command `signoff` of this machine, OpenROAD, Verilator 5, KLayout, and the
-synthesis, layout, simulation and equivalence tools named in tools/README.rst, which also says
-which tool runs each step.
+You need the sign-off command `signoff` of this machine, which is the project's sign-off, and
+OpenROAD, Verilator 5, KLayout, and the synthesis, layout, simulation and equivalence tools named in
+tools/README.rst, which also says which tool runs each step.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off of lock, design and bench, the flow through global placement with scan, equivalence of the placed netlist, early sign-off, floorplan checks |
 | `make place` | synthesis, floorplan, power grid, scan and placement into build/flow |
-| `make signoff` | every stage to GDS and the whole sign-off with the project's own checks |
+| `make signoff` | every stage to GDS, the hand-off views, the project's own checks and the whole sign-off (`SIGNOFF_ARGS=--record` writes runs/signoff.csv) |
+| `make handoff`, `make check-views` | the hand-off views (GDS, abstract, netlist, SPEF, timing views, constraints by mode) and their checks |
 | `bash tests/units/NAME/run.sh` | a unit bench (config, input, setup, lane, merge); the model self-test is in doc/reference_model.rst |
 
 build/ is a link that you make to a folder of your own (for example under /var/cache); nothing in
