@@ -108,6 +108,16 @@ without macros. Each record below gives the reports and the diagnosis.
      - 0
      - 108,801
      - 1.130
+   * - release 1.0 run, make signoff from a clean checkout (release_1_0)
+     - 65a46f5
+     - sign-off, both modes, all corners; SIGNOFF OPEN
+     - +0.563
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 108,801
+     - 1.130
 
 Records
 -------
@@ -120,3 +130,4 @@ Records
    first_routed_signoff
    placement_dataflow
    clock_trunks
+   release_1_0

@@ -65,6 +65,20 @@ exact to its stated widths for every valid input (doc/specification.rst, "Sizing
   (doc/interface.rst, "Candidate and hit streams").
 - Synthesis-inferred clock gating would save about 10,000 cells and is not used.
 
+## Release 1.0
+
+Release 1.0 holds the RTL frozen at 6712aed, the flow, constraints, checks and documents, and the
+make targets that build the hand-off views: GDS, LEF abstract, scan-inserted netlist, SPEF, Liberty
+at the aged slow and the fresh fast corner, and constraints by mode, all from the committed pin
+order (flow/pin_order.txt). Its figures come from one `make signoff SIGNOFF_ARGS=--record` from a
+clean checkout of commit 65a46f5, which rebuilt the layout of commit 561ce38 to the byte and wrote
+runs/signoff.csv (runs/release_1_0.rst). The commits after 65a46f5 change only documents and
+records.
+
+The sign-off ended SIGNOFF OPEN: 28 checks pass, and clocks is open on the port register skew. The
+project's clock trunk check fails on 5 of 166 trunk nets. **The block is not signed off**, so
+`signoff run --release` was not run.
+
 ## Using it
 
 You need the sign-off command `signoff` of this machine, which is the project's sign-off, and
