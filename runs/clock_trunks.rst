@@ -200,8 +200,11 @@ pay; setup gained 0.31 ns. Its spread is wider: the branches at the west and eas
 carry few registers, so their section, rib and leaf drivers are lightly loaded and fast. The
 sign-off's port check finds 73 of 284 core_clk port registers up to 0.668 ns before the mean
 arrival at ss, against 0.5 ns, and that item stands in signoff/pending. Balancing the planned tree
-by load (slower cells or delay cells on the lightly loaded branches) is the next step and was not
-done.
+by load is the next step. One quick attempt, on a copy of the flow and not kept, sized the rib,
+section and free leaf drivers by their number of loads (clkbuf_4 to clkbuf_16, clkbuf_2 for leaves
+of one or two sinks); on the clock stage's placement estimate the core_clk spread at ss stayed at
+0.91 ns, since the intrinsic delay of the smaller cells at light load is close to that of the large
+ones. Delay cells on the light branches, chosen by their arrival, remain to be tried.
 
 What was not run
 ----------------
