@@ -67,7 +67,7 @@ exact to its stated widths for every valid input (doc/specification.rst, "Sizing
 
 ## Release 1.0
 
-Release 1.0 holds the RTL frozen at 6712aed, the flow, constraints, checks and documents, and the
+Release 1.0 is commit d86b5c3 on main. It holds the RTL frozen at 6712aed, the flow, constraints, checks and documents, and the
 make targets that build the hand-off views: GDS, LEF abstract, scan-inserted netlist, SPEF, Liberty
 at the aged slow and the fresh fast corner, and constraints by mode, all from the committed pin
 order (flow/pin_order.txt). Its figures come from one `make signoff SIGNOFF_ARGS=--record` from a
