@@ -6,3 +6,9 @@ proc net_layers {names layers} {
     if {![llength $names]} { return }
     set_net_routing -layers $layers [get_nets $names]
 }
+
+# Route in detail, with the named nets routed first and giving way last. The router is run without timing
+# so that those nets keep to the layers of their guides; with timing it picks their layers by slack.
+proc route_nets_first {names args} {
+    detailed_route {*}$args -first_nets $names -no_timing
+}
