@@ -126,42 +126,63 @@ foreach inst [$block getInsts] {
     dict lappend taken_spans [$box yMin] [list [$box xMin] [$box xMax]]
 }
 
-# Place a tree cell with the middle of one pin, or the west finger of a buffer's output, over a track, in
-# the nearest row where it overlaps no fixed cell and no other tree cell, and lock it there. A trunk then reaches the pin with a plain via stack, and
-# repair and legalization move other cells round the tree.
-proc place_cell {inst x y {pin A}} {
-    global dbu row_spans taken_spans
-    set master [$inst getMaster]
-    set width [$master getWidth]
+# Where in a cell the trunk reaches a pin, in database units from the cell's west edge: the middle of an
+# input; on an output, the west finger of clkbuf_16 and of the delay cells, and the east end of clkbuf_8
+# and clkbuf_4, whose west fingers stand too close to the input for two drops on met4.
+proc pin_landing {master pin} {
     set pin_box [[$master findMTerm $pin] getBBox]
-    set pin_x [expr {$pin eq "X" ? [$pin_box xMin] + 130 : ([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
-    set origin [expr {round(($x * $dbu - $pin_x - 10120) / 460.0) * 460 + 10120}]
+    if {$pin ne "X"} { return [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}] }
+    if {[regexp {__clkbuf_[48]$} [$master getName]]} { return [expr {[$pin_box xMax] - 130}] }
+    return [expr {[$pin_box xMin] + 130}]
+}
+
+# Find the place for a tree cell with the middle of one pin, or the reached part of a buffer's output
+# (pin_landing), over a track: the nearest row where it overlaps no fixed cell and no other tree cell, as
+# placed or mirrored east to west. Returns the distance in rows, the origin, the row and the orientation.
+proc find_place {master x y {pin A}} {
+    global dbu row_spans taken_spans
+    set width [$master getWidth]
+    set pin_x [pin_landing $master $pin]
+    set origins [list [expr {round(($x * $dbu - $pin_x - 10120) / 460.0) * 460 + 10120}] \
+        [expr {round(($x * $dbu - ($width - $pin_x) - 10120) / 460.0) * 460 + 10120}]]
     set nearest [expr {round(($y * $dbu - 10880) / 2720.0)}]
     for {set distance 0} {$distance < 160} {incr distance} {
         set step [expr {$distance % 2 ? ($distance + 1) / 2 : -$distance / 2}]
         set row_y [expr {10880 + 2720 * ($nearest + $step)}]
         if {![dict exists $row_spans $row_y]} continue
-        set row ""
-        foreach span [dict get $row_spans $row_y] {
-            lassign $span low high orient
-            if {$origin >= $low && $origin + $width <= $high} { set row $orient }
-        }
-        if {$row eq ""} continue
-        set free 1
-        if {[dict exists $taken_spans $row_y]} {
-            foreach span [dict get $taken_spans $row_y] {
-                lassign $span low high
-                if {$origin < $high && $origin + $width > $low} { set free 0; break }
+        foreach origin $origins mirrored {0 1} {
+            set row ""
+            foreach span [dict get $row_spans $row_y] {
+                lassign $span low high orient
+                if {$origin >= $low && $origin + $width <= $high} { set row $orient }
             }
+            if {$row eq ""} continue
+            set free 1
+            if {[dict exists $taken_spans $row_y]} {
+                foreach span [dict get $taken_spans $row_y] {
+                    lassign $span low high
+                    if {$origin < $high && $origin + $width > $low} { set free 0; break }
+                }
+            }
+            if {!$free} continue
+            if {$mirrored} { set row [dict get {R0 MY MX R180} $row] }
+            return [list $distance $origin $row_y $row]
         }
-        if {!$free} continue
-        $inst setOrient $row
-        $inst setLocation $origin $row_y
-        $inst setPlacementStatus LOCKED
-        dict lappend taken_spans $row_y [list $origin [expr {$origin + $width}]]
-        return
     }
-    error "no free row for [$inst getName] near ($x, $y)"
+    return ""
+}
+
+# Place a tree cell at the place that find_place gives, and lock it there. A trunk then reaches the pin
+# with a plain via stack, and repair and legalization move other cells round the tree.
+proc place_cell {inst x y {pin A}} {
+    global taken_spans
+    set place [find_place [$inst getMaster] $x $y $pin]
+    if {$place eq ""} { error "no free row for [$inst getName] near ($x, $y)" }
+    lassign $place distance origin row_y orient
+    $inst setOrient $orient
+    $inst setLocation $origin $row_y
+    $inst setPlacementStatus LOCKED
+    dict lappend taken_spans $row_y [list $origin [expr {$origin + [[$inst getMaster] getWidth]}]]
 }
 
 proc new_net {name} {
@@ -375,6 +396,8 @@ proc build_tree {port columns lane feed_lane section_lane quarter_span} {
     # leaf drivers
     set count 0
     set seen {}
+    set moved 0
+    set displaced 0
     foreach item $planned {
         lassign $item gate column side y members
         set key $column,$side,[dict get $rib_of $count]
@@ -406,6 +429,19 @@ proc build_tree {port columns lane feed_lane section_lane quarter_span} {
             set output GCLK
             set leaf [new_net ${port}_leaf_$count]
         }
+        # Where the rows along the planned rib are taken near the cluster, the leaf driver goes onto
+        # another rib of its column's side that has a free row at least two rows nearer.
+        set best [find_place [$driver getMaster] [dict get $places $key] $y $input]
+        set best [expr {$best eq "" ? 160 : [lindex $best 0]}]
+        for {set rib 0} {$rib < [dict get $ribs $column,$side]} {incr rib} {
+            set place [find_place [$driver getMaster] [dict get $places $column,$side,$rib] $y $input]
+            if {$place ne "" && [lindex $place 0] + 1 < $best} {
+                set best [lindex $place 0]
+                set key $column,$side,$rib
+            }
+        }
+        if {$key ne "$column,$side,[dict get $rib_of $count]"} { incr moved }
+        if {$best > 4} { incr displaced }
         place_cell $driver [dict get $places $key] $y $input
         [$driver findITerm $input] connect [dict get $feeds $key]
         if {[[$driver findITerm $output] getNet] eq "NULL"} { [$driver findITerm $output] connect $leaf }
@@ -420,6 +456,8 @@ proc build_tree {port columns lane feed_lane section_lane quarter_span} {
         incr count
     }
     puts [format "clock: %s has %d trunk nets and %d leaf drivers over %d columns" $port [llength $trunk] $count [llength $columns]]
+    puts [format "clock: %s: %d leaf drivers on another rib of their column's side than planned, %d more than four rows from their cluster" \
+        $port $moved $displaced]
     return [list $trunk $leaves]
 }
 
@@ -490,6 +528,147 @@ foreach inst [$block getInsts] {
     }
 }
 puts "clock: [llength $trunk] trunk nets, [llength $leaves] leaf nets"
+
+# Balance each tree by load. The sections and ribs at the ends of the band carry few drivers, and their
+# registers arrive up to 0.6 ns before those of full ones at the slow corner, while the sign-off holds the
+# registers on port paths to 0.5 ns of the mean arrival of their clock. Section drivers first, then rib
+# drivers: each whose registers arrive on average more than balance_tolerance before the mean of their
+# clock gets a slower cell, one step of driver_ladder in a round, as long as the slew at its loads stays
+# within trunk_slew_limit at the slow corner and it passes the mean by less than it fell short of it. The
+# driver's output finger stays over its track.
+# The ladder holds only cells whose input stands at least 1.9 um west of the place on the output that the
+# trunk reaches (pin_landing), so that the drops onto the input and from the output keep the rule's
+# spacing on met4; clkbuf_2 has its output 1.0 um from its input, and the delay cells, which drive a long
+# rib too weakly, come last.
+set driver_ladder [lmap cell {clkbuf_16 clkbuf_8 clkbuf_4 clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2 clkdlybuf4s50_2} {
+    string cat sky130_fd_sc_hd__ $cell }]
+set balance_tolerance 0.1
+set trunk_slew_limit 0.4
+set balance_rounds 10
+
+# Give a placed tree cell another master, with the middle of the given pin where it was.
+proc replace_tree_cell {inst master {pin X}} {
+    global db dbu taken_spans
+    set box [$inst getBBox]
+    set row_y [$box yMin]
+    set spans {}
+    foreach span [dict get $taken_spans $row_y] {
+        if {$span ne [list [$box xMin] [$box xMax]]} { lappend spans $span }
+    }
+    dict set taken_spans $row_y $spans
+    set x [expr {([$box xMin] + [pin_landing [$inst getMaster] $pin]) / double($dbu)}]
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 0
+    $inst swapMaster [$db findMaster $master]
+    $inst setDoNotTouch 1
+    place_cell $inst $x [expr {$row_y / double($dbu)}] $pin
+}
+
+# The driver of the net at an instance's clock input.
+proc driver_above {inst} {
+    set input [$inst findITerm [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+    return [[[$input getNet] getFirstOutput] getInst]
+}
+
+# register clock pins below each section and rib driver, and the clock of each
+set branch_sinks [dict create]
+set branch_clock [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+    if {[regexp {clkp_\d+$} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set iterm [$block findITerm [get_full_name $pin]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set rib [driver_above [[[$iterm getNet] getFirstOutput] getInst]]
+    if {![regexp {^clock_rib_(core_clk|hclk)_} [$rib getName] -> clock]} continue
+    foreach driver [list $rib [driver_above $rib]] {
+        dict lappend branch_sinks [$driver getName] $pin
+        dict set branch_clock [$driver getName] $clock
+    }
+}
+
+proc mean {values} { expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]} }
+
+# mean arrival of the registers below each branch driver, and of each clock's registers
+proc branch_arrivals {} {
+    global branch_sinks branch_clock
+    estimate_parasitics -placement
+    set branches [dict create]
+    set clocks [dict create]
+    dict for {driver pins} $branch_sinks {
+        set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
+        dict set branches $driver [mean $arrivals]
+        if {[string match clock_rib_* $driver]} { dict lappend clocks [dict get $branch_clock $driver] {*}$arrivals }
+    }
+    dict for {clock arrivals} $clocks { dict set clocks $clock [mean $arrivals] }
+    return [list $branches $clocks]
+}
+
+proc driver_slew {driver} {
+    set net [[[[ord::get_db_block] findInst $driver] findITerm X] getNet]
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+        if {[get_property $pin direction] ne "input"} continue
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    return $worst
+}
+
+proc short_name {master} { string map {sky130_fd_sc_hd__ ""} $master }
+
+set_propagated_clock [all_clocks]
+foreach level {section rib} {
+    set settled {}
+    for {set round 0} {$round < $balance_rounds} {incr round} {
+        lassign [branch_arrivals] branches clocks
+        set early {}
+        dict for {driver arrival} $branches {
+            if {![string match clock_${level}_* $driver] || $driver in $settled} continue
+            if {$arrival < [dict get $clocks [dict get $branch_clock $driver]] - $balance_tolerance} { lappend early $driver }
+        }
+        puts [format "clock: %s balance round %d, mean arrival %s, %d early" $level $round \
+            [join [lmap {clock value} $clocks { format "%s %.3f ns" $clock $value }] ", "] [llength $early]]
+        if {![llength $early]} break
+        set stepped {}
+        foreach driver $early {
+            set inst [$block findInst $driver]
+            set step [expr {[lsearch -exact $driver_ladder [[$inst getMaster] getName]] + 1}]
+            if {$step >= [llength $driver_ladder]} { lappend settled $driver; continue }
+            dict set stepped $driver [list [[$inst getMaster] getName] [dict get $branches $driver]]
+            replace_tree_cell $inst [lindex $driver_ladder $step]
+        }
+        lassign [branch_arrivals] branches clocks
+        dict for {driver before} $stepped {
+            lassign $before master arrival
+            set mean_arrival [dict get $clocks [dict get $branch_clock $driver]]
+            set slew [driver_slew $driver]
+            set now [dict get $branches $driver]
+            if {$slew > $trunk_slew_limit || $now - $mean_arrival > $mean_arrival - $arrival} {
+                set tried [[[$block findInst $driver] getMaster] getName]
+                replace_tree_cell [$block findInst $driver] $master
+                lappend settled $driver
+                puts [format "clock: %s stays %s: %s gives %.3f ns against the mean %.3f ns, slew %.3f ns" $driver \
+                    [short_name $master] [short_name $tried] $now $mean_arrival $slew]
+            } elseif {$now > $mean_arrival - $balance_tolerance} {
+                lappend settled $driver
+            }
+        }
+    }
+}
+lassign [branch_arrivals] branches clocks
+foreach level {section rib} {
+    set counts [dict create]
+    dict for {driver arrival} $branches {
+        if {[string match clock_${level}_* $driver]} { dict incr counts [short_name [[[$block findInst $driver] getMaster] getName]] }
+    }
+    puts "clock: $level drivers after balancing: [join [lmap {master count} $counts { format "%s %d" $master $count }] {, }]"
+}
+dict for {clock value} $clocks {
+    set spread [lmap {driver arrival} $branches {
+        if {![string match clock_rib_* $driver] || [dict get $branch_clock $driver] ne $clock} continue
+        expr {$arrival - $value}
+    }]
+    puts [format "clock: %s rib mean arrivals %.3f to %.3f ns from the mean %.3f ns" $clock \
+        [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] $value]
+}
 
 # legalize the tree with the rest
 detailed_placement
