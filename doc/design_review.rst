@@ -323,3 +323,66 @@ Liberty and LEF data.
        and halves wider than 0.9 mm drive quarter drivers; the slew check reads every pin of the
        tree.
      - check-clock-slew
+
+Balanced trees and trunk routing rounds
+---------------------------------------
+
+The trees were then balanced by load, tree cells allowed to stand mirrored, leaf drivers allowed
+onto a nearer rib, and the trunk given planned guides and routing rounds (the Balancing by load and
+Trunk wiring parts of the Clock trees section of the specification). One reviewer who had no part
+in the change got the requirements and the changed plan, and worked cases through it with the
+kit's Liberty and LEF data. Figures of the layout are from the run record of the balanced trees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - clkbuf_8 lands on the east end of its output, so its input lies 4.0 to 4.4 um west of its
+       rib and 1.1 to 1.5 um from the rib 5.52 um further west, less than the 1.2 um that two met4
+       trunk wires need centre to centre. Its body also reaches about 2 um west of where a
+       clkbuf_16 stood.
+     - medium
+     - A replaced driver is placed again by the same row and overlap test as a new one, so its
+       body overlaps no fixed or tree cell. The input drop is not moved: a variant that landed
+       clkbuf_8 on its second finger, 2.17 um from the input, was built together with B2 and B4
+       and was not kept (its trunk nets did not all pass, and its setup at global route fell by
+       0.56 ns). On the kept layout the router's check finds no violation and every trunk net
+       passes the trunk check; the sign-off's DRC reads the rest.
+     - check-clock-trunks; sign-off drc
+   * - B2
+     - Leaf drivers that move to a nearer rib can load a rib beyond 36 leaf drivers. At 46 leaf
+       drivers a clkbuf_16 rib reaches 0.5 ns of slew at the slow corner.
+     - medium
+     - Open. Leaf drivers move before balancing, so balancing judges the final loads. On the kept
+       layout 16 of 131 ribs carry more than 36 leaf drivers, up to 52, and the worst routed slew
+       at a clock pin at the slow corner is 0.490 ns against 0.5 ns, on that rib. Capping a rib at
+       36 leaf drivers was tried: setup at global route fell from +0.729 to +0.166 ns and one trunk
+       net still failed after three rounds, so it was not kept.
+     - check-clock-slew
+   * - B3
+     - Routing a failing trunk net again can push a clean one off its layers, and three rounds may
+       end worse than an earlier one.
+     - medium
+     - Each round runs the trunk check on every trunk net, and widening sets the rule's width
+       rather than adding to it. The best round is not kept; nets that still fail after the third
+       round are listed by the route stage and fail the trunk check in make signoff. On the kept
+       layout the rounds went from 3 to 1 to 0 failing nets.
+     - route stage log; check-clock-trunks
+   * - B4
+     - The ladder is not in order of delay at the slow corner: clkdlybuf4s18_2 is 26 to 87 ps
+       faster than clkdlybuf4s15_2.
+     - minor
+     - Not changed. A step to the faster cell leaves the branch early, and the next round steps on,
+       so the order costs at most one of the ten rounds. Reordering was part of the variant of B1.
+     - clock stage log
+   * - B5
+     - The output landing was given as a compass side, which a mirrored cell turns round.
+     - minor
+     - The specification gives the landing in the cell's own frame, as a distance from the input.
+     - specification

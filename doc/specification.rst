@@ -502,18 +502,19 @@ of each tree are:
      - on the feed's met5 track at the middle of its quarter
      - the section drivers of its quarter, on met5
    * - section driver
-     - clkbuf_16
+     - clkbuf_16, or a slower cell where the branch is balanced (below)
      - on a met5 track at the middle of its section, the quarter's columns split evenly in groups
        of about two
      - the rib drivers of those columns, on met5
    * - rib driver
-     - clkbuf_16
+     - clkbuf_16, or a slower cell where the branch is balanced (below)
      - 10 um north or south of the met5 tracks, output under the rib
-     - one met4 rib with at most 36 leaf drivers
+     - one met4 rib with about 36 leaf drivers
    * - leaf driver
      - clkbuf_8 (clkbuf_16 for a free cluster more than 100 um from its rib, such as an SRAM clk0
        pin), or a copy of the domain's clock gate (sdlclkp_4)
-     - on the rib, input under the rib, at the height of its cluster
+     - on a rib of its column's side, input under the rib, in the free row nearest the height of its
+       cluster
      - one cluster on met1 to met3: at most 8 sinks without a gate, or 6 behind one, within 40 um
        of height on one side of the rib
 
@@ -525,19 +526,51 @@ enable and scan_en. The RTL's gate cell, resized to sdlclkp_4, drives the first 
 copy is the cell it copies, and the sign-off proves the routed netlist equal to the synthesized one
 with the copies in place. Macro clock pins are clustered like other sinks, with their leaf driver
 20 um inside the edge of the band nearest the pin. Tree cells are placed with the pin that meets the
-trunk under its met4 track, and locked, so that repair and legalization move other cells round
-them. The feeds and the half and section drivers keep off the met4 tracks that the ribs may take.
+trunk under its met4 track, in the nearest row where the cell, as it stands or mirrored east to
+west, overlaps no fixed cell and no other tree cell, and locked, so that repair and legalization
+move other cells round them. Leaf drivers line up along their rib one to a row, so where the rows
+along the planned rib are taken near a cluster, its leaf driver goes onto another rib of the same
+column side that has a free row at least two rows nearer; a leaf driver far from its sinks lengthens
+the leaf net and its slew. The feeds and the half and section drivers keep off the met4 tracks that
+the ribs may take.
 
 The clusters are small because the sign-off holds every register clock pin to 150 ps of slew at
 the typical corner. An sdlclkp_4 gives 150 ps there at about 0.045 pF, six sinks (about 0.012 pF)
 and the wire from the rib across half a column (60 um) and round the cluster. A clkbuf_8 takes about
 ten sinks for the same slew, and is given eight, since the placement estimate of the first layout
 built this way still put 27 register clock pins between 150 and 164 ps. At the same load the two cells differ by about 0.07 ns at the slow corner,
-so gated and free registers arrive together, and the port registers stay within the sign-off's
-0.5 ns of the mean register arrival. Each trunk net is no longer than about 1.2 mm of met4 and met5
+so gated and free registers arrive together. Each trunk net is no longer than about 1.2 mm of met4 and met5
 wire, and a rib carries at most 36 leaf drivers, so that a clkbuf_16 drives at most about 0.25 pF
 and the trunk slew at the slow corner stays near 0.35 ns. A core_clk sink is reached through six
 cells (the root, half, quarter, section, rib and leaf drivers), an hclk sink through five or six.
+
+Balancing by load
+~~~~~~~~~~~~~~~~~
+
+The columns at the west and east ends of the band hold few registers, so their section and rib
+drivers are lightly loaded and faster than those in the middle. Unbalanced, their registers
+arrived up to 0.67 ns before the mean register arrival at the slow corner, and the sign-off holds
+every register on a port path to 0.5 ns of that mean. The clock stage therefore balances each tree
+before it is legalized, at the slow corner with the placement's wire estimate: first the section
+drivers, then the rib drivers. A driver whose registers arrive on average more than 0.1 ns before
+the mean of its clock gets the next slower cell of the ladder clkbuf_16, clkbuf_8, clkbuf_4,
+clkdlybuf4s15_2, clkdlybuf4s18_2, clkdlybuf4s25_2, clkdlybuf4s50_2, one step a round for up to ten
+rounds. A step is taken back, and the driver left as it was, where the slew at the driver's loads
+passes 0.4 ns at the slow corner or where the branch would pass the mean by more than it fell short
+of it; a branch that comes within 0.1 ns of the mean stops. Balancing only slows early branches:
+the heavily loaded ribs in the middle, which arrive latest, keep their clkbuf_16.
+
+The ladder holds only cells whose output has a place at least 1.9 um from the middle of the input,
+so that the section net's drop onto the input and the rib's drop from the output keep the trunk
+rule's spacing on met4. In the cell's own frame, with the input at its west end, the trunk lands on
+the west finger of the output of clkbuf_16 (2.17 um from the input) and of the delay cells (2.6 to
+3.1 um), and on the east end of the outputs of clkbuf_8 (4.4 um) and clkbuf_4 (1.93 um), whose
+nearer fingers lie 1.3 and 0.5 um from their inputs. clkbuf_2, at 1.0 um, is left out. A mirrored
+cell has its input east of its landing. A replaced driver keeps its landing over the same met4
+track and is placed again by the same row and overlap test as a new one. The leaf drivers stand on
+their ribs before balancing starts, so the loads it judges are final. Delaying an early branch
+delays the capture of its input-port registers too; hold at the ports is repaired and judged after
+the tree as before.
 
 Trunk wiring
 ~~~~~~~~~~~~
@@ -579,6 +612,22 @@ run-time copy of the technology LEF therefore adds a met5 end-of-line spacing of
 router (the kit's own rules are unchanged and are what the sign-off reads). The router's own design
 rule check runs on the widened layout. The trunk check measures the met5 trunk at its full width
 against the straps and every other trunk.
+
+The global router also plans some trunk jogs on met3, or on a met5 track that the plan gives to
+another trunk net. After global routing, every trunk net below the root is therefore given the
+guides of its planned path instead: its pins' gcells on li1 to met4 for the via stacks, met4 in
+each pin's gcell column up or down to the met5 track that its driver stands on, and met5 along
+that track over the span of its pins; a rib net keeps to its rib's column on met4. The root net
+keeps the global router's guides, since its way into the band passes between the macros. The
+detailed router routes the trunk nets first, and they give way last. A few trunk nets still leave
+met4 for a short jog on met3 some microns from a pin, or run a met4 taper at the default width
+past the pin-access bound: the route stage runs the trunk check on its own layout, routes the
+failing trunk nets again with the rest of the layout in place (the router may move neighbouring
+trunk wires to make way), widens the met5 trunk again, and
+repeats this up to three rounds. Each round checks every trunk net, not only those routed again,
+and the widening sets the rule's width, so a path widened before is left as it is. Whatever still
+fails after the third round is listed by the route stage and fails the trunk check of the sign-off
+run.
 
 Signals route on met1 to met4, and met5 carries only power and clock trunks.
 

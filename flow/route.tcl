@@ -100,19 +100,58 @@ proc widen_paths {net layer layer_rule} {
 
 # detailed route
 # The time limit stops a route that does not converge; the violations then left are reported, not hidden.
-detailed_route -output_drc $reports/route_drc.rpt -droute_time_limit 1200 -verbose 1
+# The trunk nets are routed first and give way last, on the layers of their planned guides (a hook, since
+# OpenROAD's router has no such order).
+set trunk_names [lmap net [$block getNets] { if {[$net getNonDefaultRule] eq $trunk_rule} { $net getName } else continue }]
+puts "detailed route: [llength $trunk_names] trunk nets routed first"
+route_nets_first $trunk_names -output_drc $reports/route_drc.rpt -droute_time_limit 1200 -verbose 1
 
 # trunk to its full width
-$trunk_met5 setWidth $final_width
-$trunk_met5 setSpacing $final_spacing
 # The router's met4 tapers, where it narrows the trunk onto a driver pin, stay as they are: widened, some
 # came within the kit's spacing of a neighbour.
-set widened 0
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne $trunk_rule || [$net getWire] eq "NULL"} continue
-    incr widened [widen_paths $net met5 $trunk_met5]
+proc widen_trunk {} {
+    global block trunk_rule trunk_met5 final_width final_spacing
+    $trunk_met5 setWidth $final_width
+    $trunk_met5 setSpacing $final_spacing
+    set widened 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne $trunk_rule || [$net getWire] eq "NULL"} continue
+        incr widened [widen_paths $net met5 $trunk_met5]
+    }
+    puts "detailed route: $widened tapered met5 trunk paths rewritten under the trunk rule"
 }
-puts "detailed route: $widened tapered met5 trunk paths rewritten under the trunk rule"
+widen_trunk
+
+# Route again the trunk nets that the trunk check fails, up to three rounds. Even routed first, a few trunk
+# nets leave met4 for a short jog on met3 some microns away from a pin, or taper a met4 run to the default
+# width, and routed again on their own, with the rest of the layout in place, most keep to the rule.
+proc failing_trunks {round} {
+    global flow_dir reports srams
+    set def $flow_dir/8_route_trunks.def
+    write_def $def
+    set lefs [lmap sram $srams { string cat $::env(FLOW_VIEWS)/$sram.lef }]
+    set status [catch {exec python3 checks/clock_trunks.py --def $def --macro-lef {*}$lefs \
+        --report $reports/clock_trunks_round_$round.rpt} output]
+    file delete $def
+    set names {}
+    foreach line [split $output \n] {
+        if {[regexp {^FAIL (core_clk|hclk) trunk (\S+):} $line -> clock name]} { lappend names $name }
+    }
+    if {$status && ![llength $names] && ![regexp -line {^clock trunks: FAIL \d+ clock nets} $output]} {
+        error "detailed route: the trunk check did not run: $output"
+    }
+    return $names
+}
+for {set round 1} {$round <= 4} {incr round} {
+    set names [failing_trunks $round]
+    puts "detailed route: trunk check round $round: [llength $names] trunk nets fail[expr {[llength $names] ? ": [join $names]" : ""}]"
+    if {![llength $names] || $round == 4} break
+    foreach name $names { odb::dbWire_destroy [[$block findNet $name] getWire] }
+    $trunk_met5 setWidth [$met5 getWidth]
+    $trunk_met5 setSpacing [expr {$final_spacing + $final_width - [$met5 getWidth]}]
+    route_nets_first $names -output_drc $reports/route_drc.rpt -droute_time_limit 600 -verbose 1
+    widen_trunk
+}
 
 # Check the widened layout as the router does. Its end-of-line rule on met5 is the run-time LEF's, for
 # routing at 1.6 um; the widened trunk keeps the rule's 3.2 um, which the trunk check measures.
