@@ -135,6 +135,42 @@ Latency rose by 0.05 ns because the early branches were slowed to the mean. The 
 where leaf drivers moved: 16 of 131 ribs carry more than 36 leaf drivers (up to 52), and the worst
 trunk slew at a load on the placement estimate is 0.435 ns at the slow corner, against 0.5 ns.
 
+Clock tree quality
+------------------
+
+Latency and spread of the register clock pins with wires estimated from the placement, and the
+cost to the 20 worst setup ends (``make report-clock-cost``, as in the record of the clock trunk
+work), for the planned trees of the release layout and the balanced ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 561ce38 (planned)
+     - balanced
+   * - core_clk register latency at ss (ns)
+     - 2.85 to 3.70
+     - 3.23 to 3.81
+   * - core_clk register latency at tt, ff (ns)
+     - 1.59 to 2.06, 1.10 to 1.43
+     - 1.79 to 2.12, 1.23 to 1.47
+   * - core_clk spread at ss, tt, ff (ns)
+     - 0.85, 0.47, 0.33
+     - 0.59, 0.33, 0.24
+   * - hclk register latency at ss (ns)
+     - 2.98 to 3.41
+     - 3.07 to 3.37
+   * - cost to the worst setup ends at ss, of it the derate (ns)
+     - 0.269, 0.282 (at most 0.462)
+     - 0.397, 0.332 (at most 0.470)
+   * - cost at tt, ff (ns)
+     - 0.236, 0.166
+     - 0.205, 0.139
+
+The balanced trees pay a little more at the slow corner on their worst setup ends, which now lie
+on paths into slowed branches, and less at the faster corners. The sign-off's setup at ss still
+rose from +0.563 to +0.601 ns.
+
 What was not run
 ----------------
 

@@ -119,6 +119,27 @@ without macros. Each record below gives the reports and the diagnosis.
      - 108,801
      - 1.130
 
+   * - balanced trees, trunk routing rounds, sign-off items on a copy (clock_balance)
+     - b36381e
+     - routed; slack, clocks and electrical
+     - +0.601
+     - 0
+     - +0.086
+     - 0
+     - 0 (router)
+     - -
+     - -
+   * - release 1.1 run, make signoff from a clean checkout (release_1_1)
+     - 6bcf7ac
+     - sign-off, both modes, all corners; SIGNOFF PASS
+     - +0.601
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 108,921
+     - 1.131
+
 Records
 -------
 
@@ -131,3 +152,5 @@ Records
    placement_dataflow
    clock_trunks
    release_1_0
+   clock_balance
+   release_1_1
