@@ -136,8 +136,15 @@ not the router's own record of rule violations.
 After global routing, the flow runs the same check on the routing guides (``--guides``) and writes
 ``reports/clock_trunk_guides.rpt``. Guides give layers and not widths, so only the layers are read,
 and a guide box below met4 counts as pin access where it touches a pin of the net within 8 um. The
-global router plans short jogs below met4 on some trunk nets that the detailed router then keeps on
-met4 and met5, so the guide report is printed and the routed layout is the one judged.
+guides of every trunk net below the root are drawn from the plan by then, so only the root net, which
+keeps the global router's guides, is listed; the report is printed and the routed layout is the one
+judged.
+
+The route stage also runs the check on its own layout after each detailed route, and routes the
+trunk nets that fail again, for up to three rounds, writing ``reports/clock_trunks_round_N.rpt``.
+It takes only the failing net names from the check, which decides nothing there: the check of the
+final layout in ``make signoff`` is the one that passes or fails. A route stage whose check does
+not run stops.
 
 The bad inputs are ``tests/cases/clock_trunks_bad.def`` (a 201 um trunk wire on met2 and a leaf wire
 on met4) and ``tests/cases/clock_trunks_close.def`` (a met5 strap 1.4 um from the met5 trunk). The
