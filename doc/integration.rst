@@ -5,9 +5,10 @@ Yecla-LRR integration guide
 routes its signals on met1 to met4 and brings its supply out as met5 straps, so you place it, feed
 its straps and connect its 332 signal pins at the edges. Nothing of the chip routes over it. This
 guide gives what you need for that, with each figure's run and commit from the run table
-(runs/index.rst). The block is not signed off yet (README, "Status"). The figures that depend on the
-layout come from the layout of commit 561ce38, built from a clean checkout, and its sign-off run,
-unless a figure names another run. They will be refreshed on the final layout.
+(runs/index.rst). The block is signed off. One ``make signoff`` of a clean checkout of commit
+6bcf7ac ended SIGNOFF PASS in the func and shift modes at every corner (runs/release_1_1.rst). The
+figures that depend on the layout come from the layout of commit 6bcf7ac and its sign-off run,
+unless a figure names another run.
 
 Outline and pins
 ----------------
@@ -25,8 +26,8 @@ Outline and pins
      - 3,096.72 x 2,056.32 um, inset 10.12 um east and west, 10.88 um north and south
      - RTL freeze, 6712aed
    * - utilization
-     - 48.8% (1.130 mm2 of cells, 1.901 mm2 of macros), 108,801 placed cells
-     - sign-off of the layout of commit 561ce38
+     - 48.8% (1.131 mm2 of cells, 1.901 mm2 of macros), 108,921 placed cells
+     - sign-off of the layout of commit 6bcf7ac
    * - obstructions
      - li1 and met1 to met4 over the whole outline, met5 in bands between the supply straps
      - LEF abstract, flow/handoff.tcl of 78b4e3a
@@ -52,7 +53,7 @@ between u_wire_pos0 and u_road_const0. To move a pin, you edit the file. Make re
 and every later stage when the file changes.
 
 The positions below are pin centres in the block's coordinates (origin at the south-west corner),
-read from the routed DEF of the layout of commit 561ce38. They are the same as on every layout since
+read from the routed DEF of the layout of commit 6bcf7ac. They are the same as on every layout since
 the pins of cb59f2f, because neither the floorplan nor the pin order file has changed since.
 
 .. list-table::
@@ -123,19 +124,54 @@ Clocks
 
 Both trees are built to a plan (Yecla-LRR specification, section "Clock trees"). A root buffer
 stands inside the core at each clock port and drives a feed on met4 and met5 to a half driver for
-the west and one for the east half of the band. Each half driver drives the section drivers of its
-half, each section driver the rib drivers of its columns, and each rib driver one met4 rib with its
-leaf drivers. A leaf driver is a clock buffer or a copy of the domain's clock gate, and drives one
-cluster of registers or macro clock pins on met1 to met3. Every sink is therefore reached through
-five cells. The trunk, from the root to the rib drivers, runs on met4 and met5 at twice the minimum
-width and spacing, and its met5 lanes lie between the met5 supply straps (see "Supplies").
+the west and one for the east half of the band. The hclk feed passes through one repeater under its
+port. Each core_clk half driver drives two quarter drivers. The quarter drivers of core_clk and the
+half drivers of hclk drive the section drivers, each section driver the rib drivers of its columns,
+and each rib driver one met4 rib with its leaf drivers. A leaf driver is a clock buffer or a copy of
+the domain's clock gate, and drives one cluster of registers or macro clock pins on met1 to met3.
+Every sink is therefore reached through six cells. The trunk, from the root to the rib drivers, runs
+on met4 and met5 at twice the minimum width and spacing, and its met5 lanes lie between the met5
+supply straps (see "Supplies").
 
-On the layout of commit 561ce38 the trees have 166 trunk nets (132 on core_clk, 34 on hclk) and
-3,080 leaf nets (3,010 and 70). The table gives the mean clock arrival at the registers from the
-sign-off, and the range and spread of the register latencies that ``make report-clock-cost`` gives
-on any built layout. That report estimates the parasitics from the placement, so its figures differ
-from the sign-off's, whose register latencies at ss run from 2.645 to 3.586 ns on core_clk and from
-2.819 to 3.342 ns on hclk.
+The trees are balanced by load. Where a branch would reach its registers early at the slow corner,
+its section or rib driver is a slower cell than the usual sky130_fd_sc_hd__clkbuf_16. On the layout
+of commit 6bcf7ac the trees have 166 trunk nets (132 on core_clk, 34 on hclk) and 3,080 leaf nets
+(3,010 and 70), and the section and rib drivers are these cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Drivers
+     - clkbuf_16
+     - clkbuf_8
+     - clkbuf_4
+     - clkdlybuf4s15_2
+   * - core_clk section, 13
+     - 10
+     - 1
+     - 2
+     - 0
+   * - core_clk rib, 111
+     - 86
+     - 22
+     - 1
+     - 2
+   * - hclk section, 9
+     - 3
+     - 3
+     - 0
+     - 3
+   * - hclk rib, 20
+     - 18
+     - 2
+     - 0
+     - 0
+
+The table below gives the mean clock arrival at the registers from the sign-off, and the range and
+spread of the register latencies that ``make report-clock-cost`` gives on any built layout, here on
+the same routed DEF. That report estimates the parasitics from the placement, so its figures differ
+from the sign-off's, whose register latencies at ss run from 3.089 to 3.690 ns on core_clk and from
+2.797 to 3.289 ns on hclk.
 
 .. list-table::
    :header-rows: 1
@@ -147,39 +183,39 @@ from the sign-off's, whose register latencies at ss run from 2.645 to 3.586 ns o
      - Spread
    * - core_clk
      - ss_100C_1v60
-     - 3.312 ns
-     - 2.848 to 3.701 ns
-     - 0.852 ns
+     - 3.364 ns
+     - 3.225 to 3.814 ns
+     - 0.589 ns
    * - core_clk
      - tt_025C_1v80
-     - 1.751 ns
-     - 1.592 to 2.059 ns
-     - 0.467 ns
+     - 1.778 ns
+     - 1.788 to 2.121 ns
+     - 0.333 ns
    * - core_clk
      - ff_n40C_1v95
-     - 1.154 ns
-     - 1.100 to 1.427 ns
-     - 0.327 ns
-   * - hclk
-     - ss_100C_1v60
-     - 3.134 ns
-     - 2.978 to 3.409 ns
-     - 0.431 ns
-   * - hclk
-     - tt_025C_1v80
-     - 1.648 ns
-     - 1.668 to 1.905 ns
+     - 1.171 ns
+     - 1.229 to 1.466 ns
      - 0.237 ns
    * - hclk
+     - ss_100C_1v60
+     - 3.148 ns
+     - 3.074 to 3.370 ns
+     - 0.296 ns
+   * - hclk
+     - tt_025C_1v80
+     - 1.656 ns
+     - 1.715 to 1.885 ns
+     - 0.171 ns
+   * - hclk
      - ff_n40C_1v95
-     - 1.079 ns
-     - 1.152 to 1.328 ns
-     - 0.176 ns
+     - 1.083 ns
+     - 1.183 to 1.315 ns
+     - 0.133 ns
 
-The sign-off measured 0.941 ns of skew over all register clock pins at ss. The port skew, from the
-mean to the port register furthest from it, is 0.668, 0.350 and 0.232 ns on core_clk and 0.219,
-0.121 and 0.084 ns on hclk at ss, tt and ff. The core_clk figure at ss exceeds its 0.5 ns limit (see
-"Port budgets"), and every other figure is within its limit (0.5 ns on core_clk, 0.6 ns on hclk).
+The sign-off measured 0.601 ns of skew over all register clock pins at ss. The port skew, from the
+mean to the port register furthest from it, is 0.266, 0.145 and 0.101 ns on core_clk and 0.165,
+0.092 and 0.064 ns on hclk at ss, tt and ff, within the limits of 0.5 ns on core_clk and 0.6 ns on
+hclk (see "Port budgets").
 
 The constraints time each clock port, like every input, as driven by a sky130_fd_sc_hd__buf_2
 (set_driving_cell on all inputs in constraints/func.sdc and constraints/shift.sdc). They set no
@@ -262,16 +298,13 @@ each corner, and not from the clock pin. Your logic at the other end of a port m
 its clock edge when the block's registers see theirs, which is the tree latency (see "Clocks") after
 the edge at the clock pin. The Liberty views carry that latency in their arcs.
 
-On the layout of commit 561ce38 the port registers of core_clk do not all see the edge at that mean.
-At ss, 73 of the 284 core_clk port registers see it more than the 0.5 ns that the sign-off allows
-before the mean of 3.312 ns, the earliest (u_hit_rx.store_din0[4]) 0.668 ns before it. They sit
-behind the hit and candidate pins on the west edge, on lightly loaded branches at the end of the
-band. Those inputs are therefore captured, and hit_ready is launched, up to 0.668 ns before the edge
-from which their budgets are measured, which costs input setup and output hold margin. The margins
-in "Port margins" come from the same timing, with each register at its own latency, so they already
-include it, and the timing views follow the flat block at every port (see "Views"). You need no
-allowance of your own as long as you keep to the budgets. The miss is an open item of the block
-(the tree is not yet balanced by load), so these figures can change on the final layout.
+On the layout of commit 6bcf7ac every port register sees the edge close to that mean. At ss the
+284 core_clk port registers lie within 0.266 ns of the mean of 3.364 ns (u_merge.res_slope[15] is
+furthest, at 3.098 ns), and the 276 hclk port registers within 0.165 ns of the mean of 3.148 ns,
+against the 0.5 and 0.6 ns that the sign-off allows. The margins in "Port margins" come from the
+same timing, with each register at its own latency, so they already include these offsets, and the
+timing views follow the flat block at every port (see "Views"). You need no allowance of your own as
+long as you keep to the budgets.
 
 An input budget is the time that your logic may take from the edge to the pin. An output budget is
 the time left to your logic from the pin to the next edge, so the block delivers its outputs within
@@ -332,14 +365,14 @@ Two cases need care:
 - scan_out[7] left the block straight from its chain-end gate, with no port buffer, on the layout
   rebuilt at f1666da. The flow now keeps a buffer of its own at every port but the two clocks, and
   the clock and global route stages stop if one is missing (4f660ba). On the layout of commit
-  561ce38 every one of the 128 outputs, scan_out[7] included, is driven by its own output buffer.
+  6bcf7ac every one of the 128 outputs, scan_out[7] included, is driven by its own output buffer.
   Keep the load of every output within the 20 fF.
 
 Port margins
 ------------
 
 The table gives the worst slack of each port group beyond its budget on the layout of commit
-561ce38, in the func mode, from the timing tables of its sign-off run (timing/func/<corner>/sta.tsv
+6bcf7ac, in the func mode, from the timing tables of its sign-off run (timing/func/<corner>/sta.tsv
 under the sign-off's output folder). A hold margin of an input is how much earlier than the edge
 your logic may change it. A hold margin of an output is how much hold time your capturing register
 may ask for.
@@ -363,67 +396,69 @@ hresp start at hwdata[0] at every corner, so these two outputs appear only in th
      - Hold, tt
      - Hold, ff
    * - candidate inputs
-     - 2.926 ns
-     - 0.476 ns
-     - 0.261 ns
-     - 0.131 ns
+     - 3.106 ns
+     - 0.293 ns
+     - 0.186 ns
+     - 0.093 ns
    * - hit inputs
-     - 2.784 ns
-     - 0.705 ns
-     - 0.387 ns
-     - 0.215 ns
+     - 3.125 ns
+     - 0.253 ns
+     - 0.182 ns
+     - 0.092 ns
    * - res_ready
-     - 0.641 ns
-     - 0.955 ns
-     - 0.532 ns
-     - 0.320 ns
+     - 0.651 ns
+     - 1.092 ns
+     - 0.619 ns
+     - 0.369 ns
    * - AHB inputs
-     - 3.963 ns
-     - 0.198 ns
-     - 0.175 ns
-     - 0.113 ns
+     - 3.896 ns
+     - 0.278 ns
+     - 0.226 ns
+     - 0.143 ns
    * - hresetn (recovery, removal)
-     - 7.833 ns
-     - 0.140 ns
-     - 0.227 ns
-     - 0.159 ns
+     - 7.402 ns
+     - 0.463 ns
+     - 0.332 ns
+     - 0.238 ns
    * - scan_in
+     - 1.317 ns
      - 1.422 ns
-     - 1.436 ns
-     - 0.814 ns
-     - 0.504 ns
+     - 0.791 ns
+     - 0.484 ns
    * - cand_ready
-     - 2.069 ns
-     - 1.999 ns
-     - 1.014 ns
-     - 0.631 ns
+     - 2.148 ns
+     - 2.039 ns
+     - 1.035 ns
+     - 0.643 ns
    * - hit_ready
-     - 4.965 ns
-     - 0.989 ns
-     - 0.476 ns
-     - 0.285 ns
+     - 5.025 ns
+     - 1.103 ns
+     - 0.521 ns
+     - 0.306 ns
    * - result outputs
-     - 2.531 ns
-     - 1.455 ns
-     - 0.764 ns
-     - 0.482 ns
+     - 2.375 ns
+     - 1.381 ns
+     - 0.721 ns
+     - 0.453 ns
    * - hrdata from registers
-     - 1.827 ns
-     - 1.681 ns
-     - 0.856 ns
-     - 0.532 ns
+     - 1.789 ns
+     - 1.690 ns
+     - 0.851 ns
+     - 0.529 ns
    * - hwdata[0] to hreadyout and hresp
-     - 1.705 ns
-     - 0.963 ns
-     - 0.481 ns
-     - 0.297 ns
+     - 1.916 ns
+     - 0.948 ns
+     - 0.475 ns
+     - 0.294 ns
 
-res_ready has the least setup margin, 0.641 ns behind its 6.7 ns budget at ss aged, so your logic
-must not exceed that budget. The least hold margins at the ports are those of the AHB inputs,
-0.113 ns at ff, and of hresetn removal, 0.140 ns at ss.
+res_ready has the least setup margin, 0.651 ns behind its 6.7 ns budget at ss aged, so your logic
+must not exceed that budget. The least hold margins at the ports are those of the hit and candidate
+inputs, 0.092 ns (hit_addr[6]) and 0.093 ns (cand_hits[60]) at ff. Both are smaller than on the
+layout of commit 561ce38 (0.215 and 0.131 ns), because the port registers behind the west pins saw
+the clock early there and now see it near the mean.
 
 The shift mode gives the same hold figures at the inputs, and does not time hresetn. scan_out,
-which is constant in the func mode, has 1.532, 0.803 and 0.506 ns of hold in shift at ss, tt and ff.
+which is constant in the func mode, has 1.620, 0.866 and 0.548 ns of hold in shift at ss, tt and ff.
 
 AHB-Lite registers
 ------------------
@@ -494,16 +529,16 @@ is gated with scan_en, so scan_out holds 0 in functional use.
      - 2,038 flip-flops each
      - core_clk
 
-The lengths are those of the scan stitch log of the layout of commit 561ce38 (8 chains of 2,037 to
+The lengths are those of the scan stitch log of the layout of commit 6bcf7ac (8 chains of 2,037 to
 2,038, one lockup latch), the same as on every layout since 3138a2a. make check-scan-shift shifted
 all eight chains at 25 MHz on the routed netlist of that layout and found the same lengths. A full
 load takes 2,038 shift cycles, 81.5 us at 25 MHz.
 
-The one lockup latch, scan_lockup_0 (sky130_fd_sc_hd__dlxtn_1), sits in chain 0 where it passes from
-hclk to core_clk flip-flops. It is open while hclk is low and gives the first core_clk flip-flop
-half a cycle of hold. It adds no shift cycle. Capture with scan_en at 0 and test_mode at 1 is not
-timed as a mode of its own, and core_rst_n acting directly in test mode is not timed in either mode,
-so keep core_rst_n released while you clock the chains.
+The one lockup latch, scan_lockup_0 (sky130_fd_sc_hd__dlxtn_2 on the routed layout), sits in chain
+0 where it passes from hclk to core_clk flip-flops. It is open while hclk is low and gives the first
+core_clk flip-flop half a cycle of hold. It adds no shift cycle. Capture with scan_en at 0 and
+test_mode at 1 is not timed as a mode of its own, and core_rst_n acting directly in test mode is not
+timed in either mode, so keep core_rst_n released while you clock the chains.
 
 Supplies
 --------
@@ -511,7 +546,7 @@ Supplies
 The block has one supply pair, VDD and VSS, nominally 1.8 V. Its supply pins are the met5 straps of
 its grid, which run east-west across the whole core. The figures follow from flow/pdn.tcl of
 4f660ba, which centres the straps on met5 tracks with a grid offset of 14.62 um from the core's
-lower edge (10.88 um), and match the routed DEF of the layout of commit 561ce38.
+lower edge (10.88 um), and match the routed DEF of the layout of commit 6bcf7ac.
 
 .. list-table::
    :header-rows: 1
@@ -538,8 +573,10 @@ lower edge (10.88 um), and match the routed DEF of the layout of commit 561ce38.
 VSS and VDD straps alternate every 13.6 um, starting with VSS at the south. The met5 track midway
 between two neighbouring straps (y 32.30 um plus multiples of 13.6 um) is kept for the clock trunks,
 which are 3.2 um wide there and keep 3.2 um from both straps. No other met5 wire fits between the
-straps. Under the straps the grid has met4 straps (1.6 um at 27.14 um) and met1 rails, and the met5
-straps drop onto the macros' own met4 stripes. None of these lower layers is a pin.
+straps. On the layout of commit 6bcf7ac the router also left one met5 jog of 2.07 um on a signal
+net (net2076) in the lane at y 1,963.50 um, which the obstruction covers as it covers the trunks.
+Under the straps the grid has met4 straps (1.6 um at 27.14 um) and met1 rails, and the met5 straps
+drop onto the macros' own met4 stripes. None of these lower layers is a pin.
 
 The abstract obstructs li1 and met1 to met4 over the whole outline. Its met5 obstruction is cut into
 bands between the straps (flow/handoff.tcl), so met5 stays open along every strap over the full
@@ -548,7 +585,7 @@ therefore meets the block on its met5 straps, running met5 onto each strap from 
 across the 10.12 um between the die edge and the strap end. Your met5 must not enter the bands
 between the straps.
 
-The chip's static IR budget is 3% on each rail. On the layout of commit 561ce38, with the 4.0 um
+The chip's static IR budget is 3% on each rail. On the layout of commit 6bcf7ac, with the 4.0 um
 straps, at the workload's 162.8 mW (tt_025C_1v80, 5 mW per SRAM macro), the block's own grid drops
 0.482 mV on VDD and 0.520 mV on VSS (0.029%), about 1.0% of the budget, so about 2.97% is left to
 the chip grid. The drop was computed with every strap held at its ideal voltage, so your grid must
@@ -570,8 +607,8 @@ that no view gives, both in the RTL frozen at 6712aed, and neither is confirmed 
    * - hot read, about 13 times the typical delay
      - every read on the core side takes a two-cycle slot, and the data is registered at the macro
        face 1.5 cycles after the falling edge
-     - worst face register slack 10.890 ns with every read at 13 times its typical delay (make
-       check-face-hot, layout of commit 561ce38, parasitics estimated from the placement)
+     - worst face register slack 11.077 ns with every read at 13 times its typical delay (make
+       check-face-hot, layout of commit 6bcf7ac, parasitics estimated from the placement)
    * - hot write on the hit stores
      - hit_ready falls for one cycle after every hit written, so a hit store is written at most
        every second core_clk cycle (26.7 ns)
@@ -657,12 +694,12 @@ clock-to-output arcs, which carry no derate, as the arcs of any library cell. Yo
 time the block's instance with the corner's cell derates, as you time your own cells: 0.95 early at
 both corners, and 1.1025 late at the slow corner (aging on top of on-chip variation, see
 constraints/func.sdc) or 1.05 late at the fast one. Without them every clock-to-output reads about
-9% optimistic at the slow corner. On the layout of commit 561ce38 the slow view with the derates
-gives res_valid 7.109 ns after the core_clk edge at the pin, against 7.094 ns in the flat block with
-aging and 6.759 ns without it (check-view-timing). The check does not time the view without derates,
+9% optimistic at the slow corner. On the layout of commit 6bcf7ac the slow view with the derates
+gives res_valid 7.334 ns after the core_clk edge at the pin, against 7.318 ns in the flat block with
+aging and 6.973 ns without it (check-view-timing). The check does not time the view without derates,
 so this layout gives no figure for the error you would make without them.
 
-The hand-off checks passed on the layout of commit 561ce38 (doc/checks.rst, "Hand-off views").
+The hand-off checks passed on the layout of commit 6bcf7ac (doc/checks.rst, "Hand-off views").
 
 .. list-table::
    :header-rows: 1
@@ -671,15 +708,16 @@ The hand-off checks passed on the layout of commit 561ce38 (doc/checks.rst, "Han
      - Result
    * - check-view-pins
      - 332 signal pins on 4 sides in the order of the file in both the abstract and the DEF, 151
-       supply straps open, all 99 met5 trunk wires under the obstruction at both ends
+       supply straps open, all 92 met5 wires (91 of the trunk, one of net2076) under the
+       obstruction at both ends
    * - check-view-timing
-     - 634 figures at each corner, the view within 39 ps of the flat block at the slow corner and
-       27 ps at the fast one (hrdata[1] earliest at both), 379 figures following the aging
+     - 634 figures at each corner, the view within 35 ps of the flat block at the slow corner and
+       27 ps at the fast one (hrdata[1] earliest at both), 380 figures following the aging
    * - check-view-gds
      - 334 pins with 483 shapes and their labels, outline 3,116.96 x 2,078.08 um
 
 The timing check lists the setup figure of scan_in[0] without comparing it. The chain head behind
 scan_in[0] is an hclk flip-flop, and the crossing bound from core_clk ignores clock latency, which
-the view holds inside its arcs. In the slow view that figure reads 2.807 ns against 5.406 ns flat,
-and in the fast view 0.853 ns against 1.893 ns, so time scan_in[0] on the netlist and SPEF, not on
+the view holds inside its arcs. In the slow view that figure reads 2.847 ns against 5.725 ns flat,
+and in the fast view 0.878 ns against 2.006 ns, so time scan_in[0] on the netlist and SPEF, not on
 the view.
