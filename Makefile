@@ -367,6 +367,7 @@ check-clock-trunks-bad:
 	    --report $(CHECKS)/clock_trunks_good.rpt
 	$(call expect_failure,check-clock-trunks,check-clock-trunks ROUTED_DEF=tests/cases/clock_trunks_bad.def,^FAIL core_clk trunk)
 	$(call expect_failure,check-clock-trunks,check-clock-trunks ROUTED_DEF=tests/cases/clock_trunks_close.def,^FAIL met5 trunk)
+	$(call expect_failure,check-clock-trunks,check-clock-trunks ROUTED_DEF=tests/cases/clock_trunks_signal_met5.def,^FAIL signal net)
 
 # derates as the sign-off reads the constraints
 check-aging:

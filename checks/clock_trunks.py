@@ -250,6 +250,7 @@ def main():
     report = []
     findings = 0
     trunk_met5 = []
+    clock_nets = set()
     for clock in CLOCKS:
         start = net_of.get(("PIN", clock))
         if start is None:
@@ -262,6 +263,7 @@ def main():
             if name in seen:
                 continue
             seen.add(name)
+            clock_nets.add(name)
             net = nets[name]
             sinks = []
             macro_pins = []
@@ -422,6 +424,28 @@ def main():
         print(f"clock trunks: {clock}: {trunk_nets} trunk nets, {leaf_nets} leaf nets, "
               f"{stacks} via stacks onto macro met4 clock pins, wire um by layer: {total or 'none'}")
 
+    # met5 carries only the supply straps and the clock trunk: any other net with wire or a via on met5 fails.
+    if guides is None:
+        stray = []
+        for name, net in nets.items():
+            if name in clock_nets or not re.search(r"\bmet5\b|M4M5", net["routing"]):
+                continue
+            length = 0.0
+            on_met5 = False
+            for item in wiring(net["routing"], units, vias):
+                if item[0] == "via":
+                    on_met5 |= "met5" in vias[item[1]]
+                elif item[1] == "met5":
+                    on_met5 = True
+                    length += item[2]
+            if on_met5:
+                stray.append(f"FAIL signal net {name} on met5 ({length:.2f} um of wire)")
+        for line in stray[:20]:
+            print(line)
+        report.extend(stray)
+        print(f"clock trunks: {len(nets) - len(clock_nets)} other nets read, {len(stray)} with wire or vias on met5")
+        findings += len(stray)
+
     # Measure the spacing of the met5 trunk, as drawn at its full width, to the straps and to other trunks.
     def gap(a, b):
         dx = max(b[0] - a[2], a[0] - b[2], 0.0)
@@ -458,8 +482,10 @@ def main():
               f"see {args.report}; the routed layout is judged by the same check without --guides")
         return
     if findings:
-        fail(f"{findings} clock nets or met5 trunk spacings break the trunk or leaf rules, see {args.report}")
-    print(f"clock trunks: PASS, every clock net of {' and '.join(CLOCKS)} keeps to its layers")
+        fail(f"{findings} clock nets, met5 trunk spacings or signal nets on met5 break the trunk, leaf or layer "
+             f"rules, see {args.report}")
+    print(f"clock trunks: PASS, every clock net of {' and '.join(CLOCKS)} keeps to its layers, and no other net "
+          f"reaches met5")
 
 
 if __name__ == "__main__":

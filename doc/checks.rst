@@ -28,7 +28,8 @@ missing input and on anything it cannot parse. Output goes to ``build/checks/``.
      - layout, constraints
      - 2.5 min
    * - check-clock-trunks
-     - trunk nets on met4 and met5 under their non-default rule, leaf nets on met1 to met3
+     - trunk nets on met4 and met5 under their non-default rule, leaf nets on met1 to met3, no other
+       net on met5
      - routed DEF
      - seconds
    * - check-aging
@@ -141,13 +142,18 @@ keeps the global router's guides, is listed; the report is printed and the route
 judged.
 
 The route stage also runs the check on its own layout after each detailed route, and routes the
-trunk nets that fail again, for up to three rounds, writing ``reports/clock_trunks_round_N.rpt``.
+trunk nets that fail again, for up to three rounds, writing ``reports/clock_trunks_round_N.rpt``. A
+signal net found on met5 is routed again in the same round, held to met1 to met4.
 It takes only the failing net names from the check, which decides nothing there: the check of the
 final layout in ``make signoff`` is the one that passes or fails. A route stage whose check does
 not run stops.
 
+The check also reads every other net of the routed layout: met5 carries only the supply straps and
+the clock trunk, so a signal net with wire or a via on met5 fails.
+
 The bad inputs are ``tests/cases/clock_trunks_bad.def`` (a 201 um trunk wire on met2 and a leaf wire
-on met4) and ``tests/cases/clock_trunks_close.def`` (a met5 strap 1.4 um from the met5 trunk). The
+on met4), ``tests/cases/clock_trunks_close.def`` (a met5 strap 1.4 um from the met5 trunk) and
+``tests/cases/clock_trunks_signal_met5.def`` (a signal net with 20 um of met5). The
 check passes ``tests/cases/clock_trunks_good.def``, which holds a strap and a 1.5 um pin-access
 step.
 
@@ -293,6 +299,9 @@ expected finding. Run them all with ``make checks-bad`` and ``make check-views-b
    * - check-clock-trunks-bad
      - ``tests/cases/clock_trunks_close.def``: a met5 strap 1.4 um from the met5 trunk
      - ``FAIL met5 trunk``
+   * - check-clock-trunks-bad
+     - ``tests/cases/clock_trunks_signal_met5.def``: a signal net with 20 um of wire on met5
+     - ``FAIL signal net``
    * - check-aging-bad
      - ``tests/cases/func_no_aging.sdc``: the functional SDC with a late cell derate of 1.05 at every
        corner

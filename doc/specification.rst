@@ -624,7 +624,8 @@ met4 for a short jog on met3 some microns from a pin, or run a met4 taper at the
 past the pin-access bound: the route stage runs the trunk check on its own layout, routes the
 failing trunk nets again with the rest of the layout in place (the router may move neighbouring
 trunk wires to make way), widens the met5 trunk again, and
-repeats this up to three rounds. Each round checks every trunk net, not only those routed again,
+repeats this up to three rounds. A signal net that the router steps onto met5 for a jog (one net
+did, for 2.07 um) is routed again in the same round, held to met1 to met4. Each round checks every trunk net, not only those routed again,
 and the widening sets the rule's width, so a path widened before is left as it is. Whatever still
 fails after the third round is listed by the route stage and fails the trunk check of the sign-off
 run.

@@ -134,22 +134,33 @@ proc failing_trunks {round} {
         --report $reports/clock_trunks_round_$round.rpt} output]
     file delete $def
     set names {}
+    set signals {}
     foreach line [split $output \n] {
         if {[regexp {^FAIL (core_clk|hclk) trunk (\S+):} $line -> clock name]} { lappend names $name }
+        if {[regexp {^FAIL signal net (\S+) on met5} $line -> name]} { lappend signals $name }
     }
-    if {$status && ![llength $names] && ![regexp -line {^clock trunks: FAIL \d+ clock nets} $output]} {
+    if {$status && ![llength $names] && ![llength $signals] && ![regexp -line {^clock trunks: FAIL \d+ clock nets} $output]} {
         error "detailed route: the trunk check did not run: $output"
     }
-    return $names
+    return [list $names $signals]
 }
+# A signal net that the router stepped onto met5 is routed again in the same round, held to met1-met4.
 for {set round 1} {$round <= 4} {incr round} {
-    set names [failing_trunks $round]
+    lassign [failing_trunks $round] names signals
     puts "detailed route: trunk check round $round: [llength $names] trunk nets fail[expr {[llength $names] ? ": [join $names]" : ""}]"
-    if {![llength $names] || $round == 4} break
-    foreach name $names { odb::dbWire_destroy [[$block findNet $name] getWire] }
+    puts "detailed route: trunk check round $round: [llength $signals] signal nets on met5[expr {[llength $signals] ? ": [join $signals]" : ""}]"
+    if {(![llength $names] && ![llength $signals]) || $round == 4} break
+    net_layers $signals met1-met4
+    foreach name [concat $names $signals] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
+        if {$net eq "NULL"} { error "detailed route: no net $name" }
+        odb::dbWire_destroy [$net getWire]
+    }
     $trunk_met5 setWidth [$met5 getWidth]
     $trunk_met5 setSpacing [expr {$final_spacing + $final_width - [$met5 getWidth]}]
-    route_nets_first $names -output_drc $reports/route_drc.rpt -droute_time_limit 600 -verbose 1
+    route_nets_first [expr {[llength $names] ? $names : $signals}] -output_drc $reports/route_drc.rpt \
+        -droute_time_limit 600 -verbose 1
     widen_trunk
 }
 
