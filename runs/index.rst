@@ -129,7 +129,7 @@ without macros. Each record below gives the reports and the diagnosis.
      - 0 (router)
      - -
      - -
-   * - release 1.1 run, make signoff from a clean checkout (release_1_1)
+   * - balanced trees, make signoff from a clean checkout; a signal net on met5 (signoff_6bcf7ac)
      - 6bcf7ac
      - sign-off, both modes, all corners; SIGNOFF PASS
      - +0.601
@@ -153,4 +153,4 @@ Records
    clock_trunks
    release_1_0
    clock_balance
-   release_1_1
+   signoff_6bcf7ac

@@ -1,5 +1,5 @@
-Release 1.1 sign-off
-====================
+Sign-off of the balanced trees (commit 6bcf7ac)
+===============================================
 
 ``make signoff`` ran from a clean checkout of commit 6bcf7ac, with an empty build folder, on 8
 threads. The first call had ``SIGNOFF_ARGS="--record --release"``: it built every stage, passed
@@ -60,7 +60,14 @@ Sign-off verdict:
      - 395 cycles, 222,557
 
 With runs/signoff.csv committed (commit b918320), ``signoff run signoff/yecla_lrr.toml --release``
-ran on the same build; its result is in the README's release section.
+ran on the same build and ended SIGNOFF PASS in 44 minutes (30 checks pass, the record within its
+bounds in 19 of 19 items).
+
+After this run, one signal net of this layout, net2076 (a port buffer chain from the north edge),
+was found with a 2.07 um jog on met5, against the layer rule that keeps signals on met1 to met4.
+Neither the sign-off nor the trunk check of that commit looked at signal nets on met5. The trunk
+check now does, and the route stage routes such a net again (commit ce9f42e); the layout of this
+run is therefore not the released one (runs/release_1_1.rst).
 
 What was not run
 ----------------
