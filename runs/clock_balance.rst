@@ -176,4 +176,6 @@ What was not run
 
 The whole sign-off, the project's checks and the hand-off views run in the release run of this
 layout, not here. The effect of routing without timing on setup was not isolated from that of the
-balanced tree. The ECO round was not run.
+balanced tree. The ECO round was not run. This layout also holds one signal net, net2076, with a
+2.07 um jog on met5, which no check read at the time; the route stage now routes such a net again
+(runs/signoff_6bcf7ac.rst).
