@@ -15,4 +15,4 @@ yecla_lrr,power_mw,162.83
 yecla_lrr,setup_slack_ns,0.601267
 yecla_lrr,synth_cells,89745
 yecla_lrr,timed_endpoints,72016
-yecla_lrr,wire_length_um,7.01828e+06
+yecla_lrr,wire_length_um,7.01829e+06
