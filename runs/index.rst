@@ -139,6 +139,16 @@ without macros. Each record below gives the reports and the diagnosis.
      - 0
      - 108,921
      - 1.131
+   * - release 1.1 run, make signoff from a clean checkout (release_1_1)
+     - ce9f42e
+     - sign-off, both modes, all corners; SIGNOFF PASS
+     - +0.601
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 108,921
+     - 1.131
 
 Records
 -------
@@ -154,3 +164,4 @@ Records
    release_1_0
    clock_balance
    signoff_6bcf7ac
+   release_1_1
