@@ -6,9 +6,11 @@ routes its signals on met1 to met4 and brings its supply out as met5 straps, so 
 its straps and connect its 332 signal pins at the edges. Nothing of the chip routes over it. This
 guide gives what you need for that, with each figure's run and commit from the run table
 (runs/index.rst). The block is signed off. One ``make signoff`` of a clean checkout of commit
-6bcf7ac ended SIGNOFF PASS in the func and shift modes at every corner (runs/release_1_1.rst). The
-figures that depend on the layout come from the layout of commit 6bcf7ac and its sign-off run,
-unless a figure names another run.
+ce9f42e ended SIGNOFF PASS in the func and shift modes at every corner (runs/release_1_1.rst). The
+figures that depend on the layout come from the layout of commit ce9f42e and its sign-off run,
+unless a figure names another run. That layout differs from the one of commit 6bcf7ac
+(runs/signoff_6bcf7ac.rst) only in the routing of one signal net, and every figure in this guide
+that was taken from the layout of 6bcf7ac reads the same on it.
 
 Outline and pins
 ----------------
@@ -27,7 +29,7 @@ Outline and pins
      - RTL freeze, 6712aed
    * - utilization
      - 48.8% (1.131 mm2 of cells, 1.901 mm2 of macros), 108,921 placed cells
-     - sign-off of the layout of commit 6bcf7ac
+     - sign-off of the layout of commit ce9f42e, unchanged from 6bcf7ac
    * - obstructions
      - li1 and met1 to met4 over the whole outline, met5 in bands between the supply straps
      - LEF abstract, flow/handoff.tcl of 78b4e3a
@@ -53,7 +55,7 @@ between u_wire_pos0 and u_road_const0. To move a pin, you edit the file. Make re
 and every later stage when the file changes.
 
 The positions below are pin centres in the block's coordinates (origin at the south-west corner),
-read from the routed DEF of the layout of commit 6bcf7ac. They are the same as on every layout since
+read from the routed DEF of the layout of commit ce9f42e. They are the same as on every layout since
 the pins of cb59f2f, because neither the floorplan nor the pin order file has changed since.
 
 .. list-table::
@@ -135,8 +137,8 @@ supply straps (see "Supplies").
 
 The trees are balanced by load. Where a branch would reach its registers early at the slow corner,
 its section or rib driver is a slower cell than the usual sky130_fd_sc_hd__clkbuf_16. On the layout
-of commit 6bcf7ac the trees have 166 trunk nets (132 on core_clk, 34 on hclk) and 3,080 leaf nets
-(3,010 and 70), and the section and rib drivers are these cells:
+of commit ce9f42e the trees have 166 trunk nets (132 on core_clk, 34 on hclk) and 3,080 leaf nets
+(3,010 and 70), and the section and rib drivers are these cells, as on the layout of commit 6bcf7ac:
 
 .. list-table::
    :header-rows: 1
@@ -298,7 +300,7 @@ each corner, and not from the clock pin. Your logic at the other end of a port m
 its clock edge when the block's registers see theirs, which is the tree latency (see "Clocks") after
 the edge at the clock pin. The Liberty views carry that latency in their arcs.
 
-On the layout of commit 6bcf7ac every port register sees the edge close to that mean. At ss the
+On the layout of commit ce9f42e every port register sees the edge close to that mean. At ss the
 284 core_clk port registers lie within 0.266 ns of the mean of 3.364 ns (u_merge.res_slope[15] is
 furthest, at 3.098 ns), and the 276 hclk port registers within 0.165 ns of the mean of 3.148 ns,
 against the 0.5 and 0.6 ns that the sign-off allows. The margins in "Port margins" come from the
@@ -365,14 +367,14 @@ Two cases need care:
 - scan_out[7] left the block straight from its chain-end gate, with no port buffer, on the layout
   rebuilt at f1666da. The flow now keeps a buffer of its own at every port but the two clocks, and
   the clock and global route stages stop if one is missing (4f660ba). On the layout of commit
-  6bcf7ac every one of the 128 outputs, scan_out[7] included, is driven by its own output buffer.
+  ce9f42e every one of the 128 outputs, scan_out[7] included, is driven by its own output buffer.
   Keep the load of every output within the 20 fF.
 
 Port margins
 ------------
 
 The table gives the worst slack of each port group beyond its budget on the layout of commit
-6bcf7ac, in the func mode, from the timing tables of its sign-off run (timing/func/<corner>/sta.tsv
+ce9f42e, in the func mode, from the timing tables of its sign-off run (timing/func/<corner>/sta.tsv
 under the sign-off's output folder). A hold margin of an input is how much earlier than the edge
 your logic may change it. A hold margin of an output is how much hold time your capturing register
 may ask for.
@@ -529,7 +531,7 @@ is gated with scan_en, so scan_out holds 0 in functional use.
      - 2,038 flip-flops each
      - core_clk
 
-The lengths are those of the scan stitch log of the layout of commit 6bcf7ac (8 chains of 2,037 to
+The lengths are those of the scan stitch log of the layout of commit ce9f42e (8 chains of 2,037 to
 2,038, one lockup latch), the same as on every layout since 3138a2a. make check-scan-shift shifted
 all eight chains at 25 MHz on the routed netlist of that layout and found the same lengths. A full
 load takes 2,038 shift cycles, 81.5 us at 25 MHz.
@@ -546,7 +548,7 @@ Supplies
 The block has one supply pair, VDD and VSS, nominally 1.8 V. Its supply pins are the met5 straps of
 its grid, which run east-west across the whole core. The figures follow from flow/pdn.tcl of
 4f660ba, which centres the straps on met5 tracks with a grid offset of 14.62 um from the core's
-lower edge (10.88 um), and match the routed DEF of the layout of commit 6bcf7ac.
+lower edge (10.88 um), and match the routed DEF of the layout of commit ce9f42e.
 
 .. list-table::
    :header-rows: 1
@@ -573,19 +575,20 @@ lower edge (10.88 um), and match the routed DEF of the layout of commit 6bcf7ac.
 VSS and VDD straps alternate every 13.6 um, starting with VSS at the south. The met5 track midway
 between two neighbouring straps (y 32.30 um plus multiples of 13.6 um) is kept for the clock trunks,
 which are 3.2 um wide there and keep 3.2 um from both straps. No other met5 wire fits between the
-straps. On the layout of commit 6bcf7ac the router also left one met5 jog of 2.07 um on a signal
-net (net2076) in the lane at y 1,963.50 um, which the obstruction covers as it covers the trunks.
-Under the straps the grid has met4 straps (1.6 um at 27.14 um) and met1 rails, and the met5 straps
-drop onto the macros' own met4 stripes. None of these lower layers is a pin.
+straps, and signal nets keep to met1 to met4, so the layout has 91 met5 wires besides the straps,
+all of them on the trunks. Under the straps the grid has met4 straps (1.6 um at 27.14 um) and met1
+rails, and the met5 straps drop onto the macros' own met4 stripes. None of these lower layers is a
+pin.
 
 The abstract obstructs li1 and met1 to met4 over the whole outline. Its met5 obstruction is cut into
 bands between the straps (flow/handoff.tcl), so met5 stays open along every strap over the full
-width of the die, from the west edge to the east edge, while the trunk lanes stay covered. Your grid
+width of the die, from the west edge to the east edge, while the trunk lanes stay covered.
+``make check-views`` finds both ends of each of the 91 met5 wires under that obstruction. Your grid
 therefore meets the block on its met5 straps, running met5 onto each strap from the block edge
 across the 10.12 um between the die edge and the strap end. Your met5 must not enter the bands
 between the straps.
 
-The chip's static IR budget is 3% on each rail. On the layout of commit 6bcf7ac, with the 4.0 um
+The chip's static IR budget is 3% on each rail. On the layout of commit ce9f42e, with the 4.0 um
 straps, at the workload's 162.8 mW (tt_025C_1v80, 5 mW per SRAM macro), the block's own grid drops
 0.482 mV on VDD and 0.520 mV on VSS (0.029%), about 1.0% of the budget, so about 2.97% is left to
 the chip grid. The drop was computed with every strap held at its ideal voltage, so your grid must
@@ -608,7 +611,7 @@ that no view gives, both in the RTL frozen at 6712aed, and neither is confirmed 
      - every read on the core side takes a two-cycle slot, and the data is registered at the macro
        face 1.5 cycles after the falling edge
      - worst face register slack 11.077 ns with every read at 13 times its typical delay (make
-       check-face-hot, layout of commit 6bcf7ac, parasitics estimated from the placement)
+       check-face-hot, layout of commit ce9f42e, parasitics estimated from the placement)
    * - hot write on the hit stores
      - hit_ready falls for one cycle after every hit written, so a hit store is written at most
        every second core_clk cycle (26.7 ns)
@@ -694,12 +697,12 @@ clock-to-output arcs, which carry no derate, as the arcs of any library cell. Yo
 time the block's instance with the corner's cell derates, as you time your own cells: 0.95 early at
 both corners, and 1.1025 late at the slow corner (aging on top of on-chip variation, see
 constraints/func.sdc) or 1.05 late at the fast one. Without them every clock-to-output reads about
-9% optimistic at the slow corner. On the layout of commit 6bcf7ac the slow view with the derates
+9% optimistic at the slow corner. On the layout of commit ce9f42e the slow view with the derates
 gives res_valid 7.334 ns after the core_clk edge at the pin, against 7.318 ns in the flat block with
 aging and 6.973 ns without it (check-view-timing). The check does not time the view without derates,
 so this layout gives no figure for the error you would make without them.
 
-The hand-off checks passed on the layout of commit 6bcf7ac (doc/checks.rst, "Hand-off views").
+The hand-off checks passed on the layout of commit ce9f42e (doc/checks.rst, "Hand-off views").
 
 .. list-table::
    :header-rows: 1
@@ -708,8 +711,8 @@ The hand-off checks passed on the layout of commit 6bcf7ac (doc/checks.rst, "Han
      - Result
    * - check-view-pins
      - 332 signal pins on 4 sides in the order of the file in both the abstract and the DEF, 151
-       supply straps open, all 92 met5 wires (91 of the trunk, one of net2076) under the
-       obstruction at both ends
+       supply straps open, all 91 met5 wires (the 91 of the trunk) under the obstruction at both
+       ends
    * - check-view-timing
      - 634 figures at each corner, the view within 35 ps of the flat block at the slow corner and
        27 ps at the fast one (hrdata[1] earliest at both), 380 figures following the aging
