@@ -59,7 +59,8 @@ Sign-off verdict:
      - 395 cycles, 222,557
 
 With runs/signoff.csv committed (commit 09ccaac), ``signoff run signoff/yecla_lrr.toml --release``
-ran on the same build: RELEASE_BARS_RESULT
+ran on the same build and ended ``SIGNOFF PASS yecla_lrr: 30 passed; not applicable: frozen,
+rebuilt, levels, faults`` in 43 minutes, with the record check passing 19 of 19 items.
 
 What was not run
 ----------------
