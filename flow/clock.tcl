@@ -694,8 +694,10 @@ repair_design_with_test_inputs
 # repair timing
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
+port_buffers_outermost
 detailed_placement
 check_placement
+check_port_buffers
 
 estimate_parasitics -placement
 report_corners

@@ -29,6 +29,7 @@ global_route -start_incremental
 repair_design_with_test_inputs
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
+port_buffers_outermost
 
 # Lock the cells that the repair left as they were around legalization, so that only new and resized
 # cells move.

@@ -50,6 +50,7 @@ report_corners
 repair_design_with_test_inputs
 repair_timing -setup
 repair_timing -hold -hold_margin 0.05
+port_buffers_outermost
 detailed_placement
 check_placement
 global_route -end_incremental

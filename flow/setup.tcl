@@ -55,6 +55,57 @@ proc save_design {stage {formats {odb}}} {
     if {"v" in $formats} { write_verilog $flow_dir/$stage.v }
 }
 
+# Hold repair may put a delay cell between a port and its port buffer, on the port's own net, which then
+# has no port buffer of its own (seen on cand_hits[17] after the tree). Swap each such cell with the port
+# buffer behind it, so that the buffer meets the port again and the delay cell stands on the inside, on the
+# same path. A chain of delay cells takes one swap for each.
+proc port_buffers_outermost {} {
+    set swaps 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getName] in {core_clk hclk} || [$bterm getSigType] in {POWER GROUND}} continue
+        set port_net [$bterm getNet]
+        if {$port_net eq "NULL"} continue
+        set input [expr {[$bterm getIoType] eq "INPUT"}]
+        for {set step 0} {$step < 8} {incr step} {
+            set iterms [$port_net getITerms]
+            if {[llength $iterms] != 1} break
+            set cell [[lindex $iterms 0] getInst]
+            if {[$cell isDoNotTouch]} break
+            set cell_in [$cell findITerm A]
+            set cell_out [$cell findITerm X]
+            if {$cell_in eq "NULL" || $cell_out eq "NULL"} break
+            # the net between the delay cell and the port buffer, with nothing else on it
+            set inner [expr {$input ? [$cell_out getNet] : [$cell_in getNet]}]
+            if {$inner eq "NULL"} break
+            set others [lmap iterm [$inner getITerms] { if {[$iterm getInst] eq $cell} continue; set iterm }]
+            if {[llength $others] != 1} break
+            set buffer [[lindex $others 0] getInst]
+            if {![$buffer isDoNotTouch] || ![regexp {__(clk)?buf_\d+$} [[$buffer getMaster] getName]]} break
+            set buffer_in [$buffer findITerm A]
+            set buffer_out [$buffer findITerm X]
+            set outer [expr {$input ? [$buffer_out getNet] : [$buffer_in getNet]}]
+            $buffer setDoNotTouch 0
+            foreach iterm [list $cell_in $cell_out $buffer_in $buffer_out] { $iterm disconnect }
+            if {$input} {
+                # port -> buffer -> inner -> delay cell -> outer
+                $buffer_in connect $port_net
+                $buffer_out connect $inner
+                $cell_in connect $inner
+                $cell_out connect $outer
+            } else {
+                # outer -> delay cell -> inner -> buffer -> port
+                $cell_in connect $outer
+                $cell_out connect $inner
+                $buffer_in connect $inner
+                $buffer_out connect $port_net
+            }
+            $buffer setDoNotTouch 1
+            incr swaps
+        }
+    }
+    puts "port buffers: $swaps delay cells moved inside their port buffers"
+}
+
 # Stop unless every port but the clocks and unread inputs meets exactly one buffer and nothing else.
 proc check_port_buffers {} {
     foreach bterm [[ord::get_db_block] getBTerms] {
