@@ -203,9 +203,10 @@ $(FLOW_DIR)/reports/layout.png: $(STAMPS)/layout_picture.hash
 layout-picture: $(FLOW_DIR)/reports/layout.png
 
 # whole sign-off
-# Every stage is rebuilt as its inputs require, up to the GDS and the hand-off views. The project's own checks
-# run first and the sign-off command last, in the func and shift modes. A check target that does not exist
-# stops the run at once.
+# Every stage is rebuilt as its inputs require, up to the GDS and the hand-off views. The sign-off command runs
+# first, in the func and shift modes, and the project's own checks after it, with the parasitics that it
+# extracted from the routed layout at each corner: estimated from the placement, the clock slew on the wide
+# trunk wires read up to 0.11 ns low. A check target that does not exist stops the run at once.
 # SIGNOFF_ARGS=--record writes runs/signoff.csv from the run, for the record check of later runs.
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS := check-scan-shift check-reset-x check-clock-slew check-clock-trunks check-aging check-face-hot check-floorplan \
@@ -217,18 +218,21 @@ signoff-targets:
 	    if [ $$? -eq 2 ]; then echo "sign-off: there is no make target $$target"; exit 1; fi; \
 	done
 
-# Each project check runs in a make of its own, so that one that fails still leaves the others and the
-# sign-off to run; the target fails at the end if any of them failed.
+# Each project check runs in a make of its own, so that one that fails still leaves the others to run; the
+# target fails at the end if the sign-off or any of them failed. Without the extracted parasitics, as after a
+# sign-off that stopped early, the checks that read them fail.
+SIGNOFF_PARASITICS = $(FLOW_DIR)/signoff/parasitics
 signoff: signoff-targets $(FLOW_DIR)/$(TOP).gds $(HANDOFF)/handoff.ok
 	@mkdir -p $(LOGS)
-	@failed=""; \
-	for target in $(SIGNOFF_CHECKS); do \
-	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
-	done; \
-	echo "sign-off: $(FINAL) in the func and shift modes, ECO round $(if $(ECO_PARASITICS),run,not run)"; \
+	@echo "sign-off: $(FINAL) in the func and shift modes, ECO round $(if $(ECO_PARASITICS),run,not run)"; \
 	start=$$(date +%s); \
 	signoff run signoff/$(TOP).toml -D final=$(FINAL) -j $(THREADS) $(SIGNOFF_ARGS) --out $(FLOW_DIR)/signoff > $(LOGS)/signoff.log 2>&1; \
 	status=$$?; echo "signoff $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt; tail -40 $(LOGS)/signoff.log; \
+	echo "sign-off: project checks with the parasitics in $(SIGNOFF_PARASITICS)"; \
+	failed=""; \
+	for target in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$target CHECK_SPEF_DIR=$(SIGNOFF_PARASITICS) || failed="$$failed $$target"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "sign-off: project checks failed:$$failed"; exit 1; fi; \
 	exit $$status
 

@@ -103,7 +103,12 @@ itself. A pin over 0.5 ns fails.
 
 The layout is the routed DEF once it exists (``build/flow/8_route.def``), else the placed DEF. With
 ``CHECK_SPEF_DIR`` set to a folder of ``CORNER.spef`` files, such as the sign-off's ``parasitics``
-folder, the wires come from extraction. Without it they are estimated from the placement. A loaded
+folder, the wires come from extraction. Without it they are estimated from the placement. ``make
+signoff`` runs the sign-off command first and then every project check with the parasitics that the
+sign-off extracted at each corner, because the estimate reads the wide trunk wires light: on the
+layout of commit ce9f42e the worst clock slew at ss_100C_1v60 was 0.490 ns estimated (on a rib
+with 52 leaf drivers) and 0.498 ns extracted (on the west half net of core_clk, which read
+0.392 ns estimated). A loaded
 net that the SPEF leaves without parasitics, wholly or in part, stops the session, since the timer
 would otherwise guess its wires. The same holds for the derate and hot read checks, which load the
 layout the same way. The report of each session, ``build/checks/clock_slew/MODE.CORNER.rpt``, lists
