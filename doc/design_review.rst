@@ -360,10 +360,15 @@ kit's Liberty and LEF data. Figures of the layout are from the run record of the
        drivers a clkbuf_16 rib reaches 0.5 ns of slew at the slow corner.
      - medium
      - Open. Leaf drivers move before balancing, so balancing judges the final loads. On the kept
-       layout 16 of 131 ribs carry more than 36 leaf drivers, up to 52, and the worst routed slew
-       at a clock pin at the slow corner is 0.490 ns against 0.5 ns, on that rib. Capping a rib at
-       36 leaf drivers was tried: setup at global route fell from +0.729 to +0.166 ns and one trunk
-       net still failed after three rounds, so it was not kept.
+       layout 16 of 131 ribs carry more than 36 leaf drivers, up to 52, and the worst slew at a
+       clock pin on that rib at the slow corner is 0.495 ns with extracted parasitics (0.490 ns
+       estimated), against 0.5 ns; the half nets of core_clk reach 0.498 ns. Capping a rib at 36
+       leaf drivers by refusing the move was tried: setup at global route fell from +0.729 to
+       +0.166 ns and one trunk net still failed after three rounds, so it was not kept. A cap that
+       sends the driver to the rib of its side with the nearest free row, with the quarter
+       drivers moved halfway, brought the worst extracted slew to 0.453 ns at +0.560 ns of setup,
+       and one trunk net failed after four rounds (run record of the extracted clock slew); not
+       kept.
      - check-clock-slew
    * - B3
      - Routing a failing trunk net again can push a clean one off its layers, and three rounds may

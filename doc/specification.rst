@@ -540,8 +540,14 @@ and the wire from the rib across half a column (60 um) and round the cluster. A 
 ten sinks for the same slew, and is given eight, since the placement estimate of the first layout
 built this way still put 27 register clock pins between 150 and 164 ps. At the same load the two cells differ by about 0.07 ns at the slow corner,
 so gated and free registers arrive together. Each trunk net is no longer than about 1.2 mm of met4 and met5
-wire, and a rib carries at most 36 leaf drivers, so that a clkbuf_16 drives at most about 0.25 pF
-and the trunk slew at the slow corner stays near 0.35 ns. A core_clk sink is reached through six
+wire, and ribs are planned for at most 36 leaf drivers, so that a clkbuf_16 would drive at most
+about 0.25 pF and the trunk slew at the slow corner would stay near 0.35 ns. The built trees keep
+less margin. A leaf driver that moves to a nearer rib can load it beyond 36 leaf drivers (up to 52 on
+the layout of commit ce9f42e, design review B2), and each half net of core_clk runs about 1.1 mm of
+met5 from the middle to the quarter driver at the middle of its far quarter and carries 0.31 pF.
+With the sign-off's extracted parasitics both reach 0.49 to 0.5 ns of slew at the slow corner
+(0.498 ns on the west half net), against the limit of 0.5 ns; the run record of the extracted clock
+slew gives the figures and two layouts that lowered them. A core_clk sink is reached through six
 cells (the root, half, quarter, section, rib and leaf drivers), an hclk sink through five or six.
 
 Balancing by load

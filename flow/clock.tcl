@@ -41,10 +41,13 @@ detailed_placement
 # north and south of a row of met5 tracks at the middle of the band, and each rib drives the leaf drivers
 # that stand on it. The root buffer stands at the port, and its feed runs to two drivers at the middle of
 # the columns, one for each half. A half driver drives two quarter drivers where its half is wide, and
-# they drive a section driver for every two columns or so, which drives the rib drivers of its columns. No trunk net is much longer than 1.2 mm of met4 and met5
-# wire, and no rib has more than 36 leaf drivers, which keeps the trunk's slew at the slow corner near
-# 0.35 ns. Clusters are small, because the sign-off holds register clock pins to 150 ps at the typical
-# corner: six sinks on a gate copy, eight on a buffer, which also arrive within 0.1 ns of each other.
+# they drive a section driver for every two columns or so, which drives the rib drivers of its columns.
+# No trunk net is much longer than 1.2 mm of met4 and met5 wire, and ribs are planned for 36 leaf drivers
+# at most. Leaf drivers that move to a nearer rib can load it beyond that (52 on the released layout), and
+# the half nets of core_clk, each about 1.1 mm of met5, carry 0.31 pF: extracted, both reach 0.49 to
+# 0.5 ns of slew at the slow corner, against the limit of 0.5 ns. Clusters are small, because the sign-off
+# holds register clock pins to 150 ps at the typical corner: six sinks on a gate copy, eight on a buffer,
+# which also arrive within 0.1 ns of each other.
 set root_cell sky130_fd_sc_hd__clkbuf_16
 set leaf_cell sky130_fd_sc_hd__clkbuf_8
 set far_leaf_cell sky130_fd_sc_hd__clkbuf_16

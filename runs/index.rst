@@ -149,6 +149,37 @@ without macros. Each record below gives the reports and the diagnosis.
      - 0
      - 108,921
      - 1.131
+   * - release 1.1 layout rebuilt from a clean checkout, --release; clock slew read with the
+       extracted parasitics (clock_slew_extracted)
+     - 6896550
+     - sign-off, both modes, all corners; SIGNOFF PASS
+     - +0.601
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 108,921
+     - 1.131
+   * - trial 1, quarter drivers halfway (clock_slew_extracted)
+     - 602ac5f with runs/trials/quarter_drivers_halfway.patch
+     - routed; 4 trunk nets fail the trunk check
+     - +0.644 (global route)
+     - -
+     - +0.095 (global route)
+     - 0
+     - 0 (router)
+     - -
+     - -
+   * - trial 2, quarter drivers halfway and ribs capped (clock_slew_extracted)
+     - 602ac5f with runs/trials/quarter_drivers_and_rib_cap.patch
+     - routed; slack, clocks, electrical; 1 trunk net fails the trunk check
+     - +0.560
+     - 0
+     - +0.087
+     - 0
+     - 0 (router)
+     - -
+     - -
 
 Records
 -------
@@ -165,3 +196,4 @@ Records
    clock_balance
    signoff_6bcf7ac
    release_1_1
+   clock_slew_extracted
