@@ -6,7 +6,9 @@ routes its signals on met1 to met4 and brings its supply out as met5 straps, so 
 its straps and connect its 332 signal pins at the edges. Nothing of the chip routes over it. This
 guide gives what you need for that, with each figure's run and commit from the run table
 (runs/index.rst). The block is signed off. One ``make signoff`` of a clean checkout of commit
-ce9f42e ended SIGNOFF PASS in the func and shift modes at every corner (runs/release_1_1.rst). The
+ce9f42e ended SIGNOFF PASS in the func and shift modes at every corner (runs/release_1_1.rst), and
+release 1.2 rebuilt the same routed layout, byte for byte in its DEF, from a clean checkout of commit
+0e0cf44 and signed it off again with the release bars (runs/release_1_2.rst). The
 figures that depend on the layout come from the layout of commit ce9f42e and its sign-off run,
 unless a figure names another run. That layout differs from the one of commit 6bcf7ac
 (runs/signoff_6bcf7ac.rst) only in the routing of one signal net, and every figure in this guide

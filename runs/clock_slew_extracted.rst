@@ -98,8 +98,10 @@ quarter net each run about 0.7 mm. It was built from the placement of the layout
 - Hold repair after the tree put a delay cell between the input cand_hits[17] and its port buffer,
   and global routing stopped on the port buffer check. That is fixed in commit 602ac5f for every
   layout: after each hold repair the delay cell is swapped with the port buffer behind it. Rebuilt
-  with that fix, the released layout's routed DEF and GDS are unchanged byte for byte; the trial
-  swapped 2 cells and routed.
+  with that fix from the floorplan stage on, the released layout's routed DEF is unchanged byte
+  for byte (the GDS stage, whose inputs were then unchanged, did not run again there; the release
+  1.2 build made its GDS anew, and it equals the release 1.1 build's record for record but for
+  the dates in its headers). The trial swapped 2 cells and routed.
 - Global route setup +0.644 ns (the released layout +0.729 ns), hold +0.095 ns. Detailed routing
   ended with 0 violations.
 - Extracted slew at ss_100C_1v60 (func): the half net of core_clk 0.345 ns (from 0.498), and the

@@ -160,6 +160,16 @@ without macros. Each record below gives the reports and the diagnosis.
      - 0
      - 108,921
      - 1.131
+   * - release 1.2 run, make signoff --release from a clean checkout (release_1_2)
+     - 0e0cf44
+     - sign-off, both modes, all corners; SIGNOFF PASS
+     - +0.601
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 108,921
+     - 1.131
    * - trial 1, quarter drivers halfway (clock_slew_extracted)
      - 602ac5f with runs/trials/quarter_drivers_halfway.patch
      - routed; 4 trunk nets fail the trunk check
@@ -197,3 +207,4 @@ Records
    signoff_6bcf7ac
    release_1_1
    clock_slew_extracted
+   release_1_2
