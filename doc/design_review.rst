@@ -367,8 +367,9 @@ kit's Liberty and LEF data. Figures of the layout are from the run record of the
        +0.166 ns and one trunk net still failed after three rounds, so it was not kept. A cap that
        sends the driver to the rib of its side with the nearest free row, with the quarter
        drivers moved halfway, brought the worst extracted slew to 0.453 ns at +0.560 ns of setup,
-       and one trunk net failed after four rounds (run record of the extracted clock slew); not
-       kept.
+       and one trunk net failed after four rounds; with rib drivers never mirrored as well, 0.460
+       ns at +0.492 ns of setup, and another trunk net failed (run record of the extracted clock
+       slew). Neither was kept.
      - check-clock-slew
    * - B3
      - Routing a failing trunk net again can push a clean one off its layers, and three rounds may

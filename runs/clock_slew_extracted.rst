@@ -4,7 +4,7 @@ Clock slew with extracted parasitics
 The project's clock slew check reads the slew at every pin of both trees, at each corner and mode,
 against the limit of 0.5 ns. Until commit 602ac5f, ``make signoff`` ran it before the sign-off, with
 wires estimated from the placement. This record reads the same layout with the parasitics that the
-sign-off extracts, and records two trial layouts that lowered the slew and were not kept.
+sign-off extracts, and records three trial layouts that lowered the slew and were not kept.
 
 The layout
 ----------
@@ -137,17 +137,47 @@ their clusters.
 Not kept: the trunk check would fail. The released layout stays, with its 2 ps of margin at the slow
 corner in extraction.
 
+Trial 3: rib drivers never mirrored
+-----------------------------------
+
+The failing wire of trial 2 joined the inputs of two rib drivers of column 15 that stood 10.1 um
+apart: clock_rib_core_clk_15_north_1 was placed mirrored (orientation S), so its input lay east of
+its rib instead of 2.2 um west of it. The 8 um bound on pin access rests on rib driver inputs
+standing 5.52 um apart, one per rib, which a mirrored rib driver breaks.
+runs/trials/quarter_drivers_rib_cap_unmirrored_ribs.patch (against commit 028517c) adds to trial 2
+that rib drivers are placed only as the row stands, never mirrored, and that a tree cell replaced
+by balancing takes its landing from its orientation: the clock stage computed the place of a
+mirrored cell's output from its west edge, which would move a mirrored driver off its rib once it
+is replaced. In the released layout no replaced driver was mirrored before its replacement (the
+five mirrored clkbuf_8 rib drivers land on their tracks), so that defect has no effect there.
+
+- Global route setup +0.641 ns, hold +0.101 ns; detailed routing 0 violations.
+- The sign-off groups parasitics, clocks, slack and electrical passed: setup +0.492 ns at
+  ss_100C_1v60 with the aging derate, hold +0.087 ns, port skew of core_clk 0.293 ns, register
+  clock pin slew 123.5 ps at tt.
+- Extracted slew at ss_100C_1v60 (func): worst 0.460 ns for core_clk and 0.445 ns for hclk.
+- The trunk rounds went from 3 failing nets to 1 and stayed there: section_core_clk_16, with a
+  4.14 um met3 wire at y = 1042.78 um from x = 2124.97 to 2129.11 um, in the middle of the band
+  between the met5 tracks. It crosses under the met4 supply strap at x = 2127.04 um. The net feeds
+  the rib drivers of column 17, which stand on both sides of that strap, from two met4 lines
+  (x = 2121.52 and 2129.11 um) instead of a drop from its met5 track on each side, and the router
+  gave the same wiring in each of the last three rounds.
+
+Not kept: the trunk check would fail.
+
 Next step
 ---------
 
-Both trials lower the slew where the diagnosis says, and both fail on trunk routing near rib driver
-inputs, as the variant of design review B1 did. The section nets need a planned drop from their met5
-track to each rib driver input, so that the router does not join two inputs under a rib; then trial
-2 can be judged again.
+All three trials lower the slew where the diagnosis says, and each fails on trunk routing: trials
+1 and 2 near rib driver inputs, as the variant of design review B1 did, and trial 3 where a section
+net crosses a met4 strap below met4. Routing the failing net again gives the same wires. The section
+nets need their drops from the met5 track to each rib driver fixed before the router runs, on each
+side of the straps, so that the router has no met4 run across a strap to close; then trial 3 can be
+judged again.
 
 What was not run
 ----------------
 
 For trial 1 only the extraction ran of the sign-off (its run was stopped to free the cores) and the
-slew check at ss_100C_1v60 in the func mode; for trial 2 the sign-off groups above and the same slew
-check. Neither trial went to DRC, LVS, GDS or the other project checks.
+slew check at ss_100C_1v60 in the func mode; for trials 2 and 3 the sign-off groups above and the
+same slew check. No trial went to DRC, LVS, GDS or the other project checks.

@@ -191,6 +191,17 @@ without macros. Each record below gives the reports and the diagnosis.
      - -
      - -
 
+   * - trial 3, as trial 2 with rib drivers never mirrored (clock_slew_extracted)
+     - 028517c with runs/trials/quarter_drivers_rib_cap_unmirrored_ribs.patch
+     - routed; slack, clocks, electrical; 1 trunk net fails the trunk check
+     - +0.492
+     - 0
+     - +0.087
+     - 0
+     - 0 (router)
+     - -
+     - -
+
 Records
 -------
 

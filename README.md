@@ -56,10 +56,11 @@ fit is exact to its stated widths for every valid input (doc/specification.rst, 
   but no hot view confirms either. Every figure that rests on the SRAM view is an estimate.
 - Clock slew margin: with the sign-off's extracted parasitics the worst clock slew at the slow
   corner is 0.498 ns against 0.5 ns, on the half nets of core_clk (1.1 mm of met5, 0.31 pF), and
-  0.495 ns on a rib that leaf drivers moved onto, with 52 of them (doc/design_review.rst, B2). Two
-  trial layouts, with the quarter drivers moved halfway and the ribs capped at 36 leaf drivers,
-  brought it to 0.453 ns at +0.560 ns of setup, but left trunk nets failing the trunk check after
-  four routing rounds, and were not kept (runs/clock_slew_extracted.rst).
+  0.495 ns on a rib that leaf drivers moved onto, with 52 of them (doc/design_review.rst, B2). Three
+  trial layouts, with the quarter drivers moved halfway, the ribs capped at 36 leaf drivers and the
+  rib drivers never mirrored, brought it to 0.453 to 0.460 ns at +0.49 to +0.56 ns of setup, but
+  each left one to four trunk nets failing the trunk check after four routing rounds, and none was
+  kept (runs/clock_slew_extracted.rst).
 - The balancing ladder is not in order of delay at the slow corner, and clkbuf_8's input stands
   1.1 to 1.5 um from the next rib west (doc/design_review.rst, B1 and B4). The routed layout passes
   the router's check, the sign-off's DRC and the trunk check.
