@@ -170,10 +170,14 @@ Next step
 
 All three trials lower the slew where the diagnosis says, and each fails on trunk routing: trials
 1 and 2 near rib driver inputs, as the variant of design review B1 did, and trial 3 where a section
-net crosses a met4 strap below met4. Routing the failing net again gives the same wires. The section
-nets need their drops from the met5 track to each rib driver fixed before the router runs, on each
-side of the straps, so that the router has no met4 run across a strap to close; then trial 3 can be
-judged again.
+net crosses a met4 strap below met4. Routing the failing net again gives the same wires. The rib
+tracks keep the trunk rule's spacing from the met4 supply straps, but the rib drivers' inputs, 2.2 um
+west of the rib for clkbuf_16 and 4.4 um for clkbuf_8, do not: in trial 3 the input of
+clock_rib_core_clk_17_south_1 lies under the strap at x = 2140.61 um, and that of
+clock_rib_core_clk_17_north_2 0.36 um from the strap at 2127.04 um, so the section net cannot drop
+onto them on met4 and reaches them from the side. The plan should pick each rib track so that its
+driver's input drop also keeps the rule's spacing from the straps, with the rib pitch and the zones
+kept clear for the ribs reworked to match, and trial 3 then judged again.
 
 What was not run
 ----------------
