@@ -70,8 +70,8 @@ foreach name $clock_names {
         puts $channel [format "%-9s %-8.3f %-30s %s%s" $name $slew $cell $pin [expr {$slew > $limit ? "  OVER" : ""}]]
     }
     set verdict [expr {$over ? "FAIL" : "PASS"}]
-    puts [format "%s %s %s %s: %d pins, worst %.3f ns at %s, %d over %.2f ns" \
-        $verdict $name $mode $corner [llength $pins($name)] $worst $worst_pin $over $limit]
+    puts [format "%s %s %s %s: %d pins, worst %.3f ns at %s, %d over %.2f ns, margin %.3f ns" \
+        $verdict $name $mode $corner [llength $pins($name)] $worst $worst_pin $over $limit [expr {$limit - $worst}]]
     incr failures $over
 }
 close $channel

@@ -99,7 +99,8 @@ SIGNOFF_CORNER, SIGNOFF_ROLE and SIGNOFF_MODE, and sources the mode's SDC. The s
 each clock from its port through buffers, inverters, muxes and the clock pin of each gate, down to
 the register, latch and macro pins, and reads the worst slew of every pin on the way, inputs and
 outputs. The timer marks only the sinks as clock pins, which is why the script walks the tree
-itself. A pin over 0.5 ns fails.
+itself. A pin over 0.5 ns fails. Each summary line also gives the margin of the worst pin against
+0.5 ns, which you compare with the trees' design target of 0.45 ns (0.05 ns of margin).
 
 The layout is the routed DEF once it exists (``build/flow/8_route.def``), else the placed DEF. With
 ``CHECK_SPEF_DIR`` set to a folder of ``CORNER.spef`` files, such as the sign-off's ``parasitics``

@@ -363,7 +363,10 @@ a lockup latch.
 Aging is modelled at the slow corner (ss_100C_1v60) by a late cell derate of 1.05 x 1.05 = 1.1025,
 OCV and aging together. All other derates are 0.95 early and 1.05 late, on cells and nets, and the
 macros, which have a typical view only, get 10% on top. Hold is met at every corner, fresh.
-Transition is limited to 1.0 ns on data paths and 0.5 ns on clock paths.
+Transition is limited to 1.0 ns on data paths and 0.5 ns on clock paths. The clock trees are designed
+to 0.45 ns at every pin (drivers, gates and clock pins) at ss_100C_1v60 with extracted parasitics, so
+that a chip-level extraction, which sees the block's trunk next to the chip's own wiring, or a later
+ECO can add some tens of picoseconds and still keep the limit.
 
 Sizing
 ------
@@ -496,10 +499,11 @@ of each tree are:
      - clkbuf_16
      - on a met5 track at the middle of the columns
      - the quarter drivers of its half, or its section drivers where the half spans less than
-       0.9 mm (hclk), on met5
-   * - quarter driver (core_clk)
+       0.6 mm, on met5
+   * - quarter driver
      - clkbuf_16
-     - on the feed's met5 track at the middle of its quarter
+     - on the feed's met5 track, halfway between the half driver and the section driver of its
+       quarter that lies furthest from it
      - the section drivers of its quarter, on met5
    * - section driver
      - clkbuf_16, or a slower cell where the branch is balanced (below)
@@ -508,8 +512,8 @@ of each tree are:
      - the rib drivers of those columns, on met5
    * - rib driver
      - clkbuf_16, or a slower cell where the branch is balanced (below)
-     - 10 um north or south of the met5 tracks, output under the rib
-     - one met4 rib with about 36 leaf drivers
+     - 10 um north or south of the met5 tracks, output under the rib, never mirrored
+     - one met4 rib with at most 36 leaf drivers
    * - leaf driver
      - clkbuf_8 (clkbuf_16 for a free cluster more than 100 um from its rib, such as an SRAM clk0
        pin), or a copy of the domain's clock gate (sdlclkp_4)
@@ -518,21 +522,23 @@ of each tree are:
      - one cluster on met1 to met3: at most 8 sinks without a gate, or 6 behind one, within 40 um
        of height on one side of the rib
 
-A column side gets a further rib, 5.52 um (six met4 tracks) beside the last, for each 36 leaf
-drivers. A rib driver's input drop lies 2.2 um west of its rib, so at that pitch every vertical line
-of the trunk keeps the rule's three tracks from the next. Sinks behind a clock gate are
+A column side gets one rib for each 36 leaf drivers, on met4 tracks that are planned for every
+column before any driver is placed (see Rib tracks). Sinks behind a clock gate are
 clustered apart from the others, and each cluster gets its own copy of the gate, with the gate's
 enable and scan_en. The RTL's gate cell, resized to sdlclkp_4, drives the first cluster, so every
 copy is the cell it copies, and the sign-off proves the routed netlist equal to the synthesized one
 with the copies in place. Macro clock pins are clustered like other sinks, with their leaf driver
 20 um inside the edge of the band nearest the pin. Tree cells are placed with the pin that meets the
-trunk under its met4 track, in the nearest row where the cell, as it stands or mirrored east to
-west, overlaps no fixed cell and no other tree cell, and locked, so that repair and legalization
-move other cells round them. Leaf drivers line up along their rib one to a row, so where the rows
-along the planned rib are taken near a cluster, its leaf driver goes onto another rib of the same
-column side that has a free row at least two rows nearer; a leaf driver far from its sinks lengthens
-the leaf net and its slew. The feeds and the half and section drivers keep off the met4 tracks that
-the ribs may take.
+trunk under its met4 track, in the nearest row where the cell overlaps no fixed cell and no other
+tree cell, and locked, so that repair and legalization move other cells round them. A leaf driver
+may be mirrored east to west to find a row, since its input stays under the rib. A trunk driver is
+placed only as the row stands, so that its input lies west of its output where the track plan
+expects it. Leaf drivers line up along their rib one to a row, so where the rows along the planned
+rib are taken near a cluster, its leaf driver goes onto another rib of the same column side that has
+a free row at least two rows nearer, as long as that rib has fewer than 36 leaf drivers. A leaf
+driver whose planned rib is full goes to the rib of its side with the nearest free row, and a side
+whose ribs are all full gets one more rib on the column's next planned track. A leaf driver far from
+its sinks lengthens the leaf net and its slew.
 
 The clusters are small because the sign-off holds every register clock pin to 150 ps of slew at
 the typical corner. An sdlclkp_4 gives 150 ps there at about 0.045 pF, six sinks (about 0.012 pF)
@@ -550,6 +556,38 @@ With the sign-off's extracted parasitics both reach 0.49 to 0.5 ns of slew at th
 slew gives the figures and two layouts that lowered them. A core_clk sink is reached through six
 cells (the root, half, quarter, section, rib and leaf drivers), an hclk sink through five or six.
 
+Rib tracks
+~~~~~~~~~~
+
+A trunk driver's output lands on its met4 track, and its input stands west of it, 2.17 um for
+clkbuf_16, 4.36 um for clkbuf_8 and 1.93 to 3.03 um for clkbuf_4 and the delay cells (see Balancing by
+load). The section net reaches each rib driver's input by a met4 drop from its met5 track, so that
+drop must keep the trunk rule's spacing from the met4 supply straps, as the rib itself does. Where it
+can't, the router reaches the input from the side on met3, and the trunk check fails. The straps are
+1.6 um wide and stand 13.57 um apart, which leaves 11.97 um between two of them.
+
+The clock stage therefore plans the ribs' tracks before it places any driver. A driver's footprint on
+a track is the span from the westmost input of any cell of the balancing ladder, placed with its
+output over the track, to the track itself. A track is free for a driver when all of these hold:
+
+- the track keeps 0.9 um (half the rule's width plus its spacing) from every strap,
+- each of those inputs keeps 1.36 um from every strap, because the drop onto an input lands on the
+  met4 track nearest the pin, up to half the 0.92 um pitch away,
+- the footprint keeps 1.8 um from every footprint taken before it, the rule's 1.2 um between line
+  centres with room for the via pads.
+
+The first two conditions leave a window of about 5 um in each strap gap, so at most one rib fits
+between two straps. The columns of both clocks take tracks in turns from west to east, each the free
+track nearest the column, until a core_clk column has four and an hclk column two. The first rib of
+each side of a column goes on its first track, and so on, so a north and a south rib share a track.
+They never meet, because the north rib runs north from its driver 10 um north of the met5 tracks and
+the south rib south from 10 um south of them, and the section net's drops onto their two inputs come
+from the same met5 track. The root buffer, the feed repeater and the half, quarter and section drivers
+then take the free track nearest their planned place and reserve their own footprint. The feed
+repeater's input stands under the root buffer's output, so the root's track must be free for both.
+After balancing, the clock stage measures every trunk driver's input against the straps and stops if
+one is nearer than 1.36 um.
+
 Balancing by load
 ~~~~~~~~~~~~~~~~~
 
@@ -562,8 +600,12 @@ drivers, then the rib drivers. A driver whose registers arrive on average more t
 the mean of its clock gets the next slower cell of the ladder clkbuf_16, clkbuf_8, clkbuf_4,
 clkdlybuf4s15_2, clkdlybuf4s18_2, clkdlybuf4s25_2, clkdlybuf4s50_2, one step a round for up to ten
 rounds. A step is taken back, and the driver left as it was, where the slew at the driver's loads
-passes 0.4 ns at the slow corner or where the branch would pass the mean by more than it fell short
-of it; a branch that comes within 0.1 ns of the mean stops. Balancing only slows early branches:
+passes 0.31 ns for a section driver or 0.37 ns for a rib driver, or where the branch would pass the
+mean by more than it fell short of it; a branch that comes within 0.1 ns of the mean stops. The
+estimate gives clock wires the RC of met3. Extracted after routing, the loads of a section driver
+stepped to clkbuf_8 saw 1.42 times the slew estimated at balancing (met5 trunk), and those of rib
+drivers 1.14 to 1.17 times (met4), so these limits keep the extracted slew within the trees' design
+target of 0.45 ns. Balancing only slows early branches:
 the heavily loaded ribs in the middle, which arrive latest, keep their clkbuf_16.
 
 The ladder holds only cells whose output has a place at least 1.9 um from the middle of the input,
@@ -596,9 +638,10 @@ spacing from every strap, and the clock stage stops if none is free.
 
 A trunk net reaches each of its cell pins and its port through a via stack from met4 down to the
 pin. The stack's landing pads on met1 to met3, and a step aside where a met4 strap or another trunk
-lies over the pin, must lie within 8 um of a pin of the net. The bound is the 5.52 um pitch at which
-rib drivers stand side by side, whose input stacks can block each other, plus the met4 rule width
-and spacing (1.2 um), with margin. Where the router narrows a met4 trunk
+lies over the pin, must lie within 8 um of a pin of the net. The bound was set when rib drivers stood 5.52 um
+apart and their input stacks could block each other, as that pitch plus the met4 rule width and
+spacing (1.2 um), with margin. Planned rib tracks now stand at least 1.8 um beyond each other's
+footprints, and the bound is kept. Where the router narrows a met4 trunk
 wire to the default width as it lands on a pin, that taper is part of the pin access under the
 same bound. Every other piece of a trunk net below met4, and every other trunk wire narrower than
 the rule, fails the trunk check, which lists the pieces at pins by net with their lengths. Leaf

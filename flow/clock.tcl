@@ -42,12 +42,10 @@ detailed_placement
 # that stand on it. The root buffer stands at the port, and its feed runs to two drivers at the middle of
 # the columns, one for each half. A half driver drives two quarter drivers where its half is wide, and
 # they drive a section driver for every two columns or so, which drives the rib drivers of its columns.
-# No trunk net is much longer than 1.2 mm of met4 and met5 wire, and ribs are planned for 36 leaf drivers
-# at most. Leaf drivers that move to a nearer rib can load it beyond that (52 on the released layout), and
-# the half nets of core_clk, each about 1.1 mm of met5, carry 0.31 pF: extracted, both reach 0.49 to
-# 0.5 ns of slew at the slow corner, against the limit of 0.5 ns. Clusters are small, because the sign-off
-# holds register clock pins to 150 ps at the typical corner: six sinks on a gate copy, eight on a buffer,
-# which also arrive within 0.1 ns of each other.
+# No trunk net is much longer than 1 mm of met4 and met5 wire, and no rib takes more than 36 leaf drivers,
+# so that the trees stay within 0.45 ns of slew at the slow corner with extracted parasitics. Clusters are
+# small, because the sign-off holds register clock pins to 150 ps at the typical corner: six sinks on a
+# gate copy, eight on a buffer, which also arrive within 0.1 ns of each other.
 set root_cell sky130_fd_sc_hd__clkbuf_16
 set leaf_cell sky130_fd_sc_hd__clkbuf_8
 set far_leaf_cell sky130_fd_sc_hd__clkbuf_16
@@ -58,7 +56,17 @@ set leaf_size 8
 set gated_leaf_size 6
 set cluster_span 40.0
 set rib_load 36
+# Rib tracks planned for each column. A north and a south rib share a track, since one runs north of
+# the row of met5 tracks and the other south of it.
+set rib_tracks {core_clk 4 hclk 2}
 set feed_limit 1200.0
+
+# Section and rib drivers are balanced by stepping down this ladder. It holds only cells whose input
+# stands at least 1.9 um west of the place on the output that the trunk reaches (pin_landing), so that
+# the drops onto the input and from the output keep the rule's spacing on met4; clkbuf_2 has its output
+# 1.0 um from its input, and the delay cells, which drive a long rib too weakly, come last.
+set driver_ladder [lmap cell {clkbuf_16 clkbuf_8 clkbuf_4 clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2 clkdlybuf4s50_2} {
+    string cat sky130_fd_sc_hd__ $cell }]
 
 # trunk rule, twice the minimum width and spacing on met4 and met5
 set trunk_width {met4 0.6 met5 3.2}
@@ -81,8 +89,9 @@ foreach inst [$block getInsts] {
 puts [format "clock: logic band from %.1f to %.1f um" $band_bottom $band_top]
 # Find the track nearest to a place on a trunk layer that keeps the rule's spacing from every supply strap.
 # The met5 straps stand 13.6 um apart, so exactly one met5 track between two straps can take the trunk.
-proc trunk_lane {layer place {taken {}}} {
-    global block dbu trunk_width trunk_spacing
+proc strap_spans {layer} {
+    global block strap_cache
+    if {[info exists strap_cache($layer)]} { return $strap_cache($layer) }
     set tech_layer [[[ord::get_db] getTech] findLayer $layer]
     set vertical [expr {[$tech_layer getDirection] eq "VERTICAL"}]
     set straps {}
@@ -98,6 +107,15 @@ proc trunk_lane {layer place {taken {}}} {
             }
         }
     }
+    set strap_cache($layer) [lsort -unique $straps]
+    return $strap_cache($layer)
+}
+
+proc trunk_lane {layer place {taken {}}} {
+    global block dbu trunk_width trunk_spacing
+    set tech_layer [[[ord::get_db] getTech] findLayer $layer]
+    set vertical [expr {[$tech_layer getDirection] eq "VERTICAL"}]
+    set straps [strap_spans $layer]
     set half [expr {round([dict get $trunk_width $layer] * $dbu / 2)}]
     set spacing [expr {round([dict get $trunk_spacing $layer] * $dbu)}]
     set grid [$block findTrackGrid $tech_layer]
@@ -142,7 +160,11 @@ proc pin_landing {master pin} {
 # Find the place for a tree cell with the middle of one pin, or the reached part of a buffer's output
 # (pin_landing), over a track: the nearest row where it overlaps no fixed cell and no other tree cell, as
 # placed or mirrored east to west. Returns the distance in rows, the origin, the row and the orientation.
-proc find_place {master x y {pin A}} {
+# A trunk driver is never mirrored, so that its input stands west of its output where the plan of the
+# met4 tracks expects it. Mirrored, a rib driver's input landed east of its rib, 10 um from the input of
+# the rib driver beside it, and the router joined the two on met3 (section_core_clk_14 in the trial with
+# ribs capped).
+proc find_place {master x y {pin A} {mirror 1}} {
     global dbu row_spans taken_spans
     set width [$master getWidth]
     set pin_x [pin_landing $master $pin]
@@ -154,6 +176,7 @@ proc find_place {master x y {pin A}} {
         set row_y [expr {10880 + 2720 * ($nearest + $step)}]
         if {![dict exists $row_spans $row_y]} continue
         foreach origin $origins mirrored {0 1} {
+            if {$mirrored && !$mirror} continue
             set row ""
             foreach span [dict get $row_spans $row_y] {
                 lassign $span low high orient
@@ -179,7 +202,8 @@ proc find_place {master x y {pin A}} {
 # with a plain via stack, and repair and legalization move other cells round the tree.
 proc place_cell {inst x y {pin A}} {
     global taken_spans
-    set place [find_place [$inst getMaster] $x $y $pin]
+    set mirror [expr {![regexp {^clock_(root|feed|half|quarter|section|rib)_} [$inst getName]]}]
+    set place [find_place [$inst getMaster] $x $y $pin $mirror]
     if {$place eq ""} { error "no free row for [$inst getName] near ($x, $y)" }
     lassign $place distance origin row_y orient
     $inst setOrient $orient
@@ -276,38 +300,58 @@ proc driver {name net x y {pin A}} {
     return $output
 }
 
+# Split a run of columns evenly into sections of about section_columns columns each.
+proc section_groups {columns} {
+    global section_columns
+    set sections [expr {max(1, round([llength $columns] / double($section_columns)))}]
+    set groups {}
+    for {set section_index 0} {$section_index < $sections} {incr section_index} {
+        set first [expr {$section_index * [llength $columns] / $sections}]
+        set last [expr {($section_index + 1) * [llength $columns] / $sections - 1}]
+        lappend groups [lrange $columns $first $last]
+    }
+    return $groups
+}
+
+# the middle of each section of a run of columns, in microns
+proc section_centres {columns} {
+    lmap group [section_groups $columns] { expr {([lindex $group 0] + [lindex $group end]) / 2.0} }
+}
+
 # Build one clock's tree on the given columns and met5 tracks, and return its trunk nets and leaf nets. A
 # half wider than quarter_span is split in two quarters, whose drivers use the feed track.
 proc build_tree {port columns lane feed_lane section_lane quarter_span} {
     global block dbu leaf_cell far_leaf_cell gate_cell band_bottom band_top section_columns leaf_size gated_leaf_size \
-        feed_limit rib_load
+        feed_limit rib_load rib_plan
     set lanes $::taken
     set port_net [[$block findBTerm $port] getNet]
     set sinks [clock_sinks $port]
     set trunk [list $port_net]
     set leaves {}
 
-    # root buffer at the port
+    # Place the root buffer at the port. Where the feed needs a repeater, the repeater's input stands under
+    # the root's output, and the track must be free for both.
     set core [$block getCoreArea]
     set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-    set pin_x [clear_lane [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]]
+    set port_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
     set root_y [expr {min(max($pin_y, [$core yMin] / double($dbu) + 6.0), [$core yMax] / double($dbu) - 6.0)}]
+    set band_centre [expr {([lindex $columns 0] + [lindex $columns end]) / 2.0}]
+    set middle [clear_lane $band_centre]
+    set repeated [expr {abs($root_y - $lane) + abs($port_x - $middle) > $feed_limit}]
+    set pin_x [driver_lane $port_x [expr {$repeated ? {X A} : {X}}]]
     foreach iterm [$port_net getITerms] { $iterm disconnect }
     set feed [driver clock_root_$port $port_net $pin_x $root_y X]
     lappend trunk $feed
 
     # feed down to the middle, through a repeater on the feed track where it would be too long
-    set middle [clear_lane [expr {([lindex $columns 0] + [lindex $columns end]) / 2.0}]]
-    if {abs($root_y - $lane) + abs($pin_x - $middle) > $feed_limit} {
+    if {$repeated} {
         set feed [driver clock_feed_$port $feed $pin_x $feed_lane]
         lappend trunk $feed
     }
 
     # Cluster the sinks, and give each side of a column as many ribs as keep each rib to rib_load leaf
-    # drivers, the nearest clusters on the first rib. Further ribs run 5.52 um (six met4 tracks) apart: a
-    # rib driver's input drop lies 2.2 um west of its rib, and at that pitch every vertical line of the
-    # trunk keeps the rule's three tracks from the next.
+    # drivers, the nearest clusters on the first rib.
     set planned {}
     set sides [dict create]
     dict for {gate gate_sinks} $sinks {
@@ -328,6 +372,10 @@ proc build_tree {port columns lane feed_lane section_lane quarter_span} {
     }
     set rib_of [dict create]
     set ribs [dict create]
+    set loads [dict create]
+    set column_section [dict create]
+    set column_place [dict create]
+    set side_place [dict create north [expr {[tcl::mathfunc::max {*}$lanes] + 10.0}] south [expr {[tcl::mathfunc::min {*}$lanes] - 10.0}]]
     dict for {key indices} $sides {
         set distances [lmap index $indices { list $index [expr {abs([lindex $planned $index 3] - $lane)}] }]
         set order [lmap pair [lsort -real -index 1 $distances] { lindex $pair 0 }]
@@ -344,21 +392,29 @@ proc build_tree {port columns lane feed_lane section_lane quarter_span} {
     foreach half {west east} offset {-8.0 8.0} {
         set members {}
         foreach column $columns {
-            if {($half eq "west") == ($column < $middle)} { lappend members $column }
+            if {($half eq "west") == ($column < $band_centre)} { lappend members $column }
         }
         if {![llength $members]} continue
-        set half_net [driver clock_half_${port}_$half $feed [clear_lane [expr {$middle + $offset}]] $lane X]
+        set half_net [driver clock_half_${port}_$half $feed [driver_lane [expr {$middle + $offset}]] $lane X]
         lappend trunk $half_net
-        # A half wider than quarter_span gets two quarter drivers, each at the middle of its quarter on the
-        # feed track, so that no net of the half level runs much over 0.8 mm.
+        # A half wider than quarter_span gets two quarter drivers on the feed track. Each stands halfway
+        # between the half driver and the section driver of its quarter that lies furthest from it, so that
+        # the half net and the quarter nets share the wire from the middle to the end of the band: at the
+        # middle of each quarter, the half net ran 1.1 mm and its load reached 0.31 pF, 0.5 ns of slew for a
+        # clkbuf_16 at the slow corner, where halfway it runs about 0.7 mm.
         set quarters [list $members]
         set quarter_nets [list $half_net]
         if {[lindex $members end] - [lindex $members 0] > $quarter_span} {
             set split [expr {[llength $members] / 2}]
             set quarters [list [lrange $members 0 [expr {$split - 1}]] [lrange $members $split end]]
             set quarter_nets {}
+            set half_x [expr {$middle + $offset}]
             foreach quarter $quarters part {0 1} {
-                set centre [clear_lane [expr {([lindex $quarter 0] + [lindex $quarter end]) / 2.0}]]
+                set far_section [expr {$half_x}]
+                foreach section_centre [section_centres $quarter] {
+                    if {abs($section_centre - $half_x) > abs($far_section - $half_x)} { set far_section $section_centre }
+                }
+                set centre [driver_lane [expr {($half_x + $far_section) / 2.0}]]
                 set quarter_net [driver clock_quarter_${port}_${half}_$part $half_net $centre $feed_lane X]
                 lappend trunk $quarter_net
                 lappend quarter_nets $quarter_net
@@ -367,28 +423,33 @@ proc build_tree {port columns lane feed_lane section_lane quarter_span} {
 
         # Split each quarter's columns evenly into sections of about section_columns each.
         foreach quarter $quarters quarter_net $quarter_nets {
-            set sections [expr {max(1, round([llength $quarter] / double($section_columns)))}]
-            for {set section_index 0} {$section_index < $sections} {incr section_index} {
-                set first [expr {$section_index * [llength $quarter] / $sections}]
-                set last [expr {($section_index + 1) * [llength $quarter] / $sections - 1}]
-                set group [lrange $quarter $first $last]
-                set centre [clear_lane [expr {([lindex $group 0] + [lindex $group end]) / 2.0}]]
+            foreach group [section_groups $quarter] {
+                # skip a section whose columns hold no sinks
+                set ribbed 0
+                foreach column $group {
+                    set index [lsearch -real $columns $column]
+                    if {[dict exists $ribs $index,north] || [dict exists $ribs $index,south]} { set ribbed 1 }
+                }
+                if {!$ribbed} continue
+                set centre [driver_lane [expr {([lindex $group 0] + [lindex $group end]) / 2.0}]]
                 set index [lsearch -real $columns [lindex $group 0]]
-                set section [driver clock_section_${port}_$index $quarter_net $centre $section_lane]
+                set section [driver clock_section_${port}_$index $quarter_net $centre $section_lane X]
                 lappend trunk $section
                 foreach column $group {
                     set index [lsearch -real $columns $column]
-                    set used {}
+                    dict set column_section $index $section
+                    dict set column_place $index $column
                     # rib drivers stand clear of the met5 tracks, so that the stacks onto those tracks keep room
-                    foreach side {north south} place [list [expr {[tcl::mathfunc::max {*}$lanes] + 10.0}] [expr {[tcl::mathfunc::min {*}$lanes] - 10.0}]] {
+                    foreach side {north south} {
+                        set place [dict get $side_place $side]
                         if {![dict exists $ribs $index,$side]} continue
                         for {set rib 0} {$rib < [dict get $ribs $index,$side]} {incr rib} {
-                            set x [trunk_lane met4 [expr {$column + 5.52 * [llength $used]}] $used]
-                            lappend used $x
+                            set x [rib_track $port $column $rib]
                             set rib_net [driver clock_rib_${port}_${index}_${side}_$rib $section $x $place X]
                             lappend trunk $rib_net
                             dict set feeds $index,$side,$rib $rib_net
                             dict set places $index,$side,$rib $x
+                            dict set loads $index,$side,$rib 0
                         }
                     }
                 }
@@ -401,6 +462,7 @@ proc build_tree {port columns lane feed_lane section_lane quarter_span} {
     set seen {}
     set moved 0
     set displaced 0
+    set added 0
     foreach item $planned {
         lassign $item gate column side y members
         set key $column,$side,[dict get $rib_of $count]
@@ -433,17 +495,47 @@ proc build_tree {port columns lane feed_lane section_lane quarter_span} {
             set leaf [new_net ${port}_leaf_$count]
         }
         # Where the rows along the planned rib are taken near the cluster, the leaf driver goes onto
-        # another rib of its column's side that has a free row at least two rows nearer.
-        set best [find_place [$driver getMaster] [dict get $places $key] $y $input]
-        set best [expr {$best eq "" ? 160 : [lindex $best 0]}]
+        # another rib of its column's side that has a free row at least two rows nearer. No rib takes more
+        # than rib_load leaf drivers: a full planned rib sends the driver to the rib of its side with the
+        # nearest free row, and a side whose ribs are all full gets one more rib, on the column's next
+        # planned track, fed by the column's section driver. At 52 leaf drivers a rib reached 0.495 ns of
+        # slew at the slow corner in extraction.
+        set candidates {}
         for {set rib 0} {$rib < [dict get $ribs $column,$side]} {incr rib} {
+            if {[dict get $loads $column,$side,$rib] < $rib_load} { lappend candidates $rib }
+        }
+        if {![llength $candidates]} {
+            set rib [dict get $ribs $column,$side]
+            set x [rib_track $port [dict get $column_place $column] $rib]
+            set rib_net [driver clock_rib_${port}_${column}_${side}_$rib [dict get $column_section $column] $x \
+                [dict get $side_place $side] X]
+            lappend trunk $rib_net
+            dict set feeds $column,$side,$rib $rib_net
+            dict set places $column,$side,$rib $x
+            dict set loads $column,$side,$rib 0
+            dict set ribs $column,$side [expr {$rib + 1}]
+            lappend candidates $rib
+            incr added
+        }
+        set planned_rib [dict get $rib_of $count]
+        set best 160
+        set key ""
+        if {$planned_rib in $candidates} {
+            set key $column,$side,$planned_rib
+            set place [find_place [$driver getMaster] [dict get $places $key] $y $input]
+            if {$place ne ""} { set best [lindex $place 0] }
+        }
+        foreach rib $candidates {
             set place [find_place [$driver getMaster] [dict get $places $column,$side,$rib] $y $input]
-            if {$place ne "" && [lindex $place 0] + 1 < $best} {
+            if {$place eq ""} continue
+            if {$key eq "" || [lindex $place 0] + 1 < $best} {
                 set best [lindex $place 0]
                 set key $column,$side,$rib
             }
         }
-        if {$key ne "$column,$side,[dict get $rib_of $count]"} { incr moved }
+        if {$key eq ""} { error "no free row on any rib of column $column, $side side, of $port" }
+        dict incr loads $key
+        if {$key ne "$column,$side,$planned_rib"} { incr moved }
         if {$best > 4} { incr displaced }
         place_cell $driver [dict get $places $key] $y $input
         [$driver findITerm $input] connect [dict get $feeds $key]
@@ -459,8 +551,10 @@ proc build_tree {port columns lane feed_lane section_lane quarter_span} {
         incr count
     }
     puts [format "clock: %s has %d trunk nets and %d leaf drivers over %d columns" $port [llength $trunk] $count [llength $columns]]
-    puts [format "clock: %s: %d leaf drivers on another rib of their column's side than planned, %d more than four rows from their cluster" \
-        $port $moved $displaced]
+    puts [format "clock: %s: %d leaf drivers on another rib of their column's side than planned, %d more than four rows from their cluster, %d ribs added" \
+        $port $moved $displaced $added]
+    set heaviest [tcl::mathfunc::max {*}[dict values $loads]]
+    puts [format "clock: %s: %d ribs, at most %d leaf drivers on one" $port [dict size $loads] $heaviest]
     return [list $trunk $leaves]
 }
 
@@ -498,24 +592,139 @@ puts [format "clock: hclk columns at x %s um" [join [lmap column $bus_columns { 
 puts [format "clock: core_clk columns at x %s um" [join [lmap column $core_columns { format %.2f $column }]]]
 puts [format "clock: met5 tracks at y %s um" [join [lmap lane $taken { format %.2f $lane }]]]
 
-# Keep the feeds and the half and section drivers off the met4 tracks that the ribs may take: each column
-# may use up to six ribs from its own track eastward, and a drop beside them has no room.
-set rib_zones [lmap column [concat $core_columns $bus_columns] { list [expr {$column - 4.0}] [expr {$column + 5.52 * 5 + 4.0}] }]
-proc clear_lane {x} {
-    global rib_zones
-    set lane [trunk_lane met4 $x]
-    foreach zone $rib_zones {
-        lassign $zone west east
-        if {$lane > $west && $lane < $east} {
-            set lane [trunk_lane met4 [expr {$x - $west < $east - $x ? $west - 1.0 : $east + 1.0}]]
+# Plan the ribs' met4 tracks before any driver stands. A trunk driver's output lands on its track, and its
+# input stands 1.9 to 4.4 um west of it, by the cell of the ladder that balancing leaves there. Each drop
+# must keep the trunk rule's spacing from the met4 supply straps, or the section net reaches the input
+# from the side on met3 (section_core_clk_16 in the trial with rib drivers never mirrored). The drop onto
+# an input lands on the met4 track nearest the pin, up to half a pitch away, so inputs keep 0.46 um more.
+# The span from a driver's westmost input to its track is its footprint, and footprints keep
+# footprint_gap from each other, ribs being planned first and the other trunk drivers placed round them.
+set track_clearance [expr {[dict get $trunk_width met4] / 2 + [dict get $trunk_spacing met4]}]
+set input_clearance [expr {$track_clearance + 0.46}]
+set footprint_gap 1.8
+set met4_tracks [lmap track [[$block findTrackGrid [[$db getTech] findLayer met4]] getGridX] { expr {$track / double($dbu)} }]
+
+# distance from a met4 line to the nearest strap edge, negative under a strap
+proc strap_clearance {x} {
+    global dbu
+    set clearance 1e9
+    foreach strap [strap_spans met4] {
+        lassign $strap low high
+        set clearance [expr {min($clearance, max($low / double($dbu) - $x, $x - $high / double($dbu)))}]
+    }
+    return $clearance
+}
+
+# the inputs of the ladder's cells, placed as the row stands with the output landing on a track
+proc input_places {x} {
+    global db dbu driver_ladder
+    lmap master $driver_ladder {
+        set cell [$db findMaster $master]
+        set origin [expr {round(($x * $dbu - [pin_landing $cell X] - 10120) / 460.0) * 460 + 10120}]
+        expr {($origin + [pin_landing $cell A]) / double($dbu)}
+    }
+}
+
+# The met4 drops of a driver with the given pin over a track, each with the clearance it needs from the
+# straps: with its output there, the output and the input of every cell of the ladder; with its input there
+# (the feed repeater under the root buffer), its input and its output.
+proc footprint_points {x pins} {
+    global db dbu root_cell track_clearance input_clearance
+    set points {}
+    foreach pin $pins {
+        if {$pin eq "X"} {
+            lappend points [list $x $track_clearance]
+            foreach input [input_places $x] { lappend points [list $input $input_clearance] }
+        } else {
+            set cell [$db findMaster $root_cell]
+            set origin [expr {round(($x * $dbu - [pin_landing $cell A] - 10120) / 460.0) * 460 + 10120}]
+            foreach end {A X} { lappend points [list [expr {($origin + [pin_landing $cell $end]) / double($dbu)}] $input_clearance] }
         }
     }
-    return $lane
+    return $points
+}
+
+proc footprint_free {x gap {pins X}} {
+    global footprints
+    set points [footprint_points $x $pins]
+    foreach point $points {
+        lassign $point place clearance
+        if {[strap_clearance $place] < $clearance} { return 0 }
+    }
+    set places [lmap point $points { lindex $point 0 }]
+    set west [tcl::mathfunc::min {*}$places]
+    set east [tcl::mathfunc::max {*}$places]
+    foreach footprint $footprints {
+        lassign $footprint low high
+        if {$west < $high + $gap && $east > $low - $gap} { return 0 }
+    }
+    return 1
+}
+
+# the free track nearest a place, within a reach
+proc free_track {x gap reach {pins X}} {
+    global met4_tracks
+    set near {}
+    foreach track $met4_tracks {
+        if {abs($track - $x) <= $reach} { lappend near [list $track [expr {abs($track - $x)}]] }
+    }
+    foreach pair [lsort -real -index 1 $near] {
+        if {[footprint_free [lindex $pair 0] $gap $pins]} { return [lindex $pair 0] }
+    }
+    return ""
+}
+
+proc reserve_footprint {x {pins X}} {
+    global footprints
+    set places [lmap point [footprint_points $x $pins] { lindex $point 0 }]
+    lappend footprints [list [tcl::mathfunc::min {*}$places] [tcl::mathfunc::max {*}$places]]
+}
+
+# Give the columns of both clocks their rib tracks in turns, the nearest free track to each column first.
+set footprints {}
+set rib_plan [dict create]
+set plan_columns [lsort -real -index 0 [concat [lmap column $core_columns { list $column core_clk }] \
+    [lmap column $bus_columns { list $column hclk }]]]
+for {set round 0} {$round < [tcl::mathfunc::max {*}[dict values $rib_tracks]]} {incr round} {
+    foreach item $plan_columns {
+        lassign $item column clock
+        if {$round >= [dict get $rib_tracks $clock]} continue
+        set track [free_track $column $footprint_gap 60.0]
+        if {$track eq ""} { error "no met4 track within 60 um of the $clock column at $column um is free for a rib" }
+        reserve_footprint $track
+        dict lappend rib_plan $column $track
+    }
+}
+foreach item $plan_columns {
+    lassign $item column clock
+    puts [format "clock: %s column at %.2f um, rib tracks %s" $clock $column \
+        [join [lmap track [dict get $rib_plan $column] { format %.2f $track }]]]
+}
+
+# Place the other trunk drivers on the free track nearest their place, clear of the ribs.
+proc clear_lane {x {pins X}} {
+    global footprint_gap
+    set track [free_track $x $footprint_gap 150.0 $pins]
+    if {$track eq ""} { error "no met4 track within 150 um of $x um is free for a trunk driver" }
+    return $track
+}
+
+proc driver_lane {x {pins X}} {
+    set track [clear_lane $x $pins]
+    reserve_footprint $track $pins
+    return $track
+}
+
+proc rib_track {port column rib} {
+    global rib_plan
+    set tracks [dict get $rib_plan $column]
+    if {$rib >= [llength $tracks]} { error "the $port column at $column um has no planned track for rib $rib" }
+    return [lindex $tracks $rib]
 }
 
 # build both trees
 lassign [build_tree core_clk $core_columns $core_lane $core_feed_lane $core_section_lane 900.0] core_trunk core_leaves
-lassign [build_tree hclk $bus_columns $bus_lane $bus_feed_lane $bus_section_lane 1e9] bus_trunk bus_leaves
+lassign [build_tree hclk $bus_columns $bus_lane $bus_feed_lane $bus_section_lane 600.0] bus_trunk bus_leaves
 set trunk [concat $core_trunk $bus_trunk]
 set leaves [concat $core_leaves $bus_leaves]
 
@@ -539,14 +748,11 @@ puts "clock: [llength $trunk] trunk nets, [llength $leaves] leaf nets"
 # clock gets a slower cell, one step of driver_ladder in a round, as long as the slew at its loads stays
 # within trunk_slew_limit at the slow corner and it passes the mean by less than it fell short of it. The
 # driver's output finger stays over its track.
-# The ladder holds only cells whose input stands at least 1.9 um west of the place on the output that the
-# trunk reaches (pin_landing), so that the drops onto the input and from the output keep the rule's
-# spacing on met4; clkbuf_2 has its output 1.0 um from its input, and the delay cells, which drive a long
-# rib too weakly, come last.
-set driver_ladder [lmap cell {clkbuf_16 clkbuf_8 clkbuf_4 clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2 clkdlybuf4s50_2} {
-    string cat sky130_fd_sc_hd__ $cell }]
+# The limits are lower than the 0.45 ns that the tree is designed to, because the placement estimate gives
+# clock wires the RC of met3. Extracted after routing, the loads of a section driver stepped to clkbuf_8
+# saw 1.42 times the slew estimated here (met5 trunk), and those of rib drivers 1.14 to 1.17 times (met4).
 set balance_tolerance 0.1
-set trunk_slew_limit 0.4
+set trunk_slew_limit {section 0.31 rib 0.37}
 set balance_rounds 10
 
 # Give a placed tree cell another master, with the middle of the given pin where it was.
@@ -559,7 +765,12 @@ proc replace_tree_cell {inst master {pin X}} {
         if {$span ne [list [$box xMin] [$box xMax]]} { lappend spans $span }
     }
     dict set taken_spans $row_y $spans
-    set x [expr {([$box xMin] + [pin_landing [$inst getMaster] $pin]) / double($dbu)}]
+    # the place of the reached part of the pin, on the cell as it stands, mirrored or not
+    if {[$inst getOrient] in {MY R180}} {
+        set x [expr {([$box xMax] - [pin_landing [$inst getMaster] $pin]) / double($dbu)}]
+    } else {
+        set x [expr {([$box xMin] + [pin_landing [$inst getMaster] $pin]) / double($dbu)}]
+    }
     $inst setPlacementStatus PLACED
     $inst setDoNotTouch 0
     $inst swapMaster [$db findMaster $master]
@@ -644,7 +855,7 @@ foreach level {section rib} {
             set mean_arrival [dict get $clocks [dict get $branch_clock $driver]]
             set slew [driver_slew $driver]
             set now [dict get $branches $driver]
-            if {$slew > $trunk_slew_limit || $now - $mean_arrival > $mean_arrival - $arrival} {
+            if {$slew > [dict get $trunk_slew_limit $level] || $now - $mean_arrival > $mean_arrival - $arrival} {
                 set tried [[[$block findInst $driver] getMaster] getName]
                 replace_tree_cell [$block findInst $driver] $master
                 lappend settled $driver
@@ -676,6 +887,19 @@ dict for {clock value} $clocks {
 # legalize the tree with the rest
 detailed_placement
 check_placement
+
+# Check every trunk driver's input drop against the straps, now that balancing has chosen the cells.
+set closest 1e9
+foreach inst [$block getInsts] {
+    if {![regexp {^clock_(feed|half|quarter|section|rib)_} [$inst getName]]} continue
+    set box [[$inst findITerm A] getBBox]
+    set clearance [strap_clearance [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]]
+    if {$clearance < $input_clearance} {
+        error [format "input of %s stands %.2f um from a met4 strap, under the %.2f um it needs" [$inst getName] $clearance $input_clearance]
+    }
+    set closest [expr {min($closest, $clearance)}]
+}
+puts [format "clock: trunk driver inputs at least %.2f um from the met4 straps" $closest]
 
 # Read the constraints again behind the tree, so that port budgets count from the mean clock arrival.
 set ::clock_tree_built 1

@@ -75,5 +75,8 @@ print(f"gds: {copied} pin shapes copied to the drawing datatype")
 for other in [c for c in layout.top_cells() if c.name != top]:
     other.prune_cell()
 
-layout.write(gds_file)
+# Write zero timestamps, so that a rebuild gives the same stream byte for byte.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print(f"gds: wrote {gds_file}")

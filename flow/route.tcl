@@ -155,7 +155,7 @@ for {set round 1} {$round <= 4} {incr round} {
         set net [$block findNet $name]
         if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
         if {$net eq "NULL"} { error "detailed route: no net $name" }
-        odb::dbWire_destroy [$net getWire]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     $trunk_met5 setWidth [$met5 getWidth]
     $trunk_met5 setSpacing [expr {$final_spacing + $final_width - [$met5 getWidth]}]
