@@ -275,7 +275,8 @@ signoff-design: check-design-list
 	@signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(FLOW_DIR)/signoff-design
 
 # The sign-off of design and bench comes last, so that a failing bench still leaves the layout results.
-ci: check-design-list report picture equiv early check-floorplan check-floorplan-bad signoff-design
+ci: check-design-list report picture equiv early check-floorplan check-floorplan-bad check-formal check-formal-bad \
+	signoff-design
 	@echo "ci: all steps passed"
 
 clean:
@@ -393,3 +394,43 @@ check-face-hot:
 
 check-face-hot-bad:
 	$(call expect_failure,check-face-hot,check-face-hot CHECK_SDC=tests/cases/func_single_cycle_read.sdc,^FAIL u_)
+
+# proofs that the bits which mutants left alive reach no output
+FORMAL := build/formal
+FORMAL_LANE_TASKS ?= lane0 lane1 lane2
+FORMAL_SETUP_TASKS ?= design
+
+.PHONY: check-formal check-formal-bad check-formal-lane check-formal-setup
+
+check-formal: check-formal-lane check-formal-setup
+
+# Run the named tasks of a proof. Each one must end proved, and a counterexample, an error or a task
+# that did not run fails the target.
+define prove
+	@mkdir -p $(FORMAL)
+	@echo "formal: $(1), tasks $(2)"
+	@sby -f -j 4 --prefix $(FORMAL)/$(1) tests/formal/$(1).sby $(2) > $(FORMAL)/$(1).log 2>&1; \
+	    grep -E 'Assert failed|DONE \(' $(FORMAL)/$(1).log; \
+	    for task in $(2); do \
+	        grep -qF "$(1)_$$task] DONE (PASS" $(FORMAL)/$(1).log \
+	            || { echo "FAIL $(1) $$task: not proved, see $(FORMAL)/$(1).log"; exit 1; }; \
+	    done
+	@echo "formal: $(1) proved"
+endef
+
+check-formal-lane:
+	$(call prove,lane_ahead,$(FORMAL_LANE_TASKS))
+
+check-formal-setup:
+	$(call prove,setup_c0,$(FORMAL_SETUP_TASKS))
+
+# Lane 3 reaches 256 and so needs bit 8, scan_en at 1 runs an idle lane's clock, and a setup copy without
+# the second half of c0 leaves the first half in place for the downdate.
+check-formal-bad:
+	$(call expect_failure,check-formal-lane,check-formal-lane FORMAL_LANE_TASKS=lane3,lane_ahead_lane3\] DONE .FAIL)
+	$(call expect_failure,check-formal-lane,check-formal-lane FORMAL_LANE_TASKS=lane2_scan,lane_ahead_lane2_scan\] DONE .FAIL)
+	@mkdir -p $(FORMAL)/cases
+	@sed -f tests/cases/setup_c0_second_half_dropped.sed rtl/lrr_setup.sv > $(FORMAL)/cases/lrr_setup.sv
+	@if cmp -s rtl/lrr_setup.sv $(FORMAL)/cases/lrr_setup.sv; then \
+	    echo "check-formal-setup: tests/cases/setup_c0_second_half_dropped.sed no longer changes rtl/lrr_setup.sv"; exit 1; fi
+	$(call expect_failure,check-formal-setup,check-formal-setup FORMAL_SETUP_TASKS=second_half_dropped,setup_c0_second_half_dropped\] DONE .FAIL)

@@ -94,15 +94,17 @@ check (runs/release_1_0.rst).
 ## Using it
 
 You need the sign-off command `signoff` of this machine, which is the project's sign-off, and
-OpenROAD, Verilator 5, KLayout, and the synthesis, layout, simulation and equivalence tools named in
-tools/README.rst, which also says which tool runs each step.
+OpenROAD, Verilator 5, KLayout, SymbiYosys with Yosys and its SystemVerilog reader, and the
+synthesis, layout, simulation and equivalence tools named in tools/README.rst, which also says which
+tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design and bench, the flow through global placement with scan, equivalence of the placed netlist, early sign-off, floorplan checks |
+| `make ci` | the test command: sign-off of lock, design and bench, the flow through global placement with scan, equivalence of the placed netlist, early sign-off, floorplan checks, the proofs and their bad cases |
 | `make place` | synthesis, floorplan, power grid, scan and placement into build/flow |
 | `make signoff` | every stage to GDS, the hand-off views, the whole sign-off, then the project's own checks on its extracted parasitics (`SIGNOFF_ARGS=--record` writes runs/signoff.csv, `--release` applies the release bars) |
 | `make handoff`, `make check-views` | the hand-off views (GDS, abstract, netlist, SPEF, timing views, constraints by mode) and their checks |
+| `make check-formal`, `make check-formal-bad` | the proofs that two bits left alive by the mutant check reach no output, and the same proofs on inputs where they must fail (Yecla-LRR verification plan, "Surviving mutants") |
 | `bash tests/units/NAME/run.sh` | a unit bench (config, input, setup, lane, merge); the model self-test is in doc/reference_model.rst |
 
 build/ is a link that you make to a folder of your own (for example under /var/cache); nothing in
