@@ -187,6 +187,134 @@ comparison, so that the last of equal patterns wins) failed the edges run with 3
 the physics run with 17, all in res_signs: the zero radii, masked layers and noise-free tracks give
 exact ties.
 
+Mutants
+-------
+
+The sign-off command's mutant check runs the testbench with one mutant at a time in the RTL and
+counts the mutant as caught when any run in the table above fails or hangs. The figures below come
+from this run on commit 0902d66::
+
+    signoff run signoff/yecla_lrr.toml -j 4 --only lock,design,bench,coverage,mutants --out build/so_mut
+
+It ended SIGNOFF PARTIAL, with lock, design, bench, coverage and mutants passed and the layout
+checks not run. Coverage was 99.763% of lines and 99.223% of branches. The draw and every verdict
+are the same as in the release 1.2 sign-off, since neither the RTL nor the seed changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Counted
+     - Caught
+     - Survived
+     - Proved equivalent
+     - Set aside
+     - Score
+     - Bar
+   * - all modules
+     - 30
+     - 29
+     - 1 (number 30)
+     - 2 (numbers 5, 14)
+     - 2 (numbers 12, 16)
+     - 96.7%
+     - 85%
+   * - control logic
+     - 20
+     - 19
+     - 1 (number 107)
+     - 0
+     - 1 (number 90)
+     - 95.0%
+     - 70%
+
+Surviving mutants
+-----------------
+
+No run can catch either survivor, because the bit that each one changes never reaches an output in
+functional use. The sign-off's own proof leaves both undecided, so they stay in its count as
+survivors. ``make check-formal`` proves both claims, as described below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no run sees it
+   * - 30
+     - bit 8 of the walk count ``ahead`` of lane 2 stuck at 0 (rtl/lrr_lane.sv, line 171)
+     - Lane 2 walks Gray indices 128 to 191 of the full set and 64 to 95 of a drop-one set. Its
+       count starts two indices ahead and the walk stops when the count reaches the last index
+       plus one, so the count never exceeds 193 and bit 8 is always 0. The lane reads the count
+       only while it walks, because its clock gate opens only for a walk or a set switch while
+       scan_en is 0, and a set switch loads the count without reading it.
+   * - 107
+     - ``stage_t[0]`` stuck at 1 as the condition of the write of ``c0_full`` (rtl/lrr_setup.sv,
+       line 1162)
+     - The full set sums c0 over two issues, at steps 33 and 34 of its program. The mutant also
+       writes the sum of the first half, one cycle before the whole sum replaces it. Only the
+       drop-one downdate (OP_DROP_TC) reads ``c0_full``, and no drop-one set is built while the
+       full set runs. After a core reset, the next full set writes c0 again before any drop-one set
+       starts.
+
+Both proofs run SymbiYosys with its PDR engine on the RTL files as they are. A checker module is
+bound into the unit, and the kit's clock gate cell is replaced by a model in tests/formal that
+latches enable or test enable while the clock is low. Clocks and inputs are free, reset is held
+until the first clock edge, and registers without a reset start at any value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target and task
+     - Property
+     - Assumed
+     - Result
+   * - ``check-formal-lane``, lanes 0, 1 and 2
+     - while a lane walks, its count is at most its stop value, and bit 8 of the count is 0
+       whenever the lane's clock would step the walk
+     - scan_en is 0
+     - proved, under 1 s each
+   * - ``check-formal-setup``, design
+     - the downdate never takes c0 while the last c0 write at the setup's gated clock was a first
+       half
+     - nothing. The usable flags and the reciprocal handshake are cut free, so the proof holds
+       for any values of them.
+     - proved in 18 s
+
+``make check-formal-bad`` runs the same proofs on three inputs on which they must fail. Each
+failed with a counterexample on commit 0902d66.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Input
+     - Counterexample
+   * - lane3
+     - lane 3, whose full-set count reaches 256 at its stop
+     - step 127, a full-set walk of lane 3 from its first index to its stop (the proofs take two
+       steps for each clock cycle)
+   * - lane2_scan
+     - lane 2 with scan_en left free
+     - step 0. With scan_en at 1 the gate clocks an idle lane, and the count, which has no reset,
+       is read at any value.
+   * - second_half_dropped
+     - a copy of the setup that issues only the first half of c0, made by
+       tests/cases/setup_c0_second_half_dropped.sed
+     - step 141, where drop-one set 0 of the first candidate reaches its downdate
+
+Weaknesses of the RTL
+---------------------
+
+The RTL is frozen, so these findings are recorded here and not fixed.
+
+- Lanes 0, 1 and 2 each keep bit 8 of their walk count in a flip-flop that serves no function. Only
+  lane 3 counts to 256. The same bound keeps lane 0's count at 64 or below while it walks, so its
+  bit 7 is unused as well. Synthesis keeps every register of the RTL, so these flip-flops are in
+  the layout.
+- The condition ``stage_t[0]`` on the full-set write of ``c0_full`` has no function, since the
+  sum of the first half is never read before the second half replaces it.
+
 Readings of the documents
 -------------------------
 

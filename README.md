@@ -69,6 +69,10 @@ fit is exact to its stated widths for every valid input (doc/specification.rst, 
 - Event numbers after repeated core resets with the candidate stream held back
   (doc/interface.rst, "Candidate and hit streams").
 - Synthesis-inferred clock gating would save about 10,000 cells and is not used.
+- Bit 8 of the walk count in lanes 0 to 2 and the half condition of the full-set c0 write in setup
+  serve no function, so the mutant check leaves two mutants alive that no run can catch. Both bits
+  are proved to reach no output and stand as findings against the frozen RTL (Yecla-LRR
+  verification plan, "Weaknesses of the RTL").
 
 ## Release 1.2
 
