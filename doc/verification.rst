@@ -341,6 +341,38 @@ Readings of the documents
   later and the block does not recover. The resets run reaches that state, checks it against the
   model and then restarts the sources with the core.
 
+Netlists against the RTL
+------------------------
+
+The sign-off compares the synthesized netlist with the RTL and the routed netlist with the
+synthesized one. In the release 1.2 sign-off (commit 0e0cf44) both comparisons passed, but neither
+is a full proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Comparison
+     - Proved
+     - Not proved
+   * - synthesized netlist against the RTL
+     - the port bits, all 120 outputs, 15,399 of 16,413 registers' next states, every register's
+       clock, edge, reset and set, and all 464 macro inputs
+     - 1,014 of 49,807 compare points (u_lane[0].u_lane.chi2[28] and the other upper chi2 bits of
+       the lanes), which rest on 64 random runs of 20,000 cycles without a difference
+   * - routed netlist against the synthesized netlist
+     - the port bits, all outputs compared, every register's next state, clock, edge, reset and set,
+       and all macro inputs, including the clock gate copies of the tree
+     - the behaviour with scan_en at 1, and the eight scan_out outputs
+
+Both comparisons hold scan_en at 0. What they leave open is covered by simulation of the netlists.
+The sign-off's gate-level simulation runs every bench line above on the synthesized and on the
+routed netlist, each from four initial register states, and compares the results with the
+reference model as the RTL runs do. Whether a given chi2 bit toggles in those runs was not
+measured on the netlists. The project's scan shift check (Yecla-LRR checks, "Scan shift")
+shifts a pattern of its own through each of the eight chains of the routed netlist with scan_en and
+test_mode at 1, and reads it at every scan_out. Capture through the scan multiplexers with scan_en
+at 0 is the functional path that both comparisons cover.
+
 What is not checked
 -------------------
 

@@ -45,8 +45,12 @@ names another run.
 
 DRC (0 markers), LVS, antennas, routing, the power grid, gate-level simulation of both netlists,
 equivalence (with the clock gate copies), crossings, coverage (99.8% of lines, 99.2% of branches)
-and mutants (96.7%) pass, as do the project's scan shift, reset, clock slew, clock trunk, derate,
-hot read, floorplan and hand-off view checks. The block is 2.5 times the planned size, because the
+and mutants (96.7%) pass. Equivalence is not a full proof: against the RTL, 1,014 of 49,807
+compare points (the upper chi2 bits of the lanes) rest on 64 random runs of 20,000 cycles, and both
+comparisons hold scan_en at 0 and leave out scan_out. Gate-level simulation of both netlists and
+the scan shift check cover the rest (Yecla-LRR verification plan, "Netlists against the RTL"). The
+project's scan shift, reset, clock slew, clock trunk, derate, hot read, floorplan and hand-off view
+checks pass. The block is 2.5 times the planned size, because the
 fit is exact to its stated widths for every valid input (doc/specification.rst, "Sizing").
 
 ## Open items and known weaknesses
