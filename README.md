@@ -45,8 +45,12 @@ names another run.
 
 DRC (0 markers), LVS, antennas, routing, the power grid, gate-level simulation of both netlists,
 equivalence (with the clock gate copies), crossings, coverage (99.8% of lines, 99.2% of branches)
-and mutants (96.7%) pass, as do the project's scan shift, reset, clock slew, clock trunk, derate,
-hot read, floorplan and hand-off view checks. The block is 2.5 times the planned size, because the
+and mutants (96.7%) pass. Equivalence is not a full proof: against the RTL, 1,014 of 49,807
+compare points (the upper chi2 bits of the lanes) rest on 64 random runs of 20,000 cycles, and both
+comparisons hold scan_en at 0 and leave out scan_out. Gate-level simulation of both netlists and
+the scan shift check cover the rest (Yecla-LRR verification plan, "Netlists against the RTL"). The
+project's scan shift, reset, clock slew, clock trunk, derate, hot read, floorplan and hand-off view
+checks pass. The block is 2.5 times the planned size, because the
 fit is exact to its stated widths for every valid input (doc/specification.rst, "Sizing").
 
 ## Open items and known weaknesses
@@ -69,6 +73,10 @@ fit is exact to its stated widths for every valid input (doc/specification.rst, 
 - Event numbers after repeated core resets with the candidate stream held back
   (doc/interface.rst, "Candidate and hit streams").
 - Synthesis-inferred clock gating would save about 10,000 cells and is not used.
+- Bit 8 of the walk count in lanes 0 to 2 and the half condition of the full-set c0 write in setup
+  serve no function, so the mutant check leaves two mutants alive that no run can catch. Both bits
+  are proved to reach no output and stand as findings against the frozen RTL (Yecla-LRR
+  verification plan, "Weaknesses of the RTL").
 
 ## Release 1.2
 
@@ -94,15 +102,17 @@ check (runs/release_1_0.rst).
 ## Using it
 
 You need the sign-off command `signoff` of this machine, which is the project's sign-off, and
-OpenROAD, Verilator 5, KLayout, and the synthesis, layout, simulation and equivalence tools named in
-tools/README.rst, which also says which tool runs each step.
+OpenROAD, Verilator 5, KLayout, SymbiYosys with Yosys and its SystemVerilog reader, and the
+synthesis, layout, simulation and equivalence tools named in tools/README.rst, which also says which
+tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design and bench, the flow through global placement with scan, equivalence of the placed netlist, early sign-off, floorplan checks |
+| `make ci` | the test command: sign-off of lock, design and bench, the flow through global placement with scan, equivalence of the placed netlist, early sign-off, floorplan checks, the proofs and their bad cases |
 | `make place` | synthesis, floorplan, power grid, scan and placement into build/flow |
 | `make signoff` | every stage to GDS, the hand-off views, the whole sign-off, then the project's own checks on its extracted parasitics (`SIGNOFF_ARGS=--record` writes runs/signoff.csv, `--release` applies the release bars) |
 | `make handoff`, `make check-views` | the hand-off views (GDS, abstract, netlist, SPEF, timing views, constraints by mode) and their checks |
+| `make check-formal`, `make check-formal-bad` | the proofs that two bits left alive by the mutant check reach no output, and the same proofs on inputs where they must fail (Yecla-LRR verification plan, "Surviving mutants") |
 | `bash tests/units/NAME/run.sh` | a unit bench (config, input, setup, lane, merge); the model self-test is in doc/reference_model.rst |
 
 build/ is a link that you make to a folder of your own (for example under /var/cache); nothing in
