@@ -12,3 +12,10 @@ proc net_layers {names layers} {
 proc route_nets_first {names args} {
     detailed_route {*}$args -first_nets $names -no_timing
 }
+
+# Time the inputs of a gate that carry one signal one by one, as the sign-off's timer does. The layout
+# tool times them as switching together by default, which made the earliest clock to output of hrdata[1]
+# in the slow timing view 0.097 ns earlier than the sign-off times the flat block.
+proc time_inputs_one_by_one {} {
+    set_joint_inputs 0
+}
