@@ -38,5 +38,6 @@ read_sdc -mode model $model_sdc
 define_scene $corner -mode model -liberty [list $view {*}[lmap sram $srams { string cat $::env(FLOW_VIEWS)/$sram.lib }]]
 set_propagated_clock [all_clocks]
 read_spef $handoff/$top.spef
+time_inputs_one_by_one
 write_timing_model -scene $corner -library_name ${top}_$corner $out/${top}_$corner.lib
 puts "timing view: $out/${top}_$corner.lib"
