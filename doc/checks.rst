@@ -250,6 +250,10 @@ the block's own clock tree delay off the view's checks.
 
 Every figure must agree within 50 ps. The view holds each arc as a table over clock slew, data slew
 and output load, and the flat run falls between its points. The worst difference seen was 26 ps.
+The layout tool times the inputs of a gate that carry one signal as switching together, and the
+sign-off's timer, like this check, times them one by one. Written that way, the slow view of the
+release 1.3 candidate (commit 6ed6f2e) gave hrdata[1] an earliest clock to output 97 ps before the
+flat block's and failed this check, so the views are now written with those inputs timed one by one.
 A port that is untimed in one run must be untimed in the other. At the slow corner the flat block is
 timed a second time with the late cell derates divided by the aging factor 1.05. Wherever that fresh
 run and the aged one differ by more than 0.1 ns, the view must lie nearer to the aged run, and at

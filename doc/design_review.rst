@@ -392,3 +392,148 @@ kit's Liberty and LEF data. Figures of the layout are from the run record of the
      - minor
      - The specification gives the landing in the cell's own frame, as a distance from the input.
      - specification
+
+Rib tracks planned for the input drops
+--------------------------------------
+
+The trees were then given rib tracks planned before any driver is placed, so that every trunk
+driver's input drop keeps the trunk rule's spacing from the met4 straps, with north and south ribs
+sharing a track, ribs capped at 36 leaf drivers, trunk drivers never mirrored, quarter drivers
+halfway to the furthest section, and a design target of 0.45 ns of clock slew at the slow corner
+(the Rib tracks and Balancing by load parts of the Clock trees section of the specification). One
+reviewer who had no part in the change got the requirements and the changed plan, and worked cases
+through it with the kit's LEF and Liberty data. Figures of the layout are from the run record of the
+clock slew margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A via4 has a met4 pad 1.18 um wide. On a track 0.9 um from a strap, the pad of a driver's
+       output stack stands 0.31 um from the strap, under the rule's 0.6 um though over the kit's
+       0.3 um.
+     - medium
+     - Not changed. The trunk rule's width and spacing apply to the trunk's wires, and the via pads
+       keep the kit's spacing, which the sign-off's DRC checks. The trunk check measures wires,
+       not pads.
+     - sign-off drc
+   * - C2
+     - Cell origins move in 0.46 um steps and met4 tracks in 0.92 um steps, so the real input offsets
+       depend on the core origin's phase: clkbuf_8's input can stand 4.47 um west of its track,
+       beyond the nominal 4.36 um.
+     - medium
+     - The clock stage places each ladder cell over the track as find_place would, from the core
+       origin and the site grid, and measures that input, not the nominal offset. The 0.46 um in
+       the input clearance covers the drop track's rounding. After balancing the stage measures
+       every trunk driver's input and stops below 1.36 um.
+     - clock stage log (at least 1.51 um)
+   * - C3
+     - The window in one strap gap and the claim of one rib per gap.
+     - none
+     - The window is 5.3 to 5.6 um, and a second footprint would need 6.2 um, so the claim holds.
+     - clock stage log (rib tracks)
+   * - C4
+     - A replaced rib driver is placed again by the row test, and its body changes, so it may move
+       rows.
+     - minor
+     - Not changed. Leaf drivers are kept 16 um outside the outer met5 tracks and rib drivers stand
+       10 um outside them, so the replaced driver finds a row in that strip on its own side.
+     - check-clock-trunks
+   * - C5
+     - A mirrored leaf driver moves its output about 2 um to the other side of the rib.
+     - minor
+     - None needed. Its input stays under the rib, the leaf net stays on met1 to met3, and the
+       sign-off holds every register clock pin to 150 ps at the typical corner.
+     - sign-off clocks
+   * - C6
+     - A column side that needs more ribs than the column has planned tracks.
+     - medium
+     - The clock stage stops and names the column and the rib. On the kept layout no side needs more
+       than three ribs and no rib is added.
+     - clock stage log
+   * - C7
+     - A leaf driver moves to another rib when that saves two rows, although ribs now stand 8 to 14
+       um apart, so the move can lengthen the leaf net.
+     - medium
+     - Open. On the kept layout 87 leaf drivers stand more than four rows from their cluster (142
+       on release 1.2), and the sign-off's clock pin slew at the typical corner is within 150 ps.
+     - sign-off clocks
+   * - C8
+     - A rib of 36 sdlclkp_4 carries about 0.25 pF and gives about 0.40 ns at ss_100C_1v60.
+     - none
+     - None needed. The full ribs are the latest branches, so balancing keeps their clkbuf_16.
+     - check-clock-slew
+   * - C9
+     - The plan still spoke of ribs loaded beyond 36 leaf drivers and of the 1.1 mm half nets.
+     - minor
+     - The specification gives the new tree and its extracted slew.
+     - specification
+   * - C10
+     - A section whose columns hold no hclk sinks gets a section driver without loads. hclk columns
+       without sinks still reserve their tracks.
+     - medium
+     - A section without ribs gets no driver (the first layout of this plan had such a driver, and
+       the router left its net unrouted). Columns without sinks keep their tracks, which costs the
+       other trunk drivers some distance (C12).
+     - clock stage; route stage log
+   * - C11
+     - The feed repeater's input stands under the root buffer's output, and its output stands 1.84
+       um east, outside the root's footprint.
+     - minor
+     - The root's track is tested and reserved with the repeater's input and output in one
+       footprint, each with the input clearance. The specification says so.
+     - clock stage log
+   * - C12
+     - Trunk drivers wanting the middle of the band compete with ribs, which take most strap gaps
+       near each column, and are pushed aside.
+     - minor
+     - Not changed. On the kept layout the core_clk section drivers stand up to 28 um and the hclk
+       section drivers up to 150 um (section_hclk_8) from the middle of their sections' columns. The
+       slew check reads their nets with extracted parasitics.
+     - check-clock-slew
+   * - C13
+     - Leaf drivers are kept out of a strip about 100 um high around the met5 tracks, so a cluster in
+       the middle of it is about 50 um from its leaf driver.
+     - medium
+     - Not changed from the earlier trees. The sign-off's clock pin slew at the typical corner
+       covers those clusters.
+     - sign-off clocks
+   * - C14
+     - The shared north and south rib track, and the two drops from the section net's met5 track.
+     - none
+     - None needed. The ribs start 10 um either side of the met5 tracks, and the drops never stand on
+       the rib track.
+     - check-clock-trunks
+   * - C15
+     - At about 0.27 pF/mm, a trunk net of 1.2 mm takes a clkbuf_16 past 0.5 ns at ss_100C_1v60, and
+       the hclk halves ran that long.
+     - serious
+     - hclk halves wider than 0.6 mm now get quarter drivers, so the longest trunk nets are the hclk
+       feed (0.27 pF of wire) and the root of core_clk (0.22 pF). The slew check reads every tree
+       pin with extracted parasitics.
+     - check-clock-slew with the sign-off's parasitics
+   * - C16
+     - A section of three columns with four ribs a side could carry 0.27 to 0.32 pF.
+     - medium
+     - Not changed. On the kept layout the heaviest section net carries 0.14 pF of wire.
+     - check-clock-slew
+   * - C17
+     - Balancing limits slew to 0.4 ns on the placement estimate, which leaves out the trunk's wide
+       met5, drops and stacks, so an accepted slower cell can route above 0.45 ns.
+     - medium
+     - It did on the first layout of this plan (0.487 ns below a section driver stepped to clkbuf_8).
+       Balancing now limits the estimate to 0.31 ns on sections and 0.37 ns on ribs, from the
+       ratios of extracted to estimated slew on that layout (1.42 and up to 1.17).
+     - check-clock-slew with the sign-off's parasitics
+   * - C18
+     - The plan gives 0.07 ns between sdlclkp_4 and clkbuf_8 at the same load; the kit's Liberty
+       gives 0.12 to 0.13 ns at 0.045 pF and ss_100C_1v60.
+     - minor
+     - The specification gives the corrected figure. Port skew is measured by the sign-off.
+     - sign-off clocks

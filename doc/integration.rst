@@ -5,14 +5,14 @@ Yecla-LRR integration guide
 routes its signals on met1 to met4 and brings its supply out as met5 straps, so you place it, feed
 its straps and connect its 332 signal pins at the edges. Nothing of the chip routes over it. This
 guide gives what you need for that, with each figure's run and commit from the run table
-(runs/index.rst). The block is signed off. One ``make signoff`` of a clean checkout of commit
-ce9f42e ended SIGNOFF PASS in the func and shift modes at every corner (runs/release_1_1.rst), and
-release 1.2 rebuilt the same routed layout, byte for byte in its DEF, from a clean checkout of commit
-0e0cf44 and signed it off again with the release bars (runs/release_1_2.rst). The
-figures that depend on the layout come from the layout of commit ce9f42e and its sign-off run,
-unless a figure names another run. That layout differs from the one of commit 6bcf7ac
-(runs/signoff_6bcf7ac.rst) only in the routing of one signal net, and every figure in this guide
-that was taken from the layout of 6bcf7ac reads the same on it.
+(runs/index.rst). The block is signed off. Release 1.3 is one ``make signoff`` with the release bars
+of a clean checkout of commit 3235b27, which ended SIGNOFF PASS in the func and shift modes at every
+corner, with every project check passing (runs/release_1_3.rst). Its layout has the clock trees of
+commit af37565, with rib tracks planned for the drivers' input drops, and it is the layout that the
+release 1.3 candidate of commit 6ed6f2e built byte for byte in its routed DEF. The figures that depend
+on the layout come from that layout and the release 1.3 run, unless a figure names another run.
+Figures that no change since has touched (pins, scan chains, supplies) still name the layout of
+commit ce9f42e, releases 1.1 and 1.2, on which they were taken.
 
 Outline and pins
 ----------------
@@ -30,8 +30,8 @@ Outline and pins
      - 3,096.72 x 2,056.32 um, inset 10.12 um east and west, 10.88 um north and south
      - RTL freeze, 6712aed
    * - utilization
-     - 48.8% (1.131 mm2 of cells, 1.901 mm2 of macros), 108,921 placed cells
-     - sign-off of the layout of commit ce9f42e, unchanged from 6bcf7ac
+     - 48.7% (1.126 mm2 of cells, 1.901 mm2 of macros), 108,799 placed cells
+     - release 1.3 run, 3235b27
    * - obstructions
      - li1 and met1 to met4 over the whole outline, met5 in bands between the supply straps
      - LEF abstract, flow/handoff.tcl of 78b4e3a
@@ -129,18 +129,18 @@ Clocks
 Both trees are built to a plan (Yecla-LRR specification, section "Clock trees"). A root buffer
 stands inside the core at each clock port and drives a feed on met4 and met5 to a half driver for
 the west and one for the east half of the band. The hclk feed passes through one repeater under its
-port. Each core_clk half driver drives two quarter drivers. The quarter drivers of core_clk and the
-half drivers of hclk drive the section drivers, each section driver the rib drivers of its columns,
-and each rib driver one met4 rib with its leaf drivers. A leaf driver is a clock buffer or a copy of
-the domain's clock gate, and drives one cluster of registers or macro clock pins on met1 to met3.
-Every sink is therefore reached through six cells. The trunk, from the root to the rib drivers, runs
+port. Each half driver drives two quarter drivers, which drive the section drivers, each section
+driver the rib drivers of its columns, and each rib driver one met4 rib with at most 36 leaf
+drivers. A leaf driver is a clock buffer or a copy of the domain's clock gate, and drives one
+cluster of registers or macro clock pins on met1 to met3. A core_clk sink is therefore reached
+through six cells, an hclk sink through seven. The trunk, from the root to the rib drivers, runs
 on met4 and met5 at twice the minimum width and spacing, and its met5 lanes lie between the met5
 supply straps (see "Supplies").
 
 The trees are balanced by load. Where a branch would reach its registers early at the slow corner,
 its section or rib driver is a slower cell than the usual sky130_fd_sc_hd__clkbuf_16. On the layout
-of commit ce9f42e the trees have 166 trunk nets (132 on core_clk, 34 on hclk) and 3,080 leaf nets
-(3,010 and 70), and the section and rib drivers are these cells, as on the layout of commit 6bcf7ac:
+of commit 6ed6f2e (release 1.3) the trees have 170 trunk nets (132 on core_clk, 38 on hclk) and
+3,080 leaf nets (3,010 and 70), and the section and rib drivers are these cells:
 
 .. list-table::
    :header-rows: 1
@@ -150,32 +150,37 @@ of commit ce9f42e the trees have 166 trunk nets (132 on core_clk, 34 on hclk) an
      - clkbuf_8
      - clkbuf_4
      - clkdlybuf4s15_2
+     - clkdlybuf4s25_2
    * - core_clk section, 13
      - 10
-     - 1
-     - 2
+     - 3
+     - 0
+     - 0
      - 0
    * - core_clk rib, 111
-     - 86
-     - 22
+     - 96
+     - 11
+     - 1
      - 1
      - 2
    * - hclk section, 9
-     - 3
-     - 3
+     - 7
+     - 1
+     - 1
      - 0
-     - 3
+     - 0
    * - hclk rib, 20
-     - 18
-     - 2
+     - 20
+     - 0
+     - 0
      - 0
      - 0
 
 The table below gives the mean clock arrival at the registers from the sign-off, and the range and
 spread of the register latencies that ``make report-clock-cost`` gives on any built layout, here on
 the same routed DEF. That report estimates the parasitics from the placement, so its figures differ
-from the sign-off's, whose register latencies at ss run from 3.089 to 3.690 ns on core_clk and from
-2.797 to 3.289 ns on hclk.
+from the sign-off's, whose register latencies at ss run from 2.942 to 3.532 ns on core_clk and from
+2.954 to 3.419 ns on hclk.
 
 .. list-table::
    :header-rows: 1
@@ -187,38 +192,38 @@ from the sign-off's, whose register latencies at ss run from 3.089 to 3.690 ns o
      - Spread
    * - core_clk
      - ss_100C_1v60
-     - 3.364 ns
-     - 3.225 to 3.814 ns
-     - 0.589 ns
+     - 3.273 ns
+     - 3.070 to 3.616 ns
+     - 0.546 ns
    * - core_clk
      - tt_025C_1v80
-     - 1.778 ns
-     - 1.788 to 2.121 ns
-     - 0.333 ns
+     - 1.737 ns
+     - 1.718 to 2.006 ns
+     - 0.289 ns
    * - core_clk
      - ff_n40C_1v95
-     - 1.171 ns
-     - 1.229 to 1.466 ns
-     - 0.237 ns
+     - 1.147 ns
+     - 1.190 to 1.399 ns
+     - 0.209 ns
    * - hclk
      - ss_100C_1v60
-     - 3.148 ns
-     - 3.074 to 3.370 ns
-     - 0.296 ns
+     - 3.219 ns
+     - 3.221 to 3.523 ns
+     - 0.302 ns
    * - hclk
      - tt_025C_1v80
-     - 1.656 ns
-     - 1.715 to 1.885 ns
-     - 0.171 ns
+     - 1.701 ns
+     - 1.792 to 1.968 ns
+     - 0.176 ns
    * - hclk
      - ff_n40C_1v95
-     - 1.083 ns
-     - 1.183 to 1.315 ns
-     - 0.133 ns
+     - 1.123 ns
+     - 1.238 to 1.374 ns
+     - 0.136 ns
 
-The sign-off measured 0.601 ns of skew over all register clock pins at ss. The port skew, from the
-mean to the port register furthest from it, is 0.266, 0.145 and 0.101 ns on core_clk and 0.165,
-0.092 and 0.064 ns on hclk at ss, tt and ff, within the limits of 0.5 ns on core_clk and 0.6 ns on
+The sign-off measured 0.589 ns of skew over all core_clk register clock pins at ss. The port skew,
+from the mean to the port register furthest from it, is 0.331, 0.184 and 0.124 ns on core_clk and
+0.199, 0.100 and 0.073 ns on hclk at ss, tt and ff, within the limits of 0.5 ns on core_clk and 0.6 ns on
 hclk (see "Port budgets").
 
 The constraints time each clock port, like every input, as driven by a sky130_fd_sc_hd__buf_2
@@ -302,9 +307,9 @@ each corner, and not from the clock pin. Your logic at the other end of a port m
 its clock edge when the block's registers see theirs, which is the tree latency (see "Clocks") after
 the edge at the clock pin. The Liberty views carry that latency in their arcs.
 
-On the layout of commit ce9f42e every port register sees the edge close to that mean. At ss the
-284 core_clk port registers lie within 0.266 ns of the mean of 3.364 ns (u_merge.res_slope[15] is
-furthest, at 3.098 ns), and the 276 hclk port registers within 0.165 ns of the mean of 3.148 ns,
+On the layout of commit 6ed6f2e every port register sees the edge close to that mean. At ss the
+284 core_clk port registers lie within 0.331 ns of the mean of 3.273 ns (u_hit_rx.store_din0[57] is
+furthest, at 2.942 ns), and the 276 hclk port registers within 0.199 ns of the mean of 3.219 ns,
 against the 0.5 and 0.6 ns that the sign-off allows. The margins in "Port margins" come from the
 same timing, with each register at its own latency, so they already include these offsets, and the
 timing views follow the flat block at every port (see "Views"). You need no allowance of your own as
@@ -369,14 +374,14 @@ Two cases need care:
 - scan_out[7] left the block straight from its chain-end gate, with no port buffer, on the layout
   rebuilt at f1666da. The flow now keeps a buffer of its own at every port but the two clocks, and
   the clock and global route stages stop if one is missing (4f660ba). On the layout of commit
-  ce9f42e every one of the 128 outputs, scan_out[7] included, is driven by its own output buffer.
+  ce9f42e, as on that of release 1.3, every one of the 128 outputs, scan_out[7] included, is driven by its own output buffer.
   Keep the load of every output within the 20 fF.
 
 Port margins
 ------------
 
-The table gives the worst slack of each port group beyond its budget on the layout of commit
-ce9f42e, in the func mode, from the timing tables of its sign-off run (timing/func/<corner>/sta.tsv
+The table gives the worst slack of each port group beyond its budget on the layout of release 1.3,
+in the func mode, from the timing tables of its sign-off run (timing/func/<corner>/sta.tsv
 under the sign-off's output folder). A hold margin of an input is how much earlier than the edge
 your logic may change it. A hold margin of an output is how much hold time your capturing register
 may ask for.
@@ -400,69 +405,68 @@ hresp start at hwdata[0] at every corner, so these two outputs appear only in th
      - Hold, tt
      - Hold, ff
    * - candidate inputs
-     - 3.106 ns
-     - 0.293 ns
-     - 0.186 ns
-     - 0.093 ns
+     - 3.029 ns
+     - 0.362 ns
+     - 0.222 ns
+     - 0.111 ns
    * - hit inputs
-     - 3.125 ns
-     - 0.253 ns
-     - 0.182 ns
-     - 0.092 ns
+     - 3.029 ns
+     - 0.407 ns
+     - 0.264 ns
+     - 0.141 ns
    * - res_ready
-     - 0.651 ns
-     - 1.092 ns
-     - 0.619 ns
-     - 0.369 ns
+     - 0.518 ns
+     - 0.751 ns
+     - 0.445 ns
+     - 0.272 ns
    * - AHB inputs
-     - 3.896 ns
-     - 0.278 ns
-     - 0.226 ns
-     - 0.143 ns
+     - 3.876 ns
+     - 0.218 ns
+     - 0.204 ns
+     - 0.129 ns
    * - hresetn (recovery, removal)
-     - 7.402 ns
-     - 0.463 ns
-     - 0.332 ns
-     - 0.238 ns
+     - 7.359 ns
+     - 0.390 ns
+     - 0.299 ns
+     - 0.211 ns
    * - scan_in
-     - 1.317 ns
-     - 1.422 ns
-     - 0.791 ns
-     - 0.484 ns
+     - 1.511 ns
+     - 1.300 ns
+     - 0.742 ns
+     - 0.461 ns
    * - cand_ready
-     - 2.148 ns
-     - 2.039 ns
-     - 1.035 ns
-     - 0.643 ns
+     - 2.260 ns
+     - 1.901 ns
+     - 0.951 ns
+     - 0.594 ns
    * - hit_ready
-     - 5.025 ns
-     - 1.103 ns
-     - 0.521 ns
-     - 0.306 ns
+     - 5.080 ns
+     - 1.221 ns
+     - 0.585 ns
+     - 0.349 ns
    * - result outputs
-     - 2.375 ns
-     - 1.381 ns
-     - 0.721 ns
-     - 0.453 ns
+     - 2.456 ns
+     - 1.525 ns
+     - 0.816 ns
+     - 0.504 ns
    * - hrdata from registers
-     - 1.789 ns
-     - 1.690 ns
-     - 0.851 ns
-     - 0.529 ns
+     - 1.954 ns
+     - 1.686 ns
+     - 0.849 ns
+     - 0.533 ns
    * - hwdata[0] to hreadyout and hresp
-     - 1.916 ns
-     - 0.948 ns
-     - 0.475 ns
-     - 0.294 ns
+     - 1.693 ns
+     - 0.972 ns
+     - 0.485 ns
+     - 0.300 ns
 
-res_ready has the least setup margin, 0.651 ns behind its 6.7 ns budget at ss aged, so your logic
-must not exceed that budget. The least hold margins at the ports are those of the hit and candidate
-inputs, 0.092 ns (hit_addr[6]) and 0.093 ns (cand_hits[60]) at ff. Both are smaller than on the
-layout of commit 561ce38 (0.215 and 0.131 ns), because the port registers behind the west pins saw
-the clock early there and now see it near the mean.
+res_ready has the least setup margin, 0.518 ns behind its 6.7 ns budget at ss aged (0.651 ns on
+release 1.2), so your logic must not exceed that budget. The least hold margins at the ports are
+those of the candidate and AHB inputs, 0.111 ns (cand_hits[11]) and 0.129 ns (hwdata[6] into
+u_road_const3) at ff. The hit inputs have 0.141 ns there (0.092 ns on release 1.2).
 
 The shift mode gives the same hold figures at the inputs, and does not time hresetn. scan_out,
-which is constant in the func mode, has 1.620, 0.866 and 0.548 ns of hold in shift at ss, tt and ff.
+which is constant in the func mode, has 1.571, 0.833 and 0.525 ns of hold in shift at ss, tt and ff.
 
 AHB-Lite registers
 ------------------
@@ -577,7 +581,7 @@ lower edge (10.88 um), and match the routed DEF of the layout of commit ce9f42e.
 VSS and VDD straps alternate every 13.6 um, starting with VSS at the south. The met5 track midway
 between two neighbouring straps (y 32.30 um plus multiples of 13.6 um) is kept for the clock trunks,
 which are 3.2 um wide there and keep 3.2 um from both straps. No other met5 wire fits between the
-straps, and signal nets keep to met1 to met4, so the layout has 91 met5 wires besides the straps,
+straps, and signal nets keep to met1 to met4, so the layout of release 1.3 has 124 met5 wires besides the straps,
 all of them on the trunks. Under the straps the grid has met4 straps (1.6 um at 27.14 um) and met1
 rails, and the met5 straps drop onto the macros' own met4 stripes. None of these lower layers is a
 pin.
@@ -585,13 +589,13 @@ pin.
 The abstract obstructs li1 and met1 to met4 over the whole outline. Its met5 obstruction is cut into
 bands between the straps (flow/handoff.tcl), so met5 stays open along every strap over the full
 width of the die, from the west edge to the east edge, while the trunk lanes stay covered.
-``make check-views`` finds both ends of each of the 91 met5 wires under that obstruction. Your grid
+``make check-views`` finds both ends of each of the 124 met5 wires under that obstruction. Your grid
 therefore meets the block on its met5 straps, running met5 onto each strap from the block edge
 across the 10.12 um between the die edge and the strap end. Your met5 must not enter the bands
 between the straps.
 
-The chip's static IR budget is 3% on each rail. On the layout of commit ce9f42e, with the 4.0 um
-straps, at the workload's 162.8 mW (tt_025C_1v80, 5 mW per SRAM macro), the block's own grid drops
+The chip's static IR budget is 3% on each rail. On the layout of release 1.3, with the 4.0 um
+straps, at the workload's 162.5 mW (tt_025C_1v80, 5 mW per SRAM macro), the block's own grid drops
 0.482 mV on VDD and 0.520 mV on VSS (0.029%), about 1.0% of the budget, so about 2.97% is left to
 the chip grid. The drop was computed with every strap held at its ideal voltage, so your grid must
 feed every strap. The drop added by the chip's connection to the straps is not measured yet.
@@ -612,8 +616,8 @@ that no view gives, both in the RTL frozen at 6712aed, and neither is confirmed 
    * - hot read, about 13 times the typical delay
      - every read on the core side takes a two-cycle slot, and the data is registered at the macro
        face 1.5 cycles after the falling edge
-     - worst face register slack 11.077 ns with every read at 13 times its typical delay (make
-       check-face-hot, layout of commit ce9f42e, parasitics estimated from the placement)
+     - worst face register slack 10.946 ns with every read at 13 times its typical delay (make
+       check-face-hot, release 1.3 run, parasitics extracted by the sign-off)
    * - hot write on the hit stores
      - hit_ready falls for one cycle after every hit written, so a hit store is written at most
        every second core_clk cycle (26.7 ns)
@@ -699,12 +703,20 @@ clock-to-output arcs, which carry no derate, as the arcs of any library cell. Yo
 time the block's instance with the corner's cell derates, as you time your own cells: 0.95 early at
 both corners, and 1.1025 late at the slow corner (aging on top of on-chip variation, see
 constraints/func.sdc) or 1.05 late at the fast one. Without them every clock-to-output reads about
-9% optimistic at the slow corner. On the layout of commit ce9f42e the slow view with the derates
-gives res_valid 7.334 ns after the core_clk edge at the pin, against 7.318 ns in the flat block with
-aging and 6.973 ns without it (check-view-timing). The check does not time the view without derates,
+9% optimistic at the slow corner. On the layout of release 1.3 the slow view with the derates
+gives res_valid 7.127 ns after the core_clk edge at the pin, against 7.112 ns in the flat block with
+aging and 6.777 ns without it (check-view-timing). The check does not time the view without derates,
 so this layout gives no figure for the error you would make without them.
 
-The hand-off checks passed on the layout of commit ce9f42e (doc/checks.rst, "Hand-off views").
+The views are written with the inputs of a gate that carry one signal timed one by one, as the
+sign-off's timer and the view check time them. The layout tool's own timer can time such inputs as
+switching together, which is faster. With that setting the slow view of the release 1.3 layout gave
+hrdata[1] an earliest clock to output of 5.766 ns instead of 5.863 ns, and the check failed
+(Yecla-LRR checks, "Timing views"). If your timer also times such inputs together, expect hrdata[1]
+up to 0.1 ns earlier at the slow corner than the view gives. Its hold margin at your register is
+far larger (see "Port margins").
+
+The hand-off checks passed on the layout of release 1.3 (Yecla-LRR checks, "Hand-off views").
 
 .. list-table::
    :header-rows: 1
@@ -713,16 +725,16 @@ The hand-off checks passed on the layout of commit ce9f42e (doc/checks.rst, "Han
      - Result
    * - check-view-pins
      - 332 signal pins on 4 sides in the order of the file in both the abstract and the DEF, 151
-       supply straps open, all 91 met5 wires (the 91 of the trunk) under the obstruction at both
+       supply straps open, all 124 met5 wires (the 124 of the trunk) under the obstruction at both
        ends
    * - check-view-timing
-     - 634 figures at each corner, the view within 35 ps of the flat block at the slow corner and
-       27 ps at the fast one (hrdata[1] earliest at both), 380 figures following the aging
+     - 634 figures at each corner, the view within 20 ps of the flat block at the slow corner
+       (hrdata[7] latest) and 2 ps at the fast one, 380 figures following the aging
    * - check-view-gds
      - 334 pins with 483 shapes and their labels, outline 3,116.96 x 2,078.08 um
 
 The timing check lists the setup figure of scan_in[0] without comparing it. The chain head behind
 scan_in[0] is an hclk flip-flop, and the crossing bound from core_clk ignores clock latency, which
-the view holds inside its arcs. In the slow view that figure reads 2.847 ns against 5.725 ns flat,
-and in the fast view 0.878 ns against 2.006 ns, so time scan_in[0] on the netlist and SPEF, not on
+the view holds inside its arcs. In the slow view that figure reads 2.883 ns against 5.687 ns flat,
+and in the fast view 0.862 ns against 1.988 ns, so time scan_in[0] on the netlist and SPEF, not on
 the view.

@@ -544,17 +544,19 @@ The clusters are small because the sign-off holds every register clock pin to 15
 the typical corner. An sdlclkp_4 gives 150 ps there at about 0.045 pF, six sinks (about 0.012 pF)
 and the wire from the rib across half a column (60 um) and round the cluster. A clkbuf_8 takes about
 ten sinks for the same slew, and is given eight, since the placement estimate of the first layout
-built this way still put 27 register clock pins between 150 and 164 ps. At the same load the two cells differ by about 0.07 ns at the slow corner,
-so gated and free registers arrive together. Each trunk net is no longer than about 1.2 mm of met4 and met5
-wire, and ribs are planned for at most 36 leaf drivers, so that a clkbuf_16 would drive at most
-about 0.25 pF and the trunk slew at the slow corner would stay near 0.35 ns. The built trees keep
-less margin. A leaf driver that moves to a nearer rib can load it beyond 36 leaf drivers (up to 52 on
-the layout of commit ce9f42e, design review B2), and each half net of core_clk runs about 1.1 mm of
-met5 from the middle to the quarter driver at the middle of its far quarter and carries 0.31 pF.
-With the sign-off's extracted parasitics both reach 0.49 to 0.5 ns of slew at the slow corner
-(0.498 ns on the west half net), against the limit of 0.5 ns; the run record of the extracted clock
-slew gives the figures and two layouts that lowered them. A core_clk sink is reached through six
-cells (the root, half, quarter, section, rib and leaf drivers), an hclk sink through five or six.
+built this way still put 27 register clock pins between 150 and 164 ps. At 0.045 pF and the slow
+corner sdlclkp_4 is 0.12 to 0.13 ns slower than clkbuf_8, so gated registers arrive a little after
+the free ones on the same rib.
+
+Each trunk net is no longer than about 1 mm of met4 and met5 wire, and no rib takes more than 36 leaf drivers, so that a clkbuf_16 drives at most about
+0.28 pF, 0.45 ns of slew at the slow corner. The quarter drivers stand halfway between the half
+driver and the furthest section driver of their quarter, so the half net and the far quarter net
+share the distance from the middle to the end of the band. With the sign-off's extracted parasitics
+the heaviest trunk nets are the hclk feed (0.27 pF of wire) and the root net of core_clk (0.22 pF),
+and the worst tree pin sees 0.43 ns at ss_100C_1v60 (the run record of the clock slew margin gives
+the figures). A core_clk sink is reached through six
+cells (the root, half, quarter, section, rib and leaf drivers), an hclk sink through seven, with the
+feed repeater.
 
 Rib tracks
 ~~~~~~~~~~
@@ -584,7 +586,9 @@ They never meet, because the north rib runs north from its driver 10 um north of
 the south rib south from 10 um south of them, and the section net's drops onto their two inputs come
 from the same met5 track. The root buffer, the feed repeater and the half, quarter and section drivers
 then take the free track nearest their planned place and reserve their own footprint. The feed
-repeater's input stands under the root buffer's output, so the root's track must be free for both.
+repeater's input stands under the root buffer's output and its output about 2.2 um east of it, so the
+root's track is tested and reserved with the repeater's input and output in one footprint, each with
+the input clearance.
 After balancing, the clock stage measures every trunk driver's input against the straps and stops if
 one is nearer than 1.36 um.
 

@@ -345,8 +345,10 @@ Netlists against the RTL
 ------------------------
 
 The sign-off compares the synthesized netlist with the RTL and the routed netlist with the
-synthesized one. In the release 1.2 sign-off (commit 0e0cf44) both comparisons passed, but neither
-is a full proof.
+synthesized one. In the release 1.2 (commit 0e0cf44) and release 1.3 (commit 3235b27) sign-offs both
+comparisons passed, but neither is a full proof. The figures below are those of release 1.3. The
+share of compare points that the proof leaves to random cycles varies from run to run on the same
+netlist (1,014 in release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -355,9 +357,9 @@ is a full proof.
      - Proved
      - Not proved
    * - synthesized netlist against the RTL
-     - the port bits, all 120 outputs, 15,399 of 16,413 registers' next states, every register's
+     - the port bits, all 120 outputs, 15,347 of 16,413 registers' next states, every register's
        clock, edge, reset and set, and all 464 macro inputs
-     - 1,014 of 49,807 compare points (u_lane[0].u_lane.chi2[28] and the other upper chi2 bits of
+     - 1,066 of 49,807 compare points (u_lane[0].u_lane.chi2[28] and the other upper chi2 bits of
        the lanes), which rest on 64 random runs of 20,000 cycles without a difference
    * - routed netlist against the synthesized netlist
      - the port bits, all outputs compared, every register's next state, clock, edge, reset and set,

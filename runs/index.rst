@@ -190,7 +190,6 @@ without macros. Each record below gives the reports and the diagnosis.
      - 0 (router)
      - -
      - -
-
    * - trial 3, as trial 2 with rib drivers never mirrored (clock_slew_extracted)
      - 028517c with runs/trials/quarter_drivers_rib_cap_unmirrored_ribs.patch
      - routed; slack, clocks, electrical; 1 trunk net fails the trunk check
@@ -201,6 +200,46 @@ without macros. Each record below gives the reports and the diagnosis.
      - 0 (router)
      - -
      - -
+   * - attempt A, rib tracks planned for the input drops (clock_slew_margin)
+     - 9cebc45 with runs/trials/rib_tracks_first_plan.patch
+     - routed; slack, clocks, electrical; all trunk nets pass; hclk slew 0.538 ns at ss
+     - +0.344
+     - 0
+     - +0.089
+     - 0
+     - 0 (router)
+     - -
+     - -
+   * - attempt B, balancing slew limits by level and hclk quarter drivers (clock_slew_margin)
+     - af37565
+     - routed; slack, clocks, electrical; all trunk nets pass; slew 0.421 and 0.432 ns at ss
+     - +0.369
+     - 0
+     - +0.102
+     - 0
+     - 0 (router)
+     - -
+     - -
+   * - release 1.3 candidate, make signoff --release from a clean checkout (release_1_3)
+     - 6ed6f2e
+     - sign-off, both modes, all corners; SIGNOFF PASS; view timing check failed
+     - +0.369
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 108,799
+     - 1.126
+   * - release 1.3 run, make signoff --release from a clean checkout (release_1_3)
+     - 3235b27
+     - sign-off, both modes, all corners; SIGNOFF PASS; every project check passed
+     - +0.369
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 108,799
+     - 1.126
 
 Records
 -------
@@ -219,3 +258,5 @@ Records
    release_1_1
    clock_slew_extracted
    release_1_2
+   clock_slew_margin
+   release_1_3

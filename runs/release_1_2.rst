@@ -74,6 +74,27 @@ and the shift mode the same figures as the func mode.
 ``make ci`` passed on a clean clone of commit 0e0cf44, run by ``.ci/run`` with an empty home, in
 547 seconds.
 
+Checksums
+---------
+
+Read afterwards from the build folder of this run, which was kept, with ``sha256sum``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - sha256
+   * - build/flow/8_route.def (routed DEF)
+     - 1ed75fd46260090fd85d8489d92cf1f5320963829f89a4fd8e5b80fa451a4d92
+   * - build/flow/8_route.v (routed netlist with the scan chains, equal to the hand-off netlist)
+     - 1907df139b7b8ba7d109c62072f76df20ee0f2b488022c7fab340da0b9a69e7f
+   * - build/flow/yecla_lrr.gds
+     - 132442b390876c9e162355d30cc5fca588a5f9a36db56b55adfb17ca8eed52ce
+
+This GDS was written with the dates of its build in its library and structure headers, so its
+checksum holds for this file only. From release 1.3 the stream is written with zero timestamps, and
+a rebuild can be compared by its checksum.
+
 What was not run
 ----------------
 
