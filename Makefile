@@ -31,6 +31,15 @@ export DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* 
 # Enable flip-flops become sedfxtp under scan, which costs twice the delay of a plain scan flip-flop and a mux.
 SYNTH_DONT_USE := sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 
+# units built apart, each with the RTL files that only it reads
+SYNTH_UNITS := lrr_setup lrr_merge
+UNIT_RTL_lrr_setup := rtl/lrr_multiplier.sv rtl/lrr_divider.sv rtl/lrr_setup_start.sv rtl/lrr_setup.sv
+UNIT_RTL_lrr_merge := rtl/lrr_merge.sv
+
+# Inferred clock gates take register groups of 4 to 8 bits that share an enable.
+GATE_MIN_BITS := 4
+GATE_MAX_BITS := 8
+
 # log patterns that stop the flow
 SDC_UNMATCHED := STA-036[0-9]|does nothing: one of its lists is empty
 UNCONSTRAINED := unconstrained endpoint

@@ -51,6 +51,14 @@ set die_height [expr {$core_height + 2 * $margin_y}]
 set core_width [expr {$site_width * round(($ratio * $die_height - 2 * $margin_x) / $site_width)}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 
+# Keep the outline frozen at RTL freeze, which the derivation above gave for that netlist. A later netlist
+# with less area, such as one with inferred clock gates, fills the same core less.
+set frozen_core {3096.72 2056.32}
+set derived_core [list $core_width $core_height]
+lassign $frozen_core core_width core_height
+set die_height [expr {$core_height + 2 * $margin_y}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+
 puts "Die derivation"
 puts [format "  %-34s %10d" "flip-flops to scan" $flops]
 puts [format "  %-34s %10.0f um2" "synthesized cells" $cell_area]
@@ -59,7 +67,8 @@ puts [format "  %-34s %10.0f um2" "scan flip-flops over plain ones" $scan_area]
 puts [format "  %-34s %10.0f um2" "taps" $tap_area]
 puts [format "  %-34s %10.0f um2" "macros" $macro_area]
 puts [format "  %-34s %10.0f um2" "core at 48% utilization" $core_area]
-puts [format "  %-34s %10.2f x %.2f um" "core" $core_width $core_height]
+puts [format "  %-34s %10.2f x %.2f um" "core derived from this netlist" {*}$derived_core]
+puts [format "  %-34s %10.2f x %.2f um" "core, frozen" $core_width $core_height]
 puts [format "  %-34s %10.2f x %.2f um, ratio %.3f" "die" $die_width $die_height [expr {$die_width / $die_height}]]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \

@@ -34,9 +34,30 @@ foreach inst [$block getInsts] {
     [$scan findITerm SCE] connect $scan_enable
     incr swapped
 }
+
+# Open every clock gate in shift. Synthesis ties the test enable of the gates that it infers low, and may
+# buffer scan_en on its way to the instantiated ones.
+set opened 0
+foreach inst [$block getInsts] {
+    if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SCE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_enable} continue
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    if {![regexp {u_cell$} [$inst getName]]} { incr opened }
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+        set tie [[lindex [$net getITerms] 0] getInst]
+        if {[string match *conb* [[$tie getMaster] getName]]} {
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $net
+        }
+    }
+}
 global_connect
 
 puts "scan swap: $swapped flip-flops replaced by scan flip-flops"
+puts "scan swap: $opened inferred clock gates take scan_en as their test enable"
 if {[llength $plain]} {
     puts "scan swap: [llength $plain] sequential cells have no scan twin, such as [lrange $plain 0 4]"
 }

@@ -80,7 +80,7 @@ proc port_buffers_outermost {} {
             set others [lmap iterm [$inner getITerms] { if {[$iterm getInst] eq $cell} continue; set iterm }]
             if {[llength $others] != 1} break
             set buffer [[lindex $others 0] getInst]
-            if {![$buffer isDoNotTouch] || ![regexp {__(clk)?buf_\d+$} [[$buffer getMaster] getName]]} break
+            if {![$buffer isDoNotTouch] || ![regexp {__(clk)?buf(buf)?_\d+$} [[$buffer getMaster] getName]]} break
             set buffer_in [$buffer findITerm A]
             set buffer_out [$buffer findITerm X]
             set outer [expr {$input ? [$buffer_out getNet] : [$buffer_in getNet]}]
@@ -114,7 +114,7 @@ proc check_port_buffers {} {
         # An input that nothing reads, such as htrans[0], needs no buffer.
         if {![llength $iterms]} continue
         set master [[[lindex $iterms 0] getInst] getMaster]
-        if {[llength $iterms] != 1 || ![regexp {__(clk)?buf_\d+$} [$master getName]]} {
+        if {[llength $iterms] != 1 || ![regexp {__(clk)?buf(buf)?_\d+$} [$master getName]]} {
             error "port [$bterm getName] has no port buffer of its own"
         }
     }
