@@ -29,14 +29,20 @@ foreach line [split [read $list] "\n"] {
     if {$line ne ""} { lappend sources $line }
 }
 close $list
+
+# units built apart stay whole
+if {$::env(SYNTH_KEEP) ne ""} { set_keep_hierarchy {*}$::env(SYNTH_KEEP) }
 read_rtl -top $top {*}$sources
 
 # constraints
 link_design $top
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# clock gates on register groups that share an enable, with the hints that equivalence needs for them
+set_clock_gating {*}$::env(SYNTH_GATING)
 synthesize -stages $out/stages
-write_netlist $out/$top.v
+write_hints $out/hints
+write_netlist -flat -paths $out/$top.v
 
 # reports
 report_cell_usage > $out/cell_usage.rpt
