@@ -16,6 +16,9 @@ LEAF_LAYERS = {"met1", "met2", "met3"}
 # Cells that carry the clock on from an input to their output; every other input on a clock net is a sink.
 PASSING = re.compile(r"^sky130_fd_sc_hd__(clk)?(buf|inv|dlygate|clkdlybuf|mux2|mux2i|sdlclkp|dlclkp)")
 GATE = re.compile(r"clkp_\d+$")
+# The RTL's clock gates (u_cell) and their copies stand on the ribs as leaf drivers. A gate that synthesis
+# inferred stands beside its registers instead, so the net that feeds it is a leaf net.
+PLANNED_GATE = re.compile(r"u_cell(_\d+)?$")
 # Antenna diodes hang on clock nets without being sinks.
 DIODE = re.compile(r"^sky130_fd_sc_hd__diode_")
 # A trunk net reaches a cell pin or port below met4 through a via stack with landing pads on met1 to met3,
@@ -245,8 +248,8 @@ def main():
         for inst, pin in net["connections"]:
             net_of[(inst, pin)] = name
 
-    # Walk each clock from its port, and sort the nets into trunk nets, which drive only buffers and gates,
-    # and leaf nets, which drive at least one sink.
+    # Walk each clock from its port, and sort the nets into trunk nets, which drive only buffers and the
+    # planned gates, and leaf nets, which drive at least one sink or inferred gate.
     report = []
     findings = 0
     trunk_met5 = []
@@ -282,6 +285,8 @@ def main():
                     for out_pin, (out_direction, _) in pins[master].items():
                         if out_direction == "OUTPUT" and (inst, out_pin) in net_of:
                             queue.append(net_of[(inst, out_pin)])
+                    if GATE.search(master) and not PLANNED_GATE.search(inst):
+                        sinks.append(f"{inst}/{pin}")
                     continue
                 sinks.append(f"{inst}/{pin}")
                 if master in sizes and re.match(r"^sky130_sram", master):

@@ -226,8 +226,9 @@ proc new_cell {master name} {
     return $inst
 }
 
-# Sort the sinks of a clock port by the clock gate in front of them, with "" for sinks without one. A sink
-# is given as its pin and the pin's place in microns.
+# Sort the sinks of a clock port by the instantiated clock gate in front of them, with "" for sinks without
+# one. A sink is given as its pin and the pin's place in microns. A gate that synthesis inferred is a sink
+# like a register: it stays beside its registers and drives them on a net of its own.
 proc clock_sinks {port} {
     global block dbu
     set sinks [dict create]
@@ -235,12 +236,14 @@ proc clock_sinks {port} {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         set cell [[$inst getMaster] getName]
-        if {[regexp {clkp_\d+$} $cell]} {
+        if {[regexp {clkp_\d+$} $cell] && ![inferred_gate $inst]} {
             dict set sinks [$inst getName] {}
             foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
                 if {[$load isOutputSignal]} continue
-                if {[regexp {clkp_\d+$|__(clk)?(buf|inv)} [[[$load getInst] getMaster] getName]]} {
-                    error "clock gate [$inst getName] drives [[$load getInst] getName], not a sink"
+                set load_inst [$load getInst]
+                set load_cell [[$load_inst getMaster] getName]
+                if {[regexp {clkp_\d+$|__(clk)?(buf|inv)} $load_cell] && !([regexp {clkp_\d+$} $load_cell] && [inferred_gate $load_inst])} {
+                    error "clock gate [$inst getName] drives [$load_inst getName], not a sink"
                 }
                 dict lappend sinks [$inst getName] [pin_place $load]
             }
@@ -251,6 +254,12 @@ proc clock_sinks {port} {
         }
     }
     return $sinks
+}
+
+# Tell a gate that synthesis inferred from one that the RTL instantiates, whose cell is named u_cell, and
+# from the copies of such a gate.
+proc inferred_gate {inst} {
+    return [expr {![regexp {u_cell(_\d+)?$} [$inst getName]]}]
 }
 
 proc pin_place {iterm} {
@@ -570,8 +579,26 @@ proc columns {xs width} {
     return $columns
 }
 
+# Stand each inferred gate's registers in for the gate, so that the columns and met5 tracks follow the
+# registers as they did before synthesis inferred gates. With the gates instead, the middle of the sinks
+# fell 27 um and took a column off the east end.
+proc through_inferred_gates {sinks} {
+    set found {}
+    foreach sink $sinks {
+        set inst [[lindex $sink 0] getInst]
+        if {[regexp {clkp_\d+$} [[$inst getMaster] getName]] && [inferred_gate $inst]} {
+            foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+                if {![$load isOutputSignal]} { lappend found [pin_place $load] }
+            }
+        } else {
+            lappend found $sink
+        }
+    }
+    return $found
+}
+
 # columns and met5 tracks
-set core_sinks [concat {*}[dict values [clock_sinks core_clk]]]
+set core_sinks [through_inferred_gates [concat {*}[dict values [clock_sinks core_clk]]]]
 set core_columns [columns [lmap sink $core_sinks { lindex $sink 1 }] $column_width]
 set ys [lsort -real [lmap sink $core_sinks { lindex $sink 2 }]]
 set taken {}
@@ -722,11 +749,90 @@ proc rib_track {port column rib} {
     return [lindex $tracks $rib]
 }
 
+# Split the registers of each inferred gate by place. Synthesis groups the bits of a word, which placement
+# spreads along the datapath (half of the gates had registers more than 90 um away). Registers join a group
+# while the group's bounding box stays within gate_span of half perimeter, and each group beyond the first
+# gets a copy of the gate among them, with the same enable and test enable, so that no gated net is much
+# longer than a leaf cluster's.
+set gate_span 80.0
+set inferred_gates {}
+foreach inst [$block getInsts] {
+    if {[regexp {clkp_\d+$} [[$inst getMaster] getName]] && [inferred_gate $inst]} { lappend inferred_gates $inst }
+}
+set gate_copies 0
+foreach gate $inferred_gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    set groups {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [pin_place $iterm] - x y
+        set joined 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [lindex $groups $index] box members
+            lassign $box x0 y0 x1 y1
+            set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+            lassign $box x0 y0 x1 y1
+            if {$x1 - $x0 + $y1 - $y0 <= $gate_span} {
+                lset groups $index [list $box [concat $members [list [list $iterm $x $y]]]]
+                set joined 1
+                break
+            }
+        }
+        if {!$joined} { lappend groups [list [list $x $y $x $y] [list [list $iterm $x $y]]] }
+    }
+    set count 0
+    foreach group [lsort -integer -decreasing -command {apply {{a b} { expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]} }}} $groups] {
+        set members [lindex $group 1]
+        set member_xs [lmap member $members { lindex $member 1 }]
+        set member_ys [lmap member $members { lindex $member 2 }]
+        set x [expr {[tcl::mathop::+ {*}$member_xs] / [llength $member_xs]}]
+        set y [expr {[tcl::mathop::+ {*}$member_ys] / [llength $member_ys]}]
+        if {$count == 0} {
+            set driver $gate
+        } else {
+            set driver [new_cell [[$gate getMaster] getName] [$gate getName]_$count]
+            foreach pin {CLK GATE SCE} { [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+            set net [new_net [$gated getName]_$count]
+            [$driver findITerm GCLK] connect $net
+            foreach member $members {
+                set iterm [lindex $member 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr gate_copies
+        }
+        $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $driver setPlacementStatus PLACED
+        incr count
+    }
+}
+puts [format "clock: %d inferred clock gates, %d copies for registers beyond %.0f um of half perimeter" \
+    [llength $inferred_gates] $gate_copies $gate_span]
+
 # build both trees
 lassign [build_tree core_clk $core_columns $core_lane $core_feed_lane $core_section_lane 900.0] core_trunk core_leaves
 lassign [build_tree hclk $bus_columns $bus_lane $bus_feed_lane $bus_section_lane 600.0] bus_trunk bus_leaves
 set trunk [concat $core_trunk $bus_trunk]
 set leaves [concat $core_leaves $bus_leaves]
+
+# Keep the gated nets of the inferred gates with the leaves, and report how far each gate stands from its
+# registers.
+set inferred 0
+set farthest 0.0
+foreach inst [$block getInsts] {
+    if {![regexp {clkp_\d+$} [[$inst getMaster] getName]] || ![inferred_gate $inst]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    lappend leaves $gated
+    incr inferred
+    lassign [pin_place [$inst findITerm GCLK]] - x y
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [pin_place $iterm] - sink_x sink_y
+        set farthest [expr {max($farthest, abs($sink_x - $x) + abs($sink_y - $y))}]
+    }
+}
+puts [format "clock: %d inferred clock gates on leaf nets of their own, registers at most %.1f um from their gate" \
+    $inferred $farthest]
 
 # Give the trunk its rule and layers, and keep the leaves below met4. Repair leaves the tree as built.
 foreach net $trunk {
@@ -791,7 +897,11 @@ foreach pin [get_pins -hierarchical */CLK] {
     if {[regexp {clkp_\d+$} [get_property [get_cells -of_objects $pin] ref_name]]} continue
     set iterm [$block findITerm [get_full_name $pin]]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set rib [driver_above [[[$iterm getNet] getFirstOutput] getInst]]
+    # climb through an inferred gate, if any, and the leaf driver to the rib driver
+    set rib [[[$iterm getNet] getFirstOutput] getInst]
+    for {set level 0} {$level < 3 && ![string match clock_rib_* [$rib getName]]} {incr level} {
+        set rib [driver_above $rib]
+    }
     if {![regexp {^clock_rib_(core_clk|hclk)_} [$rib getName] -> clock]} continue
     foreach driver [list $rib [driver_above $rib]] {
         dict lappend branch_sinks [$driver getName] $pin
