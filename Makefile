@@ -157,7 +157,7 @@ $(FLOW_DIR)/8_groute.odb: $(STAMPS)/groute.hash
 
 $(FLOW_DIR)/8_groute.guide: $(FLOW_DIR)/8_groute.odb
 
-$(eval $(call stamp,route,$(LAYOUT_SCRIPTS) flow/route.tcl,$(FLOW_DIR)/8_groute.odb))
+$(eval $(call stamp,route,$(LAYOUT_SCRIPTS) flow/route.tcl flow/corridor_nets.py checks/clock_trunks.py,$(FLOW_DIR)/8_groute.odb))
 $(FLOW_DIR)/8_route.odb: $(STAMPS)/route.hash
 	$(call layout,route)
 	@grep -E "^detailed route:" $(LOGS)/route.log
@@ -219,6 +219,7 @@ layout-picture: $(FLOW_DIR)/reports/layout.png
 # SIGNOFF_ARGS=--record writes runs/signoff.csv from the run, for the record check of later runs.
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS := check-scan-shift check-reset-x check-clock-slew check-clock-trunks check-aging check-face-hot check-floorplan \
+	report-gate-enable \
 	check-views
 
 signoff-targets:
@@ -302,11 +303,12 @@ CHECK_PAIRS := $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),$(mod
 
 .PHONY: report-clock-cost checks checks-bad check-scan-shift check-scan-shift-bad check-reset-x check-reset-x-rtl check-reset-x-netlist \
 	check-reset-x-bad check-clock-slew check-clock-slew-bad check-clock-trunks check-clock-trunks-bad \
-	check-aging check-aging-bad check-face-hot check-face-hot-bad
+	check-aging check-aging-bad check-face-hot check-face-hot-bad check-scan-shift-gate-bad report-gate-enable \
+	report-gate-enable-bad
 
 checks: check-scan-shift check-reset-x check-clock-slew check-clock-trunks check-aging check-face-hot
-checks-bad: check-scan-shift-bad check-reset-x-bad check-clock-slew-bad check-clock-trunks-bad check-aging-bad \
-	check-face-hot-bad
+checks-bad: check-scan-shift-bad check-scan-shift-gate-bad check-reset-x-bad check-clock-slew-bad check-clock-trunks-bad \
+	check-aging-bad check-face-hot-bad report-gate-enable-bad
 
 # Run a check on a bad input in a make of its own. It must fail, and its log must show the expected finding.
 define expect_failure
@@ -341,6 +343,12 @@ SCAN_BAD := check-scan-shift SCAN_NETLIST=$(CHECKS)/scan_shift_bad/broken.v SCAN
 check-scan-shift-bad:
 	@python3 checks/scan_shift.py break --netlist $(SCAN_NETLIST) --output $(CHECKS)/scan_shift_bad/broken.v
 	$(call expect_failure,check-scan-shift,$(SCAN_BAD),^FAIL chain)
+
+# scan shift with the test enable of one inferred clock gate tied low, which stops its registers
+SCAN_GATE_BAD := check-scan-shift SCAN_NETLIST=$(CHECKS)/scan_shift_gate_bad/tied.v SCAN_OUT=$(CHECKS)/scan_shift_gate_bad
+check-scan-shift-gate-bad:
+	@python3 checks/scan_shift.py tie-gate --netlist $(SCAN_NETLIST) --output $(CHECKS)/scan_shift_gate_bad/tied.v
+	$(call expect_failure,check-scan-shift-gate,$(SCAN_GATE_BAD),^FAIL chain)
 
 # control outputs after reset from an unknown state, in the RTL and the synthesized netlist
 RESET_NETLIST ?= $(FLOW_NETLIST)
@@ -390,6 +398,17 @@ check-aging:
 AGING_BAD := check-aging CHECK_SDC=tests/cases/func_no_aging.sdc CHECK_PAIRS=func:ss_100C_1v60
 check-aging-bad:
 	$(call expect_failure,check-aging,$(AGING_BAD),late on every cell and net: 1.05. expected 1.1025)
+
+# setup and hold of the clock gate enables against each gate's own clock
+GATE_ENABLE_OUT ?= $(CHECKS)/gate_enable
+report-gate-enable:
+	@CHECK_DEF=$(CHECK_DEF) CHECK_CLOCKS=$(CHECK_CLOCKS) checks/run_sessions.sh checks/gate_enable.tcl $(GATE_ENABLE_OUT) \
+	    $(CHECK_PAIRS)
+
+GATE_ENABLE_BAD := report-gate-enable CHECK_SDC=tests/cases/gate_enable_bad.sdc CHECK_PAIRS=func:ss_100C_1v60 \
+	GATE_ENABLE_OUT=$(CHECKS)/gate_enable_bad
+report-gate-enable-bad:
+	$(call expect_failure,report-gate-enable,$(GATE_ENABLE_BAD),^FAIL inferred func ss_100C_1v60: .* setup worst -)
 
 # clock latency and spread, and the derate that the worst setup paths pay on unshared clock latency
 report-clock-cost:

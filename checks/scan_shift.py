@@ -17,6 +17,11 @@ HALF_PERIOD_NS = 20
 SCAN_FLOP = re.compile(r"^\s*(sky130_fd_sc_hd__s(?:e)?df\w+)\s+(\S+)\s*\(", re.M)
 STITCH = re.compile(r"scan stitch: (\d+) flip-flops in (\d+) chains of (\d+) to (\d+), (\d+) lockup latch")
 TAIL = 160
+INSTANCE = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\(([^()]*)\)")
+SCAN_CELL = re.compile(r"^sky130_fd_sc_hd__s(?:e)?df")
+CLOCK_PASSING = re.compile(r"^sky130_fd_sc_hd__(clk)?(buf|inv|dlygate|dlymetal|clkdlybuf)\w*_\d+$")
+INFERRED_GATE = re.compile(r"(^|\.)clockgate\$_\d+(_\d+)?$")
 
 
 def fail(message):
@@ -209,6 +214,70 @@ def break_chain(args):
     print(f"scan shift: {args.output} has scan data nets {first.group(1)} and {second.group(1)} swapped")
 
 
+# Tie the test enable of one inferred clock gate low, as synthesis leaves it, to stop its registers in shift.
+def tie_gate(args):
+    text = Path(args.netlist).read_text()
+    instances = list(INSTANCE.finditer(text))
+    print(f"scan shift: {len(instances)} cell instances in {args.netlist}")
+
+    # map each net to its loads
+    loads = {}
+    outputs = {}
+    scan_data = {}
+    for instance in instances:
+        cell, name = instance.group(1), instance.group(2).lstrip("\\")
+        pins = {pin: net.strip() for pin, net in CONNECTION.findall(instance.group(3))}
+        for pin, net in pins.items():
+            loads.setdefault(net, []).append((cell, name, pin))
+        if CLOCK_PASSING.match(cell):
+            outputs[name] = [pins[pin] for pin in ("X", "Y") if pin in pins]
+        if "SCD" in pins:
+            scan_data[name] = pins["SCD"]
+
+    # Follow a gated clock through the tree buffers to the scan flip-flops whose scan data input is
+    # stitched, which puts them on a chain.
+    def chained_flops(net):
+        found = []
+        nets = [net]
+        seen = set()
+        while nets:
+            net = nets.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for cell, name, pin in loads.get(net, []):
+                if CLOCK_PASSING.match(cell) and pin == "A":
+                    nets.extend(outputs[name])
+                elif SCAN_CELL.match(cell) and pin in ("CLK", "CLK_N") and not scan_data[name].startswith("1'b"):
+                    found.append(name)
+        return found
+
+    # take the first inferred gate in netlist order with chained registers behind it
+    inferred = 0
+    for instance in instances:
+        name = instance.group(2).lstrip("\\")
+        if not instance.group(1).startswith("sky130_fd_sc_hd__sdlclkp") or not INFERRED_GATE.search(name):
+            continue
+        inferred += 1
+        pins = dict(CONNECTION.findall(instance.group(3)))
+        flops = chained_flops(pins.get("GCLK", "").strip())
+        if flops:
+            break
+    else:
+        fail(f"{args.netlist} has {inferred} inferred clock gates and none drives a register on a chain")
+
+    # write the copy
+    test_enable = re.search(r"\.SCE\(([^()]*)\)", instance.group(3))
+    if not test_enable:
+        fail(f"{name} in {args.netlist} has no SCE connection")
+    start = instance.start(3) + test_enable.start(1)
+    end = instance.start(3) + test_enable.end(1)
+    Path(args.output).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.output).write_text(text[:start] + "1'b0" + text[end:])
+    print(f"scan shift: {args.output} has the test enable of {name}, inferred gate {inferred} in netlist order, "
+          f"tied to 1'b0 in place of {test_enable.group(1).strip()}")
+    print(f"scan shift: {len(flops)} scan flip-flops on the chains sit behind {name}, such as {', '.join(flops[:3])}")
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -222,8 +291,11 @@ def main():
     command = commands.add_parser("break")
     command.add_argument("--netlist", required=True)
     command.add_argument("--output", required=True)
+    command = commands.add_parser("tie-gate")
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--output", required=True)
     args = parser.parse_args()
-    {"prepare": prepare, "judge": judge, "break": break_chain}[args.command](args)
+    {"prepare": prepare, "judge": judge, "break": break_chain, "tie-gate": tie_gate}[args.command](args)
 
 
 if __name__ == "__main__":

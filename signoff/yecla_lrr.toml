@@ -115,3 +115,12 @@ scheme = "reset"
 from = ["u_core_reset.held_n"]
 modes = ["func"]
 reason = "the synchronized core reset enters hclk only through the reset synchronizer u_config.u_core_reset_sync"
+
+# release 1.4: workload power and synthesized cells with the clock gates that synthesis infers
+[[goal]]
+figure = "power_mw"
+max = 150
+
+[[goal]]
+figure = "synth_cells"
+max = 82000
