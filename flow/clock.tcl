@@ -268,8 +268,17 @@ proc pin_place {iterm} {
     return [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+# Weigh a sink by its clock pin against a flip-flop's: an inferred gate's CLK (4.3 fF) loads a leaf driver
+# as much as 2.4 flip-flops (1.8 fF). Counted as one, five gates and a register on one gate copy reached
+# 157 ps at a register pin at the typical corner.
+proc sink_weight {iterm} {
+    set inst [$iterm getInst]
+    if {[regexp {clkp_\d+$} [[$inst getMaster] getName]] && [inferred_gate $inst]} { return 2.4 }
+    return 1.0
+}
+
 # Split sinks into clusters: by the column, by the side of the rib, then up the column in runs of at most
-# size sinks and cluster_span microns.
+# size sinks, by weight, and cluster_span microns.
 proc clusters {sinks columns size} {
     global cluster_span
     set groups [dict create]
@@ -286,12 +295,16 @@ proc clusters {sinks columns size} {
     foreach key [lsort [dict keys $groups]] {
         set column [lindex $key 0]
         set cluster {}
+        set load 0.0
         foreach sink [lsort -real -index 2 [dict get $groups $key]] {
-            if {[llength $cluster] >= $size || ([llength $cluster] && [lindex $sink 2] - [lindex $cluster 0 2] > $cluster_span)} {
+            set weight [sink_weight [lindex $sink 0]]
+            if {$load + $weight > $size || ([llength $cluster] && [lindex $sink 2] - [lindex $cluster 0 2] > $cluster_span)} {
                 lappend result [list $column $cluster]
                 set cluster {}
+                set load 0.0
             }
             lappend cluster $sink
+            set load [expr {$load + $weight}]
         }
         if {[llength $cluster]} { lappend result [list $column $cluster] }
     }
@@ -477,12 +490,18 @@ proc build_tree {port columns lane feed_lane section_lane quarter_span} {
         set key $column,$side,[dict get $rib_of $count]
         # A free cluster that lies far from its rib, such as an SRAM clock pin across its macro or the
         # registers in an edge channel, gets the strongest buffer, to keep 150 ps at the typical corner.
+        # A cluster mostly of inferred gates gets it too, so that the registers behind them, which arrive a
+        # gate's delay after the free ones, fall back less.
         set reach 0.0
+        set gated 0.0
         foreach sink $members {
             set reach [expr {max($reach, abs([lindex $sink 1] - [dict get $places $key]) + abs([lindex $sink 2] - $y))}]
+            set weight [sink_weight [lindex $sink 0]]
+            if {$weight > 1.0} { set gated [expr {$gated + $weight}] }
         }
         if {$gate eq ""} {
-            set driver [new_cell [expr {$reach > 100.0 ? $far_leaf_cell : $leaf_cell}] clock_leaf_${port}_$count]
+            set strong [expr {$reach > 100.0 || $gated > $leaf_size / 2.0}]
+            set driver [new_cell [expr {$strong ? $far_leaf_cell : $leaf_cell}] clock_leaf_${port}_$count]
             set input A
             set output X
             set leaf [new_net ${port}_leaf_$count]
