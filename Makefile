@@ -157,7 +157,7 @@ $(FLOW_DIR)/8_groute.odb: $(STAMPS)/groute.hash
 
 $(FLOW_DIR)/8_groute.guide: $(FLOW_DIR)/8_groute.odb
 
-$(eval $(call stamp,route,$(LAYOUT_SCRIPTS) flow/route.tcl flow/corridor_nets.py checks/clock_trunks.py,$(FLOW_DIR)/8_groute.odb))
+$(eval $(call stamp,route,$(LAYOUT_SCRIPTS) flow/route.tcl checks/clock_trunks.py,$(FLOW_DIR)/8_groute.odb))
 $(FLOW_DIR)/8_route.odb: $(STAMPS)/route.hash
 	$(call layout,route)
 	@grep -E "^detailed route:" $(LOGS)/route.log
@@ -304,7 +304,7 @@ CHECK_PAIRS := $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),$(mod
 .PHONY: report-clock-cost checks checks-bad check-scan-shift check-scan-shift-bad check-reset-x check-reset-x-rtl check-reset-x-netlist \
 	check-reset-x-bad check-clock-slew check-clock-slew-bad check-clock-trunks check-clock-trunks-bad \
 	check-aging check-aging-bad check-face-hot check-face-hot-bad check-scan-shift-gate-bad report-gate-enable \
-	report-gate-enable-bad
+	report-gate-enable-bad report-power-census
 
 checks: check-scan-shift check-reset-x check-clock-slew check-clock-trunks check-aging check-face-hot
 checks-bad: check-scan-shift-bad check-scan-shift-gate-bad check-reset-x-bad check-clock-slew-bad check-clock-trunks-bad \
@@ -409,6 +409,29 @@ GATE_ENABLE_BAD := report-gate-enable CHECK_SDC=tests/cases/gate_enable_bad.sdc 
 	GATE_ENABLE_OUT=$(CHECKS)/gate_enable_bad
 report-gate-enable-bad:
 	$(call expect_failure,report-gate-enable,$(GATE_ENABLE_BAD),^FAIL inferred func ss_100C_1v60: .* setup worst -)
+
+# power census: the groups and units of a release's sign-off power, its registers, and the gated bits and
+# workload load fractions of this build's synthesized netlist, with an estimate of what the gates save.
+# BEFORE names the flow folder of the release build to compare with.
+CENSUS := $(CHECKS)/census
+report-power-census:
+	@test -n "$(BEFORE)" || { echo "report-power-census: set BEFORE to the flow folder of a release build"; exit 1; }
+	@mkdir -p $(CENSUS)
+	@python3 flow/power_census.py power --instances $(BEFORE)/signoff/power/instances.tsv \
+	    --groups $(BEFORE)/signoff/power/clocks.log --report $(BEFORE)/signoff/report.json \
+	    --netlist $(BEFORE)/8_route.v --limits signoff/yecla_lrr.limits.toml --out $(CENSUS)/power.json
+	@python3 flow/power_census.py registers --netlist $(BEFORE)/synth/yecla_lrr.v --out $(CENSUS)/registers.json
+	@python3 flow/power_census.py gates --netlist $(FLOW_NETLIST) --out $(CENSUS)/gates.json
+	@python3 flow/power_census.py workload --netlist $(FLOW_NETLIST) --repo . \
+	    --cell-models $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog \
+	    --sram-models $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog \
+	    --define +define+FUNCTIONAL --define +define+UNIT_DELAY= --out $(CENSUS)/workload \
+	    --simulate "$(CENSUS_SIMULATE) --top census_top"
+	@python3 flow/power_census.py estimate --gates $(CENSUS)/gates.json --loads $(CENSUS)/workload/loads.json \
+	    --liberty $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	    --routed $(BEFORE)/8_route.v --instances $(BEFORE)/signoff/power/instances.tsv \
+	    --new-netlist $(FLOW_NETLIST) --counts-before $(BEFORE)/synth/unit_counts.rpt \
+	    --counts-after $(SYNTH_DIR)/unit_counts.rpt --out $(CENSUS)/estimate.json
 
 # clock latency and spread, and the derate that the worst setup paths pay on unshared clock latency
 report-clock-cost:

@@ -122,7 +122,7 @@ proc widen_trunk {} {
 }
 widen_trunk
 
-# Route again the trunk nets that the trunk check fails, up to three rounds. Even routed first, a few trunk
+# Route again the trunk nets that the trunk check fails, up to eleven rounds. Even routed first, a few trunk
 # nets leave met4 for a short jog on met3 some microns away from a pin, or taper a met4 run to the default
 # width, and routed again on their own, with the rest of the layout in place, most keep to the rule.
 proc failing_trunks {round} {
@@ -144,19 +144,68 @@ proc failing_trunks {round} {
     }
     return [list $names $signals]
 }
-# A signal net that the router stepped onto met5 is routed again in the same round, held to met1-met4.
-for {set round 1} {$round <= 4} {incr round} {
+# Find the nets of the cells within reach of a net's pins, other than trunk and supply nets. The cells are
+# indexed once in squares of 20 um.
+proc neighbour_nets {net reach} {
+    global block trunk_rule dbu cell_squares
+    set square [expr {20 * $dbu}]
+    if {![info exists cell_squares]} {
+        set cell_squares [dict create]
+        foreach inst [$block getInsts] {
+            set box [$inst getBBox]
+            dict lappend cell_squares "[expr {[$box xMin] / $square}] [expr {[$box yMin] / $square}]" $inst
+        }
+    }
+    set search [expr {round($reach * $dbu)}]
+    set found [dict create]
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        for {set column [expr {([$box xMin] - $search) / $square - 1}]} {$column <= ([$box xMax] + $search) / $square} {incr column} {
+            for {set row [expr {([$box yMin] - $search) / $square - 1}]} {$row <= ([$box yMax] + $search) / $square} {incr row} {
+                if {![dict exists $cell_squares "$column $row"]} continue
+                foreach inst [dict get $cell_squares "$column $row"] {
+                    set other [$inst getBBox]
+                    if {[$other xMax] < [$box xMin] - $search || [$other xMin] > [$box xMax] + $search} continue
+                    if {[$other yMax] < [$box yMin] - $search || [$other yMin] > [$box yMax] + $search} continue
+                    foreach pin [$inst getITerms] {
+                        set near [$pin getNet]
+                        if {$near eq "NULL" || $near eq $net || [$near getSigType] in {POWER GROUND}} continue
+                        if {[$near getNonDefaultRule] eq $trunk_rule} continue
+                        dict set found [$near getName] $near
+                    }
+                }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+# A signal net that the router stepped onto met5 is routed again in the same round, held to met1-met4. From
+# the second round on, the wires of the nets at the cells within 8 um of a failing trunk net's pins are
+# taken up too and routed after it. With the inferred clock gates the band is denser, and a trunk net
+# routed again among unchanged neighbours jogged onto met3 beside the same pins round after round.
+set rounds 12
+for {set round 1} {$round <= $rounds} {incr round} {
     lassign [failing_trunks $round] names signals
     puts "detailed route: trunk check round $round: [llength $names] trunk nets fail[expr {[llength $names] ? ": [join $names]" : ""}]"
     puts "detailed route: trunk check round $round: [llength $signals] signal nets on met5[expr {[llength $signals] ? ": [join $signals]" : ""}]"
-    if {(![llength $names] && ![llength $signals]) || $round == 4} break
+    if {(![llength $names] && ![llength $signals]) || $round == $rounds} break
     net_layers $signals met1-met4
+    set taken_up 0
     foreach name [concat $names $signals] {
         set net [$block findNet $name]
         if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
         if {$net eq "NULL"} { error "detailed route: no net $name" }
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        if {$round == 1 || $name ni $names} continue
+        foreach near [neighbour_nets $net 8.0] {
+            if {[$near getWire] ne "NULL"} {
+                odb::dbWire_destroy [$near getWire]
+                incr taken_up
+            }
+        }
     }
+    if {$taken_up} { puts "detailed route: round $round takes up $taken_up nets beside the failing trunk nets' pins" }
     $trunk_met5 setWidth [$met5 getWidth]
     $trunk_met5 setSpacing [expr {$final_spacing + $final_width - [$met5 getWidth]}]
     route_nets_first [expr {[llength $names] ? $names : $signals}] -output_drc $reports/route_drc.rpt \
