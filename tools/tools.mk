@@ -106,6 +106,9 @@ $(FLOW_DIR)/equiv.ok: $(STAMPS)/equiv.hash
 # and exits non-zero on an error.
 CHECK_SIMULATE = poppy sim --timescale 1ns/1ps --seed 1 --threads $(CHECK_THREADS)
 
+# simulator for the power census's workload run on the synthesized netlist, from drawn register values
+CENSUS_SIMULATE = poppy sim --timescale 1ns/1ps --seed 1 --threads $(THREADS) -initreg random:1
+
 # the project's synthesis, layout, simulation and equivalence tools must be installed
 .PHONY: tools-check
 tools-check:
