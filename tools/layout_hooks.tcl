@@ -19,3 +19,10 @@ proc route_nets_first {names args} {
 proc time_inputs_one_by_one {} {
     set_joint_inputs 0
 }
+
+# Return the register pins that data from the named input ports reaches, and those that feed the named
+# output ports, through logic alone: laypnr's get_fanout and get_fanin, which OpenSTA names all_fanout and
+# all_fanin.
+proc port_register_pins {inputs outputs} {
+    return [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]]
+}
