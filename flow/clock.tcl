@@ -34,6 +34,24 @@ check_port_buffers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
+# Find the port registers, which the sign-off holds to 0.5 ns of their clock's mean arrival: those whose
+# data comes from an input port, or whose output reaches an output port, through logic alone.
+set port_registers [dict create]
+set data_inputs {}
+set data_outputs {}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in {core_clk hclk core_rst_n hresetn scan_en test_mode} || [string match scan_* $name]} continue
+    if {[get_property $port direction] eq "input"} { lappend data_inputs $port } else { lappend data_outputs $port }
+}
+foreach pin [port_register_pins $data_inputs $data_outputs] {
+    if {[catch { get_cells -quiet -of_objects $pin } cell] || $cell eq ""} continue
+    if {[string match *clkp* [get_property $cell ref_name]]} continue
+    dict set port_registers [string map {\\ ""} [get_full_name $cell]] 1
+}
+puts "clock: [dict size $port_registers] port registers"
+set port_leaves {}
+
 # The trees are built to a plan rather than by the tree builder, so that the trunk stays short, shallow and
 # regular. The logic band is cut into columns about 120 um wide, and hclk's columns stand halfway between
 # those of core_clk. A leaf driver drives one cluster of sinks on met1 to met3: a buffer for registers
@@ -54,6 +72,7 @@ set column_width 120.0
 set section_columns 2
 set leaf_size 8
 set gated_leaf_size 6
+set port_leaf_size 3
 set cluster_span 40.0
 set rib_load 36
 # Rib tracks planned for each column. A north and a south rib share a track, since one runs north of
@@ -249,6 +268,8 @@ proc clock_sinks {port} {
             }
         } elseif {[regexp {__(clk)?(buf|inv)} $cell]} {
             error "clock port $port is buffered already at [$inst getName]"
+        } elseif {[dict exists $::port_registers [string map {\\ ""} [$inst getName]]]} {
+            dict lappend sinks ports [pin_place $iterm]
         } else {
             dict lappend sinks "" [pin_place $iterm]
         }
@@ -344,6 +365,7 @@ proc section_centres {columns} {
 # half wider than quarter_span is split in two quarters, whose drivers use the feed track.
 proc build_tree {port columns lane feed_lane section_lane quarter_span} {
     global block dbu leaf_cell far_leaf_cell gate_cell band_bottom band_top section_columns leaf_size gated_leaf_size \
+        port_leaf_size \
         feed_limit rib_load rib_plan
     set lanes $::taken
     set port_net [[$block findBTerm $port] getNet]
@@ -377,7 +399,8 @@ proc build_tree {port columns lane feed_lane section_lane quarter_span} {
     set planned {}
     set sides [dict create]
     dict for {gate gate_sinks} $sinks {
-        foreach cluster [clusters $gate_sinks $columns [expr {$gate eq "" ? $leaf_size : $gated_leaf_size}]] {
+        set size [expr {$gate eq "" ? $leaf_size : ($gate eq "ports" ? $port_leaf_size : $gated_leaf_size)}]
+        foreach cluster [clusters $gate_sinks $columns $size] {
             lassign $cluster column members
             set ys [lmap sink $members { lindex $sink 2 }]
             set y [expr {[tcl::mathfunc::max {*}$ys] / 2.0 + [tcl::mathfunc::min {*}$ys] / 2.0}]
@@ -499,9 +522,10 @@ proc build_tree {port columns lane feed_lane section_lane quarter_span} {
             set weight [sink_weight [lindex $sink 0]]
             if {$weight > 1.0} { set gated [expr {$gated + $weight}] }
         }
-        if {$gate eq ""} {
+        if {$gate in {"" ports}} {
             set strong [expr {$reach > 100.0 || $gated > $leaf_size / 2.0}]
             set driver [new_cell [expr {$strong ? $far_leaf_cell : $leaf_cell}] clock_leaf_${port}_$count]
+            if {$gate eq "ports"} { lappend ::port_leaves [$driver getName] }
             set input A
             set output X
             set leaf [new_net ${port}_leaf_$count]
@@ -1012,6 +1036,47 @@ dict for {clock value} $clocks {
     puts [format "clock: %s rib mean arrivals %.3f to %.3f ns from the mean %.3f ns" $clock \
         [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] $value]
 }
+
+# Delay the port register clusters that still arrive early. The sign-off holds every port register to
+# 0.5 ns of its clock's mean arrival. The registers behind inferred gates arrive a gate's delay after the
+# free ones and pull the mean of core_clk later (0.16 ns on the first layout with them), while the lightly
+# loaded ribs at the west end, where the hit and candidate inputs land, stay early at their slew limits: the
+# hit write registers there ended 0.59 ns before the mean. A port cluster whose registers arrive more than
+# port_early before the mean of their clock gets a delay cell as its leaf driver, kept while the slew at its
+# sinks stays within port_slew_limit on the placement's estimate (the cell gave 153 ps at the typical
+# corner, extracted, on eight sinks, so port clusters take four).
+set port_early 0.25
+set port_slew_limit 0.21
+set port_delay_cell sky130_fd_sc_hd__clkdlybuf4s15_2
+proc sink_pins {inst} {
+    set pins {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] }
+    }
+    return $pins
+}
+set delayed 0
+foreach name $port_leaves {
+    set inst [$block findInst $name]
+    regexp {^clock_leaf_(core_clk|hclk)_} $name -> clock
+    set arrival [mean [lmap pin [sink_pins $inst] { get_property $pin arrival_max_rise }]]
+    set mean_arrival [dict get $clocks $clock]
+    if {$arrival >= $mean_arrival - $port_early} continue
+    set master [[$inst getMaster] getName]
+    replace_tree_cell $inst $port_delay_cell A
+    set now [mean [lmap pin [sink_pins $inst] { get_property $pin arrival_max_rise }]]
+    set slew [driver_slew $name]
+    if {$slew > $port_slew_limit} {
+        replace_tree_cell $inst $master A
+        puts [format "clock: %s stays %s: the delay cell gives %.3f ns at its sinks, slew %.3f ns" $name \
+            [short_name $master] $now $slew]
+        continue
+    }
+    incr delayed
+    puts [format "clock: %s takes the delay cell: %.3f to %.3f ns against the mean %.3f ns, slew %.3f ns" $name \
+        $arrival $now $mean_arrival $slew]
+}
+puts "clock: [llength $port_leaves] port clusters, $delayed with a delay cell as their leaf driver"
 
 # legalize the tree with the rest
 detailed_placement
