@@ -3,8 +3,9 @@ Yecla-LRR checks beside the sign-off
 
 The sign-off command times the layout, simulates the testbench and runs the decks, but it does not
 trace scan chains, look for unknown values after reset, read the slew at each pin of a clock tree,
-follow clock wires layer by layer, ask whether the constraints carry the aging derate, or time the
-SRAM reads hot. The project checks these six properties with scripts of its own in ``checks/``.
+follow clock wires layer by layer, ask whether the constraints carry the aging derate, time the
+SRAM reads hot, or show that every clock gate's enable is timed against the gate's own clock. The
+project checks these seven properties with scripts of its own in ``checks/``.
 Each one is a make target, prints its progress as it runs, and exits non-zero on a miss, on a
 missing input and on anything it cannot parse. Output goes to ``build/checks/``.
 
@@ -40,9 +41,16 @@ missing input and on anything it cannot parse. Output goes to ``build/checks/``.
      - face register slack with every SRAM read 13 times slower than its typical view
      - layout, constraints
      - 20 s
+   * - report-gate-enable
+     - no negative setup or hold slack at the enable of any clock gate, at three corners in two
+       modes
+     - layout, constraints
+     - six timer sessions
 
-Run all six with ``make checks``. None of them rebuilds the flow, so you run ``make place`` (or the
-route stage) first, and a check stops with a message naming the file that it misses.
+Run the first six with ``make checks``. The gate enable check runs with the project checks of ``make
+signoff``, and on its own with ``make report-gate-enable``. None of them rebuilds the flow, so you
+run ``make place`` (or the route stage) first, and a check stops with a message naming the file that
+it misses.
 
 Scan shift
 ----------
@@ -56,7 +64,9 @@ chain plus 160 cycles.
 
 Cells run from the kit's functional models, with a unit delay on flip-flop outputs so that a flop
 behind a clock gate or a clock buffer never sees its neighbour's new value. The sdlclkp gates and
-the dlxtn lockup latch are the kit's latch models. The SRAMs are empty boxes, because shift never
+the dlxtn lockup latch are the kit's latch models. A gate passes the clock in shift only through its
+test enable (SCE), which the scan stage (``flow/scan_swap.tcl``) connects to scan_en on every gate,
+those that synthesis inferred as well as the RTL's. The SRAMs are empty boxes, because shift never
 reads them. Every flip-flop starts unknown, so the first known bit at scan_out is the walking one,
 and its cycle is the chain length. The check then compares every later bit with the pattern.
 
@@ -68,6 +78,13 @@ the routed netlist once that exists, and to ``build/flow/6_place.v`` before.
 
 Capture is not simulated, so a fault in the scan mux's functional input or in the test_mode reset
 bypass stays hidden, and the unit delay shows no hold problem between flip-flops.
+
+Two bad inputs show that the check sees a broken chain. ``make check-scan-shift-bad`` swaps the scan
+data nets of two flip-flops. ``make check-scan-shift-gate-bad`` runs ``checks/scan_shift.py
+tie-gate``, which follows the gated clock of each inferred gate, in netlist order, through the tree
+buffers to the stitched scan flip-flops, and ties the test enable of the first gate with such
+flip-flops behind it to 0, as synthesis leaves it. That gate then stays closed in shift, its
+flip-flops hold, and a chain must fail.
 
 Control outputs after reset
 ---------------------------
@@ -120,15 +137,18 @@ Clock trunks and leaves
 -----------------------
 
 ``checks/clock_trunks.py`` reads the routed DEF with the technology, cell and SRAM LEFs. It follows
-each clock from its port, and a net that reaches at least one register, latch or macro clock pin is
-a leaf, while every other clock net belongs to the trunk. Antenna diodes are no sinks. A trunk net
-must name a non-default rule whose met4 and met5 width and spacing are twice the LEF minimum (0.6 um
-and 3.2 um), and every wire of it on met4 or met5 must be drawn at that width: a wire that the DEF
-tapers to the default width fails, except a met4 taper within 8 um of a pin of the net, where the
-router narrows the trunk onto the pin, which counts as pin access. A trunk wire on met1 to met3 is accepted only as pin access,
-within 8 um of a pin of the net (a cell pin or the port), and listed with its length and the pin.
-Every other trunk wire below met4 fails. A leaf net may have wires on met1 to met3 only, except a
-step onto met4 within 8 um of an SRAM clock pin, which is counted.
+each clock from its port, and a net that reaches at least one register, latch or macro clock pin, or
+the CLK pin of a clock gate that synthesis inferred, is a leaf, while every other clock net belongs
+to the trunk. An inferred gate stands beside its registers, whereas the RTL's gates (``u_cell``) and
+their copies stand on the ribs as leaf drivers, so a net that feeds only those still belongs to the
+trunk. Antenna diodes are no sinks. A trunk net must name a non-default rule whose met4 and met5
+width and spacing are twice the LEF minimum (0.6 um and 3.2 um), and every wire of it on met4 or
+met5 must be drawn at that width: a wire that the DEF tapers to the default width fails, except a
+met4 taper within 8 um of a pin of the net, where the router narrows the trunk onto the pin, which
+counts as pin access. A trunk wire on met1 to met3 is accepted only as pin access, within 8 um of a
+pin of the net (a cell pin or the port), and listed with its length and the pin. Every other trunk
+wire below met4 fails. A leaf net may have wires on met1 to met3 only, except a step onto met4
+within 8 um of an SRAM clock pin, which is counted.
 
 The met5 trunk is then measured as drawn at its full width, with the line ends extended by half
 the width as in the DEF, against every met5 supply strap of the DEF's special nets and every met5
@@ -148,8 +168,11 @@ keeps the global router's guides, is listed; the report is printed and the route
 judged.
 
 The route stage also runs the check on its own layout after each detailed route, and routes the
-trunk nets that fail again, for up to three rounds, writing ``reports/clock_trunks_round_N.rpt``. A
-signal net found on met5 is routed again in the same round, held to met1 to met4.
+trunk nets that fail again, for up to 23 rounds, writing ``reports/clock_trunks_round_N.rpt``. From
+the second round on, it also takes up the wires of the nets at the cells within 8 um of a failing
+trunk net's pins and routes them after the trunk net. The inferred gates make that band dense, and a
+trunk net routed again among unchanged neighbours jogged onto met3 beside the same pins round after
+round. A signal net found on met5 is routed again in the same round, held to met1 to met4.
 It takes only the failing net names from the check, which decides nothing there: the check of the
 final layout in ``make signoff`` is the one that passes or fails. A route stage whose check does
 not run stops.
@@ -203,6 +226,80 @@ negative. Logic other than buffers in front of a face register fails the check t
 
 On the placed layout the clocks stay ideal (``CHECK_CLOCKS=ideal``), since there is no tree yet.
 Once the routed DEF exists they are propagated. The report also holds the worst read path in full.
+
+Clock gate enables
+------------------
+
+Synthesis infers clock gates (sky130_fd_sc_hd__sdlclkp_4) in the setup and merge units, as the
+Yecla-LRR specification describes in "Inferred clock gates". ``checks/gate_enable.tcl`` loads the
+layout as the slew check does, in one session for each of the func and shift modes at ss_100C_1v60,
+tt_025C_1v80 and ff_n40C_1v95. It sorts every sdlclkp instance by its name into two classes, the
+inferred gates (``clockgate$_N``, with a further ``_N`` on the clock stage's copies) and the RTL's
+gates (``u_cell`` and its copies ``u_cell_N``). For each gate it reads the worst setup and hold
+check at the GATE pin, which must be against a clock that reaches the gate's own CLK pin. As in the
+derate and hot read checks, the clocks stay ideal on the placed layout.
+
+Each session prints one line for each class with its gate count and its worst setup and hold slack,
+and the pin of each. A session fails on any of these:
+
+- a negative setup or hold slack in either class,
+- a GATE pin without timing, because its gate's CLK pin has no clock, it has no setup or hold check,
+  or it is checked against another clock,
+- a class with no gate, or with no timed enable,
+- an sdlclkp instance that fits neither name.
+
+The report of each session, ``build/checks/gate_enable/MODE.CORNER.rpt``, lists every timed enable
+with its setup and hold slack, class and clock, worst setup first.
+
+The figures below come from a run on an earlier layout of the clock gating change, with the
+sign-off's parasitics, and not from the released layout. The released layout's figures will be
+added to its run record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Inferred gates, setup (ns)
+     - Inferred gates, hold (ns)
+     - RTL's gates, setup (ns)
+     - RTL's gates, hold (ns)
+   * - func, ss_100C_1v60
+     - 2.161
+     - 0.652
+     - 2.987
+     - 0.986
+   * - func, tt_025C_1v80
+     - 4.142
+     - 0.356
+     - 8.014
+     - 0.473
+   * - func, ff_n40C_1v95
+     - 4.881
+     - 0.207
+     - 9.788
+     - 0.286
+   * - shift, ss_100C_1v60
+     - 25.528
+     - 0.652
+     - 25.990
+     - 0.986
+   * - shift, tt_025C_1v80
+     - 27.509
+     - 0.356
+     - 27.701
+     - 0.473
+   * - shift, ff_n40C_1v95
+     - 28.248
+     - 0.207
+     - 28.295
+     - 0.286
+
+The bad input is ``tests/cases/gate_enable_bad.sdc``, the functional constraints with a setup
+uncertainty of 40 ns, three core_clk periods, on the CLK pins of the inferred gates. Every inferred
+enable then misses setup while every other endpoint keeps its margin. ``make
+report-gate-enable-bad`` runs the check with it in the functional mode at ss_100C_1v60, writes to
+``build/checks/gate_enable_bad`` and passes only when the inferred class fails with a negative worst
+setup slack (``FAIL inferred func ss_100C_1v60: ... setup worst -``).
 
 Hand-off pins
 -------------
@@ -295,6 +392,10 @@ expected finding. Run them all with ``make checks-bad`` and ``make check-views-b
    * - check-scan-shift-bad
      - the stitched netlist with the scan data nets of two flip-flops swapped, written by the script
      - ``FAIL chain``
+   * - check-scan-shift-gate-bad
+     - the stitched netlist with the test enable of the first inferred gate that has chained
+       flip-flops behind it tied to 0, written by the script
+     - ``FAIL chain``
    * - check-reset-x-bad
      - the synthesized netlist with the flip-flop behind res_valid made a plain one, written by the
        script
@@ -319,6 +420,10 @@ expected finding. Run them all with ``make checks-bad`` and ``make check-views-b
    * - check-face-hot-bad
      - ``tests/cases/func_single_cycle_read.sdc``: the functional SDC without the two-cycle read
      - ``FAIL u_``, a negative face register slack
+   * - report-gate-enable-bad
+     - ``tests/cases/gate_enable_bad.sdc``: the functional SDC with 40 ns of setup uncertainty on
+       the inferred gates' clock pins
+     - ``FAIL inferred``, a negative worst setup slack
    * - check-view-pins-bad
      - ``tests/cases/pin_order_swapped.txt``: hit_ready and hit_valid swapped
      - ``FAIL abstract west``

@@ -537,3 +537,119 @@ clock slew margin.
      - minor
      - The specification gives the corrected figure. Port skew is measured by the sign-off.
      - sign-off clocks
+
+Clock gates inferred by synthesis
+---------------------------------
+
+Synthesis then inferred clock gates (sdlclkp_4, groups of 4 to 8 bits that share an enable) below the
+instantiated gates of the setup and merge units, and the clock stage took them as sinks of the planned
+tree (the Inferred clock gates part of the Clock trees section of the specification). One reviewer who
+had no part in the change got the requirements and the changed plan, and worked through a gate under an
+instantiated gate, a gated group that spans two ribs, the table banks' enable path at the slow corner,
+scan shift through a gated register, hold on an enable at the fast corner, a core reset with the gates
+closed, and AHB writes to configuration registers while the core is gated. The plan handled two latches
+in series, the enable timing of both gate levels, the table banks' write enable at the slow corner (about
+1 ns less than in the multiplexer form, well within the period), hold on a gate's enable at the fast
+corner, chain continuity and shift timing, AHB writes while the core is gated (no gate is inferred on
+hclk), the clustering of a nested gate, the power grid, and the lanes and macro clocks, which are
+unchanged. The rows below are the cases it found open. Figures of the layout are from the run record of
+the clock gating (runs/clock_gating.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Result registers in merge are gated, so they arrive a gate delay after the free registers of their
+       rib, and a late rib in the middle of the band could put them beyond the sign-off's 0.5 ns from the
+       mean arrival at the ports.
+     - serious
+     - Confirmed in part: the registers behind the gates pulled the mean arrival of core_clk from 3.273
+       to 3.432 ns, and the hit write registers at the west end, on ribs already at their slew limit,
+       ended 0.537 to 0.591 ns before it. The clock stage now clusters the port registers apart, three
+       to a leaf driver, and gives a port cluster that still arrives more than 0.25 ns early a
+       clkdlybuf4s15_2 as its leaf driver. Kept layout: PORT_SKEW_RESULT.
+     - sign-off clocks (port skew)
+   * - G2
+     - A gate drives eight registers that synthesis picks by bit, not by place; a word spread over two
+       columns gives a gated net of 150 to 250 um and more than 150 ps at the typical corner.
+     - medium
+     - Confirmed on the first placement (half of the gates had registers more than 90 um apart, the worst
+       1,031 um). The clock stage now splits each gate's registers into groups within 80 um of half
+       perimeter and gives each further group a copy of the gate among its registers, 1,365 copies on
+       1,092 gates. Gates and copies are kept from resizing with the tree.
+     - clock stage log; check-clock-slew, sign-off electrical (register clock pins at tt)
+   * - G3
+     - Registers behind a copy of an instantiated gate and an inferred gate launch up to 0.4 ns after the
+       lanes' registers, which eats into the table-bank-to-lane paths under aging.
+     - medium
+     - Not changed. The worst setup paths are judged by the sign-off at the aged slow corner:
+       SETUP_RESULT.
+     - sign-off slack
+   * - G4
+     - Balancing counts gated registers in a rib's mean arrival, so ribs with many gated registers look
+       late and ribs with none get slower cells.
+     - medium
+     - Not changed. Balancing still judges ribs by the mean of all their registers, which is the mean
+       that the sign-off holds the port registers to; the port clusters above take up what the ribs'
+       slew limits leave.
+     - sign-off clocks, slack
+   * - G5
+     - The requirements count every net from the root to the last buffer level above the leaves as trunk,
+       and below a nested gate that level is the inferred gate.
+     - medium
+     - The plan reads an inferred gate as a sink, as the change asks, and the trunk check counts a net
+       that feeds one as a leaf net; the trunk from the root to the rib drivers keeps its rule.
+     - check-clock-trunks
+   * - G6
+     - Hold from free to gated registers, in both modes, may need many hold buffers.
+     - minor
+     - Hold is repaired after the tree at all three corners in both modes, as before: HOLD_RESULT.
+     - sign-off slack (hold)
+   * - G7
+     - Registers behind a closed instantiated gate see no clock during a synchronous reset, whatever
+       their inferred gate does.
+     - medium
+     - Not changed by the inferred gates, which only stop clocks that the RTL's enables already hold.
+       Equivalence proves each unit netlist equal to its RTL from reset, and the reset check runs the
+       synthesized netlist from an unknown state.
+     - make equiv, check-reset-x
+   * - G8
+     - Proving the netlist against the RTL has to map two latch levels and the moved test enable back to
+       enables; the plan does not say how.
+     - medium
+     - Each unit's netlist is proved against its RTL with that unit's synthesis hints, and the placed
+       netlist against the RTL with the units' netlists in place, with scan_en held at 0.
+     - make equiv; sign-off equiv and rtl
+   * - G9
+     - The plan gives no budgets at the unit ports and reads the unit uncertainty ambiguously.
+     - medium
+     - The specification now states 4 ns on either side of each unit port and 2.8 ns of setup uncertainty
+       in all, with the reason. The block's own constraints time the whole path in the layout.
+     - sign-off slack
+   * - G10
+     - A register that captures hclk data in a core unit, gated by the synchronized run edge, could make
+       the crossing check see a gate enable where it expects a multiplexer.
+     - minor
+     - Judged on the layout.
+     - sign-off crossings
+   * - G11
+     - Three bits of multiplexers (26.4 um2) already cost more than a gate (22.5 um2), so the stated
+       reason for four bits was wrong, and a split of nine bits could leave one bit on a gate.
+     - minor
+     - The specification gives the reason as area and the latch's own switching. Synthesis split every
+       group into gates of 5 to 8 bits; none has fewer than five.
+     - unit synthesis logs (SEQ-011)
+   * - G12
+     - If the scan stage moved the tie net instead of the pins, scan_en would reach unrelated inputs, and a
+       gate left out breaks its chain in shift.
+     - minor
+     - The scan stage moves each gate's SCE pin, not the net, and leaves the tie cell where it still
+       drives other pins. The scan shift check fails a netlist in which one inferred gate's test enable
+       is tied low.
+     - check-scan-shift, check-scan-shift-gate-bad

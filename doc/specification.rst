@@ -413,8 +413,8 @@ Five lanes add one lane (about 5,200 cells) and about 3,500 cells of start-state
 Four lanes bring the total nearer the architecture's 36,000, and meet the latency (395 of 400
 cycles) and the rate (337 of 360), so LANES is 4. The planned size is corrected to the measured
 88,800 cells, which is 2.5 times the architecture's estimate, and the core grows with it at 48%
-utilization (section "Floorplan"). Synthesis-inferred clock gating, measured on setup alone, would
-remove a further 10,000 cells and is not used yet.
+utilization (section "Floorplan"). Clock gates inferred by synthesis in the setup and merge units
+later removed about 11,000 cells (see Inferred clock gates). The outline stays as it was frozen.
 
 Floorplan
 ---------
@@ -516,11 +516,15 @@ of each tree are:
      - one met4 rib with at most 36 leaf drivers
    * - leaf driver
      - clkbuf_8 (clkbuf_16 for a free cluster more than 100 um from its rib, such as an SRAM clk0
-       pin), or a copy of the domain's clock gate (sdlclkp_4)
+       pin, or one mostly of inferred gates), or a copy of the domain's clock gate (sdlclkp_4)
      - on a rib of its column's side, input under the rib, in the free row nearest the height of its
        cluster
      - one cluster on met1 to met3: at most 8 sinks without a gate, or 6 behind one, within 40 um
-       of height on one side of the rib
+       of height on one side of the rib, an inferred gate counting as 2.4 sinks
+   * - inferred gate
+     - sdlclkp_4 from synthesis, or its copy
+     - among its registers, where placement puts it
+     - at most 8 registers within 80 um of half perimeter, on met1 to met3
 
 A column side gets one rib for each 36 leaf drivers, on met4 tracks that are planned for every
 column before any driver is placed (see Rib tracks). Sinks behind a clock gate are
@@ -556,7 +560,7 @@ the heaviest trunk nets are the hclk feed (0.27 pF of wire) and the root net of 
 and the worst tree pin sees 0.43 ns at ss_100C_1v60 (the run record of the clock slew margin gives
 the figures). A core_clk sink is reached through six
 cells (the root, half, quarter, section, rib and leaf drivers), an hclk sink through seven, with the
-feed repeater.
+feed repeater, and a register behind an inferred gate through one more.
 
 Rib tracks
 ~~~~~~~~~~
@@ -623,6 +627,76 @@ track and is placed again by the same row and overlap test as a new one. The lea
 their ribs before balancing starts, so the loads it judges are final. Delaying an early branch
 delays the capture of its input-port registers too; hold at the ports is repaired and judged after
 the tree as before.
+
+Inferred clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Synthesis turns every group of at least four register bits that share an enable into an
+sky130_fd_sc_hd__sdlclkp_4 with the enable on GATE, and drops the group's hold multiplexers. A
+gate (22.5 um2) costs about as much area as three bits of multiplexers (8.8 um2 each), and its latch
+and clock pin switch in every cycle, so a group pays in area and power from four bits on. Smaller
+groups keep their multiplexers. A group of more than eight bits is split over several gates, each
+driving at most eight registers, so that a gate drives about the load of a leaf cluster without a
+tree of its own.
+
+The gates are inferred in the setup and merge units, where the RTL's instantiated gates
+(lrr_clock_gate) already gate the unit's work clock and the merge unit's bank and work clocks. An
+inferred gate there nests under the instantiated gate: its CLK is on the instantiated gate's gated
+clock, and its registers see two latches in series. A register group is clocked only when both its
+unit and its own enable are active. Synthesis infers these gates only when it builds a unit alone,
+with the unit's reset on a port, so the two units are synthesized first under constraints of their
+own (constraints/units), and the block is then synthesized with their netlists in place of their RTL.
+Each unit is built with 2.8 ns of setup uncertainty, the block's 0.4 ns and 2.4 ns more, because a
+unit built alone estimates its wires over its own small area, and the setup unit's multiplier paths
+came out 2.4 ns later when the block's synthesis estimated the same logic over the block. Each
+unit port is given 4 ns of the period outside the unit on either side. The block's synthesis keeps
+each unit's netlist whole, and the layout times and repairs the whole path with the block's
+constraints. The lanes are not built apart,
+because each instance of lrr_lane takes its own LANE parameter and a netlist holds one, so their
+registers keep their multiplexers.
+
+Synthesis groups the bits of a word, and placement spreads a word along its datapath, so half of the
+gates had registers more than 90 um apart on the first placement. The clock stage therefore splits
+each gate's registers by place: a register joins a group while the group's bounding box stays within
+80 um of half perimeter, and each group beyond the first gets a copy of the gate, with the same
+enable and test enable, placed among its registers. The first layout split the 1,092 gates of
+synthesis into 2,457. In the clock tree an inferred gate or copy is a sink like a register. It is
+clustered with the registers near it, and its CLK is fed by the leaf driver of that cluster, either
+a clkbuf_8 or a copy of the instantiated gate it nests under. A gate's CLK pin (4.3 fF) loads the
+leaf driver as much as 2.4 flip-flops (1.8 fF), so it counts 2.4 against the cluster sizes above;
+counted as one, five gates and a register on one gate copy gave 157 ps at the register at the typical
+corner. A free cluster whose gates weigh more than half of it gets a clkbuf_16, so that the registers
+behind the gates, which arrive a gate's delay (about 0.4 ns at the slow corner) after the free
+registers, fall back less from the mean arrival that the port registers are held to. The gate drives its registers on a
+gated net of its own. The columns and the met5 tracks are still planned from the registers' clock
+pins, each gate's registers standing in for the gate, so the trunk stands where it stood before the
+gates. Planned from the gates instead, the middle of the sinks fell 27 um and the east column went. The leaf net to the gate and the gated net both run on
+met1 to met3 like every leaf net, and the trunk check counts a net that feeds an inferred gate as a
+leaf net. The trunk from the root to the rib drivers is unchanged. Balancing counts a register
+behind an inferred gate in the branch of the rib driver above its leaf driver, with the gate's delay
+in its arrival, so the rib and section limits of the balancing hold with the gates' load and delay
+included.
+
+The registers behind the gates, half of those on core_clk, arrive about 0.4 ns after the free ones at
+the slow corner and pull the mean arrival of core_clk later, by 0.16 ns on the first layout with
+them. The sign-off holds every port register to 0.5 ns of that mean, and the lightly loaded ribs at
+the west end, where the hit and candidate inputs land, stay early at their slew limits: there the hit
+write registers ended 0.59 ns before the mean. The clock stage therefore clusters the port registers
+(those whose data comes from a data input or reaches a data output through logic alone) apart, at
+most four to a leaf driver, and after balancing gives each port cluster whose registers arrive more
+than 0.3 ns before the mean a clkdlybuf4s15_2 as its leaf driver, about 0.2 ns slower than a
+clkbuf_8, as long as the estimated slew at its sinks stays within 0.2 ns at the slow corner. On eight
+sinks the cell gave 153 ps at the typical corner, extracted, over the 150 ps limit; four keep it
+below.
+
+The gate's enable is timed against the gate's own clock at its latch, setup and hold, in both modes
+and at every corner, like any register input. Registers behind an inferred gate arrive one gate
+delay after the free registers of their cluster, which shortens paths from them and lengthens paths
+into them by that delay.
+
+In shift mode every inferred gate passes the clock: its test enable (SCE) is on scan_en like the
+instantiated gates', so the eight chains stay whole. Synthesis ties SCE low, and the scan stage moves
+it to scan_en when it swaps the flip-flops.
 
 Trunk wiring
 ~~~~~~~~~~~~
@@ -693,7 +767,9 @@ swapped for scan flip-flops after the floorplan, and the chains are stitched by 
 first global placement. A chain that passes from hclk to core_clk flip-flops goes through a lockup
 latch, and no chain ends on a synchronizer's first stage. Clock gates are sky130_fd_sc_hd__sdlclkp
 cells behind lrr_clock_gate, with the test enable on scan_en, on each lane, on setup and its read
-bank, on the configuration registers and on each macro's read clock.
+bank, on the configuration registers and on each macro's read clock. The gates that synthesis
+infers in the setup and merge units (see Inferred clock gates) take scan_en on their test enable
+too.
 
 Hazards
 -------

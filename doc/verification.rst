@@ -350,6 +350,15 @@ comparisons passed, but neither is a full proof. The figures below are those of 
 share of compare points that the proof leaves to random cycles varies from run to run on the same
 netlist (1,014 in release 1.2).
 
+The project's own equivalence check, ``make equiv``, runs in ``make ci`` and proves the placed
+netlist in steps with the equivalence checker. The setup and merge units, which synthesis builds
+apart, are proved first, each unit's netlist against its RTL with that unit's synthesis hints. The
+placed netlist is then proved against a reference of the block's RTL with the units' netlists in
+place of their RTL, with the block's hints. Each proof holds scan_en at 0, takes the scan outputs
+off both sides, and passes only when the checker's certificate of equivalence is accepted, with the
+registers left free. Proved in one step against the RTL alone, with the block's hints only, the
+search had no answer after 45 minutes and was stopped.
+
 .. list-table::
    :header-rows: 1
 
@@ -365,15 +374,19 @@ netlist (1,014 in release 1.2).
      - the port bits, all outputs compared, every register's next state, clock, edge, reset and set,
        and all macro inputs, including the clock gate copies of the tree
      - the behaviour with scan_en at 1, and the eight scan_out outputs
+   * - placed netlist against the RTL, in steps (``make equiv``)
+     - a full proof in two steps, each unit built apart against its RTL, then the placed netlist
+       against the block's RTL with the units' netlists in place
+     - the behaviour with scan_en at 1, and the eight scan_out outputs
 
-Both comparisons hold scan_en at 0. What they leave open is covered by simulation of the netlists.
+Every comparison holds scan_en at 0. What they leave open is covered by simulation of the netlists.
 The sign-off's gate-level simulation runs every bench line above on the synthesized and on the
 routed netlist, each from four initial register states, and compares the results with the
 reference model as the RTL runs do. Whether a given chi2 bit toggles in those runs was not
 measured on the netlists. The project's scan shift check (Yecla-LRR checks, "Scan shift")
 shifts a pattern of its own through each of the eight chains of the routed netlist with scan_en and
 test_mode at 1, and reads it at every scan_out. Capture through the scan multiplexers with scan_en
-at 0 is the functional path that both comparisons cover.
+at 0 is the functional path that every comparison covers.
 
 What is not checked
 -------------------
