@@ -168,7 +168,7 @@ keeps the global router's guides, is listed; the report is printed and the route
 judged.
 
 The route stage also runs the check on its own layout after each detailed route, and routes the
-trunk nets that fail again, for up to 23 rounds, writing ``reports/clock_trunks_round_N.rpt``. From
+trunk nets that fail again, for up to eleven rounds, writing ``reports/clock_trunks_round_N.rpt``. From
 the second round on, it also takes up the wires of the nets at the cells within 8 um of a failing
 trunk net's pins and routes them after the trunk net. The inferred gates make that band dense, and a
 trunk net routed again among unchanged neighbours jogged onto met3 beside the same pins round after

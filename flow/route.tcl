@@ -122,7 +122,7 @@ proc widen_trunk {} {
 }
 widen_trunk
 
-# Route again the trunk nets that the trunk check fails, up to 23 rounds. Even routed first, a few trunk
+# Route again the trunk nets that the trunk check fails, up to eleven rounds. Even routed first, a few trunk
 # nets leave met4 for a short jog on met3 some microns away from a pin, or taper a met4 run to the default
 # width, and routed again on their own, with the rest of the layout in place, most keep to the rule.
 proc failing_trunks {round} {
@@ -183,8 +183,10 @@ proc neighbour_nets {net reach} {
 # A signal net that the router stepped onto met5 is routed again in the same round, held to met1-met4. From
 # the second round on, the wires of the nets at the cells within 8 um of a failing trunk net's pins are
 # taken up too and routed after it. With the inferred clock gates the band is denser, and a trunk net
-# routed again among unchanged neighbours jogged onto met3 beside the same pins round after round.
-set rounds 24
+# routed again among unchanged neighbours jogged onto met3 beside the same pins round after round. More
+# rounds do not help: on one layout the count of failing nets fell to one by the twelfth round and rose
+# to ten by the 24th.
+set rounds 12
 for {set round 1} {$round <= $rounds} {incr round} {
     lassign [failing_trunks $round] names signals
     puts "detailed route: trunk check round $round: [llength $names] trunk nets fail[expr {[llength $names] ? ": [join $names]" : ""}]"
