@@ -251,9 +251,9 @@ and the pin of each. A session fails on any of these:
 The report of each session, ``build/checks/gate_enable/MODE.CORNER.rpt``, lists every timed enable
 with its setup and hold slack, class and clock, worst setup first.
 
-The figures below come from a run on an earlier layout of the clock gating change, with the
-sign-off's parasitics, and not from the released layout. The released layout's figures will be
-added to its run record.
+The figures below come from the release 1.4 run (commit da57eb4), on the sign-off's parasitics. The
+worst inferred enables are u_merge.clockgate$_4 for setup and clockgate$_902 on the candidate input
+for hold, at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -264,35 +264,35 @@ added to its run record.
      - RTL's gates, setup (ns)
      - RTL's gates, hold (ns)
    * - func, ss_100C_1v60
-     - 2.161
-     - 0.652
-     - 2.987
-     - 0.986
+     - 1.795
+     - 0.393
+     - 2.552
+     - 0.966
    * - func, tt_025C_1v80
-     - 4.142
-     - 0.356
-     - 8.014
-     - 0.473
+     - 4.035
+     - 0.263
+     - 7.845
+     - 0.491
    * - func, ff_n40C_1v95
-     - 4.881
-     - 0.207
-     - 9.788
-     - 0.286
+     - 4.835
+     - 0.146
+     - 9.715
+     - 0.291
    * - shift, ss_100C_1v60
-     - 25.528
-     - 0.652
-     - 25.990
-     - 0.986
+     - 25.162
+     - 0.393
+     - 25.856
+     - 0.966
    * - shift, tt_025C_1v80
-     - 27.509
-     - 0.356
-     - 27.701
-     - 0.473
+     - 27.402
+     - 0.263
+     - 27.636
+     - 0.491
    * - shift, ff_n40C_1v95
+     - 28.202
+     - 0.146
      - 28.248
-     - 0.207
-     - 28.295
-     - 0.286
+     - 0.291
 
 The bad input is ``tests/cases/gate_enable_bad.sdc``, the functional constraints with a setup
 uncertainty of 40 ns, three core_clk periods, on the CLK pins of the inferred gates. Every inferred

@@ -5,14 +5,29 @@ Yecla-LRR integration guide
 routes its signals on met1 to met4 and brings its supply out as met5 straps, so you place it, feed
 its straps and connect its 332 signal pins at the edges. Nothing of the chip routes over it. This
 guide gives what you need for that, with each figure's run and commit from the run table
-(runs/index.rst). The block is signed off. Release 1.3 is one ``make signoff`` with the release bars
-of a clean checkout of commit 3235b27, which ended SIGNOFF PASS in the func and shift modes at every
-corner, with every project check passing (runs/release_1_3.rst). Its layout has the clock trees of
-commit af37565, with rib tracks planned for the drivers' input drops, and it is the layout that the
-release 1.3 candidate of commit 6ed6f2e built byte for byte in its routed DEF. The figures that depend
-on the layout come from that layout and the release 1.3 run, unless a figure names another run.
-Figures that no change since has touched (pins, scan chains, supplies) still name the layout of
-commit ce9f42e, releases 1.1 and 1.2, on which they were taken.
+(runs/index.rst).
+
+Release 1.4 replaces the layout of release 1.3. Synthesis now infers clock gates in the setup and
+merge units, and the layout has the clock trees of commit 8dcf342, which take those gates as sinks
+and cluster the port registers apart (see "Clocks"). The outline, the pins, the supplies and the
+scan chains keep their structure. The release 1.4 run is one ``make signoff`` with the release bars
+of a clean checkout of commit da57eb4 (runs/release_1_4.rst), and the figures that depend on the
+layout come from that run, unless a figure names another run. Figures that no change since has
+touched (pins, scan chains, supplies) still name the layout of commit ce9f42e, releases 1.1 and 1.2,
+on which they were taken.
+
+The block is not signed off on this layout. The sign-off of the release 1.4 run ended SIGNOFF FAIL.
+Twenty-nine of its checks passed, with the timing in the func and shift modes at every corner, but
+the record check failed. Five of its figures moved beyond their bounds from those that
+runs/signoff.csv holds for release 1.3: the cell area, the workload power, the synthesized cells and
+the wire length fell, and the timed endpoints rose.
+
+Of the project checks that ``make signoff`` runs after the sign-off, the clock trunk check failed on
+one core_clk trunk net, section_core_clk_23, which has a wire on met1 (7.8 um) and one on met3
+(4.8 um) away from its pins. Every other project check passed, the hand-off checks included (see
+"Views"). The clock slew check passed, but the worst hclk tree pin (clock_half_hclk_west/A) sees
+0.453 ns at ss_100C_1v60, above the trees' design target of 0.45 ns and within the check's limit of
+0.5 ns. The worst core_clk tree pin sees 0.435 ns there.
 
 Outline and pins
 ----------------
@@ -30,8 +45,8 @@ Outline and pins
      - 3,096.72 x 2,056.32 um, inset 10.12 um east and west, 10.88 um north and south
      - RTL freeze, 6712aed
    * - utilization
-     - 48.7% (1.126 mm2 of cells, 1.901 mm2 of macros), 108,799 placed cells
-     - release 1.3 run, 3235b27
+     - 48.2% (1.093 mm2 of cells, 1.901 mm2 of macros), 100,393 placed cells
+     - release 1.4 run, da57eb4
    * - obstructions
      - li1 and met1 to met4 over the whole outline, met5 in bands between the supply straps
      - LEF abstract, flow/handoff.tcl of 78b4e3a
@@ -131,16 +146,27 @@ stands inside the core at each clock port and drives a feed on met4 and met5 to 
 the west and one for the east half of the band. The hclk feed passes through one repeater under its
 port. Each half driver drives two quarter drivers, which drive the section drivers, each section
 driver the rib drivers of its columns, and each rib driver one met4 rib with at most 36 leaf
-drivers. A leaf driver is a clock buffer or a copy of the domain's clock gate, and drives one
-cluster of registers or macro clock pins on met1 to met3. A core_clk sink is therefore reached
-through six cells, an hclk sink through seven. The trunk, from the root to the rib drivers, runs
-on met4 and met5 at twice the minimum width and spacing, and its met5 lanes lie between the met5
-supply straps (see "Supplies").
+drivers. A leaf driver is a clock buffer, a delay cell or a copy of the domain's clock gate, and
+drives one cluster of registers, macro clock pins or inferred clock gates on met1 to met3. A
+core_clk sink is therefore reached through six cells, an hclk sink through seven, and a register
+behind an inferred clock gate through one more. The trunk, from the root to the rib drivers, runs on
+met4 and met5 at twice the minimum width and spacing, and its met5 lanes lie between the met5 supply
+straps (see "Supplies").
+
+Synthesis infers clock gates (sky130_fd_sc_hd__sdlclkp_4) in the setup and merge units, each for up
+to eight registers that share an enable (Yecla-LRR specification, section "Inferred clock gates").
+The clock stage takes every inferred gate as a sink of a leaf cluster, where it counts as 2.4
+registers, and gives each group of its registers beyond 80 um of half perimeter a copy of the gate
+placed among them. On the layout of release 1.4 the 1,092 gates of synthesis and their 1,365 copies
+drive 2,457 gated nets of their own. The port registers are clustered apart, three to a leaf driver,
+and a port cluster that still reaches its registers more than 0.3 ns before the mean gets a
+sky130_fd_sc_hd__clkdlybuf4s15_2 as its leaf driver where the slew allows. The clock stage's log of
+the release 1.4 run gives 138 port clusters, 27 of them with that delay cell.
 
 The trees are balanced by load. Where a branch would reach its registers early at the slow corner,
 its section or rib driver is a slower cell than the usual sky130_fd_sc_hd__clkbuf_16. On the layout
-of commit 6ed6f2e (release 1.3) the trees have 170 trunk nets (132 on core_clk, 38 on hclk) and
-3,080 leaf nets (3,010 and 70), and the section and rib drivers are these cells:
+of release 1.4 the trees have 157 trunk nets (123 on core_clk, 34 on hclk) and 5,363 leaf nets
+(5,253 and 110, the 2,457 gated nets included), and the section and rib drivers are these cells:
 
 .. list-table::
    :header-rows: 1
@@ -149,38 +175,33 @@ of commit 6ed6f2e (release 1.3) the trees have 170 trunk nets (132 on core_clk, 
      - clkbuf_16
      - clkbuf_8
      - clkbuf_4
-     - clkdlybuf4s15_2
      - clkdlybuf4s25_2
    * - core_clk section, 13
+     - 9
+     - 4
+     - 0
+     - 0
+   * - core_clk rib, 102
+     - 89
      - 10
-     - 3
-     - 0
-     - 0
-     - 0
-   * - core_clk rib, 111
-     - 96
-     - 11
-     - 1
      - 1
      - 2
-   * - hclk section, 9
+   * - hclk section, 7
+     - 6
+     - 0
+     - 1
+     - 0
+   * - hclk rib, 18
+     - 11
      - 7
-     - 1
-     - 1
-     - 0
-     - 0
-   * - hclk rib, 20
-     - 20
-     - 0
-     - 0
      - 0
      - 0
 
 The table below gives the mean clock arrival at the registers from the sign-off, and the range and
 spread of the register latencies that ``make report-clock-cost`` gives on any built layout, here on
 the same routed DEF. That report estimates the parasitics from the placement, so its figures differ
-from the sign-off's, whose register latencies at ss run from 2.942 to 3.532 ns on core_clk and from
-2.954 to 3.419 ns on hclk.
+from the sign-off's, whose register latencies at ss run from 2.890 to 3.875 ns on core_clk and from
+2.945 to 3.420 ns on hclk.
 
 .. list-table::
    :header-rows: 1
@@ -192,39 +213,42 @@ from the sign-off's, whose register latencies at ss run from 2.942 to 3.532 ns o
      - Spread
    * - core_clk
      - ss_100C_1v60
-     - 3.273 ns
-     - 3.070 to 3.616 ns
-     - 0.546 ns
+     - 3.439 ns
+     - 2.948 to 3.951 ns
+     - 1.003 ns
    * - core_clk
      - tt_025C_1v80
-     - 1.737 ns
-     - 1.718 to 2.006 ns
-     - 0.289 ns
+     - 1.809 ns
+     - 1.647 to 2.152 ns
+     - 0.505 ns
    * - core_clk
      - ff_n40C_1v95
-     - 1.147 ns
-     - 1.190 to 1.399 ns
-     - 0.209 ns
+     - 1.191 ns
+     - 1.147 to 1.474 ns
+     - 0.327 ns
    * - hclk
      - ss_100C_1v60
-     - 3.219 ns
-     - 3.221 to 3.523 ns
+     - 3.226 ns
+     - 3.268 to 3.570 ns
      - 0.302 ns
    * - hclk
      - tt_025C_1v80
-     - 1.701 ns
-     - 1.792 to 1.968 ns
-     - 0.176 ns
+     - 1.704 ns
+     - 1.823 to 1.972 ns
+     - 0.149 ns
    * - hclk
      - ff_n40C_1v95
      - 1.123 ns
-     - 1.238 to 1.374 ns
-     - 0.136 ns
+     - 1.262 to 1.362 ns
+     - 0.100 ns
 
-The sign-off measured 0.589 ns of skew over all core_clk register clock pins at ss. The port skew,
-from the mean to the port register furthest from it, is 0.331, 0.184 and 0.124 ns on core_clk and
-0.199, 0.100 and 0.073 ns on hclk at ss, tt and ff, within the limits of 0.5 ns on core_clk and 0.6 ns on
-hclk (see "Port budgets").
+The sign-off measured 0.985 ns of skew over all core_clk register clock pins at ss. The latest of
+them are registers behind an inferred gate, which arrive one gate delay after the free registers of
+their cluster. At ss none of the 8,599 core_clk registers behind an inferred gate arrives before
+3.204 ns, and none of the other 7,425 after 3.489 ns (the sign-off's register latencies, split by
+the gated nets of the routed DEF). The port skew, from the mean to the port register furthest from
+it, is 0.449, 0.219 and 0.143 ns on core_clk and 0.194, 0.086 and 0.054 ns on hclk at ss, tt and
+ff, within the limits of 0.5 ns on core_clk and 0.6 ns on hclk (see "Port budgets").
 
 The constraints time each clock port, like every input, as driven by a sky130_fd_sc_hd__buf_2
 (set_driving_cell on all inputs in constraints/func.sdc and constraints/shift.sdc). They set no
@@ -307,9 +331,9 @@ each corner, and not from the clock pin. Your logic at the other end of a port m
 its clock edge when the block's registers see theirs, which is the tree latency (see "Clocks") after
 the edge at the clock pin. The Liberty views carry that latency in their arcs.
 
-On the layout of commit 6ed6f2e every port register sees the edge close to that mean. At ss the
-284 core_clk port registers lie within 0.331 ns of the mean of 3.273 ns (u_hit_rx.store_din0[57] is
-furthest, at 2.942 ns), and the 276 hclk port registers within 0.199 ns of the mean of 3.219 ns,
+On the layout of release 1.4 every port register sees the edge close to that mean. At ss the
+282 core_clk port registers lie within 0.449 ns of the mean of 3.439 ns (u_hit_rx.store_web0[0] is
+furthest, at 2.989 ns), and the 276 hclk port registers within 0.194 ns of the mean of 3.226 ns,
 against the 0.5 and 0.6 ns that the sign-off allows. The margins in "Port margins" come from the
 same timing, with each register at its own latency, so they already include these offsets, and the
 timing views follow the flat block at every port (see "Views"). You need no allowance of your own as
@@ -374,13 +398,14 @@ Two cases need care:
 - scan_out[7] left the block straight from its chain-end gate, with no port buffer, on the layout
   rebuilt at f1666da. The flow now keeps a buffer of its own at every port but the two clocks, and
   the clock and global route stages stop if one is missing (4f660ba). On the layout of commit
-  ce9f42e, as on that of release 1.3, every one of the 128 outputs, scan_out[7] included, is driven by its own output buffer.
+  ce9f42e, as on those of releases 1.3 and 1.4, every one of the 128 outputs, scan_out[7]
+  included, is driven by its own output buffer.
   Keep the load of every output within the 20 fF.
 
 Port margins
 ------------
 
-The table gives the worst slack of each port group beyond its budget on the layout of release 1.3,
+The table gives the worst slack of each port group beyond its budget on the layout of release 1.4,
 in the func mode, from the timing tables of its sign-off run (timing/func/<corner>/sta.tsv
 under the sign-off's output folder). A hold margin of an input is how much earlier than the edge
 your logic may change it. A hold margin of an output is how much hold time your capturing register
@@ -392,9 +417,10 @@ port of the group, and an output's figure is the least slack among the group's o
 setup column is read at ss_100C_1v60, which carries the aging, and the hold columns at each corner.
 Because only each endpoint's worst path is kept, a port path to an endpoint whose worst path comes
 from elsewhere is not seen, so an input figure can be better than the port's own worst path. The
-hresetn row takes recovery and removal together with setup and hold to the reset synchronizer, and
-recovery and removal are the worse at every corner. The worst setup and hold paths to hreadyout and
-hresp start at hwdata[0] at every corner, so these two outputs appear only in the last row.
+hresetn row takes recovery and removal together with setup and hold to the reset synchronizer.
+Recovery is the worse at every corner, removal at ss and tt, and hold to the synchronizer at ff. The
+worst setup and hold paths to hreadyout and hresp start at hwdata[0] at every corner, so these two
+outputs appear only in the last row.
 
 .. list-table::
    :header-rows: 1
@@ -405,68 +431,70 @@ hresp start at hwdata[0] at every corner, so these two outputs appear only in th
      - Hold, tt
      - Hold, ff
    * - candidate inputs
-     - 3.029 ns
-     - 0.362 ns
-     - 0.222 ns
-     - 0.111 ns
+     - 3.867 ns
+     - 0.275 ns
+     - 0.187 ns
+     - 0.083 ns
    * - hit inputs
-     - 3.029 ns
-     - 0.407 ns
-     - 0.264 ns
-     - 0.141 ns
+     - 2.379 ns
+     - 0.438 ns
+     - 0.262 ns
+     - 0.140 ns
    * - res_ready
-     - 0.518 ns
-     - 0.751 ns
-     - 0.445 ns
-     - 0.272 ns
+     - 0.557 ns
+     - 1.071 ns
+     - at least 0.611 ns
+     - at least 0.358 ns
    * - AHB inputs
-     - 3.876 ns
-     - 0.218 ns
-     - 0.204 ns
-     - 0.129 ns
+     - 3.913 ns
+     - 0.184 ns
+     - 0.184 ns
+     - 0.121 ns
    * - hresetn (recovery, removal)
-     - 7.359 ns
-     - 0.390 ns
-     - 0.299 ns
-     - 0.211 ns
+     - 7.763 ns
+     - 0.236 ns
+     - 0.243 ns
+     - 0.136 ns
    * - scan_in
-     - 1.511 ns
-     - 1.300 ns
-     - 0.742 ns
-     - 0.461 ns
+     - 2.834 ns
+     - 1.128 ns
+     - 0.689 ns
+     - 0.453 ns
    * - cand_ready
-     - 2.260 ns
-     - 1.901 ns
-     - 0.951 ns
-     - 0.594 ns
+     - 1.968 ns
+     - 2.263 ns
+     - 1.133 ns
+     - 0.709 ns
    * - hit_ready
-     - 5.080 ns
-     - 1.221 ns
-     - 0.585 ns
-     - 0.349 ns
+     - 4.616 ns
+     - 1.224 ns
+     - 0.612 ns
+     - 0.363 ns
    * - result outputs
-     - 2.456 ns
-     - 1.525 ns
-     - 0.816 ns
-     - 0.504 ns
+     - 1.971 ns
+     - 1.483 ns
+     - 0.758 ns
+     - 0.473 ns
    * - hrdata from registers
-     - 1.954 ns
-     - 1.686 ns
-     - 0.849 ns
-     - 0.533 ns
+     - 2.624 ns
+     - 2.063 ns
+     - 1.052 ns
+     - 0.659 ns
    * - hwdata[0] to hreadyout and hresp
-     - 1.693 ns
-     - 0.972 ns
-     - 0.485 ns
-     - 0.300 ns
+     - 1.988 ns
+     - 0.950 ns
+     - 0.484 ns
+     - 0.299 ns
 
-res_ready has the least setup margin, 0.518 ns behind its 6.7 ns budget at ss aged (0.651 ns on
-release 1.2), so your logic must not exceed that budget. The least hold margins at the ports are
-those of the candidate and AHB inputs, 0.111 ns (cand_hits[11]) and 0.129 ns (hwdata[6] into
-u_road_const3) at ff. The hit inputs have 0.141 ns there (0.092 ns on release 1.2).
+res_ready has the least setup margin, 0.557 ns behind its 6.7 ns budget at ss aged (0.518 ns on
+release 1.3), so your logic must not exceed that budget. At tt and ff every endpoint that res_ready
+reaches has its worst hold path from a register (u_merge.queue_count), so the table gives that
+path's slack as a lower bound for res_ready. The least hold margins at the ports are those of the
+candidate and AHB inputs, 0.083 ns (cand_road[5]) and 0.121 ns (hwdata[15] into u_road_const3) at
+ff. The hit inputs have 0.140 ns there (0.141 ns on release 1.3).
 
 The shift mode gives the same hold figures at the inputs, and does not time hresetn. scan_out,
-which is constant in the func mode, has 1.571, 0.833 and 0.525 ns of hold in shift at ss, tt and ff.
+which is constant in the func mode, has 1.343, 0.721 and 0.458 ns of hold in shift at ss, tt and ff.
 
 AHB-Lite registers
 ------------------
@@ -539,8 +567,9 @@ is gated with scan_en, so scan_out holds 0 in functional use.
 
 The lengths are those of the scan stitch log of the layout of commit ce9f42e (8 chains of 2,037 to
 2,038, one lockup latch), the same as on every layout since 3138a2a. make check-scan-shift shifted
-all eight chains at 25 MHz on the routed netlist of that layout and found the same lengths. A full
-load takes 2,038 shift cycles, 81.5 us at 25 MHz.
+all eight chains at 25 MHz on the routed netlist of that layout and found the same lengths. The
+release 1.4 run's scan stitch log and its make check-scan-shift give the same lengths again, with
+the inferred clock gates in place. A full load takes 2,038 shift cycles, 81.5 us at 25 MHz.
 
 The one lockup latch, scan_lockup_0 (sky130_fd_sc_hd__dlxtn_2 on the routed layout), sits in chain
 0 where it passes from hclk to core_clk flip-flops. It is open while hclk is low and gives the first
@@ -581,24 +610,43 @@ lower edge (10.88 um), and match the routed DEF of the layout of commit ce9f42e.
 VSS and VDD straps alternate every 13.6 um, starting with VSS at the south. The met5 track midway
 between two neighbouring straps (y 32.30 um plus multiples of 13.6 um) is kept for the clock trunks,
 which are 3.2 um wide there and keep 3.2 um from both straps. No other met5 wire fits between the
-straps, and signal nets keep to met1 to met4, so the layout of release 1.3 has 124 met5 wires besides the straps,
-all of them on the trunks. Under the straps the grid has met4 straps (1.6 um at 27.14 um) and met1
-rails, and the met5 straps drop onto the macros' own met4 stripes. None of these lower layers is a
-pin.
+straps, and signal nets keep to met1 to met4, so the layout of release 1.4 has 93 met5 wires besides
+the straps, all of them on the trunks (clock trunk check of the release 1.4 run). Under the straps
+the grid has met4 straps (1.6 um at 27.14 um) and met1 rails, and the met5 straps drop onto the
+macros' own met4 stripes. None of these lower layers is a pin.
 
 The abstract obstructs li1 and met1 to met4 over the whole outline. Its met5 obstruction is cut into
 bands between the straps (flow/handoff.tcl), so met5 stays open along every strap over the full
 width of the die, from the west edge to the east edge, while the trunk lanes stay covered.
-``make check-views`` finds both ends of each of the 124 met5 wires under that obstruction. Your grid
+``make check-views`` finds both ends of each of the 93 met5 wires under that obstruction. Your grid
 therefore meets the block on its met5 straps, running met5 onto each strap from the block edge
 across the 10.12 um between the die edge and the strap end. Your met5 must not enter the bands
 between the straps.
 
-The chip's static IR budget is 3% on each rail. On the layout of release 1.3, with the 4.0 um
-straps, at the workload's 162.5 mW (tt_025C_1v80, 5 mW per SRAM macro), the block's own grid drops
-0.482 mV on VDD and 0.520 mV on VSS (0.029%), about 1.0% of the budget, so about 2.97% is left to
-the chip grid. The drop was computed with every strap held at its ideal voltage, so your grid must
-feed every strap. The drop added by the chip's connection to the straps is not measured yet.
+The sign-off of the release 1.4 run gives the workload's power at tt_025C_1v80, with 5 mW for each
+SRAM macro, as follows (162.5 mW on release 1.3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - clock network
+     - 38.75 mW
+   * - registers
+     - 24.62 mW
+   * - other logic
+     - 31.75 mW
+   * - SRAM macros
+     - 50.96 mW
+   * - total
+     - 146.07 mW
+
+The chip's static IR budget is 3% on each rail. On the layout of release 1.4, with the 4.0 um
+straps, at that power, the block's own grid drops 0.482 mV on VDD (0.027%, at u_hit_store1) and
+0.520 mV on VSS (0.029%, at u_hit_store0), about 1.0% of the budget, so about 2.97% is left to the
+chip grid. The drop was computed with every strap held at its ideal voltage, so your grid must feed
+every strap. The drop added by the chip's connection to the straps is not measured yet.
 
 Estimates
 ---------
@@ -616,8 +664,8 @@ that no view gives, both in the RTL frozen at 6712aed, and neither is confirmed 
    * - hot read, about 13 times the typical delay
      - every read on the core side takes a two-cycle slot, and the data is registered at the macro
        face 1.5 cycles after the falling edge
-     - worst face register slack 10.946 ns with every read at 13 times its typical delay (make
-       check-face-hot, release 1.3 run, parasitics extracted by the sign-off)
+     - worst face register slack 11.043 ns with every read at 13 times its typical delay (make
+       check-face-hot, release 1.4 run, parasitics extracted by the sign-off)
    * - hot write on the hit stores
      - hit_ready falls for one cycle after every hit written, so a hit store is written at most
        every second core_clk cycle (26.7 ns)
@@ -703,9 +751,9 @@ clock-to-output arcs, which carry no derate, as the arcs of any library cell. Yo
 time the block's instance with the corner's cell derates, as you time your own cells: 0.95 early at
 both corners, and 1.1025 late at the slow corner (aging on top of on-chip variation, see
 constraints/func.sdc) or 1.05 late at the fast one. Without them every clock-to-output reads about
-9% optimistic at the slow corner. On the layout of release 1.3 the slow view with the derates
-gives res_valid 7.127 ns after the core_clk edge at the pin, against 7.112 ns in the flat block with
-aging and 6.777 ns without it (check-view-timing). The check does not time the view without derates,
+9% optimistic at the slow corner. On the layout of release 1.4 the slow view with the derates
+gives res_valid 6.979 ns after the core_clk edge at the pin, against 6.966 ns in the flat block with
+aging and 6.638 ns without it (check-view-timing). The check does not time the view without derates,
 so this layout gives no figure for the error you would make without them.
 
 The views are written with the inputs of a gate that carry one signal timed one by one, as the
@@ -713,10 +761,10 @@ sign-off's timer and the view check time them. The layout tool's own timer can t
 switching together, which is faster. With that setting the slow view of the release 1.3 layout gave
 hrdata[1] an earliest clock to output of 5.766 ns instead of 5.863 ns, and the check failed
 (Yecla-LRR checks, "Timing views"). If your timer also times such inputs together, expect hrdata[1]
-up to 0.1 ns earlier at the slow corner than the view gives. Its hold margin at your register is
-far larger (see "Port margins").
+up to 0.1 ns earlier at the slow corner than the view gives. That difference was not measured again
+on the layout of release 1.4. Its hold margin at your register is far larger (see "Port margins").
 
-The hand-off checks passed on the layout of release 1.3 (Yecla-LRR checks, "Hand-off views").
+The hand-off checks of the release 1.4 run passed (Yecla-LRR checks, "Hand-off views").
 
 .. list-table::
    :header-rows: 1
@@ -725,16 +773,17 @@ The hand-off checks passed on the layout of release 1.3 (Yecla-LRR checks, "Hand
      - Result
    * - check-view-pins
      - 332 signal pins on 4 sides in the order of the file in both the abstract and the DEF, 151
-       supply straps open, all 124 met5 wires (the 124 of the trunk) under the obstruction at both
+       supply straps open, all 93 met5 wires (the 93 of the trunk) under the obstruction at both
        ends
    * - check-view-timing
      - 634 figures at each corner, the view within 20 ps of the flat block at the slow corner
-       (hrdata[7] latest) and 2 ps at the fast one, 380 figures following the aging
+       (hrdata[15] latest) and 3 ps at the fast one (hreadyout latest), 379 figures following the
+       aging
    * - check-view-gds
      - 334 pins with 483 shapes and their labels, outline 3,116.96 x 2,078.08 um
 
 The timing check lists the setup figure of scan_in[0] without comparing it. The chain head behind
 scan_in[0] is an hclk flip-flop, and the crossing bound from core_clk ignores clock latency, which
-the view holds inside its arcs. In the slow view that figure reads 2.883 ns against 5.687 ns flat,
-and in the fast view 0.862 ns against 1.988 ns, so time scan_in[0] on the netlist and SPEF, not on
+the view holds inside its arcs. In the slow view that figure reads 1.524 ns against 4.402 ns flat,
+and in the fast view 0.383 ns against 1.526 ns, so time scan_in[0] on the netlist and SPEF, not on
 the view.

@@ -345,10 +345,12 @@ Netlists against the RTL
 ------------------------
 
 The sign-off compares the synthesized netlist with the RTL and the routed netlist with the
-synthesized one. In the release 1.2 (commit 0e0cf44) and release 1.3 (commit 3235b27) sign-offs both
-comparisons passed, but neither is a full proof. The figures below are those of release 1.3. The
-share of compare points that the proof leaves to random cycles varies from run to run on the same
-netlist (1,014 in release 1.2).
+synthesized one. In the release 1.2 (commit 0e0cf44), release 1.3 (commit 3235b27) and release 1.4
+(commit da57eb4) sign-offs both comparisons passed, but the first is not a full proof. The figures
+below are those of release 1.4. With the clock gates that synthesis infers, the sign-off's proof
+leaves 1,306 registers' next states to random cycles, 1,165 of them in the setup unit and 138 in the
+merge unit, where release 1.3 left 1,066 compare points in the lanes. The share varies from run to
+run on the same netlist (1,014 points in release 1.2).
 
 The project's own equivalence check, ``make equiv``, runs in ``make ci`` and proves the placed
 netlist in steps with the equivalence checker. The setup and merge units, which synthesis builds
@@ -366,13 +368,14 @@ search had no answer after 45 minutes and was stopped.
      - Proved
      - Not proved
    * - synthesized netlist against the RTL
-     - the port bits, all 120 outputs, 15,347 of 16,413 registers' next states, every register's
+     - the port bits, all 120 outputs, 15,107 of 16,413 registers' next states, every register's
        clock, edge, reset and set, and all 464 macro inputs
-     - 1,066 of 49,807 compare points (u_lane[0].u_lane.chi2[28] and the other upper chi2 bits of
-       the lanes), which rest on 64 random runs of 20,000 cycles without a difference
+     - 1,306 registers' next states (among them u_setup.g_mult, v_store and x_term, u_merge.low_sum
+       and high_sum, and three upper chi2 bits of the lanes), which rest on 64 random runs of 20,000
+       cycles without a difference
    * - routed netlist against the synthesized netlist
-     - the port bits, all outputs compared, every register's next state, clock, edge, reset and set,
-       and all macro inputs, including the clock gate copies of the tree
+     - the port bits, all outputs compared, every register's next state (16,311), clock, edge, reset
+       and set, and all macro inputs, including the copies of the RTL's and the inferred clock gates
      - the behaviour with scan_en at 1, and the eight scan_out outputs
    * - placed netlist against the RTL, in steps (``make equiv``)
      - a full proof in two steps, each unit built apart against its RTL, then the placed netlist

@@ -52,7 +52,7 @@ block's estimate, so each unit is built with 2.8 ns.
 
 Every gate clocks 5 to 8 bits, and 964 of them 8. The lanes cannot be built alone, since each of
 their four instances sets its own LANE, so their 2,360 enable registers keep their multiplexers.
-The block has 81,825 synthesized cells (89,745 in release 1.3).
+The block has 81,817 synthesized cells by the sign-off's count (89,745 in release 1.3).
 
 Equivalence proved in one step against the RTL, with the block's hints only, had no answer after 45
 minutes and was stopped. Proved in steps, each unit against its RTL with its own hints and the
@@ -122,19 +122,240 @@ the trunk drivers, every other rib driver two rows further out, a second section
 ribs, strips that barred met1 to met3 beside each rib driver during routing, and taking up the wires
 that cross a failing net's drops each left two to sixteen trunk nets failing, and none was kept.
 
-KEPT_LAYOUT
+Layout 6, the kept layout. Port clusters take three registers, an early one is one more than 0.25
+ns before the mean, and the slew limit for its delay cell is 0.21 ns. The clock stage made 138 port
+clusters and gave 27 of them the delay cell. The sign-off's parasitics, clocks, slack, electrical
+and power checks all passed: port skew 0.449 ns on core_clk at ss, 129 ps at the register clock pins
+at tt, setup +0.332 ns, hold +0.083 ns, 146.07 mW. One trunk net failed after the twelfth round
+(section_core_clk_23, a 4.8 um met3 wire and a 7.8 um met1 link between two rib drivers' inputs).
+With 24 rounds the count fell to one by the twelfth round, stayed there for two more and rose to ten
+by the 24th, so the route stage stops after the twelfth check. The release 1.4 run built this layout
+from commit da57eb4 byte for byte in its routed DEF.
+
+Of the 2,457 gates and copies, 348 drive eight registers, and 1,217 drive one or two, the parts of
+words that placement spread furthest. The clock tree slew check on the sign-off's parasitics gives
+0.435 ns on core_clk and 0.453 ns on hclk at ss, the latter at the input of the west hclk half
+driver, 3 ps over the design target of 0.45 ns (0.432 ns on release 1.3). The hclk columns span a
+little further west than on release 1.3, and the feed from the repeater under the port to the half
+drivers carries 1,007 um of met5 against 952 um there. The limit of 0.5 ns holds with 47 ps to spare.
+Moving the feed repeater towards the middle, or a second repeater, would shorten that net; neither
+was tried.
 
 Power
 -----
 
-POWER_TABLES
+The tables compare the sign-off power of release 1.3 with that of the release 1.4 run, split by the
+census script (flow/power_census.py) as in the census record. The census estimated 17.3 mW and 7,928
+cells saved before the first layout; the release measured 16.4 mW and 7,928 cells. The sequential
+group fell by 18.9 mW, close to the 19.1 mW of clock-pin power that the estimate expected the gates
+to stop, but the clock group rose by 1.9 mW. The gates count there, and the layout has 2,457 gates
+and copies where the estimate counted the 1,092 of synthesis (2.2 mW), and the clusters mostly of
+gates have clkbuf_16 leaf drivers. The trees have 2,906 leaf drivers, against 3,080 on release 1.3.
+
+.. list-table:: Workload power by group, mW (tt_025C_1v80, mode func)
+   :header-rows: 1
+
+   * - Group
+     - Release 1.3
+     - Release 1.4
+     - Change
+   * - clock
+     - 36.87
+     - 38.75
+     - +1.87
+   * - sequential
+     - 43.52
+     - 24.62
+     - -18.90
+   * - combinational
+     - 31.15
+     - 31.75
+     - +0.60
+   * - macros, with 5 mW a macro
+     - 50.96
+     - 50.96
+     - -0.00
+   * - internal
+     - 76.64
+     - 61.96
+     - -14.69
+   * - switching
+     - 45.75
+     - 44.00
+     - -1.75
+   * - leakage
+     - 0.11
+     - 0.11
+     - -0.00
+   * - total
+     - 162.50
+     - 146.07
+     - -16.43
+
+.. list-table:: Workload power by unit, mW, without the 40 mW that the limits add to the SRAMs
+   :header-rows: 1
+
+   * - Unit
+     - Clock, 1.3
+     - Clock, 1.4
+     - Sequential, 1.3
+     - Sequential, 1.4
+     - Combinational, 1.3
+     - Combinational, 1.4
+     - Total, 1.3
+     - Total, 1.4
+   * - input
+     - 0.00
+     - 0.13
+     - 0.70
+     - 0.69
+     - 0.03
+     - 0.03
+     - 0.73
+     - 0.85
+   * - u_fetch
+     - 0.11
+     - 0.12
+     - 2.61
+     - 2.61
+     - 0.05
+     - 0.05
+     - 2.78
+     - 2.78
+   * - u_setup
+     - 17.92
+     - 20.44
+     - 28.27
+     - 10.25
+     - 18.26
+     - 13.71
+     - 64.45
+     - 44.40
+   * - u_lane[0] to u_lane[3]
+     - 5.43
+     - 5.47
+     - 10.34
+     - 10.30
+     - 12.47
+     - 13.01
+     - 28.24
+     - 28.79
+   * - u_merge
+     - 0.95
+     - 0.86
+     - 1.06
+     - 0.22
+     - 0.26
+     - 0.18
+     - 2.28
+     - 1.26
+   * - u_ahb, u_config
+     - 0.02
+     - 0.02
+     - 0.54
+     - 0.54
+     - 0.01
+     - 0.01
+     - 0.57
+     - 0.57
+   * - top (cells that feed no unit register)
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.06
+     - 4.75
+     - 0.06
+     - 4.75
+   * - clock tree
+     - 12.43
+     - 11.70
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 12.43
+     - 11.70
+   * - SRAM macros
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 10.96
+     - 10.96
+   * - total
+     - 36.87
+     - 38.75
+     - 43.52
+     - 24.62
+     - 31.15
+     - 31.75
+     - 122.50
+     - 106.07
+
 
 Figures
 -------
 
-FIGURES_TABLE
+.. list-table:: Release 1.3 and release 1.4, each from its release run
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - workload power, of it clock and sequential
+     - 162.50 mW, 36.87, 43.52
+     - 146.07 mW, 38.75, 24.62
+   * - synthesized cells, placed cells
+     - 89,745, 108,799
+     - 81,817, 100,393
+   * - cell area, routed utilization
+     - 1.126 mm2, 48.7%
+     - 1.093 mm2, 48.2%
+   * - inferred gates: from synthesis, and with the copies by place
+     - none
+     - 1,092 of 5 to 8 bits; 2,457, of which 348 drive eight registers and 1,217 one or two
+   * - setup slack, aged, ss_100C_1v60
+     - +0.369 ns
+     - +0.332 ns
+   * - hold slack, ff_n40C_1v95
+     - +0.102 ns
+     - +0.083 ns
+   * - worst gate enable slack (inferred gates), setup at ss, hold at ff
+     - -
+     - +1.795 ns setup (func, ss), +0.146 ns hold (ff)
+   * - worst tree pin slew at ss, extracted, core_clk and hclk
+     - 0.421, 0.432 ns
+     - 0.435, 0.453 ns
+   * - mean arrival (insertion delay) at ss, core_clk and hclk
+     - 3.273, 3.219 ns
+     - 3.439, 3.226 ns
+   * - skew over all core_clk registers at ss
+     - 0.589 ns
+     - 0.985 ns
+   * - port skew at ss, core_clk and hclk
+     - 0.331, 0.199 ns
+     - 0.449, 0.194 ns
+   * - trunk nets, failing the trunk check
+     - 170, none
+     - 157, one (section_core_clk_23)
+   * - met5 trunk wire
+     - 9,439 um
+     - 8,584 um
+
+Setup fell by 0.037 ns. The worst path now runs inside lane 2 (flip_hit[6] to chi2[31], +0.332 ns),
+and the setup unit's multiplier paths to the theta registers, the worst on release 1.3, follow at
++0.345 ns. The skew over all core_clk registers grew because half of them now arrive behind a gate.
+
 
 Not checked
 -----------
 
-NOT_CHECKED
+The lanes were not built apart and keep their enable multiplexers. The release's gate enable slack
+comes from the project's check on the sign-off's parasitics; the gates' clock gating checks are not a
+separate figure of the sign-off. The hclk feed was not shortened, and the last failing trunk net was
+not fixed (see the README's open items). The power estimate of the census read each register's
+clock-pin energy at a fixed slew, and did not count the leaf drivers that the layout added.
+

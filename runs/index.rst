@@ -240,6 +240,76 @@ without macros. Each record below gives the reports and the diagnosis.
      - 0
      - 108,799
      - 1.126
+   * - layout 1, inferred gates as sinks, copies by 60 um squares (clock_gating)
+     - working tree after 8293b3f
+     - routed; slack, power; 5 trunk nets fail the trunk check
+     - +0.102
+     - 0
+     - +0.076
+     - 0
+     - 0 (router)
+     - -
+     - -
+   * - layout 2, gate groups of 80 um, trunk planned from the registers (clock_gating)
+     - 80ef4f0
+     - routed; slack, clocks, electrical, power; port skew 0.537 ns and 157 ps at tt fail; 2 trunk nets fail
+     - +0.659
+     - 0
+     - +0.090
+     - 0
+     - 0 (router)
+     - -
+     - -
+   * - layout 3, gates weighed in leaf clusters (clock_gating)
+     - 6645645
+     - routed; slack, clocks, electrical, power; port skew 0.591 ns fails; all trunk nets pass
+     - +0.370
+     - 0
+     - +0.086
+     - 0
+     - 0 (router)
+     - -
+     - -
+   * - layout 4, port registers clustered apart, delay cells on four sinks (clock_gating)
+     - working tree after 34a6271
+     - routed; slack, clocks, electrical, power; port skew 0.541 ns fails; 1 trunk net fails
+     - +0.517
+     - 0
+     - +0.086
+     - 0
+     - 0 (router)
+     - -
+     - -
+   * - layout 5, a met5 track for each clock's quarter nets (clock_gating)
+     - working tree after 34a6271
+     - stopped in the route stage with 7 to 9 trunk nets failing
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - -
+   * - layout 6, port clusters of three (clock_gating)
+     - 8dcf342 with eleven rounds
+     - routed; slack, clocks, electrical, power all pass; 1 trunk net fails
+     - +0.332
+     - 0
+     - +0.083
+     - 0
+     - 0 (router)
+     - -
+     - -
+   * - release 1.4 run, make signoff --release from a clean checkout (release_1_4)
+     - da57eb4
+     - sign-off, both modes, all corners; every check passed but the record (SIGNOFF FAIL); 1 trunk net fails the trunk check
+     - +0.332
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 100,393
+     - 1.093
 
 Records
 -------
@@ -260,3 +330,6 @@ Records
    release_1_2
    clock_slew_margin
    release_1_3
+   clock_gating_census
+   clock_gating
+   release_1_4

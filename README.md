@@ -8,68 +8,87 @@ eight SRAM macros, built for a 15-year run without access (aged timing at the sl
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed layout of release 1.3 (commit 3235b27, whose layout the commit 6ed6f2e
-built first, byte for byte in its routed DEF): the macro rows along the north and south edges, the
-logic band between them with the met5 clock trunk along its middle, and the pins on their sides.
+The picture shows the routed layout of release 1.4 (commit da57eb4): the macro rows along the north
+and south edges, the logic band between them with the met5 clock trunk along its middle, and the pins
+on their sides.
 
 ## Status
 
-The RTL is frozen at commit 6712aed (runs/rtl_freeze.rst). The block is routed to GDS and **signed
-off**: one `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit 3235b27 ended
-SIGNOFF PASS in the func and shift modes at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, with the
-release bars and the record, and every project check passed on the sign-off's extracted parasitics
-(runs/release_1_3.rst). signoff/pending is empty.
+The RTL is frozen at commit 6712aed (runs/rtl_freeze.rst). Release 1.4 adds clock gates that
+synthesis infers below the RTL's own gates in the setup and merge units, which cut the workload power
+from 162.5 to 146.1 mW and the synthesized cells from 89,745 to 81,817. One `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of commit da57eb4 ran the sign-off in the func and
+shift modes at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with the release bars. Every check passed,
+the new power and cell goals among them, but the record, which failed on the five figures that this
+change moves from release 1.3's record (power, synthesized cells, cell area, wire length and timed
+endpoints), so the run ended SIGNOFF FAIL; runs/signoff.csv was then recorded from the same build
+(runs/release_1_4.rst). Every project check passed on the sign-off's extracted parasitics but the
+clock trunk check, on which one of 157 trunk nets fails, and hclk's worst tree pin stands 3 ps over
+the clock trees' design target. Both are listed below and in signoff/pending. The release is
+therefore **not signed off**.
 
-Figures are those of the release 1.3 run unless a row names another run.
+Figures are those of the release 1.4 run unless a row names another run, with release 1.3 beside
+them where this release changed them.
 
-| Target | Requirement | Measured | Run, commit |
-|---|---|---|---|
-| Setup, aged | met at ss with derate and OCV | +0.369 ns (func, ss_100C_1v60, derate 1.1025) | release 1.3 run, 3235b27 |
-| Hold | met at ss and ff, fresh | +0.102 ns worst (ff), shift met | release 1.3 run, 3235b27 |
-| Transition | 1.0 ns data, 0.5 ns clock | met; 122.2 ps at register clock pins at tt | release 1.3 run, 3235b27 |
-| Clock tree slew | 0.5 ns at every tree pin; design target 0.45 ns at ss | 0.421 ns (core_clk) and 0.432 ns (hclk) worst at ss with extracted parasitics, margin 0.068 ns to the limit and 0.018 ns to the target | make check-clock-slew on the release 1.3 run's parasitics |
-| Clock skew | port registers within 0.5 ns of the mean arrival (sign-off) | 0.589 ns over all registers; port registers within 0.331 ns (core_clk, ss) | release 1.3 run, 3235b27 |
-| Candidate input | west, 6.0 ns | constrained, met | release 1.3 run, 3235b27 |
-| Hit write stream | west, 5.3 ns | constrained, met | release 1.3 run, 3235b27 |
-| Result output | east, 6.7 ns | constrained, met | release 1.3 run, 3235b27 |
-| AHB-Lite | south, 8.0 ns in and out | constrained, met | release 1.3 run, 3235b27 |
-| Outline | rectangle 1.5:1, long side east-west | 3,116.96 x 2,078.08 um, ratio 1.500 | runs/rtl_freeze.rst, 6712aed |
-| Utilization | 48% at RTL freeze | 48.0% at freeze, 48.7% routed | release 1.3 run, 3235b27 |
-| Layers | signals met1-met4, met5 power and trunks | signals met1-met4; met5 holds only straps and 9.4 mm of clock trunk, no signal net | release 1.3 run; make check-clock-trunks, 3235b27 |
-| Clock trunks | every trunk segment on met4/met5 at double width | all 170 trunk nets pass; met5 trunk 3.2 um with 3.2 um spacing throughout | make check-clock-trunks, 3235b27 |
-| Static IR | 3% per rail, 5 mW per SRAM | 0.029% (0.52 mV) at 162.5 mW | release 1.3 run, 3235b27 |
-| Latency | at most 400 core cycles | 395 cycles | release run bench, 6712aed RTL |
-| Throughput | at least 208,000 candidates/s | 337 cycles a candidate, 222,557/s | release run bench, 6712aed RTL |
-| Size | about 36,000 cells (planned) | 89,745 cells synthesized at four lanes | runs/rtl_freeze.rst, 6712aed |
+| Target | Requirement | Release 1.4 | Release 1.3 | Run, commit |
+|---|---|---|---|---|
+| Workload power | at most 150 mW (sign-off goal) | 146.1 mW: clock 38.7, sequential 24.6, combinational 31.7, macros 51.0 (with 5 mW a macro) | 162.5 mW: 36.9, 43.5, 31.1, 51.0 | release 1.4 run, da57eb4 |
+| Synthesized cells | at most 82,000 (sign-off goal) | 81,817 | 89,745 | release 1.4 run, da57eb4 |
+| Placed cells, cell area | reported | 100,393, 1.093 mm2 | 108,799, 1.126 mm2 | release 1.4 run, da57eb4 |
+| Setup, aged | met at ss with derate and OCV | +0.332 ns (func, ss_100C_1v60, derate 1.1025) | +0.369 ns | release 1.4 run, da57eb4 |
+| Hold | met at ss and ff, fresh | +0.083 ns worst (ff), shift met | +0.102 ns | release 1.4 run, da57eb4 |
+| Clock gate enables | met in both modes at every corner | worst +1.795 ns setup and +0.146 ns hold (inferred gates) | - | make report-gate-enable on the release 1.4 run's parasitics |
+| Transition | 1.0 ns data, 0.5 ns clock | met; 129.1 ps at register clock pins at tt | 122.2 ps | release 1.4 run, da57eb4 |
+| Clock tree slew | 0.5 ns at every tree pin; design target 0.45 ns at ss | 0.435 ns (core_clk) and 0.453 ns (hclk) worst at ss with extracted parasitics; hclk misses the design target by 3 ps | 0.421 and 0.432 ns | make check-clock-slew on the release 1.4 run's parasitics |
+| Clock skew | port registers within 0.5 ns of the mean arrival (sign-off) | port registers within 0.449 ns (core_clk) and 0.194 ns (hclk) at ss; 0.985 ns over all core_clk registers | 0.331 and 0.199 ns; 0.589 ns | release 1.4 run, da57eb4 |
+| Candidate input | west, 6.0 ns | constrained, met | met | release 1.4 run, da57eb4 |
+| Hit write stream | west, 5.3 ns | constrained, met | met | release 1.4 run, da57eb4 |
+| Result output | east, 6.7 ns | constrained, met | met | release 1.4 run, da57eb4 |
+| AHB-Lite | south, 8.0 ns in and out | constrained, met | met | release 1.4 run, da57eb4 |
+| Outline | rectangle 1.5:1, long side east-west | 3,116.96 x 2,078.08 um, ratio 1.500, as frozen | same | runs/rtl_freeze.rst, 6712aed |
+| Utilization | 48% at RTL freeze | 48.2% routed | 48.7% | release 1.4 run, da57eb4 |
+| Layers | signals met1-met4, met5 power and trunks | signals met1-met4; met5 holds only straps and 8.6 mm of clock trunk, no signal net | 9.4 mm | release 1.4 run; make check-clock-trunks, da57eb4 |
+| Clock trunks | every trunk segment on met4/met5 at double width | 156 of 157 trunk nets pass; section_core_clk_23 keeps a 4.8 um met3 wire and a 7.8 um met1 link beside its rib drivers' inputs; met5 trunk 3.2 um with 3.2 um spacing throughout | all 170 pass | make check-clock-trunks, da57eb4 |
+| Static IR | 3% per rail, 5 mW per SRAM | 0.029% (0.52 mV) at 146.1 mW | 0.029% | release 1.4 run, da57eb4 |
+| Scan | eight chains within 10% | eight chains of 2,037 to 2,038, shift check passed | same | release 1.4 run, da57eb4 |
+| Latency | at most 400 core cycles | 395 cycles | 395 | release run bench, 6712aed RTL |
+| Throughput | at least 208,000 candidates/s | 337 cycles a candidate, 222,557/s | same | release run bench, 6712aed RTL |
+| Size | about 36,000 cells (planned) | 81,817 cells synthesized at four lanes | 89,745 | release 1.4 run, da57eb4 |
 
 DRC (0 markers), LVS, antennas, routing, the power grid, gate-level simulation of both netlists,
-equivalence (with the clock gate copies), crossings, coverage (99.8% of lines, 99.2% of branches)
-and mutants (96.7%) pass. Equivalence is not a full proof: against the RTL, 1,066 of 49,807
-compare points (the upper chi2 bits of the lanes) rest on 64 random runs of 20,000 cycles, and both
-comparisons hold scan_en at 0 and leave out scan_out. Gate-level simulation of both netlists and
-the scan shift check cover the rest (Yecla-LRR verification plan, "Netlists against the RTL"). The
-project's scan shift, reset, clock slew, clock trunk, derate, hot read, floorplan and hand-off view
-checks pass. The block is 2.5 times the planned size, because the
-fit is exact to its stated widths for every valid input (doc/specification.rst, "Sizing").
+equivalence, crossings, coverage (99.8% of lines, 99.2% of branches) and mutants (96.7%) pass.
+The sign-off's comparison of the synthesized netlist with the RTL is not a full proof: 1,306 of
+16,413 registers' next states, mostly in the setup and merge units, rest on 64 random runs of 20,000
+cycles without a difference, and both comparisons hold scan_en at 0. The project's own equivalence
+check proves each unit built apart against its RTL and
+the placed netlist against the RTL with those units' netlists in place, with scan_en held at 0 and
+the scan outputs left out (Yecla-LRR verification plan, "Netlists against the RTL"). The block is 2.3
+times the planned size, because the fit is exact to its stated widths for every valid input
+(doc/specification.rst, "Sizing").
 
 ## Open items and known weaknesses
 
-- Hot SRAM timing: the macros have only a typical view. Reads use two-cycle slots (worst face
-  register slack 10.95 ns with a 13 times slower read) and hit writes are spaced two cycles apart,
-  but no hot view confirms either. Every figure that rests on the SRAM view is an estimate.
-- Clock slew: the trees meet their design target of 0.45 ns at ss with 0.018 ns to spare on hclk
-  (0.432 ns at the inputs of the hclk half drivers, on the 1 mm feed from the repeater under the
-  port) and 0.029 ns on core_clk (runs/clock_slew_margin.rst). Balancing judges slew on the
-  placement's estimate, with limits of 0.31 and 0.37 ns taken from the ratio of extracted to
-  estimated slew on one layout, so a new layout should be read with extraction again.
-- Setup fell from +0.601 ns (release 1.2) to +0.369 ns. The worst paths run inside the setup
-  unit's multipliers across the middle of the band, where the capture registers' rib arrives up to
-  0.59 ns before the launch registers', and the lower slew limit leaves a lightly loaded rib there
-  on clkbuf_16 (runs/clock_slew_margin.rst, "Setup").
+- Clock trunks: one of 157 trunk nets, section_core_clk_23, fails the project's trunk check with a 4.8 um met3 wire and a 7.8 um met1 link beside its rib drivers' inputs. The inferred gates make the band denser, and the route stage's rounds, which now also take up the nets beside a failing trunk net's pins, brought the count from seven to one; more rounds made it worse. Halos round the trunk drivers, staggered rib rows, a second section driver for the odd ribs, strips that barred low metal beside the rib drivers and a met5 track for each clock's quarter nets did not help (runs/clock_gating.rst, "Layouts").
+- Clock slew: hclk's worst tree pin is 0.453 ns at ss, at the input of the west hclk half
+  driver on the feed from the repeater under the port, 3 ps over the design target of 0.45
+  ns and 47 ps inside the limit; core_clk's is 0.435 ns. The feed carries 1,007 um of
+  met5, against 952 um on release 1.3 (runs/clock_gating.rst, "Layouts"). Balancing judges slew on
+  the placement's estimate, with limits taken from one layout's extracted ratios.
+- The lanes keep their enable multiplexers: each of their four instances sets its own LANE, so
+  synthesis cannot build them apart, and built with the block it infers no gate below an
+  instantiated gate (tools/README.rst). That leaves 2,360 enable registers ungated.
+- Most inferred gates drive few registers: placement spreads the bits of a word, and of the 2,457
+  gates and copies 1,217 drive one or two registers. The gates and the extra leaf drivers put the
+  clock group at 38.7 mW against 36.9 mW on release 1.3, while the sequential group fell by
+  18.9 mW.
+- Port registers are held to the mean arrival by delay cells on 27 port clusters, because the
+  registers behind the gates arrive about 0.4 ns after the free ones at ss and pull the mean later.
+- Hot SRAM timing: the macros have only a typical view. Reads use two-cycle slots and hit writes are
+  spaced two cycles apart, but no hot view confirms either. Every figure that rests on the SRAM view
+  is an estimate.
 - Clock plan: hclk section drivers stand up to 150 um from the middle of their sections' columns,
-  because the planned rib tracks take most strap gaps near each column, and 87 leaf drivers stand
-  more than four rows from their cluster (design review C7, C12 and C13). The balancing ladder is
-  not in order of delay at the slow corner (B4).
+  and some leaf drivers stand more than four rows from their cluster (design review C7, C12 and
+  C13). The balancing ladder is not in order of delay at the slow corner (B4).
 - The timing views time the inputs of a gate that carry one signal one by one, as the sign-off
   does. The layout tool's timer, which times them as switching together, reads hrdata[1] up to
   0.1 ns earlier at the slow corner (doc/integration.rst, "Views").
@@ -77,15 +96,37 @@ fit is exact to its stated widths for every valid input (doc/specification.rst, 
   clock-to-output arcs; doc/integration.rst says how to apply it.
 - Event numbers after repeated core resets with the candidate stream held back
   (doc/interface.rst, "Candidate and hit streams").
-- Synthesis-inferred clock gating would save about 10,000 cells and is not used.
 - Bit 8 of the walk count in lanes 0 to 2 and the half condition of the full-set c0 write in setup
   serve no function, so the mutant check leaves two mutants alive that no run can catch. Both bits
   are proved to reach no output and stand as findings against the frozen RTL (Yecla-LRR
   verification plan, "Weaknesses of the RTL").
 
+## Release 1.4
+
+Release 1.4 is the commit on main that adds this section. It holds the RTL frozen at 6712aed and a
+new synthesis and layout with clock gates inferred by synthesis. A whole-block synthesis infers no
+gate below the RTL's instantiated gates, so the setup and merge units are synthesized apart and the
+block with their netlists kept whole (tools/README.rst). Of the 1,092 gates of 5 to 8 bits, 1,081
+stand below the setup unit's work gate and the merge unit's gates, and 11 on the candidate input.
+The clock stage takes each gate as a sink of the planned tree, splits its registers by place into
+2,457 gates and copies, weighs them by their clock pin in the leaf clusters, and clusters the port
+registers apart with delay cells on the early ones (doc/specification.rst, "Inferred clock gates";
+design review G1 to G12). The census before the first layout estimated 17.3 mW and 7,928 cells
+saved, and the release measured 16.4 mW and 7,928 cells (runs/clock_gating_census.rst,
+runs/clock_gating.rst).
+
+Its figures come from `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit da57eb4
+with an empty build folder (runs/release_1_4.rst, which gives the sha256 of the routed DEF, netlist
+and GDS). Every one of the sign-off's checks passed but the record (29 passed; frozen, rebuilt,
+levels and faults not applicable), and the two new goals passed. The record failed on the five
+figures that this change moves from release 1.3's record, so the run ended SIGNOFF FAIL, and
+runs/signoff.csv was then recorded from the same build. Every project check passed but the clock
+trunk check, on one trunk net. The test command, `make ci`, passed on a clean clone of commit
+da57eb4 in 577 seconds. The commits after da57eb4 change only documents and records.
+
 ## Release 1.3
 
-Release 1.3 is the commit on main that adds this section. It holds the RTL frozen at 6712aed and a
+Release 1.3 is commit 721612a. It holds the RTL frozen at 6712aed and a
 new layout whose clock trees keep a margin at the slow corner: the ribs' met4 tracks are planned so
 that every trunk driver's input drop clears the met4 supply straps, ribs take at most 36 leaf
 drivers, quarter drivers stand halfway to the furthest section on both clocks, and balancing limits
