@@ -300,6 +300,16 @@ without macros. Each record below gives the reports and the diagnosis.
      - 0 (router)
      - -
      - -
+   * - release 1.4 confirmation, signoff --release of the same build after the record (release_1_4)
+     - 278f3a7 on the build of da57eb4
+     - sign-off, both modes, all corners; SIGNOFF PASS, record 19 of 19
+     - +0.332
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 100,393
+     - 1.093
    * - release 1.4 run, make signoff --release from a clean checkout (release_1_4)
      - da57eb4
      - sign-off, both modes, all corners; every check passed but the record (SIGNOFF FAIL); 1 trunk net fails the trunk check

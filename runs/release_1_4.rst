@@ -37,8 +37,10 @@ most 82,000). The record check compares the run with runs/signoff.csv, which rel
 five figures that it failed are those that this change moves: power, synthesized cells, cell area and
 wire length fell, and the timed endpoints grew by the inferred gates' enables. runs/signoff.csv was
 then recorded from the same build (``signoff run ... --record --only slack,power,placement,routing``
-with its own output folder), so the record of a later run compares with release 1.4. The run is not
-signed off.
+with its own output folder), so the record of a later run compares with release 1.4. A second
+``signoff run ... --release`` of the same build, with its own output folder and the new record, ended
+SIGNOFF PASS (30 passed, record 19 of 19; frozen, rebuilt, levels and faults not applicable). The layout is still not signed off, because the project's clock trunk check fails on one
+trunk net.
 
 Project checks on the extracted parasitics where they time the layout:
 

@@ -21,8 +21,8 @@ SIGNOFF_ARGS=--release` from a clean checkout of commit da57eb4 ran the sign-off
 shift modes at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with the release bars. Every check passed,
 the new power and cell goals among them, but the record, which failed on the five figures that this
 change moves from release 1.3's record (power, synthesized cells, cell area, wire length and timed
-endpoints), so the run ended SIGNOFF FAIL; runs/signoff.csv was then recorded from the same build
-(runs/release_1_4.rst). Every project check passed on the sign-off's extracted parasitics but the
+endpoints), so the run ended SIGNOFF FAIL; runs/signoff.csv was then recorded from the same build,
+and a second sign-off of that build with the release bars against the new record ended SIGNOFF PASS (30 passed, record 19 of 19; frozen, rebuilt, levels and faults not applicable) (runs/release_1_4.rst). Every project check passed on the sign-off's extracted parasitics but the
 clock trunk check, on which one of 157 trunk nets fails, and hclk's worst tree pin stands 3 ps over
 the clock trees' design target. Both are listed below and in signoff/pending. The release is
 therefore **not signed off**.
@@ -120,7 +120,8 @@ with an empty build folder (runs/release_1_4.rst, which gives the sha256 of the 
 and GDS). Every one of the sign-off's checks passed but the record (29 passed; frozen, rebuilt,
 levels and faults not applicable), and the two new goals passed. The record failed on the five
 figures that this change moves from release 1.3's record, so the run ended SIGNOFF FAIL, and
-runs/signoff.csv was then recorded from the same build. Every project check passed but the clock
+runs/signoff.csv was then recorded from the same build. A second sign-off of the same build with the
+release bars against that record ended SIGNOFF PASS, 30 checks passed and the record 19 of 19. Every project check passed but the clock
 trunk check, on one trunk net. The test command, `make ci`, passed on a clean clone of commit
 da57eb4 in 577 seconds. The commits after da57eb4 change only documents and records.
 
