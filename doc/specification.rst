@@ -750,12 +750,23 @@ detailed router routes the trunk nets first, and they give way last. A few trunk
 met4 for a short jog on met3 some microns from a pin, or run a met4 taper at the default width
 past the pin-access bound: the route stage runs the trunk check on its own layout, routes the
 failing trunk nets again with the rest of the layout in place (the router may move neighbouring
-trunk wires to make way), widens the met5 trunk again, and
-repeats this up to three rounds. A signal net that the router steps onto met5 for a jog (one net
-did, for 2.07 um) is routed again in the same round, held to met1 to met4. Each round checks every trunk net, not only those routed again,
-and the widening sets the rule's width, so a path widened before is left as it is. Whatever still
-fails after the third round is listed by the route stage and fails the trunk check of the sign-off
-run.
+trunk wires to make way), widens the met5 trunk again, and repeats this up to twelve rounds. From
+the second round on, the wires of the nets at the cells within 8 um of a failing trunk net's pins
+are taken up too and routed after it. A signal net that the router steps onto met5 for a jog (one
+net did, for 2.07 um) is routed again in the same round, held to met1 to met4. Each round checks
+every trunk net, not only those routed again, and the widening sets the rule's width, so a path
+widened before is left as it is.
+
+A net that still fails after the twelfth round tends to fail by the same piece every round: on
+release 1.4, section_core_clk_23 joined the inputs of two abutting rib drivers by the same 7.8 um
+met1 link in all twelve rounds, one drop from met4 and a link being cheaper for the router than a
+drop onto each input. The route stage then makes up to four targeted tries. Each bars met1 to met3
+over every failing piece so far, less 0.6 um at each end, so that the pin access stays open, and
+0.5 um to each side, routes the failing trunk nets again alone, widens and checks. The bars are
+removed after the last try and leave no shape in the layout, and the stage stops if any is left.
+A try can push neighbouring trunk nets off their rule, and there is no undo, so the tries suit a
+layout that ends its rounds with one or two such pieces. Whatever still fails after them is listed
+by the route stage and fails the trunk check of the sign-off run.
 
 Signals route on met1 to met4, and met5 carries only power and clock trunks.
 

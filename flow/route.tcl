@@ -215,6 +215,62 @@ for {set round 1} {$round <= $rounds} {incr round} {
     widen_trunk
 }
 
+# Targeted tries. A trunk net that still fails after the rounds keeps the same piece below met4 round after
+# round: on the layout of commit da57eb4, section_core_clk_23 linked the inputs of two abutting rib drivers
+# with the same 7.8 um met1 wire in all twelve rounds, since one drop from met4 and a link is cheaper for
+# the router than a drop onto each input. Each try bars the router from every failing piece so far, on
+# met1 to met3, over the piece less 0.6 um at each end (the pin access stays open) and 0.5 um to each side,
+# routes the failing nets again alone, and checks. The bars go once the tries end, and leave no shape.
+proc failing_pieces {round} {
+    global reports
+    set pieces {}
+    set inside 0
+    foreach line [split [read [open $reports/clock_trunks_round_$round.rpt]] \n] {
+        if {[regexp {^(FAIL|PASS) } $line]} { set inside [regexp {^FAIL (core_clk|hclk) trunk } $line] }
+        if {$inside && [regexp {^\s+wire (met[123]) [\d.]+ um \(([-\d.]+), ([-\d.]+)\) to \(([-\d.]+), ([-\d.]+)\)\s+FAIL$} \
+                $line -> layer x1 y1 x2 y2]} {
+            lappend pieces [list $layer $x1 $y1 $x2 $y2]
+        }
+    }
+    return $pieces
+}
+set tries 4
+set bars {}
+set obstructions [llength [$block getObstructions]]
+set tech [[ord::get_db] getTech]
+for {set try 1} {$try <= $tries && [llength $names]} {incr try} {
+    foreach piece [failing_pieces [expr {$try == 1 ? $round : "${rounds}_[expr {$try - 1}]"}]] {
+        lassign $piece layer x1 y1 x2 y2
+        set horizontal [expr {$y1 == $y2}]
+        set low [expr {min($horizontal ? $x1 : $y1, $horizontal ? $x2 : $y2) + 0.6}]
+        set high [expr {max($horizontal ? $x1 : $y1, $horizontal ? $x2 : $y2) - 0.6}]
+        if {$high <= $low} continue
+        set across [expr {$horizontal ? $y1 : $x1}]
+        set box [expr {$horizontal ? [list $low [expr {$across - 0.5}] $high [expr {$across + 0.5}]] \
+            : [list [expr {$across - 0.5}] $low [expr {$across + 0.5}] $high]}]
+        foreach name {met1 met2 met3} {
+            lappend bars [odb::dbObstruction_create $block [$tech findLayer $name] {*}[lmap value $box { expr {round($value * $dbu)} }]]
+        }
+        puts [format "detailed route: try %d bars met1-met3 over the %s piece (%.2f, %.2f) to (%.2f, %.2f)" $try $layer $x1 $y1 $x2 $y2]
+    }
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
+        if {$net eq "NULL"} { error "detailed route: no net $name" }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    $trunk_met5 setWidth [$met5 getWidth]
+    $trunk_met5 setSpacing [expr {$final_spacing + $final_width - [$met5 getWidth]}]
+    route_nets_first $names -output_drc $reports/route_drc.rpt -droute_time_limit 600 -verbose 1
+    widen_trunk
+    lassign [failing_trunks ${rounds}_$try] names signals
+    puts "detailed route: trunk check after try $try: [llength $names] trunk nets fail[expr {[llength $names] ? ": [join $names]" : ""}]"
+    puts "detailed route: trunk check after try $try: [llength $signals] signal nets on met5[expr {[llength $signals] ? ": [join $signals]" : ""}]"
+}
+foreach bar $bars { odb::dbObstruction_destroy $bar }
+if {[llength [$block getObstructions]] != $obstructions} { error "detailed route: bars of the targeted tries are left in the layout" }
+puts "detailed route: [expr {[llength $bars] / 3}] bars taken away"
+
 # Check the widened layout as the router does. Its end-of-line rule on met5 is the run-time LEF's, for
 # routing at 1.6 um; the widened trunk keeps the rule's 3.2 um, which the trunk check measures.
 drt::check_drc -output_file $reports/widened_drc.rpt
@@ -225,7 +281,7 @@ puts "detailed route: [expr {$violations - $line_ends}] violations after widenin
 puts [format "detailed route: met5 trunk widened to %.1f um with %.1f um spacing" \
     [expr {$final_width / double($dbu)}] [expr {$final_spacing / double($dbu)}]]
 set violations [llength [regexp -all -inline -line {^violation type} [read [open $reports/route_drc.rpt]]]]
-puts "detailed route: $violations violations"
+puts "detailed route: $violations violations in the router's last report[expr {[llength $bars] ? ", shorts with the bars included" : ""}]"
 check_antennas -report_file $reports/antenna.rpt
 
 # fill
