@@ -764,8 +764,9 @@ drop onto each input. The route stage then makes up to four targeted tries. Each
 over every failing piece so far, less 0.6 um at each end, so that the pin access stays open, and
 0.5 um to each side, routes the failing trunk nets again alone, widens and checks. The bars are
 removed after the last try and leave no shape in the layout, and the stage stops if any is left.
-A try can push neighbouring trunk nets off their rule, and there is no undo, so the tries suit a
-layout that ends its rounds with one or two such pieces. Whatever still fails after them is listed
+A try can push neighbouring trunk nets off their rule, and there is no undo, so the tries stop at
+the first that does not lower the count of failing nets. They suit a layout that ends its rounds
+with one or two such pieces. Whatever still fails after them is listed
 by the route stage and fails the trunk check of the sign-off run.
 
 Signals route on met1 to met4, and met5 carries only power and clock trunks.

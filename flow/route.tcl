@@ -220,7 +220,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
 # with the same 7.8 um met1 wire in all twelve rounds, since one drop from met4 and a link is cheaper for
 # the router than a drop onto each input. Each try bars the router from every failing piece so far, on
 # met1 to met3, over the piece less 0.6 um at each end (the pin access stays open) and 0.5 um to each side,
-# routes the failing nets again alone, and checks. The bars go once the tries end, and leave no shape.
+# routes the failing nets again alone, and checks. The tries stop at the first that does not lower the
+# count of failing nets: with a moved hclk feed repeater they took two failing nets to one, then two, and
+# twelve by the fourth try. The bars go once the tries end, and leave no shape.
 proc failing_pieces {round} {
     global reports
     set pieces {}
@@ -263,9 +265,15 @@ for {set try 1} {$try <= $tries && [llength $names]} {incr try} {
     $trunk_met5 setSpacing [expr {$final_spacing + $final_width - [$met5 getWidth]}]
     route_nets_first $names -output_drc $reports/route_drc.rpt -droute_time_limit 600 -verbose 1
     widen_trunk
+    set before [llength $names]
     lassign [failing_trunks ${rounds}_$try] names signals
     puts "detailed route: trunk check after try $try: [llength $names] trunk nets fail[expr {[llength $names] ? ": [join $names]" : ""}]"
     puts "detailed route: trunk check after try $try: [llength $signals] signal nets on met5[expr {[llength $signals] ? ": [join $signals]" : ""}]"
+    # stop once a try fails to lower the count; further tries spread the damage
+    if {[llength $names] >= $before} {
+        puts "detailed route: try $try left as many failing trunk nets as before it, so the tries stop"
+        break
+    }
 }
 foreach bar $bars { odb::dbObstruction_destroy $bar }
 if {[llength [$block getObstructions]] != $obstructions} { error "detailed route: bars of the targeted tries are left in the layout" }
