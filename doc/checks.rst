@@ -173,9 +173,13 @@ the second round on, it also takes up the wires of the nets at the cells within 
 trunk net's pins and routes them after the trunk net. The inferred gates make that band dense, and a
 trunk net routed again among unchanged neighbours jogged onto met3 beside the same pins round after
 round. A signal net found on met5 is routed again in the same round, held to met1 to met4.
-It takes only the failing net names from the check, which decides nothing there: the check of the
-final layout in ``make signoff`` is the one that passes or fails. A route stage whose check does
-not run stops.
+After the rounds, up to four targeted tries read the failing pieces from the last round's report
+(every wire on met1 to met3 marked FAIL under a failing trunk net), bar met1 to met3 over each, route
+the failing nets again alone and check again, writing ``reports/clock_trunks_round_12_N.rpt``. They
+stop at the first try that does not lower the count of failing nets. The route stage takes only
+failing net names and pieces from the check, which decides nothing there: the check of the final
+layout in ``make signoff`` is the one that passes or fails. A route stage whose check does not run
+stops.
 
 The check also reads every other net of the routed layout: met5 carries only the supply straps and
 the clock trunk, so a signal net with wire or a via on met5 fails.
@@ -251,7 +255,7 @@ and the pin of each. A session fails on any of these:
 The report of each session, ``build/checks/gate_enable/MODE.CORNER.rpt``, lists every timed enable
 with its setup and hold slack, class and clock, worst setup first.
 
-The figures below come from the release 1.4 run (commit da57eb4), on the sign-off's parasitics. The
+The figures below come from the release 1.4.1 run (commit d965c3f), on the sign-off's parasitics. The
 worst inferred enables are u_merge.clockgate$_4 for setup and clockgate$_902 on the candidate input
 for hold, at every corner.
 
@@ -264,8 +268,8 @@ for hold, at every corner.
      - RTL's gates, setup (ns)
      - RTL's gates, hold (ns)
    * - func, ss_100C_1v60
-     - 1.795
-     - 0.393
+     - 1.794
+     - 0.394
      - 2.552
      - 0.966
    * - func, tt_025C_1v80
@@ -279,8 +283,8 @@ for hold, at every corner.
      - 9.715
      - 0.291
    * - shift, ss_100C_1v60
-     - 25.162
-     - 0.393
+     - 25.161
+     - 0.394
      - 25.856
      - 0.966
    * - shift, tt_025C_1v80

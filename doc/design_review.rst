@@ -656,3 +656,98 @@ the clock gating (runs/clock_gating.rst).
        drives other pins. The scan shift check fails a netlist in which one inferred gate's test enable
        is tied low.
      - check-scan-shift, check-scan-shift-gate-bad
+
+Targeted trunk tries and the feed repeater
+------------------------------------------
+
+The route stage was then given targeted tries after its rounds (the Trunk wiring part of the Clock
+trees section of the specification), and the hclk feed repeater was to move from under the port to
+a place along the feed track where the root net and the feed carry equal capacitance. One reviewer
+who had no part in the change got the requirements and the changed plan, and worked through the port
+near the middle of the columns, the root net's met5 beside the feed and the other hclk nets, hclk
+insertion delay at the slow and the fast corner with the AHB budgets and shift-mode hold between the
+clocks, bars over other nets' wires and pins, and bars left in the saved layout. The plan handled the
+balance at every corner (wire capacitance does not change with the corner), the spread within hclk
+and the port skew, which move with the whole tree, the AHB budgets, which move by a few picoseconds,
+the asynchronous functional crossings, and the spacing between the repeater's input and output
+drops. The rows below are the cases it found open. The tries were kept. The repeater move was tried
+in four layouts and not kept, because none routed every trunk net clean, so rows F1 to F5 record
+what those layouts showed. Figures are from the run record of the trunk tries (runs/trunk_tries.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The repeater's input stands west of its output, so on the feed's own met5 track the root net,
+       arriving from the east, would have to pass over the output drop, and the root net was the one
+       trunk net left to the global router's guides.
+     - serious
+     - Confirmed in layout B, with the root net on the global router's guides: root_hclk failed the
+       trunk check with 33.8 um of met3 away from its pins. Layouts C to E gave the root net a planned
+       met5 track of its own, and it routed clean, but other trunk nets failed (row F7). The repeater
+       stays under the port.
+     - check-clock-trunks on the guides and the routed layout
+   * - F2
+     - A repeater is added by length (a way over 1.2 mm), not by load: a 200 um rise with a 990 um
+       run gets no repeater and about 0.31 pF on the root net, about 0.50 ns at ss.
+     - medium
+     - Not changed. The outline and the pins are frozen, and on them the way is 2.0 mm. A change of
+       either must be judged again by the clock slew check.
+     - check-clock-slew on extracted parasitics
+   * - F3
+     - d comes out negative when the run is shorter than 0.65 times the rise.
+     - minor
+     - The trial clock stage clamped d to between 0 and half the run. Not kept with the move.
+     - none
+   * - F4
+     - The plan took 4.7 fF for a clkbuf_16 input where the slow Liberty gives 7.45 fF, and balanced
+       the wire alone, so the feed, with two inputs and the drops onto the half drivers, ends about
+       17 fF heavier than the root net.
+     - minor
+     - Corrected in the trials (c4 0.165, c5 0.253 fF/um, with the pins and the drops onto the half
+       drivers counted). Layout C gave 0.386 ns at the repeater and 0.400 ns at the half drivers.
+     - check-clock-slew on extracted parasitics (layout C)
+   * - F5
+     - The section still gives the hclk feed as 0.27 pF and the worst tree pin as 0.43 ns, and the root
+       net now passes the stated 1 mm a trunk net.
+     - minor
+     - The section now gives the worst tree pin of releases 1.3 and 1.4.1. The root net keeps its
+       1.0 mm, since the move was not kept, and the section states the 0.28 pF load that the 1 mm
+       stands for.
+     - document
+   * - F6
+     - The bars cover met1 to met3 only, so a met4 taper past the pin-access bound comes back in every
+       try, and a bar 0.5 um to each side leaves the next met1 track free for a parallel link.
+     - medium
+     - Not changed. Bars build up from try to try, so a parallel piece is barred in the next try. A
+       taper is left to the rounds.
+     - route stage log (trunk check after each try); sign-off trunk check
+   * - F7
+     - A bar can lie over another net's wires or pin access, so the router reports shorts with it or
+       moves that net, a try can push other trunk nets off their rule, and the tries keep no copy of the
+       layout from before them.
+     - medium
+     - Confirmed in the feed repeater layouts: the tries took one failing net to five (C) and two to
+       twelve (D). The tries now stop at the first that does not lower the count. The router's shorts
+       with the bars go with the bars, and the stage counts the violations again on the layout without
+       them. There is no undo, and on the released layout one try cleared the only failing net.
+     - route stage log; sign-off drc, lvs and trunk check
+   * - F8
+     - In the shift mode a chain that passes from core_clk to hclk flip-flops has no lockup latch and
+       captures on the later tree, so the moved repeater's extra hclk latency cuts that hold margin.
+     - medium
+     - Not changed. Shift-mode hold is signed off at ff on the layout.
+     - sign-off slack, shift mode at ff_n40C_1v95
+   * - F9
+     - A stage stopped during a try would save its bars, which later routing would honour and no
+       sign-off check sees.
+     - minor
+     - The route stage stops with an error if the layout holds more routing obstructions after the
+       tries than before them.
+     - route stage

@@ -7,29 +7,24 @@ its straps and connect its 332 signal pins at the edges. Nothing of the chip rou
 guide gives what you need for that, with each figure's run and commit from the run table
 (runs/index.rst).
 
-Release 1.4 replaces the layout of release 1.3. Synthesis now infers clock gates in the setup and
+Release 1.4 replaced the layout of release 1.3. Synthesis now infers clock gates in the setup and
 merge units, and the layout has the clock trees of commit 8dcf342, which take those gates as sinks
-and cluster the port registers apart (see "Clocks"). The outline, the pins, the supplies and the
-scan chains keep their structure. The release 1.4 run is one ``make signoff`` with the release bars
-of a clean checkout of commit da57eb4 (runs/release_1_4.rst), and the figures that depend on the
-layout come from that run, unless a figure names another run. Figures that no change since has
-touched (pins, scan chains, supplies) still name the layout of commit ce9f42e, releases 1.1 and 1.2,
-on which they were taken.
+and cluster the port registers apart (see "Clocks"). Release 1.4.1 keeps that netlist, placement and
+clock trees, and routes one clock trunk net again, which release 1.4 left off its layers. The
+outline, the pins, the supplies and the scan chains keep their structure. The release 1.4.1 run is
+one ``make signoff`` with the release bars of a clean checkout of commit d965c3f
+(runs/release_1_4_1.rst), and the figures that depend on the layout come from that run, unless a
+figure names another run. Where a figure is given for the layout of release 1.4, it is the same on
+release 1.4.1 unless the text says otherwise. Figures that no change since has touched (pins, scan
+chains, supplies) still name the layout of commit ce9f42e, releases 1.1 and 1.2, on which they were
+taken.
 
-The block is not signed off on this layout. The sign-off of the release 1.4 run ended SIGNOFF FAIL.
-Twenty-nine of its checks passed, with the timing in the func and shift modes at every corner, but
-the record check failed. Five of its figures moved beyond their bounds from those that
-runs/signoff.csv holds for release 1.3: the cell area, the workload power, the synthesized cells and
-the wire length fell, and the timed endpoints rose. After runs/signoff.csv was recorded from the
-same build, a second sign-off of that build with the release bars ended SIGNOFF PASS (30 checks
-passed, the record 19 of 19).
-
-Of the project checks that ``make signoff`` runs after the sign-off, the clock trunk check failed on
-one core_clk trunk net, section_core_clk_23, which has a wire on met1 (7.8 um) and one on met3
-(4.8 um) away from its pins. Every other project check passed, the hand-off checks included (see
-"Views"). The clock slew check passed, but the worst hclk tree pin (clock_half_hclk_west/A) sees
-0.453 ns at ss_100C_1v60, above the trees' design target of 0.45 ns and within the check's limit of
-0.5 ns. The worst core_clk tree pin sees 0.435 ns there.
+The sign-off of the release 1.4.1 run ended SIGNOFF PASS, with 30 checks passed, the timing in the
+func and shift modes at every corner and the record of release 1.4 among them. Every project check
+that ``make signoff`` runs after the sign-off passed, the clock trunk check and the hand-off checks
+included (see "Views"). The clock slew check passed, but the worst hclk tree pin
+(clock_half_hclk_west/A) sees 0.453 ns at ss_100C_1v60, above the trees' design target of 0.45 ns
+and within the check's limit of 0.5 ns. The worst core_clk tree pin sees 0.435 ns there.
 
 Outline and pins
 ----------------
@@ -48,7 +43,7 @@ Outline and pins
      - RTL freeze, 6712aed
    * - utilization
      - 48.2% (1.093 mm2 of cells, 1.901 mm2 of macros), 100,393 placed cells
-     - release 1.4 run, da57eb4
+     - release 1.4.1 run, d965c3f
    * - obstructions
      - li1 and met1 to met4 over the whole outline, met5 in bands between the supply straps
      - LEF abstract, flow/handoff.tcl of 78b4e3a
@@ -159,15 +154,15 @@ Synthesis infers clock gates (sky130_fd_sc_hd__sdlclkp_4) in the setup and merge
 to eight registers that share an enable (Yecla-LRR specification, section "Inferred clock gates").
 The clock stage takes every inferred gate as a sink of a leaf cluster, where it counts as 2.4
 registers, and gives each group of its registers beyond 80 um of half perimeter a copy of the gate
-placed among them. On the layout of release 1.4 the 1,092 gates of synthesis and their 1,365 copies
+placed among them. On the layout of release 1.4.1 the 1,092 gates of synthesis and their 1,365 copies
 drive 2,457 gated nets of their own. The port registers are clustered apart, three to a leaf driver,
 and a port cluster that still reaches its registers more than 0.3 ns before the mean gets a
 sky130_fd_sc_hd__clkdlybuf4s15_2 as its leaf driver where the slew allows. The clock stage's log of
-the release 1.4 run gives 138 port clusters, 27 of them with that delay cell.
+the release 1.4.1 run gives 138 port clusters, 27 of them with that delay cell.
 
 The trees are balanced by load. Where a branch would reach its registers early at the slow corner,
 its section or rib driver is a slower cell than the usual sky130_fd_sc_hd__clkbuf_16. On the layout
-of release 1.4 the trees have 157 trunk nets (123 on core_clk, 34 on hclk) and 5,363 leaf nets
+of release 1.4.1 the trees have 157 trunk nets (123 on core_clk, 34 on hclk) and 5,363 leaf nets
 (5,253 and 110, the 2,457 gated nets included), and the section and rib drivers are these cells:
 
 .. list-table::
@@ -220,7 +215,7 @@ from the sign-off's, whose register latencies at ss run from 2.890 to 3.875 ns o
      - 1.003 ns
    * - core_clk
      - tt_025C_1v80
-     - 1.809 ns
+     - 1.810 ns
      - 1.647 to 2.152 ns
      - 0.505 ns
    * - core_clk
@@ -333,7 +328,7 @@ each corner, and not from the clock pin. Your logic at the other end of a port m
 its clock edge when the block's registers see theirs, which is the tree latency (see "Clocks") after
 the edge at the clock pin. The Liberty views carry that latency in their arcs.
 
-On the layout of release 1.4 every port register sees the edge close to that mean. At ss the
+On the layout of release 1.4.1 every port register sees the edge close to that mean. At ss the
 282 core_clk port registers lie within 0.449 ns of the mean of 3.439 ns (u_hit_rx.store_web0[0] is
 furthest, at 2.989 ns), and the 276 hclk port registers within 0.194 ns of the mean of 3.226 ns,
 against the 0.5 and 0.6 ns that the sign-off allows. The margins in "Port margins" come from the
@@ -407,7 +402,7 @@ Two cases need care:
 Port margins
 ------------
 
-The table gives the worst slack of each port group beyond its budget on the layout of release 1.4,
+The table gives the worst slack of each port group beyond its budget on the layout of release 1.4.1,
 in the func mode, from the timing tables of its sign-off run (timing/func/<corner>/sta.tsv
 under the sign-off's output folder). A hold margin of an input is how much earlier than the edge
 your logic may change it. A hold margin of an output is how much hold time your capturing register
@@ -433,18 +428,18 @@ outputs appear only in the last row.
      - Hold, tt
      - Hold, ff
    * - candidate inputs
-     - 3.867 ns
-     - 0.275 ns
+     - 3.866 ns
+     - 0.276 ns
      - 0.187 ns
      - 0.083 ns
    * - hit inputs
-     - 2.379 ns
+     - 2.378 ns
      - 0.438 ns
      - 0.262 ns
      - 0.140 ns
    * - res_ready
      - 0.557 ns
-     - 1.071 ns
+     - 1.072 ns
      - at least 0.611 ns
      - at least 0.358 ns
    * - AHB inputs
@@ -458,13 +453,13 @@ outputs appear only in the last row.
      - 0.243 ns
      - 0.136 ns
    * - scan_in
-     - 2.834 ns
-     - 1.128 ns
+     - 2.833 ns
+     - 1.129 ns
      - 0.689 ns
      - 0.453 ns
    * - cand_ready
      - 1.968 ns
-     - 2.263 ns
+     - 2.262 ns
      - 1.133 ns
      - 0.709 ns
    * - hit_ready
@@ -474,9 +469,9 @@ outputs appear only in the last row.
      - 0.363 ns
    * - result outputs
      - 1.971 ns
-     - 1.483 ns
-     - 0.758 ns
-     - 0.473 ns
+     - 1.489 ns
+     - 0.761 ns
+     - 0.474 ns
    * - hrdata from registers
      - 2.624 ns
      - 2.063 ns
@@ -496,7 +491,7 @@ candidate and AHB inputs, 0.083 ns (cand_road[5]) and 0.121 ns (hwdata[15] into 
 ff. The hit inputs have 0.140 ns there (0.141 ns on release 1.3).
 
 The shift mode gives the same hold figures at the inputs, and does not time hresetn. scan_out,
-which is constant in the func mode, has 1.343, 0.721 and 0.458 ns of hold in shift at ss, tt and ff.
+which is constant in the func mode, has 1.342, 0.720 and 0.458 ns of hold in shift at ss, tt and ff.
 
 AHB-Lite registers
 ------------------
@@ -570,7 +565,7 @@ is gated with scan_en, so scan_out holds 0 in functional use.
 The lengths are those of the scan stitch log of the layout of commit ce9f42e (8 chains of 2,037 to
 2,038, one lockup latch), the same as on every layout since 3138a2a. make check-scan-shift shifted
 all eight chains at 25 MHz on the routed netlist of that layout and found the same lengths. The
-release 1.4 run's scan stitch log and its make check-scan-shift give the same lengths again, with
+release 1.4.1 run's scan stitch log and its make check-scan-shift give the same lengths again, with
 the inferred clock gates in place. A full load takes 2,038 shift cycles, 81.5 us at 25 MHz.
 
 The one lockup latch, scan_lockup_0 (sky130_fd_sc_hd__dlxtn_2 on the routed layout), sits in chain
@@ -612,20 +607,20 @@ lower edge (10.88 um), and match the routed DEF of the layout of commit ce9f42e.
 VSS and VDD straps alternate every 13.6 um, starting with VSS at the south. The met5 track midway
 between two neighbouring straps (y 32.30 um plus multiples of 13.6 um) is kept for the clock trunks,
 which are 3.2 um wide there and keep 3.2 um from both straps. No other met5 wire fits between the
-straps, and signal nets keep to met1 to met4, so the layout of release 1.4 has 93 met5 wires besides
-the straps, all of them on the trunks (clock trunk check of the release 1.4 run). Under the straps
+straps, and signal nets keep to met1 to met4, so the layout of release 1.4.1 has 95 met5 wires besides
+the straps, all of them on the trunks (clock trunk check of the release 1.4.1 run). Under the straps
 the grid has met4 straps (1.6 um at 27.14 um) and met1 rails, and the met5 straps drop onto the
 macros' own met4 stripes. None of these lower layers is a pin.
 
 The abstract obstructs li1 and met1 to met4 over the whole outline. Its met5 obstruction is cut into
 bands between the straps (flow/handoff.tcl), so met5 stays open along every strap over the full
 width of the die, from the west edge to the east edge, while the trunk lanes stay covered.
-``make check-views`` finds both ends of each of the 93 met5 wires under that obstruction. Your grid
+``make check-views`` finds both ends of each of the 95 met5 wires under that obstruction. Your grid
 therefore meets the block on its met5 straps, running met5 onto each strap from the block edge
 across the 10.12 um between the die edge and the strap end. Your met5 must not enter the bands
 between the straps.
 
-The sign-off of the release 1.4 run gives the workload's power at tt_025C_1v80, with 5 mW for each
+The sign-off of the release 1.4.1 run gives the workload's power at tt_025C_1v80, with 5 mW for each
 SRAM macro, as follows (162.5 mW on release 1.3):
 
 .. list-table::
@@ -644,7 +639,7 @@ SRAM macro, as follows (162.5 mW on release 1.3):
    * - total
      - 146.07 mW
 
-The chip's static IR budget is 3% on each rail. On the layout of release 1.4, with the 4.0 um
+The chip's static IR budget is 3% on each rail. On the layout of release 1.4.1, with the 4.0 um
 straps, at that power, the block's own grid drops 0.482 mV on VDD (0.027%, at u_hit_store1) and
 0.520 mV on VSS (0.029%, at u_hit_store0), about 1.0% of the budget, so about 2.97% is left to the
 chip grid. The drop was computed with every strap held at its ideal voltage, so your grid must feed
@@ -667,7 +662,7 @@ that no view gives, both in the RTL frozen at 6712aed, and neither is confirmed 
      - every read on the core side takes a two-cycle slot, and the data is registered at the macro
        face 1.5 cycles after the falling edge
      - worst face register slack 11.043 ns with every read at 13 times its typical delay (make
-       check-face-hot, release 1.4 run, parasitics extracted by the sign-off)
+       check-face-hot, release 1.4.1 run, parasitics extracted by the sign-off)
    * - hot write on the hit stores
      - hit_ready falls for one cycle after every hit written, so a hit store is written at most
        every second core_clk cycle (26.7 ns)
@@ -753,7 +748,7 @@ clock-to-output arcs, which carry no derate, as the arcs of any library cell. Yo
 time the block's instance with the corner's cell derates, as you time your own cells: 0.95 early at
 both corners, and 1.1025 late at the slow corner (aging on top of on-chip variation, see
 constraints/func.sdc) or 1.05 late at the fast one. Without them every clock-to-output reads about
-9% optimistic at the slow corner. On the layout of release 1.4 the slow view with the derates
+9% optimistic at the slow corner. On the layout of release 1.4.1 the slow view with the derates
 gives res_valid 6.979 ns after the core_clk edge at the pin, against 6.966 ns in the flat block with
 aging and 6.638 ns without it (check-view-timing). The check does not time the view without derates,
 so this layout gives no figure for the error you would make without them.
@@ -764,9 +759,9 @@ switching together, which is faster. With that setting the slow view of the rele
 hrdata[1] an earliest clock to output of 5.766 ns instead of 5.863 ns, and the check failed
 (Yecla-LRR checks, "Timing views"). If your timer also times such inputs together, expect hrdata[1]
 up to 0.1 ns earlier at the slow corner than the view gives. That difference was not measured again
-on the layout of release 1.4. Its hold margin at your register is far larger (see "Port margins").
+on the layouts of releases 1.4 and 1.4.1. Its hold margin at your register is far larger (see "Port margins").
 
-The hand-off checks of the release 1.4 run passed (Yecla-LRR checks, "Hand-off views").
+The hand-off checks of the release 1.4.1 run passed (Yecla-LRR checks, "Hand-off views").
 
 .. list-table::
    :header-rows: 1
@@ -775,7 +770,7 @@ The hand-off checks of the release 1.4 run passed (Yecla-LRR checks, "Hand-off v
      - Result
    * - check-view-pins
      - 332 signal pins on 4 sides in the order of the file in both the abstract and the DEF, 151
-       supply straps open, all 93 met5 wires (the 93 of the trunk) under the obstruction at both
+       supply straps open, all 95 met5 wires (the 95 of the trunk) under the obstruction at both
        ends
    * - check-view-timing
      - 634 figures at each corner, the view within 20 ps of the flat block at the slow corner

@@ -556,9 +556,10 @@ Each trunk net is no longer than about 1 mm of met4 and met5 wire, and no rib ta
 0.28 pF, 0.45 ns of slew at the slow corner. The quarter drivers stand halfway between the half
 driver and the furthest section driver of their quarter, so the half net and the far quarter net
 share the distance from the middle to the end of the band. With the sign-off's extracted parasitics
-the heaviest trunk nets are the hclk feed (0.27 pF of wire) and the root net of core_clk (0.22 pF),
-and the worst tree pin sees 0.43 ns at ss_100C_1v60 (the run record of the clock slew margin gives
-the figures). A core_clk sink is reached through six
+the heaviest trunk nets are the hclk feed (0.27 pF of wire) and the root net of core_clk (0.22 pF).
+The worst tree pin saw 0.43 ns at ss_100C_1v60 on release 1.3 (the run record of the clock slew
+margin gives the figures), and sees 0.453 ns at the inputs of the hclk half drivers on releases 1.4
+and 1.4.1, where the feed carries 55 um more met5. A core_clk sink is reached through six
 cells (the root, half, quarter, section, rib and leaf drivers), an hclk sink through seven, with the
 feed repeater, and a register behind an inferred gate through one more.
 

@@ -345,9 +345,10 @@ Netlists against the RTL
 ------------------------
 
 The sign-off compares the synthesized netlist with the RTL and the routed netlist with the
-synthesized one. In the release 1.2 (commit 0e0cf44), release 1.3 (commit 3235b27) and release 1.4
-(commit da57eb4) sign-offs both comparisons passed, but the first is not a full proof. The figures
-below are those of release 1.4. With the clock gates that synthesis infers, the sign-off's proof
+synthesized one. In the release 1.2 (commit 0e0cf44), release 1.3 (commit 3235b27), release 1.4
+(commit da57eb4) and release 1.4.1 (commit d965c3f) sign-offs both comparisons passed, but the first
+is not a full proof. The figures below are those of release 1.4, and release 1.4.1, on the same
+netlist, gave the same. With the clock gates that synthesis infers, the sign-off's proof
 leaves 1,306 registers' next states to random cycles, 1,165 of them in the setup unit and 138 in the
 merge unit, where release 1.3 left 1,066 compare points in the lanes. The share varies from run to
 run on the same netlist (1,014 points in release 1.2).

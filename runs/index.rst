@@ -320,6 +320,66 @@ without macros. Each record below gives the reports and the diagnosis.
      - 0
      - 100,393
      - 1.093
+   * - layout A, release 1.4 trees with the targeted trunk tries (trunk_tries)
+     - working tree after 2ac20cd (the route stage of 0ac063c without its bar check), on the release 1.4 build
+     - routed; slack, clocks, electrical, power all pass; every trunk net passes after one try
+     - +0.325
+     - 0
+     - +0.083
+     - 0
+     - 0 (router)
+     - -
+     - -
+   * - layout B, hclk feed repeater moved, root net on the global router's guides (trunk_tries)
+     - working tree after 2ac20cd
+     - stopped in the route stage with 2 trunk nets failing after four tries
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - -
+   * - layout C, moved repeater, root net on a track 27.2 um south of the lanes (trunk_tries)
+     - working tree after 2ac20cd
+     - routed, parasitics extracted; 0.400 ns at the hclk half drivers; 5 trunk nets fail after four tries
+     - -
+     - -
+     - -
+     - 0
+     - 2 (router)
+     - -
+     - -
+   * - layout D, moved repeater, root net on a track 40.8 um south of the lanes (trunk_tries)
+     - working tree after 2ac20cd
+     - stopped in the route stage with 12 trunk nets failing after four tries
+     - -
+     - -
+     - -
+     - 0
+     - 0 (router)
+     - -
+     - -
+   * - layout E, moved repeater, root net on a track at the south edge (trunk_tries)
+     - working tree after d965c3f
+     - stopped in the route stage with 2 trunk nets failing after two tries
+     - -
+     - -
+     - -
+     - 0
+     - 0 (router)
+     - -
+     - -
+   * - release 1.4.1 run, make signoff --release from a clean checkout (release_1_4_1)
+     - d965c3f
+     - sign-off, both modes, all corners; SIGNOFF PASS, record 19 of 19; every project check passed
+     - +0.325
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 100,393
+     - 1.093
 
 Records
 -------
@@ -343,3 +403,5 @@ Records
    clock_gating_census
    clock_gating
    release_1_4
+   trunk_tries
+   release_1_4_1

@@ -8,52 +8,53 @@ eight SRAM macros, built for a 15-year run without access (aged timing at the sl
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed layout of release 1.4 (commit da57eb4): the macro rows along the north
-and south edges, the logic band between them with the met5 clock trunk along its middle, and the pins
-on their sides.
+The picture shows the routed layout of release 1.4.1 (commit d965c3f): the macro rows along the
+north and south edges, the logic band between them with the met5 clock trunk along its middle, and
+the pins on their sides.
 
 ## Status
 
-The RTL is frozen at commit 6712aed (runs/rtl_freeze.rst). Release 1.4 adds clock gates that
+The RTL is frozen at commit 6712aed (runs/rtl_freeze.rst). Release 1.4 added clock gates that
 synthesis infers below the RTL's own gates in the setup and merge units, which cut the workload power
-from 162.5 to 146.1 mW and the synthesized cells from 89,745 to 81,817. One `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout of commit da57eb4 ran the sign-off in the func and
-shift modes at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with the release bars. Every check passed,
-the new power and cell goals among them, but the record, which failed on the five figures that this
-change moves from release 1.3's record (power, synthesized cells, cell area, wire length and timed
-endpoints), so the run ended SIGNOFF FAIL; runs/signoff.csv was then recorded from the same build,
-and a second sign-off of that build with the release bars against the new record ended SIGNOFF PASS (30 passed, record 19 of 19; frozen, rebuilt, levels and faults not applicable) (runs/release_1_4.rst). Every project check passed on the sign-off's extracted parasitics but the
-clock trunk check, on which one of 157 trunk nets fails, and hclk's worst tree pin stands 3 ps over
-the clock trees' design target. Both are listed below and in signoff/pending. The release is
-therefore **not signed off**.
+from 162.5 to 146.1 mW and the synthesized cells from 89,745 to 81,817, but left one clock trunk net
+failing the project's trunk check. Release 1.4.1 keeps its netlist, placement and clock trees, and
+routes that net clean with targeted tries at the end of the route stage (runs/trunk_tries.rst). One
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit d965c3f ran the sign-off in the
+func and shift modes at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with the release bars, the power
+and cell goals and the record of release 1.4 among them, and ended **SIGNOFF PASS** (30 passed;
+frozen, rebuilt, levels and faults not applicable) (runs/release_1_4_1.rst). Every project check
+passed on the sign-off's extracted parasitics, the clock trunk check included. One design target is
+still missed: hclk's worst tree pin stands 3 ps over the clock trees' 0.45 ns target, inside the
+0.5 ns limit that the check holds, and it is listed below and in signoff/pending.
 
-Figures are those of the release 1.4 run unless a row names another run, with release 1.3 beside
-them where this release changed them.
+Figures are those of the release 1.4.1 run unless a row names another run, with release 1.3 beside
+them where release 1.4 changed them. Release 1.4.1 gives the figures of release 1.4 but for setup and
+the trunk nets, where the release 1.4 figure is given too.
 
-| Target | Requirement | Release 1.4 | Release 1.3 | Run, commit |
+| Target | Requirement | Release 1.4.1 | Release 1.3 | Run, commit |
 |---|---|---|---|---|
-| Workload power | at most 150 mW (sign-off goal) | 146.1 mW: clock 38.7, sequential 24.6, combinational 31.7, macros 51.0 (with 5 mW a macro) | 162.5 mW: 36.9, 43.5, 31.1, 51.0 | release 1.4 run, da57eb4 |
-| Synthesized cells | at most 82,000 (sign-off goal) | 81,817 | 89,745 | release 1.4 run, da57eb4 |
-| Placed cells, cell area | reported | 100,393, 1.093 mm2 | 108,799, 1.126 mm2 | release 1.4 run, da57eb4 |
-| Setup, aged | met at ss with derate and OCV | +0.332 ns (func, ss_100C_1v60, derate 1.1025) | +0.369 ns | release 1.4 run, da57eb4 |
-| Hold | met at ss and ff, fresh | +0.083 ns worst (ff), shift met | +0.102 ns | release 1.4 run, da57eb4 |
-| Clock gate enables | met in both modes at every corner | worst +1.795 ns setup and +0.146 ns hold (inferred gates) | - | make report-gate-enable on the release 1.4 run's parasitics |
-| Transition | 1.0 ns data, 0.5 ns clock | met; 129.1 ps at register clock pins at tt | 122.2 ps | release 1.4 run, da57eb4 |
-| Clock tree slew | 0.5 ns at every tree pin; design target 0.45 ns at ss | 0.435 ns (core_clk) and 0.453 ns (hclk) worst at ss with extracted parasitics; hclk misses the design target by 3 ps | 0.421 and 0.432 ns | make check-clock-slew on the release 1.4 run's parasitics |
-| Clock skew | port registers within 0.5 ns of the mean arrival (sign-off) | port registers within 0.449 ns (core_clk) and 0.194 ns (hclk) at ss; 0.985 ns over all core_clk registers | 0.331 and 0.199 ns; 0.589 ns | release 1.4 run, da57eb4 |
-| Candidate input | west, 6.0 ns | constrained, met | met | release 1.4 run, da57eb4 |
-| Hit write stream | west, 5.3 ns | constrained, met | met | release 1.4 run, da57eb4 |
-| Result output | east, 6.7 ns | constrained, met | met | release 1.4 run, da57eb4 |
-| AHB-Lite | south, 8.0 ns in and out | constrained, met | met | release 1.4 run, da57eb4 |
+| Workload power | at most 150 mW (sign-off goal) | 146.1 mW: clock 38.7, sequential 24.6, combinational 31.7, macros 51.0 (with 5 mW a macro) | 162.5 mW: 36.9, 43.5, 31.1, 51.0 | release 1.4.1 run, d965c3f |
+| Synthesized cells | at most 82,000 (sign-off goal) | 81,817 | 89,745 | release 1.4.1 run, d965c3f |
+| Placed cells, cell area | reported | 100,393, 1.093 mm2 | 108,799, 1.126 mm2 | release 1.4.1 run, d965c3f |
+| Setup, aged | met at ss with derate and OCV | +0.325 ns (func, ss_100C_1v60, derate 1.1025; +0.332 ns on release 1.4) | +0.369 ns | release 1.4.1 run, d965c3f |
+| Hold | met at ss and ff, fresh | +0.083 ns worst (ff), shift met | +0.102 ns | release 1.4.1 run, d965c3f |
+| Clock gate enables | met in both modes at every corner | worst +1.794 ns setup and +0.146 ns hold (inferred gates) | - | make report-gate-enable on the release 1.4.1 run's parasitics |
+| Transition | 1.0 ns data, 0.5 ns clock | met; 129.1 ps at register clock pins at tt | 122.2 ps | release 1.4.1 run, d965c3f |
+| Clock tree slew | 0.5 ns at every tree pin; design target 0.45 ns at ss | 0.435 ns (core_clk) and 0.453 ns (hclk) worst at ss with extracted parasitics; hclk misses the design target by 3 ps | 0.421 and 0.432 ns | make check-clock-slew on the release 1.4.1 run's parasitics |
+| Clock skew | port registers within 0.5 ns of the mean arrival (sign-off) | port registers within 0.449 ns (core_clk) and 0.194 ns (hclk) at ss; 0.985 ns over all core_clk registers | 0.331 and 0.199 ns; 0.589 ns | release 1.4.1 run, d965c3f |
+| Candidate input | west, 6.0 ns | constrained, met | met | release 1.4.1 run, d965c3f |
+| Hit write stream | west, 5.3 ns | constrained, met | met | release 1.4.1 run, d965c3f |
+| Result output | east, 6.7 ns | constrained, met | met | release 1.4.1 run, d965c3f |
+| AHB-Lite | south, 8.0 ns in and out | constrained, met | met | release 1.4.1 run, d965c3f |
 | Outline | rectangle 1.5:1, long side east-west | 3,116.96 x 2,078.08 um, ratio 1.500, as frozen | same | runs/rtl_freeze.rst, 6712aed |
-| Utilization | 48% at RTL freeze | 48.2% routed | 48.7% | release 1.4 run, da57eb4 |
-| Layers | signals met1-met4, met5 power and trunks | signals met1-met4; met5 holds only straps and 8.6 mm of clock trunk, no signal net | 9.4 mm | release 1.4 run; make check-clock-trunks, da57eb4 |
-| Clock trunks | every trunk segment on met4/met5 at double width | 156 of 157 trunk nets pass; section_core_clk_23 keeps a 4.8 um met3 wire and a 7.8 um met1 link beside its rib drivers' inputs; met5 trunk 3.2 um with 3.2 um spacing throughout | all 170 pass | make check-clock-trunks, da57eb4 |
-| Static IR | 3% per rail, 5 mW per SRAM | 0.029% (0.52 mV) at 146.1 mW | 0.029% | release 1.4 run, da57eb4 |
-| Scan | eight chains within 10% | eight chains of 2,037 to 2,038, shift check passed | same | release 1.4 run, da57eb4 |
+| Utilization | 48% at RTL freeze | 48.2% routed | 48.7% | release 1.4.1 run, d965c3f |
+| Layers | signals met1-met4, met5 power and trunks | signals met1-met4; met5 holds only straps and 8.6 mm of clock trunk, no signal net | 9.4 mm | release 1.4.1 run; make check-clock-trunks, d965c3f |
+| Clock trunks | every trunk segment on met4/met5 at double width | all 157 trunk nets pass (one failed on release 1.4); met5 trunk 3.2 um with 3.2 um spacing throughout | all 170 pass | make check-clock-trunks, d965c3f |
+| Static IR | 3% per rail, 5 mW per SRAM | 0.029% (0.52 mV) at 146.1 mW | 0.029% | release 1.4.1 run, d965c3f |
+| Scan | eight chains within 10% | eight chains of 2,037 to 2,038, shift check passed | same | release 1.4.1 run, d965c3f |
 | Latency | at most 400 core cycles | 395 cycles | 395 | release run bench, 6712aed RTL |
 | Throughput | at least 208,000 candidates/s | 337 cycles a candidate, 222,557/s | same | release run bench, 6712aed RTL |
-| Size | about 36,000 cells (planned) | 81,817 cells synthesized at four lanes | 89,745 | release 1.4 run, da57eb4 |
+| Size | about 36,000 cells (planned) | 81,817 cells synthesized at four lanes | 89,745 | release 1.4.1 run, d965c3f |
 
 DRC (0 markers), LVS, antennas, routing, the power grid, gate-level simulation of both netlists,
 equivalence, crossings, coverage (99.8% of lines, 99.2% of branches) and mutants (96.7%) pass.
@@ -68,12 +69,18 @@ times the planned size, because the fit is exact to its stated widths for every 
 
 ## Open items and known weaknesses
 
-- Clock trunks: one of 157 trunk nets, section_core_clk_23, fails the project's trunk check with a 4.8 um met3 wire and a 7.8 um met1 link beside its rib drivers' inputs. The inferred gates make the band denser, and the route stage's rounds, which now also take up the nets beside a failing trunk net's pins, brought the count from seven to one; more rounds made it worse. Halos round the trunk drivers, staggered rib rows, a second section driver for the odd ribs, strips that barred low metal beside the rib drivers and a met5 track for each clock's quarter nets did not help (runs/clock_gating.rst, "Layouts").
-- Clock slew: hclk's worst tree pin is 0.453 ns at ss, at the input of the west hclk half
-  driver on the feed from the repeater under the port, 3 ps over the design target of 0.45
-  ns and 47 ps inside the limit; core_clk's is 0.435 ns. The feed carries 1,007 um of
-  met5, against 952 um on release 1.3 (runs/clock_gating.rst, "Layouts"). Balancing judges slew on
-  the placement's estimate, with limits taken from one layout's extracted ratios.
+- Clock slew: hclk's worst tree pin is 0.453 ns at ss, at the input of the west hclk half driver
+  on the feed from the repeater under the port, 3 ps over the design target of 0.45 ns and 47 ps
+  inside the limit; core_clk's is 0.435 ns. The feed carries 1,007 um of met5, against 952 um on
+  release 1.3. Moving the repeater along the feed track to where the root net and the feed carry
+  equal capacitance gave 0.400 ns, but in four layouts, with the root net on the global router's
+  guides or on a met5 track of its own at three heights, other trunk nets among the east core_clk
+  columns then failed the trunk check (runs/trunk_tries.rst). Balancing judges slew on the
+  placement's estimate, with limits taken from one layout's extracted ratios.
+- Clock trunks: every trunk net passes, but only after the route stage's targeted tries. Its twelve
+  rounds left one net failing, as on release 1.4, and the first try cleared it. A try can push other
+  trunk nets off their rule and cannot be undone, so the tries stop at the first that does not lower
+  the count. On the layouts with a moved feed repeater they left one to five nets failing.
 - The lanes keep their enable multiplexers: each of their four instances sets its own LANE, so
   synthesis cannot build them apart, and built with the block it infers no gate below an
   instantiated gate (tools/README.rst). That leaves 2,360 enable registers ungated.
@@ -101,9 +108,29 @@ times the planned size, because the fit is exact to its stated widths for every 
   are proved to reach no output and stand as findings against the frozen RTL (Yecla-LRR
   verification plan, "Weaknesses of the RTL").
 
+## Release 1.4.1
+
+Release 1.4.1 is the commit on main that adds this section. It holds the RTL, the netlist, the
+placement and the clock trees of release 1.4, and changes only the route stage: after its twelve
+rounds, up to four targeted tries bar met1 to met3 over each trunk piece still failing, route those
+nets again alone and check, and stop at the first try that does not lower the count
+(doc/specification.rst, "Trunk wiring"; design review F6 to F9). On this layout the rounds ended as
+on release 1.4, with section_core_clk_23 failing by a 7.8 um met1 link between two abutting rib
+drivers' inputs and a 4.8 um met3 jog, and the first try cleared both. A move of the hclk feed
+repeater, which would bring hclk's worst tree pin from 0.453 to 0.400 ns, was tried in four layouts
+and not kept, because none of them routed every trunk net clean (runs/trunk_tries.rst; design
+review F1 to F5).
+
+Its figures come from `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit d965c3f
+with an empty build folder (runs/release_1_4_1.rst, which gives the sha256 of the routed DEF,
+netlist and GDS). It ended SIGNOFF PASS with 30 checks passed, the record of release 1.4 at 19 of 19
+among them, so runs/signoff.csv was not written again. Every project check passed, the clock trunk
+check included. The test command, `make ci`, passed on a clean clone of commit d965c3f (see the
+release record for its time). The commits after d965c3f change only documents and records.
+
 ## Release 1.4
 
-Release 1.4 is the commit on main that adds this section. It holds the RTL frozen at 6712aed and a
+Release 1.4 is commit 8ac2ccf. It holds the RTL frozen at 6712aed and a
 new synthesis and layout with clock gates inferred by synthesis. A whole-block synthesis infers no
 gate below the RTL's instantiated gates, so the setup and merge units are synthesized apart and the
 block with their netlists kept whole (tools/README.rst). Of the 1,092 gates of 5 to 8 bits, 1,081
