@@ -123,3 +123,9 @@ Checksums
      - ba2dd11000eb04758e6160b9dbee7c41ddd90607c2c54fd76919b04ff85e9006
    * - build/flow/yecla_lrr.gds (GDS, zero timestamps)
      - 846ca28718ff7a7de6189194d1a16318a7db548cddea78c91598d34a53ae6d53
+
+CI
+--
+
+``.ci/run``, which runs ``make ci``, passed on a clean clone of commit d65fa2b (the release documents
+on top of d965c3f) in 579 seconds.

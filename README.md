@@ -125,8 +125,9 @@ Its figures come from `make signoff SIGNOFF_ARGS=--release` from a clean checkou
 with an empty build folder (runs/release_1_4_1.rst, which gives the sha256 of the routed DEF,
 netlist and GDS). It ended SIGNOFF PASS with 30 checks passed, the record of release 1.4 at 19 of 19
 among them, so runs/signoff.csv was not written again. Every project check passed, the clock trunk
-check included. The test command, `make ci`, passed on a clean clone of commit d965c3f (see the
-release record for its time). The commits after d965c3f change only documents and records.
+check included. The test command, `make ci` by way of .ci/run, passed on a clean clone of commit
+d65fa2b, which adds the release documents, in 579 seconds. The commits after d965c3f change only
+documents and records.
 
 ## Release 1.4
 
