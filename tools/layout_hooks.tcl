@@ -13,6 +13,13 @@ proc route_nets_first {names args} {
     detailed_route {*}$args -first_nets $names -no_timing
 }
 
+# Repair antennas on the global routes, and leave wiring written by a script, such as the fixed clock trunk,
+# as it is (laypnr's -spare_given). Without the option a later detailed route may move such wiring to cure
+# an antenna.
+proc repair_antennas_sparing_wiring {diode args} {
+    repair_antennas $diode {*}$args -spare_given
+}
+
 # Time the inputs of a gate that carry one signal one by one, as the sign-off's timer does. The layout
 # tool times them as switching together by default, which made the earliest clock to output of hrdata[1]
 # in the slow timing view 0.097 ns earlier than the sign-off times the flat block.
