@@ -17,8 +17,10 @@ LEAF_LAYERS = {"met1", "met2", "met3"}
 PASSING = re.compile(r"^sky130_fd_sc_hd__(clk)?(buf|inv|dlygate|clkdlybuf|mux2|mux2i|sdlclkp|dlclkp)")
 GATE = re.compile(r"clkp_\d+$")
 # The RTL's clock gates (u_cell) and their copies stand on the ribs as leaf drivers. A gate that synthesis
-# inferred stands beside its registers instead, so the net that feeds it is a leaf net.
+# inferred is a leaf driver too where a rib driver feeds it; below a copy of an RTL gate it is a sink, and
+# the net that feeds it is a leaf net.
 PLANNED_GATE = re.compile(r"u_cell(_\d+)?$")
+RIB_DRIVER = re.compile(r"^clock_rib_")
 # Antenna diodes hang on clock nets without being sinks.
 DIODE = re.compile(r"^sky130_fd_sc_hd__diode_")
 # A trunk net reaches a cell pin or port below met4 through a via stack with landing pads on met1 to met3,
@@ -270,6 +272,8 @@ def main():
             net = nets[name]
             sinks = []
             macro_pins = []
+            rib_fed = any(RIB_DRIVER.match(inst) for inst, pin in net["connections"]
+                          if inst in components and pins[components[inst][0]].get(pin, ("INPUT",))[0] == "OUTPUT")
             for inst, pin in net["connections"]:
                 if inst == "PIN":
                     continue
@@ -285,7 +289,7 @@ def main():
                     for out_pin, (out_direction, _) in pins[master].items():
                         if out_direction == "OUTPUT" and (inst, out_pin) in net_of:
                             queue.append(net_of[(inst, out_pin)])
-                    if GATE.search(master) and not PLANNED_GATE.search(inst):
+                    if GATE.search(master) and not PLANNED_GATE.search(inst) and not rib_fed:
                         sinks.append(f"{inst}/{pin}")
                     continue
                 sinks.append(f"{inst}/{pin}")

@@ -472,8 +472,8 @@ Clock trees
 The core_clk pin is at the middle of the north edge and enters the band through the gap between
 the wire-position and road-constant macros. hclk enters from the south edge near the AHB pins. Both
 trees are built to a plan by the clock stage, not by a tree builder, so that the trunk is short,
-shallow and regular. The trunk is every net from the port to the last driver level above the sinks,
-and the leaves are the nets that reach register, latch and macro clock pins.
+shallow and regular. The trunk is every net from the port to the last driver level above the leaf
+drivers, and the leaves are the nets that leave the leaf drivers.
 
 The logic band is cut into columns about 120 um wide over the span of the core_clk sinks, and the
 hclk columns stand halfway between them. Six met5 tracks near the middle of the band carry the
@@ -490,11 +490,11 @@ of each tree are:
    * - root
      - clkbuf_16
      - at the port, inside the core
-     - the feed to the half drivers, on met4 and met5
+     - the feed to the half drivers, or the feed repeater
    * - feed repeater (hclk)
      - clkbuf_16
-     - under the port on a met5 track
-     - the feed along that track, where the feed would pass 1.2 mm
+     - on the feed's met5 track, where the root net and the feed carry equal capacitance
+     - the feed along that track to the two half drivers
    * - half driver, west and east
      - clkbuf_16
      - on a met5 track at the middle of the columns
@@ -509,59 +509,89 @@ of each tree are:
      - clkbuf_16, or a slower cell where the branch is balanced (below)
      - on a met5 track at the middle of its section, the quarter's columns split evenly in groups
        of about two
-     - the rib drivers of those columns, on met5
+     - the rib drivers of those columns, and the delay cells of their plain ribs, on met5
+   * - delay cell (core_clk, plain ribs)
+     - clkbuf_4, or a delay cell where the branch is balanced (below)
+     - in the row next to its rib driver on the side of the met5 tracks, output under the rib
+       driver's input
+     - the rib driver
    * - rib driver
      - clkbuf_16, or a slower cell where the branch is balanced (below)
      - 10 um north or south of the met5 tracks, output under the rib, never mirrored
-     - one met4 rib with at most 36 leaf drivers
-   * - leaf driver
-     - clkbuf_8 (clkbuf_16 for a free cluster more than 100 um from its rib, such as an SRAM clk0
-       pin, or one mostly of inferred gates), or a copy of the domain's clock gate (sdlclkp_4)
-     - on a rib of its column's side, input under the rib, in the free row nearest the height of its
-       cluster
-     - one cluster on met1 to met3: at most 8 sinks without a gate, or 6 behind one, within 40 um
-       of height on one side of the rib, an inferred gate counting as 2.4 sinks
-   * - inferred gate
+     - one met4 rib with at most 36 leaf drivers, plain or nested
+   * - leaf driver on a plain rib
+     - clkbuf_4 (clkbuf_16 for a free cluster more than 100 um from its rib, such as an SRAM clk0
+       pin), a copy of the RTL clock gate (sdlclkp_4) that its registers sit behind, or an inferred
+       gate on the free clock
+     - on the rib, input under the rib, in the free row nearest the height of its cluster
+     - one cluster on met1 to met3: at most 6 registers, or 3 port registers, within 40 um of
+       height on one side of the rib; an inferred gate drives its own registers
+   * - leaf driver on a nested rib (core_clk)
+     - a copy of the RTL clock gate (sdlclkp_4)
+     - as on a plain rib
+     - at most 4 inferred gates nested under that RTL gate, within 40 um of height on one side of
+       the rib
+   * - inferred gate under a nested leaf driver
      - sdlclkp_4 from synthesis, or its copy
-     - among its registers, where placement puts it
-     - at most 8 registers within 80 um of half perimeter, on met1 to met3
+     - among its registers, where placement puts them
+     - at most 8 registers within 100 um of half perimeter, on met1 to met3
 
-A column side gets one rib for each 36 leaf drivers, on met4 tracks that are planned for every
-column before any driver is placed (see Rib tracks). Sinks behind a clock gate are
-clustered apart from the others, and each cluster gets its own copy of the gate, with the gate's
+Every register of a clock passes the same number of cells. A register without a gate, behind an
+RTL gate, or behind an inferred gate on the free clock passes one leaf driver below a plain rib, and
+the delay cell above that rib. A register behind an inferred gate that nests under an RTL gate (the
+setup unit's work gate, and the merge unit's work and bank gates) passes two gates below a nested
+rib, which has no delay cell. The delay cell thus stands for the second gate, one cell high in the
+tree for each plain rib, where a matching cell in every plain leaf cluster would cost clock power in
+about 1,400 more cells. hclk has no nested gates and no delay cells.
+
+A column side gets one plain rib for each 36 plain leaf drivers and one nested rib for each 36
+nested ones, on met4 tracks that are planned for every column before any driver is placed (see Rib
+tracks). The plain ribs take the first tracks of a side. Registers behind a clock gate are clustered
+apart from the others, by gate, and each cluster gets its own copy of the gate, with the gate's
 enable and scan_en. The RTL's gate cell, resized to sdlclkp_4, drives the first cluster, so every
 copy is the cell it copies, and the sign-off proves the routed netlist equal to the synthesized one
-with the copies in place. Macro clock pins are clustered like other sinks, with their leaf driver
+with the copies in place. Macro clock pins are clustered like other registers, with their leaf driver
 20 um inside the edge of the band nearest the pin. Tree cells are placed with the pin that meets the
 trunk under its met4 track, in the nearest row where the cell overlaps no fixed cell and no other
 tree cell, and locked, so that repair and legalization move other cells round them. A leaf driver
 may be mirrored east to west to find a row, since its input stays under the rib. A trunk driver is
 placed only as the row stands, so that its input lies west of its output where the track plan
 expects it. Leaf drivers line up along their rib one to a row, so where the rows along the planned
-rib are taken near a cluster, its leaf driver goes onto another rib of the same column side that has
-a free row at least two rows nearer, as long as that rib has fewer than 36 leaf drivers. A leaf
-driver whose planned rib is full goes to the rib of its side with the nearest free row, and a side
-whose ribs are all full gets one more rib on the column's next planned track. A leaf driver far from
-its sinks lengthens the leaf net and its slew.
+rib are taken near a cluster, its leaf driver goes onto another rib of the same kind on that column
+side that has a free row at least two rows nearer, as long as that rib has fewer than 36 leaf
+drivers. A leaf driver whose planned rib is full goes to the rib of its kind with the nearest free
+row, and a side whose ribs of that kind are all full gets one more rib on the column's next planned
+track.
 
-The clusters are small because the sign-off holds every register clock pin to 150 ps of slew at
-the typical corner. An sdlclkp_4 gives 150 ps there at about 0.045 pF, six sinks (about 0.012 pF)
-and the wire from the rib across half a column (60 um) and round the cluster. A clkbuf_8 takes about
-ten sinks for the same slew, and is given eight, since the placement estimate of the first layout
-built this way still put 27 register clock pins between 150 and 164 ps. At 0.045 pF and the slow
-corner sdlclkp_4 is 0.12 to 0.13 ns slower than clkbuf_8, so gated registers arrive a little after
-the free ones on the same rib.
+The leaf sizes come from the 150 ps limit on register clock pins at the typical corner and from
+the arrival of the two kinds of leaf driver. clkbuf_4 and sdlclkp_4 drive alike: at 45 fF both give
+0.145 ns of slew at tt_025C_1v80, and at ss_100C_1v60 clkbuf_4 takes 0.49 ns and sdlclkp_4 0.54 ns,
+so a buffer cluster and a gate cluster on one rib arrive within about 0.05 ns of each other. Six
+registers (11 fF) and the wire from the rib across half a column and round the cluster (about
+100 um, 17 fF) stay near 30 fF, 0.11 ns of slew at tt. The clkbuf_8 of earlier releases was
+0.12 ns faster than the gate at that load, so the registers behind gates came late. An inferred
+gate keeps at most 8 registers within 100 um of half perimeter, about 35 fF. A nested leaf driver
+drives four gate clock pins (4.3 fF each) and their wire, about 25 fF, and takes 0.47 ns at ss with
+the rib's slew, so the delay cell of a plain rib must take as long with one clkbuf_16 input on
+its output: clkbuf_4 gives about 0.37 ns there and clkdlybuf4s15_2 about 0.5 ns, and balancing
+chooses between them and slower cells. clkbuf_2 would be as fast, but its output lies 1.0 um from
+its input, too near for the section net's drop onto the input beside the met4 link from the output
+to the rib driver.
 
-Each trunk net is no longer than about 1 mm of met4 and met5 wire, and no rib takes more than 36 leaf drivers, so that a clkbuf_16 drives at most about
-0.28 pF, 0.45 ns of slew at the slow corner. The quarter drivers stand halfway between the half
+Each trunk net is no longer than about 1 mm of met4 and met5 wire, and no rib takes more than 36
+leaf drivers, so that a clkbuf_16 drives at most about 0.28 pF, 0.45 ns of slew at the slow corner.
+A rib with 36 nested leaf drivers (4.0 fF each) and 0.55 mm of met4 (0.165 fF/um at the rule's
+width) loads its driver with about 0.23 pF. The quarter drivers stand halfway between the half
 driver and the furthest section driver of their quarter, so the half net and the far quarter net
-share the distance from the middle to the end of the band. With the sign-off's extracted parasitics
-the heaviest trunk nets are the hclk feed (0.27 pF of wire) and the root net of core_clk (0.22 pF).
-The worst tree pin saw 0.43 ns at ss_100C_1v60 on release 1.3 (the run record of the clock slew
-margin gives the figures), and sees 0.453 ns at the inputs of the hclk half drivers on releases 1.4
-and 1.4.1, where the feed carries 55 um more met5. A core_clk sink is reached through six
-cells (the root, half, quarter, section, rib and leaf drivers), an hclk sink through seven, with the
-feed repeater, and a register behind an inferred gate through one more.
+share the distance from the middle to the end of the band. The hclk feed repeater stands on the
+feed track where the root net, with its met4 rise from the port to a lane near the feed track and
+its met5 run along that lane, and the feed, with its drops onto the two half drivers, carry the same
+capacitance, taken as 0.165 fF/um of met4 and 0.253 fF/um of met5 at the rule's widths from the
+sign-off's extraction of release 1.4, with 7.45 fF for each clkbuf_16 input. Under the port, as on
+releases 1.4 and 1.4.1, the feed carried 1.0 mm of met5 and the inputs of the half drivers saw
+0.453 ns at ss_100C_1v60. A core_clk register is reached through seven cells (the root, half,
+quarter, section, delay or nested gate, rib and leaf drivers), an hclk register through seven, with
+the feed repeater.
 
 Rib tracks
 ~~~~~~~~~~
@@ -570,12 +600,15 @@ A trunk driver's output lands on its met4 track, and its input stands west of it
 clkbuf_16, 4.36 um for clkbuf_8 and 1.93 to 3.03 um for clkbuf_4 and the delay cells (see Balancing by
 load). The section net reaches each rib driver's input by a met4 drop from its met5 track, so that
 drop must keep the trunk rule's spacing from the met4 supply straps, as the rib itself does. Where it
-can't, the router reaches the input from the side on met3, and the trunk check fails. The straps are
+can't, the global route stage stops as it lays the trunk. The straps are
 1.6 um wide and stand 13.57 um apart, which leaves 11.97 um between two of them.
 
 The clock stage therefore plans the ribs' tracks before it places any driver. A driver's footprint on
 a track is the span from the westmost input of any cell of the balancing ladder, placed with its
-output over the track, to the track itself. A track is free for a driver when all of these hold:
+output over the track, or of any cell of the delay ladder placed with its output under a clkbuf_16's
+input there, to the track itself. On a plain rib the section net's drop lands on the delay cell's
+input, and the delay cell reaches the rib driver's input a row away below met4. A track is free for
+a driver when all of these hold:
 
 - the track keeps 0.9 um (half the rule's width plus its spacing) from every strap,
 - each of those inputs keeps 1.36 um from every strap, because the drop onto an input lands on the
@@ -590,10 +623,7 @@ each side of a column goes on its first track, and so on, so a north and a south
 They never meet, because the north rib runs north from its driver 10 um north of the met5 tracks and
 the south rib south from 10 um south of them, and the section net's drops onto their two inputs come
 from the same met5 track. The root buffer, the feed repeater and the half, quarter and section drivers
-then take the free track nearest their planned place and reserve their own footprint. The feed
-repeater's input stands under the root buffer's output and its output about 2.2 um east of it, so the
-root's track is tested and reserved with the repeater's input and output in one footprint, each with
-the input clearance.
+then take the free track nearest their planned place and reserve their own footprint.
 After balancing, the clock stage measures every trunk driver's input against the straps and stops if
 one is nearer than 1.36 um.
 
@@ -608,14 +638,15 @@ before it is legalized, at the slow corner with the placement's wire estimate: f
 drivers, then the rib drivers. A driver whose registers arrive on average more than 0.1 ns before
 the mean of its clock gets the next slower cell of the ladder clkbuf_16, clkbuf_8, clkbuf_4,
 clkdlybuf4s15_2, clkdlybuf4s18_2, clkdlybuf4s25_2, clkdlybuf4s50_2, one step a round for up to ten
-rounds. A step is taken back, and the driver left as it was, where the slew at the driver's loads
+rounds. A plain rib steps its delay cell instead, on the ladder clkbuf_4, clkdlybuf4s15_2,
+clkdlybuf4s18_2, clkdlybuf4s25_2, clkdlybuf4s50_2, and its rib driver stays clkbuf_16. A step is taken back, and the driver left as it was, where the slew at the driver's loads
 passes 0.31 ns for a section driver or 0.37 ns for a rib driver, or where the branch would pass the
 mean by more than it fell short of it; a branch that comes within 0.1 ns of the mean stops. The
 estimate gives clock wires the RC of met3. Extracted after routing, the loads of a section driver
 stepped to clkbuf_8 saw 1.42 times the slew estimated at balancing (met5 trunk), and those of rib
 drivers 1.14 to 1.17 times (met4), so these limits keep the extracted slew within the trees' design
 target of 0.45 ns. Balancing only slows early branches:
-the heavily loaded ribs in the middle, which arrive latest, keep their clkbuf_16.
+the heavily loaded nested ribs in the middle, which arrive latest, keep their clkbuf_16.
 
 The ladder holds only cells whose output has a place at least 1.9 um from the middle of the input,
 so that the section net's drop onto the input and the rib's drop from the output keep the trunk
@@ -659,41 +690,36 @@ registers keep their multiplexers.
 Synthesis groups the bits of a word, and placement spreads a word along its datapath, so half of the
 gates had registers more than 90 um apart on the first placement. The clock stage therefore splits
 each gate's registers by place: a register joins a group while the group's bounding box stays within
-80 um of half perimeter, and each group beyond the first gets a copy of the gate, with the same
-enable and test enable, placed among its registers. The first layout split the 1,092 gates of
-synthesis into 2,457. In the clock tree an inferred gate or copy is a sink like a register. It is
-clustered with the registers near it, and its CLK is fed by the leaf driver of that cluster, either
-a clkbuf_8 or a copy of the instantiated gate it nests under. A gate's CLK pin (4.3 fF) loads the
-leaf driver as much as 2.4 flip-flops (1.8 fF), so it counts 2.4 against the cluster sizes above;
-counted as one, five gates and a register on one gate copy gave 157 ps at the register at the typical
-corner. A free cluster whose gates weigh more than half of it gets a clkbuf_16, so that the registers
-behind the gates, which arrive a gate's delay (about 0.4 ns at the slow corner) after the free
-registers, fall back less from the mean arrival that the port registers are held to. The gate drives its registers on a
-gated net of its own. The columns and the met5 tracks are still planned from the registers' clock
-pins, each gate's registers standing in for the gate, so the trunk stands where it stood before the
-gates. Planned from the gates instead, the middle of the sinks fell 27 um and the east column went. The leaf net to the gate and the gated net both run on
-met1 to met3 like every leaf net, and the trunk check counts a net that feeds an inferred gate as a
-leaf net. The trunk from the root to the rib drivers is unchanged. Balancing counts a register
-behind an inferred gate in the branch of the rib driver above its leaf driver, with the gate's delay
-in its arrival, so the rib and section limits of the balancing hold with the gates' load and delay
-included.
+100 um of half perimeter, and each group beyond the first gets a copy of the gate, with the same
+enable and test enable. The 1,092 gates of synthesis become about 2,180 gates and copies, where the
+80 um of releases 1.4 and 1.4.1 gave 2,457. A wider group keeps more of a word on one gate at the
+cost of a longer gated net, and 100 um keeps a group of eight registers within the leaf slew above.
 
-The registers behind the gates, half of those on core_clk, arrive about 0.4 ns after the free ones at
-the slow corner and pull the mean arrival of core_clk later, by 0.16 ns on the first layout with
-them. The sign-off holds every port register to 0.5 ns of that mean, and the lightly loaded ribs at
-the west end, where the hit and candidate inputs land, stay early at their slew limits: there the hit
-write registers ended 0.59 ns before the mean. The clock stage therefore clusters the port registers
-(those whose data comes from a data input or reaches a data output through logic alone) apart, at
-most four to a leaf driver, and after balancing gives each port cluster whose registers arrive more
-than 0.3 ns before the mean a clkdlybuf4s15_2 as its leaf driver, about 0.2 ns slower than a
-clkbuf_8, as long as the estimated slew at its sinks stays within 0.2 ns at the slow corner. On eight
-sinks the cell gave 153 ps at the typical corner, extracted, over the 150 ps limit; four keep it
-below.
+A gate nested under an RTL gate stays among its registers and is a sink of a nested leaf driver, a
+copy of that RTL gate on a nested rib, which drives at most four such gates. A gate's CLK pin
+(4.3 fF) loads a driver as much as 2.4 flip-flops (1.8 fF). A gate on the free clock (the 47 gates
+and copies outside the setup and merge units) is itself a leaf driver: it stands on a plain rib like
+a clkbuf_4 and drives its registers on its gated net. The columns and the met5 tracks are planned
+from the registers' clock pins, each gate's registers standing in for the gate, so the trunk stands
+where it stood before the gates. Planned from the gates instead, the middle of the sinks fell 27 um
+and the east column went. The gated nets and the nets of the nested leaf drivers run on met1 to met3
+like every leaf net. The trunk check counts an inferred gate fed by a rib driver as a leaf driver,
+and one fed by a gate copy as a sink. Balancing counts a register behind a nested gate in the branch
+of the rib driver above its two gates, with both delays in its arrival.
+
+Releases 1.4 and 1.4.1 fed every inferred gate from a leaf driver, so the registers behind the
+gates, half of those on core_clk, arrived a gate's delay (about 0.41 ns at the slow corner) after
+the free ones. The skew over all core_clk registers grew from 0.589 to 0.985 ns, and port registers
+on lightly loaded ribs needed delay cells as leaf drivers to stay within 0.5 ns of the mean. The
+clock stage still clusters the port registers (those whose data comes from a data input or reaches
+a data output through logic alone) apart, at most three to a leaf driver, and after balancing gives
+each port cluster whose registers arrive more than 0.25 ns before the mean a clkdlybuf4s15_2 as its
+leaf driver, as long as the estimated slew at its sinks stays within 0.21 ns at the slow corner.
+With the balanced tree no cluster needs it.
 
 The gate's enable is timed against the gate's own clock at its latch, setup and hold, in both modes
-and at every corner, like any register input. Registers behind an inferred gate arrive one gate
-delay after the free registers of their cluster, which shortens paths from them and lengthens paths
-into them by that delay.
+and at every corner, like any register input. A nested gate's enable is launched by registers that
+arrive with the rest of the clock and captured at a latch one gate delay later than theirs.
 
 In shift mode every inferred gate passes the clock: its test enable (SCE) is on scan_en like the
 instantiated gates', so the eight chains stay whole. Synthesis ties SCE low, and the scan stage moves

@@ -54,24 +54,26 @@ set port_leaves {}
 
 # The trees are built to a plan rather than by the tree builder, so that the trunk stays short, shallow and
 # regular. The logic band is cut into columns about 120 um wide, and hclk's columns stand halfway between
-# those of core_clk. A leaf driver drives one cluster of sinks on met1 to met3: a buffer for registers
-# that are not gated, and a copy of the clock gate for registers behind one. Each column has met4 ribs
-# north and south of a row of met5 tracks at the middle of the band, and each rib drives the leaf drivers
-# that stand on it. The root buffer stands at the port, and its feed runs to two drivers at the middle of
-# the columns, one for each half. A half driver drives two quarter drivers where its half is wide, and
-# they drive a section driver for every two columns or so, which drives the rib drivers of its columns.
-# No trunk net is much longer than 1 mm of met4 and met5 wire, and no rib takes more than 36 leaf drivers,
-# so that the trees stay within 0.45 ns of slew at the slow corner with extracted parasitics. Clusters are
-# small, because the sign-off holds register clock pins to 150 ps at the typical corner: six sinks on a
-# gate copy, eight on a buffer, which also arrive within 0.1 ns of each other.
+# those of core_clk. Each column has met4 ribs north and south of a row of met5 tracks at the middle of the
+# band, and each rib drives the leaf drivers that stand on it. The root buffer stands at the port, and its
+# feed runs to two drivers at the middle of the columns, one for each half. A half driver drives two quarter
+# drivers where its half is wide, and they drive a section driver for every two columns or so, which drives
+# the rib drivers of its columns. No trunk net is much longer than 1 mm of met4 and met5 wire, and no rib
+# takes more than 36 leaf drivers, so that the trees stay within 0.45 ns of slew at the slow corner with
+# extracted parasitics. A leaf driver drives one cluster on met1 to met3: a buffer, a copy of the RTL clock
+# gate that its registers sit behind, or an inferred gate on the free clock with its own registers. Clusters
+# are small, because the sign-off holds register clock pins to 150 ps at the typical corner, and clkbuf_4
+# drives like the gate, so that both kinds arrive within about 0.05 ns of each other. Inferred gates nested
+# under an RTL gate hang below a copy of that gate on ribs of their own.
 set root_cell sky130_fd_sc_hd__clkbuf_16
-set leaf_cell sky130_fd_sc_hd__clkbuf_8
+set leaf_cell sky130_fd_sc_hd__clkbuf_4
 set far_leaf_cell sky130_fd_sc_hd__clkbuf_16
 set gate_cell sky130_fd_sc_hd__sdlclkp_4
 set column_width 120.0
 set section_columns 2
-set leaf_size 8
+set leaf_size 6
 set gated_leaf_size 6
+set nested_leaf_size 4
 set port_leaf_size 3
 set cluster_span 40.0
 set rib_load 36
@@ -87,10 +89,23 @@ set feed_limit 1200.0
 set driver_ladder [lmap cell {clkbuf_16 clkbuf_8 clkbuf_4 clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2 clkdlybuf4s50_2} {
     string cat sky130_fd_sc_hd__ $cell }]
 
+# A rib whose leaf drivers drive no nested gate is fed through a delay cell that stands for the gate delay
+# of the nested branches, so that every register of the clock passes the same number of cells. Balancing
+# steps the delay cell down its own ladder instead of the rib driver. The ladder starts at clkbuf_4, since
+# the output of clkbuf_2 lies 1.0 um from its input, too near for the section net's drop onto the input and
+# the met4 link from the output to the rib driver.
+set delay_ladder [lmap cell {clkbuf_4 clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2 clkdlybuf4s50_2} {
+    string cat sky130_fd_sc_hd__ $cell }]
+
 # trunk rule, twice the minimum width and spacing on met4 and met5
 set trunk_width {met4 0.6 met5 3.2}
 set trunk_spacing {met4 0.6 met5 3.2}
 create_ndr -name clock_trunk -width $trunk_width -spacing $trunk_spacing
+# Wire capacitance of the trunk at the rule's widths, pF/um, from the sign-off's extraction of the release 1.4
+# layout at ss_100C_1v60: root_hclk (1,010 um of met4) 0.174 pF and feed_hclk (1,007 um of met5 and 60 um of
+# met4) 0.280 pF, less 7.45 fF for each clkbuf_16 input.
+set trunk_cap {met4 0.165e-3 met5 0.253e-3}
+set root_input_cap 7.45e-3
 
 # find the logic band between the macro rows
 set core [$block getCoreArea]
@@ -183,7 +198,7 @@ proc pin_landing {master pin} {
 # met4 tracks expects it. Mirrored, a rib driver's input landed east of its rib, 10 um from the input of
 # the rib driver beside it, and the router joined the two on met3 (section_core_clk_14 in the trial with
 # ribs capped).
-proc find_place {master x y {pin A} {mirror 1}} {
+proc find_place {master x y {pin A} {mirror 1} {avoid {}}} {
     global dbu row_spans taken_spans
     set width [$master getWidth]
     set pin_x [pin_landing $master $pin]
@@ -193,7 +208,7 @@ proc find_place {master x y {pin A} {mirror 1}} {
     for {set distance 0} {$distance < 160} {incr distance} {
         set step [expr {$distance % 2 ? ($distance + 1) / 2 : -$distance / 2}]
         set row_y [expr {10880 + 2720 * ($nearest + $step)}]
-        if {![dict exists $row_spans $row_y]} continue
+        if {![dict exists $row_spans $row_y] || $row_y in $avoid} continue
         foreach origin $origins mirrored {0 1} {
             if {$mirrored && !$mirror} continue
             set row ""
@@ -219,10 +234,10 @@ proc find_place {master x y {pin A} {mirror 1}} {
 
 # Place a tree cell at the place that find_place gives, and lock it there. A trunk then reaches the pin
 # with a plain via stack, and repair and legalization move other cells round the tree.
-proc place_cell {inst x y {pin A}} {
+proc place_cell {inst x y {pin A} {avoid {}}} {
     global taken_spans
-    set mirror [expr {![regexp {^clock_(root|feed|half|quarter|section|rib)_} [$inst getName]]}]
-    set place [find_place [$inst getMaster] $x $y $pin $mirror]
+    set mirror [expr {![regexp {^clock_(root|feed|half|quarter|section|rib|delay)_} [$inst getName]]}]
+    set place [find_place [$inst getMaster] $x $y $pin $mirror $avoid]
     if {$place eq ""} { error "no free row for [$inst getName] near ($x, $y)" }
     lassign $place distance origin row_y orient
     $inst setOrient $orient
@@ -245,9 +260,10 @@ proc new_cell {master name} {
     return $inst
 }
 
-# Sort the sinks of a clock port by the instantiated clock gate in front of them, with "" for sinks without
-# one. A sink is given as its pin and the pin's place in microns. A gate that synthesis inferred is a sink
-# like a register: it stays beside its registers and drives them on a net of its own.
+# Sort the sinks of a clock port into groups: registers without a gate (""), port registers ("ports"), the
+# registers of each instantiated clock gate (its name), the inferred gates nested under it ("nested NAME"),
+# and the inferred gates on the free clock ("gates"). A sink is given as its pin and the pin's place in
+# microns; an inferred gate's place is the middle of its registers.
 proc clock_sinks {port} {
     global block dbu
     set sinks [dict create]
@@ -261,11 +277,17 @@ proc clock_sinks {port} {
                 if {[$load isOutputSignal]} continue
                 set load_inst [$load getInst]
                 set load_cell [[$load_inst getMaster] getName]
-                if {[regexp {clkp_\d+$|__(clk)?(buf|inv)} $load_cell] && !([regexp {clkp_\d+$} $load_cell] && [inferred_gate $load_inst])} {
+                if {[regexp {clkp_\d+$} $load_cell] && [inferred_gate $load_inst]} {
+                    dict lappend sinks "nested [$inst getName]" [gate_place $load]
+                    continue
+                }
+                if {[regexp {clkp_\d+$|__(clk)?(buf|inv)} $load_cell]} {
                     error "clock gate [$inst getName] drives [$load_inst getName], not a sink"
                 }
                 dict lappend sinks [$inst getName] [pin_place $load]
             }
+        } elseif {[regexp {clkp_\d+$} $cell]} {
+            dict lappend sinks gates [gate_place $iterm]
         } elseif {[regexp {__(clk)?(buf|inv)} $cell]} {
             error "clock port $port is buffered already at [$inst getName]"
         } elseif {[dict exists $::port_registers [string map {\\ ""} [$inst getName]]]} {
@@ -275,6 +297,20 @@ proc clock_sinks {port} {
         }
     }
     return $sinks
+}
+
+# an inferred gate's clock pin, placed at the middle of its registers
+proc gate_place {iterm} {
+    set xs {}
+    set ys {}
+    foreach load [[[[$iterm getInst] findITerm GCLK] getNet] getITerms] {
+        if {[$load isOutputSignal]} continue
+        lassign [pin_place $load] - x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $xs]} { return [pin_place $iterm] }
+    return [list $iterm [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
 # Tell a gate that synthesis inferred from one that the RTL instantiates, whose cell is named u_cell, and
@@ -319,7 +355,7 @@ proc clusters {sinks columns size} {
         set load 0.0
         foreach sink [lsort -real -index 2 [dict get $groups $key]] {
             set weight [sink_weight [lindex $sink 0]]
-            if {$load + $weight > $size || ([llength $cluster] && [lindex $sink 2] - [lindex $cluster 0 2] > $cluster_span)} {
+            if {[llength $cluster] && ($load + $weight > $size || [lindex $sink 2] - [lindex $cluster 0 2] > $cluster_span)} {
                 lappend result [list $column $cluster]
                 set cluster {}
                 set load 0.0
@@ -330,6 +366,15 @@ proc clusters {sinks columns size} {
         if {[llength $cluster]} { lappend result [list $column $cluster] }
     }
     return $result
+}
+
+# Rows where a leaf driver of a rib may not stand: those of the rib's leaf drivers so far and their
+# neighbours. The global router counts each track that a via stack onto the rib touches as lost over its
+# whole gcell, and where gate copies stood in consecutive rows along a rib of column 8 of core_clk, a gcell
+# edge beside the rib came out a track over.
+proc rib_rows {key} {
+    if {[dict exists $::used_rows $key]} { return [dict get $::used_rows $key] }
+    return {}
 }
 
 # Connect a new driver cell between a net and a new net, and place it.
@@ -365,16 +410,14 @@ proc section_centres {columns} {
 # half wider than quarter_span is split in two quarters, whose drivers use the feed track.
 proc build_tree {port columns lane feed_lane section_lane quarter_span} {
     global block dbu leaf_cell far_leaf_cell gate_cell band_bottom band_top section_columns leaf_size gated_leaf_size \
-        port_leaf_size \
-        feed_limit rib_load rib_plan
+        nested_leaf_size port_leaf_size feed_limit rib_load rib_plan delay_ladder trunk_cap root_input_cap
     set lanes $::taken
     set port_net [[$block findBTerm $port] getNet]
     set sinks [clock_sinks $port]
     set trunk [list $port_net]
     set leaves {}
 
-    # Place the root buffer at the port. Where the feed needs a repeater, the repeater's input stands under
-    # the root's output, and the track must be free for both.
+    # Place the root buffer at the port.
     set core [$block getCoreArea]
     set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
     set port_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
@@ -383,24 +426,51 @@ proc build_tree {port columns lane feed_lane section_lane quarter_span} {
     set band_centre [expr {([lindex $columns 0] + [lindex $columns end]) / 2.0}]
     set middle [clear_lane $band_centre]
     set repeated [expr {abs($root_y - $lane) + abs($port_x - $middle) > $feed_limit}]
-    set pin_x [driver_lane $port_x [expr {$repeated ? {X A} : {X}}]]
+    set pin_x [driver_lane $port_x]
     foreach iterm [$port_net getITerms] { $iterm disconnect }
     set feed [driver clock_root_$port $port_net $pin_x $root_y X]
     lappend trunk $feed
 
-    # feed down to the middle, through a repeater on the feed track where it would be too long
+    # Where the feed needs a repeater, it stands on the feed track where the root net and the feed carry
+    # equal capacitance, the feed with its drops onto the two half drivers. Under the port, the root net
+    # had 1.0 mm of met4 and the feed 1.0 mm of the wider met5, and the half drivers' inputs saw 0.453 ns
+    # at the slow corner. The root net then rises on met4 to a met5 lane near the feed track and runs along
+    # it to the repeater.
     if {$repeated} {
-        set feed [driver clock_feed_$port $feed $pin_x $feed_lane]
+        lassign [dict values $trunk_cap] met4_cap met5_cap
+        set rise [expr {abs($feed_lane - $root_y)}]
+        set run [expr {abs($middle - $pin_x)}]
+        set drops [expr {2 * abs($lane - $feed_lane)}]
+        set shift [expr {($run * $met5_cap + $drops * $met4_cap + $root_input_cap - $rise * $met4_cap) / (2.0 * $met5_cap)}]
+        set shift [expr {max(0.0, min($run / 2.0, $shift))}]
+        set x [driver_lane [expr {$middle < $pin_x ? $pin_x - $shift : $pin_x + $shift}]]
+        puts [format "clock: %s feed repeater %.1f um along the feed track from the port's track, at %.2f um" $port $shift $x]
+        set feed [driver clock_feed_$port $feed $x $feed_lane X]
         lappend trunk $feed
     }
 
-    # Cluster the sinks, and give each side of a column as many ribs as keep each rib to rib_load leaf
-    # drivers, the nearest clusters on the first rib.
+    # Cluster the sinks. Registers behind no gate, behind an instantiated gate, or behind an inferred gate
+    # on the free clock pass one leaf driver below their rib (a buffer, a copy of the instantiated gate,
+    # or the inferred gate itself); registers behind nested gates pass two, the copy of the instantiated
+    # gate and the inferred gate. Each kind has ribs of its own, and the ribs of the first kind take a
+    # delay cell ahead of their driver.
     set planned {}
     set sides [dict create]
-    dict for {gate gate_sinks} $sinks {
-        set size [expr {$gate eq "" ? $leaf_size : ($gate eq "ports" ? $port_leaf_size : $gated_leaf_size)}]
-        foreach cluster [clusters $gate_sinks $columns $size] {
+    dict for {group group_sinks} $sinks {
+        if {$group eq "gates"} {
+            set runs {}
+            foreach sink $group_sinks {
+                lassign [clusters [list $sink] $columns 1] run
+                lappend runs $run
+            }
+        } elseif {[string match "nested *" $group]} {
+            set runs [clusters $group_sinks $columns [expr {$nested_leaf_size * 2.4}]]
+        } else {
+            set size [expr {$group eq "" ? $leaf_size : ($group eq "ports" ? $port_leaf_size : $gated_leaf_size)}]
+            set runs [clusters $group_sinks $columns $size]
+        }
+        set depth [expr {[string match "nested *" $group] ? "nested" : "plain"}]
+        foreach cluster $runs {
             lassign $cluster column members
             set ys [lmap sink $members { lindex $sink 2 }]
             set y [expr {[tcl::mathfunc::max {*}$ys] / 2.0 + [tcl::mathfunc::min {*}$ys] / 2.0}]
@@ -411,24 +481,33 @@ proc build_tree {port columns lane feed_lane section_lane quarter_span} {
             set high [expr {[tcl::mathfunc::max {*}$lanes] + 16.0}]
             if {$y > $low && $y < $high} { set y [expr {$y - $low < $high - $y ? $low : $high}] }
             set side [expr {$y >= $lane ? "north" : "south"}]
-            dict lappend sides $column,$side [llength $planned]
-            lappend planned [list $gate $column $side $y $members]
+            dict lappend sides $column,$side,$depth [llength $planned]
+            lappend planned [list $group $column $side $y $members $depth]
         }
     }
+    set nested_clock [expr {[llength [lsearch -all -index 5 $planned nested]] > 0}]
+
+    # Give each kind on each side of a column as many ribs as keep each rib to rib_load leaf drivers, the
+    # nearest clusters on the first rib. The plain ribs take the first tracks of the side.
     set rib_of [dict create]
     set ribs [dict create]
+    set kinds [dict create]
     set loads [dict create]
     set column_section [dict create]
     set column_place [dict create]
     set side_place [dict create north [expr {[tcl::mathfunc::max {*}$lanes] + 10.0}] south [expr {[tcl::mathfunc::min {*}$lanes] - 10.0}]]
-    dict for {key indices} $sides {
+    foreach key [lsort [dict keys $sides]] {
+        lassign [split $key ,] column side depth
+        set indices [dict get $sides $key]
         set distances [lmap index $indices { list $index [expr {abs([lindex $planned $index 3] - $lane)}] }]
         set order [lmap pair [lsort -real -index 1 $distances] { lindex $pair 0 }]
         set count [expr {([llength $order] + $rib_load - 1) / $rib_load}]
+        set first [expr {[dict exists $ribs $column,$side] ? [dict get $ribs $column,$side] : 0}]
         for {set position 0} {$position < [llength $order]} {incr position} {
-            dict set rib_of [lindex $order $position] [expr {$position * $count / [llength $order]}]
+            dict set rib_of [lindex $order $position] [expr {$first + $position * $count / [llength $order]}]
         }
-        dict set ribs $key $count
+        for {set rib $first} {$rib < $first + $count} {incr rib} { dict set kinds $column,$side,$rib $depth }
+        dict set ribs $column,$side [expr {$first + $count}]
     }
 
     # half drivers, and below them the quarter, section and rib drivers
@@ -490,9 +569,11 @@ proc build_tree {port columns lane feed_lane section_lane quarter_span} {
                         if {![dict exists $ribs $index,$side]} continue
                         for {set rib 0} {$rib < [dict get $ribs $index,$side]} {incr rib} {
                             set x [rib_track $port $column $rib]
-                            set rib_net [driver clock_rib_${port}_${index}_${side}_$rib $section $x $place X]
-                            lappend trunk $rib_net
-                            dict set feeds $index,$side,$rib $rib_net
+                            set name ${port}_${index}_${side}_$rib
+                            set rib_net [rib_driver $name $section $x $place \
+                                [expr {$nested_clock && [dict get $kinds $index,$side,$rib] eq "plain"}]]
+                            lappend trunk {*}$rib_net
+                            dict set feeds $index,$side,$rib [lindex $rib_net end]
                             dict set places $index,$side,$rib $x
                             dict set loads $index,$side,$rib 0
                         }
@@ -503,32 +584,39 @@ proc build_tree {port columns lane feed_lane section_lane quarter_span} {
     }
 
     # leaf drivers
+    set ::used_rows [dict create]
     set count 0
     set seen {}
     set moved 0
     set displaced 0
     set added 0
+    set kind_counts [dict create]
     foreach item $planned {
-        lassign $item gate column side y members
+        lassign $item group column side y members depth
         set key $column,$side,[dict get $rib_of $count]
-        # A free cluster that lies far from its rib, such as an SRAM clock pin across its macro or the
-        # registers in an edge channel, gets the strongest buffer, to keep 150 ps at the typical corner.
-        # A cluster mostly of inferred gates gets it too, so that the registers behind them, which arrive a
-        # gate's delay after the free ones, fall back less.
+        # A free cluster that lies far from its rib, such as an SRAM clock pin across its macro, gets the
+        # stronger buffer, to keep 150 ps at the typical corner.
         set reach 0.0
-        set gated 0.0
         foreach sink $members {
             set reach [expr {max($reach, abs([lindex $sink 1] - [dict get $places $key]) + abs([lindex $sink 2] - $y))}]
-            set weight [sink_weight [lindex $sink 0]]
-            if {$weight > 1.0} { set gated [expr {$gated + $weight}] }
         }
-        if {$gate in {"" ports}} {
-            set strong [expr {$reach > 100.0 || $gated > $leaf_size / 2.0}]
-            set driver [new_cell [expr {$strong ? $far_leaf_cell : $leaf_cell}] clock_leaf_${port}_$count]
-            if {$gate eq "ports"} { lappend ::port_leaves [$driver getName] }
+        set gate [expr {$depth eq "nested" ? [lindex $group 1] : $group}]
+        if {$group in {"" ports}} {
+            set driver [new_cell [expr {$reach > 100.0 ? $far_leaf_cell : $leaf_cell}] clock_leaf_${port}_$count]
+            if {$group eq "ports"} { lappend ::port_leaves [$driver getName] }
             set input A
             set output X
             set leaf [new_net ${port}_leaf_$count]
+            dict incr kind_counts buffer
+        } elseif {$group eq "gates"} {
+            # an inferred gate on the free clock is the leaf driver of its own registers
+            set driver [[lindex $members 0 0] getInst]
+            set input CLK
+            set output GCLK
+            [$driver findITerm CLK] disconnect
+            set leaf [[$driver findITerm GCLK] getNet]
+            set members {}
+            dict incr kind_counts "inferred gate"
         } elseif {$gate ni $seen} {
             lappend seen $gate
             set driver [$block findInst $gate]
@@ -538,6 +626,7 @@ proc build_tree {port columns lane feed_lane section_lane quarter_span} {
             [$driver findITerm CLK] disconnect
             set leaf [[$driver findITerm GCLK] getNet]
             $leaf rename ${port}_leaf_$count
+            dict incr kind_counts "$depth gate copy"
         } else {
             set original [$block findInst $gate]
             set driver [new_cell $gate_cell ${gate}_$count]
@@ -545,26 +634,29 @@ proc build_tree {port columns lane feed_lane section_lane quarter_span} {
             set input CLK
             set output GCLK
             set leaf [new_net ${port}_leaf_$count]
+            dict incr kind_counts "$depth gate copy"
         }
         # Where the rows along the planned rib are taken near the cluster, the leaf driver goes onto
-        # another rib of its column's side that has a free row at least two rows nearer. No rib takes more
-        # than rib_load leaf drivers: a full planned rib sends the driver to the rib of its side with the
-        # nearest free row, and a side whose ribs are all full gets one more rib, on the column's next
-        # planned track, fed by the column's section driver. At 52 leaf drivers a rib reached 0.495 ns of
-        # slew at the slow corner in extraction.
+        # another rib of the same kind on its column's side that has a free row at least two rows nearer.
+        # No rib takes more than rib_load leaf drivers: a full planned rib sends the driver to the rib of
+        # its kind with the nearest free row, and a side whose ribs of that kind are all full gets one more
+        # rib, on the column's next planned track, fed by the column's section driver. At 52 leaf drivers a
+        # rib reached 0.495 ns of slew at the slow corner in extraction.
         set candidates {}
         for {set rib 0} {$rib < [dict get $ribs $column,$side]} {incr rib} {
+            if {[dict get $kinds $column,$side,$rib] ne $depth} continue
             if {[dict get $loads $column,$side,$rib] < $rib_load} { lappend candidates $rib }
         }
         if {![llength $candidates]} {
             set rib [dict get $ribs $column,$side]
             set x [rib_track $port [dict get $column_place $column] $rib]
-            set rib_net [driver clock_rib_${port}_${column}_${side}_$rib [dict get $column_section $column] $x \
-                [dict get $side_place $side] X]
-            lappend trunk $rib_net
-            dict set feeds $column,$side,$rib $rib_net
+            set rib_net [rib_driver ${port}_${column}_${side}_$rib [dict get $column_section $column] $x \
+                [dict get $side_place $side] [expr {$nested_clock && $depth eq "plain"}]]
+            lappend trunk {*}$rib_net
+            dict set feeds $column,$side,$rib [lindex $rib_net end]
             dict set places $column,$side,$rib $x
             dict set loads $column,$side,$rib 0
+            dict set kinds $column,$side,$rib $depth
             dict set ribs $column,$side [expr {$rib + 1}]
             lappend candidates $rib
             incr added
@@ -574,11 +666,11 @@ proc build_tree {port columns lane feed_lane section_lane quarter_span} {
         set key ""
         if {$planned_rib in $candidates} {
             set key $column,$side,$planned_rib
-            set place [find_place [$driver getMaster] [dict get $places $key] $y $input]
+            set place [find_place [$driver getMaster] [dict get $places $key] $y $input 1 [rib_rows $key]]
             if {$place ne ""} { set best [lindex $place 0] }
         }
         foreach rib $candidates {
-            set place [find_place [$driver getMaster] [dict get $places $column,$side,$rib] $y $input]
+            set place [find_place [$driver getMaster] [dict get $places $column,$side,$rib] $y $input 1 [rib_rows $column,$side,$rib]]
             if {$place eq ""} continue
             if {$key eq "" || [lindex $place 0] + 1 < $best} {
                 set best [lindex $place 0]
@@ -589,7 +681,9 @@ proc build_tree {port columns lane feed_lane section_lane quarter_span} {
         dict incr loads $key
         if {$key ne "$column,$side,$planned_rib"} { incr moved }
         if {$best > 4} { incr displaced }
-        place_cell $driver [dict get $places $key] $y $input
+        place_cell $driver [dict get $places $key] $y $input [rib_rows $key]
+        set row_y [[$driver getBBox] yMin]
+        foreach step {-1 0 1} { dict lappend ::used_rows $key [expr {$row_y + 2720 * $step}] }
         [$driver findITerm $input] connect [dict get $feeds $key]
         if {[[$driver findITerm $output] getNet] eq "NULL"} { [$driver findITerm $output] connect $leaf }
         foreach sink $members {
@@ -602,12 +696,37 @@ proc build_tree {port columns lane feed_lane section_lane quarter_span} {
         lappend leaves $leaf
         incr count
     }
-    puts [format "clock: %s has %d trunk nets and %d leaf drivers over %d columns" $port [llength $trunk] $count [llength $columns]]
+    puts [format "clock: %s has %d trunk nets and %d leaf drivers over %d columns: %s" $port [llength $trunk] $count \
+        [llength $columns] [join [lmap {kind number} $kind_counts { format "%d %ss" $number $kind }] {, }]]
     puts [format "clock: %s: %d leaf drivers on another rib of their column's side than planned, %d more than four rows from their cluster, %d ribs added" \
         $port $moved $displaced $added]
     set heaviest [tcl::mathfunc::max {*}[dict values $loads]]
-    puts [format "clock: %s: %d ribs, at most %d leaf drivers on one" $port [dict size $loads] $heaviest]
+    set nested_ribs [llength [lsearch -all [dict values $kinds] nested]]
+    puts [format "clock: %s: %d ribs, %d of them for nested gates, at most %d leaf drivers on one" $port [dict size $loads] \
+        $nested_ribs $heaviest]
     return [list $trunk $leaves]
+}
+
+# A rib driver on its track, fed from the section net, or through a delay cell in the row next to it on the
+# side of the met5 tracks, with the delay cell's output under the rib driver's input. Returns the new trunk
+# nets, the rib net last.
+proc rib_driver {name section x y delayed} {
+    global db dbu root_cell delay_ladder
+    if {!$delayed} { return [list [driver clock_rib_$name $section $x $y X]] }
+    set inst [new_cell [lindex $delay_ladder 0] clock_delay_$name]
+    set rib_inst [new_cell $root_cell clock_rib_$name]
+    place_cell $rib_inst $x $y X
+    set box [[$rib_inst findITerm A] getBBox]
+    set input_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set toward [expr {$y > $::core_lane ? -2.72 : 2.72}]
+    place_cell $inst $input_x [expr {$y + $toward}] X
+    [$inst findITerm A] connect $section
+    set link [new_net delay_$name]
+    [$inst findITerm X] connect $link
+    [$rib_inst findITerm A] connect $link
+    set rib_net [new_net rib_$name]
+    [$rib_inst findITerm X] connect $rib_net
+    return [list $link $rib_net]
 }
 
 # Cut a span of sink places into columns of about the given width, on met4 tracks clear of the straps.
@@ -687,12 +806,23 @@ proc strap_clearance {x} {
 
 # the inputs of the ladder's cells, placed as the row stands with the output landing on a track
 proc input_places {x} {
-    global db dbu driver_ladder
-    lmap master $driver_ladder {
+    global db dbu driver_ladder delay_ladder root_cell
+    set places {}
+    foreach master $driver_ladder {
         set cell [$db findMaster $master]
         set origin [expr {round(($x * $dbu - [pin_landing $cell X] - 10120) / 460.0) * 460 + 10120}]
-        expr {($origin + [pin_landing $cell A]) / double($dbu)}
+        lappend places [expr {($origin + [pin_landing $cell A]) / double($dbu)}]
     }
+    # the inputs of the delay cells that may feed a rib driver here
+    set cell [$db findMaster $root_cell]
+    set origin [expr {round(($x * $dbu - [pin_landing $cell X] - 10120) / 460.0) * 460 + 10120}]
+    set rib_input [expr {$origin + [pin_landing $cell A]}]
+    foreach master $delay_ladder {
+        set cell [$db findMaster $master]
+        set origin [expr {round(($rib_input - [pin_landing $cell X] - 10120) / 460.0) * 460 + 10120}]
+        lappend places [expr {($origin + [pin_landing $cell A]) / double($dbu)}]
+    }
+    return $places
 }
 
 # The met4 drops of a driver with the given pin over a track, each with the clearance it needs from the
@@ -797,7 +927,7 @@ proc rib_track {port column rib} {
 # while the group's bounding box stays within gate_span of half perimeter, and each group beyond the first
 # gets a copy of the gate among them, with the same enable and test enable, so that no gated net is much
 # longer than a leaf cluster's.
-set gate_span 80.0
+set gate_span 100.0
 set inferred_gates {}
 foreach inst [$block getInsts] {
     if {[regexp {clkp_\d+$} [[$inst getMaster] getName]] && [inferred_gate $inst]} { lappend inferred_gates $inst }
@@ -849,8 +979,14 @@ foreach gate $inferred_gates {
         incr count
     }
 }
-puts [format "clock: %d inferred clock gates, %d copies for registers beyond %.0f um of half perimeter" \
-    [llength $inferred_gates] $gate_copies $gate_span]
+set small_groups 0
+foreach inst [$block getInsts] {
+    if {![regexp {clkp_\d+$} [[$inst getMaster] getName]] || ![inferred_gate $inst]} continue
+    set registers [llength [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]]
+    if {$registers < 3} { incr small_groups }
+}
+puts [format "clock: %d inferred clock gates, %d copies for registers beyond %.0f um of half perimeter, %d of them with fewer than three registers" \
+    [llength $inferred_gates] $gate_copies $gate_span $small_groups]
 
 # build both trees
 lassign [build_tree core_clk $core_columns $core_lane $core_feed_lane $core_section_lane 900.0] core_trunk core_leaves
@@ -876,15 +1012,26 @@ foreach inst [$block getInsts] {
 }
 puts [format "clock: %d inferred clock gates on leaf nets of their own, registers at most %.1f um from their gate" \
     $inferred $farthest]
+set copies 0
+set small_copies 0
+foreach inst [$block getInsts] {
+    if {![regexp {clkp_\d+$} [[$inst getMaster] getName]] || [inferred_gate $inst]} continue
+    incr copies
+    set loads [llength [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]]
+    if {$loads < 3} { incr small_copies }
+}
+puts "clock: $copies RTL clock gates and copies, $small_copies of them with fewer than three loads"
+
 
 # Give the trunk its rule and layers, and keep the leaves below met4. Repair leaves the tree as built.
+set leaves [lsort -unique $leaves]
 foreach net $trunk {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
 net_layers [lmap net $trunk { $net getName }] met4-met5
 net_layers [lmap net $leaves { $net getName }] met1-met3
 foreach inst [$block getInsts] {
-    if {[regexp {^clock_(root|feed|half|quarter|section|rib|leaf)_} [$inst getName]] || [regexp {clkp_\d+$} [[$inst getMaster] getName]]} {
+    if {[regexp {^clock_(root|feed|half|quarter|section|rib|delay|leaf)_} [$inst getName]] || [regexp {clkp_\d+$} [[$inst getMaster] getName]]} {
         $inst setDoNotTouch 1
     }
 }
@@ -940,13 +1087,15 @@ foreach pin [get_pins -hierarchical */CLK] {
     if {[regexp {clkp_\d+$} [get_property [get_cells -of_objects $pin] ref_name]]} continue
     set iterm [$block findITerm [get_full_name $pin]]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    # climb through an inferred gate, if any, and the leaf driver to the rib driver
+    # climb through the inferred and instantiated gates, if any, and the leaf driver to the rib driver
     set rib [[[$iterm getNet] getFirstOutput] getInst]
-    for {set level 0} {$level < 3 && ![string match clock_rib_* [$rib getName]]} {incr level} {
+    for {set level 0} {$level < 4 && ![string match clock_rib_* [$rib getName]]} {incr level} {
         set rib [driver_above $rib]
     }
     if {![regexp {^clock_rib_(core_clk|hclk)_} [$rib getName] -> clock]} continue
-    foreach driver [list $rib [driver_above $rib]] {
+    set section [driver_above $rib]
+    if {[string match clock_delay_* [$section getName]]} { set section [driver_above $section] }
+    foreach driver [list $rib $section] {
         dict lappend branch_sinks [$driver getName] $pin
         dict set branch_clock [$driver getName] $clock
     }
@@ -981,6 +1130,16 @@ proc driver_slew {driver} {
 
 proc short_name {master} { string map {sky130_fd_sc_hd__ ""} $master }
 
+# The cell that balancing steps for a branch driver, and its ladder: the delay cell ahead of a rib driver
+# where there is one, else the driver.
+proc stepped_cell {driver} {
+    global block driver_ladder delay_ladder
+    set inst [$block findInst $driver]
+    set above [driver_above $inst]
+    if {[string match clock_delay_* [$above getName]]} { return [list $above $delay_ladder] }
+    return [list $inst $driver_ladder]
+}
+
 set_propagated_clock [all_clocks]
 foreach level {section rib} {
     set settled {}
@@ -996,21 +1155,22 @@ foreach level {section rib} {
         if {![llength $early]} break
         set stepped {}
         foreach driver $early {
-            set inst [$block findInst $driver]
-            set step [expr {[lsearch -exact $driver_ladder [[$inst getMaster] getName]] + 1}]
-            if {$step >= [llength $driver_ladder]} { lappend settled $driver; continue }
+            lassign [stepped_cell $driver] inst ladder
+            set step [expr {[lsearch -exact $ladder [[$inst getMaster] getName]] + 1}]
+            if {$step >= [llength $ladder]} { lappend settled $driver; continue }
             dict set stepped $driver [list [[$inst getMaster] getName] [dict get $branches $driver]]
-            replace_tree_cell $inst [lindex $driver_ladder $step]
+            replace_tree_cell $inst [lindex $ladder $step]
         }
         lassign [branch_arrivals] branches clocks
         dict for {driver before} $stepped {
             lassign $before master arrival
             set mean_arrival [dict get $clocks [dict get $branch_clock $driver]]
-            set slew [driver_slew $driver]
+            set inst [lindex [stepped_cell $driver] 0]
+            set slew [expr {max([driver_slew $driver], [driver_slew [$inst getName]])}]
             set now [dict get $branches $driver]
             if {$slew > [dict get $trunk_slew_limit $level] || $now - $mean_arrival > $mean_arrival - $arrival} {
-                set tried [[[$block findInst $driver] getMaster] getName]
-                replace_tree_cell [$block findInst $driver] $master
+                set tried [[$inst getMaster] getName]
+                replace_tree_cell $inst $master
                 lappend settled $driver
                 puts [format "clock: %s stays %s: %s gives %.3f ns against the mean %.3f ns, slew %.3f ns" $driver \
                     [short_name $master] [short_name $tried] $now $mean_arrival $slew]
@@ -1021,10 +1181,10 @@ foreach level {section rib} {
     }
 }
 lassign [branch_arrivals] branches clocks
-foreach level {section rib} {
+foreach level {section rib delay} {
     set counts [dict create]
-    dict for {driver arrival} $branches {
-        if {[string match clock_${level}_* $driver]} { dict incr counts [short_name [[[$block findInst $driver] getMaster] getName]] }
+    foreach inst [$block getInsts] {
+        if {[string match clock_${level}_* [$inst getName]]} { dict incr counts [short_name [[$inst getMaster] getName]] }
     }
     puts "clock: $level drivers after balancing: [join [lmap {master count} $counts { format "%s %d" $master $count }] {, }]"
 }
@@ -1085,7 +1245,7 @@ check_placement
 # Check every trunk driver's input drop against the straps, now that balancing has chosen the cells.
 set closest 1e9
 foreach inst [$block getInsts] {
-    if {![regexp {^clock_(feed|half|quarter|section|rib)_} [$inst getName]]} continue
+    if {![regexp {^clock_(feed|half|quarter|section|rib|delay)_} [$inst getName]]} continue
     set box [[$inst findITerm A] getBBox]
     set clearance [strap_clearance [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]]
     if {$clearance < $input_clearance} {
