@@ -148,19 +148,17 @@ $(FLOW_DIR)/7_clock.odb: $(STAMPS)/clock.hash
 	$(call layout,clock)
 	@grep -E "^clock:" $(LOGS)/clock.log
 
-$(eval $(call stamp,groute,$(LAYOUT_SCRIPTS) flow/groute.tcl,$(FLOW_DIR)/7_clock.odb))
+$(eval $(call stamp,groute,$(LAYOUT_SCRIPTS) flow/trunk_wiring.tcl flow/groute.tcl,$(FLOW_DIR)/7_clock.odb))
 $(FLOW_DIR)/8_groute.odb: $(STAMPS)/groute.hash
 	$(call layout,groute)
-	@grep -E "^global route:" $(LOGS)/groute.log
-	@set -o pipefail; python3 checks/clock_trunks.py --def $(FLOW_DIR)/8_groute.def --guides $(FLOW_DIR)/8_groute.guide \
-	    --macro-lef $(MACRO_LEFS) --report $(FLOW_DIR)/reports/clock_trunk_guides.rpt | tail -1
+	@grep -E "^(global route|trunk wiring):" $(LOGS)/groute.log
 
 $(FLOW_DIR)/8_groute.guide: $(FLOW_DIR)/8_groute.odb
 
-$(eval $(call stamp,route,$(LAYOUT_SCRIPTS) flow/route.tcl checks/clock_trunks.py,$(FLOW_DIR)/8_groute.odb))
+$(eval $(call stamp,route,$(LAYOUT_SCRIPTS) flow/trunk_wiring.tcl flow/route.tcl checks/clock_trunks.py,$(FLOW_DIR)/8_groute.odb))
 $(FLOW_DIR)/8_route.odb: $(STAMPS)/route.hash
 	$(call layout,route)
-	@grep -E "^detailed route:" $(LOGS)/route.log
+	@grep -E "^(detailed route|trunk wiring):" $(LOGS)/route.log
 
 $(FLOW_DIR)/8_route.def $(FLOW_DIR)/8_route.v: $(FLOW_DIR)/8_route.odb
 
@@ -171,7 +169,7 @@ route: $(FLOW_DIR)/8_route.odb
 # ECO round on the routed layout, timed with the parasitics of an earlier sign-off (ECO_PARASITICS=FOLDER)
 ECO_PARASITICS ?=
 export ECO_PARASITICS
-$(eval $(call stamp,eco,$(LAYOUT_SCRIPTS) flow/eco.tcl,$(FLOW_DIR)/8_route.odb $(wildcard $(ECO_PARASITICS)/*.spef)))
+$(eval $(call stamp,eco,$(LAYOUT_SCRIPTS) flow/trunk_wiring.tcl flow/eco.tcl,$(FLOW_DIR)/8_route.odb $(wildcard $(ECO_PARASITICS)/*.spef)))
 $(FLOW_DIR)/9_eco.odb: $(STAMPS)/eco.hash
 	@if [ -z "$(ECO_PARASITICS)" ]; then echo "eco: give ECO_PARASITICS, the parasitics folder of a sign-off run"; exit 1; fi
 	$(call layout,eco)

@@ -160,26 +160,14 @@ its pin-access length, followed by each of its wires and vias, the pieces at pin
 pin. Until the routed DEF exists, the check fails with "no routed database". It reads only geometry,
 not the router's own record of rule violations.
 
-After global routing, the flow runs the same check on the routing guides (``--guides``) and writes
-``reports/clock_trunk_guides.rpt``. Guides give layers and not widths, so only the layers are read,
-and a guide box below met4 counts as pin access where it touches a pin of the net within 8 um. The
-guides of every trunk net below the root are drawn from the plan by then, so only the root net, which
-keeps the global router's guides, is listed; the report is printed and the routed layout is the one
-judged.
+The check keeps a ``--guides`` mode that judges routing guides in place of wires. The flow no longer
+runs it, because the trunk is laid as fixed wiring before global routing and the global router
+routes no trunk net (see Trunk wiring in the specification).
 
-The route stage also runs the check on its own layout after each detailed route, and routes the
-trunk nets that fail again, for up to eleven rounds, writing ``reports/clock_trunks_round_N.rpt``. From
-the second round on, it also takes up the wires of the nets at the cells within 8 um of a failing
-trunk net's pins and routes them after the trunk net. The inferred gates make that band dense, and a
-trunk net routed again among unchanged neighbours jogged onto met3 beside the same pins round after
-round. A signal net found on met5 is routed again in the same round, held to met1 to met4.
-After the rounds, up to four targeted tries read the failing pieces from the last round's report
-(every wire on met1 to met3 marked FAIL under a failing trunk net), bar met1 to met3 over each, route
-the failing nets again alone and check again, writing ``reports/clock_trunks_round_12_N.rpt``. They
-stop at the first try that does not lower the count of failing nets. The route stage takes only
-failing net names and pieces from the check, which decides nothing there: the check of the final
-layout in ``make signoff`` is the one that passes or fails. A route stage whose check does not run
-stops.
+The route stage runs the check once, on its final wiring, and writes ``reports/clock_trunks.rpt``.
+The trunk check must pass at this first reading, and the stage stops on any failing net, as it does
+when the check does not run. The check of the final layout in ``make signoff`` reads the same
+geometry again.
 
 The check also reads every other net of the routed layout: met5 carries only the supply straps and
 the clock trunk, so a signal net with wire or a via on met5 fails.

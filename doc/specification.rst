@@ -734,67 +734,77 @@ and stand 13.6 um apart, centred on met5 tracks: the tracks lie at y = 1.7 + 3.4
 coordinates, and the grid's offset of 14.62 um from the core's lower edge (10.88 um) puts the first
 strap on the track at 25.5 um. Each strap gap then holds three tracks, 3.4, 6.8 and 10.2 um from a
 strap centre. A met5 wire of the minimum 1.6 um on the outer two would pass 0.6 um from a strap,
-less than the 1.6 um minimum spacing, so only the middle track can carry met5 at all. A 1.6 um wire
-there keeps 4.0 um to both straps, and the trunk, once widened to 3.2 um, keeps exactly the rule's
-3.2 um. With 1.6 um straps, or with straps half-way between tracks as a plain offset of 13.6 um
-puts them, the router was free to step a trunk onto the outer tracks, which ended 1.0 um from a
-strap once widened. The plan picks its six met5 tracks and its ribs' met4 tracks with the rule's
+less than the 1.6 um minimum spacing, so only the middle track can carry met5 at all, and the
+trunk's 3.2 um met5 there keeps exactly the rule's 3.2 um from both straps. With 1.6 um straps, or
+with straps half-way between tracks as a plain offset of 13.6 um puts them, the router was free to
+step a trunk onto the outer tracks, which ended 1.0 um from a strap once widened. The plan picks its six met5 tracks and its ribs' met4 tracks with the rule's
 spacing from every strap, and the clock stage stops if none is free.
 
-A trunk net reaches each of its cell pins and its port through a via stack from met4 down to the
-pin. The stack's landing pads on met1 to met3, and a step aside where a met4 strap or another trunk
-lies over the pin, must lie within 8 um of a pin of the net. The bound was set when rib drivers stood 5.52 um
-apart and their input stacks could block each other, as that pitch plus the met4 rule width and
-spacing (1.2 um), with margin. Planned rib tracks now stand at least 1.8 um beyond each other's
-footprints, and the bound is kept. Where the router narrows a met4 trunk
-wire to the default width as it lands on a pin, that taper is part of the pin access under the
-same bound. Every other piece of a trunk net below met4, and every other trunk wire narrower than
-the rule, fails the trunk check, which lists the pieces at pins by net with their lengths. Leaf
-nets run on met1 to met3, except a step onto met4 within 8 um of an SRAM clock pin. The macros' clk1 pins are on met4, and
-their met3 obstruction leaves no room for a via under a met3 pin, so the router reaches both kinds
-from met4 beside the pin.
+The trunk is not routed by the router. The global route stage lays every trunk net but the two port
+nets from the plan as fixed wiring, before any net is routed, and the routers route all other nets
+round it. Each pin of a trunk net gets a via stack up to met4 on the track above it. A driver's output
+takes the track that its landing stands over (see Balancing by load), an input takes the track
+nearest its middle, and a leaf driver takes its rib's track. The stacks and the trunk are laid as
+follows.
 
-The global router gives no met5 capacity to a net whose rule widens met5 or its spacing at all, and
-plans such a trunk on met3. The detailed router lays no met5 wire at any width but the layer's own
-1.6 um. The trunk is therefore planned with its met4 rule and met5 at the default width, routed
-with met5 at 1.6 um and its spacing grown by twice the 0.8 um that widening adds on each side and at
-each line end (4.8 um), and its met5 paths are rewritten at 3.2 um after detailed routing. Two
-widened trunks then stand at least 3.2 um apart, sides and line ends alike. The router keeps the
-rule's spacing along the sides of other routed nets only, not to the straps, which is why the
-straps themselves must leave no other track, and at line ends it keeps only the layer's 1.6 um. A
-run-time copy of the technology LEF therefore adds a met5 end-of-line spacing of 4.8 um for the
-router (the kit's own rules are unchanged and are what the sign-off reads). The router's own design
-rule check runs on the widened layout. The trunk check measures the met5 trunk at its full width
-against the straps and every other trunk.
+.. list-table::
+   :header-rows: 1
 
-The global router also plans some trunk jogs on met3, or on a met5 track that the plan gives to
-another trunk net. After global routing, every trunk net below the root is therefore given the
-guides of its planned path instead: its pins' gcells on li1 to met4 for the via stacks, met4 in
-each pin's gcell column up or down to the met5 track that its driver stands on, and met5 along
-that track over the span of its pins; a rib net keeps to its rib's column on met4. The root net
-keeps the global router's guides, since its way into the band passes between the macros. The
-detailed router routes the trunk nets first, and they give way last. A few trunk nets still leave
-met4 for a short jog on met3 some microns from a pin, or run a met4 taper at the default width
-past the pin-access bound: the route stage runs the trunk check on its own layout, routes the
-failing trunk nets again with the rest of the layout in place (the router may move neighbouring
-trunk wires to make way), widens the met5 trunk again, and repeats this up to twelve rounds. From
-the second round on, the wires of the nets at the cells within 8 um of a failing trunk net's pins
-are taken up too and routed after it. A signal net that the router steps onto met5 for a jog (one
-net did, for 2.07 um) is routed again in the same round, held to met1 to met4. Each round checks
-every trunk net, not only those routed again, and the widening sets the rule's width, so a path
-widened before is left as it is.
+   * - Part
+     - Shapes
+   * - via stack
+     - mcon and met1 via on the pin's li1, or the met1 via alone on the met1 of a clock gate's CLK;
+       a met2 step to the nearest met3 track; the met2 via there; a met3 pad of 0.62 by 0.40 um
+       across to the met4 track; the met3 via on the track
+   * - rib
+     - met4 at 0.6 um along the rib's track, from the rib driver to its farthest leaf driver, over
+       every stack of the rib
+   * - link from a delay cell to its rib driver
+     - met4 at 0.6 um along the track of the rib driver's input, over both stacks, one row apart
+   * - root, feed, half, quarter and section nets
+     - met5 at 3.2 um along a lane over the span of the net's stacks, a met4 via down to each track
+       that the net's stacks stand on, and met4 at 0.6 um from the lane to the stacks on that track
 
-A net that still fails after the twelfth round tends to fail by the same piece every round: on
-release 1.4, section_core_clk_23 joined the inputs of two abutting rib drivers by the same 7.8 um
-met1 link in all twelve rounds, one drop from met4 and a link being cheaper for the router than a
-drop onto each input. The route stage then makes up to four targeted tries. Each bars met1 to met3
-over every failing piece so far, less 0.6 um at each end, so that the pin access stays open, and
-0.5 um to each side, routes the failing trunk nets again alone, widens and checks. The bars are
-removed after the last try and leave no shape in the layout, and the stage stops if any is left.
-A try can push neighbouring trunk nets off their rule, and there is no undo, so the tries stop at
-the first that does not lower the count of failing nets. They suit a layout that ends its rounds
-with one or two such pieces. Whatever still fails after them is listed
-by the route stage and fails the trunk check of the sign-off run.
+A lane is a met5 track in the middle of a strap gap. Each net takes the lane nearest its driver on
+which its met5 keeps 4.8 um from the met5 of the nets laid before it and its drops keep the rule's
+spacing from every other trunk shape, strap and macro. The lanes are given level by level from the
+feed down, and the roots last, by the lane nearest their loads, because they reach the band from
+the ports, the root of core_clk through the gap between the macros and the root of hclk east of
+them. 4.8 um at the met5 line ends is the end-of-line spacing of
+the run-time copy of the technology LEF, which the router's check reads (the kit's own rules are
+unchanged and are what the sign-off reads). A met4 via next to a strap is moved along the lane by
+up to 0.29 um, so that its 1.18 um pad keeps the rule's 0.6 um from the strap while the drop stays on
+its track. The stage stops if a stack finds no legal contact within 1 um of its track, or if any trunk
+shape comes closer than the rule's spacing to a strap, a macro or another trunk net.
+
+The contact of a stack is chosen by the cell's own shapes. Its met1 pad keeps the met1 spacing from
+the cell's other met1, rails included, and its mcon keeps the mcon spacing from the cell's own
+contacts. It is centred on a met1 track where the pin allows, and the met3 pad on a met3 track, so
+that each takes one track from other nets. Every piece of a stack below met4 lies within 1.5 um of
+its pin, well inside the trunk check's 8 um bound for pin access.
+
+The trunk nets are special nets while a router runs. The global router routes no special net and
+takes the capacity of their shapes from the gcells they touch, and the detailed router routes round
+them and keeps the layer's own spacing from them, not the rule's (without help, 1,175 routed met4
+shapes came within 0.3 to 0.6 um of the trunk). For the rule's met4 spacing, both route stages lay a
+band of obstruction 0.1 um wide at 0.3 um from every trunk met4 shape while they route. No wire fits
+between a trunk shape and its band, so every routed met4 shape keeps at least 0.7 um from the trunk.
+The band keeps clear of the trunk, because the router's check counts an obstruction within the
+spacing of a wire as a violation. Each stage takes its bands away after routing and stops if any
+obstruction is left. met5 needs no band, since signals never use it. The timer gives a special net
+no wire, so the flags are taken off for every timing step, and the global route stage gives the
+trunk nets guides along their wiring, by which the route stage prices them. The trunk nets also stay
+under dont_touch, because the antenna repair adds diodes even to special nets.
+
+The port nets, a few microns from each clock port to its root buffer, are routed by the router,
+first, with met4 as the top layer for all nets. Left with met5, the router took one signal net onto
+met5 for 4.1 um. After detailed routing, the route stage turns each trunk net's
+fixed wiring into the net's routed wiring under clock_trunk (met5 at 3.2 um and met4 at 0.6 um, and
+technology vias), checks that the wiring matches the plan exactly, and removes the special wiring.
+It then runs the router's design rule check on the final wiring and the trunk check once, and stops
+on any violation or failing net. Leaf nets run on met1 to met3, except a step onto met4 within 8 um
+of an SRAM clock pin. The macros' clk1 pins are on met4, and their met3 obstruction leaves no room
+for a via under a met3 pin, so the router reaches both kinds from met4 beside the pin.
 
 Signals route on met1 to met4, and met5 carries only power and clock trunks.
 

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/trunk_wiring.tcl
 set ::clock_tree_built 1
 load_design 8_route
 load_corners
@@ -16,6 +17,9 @@ foreach {corner name} {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
     foreach mode {"" shift_} { read_spef -corner $mode$corner $parasitics/$name.spef }
 }
 report_corners
+
+# The trunk wiring as the route stage laid it, which the round must leave as it is.
+set trunk_before [trunk_wiring_record]
 
 # edits inside an incremental route
 remove_fillers
@@ -49,6 +53,10 @@ global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -droute_time_limit 1200 -verbose 1
 set violations [llength [regexp -all -inline -line {^violation type} [read [open $reports/eco_drc.rpt]]]]
 puts "eco: $violations routing violations"
+set trunk_after [trunk_wiring_record]
+set changed [lmap name [dict keys $trunk_before] { if {[dict get $trunk_before $name] eq [dict get $trunk_after $name]} continue; set name }]
+if {[llength $changed]} { error "eco: the round changed the wiring of [llength $changed] trunk nets: [join [lrange $changed 0 9]]" }
+puts "eco: [dict size $trunk_before] trunk nets keep their wiring"
 check_antennas -report_file $reports/eco_antenna.rpt
 
 # fill
