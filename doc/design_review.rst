@@ -751,3 +751,155 @@ what those layouts showed. Figures are from the run record of the trunk tries (r
      - The route stage stops with an error if the layout holds more routing obstructions after the
        tries than before them.
      - route stage
+
+Balanced gated tree and trunk laid from the plan
+------------------------------------------------
+
+The clock stage was then changed so that every register of a clock passes the same number of cells
+(inferred gates as leaf drivers on the ribs, nested gates below copies of their RTL gate on ribs of
+their own, a delay cell ahead of every other rib of core_clk), the hclk feed repeater moved to where
+the root net and the feed carry equal capacitance, and the trunk laid from the plan as fixed wiring
+before routing (the Clock trees section of the specification). One reviewer who had no part in the
+change got the requirements and the changed clock section, and worked seven cases through them: a
+nested gate at the far end of a rib, a port cluster behind a gate, a rib driver's drop beside a met4
+strap, the moved feed repeater, hold at ff between nested and plain ribs, scan shift through a gate
+that is a leaf driver, and a core reset with the gates closed. The rows below are its findings, with
+the fix or the reason for none, and the check or run that covers each. Figures are from the release
+1.5 run (runs/release_1_5.rst) unless the row names another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The section said a nested gate's enable is captured one gate delay later than its registers. It
+       is earlier: the latch of an inferred gate sees its clock about 0.41 ns before its registers, and
+       the copy of the RTL gate above a nested gate about 0.88 ns before, at ss, so the enable paths have
+       that much less time. The far copy on a rib is also the farthest load of the unit's enable net.
+     - serious
+     - The section now states the direction and the amounts. Gate enables are timed at their latches
+       in both modes at every corner, and the worst gate enable slack is reported and signed off.
+     - report-gate-enable (func and shift, ss, tt, ff); sign-off slack
+   * - G2
+     - A port cluster behind an RTL gate cannot take the delay-cell remedy, whose cell would replace the
+       gate copy and remove the gating, and three registers are the lightest leaf load, so such a
+       cluster is the likeliest to be early.
+     - medium
+     - Port clusters are formed only from registers behind no gate, so the remedy never touches a gate
+       copy. A gated port register stays in its gate's clusters and is held to the mean by the tree's
+       balance, which the section now says. No port cluster needs the delay cell on this layout.
+     - sign-off port_skew over every port register, func and shift, ss, tt and ff
+   * - G3
+     - A rib driver's drop beside a met4 strap has no margin left (1.36 - 0.46 - 0.30 = 0.6 um), and the
+       section gave the pin offsets of clkbuf_8 and the delay cells differently in two places (4.36 and
+       4.4 um, 3.03 and 3.1 um).
+     - minor
+     - The offsets now read 4.36 um and 2.6 to 3.03 um in both places. The clock stage measures every
+       trunk driver's and delay cell's input against the straps after balancing and stops below 1.36
+       um, and the trunk wiring stops on any shape nearer than the rule's spacing to a strap.
+     - clock stage log (trunk driver inputs); trunk wiring in the global route stage; router check;
+       sign-off drc
+   * - G4
+     - The moved hclk feed repeater: no new lengths or slew were given, the root's new met5 run needs a
+       lane, and the repeater's place rests on the lane that the root net takes later.
+     - medium
+     - The place assumes the root net rises to a lane near the feed track, which is where the trunk
+       wiring puts it (the lane nearest the root's loads). The slew at the repeater and the half
+       drivers is measured on the extracted layout.
+     - check-clock-slew at ss, tt and ff, func and shift; trunk wiring log
+   * - G5
+     - Balancing runs at ss only. A delay cell on a plain rib and the second gate of a nested rib scale
+       differently from ss to ff, so the sign of the skew between nested and plain registers at ff is
+       unknown, and hold between them at ff rests on it.
+     - medium
+     - Not changed. Hold is repaired at every corner after the tree and on global routes, and signed off
+       at ff in both modes. The spread of register latencies is reported at ss, tt and ff.
+     - sign-off slack (hold, func and shift, ff_n40C_1v95); report-clock-cost latencies at ss, tt, ff
+   * - G6
+     - Scan shift through gates that are leaf drivers: an inferred gate on the free clock keeps up to 8
+       registers over 100 um and may come near the 150 ps slew limit at tt, and chains stitched by place
+       hop between nested and plain ribs.
+     - medium
+     - Not changed. Every gate's test enable is on scan_en. Register clock pin slew is signed off at tt
+       in both modes, and shift hold at ff. The scan shift simulation flushes all eight chains.
+     - sign-off clocks (slew, tt, func and shift); sign-off slack (shift); check-scan-shift
+   * - G7
+     - A core reset with the gates closed: the clock section says nothing of the reset style or length,
+       and a register with a synchronous reset behind a closed gate would see no edge during reset.
+     - minor
+     - None in the layout. Which registers reset, and how their gates open during a reset, is fixed by
+       the RTL (frozen at 6712aed), whose reset sequence is specified in the Clocks, resets and modes
+       section and in the interface. The clock stage copies gates with the same enable and test enable,
+       so the routed netlist gates the registers exactly as the synthesized one, which the sign-off's
+       equivalence check proves.
+     - check-reset-x (RTL and netlist); bench resets tests; sign-off equiv and gatesim
+   * - G8
+     - Met5 lanes: between the half drivers the trunk nets of both clocks already fill the six lanes,
+       and the hclk root's new run needs another.
+     - medium
+     - The trunk wiring gives each net the nearest lane on which its met5 keeps clear of the nets laid
+       before it, over the met5 tracks of the whole band, and stops if none is free. On this layout
+       every net found a lane, 9 of them beyond the one nearest their driver.
+     - trunk wiring log in the global route stage; trunk check
+   * - G9
+     - An unstepped clkbuf_16 is checked for slew only when balancing steps it, and an estimated 0.45 ns
+       would be 0.51 to 0.64 ns extracted by the section's own ratios.
+     - medium
+     - The 0.45 ns design target and the 0.5 ns limit are read on extracted parasitics at every tree
+       pin, and make signoff fails above the limit.
+     - check-clock-slew at ss, tt and ff, func and shift
+   * - G10
+     - Gates of 1 to 8 registers share a nested rib, and balancing by a rib's mean does not see the
+       spread between them.
+     - minor
+     - Not changed. The spread over all registers is the measured figure.
+     - report-clock-cost (register latency spread at ss, tt and ff)
+   * - G11
+     - Port registers behind nested gates fall under neither port rule.
+     - minor
+     - As G2: they stay in their gate's clusters, and the sign-off's port skew covers them.
+     - sign-off port_skew
+   * - G12
+     - A gated SRAM clock pin far from its rib gets only the gate copy, with no limit on distance or slew.
+     - minor
+     - Not changed. Macro clock pins are tree pins of the slew check, and leaf slew is signed off.
+     - check-clock-slew; sign-off clocks
+   * - G13
+     - The section counted 47 gates outside the setup and merge units, while gates are inferred only
+       in those units.
+     - minor
+     - Corrected: 41 gates of the candidate input and of the merge unit's registers outside its RTL
+       gates are on the free clock, 47 with their copies.
+     - document
+   * - G14
+     - The scan section left out the merge unit's gates, and named a setup read bank where the other
+       text names the merge bank.
+     - minor
+     - Corrected: the list names the setup unit's work and read clocks and the merge unit's work and
+       bank clocks.
+     - document; check-scan-shift
+   * - G15
+     - A core_clk to hclk hop in shift mode has hold set by two independent insertion delays at ff.
+     - minor
+     - Not changed. Shift-mode hold between the clocks is signed off at ff.
+     - sign-off slack (shift, ff_n40C_1v95)
+   * - G16
+     - A half narrower than its quarter span has no quarter level, so "seven cells" does not hold in
+       general, and leaf nets step onto met4 near SRAM pins.
+     - minor
+     - The section now says that every half of both trees has quarters, and what a narrow half would do.
+       The step onto met4 at an SRAM pin is the written exception for the macros' met4 clock pins.
+     - document; trunk check
+   * - G17
+     - The section drop onto a delay cell's small input broke the antenna rule on met4 on the first
+       layout with fixed wiring (found by the sign-off, not by the reviewer).
+     - serious
+     - The delay cell now stands in the row next to the section net's met5 track, and the met4 link up
+       to the rib driver carries the delay cell's output diffusion. The route stage also repairs
+       antennas on the routed wiring and stops on any net that breaks the rule.
+     - sign-off antenna; route stage log

@@ -512,8 +512,8 @@ of each tree are:
      - the rib drivers of those columns, and the delay cells of their plain ribs, on met5
    * - delay cell (core_clk, plain ribs)
      - clkbuf_4, or a delay cell where the branch is balanced (below)
-     - in the row next to its rib driver on the side of the met5 tracks, output under the rib
-       driver's input
+     - in the row next to the section net's met5 track on the rib's side, output on the track of
+       the rib driver's input
      - the rib driver
    * - rib driver
      - clkbuf_16, or a slower cell where the branch is balanced (below)
@@ -589,9 +589,11 @@ its met5 run along that lane, and the feed, with its drops onto the two half dri
 capacitance, taken as 0.165 fF/um of met4 and 0.253 fF/um of met5 at the rule's widths from the
 sign-off's extraction of release 1.4, with 7.45 fF for each clkbuf_16 input. Under the port, as on
 releases 1.4 and 1.4.1, the feed carried 1.0 mm of met5 and the inputs of the half drivers saw
-0.453 ns at ss_100C_1v60. A core_clk register is reached through seven cells (the root, half,
-quarter, section, delay or nested gate, rib and leaf drivers), an hclk register through seven, with
-the feed repeater.
+0.453 ns at ss_100C_1v60. Every half of both trees spans more than its quarter span, so a core_clk
+register is reached through seven cells (the root, half, quarter, section, delay cell or nested gate,
+rib and leaf drivers), and an hclk register through seven, with the feed repeater and without the
+delay cell. A half narrower than its quarter span would drop the quarter level for all its
+registers alike.
 
 Rib tracks
 ~~~~~~~~~~
@@ -607,8 +609,8 @@ The clock stage therefore plans the ribs' tracks before it places any driver. A 
 a track is the span from the westmost input of any cell of the balancing ladder, placed with its
 output over the track, or of any cell of the delay ladder placed with its output under a clkbuf_16's
 input there, to the track itself. On a plain rib the section net's drop lands on the delay cell's
-input, and the delay cell reaches the rib driver's input a row away below met4. A track is free for
-a driver when all of these hold:
+input, and the delay cell reaches the rib driver's input by a met4 link on that input's track. A
+track is free for a driver when all of these hold:
 
 - the track keeps 0.9 um (half the rule's width plus its spacing) from every strap,
 - each of those inputs keeps 1.36 um from every strap, because the drop onto an input lands on the
@@ -652,7 +654,7 @@ The ladder holds only cells whose output has a place at least 1.9 um from the mi
 so that the section net's drop onto the input and the rib's drop from the output keep the trunk
 rule's spacing on met4. In the cell's own frame, with the input at its west end, the trunk lands on
 the west finger of the output of clkbuf_16 (2.17 um from the input) and of the delay cells (2.6 to
-3.1 um), and on the east end of the outputs of clkbuf_8 (4.4 um) and clkbuf_4 (1.93 um), whose
+3.03 um), and on the east end of the outputs of clkbuf_8 (4.36 um) and clkbuf_4 (1.93 um), whose
 nearer fingers lie 1.3 and 0.5 um from their inputs. clkbuf_2, at 1.0 um, is left out. A mirrored
 cell has its input east of its landing. A replaced driver keeps its landing over the same met4
 track and is placed again by the same row and overlap test as a new one. The leaf drivers stand on
@@ -697,8 +699,9 @@ cost of a longer gated net, and 100 um keeps a group of eight registers within t
 
 A gate nested under an RTL gate stays among its registers and is a sink of a nested leaf driver, a
 copy of that RTL gate on a nested rib, which drives at most four such gates. A gate's CLK pin
-(4.3 fF) loads a driver as much as 2.4 flip-flops (1.8 fF). A gate on the free clock (the 47 gates
-and copies outside the setup and merge units) is itself a leaf driver: it stands on a plain rib like
+(4.3 fF) loads a driver as much as 2.4 flip-flops (1.8 fF). A gate on the free clock (the 41 gates
+of the candidate input and of the merge unit's registers outside its RTL gates, 47 with their
+copies) is itself a leaf driver: it stands on a plain rib like
 a clkbuf_4 and drives its registers on its gated net. The columns and the met5 tracks are planned
 from the registers' clock pins, each gate's registers standing in for the gate, so the trunk stands
 where it stood before the gates. Planned from the gates instead, the middle of the sinks fell 27 um
@@ -715,11 +718,18 @@ clock stage still clusters the port registers (those whose data comes from a dat
 a data output through logic alone) apart, at most three to a leaf driver, and after balancing gives
 each port cluster whose registers arrive more than 0.25 ns before the mean a clkdlybuf4s15_2 as its
 leaf driver, as long as the estimated slew at its sinks stays within 0.21 ns at the slow corner.
-With the balanced tree no cluster needs it.
+Only registers behind no gate form port clusters. A port register behind a gate stays in its gate's
+clusters, whose leaf driver is the gate copy and cannot be replaced, and is held to the mean by the
+tree's balance alone. With the balanced tree no port cluster needs the delay cell, and the sign-off's
+port skew covers every port register, gated or not.
 
 The gate's enable is timed against the gate's own clock at its latch, setup and hold, in both modes
-and at every corner, like any register input. A nested gate's enable is launched by registers that
-arrive with the rest of the clock and captured at a latch one gate delay later than theirs.
+and at every corner, like any register input. The latch of a gate sees its clock one gate delay
+before the registers behind the gate do, and the enable is launched by registers that arrive with
+the rest of the clock, so an enable has that much less time than a register input: about 0.41 ns
+for an inferred gate, and about 0.88 ns for the copy of an RTL gate that a nested inferred gate
+hangs below, at the slow corner. Gate enables therefore carry setup slack of their own, which the
+gate enable report (make report-gate-enable) lists.
 
 In shift mode every inferred gate passes the clock: its test enable (SCE) is on scan_en like the
 instantiated gates', so the eight chains stay whole. Synthesis ties SCE low, and the scan stage moves
@@ -760,7 +770,8 @@ follows.
      - met4 at 0.6 um along the rib's track, from the rib driver to its farthest leaf driver, over
        every stack of the rib
    * - link from a delay cell to its rib driver
-     - met4 at 0.6 um along the track of the rib driver's input, over both stacks, one row apart
+     - met4 at 0.6 um along the track of the rib driver's input, from the delay cell beside the section
+       net's track to the rib driver
    * - root, feed, half, quarter and section nets
      - met5 at 3.2 um along a lane over the span of the net's stacks, a met4 via down to each track
        that the net's stacks stand on, and met4 at 0.6 um from the lane to the stacks on that track
@@ -798,11 +809,16 @@ under dont_touch, because the antenna repair adds diodes even to special nets.
 
 The port nets, a few microns from each clock port to its root buffer, are routed by the router,
 first, with met4 as the top layer for all nets. Left with met5, the router took one signal net onto
-met5 for 4.1 um. After detailed routing, the route stage turns each trunk net's
+met5 for 4.1 um. The route stage then repairs antennas once more on the routed wiring, with a 10%
+margin, and routes the new diodes in, since the repair on global routes had left one met3 net at
+exactly the side-area limit once routed. The trunk nets take no diode. Their only small gate inputs
+are those of the delay cells, which stand beside the section net's met5 track so that the met4 drop
+onto them stays a few microns long. Standing beside their rib drivers, 60 um of drop broke the rule
+on met4 (ratio 470 against 400). After detailed routing, the route stage turns each trunk net's
 fixed wiring into the net's routed wiring under clock_trunk (met5 at 3.2 um and met4 at 0.6 um, and
 technology vias), checks that the wiring matches the plan exactly, and removes the special wiring.
-It then runs the router's design rule check on the final wiring and the trunk check once, and stops
-on any violation or failing net. Leaf nets run on met1 to met3, except a step onto met4 within 8 um
+It then runs the router's design rule check on the final wiring, the trunk check once and the
+antenna check, and stops on any violation, failing net or net that breaks an antenna rule. Leaf nets run on met1 to met3, except a step onto met4 within 8 um
 of an SRAM clock pin. The macros' clk1 pins are on met4, and their met3 obstruction leaves no room
 for a via under a met3 pin, so the router reaches both kinds from met4 beside the pin.
 
@@ -815,8 +831,9 @@ Full scan uses eight chains whose lengths differ by at most 10% of the longest. 
 swapped for scan flip-flops after the floorplan, and the chains are stitched by location after the
 first global placement. A chain that passes from hclk to core_clk flip-flops goes through a lockup
 latch, and no chain ends on a synchronizer's first stage. Clock gates are sky130_fd_sc_hd__sdlclkp
-cells behind lrr_clock_gate, with the test enable on scan_en, on each lane, on setup and its read
-bank, on the configuration registers and on each macro's read clock. The gates that synthesis
+cells behind lrr_clock_gate, with the test enable on scan_en, on each lane, on the setup unit's work
+clock and its read bank, on the merge unit's work and bank clocks, on the configuration registers
+and on each macro's read clock. The gates that synthesis
 infers in the setup and merge units (see Inferred clock gates) take scan_en on their test enable
 too.
 

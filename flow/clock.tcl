@@ -571,7 +571,7 @@ proc build_tree {port columns lane feed_lane section_lane quarter_span} {
                             set x [rib_track $port $column $rib]
                             set name ${port}_${index}_${side}_$rib
                             set rib_net [rib_driver $name $section $x $place \
-                                [expr {$nested_clock && [dict get $kinds $index,$side,$rib] eq "plain"}]]
+                                [expr {$nested_clock && [dict get $kinds $index,$side,$rib] eq "plain"}] $section_lane]
                             lappend trunk {*}$rib_net
                             dict set feeds $index,$side,$rib [lindex $rib_net end]
                             dict set places $index,$side,$rib $x
@@ -651,7 +651,7 @@ proc build_tree {port columns lane feed_lane section_lane quarter_span} {
             set rib [dict get $ribs $column,$side]
             set x [rib_track $port [dict get $column_place $column] $rib]
             set rib_net [rib_driver ${port}_${column}_${side}_$rib [dict get $column_section $column] $x \
-                [dict get $side_place $side] [expr {$nested_clock && $depth eq "plain"}]]
+                [dict get $side_place $side] [expr {$nested_clock && $depth eq "plain"}] $section_lane]
             lappend trunk {*}$rib_net
             dict set feeds $column,$side,$rib [lindex $rib_net end]
             dict set places $column,$side,$rib $x
@@ -707,10 +707,13 @@ proc build_tree {port columns lane feed_lane section_lane quarter_span} {
     return [list $trunk $leaves]
 }
 
-# A rib driver on its track, fed from the section net, or through a delay cell in the row next to it on the
-# side of the met5 tracks, with the delay cell's output under the rib driver's input. Returns the new trunk
-# nets, the rib net last.
-proc rib_driver {name section x y delayed} {
+# A rib driver on its track, fed from the section net, or through a delay cell with its output under the rib
+# driver's input. The delay cell stands in the row next to the section net's met5 track, on the rib's side,
+# so that the section net's drop onto its small input is short: from a row beside the rib driver, the drop
+# from the track broke the antenna rule on met4 (ratio 470 against 400 on section_core_clk_2). The met4
+# link up to the rib driver carries the delay cell's output diffusion. Returns the new trunk nets, the rib
+# net last.
+proc rib_driver {name section x y delayed lane_y} {
     global db dbu root_cell delay_ladder
     if {!$delayed} { return [list [driver clock_rib_$name $section $x $y X]] }
     set inst [new_cell [lindex $delay_ladder 0] clock_delay_$name]
@@ -718,8 +721,7 @@ proc rib_driver {name section x y delayed} {
     place_cell $rib_inst $x $y X
     set box [[$rib_inst findITerm A] getBBox]
     set input_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set toward [expr {$y > $::core_lane ? -2.72 : 2.72}]
-    place_cell $inst $input_x [expr {$y + $toward}] X
+    place_cell $inst $input_x [expr {$y > $lane_y ? $lane_y + 2.72 : $lane_y - 2.72}] X
     [$inst findITerm A] connect $section
     set link [new_net delay_$name]
     [$inst findITerm X] connect $link

@@ -48,6 +48,15 @@ route_nets_first $port_nets -top_routing_layer met4 -output_drc $reports/route_d
 set violations [count_violations $reports/route_drc.rpt]
 puts "detailed route: $violations violations in the router's report"
 if {$violations} { error "detailed route: the router left $violations violations, see $reports/route_drc.rpt" }
+
+# Repair antennas once more on the routed wiring, with a margin, and route the diodes in. The repair on
+# global routes left one met3 net at exactly the side-area limit (ratio 400.00) on the routed layout, which
+# the sign-off's reading fails.
+repair_antennas_sparing_wiring sky130_fd_sc_hd__diode_2 -ratio_margin 10
+route_nets_first $port_nets -top_routing_layer met4 -output_drc $reports/route_drc.rpt -droute_time_limit 2400 -verbose 1
+set violations [count_violations $reports/route_drc.rpt]
+puts "detailed route: $violations violations in the router's report after the antenna repair"
+if {$violations} { error "detailed route: the router left $violations violations, see $reports/route_drc.rpt" }
 trunk_remove_keepouts $keepouts
 
 # trunk wiring into routed wiring
@@ -69,7 +78,10 @@ foreach line [split $output \n] {
     if {[regexp {^(clock trunks:|FAIL)} $line]} { puts "detailed route: $line" }
 }
 if {$status} { error "detailed route: the trunk check fails, see $reports/clock_trunks.rpt" }
-check_antennas -report_file $reports/antenna.rpt
+set antenna_nets [check_antennas -report_file $reports/antenna.rpt]
+if {![string is integer -strict $antenna_nets]} { error "detailed route: the antenna check returned no count" }
+puts "detailed route: $antenna_nets nets break an antenna rule"
+if {$antenna_nets} { error "detailed route: $antenna_nets nets break an antenna rule, see $reports/antenna.rpt" }
 
 # fill
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -116,10 +116,11 @@ from = ["u_core_reset.held_n"]
 modes = ["func"]
 reason = "the synchronized core reset enters hclk only through the reset synchronizer u_config.u_core_reset_sync"
 
-# release 1.4: workload power and synthesized cells with the clock gates that synthesis infers
+# release 1.5: workload power with the balanced gated tree, and synthesized cells with the clock gates
+# that synthesis infers (release 1.4)
 [[goal]]
 figure = "power_mw"
-max = 150
+max = 143
 
 [[goal]]
 figure = "synth_cells"
