@@ -110,7 +110,11 @@ proc port_buffers_outermost {} {
 proc check_port_buffers {} {
     foreach bterm [[ord::get_db_block] getBTerms] {
         if {[$bterm getName] in {core_clk hclk} || [$bterm getSigType] in {POWER GROUND}} continue
-        set iterms [[$bterm getNet] getITerms]
+        # An antenna diode on the port net is no load.
+        set iterms [lmap iterm [[$bterm getNet] getITerms] {
+            if {[regexp {__diode_\d+$} [[[$iterm getInst] getMaster] getName]]} continue
+            set iterm
+        }]
         # An input that nothing reads, such as htrans[0], needs no buffer.
         if {![llength $iterms]} continue
         set master [[[lindex $iterms 0] getInst] getMaster]
