@@ -385,9 +385,12 @@ check-clock-trunks:
 check-clock-trunks-bad:
 	@python3 checks/clock_trunks.py --def tests/cases/clock_trunks_good.def --macro-lef $(MACRO_LEFS) \
 	    --report $(CHECKS)/clock_trunks_good.rpt
+	@python3 checks/clock_trunks.py --def tests/cases/clock_trunks_gate_on_rib.def --macro-lef $(MACRO_LEFS) \
+	    --report $(CHECKS)/clock_trunks_gate_on_rib.rpt
 	$(call expect_failure,check-clock-trunks,check-clock-trunks ROUTED_DEF=tests/cases/clock_trunks_bad.def,^FAIL core_clk trunk)
 	$(call expect_failure,check-clock-trunks,check-clock-trunks ROUTED_DEF=tests/cases/clock_trunks_close.def,^FAIL met5 trunk)
 	$(call expect_failure,check-clock-trunks,check-clock-trunks ROUTED_DEF=tests/cases/clock_trunks_signal_met5.def,^FAIL signal net)
+	$(call expect_failure,check-clock-trunks,check-clock-trunks ROUTED_DEF=tests/cases/clock_trunks_nested_leaf_met4.def,^FAIL core_clk leaf nested_1)
 
 # derates as the sign-off reads the constraints
 check-aging:

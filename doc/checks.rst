@@ -174,9 +174,11 @@ the clock trunk, so a signal net with wire or a via on met5 fails.
 
 The bad inputs are ``tests/cases/clock_trunks_bad.def`` (a 201 um trunk wire on met2 and a leaf wire
 on met4), ``tests/cases/clock_trunks_close.def`` (a met5 strap 1.4 um from the met5 trunk) and
-``tests/cases/clock_trunks_signal_met5.def`` (a signal net with 20 um of met5). The
-check passes ``tests/cases/clock_trunks_good.def``, which holds a strap and a 1.5 um pin-access
-step.
+``tests/cases/clock_trunks_signal_met5.def`` (a signal net with 20 um of met5) and
+``tests/cases/clock_trunks_nested_leaf_met4.def`` (the leaf net from a gate copy to a nested inferred
+gate on met4). The check passes ``tests/cases/clock_trunks_good.def``, which holds a strap and a 1.5
+um pin-access step, and ``tests/cases/clock_trunks_gate_on_rib.def``, in which an inferred gate fed by
+a rib driver is a leaf driver on a met4 rib, which the check before the rule for such gates failed.
 
 Derates
 -------
@@ -405,6 +407,10 @@ expected finding. Run them all with ``make checks-bad`` and ``make check-views-b
    * - check-clock-trunks-bad
      - ``tests/cases/clock_trunks_signal_met5.def``: a signal net with 20 um of wire on met5
      - ``FAIL signal net``
+   * - check-clock-trunks-bad
+     - ``tests/cases/clock_trunks_nested_leaf_met4.def``: the net from a gate copy to a nested inferred
+       gate on met4 (``clock_trunks_gate_on_rib.def``, with an inferred gate on a rib, must pass first)
+     - ``FAIL core_clk leaf nested_1``
    * - check-aging-bad
      - ``tests/cases/func_no_aging.sdc``: the functional SDC with a late cell derate of 1.05 at every
        corner
