@@ -93,6 +93,38 @@ puts [format "global route: setup %.3f ns, hold %.3f ns at the worst corner" $se
 # Give the trunk nets guides along their wiring, by which a later stage prices them on global routes.
 trunk_special $plans 1
 trunk_guides $plans
+
+# Estimate the slew at every pin of both trees at the slow corner, the trunk priced along its guides, as a
+# first reading against the trees' design target of 0.45 ns, which the extracted layout must meet.
+trunk_special $plans 0
+estimate_parasitics -global_routing
+set passing {^sky130_fd_sc_hd__(clk)?(buf|inv|dlygate|dlybuf|clkdlybuf|sdlclkp|dlclkp)}
+foreach clock {core_clk hclk} {
+    set nets [list [get_nets -of_objects [get_ports $clock]]]
+    set seen [dict create]
+    set worst 0.0
+    set worst_pin ""
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "" || [dict exists $seen [get_full_name $net]]} continue
+        dict set seen [get_full_name $net] 1
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set slew [get_property $pin slew_max]
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin [get_full_name $pin]
+            }
+            set inst [$pin instance]
+            set cell [get_property $inst ref_name]
+            if {![regexp $passing $cell] || ([regexp {clkp} $cell] && [get_property $pin lib_pin_name] ne "CLK")} continue
+            foreach output [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+                lappend nets {*}[get_nets -quiet -of_objects $output]
+            }
+        }
+    }
+    puts [format "global route: %s tree slew at most %.3f ns at the slow corner, estimated, at %s" $clock $worst $worst_pin]
+}
+trunk_special $plans 1
 trunk_remove_keepouts $keepouts
 
 write_guides $flow_dir/8_groute.guide
