@@ -245,9 +245,10 @@ and the pin of each. A session fails on any of these:
 The report of each session, ``build/checks/gate_enable/MODE.CORNER.rpt``, lists every timed enable
 with its setup and hold slack, class and clock, worst setup first.
 
-The figures below come from the release 1.4.1 run (commit d965c3f), on the sign-off's parasitics. The
-worst inferred enables are u_merge.clockgate$_4 for setup and clockgate$_902 on the candidate input
-for hold, at every corner.
+The figures below come from the release 1.5 run (commit 764551b), on the sign-off's parasitics. The
+worst inferred enables are u_merge.clockgate$_4 for setup and clockgate$_901 on the candidate input
+for hold, at every corner. On release 1.4.1 they were 1.794 ns of setup at ss and 0.146 ns of hold
+at ff, with the gates fed from leaf drivers.
 
 .. list-table::
    :header-rows: 1
@@ -258,35 +259,35 @@ for hold, at every corner.
      - RTL's gates, setup (ns)
      - RTL's gates, hold (ns)
    * - func, ss_100C_1v60
-     - 1.794
-     - 0.394
-     - 2.552
-     - 0.966
+     - 1.931
+     - 0.467
+     - 3.006
+     - 1.020
    * - func, tt_025C_1v80
-     - 4.035
-     - 0.263
-     - 7.845
-     - 0.491
+     - 4.110
+     - 0.299
+     - 7.963
+     - 0.557
    * - func, ff_n40C_1v95
-     - 4.835
-     - 0.146
-     - 9.715
-     - 0.291
+     - 4.869
+     - 0.169
+     - 9.786
+     - 0.344
    * - shift, ss_100C_1v60
-     - 25.161
-     - 0.394
-     - 25.856
-     - 0.966
+     - 25.298
+     - 0.467
+     - 26.164
+     - 1.020
    * - shift, tt_025C_1v80
-     - 27.402
-     - 0.263
-     - 27.636
-     - 0.491
+     - 27.477
+     - 0.299
+     - 27.804
+     - 0.557
    * - shift, ff_n40C_1v95
-     - 28.202
-     - 0.146
-     - 28.248
-     - 0.291
+     - 28.236
+     - 0.169
+     - 28.367
+     - 0.344
 
 The bad input is ``tests/cases/gate_enable_bad.sdc``, the functional constraints with a setup
 uncertainty of 40 ns, three core_clk periods, on the CLK pins of the inferred gates. Every inferred

@@ -783,7 +783,8 @@ the fix or the reason for none, and the check or run that covers each. Figures a
        that much less time. The far copy on a rib is also the farthest load of the unit's enable net.
      - serious
      - The section now states the direction and the amounts. Gate enables are timed at their latches
-       in both modes at every corner, and the worst gate enable slack is reported and signed off.
+       in both modes at every corner: the worst is +1.931 ns of setup at ss and +0.169 ns of hold at
+       ff, both on inferred gates.
      - report-gate-enable (func and shift, ss, tt, ff); sign-off slack
    * - G2
      - A port cluster behind an RTL gate cannot take the delay-cell remedy, whose cell would replace the
@@ -792,7 +793,8 @@ the fix or the reason for none, and the check or run that covers each. Figures a
      - medium
      - Port clusters are formed only from registers behind no gate, so the remedy never touches a gate
        copy. A gated port register stays in its gate's clusters and is held to the mean by the tree's
-       balance, which the section now says. No port cluster needs the delay cell on this layout.
+       balance, which the section now says. No port cluster needs the delay cell on this layout, and
+       the port skew is 0.261 ns on core_clk and 0.170 ns on hclk at ss.
      - sign-off port_skew over every port register, func and shift, ss, tt and ff
    * - G3
      - A rib driver's drop beside a met4 strap has no margin left (1.36 - 0.46 - 0.30 = 0.6 um), and the
@@ -809,8 +811,9 @@ the fix or the reason for none, and the check or run that covers each. Figures a
        lane, and the repeater's place rests on the lane that the root net takes later.
      - medium
      - The place assumes the root net rises to a lane near the feed track, which is where the trunk
-       wiring puts it (the lane nearest the root's loads). The slew at the repeater and the half
-       drivers is measured on the extracted layout.
+       wiring puts it (the lane nearest the root's loads). On the extracted layout the repeater's
+       input sees 0.381 ns at ss, the worst hclk tree pin, against 0.453 ns at the half drivers on
+       release 1.4.1.
      - check-clock-slew at ss, tt and ff, func and shift; trunk wiring log
    * - G5
      - Balancing runs at ss only. A delay cell on a plain rib and the second gate of a nested rib scale

@@ -7,24 +7,22 @@ its straps and connect its 332 signal pins at the edges. Nothing of the chip rou
 guide gives what you need for that, with each figure's run and commit from the run table
 (runs/index.rst).
 
-Release 1.4 replaced the layout of release 1.3. Synthesis now infers clock gates in the setup and
-merge units, and the layout has the clock trees of commit 8dcf342, which take those gates as sinks
-and cluster the port registers apart (see "Clocks"). Release 1.4.1 keeps that netlist, placement and
-clock trees, and routes one clock trunk net again, which release 1.4 left off its layers. The
-outline, the pins, the supplies and the scan chains keep their structure. The release 1.4.1 run is
-one ``make signoff`` with the release bars of a clean checkout of commit d965c3f
-(runs/release_1_4_1.rst), and the figures that depend on the layout come from that run, unless a
-figure names another run. Where a figure is given for the layout of release 1.4, it is the same on
-release 1.4.1 unless the text says otherwise. Figures that no change since has touched (pins, scan
-chains, supplies) still name the layout of commit ce9f42e, releases 1.1 and 1.2, on which they were
-taken.
+Release 1.4 replaced the layout of release 1.3, with clock gates that synthesis infers in the setup
+and merge units. Release 1.5 keeps that netlist, floorplan and placement, and rebuilds the clock
+trees so that every register of a clock passes the same number of cells, with the trunk laid from the
+clock plan before routing (see "Clocks"). The outline, the pins, the supplies and the scan chains
+keep their structure. The release 1.5 run is one ``make signoff`` with the release bars of a clean
+checkout of commit 764551b (runs/release_1_5.rst), and the figures that depend on the layout come
+from that run, unless a figure names another run. Figures that no change since has touched (pins,
+scan chains, supplies) still name the layout of commit ce9f42e, releases 1.1 and 1.2, on which they
+were taken.
 
-The sign-off of the release 1.4.1 run ended SIGNOFF PASS, with 30 checks passed, the timing in the
-func and shift modes at every corner and the record of release 1.4 among them. Every project check
-that ``make signoff`` runs after the sign-off passed, the clock trunk check and the hand-off checks
-included (see "Views"). The clock slew check passed, but the worst hclk tree pin
-(clock_half_hclk_west/A) sees 0.453 ns at ss_100C_1v60, above the trees' design target of 0.45 ns
-and within the check's limit of 0.5 ns. The worst core_clk tree pin sees 0.435 ns there.
+The sign-off of the release 1.5 run passed every check but the record, which failed on the power and
+setup figures that the new trees move. The record was then written from the same build, and a second
+sign-off against it ended SIGNOFF PASS, with 30 checks passed, the lock and the record among them. Every project check that ``make signoff`` runs after the
+sign-off passed, the clock slew, clock trunk and hand-off checks included (see "Views"). The worst
+tree pin sees 0.438 ns on core_clk (clock_leaf_core_clk_2166/A) and 0.381 ns on hclk
+(clock_feed_hclk/A) at ss_100C_1v60, within the trees' design target of 0.45 ns.
 
 Outline and pins
 ----------------
@@ -42,8 +40,8 @@ Outline and pins
      - 3,096.72 x 2,056.32 um, inset 10.12 um east and west, 10.88 um north and south
      - RTL freeze, 6712aed
    * - utilization
-     - 48.2% (1.093 mm2 of cells, 1.901 mm2 of macros), 100,393 placed cells
-     - release 1.4.1 run, d965c3f
+     - 48.0% (1.082 mm2 of cells, 1.901 mm2 of macros), 100,233 placed cells
+     - release 1.5 run, 764551b
    * - obstructions
      - li1 and met1 to met4 over the whole outline, met5 in bands between the supply straps
      - LEF abstract, flow/handoff.tcl of 78b4e3a
@@ -140,30 +138,31 @@ Clocks
 
 Both trees are built to a plan (Yecla-LRR specification, section "Clock trees"). A root buffer
 stands inside the core at each clock port and drives a feed on met4 and met5 to a half driver for
-the west and one for the east half of the band. The hclk feed passes through one repeater under its
-port. Each half driver drives two quarter drivers, which drive the section drivers, each section
-driver the rib drivers of its columns, and each rib driver one met4 rib with at most 36 leaf
-drivers. A leaf driver is a clock buffer, a delay cell or a copy of the domain's clock gate, and
-drives one cluster of registers, macro clock pins or inferred clock gates on met1 to met3. A
-core_clk sink is therefore reached through six cells, an hclk sink through seven, and a register
-behind an inferred clock gate through one more. The trunk, from the root to the rib drivers, runs on
-met4 and met5 at twice the minimum width and spacing, and its met5 lanes lie between the met5 supply
+the west and one for the east half of the band. The hclk feed passes through one repeater on the
+feed's met5 track, where the root net and the feed carry equal capacitance. Each half driver drives
+two quarter drivers, which drive the section drivers, each section driver the rib drivers of its
+columns, and each rib driver one met4 rib with at most 36 leaf drivers. On core_clk a plain rib is fed
+through a delay cell that stands for a gate's delay. A leaf driver is a clock buffer, a copy of the
+RTL clock gate that its registers sit behind, or a gate that synthesis inferred on the free clock, and
+drives one cluster of registers or macro clock pins on met1 to met3. A nested leaf driver, a copy of
+the setup or merge unit's RTL gate on a nested rib, drives up to four gates that synthesis inferred
+below that gate, each among its registers. Every register of a clock is thereby reached through seven
+cells. The trunk, from the root to the rib drivers, runs on met4 and met5 at twice the minimum width
+and spacing, is laid from the plan before routing, and its met5 lanes lie between the met5 supply
 straps (see "Supplies").
 
 Synthesis infers clock gates (sky130_fd_sc_hd__sdlclkp_4) in the setup and merge units, each for up
 to eight registers that share an enable (Yecla-LRR specification, section "Inferred clock gates").
-The clock stage takes every inferred gate as a sink of a leaf cluster, where it counts as 2.4
-registers, and gives each group of its registers beyond 80 um of half perimeter a copy of the gate
-placed among them. On the layout of release 1.4.1 the 1,092 gates of synthesis and their 1,365 copies
-drive 2,457 gated nets of their own. The port registers are clustered apart, three to a leaf driver,
-and a port cluster that still reaches its registers more than 0.3 ns before the mean gets a
-sky130_fd_sc_hd__clkdlybuf4s15_2 as its leaf driver where the slew allows. The clock stage's log of
-the release 1.4.1 run gives 138 port clusters, 27 of them with that delay cell.
+The clock stage gives each group of a gate's registers beyond 100 um of half perimeter a copy of the
+gate. On the layout of release 1.5 the 1,092 gates of synthesis and their 1,088 copies drive 2,180
+gated nets, and the RTL gates and their copies number 2,083. The port registers without a gate are
+clustered apart, three to a leaf driver. None of the 138 port clusters needs the delay cell that
+releases 1.4 and 1.4.1 gave 27 of them.
 
 The trees are balanced by load. Where a branch would reach its registers early at the slow corner,
-its section or rib driver is a slower cell than the usual sky130_fd_sc_hd__clkbuf_16. On the layout
-of release 1.4.1 the trees have 157 trunk nets (123 on core_clk, 34 on hclk) and 5,363 leaf nets
-(5,253 and 110, the 2,457 gated nets included), and the section and rib drivers are these cells:
+its section or rib driver, or the delay cell of a plain rib, is a slower cell. On the layout of
+release 1.5 the trees have 237 trunk nets below the ports (204 on core_clk, 33 on hclk, the 71 links
+from a delay cell to its rib driver included) and 4,621 leaf nets, and the drivers are these cells:
 
 .. list-table::
    :header-rows: 1
@@ -172,80 +171,75 @@ of release 1.4.1 the trees have 157 trunk nets (123 on core_clk, 34 on hclk) and
      - clkbuf_16
      - clkbuf_8
      - clkbuf_4
+     - clkdlybuf4s15_2
      - clkdlybuf4s25_2
-   * - core_clk section, 13
-     - 9
-     - 4
+   * - section, both clocks, 20
+     - 17
+     - 0
+     - 3
      - 0
      - 0
-   * - core_clk rib, 102
-     - 89
-     - 10
-     - 1
+   * - rib, both clocks, 131
+     - 115
+     - 14
+     - 0
      - 2
-   * - hclk section, 7
-     - 6
      - 0
-     - 1
-     - 0
-   * - hclk rib, 18
-     - 11
-     - 7
+   * - delay cell ahead of a plain core_clk rib, 71
      - 0
      - 0
+     - 32
+     - 35
+     - 4
 
-The table below gives the mean clock arrival at the registers from the sign-off, and the range and
-spread of the register latencies that ``make report-clock-cost`` gives on any built layout, here on
-the same routed DEF. That report estimates the parasitics from the placement, so its figures differ
-from the sign-off's, whose register latencies at ss run from 2.890 to 3.875 ns on core_clk and from
-2.945 to 3.420 ns on hclk.
+The table below gives the mean clock arrival at the registers and the range and spread of their
+latencies, both from the sign-off's timing tables of the release 1.5 run.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Mean arrival (sign-off)
-     - Register latency (clock cost)
+     - Mean arrival
+     - Register latency
      - Spread
    * - core_clk
      - ss_100C_1v60
-     - 3.439 ns
-     - 2.948 to 3.951 ns
-     - 1.003 ns
+     - 3.461 ns
+     - 3.148 to 3.671 ns
+     - 0.523 ns
    * - core_clk
      - tt_025C_1v80
-     - 1.810 ns
-     - 1.647 to 2.152 ns
-     - 0.505 ns
+     - 1.814 ns
+     - 1.643 to 1.924 ns
+     - 0.281 ns
    * - core_clk
      - ff_n40C_1v95
-     - 1.191 ns
-     - 1.147 to 1.474 ns
-     - 0.327 ns
+     - 1.190 ns
+     - 1.079 to 1.267 ns
+     - 0.188 ns
    * - hclk
      - ss_100C_1v60
-     - 3.226 ns
-     - 3.268 to 3.570 ns
-     - 0.302 ns
+     - 3.260 ns
+     - 2.978 to 3.429 ns
+     - 0.451 ns
    * - hclk
      - tt_025C_1v80
-     - 1.704 ns
-     - 1.823 to 1.972 ns
-     - 0.149 ns
+     - 1.718 ns
+     - 1.582 to 1.788 ns
+     - 0.206 ns
    * - hclk
      - ff_n40C_1v95
-     - 1.123 ns
-     - 1.262 to 1.362 ns
-     - 0.100 ns
+     - 1.130 ns
+     - 1.058 to 1.173 ns
+     - 0.115 ns
 
-The sign-off measured 0.985 ns of skew over all core_clk register clock pins at ss. The latest of
-them are registers behind an inferred gate, which arrive one gate delay after the free registers of
-their cluster. At ss none of the 8,599 core_clk registers behind an inferred gate arrives before
-3.204 ns, and none of the other 7,425 after 3.489 ns (the sign-off's register latencies, split by
-the gated nets of the routed DEF). The port skew, from the mean to the port register furthest from
-it, is 0.449, 0.219 and 0.143 ns on core_clk and 0.194, 0.086 and 0.054 ns on hclk at ss, tt and
-ff, within the limits of 0.5 ns on core_clk and 0.6 ns on hclk (see "Port budgets").
+The spread over all core_clk registers at ss fell from 0.985 ns on release 1.4.1, where the
+registers behind an inferred gate arrived one gate delay after the others, to 0.523 ns.
+``make report-clock-cost`` on the same parasitics gives 0.561 ns (3.379 to 3.940 ns), against 1.058
+ns on release 1.4.1. The port skew, from the mean to the port register furthest from it, is 0.261 ns
+on core_clk and 0.170 ns on hclk at ss, within the limits of 0.5 ns on core_clk and 0.6 ns on hclk
+(see "Port budgets").
 
 The constraints time each clock port, like every input, as driven by a sky130_fd_sc_hd__buf_2
 (set_driving_cell on all inputs in constraints/func.sdc and constraints/shift.sdc). They set no
@@ -328,9 +322,9 @@ each corner, and not from the clock pin. Your logic at the other end of a port m
 its clock edge when the block's registers see theirs, which is the tree latency (see "Clocks") after
 the edge at the clock pin. The Liberty views carry that latency in their arcs.
 
-On the layout of release 1.4.1 every port register sees the edge close to that mean. At ss the
-282 core_clk port registers lie within 0.449 ns of the mean of 3.439 ns (u_hit_rx.store_web0[0] is
-furthest, at 2.989 ns), and the 276 hclk port registers within 0.194 ns of the mean of 3.226 ns,
+On the layout of release 1.5 every port register sees the edge close to that mean. At ss the
+282 core_clk port registers lie within 0.261 ns of the mean of 3.461 ns (u_hit_rx.store_addr0[8] is
+furthest, at 3.200 ns), and the 276 hclk port registers within 0.170 ns of the mean of 3.260 ns,
 against the 0.5 and 0.6 ns that the sign-off allows. The margins in "Port margins" come from the
 same timing, with each register at its own latency, so they already include these offsets, and the
 timing views follow the flat block at every port (see "Views"). You need no allowance of your own as
@@ -402,7 +396,7 @@ Two cases need care:
 Port margins
 ------------
 
-The table gives the worst slack of each port group beyond its budget on the layout of release 1.4.1,
+The table gives the worst slack of each port group beyond its budget on the layout of release 1.5,
 in the func mode, from the timing tables of its sign-off run (timing/func/<corner>/sta.tsv
 under the sign-off's output folder). A hold margin of an input is how much earlier than the edge
 your logic may change it. A hold margin of an output is how much hold time your capturing register
@@ -428,70 +422,69 @@ outputs appear only in the last row.
      - Hold, tt
      - Hold, ff
    * - candidate inputs
-     - 3.866 ns
-     - 0.276 ns
-     - 0.187 ns
-     - 0.083 ns
+     - 3.893 ns
+     - 0.378 ns
+     - 0.242 ns
+     - 0.117 ns
    * - hit inputs
-     - 2.378 ns
-     - 0.438 ns
-     - 0.262 ns
-     - 0.140 ns
-   * - res_ready
-     - 0.557 ns
-     - 1.072 ns
-     - at least 0.611 ns
-     - at least 0.358 ns
-   * - AHB inputs
-     - 3.913 ns
-     - 0.184 ns
-     - 0.184 ns
+     - 2.465 ns
+     - 0.441 ns
+     - 0.253 ns
      - 0.121 ns
+   * - res_ready
+     - 0.963 ns
+     - 0.949 ns
+     - 0.548 ns
+     - 0.325 ns
+   * - AHB inputs
+     - 3.061 ns
+     - 0.224 ns
+     - 0.184 ns
+     - 0.113 ns
    * - hresetn (recovery, removal)
-     - 7.763 ns
-     - 0.236 ns
-     - 0.243 ns
-     - 0.136 ns
+     - 6.970 ns
+     - 0.333 ns
+     - 0.249 ns
+     - 0.134 ns
    * - scan_in
-     - 2.833 ns
-     - 1.129 ns
-     - 0.689 ns
-     - 0.453 ns
+     - 3.515 ns
+     - 1.262 ns
+     - 0.789 ns
+     - 0.521 ns
    * - cand_ready
-     - 1.968 ns
-     - 2.262 ns
-     - 1.133 ns
-     - 0.709 ns
+     - 1.953 ns
+     - 2.678 ns
+     - 1.348 ns
+     - 0.852 ns
    * - hit_ready
-     - 4.616 ns
-     - 1.224 ns
-     - 0.612 ns
-     - 0.363 ns
+     - 4.515 ns
+     - 1.301 ns
+     - 0.668 ns
+     - 0.410 ns
    * - result outputs
-     - 1.971 ns
-     - 1.489 ns
-     - 0.761 ns
-     - 0.474 ns
+     - 2.020 ns
+     - 1.465 ns
+     - 0.749 ns
+     - 0.466 ns
    * - hrdata from registers
-     - 2.624 ns
-     - 2.063 ns
-     - 1.052 ns
-     - 0.659 ns
+     - 2.714 ns
+     - 2.060 ns
+     - 1.068 ns
+     - 0.667 ns
    * - hwdata[0] to hreadyout and hresp
-     - 1.988 ns
-     - 0.950 ns
-     - 0.484 ns
-     - 0.299 ns
+     - 1.787 ns
+     - 1.073 ns
+     - 0.540 ns
+     - 0.335 ns
 
-res_ready has the least setup margin, 0.557 ns behind its 6.7 ns budget at ss aged (0.518 ns on
-release 1.3), so your logic must not exceed that budget. At tt and ff every endpoint that res_ready
-reaches has its worst hold path from a register (u_merge.queue_count), so the table gives that
-path's slack as a lower bound for res_ready. The least hold margins at the ports are those of the
-candidate and AHB inputs, 0.083 ns (cand_road[5]) and 0.121 ns (hwdata[15] into u_road_const3) at
-ff. The hit inputs have 0.140 ns there (0.141 ns on release 1.3).
+res_ready has the least setup margin, 0.963 ns behind its 6.7 ns budget at ss aged (0.557 ns on
+release 1.4.1), so your logic must not exceed that budget. The least hold margins at the ports are
+those of the AHB and candidate inputs, 0.113 ns (hwdata[23] into u_road_const3) and 0.117 ns
+(cand_event[1]) at ff. The hit inputs have 0.121 ns there (0.140 ns on release 1.4.1), and the
+hwdata[0] path to hreadyout and hresp has 1.787 ns of setup margin (1.988 ns).
 
 The shift mode gives the same hold figures at the inputs, and does not time hresetn. scan_out,
-which is constant in the func mode, has 1.342, 0.720 and 0.458 ns of hold in shift at ss, tt and ff.
+which is constant in the func mode, has 1.484, 0.803 and 0.513 ns of hold in shift at ss, tt and ff.
 
 AHB-Lite registers
 ------------------
@@ -565,7 +558,7 @@ is gated with scan_en, so scan_out holds 0 in functional use.
 The lengths are those of the scan stitch log of the layout of commit ce9f42e (8 chains of 2,037 to
 2,038, one lockup latch), the same as on every layout since 3138a2a. make check-scan-shift shifted
 all eight chains at 25 MHz on the routed netlist of that layout and found the same lengths. The
-release 1.4.1 run's scan stitch log and its make check-scan-shift give the same lengths again, with
+release 1.5 run's scan stitch log and its make check-scan-shift give the same lengths again, with
 the inferred clock gates in place. A full load takes 2,038 shift cycles, 81.5 us at 25 MHz.
 
 The one lockup latch, scan_lockup_0 (sky130_fd_sc_hd__dlxtn_2 on the routed layout), sits in chain
@@ -607,21 +600,21 @@ lower edge (10.88 um), and match the routed DEF of the layout of commit ce9f42e.
 VSS and VDD straps alternate every 13.6 um, starting with VSS at the south. The met5 track midway
 between two neighbouring straps (y 32.30 um plus multiples of 13.6 um) is kept for the clock trunks,
 which are 3.2 um wide there and keep 3.2 um from both straps. No other met5 wire fits between the
-straps, and signal nets keep to met1 to met4, so the layout of release 1.4.1 has 95 met5 wires besides
-the straps, all of them on the trunks (clock trunk check of the release 1.4.1 run). Under the straps
+straps, and signal nets keep to met1 to met4, so the layout of release 1.5 has met5 wires besides the
+straps only on the trunks, 8,932 um of them (clock trunk check of the release 1.5 run). Under the straps
 the grid has met4 straps (1.6 um at 27.14 um) and met1 rails, and the met5 straps drop onto the
 macros' own met4 stripes. None of these lower layers is a pin.
 
 The abstract obstructs li1 and met1 to met4 over the whole outline. Its met5 obstruction is cut into
 bands between the straps (flow/handoff.tcl), so met5 stays open along every strap over the full
 width of the die, from the west edge to the east edge, while the trunk lanes stay covered.
-``make check-views`` finds both ends of each of the 95 met5 wires under that obstruction. Your grid
+``make check-views`` finds both ends of each of the 183 met5 wire pieces under that obstruction. Your grid
 therefore meets the block on its met5 straps, running met5 onto each strap from the block edge
 across the 10.12 um between the die edge and the strap end. Your met5 must not enter the bands
 between the straps.
 
-The sign-off of the release 1.4.1 run gives the workload's power at tt_025C_1v80, with 5 mW for each
-SRAM macro, as follows (162.5 mW on release 1.3):
+The sign-off of the release 1.5 run gives the workload's power at tt_025C_1v80, with 5 mW for each
+SRAM macro, as follows (146.07 mW on release 1.4.1, with 38.75 mW in the clock network):
 
 .. list-table::
    :header-rows: 1
@@ -629,17 +622,17 @@ SRAM macro, as follows (162.5 mW on release 1.3):
    * - Part
      - Power
    * - clock network
-     - 38.75 mW
+     - 34.16 mW
    * - registers
      - 24.62 mW
    * - other logic
-     - 31.75 mW
+     - 32.18 mW
    * - SRAM macros
      - 50.96 mW
    * - total
-     - 146.07 mW
+     - 141.92 mW
 
-The chip's static IR budget is 3% on each rail. On the layout of release 1.4.1, with the 4.0 um
+The chip's static IR budget is 3% on each rail. On the layout of release 1.5, with the 4.0 um
 straps, at that power, the block's own grid drops 0.482 mV on VDD (0.027%, at u_hit_store1) and
 0.520 mV on VSS (0.029%, at u_hit_store0), about 1.0% of the budget, so about 2.97% is left to the
 chip grid. The drop was computed with every strap held at its ideal voltage, so your grid must feed
@@ -661,8 +654,8 @@ that no view gives, both in the RTL frozen at 6712aed, and neither is confirmed 
    * - hot read, about 13 times the typical delay
      - every read on the core side takes a two-cycle slot, and the data is registered at the macro
        face 1.5 cycles after the falling edge
-     - worst face register slack 11.043 ns with every read at 13 times its typical delay (make
-       check-face-hot, release 1.4.1 run, parasitics extracted by the sign-off)
+     - worst face register slack 11.254 ns with every read at 13 times its typical delay (make
+       check-face-hot, release 1.5 run, parasitics extracted by the sign-off)
    * - hot write on the hit stores
      - hit_ready falls for one cycle after every hit written, so a hit store is written at most
        every second core_clk cycle (26.7 ns)
@@ -748,9 +741,9 @@ clock-to-output arcs, which carry no derate, as the arcs of any library cell. Yo
 time the block's instance with the corner's cell derates, as you time your own cells: 0.95 early at
 both corners, and 1.1025 late at the slow corner (aging on top of on-chip variation, see
 constraints/func.sdc) or 1.05 late at the fast one. Without them every clock-to-output reads about
-9% optimistic at the slow corner. On the layout of release 1.4.1 the slow view with the derates
-gives res_valid 6.979 ns after the core_clk edge at the pin, against 6.966 ns in the flat block with
-aging and 6.638 ns without it (check-view-timing). The check does not time the view without derates,
+9% optimistic at the slow corner. On the layout of release 1.5 the slow view with the derates
+gives res_valid 7.029 ns after the core_clk edge at the pin, against 7.016 ns in the flat block with
+aging and 6.686 ns without it (check-view-timing). The check does not time the view without derates,
 so this layout gives no figure for the error you would make without them.
 
 The views are written with the inputs of a gate that carry one signal timed one by one, as the
@@ -759,9 +752,9 @@ switching together, which is faster. With that setting the slow view of the rele
 hrdata[1] an earliest clock to output of 5.766 ns instead of 5.863 ns, and the check failed
 (Yecla-LRR checks, "Timing views"). If your timer also times such inputs together, expect hrdata[1]
 up to 0.1 ns earlier at the slow corner than the view gives. That difference was not measured again
-on the layouts of releases 1.4 and 1.4.1. Its hold margin at your register is far larger (see "Port margins").
+on the layouts of releases 1.4 to 1.5. Its hold margin at your register is far larger (see "Port margins").
 
-The hand-off checks of the release 1.4.1 run passed (Yecla-LRR checks, "Hand-off views").
+The hand-off checks of the release 1.5 run passed (Yecla-LRR checks, "Hand-off views").
 
 .. list-table::
    :header-rows: 1
@@ -770,17 +763,16 @@ The hand-off checks of the release 1.4.1 run passed (Yecla-LRR checks, "Hand-off
      - Result
    * - check-view-pins
      - 332 signal pins on 4 sides in the order of the file in both the abstract and the DEF, 151
-       supply straps open, all 95 met5 wires (the 95 of the trunk) under the obstruction at both
-       ends
+       supply straps open, all 183 met5 wire pieces (all of them on the trunk) under the
+       obstruction at both ends
    * - check-view-timing
-     - 634 figures at each corner, the view within 20 ps of the flat block at the slow corner
-       (hrdata[15] latest) and 3 ps at the fast one (hreadyout latest), 379 figures following the
-       aging
+     - 634 figures at each corner, the view within 21 ps of the flat block at the slow corner
+       (hrdata[22] latest) and 2 ps at the fast one (res_road[1] latest)
    * - check-view-gds
      - 334 pins with 483 shapes and their labels, outline 3,116.96 x 2,078.08 um
 
 The timing check lists the setup figure of scan_in[0] without comparing it. The chain head behind
 scan_in[0] is an hclk flip-flop, and the crossing bound from core_clk ignores clock latency, which
-the view holds inside its arcs. In the slow view that figure reads 1.524 ns against 4.402 ns flat,
-and in the fast view 0.383 ns against 1.526 ns, so time scan_in[0] on the netlist and SPEF, not on
+the view holds inside its arcs. In the slow view that figure reads 0.723 ns against 3.676 ns flat,
+and in the fast view 0.111 ns against 1.281 ns, so time scan_in[0] on the netlist and SPEF, not on
 the view.

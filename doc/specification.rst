@@ -589,7 +589,8 @@ its met5 run along that lane, and the feed, with its drops onto the two half dri
 capacitance, taken as 0.165 fF/um of met4 and 0.253 fF/um of met5 at the rule's widths from the
 sign-off's extraction of release 1.4, with 7.45 fF for each clkbuf_16 input. Under the port, as on
 releases 1.4 and 1.4.1, the feed carried 1.0 mm of met5 and the inputs of the half drivers saw
-0.453 ns at ss_100C_1v60. Every half of both trees spans more than its quarter span, so a core_clk
+0.453 ns at ss_100C_1v60. The repeater now stands 197 um along the feed track, and on release 1.5 the
+worst hclk tree pin is its input at 0.381 ns. Every half of both trees spans more than its quarter span, so a core_clk
 register is reached through seven cells (the root, half, quarter, section, delay cell or nested gate,
 rib and leaf drivers), and an hclk register through seven, with the feed repeater and without the
 delay cell. A half narrower than its quarter span would drop the quarter level for all its

@@ -351,7 +351,9 @@ is not a full proof. The figures below are those of release 1.4, and release 1.4
 netlist, gave the same. With the clock gates that synthesis infers, the sign-off's proof
 leaves 1,306 registers' next states to random cycles, 1,165 of them in the setup unit and 138 in the
 merge unit, where release 1.3 left 1,066 compare points in the lanes. The share varies from run to
-run on the same netlist (1,014 points in release 1.2).
+run on the same netlist (1,014 points in release 1.2). The release 1.5 sign-off (commit 764551b), on
+the same synthesized netlist with the rebuilt clock trees, passed both comparisons and left 1,308 of
+49,807 compare points to random cycles.
 
 The project's own equivalence check, ``make equiv``, runs in ``make ci`` and proves the placed
 netlist in steps with the equivalence checker. The setup and merge units, which synthesis builds

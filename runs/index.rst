@@ -380,6 +380,96 @@ without macros. Each record below gives the reports and the diagnosis.
      - 0
      - 100,393
      - 1.093
+   * - layout 1, balanced gated tree, trunk still routed by the router (clock_rework)
+     - working tree after 193e08b
+     - sign-off parasitics, clocks, slack, electrical, power; clocks failed on 3 register clock pins at tt
+     - +0.705
+     - 0
+     - +0.083
+     - 0
+     - 0 (router)
+     - -
+     - -
+   * - layout 2, far clusters on clkbuf_16 (clock_rework)
+     - working tree after 193e08b
+     - the same checks, all passed
+     - +0.654
+     - 0
+     - +0.085
+     - 0
+     - 0 (router)
+     - -
+     - -
+   * - layout 3, fixed trunk, delay ladder from clkbuf_2 (clock_rework)
+     - working tree after 193e08b
+     - stopped in the global route stage: a section drop beside a delay link
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - layout 4, gate copies in consecutive rows (clock_rework)
+     - working tree after 193e08b
+     - stopped in the global route stage on one edge over
+     - -
+     - -
+     - -
+     - 1 edge
+     - -
+     - -
+     - -
+   * - layout 5, leaf drivers two rows apart (clock_rework)
+     - working tree after 193e08b
+     - stopped in the route stage on 2 cut spacing violations at met5 vias
+     - -
+     - -
+     - -
+     - 0
+     - 2 (router)
+     - -
+     - -
+   * - layout 6, shared drops, met1 reserve counted (clock_rework)
+     - working tree after 193e08b
+     - routed, trunk check passed; sign-off antenna failed on 4 nets
+     - -
+     - -
+     - -
+     - 0
+     - 0 (router)
+     - -
+     - -
+   * - layout 7, delay cells beside the section track, antennas repaired on routed wiring (clock_rework)
+     - a7942c6
+     - sign-off parasitics, clocks, slack, electrical, power, routing and antenna all passed
+     - +0.838
+     - 0
+     - +0.076
+     - 0
+     - 0 (router)
+     - -
+     - -
+   * - release 1.5 run, make signoff --release from a clean checkout (release_1_5)
+     - 764551b
+     - sign-off, both modes, all corners; every check passed but the record (power and setup moved); every project check passed
+     - +0.838
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 100,233
+     - 1.082
+   * - release 1.5 record and second sign-off of the same build (release_1_5)
+     - 764551b
+     - record of nine figures; second sign-off with the release bars: SIGNOFF PASS, 30 passed, record 19 of 19
+     - +0.838
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 100,233
+     - 1.082
 
 Records
 -------
@@ -405,3 +495,5 @@ Records
    release_1_4
    trunk_tries
    release_1_4_1
+   clock_rework
+   release_1_5

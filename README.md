@@ -8,94 +8,101 @@ eight SRAM macros, built for a 15-year run without access (aged timing at the sl
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed layout of release 1.4.1 (commit d965c3f): the macro rows along the
+The picture shows the routed layout of release 1.5 (commit 764551b): the macro rows along the
 north and south edges, the logic band between them with the met5 clock trunk along its middle, and
 the pins on their sides.
 
 ## Status
 
-The RTL is frozen at commit 6712aed (runs/rtl_freeze.rst). Release 1.4 added clock gates that
-synthesis infers below the RTL's own gates in the setup and merge units, which cut the workload power
-from 162.5 to 146.1 mW and the synthesized cells from 89,745 to 81,817, but left one clock trunk net
-failing the project's trunk check. Release 1.4.1 keeps its netlist, placement and clock trees, and
-routes that net clean with targeted tries at the end of the route stage (runs/trunk_tries.rst). One
-`make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit d965c3f ran the sign-off in the
-func and shift modes at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with the release bars, the power
-and cell goals and the record of release 1.4 among them, and ended **SIGNOFF PASS** (30 passed;
-frozen, rebuilt, levels and faults not applicable) (runs/release_1_4_1.rst). Every project check
-passed on the sign-off's extracted parasitics, the clock trunk check included. One design target is
-still missed: hclk's worst tree pin stands 3 ps over the clock trees' 0.45 ns target, inside the
-0.5 ns limit that the check holds, and it is listed below and in signoff/pending.
+The RTL is frozen at commit 6712aed (runs/rtl_freeze.rst). Release 1.5 keeps the synthesized netlist,
+floorplan and placement of releases 1.4 and 1.4.1 and rebuilds the clock trees and the trunk wiring.
+Every register of a clock now passes the same number of cells: the gates that synthesis infers stand
+on the ribs as leaf drivers, or, where they nest under an RTL gate, hang below a copy of that gate on
+ribs of their own while every other rib takes a delay cell that stands for the second gate. The trunk
+is laid from the clock plan as fixed wiring before any net is routed, and passes the trunk check at
+its first reading. The skew over all core_clk registers fell from 0.985 to 0.523 ns, the clock power
+from 38.75 to 34.16 mW and the workload power from 146.07 to 141.92 mW (the run record of the clock
+rework, runs/clock_rework.rst).
 
-Figures are those of the release 1.4.1 run unless a row names another run, with release 1.3 beside
-them where release 1.4 changed them. Release 1.4.1 gives the figures of release 1.4 but for setup and
-the trunk nets, where the release 1.4 figure is given too.
+One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit 764551b ran the sign-off in
+the func and shift modes at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with the release bars. Every
+check passed but the record, whose power and setup figures this release moves, so it ended SIGNOFF
+FAIL, as release 1.4's run did. The goals passed, power among them at 141.92 against the new 143 mW.
+runs/signoff.csv was then recorded from the same build, and a second sign-off of that build with the
+release bars against the new record ended **SIGNOFF PASS** with 30 checks passed, the lock and the record (19 of 19) among them (frozen, rebuilt, levels and faults not applicable) (runs/release_1_5.rst). Every project check
+passed on the sign-off's extracted parasitics, the clock trunk and clock slew checks included, and
+signoff/pending is empty.
 
-| Target | Requirement | Release 1.4.1 | Release 1.3 | Run, commit |
+Figures are those of the release 1.5 run unless a row names another run, with release 1.4.1 beside
+them.
+
+| Target | Requirement | Release 1.5 | Release 1.4.1 | Run, commit |
 |---|---|---|---|---|
-| Workload power | at most 150 mW (sign-off goal) | 146.1 mW: clock 38.7, sequential 24.6, combinational 31.7, macros 51.0 (with 5 mW a macro) | 162.5 mW: 36.9, 43.5, 31.1, 51.0 | release 1.4.1 run, d965c3f |
-| Synthesized cells | at most 82,000 (sign-off goal) | 81,817 | 89,745 | release 1.4.1 run, d965c3f |
-| Placed cells, cell area | reported | 100,393, 1.093 mm2 | 108,799, 1.126 mm2 | release 1.4.1 run, d965c3f |
-| Setup, aged | met at ss with derate and OCV | +0.325 ns (func, ss_100C_1v60, derate 1.1025; +0.332 ns on release 1.4) | +0.369 ns | release 1.4.1 run, d965c3f |
-| Hold | met at ss and ff, fresh | +0.083 ns worst (ff), shift met | +0.102 ns | release 1.4.1 run, d965c3f |
-| Clock gate enables | met in both modes at every corner | worst +1.794 ns setup and +0.146 ns hold (inferred gates) | - | make report-gate-enable on the release 1.4.1 run's parasitics |
-| Transition | 1.0 ns data, 0.5 ns clock | met; 129.1 ps at register clock pins at tt | 122.2 ps | release 1.4.1 run, d965c3f |
-| Clock tree slew | 0.5 ns at every tree pin; design target 0.45 ns at ss | 0.435 ns (core_clk) and 0.453 ns (hclk) worst at ss with extracted parasitics; hclk misses the design target by 3 ps | 0.421 and 0.432 ns | make check-clock-slew on the release 1.4.1 run's parasitics |
-| Clock skew | port registers within 0.5 ns of the mean arrival (sign-off) | port registers within 0.449 ns (core_clk) and 0.194 ns (hclk) at ss; 0.985 ns over all core_clk registers | 0.331 and 0.199 ns; 0.589 ns | release 1.4.1 run, d965c3f |
-| Candidate input | west, 6.0 ns | constrained, met | met | release 1.4.1 run, d965c3f |
-| Hit write stream | west, 5.3 ns | constrained, met | met | release 1.4.1 run, d965c3f |
-| Result output | east, 6.7 ns | constrained, met | met | release 1.4.1 run, d965c3f |
-| AHB-Lite | south, 8.0 ns in and out | constrained, met | met | release 1.4.1 run, d965c3f |
+| Workload power | at most 143 mW (sign-off goal) | 141.9 mW: clock 34.2, sequential 24.6, combinational 32.2, macros 51.0 (with 5 mW a macro) | 146.1 mW: 38.7, 24.6, 31.7, 51.0 | release 1.5 run, 764551b |
+| Clock power | at most 35.0 mW (this release's target) | 34.16 mW, the sign-off's clock group | 38.75 mW | release 1.5 run; census script |
+| Synthesized cells | at most 82,000 (sign-off goal) | 81,817, the netlist of release 1.4 | 81,817 | release 1.5 run, 764551b |
+| Placed cells, cell area | reported | 100,233, 1.082 mm2 | 100,393, 1.093 mm2 | release 1.5 run, 764551b |
+| Setup, aged | met at ss with derate and OCV | +0.838 ns (func, ss_100C_1v60, derate 1.1025) | +0.325 ns | release 1.5 run, 764551b |
+| Hold | met at ss and ff, fresh | +0.076 ns worst (ff), shift met | +0.083 ns | release 1.5 run, 764551b |
+| Clock gate enables | met in both modes at every corner | worst +1.931 ns setup and +0.169 ns hold (inferred gates) | +1.794 and +0.146 ns | make report-gate-enable in the release 1.5 run |
+| Transition | 1.0 ns data, 0.5 ns clock | met; 129.4 ps at register clock pins at tt | 129.1 ps | release 1.5 run, 764551b |
+| Clock tree slew | 0.5 ns at every tree pin; design target 0.45 ns at ss | 0.438 ns (core_clk) and 0.381 ns (hclk) worst at ss with extracted parasitics | 0.435 and 0.453 ns | make check-clock-slew in the release 1.5 run |
+| Port skew | port registers within 0.5 ns of the mean arrival (sign-off); at most 0.35 ns on core_clk and 0.20 ns on hclk (this release's targets) | 0.261 ns (core_clk) and 0.170 ns (hclk) at ss | 0.449 and 0.194 ns | release 1.5 run, 764551b |
+| Clock skew | at most 0.60 ns over all core_clk registers at ss (this release's target) | 0.561 ns by the project's clock cost report on the extracted parasitics (0.523 ns from the sign-off's register latencies) | 1.058 ns (0.985 ns) | make report-clock-cost on the release runs' parasitics |
+| Candidate input | west, 6.0 ns | constrained, met | met | release 1.5 run, 764551b |
+| Hit write stream | west, 5.3 ns | constrained, met | met | release 1.5 run, 764551b |
+| Result output | east, 6.7 ns | constrained, met | met | release 1.5 run, 764551b |
+| AHB-Lite | south, 8.0 ns in and out | constrained, met | met | release 1.5 run, 764551b |
 | Outline | rectangle 1.5:1, long side east-west | 3,116.96 x 2,078.08 um, ratio 1.500, as frozen | same | runs/rtl_freeze.rst, 6712aed |
-| Utilization | 48% at RTL freeze | 48.2% routed | 48.7% | release 1.4.1 run, d965c3f |
-| Layers | signals met1-met4, met5 power and trunks | signals met1-met4; met5 holds only straps and 8.6 mm of clock trunk, no signal net | 9.4 mm | release 1.4.1 run; make check-clock-trunks, d965c3f |
-| Clock trunks | every trunk segment on met4/met5 at double width | all 157 trunk nets pass (one failed on release 1.4); met5 trunk 3.2 um with 3.2 um spacing throughout | all 170 pass | make check-clock-trunks, d965c3f |
-| Static IR | 3% per rail, 5 mW per SRAM | 0.029% (0.52 mV) at 146.1 mW | 0.029% | release 1.4.1 run, d965c3f |
-| Scan | eight chains within 10% | eight chains of 2,037 to 2,038, shift check passed | same | release 1.4.1 run, d965c3f |
+| Utilization | 48% at RTL freeze | 48.0% routed | 48.2% | release 1.5 run, 764551b |
+| Layers | signals met1-met4, met5 power and trunks | signals met1-met4; met5 holds only straps and 8.9 mm of clock trunk, no signal net | 8.6 mm | release 1.5 run; make check-clock-trunks, 764551b |
+| Clock trunks | every trunk segment on met4/met5 at double width | all 237 trunk nets pass at the first check, laid from the plan, with no re-route round or try; met5 trunk 3.2 um with 3.2 um spacing throughout | 157, after twelve rounds and one try | route stage and make check-clock-trunks, 764551b |
+| Static IR | 3% per rail, 5 mW per SRAM | 0.029% (0.52 mV) at 141.9 mW | 0.029% | release 1.5 run, 764551b |
+| Scan | eight chains within 10% | eight chains of 2,037 to 2,038, shift check passed | same | release 1.5 run, 764551b |
 | Latency | at most 400 core cycles | 395 cycles | 395 | release run bench, 6712aed RTL |
 | Throughput | at least 208,000 candidates/s | 337 cycles a candidate, 222,557/s | same | release run bench, 6712aed RTL |
-| Size | about 36,000 cells (planned) | 81,817 cells synthesized at four lanes | 89,745 | release 1.4.1 run, d965c3f |
+| Size | about 36,000 cells (planned) | 81,817 cells synthesized at four lanes | 81,817 | release 1.5 run, 764551b |
 
 DRC (0 markers), LVS, antennas, routing, the power grid, gate-level simulation of both netlists,
 equivalence, crossings, coverage (99.8% of lines, 99.2% of branches) and mutants (96.7%) pass.
-The sign-off's comparison of the synthesized netlist with the RTL is not a full proof: 1,306 of
-16,413 registers' next states, mostly in the setup and merge units, rest on 64 random runs of 20,000
-cycles without a difference, and both comparisons hold scan_en at 0. The project's own equivalence
+The sign-off's comparison of the synthesized netlist with the RTL is not a full proof: 1,308 of
+49,807 compare points, mostly in the lanes, rest on random runs of 20,000 cycles without a
+difference, and both comparisons hold scan_en at 0. The project's own equivalence
 check proves each unit built apart against its RTL and
 the placed netlist against the RTL with those units' netlists in place, with scan_en held at 0 and
 the scan outputs left out (Yecla-LRR verification plan, "Netlists against the RTL"). The block is 2.3
 times the planned size, because the fit is exact to its stated widths for every valid input
-(doc/specification.rst, "Sizing").
+(Yecla-LRR specification, "Sizing").
 
 ## Open items and known weaknesses
 
-- Clock slew: hclk's worst tree pin is 0.453 ns at ss, at the input of the west hclk half driver
-  on the feed from the repeater under the port, 3 ps over the design target of 0.45 ns and 47 ps
-  inside the limit; core_clk's is 0.435 ns. The feed carries 1,007 um of met5, against 952 um on
-  release 1.3. Moving the repeater along the feed track to where the root net and the feed carry
-  equal capacitance gave 0.400 ns, but in four layouts, with the root net on the global router's
-  guides or on a met5 track of its own at three heights, other trunk nets among the east core_clk
-  columns then failed the trunk check (runs/trunk_tries.rst). Balancing judges slew on the
-  placement's estimate, with limits taken from one layout's extracted ratios.
-- Clock trunks: every trunk net passes, but only after the route stage's targeted tries. Its twelve
-  rounds left one net failing, as on release 1.4, and the first try cleared it. A try can push other
-  trunk nets off their rule and cannot be undone, so the tries stop at the first that does not lower
-  the count. On the layouts with a moved feed repeater they left one to five nets failing.
+- Clock slew margin: core_clk's worst tree pin is 0.438 ns at ss, 12 ps inside the design target, at
+  the input of a leaf driver on a heavily loaded rib. Balancing judges slew on the placement's
+  estimate, and the global route stage's estimate read 0.356 ns there, so the margin is known only
+  after extraction.
+- The balance is built at ss only. The delay cell ahead of a plain rib stands for a gate's delay,
+  and the two scale differently to ff, where the spread over all core_clk registers is 0.198 ns and
+  hold is met in the sign-off (design review G5).
+- Global routing: the densest columns of the setup unit stand at the edge of the global router's
+  capacity, where each trunk via stack takes a met1 and a met3 track over its whole gcell. The stage
+  allows an edge over its capacity by no more than met1's pin-access reserve (3 tracks), and the
+  release layout used none of it, but trial layouts had one edge a track into the reserve.
+- The ECO round pads every end that meets hold by less than its 0.05 ns margin: on the released
+  layout it added 546 hold buffers, routed clean and left the trunk as it was, but the release does
+  not take its layout (runs/clock_rework.rst, "ECO round").
 - The lanes keep their enable multiplexers: each of their four instances sets its own LANE, so
   synthesis cannot build them apart, and built with the block it infers no gate below an
   instantiated gate (tools/README.rst). That leaves 2,360 enable registers ungated.
-- Most inferred gates drive few registers: placement spreads the bits of a word, and of the 2,457
-  gates and copies 1,217 drive one or two registers. The gates and the extra leaf drivers put the
-  clock group at 38.7 mW against 36.9 mW on release 1.3, while the sequential group fell by
-  18.9 mW.
-- Port registers are held to the mean arrival by delay cells on 27 port clusters, because the
-  registers behind the gates arrive about 0.4 ns after the free ones at ss and pull the mean later.
+- Most inferred gates still drive few registers: placement spreads the bits of a word, and of the
+  2,180 gates and copies 1,002 drive one or two registers (1,217 of 2,457 on release 1.4.1). No change
+  to placement was tried.
 - Hot SRAM timing: the macros have only a typical view. Reads use two-cycle slots and hit writes are
   spaced two cycles apart, but no hot view confirms either. Every figure that rests on the SRAM view
   is an estimate.
 - Clock plan: hclk section drivers stand up to 150 um from the middle of their sections' columns,
-  and some leaf drivers stand more than four rows from their cluster (design review C7, C12 and
-  C13). The balancing ladder is not in order of delay at the slow corner (B4).
+  and leaf drivers, which stand two rows apart on a rib, stand more than four rows from their
+  cluster in 172 places on core_clk and 37 on hclk (design review C7, C12 and C13). The balancing
+  ladder is not in order of delay at the slow corner (B4).
 - The timing views time the inputs of a gate that carry one signal one by one, as the sign-off
   does. The layout tool's timer, which times them as switching together, reads hrdata[1] up to
   0.1 ns earlier at the slow corner (doc/integration.rst, "Views").
@@ -107,6 +114,35 @@ times the planned size, because the fit is exact to its stated widths for every 
   serve no function, so the mutant check leaves two mutants alive that no run can catch. Both bits
   are proved to reach no output and stand as findings against the frozen RTL (Yecla-LRR
   verification plan, "Weaknesses of the RTL").
+
+## Release 1.5
+
+Release 1.5 is the commit on main that adds this section. It holds the RTL frozen at 6712aed and the
+synthesized netlist, floorplan and placement of releases 1.4 and 1.4.1, and rebuilds the clock trees
+and their wiring (Yecla-LRR specification, "Clock trees"; design review G1 to G17):
+
+- Every register of a clock passes the same number of cells. A gate that synthesis infers on the
+  free clock stands on its rib as the leaf driver of its registers. A gate nested under an RTL gate
+  hangs below a copy of that gate on a nested rib, and every other rib of core_clk takes a delay cell
+  ahead of its driver, which balancing steps. Leaf buffers are clkbuf_4, which drives like the gate.
+  No port cluster needs a delay cell any more.
+- The trunk is laid from the plan as fixed wiring in the global route stage and turned into routed
+  wiring after detailed routing. The re-route rounds and targeted tries are gone, and the trunk check
+  passes at its first reading.
+- The hclk feed repeater stands where the root net and the feed carry equal capacitance, which
+  brings hclk's worst tree pin from 0.453 to 0.381 ns.
+
+Its figures come from `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit 764551b
+with an empty build folder (runs/release_1_5.rst, which gives the sha256 of the synthesized netlist,
+the routed DEF, netlist and GDS). Every check passed but the record, which failed on the power and
+setup figures that this release moves. runs/signoff.csv was recorded from the same build, and a
+second sign-off of that build with the release bars against the new record ended SIGNOFF PASS,
+30 checks passed, in 42 minutes.
+Every project check passed. The ECO round ran once on the same routed database and left every trunk
+net's wiring as it was. The test command, `make ci` by way of .ci/run, passed on a clean clone of
+commit 61bff00 in 631 seconds. The commits after 764551b change the ECO round's port buffer check,
+add a slew estimate to the global route stage's log and add test cases, records and documents; the
+routed DEF is unchanged by them.
 
 ## Release 1.4.1
 
