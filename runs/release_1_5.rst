@@ -163,4 +163,5 @@ CI
 --
 
 ``.ci/run``, which runs ``make ci``, passed on a clean clone of commit 61bff00 (764551b with the port
-buffer check, the trunk check cases and the global route stage's slew estimate) in 631 seconds.
+buffer check, the trunk check cases and the global route stage's slew estimate) in 631 seconds, and
+on a clean clone of commit 648180b, which adds the release documents, in 556 seconds.

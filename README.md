@@ -20,18 +20,20 @@ Every register of a clock now passes the same number of cells: the gates that sy
 on the ribs as leaf drivers, or, where they nest under an RTL gate, hang below a copy of that gate on
 ribs of their own while every other rib takes a delay cell that stands for the second gate. The trunk
 is laid from the clock plan as fixed wiring before any net is routed, and passes the trunk check at
-its first reading. The skew over all core_clk registers fell from 0.985 to 0.523 ns, the clock power
-from 38.75 to 34.16 mW and the workload power from 146.07 to 141.92 mW (the run record of the clock
-rework, runs/clock_rework.rst).
+its first reading. The skew over all core_clk registers at ss fell from 0.985 to 0.523 ns by the
+sign-off's register latencies (from 1.058 to 0.561 ns by the project's clock cost report), the clock
+power from 38.75 to 34.16 mW and the workload power from 146.07 to 141.92 mW (the run record of the
+clock rework, runs/clock_rework.rst).
 
 One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit 764551b ran the sign-off in
 the func and shift modes at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with the release bars. Every
 check passed but the record, whose power and setup figures this release moves, so it ended SIGNOFF
 FAIL, as release 1.4's run did. The goals passed, power among them at 141.92 against the new 143 mW.
 runs/signoff.csv was then recorded from the same build, and a second sign-off of that build with the
-release bars against the new record ended **SIGNOFF PASS** with 30 checks passed, the lock and the record (19 of 19) among them (frozen, rebuilt, levels and faults not applicable) (runs/release_1_5.rst). Every project check
-passed on the sign-off's extracted parasitics, the clock trunk and clock slew checks included, and
-signoff/pending is empty.
+release bars against the new record ended **SIGNOFF PASS**, with 30 checks passed, the lock and the
+record (19 of 19) among them, and frozen, rebuilt, levels and faults not applicable
+(runs/release_1_5.rst). Every project check passed on the sign-off's extracted parasitics, the
+clock trunk and clock slew checks included, and signoff/pending is empty.
 
 Figures are those of the release 1.5 run unless a row names another run, with release 1.4.1 beside
 them.
@@ -140,7 +142,8 @@ second sign-off of that build with the release bars against the new record ended
 30 checks passed, in 42 minutes.
 Every project check passed. The ECO round ran once on the same routed database and left every trunk
 net's wiring as it was. The test command, `make ci` by way of .ci/run, passed on a clean clone of
-commit 61bff00 in 631 seconds. The commits after 764551b change the ECO round's port buffer check,
+commit 61bff00 in 631 seconds, and on one of commit 648180b, which adds the release documents, in 556
+seconds. The commits after 764551b change the ECO round's port buffer check,
 add a slew estimate to the global route stage's log and add test cases, records and documents; the
 routed DEF is unchanged by them.
 
