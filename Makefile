@@ -46,7 +46,7 @@ UNCONSTRAINED := unconstrained endpoint
 
 .PHONY: all views synth floorplan place report picture early equiv check-floorplan check-floorplan-bad \
 	check-design-list signoff-design ci clean FORCE \
-	clock groute route eco gds handoff layout-picture signoff-targets signoff
+	spares clock groute decaps route eco gds handoff layout-picture signoff-targets signoff
 .DELETE_ON_ERROR:
 
 all: report picture
@@ -116,8 +116,15 @@ $(FLOW_DIR)/6_place.odb: $(STAMPS)/scan_stitch.hash
 
 $(FLOW_DIR)/6_place.def $(FLOW_DIR)/6_place.v: $(FLOW_DIR)/6_place.odb
 
+# spare cells in free space, with no placed cell moved
+$(eval $(call stamp,spares,$(FLOW_COMMON) flow/spares.tcl,$(FLOW_DIR)/6_place.odb))
+$(FLOW_DIR)/6_spares.odb: $(STAMPS)/spares.hash
+	$(call layout,spares)
+	@grep "^spares: [0-9]" $(LOGS)/spares.log
+
 floorplan: $(FLOW_DIR)/3_pdn.odb
 place: $(FLOW_DIR)/6_place.odb
+spares: $(FLOW_DIR)/6_spares.odb
 
 # placed timing, failing on an unconstrained endpoint
 $(eval $(call stamp,report,$(FLOW_COMMON) flow/report.tcl,$(FLOW_DIR)/6_place.odb))
@@ -143,7 +150,7 @@ picture: $(FLOW_DIR)/reports/placed.png
 # clock trees and routing
 LAYOUT_SCRIPTS := $(FLOW_COMMON) flow/corners.tcl tools/layout_hooks.tcl
 
-$(eval $(call stamp,clock,$(LAYOUT_SCRIPTS) flow/clock.tcl,$(FLOW_DIR)/6_place.odb))
+$(eval $(call stamp,clock,$(LAYOUT_SCRIPTS) flow/clock.tcl,$(FLOW_DIR)/6_spares.odb))
 $(FLOW_DIR)/7_clock.odb: $(STAMPS)/clock.hash
 	$(call layout,clock)
 	@grep -E "^clock:" $(LOGS)/clock.log
@@ -155,7 +162,13 @@ $(FLOW_DIR)/8_groute.odb: $(STAMPS)/groute.hash
 
 $(FLOW_DIR)/8_groute.guide: $(FLOW_DIR)/8_groute.odb
 
-$(eval $(call stamp,route,$(LAYOUT_SCRIPTS) flow/trunk_wiring.tcl flow/route.tcl checks/clock_trunks.py,$(FLOW_DIR)/8_groute.odb))
+# decoupling capacitors in free sites, after the last repair and before detailed routing
+$(eval $(call stamp,decaps,$(LAYOUT_SCRIPTS) flow/decaps.tcl,$(FLOW_DIR)/8_groute.odb))
+$(FLOW_DIR)/8_decaps.odb: $(STAMPS)/decaps.hash
+	$(call layout,decaps)
+	@grep -E "^decaps: [0-9]" $(LOGS)/decaps.log
+
+$(eval $(call stamp,route,$(LAYOUT_SCRIPTS) flow/trunk_wiring.tcl flow/route.tcl checks/clock_trunks.py,$(FLOW_DIR)/8_decaps.odb))
 $(FLOW_DIR)/8_route.odb: $(STAMPS)/route.hash
 	$(call layout,route)
 	@grep -E "^(detailed route|trunk wiring):" $(LOGS)/route.log
@@ -164,6 +177,7 @@ $(FLOW_DIR)/8_route.def $(FLOW_DIR)/8_route.v: $(FLOW_DIR)/8_route.odb
 
 clock: $(FLOW_DIR)/7_clock.odb
 groute: $(FLOW_DIR)/8_groute.odb
+decaps: $(FLOW_DIR)/8_decaps.odb
 route: $(FLOW_DIR)/8_route.odb
 
 # ECO round on the routed layout, timed with the parasitics of an earlier sign-off (ECO_PARASITICS=FOLDER)
@@ -216,8 +230,8 @@ layout-picture: $(FLOW_DIR)/reports/layout.png
 # trunk wires read up to 0.11 ns low. A check target that does not exist stops the run at once.
 # SIGNOFF_ARGS=--record writes runs/signoff.csv from the run, for the record check of later runs.
 SIGNOFF_ARGS ?=
-SIGNOFF_CHECKS := check-scan-shift check-reset-x check-clock-slew check-clock-trunks check-aging check-face-hot check-floorplan \
-	report-gate-enable \
+SIGNOFF_CHECKS := check-scan-shift check-reset-x check-clock-slew check-clock-trunks check-spare-cells check-aging check-face-hot \
+	check-floorplan report-gate-enable \
 	check-views
 
 signoff-targets:
@@ -300,13 +314,13 @@ CHECK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CHECK_PAIRS := $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),$(mode):$(corner)))
 
 .PHONY: report-clock-cost checks checks-bad check-scan-shift check-scan-shift-bad check-reset-x check-reset-x-rtl check-reset-x-netlist \
-	check-reset-x-bad check-clock-slew check-clock-slew-bad check-clock-trunks check-clock-trunks-bad \
-	check-aging check-aging-bad check-face-hot check-face-hot-bad check-scan-shift-gate-bad report-gate-enable \
+	check-reset-x-bad check-clock-slew check-clock-slew-bad check-clock-trunks check-clock-trunks-bad check-spare-cells \
+	check-spare-cells-bad check-aging check-aging-bad check-face-hot check-face-hot-bad check-scan-shift-gate-bad report-gate-enable \
 	report-gate-enable-bad report-power-census
 
 checks: check-scan-shift check-reset-x check-clock-slew check-clock-trunks check-aging check-face-hot
 checks-bad: check-scan-shift-bad check-scan-shift-gate-bad check-reset-x-bad check-clock-slew-bad check-clock-trunks-bad \
-	check-aging-bad check-face-hot-bad report-gate-enable-bad
+	check-spare-cells-bad check-aging-bad check-face-hot-bad report-gate-enable-bad
 
 # Run a check on a bad input in a make of its own. It must fail, and its log must show the expected finding.
 define expect_failure
@@ -391,6 +405,16 @@ check-clock-trunks-bad:
 	$(call expect_failure,check-clock-trunks,check-clock-trunks ROUTED_DEF=tests/cases/clock_trunks_close.def,^FAIL met5 trunk)
 	$(call expect_failure,check-clock-trunks,check-clock-trunks ROUTED_DEF=tests/cases/clock_trunks_signal_met5.def,^FAIL signal net)
 	$(call expect_failure,check-clock-trunks,check-clock-trunks ROUTED_DEF=tests/cases/clock_trunks_nested_leaf_met4.def,^FAIL core_clk leaf nested_1)
+
+# spare cell clusters within reach of every register
+SPARE_LEF = $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
+check-spare-cells:
+	@python3 checks/spare_cells.py --def $(ROUTED_DEF) --lef $(SPARE_LEF) --report $(CHECKS)/spare_cells.rpt
+
+check-spare-cells-bad:
+	@python3 checks/spare_cells.py --def tests/cases/spare_cells_near.def --lef $(SPARE_LEF) \
+	    --report $(CHECKS)/spare_cells_near.rpt
+	$(call expect_failure,check-spare-cells,check-spare-cells ROUTED_DEF=tests/cases/spare_cells_far.def,^FAIL register)
 
 # derates as the sign-off reads the constraints
 check-aging:

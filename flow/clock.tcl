@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/corners.tcl
-load_design 6_place
+load_design 6_spares
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -1089,6 +1089,8 @@ foreach pin [get_pins -hierarchical */CLK] {
     if {[regexp {clkp_\d+$} [get_property [get_cells -of_objects $pin] ref_name]]} continue
     set iterm [$block findITerm [get_full_name $pin]]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    # Spare flip-flops have their clock tied low.
+    if {[string match spare_* [[$iterm getInst] getName]]} continue
     # climb through the inferred and instantiated gates, if any, and the leaf driver to the rib driver
     set rib [[[$iterm getNet] getFirstOutput] getInst]
     for {set level 0} {$level < 4 && ![string match clock_rib_* [$rib getName]]} {incr level} {

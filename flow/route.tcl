@@ -4,7 +4,7 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/trunk_wiring.tcl
 set ::clock_tree_built 1
-load_design 8_groute
+load_design 8_decaps
 load_corners
 set reports $flow_dir/reports
 file mkdir $reports

@@ -1,0 +1,138 @@
+# Yecla-LRR decoupling capacitors
+
+source [file dirname [info script]]/setup.tcl
+set ::clock_tree_built 1
+load_design 8_groute
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# decap cells
+# Capacitance in fF of each cell's gate oxide, from its device sizes (section "Power grid" of the
+# specification). Wider cells come first, since they give the most capacitance for their area.
+set decap_cells {
+    sky130_fd_sc_hd__decap_12 55.25
+    sky130_fd_sc_hd__decap_8  33.76
+    sky130_fd_sc_hd__decap_6  23.01
+    sky130_fd_sc_hd__decap_4  12.27
+    sky130_fd_sc_hd__decap_3   6.89
+}
+# Place at least the 4.84 nF that the clock edge's charge needs (section "Power grid").
+set target_pf 4840.0
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# clock tree drivers
+set drivers {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        lappend drivers [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+
+# lane and setup columns
+# Tiles of 50 um in which lane or setup cells are the majority of the cells.
+set tile [expr {50 * $dbu}]
+array set unit_cells {}
+array set all_cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set key [expr {[$box xMin] / $tile}],[expr {[$box yMin] / $tile}]
+    if {[info exists all_cells($key)]} { incr all_cells($key) } else { set all_cells($key) 1 }
+    if {[regexp {^u_(lane|setup)} [$inst getName]]} {
+        if {[info exists unit_cells($key)]} { incr unit_cells($key) } else { set unit_cells($key) 1 }
+    }
+}
+
+# near clock drivers
+# A free site within 10 um across and one row above or below of a tree driver counts as beside it.
+array set near_driver {}
+set reach_x [expr {10 * $dbu}]
+foreach driver $drivers {
+    lassign $driver x y
+    for {set dy -1} {$dy <= 1} {incr dy} {
+        set row_y [expr {$y + $dy * $row_height}]
+        set near_driver([expr {($x - $reach_x) / $reach_x}],[expr {$row_y / $row_height}]) 1
+        set near_driver([expr {$x / $reach_x}],[expr {$row_y / $row_height}]) 1
+        set near_driver([expr {($x + $reach_x) / $reach_x}],[expr {$row_y / $row_height}]) 1
+    }
+}
+
+# free gaps
+# Each row's occupied spans come from the cells that overlap it, and the gaps between them are cut into
+# decap cells, widest first. Gaps under three sites are left to the fill cells.
+array set spans {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+        lappend spans([expr {$y / $row_height}]) [list [$box xMin] [$box xMax]]
+    }
+}
+set pieces {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set index [expr {[$box yMin] / $row_height}]
+    set orient [$row getOrient]
+    set taken [expr {[info exists spans($index)] ? [lsort -integer -index 0 $spans($index)] : {}}]
+    lappend taken [list [$box xMax] [$box xMax]]
+    set x [$box xMin]
+    foreach span $taken {
+        lassign $span start end
+        set end [expr {max($end, $start)}]
+        if {$start > [$box xMax]} { set start [$box xMax] }
+        while {$start - $x >= 3 * $site_width} {
+            foreach {master capacitance} $decap_cells {
+                set width [[$db findMaster $master] getWidth]
+                if {$start - $x >= $width} break
+            }
+            set centre_x [expr {$x + $width / 2}]
+            set tile_key [expr {$x / $tile}],[expr {[$box yMin] / $tile}]
+            if {[info exists near_driver([expr {$centre_x / $reach_x}],$index)]} {
+                set class 0
+            } elseif {[info exists unit_cells($tile_key)] && 2 * $unit_cells($tile_key) > $all_cells($tile_key)} {
+                set class 1
+            } else {
+                set class 2
+            }
+            set crowd [expr {[info exists all_cells($tile_key)] ? $all_cells($tile_key) : 0}]
+            lappend pieces [list $class $crowd $x [$box yMin] $orient $master $capacitance]
+            set x [expr {$x + $width}]
+        }
+        set x [expr {max($x, $end)}]
+    }
+}
+
+# place
+# Every piece beside a tree driver or in a lane or setup column gets its decap. The rest are taken from
+# the most crowded tiles down, where the logic draws its current, until the capacitance reaches the target.
+set count 0
+set total 0.0
+set area 0.0
+array set by_class {0 0 1 0 2 0}
+array set by_master {}
+foreach piece [lsort -integer -index 0 [lsort -integer -decreasing -index 1 $pieces]] {
+    lassign $piece class crowd x y orient master capacitance
+    if {$class == 2 && $total >= $target_pf * 1000} break
+    set cell [odb::dbInst_create $block [$db findMaster $master] decap_$count]
+    $cell setOrient $orient
+    $cell setLocation $x $y
+    $cell setPlacementStatus FIRM
+    incr count
+    incr by_class($class)
+    if {[info exists by_master($master)]} { incr by_master($master) } else { set by_master($master) 1 }
+    set total [expr {$total + $capacitance}]
+    set area [expr {$area + double([[$cell getMaster] getWidth]) * [[$cell getMaster] getHeight] / $dbu / $dbu}]
+}
+# The route stage checks the placement once the trunk is routed wiring. Until then the check fails on
+# the trunk drivers, whose pins meet the trunk's fixed wiring.
+global_connect
+foreach master [lsort [array names by_master]] { puts "decaps: $by_master($master) $master" }
+puts [format "decaps: %d cells, %.0f um2, %.3f nF against a target of %.3f nF, %d beside tree drivers, %d in lane and setup columns, %d elsewhere" \
+    $count $area [expr {$total / 1e6}] [expr {$target_pf / 1e3}] $by_class(0) $by_class(1) $by_class(2)]
+if {$total < $target_pf * 1000} { error "decaps: the free sites hold only [expr {$total / 1e6}] nF" }
+
+save_design 8_decaps
