@@ -28,10 +28,10 @@ handoff: $(FLOW_DIR)/$(TOP).gds $(HANDOFF)/handoff.ok
 
 # checks of the hand-off views
 .PHONY: check-views check-views-bad check-view-pins check-view-pins-bad check-view-timing check-view-timing-bad \
-	check-view-gds check-view-gds-bad
+	check-view-gds check-view-gds-bad check-view-supply check-view-supply-bad
 
-check-views: check-view-pins check-view-timing check-view-gds
-check-views-bad: check-view-pins-bad check-view-timing-bad check-view-gds-bad
+check-views: check-view-pins check-view-timing check-view-gds check-view-supply
+check-views-bad: check-view-pins-bad check-view-timing-bad check-view-gds-bad check-view-supply-bad
 
 # pins of the abstract and the routed layout against the netlist and the pin order
 VIEW_DEF ?= $(FLOW_DIR)/$(FINAL).def
@@ -82,3 +82,16 @@ check-view-gds-bad:
 	@$(VIEW_PYTHON) checks/view_gds.py move-pin --lef $(HANDOFF)/$(TOP).lef --pin cand_valid \
 	    --output $(CHECKS)/view_gds_bad/$(TOP).lef
 	$(call expect_failure,check-view-gds,check-view-gds VIEW_LEF=$(CHECKS)/view_gds_bad/$(TOP).lef,^FAIL cand_valid)
+
+# netlist with supply pins against the routed layout and the hand-off netlist
+VIEW_SUPPLY ?= $(HANDOFF)/$(TOP)_supply.v
+check-view-supply:
+	@python3 checks/view_supply.py compare --supply $(VIEW_SUPPLY) --netlist $(HANDOFF)/$(TOP).v --def $(VIEW_DEF) \
+	    --lef $(TECH_LEFS) $(MACRO_LEFS)
+
+# The bad netlist has the VNB pin of one cell on VDD.
+check-view-supply-bad:
+	@mkdir -p $(CHECKS)/view_supply_bad
+	@python3 checks/view_supply.py break --netlist $(HANDOFF)/$(TOP)_supply.v \
+	    --output $(CHECKS)/view_supply_bad/$(TOP)_supply.v
+	$(call expect_failure,check-view-supply,check-view-supply VIEW_SUPPLY=$(CHECKS)/view_supply_bad/$(TOP)_supply.v,^FAIL supply pins)

@@ -42,8 +42,11 @@ puts -nonewline $channel $lef
 close $channel
 puts "abstract: met5 obstruction opened along [llength $straps] supply straps"
 
-# netlist
+# netlists
+# The netlist with supply pins is for chip LVS. It leaves out only the fill cells, which hold no devices.
 write_verilog $handoff/$top.v
+write_verilog -include_pwr_gnd -remove_cells [lmap size {1 2 4 8} { string cat sky130_fd_sc_hd__fill_$size }] \
+    $handoff/${top}_supply.v
 
 # parasitics
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
