@@ -4,8 +4,9 @@ Yecla-LRR checks beside the sign-off
 The sign-off command times the layout, simulates the testbench and runs the decks, but it does not
 trace scan chains, look for unknown values after reset, read the slew at each pin of a clock tree,
 follow clock wires layer by layer, ask whether the constraints carry the aging derate, time the
-SRAM reads hot, or show that every clock gate's enable is timed against the gate's own clock. The
-project checks these seven properties with scripts of its own in ``checks/``.
+SRAM reads hot, show that every clock gate's enable is timed against the gate's own clock, or
+measure how far each register lies from a spare cell cluster. The project checks these eight
+properties with scripts of its own in ``checks/``.
 Each one is a make target, prints its progress as it runs, and exits non-zero on a miss, on a
 missing input and on anything it cannot parse. Output goes to ``build/checks/``.
 
@@ -46,11 +47,16 @@ missing input and on anything it cannot parse. Output goes to ``build/checks/``.
        modes
      - layout, constraints
      - six timer sessions
+   * - check-spare-cells
+     - every register within 200 um of a spare cell cluster, every spare cell within 60 um of its
+       cluster's position
+     - routed DEF, cell LEF
+     - 2 s
 
-Run the first six with ``make checks``. The gate enable check runs with the project checks of ``make
-signoff``, and on its own with ``make report-gate-enable``. None of them rebuilds the flow, so you
-run ``make place`` (or the route stage) first, and a check stops with a message naming the file that
-it misses.
+Run the first six with ``make checks``. The gate enable and spare cell checks run with the project
+checks of ``make signoff``, and on their own with ``make report-gate-enable`` and ``make
+check-spare-cells``. None of them rebuilds the flow, so you run ``make place`` (or the route stage)
+first, and a check stops with a message naming the file that it misses.
 
 Scan shift
 ----------
@@ -296,10 +302,51 @@ report-gate-enable-bad`` runs the check with it in the functional mode at ss_100
 ``build/checks/gate_enable_bad`` and passes only when the inferred class fails with a negative worst
 setup slack (``FAIL inferred func ss_100C_1v60: ... setup worst -``).
 
+Spare cell clusters
+-------------------
+
+``checks/spare_cells.py`` reads the components of the routed DEF (``build/flow/8_route.def``) and
+the cell sizes of the kit's merged LEF (``--lef`` takes several files). Every spare cell is named
+``spare_xNNyNN_ROLE``, in which ``xNNyNN`` gives the column and row of its cluster in the spare
+grid, with two digits or more each, and ROLE names the cell's function (inv, nand2, mux2, flop,
+rflop, clkbuf, tie0 and so on). The cells that share the prefix ``spare_xNNyNN`` form one cluster,
+whose position is the centre of the bounding box of their outlines. A register is a sky130_fd_sc_hd
+flip-flop, any master with ``df`` after the library prefix (dfxtp, dfrtp, sdfxtp, sdfrtp, edfxtp,
+sedfxtp, dfbbp and the others), that is not a spare. Its position is the centre of its outline.
+Distances are Manhattan distances in um, taken from the DEF's database units and the LEF sizes, with
+width and height swapped for the turned orientations (E, W, FE and FW).
+
+The check fails on any of these:
+
+- a register more than 200 um from its nearest cluster,
+- a spare cell whose centre lies more than 60 um from its cluster's position,
+- a component whose name begins with ``spare_`` but does not follow the pattern,
+- a spare cell or register that is unplaced, or whose master is in none of the LEFs,
+- a DEF with no cluster or no register,
+- a DEF that cannot be read, which includes a missing UNITS line and a COMPONENTS section that is
+  cut short or holds another count than its header.
+
+Other macros that are missing from the LEFs, such as the SRAMs, are skipped. The DEF is read as a
+stream and only up to the end of its COMPONENTS section, and the clusters are sorted into tiles of
+200 um, which each register searches in rings outward from its own.
+
+The check prints the spare cells by master, then the register count with the largest and the mean
+distance to the nearest cluster, naming the farthest register and its cluster. It lists the first
+20 failing registers, worst first, and the count of the rest. Its last line begins with ``spare
+cells:``. The report ``build/checks/spare_cells.rpt`` holds the same lines, and in addition every
+cluster with its position, cell count and farthest cell, the registers counted in 50 um bands of
+distance, and every failing register.
+
+``make check-spare-cells-bad`` first runs the check on ``tests/cases/spare_cells_near.def``, which
+must pass. Its register u_lane3.hold_q[5] lies exactly 200 um from its nearest cluster, and it holds
+two spare flip-flops, a latch and an SRAM, none of which counts as a register. The bad input,
+``tests/cases/spare_cells_far.def``, is the same pair of clusters on a die of 800 by 400 um with that
+register moved 250 um from both, and the check must fail with ``FAIL register``.
+
 Hand-off pins
 -------------
 
-Three more checks compare the hand-off views of ``make handoff`` with each other and with the
+Four more checks compare the hand-off views of ``make handoff`` with each other and with the
 layout. Run them with ``make check-views`` after ``make handoff``, and their bad inputs with ``make
 check-views-bad``. The timing check writes its reports to ``build/checks/view_timing``.
 
@@ -372,6 +419,56 @@ The bad input is a copy of the abstract with cand_valid moved by one met3 track,
 writes itself. The check then finds no GDS pin shape for it and one GDS pin that is not in the
 abstract.
 
+Supply netlist
+--------------
+
+``checks/view_supply.py`` reads the netlist with supply pins ``yecla_lrr_supply.v``, the hand-off
+netlist ``yecla_lrr.v``, the routed DEF, and the cell and SRAM LEFs. The LEFs give the pins of each
+cell, and a pin whose USE is POWER or GROUND counts as a supply pin. Each file is streamed once, and
+on the 620,989 components of release 1.5 the check takes about 10 s.
+
+The supply netlist must contain each component of the DEF that has devices, with the same cell, and
+nothing else. Taps, decaps, antenna diodes, spare cells and the SRAM macros count as such
+components. The kit's fill cells (sky130_fd_sc_hd__fill_1, _2, _4 and _8) contain no devices, so
+they are left out, and a fill cell in the supply netlist fails. The hand-off netlist must hold the
+same instances and can hold the fill cells too.
+
+Each signal pin must be on the same net in both netlists and in the NETS section of the DEF, bit by
+bit on the SRAM buses. A pin that no DEF net lists must be unconnected in both netlists. The ports
+that the DEF nets list must be the ports of the netlists, each on the net of its own name. Names are
+compared in the DEF's form, in which the brackets of an escaped Verilog name carry a backslash
+(the Verilog name ``\u_ahb.geometry_addr0[0]`` is ``u_ahb.geometry_addr0\[0\]`` in the DEF).
+
+Each supply pin that the LEF gives a cell must be present in the supply netlist and on the net of the
+table below. A missing pin, a pin on the other supply or on a signal net, and a supply pin in the
+hand-off netlist all fail. The SPECIALNETS section of the DEF must contain exactly the nets VDD and
+VSS, each with exactly the patterns of its row (``( PIN VDD ) ( * VPWR ) ( * VPB ) ( * vccd1 )``),
+and the supply netlist must have VDD and VSS as inout ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Port
+     - Standard cell pins
+     - SRAM pins
+   * - VDD
+     - VDD
+     - VPWR, VPB
+     - vccd1
+   * - VSS
+     - VSS
+     - VGND, VNB
+     - vssd1
+
+The check stops on a missing or unreadable input, on a construct that it does not read (an assign, a
+constant, a positional connection or a second module), on an empty section or one whose entry count
+differs from its header, and on a cell without a LEF.
+
+The bad input is a copy of the supply netlist that the script writes itself (``break``), with the
+VNB pin of the first cell that has one moved onto VDD. The check then fails with ``FAIL supply
+pins``.
+
 Bad inputs
 ----------
 
@@ -412,6 +509,10 @@ expected finding. Run them all with ``make checks-bad`` and ``make check-views-b
      - ``tests/cases/clock_trunks_nested_leaf_met4.def``: the net from a gate copy to a nested inferred
        gate on met4 (``clock_trunks_gate_on_rib.def``, with an inferred gate on a rib, must pass first)
      - ``FAIL core_clk leaf nested_1``
+   * - check-spare-cells-bad
+     - ``tests/cases/spare_cells_far.def``: a register 250 um from both of its two spare clusters
+       (``spare_cells_near.def``, with a register at exactly 200 um, must pass first)
+     - ``FAIL register``
    * - check-aging-bad
      - ``tests/cases/func_no_aging.sdc``: the functional SDC with a late cell derate of 1.05 at every
        corner
@@ -432,6 +533,9 @@ expected finding. Run them all with ``make checks-bad`` and ``make check-views-b
    * - check-view-gds-bad
      - the abstract with cand_valid one track further north, written by the script
      - ``FAIL cand_valid``
+   * - check-view-supply-bad
+     - the supply netlist with the VNB pin of one cell on VDD, written by the script
+     - ``FAIL supply pins``
 
 Results
 -------

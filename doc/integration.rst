@@ -638,6 +638,38 @@ straps, at that power, the block's own grid drops 0.482 mV on VDD (0.027%, at u_
 chip grid. The drop was computed with every strap held at its ideal voltage, so your grid must feed
 every strap. The drop added by the chip's connection to the straps is not measured yet.
 
+Spare cells and metal-only fixes
+--------------------------------
+
+The layout carries clusters of spare cells, so that a functional fix after tape-out can change the
+metal layers alone (Yecla-LRR specification, "Spare cells"). Each cluster holds two inverters, two
+NAND2, a NOR2, an AND2, an XOR2, a MUX2, an sdfxtp_1 and an sdfrtp_1 flip-flop and a clkbuf_4, all
+named spare_xCCyRR_ROLE, with four tie cells (spare_xCCyRR_tie0 to tie3) that hold their inputs.
+Every register of the block lies within 200 um of a cluster (make check-spare-cells).
+
+A metal-only fix is a script of the ECO stage on the released routed database. It disconnects the
+inputs of the spares that it uses from their tie nets and connects them, and their outputs, to the
+logic. A spare flip-flop also needs its clock connected to the nearest leaf net of its clock and its
+scan enable left tied low. No cell is added, moved, resized or removed. The script then destroys the
+wiring of every net that it touched, routes those nets in an incremental global route, routes them in
+detail, and writes the final DEF for the GDS and the views. Resynthesize the fixed RTL, so that the
+sign-off's equivalence check compares the patched layout with the new netlist.
+
+Sign the fix off with a configuration of its own that includes the same limits and compares the
+patched layout with the released one:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/release/8_route.def"
+   keep = ["base_layers", "pins", "outline"]
+   except = ["spare*"]
+   reason = "a metal-only fix reconnects spare cells, so only the spares' connections, wires and vias may change"
+
+base_layers holds every cell, fill included, in its place, so the fix cannot take a free site. No
+metal-only change has been run on this release, because none is pending, so neither the script nor
+that configuration exists yet.
+
 Estimates
 ---------
 
@@ -697,8 +729,14 @@ before you take them.
      - read by the pins stage
    * - netlist
      - build/flow/handoff/yecla_lrr.v
-     - gate-level simulation and flat timing. It has no supply pins, and no netlist with them is
-       among the views yet, so chip LVS of the block is not prepared.
+     - gate-level simulation and flat timing. It has no supply pins.
+     - make handoff
+   * - netlist with supply pins
+     - build/flow/handoff/yecla_lrr_supply.v
+     - chip LVS. It holds every cell of the layout that has devices, taps, decap cells, antenna
+       diodes, spare cells and the SRAM macros included, with VPWR and VPB on VDD, VGND and VNB on
+       VSS, and the macros' vccd1 on VDD and vssd1 on VSS. The fill cells sky130_fd_sc_hd__fill_1,
+       _2, _4 and _8 are left out, because they hold no devices.
      - make handoff
    * - SPEF
      - build/flow/handoff/yecla_lrr.spef

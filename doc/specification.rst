@@ -466,6 +466,77 @@ The met5 straps run over the macros and drop vias onto each macro's vccd1 and vs
 The block's power pins are its met5 straps. Static IR drop is at most 3% on each rail at the
 workload's power, with 5 mW for each SRAM macro.
 
+Decoupling
+~~~~~~~~~~
+
+The clock tree and the registers draw their charge within about a nanosecond of each core_clk edge,
+faster than the chip's supply network can follow, so the block must hold that charge in its own
+decoupling capacitance. In the release 1.5 sign-off the clock group drew 34.16 mW and the sequential
+group 24.62 mW at 1.80 V. At 75 MHz that is a charge of 58.78 mW / (1.80 V x 75 MHz) = 0.435 nC per
+cycle. The combinational logic (32.18 mW) draws its charge over the rest of the cycle, and each SRAM
+macro draws through its own supply stripes, so neither is counted.
+
+The dynamic droop budget is 5% of 1.80 V, which is 90 mV. The slow corner's library is characterized
+at 1.60 V, 11% below the nominal supply. The block's static drop may take 3% (its IR limit), the
+droop 5%, and the remaining 3% is left to the chip's package and regulator. The block therefore needs
+at least 0.435 nC / 90 mV = 4.84 nF. The capacitance of the logic that does not switch is left out,
+so the figure is conservative.
+
+Each decap cell of the kit is an n-channel and a p-channel transistor whose gates are tied to the
+opposite rail, so both channels are inverted and the capacitance is that of the gate oxide. The
+widths and lengths come from the kit's SPICE netlists of the sky130_fd_sc_hd library, and the oxide
+thickness (toxe) from the kit's typical models of sky130_fd_pr__nfet_01v8 (4.148 nm) and
+sky130_fd_pr__pfet_01v8_hvt (4.23 nm) in the sky130_fd_pr primitive library. With a relative
+permittivity of 3.9 the oxide gives 8.32 and 8.16 fF/um2. Every cell has an n-channel width of 0.55 um
+and a p-channel width of 0.87 um. Leakage is the typical Liberty figure (3.24 nW for each cell).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Channel length (um)
+     - Capacitance (fF)
+     - Area (um2)
+     - fF/um2 of cell area
+   * - decap_12
+     - 4.73
+     - 55.25
+     - 15.01
+     - 3.68
+   * - decap_8
+     - 2.89
+     - 33.76
+     - 10.01
+     - 3.37
+   * - decap_6
+     - 1.97
+     - 23.01
+     - 7.51
+     - 3.06
+   * - decap_4
+     - 1.05
+     - 12.27
+     - 5.00
+     - 2.45
+   * - decap_3
+     - 0.59
+     - 6.89
+     - 3.75
+     - 1.84
+
+The decap stage runs after the last repair of the global route stage and before detailed routing, so
+the router sees the cells and no repair needs their sites. Each free gap of a row is cut into decap
+cells, widest first, and a gap of one or two sites is left for fill cells and antenna diodes. The
+cells go first into every gap within 10 um and one row of a clock tree driver (the driver of any net
+of the clock trees), then into every gap of a 50 um tile in which lane or setup cells are the
+majority, and then into the most crowded other tiles until the total reaches 4.84 nF. The rest of
+the free sites take fill cells after routing. Decap cells have no signal pins and only li1 shapes
+besides their rails, so they take no routing track.
+
+Utilization is counted as before: standard cells with taps, tree and repair buffers and spare cells,
+plus the macros, over the core area. Decap and fill cells are physical cells and are not counted, as
+in the sign-off's utilisation_pct.
+
 Clock trees
 -----------
 
@@ -837,6 +908,102 @@ clock and its read bank, on the merge unit's work and bank clocks, on the config
 and on each macro's read clock. The gates that synthesis
 infers in the setup and merge units (see Inferred clock gates) take scan_en on their test enable
 too.
+
+Spare cells
+-----------
+
+Spare cells let a functional fix after tape-out change only the metal layers. They stand in clusters
+spread over the standard-cell area, so that a fix finds every cell it needs near the registers that
+it touches.
+
+The mix of a cluster follows the cells of the synthesized netlist. NAND2 is the most common gate
+(11,553 cells) and can build any function, so a cluster holds two. Inverters (5,100) and NOR2 (3,168)
+follow, and XOR2 and XNOR2 (6,209 together) serve the datapath's adders and compares. AND2 (1,149) is
+twice as common as OR2 (566), so the cluster holds AND2. MUX2 stands for the AND-OR gates (a22o,
+5,636) that select between words. 94% of the registers are sdfxtp_1 scan flip-flops without reset,
+and the control registers are sdfrtp_1 with an asynchronous reset, so a cluster holds one of each.
+A clkbuf_4 can drive a new clock leaf, as the tree's own leaf drivers do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Cell
+     - Load at 1.0 ns (fF)
+     - Reach (um)
+   * - inva, invb
+     - inv_2
+     - 139.4
+     - 768
+   * - nand2a, nand2b
+     - nand2_2
+     - 121.6
+     - 666
+   * - nor2
+     - nor2_2
+     - 57.0
+     - 297
+   * - and2
+     - and2_2
+     - 125.3
+     - 687
+   * - xor2
+     - xor2_2
+     - 54.7
+     - 284
+   * - mux2
+     - mux2_2
+     - 124.0
+     - 680
+   * - flop
+     - sdfxtp_1
+     - 67.9
+     - 359
+   * - rflop
+     - sdfrtp_1
+     - 76.6
+     - 409
+   * - clkbuf
+     - clkbuf_4
+     - 218.4
+     - 1,220
+   * - tie0 to tie3
+     - conb_1
+     - n/a
+     - n/a
+
+The load is the one at which the cell's output transition reaches the 1.0 ns limit at
+ss_100C_1v60 with a 0.5 ns input transition. The reach is the wire that it can drive besides a 5 fF
+input, at 0.175 fF/um (the mean of met2 and met3 in the layout's wire model). The weakest cell, xor2_2,
+reaches 284 um, which leaves 40% for the router's detours over a 200 um Manhattan distance. Every
+register must therefore lie within 200 um (Manhattan) of a cluster.
+
+Clusters stand on a grid over the core of 18 columns and 12 rows, 172.0 by 171.4 um, the largest
+grid of at most 180 um. A register is then at most 172 um from a grid point, 28 um inside its reach.
+A grid point under a macro gets no cluster. Each other cluster goes to the least crowded spot within
+40 um of its grid point, judged by the cell area in a 30 um window, so the clusters stand aside from
+the densest columns of the setup unit and the lanes. A register that is still more than 185 um from
+every cluster, as in the edge channels and the macro gaps, gets a cluster of its own at the least
+crowded spot near it. Such a cluster is named after the grid cell that it stands in, with the grid's
+row count added to its row number where that cell already has a cluster. With release 1.5's placement
+that gives 132 clusters on the grid and 22 for registers beyond it, 154 in all, with 1,694 spare
+cells and 616 tie cells, so spares are 1.7% of the placed cells.
+
+The spares are added after placement and scan stitching, into free sites, with every placed cell
+locked so that none moves. The core is at 48% utilization, so free sites lie near every grid point.
+Fixed before the timing-driven placement, they would have moved the logic round them and changed the
+placement, the scan order and the clock plan that the release keeps. The spares then stay movable,
+so that the tree's legalization can keep its padding round their tie cells. They are marked
+dont-touch, so no repair resizes or buffers them.
+
+Every spare is named spare_xCCyRR_ROLE, where CC and RR are its cluster's grid column and row. Each
+cluster has four conb_1 tie cells, and each tie cell holds at most seven inputs low. The reset of
+rflop is on tie3's high output, so it is inactive. The outputs are left open. The spare flip-flops are
+added after the chains are stitched, so they are on no chain, and their scan enables are tied low.
+Their clocks are tied low too, because the sign-off's timing checks accept a register with a tied
+clock: the constraint check passed with spares in the layout, and the timed endpoints stayed at
+74,994. A spare flip-flop therefore costs no clock power. A fix that uses one connects its clock to
+the nearest leaf net of its clock.
 
 Hazards
 -------
