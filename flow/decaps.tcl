@@ -64,7 +64,10 @@ foreach driver $drivers {
 
 # free gaps
 # Each row's occupied spans come from the cells that overlap it, and the gaps between them are cut into
-# decap cells, widest first. Gaps under three sites are left to the fill cells.
+# decap cells, widest first. The last three sites of every gap stay free, so that the route stage's
+# antenna repair finds room for a diode or a load gate next to any pin. Filled up to the pin's
+# neighbours, the repair put such gates up to 145 um from their nets and broke the slew limit.
+set keep [expr {3 * $site_width}]
 array set spans {}
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
@@ -84,10 +87,10 @@ foreach row [$block getRows] {
         lassign $span start end
         set end [expr {max($end, $start)}]
         if {$start > [$box xMax]} { set start [$box xMax] }
-        while {$start - $x >= 3 * $site_width} {
+        while {$start - $x - $keep >= 3 * $site_width} {
             foreach {master capacitance} $decap_cells {
                 set width [[$db findMaster $master] getWidth]
-                if {$start - $x >= $width} break
+                if {$start - $x - $keep >= $width} break
             }
             set centre_x [expr {$x + $width / 2}]
             set tile_key [expr {$x / $tile}],[expr {[$box yMin] / $tile}]
