@@ -132,6 +132,16 @@ def prepare(args):
     text = netlist.read_text()
     flops = SCAN_FLOP.findall(text)
     latches = len(re.findall(r"^\s*sky130_fd_sc_hd__dlxtn_\d+\s", text, re.M))
+
+    # Spare flip-flops stand off the chains, with their scan enables on a tie cell's low output.
+    spares = [name for cell, name in flops if name.startswith("spare_")]
+    flops = [(cell, name) for cell, name in flops if not name.startswith("spare_")]
+    for name in spares:
+        body = re.search(rf"\s{re.escape(name)}\s*\((.*?)\);", text, re.S)
+        enable = re.search(r"\.SCE\(\s*([^\s)]+)\s*\)", body.group(1)) if body else None
+        if not enable or not re.fullmatch(r"spare_x\d+y\d+_tie\d+_low", enable.group(1)):
+            fail(f"spare flip-flop {name} has its scan enable on {enable.group(1) if enable else 'nothing'}, not on a tie cell")
+    print(f"scan shift: {len(spares)} spare flip-flops off the chains, every scan enable tied low")
     print(f"scan shift: {len(flops)} scan flip-flops and {latches} lockup latches in {netlist}")
     if len(flops) != report["total"]:
         fail(f"the netlist has {len(flops)} scan flip-flops, the stitch report {report['total']}")
