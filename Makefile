@@ -315,11 +315,11 @@ CHECK_PAIRS := $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),$(mod
 
 .PHONY: report-clock-cost checks checks-bad check-scan-shift check-scan-shift-bad check-reset-x check-reset-x-rtl check-reset-x-netlist \
 	check-reset-x-bad check-clock-slew check-clock-slew-bad check-clock-trunks check-clock-trunks-bad check-spare-cells \
-	check-spare-cells-bad check-aging check-aging-bad check-face-hot check-face-hot-bad check-scan-shift-gate-bad report-gate-enable \
+	check-spare-cells-bad check-aging check-aging-bad check-face-hot check-face-hot-bad check-scan-shift-gate-bad check-scan-shift-spare-bad report-gate-enable \
 	report-gate-enable-bad report-power-census
 
 checks: check-scan-shift check-reset-x check-clock-slew check-clock-trunks check-aging check-face-hot
-checks-bad: check-scan-shift-bad check-scan-shift-gate-bad check-reset-x-bad check-clock-slew-bad check-clock-trunks-bad \
+checks-bad: check-scan-shift-bad check-scan-shift-gate-bad check-scan-shift-spare-bad check-reset-x-bad check-clock-slew-bad check-clock-trunks-bad \
 	check-spare-cells-bad check-aging-bad check-face-hot-bad report-gate-enable-bad
 
 # Run a check on a bad input in a make of its own. It must fail, and its log must show the expected finding.
@@ -355,6 +355,12 @@ SCAN_BAD := check-scan-shift SCAN_NETLIST=$(CHECKS)/scan_shift_bad/broken.v SCAN
 check-scan-shift-bad:
 	@python3 checks/scan_shift.py break --netlist $(SCAN_NETLIST) --output $(CHECKS)/scan_shift_bad/broken.v
 	$(call expect_failure,check-scan-shift,$(SCAN_BAD),^FAIL chain)
+
+# scan shift with a spare flip-flop's scan enable on scan_en
+SCAN_SPARE_BAD := check-scan-shift SCAN_NETLIST=$(CHECKS)/scan_shift_spare_bad/spare.v SCAN_OUT=$(CHECKS)/scan_shift_spare_bad
+check-scan-shift-spare-bad:
+	@python3 checks/scan_shift.py spare-on-scan-en --netlist $(SCAN_NETLIST) --output $(CHECKS)/scan_shift_spare_bad/spare.v
+	$(call expect_failure,check-scan-shift-spare,$(SCAN_SPARE_BAD),FAIL spare flip-flop)
 
 # scan shift with the test enable of one inferred clock gate tied low, which stops its registers
 SCAN_GATE_BAD := check-scan-shift SCAN_NETLIST=$(CHECKS)/scan_shift_gate_bad/tied.v SCAN_OUT=$(CHECKS)/scan_shift_gate_bad

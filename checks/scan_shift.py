@@ -224,6 +224,22 @@ def break_chain(args):
     print(f"scan shift: {args.output} has scan data nets {first.group(1)} and {second.group(1)} swapped")
 
 
+# Put the scan enable of the first spare flip-flop on scan_en, as if the spare had joined the test logic.
+def spare_on_scan_en(args):
+    text = Path(args.netlist).read_text()
+    spare = re.search(r"\sspare_x\d+y\d+_flop\s*\((.*?)\);", text, re.S)
+    if not spare:
+        fail(f"{args.netlist} has no spare flip-flop")
+    enable = re.search(r"\.SCE\(\s*([^\s)]+)\s*\)", spare.group(1))
+    if not enable:
+        fail(f"the first spare flip-flop of {args.netlist} has no scan enable")
+    start = spare.start(1) + enable.start(1)
+    text = text[:start] + "scan_en" + text[spare.start(1) + enable.end(1):]
+    Path(args.output).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.output).write_text(text)
+    print(f"scan shift: {args.output} has a spare flip-flop's scan enable on scan_en")
+
+
 # Tie the test enable of one inferred clock gate low, as synthesis leaves it, to stop its registers in shift.
 def tie_gate(args):
     text = Path(args.netlist).read_text()
@@ -304,8 +320,12 @@ def main():
     command = commands.add_parser("tie-gate")
     command.add_argument("--netlist", required=True)
     command.add_argument("--output", required=True)
+    command = commands.add_parser("spare-on-scan-en")
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--output", required=True)
     args = parser.parse_args()
-    {"prepare": prepare, "judge": judge, "break": break_chain, "tie-gate": tie_gate}[args.command](args)
+    {"prepare": prepare, "judge": judge, "break": break_chain, "tie-gate": tie_gate,
+     "spare-on-scan-en": spare_on_scan_en}[args.command](args)
 
 
 if __name__ == "__main__":

@@ -79,7 +79,9 @@ and its cycle is the chain length. The check then compares every later bit with 
 A chain passes when its length lies within the range that the scan stitch log reports, and every
 compared bit matches. The lengths must add up to the stitched flip-flop count, which must also be
 the number of scan flip-flops in the netlist, and the netlist must hold as many dlxtn latches as the
-log reports lockup latches. ``SCAN_NETLIST`` selects the netlist. It defaults to
+log reports lockup latches. Spare flip-flops (named spare_*) are counted apart: they stand off the
+chains, and each must have its scan enable on a spare tie cell's low output. ``SCAN_NETLIST`` selects
+the netlist. It defaults to
 the routed netlist once that exists, and to ``build/flow/6_place.v`` before.
 
 Capture is not simulated, so a fault in the scan mux's functional input or in the test_mode reset
@@ -91,6 +93,8 @@ tie-gate``, which follows the gated clock of each inferred gate, in netlist orde
 buffers to the stitched scan flip-flops, and ties the test enable of the first gate with such
 flip-flops behind it to 0, as synthesis leaves it. That gate then stays closed in shift, its
 flip-flops hold, and a chain must fail.
+``make check-scan-shift-spare-bad`` puts the scan enable of the first spare flip-flop on scan_en, and
+the check must fail on it before any simulation.
 
 Control outputs after reset
 ---------------------------
@@ -488,6 +492,10 @@ expected finding. Run them all with ``make checks-bad`` and ``make check-views-b
      - the stitched netlist with the test enable of the first inferred gate that has chained
        flip-flops behind it tied to 0, written by the script
      - ``FAIL chain``
+   * - check-scan-shift-spare-bad
+     - the stitched netlist with the first spare flip-flop's scan enable on scan_en, written by the
+       script
+     - ``FAIL spare flip-flop``
    * - check-reset-x-bad
      - the synthesized netlist with the flip-flop behind res_valid made a plain one, written by the
        script
