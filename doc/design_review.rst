@@ -906,3 +906,137 @@ the fix or the reason for none, and the check or run that covers each. Figures a
        to the rib driver carries the delay cell's output diffusion. The route stage also repairs
        antennas on the routed wiring and stops on any net that breaks the rule.
      - sign-off antenna; route stage log
+
+Spare cells and decoupling
+--------------------------
+
+Spare cell clusters, decap cells and a netlist with supply pins were then added to the layout (the
+Spare cells and Power grid sections of the specification). One reviewer who had no part in the
+change got the requirements and those two sections, and worked five cases through them: a register
+in the densest setup column and its nearest cluster, a spare flip-flop against the scan, clock,
+reset and crossing checks, a decap beside a leaf driver, the fanout of the tie cells, and the
+equivalence and structure checks with unread spare outputs. The reviewer also recomputed the
+decoupling figure. The rows below are its findings, with the fix or the reason for none, and the
+check or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - S1
+     - A cluster moved up to 40 um from its grid point leaves a register midway between grid points
+       up to 212 um from it, so the stated bound of 172 um does not hold.
+     - minor
+     - The section now says that the move can leave a register beyond 172 um, and that any register
+       beyond 185 um gets a cluster within 80 um of it. The 200 um limit is checked on the routed
+       layout.
+     - check-spare-cells in make signoff
+   * - S2
+     - A fix that taps a net 185 um from its driver adds about 40 fF, which takes a weak driver
+       (xor2_1, nor2_1) past the 1.0 ns transition limit. No rule covered the input side of a fix.
+     - moderate
+     - The integration guide now has a fix take such a tap through a buffer near the driver. No fix
+       is run in this release, so the rule is not exercised.
+     - none until a fix is run; the ECO configuration's electrical check then
+   * - S3
+     - The 308 spare flip-flops are on no chain. A fix that uses one leaves it unscanned, a wrong
+       reset on an sdfrtp_1 would pass the crossings check, and the nearest leaf net may be behind
+       another gate.
+     - moderate
+     - The integration guide now gives the rules for a spare flip-flop: chain, scan enable, the
+       reset of its clock's domain, and a leaf net with the right enable. Unused spare flip-flops
+       hold no function, so full scan of the functional registers is kept.
+     - check-scan-shift (every chain passes with the spares present); sign-off crossings
+   * - S4
+     - The spare flip-flops' clocks are tied low. The plan's evidence for the sign-off's timing
+       checks came from a run with a few spares only.
+     - minor
+     - The release run's constraint check and slack items pass with all 308 spare flip-flops in the
+       layout.
+     - sign-off constrained and slack
+   * - S5
+     - The decap cut leaves a one- or two-site gap only as a remainder, so no site for an antenna
+       diode or a larger driver is kept beside a leaf driver.
+     - serious
+     - Fixed after the first release run, where the route stage's antenna repair, finding no room
+       beside two clock gates' scan-enable pins, put its load gates up to 145 um away and broke the
+       slew limit (1.059 ns). The last three sites of every gap now stay free. A later fix that
+       needs more room removes decap cells (integration guide).
+     - sign-off electrical and antenna; route stage log
+   * - S6
+     - A fix frees a tie input, and a NAND2 used as an inverter needs its second input high.
+     - minor
+     - The integration guide says that a freed input leaves the others on the tie net, and that the
+       high outputs of tie0 to tie2 are free for such inputs. Each tie cell holds at most seven
+       inputs, far below its capacitance limit.
+     - sign-off electrical and lvs
+   * - S7
+     - The plan did not say how the equivalence and structure checks treat 308 extra registers
+       with constant inputs and 1,848 open outputs.
+     - moderate
+     - The release run's equiv, rtl and structure checks pass with the spares in the layout and no
+       [[allow]] entry for them.
+     - sign-off equiv, rtl and structure
+   * - S8
+     - The budget took 3% of static drop for the block, but the limit is 3% on each rail, so the
+       static drop on both rails and the 5% droop leave nothing of the slow corner's 11% for the
+       package and regulator.
+     - serious
+     - The budget is restated on the block's measured static drop (0.03% a rail). The chip must
+       keep its own static drop and regulator tolerance within about 6%, which the integration
+       guide now says.
+     - document; sign-off ir
+   * - S9
+     - A C-V simulation with the kit's models gives decap_12 51.7 fF at tt and 46.1 fF at ss, so the
+       oxide figure of 55.25 fF is about 16% high at the slow corner, and the placed decaps hold
+       the edge charge to about 96 mV there.
+     - moderate
+     - Not changed in this release. The figure is taken from the device sizes, and the section
+       states the shortfall at the slow corner. Sized at ss, with the charge at 1.60 V (0.387 nC), the block would need about 5.2 nF by the oxide figure.
+     - document; open item in the README
+   * - S10
+     - The SRAM macros draw from the same straps (0.296 nC a cycle at 5 mW each), and the charge
+       leaves them out. With them the figure would be 8.1 nF.
+     - moderate
+     - Not changed. The macros' array and supply rings are taken to hold their own edge charge,
+       which the kit's typical-only view cannot confirm. The section states the exclusion.
+     - document; open item in the README
+   * - S11
+     - The reach of clkbuf_4 was given at the 1.0 ns data limit, but a clock net has 0.5 ns.
+     - minor
+     - Corrected: 106.4 fF and 579 um at 0.5 ns.
+     - document
+   * - S12
+     - The worst arc of xor2_2 gives 52.8 fF, so its reach is 273 um, not 284 um.
+     - minor
+     - Corrected. The margin over 200 um is 37%.
+     - document
+   * - S13
+     - Every gap of a lane or setup tile takes a decap, so a fix there before tape-out (a buffer,
+       a larger cell or a diode) must first remove decaps, and no margin above 4.84 nF is kept.
+     - minor
+     - The integration guide now says how to remove decaps and recount the capacitance.
+     - document
+   * - S14
+     - The spares stay movable after insertion, so their distances and tie wires are not held
+       after the tree, the repair and routing.
+     - minor
+     - The spare cell check reads the routed layout in make signoff, and fails a register beyond
+       200 um or a cluster cell beyond 60 um of its cluster.
+     - check-spare-cells
+   * - S15
+     - Utilization with the spares was not given.
+     - minor
+     - The run record gives the placed cells, cell area and utilization of the release layout.
+     - sign-off placement
+   * - S16
+     - A third cluster in one grid cell would take the second one's name.
+     - none
+     - Not a fault. The stage adds the row count again until the name is free, so every cluster name
+       is unique, and a repeated instance name would stop the stage.
+     - spares stage

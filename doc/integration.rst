@@ -632,6 +632,13 @@ SRAM macro, as follows (146.07 mW on release 1.4.1, with 38.75 mW in the clock n
    * - total
      - 141.92 mW
 
+The block holds decap cells for the charge that its clock tree and registers draw at each core_clk
+edge, sized so that the droop between VDD and VSS stays within 5% (90 mV) of the nominal 1.80 V
+(Yecla-LRR specification, "Decoupling"). The cells of the block are timed at 1.60 V, 11% below
+nominal. With the block's own static drop and droop at about 5.1%, your grid, package and regulator
+must keep the supply at the block's straps within about 6% of nominal, static drop on both rails
+included.
+
 The chip's static IR budget is 3% on each rail. On the layout of release 1.5, with the 4.0 um
 straps, at that power, the block's own grid drops 0.482 mV on VDD (0.027%, at u_hit_store1) and
 0.520 mV on VSS (0.029%, at u_hit_store0), about 1.0% of the budget, so about 2.97% is left to the
@@ -665,6 +672,24 @@ patched layout with the released one:
    keep = ["base_layers", "pins", "outline"]
    except = ["spare*"]
    reason = "a metal-only fix reconnects spare cells, so only the spares' connections, wires and vias may change"
+
+A fix must also keep to these rules:
+
+- A spare that taps a net far from the net's driver adds wire and input load to that driver, which
+  can break the 1.0 ns transition limit on a weak driver (an xor2_1 reaches it at about 30 fF). Take
+  such a tap through a buffer near the driver, such as the clkbuf_4 or an inverter pair of the
+  nearest cluster.
+- Free an input by disconnecting it from its tie net. The other inputs stay on that net. A NAND2
+  used as an inverter takes its second input from the high output of its cluster's tie0, tie1 or
+  tie2, which no spare uses.
+- A spare flip-flop stays off the scan chains, with its scan enable tied low, unless the fix also
+  cuts a chain and stitches it in. Its clock goes to a leaf net of its clock that carries the enable
+  the register needs (a gated leaf net, or a leaf of the free clock). An sdfrtp_1 takes the
+  asynchronous reset of the domain whose clock it takes, as the other registers of that domain.
+- The spares are marked dont-touch. Lift that on the cells that the fix uses.
+- A fix that needs a new site, before tape-out, removes decap cells first. The decaps are placed
+  with status FIRM and have no signal pins, so removing some leaves the rest of the layout as it is.
+  Recount the capacitance against the specification's figure after such a fix.
 
 base_layers holds every cell, fill included, in its place, so the fix cannot take a free site. No
 metal-only change has been run on this release, because none is pending, so neither the script nor

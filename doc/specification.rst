@@ -476,11 +476,19 @@ group 24.62 mW at 1.80 V. At 75 MHz that is a charge of 58.78 mW / (1.80 V x 75 
 cycle. The combinational logic (32.18 mW) draws its charge over the rest of the cycle, and each SRAM
 macro draws through its own supply stripes, so neither is counted.
 
-The dynamic droop budget is 5% of 1.80 V, which is 90 mV. The slow corner's library is characterized
-at 1.60 V, 11% below the nominal supply. The block's static drop may take 3% (its IR limit), the
-droop 5%, and the remaining 3% is left to the chip's package and regulator. The block therefore needs
-at least 0.435 nC / 90 mV = 4.84 nF. The capacitance of the logic that does not switch is left out,
-so the figure is conservative.
+The dynamic droop budget is 5% of 1.80 V, which is 90 mV between VDD and VSS at a cell. The slow
+corner's library is characterized at 1.60 V, 11% below the nominal supply, and every cell must see at
+least that. The block's own static drop is 0.03% on each rail (release 1.5 sign-off), so the block
+takes about 5.1% with the droop, and about 6% is left for the chip's grid, package and regulator.
+The static limit of 3% a rail covers the chip's grid and the block together, so the chip must keep
+its static drop on both rails and its regulator's tolerance within that 6% (see the Yecla-LRR
+integration guide, "Supplies"). The block therefore needs at least 0.435 nC / 90 mV = 4.84 nF.
+
+The figure leaves out three things. The capacitance of the logic that does not switch would add to
+the decaps. The SRAM macros take their supply from the same met5 straps, and at the 5 mW each that
+the limits assume they draw 0.296 nC a cycle, which their own array and supply rings are taken to
+hold. The decap cells' capacitance falls at the slow corner, where a C-V simulation with the kit's
+models gives about 16% less than the oxide figure below (46.1 against 55.25 fF for decap_12).
 
 Each decap cell of the kit is an n-channel and a p-channel transistor whose gates are tied to the
 opposite rail, so both channels are inverted and the capacitance is that of the gate oxide. The
@@ -488,7 +496,8 @@ widths and lengths come from the kit's SPICE netlists of the sky130_fd_sc_hd lib
 thickness (toxe) from the kit's typical models of sky130_fd_pr__nfet_01v8 (4.148 nm) and
 sky130_fd_pr__pfet_01v8_hvt (4.23 nm) in the sky130_fd_pr primitive library. With a relative
 permittivity of 3.9 the oxide gives 8.32 and 8.16 fF/um2. Every cell has an n-channel width of 0.55 um
-and a p-channel width of 0.87 um. Leakage is the typical Liberty figure (3.24 nW for each cell).
+and a p-channel width of 0.87 um. The typical Liberty view gives each cell a leakage of 3.24 pW, so
+even a full core of decaps leaks less than a microwatt.
 
 .. list-table::
    :header-rows: 1
@@ -526,7 +535,8 @@ and a p-channel width of 0.87 um. Leakage is the typical Liberty figure (3.24 nW
 
 The decap stage runs after the last repair of the global route stage and before detailed routing, so
 the router sees the cells and no repair needs their sites. Each free gap of a row is cut into decap
-cells, widest first, and a gap of one or two sites is left for fill cells and antenna diodes. The
+cells, widest first, and the last three sites of every gap stay free for the route stage's antenna
+repair, whose diodes and load gates must stand beside the nets they serve, and for fill cells. The
 cells go first into every gap within 10 um and one row of a clock tree driver (the driver of any net
 of the clock trees), then into every gap of a 50 um tile in which lane or setup cells are the
 majority, and then into the most crowded other tiles until the total reaches 4.84 nF. The rest of
@@ -973,18 +983,23 @@ A clkbuf_4 can drive a new clock leaf, as the tree's own leaf drivers do.
      - n/a
 
 The load is the one at which the cell's output transition reaches the 1.0 ns limit at
-ss_100C_1v60 with a 0.5 ns input transition. The reach is the wire that it can drive besides a 5 fF
-input, at 0.175 fF/um (the mean of met2 and met3 in the layout's wire model). The weakest cell, xor2_2,
-reaches 284 um, which leaves 40% for the router's detours over a 200 um Manhattan distance. Every
-register must therefore lie within 200 um (Manhattan) of a cluster.
+ss_100C_1v60 with a 0.5 ns input transition, on the cell's first timing arc from the named input.
+The reach is the wire that it can drive besides a 5 fF input, at 0.175 fF/um (the mean of met2 and
+met3 in the layout's wire model). The weakest cell, xor2_2, reaches 284 um on that arc and 273 um on
+its worst arc (52.8 fF), which leaves 37% for the router's detours over a 200 um Manhattan distance.
+Every register must therefore lie within 200 um (Manhattan) of a cluster. On a clock net the limit
+is 0.5 ns, where clkbuf_4 drives 106.4 fF and reaches 579 um.
 
-Clusters stand on a grid over the core of 18 columns and 12 rows, 172.0 by 171.4 um, the largest
-grid of at most 180 um. A register is then at most 172 um from a grid point, 28 um inside its reach.
-A grid point under a macro gets no cluster. Each other cluster goes to the least crowded spot within
-40 um of its grid point, judged by the cell area in a 30 um window, so the clusters stand aside from
-the densest columns of the setup unit and the lanes. A register that is still more than 185 um from
-every cluster, as in the edge channels and the macro gaps, gets a cluster of its own at the least
-crowded spot near it. Such a cluster is named after the grid cell that it stands in, with the grid's
+Clusters stand on a grid over the core of 18 columns and 12 rows, 172.0 by 171.4 um, the finest
+grid of at most 180 um. Every point of the core is at most 172 um from a grid point. A grid point
+under a macro gets no cluster. Each other cluster goes to the least crowded spot within 40 um (in x
+and in y) of its grid point, judged by the cell area in a 30 um window, so the clusters stand aside
+from the densest columns of the setup unit and the lanes, and a register can then lie farther than
+172 um from every cluster. A register that is more than 185 um from every cluster, as in the edge
+channels and the macro gaps or beside a moved cluster, gets a cluster of its own at the least
+crowded spot within 40 um (in x and in y) of it, at most 80 um away. Legalization and the later
+stages can still move spare cells by a few microns, so the check on the routed layout (make
+check-spare-cells) holds the 200 um limit. Such a cluster is named after the grid cell that it stands in, with the grid's
 row count added to its row number where that cell already has a cluster. With release 1.5's placement
 that gives 132 clusters on the grid and 22 for registers beyond it, 154 in all, with 1,694 spare
 cells and 616 tie cells, so spares are 1.7% of the placed cells.
