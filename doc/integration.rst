@@ -613,8 +613,9 @@ therefore meets the block on its met5 straps, running met5 onto each strap from 
 across the 10.12 um between the die edge and the strap end. Your met5 must not enter the bands
 between the straps.
 
-The sign-off of the release 1.5 run gives the workload's power at tt_025C_1v80, with 5 mW for each
-SRAM macro, as follows (146.07 mW on release 1.4.1, with 38.75 mW in the clock network):
+The sign-off of the release 1.6 run gives the workload's power at tt_025C_1v80, with 5 mW for each
+SRAM macro, as follows (141.92 mW on release 1.5, with 34.16 mW in the clock network). The 120,823
+decap cells add 0.4 uW of leakage.
 
 .. list-table::
    :header-rows: 1
@@ -622,15 +623,15 @@ SRAM macro, as follows (146.07 mW on release 1.4.1, with 38.75 mW in the clock n
    * - Part
      - Power
    * - clock network
-     - 34.16 mW
+     - 34.15 mW
    * - registers
-     - 24.62 mW
+     - 24.66 mW
    * - other logic
-     - 32.18 mW
+     - 32.00 mW
    * - SRAM macros
      - 50.96 mW
    * - total
-     - 141.92 mW
+     - 141.78 mW
 
 The block holds decap cells for the charge that its clock tree and registers draw at each core_clk
 edge, sized so that the droop between VDD and VSS stays within 5% (90 mV) of the nominal 1.80 V
@@ -833,6 +834,10 @@ The hand-off checks of the release 1.5 run passed (Yecla-LRR checks, "Hand-off v
        (hrdata[22] latest) and 2 ps at the fast one (res_road[1] latest)
    * - check-view-gds
      - 334 pins with 483 shapes and their labels, outline 3,116.96 x 2,078.08 um
+   * - check-view-supply (release 1.6 run)
+     - 282,563 instances with devices in the layout, the supply netlist and the hand-off netlist
+       alike (330,021 fill cells left out), 384,001 signal pins on the same nets, 1,011,432 supply
+       pins on VDD and VSS
 
 The timing check lists the setup figure of scan_in[0] without comparing it. The chain head behind
 scan_in[0] is an hclk flip-flop, and the crossing bound from core_clk ignores clock latency, which
