@@ -470,12 +470,35 @@ without macros. Each record below gives the reports and the diagnosis.
      - 0
      - 100,233
      - 1.082
+   * - spares and decaps, first release run, make signoff --release (spares_decaps)
+     - 6faabfb
+     - sign-off, both modes, all corners; electrical failed (1.059 ns slew)
+     - +0.769
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 102,278
+     - 1.100
+   * - release 1.6 run, make signoff --release from a clean checkout (release_1_6)
+     - e514d08
+     - SIGNOFF PASS, project checks passed
+     - +0.769
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 102,330
+     - 1.100
 
 Records
 -------
 
 .. toctree::
 
+   release_notes
+   spares_decaps
+   release_1_6
    trial_synthesis
    first_placement
    rtl_freeze
