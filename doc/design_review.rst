@@ -1040,3 +1040,158 @@ check or run that covers each.
      - Not a fault. The stage adds the row count again until the name is free, so every cluster name
        is unique, and a repeated instance name would stop the stage.
      - spares stage
+
+Event lead
+----------
+
+Release 1.7 adds the event lead (lrr_event_lead) as a metal-only fix from spare cells, so that the
+four-bit event numbers pair each candidate with its own event over any sequence of resets (the
+interface, section "Event lead"). Before the RTL patch, one reviewer who had no part in the fix got
+the requirements, the interface sections "Candidate and hit streams" and "Resets" as they stood, and
+the fix's design with the places of its cells and spares. It worked ten cases through them: the wrap
+case of the locked bench, one candidate beat between resets, a reset in the cycle of a transfer or
+a free, empty events around a reset, a full reset in mid-traffic and at power-on, the first cycle
+after each reset, the new flip-flops in scan and in the reset X check, the timing of the new logic
+and the reach of the spares. The rows below are its findings, with the fix or the reason for none,
+and the check or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - E1
+     - Wrap case, worked through: with the candidate source stalled over four core resets, the lead
+       reaches 3 after the first, hits stay held with both buffers empty, and candidates 10 to 12
+       are dropped at d = -3 to -1 before 13 is taken. The interface still said that each reset lets
+       the hit stream run two events further, where it is three with the discarded event.
+     - minor
+     - The interface now says three, and describes the hold with empty buffers.
+     - proof pairing; bench test=resets (wrap case)
+   * - E2
+     - One candidate beat between core resets, twenty times: the lead stays within -2 and 3, and
+       c - b within -3 and 4.
+     - none
+     - Not a fault.
+     - bench test=resets (twenty single beats); proof pairing
+   * - E3
+     - A core reset that falls a few ns before an edge withdraws the ready signals inside the block
+       while the source, behind its port path, still sees them high and counts a transfer. The lead
+       then differs from the sources by one until the next full reset.
+     - serious
+     - The interface now requires core_rst_n to be driven from a register on core_clk, so that it
+       falls early in a cycle. The proofs and the bench take resets at cycle boundaries. No
+       gate-level run sweeps the reset across the cycle.
+     - interface rule; listed in the README
+   * - E4
+     - Empty events on either side of a core reset count like any event, and a dropped cand_empty
+       gives no res_empty, as in release 1.6.
+     - none
+     - Not a fault.
+     - bench test=resets (empty events around a reset)
+   * - E5
+     - A full reset in mid-traffic with sources that go on leaves the lead off by the lead it had.
+     - serious
+     - The block cannot tell a full reset from power-on, and release 1.6's behaviour after power-on
+       must stay, so the interface now states that a full reset restarts both sources from one
+       event, and that nothing else does.
+     - interface rule; proof pairing models a full reset so
+   * - E6
+     - At power-on the hit stream can close both buffers before the first candidate, so the lead
+       reaches 3 in traffic without a core reset, against the -1 to 2 of the design.
+     - minor
+     - The range is restated as -1 to 3. At 3 in such traffic both buffers are closed, so hit_ready
+       is low anyway and the beat in the input register is older than both, as the forced drop
+       assumes.
+     - proof normal; locked bench on the patched RTL
+   * - E7
+     - Full is decided after the synchronizers, which stretch each reset, so resets up to two cycles
+       apart count as one full reset, and a clear built from two reset nets by a gate can give a
+       pulse too short to clear every bit.
+     - medium
+     - The clear now comes from a register, so it clears every bit or none. The interface counts
+       resets less than three core_clk cycles apart as one full reset (see E19).
+     - reset X check; proof pairing_close_resets; bench test=resets (resets at their minimum length)
+   * - E8
+     - The new flip-flops stay off the chains, and the hresetn synchronizer has no test bypass, so
+       ATPG sees them as unknown and loses the fix's gates.
+     - medium
+     - Stitching them in would cut chains and move their balance. They stay off the chains, listed
+       in the README and the integration guide. The reset X check applies both resets.
+     - scan shift check; reset X check on the patched RTL and the fix's netlist
+   * - E9
+     - Port timing of the new logic at ss, from Liberty: about 1 to 2 ns of margin, if the lead's
+       cells lie within 0.4 mm of both ends.
+     - minor
+     - The cells are assigned to clusters within that distance.
+     - sign-off slack on the fix's layout
+   * - E10
+     - The hresetn synchronizer's output crosses 2.5 mm of the block, and the XOR that selects the
+       lead's next value drives three multiplexers about 320 um apart, near the 1.0 ns transition
+       limit at ss.
+     - medium
+     - Six clkbuf_4 repeat the crossing, and the sign-off's electrical check reads every new net.
+     - sign-off electrical on the fix's layout
+   * - E11
+     - Nothing puts the lead right once it is off, after an upset or a broken reset rule, and a lead
+       one too high drops all but the last candidate of every event until a full reset.
+     - serious
+     - Not fixed. Reloading the lead from the buffers and the input register at each take needs about
+       twelve more spares, four of them multiplexers, which the clusters near the input units do not
+       hold. A full reset clears the lead. Listed as a weakness in the README.
+     - none
+   * - E12
+     - The unused Johnson codes 010 and 101 step into each other and hold one stream or the other.
+     - medium
+     - Reached only by an upset or a partial clear. The registered clear removes the partial clear.
+       Listed with E11.
+     - none
+   * - E13
+     - The hit receiver takes a beat through its own gate, and the input register loads on its own
+       enable, so a hold on the ready outputs alone would take beats that the ports refuse.
+     - medium
+     - The fix gates the hit_valid input of the receiver's accept gate and the cand_ready net that
+       also loads the input register, as the patched RTL does.
+     - sign-off equiv and rtl against the patched RTL
+   * - E14
+     - The forced drop has no priority against a take or a skip of the same cycle.
+     - minor
+     - With the lead right, neither can happen at a lead of 3 (c - b lies within -3 and -1). After
+       an error in the lead both act, which E11 lists.
+     - proof pairing (drop and skip decisions)
+   * - E15
+     - The cell count left out the second OR, the repeaters and the cluster of each cell.
+     - minor
+     - The run record gives every cell with its cluster (38 spares).
+     - fix stage log; spare cell check
+   * - E16
+     - The hresetn synchronizer needs a crossing entry, and the new clock sinks change leaf nets.
+     - minor
+     - The fix's configuration names the crossing, and [frozen] keeps base_layers, pins and outline,
+       not the clock tree. The clock slew check reads the leaf nets.
+     - sign-off crossings and frozen; clock slew check
+   * - E17
+     - The bound after the last reset was not given.
+     - minor
+     - The proof of progress gives at most four events dropped or skipped before the first take,
+       within 13 core_clk cycles for events of one beat and 24 for events of up to two beats. The
+       interface and the specification state it.
+     - proof progress and progress_single; bench assertion
+   * - E18
+     - The interface said that d is always 0 in normal operation, while the cand_empty beat after
+       power-on is dropped at d = -1.
+     - minor
+     - Reworded.
+     - document
+   * - E19
+     - Found by the proof of pairing after this review: a core reset that starts one or two cycles
+       after hresetn ends meets the synchronized hresetn, so the lead is cleared while the sources go
+       on. Six such resets took a candidate against the event 16 later.
+     - serious
+     - The interface now counts a core reset and hresetn less than three core_clk cycles apart as a
+       full reset, after which both sources restart. Under that rule the proof closes unbounded.
+     - proof pairing; proof pairing_close_resets, which keeps the counterexample and must fail
