@@ -46,7 +46,8 @@ UNCONSTRAINED := unconstrained endpoint
 
 .PHONY: all views synth floorplan place report picture early equiv check-floorplan check-floorplan-bad \
 	check-design-list signoff-design ci clean FORCE \
-	spares clock groute decaps route eco gds handoff layout-picture signoff-targets signoff
+	spares clock groute decaps route eco gds handoff layout-picture signoff-targets signoff \
+	fix eco-copy eco-synth signoff-release signoff-fix signoff-fix-run signoff-design-fix
 .DELETE_ON_ERROR:
 
 all: report picture
@@ -193,35 +194,82 @@ $(FLOW_DIR)/9_eco.def $(FLOW_DIR)/9_eco.v: $(FLOW_DIR)/9_eco.odb
 
 eco: $(FLOW_DIR)/9_eco.odb
 
-# final layout, the ECO round's where one is asked for
-FINAL := $(if $(ECO_PARASITICS),9_eco,8_route)
+# metal-only fix from spare cells on the routed layout, for the functional change that eco/ gives as a patch
+# The stage reconnects spare cells, routes only the nets that it touches with every other wire held, and joins
+# their wiring to the routed layout. FIX=1 makes its layout the final one.
+FIX ?=
+export FIX_CELLS := eco/event_lead_cells.tcl
+export FIX_HOOKS := $(abspath tools/fix_hooks.tcl)
+FIX_SCRIPTS := $(LAYOUT_SCRIPTS) tools/fix_hooks.tcl flow/fix.tcl flow/fix_splice.py flow/fix_load.tcl $(FIX_CELLS)
+$(eval $(call stamp,fix,$(FIX_SCRIPTS),$(FLOW_DIR)/8_route.odb $(FLOW_DIR)/8_route.def))
+$(FLOW_DIR)/10_fix.odb: $(STAMPS)/fix.hash
+	$(call layout,fix)
+	@grep -E "^fix:" $(LOGS)/fix.log
+	@python3 flow/fix_splice.py --start $(FLOW_DIR)/8_route.def --patched $(FLOW_DIR)/10_fix_patched.def \
+	    --routed $(FLOW_DIR)/10_fix_routed_nets.def --touched $(FLOW_DIR)/reports/fix_nets.txt \
+	    --output $(FLOW_DIR)/10_fix.def --report $(FLOW_DIR)/reports/fix_splice.txt
+	$(call layout,fix_load)
+	@grep -E "^fix:" $(LOGS)/fix_load.log
+	@rm -f $(FLOW_DIR)/10_fix_patched.def $(FLOW_DIR)/10_fix_routed_nets.def
+
+$(FLOW_DIR)/10_fix.def $(FLOW_DIR)/10_fix.v: $(FLOW_DIR)/10_fix.odb
+
+fix: $(FLOW_DIR)/10_fix.odb
+
+# the patched copy of the project, and its RTL synthesized by the release script as the reference of the fix
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_NETLIST := $(ECO_DIR)/flow/synth/$(TOP).v
+$(eval $(call stamp,eco_copy,$(ECO_PATCHES) $(RTL_LIST) $(RTL_FILES) tb/lrr_tb_pkg.sv tb/yecla_lrr_tb.sv))
+$(ECO_SRC)/copy.ok: $(STAMPS)/eco_copy.hash
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@tar -c --exclude=./build --exclude=./.git . | tar -x -C $(ECO_SRC)
+	@for patch in $(ECO_PATCHES); do \
+	    echo "eco: apply $$patch"; patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	@sed -e 's:^rtl/:$(ECO_SRC)/rtl/:' $(ECO_SRC)/rtl/$(TOP).f > $(ECO_SRC)/$(TOP).f
+	@touch $@
+
+$(ECO_NETLIST): $(ECO_SRC)/copy.ok
+	@echo "synthesis: the patched copy"
+	@$(MAKE) --no-print-directory -C $(ECO_SRC) synth FLOW_DIR=$(abspath $(ECO_DIR)/flow)
+
+eco-copy: $(ECO_SRC)/copy.ok
+eco-synth: $(ECO_NETLIST)
+
+# final layout: the fix's where FIX=1, the ECO round's where one is asked for
+FINAL := $(if $(FIX),10_fix,$(if $(ECO_PARASITICS),9_eco,8_route))
 export FLOW_FINAL := $(FINAL)
+VIEW_SET := $(if $(FIX),_fix)
+export FLOW_EXTRA_SDC := $(if $(FIX),constraints/fix.sdc)
 
 # GDS, streamed by KLayout from the final DEF with the cell and SRAM layouts
-$(eval $(call stamp,gds,flow/gds.py,$(FLOW_DIR)/$(FINAL).def))
-$(FLOW_DIR)/$(TOP).gds: $(STAMPS)/gds.hash
+$(eval $(call stamp,gds$(VIEW_SET),flow/gds.py,$(FLOW_DIR)/$(FINAL).def))
+$(FLOW_DIR)/$(TOP)$(VIEW_SET).gds: $(STAMPS)/gds$(VIEW_SET).hash
 	@mkdir -p $(LOGS)
 	@echo "gds: $(FINAL).def"
 	@start=$$(date +%s); \
-	klayout -zz -r flow/gds.py -rd def_file=$(FLOW_DIR)/$(FINAL).def -rd gds_file=$@ > $(LOGS)/gds.log 2>&1 \
-	    || { tail -20 $(LOGS)/gds.log; exit 1; }; \
-	echo "gds $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt
-	@grep "^gds:" $(LOGS)/gds.log
+	klayout -zz -r flow/gds.py -rd def_file=$(FLOW_DIR)/$(FINAL).def -rd gds_file=$@ > $(LOGS)/gds$(VIEW_SET).log 2>&1 \
+	    || { tail -20 $(LOGS)/gds$(VIEW_SET).log; exit 1; }; \
+	echo "gds$(VIEW_SET) $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt
+	@grep "^gds:" $(LOGS)/gds$(VIEW_SET).log
 
-gds: $(FLOW_DIR)/$(TOP).gds
+gds: $(FLOW_DIR)/$(TOP)$(VIEW_SET).gds
 
 include handoff.mk
 
 # picture of the routed layout
-$(eval $(call stamp,layout_picture,flow/layout_picture.tcl,$(FLOW_DIR)/$(FINAL).def))
-$(FLOW_DIR)/reports/layout.png: $(STAMPS)/layout_picture.hash
+$(eval $(call stamp,layout_picture$(VIEW_SET),flow/layout_picture.tcl,$(FLOW_DIR)/$(FINAL).def))
+$(FLOW_DIR)/reports/layout$(VIEW_SET).png: $(STAMPS)/layout_picture$(VIEW_SET).hash
 	@mkdir -p $(FLOW_DIR)/reports
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/$(FINAL).def PICTURE=$@ \
-	    openroad -no_init -no_splash -exit flow/layout_picture.tcl > $(LOGS)/layout_picture.log 2>&1 \
-	    || { tail -20 $(LOGS)/layout_picture.log; exit 1; }
+	    openroad -no_init -no_splash -exit flow/layout_picture.tcl > $(LOGS)/layout_picture$(VIEW_SET).log 2>&1 \
+	    || { tail -20 $(LOGS)/layout_picture$(VIEW_SET).log; exit 1; }
 	@echo "picture: $@"
 
-layout-picture: $(FLOW_DIR)/reports/layout.png
+layout-picture: $(FLOW_DIR)/reports/layout$(VIEW_SET).png
 
 # whole sign-off
 # Every stage is rebuilt as its inputs require, up to the GDS and the hand-off views. The sign-off command runs
@@ -243,20 +291,44 @@ signoff-targets:
 # Each project check runs in a make of its own, so that one that fails still leaves the others to run; the
 # target fails at the end if the sign-off or any of them failed. Without the extracted parasitics, as after a
 # sign-off that stopped early, the checks that read them fail.
-SIGNOFF_PARASITICS = $(FLOW_DIR)/signoff/parasitics
-signoff: signoff-targets $(FLOW_DIR)/$(TOP).gds $(HANDOFF)/handoff.ok
+# The release layout and the fix's are signed off each with its own configuration, and the project's checks
+# run on the fix's layout (FIX=1), which is the one handed off.
+SIGNOFF_PARASITICS = $(FLOW_DIR)/signoff$(VIEW_SET)/parasitics
+SIGNOFF_CONFIG = signoff/$(TOP)$(if $(FIX),_eco).toml
+
+# Run the sign-off command on one configuration: name, final layout, output folder.
+define signoff_run
 	@mkdir -p $(LOGS)
-	@echo "sign-off: $(FINAL) in the func and shift modes, ECO round $(if $(ECO_PARASITICS),run,not run)"; \
-	start=$$(date +%s); \
-	signoff run signoff/$(TOP).toml -D final=$(FINAL) -j $(THREADS) $(SIGNOFF_ARGS) --out $(FLOW_DIR)/signoff > $(LOGS)/signoff.log 2>&1; \
-	status=$$?; echo "signoff $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt; tail -40 $(LOGS)/signoff.log; \
-	echo "sign-off: project checks with the parasitics in $(SIGNOFF_PARASITICS)"; \
+	@echo "sign-off: $(1) on $(2)"
+	@start=$$(date +%s); \
+	signoff run signoff/$(1).toml -D final=$(2) -j $(THREADS) $(SIGNOFF_ARGS) --out $(3) > $(LOGS)/$(notdir $(3)).log 2>&1; \
+	status=$$?; echo "$(notdir $(3)) $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt; tail -40 $(LOGS)/$(notdir $(3)).log; \
+	exit $$status
+endef
+
+signoff: signoff-targets $(FLOW_DIR)/$(TOP).gds $(FLOW_DIR)/10_fix.odb $(ECO_NETLIST)
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-release || status=1; \
+	$(MAKE) --no-print-directory FIX=1 signoff-fix || status=1; \
+	exit $$status
+
+signoff-release: $(FLOW_DIR)/$(TOP).gds
+	$(call signoff_run,$(TOP),8_route,$(FLOW_DIR)/signoff)
+
+signoff-fix: signoff-targets $(FLOW_DIR)/$(TOP)$(VIEW_SET).gds $(HANDOFF)/handoff.ok $(ECO_NETLIST)
+	@test -n "$(FIX)" || { echo "signoff-fix: run it with FIX=1"; exit 1; }
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-fix-run || status=$$?; \
+	echo "sign-off: project checks on $(FINAL) with the parasitics in $(SIGNOFF_PARASITICS)"; \
 	failed=""; \
 	for target in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$target CHECK_SPEF_DIR=$(SIGNOFF_PARASITICS) || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off: project checks failed:$$failed"; exit 1; fi; \
 	exit $$status
+
+signoff-fix-run:
+	$(call signoff_run,$(TOP)_eco,$(FINAL),$(FLOW_DIR)/signoff$(VIEW_SET))
 
 # constraints and taps on the placed layout
 EARLY_INPUTS := signoff/$(TOP).toml signoff/$(TOP).limits.toml design.json constraints/func.sdc constraints/shift.sdc
@@ -296,9 +368,15 @@ signoff-design: check-design-list
 	@echo "sign-off of design, bench, coverage and mutants"
 	@signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(FLOW_DIR)/signoff-design
 
+# design and bench of the patched copy, under the fix's configuration
+signoff-design-fix: $(ECO_SRC)/copy.ok
+	@python3 checks/design_files.py --list $(ECO_SRC)/$(TOP).f --design eco/design.json
+	@echo "sign-off of the patched copy's design and bench"
+	@signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --only design,bench --out $(FLOW_DIR)/signoff-design-fix
+
 # The sign-off of design and bench comes last, so that a failing bench still leaves the layout results.
 ci: check-design-list report picture equiv early check-floorplan check-floorplan-bad check-formal check-formal-bad \
-	signoff-design
+	check-formal-fix check-formal-fix-bad check-fix-splice-bad signoff-design signoff-design-fix
 	@echo "ci: all steps passed"
 
 clean:
@@ -316,11 +394,12 @@ CHECK_PAIRS := $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),$(mod
 .PHONY: report-clock-cost checks checks-bad check-scan-shift check-scan-shift-bad check-reset-x check-reset-x-rtl check-reset-x-netlist \
 	check-reset-x-bad check-clock-slew check-clock-slew-bad check-clock-trunks check-clock-trunks-bad check-spare-cells \
 	check-spare-cells-bad check-aging check-aging-bad check-face-hot check-face-hot-bad check-scan-shift-gate-bad check-scan-shift-spare-bad report-gate-enable \
+	check-fix-splice check-fix-splice-bad \
 	report-gate-enable-bad report-power-census
 
 checks: check-scan-shift check-reset-x check-clock-slew check-clock-trunks check-aging check-face-hot
 checks-bad: check-scan-shift-bad check-scan-shift-gate-bad check-scan-shift-spare-bad check-reset-x-bad check-clock-slew-bad check-clock-trunks-bad \
-	check-spare-cells-bad check-aging-bad check-face-hot-bad report-gate-enable-bad
+	check-spare-cells-bad check-aging-bad check-face-hot-bad report-gate-enable-bad check-fix-splice-bad
 
 # Run a check on a bad input in a make of its own. It must fail, and its log must show the expected finding.
 define expect_failure
@@ -368,14 +447,16 @@ check-scan-shift-gate-bad:
 	@python3 checks/scan_shift.py tie-gate --netlist $(SCAN_NETLIST) --output $(CHECKS)/scan_shift_gate_bad/tied.v
 	$(call expect_failure,check-scan-shift-gate,$(SCAN_GATE_BAD),^FAIL chain)
 
-# control outputs after reset from an unknown state, in the RTL and the synthesized netlist
-RESET_NETLIST ?= $(FLOW_NETLIST)
+# control outputs after reset from an unknown state, in the RTL and the synthesized netlist; with FIX=1 in the
+# patched RTL and the fix's routed netlist
+RESET_RTL ?= $(if $(FIX),$(ECO_SRC)/$(TOP).f,$(RTL_LIST))
+RESET_NETLIST ?= $(if $(FIX),$(FLOW_DIR)/10_fix.v,$(FLOW_NETLIST))
 RESET_OUT ?= $(CHECKS)/reset_x
 
 check-reset-x: check-reset-x-rtl check-reset-x-netlist
 
 check-reset-x-rtl:
-	@python3 checks/reset_x.py prepare --rtl $(RTL_LIST) --out $(RESET_OUT)/rtl
+	@python3 checks/reset_x.py prepare --rtl $(RESET_RTL) --out $(RESET_OUT)/rtl
 	@status=0; $(CHECK_SIMULATE) -f $(RESET_OUT)/rtl/files.f --top reset_x_tb > $(RESET_OUT)/rtl/sim.log 2>&1 || status=$$?; \
 	    python3 checks/reset_x.py judge --log $(RESET_OUT)/rtl/sim.log --status $$status
 
@@ -421,6 +502,17 @@ check-spare-cells-bad:
 	@python3 checks/spare_cells.py --def tests/cases/spare_cells_near.def --lef $(SPARE_LEF) \
 	    --report $(CHECKS)/spare_cells_near.rpt
 	$(call expect_failure,check-spare-cells,check-spare-cells ROUTED_DEF=tests/cases/spare_cells_far.def,^FAIL register)
+
+# the fix's splice on a small case: it passes the case as given, and fails a net that moved outside the fix
+SPLICE_CASE = --start tests/cases/fix_splice_start.def --routed tests/cases/fix_splice_routed.def \
+	--touched tests/cases/fix_splice_touched.txt --output $(CHECKS)/splice/out.def --report $(CHECKS)/splice/report.txt
+check-fix-splice:
+	@mkdir -p $(CHECKS)/splice
+	@python3 flow/fix_splice.py $(SPLICE_CASE) --patched $(SPLICE_PATCHED)
+
+SPLICE_PATCHED ?= tests/cases/fix_splice_patched.def
+check-fix-splice-bad: check-fix-splice
+	$(call expect_failure,check-fix-splice,check-fix-splice SPLICE_PATCHED=tests/cases/fix_splice_moved.def,^FAIL net kept changed)
 
 # derates as the sign-off reads the constraints
 check-aging:
@@ -482,7 +574,7 @@ FORMAL := build/formal
 FORMAL_LANE_TASKS ?= lane0 lane1 lane2
 FORMAL_SETUP_TASKS ?= design
 
-.PHONY: check-formal check-formal-bad check-formal-lane check-formal-setup
+.PHONY: check-formal check-formal-bad check-formal-lane check-formal-setup check-formal-fix check-formal-fix-bad
 
 check-formal: check-formal-lane check-formal-setup
 
@@ -505,6 +597,17 @@ check-formal-lane:
 
 check-formal-setup:
 	$(call prove,setup_c0,$(FORMAL_SETUP_TASKS))
+
+# event pairing of the input units, on the patched copy's units and on the release's
+FORMAL_FIX_TASKS ?= pairing progress progress_single ready normal
+check-formal-fix: $(ECO_SRC)/copy.ok
+	$(call prove,event_pairing,$(FORMAL_FIX_TASKS))
+
+# The release units read the comparison's sign wrong once the hit stream is far enough ahead, and the
+# patched units pair wrongly when resets closer than the interface allows leave the sources going.
+check-formal-fix-bad: $(ECO_SRC)/copy.ok
+	$(call expect_failure,check-formal-fix,check-formal-fix FORMAL_FIX_TASKS=pairing_unpatched,event_pairing_pairing_unpatched\] DONE .FAIL)
+	$(call expect_failure,check-formal-fix,check-formal-fix FORMAL_FIX_TASKS=pairing_close_resets,event_pairing_pairing_close_resets\] DONE .FAIL)
 
 # Lane 3 reaches 256 and so needs bit 8, scan_en at 1 runs an idle lane's clock, and a setup copy without
 # the second half of c0 leaves the first half in place for the downdate.

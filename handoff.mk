@@ -6,13 +6,14 @@ $(FLOW_DIR)/2_pins.odb: $(PIN_ORDER)
 
 # hand-off views: abstract, netlist and parasitics, then constraints by mode and a timing view of each corner in
 # a session of its own
-HANDOFF := $(FLOW_DIR)/handoff
+HANDOFF := $(FLOW_DIR)/handoff$(VIEW_SET)
+export FLOW_HANDOFF := $(HANDOFF)
 VIEW_CORNERS := slow fast
 # A path that starts at the root, or a sourced file, would tie the constraints to this machine.
 MACHINE_PATH := (^|[[:space:]{"[])/[[:alnum:]_.]|^[[:space:]]*source[[:space:]]
 
-$(eval $(call stamp,handoff,$(LAYOUT_SCRIPTS) flow/handoff.tcl flow/timing_view.tcl constraints/shift.sdc,$(FLOW_DIR)/$(FINAL).odb))
-$(HANDOFF)/handoff.ok: $(STAMPS)/handoff.hash
+$(eval $(call stamp,handoff$(VIEW_SET),$(LAYOUT_SCRIPTS) flow/handoff.tcl flow/timing_view.tcl constraints/shift.sdc $(FLOW_EXTRA_SDC),$(FLOW_DIR)/$(FINAL).odb))
+$(HANDOFF)/handoff.ok: $(STAMPS)/handoff$(VIEW_SET).hash
 	@rm -rf $(HANDOFF)
 	$(call layout,handoff)
 	@for corner in $(VIEW_CORNERS); do \
@@ -24,7 +25,7 @@ $(HANDOFF)/handoff.ok: $(STAMPS)/handoff.hash
 	@ls $(HANDOFF)
 	@touch $@
 
-handoff: $(FLOW_DIR)/$(TOP).gds $(HANDOFF)/handoff.ok
+handoff: $(FLOW_DIR)/$(TOP)$(VIEW_SET).gds $(HANDOFF)/handoff.ok
 
 # checks of the hand-off views
 .PHONY: check-views check-views-bad check-view-pins check-view-pins-bad check-view-timing check-view-timing-bad \

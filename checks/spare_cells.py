@@ -136,7 +136,40 @@ def read_def(path):
         raise Unreadable(f"{path} gives no UNITS DISTANCE MICRONS before its components")
     if count != expected:
         raise Unreadable(f"{path} lists {count:,} components, but its COMPONENTS line says {expected:,}")
-    return units, count, kept
+    return units, count, kept, read_spare_pins(path)
+
+
+def read_spare_pins(path):
+    """The nets of every spare cell's pins, from the NETS section if the layout has one."""
+    pins = defaultdict(dict)
+    opener = gzip.open if path.suffix == ".gz" else open
+    inside = False
+    header = None
+    try:
+        with opener(path, "rt", errors="replace") as stream:
+            for line in stream:
+                text = line.strip()
+                if not inside:
+                    inside = bool(re.match(r"NETS \d+ ;", text))
+                    continue
+                if text.startswith("END NETS"):
+                    break
+                if text.startswith("- "):
+                    header = [text]
+                elif header is not None:
+                    header.append(text)
+                else:
+                    continue
+                if "+" in text or text.endswith(";"):
+                    statement = " ".join(header).split(" +")[0].rstrip(" ;")
+                    net = statement.split()[1]
+                    for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement):
+                        if instance.startswith("spare_"):
+                            pins[instance][pin] = net
+                    header = None
+    except (OSError, EOFError, UnicodeError) as error:
+        raise Unreadable(f"{path} cannot be read, {error}")
+    return pins
 
 
 def box(place, size, units):
@@ -189,7 +222,7 @@ def main():
     check.say(f"spare cells: reading {layout}")
     started = time.monotonic()
     try:
-        units, count, kept = read_def(layout)
+        units, count, kept, spare_pins = read_def(layout)
     except Unreadable as error:
         check.fail(f"FAIL def: {error}")
         return check.finish(f"spare cells: FAIL, {layout} cannot be read")
@@ -246,6 +279,20 @@ def main():
         what = " and ".join(word for word, empty in (("no cluster", not clusters), ("no register", not registers))
                             if empty)
         return check.finish(f"spare cells: FAIL, {what} in {layout}")
+
+    # List the spares that a fix uses: any pin on a net other than its cluster's ties.
+    used = defaultdict(list)
+    for instance, pins in sorted(spare_pins.items()):
+        found = SPARE.match(instance)
+        if not found:
+            continue
+        ties = f"spare_{found.group(1)}_tie"
+        if any(not net.startswith(ties) for net in pins.values()):
+            used[found.group(1)].append(instance[len(f"spare_{found.group(1)}_"):])
+    total_used = sum(len(roles) for roles in used.values())
+    check.say(f"spare cells: {counted(total_used, 'spare')} used, in {counted(len(used), 'cluster')}")
+    for cluster, roles in sorted(used.items()):
+        check.say(f"    {cluster}: {', '.join(roles)}")
 
     # place each cluster at the centre of its cells' bounding box
     # Positions and distances are kept in half database units, so that every centre is a whole number.

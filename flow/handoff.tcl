@@ -4,7 +4,7 @@ source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
 load_design $::env(FLOW_FINAL)
 set_propagated_clock [all_clocks]
-set handoff $flow_dir/handoff
+set handoff $::env(FLOW_HANDOFF)
 file mkdir $handoff
 
 # abstract

@@ -3,7 +3,7 @@
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
 load_design $::env(FLOW_FINAL)
-set handoff $flow_dir/handoff
+set handoff $::env(FLOW_HANDOFF)
 set out [expr {[info exists ::env(VIEW_OUT)] ? $::env(VIEW_OUT) : $handoff}]
 set corner $::env(VIEW_CORNER)
 set names {slow ss_100C_1v60 fast ff_n40C_1v95}
@@ -19,6 +19,10 @@ set sources [dict create func [expr {[info exists ::env(VIEW_FUNC_SDC)] ? $::env
     shift constraints/shift.sdc]
 dict for {mode source} $sources {
     read_sdc -mode $mode $source
+    # the constraints that a metal-only fix adds
+    if {$mode eq "func" && [info exists ::env(FLOW_EXTRA_SDC)] && $::env(FLOW_EXTRA_SDC) ne ""} {
+        read_sdc -mode $mode $::env(FLOW_EXTRA_SDC)
+    }
     write_sdc -mode $mode $out/${top}_${mode}_$corner.sdc
 }
 
