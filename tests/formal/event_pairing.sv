@@ -1,0 +1,1028 @@
+// Event pairing proofs
+
+// input units between the ports and the event buffers
+module event_units #(
+  parameter bit PATCHED = 1
+) (
+  input  logic        clk,
+  input  logic        core_reset_n,
+  input  logic        hresetn,
+
+  input  logic        hit_valid,
+  output logic        hit_ready,
+  input  logic [3:0]  hit_event,
+  input  logic [8:0]  hit_addr,
+  input  logic [31:0] hit_data,
+  input  logic        hit_last,
+  input  logic        hit_empty,
+
+  input  logic        cand_valid,
+  output logic        cand_ready,
+  input  logic [3:0]  cand_event,
+  input  logic [7:0]  cand_road,
+  input  logic [71:0] cand_hits,
+  input  logic        cand_last,
+  input  logic        cand_empty,
+
+  input  logic        run_core,
+  input  logic        record_free,
+  input  logic        fetch_idle,
+  input  logic [1:0]  fetch_pending,
+
+  output logic        take,
+  output logic [3:0]  take_event,
+  output logic [7:0]  take_road,
+  output logic [71:0] take_hits,
+  output logic        take_last,
+  output logic        take_empty,
+  output logic        take_buffer,
+  output logic        read_release,
+  output logic [7:0]  dropped_gray,
+  output logic [7:0]  skipped_gray,
+  output logic        core_busy,
+
+  output logic [1:0]  store_csb0,
+  output logic [1:0]  store_web0,
+  output logic [17:0] store_addr0,
+  output logic [63:0] store_din0,
+
+  output logic [41:0] unit_state,
+  output logic [2:0]  event_lead
+);
+
+  logic       write_pointer;
+  logic       write_open;
+  logic       write_beat;
+  logic       write_last;
+  logic [3:0] write_event;
+  logic       read_pointer;
+  logic       read_closed;
+  logic [3:0] read_event;
+
+  // Give the checks one name for each internal decision, whichever units are read
+  logic       drop;
+  logic       skip;
+  logic       hits_held;
+  logic       cands_held;
+  logic [2:0] lead;
+  logic [1:0] closed;
+  logic [1:0] released;
+  logic [4:0] hit_state;
+  logic [22:0] cand_state;
+
+  assign closed   = u_event_buffers.closed;
+  assign released = u_event_buffers.released;
+
+  if (PATCHED) begin : g_patched
+    lrr_event_lead u_event_lead (
+      .clk        (clk),
+      .rst_n      (core_reset_n),
+      .hresetn    (hresetn),
+      .hit_valid  (hit_valid),
+      .hit_ready  (hit_ready),
+      .hit_last   (hit_last),
+      .cand_valid (cand_valid),
+      .cand_ready (cand_ready),
+      .cand_last  (cand_last),
+      .hits_held  (hits_held),
+      .cands_held (cands_held)
+    );
+
+    lrr_hit_rx u_hit_rx (
+      .clk           (clk),
+      .rst_n         (core_reset_n),
+      .hit_valid     (hit_valid),
+      .hit_ready     (hit_ready),
+      .hit_event     (hit_event),
+      .hit_addr      (hit_addr),
+      .hit_data      (hit_data),
+      .hit_last      (hit_last),
+      .hit_empty     (hit_empty),
+      .hits_held     (hits_held),
+      .write_pointer (write_pointer),
+      .write_open    (write_open),
+      .write_beat    (write_beat),
+      .write_last    (write_last),
+      .write_event   (write_event),
+      .store_csb0    (store_csb0),
+      .store_web0    (store_web0),
+      .store_addr0   (store_addr0),
+      .store_din0    (store_din0)
+    );
+
+    lrr_cand_in u_cand_in (
+      .clk          (clk),
+      .rst_n        (core_reset_n),
+      .cand_valid   (cand_valid),
+      .cand_ready   (cand_ready),
+      .cand_event   (cand_event),
+      .cand_road    (cand_road),
+      .cand_hits    (cand_hits),
+      .cand_last    (cand_last),
+      .cand_empty   (cand_empty),
+      .run_core     (run_core),
+      .cands_held   (cands_held),
+      .hits_held    (hits_held),
+      .read_pointer (read_pointer),
+      .read_closed  (read_closed),
+      .read_event   (read_event),
+      .read_release (read_release),
+      .record_free  (record_free),
+      .fetch_idle   (fetch_idle),
+      .take         (take),
+      .take_event   (take_event),
+      .take_road    (take_road),
+      .take_hits    (take_hits),
+      .take_last    (take_last),
+      .take_empty   (take_empty),
+      .take_buffer  (take_buffer),
+      .dropped_gray (dropped_gray),
+      .skipped_gray (skipped_gray),
+      .core_busy    (core_busy)
+    );
+
+    assign drop = u_cand_in.drop;
+    assign skip = u_cand_in.skip;
+    assign lead = u_event_lead.lead;
+    assign hit_state  = {u_hit_rx.running, u_hit_rx.wrote, u_hit_rx.discarding,
+                         u_hit_rx.u_memory_reset.meta, u_hit_rx.u_memory_reset.q};
+    assign cand_state = {u_cand_in.head_valid, u_cand_in.dropped_count, u_cand_in.skipped_count,
+                         u_cand_in.head_valid ? {u_cand_in.head_event, u_cand_in.head_last, u_cand_in.head_empty} : 6'd0};
+  end else begin : g_release
+    lrr_hit_rx u_hit_rx (
+      .clk           (clk),
+      .rst_n         (core_reset_n),
+      .hit_valid     (hit_valid),
+      .hit_ready     (hit_ready),
+      .hit_event     (hit_event),
+      .hit_addr      (hit_addr),
+      .hit_data      (hit_data),
+      .hit_last      (hit_last),
+      .hit_empty     (hit_empty),
+      .write_pointer (write_pointer),
+      .write_open    (write_open),
+      .write_beat    (write_beat),
+      .write_last    (write_last),
+      .write_event   (write_event),
+      .store_csb0    (store_csb0),
+      .store_web0    (store_web0),
+      .store_addr0   (store_addr0),
+      .store_din0    (store_din0)
+    );
+
+    lrr_cand_in u_cand_in (
+      .clk          (clk),
+      .rst_n        (core_reset_n),
+      .cand_valid   (cand_valid),
+      .cand_ready   (cand_ready),
+      .cand_event   (cand_event),
+      .cand_road    (cand_road),
+      .cand_hits    (cand_hits),
+      .cand_last    (cand_last),
+      .cand_empty   (cand_empty),
+      .run_core     (run_core),
+      .read_pointer (read_pointer),
+      .read_closed  (read_closed),
+      .read_event   (read_event),
+      .read_release (read_release),
+      .record_free  (record_free),
+      .fetch_idle   (fetch_idle),
+      .take         (take),
+      .take_event   (take_event),
+      .take_road    (take_road),
+      .take_hits    (take_hits),
+      .take_last    (take_last),
+      .take_empty   (take_empty),
+      .take_buffer  (take_buffer),
+      .dropped_gray (dropped_gray),
+      .skipped_gray (skipped_gray),
+      .core_busy    (core_busy)
+    );
+
+    assign drop       = u_cand_in.drop;
+    assign skip       = u_cand_in.skip;
+    assign hits_held  = 1'b0;
+    assign cands_held = 1'b0;
+    assign lead       = 3'b000;
+    assign hit_state  = {u_hit_rx.running, u_hit_rx.wrote, u_hit_rx.discarding,
+                         u_hit_rx.u_memory_reset.meta, u_hit_rx.u_memory_reset.q};
+    assign cand_state = {u_cand_in.head_valid, u_cand_in.dropped_count, u_cand_in.skipped_count,
+                         u_cand_in.head_valid ? {u_cand_in.head_event, u_cand_in.head_last, u_cand_in.head_empty} : 6'd0};
+  end
+
+  lrr_event_buffers u_event_buffers (
+    .clk           (clk),
+    .rst_n         (core_reset_n),
+    .write_beat    (write_beat),
+    .write_last    (write_last),
+    .write_event   (write_event),
+    .write_pointer (write_pointer),
+    .write_open    (write_open),
+    .read_release  (read_release),
+    .read_pointer  (read_pointer),
+    .read_closed   (read_closed),
+    .read_event    (read_event),
+    .fetch_pending (fetch_pending)
+  );
+
+  // Gather the state that both releases share, for the miter's invariants
+  assign unit_state = {hit_state, closed, released, write_pointer, read_pointer,
+                       u_event_buffers.buffer_event[0], u_event_buffers.buffer_event[1], cand_state};
+  assign event_lead = lead;
+
+endmodule
+
+// reset rules
+module event_resets #(
+  parameter bit CORE_RESETS = 1
+) (
+  input  logic clk,
+  input  logic core_reset_n,
+  input  logic hresetn,
+  output logic full_reset
+);
+
+  logic       started = 1'b0;
+  logic       core_released = 1'b0;
+  logic [3:0] core_low = '0;
+  logic [2:0] ahb_low = '0;
+
+  // Count the low cycles of each reset
+  always_ff @(posedge clk) begin
+    started <= 1'b1;
+    if (core_reset_n) begin
+      core_released <= 1'b1;
+      core_low      <= '0;
+    end else if (core_low != 4'd8) begin
+      core_low <= core_low + 4'd1;
+    end
+    if (hresetn) begin
+      ahb_low <= '0;
+    end else if (ahb_low != 3'd6) begin
+      ahb_low <= ahb_low + 3'd1;
+    end
+  end
+
+  // Start with both resets, and end each only after its minimum length
+  always_comb begin
+    if (!started) begin
+      assume (!core_reset_n && !hresetn);
+    end
+    if (core_reset_n) begin
+      assume (core_low == 4'd0 || core_low == 4'd8);
+    end
+    if (hresetn) begin
+      assume (ahb_low == 3'd0 || ahb_low == 3'd6);
+    end
+    if (!CORE_RESETS && core_released) begin
+      assume (core_reset_n);
+    end
+  end
+
+  assign full_reset = !core_reset_n && !hresetn;
+
+endmodule
+
+// one event stream at its port
+module event_source #(
+  parameter int WIDTH = 1,
+  parameter int BEATS = 0
+) (
+  input  logic             clk,
+  input  logic             restart,
+  input  logic [7:0]       restart_index,
+  input  logic             valid,
+  input  logic             ready,
+  input  logic             last,
+  input  logic             empty,
+  input  logic [WIDTH-1:0] data,
+  output logic [7:0]       index
+);
+
+  logic             held = 1'b0;
+  logic             held_last;
+  logic             held_empty;
+  logic [WIDTH-1:0] held_data;
+  logic [3:0]       sent = '0;
+
+  // Move to the next event on its last beat, and restart with the other stream on a full reset
+  always_ff @(posedge clk) begin
+    held_last  <= last;
+    held_empty <= empty;
+    held_data  <= data;
+    if (restart) begin
+      index <= restart_index;
+      sent  <= '0;
+      held  <= 1'b0;
+    end else begin
+      held <= valid && !ready;
+      if (valid && ready) begin
+        if (last) begin
+          index <= index + 8'd1;
+          sent  <= '0;
+        end else if (sent != 4'd15) begin
+          sent <= sent + 4'd1;
+        end
+      end
+    end
+  end
+
+  // Hold a beat until it is transferred
+  always_comb begin
+    if (held) begin
+      assume (valid && last == held_last && empty == held_empty && data == held_data);
+    end
+  end
+
+  // Send an empty event as one beat
+  always_comb begin
+    if (valid && empty) begin
+      assume (last && sent == 4'd0);
+    end
+  end
+
+  // Bound the event length where asked
+  always_comb begin
+    if (BEATS != 0 && valid && sent >= 4'(BEATS - 1)) begin
+      assume (last);
+    end
+  end
+
+endmodule
+
+// wide indices of the head register and the buffers
+module event_shadow (
+  input  logic       clk,
+  input  logic       accept,
+  input  logic [7:0] cand_index,
+  input  logic       close,
+  input  logic       write_pointer,
+  input  logic [7:0] hit_index,
+  output logic [7:0] head_index,
+  output logic [7:0] buffer_index [2]
+);
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      head_index <= cand_index;
+    end
+    if (close) begin
+      buffer_index[write_pointer] <= hit_index;
+    end
+  end
+
+endmodule
+
+// sources, resets and units, with free inputs
+module event_bench #(
+  parameter bit PATCHED     = 1,
+  parameter bit CORE_RESETS = 1,
+  parameter int BEATS       = 0,
+  parameter bit DATA        = 0,
+  parameter bit SYNCED      = 0
+) (
+  input  logic        clk,
+  input  logic        core_reset_n,
+  input  logic        hresetn,
+  input  logic        hit_valid,
+  input  logic [8:0]  hit_addr,
+  input  logic [31:0] hit_data,
+  input  logic        hit_last,
+  input  logic        hit_empty,
+  input  logic        cand_valid,
+  input  logic [7:0]  cand_road,
+  input  logic [71:0] cand_hits,
+  input  logic        cand_last,
+  input  logic        cand_empty,
+  input  logic        run_core,
+  input  logic        record_free,
+  input  logic        fetch_idle,
+  input  logic [1:0]  fetch_pending,
+  output logic [7:0]  hit_index,
+  output logic [7:0]  cand_index,
+  output logic        full_reset
+);
+
+  logic [40:0] hit_payload;
+  logic [79:0] cand_payload;
+  logic        hit_ready;
+  logic        cand_ready;
+  logic [1:0]  ahb_sync;
+  logic        restart;
+  logic [1:0]  core_run;
+
+  event_resets #(.CORE_RESETS(CORE_RESETS)) u_resets (
+    .clk          (clk),
+    .core_reset_n (core_reset_n),
+    .hresetn      (hresetn),
+    .full_reset   (full_reset)
+  );
+
+  // Restart the sources on a full reset. With SYNCED, as the interface asks, a core reset that starts
+  // in the two cycles after hresetn ends, while the synchronized copy is still low, is one too.
+  always_ff @(posedge clk or negedge hresetn) begin
+    if (!hresetn) begin
+      ahb_sync <= '0;
+    end else begin
+      ahb_sync <= {ahb_sync[0], 1'b1};
+    end
+  end
+
+  assign restart = SYNCED ? !core_reset_n && !ahb_sync[1] : full_reset;
+
+  // Leave the payload out where no check reads it
+  assign hit_payload  = DATA ? {hit_addr, hit_data} : '0;
+  assign cand_payload = DATA ? {cand_road, cand_hits} : '0;
+
+  event_source #(.WIDTH(41), .BEATS(BEATS)) u_hit_source (
+    .clk           (clk),
+    .restart       (restart),
+    .restart_index (hit_index),
+    .valid         (hit_valid),
+    .ready         (hit_ready),
+    .last          (hit_last),
+    .empty         (hit_empty),
+    .data          (hit_payload),
+    .index         (hit_index)
+  );
+
+  event_source #(.WIDTH(80), .BEATS(BEATS)) u_cand_source (
+    .clk           (clk),
+    .restart       (restart),
+    .restart_index (hit_index),
+    .valid         (cand_valid),
+    .ready         (cand_ready),
+    .last          (cand_last),
+    .empty         (cand_empty),
+    .data          (cand_payload),
+    .index         (cand_index)
+  );
+
+  // Keep the run copy low during a core reset and two cycles after, as its synchronizer does
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      core_run <= '0;
+    end else begin
+      core_run <= {core_run[0], 1'b1};
+    end
+  end
+
+  always_comb begin
+    if (!core_run[1]) begin
+      assume (!run_core);
+    end
+  end
+
+  event_units #(.PATCHED(PATCHED)) u_units (
+    .clk           (clk),
+    .core_reset_n  (core_reset_n),
+    .hresetn       (hresetn),
+    .hit_valid     (hit_valid),
+    .hit_ready     (hit_ready),
+    .hit_event     (hit_index[3:0]),
+    .hit_addr      (hit_payload[40:32]),
+    .hit_data      (hit_payload[31:0]),
+    .hit_last      (hit_last),
+    .hit_empty     (hit_empty),
+    .cand_valid    (cand_valid),
+    .cand_ready    (cand_ready),
+    .cand_event    (cand_index[3:0]),
+    .cand_road     (cand_payload[79:72]),
+    .cand_hits     (cand_payload[71:0]),
+    .cand_last     (cand_last),
+    .cand_empty    (cand_empty),
+    .run_core      (run_core),
+    .record_free   (record_free),
+    .fetch_idle    (fetch_idle),
+    .fetch_pending (fetch_pending),
+    .take          (),
+    .take_event    (),
+    .take_road     (),
+    .take_hits     (),
+    .take_last     (),
+    .take_empty    (),
+    .take_buffer   (),
+    .read_release  (),
+    .dropped_gray  (),
+    .skipped_gray  (),
+    .core_busy     (),
+    .store_csb0    (),
+    .store_web0    (),
+    .store_addr0   (),
+    .store_din0    (),
+    .unit_state    (),
+    .event_lead    ()
+  );
+
+endmodule
+
+// (a) pairing in wide indices
+module event_pairing #(
+  parameter bit PATCHED    = 1,
+  parameter bit SYNCED     = 0,
+  parameter bit INVARIANTS = 1,
+  parameter bit PROGRESS   = 0,
+  parameter int BEATS      = 0,
+  parameter int CYCLES     = 255,
+  parameter int EVENTS     = 255
+) (
+  input  logic        clk,
+  input  logic        core_reset_n,
+  input  logic        hresetn,
+  input  logic        hit_valid,
+  input  logic        hit_last,
+  input  logic        hit_empty,
+  input  logic        cand_valid,
+  input  logic        cand_last,
+  input  logic        cand_empty,
+  input  logic        run_core,
+  input  logic        record_free,
+  input  logic        fetch_idle,
+  input  logic [1:0]  fetch_pending
+);
+
+  logic [7:0] hit_index;
+  logic [7:0] cand_index;
+  logic       full_reset;
+  logic [7:0] head_index;
+  logic [7:0] buffer_index [2];
+  logic [7:0] read_index;
+  logic       head_valid;
+  logic       read_pointer;
+  logic       read_closed;
+  logic [1:0] closed;
+  logic [1:0] released;
+  logic       head_before_all;
+  logic       head_before_read;
+  logic       read_before_head;
+  logic       write_pointer;
+  logic [2:0] lead;
+  logic [7:0] lead_value;
+  logic       lead_coded;
+
+  event_bench #(.PATCHED(PATCHED), .SYNCED(SYNCED), .BEATS(BEATS)) u_bench (
+    .clk           (clk),
+    .core_reset_n  (core_reset_n),
+    .hresetn       (hresetn),
+    .hit_valid     (hit_valid),
+    .hit_addr      ('0),
+    .hit_data      ('0),
+    .hit_last      (hit_last),
+    .hit_empty     (hit_empty),
+    .cand_valid    (cand_valid),
+    .cand_road     ('0),
+    .cand_hits     ('0),
+    .cand_last     (cand_last),
+    .cand_empty    (cand_empty),
+    .run_core      (run_core),
+    .record_free   (record_free),
+    .fetch_idle    (fetch_idle),
+    .fetch_pending (fetch_pending),
+    .hit_index     (hit_index),
+    .cand_index    (cand_index),
+    .full_reset    (full_reset)
+  );
+
+  event_shadow u_shadow (
+    .clk           (clk),
+    .accept        (cand_valid && u_bench.cand_ready),
+    .cand_index    (cand_index),
+    .close         (u_bench.u_units.write_beat && u_bench.u_units.write_last),
+    .write_pointer (u_bench.u_units.write_pointer),
+    .hit_index     (hit_index),
+    .head_index    (head_index),
+    .buffer_index  (buffer_index)
+  );
+
+  assign head_valid   = u_bench.u_units.core_busy;
+  assign read_pointer = u_bench.u_units.read_pointer;
+  assign read_closed  = u_bench.u_units.read_closed;
+  assign closed       = u_bench.u_units.closed;
+  assign released     = u_bench.u_units.released;
+  assign read_index   = buffer_index[read_pointer];
+
+  // Compare wide indices as signed distances
+  assign head_before_read = read_closed && $signed(head_index - read_index) < 0;
+  assign read_before_head = read_closed && $signed(read_index - head_index) < 0;
+  assign head_before_all  = $signed(head_index - hit_index) < 0
+                            && !(closed[0] && !released[0] && $signed(head_index - buffer_index[0]) >= 0)
+                            && !(closed[1] && !released[1] && $signed(head_index - buffer_index[1]) >= 0);
+
+  // Decode the Johnson-coded lead
+  assign lead       = u_bench.u_units.lead;
+  assign lead_coded = lead != 3'b010 && lead != 3'b101;
+  always_comb begin
+    case (lead)
+      3'b001:  lead_value = 8'd1;
+      3'b011:  lead_value = 8'd2;
+      3'b111:  lead_value = 8'd3;
+      3'b100:  lead_value = -8'd1;
+      3'b110:  lead_value = -8'd2;
+      default: lead_value = 8'd0;
+    endcase
+  end
+
+  assign write_pointer = u_bench.u_units.write_pointer;
+
+  // Check the invariants of the lead, the head and the buffers once power-on has begun
+  always_comb begin
+    if (PATCHED && INVARIANTS && u_bench.u_resets.started) begin
+      assert (lead_coded);
+      assert (lead_value == hit_index - cand_index);
+      if (SYNCED) begin
+        assert (u_bench.ahb_sync == {u_bench.u_units.g_patched.u_event_lead.u_ahb_reset.q,
+                                     u_bench.u_units.g_patched.u_event_lead.u_ahb_reset.meta});
+      end
+      if (head_valid) begin
+        assert (head_index == cand_index - {7'd0, u_bench.u_units.take_last});
+        assert (u_bench.u_units.take_event == head_index[3:0]);
+      end
+      for (int b = 0; b < 2; b++) begin
+        if (closed[b]) begin
+          assert (u_bench.u_units.u_event_buffers.buffer_event[b] == buffer_index[b][3:0]);
+        end
+      end
+      if (closed[!write_pointer]) begin
+        assert (buffer_index[!write_pointer] == hit_index - 8'd1);
+      end
+      if (closed[write_pointer]) begin
+        assert (buffer_index[write_pointer] == hit_index - 8'd2);
+      end
+      if (u_bench.u_units.g_patched.u_hit_rx.discarding) begin
+        assert (closed == 2'b00);
+      end
+      assert ((released & ~closed) == 2'b00);
+    end
+  end
+
+  // Check each decision of the candidate input
+  always_comb begin
+    if (u_bench.u_units.take) begin
+      assert (head_index == read_index);
+    end
+    if (u_bench.u_units.drop) begin
+      assert (head_valid && (head_before_read || head_before_all));
+    end
+    if (u_bench.u_units.skip) begin
+      assert (read_before_head);
+    end
+  end
+
+  // (b) progress after the last reset
+  logic       quiet;
+  logic       taken;
+  logic [7:0] waiting;
+  logic [7:0] missed;
+
+  assign quiet = core_reset_n && hresetn;
+
+  // Count the cycles, and the events dropped or skipped, until the first take
+  always_ff @(posedge clk) begin
+    if (!quiet) begin
+      taken   <= 1'b0;
+      waiting <= '0;
+      missed  <= '0;
+    end else if (!taken) begin
+      taken <= u_bench.u_units.take;
+      if (waiting != 8'd255) begin
+        waiting <= waiting + 8'd1;
+      end
+      if (missed != 8'd255 && ((u_bench.u_units.drop && u_bench.u_units.take_last) || u_bench.u_units.skip)) begin
+        missed <= missed + 8'd1;
+      end
+    end
+  end
+
+  // Keep both sources sending and the fetch side free after the last reset
+  always_comb begin
+    if (PROGRESS && quiet) begin
+      assume (hit_valid && cand_valid);
+      assume (run_core == u_bench.core_run[1]);
+      assume (record_free && fetch_idle && fetch_pending == 2'b00);
+    end
+  end
+
+  always_comb begin
+    if (PROGRESS && quiet && !taken) begin
+      assert (waiting <= 8'(CYCLES));
+      assert (missed <= 8'(EVENTS));
+    end
+  end
+
+endmodule
+
+// (d) ready outputs of two copies that differ only in this cycle's inputs
+module event_ready (
+  input  logic        clk,
+  input  logic        core_reset_n,
+  input  logic        run_core,
+  input  logic        split,
+  input  logic [1:0]  hresetn,
+  input  logic [1:0]  hit_valid,
+  input  logic [7:0]  hit_event,
+  input  logic [17:0] hit_addr,
+  input  logic [63:0] hit_data,
+  input  logic [1:0]  hit_last,
+  input  logic [1:0]  hit_empty,
+  input  logic [1:0]  cand_valid,
+  input  logic [7:0]  cand_event,
+  input  logic [15:0] cand_road,
+  input  logic [143:0] cand_hits,
+  input  logic [1:0]  cand_last,
+  input  logic [1:0]  cand_empty,
+  input  logic [1:0]  record_free,
+  input  logic [1:0]  fetch_idle,
+  input  logic [3:0]  fetch_pending
+);
+
+  logic       started = 1'b0;
+  logic       split_seen = 1'b0;
+  logic       own;
+  logic [1:0] hit_ready;
+  logic [1:0] cand_ready;
+
+  always_ff @(posedge clk) begin
+    started <= 1'b1;
+    if (split) begin
+      split_seen <= 1'b1;
+    end
+  end
+
+  // Start both copies from a full reset, and split their inputs only after it
+  always_comb begin
+    if (!started) begin
+      assume (!core_reset_n && hresetn == 2'b00 && !split);
+    end
+  end
+
+  assign own = split || split_seen;
+
+  for (genvar c = 0; c < 2; c++) begin : g_copy
+    localparam int S = c;
+    logic i;
+
+    // Give the second copy the first copy's inputs until the split
+    assign i = own ? S[0] : 1'b0;
+
+    event_units #(.PATCHED(1)) u_units (
+      .clk           (clk),
+      .core_reset_n  (core_reset_n),
+      .hresetn       (hresetn[i]),
+      .hit_valid     (hit_valid[i]),
+      .hit_ready     (hit_ready[c]),
+      .hit_event     (hit_event[4*i +: 4]),
+      .hit_addr      (hit_addr[9*i +: 9]),
+      .hit_data      (hit_data[32*i +: 32]),
+      .hit_last      (hit_last[i]),
+      .hit_empty     (hit_empty[i]),
+      .cand_valid    (cand_valid[i]),
+      .cand_ready    (cand_ready[c]),
+      .cand_event    (cand_event[4*i +: 4]),
+      .cand_road     (cand_road[8*i +: 8]),
+      .cand_hits     (cand_hits[72*i +: 72]),
+      .cand_last     (cand_last[i]),
+      .cand_empty    (cand_empty[i]),
+      .run_core      (run_core),
+      .record_free   (record_free[i]),
+      .fetch_idle    (fetch_idle[i]),
+      .fetch_pending (fetch_pending[2*i +: 2]),
+      .take          (),
+      .take_event    (),
+      .take_road     (),
+      .take_hits     (),
+      .take_last     (),
+      .take_empty    (),
+      .take_buffer   (),
+      .read_release  (),
+      .dropped_gray  (),
+      .skipped_gray  (),
+      .core_busy     (),
+      .store_csb0    (),
+      .store_web0    (),
+      .store_addr0   (),
+      .store_din0    (),
+      .unit_state    (),
+      .event_lead    ()
+    );
+  end
+
+  // Compare the ready outputs in the cycle of the split
+  always_comb begin
+    if (split && !split_seen) begin
+      assert (hit_ready[0] == hit_ready[1]);
+      assert (cand_ready[0] == cand_ready[1]);
+    end
+  end
+
+endmodule
+
+`ifdef EVENT_NORMAL
+// patched units, read and renamed before this file
+(* blackbox *)
+module event_units_patched (
+  input  logic        clk,
+  input  logic        core_reset_n,
+  input  logic        hresetn,
+  input  logic        hit_valid,
+  output logic        hit_ready,
+  input  logic [3:0]  hit_event,
+  input  logic [8:0]  hit_addr,
+  input  logic [31:0] hit_data,
+  input  logic        hit_last,
+  input  logic        hit_empty,
+  input  logic        cand_valid,
+  output logic        cand_ready,
+  input  logic [3:0]  cand_event,
+  input  logic [7:0]  cand_road,
+  input  logic [71:0] cand_hits,
+  input  logic        cand_last,
+  input  logic        cand_empty,
+  input  logic        run_core,
+  input  logic        record_free,
+  input  logic        fetch_idle,
+  input  logic [1:0]  fetch_pending,
+  output logic        take,
+  output logic [3:0]  take_event,
+  output logic [7:0]  take_road,
+  output logic [71:0] take_hits,
+  output logic        take_last,
+  output logic        take_empty,
+  output logic        take_buffer,
+  output logic        read_release,
+  output logic [7:0]  dropped_gray,
+  output logic [7:0]  skipped_gray,
+  output logic        core_busy,
+  output logic [1:0]  store_csb0,
+  output logic [1:0]  store_web0,
+  output logic [17:0] store_addr0,
+  output logic [63:0] store_din0,
+
+  output logic [41:0] unit_state,
+  output logic [2:0]  event_lead
+);
+endmodule
+
+// (c) release and patched units with one reset at power-on
+module event_normal (
+  input  logic        clk,
+  input  logic        core_reset_n,
+  input  logic        hresetn,
+  input  logic        hit_valid,
+  input  logic [8:0]  hit_addr,
+  input  logic [31:0] hit_data,
+  input  logic        hit_last,
+  input  logic        hit_empty,
+  input  logic        cand_valid,
+  input  logic [7:0]  cand_road,
+  input  logic [71:0] cand_hits,
+  input  logic        cand_last,
+  input  logic        cand_empty,
+  input  logic        run_core,
+  input  logic        record_free,
+  input  logic        fetch_idle,
+  input  logic [1:0]  fetch_pending
+);
+
+  logic        hit_ready;
+  logic        cand_ready;
+  logic        take;
+  logic [3:0]  take_event;
+  logic [7:0]  take_road;
+  logic [71:0] take_hits;
+  logic        take_last;
+  logic        take_empty;
+  logic        take_buffer;
+  logic        read_release;
+  logic [7:0]  dropped_gray;
+  logic [7:0]  skipped_gray;
+  logic        core_busy;
+  logic [1:0]  store_csb0;
+  logic [1:0]  store_web0;
+  logic [17:0] store_addr0;
+  logic [63:0] store_din0;
+  logic [41:0] unit_state;
+  logic [2:0]  event_lead;
+  logic [7:0]  lead_value;
+
+  event_bench #(.PATCHED(0), .CORE_RESETS(0), .DATA(1)) u_bench (
+    .clk           (clk),
+    .core_reset_n  (core_reset_n),
+    .hresetn       (hresetn),
+    .hit_valid     (hit_valid),
+    .hit_addr      (hit_addr),
+    .hit_data      (hit_data),
+    .hit_last      (hit_last),
+    .hit_empty     (hit_empty),
+    .cand_valid    (cand_valid),
+    .cand_road     (cand_road),
+    .cand_hits     (cand_hits),
+    .cand_last     (cand_last),
+    .cand_empty    (cand_empty),
+    .run_core      (run_core),
+    .record_free   (record_free),
+    .fetch_idle    (fetch_idle),
+    .fetch_pending (fetch_pending),
+    .hit_index     (),
+    .cand_index    (),
+    .full_reset    ()
+  );
+
+  event_units_patched u_patched (
+    .clk           (clk),
+    .core_reset_n  (core_reset_n),
+    .hresetn       (hresetn),
+    .hit_valid     (hit_valid),
+    .hit_ready     (hit_ready),
+    .hit_event     (u_bench.hit_index[3:0]),
+    .hit_addr      (hit_addr),
+    .hit_data      (hit_data),
+    .hit_last      (hit_last),
+    .hit_empty     (hit_empty),
+    .cand_valid    (cand_valid),
+    .cand_ready    (cand_ready),
+    .cand_event    (u_bench.cand_index[3:0]),
+    .cand_road     (cand_road),
+    .cand_hits     (cand_hits),
+    .cand_last     (cand_last),
+    .cand_empty    (cand_empty),
+    .run_core      (run_core),
+    .record_free   (record_free),
+    .fetch_idle    (fetch_idle),
+    .fetch_pending (fetch_pending),
+    .take          (take),
+    .take_event    (take_event),
+    .take_road     (take_road),
+    .take_hits     (take_hits),
+    .take_last     (take_last),
+    .take_empty    (take_empty),
+    .take_buffer   (take_buffer),
+    .read_release  (read_release),
+    .dropped_gray  (dropped_gray),
+    .skipped_gray  (skipped_gray),
+    .core_busy     (core_busy),
+    .store_csb0    (store_csb0),
+    .store_web0    (store_web0),
+    .store_addr0   (store_addr0),
+    .store_din0    (store_din0),
+    .unit_state    (unit_state),
+    .event_lead    (event_lead)
+  );
+
+  // Decode the patched units' lead
+  always_comb begin
+    case (event_lead)
+      3'b001:  lead_value = 8'd1;
+      3'b011:  lead_value = 8'd2;
+      3'b111:  lead_value = 8'd3;
+      3'b100:  lead_value = -8'd1;
+      3'b110:  lead_value = -8'd2;
+      default: lead_value = 8'd0;
+    endcase
+  end
+
+  // Check the invariants: equal state, and a lead inside -1 to 3. The event discarded after
+  // power-on counts in the lead, so it reaches 3 while the candidates have not started.
+  always_comb begin
+    if (u_bench.u_resets.started) begin
+      assert (event_lead != 3'b010 && event_lead != 3'b101);
+      assert (lead_value == u_bench.hit_index - u_bench.cand_index);
+      assert ($signed(lead_value) >= -8'sd1 && $signed(lead_value) <= 8'sd3);
+    end
+    if (u_bench.u_resets.core_released) begin
+      assert (unit_state == u_bench.u_units.unit_state);
+    end
+  end
+
+  // Compare once power-on has ended. The head and store data registers have no reset, so their
+  // outputs are compared only where they are used: the take fields with take, a store's address
+  // and data while it is selected.
+  always_comb begin
+    if (u_bench.u_resets.core_released) begin
+      assert (hit_ready == u_bench.u_units.hit_ready);
+      assert (cand_ready == u_bench.u_units.cand_ready);
+      assert (take == u_bench.u_units.take);
+      assert (read_release == u_bench.u_units.read_release);
+      assert (dropped_gray == u_bench.u_units.dropped_gray);
+      assert (skipped_gray == u_bench.u_units.skipped_gray);
+      assert (core_busy == u_bench.u_units.core_busy);
+      assert (store_csb0 == u_bench.u_units.store_csb0);
+      assert (store_web0 == u_bench.u_units.store_web0);
+      if (take) begin
+        assert (take_event == u_bench.u_units.take_event);
+        assert (take_road == u_bench.u_units.take_road);
+        assert (take_hits == u_bench.u_units.take_hits);
+        assert (take_last == u_bench.u_units.take_last);
+        assert (take_empty == u_bench.u_units.take_empty);
+        assert (take_buffer == u_bench.u_units.take_buffer);
+      end
+      for (int b = 0; b < 2; b++) begin
+        if (!store_csb0[b]) begin
+          assert (store_addr0[9*b +: 9] == u_bench.u_units.store_addr0[9*b +: 9]);
+          assert (store_din0[32*b +: 32] == u_bench.u_units.store_din0[32*b +: 32]);
+        end
+      end
+    end
+  end
+
+endmodule
+`endif
