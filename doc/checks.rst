@@ -341,11 +341,29 @@ cells:``. The report ``build/checks/spare_cells.rpt`` holds the same lines, and 
 cluster with its position, cell count and farthest cell, the registers counted in 50 um bands of
 distance, and every failing register.
 
+The check also reads the NETS section, where the DEF has one, and lists the spares that a fix uses by
+cluster and role: a spare is used when any of its pins lies on a net other than its own cluster's
+ties (``spare_xNNyNN_tie``). That list is a report, not a pass or fail.
+
 ``make check-spare-cells-bad`` first runs the check on ``tests/cases/spare_cells_near.def``, which
 must pass. Its register u_lane3.hold_q[5] lies exactly 200 um from its nearest cluster, and it holds
 two spare flip-flops, a latch and an SRAM, none of which counts as a register. The bad input,
 ``tests/cases/spare_cells_far.def``, is the same pair of clusters on a die of 800 by 400 um with that
 register moved 250 um from both, and the check must fail with ``FAIL register``.
+
+Metal-only fix splice
+---------------------
+
+``flow/fix_splice.py`` joins the nets that the fix stage routed to the patched routed DEF, and is the
+stage's check that nothing else moved. It compares the patched DEF with the release's routed DEF
+(``8_route.def``): every section before and after NETS must be equal byte for byte, which holds the
+cells, their places, the pins and the supply wiring, and every net that the stage did not touch must
+keep its text, pins and wiring. A new net must be among the touched ones, and a touched net with two
+pins or more must come back routed. It prints the nets kept, the new and the rerouted nets, and the
+wire of the touched nets and of all signal nets before and after, and fails with ``FAIL`` on any
+difference. ``make check-fix-splice-bad`` runs it on ``tests/cases/fix_splice_start.def``, first with
+``fix_splice_patched.def``, which must pass, then with ``fix_splice_moved.def``, in which the wire of
+a net that the fix did not touch has moved, and it must fail with ``FAIL net kept changed``.
 
 Hand-off pins
 -------------
@@ -521,6 +539,10 @@ expected finding. Run them all with ``make checks-bad`` and ``make check-views-b
      - ``tests/cases/spare_cells_far.def``: a register 250 um from both of its two spare clusters
        (``spare_cells_near.def``, with a register at exactly 200 um, must pass first)
      - ``FAIL register``
+   * - check-fix-splice-bad
+     - ``tests/cases/fix_splice_moved.def``: a net outside the fix with its wire moved
+       (``fix_splice_patched.def`` must pass first)
+     - ``FAIL net kept changed``
    * - check-aging-bad
      - ``tests/cases/func_no_aging.sdc``: the functional SDC with a late cell derate of 1.05 at every
        corner

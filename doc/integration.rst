@@ -305,9 +305,17 @@ sets three rules:
 - A source that leaves reset together with the core begins with one event without hits (a hit_empty
   beat) and the matching cand_empty beat. That cand_empty beat is dropped and counted in
   STATUS.dropped.
-- The candidate stream must not be held back through three or more core resets while the hit stream
-  goes on, because the four-bit event numbers then no longer tell the events apart. You can avoid
-  it, for example, by resetting the hit source with the core after a second core reset in a row.
+- A reset of both together (core_rst_n and hresetn overlapping, or less than three core_clk cycles
+  apart) is a full reset: both sources must start again from one event, as at power-on. A core
+  reset alone and hresetn alone keep the sources going.
+- Drive core_rst_n from a register on core_clk, so that the ready signals that it withdraws reach
+  the sources early in a cycle.
+
+With these rules the block pairs every candidate with its own event over any sequence of resets and
+stalls. Its event lead (the interface, section "Event lead") holds hit_ready low while the hit stream
+is three events ahead and cand_ready low while the candidate stream is two ahead, and drops the
+candidate beat that waits while the hits are held. In traffic without a core reset the lead never
+changes what the ports do.
 
 To start the block, release both resets, wait until STATUS.stopped reads 1, write the wire
 positions, road words and CUT, and then write CTRL.run = 1. That write waits until the core has seen
@@ -655,46 +663,95 @@ NAND2, a NOR2, an AND2, an XOR2, a MUX2, an sdfxtp_1 and an sdfrtp_1 flip-flop a
 named spare_xCCyRR_ROLE, with four tie cells (spare_xCCyRR_tie0 to tie3) that hold their inputs.
 Every register of the block lies within 200 um of a cluster (make check-spare-cells).
 
-A metal-only fix is a script of the ECO stage on the released routed database. It disconnects the
-inputs of the spares that it uses from their tie nets and connects them, and their outputs, to the
-logic. A spare flip-flop also needs its clock connected to the nearest leaf net of its clock and its
-scan enable left tied low. No cell is added, moved, resized or removed. The script then destroys the
-wiring of every net that it touched, routes those nets in an incremental global route, routes them in
-detail, and writes the final DEF for the GDS and the views. Resynthesize the fixed RTL, so that the
-sign-off's equivalence check compares the patched layout with the new netlist.
-
-Sign the fix off with a configuration of its own that includes the same limits and compares the
-patched layout with the released one:
+A metal-only fix is a stage of its own (make fix, flow/fix.tcl) on the released routed database.
+It reads the spares that it uses and their connections from a table (eco/event_lead_cells.tcl),
+finds the nets of the design that they join by query, disconnects the spares' inputs from their tie
+nets and connects them, and their outputs, to the logic. Where a spare takes over an existing net,
+the old driver moves to a new net. No cell is added, moved, resized or removed. The stage then takes
+the wiring off every net that it touched, holds every other net's wiring as fixed shapes, routes the
+touched nets alone in a global and a detailed route, and joins their new wiring to the routed DEF
+(flow/fix_splice.py, which fails if any other net or any cell differs from the release). The changed
+RTL is a patch (eco/rtl.patch) that make applies to a copy of the project and synthesizes with the
+release script, so that the sign-off's equivalence check compares the patched layout with the new
+netlist. The fix's own configuration (signoff/yecla_lrr_eco.toml) includes the same limits and
+compares the patched layout with the released one:
 
 .. code-block:: toml
 
    [frozen]
-   start = "build/release/8_route.def"
+   start = "$flow/8_route.def"
    keep = ["base_layers", "pins", "outline"]
-   except = ["spare*"]
-   reason = "a metal-only fix reconnects spare cells, so only the spares' connections, wires and vias may change"
+   reason = "the fix reconnects spare cells of release 1.6 in metal alone"
+
+A metal-only fix changes no spare in the base layers, and the check fails an except entry that
+matches no change, so the table names none.
 
 A fix must also keep to these rules:
 
 - A spare that taps a net far from the net's driver adds wire and input load to that driver, which
   can break the 1.0 ns transition limit on a weak driver (an xor2_1 reaches it at about 30 fF). Take
   such a tap through a buffer near the driver, such as the clkbuf_4 or an inverter pair of the
-  nearest cluster.
+  nearest cluster. A flip-flop's output or an XOR that drives loads in other clusters needs one too.
 - Free an input by disconnecting it from its tie net. The other inputs stay on that net. A NAND2
   used as an inverter takes its second input from the high output of its cluster's tie0, tie1 or
   tie2, which no spare uses.
 - A spare flip-flop stays off the scan chains, with its scan enable tied low, unless the fix also
   cuts a chain and stitches it in. Its clock goes to a leaf net of its clock that carries the enable
   the register needs (a gated leaf net, or a leaf of the free clock). An sdfrtp_1 takes the
-  asynchronous reset of the domain whose clock it takes, as the other registers of that domain.
+  asynchronous reset of the domain whose clock it takes, as the other registers of that domain,
+  unless the fix's function asks for another, as the event lead's does.
 - The spares are marked dont-touch. Lift that on the cells that the fix uses.
+- A spare whose pin the wiring of another net covers has no access point. Take the same role from
+  the next cluster.
 - A fix that needs a new site, before tape-out, removes decap cells first. The decaps are placed
   with status FIRM and have no signal pins, so removing some leaves the rest of the layout as it is.
   Recount the capacitance against the specification's figure after such a fix.
 
-base_layers holds every cell, fill included, in its place, so the fix cannot take a free site. No
-metal-only change has been run on this release, because none is pending, so neither the script nor
-that configuration exists yet.
+The event lead fix
+~~~~~~~~~~~~~~~~~~
+
+Release 1.7 is such a fix. It builds the event lead from 41 spares of 14 clusters near the input
+units and along the way from the AHB side, where it synchronizes hresetn:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Spares used
+     - Function
+   * - x12y02, x12y03
+     - sdfrtp_1 each
+     - hresetn synchronizer, reset by hresetn, clocked from free core_clk leaves
+   * - x10y03, x08y03, x05y03, x04y03, x02y03
+     - clkbuf_4 each
+     - repeaters that carry the synchronized hresetn 2.5 mm to the input units
+   * - x00y05
+     - and2, two nand2, two inverters, nor2, xor2, mux2, sdfrtp_1, clkbuf_4
+     - hit_ready and the receiver's accept gate, the end of a hit event, the full reset, the lead's
+       change, bit 0 of the lead, a tap of cand_last
+   * - x01y04
+     - sdfxtp_1, clkbuf_4, mux2, and2, nand2
+     - the lead's clear register and its buffer, a step of the lead, the hold decoders
+   * - x01y05
+     - sdfrtp_1, mux2, inverter, nand2, clkbuf_4
+     - bit 1 of the lead, the candidate hold decoder, a tap of the lead's change
+   * - x00y04, x02y05
+     - inverter, mux2 and clkbuf_4; mux2
+     - the full reset, steps of the lead, a tap of bit 0
+   * - x00y06
+     - and2, nand2, inverter
+     - the end of a candidate event
+   * - x02y04
+     - sdfrtp_1, mux2, and2, two nand2, two inverters
+     - bit 2 of the lead, cand_ready, and the forced drop
+
+The six flip-flops that the fix uses stay outside full scan, with their scan enables tied low:
+spare_x12y02_rflop and spare_x12y03_rflop (the hresetn synchronizer), spare_x01y04_flop (the lead's
+clear), and spare_x00y05_rflop, spare_x01y05_rflop and spare_x02y04_rflop (the lead). ATPG sees them
+as unknown, and the fix's gates are not covered by scan test.
+
+Sign-off, make signoff runs both configurations and then the project's checks on the fix's layout,
+which is the one that the views and the GDS (build/flow/yecla_lrr_fix.gds) come from.
 
 Estimates
 ---------
@@ -725,12 +782,14 @@ give, so power and IR drop are estimates too.
 Views
 -----
 
-``make handoff`` writes the views under build/flow/handoff from the final layout, which is the ECO
-round's when one is run, and streams the GDS beside them. It stops if a constraint file names a path
-from the root or sources a file. ``make check-views`` then compares the views with each other and
-with the layout (doc/checks.rst, "Hand-off pins", "Timing views" and "GDS and abstract"), and ``make
-signoff`` runs both. None of the views is committed, so run ``make handoff`` on the final layout
-before you take them.
+``make FIX=1 handoff`` writes the views of release 1.7 under build/flow/handoff_fix from the fix's
+layout, which is the final one, and streams its GDS beside them (``make handoff`` alone writes those
+of the release 1.6 layout under build/flow/handoff). The functional constraints of the fix's views
+add constraints/fix.sdc to constraints/func.sdc. The target stops if a constraint file names a path
+from the root or sources a file. ``make FIX=1 check-views`` then compares the views with each other
+and with the layout (doc/checks.rst, "Hand-off pins", "Timing views" and "GDS and abstract"), and
+``make signoff`` runs both. None of the views is committed, so run ``make FIX=1 handoff`` before you
+take them.
 
 .. list-table::
    :header-rows: 1
@@ -740,55 +799,55 @@ before you take them.
      - Use it for
      - Target
    * - GDS
-     - build/flow/yecla_lrr.gds
+     - build/flow/yecla_lrr_fix.gds
      - chip assembly and DRC
-     - make handoff, make gds
+     - make FIX=1 handoff, make FIX=1 gds
    * - LEF abstract
-     - build/flow/handoff/yecla_lrr.lef
+     - build/flow/handoff_fix/yecla_lrr.lef
      - floorplan and routing of the chip: outline, signal pins, VDD and VSS on the met5 straps,
        antenna data, obstructions with met5 open along the straps
-     - make handoff
+     - make FIX=1 handoff
    * - pin order
      - flow/pin_order.txt (committed)
      - the side, layer and order of every signal pin, from which the layout places them. Change
        pins here, not in the abstract.
      - read by the pins stage
    * - netlist
-     - build/flow/handoff/yecla_lrr.v
+     - build/flow/handoff_fix/yecla_lrr.v
      - gate-level simulation and flat timing. It has no supply pins.
-     - make handoff
+     - make FIX=1 handoff
    * - netlist with supply pins
-     - build/flow/handoff/yecla_lrr_supply.v
+     - build/flow/handoff_fix/yecla_lrr_supply.v
      - chip LVS. It holds every cell of the layout that has devices, taps, decap cells, antenna
        diodes, spare cells and the SRAM macros included, with VPWR and VPB on VDD, VGND and VNB on
        VSS, and the macros' vccd1 on VDD and vssd1 on VSS. The fill cells sky130_fd_sc_hd__fill_1,
        _2, _4 and _8 are left out, because they hold no devices.
-     - make handoff
+     - make FIX=1 handoff
    * - SPEF
-     - build/flow/handoff/yecla_lrr.spef
+     - build/flow/handoff_fix/yecla_lrr.spef
      - flat timing with the netlist. It is one extraction, not one per corner.
-     - make handoff
+     - make FIX=1 handoff
    * - Liberty, slow aged
-     - build/flow/handoff/yecla_lrr_slow.lib
+     - build/flow/handoff_fix/yecla_lrr_slow.lib
      - chip setup at ss_100C_1v60, with the block's aging inside its checks. Apply the corner's
        derates to the instance.
-     - make handoff
+     - make FIX=1 handoff
    * - Liberty, fast fresh
-     - build/flow/handoff/yecla_lrr_fast.lib
+     - build/flow/handoff_fix/yecla_lrr_fast.lib
      - chip hold at ff_n40C_1v95. Apply the corner's derates to the instance.
-     - make handoff
+     - make FIX=1 handoff
    * - SDC, resolved
-     - build/flow/handoff/yecla_lrr_func_slow.sdc, yecla_lrr_func_fast.sdc,
+     - build/flow/handoff_fix/yecla_lrr_func_slow.sdc, yecla_lrr_func_fast.sdc,
        yecla_lrr_shift_slow.sdc, yecla_lrr_shift_fast.sdc
      - timing of the block on its own netlist and SPEF, in each mode at each corner. Each file is
        resolved, with the port budgets on this layout's reference registers, the corner's derates
        written out, and no sourced helper or path of this machine.
-     - make handoff
+     - make FIX=1 handoff
    * - SDC, model
-     - build/flow/handoff/model_slow.sdc, model_fast.sdc
+     - build/flow/handoff_fix/model_slow.sdc, model_fast.sdc
      - the functional constraints, without the port driving cells, from which each timing view was
        written
-     - make handoff
+     - make FIX=1 handoff
    * - SDC, source
      - constraints/func.sdc, constraints/shift.sdc
      - the project's own constraints. They read the corner from the environment and source a helper

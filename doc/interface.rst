@@ -286,12 +286,60 @@ Event numbers are compared as d = (cand_event - buffer event) modulo 16, read as
        STATUS.skipped counts the freed buffer. The beat stays in the input register and is compared
        with the next buffer once that is closed.
 
-In normal operation d is always 0. The other rows only occur after a reset of the core alone. Each
-core reset empties both buffers, which lets the hit stream run up to two more events ahead. If the
-candidate stream is held back through three or more core resets while the hit stream goes on, the
-hit stream can get 16 events ahead, and from then on every candidate is taken against the buffer of
-the event 16 later. The system's reset sequence must avoid that case, for example by resetting the
-hit source together with the core after a second reset in a row.
+After the first event that follows a full reset, d is 0 for every beat in traffic without a core
+reset. The other rows occur after a reset: a core reset empties both buffers and the input register,
+and the hit receiver then discards the rest of the event that the reset cut, so the hit stream can
+run up to three events further ahead of the candidate stream with each core reset alone.
+
+Event lead
+~~~~~~~~~~
+
+The block keeps the two streams close enough for the four-bit numbers to tell their events apart,
+whatever the sequence of resets. It counts the events completed at its ports since the last full
+reset: each transferred hit beat with hit_last, written or discarded, counts one for the hit stream,
+and each transferred candidate beat with cand_last one for the candidate stream. The lead is the
+hit count less the candidate count. It acts as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lead
+     - hit_ready
+     - cand_ready
+     - Beat in the input register
+   * - 3
+     - low
+     - as above
+     - dropped at once and counted in STATUS.dropped, without a result; the read pointer does not move
+   * - -1 to 2
+     - as above
+     - as above
+     - compared with its buffer as above
+   * - -2
+     - as above
+     - low
+     - compared with its buffer as above
+
+With the lead between -2 and 3, the event of a beat in the input register lies between three events
+before and four events after the event of the buffer that it is compared with, so d always has the
+sign and value of the true difference. A candidate is therefore taken only against the buffer that
+holds its own event. A beat that the block drops at a lead of 3 is older than every buffer still to
+come. No hit beat is turned away by the lead: hit_ready only stays low.
+
+A core reset alone and hresetn alone keep the lead. A full reset clears it, as at power-on, and both
+sources must then start again from one event, because the block cannot tell a full reset from
+power-on. A core reset and hresetn make a full reset when they overlap or lie less than three
+core_clk cycles apart, since each reaches the lead through its two-stage synchronizer. Resets three
+or more cycles apart are separate.
+
+In traffic without a core reset after a full reset the lead stays between -1 and 3. It reaches 3
+only while both buffers are closed, when hit_ready is low anyway and a beat in the input register is
+older than both buffers, so every port behaves exactly as it would without the lead.
+
+After the last reset, once both sources send in every cycle, CTRL.run is 1 and res_ready is high,
+at most four events are dropped or skipped before a candidate is taken again. That takes at most
+13 core_clk cycles from the release of the resets with events of one beat, 24 with events of up to
+two beats, and about 11 more for each further beat of an event.
 
 Results
 -------
@@ -417,15 +465,16 @@ synchronized to that domain's clock, so a reset cannot cut an SRAM access short.
        and drops every result not yet sent. cand_ready, hit_ready and res_valid are low during the
        reset. After it the hit receiver discards beats up to and including the first one with
        hit_last. The core's copy of CTRL.run restarts from the hclk domain's CTRL.run, and the core
-       copies CUT when that copy rises. STATUS.dropped and STATUS.skipped restart at 0.
+       copies CUT when that copy rises. STATUS.dropped and STATUS.skipped restart at 0. The event lead
+       is kept.
    * - hresetn
      - 4 hclk cycles
      - clears CTRL.run to 0 and CUT to 0, and ends any AHB transfer. The core sees run fall and
        stops taking candidates once the synchronizer passes it on; results of candidates already
-       accepted are still sent.
+       accepted are still sent. The event lead is kept.
    * - both together
      - 8 core_clk cycles and 4 hclk cycles, overlapping
-     - as both rows above
+     - as both rows above, and clears the event lead. Both sources must start again from one event.
 
 During hresetn the slave drives hreadyout high and hresp OKAY, as AHB-Lite requires, and the master
 is expected to share hresetn, so that no transfer is started into a slave in reset. An AHB transfer
@@ -435,6 +484,10 @@ the SRAM selects is released together with hresetn, so that transfer reaches the
 A core reset withdraws cand_ready, hit_ready and res_valid asynchronously, without a transfer, so
 that no port takes a beat into logic in reset. A neighbour that is not reset with the core must
 therefore sample them only in its own clock domain's timing, as for any reset of another domain.
+Drive core_rst_n from a register on core_clk, so that it falls early in a cycle and the withdrawn
+ready signals reach the neighbours before the next edge. A reset that falls just before an edge can
+let a source count a transfer that the block did not take, and the event lead then carries the
+error until the next full reset.
 
 Every core reset, power-up included, makes the hit receiver discard the hit stream up to and
 including the first beat with hit_last, because the block cannot tell whether the hit source was in

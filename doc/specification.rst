@@ -1042,11 +1042,14 @@ Hazards
    * - Absolute wire positions through a rounded operator
      - coordinates relative to the candidate's reference P, and an exact adjugate scaled by 1/det
    * - Core reset alone in mid-traffic
-     - event numbers on both streams and the result; every event is sent on both streams, so the
-       numbers compared stay within a few events of each other. If the candidate stream is held
-       back through three or more core resets while the hit stream goes on, the hit stream can get
-       16 events ahead and the numbers no longer tell the events apart. The interface leaves that
-       case to the system's reset sequence.
+     - event numbers on both streams and the result, and the event lead (lrr_event_lead), which
+       counts the events completed at each port since the last full reset and survives a core
+       reset alone. It holds hit_ready low at a lead of 3 and cand_ready low at -2, and drops the
+       beat in the candidate input register at 3, so the numbers compared never lie more than four
+       events apart, whatever the resets and stalls. A full reset (both resets together) clears the
+       lead, and both sources must then restart from one event. After the last reset at most four
+       events are dropped or skipped before a candidate is taken again (13 core_clk cycles with
+       events of one beat, 24 with events of up to two beats).
    * - Reset asserted during an SRAM access
      - SRAM control and address flip-flops reset synchronously from a copy whose assertion is
        synchronized

@@ -303,6 +303,59 @@ failed with a counterexample on commit 0902d66.
        tests/cases/setup_c0_second_half_dropped.sed
      - step 141, where drop-one set 0 of the first candidate reaches its downdate
 
+Event pairing
+-------------
+
+``make check-formal-fix`` proves the event lead of release 1.7 (tests/formal/event_pairing.sby) on
+the patched copy's input units, lrr_hit_rx, lrr_event_buffers, lrr_cand_in and lrr_event_lead,
+with the SRAMs left out and the fetch side (record_free, fetch_idle, fetch_pending, run_core) free.
+Both sources are free inputs that keep the interface's rules: every event in order, beats held
+until they are transferred, empty events as one beat with the last flag, and an eight-bit event
+index whose low four bits are the port's number, so that events 16 apart differ. Core resets of at
+least eight cycles and hresetn of at least six core_clk cycles may start in any cycle, alone or
+together, and a full reset (both overlapping, or less than three core_clk cycles apart) restarts
+both sources from one event. Time is counted in core_clk cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Property
+     - Result
+   * - pairing
+     - a take pairs the head with the buffer of its own event, a drop only takes a head older than
+       its buffer or every buffer to come, and a skip only frees a buffer older than the head; with
+       invariants that the lead equals hit events less candidate events at the ports and that the
+       buffers hold the last two hit events
+     - proved unbounded (k-induction)
+   * - progress, progress_single
+     - after the last reset, with both sources sending in every cycle and the fetch side free, a
+       candidate is taken within 24 cycles (events of up to two beats) or 13 (one beat), with at
+       most four events dropped or skipped before
+     - proved unbounded (PDR); 23 and 12 cycles fail
+   * - ready
+     - two copies with equal registers and independent inputs give equal hit_ready and cand_ready,
+       so neither has a path from an input port
+     - proved unbounded
+   * - normal
+     - with one full reset at power-on and no core reset after it, every output of the release 1.6
+       units and of the patched ones is equal in every cycle
+     - proved unbounded (PDR)
+
+``make check-formal-fix-bad`` runs two inputs on which the proof must fail: pairing_unpatched, the
+release 1.6 units, where the hit stream runs nine events ahead after four core resets and the
+comparison reads the sign wrong (step 62), and pairing_close_resets, in which a core reset that
+starts one or two cycles after hresetn ends leaves the sources going although it clears the lead,
+against the interface's rule.
+
+The bench covers the same behaviour at the ports, in ``+test=resets`` (the wrap case, candidates
+stalled over 20 core resets, one candidate beat between 20 core resets, resets in the cycle of a
+transfer or a free, empty events around a reset, the hit source stalled over six core resets,
+hresetn alone and a full reset in mid-traffic, every reset at its minimum length and both streams
+offered in the first cycle after it). It checks the holds in every cycle, that a candidate is taken
+within 1500 cycles once both sources send with res_ready high, and, by flipping the inputs in
+mid-cycle, that hit_ready and cand_ready follow no input within a cycle.
+
 Weaknesses of the RTL
 ---------------------
 
