@@ -12,8 +12,6 @@
 #   @head_valid                                     the candidate input register's valid bit
 #   @core_reset, @ahb_reset                         the branch of that reset tree nearest the cluster
 #   @clock                                          the free core_clk leaf nearest the cluster
-#   @clock/CLUSTER                                  the leaf of another cluster, whose registers' clock the
-#                                                   spare must share
 #   @high                                           the cluster's own tie-high net
 # A row whose output names an existing net (@hit_ready_internal excepted) takes that net over: its driver
 # moves to the net named in the cuts below.
@@ -29,7 +27,7 @@ set fix_cells {
 
     {x00y05 nor2   A @core_reset B eco_ahb_reset_n Y eco_full_reset}
     {x00y04 inva   A eco_full_reset Y eco_full_reset_n}
-    {x01y04 flop   D eco_full_reset_n CLK @clock/x00y05 Q eco_full_reset_q_n}
+    {x00y05 flop   D eco_full_reset_n CLK @clock Q eco_full_reset_q_n}
     {x01y04 clkbuf A eco_full_reset_q_n X eco_lead_clear_n}
 
     {x00y05 rflop  D eco_lead_d0 RESET_B eco_lead_clear_n CLK @clock Q eco_lead0}

@@ -230,8 +230,6 @@ proc row_net {name cluster} {
         if {$net eq "NULL"} { set net [odb::dbNet_create $block $name] }
         return $net
     }
-    # @clock/CLUSTER takes the leaf of another cluster, where a register must share its capture clock
-    if {[regexp {^@clock/(x\d+y\d+)$} $name -> other]} { return [nearest_leaf [cluster_place $other]] }
     switch $name {
         @high { return [$block findNet spare_${cluster}_tie3_high] }
         @core_reset { return [nearest_branch $core_reset_nets [cluster_place $cluster]] }
