@@ -726,12 +726,12 @@ units and along the way from the AHB side, where it synchronizes hresetn:
      - clkbuf_4 each
      - repeaters that carry the synchronized hresetn 2.5 mm to the input units
    * - x00y05
-     - and2, two nand2, two inverters, nor2, xor2, mux2, sdfrtp_1, clkbuf_4
-     - hit_ready and the receiver's accept gate, the end of a hit event, the full reset, the lead's
-       change, bit 0 of the lead, a tap of cand_last
+     - and2, two nand2, two inverters, nor2, xor2, mux2, sdfrtp_1, sdfxtp_1, clkbuf_4
+     - hit_ready and the receiver's accept gate, the end of a hit event, the full reset and the
+       lead's clear register, the lead's change, bit 0 of the lead, a tap of cand_last
    * - x01y04
-     - sdfxtp_1, clkbuf_4, mux2, and2, nand2
-     - the lead's clear register and its buffer, a step of the lead, the hold decoders
+     - clkbuf_4, mux2, and2, nand2
+     - the buffer of the lead's clear, a step of the lead, the hold decoders
    * - x01y05
      - sdfrtp_1, mux2, inverter, nand2, clkbuf_4
      - bit 1 of the lead, the candidate hold decoder, a tap of the lead's change
@@ -746,7 +746,7 @@ units and along the way from the AHB side, where it synchronizes hresetn:
      - bit 2 of the lead, cand_ready, and the forced drop
 
 The six flip-flops that the fix uses stay outside full scan, with their scan enables tied low:
-spare_x12y02_rflop and spare_x12y03_rflop (the hresetn synchronizer), spare_x01y04_flop (the lead's
+spare_x12y02_rflop and spare_x12y03_rflop (the hresetn synchronizer), spare_x00y05_flop (the lead's
 clear), and spare_x00y05_rflop, spare_x01y05_rflop and spare_x02y04_rflop (the lead). ATPG sees them
 as unknown, and the fix's gates are not covered by scan test.
 
