@@ -145,9 +145,8 @@ reason = "in the hclk domain hresetn is released in step with hclk and timed for
 figure = "power_mw"
 max = 143
 
-[[goal]]
-figure = "synth_cells"
-max = 82000
+# No synth_cells goal: the patched netlist is only the reference of the equivalence checks. The layout
+# keeps release 1.6's synthesized netlist (81,817 cells) and adds no cell.
 
 # a metal-only change: no cell added, removed or moved; the rerouted nets are recorded
 [[goal]]
