@@ -155,7 +155,12 @@ if {$step eq "flat"} {
     foreach {port clock} $port_clock {
         set crossing 0
         if {[is_input $port] && [lindex [dict get $flat $port] 0] ne "untimed"} {
-            set path [lindex [find_timing_paths -from [get_ports $port] -path_delay max] 0]
+            # The timer returns the worst path of each path group, recovery and bounded paths in groups of
+            # their own, so take the one with the least slack.
+            set path ""
+            foreach candidate [find_timing_paths -from [get_ports $port] -path_delay max] {
+                if {$path eq "" || [get_property $candidate slack] < [get_property $path slack]} { set path $candidate }
+            }
             set crossing [expr {[get_name [get_property $path endpoint_clock]] ne $clock}]
             incr crossings $crossing
         }
