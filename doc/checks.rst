@@ -420,9 +420,11 @@ timed a second time with the late cell derates divided by the aging factor 1.05.
 run and the aged one differ by more than 0.1 ns, the view must lie nearer to the aged run, and at
 least one figure must be judged so.
 
-One figure is listed but not compared. The chain head behind scan_in[0] is an hclk flip-flop, and
-the crossing bound from core_clk to hclk ignores clock latency, which the view holds inside its
-arcs. The check finds such inputs itself, as those whose worst setup path ends on the other clock.
+Figures set by a crossing are listed but not compared. The chain head behind scan_in[0] is an hclk
+flip-flop, and on the fix's layout hresetn's worst setup path is its bounded crossing into the
+event lead's core_clk synchronizer. Both crossing bounds ignore clock latency, which the view holds
+inside its arcs. The check finds such inputs itself, as those whose worst setup path, the one with
+the least slack over every path group, ends on the other clock.
 
 The bad input is a slow view that the target writes from ``tests/cases/func_no_aging.sdc``, whose
 late cell derate is 1.05. Its setup and hold constraints follow the fresh run, so it fails with

@@ -621,9 +621,9 @@ therefore meets the block on its met5 straps, running met5 onto each strap from 
 across the 10.12 um between the die edge and the strap end. Your met5 must not enter the bands
 between the straps.
 
-The sign-off of the release 1.6 run gives the workload's power at tt_025C_1v80, with 5 mW for each
-SRAM macro, as follows (141.92 mW on release 1.5, with 34.16 mW in the clock network). The 120,823
-decap cells add 0.4 uW of leakage.
+The sign-off of the release 1.7 run gives the workload's power at tt_025C_1v80 on the fix's layout,
+with 5 mW for each SRAM macro, as follows (141.78 mW on release 1.6, with 34.15 mW in the clock
+network). The 120,823 decap cells add 0.4 uW of leakage.
 
 .. list-table::
    :header-rows: 1
@@ -631,15 +631,15 @@ decap cells add 0.4 uW of leakage.
    * - Part
      - Power
    * - clock network
-     - 34.15 mW
+     - 34.20 mW
    * - registers
-     - 24.66 mW
+     - 24.68 mW
    * - other logic
-     - 32.00 mW
+     - 32.24 mW
    * - SRAM macros
      - 50.96 mW
    * - total
-     - 141.78 mW
+     - 142.08 mW
 
 The block holds decap cells for the charge that its clock tree and registers draw at each core_clk
 edge, sized so that the droop between VDD and VSS stays within 5% (90 mV) of the nominal 1.80 V
@@ -750,8 +750,9 @@ spare_x12y02_rflop and spare_x12y03_rflop (the hresetn synchronizer), spare_x00y
 clear), and spare_x00y05_rflop, spare_x01y05_rflop and spare_x02y04_rflop (the lead). ATPG sees them
 as unknown, and the fix's gates are not covered by scan test.
 
-Sign-off, make signoff runs both configurations and then the project's checks on the fix's layout,
-which is the one that the views and the GDS (build/flow/yecla_lrr_fix.gds) come from.
+``make signoff`` signs off both layouts, each with its configuration, and then runs the project's
+checks on the fix's layout, which is the one that the views and the GDS (build/flow/yecla_lrr_fix.gds)
+come from.
 
 Estimates
 ---------
@@ -888,18 +889,20 @@ The hand-off checks of the release 1.5 run passed (Yecla-LRR checks, "Hand-off v
      - 332 signal pins on 4 sides in the order of the file in both the abstract and the DEF, 151
        supply straps open, all 183 met5 wire pieces (all of them on the trunk) under the
        obstruction at both ends
-   * - check-view-timing
-     - 634 figures at each corner, the view within 21 ps of the flat block at the slow corner
-       (hrdata[22] latest) and 2 ps at the fast one (res_road[1] latest)
+   * - check-view-timing (release 1.7 run)
+     - 633 figures at each corner, the view within 21 ps of the flat block at the slow corner
+       (hrdata[5] latest) and 2 ps at the fast one (res_road[3] latest)
    * - check-view-gds
      - 334 pins with 483 shapes and their labels, outline 3,116.96 x 2,078.08 um
-   * - check-view-supply (release 1.6 run)
+   * - check-view-supply (release 1.7 run)
      - 282,563 instances with devices in the layout, the supply netlist and the hand-off netlist
-       alike (330,021 fill cells left out), 384,001 signal pins on the same nets, 1,011,432 supply
+       alike (330,021 fill cells left out), 384,042 signal pins on the same nets, 1,011,432 supply
        pins on VDD and VSS
 
-The timing check lists the setup figure of scan_in[0] without comparing it. The chain head behind
-scan_in[0] is an hclk flip-flop, and the crossing bound from core_clk ignores clock latency, which
-the view holds inside its arcs. In the slow view that figure reads 0.723 ns against 3.676 ns flat,
-and in the fast view 0.111 ns against 1.281 ns, so time scan_in[0] on the netlist and SPEF, not on
-the view.
+The timing check lists the setup figures of scan_in[0] and hresetn without comparing them, because
+each is set by a crossing to the other clock under a bound that ignores clock latency, which the view
+holds inside its arcs. The chain head behind scan_in[0] is an hclk flip-flop. hresetn's figure is set
+by the fix's crossing into core_clk, which reaches only the event lead's synchronizer and is bounded
+at 20 ns (constraints/fix.sdc). In the slow view the figures read 1.128 ns against 4.086 ns flat for
+scan_in[0] and 1.084 ns against 3.200 ns for hresetn, and in the fast view 0.264 against 1.437 ns
+and 0.038 against 1.230 ns, so time those two inputs on the netlist and SPEF, not on the view.
