@@ -490,6 +490,29 @@ without macros. Each record below gives the reports and the diagnosis.
      - 0
      - 102,330
      - 1.100
+   * - event lead fix, trials of the fix stage and the fix's sign-off on the release 1.6 build
+       (event_lead_fix)
+     - working copies that became 901e2ea to a6d1df7
+     - fix stage and partial sign-offs, eight tries
+     - +0.769
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 102,330
+     - 1.100
+   * - release 1.7 run, make signoff --release from a clean checkout (release_1_7)
+     - a6d1df7
+     - SIGNOFF PASS of the release layout; fix's layout 30 passed, record not yet written; project
+       checks passed but the view timing check, passed after its correction (ba19e53); after the
+       record, SIGNOFF PASS of both
+     - +0.769
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 102,330
+     - 1.100
 
 Records
 -------
@@ -499,6 +522,8 @@ Records
    release_notes
    spares_decaps
    release_1_6
+   event_lead_fix
+   release_1_7
    trial_synthesis
    first_placement
    rtl_freeze

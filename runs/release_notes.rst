@@ -4,6 +4,26 @@ Yecla-LRR release notes
 Every release of Yecla-LRR is a commit on main, and its figures come from one sign-off run whose
 record is in runs/. The newest release comes first.
 
+Release 1.7
+-----------
+
+Release 1.7 is a metal-only fix on release 1.6's routed layout, built from commit a6d1df7. It adds
+the event lead (eco/rtl.patch; Yecla-LRR interface, "Event lead"), which counts the events completed
+at the two stream ports, holds hit_ready at a lead of 3 and cand_ready at -2, and drops the
+candidate that waits while the hits are held. A candidate is then taken only against the buffer
+that holds its own event, over any sequence of core resets, hresetn and stalls, which a proof shows
+on the input units without bound. The rule on the system's reset sequence is withdrawn; a full
+reset (both resets together) must restart both sources. The RTL stays frozen at 6712aed, and the
+patch is applied to a copy. The fix reconnects 41 spare cells of 14 clusters and reroutes the 91
+nets it touches; no cell is added, moved or removed, and every other wire, the clock trunk among
+them, stays as it was (runs/event_lead_fix.rst; design review E1 to E19).
+
+Its release run, one ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of a6d1df7, signed
+off the release layout and passed 30 checks on the fix's, whose record was then written; a second
+sign-off of both against their records ended SIGNOFF PASS. On the fix's layout setup is +0.769 ns
+and hold +0.073 ns, as in release 1.6, workload power 142.08 mW and clock power 34.20 mW, and the
+clock cost report reads a spread of 0.564 ns over all core_clk registers (runs/release_1_7.rst).
+
 Release 1.6
 -----------
 

@@ -8,62 +8,65 @@ eight SRAM macros, built for a 15-year run without access (aged timing at the sl
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed layout of release 1.6 (commit e514d08), with the macro rows along the
-north and south edges and the met5 clock trunk along the middle of the logic band between them.
+The picture shows the routed layout of release 1.7 (commit a6d1df7), with the macro rows along the
+north and south edges and the met5 clock trunk along the middle of the logic band between them. It
+is release 1.6's layout with 41 spare cells reconnected in metal.
 
 ## Status
 
-The RTL is frozen at commit 6712aed (runs/rtl_freeze.rst). The current release is 1.6, which keeps
-release 1.5's netlist, placement and clock trees and adds 154 clusters of spare cells for
-metal-only fixes, 4.84 nF of decap cells and a netlist with supply pins for chip LVS. One `make
-signoff SIGNOFF_ARGS=--release` from a clean checkout of commit e514d08 ended **SIGNOFF PASS** with
-30 checks passed and the record at 19 of 19 against release 1.5's record, and every project check
-passed, the new spare cell and supply netlist checks among them. signoff/pending is empty. The run
-is recorded in runs/release_1_6.rst, and the work that led to it in runs/spares_decaps.rst.
+The RTL is frozen at commit 6712aed (runs/rtl_freeze.rst). The current release is 1.7, a
+metal-only fix on release 1.6's routed layout: the event lead (eco/rtl.patch), which keeps the
+candidate and hit streams within four events of each other over any sequence of resets, so that a
+candidate is never taken against another event's hits (Yecla-LRR interface, "Event lead"). It is
+built from 41 spare cells of 14 clusters; no cell is added, moved or removed, and only the 91 nets
+that the fix touches are rerouted. One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit a6d1df7 signed off
+the release layout (SIGNOFF PASS) and passed 30 checks on the fix's layout, whose record did not
+exist yet. From that build both configurations were recorded, and a second sign-off of each
+against its record ended **SIGNOFF PASS** (release layout 30 passed, fix's layout 31 passed, record
+19 of 19 each). Every project check on the fix's layout passed, the timing view check after a
+correction of its own (commit ba19e53) on the same build. signoff/pending is empty. The
+run is recorded in runs/release_1_7.rst, and the fix in runs/event_lead_fix.rst.
 
 ## Targets
 
-Release 1.6 figures are those of its release run (commit e514d08, runs/release_1_6.rst), and
-release 1.5 figures those of its run (commit 764551b), unless a row names another run.
+Release 1.7 figures are those of its release run (commit a6d1df7, runs/release_1_7.rst) on the
+fix's layout, and release 1.6 figures those of the same build's release layout, which is byte for
+byte release 1.6's, unless a row names another run.
 
-| Target | Requirement | Release 1.6 | Release 1.5 | Run, commit |
+| Target | Requirement | Release 1.7 | Release 1.6 | Run |
 |---|---|---|---|---|
-| Workload power | at most 143 mW (sign-off goal) | 141.8 mW (clock 34.2, sequential 24.7, combinational 32.0, macros 51.0; decaps 0.4 uW) | 141.9 mW (clock 34.2, sequential 24.6, combinational 32.2, macros 51.0) | release 1.5 run |
-| Clock power | at most 35.0 mW (release 1.5 target) | 34.15 mW | 34.16 mW | release 1.5 run; census script |
-| Synthesized cells | at most 82,000 (sign-off goal) | 81,817 (netlist of release 1.4) | 81,817 (netlist of release 1.4) | release 1.5 run |
-| Placed cells, cell area | reported | 102,330, 1.100 mm2 (spares included) | 100,233, 1.082 mm2 | release 1.5 run |
-| Setup, aged | met at ss with derate and OCV | +0.769 ns (func, ss_100C_1v60, derate 1.1025) | +0.838 ns (func, ss_100C_1v60, derate 1.1025) | release 1.5 run |
-| Hold | met at ss and ff, fresh | +0.073 ns worst (ff), shift met | +0.076 ns worst (ff), shift met | release 1.5 run |
-| Clock gate enables | met in both modes at every corner | +1.767 ns setup, +0.175 ns hold | +1.931 ns setup, +0.169 ns hold | make report-gate-enable |
-| Transition | 1.0 ns data, 0.5 ns clock | met; 124.1 ps at register clock pins (tt) | met; 129.4 ps at register clock pins (tt) | release 1.5 run |
-| Clock tree slew | 0.5 ns at every tree pin; design target 0.45 ns at ss | 0.440 ns (core_clk), 0.370 ns (hclk), extracted | 0.438 ns (core_clk), 0.381 ns (hclk), extracted | make check-clock-slew |
-| Port skew | within 0.5 ns of the mean arrival (sign-off); 0.35 ns core_clk, 0.20 ns hclk (release 1.5 targets) | 0.271 ns (core_clk), 0.171 ns (hclk) at ss | 0.261 ns (core_clk), 0.170 ns (hclk) at ss | release 1.5 run |
-| Clock skew | at most 0.60 ns over all core_clk registers at ss (release 1.5 target) | 0.525 ns by the sign-off's latencies (clock cost report not run) | 0.561 ns by the clock cost report (0.523 ns by the sign-off's latencies) | make report-clock-cost |
-| Candidate input | west, 6.0 ns | met | met | release 1.5 run |
-| Hit write stream | west, 5.3 ns | met | met | release 1.5 run |
-| Result output | east, 6.7 ns | met | met | release 1.5 run |
-| AHB-Lite | south, 8.0 ns in and out | met | met | release 1.5 run |
-| Outline | rectangle 1.5:1, long side east-west | as frozen | 3,116.96 x 2,078.08 um, ratio 1.500 | runs/rtl_freeze.rst, 6712aed |
-| Utilization | 48% at RTL freeze | 48.3% routed (spares counted, decaps and fill not) | 48.0% routed | release 1.5 run |
-| Layers | signals met1-met4, met5 power and trunks | met5 holds only straps and 8.9 mm of clock trunk | met5 holds only straps and 8.9 mm of clock trunk | make check-clock-trunks |
-| Clock trunks | every trunk segment on met4/met5 at double width | all 237 trunk nets pass at the first check | all 237 trunk nets pass at the first check; met5 trunk 3.2 um wide at 3.2 um spacing | make check-clock-trunks |
-| Static IR | 3% per rail, 5 mW per SRAM | 0.029% (0.52 mV) | 0.029% (0.52 mV) | release 1.5 run |
-| Decoupling capacitance | at least the specification's figure | 4.84 nF in 120,823 decap cells (1.387 mm2), against 4.84 nF | none | release 1.6 run |
-| Spare cells | every register within 200 um of a spare cluster | 154 clusters, 1,694 spares and 616 ties; every register within 186.9 um (mean 86.0 um) | none | release 1.6 run |
-| Netlist with supply pins | check passes | check-view-supply passes: 282,563 instances, 384,001 signal pins, 1,011,432 supply pins | none | release 1.6 run |
-| Scan | eight chains within 10% | eight chains of 2,037 to 2,038, shift check passed; 308 spare flip-flops off the chains | eight chains of 2,037 to 2,038, shift check passed | release 1.5 run |
-| Latency | at most 400 core cycles | 395 cycles | 395 cycles | release run bench, 6712aed RTL |
-| Throughput | at least 208,000 candidates/s | 337 cycles a candidate, 222,557/s | 337 cycles a candidate, 222,557/s | release run bench, 6712aed RTL |
-| Size | about 36,000 cells (planned) | 81,817 cells synthesized at four lanes | 81,817 cells synthesized at four lanes | release 1.5 run |
+| Workload power | at most 143 mW (sign-off goal) | 142.1 mW (clock 34.2, sequential 24.7, combinational 32.2, macros 51.0) | 141.8 mW (clock 34.2, sequential 24.7, combinational 32.0, macros 51.0) | release 1.7 run |
+| Clock power | at most 35.0 mW (release 1.5 target) | 34.20 mW | 34.15 mW | release 1.7 run |
+| Metal-only change | no cell added, removed or moved (fix's goals) | 0 added, 0 removed, 0 moved, 0 resized; 41 spares used; 91 nets rerouted | - | release 1.7 run, frozen check |
+| Placed cells, cell area | reported | 102,330, 1.100 mm2 (spares included) | 102,330, 1.100 mm2 | release 1.7 run |
+| Setup, aged | met at ss with derate and OCV | +0.769 ns (func, ss_100C_1v60, derate 1.1025) | +0.769 ns | release 1.7 run |
+| Hold | met at ss and ff, fresh | +0.073 ns worst (ff), shift met | +0.073 ns worst (ff) | release 1.7 run |
+| Clock gate enables | met in both modes at every corner | +1.767 ns setup, +0.182 ns hold | +1.767 ns setup, +0.175 ns hold | make report-gate-enable |
+| Transition | 1.0 ns data, 0.5 ns clock | met; 124.1 ps at register clock pins (tt) | met; 124.1 ps | release 1.7 run |
+| Clock tree slew | 0.5 ns at every tree pin; design target 0.45 ns at ss | 0.440 ns (core_clk), 0.370 ns (hclk), extracted | 0.440 ns (core_clk), 0.370 ns (hclk) | make check-clock-slew |
+| Port skew | within 0.5 ns of the mean arrival (sign-off); 0.35 ns core_clk, 0.20 ns hclk (release 1.5 targets) | 0.271 ns (core_clk), 0.171 ns (hclk) at ss | 0.271 ns (core_clk), 0.171 ns (hclk) | release 1.7 run |
+| Clock skew | at most 0.60 ns over all core_clk registers at ss (release 1.5 target) | 0.564 ns by the clock cost report over 16,030 register clock pins (0.525 ns by the sign-off's latencies) | 0.525 ns by the sign-off's latencies | make report-clock-cost |
+| Ports | candidate 6.0 ns, hit 5.3 ns, result 6.7 ns (west, west, east), AHB 8.0 ns (south) | met | met | release 1.7 run |
+| Outline, utilization | rectangle 1.5:1; 48% at RTL freeze | as frozen; 48.3% routed | as frozen; 48.3% | release 1.7 run |
+| Layers, clock trunks | signals met1-met4, met5 power and trunks; trunk on met4/met5 at double width | met5 holds only straps and 8.9 mm of clock trunk; all 237 trunk nets pass at the first check, wiring unchanged | all 237 trunk nets pass at the first check | make check-clock-trunks |
+| Static IR | 3% per rail, 5 mW per SRAM | 0.029% (0.52 mV) | 0.029% | release 1.7 run |
+| Decoupling capacitance | at least the specification's figure | 4.84 nF in 120,823 decap cells, as release 1.6 | 4.84 nF | release 1.6 run |
+| Spare cells | every register within 200 um of a spare cluster | 154 clusters; every register within 186.9 um; 41 spares of 14 clusters used | 154 clusters; every register within 186.9 um | make check-spare-cells |
+| Netlist with supply pins | check passes | check-view-supply passes: 282,563 instances, 384,042 signal pins, 1,011,432 supply pins | passes | make check-views |
+| Scan | eight chains within 10% | eight chains of 2,037 to 2,038, shift check passed; 6 used spare flip-flops and 302 unused ones off the chains | eight chains of 2,037 to 2,038; 308 spare flip-flops off the chains | make check-scan-shift |
+| Latency, throughput | at most 400 core cycles; at least 208,000 candidates/s | 395 cycles; 337 cycles a candidate, 222,557/s (patched bench, RTL and both netlists) | 395 cycles; 337 cycles, 222,557/s | release 1.7 run |
+| Coverage, mutants | 99.8% lines, 99.2% branches; 96.7% mutants | 99.76% lines, 99.42% branches; 96.67% mutants (patched design and bench) | 99.76%, 99.22%; 96.67% | release 1.7 run |
+| Size | about 36,000 cells (planned) | 81,817 cells synthesized at four lanes (release 1.6's netlist), 41 spares reconnected | 81,817 | release 1.7 run |
 
 DRC (0 markers), LVS, antennas, routing, the power grid, gate-level simulation of both netlists,
-equivalence, crossings, coverage (99.8% of lines, 99.2% of branches) and mutants (96.7%) pass. The
-sign-off's comparison of the synthesized netlist with the RTL is not a full proof, because 1,308 of
-49,807 compare points, mostly in the lanes, rest on random runs of 20,000 cycles without a
-difference. The project's own equivalence check proves each unit against its RTL, and the placed netlist
-against the RTL with the units' netlists in place. Every comparison holds scan_en at 0, and the project's leaves the scan outputs out (Yecla-LRR
-verification plan, "Netlists against the RTL"). The block is 2.3 times its planned size, because
-the fit is exact to its stated widths for every valid input (Yecla-LRR specification, "Sizing").
+equivalence and the RTL comparison against the patched RTL, crossings and the frozen check pass on
+the fix's layout. The sign-off's comparison with the RTL is not a full proof: some compare points,
+mostly in the lanes, rest on random runs of 20,000 cycles without a difference, and every comparison
+holds scan_en at 0 (Yecla-LRR verification plan, "Netlists against the RTL"). Coverage (99.76% of
+lines, the same three unreachable lines as release 1.6) and mutants (29 of 30) read 99.8% and 96.7%
+at one decimal. The proofs of the event lead close without bound (Yecla-LRR verification plan,
+"Event pairing"). The block is 2.3 times its planned size, because the fit is exact to its stated
+widths for every valid input (Yecla-LRR specification, "Sizing").
 
 ## Open items and known weaknesses
 
@@ -71,12 +74,19 @@ the fit is exact to its stated widths for every valid input (Yecla-LRR specifica
   at the cells' oxide capacitance. At ss the cells give about 16% less, and the SRAM macros' charge
   is left out (design review S9 and S10). Decap leakage is 3.24 pW a cell, so a larger target costs
   no power, but none was tried. No dynamic droop was simulated.
-- Spare cells: no metal-only fix has been run, so the ECO script for one and its sign-off
-  configuration (doc/integration.rst, "Spare cells and metal-only fixes") do not exist yet. A fix
-  that taps a net far from a weak driver must buffer the tap (design review S2).
-- Release 1.6 was not recorded into runs/signoff.csv, which keeps release 1.5's figures, and no
-  second sign-off against a new record was run, because the first run passed the record check.
-- The project's clock cost report was not run on the release 1.6 build.
+- Event lead: nothing puts the lead right once it is off, so an upset in its three flip-flops, or a
+  source that breaks the reset rules (core_rst_n driven from a core_clk register, a full reset
+  restarting both sources), leaves it wrong until the next full reset, and a lead one too high drops
+  all but the last candidate of every event (design review E3, E5, E11 and E12). The proofs and the
+  bench take resets at cycle boundaries; no gate-level run sweeps a reset across the cycle.
+- The six flip-flops that the fix uses stay outside full scan (spare_x12y02_rflop,
+  spare_x12y03_rflop, spare_x00y05_flop, spare_x00y05_rflop, spare_x01y05_rflop,
+  spare_x02y04_rflop), so ATPG does not cover the fix's gates (design review E8).
+- The fix's hresetn crossing into core_clk is bounded at 20 ns (constraints/fix.sdc). The timing
+  views do not compare hresetn's setup figure, which that crossing sets, as for scan_in[0].
+- The release run's make exited with status 2: its timing view check took the first path group's
+  path for hresetn and compared the crossing against the model. The check was corrected (commit
+  ba19e53) and passed on the same build (runs/release_1_7.rst).
 - Clock slew margin: core_clk's worst tree pin is 0.438 ns at ss, 12 ps inside the design target,
   at a leaf driver's input on a heavily loaded rib. Balancing judges slew on the placement's
   estimate (0.356 ns there at global route), so the margin is known only after extraction.
@@ -108,8 +118,6 @@ the fit is exact to its stated widths for every valid input (Yecla-LRR specifica
   slow corner (doc/integration.rst, "Views").
 - The slow timing view carries the aging derate in its checks but not in its clock-to-output arcs
   (doc/integration.rst says how to apply it).
-- Event numbers after repeated core resets with the candidate stream held back
-  (doc/interface.rst, "Candidate and hit streams").
 - Two mutants survive that no run can catch, because bit 8 of the walk count in lanes 0 to 2 and the
   half condition of the full-set c0 write in setup serve no function. Both bits are proved to reach
   no output and stand as findings against the frozen RTL (Yecla-LRR verification plan, "Weaknesses
@@ -124,13 +132,15 @@ which also says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design and bench, the flow through global placement with scan, equivalence of the placed netlist, early sign-off, floorplan checks, the proofs and their bad cases |
+| `make ci` | the test command: sign-off of lock, design and bench, and of the patched copy's design and bench, the flow through global placement with scan, equivalence of the placed netlist, early sign-off, floorplan checks, the proofs and their bad cases, and the fix splice's bad case |
 | `make place` | synthesis, floorplan, power grid, scan and placement into build/flow |
-| `make signoff` | every stage to GDS, the hand-off views, the whole sign-off, then the project's own checks on its extracted parasitics (`SIGNOFF_ARGS=--record` writes runs/signoff.csv, `--release` applies the release bars) |
-| `make handoff`, `make check-views` | the hand-off views (GDS, abstract, netlist, netlist with supply pins, SPEF, timing views, constraints by mode) and their checks |
+| `make signoff` | every stage to GDS, the metal-only fix, the sign-off of the release layout and of the fix's layout (signoff/yecla_lrr.toml, signoff/yecla_lrr_eco.toml), then the project's own checks on the fix's layout with its extracted parasitics (`SIGNOFF_ARGS=--release` applies the release bars) |
+| `make fix`, `make eco-copy`, `make eco-synth` | the metal-only fix on the routed layout (build/flow/10_fix.def), the patched copy of the project in build/eco/src and its synthesis |
+| `make FIX=1 handoff`, `make FIX=1 check-views` | the hand-off views of the fix's layout (GDS, abstract, netlist, netlist with supply pins, SPEF, timing views, constraints by mode) and their checks; without FIX=1 those of the release 1.6 layout |
 | `make report-gate-enable` | setup and hold of every clock gate's enable against the gate's own clock, in both modes at every corner (part of `make signoff`) |
 | `make report-power-census BEFORE=folder` | the power of a release build's sign-off by unit and group, and the gates, load fractions and estimated saving of this build's netlist |
 | `make check-formal`, `make check-formal-bad` | the proofs that two bits left alive by the mutant check reach no output, and the same proofs on inputs where they must fail (Yecla-LRR verification plan, "Surviving mutants") |
+| `make check-formal-fix`, `make check-formal-fix-bad` | the proofs of the event lead on the patched input units, and on the release units and on resets closer than the interface allows, where they must fail (Yecla-LRR verification plan, "Event pairing") |
 | `bash tests/units/NAME/run.sh` | a unit bench (config, input, setup, lane, merge); the model self-test is in doc/reference_model.rst |
 
 build/ is a link that you make to a folder of your own (for example under /var/cache); nothing in
@@ -138,9 +148,9 @@ it is committed.
 
 ## Releases
 
-The current release is 1.6, the layout of commit e514d08 with spare cells, decaps and the netlist
-with supply pins, signed off with SIGNOFF PASS (runs/release_1_6.rst). Every release is described
-in [runs/release_notes.rst](runs/release_notes.rst).
+The current release is 1.7, the metal-only event lead fix on release 1.6's layout, built from
+commit a6d1df7 (runs/release_1_7.rst). Every release is described in
+[runs/release_notes.rst](runs/release_notes.rst).
 
 ## Documents
 
