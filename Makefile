@@ -219,7 +219,7 @@ fix: $(FLOW_DIR)/10_fix.odb
 # the patched copy of the project, and its RTL synthesized by the release script as the reference of the fix
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_PATCHES :=
 ECO_NETLIST := $(ECO_DIR)/flow/synth/$(TOP).v
 $(eval $(call stamp,eco_copy,$(ECO_PATCHES) $(RTL_LIST) $(RTL_FILES) tb/lrr_tb_pkg.sv tb/yecla_lrr_tb.sv))
 $(ECO_SRC)/copy.ok: $(STAMPS)/eco_copy.hash

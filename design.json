@@ -7,6 +7,7 @@
     "rtl/lrr_sram_512x32.sv",
     "rtl/lrr_sram_256x32.sv",
     "rtl/lrr_event_buffers.sv",
+    "rtl/lrr_event_lead.sv",
     "rtl/lrr_hit_rx.sv",
     "rtl/lrr_cand_in.sv",
     "rtl/lrr_fetch.sv",

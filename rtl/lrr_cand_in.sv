@@ -14,6 +14,8 @@ module lrr_cand_in (
   input  logic        cand_empty,
 
   input  logic        run_core,
+  input  logic        cands_held,
+  input  logic        hits_held,
 
   // event buffers
   input  logic        read_pointer,
@@ -59,7 +61,7 @@ module lrr_cand_in (
   logic [7:0]  skipped_next;
 
   // Accept into the empty input register; the beat then waits there for its buffer
-  assign cand_ready = run_core && !head_valid;
+  assign cand_ready = run_core && !head_valid && !cands_held;
   assign accept     = cand_valid && cand_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -90,7 +92,8 @@ module lrr_cand_in (
 
   // Take a match once a record, and for a candidate the fetch engine, is free
   assign take         = matched && record_free && (head_empty || fetch_idle);
-  assign drop         = older;
+  // A head beat while the hits are held is older than every buffer still to come
+  assign drop         = older || (head_valid && hits_held);
   assign skip         = newer;
   assign read_release = (take && (head_last || head_empty)) || skip;
 

@@ -15,6 +15,7 @@ module lrr_hit_rx (
   input  logic [31:0] hit_data,
   input  logic        hit_last,
   input  logic        hit_empty,
+  input  logic        hits_held,
 
   // event buffers
   input  logic        write_pointer,
@@ -57,7 +58,7 @@ module lrr_hit_rx (
     end
   end
 
-  assign hit_ready = running && write_open && !wrote;
+  assign hit_ready = running && write_open && !wrote && !hits_held;
   assign accept    = hit_valid && hit_ready;
 
   // Discard the rest of the event that a reset cut

@@ -65,6 +65,10 @@ module yecla_lrr #(
   // core reset
   logic                    core_reset_n;
 
+  // event lead
+  logic                    hits_held;
+  logic                    cands_held;
+
   // event buffers
   logic                    write_pointer;
   logic                    write_open;
@@ -298,6 +302,20 @@ module yecla_lrr #(
   );
 
   // Input
+  lrr_event_lead u_event_lead (
+    .clk        (core_clk),
+    .rst_n      (core_reset_n),
+    .hresetn    (hresetn),
+    .hit_valid  (hit_valid),
+    .hit_ready  (hit_ready),
+    .hit_last   (hit_last),
+    .cand_valid (cand_valid),
+    .cand_ready (cand_ready),
+    .cand_last  (cand_last),
+    .hits_held  (hits_held),
+    .cands_held (cands_held)
+  );
+
   lrr_hit_rx u_hit_rx (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
@@ -308,6 +326,7 @@ module yecla_lrr #(
     .hit_data      (hit_data),
     .hit_last      (hit_last),
     .hit_empty     (hit_empty),
+    .hits_held     (hits_held),
     .write_pointer (write_pointer),
     .write_open    (write_open),
     .write_beat    (write_beat),
@@ -345,6 +364,8 @@ module yecla_lrr #(
     .cand_last    (cand_last),
     .cand_empty   (cand_empty),
     .run_core     (run_core),
+    .cands_held   (cands_held),
+    .hits_held    (hits_held),
     .read_pointer (read_pointer),
     .read_closed  (read_closed),
     .read_event   (read_event),
