@@ -46,8 +46,7 @@ UNCONSTRAINED := unconstrained endpoint
 
 .PHONY: all views synth floorplan place report picture early equiv check-floorplan check-floorplan-bad \
 	check-design-list signoff-design ci clean FORCE \
-	spares clock groute decaps route eco gds handoff layout-picture signoff-targets signoff \
-	fix eco-copy eco-synth signoff-release signoff-fix signoff-fix-run signoff-design-fix
+	spares clock groute decaps route eco gds handoff layout-picture signoff-targets signoff signoff-run fix
 .DELETE_ON_ERROR:
 
 all: report picture
@@ -194,15 +193,18 @@ $(FLOW_DIR)/9_eco.def $(FLOW_DIR)/9_eco.v: $(FLOW_DIR)/9_eco.odb
 
 eco: $(FLOW_DIR)/9_eco.odb
 
-# metal-only fix from spare cells on the routed layout, for the functional change that eco/ gives as a patch
-# The stage reconnects spare cells, routes only the nets that it touches with every other wire held, and joins
-# their wiring to the routed layout. FIX=1 makes its layout the final one.
+# metal-only fix from spare cells on the routed layout
+# The stage reconnects the spare cells that FIX_CELLS names, routes only the nets that it touches with every other
+# wire held, and joins their wiring to the routed layout. FIX=1 makes its layout the final one, signed off with
+# the configuration that SIGNOFF_CONFIG names and the constraints that FIX_SDC adds.
 FIX ?=
-export FIX_CELLS := eco/event_lead_cells.tcl
+export FIX_CELLS ?=
+FIX_SDC ?=
 export FIX_HOOKS := $(abspath tools/fix_hooks.tcl)
 FIX_SCRIPTS := $(LAYOUT_SCRIPTS) tools/fix_hooks.tcl flow/fix.tcl flow/fix_splice.py flow/fix_load.tcl $(FIX_CELLS)
 $(eval $(call stamp,fix,$(FIX_SCRIPTS),$(FLOW_DIR)/8_route.odb $(FLOW_DIR)/8_route.def))
 $(FLOW_DIR)/10_fix.odb: $(STAMPS)/fix.hash
+	@test -n "$(FIX_CELLS)" || { echo "fix: give FIX_CELLS, the script that names the fix's cells and connections"; exit 1; }
 	$(call layout,fix)
 	@grep -E "^fix:" $(LOGS)/fix.log
 	@python3 flow/fix_splice.py --start $(FLOW_DIR)/8_route.def --patched $(FLOW_DIR)/10_fix_patched.def \
@@ -216,34 +218,11 @@ $(FLOW_DIR)/10_fix.def $(FLOW_DIR)/10_fix.v: $(FLOW_DIR)/10_fix.odb
 
 fix: $(FLOW_DIR)/10_fix.odb
 
-# the patched copy of the project, and its RTL synthesized by the release script as the reference of the fix
-ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES :=
-ECO_NETLIST := $(ECO_DIR)/flow/synth/$(TOP).v
-$(eval $(call stamp,eco_copy,$(ECO_PATCHES) $(RTL_LIST) $(RTL_FILES) tb/lrr_tb_pkg.sv tb/yecla_lrr_tb.sv))
-$(ECO_SRC)/copy.ok: $(STAMPS)/eco_copy.hash
-	@rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	@tar -c --exclude=./build --exclude=./.git . | tar -x -C $(ECO_SRC)
-	@for patch in $(ECO_PATCHES); do \
-	    echo "eco: apply $$patch"; patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; \
-	done
-	@sed -e 's:^rtl/:$(ECO_SRC)/rtl/:' $(ECO_SRC)/rtl/$(TOP).f > $(ECO_SRC)/$(TOP).f
-	@touch $@
-
-$(ECO_NETLIST): $(ECO_SRC)/copy.ok
-	@echo "synthesis: the patched copy"
-	@$(MAKE) --no-print-directory -C $(ECO_SRC) synth FLOW_DIR=$(abspath $(ECO_DIR)/flow)
-
-eco-copy: $(ECO_SRC)/copy.ok
-eco-synth: $(ECO_NETLIST)
-
 # final layout: the fix's where FIX=1, the ECO round's where one is asked for
 FINAL := $(if $(FIX),10_fix,$(if $(ECO_PARASITICS),9_eco,8_route))
 export FLOW_FINAL := $(FINAL)
 VIEW_SET := $(if $(FIX),_fix)
-export FLOW_EXTRA_SDC := $(if $(FIX),constraints/fix.sdc)
+export FLOW_EXTRA_SDC := $(if $(FIX),$(FIX_SDC))
 
 # GDS, streamed by KLayout from the final DEF with the cell and SRAM layouts
 $(eval $(call stamp,gds$(VIEW_SET),flow/gds.py,$(FLOW_DIR)/$(FINAL).def))
@@ -291,34 +270,12 @@ signoff-targets:
 # Each project check runs in a make of its own, so that one that fails still leaves the others to run; the
 # target fails at the end if the sign-off or any of them failed. Without the extracted parasitics, as after a
 # sign-off that stopped early, the checks that read them fail.
-# The release layout and the fix's are signed off each with its own configuration, and the project's checks
-# run on the fix's layout (FIX=1), which is the one handed off.
 SIGNOFF_PARASITICS = $(FLOW_DIR)/signoff$(VIEW_SET)/parasitics
-SIGNOFF_CONFIG = signoff/$(TOP)$(if $(FIX),_eco).toml
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 
-# Run the sign-off command on one configuration: name, final layout, output folder.
-define signoff_run
-	@mkdir -p $(LOGS)
-	@echo "sign-off: $(1) on $(2)"
-	@start=$$(date +%s); \
-	signoff run signoff/$(1).toml -D final=$(2) -j $(THREADS) $(SIGNOFF_ARGS) --out $(3) > $(LOGS)/$(notdir $(3)).log 2>&1; \
-	status=$$?; echo "$(notdir $(3)) $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt; tail -40 $(LOGS)/$(notdir $(3)).log; \
-	exit $$status
-endef
-
-signoff: signoff-targets $(FLOW_DIR)/$(TOP).gds $(FLOW_DIR)/10_fix.odb $(ECO_NETLIST)
+signoff: signoff-targets $(FLOW_DIR)/$(TOP)$(VIEW_SET).gds $(HANDOFF)/handoff.ok
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-release || status=1; \
-	$(MAKE) --no-print-directory FIX=1 signoff-fix || status=1; \
-	exit $$status
-
-signoff-release: $(FLOW_DIR)/$(TOP).gds
-	$(call signoff_run,$(TOP),8_route,$(FLOW_DIR)/signoff)
-
-signoff-fix: signoff-targets $(FLOW_DIR)/$(TOP)$(VIEW_SET).gds $(HANDOFF)/handoff.ok $(ECO_NETLIST)
-	@test -n "$(FIX)" || { echo "signoff-fix: run it with FIX=1"; exit 1; }
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-fix-run || status=$$?; \
+	$(MAKE) --no-print-directory signoff-run || status=$$?; \
 	echo "sign-off: project checks on $(FINAL) with the parasitics in $(SIGNOFF_PARASITICS)"; \
 	failed=""; \
 	for target in $(SIGNOFF_CHECKS); do \
@@ -327,8 +284,14 @@ signoff-fix: signoff-targets $(FLOW_DIR)/$(TOP)$(VIEW_SET).gds $(HANDOFF)/handof
 	if [ -n "$$failed" ]; then echo "sign-off: project checks failed:$$failed"; exit 1; fi; \
 	exit $$status
 
-signoff-fix-run:
-	$(call signoff_run,$(TOP)_eco,$(FINAL),$(FLOW_DIR)/signoff$(VIEW_SET))
+signoff-run:
+	@mkdir -p $(LOGS)
+	@echo "sign-off: $(FINAL) in the func and shift modes with $(SIGNOFF_CONFIG)"
+	@start=$$(date +%s); \
+	signoff run $(SIGNOFF_CONFIG) -D final=$(FINAL) -j $(THREADS) $(SIGNOFF_ARGS) --out $(FLOW_DIR)/signoff$(VIEW_SET) \
+	    > $(LOGS)/signoff$(VIEW_SET).log 2>&1; \
+	status=$$?; echo "signoff$(VIEW_SET) $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt; \
+	tail -40 $(LOGS)/signoff$(VIEW_SET).log; exit $$status
 
 # constraints and taps on the placed layout
 EARLY_INPUTS := signoff/$(TOP).toml signoff/$(TOP).limits.toml design.json constraints/func.sdc constraints/shift.sdc
@@ -368,15 +331,9 @@ signoff-design: check-design-list
 	@echo "sign-off of design, bench, coverage and mutants"
 	@signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(FLOW_DIR)/signoff-design
 
-# design and bench of the patched copy, under the fix's configuration
-signoff-design-fix: $(ECO_SRC)/copy.ok
-	@python3 checks/design_files.py --list $(ECO_SRC)/$(TOP).f --design eco/design.json
-	@echo "sign-off of the patched copy's design and bench"
-	@signoff run signoff/$(TOP)_eco.toml -j $(THREADS) --only design,bench --out $(FLOW_DIR)/signoff-design-fix
-
 # The sign-off of design and bench comes last, so that a failing bench still leaves the layout results.
 ci: check-design-list report picture equiv early check-floorplan check-floorplan-bad check-formal check-formal-bad \
-	check-formal-fix check-formal-fix-bad check-fix-splice-bad signoff-design signoff-design-fix
+	check-formal-fix check-formal-fix-bad check-fix-splice-bad signoff-design
 	@echo "ci: all steps passed"
 
 clean:
@@ -448,8 +405,8 @@ check-scan-shift-gate-bad:
 	$(call expect_failure,check-scan-shift-gate,$(SCAN_GATE_BAD),^FAIL chain)
 
 # control outputs after reset from an unknown state, in the RTL and the synthesized netlist; with FIX=1 in the
-# patched RTL and the fix's routed netlist
-RESET_RTL ?= $(if $(FIX),$(ECO_SRC)/$(TOP).f,$(RTL_LIST))
+# fix's routed netlist
+RESET_RTL ?= $(RTL_LIST)
 RESET_NETLIST ?= $(if $(FIX),$(FLOW_DIR)/10_fix.v,$(FLOW_NETLIST))
 RESET_OUT ?= $(CHECKS)/reset_x
 
@@ -600,12 +557,12 @@ check-formal-setup:
 
 # event pairing of the input units, on the patched copy's units and on the release's
 FORMAL_FIX_TASKS ?= pairing progress progress_single ready normal
-check-formal-fix: $(ECO_SRC)/copy.ok
+check-formal-fix:
 	$(call prove,event_pairing,$(FORMAL_FIX_TASKS))
 
 # The release units read the comparison's sign wrong once the hit stream is far enough ahead, and the
 # patched units pair wrongly when resets closer than the interface allows leave the sources going.
-check-formal-fix-bad: $(ECO_SRC)/copy.ok
+check-formal-fix-bad:
 	$(call expect_failure,check-formal-fix,check-formal-fix FORMAL_FIX_TASKS=pairing_unpatched,event_pairing_pairing_unpatched\] DONE .FAIL)
 	$(call expect_failure,check-formal-fix,check-formal-fix FORMAL_FIX_TASKS=pairing_close_resets,event_pairing_pairing_close_resets\] DONE .FAIL)
 

@@ -1,96 +1,0 @@
-{
-  "top": "yecla_lrr",
-  "files": [
-    "build/eco/src/rtl/lrr_sync.sv",
-    "build/eco/src/rtl/lrr_reset_sync.sv",
-    "build/eco/src/rtl/lrr_clock_gate.sv",
-    "build/eco/src/rtl/lrr_sram_512x32.sv",
-    "build/eco/src/rtl/lrr_sram_256x32.sv",
-    "build/eco/src/rtl/lrr_event_buffers.sv",
-    "build/eco/src/rtl/lrr_event_lead.sv",
-    "build/eco/src/rtl/lrr_hit_rx.sv",
-    "build/eco/src/rtl/lrr_cand_in.sv",
-    "build/eco/src/rtl/lrr_fetch.sv",
-    "build/eco/src/rtl/lrr_multiplier.sv",
-    "build/eco/src/rtl/lrr_divider.sv",
-    "build/eco/src/rtl/lrr_setup_start.sv",
-    "build/eco/src/rtl/lrr_setup.sv",
-    "build/eco/src/rtl/lrr_lane.sv",
-    "build/eco/src/rtl/lrr_merge.sv",
-    "build/eco/src/rtl/lrr_ahb_slave.sv",
-    "build/eco/src/rtl/lrr_config.sv",
-    "build/eco/src/rtl/yecla_lrr.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 13.333,
-      "target_ns": 13.333
-    },
-    {
-      "port": "hclk",
-      "period_ns": 20.0,
-      "target_ns": 20.0
-    }
-  ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "hresetn",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "yecla_lrr_tb",
-    "files": [
-      "model/lrr_model_pkg.sv",
-      "build/eco/src/tb/lrr_tb_pkg.sv",
-      "build/eco/src/tb/yecla_lrr_tb.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload +seed=1",
-      "+test=latency +seed=1",
-      "+test=physics +seed=1",
-      "+test=physics +seed=2",
-      "+test=edges +seed=1",
-      "+test=edges +seed=2",
-      "+test=ahb +seed=1",
-      "+test=ahb +seed=2",
-      "+test=resets +seed=1",
-      "+test=resets +seed=2"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "model/lrr_model_pkg.sv",
-  "macros": [
-    "sky130_sram_2kbyte_1rw1r_32x512_8",
-    "sky130_sram_1kbyte_1rw1r_32x256_8"
-  ],
-  "platform": "sky130hd",
-  "flow": {
-    "config": "flow/setup.tcl",
-    "sdc": [
-      "constraints/func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "candidates_per_s",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": [
-      "doc/specification.rst",
-      "doc/interface.rst"
-    ]
-  }
-}
