@@ -996,16 +996,19 @@ check or run that covers each.
        oxide figure of 55.25 fF is about 16% high at the slow corner, and the placed decaps hold
        the edge charge to about 96 mV there.
      - moderate
-     - Not changed in this release. The figure is taken from the device sizes, and the section
-       states the shortfall at the slow corner. Sized at ss, with the charge at 1.60 V (0.387 nC), the block would need about 5.2 nF by the oxide figure.
-     - document; open item in the README
+     - In release 2.0 the target includes it. Every decap cell counts at its ss capacitance
+       (100 C, 1.60 V) from a C-V simulation of each cell size, 46.13 fF for decap_12, and the
+       decap stage sums those figures.
+     - decap stage log (decaps: ... nF against a target of 8.130 nF at ss); release 2.0 sign-off
+       run
    * - S10
      - The SRAM macros draw from the same straps (0.296 nC a cycle at 5 mW each), and the charge
        leaves them out. With them the figure would be 8.1 nF.
      - moderate
-     - Not changed. The macros' array and supply rings are taken to hold their own edge charge,
-       which the kit's typical-only view cannot confirm. The section states the exclusion.
-     - document; open item in the README
+     - In release 2.0 the target includes the eight macros' charge at 5 mW each, so it is
+       0.732 nC over 90 mV, 8.13 nF at ss.
+     - decap stage log (decaps: ... nF against a target of 8.130 nF at ss); release 2.0 sign-off
+       run
    * - S11
      - The reach of clkbuf_4 was given at the 1.0 ns data limit, but a clock net has 0.5 ns.
      - minor

@@ -469,12 +469,36 @@ workload's power, with 5 mW for each SRAM macro.
 Decoupling
 ~~~~~~~~~~
 
-The clock tree and the registers draw their charge within about a nanosecond of each core_clk edge,
-faster than the chip's supply network can follow, so the block must hold that charge in its own
-decoupling capacitance. In the release 1.5 sign-off the clock group drew 34.16 mW and the sequential
-group 24.62 mW at 1.80 V. At 75 MHz that is a charge of 58.78 mW / (1.80 V x 75 MHz) = 0.435 nC per
-cycle. The combinational logic (32.18 mW) draws its charge over the rest of the cycle, and each SRAM
-macro draws through its own supply stripes, so neither is counted.
+The clock tree, the registers and the SRAM macros draw their charge within about a nanosecond of
+each core_clk edge, faster than the chip's supply network can follow, so the block must hold that
+charge in its own decoupling capacitance. The macros take their supply from the same met5 straps as
+the logic, and each macro draws the charge of an access at the edge that clocks it. The charge of a
+load is its power over 1.80 V x 75 MHz:
+
+.. list-table:: Charge drawn at each core_clk edge
+   :header-rows: 1
+
+   * - Load
+     - Power (mW)
+     - Charge a cycle (pC)
+   * - clock tree (clock group, release 1.5 sign-off)
+     - 34.16
+     - 253.0
+   * - registers (sequential group, release 1.5 sign-off)
+     - 24.62
+     - 182.4
+   * - SRAM macros, eight at the 5 mW of the IR limit
+     - 40.00
+     - 296.3
+   * - total
+     - 98.78
+     - 731.7
+
+The charges of the logic and of the macros are both taken at 1.80 V, the supply at which their power
+is given. The sign-off gives the power groups at tt_025C_1v80, and the 5 mW of a macro rests on its
+typical view, which is the only view it has. A switched charge is the switched capacitance times the
+supply, so at a lower supply the charge is smaller and 1.80 V gives the largest figure. The
+combinational logic (32.18 mW) draws its charge over the rest of the cycle and is not counted.
 
 The dynamic droop budget is 5% of 1.80 V, which is 90 mV between VDD and VSS at a cell. The slow
 corner's library is characterized at 1.60 V, 11% below the nominal supply, and every cell must see at
@@ -482,56 +506,73 @@ least that. The block's own static drop is 0.03% on each rail (release 1.5 sign-
 takes about 5.1% with the droop, and about 6% is left for the chip's grid, package and regulator.
 The static limit of 3% a rail covers the chip's grid and the block together, so the chip must keep
 its static drop on both rails and its regulator's tolerance within that 6% (see the Yecla-LRR
-integration guide, "Supplies"). The block therefore needs at least 0.435 nC / 90 mV = 4.84 nF.
-
-The figure leaves out three things. The capacitance of the logic that does not switch would add to
-the decaps. The SRAM macros take their supply from the same met5 straps, and at the 5 mW each that
-the limits assume they draw 0.296 nC a cycle, which their own array and supply rings are taken to
-hold. The decap cells' capacitance falls at the slow corner, where a C-V simulation with the kit's
-models gives about 16% less than the oxide figure below (46.1 against 55.25 fF for decap_12).
+integration guide, "Supplies"). The block therefore needs at least 731.7 pC / 90 mV = 8.13 nF,
+counted at the decap cells' capacitance at ss.
 
 Each decap cell of the kit is an n-channel and a p-channel transistor whose gates are tied to the
-opposite rail, so both channels are inverted and the capacitance is that of the gate oxide. The
-widths and lengths come from the kit's SPICE netlists of the sky130_fd_sc_hd library, and the oxide
-thickness (toxe) from the kit's typical models of sky130_fd_pr__nfet_01v8 (4.148 nm) and
-sky130_fd_pr__pfet_01v8_hvt (4.23 nm) in the sky130_fd_pr primitive library. With a relative
-permittivity of 3.9 the oxide gives 8.32 and 8.16 fF/um2. Every cell has an n-channel width of 0.55 um
-and a p-channel width of 0.87 um. The typical Liberty view gives each cell a leakage of 3.24 pW, so
-even a full core of decaps leaks less than a microwatt.
+opposite rail, so both channels are inverted. The widths and lengths come from the kit's SPICE
+netlists of the sky130_fd_sc_hd library, and every cell has an n-channel width of 0.55 um and a
+p-channel width of 0.87 um. The oxide figure in the table takes the oxide thickness (toxe) from the
+kit's typical models of sky130_fd_pr__nfet_01v8 (4.148 nm) and sky130_fd_pr__pfet_01v8_hvt
+(4.23 nm) in the sky130_fd_pr primitive library. With a relative permittivity of 3.9 the oxide
+gives 8.32 and 8.16 fF/um2. The typical Liberty view gives each cell a leakage of 3.24 pW, so even a
+full core of decaps leaks less than a microwatt.
 
-.. list-table::
+The channels hold less than the oxide, and least at the slow corner. The tt and ss figures come from
+the release 2.0 C-V simulation of every cell size in ngspice 45. Each cell is simulated as in the
+kit's netlist, with VPWR and VPB at the supply and VGND and VNB at 0 V, and its capacitance is the
+imaginary part of the current from a 1 MHz AC source on VPWR. The tt figures are taken at 27 C and
+1.80 V and the ss figures at 100 C and 1.60 V, the conditions of the slow library. The models are
+the kit's binned set (the tt and ss corners of libs.tech/ngspice). For decap_12 at ss, the binned
+set gives its least value at 100 C and 1.60 V (46.7 fF at 1.80 V, 46.6 fF at -40 C), and the kit's
+continuous models give 50.8 fF, so the binned figure is the lower bound. At ss the cells hold 9%
+(decap_3) to 17% (decap_12) less than the oxide figure.
+
+.. list-table:: Decap cells (release 2.0 C-V simulation)
    :header-rows: 1
 
    * - Cell
      - Channel length (um)
-     - Capacitance (fF)
+     - Oxide (fF)
+     - tt (fF)
+     - ss (fF)
      - Area (um2)
-     - fF/um2 of cell area
+     - fF/um2 of cell area at ss
    * - decap_12
      - 4.73
      - 55.25
+     - 51.69
+     - 46.13
      - 15.01
-     - 3.68
+     - 3.07
    * - decap_8
      - 2.89
      - 33.76
+     - 31.72
+     - 28.41
      - 10.01
-     - 3.37
+     - 2.84
    * - decap_6
      - 1.97
      - 23.01
+     - 21.73
+     - 19.53
      - 7.51
-     - 3.06
+     - 2.60
    * - decap_4
      - 1.05
      - 12.27
+     - 11.77
+     - 10.71
      - 5.00
-     - 2.45
+     - 2.14
    * - decap_3
      - 0.59
      - 6.89
+     - 6.77
+     - 6.28
      - 3.75
-     - 1.84
+     - 1.67
 
 The decap stage runs after the last repair of the global route stage and before detailed routing, so
 the router sees the cells and no repair needs their sites. Each free gap of a row is cut into decap
@@ -539,9 +580,15 @@ cells, widest first, and the last three sites of every gap stay free for the rou
 repair, whose diodes and load gates must stand beside the nets they serve, and for fill cells. The
 cells go first into every gap within 10 um and one row of a clock tree driver (the driver of any net
 of the clock trees), then into every gap of a 50 um tile in which lane or setup cells are the
-majority, and then into the most crowded other tiles until the total reaches 4.84 nF. The rest of
-the free sites take fill cells after routing. Decap cells have no signal pins and only li1 shapes
-besides their rails, so they take no routing track.
+majority, and then into the most crowded other tiles until the total at ss reaches 8.13 nF. The
+stage counts each cell at its ss figure and stops with an error if the free sites cannot hold the
+target. The rest of the free sites take fill cells after routing. Decap cells have no signal pins
+and only li1 shapes besides their rails, so they take no routing track.
+
+The target takes nearly all the room. In the decap trial build of release 2.0 (release 1.7's
+netlist) the stage placed 217,299 cells (2.728 mm2, 8.130 nF at ss), and the free gaps, with their
+three-site reserves kept, hold at most 222,040 cells (8.308 nF at ss). A fix that removes decap cells
+can put back only about 0.18 nF at ss in other gaps, and the total must stay at 8.13 nF or more.
 
 Utilization is counted as before: standard cells with taps, tree and repair buffers and spare cells,
 plus the macros, over the core area. Decap and fill cells are physical cells and are not counted, as

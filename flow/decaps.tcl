@@ -8,17 +8,18 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # decap cells
-# Capacitance in fF of each cell's gate oxide, from its device sizes (section "Power grid" of the
-# specification). Wider cells come first, since they give the most capacitance for their area.
+# Capacitance in fF of each cell at ss, 100 C and 1.60 V, from a C-V simulation with the kit's binned
+# models, which is 9 to 17% below the oxide figure. Wider cells come first, since they give the most
+# capacitance for their area.
 set decap_cells {
-    sky130_fd_sc_hd__decap_12 55.25
-    sky130_fd_sc_hd__decap_8  33.76
-    sky130_fd_sc_hd__decap_6  23.01
-    sky130_fd_sc_hd__decap_4  12.27
-    sky130_fd_sc_hd__decap_3   6.89
+    sky130_fd_sc_hd__decap_12 46.13
+    sky130_fd_sc_hd__decap_8  28.41
+    sky130_fd_sc_hd__decap_6  19.53
+    sky130_fd_sc_hd__decap_4  10.71
+    sky130_fd_sc_hd__decap_3   6.28
 }
-# Place at least the 4.84 nF that the clock edge's charge needs (section "Power grid").
-set target_pf 4840.0
+# Place at least the 8.13 nF at ss that the edge charge of the logic and the SRAM macros needs.
+set target_pf 8130.0
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
@@ -134,8 +135,11 @@ foreach piece [lsort -integer -index 0 [lsort -integer -decreasing -index 1 $pie
 # the trunk drivers, whose pins meet the trunk's fixed wiring.
 global_connect
 foreach master [lsort [array names by_master]] { puts "decaps: $by_master($master) $master" }
-puts [format "decaps: %d cells, %.0f um2, %.3f nF against a target of %.3f nF, %d beside tree drivers, %d in lane and setup columns, %d elsewhere" \
+puts [format "decaps: %d cells, %.0f um2, %.3f nF against a target of %.3f nF at ss, %d beside tree drivers, %d in lane and setup columns, %d elsewhere" \
     $count $area [expr {$total / 1e6}] [expr {$target_pf / 1e3}] $by_class(0) $by_class(1) $by_class(2)]
-if {$total < $target_pf * 1000} { error "decaps: the free sites hold only [expr {$total / 1e6}] nF" }
+if {$total < $target_pf * 1000} {
+    error [format "decaps: the free sites hold only %.3f nF at ss, %.3f nF short of the target" \
+        [expr {$total / 1e6}] [expr {$target_pf / 1e3 - $total / 1e6}]]
+}
 
 save_design 8_decaps
