@@ -1198,3 +1198,111 @@ and the check or run that covers each.
      - The interface now counts a core reset and hresetn less than three core_clk cycles apart as a
        full reset, after which both sources restart. Under that rule the proof closes unbounded.
      - proof pairing; proof pairing_close_resets, which keeps the counterexample and must fail
+
+Event lead in the RTL
+---------------------
+
+Release 2.0 takes the event lead into the RTL, where it must correct itself: at any one cycle its
+registers may take any value (an upset, a transfer that a source counts and the block does not, a
+full reset that the sources do not follow), and the lead must be right again within a stated bound.
+Before the RTL, one reviewer who had no part in the design got the requirements, the interface
+sections "Candidate and hit streams", "Event lead" and "Resets" as release 1.7 left them, release
+1.7's input units and the 2.0 design: the lead reloaded at each take from the buffers and the input
+register, the unused codes read as -2, the candidate hold released while both buffers wait, the forced
+drop limited to a head with no closed buffer, and the hresetn synchronizer with the test bypass. It
+worked through an upset of each flip-flop in each lead state, E3, E5 and E19, a core reset during
+recovery, a correction in the same cycle as a take, a drop, a skip, a buffer release or a core reset,
+hresetn alone while the hits are held, scan with test_mode at 1, and the first cycle after power-on.
+Beside the paper review it ran a small explicit-state model of the input units (events of one or two
+beats, CTRL.run fixed at 1, no hresetn, scan or timing). The recovery unit bench (tb_event_lead),
+written from the design and not from the RTL, found the fault of E20 as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - E20
+     - An upset of lead[2] at a lead of -1 or -2 leaves the register four above the true lead. A
+       head with no closed buffer is then dropped at a register of 3, the hits flow at 2, the next
+       buffer is older than the next head and is skipped, and the cycle repeats: no candidate is
+       taken again, and no take comes to reload the lead. Only a full reset ends it.
+     - serious
+     - The lead is measured whenever the head meets a closed buffer at a distance of -3 to 4, the
+       range that the rules allow: at a take, a skip, a drop or a wait. The measured lead is the
+       other buffer's state (or a hit_last in the same cycle), plus one while the head's event goes
+       on, less the distance, held within -2 to 3.
+     - proof recovery; unit bench tb_event_lead (upsets of every lead bit in every state)
+   * - E21
+     - The design's argument that no take pairs another event took the register's error as fixed
+       after the upset, but the hold at -2 with both buffers waiting and the unused codes change it.
+     - minor
+     - The argument is replaced by the proof of recovery, which checks the pairing of every take
+       from any lead value.
+     - proof recovery
+   * - E22
+     - A core reset that falls just before an edge withdraws take and the ready signals while the
+       lead register samples them, so its bits can take a mix of the old and new value. Several E3
+       errors before a take also add up.
+     - medium
+     - Any lead value is corrected at the next measurement (E20). The interface says that a reset
+       outside its rules can leave any lead until then. No gate-level run sweeps the reset across
+       the edge.
+     - proof recovery; unit bench E3 cases; listed in the README
+   * - E23
+     - The clear register samples two resets whose assertion is asynchronous. When hresetn asserts
+       just before a core reset ends, it can be left unresolved and clear only some lead bits.
+     - medium
+     - Kept as one register: a second stage would change which reset pairs count as a full reset
+       and would hold the clear over the first event after the core reset. The value left is one
+       that recovery corrects, and the RTL comment no longer claims every bit or none.
+     - proof recovery (clear register free); unit bench upsets of full_reset_n
+   * - E24
+     - A core reset during recovery.
+     - none
+     - The lead is kept, the buffers and input register restart, and no take pairs another event.
+       The bound counts from the last reset.
+     - proof recovery; unit bench (core resets during recovery)
+   * - E25
+     - A correction in the same cycle as a take, a drop, a skip, a buffer release, a buffer freed after
+       its fetches, a hit_last or a core reset.
+     - none
+     - Take and the forced drop are now exclusive, which closes E14. A freed buffer holds an older
+       event and counts as open. A hit_last in the same cycle is counted, and a core reset cancels
+       the head and the hit, so the lead is kept.
+     - proofs recovery and same_as_1_7
+   * - E26
+     - hresetn alone while the hits are held: hit_ready stays low for as long as CTRL.run is 0,
+       which the interface did not say.
+     - minor
+     - The interface says it.
+     - unit bench (hresetn alone at a lead of 3)
+   * - E27
+     - In test mode the clear register and the synchronizer's output reach only the unselected input
+       of the test multiplexer, so scan cannot test the functional clear. The synchronizer is reset
+       by hresetn, so shift also needs hresetn high.
+     - minor
+     - The interface says that both reset pins stay inactive during shift, as the shift constraints
+       assume. The functional clear is covered by the functional checks.
+     - scan shift check; reset X check; unit bench (full resets)
+   * - E28
+     - The lead is unknown until the first core_clk edge with both resets asserted.
+     - minor
+     - The reset table asks for at least one core_clk edge while both are asserted, as power-on gives.
+     - reset X check
+   * - E29
+     - Within the rules the model showed the register equal to the true lead in every state, and every
+       port as release 1.7. cand_ready now also depends on the other buffer's state.
+     - minor
+     - The logic ahead of cand_ready is registered and stays within its output budget.
+     - proof same_as_1_7; sign-off slack on cand_ready
+   * - E30
+     - The bound as designed (the first take) had no limit for E20's case.
+     - serious
+     - With E20's fix the bound is stated from the perturbation or the last reset after it, in events
+       and cycles, as the proof finds it.
+     - proof recovery_bound; unit bench bound check

@@ -7,7 +7,7 @@ from collections import defaultdict, deque
 from pathlib import Path
 
 UNITS = [
-    ("input", r"u_(cand_in|hit_rx|event_buffers)"),
+    ("input", r"u_(cand_in|hit_rx|event_buffers|event_lead)"),
     ("fetch", r"u_fetch"),
     ("setup", r"u_setup"),
     ("lanes", r"u_lane\[\d+\]"),

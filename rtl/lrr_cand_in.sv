@@ -33,6 +33,7 @@ module lrr_cand_in (
   output logic        take_last,
   output logic        take_empty,
   output logic        take_buffer,
+  output logic [3:0]  distance,
 
   // status
   output logic [7:0]  dropped_gray,
@@ -48,7 +49,6 @@ module lrr_cand_in (
   logic        head_empty;
 
   logic        accept;
-  logic [3:0]  distance;
   logic        matched;
   logic        older;
   logic        newer;
@@ -92,8 +92,9 @@ module lrr_cand_in (
 
   // Take a match once a record, and for a candidate the fetch engine, is free
   assign take         = matched && record_free && (head_empty || fetch_idle);
-  // A head beat while the hits are held is older than every buffer still to come
-  assign drop         = older || (head_valid && hits_held);
+  // A head beat while the hits are held is older than every buffer still to come. A closed buffer decides
+  // by its own event, so that a lead set wrong cannot drop a beat that pairs.
+  assign drop         = older || (head_valid && hits_held && !read_closed);
   assign skip         = newer;
   assign read_release = (take && (head_last || head_empty)) || skip;
 

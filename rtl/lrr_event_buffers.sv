@@ -16,6 +16,7 @@ module lrr_event_buffers (
   output logic       read_pointer,
   output logic       read_closed,
   output logic [3:0] read_event,
+  output logic       next_closed,
 
   // fetches still reading each buffer
   input  logic [1:0] fetch_pending
@@ -79,5 +80,6 @@ module lrr_event_buffers (
   assign write_open  = !closed[write_pointer];
   assign read_closed = closed[read_pointer] && !released[read_pointer];
   assign read_event  = buffer_event[read_pointer];
+  assign next_closed = closed[!read_pointer] && !released[!read_pointer];
 
 endmodule

@@ -78,6 +78,7 @@ module yecla_lrr #(
   logic                    read_pointer;
   logic                    read_closed;
   logic [3:0]              read_event;
+  logic                    next_closed;
   logic                    read_release;
   logic [1:0]              fetch_pending;
 
@@ -91,6 +92,7 @@ module yecla_lrr #(
   logic                    take_last;
   logic                    take_empty;
   logic                    take_buffer;
+  logic [3:0]              head_distance;
 
   // hit store ports
   logic [1:0]              store_csb0;
@@ -303,17 +305,23 @@ module yecla_lrr #(
 
   // Input
   lrr_event_lead u_event_lead (
-    .clk        (core_clk),
-    .rst_n      (core_reset_n),
-    .hresetn    (hresetn),
-    .hit_valid  (hit_valid),
-    .hit_ready  (hit_ready),
-    .hit_last   (hit_last),
-    .cand_valid (cand_valid),
-    .cand_ready (cand_ready),
-    .cand_last  (cand_last),
-    .hits_held  (hits_held),
-    .cands_held (cands_held)
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .hresetn     (hresetn),
+    .test_mode   (test_mode),
+    .hit_valid   (hit_valid),
+    .hit_ready   (hit_ready),
+    .hit_last    (hit_last),
+    .cand_valid  (cand_valid),
+    .cand_ready  (cand_ready),
+    .cand_last   (cand_last),
+    .head_valid  (core_busy[0]),
+    .head_last   (take_last),
+    .distance    (head_distance),
+    .read_closed (read_closed),
+    .next_closed (next_closed),
+    .hits_held   (hits_held),
+    .cands_held  (cands_held)
   );
 
   lrr_hit_rx u_hit_rx (
@@ -350,6 +358,7 @@ module yecla_lrr #(
     .read_pointer  (read_pointer),
     .read_closed   (read_closed),
     .read_event    (read_event),
+    .next_closed   (next_closed),
     .fetch_pending (fetch_pending)
   );
 
@@ -379,6 +388,7 @@ module yecla_lrr #(
     .take_last    (take_last),
     .take_empty   (take_empty),
     .take_buffer  (take_buffer),
+    .distance     (head_distance),
     .dropped_gray (dropped_gray),
     .skipped_gray (skipped_gray),
     .core_busy    (core_busy[0])
