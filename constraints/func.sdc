@@ -87,6 +87,7 @@ set_output_delay {*}$bus_edge -min 0.0 $bus_out
 # hresetn is released in step with hclk, so it is timed for recovery and removal at the bus budget.
 set_input_delay {*}$bus_edge -max 8.0 [get_ports hresetn]
 set_input_delay {*}$bus_edge -min 0.0 [get_ports hresetn]
+# hresetn reaches core_clk only at the event lead's reset synchronizer, bounded as a crossing from hclk below.
 
 # core reset
 # core_rst_n is asynchronous and only reaches the reset synchronizer, so its wire is bounded, not timed to a clock.

@@ -116,6 +116,19 @@ from = ["u_core_reset.held_n"]
 modes = ["func"]
 reason = "the synchronized core reset enters hclk only through the reset synchronizer u_config.u_core_reset_sync"
 
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_event_lead.u_ahb_reset.meta", "u_event_lead.u_ahb_reset.held_n"]
+modes = ["func"]
+reason = "hresetn enters core_clk only through the reset synchronizer u_event_lead.u_ahb_reset, whose output clears the event lead together with the core reset"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+modes = ["func"]
+reason = "in the hclk domain hresetn is released in step with hclk and timed for recovery and removal at the bus budget"
+
 # release 1.5: workload power with the balanced gated tree, and synthesized cells with the clock gates
 # that synthesis infers (release 1.4)
 [[goal]]
