@@ -426,7 +426,7 @@ proc build_tree {port columns lane feed_lane section_lane quarter_span} {
     set band_centre [expr {([lindex $columns 0] + [lindex $columns end]) / 2.0}]
     set middle [clear_lane $band_centre]
     set repeated [expr {abs($root_y - $lane) + abs($port_x - $middle) > $feed_limit}]
-    set pin_x [driver_lane $port_x]
+    set pin_x [expr {[dict exists $::root_lanes $port] ? [dict get $::root_lanes $port] : [driver_lane $port_x]}]
     foreach iterm [$port_net getITerms] { $iterm disconnect }
     set feed [driver clock_root_$port $port_net $pin_x $root_y X]
     lappend trunk $feed
@@ -882,8 +882,20 @@ proc reserve_footprint {x {pins X}} {
     lappend footprints [list [tcl::mathfunc::min {*}$places] [tcl::mathfunc::max {*}$places]]
 }
 
-# Give the columns of both clocks their rib tracks in turns, the nearest free track to each column first.
+# Reserve the core_clk root buffer's track before the ribs take theirs. Its port stands within the span of the
+# core_clk columns, where a rib can take the track under it, and a root 28 um from the port left the port net a
+# met3 run along the edge. The hclk root keeps its place after the ribs, which leaves the hclk ribs as planned.
 set footprints {}
+set root_lanes [dict create]
+foreach port {core_clk} {
+    set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set track [free_track [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] $footprint_gap 150.0]
+    if {$track eq ""} { error "no met4 track within 150 um of the $port port is free for its root buffer" }
+    reserve_footprint $track
+    dict set root_lanes $port $track
+}
+
+# Give the columns of both clocks their rib tracks in turns, the nearest free track to each column first.
 set rib_plan [dict create]
 set plan_columns [lsort -real -index 0 [concat [lmap column $core_columns { list $column core_clk }] \
     [lmap column $bus_columns { list $column hclk }]]]
@@ -1277,7 +1289,9 @@ report_corners
 repair_design_with_test_inputs
 
 # repair timing
-repair_timing -setup
+# Repair setup up to a margin: the release asks for 0.70 ns at sign-off, and the routed sign-off read
+# about 0.14 ns less than the global route in release 1.6. Without a margin the repair stops at zero.
+repair_timing -setup -setup_margin 0.9
 repair_timing -hold -hold_margin 0.1
 port_buffers_outermost
 detailed_placement
