@@ -67,7 +67,9 @@ trunk_special $plans 0
 estimate_parasitics -global_routing
 report_corners
 repair_design_with_test_inputs
-repair_timing -setup
+# Repair setup up to a margin: the release asks for 0.70 ns at sign-off, and the routed sign-off read
+# about 0.14 ns less than the global route in release 1.6. Without a margin the repair stops at zero.
+repair_timing -setup -setup_margin 0.9
 repair_timing -hold -hold_margin 0.05
 port_buffers_outermost
 detailed_placement
