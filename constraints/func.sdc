@@ -87,7 +87,11 @@ set_output_delay {*}$bus_edge -min 0.0 $bus_out
 # hresetn is released in step with hclk, so it is timed for recovery and removal at the bus budget.
 set_input_delay {*}$bus_edge -max 8.0 [get_ports hresetn]
 set_input_delay {*}$bus_edge -min 0.0 [get_ports hresetn]
-# hresetn reaches core_clk only at the event lead's reset synchronizer, bounded as a crossing from hclk below.
+# hresetn reaches core_clk only at the event lead's reset synchronizer. Its release is bounded by one hclk
+# period from the bus edge, the cycle in which the bus side releases it, in place of the core_clk period that
+# bounds the other crossings from hclk: that synchronizer stands with the core's other reset synchronizers in the
+# middle of the band, and the bus budget of 8.0 ns leaves too little of a core_clk period to reach it.
+set_max_delay -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks core_clk] 20.0
 
 # core reset
 # core_rst_n is asynchronous and only reaches the reset synchronizer, so its wire is bounded, not timed to a clock.
