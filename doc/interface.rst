@@ -294,11 +294,11 @@ run up to three events further ahead of the candidate stream with each core rese
 Event lead
 ~~~~~~~~~~
 
-The block keeps the two streams close enough for the four-bit numbers to tell their events apart,
-whatever the sequence of resets. It counts the events completed at its ports since the last full
-reset: each transferred hit beat with hit_last, written or discarded, counts one for the hit stream,
-and each transferred candidate beat with cand_last one for the candidate stream. The lead is the
-hit count less the candidate count. It acts as follows:
+The block keeps the two streams close enough for the four-bit event numbers to tell their events
+apart, whatever the sequence of resets. It counts the events completed at its ports: each
+transferred hit beat with hit_last, written or discarded, counts one for the hit stream, and each
+transferred candidate beat with cand_last, cand_empty beats included, one for the candidate stream.
+The lead is the hit count less the candidate count. It is held between -2 and 3 and acts as follows:
 
 .. list-table::
    :header-rows: 1
@@ -310,21 +310,17 @@ hit count less the candidate count. It acts as follows:
    * - 3
      - low
      - as above
-     - dropped at once and counted in STATUS.dropped, without a result; the read pointer does not move
+     - dropped at once while the buffer under the read pointer is not closed, counted in
+       STATUS.dropped, without a result, and the read pointer does not move. Once that buffer is
+       closed, the beat is compared with it as above.
    * - -1 to 2
      - as above
      - as above
      - compared with its buffer as above
    * - -2
      - as above
-     - low
+     - low, except while both buffers are closed and neither has been passed by the read pointer
      - compared with its buffer as above
-
-With the lead between -2 and 3, the event of a beat in the input register lies between three events
-before and four events after the event of the buffer that it is compared with, so d always has the
-sign and value of the true difference. A candidate is therefore taken only against the buffer that
-holds its own event. A beat that the block drops at a lead of 3 is older than every buffer still to
-come. No hit beat is turned away by the lead: hit_ready only stays low.
 
 A core reset alone and hresetn alone keep the lead. A full reset clears it, as at power-on, and both
 sources must then start again from one event, because the block cannot tell a full reset from
@@ -332,14 +328,45 @@ power-on. A core reset and hresetn make a full reset when they overlap or lie le
 core_clk cycles apart, since each reaches the lead through its two-stage synchronizer. Resets three
 or more cycles apart are separate.
 
-In traffic without a core reset after a full reset the lead stays between -1 and 3. It reaches 3
-only while both buffers are closed, when hit_ready is low anyway and a beat in the input register is
-older than both buffers, so every port behaves exactly as it would without the lead.
+The block also measures the lead. In every cycle in which a beat waits in the input register and
+the buffer under the read pointer is closed at a d of -3 to 4, the lead is set to m = n + e - d,
+where n is 1 if the other buffer is closed and not yet passed by the read pointer, or if a beat with
+hit_last is transferred in that cycle, and e is 1 if the beat in the input register is not the last
+of its event. Both are 0 otherwise. An m above 3 is taken as 3 and one below -2 as -2. The lead is
+thus measured at every comparison that the rules allow, whether the beat is then taken, dropped or
+skips the buffer, or waits for a record.
 
-After the last reset, once both sources send in every cycle, CTRL.run is 1 and res_ready is high,
-at most four events are dropped or skipped before a candidate is taken again. That takes at most
-13 core_clk cycles from the release of the resets with events of one beat, 24 with events of up to
-two beats, and about 11 more for each further beat of an event.
+Within the rules of this document m always equals the count, so the measurement changes nothing at
+the ports, which behave cycle for cycle as in release 1.7, where the lead was only counted. With the
+lead right, the event of a beat in the input register lies between three events before and four
+events after the event of the buffer that it is compared with, so d has the sign and value of the
+true difference, and a candidate is taken only against the buffer that holds its own event. A beat
+that the block drops at a lead of 3 is then older than every buffer still to come. No hit beat is
+turned away by the lead: hit_ready only stays low.
+
+In traffic without a core reset after a full reset the lead stays between -1 and 3. Once the lead
+is right, it reaches 3 in such traffic only while both buffers are closed, when hit_ready is low
+anyway and a beat in the input register is older than both buffers. Every port then behaves exactly
+as it would without the lead.
+
+Within the rules, after the last reset, once both sources send in every cycle, CTRL.run is 1 and
+res_ready is high, at most four events are dropped or skipped before a candidate is taken again.
+That takes at most 13 core_clk cycles from the release of the resets with events of one beat, 24
+with events of up to two beats, and about 11 more for each further beat of an event.
+
+When the lead is wrong
+^^^^^^^^^^^^^^^^^^^^^^
+
+The lead can be wrong after an upset of one of its flip-flops, after a transfer that a source counts
+and the block does not (section "Resets"), or after a full reset that the sources do not follow,
+such as a core reset that starts one or two core_clk cycles after hresetn ends. It can then take any
+value. The next measurement that finds an m of -2 to 3 puts it right, and it stays right as long as
+the rules are kept. A measurement at a take always does, because d is 0 there. A measurement beyond
+-2 to 3, which only a wrong lead allows, sets the lead to the end of the range, one or two off, and
+the correction waits for a later one. Until then the block can drop candidate beats, those whose
+hits are still to come included, skip buffers, and hold hit_ready or cand_ready low. It never takes
+a candidate against another event's hits, so a wrong lead costs candidates but gives no wrong
+result.
 
 Results
 -------
@@ -473,8 +500,17 @@ synchronized to that domain's clock, so a reset cannot cut an SRAM access short.
        stops taking candidates once the synchronizer passes it on; results of candidates already
        accepted are still sent. The event lead is kept.
    * - both together
-     - 8 core_clk cycles and 4 hclk cycles, overlapping
+     - 8 core_clk cycles and 4 hclk cycles, overlapping, with at least one core_clk edge while both
+       are asserted
      - as both rows above, and clears the event lead. Both sources must start again from one event.
+       If they go on instead, the lead is wrong until the block measures it again (section "Event
+       lead").
+
+The event lead is cleared at a core_clk edge and holds no defined value before its first clear, so
+core_clk must give at least one rising edge while both resets are asserted, as power-on with a
+running clock gives. hresetn alone clears CTRL.run, and while run is 0 no candidate is accepted. If
+the lead is 3 or both buffers are closed, hit_ready therefore stays low until CTRL.run is written to
+1 again.
 
 During hresetn the slave drives hreadyout high and hresp OKAY, as AHB-Lite requires, and the master
 is expected to share hresetn, so that no transfer is started into a slave in reset. An AHB transfer
@@ -486,8 +522,9 @@ that no port takes a beat into logic in reset. A neighbour that is not reset wit
 therefore sample them only in its own clock domain's timing, as for any reset of another domain.
 Drive core_rst_n from a register on core_clk, so that it falls early in a cycle and the withdrawn
 ready signals reach the neighbours before the next edge. A reset that falls just before an edge can
-let a source count a transfer that the block did not take, and the event lead then carries the
-error until the next full reset.
+let a source count a transfer that the block did not take, or leave the lead's flip-flops with a mix
+of their old and new values. The lead is then wrong until the block measures it again (section
+"Event lead"), and candidates can be lost until then.
 
 Every core reset, power-up included, makes the hit receiver discard the hit stream up to and
 including the first beat with hit_last, because the block cannot tell whether the hit source was in
@@ -508,5 +545,8 @@ Scan
 ----
 
 In functional use scan_en and test_mode are 0. With test_mode at 1 the reset synchronizers are
-bypassed, so core_rst_n acts directly. With scan_en at 1 every flip-flop shifts from scan_in[n] to
-scan_out[n] along eight chains, on both clocks driven in phase at 25 MHz.
+bypassed, so core_rst_n and hresetn act directly, and core_rst_n clears the event lead as it clears
+every other core_clk register. With scan_en at 1 every flip-flop, the event lead's included, shifts
+from scan_in[n] to scan_out[n] along eight chains, on both clocks driven in phase at 25 MHz. Hold
+core_rst_n and hresetn high during shift, because both reach flip-flops of the chains through their
+asynchronous resets.
