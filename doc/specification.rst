@@ -354,10 +354,13 @@ Clocks, resets and modes
      - 0.05 ns, 0.6 ns
      - AHB slave, registers, geometry port 0
 
-The clocks are asynchronous in the func mode. Signals cross only through lrr_sync two-stage
-synchronizers (CTRL.run, stopped, the core reset state, the Gray-coded counters) and as held data
-(CUT, copied when the synchronized run rises). In the shift mode both clocks are driven in phase at
-25 MHz and are timed as synchronous, and a chain that passes from hclk to core_clk flops goes through
+The clocks are asynchronous in the func mode. Signals cross only through two-stage synchronizers
+and as held data (CUT, copied when the synchronized run rises). CTRL.run, stopped and the Gray-coded
+counters pass through lrr_sync. The core reset state enters hclk through lrr_reset_sync, and so does
+hresetn into core_clk at the event lead. lrr_reset_sync asserts at once, releases after two edges
+and is bypassed in test mode. Each crossing is bounded by the core_clk period, except hresetn into
+core_clk, which is bounded at 20.0 ns, one hclk period from the bus edge at which it is released.
+In the shift mode both clocks are driven in phase at 25 MHz and are timed as synchronous, and a chain that passes from hclk to core_clk flops goes through
 a lockup latch.
 
 Aging is modelled at the slow corner (ss_100C_1v60) by a late cell derate of 1.05 x 1.05 = 1.1025,
@@ -964,7 +967,8 @@ cells behind lrr_clock_gate, with the test enable on scan_en, on each lane, on t
 clock and its read bank, on the merge unit's work and bank clocks, on the configuration registers
 and on each macro's read clock. The gates that synthesis
 infers in the setup and merge units (see Inferred clock gates) take scan_en on their test enable
-too.
+too. The event lead's six flip-flops (the lead, its clear register and its hresetn synchronizer)
+are on the chains like every other core_clk flip-flop.
 
 Spare cells
 -----------
@@ -1090,13 +1094,30 @@ Hazards
      - coordinates relative to the candidate's reference P, and an exact adjugate scaled by 1/det
    * - Core reset alone in mid-traffic
      - event numbers on both streams and the result, and the event lead (lrr_event_lead), which
-       counts the events completed at each port since the last full reset and survives a core
-       reset alone. It holds hit_ready low at a lead of 3 and cand_ready low at -2, and drops the
-       beat in the candidate input register at 3, so the numbers compared never lie more than four
-       events apart, whatever the resets and stalls. A full reset (both resets together) clears the
-       lead, and both sources must then restart from one event. After the last reset at most four
-       events are dropped or skipped before a candidate is taken again (13 core_clk cycles with
-       events of one beat, 24 with events of up to two beats).
+       counts the events completed at each port and survives a core reset alone or hresetn alone.
+       It holds hit_ready low at a lead of 3 and cand_ready low at -2, and at 3 drops the beat in
+       the candidate input register while no closed buffer waits to be read, so the numbers
+       compared never lie more than four events apart, whatever the resets and stalls. A full
+       reset (both resets together, or less than three core_clk cycles apart) clears the lead from
+       a register, and both sources must then restart from one event. The interface, section
+       "Event lead", gives the bound on the events dropped or skipped after the last reset.
+   * - Event lead wrong after an upset, a transfer that a source counts and the block does not, or
+       a full reset that the sources do not follow
+     - the lead is measured in every cycle in which the input register meets a closed read buffer
+       at a distance d of -3 to 4, the range that the rules allow, as the other buffer's state (or
+       a hit_last in the same cycle), plus one while the head beat's event goes on, less d, held
+       within -2 to 3. Within the rules the measurement equals the count, so every port behaves
+       cycle for cycle as in release 1.7. After a perturbation the first measurement that finds a
+       lead of -2 to 3, at the latest the one at the next take, puts the lead right, within the
+       bound that the interface gives, and no candidate is ever taken against another event's hits.
+       The unused codes -4 and -3 act as -2. At -2 the candidates are let in while both buffers
+       wait to be read, so that a wrong lead cannot stop both streams, and the forced drop takes
+       only a head whose read buffer is not closed, so that it never meets a take or a skip.
+   * - Event lead in test and at power-on
+     - the lead, its clear register and its hresetn synchronizer are ordinary core_clk flip-flops
+       on the scan chains. The synchronizer is an lrr_reset_sync with the test bypass of the other
+       reset synchronizers, and in test mode the core reset clears the lead. Both reset pins stay
+       inactive during shift, and the first clear needs a core_clk edge with both resets asserted.
    * - Reset asserted during an SRAM access
      - SRAM control and address flip-flops reset synchronously from a copy whose assertion is
        synchronized
