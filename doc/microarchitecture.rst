@@ -15,8 +15,9 @@ Units
      - Modules
      - Function
    * - Input
-     - lrr_cand_in, lrr_hit_rx
-     - candidate skid buffer, event numbers, hit write stream, event buffer ownership
+     - lrr_cand_in, lrr_hit_rx, lrr_event_buffers, lrr_event_lead
+     - candidate input register and event compare, hit write stream, event buffer ownership, event
+       lead
    * - Fetch
      - lrr_fetch
      - reads eight hit words, eight wire positions and the road word into one of two records
@@ -63,6 +64,96 @@ Wrappers
      - clk, rst_n, test_mode, rst_n_out
      - two flip-flops asserted asynchronously by rst_n and released on clk; rst_n_out is rst_n
        itself when test_mode is 1
+
+Event buffers and event lead
+----------------------------
+
+lrr_event_buffers owns the two hit buffers. A buffer closes on the hit event's last beat and records
+its event number, is released when the read pointer leaves it (a take of the event's last beat, or
+a skip), and is freed once the fetches that read it have ended. A released buffer that still drains
+its fetches can be neither written nor read.
+
+lrr_cand_in holds one candidate beat (the head) and compares it with the buffer under the read
+pointer while that buffer is closed and not released. The distance is the head event less the
+buffer event, modulo 16, read as signed. A distance of 0 is a take once a record, and for a
+candidate the fetch engine, is free. A negative distance drops the head and a positive one skips the
+buffer. The head is also dropped at once while hits_held is high and read_closed is low (the forced
+drop). Because a closed read buffer decides by its own event, the forced drop never falls in the
+cycle of a take or a skip. cand_ready is run_core, an empty head and cands_held low.
+
+lrr_event_lead counts the lead, hit events less candidate events completed at the ports, in a
+three-bit two's complement register (lead) with the valid range -2 to 3. The codes -4 and -3 are
+unused and act as -2, which they leave at the next edge. The next value is, by priority:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Next lead
+   * - clear_n low (asynchronous)
+     - 0
+   * - head_valid, read_closed and distance within -3 to 4
+     - (next_closed or hit_done) + (1 if head_last is 0) - distance, held within -2 to 3
+   * - hit_done and not cand_done
+     - lead + 1
+   * - cand_done and not hit_done, lead above -2
+     - lead - 1
+   * - otherwise
+     - lead
+
+In the last three rows an unused code counts as -2. hit_done is hit_valid, hit_ready and hit_last
+together at the ports, and cand_done the same for the candidate stream. The second row is the measurement. It takes the lead from the buffers and the
+head: the hit stream has completed the read buffer's event and, if next_closed or hit_done, the one
+after it, and the candidate stream has completed the events before the head's and the head's own if
+head_last is set.
+
+hresetn enters core_clk through u_ahb_reset, an lrr_reset_sync. The register full_reset_n, which
+has no reset, loads core_reset_n or the synchronized hresetn, so it falls only at an edge at which
+both synchronized resets are asserted. Each synchronizer holds its reset for two edges after the
+pin is released, so resets less than three core_clk cycles apart still meet there. clear_n is
+full_reset_n, or core_reset_n in test mode. The lead, full_reset_n and the two synchronizer
+flip-flops are on the scan chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - head_valid
+     - candidate input to lead
+     - 1
+     - the head holds a beat (core_busy of the candidate input)
+   * - head_last
+     - candidate input to lead
+     - 1
+     - the head beat has cand_last (take_last)
+   * - distance
+     - candidate input to lead
+     - 4
+     - head event less read_event, modulo 16, signed; meaningful while head_valid and read_closed
+   * - read_closed
+     - buffers to candidate input and lead
+     - 1
+     - the buffer under read_pointer is closed and not released
+   * - next_closed
+     - buffers to lead
+     - 1
+     - the other buffer is closed and not released, so it holds the event after the read buffer's
+   * - hits_held
+     - lead to hit receiver and candidate input
+     - 1
+     - the lead is 3. hit_ready is low, and the head is dropped while read_closed is low.
+   * - cands_held
+     - lead to candidate input
+     - 1
+     - the lead is -2 or an unused code, and read_closed and next_closed are not both high.
+       cand_ready is low.
+
+The lead also reads hit_valid, hit_ready, hit_last, cand_valid, cand_ready and cand_last at the
+ports, core_reset_n, hresetn and test_mode. hits_held and cands_held come from registers alone, so
+neither ready output depends combinationally on an input port.
 
 Record, fetch to setup
 ----------------------
