@@ -17,6 +17,9 @@ from that run, unless a figure names another run. Figures that no change since h
 scan chains, supplies) still name the layout of commit ce9f42e, releases 1.1 and 1.2, on which they
 were taken.
 
+Release 2.0 takes release 1.7's event lead into the RTL and lays the block out again. Until the
+release 2.0 run replaces them, the figures of this guide are those of the runs that they name.
+
 The sign-off of the release 1.5 run passed every check but the record, which failed on the power and
 setup figures that the new trees move. The record was then written from the same build, and a second
 sign-off against it ended SIGNOFF PASS, with 30 checks passed, the lock and the record among them. Every project check that ``make signoff`` runs after the
@@ -283,10 +286,12 @@ count their cycles. The table follows the Yecla-LRR interface, section "Resets".
    * - hresetn
      - 4 hclk cycles
      - clears CTRL.run and CUT and ends any AHB transfer. The core stops taking candidates once run
-       has crossed over, and still sends the results of candidates already taken.
+       has crossed over, and still sends the results of candidates already taken. If the event
+       lead is 3 or both hit buffers are closed, hit_ready stays low until you write CTRL.run = 1.
    * - both together
-     - 8 core_clk and 4 hclk cycles, overlapping
-     - both of the above
+     - 8 core_clk and 4 hclk cycles, overlapping, with at least one core_clk edge while both are
+       asserted
+     - both of the above, and clears the event lead
 
 Memory contents survive both resets. Only a geometry write whose data phase is cut by hresetn may
 leave its own word undefined. The AHB master must share hresetn. A transfer in the first hclk cycle
@@ -297,8 +302,8 @@ A core reset withdraws cand_ready, hit_ready and res_valid asynchronously. A nei
 reset with the core must therefore treat them like any signal from a reset of another domain. A
 candidate or hit beat in the first core_clk cycle after the reset is not taken.
 
-For the reset sequence of the system, the Yecla-LRR interface, section "Candidate and hit streams",
-sets three rules:
+For the reset sequence of the system, the Yecla-LRR interface, sections "Candidate and hit streams"
+and "Resets", sets these rules:
 
 - The hit stream never waits for the candidate stream. A source that holds hits back for candidates
   can deadlock the block after a core reset alone.
@@ -314,8 +319,13 @@ sets three rules:
 With these rules the block pairs every candidate with its own event over any sequence of resets and
 stalls. Its event lead (the interface, section "Event lead") holds hit_ready low while the hit stream
 is three events ahead and cand_ready low while the candidate stream is two ahead, and drops the
-candidate beat that waits while the hits are held. In traffic without a core reset the lead never
-changes what the ports do.
+candidate beat that waits while the hits are held and no closed buffer is there to compare it with.
+In traffic without a core reset the lead never changes what the ports do.
+
+A break of the last two rules, or an upset of the lead's flip-flops, leaves the lead wrong until the
+block measures it from its buffers and input register, at the latest at the next take. Until then
+candidates can be dropped and buffers skipped, but no candidate is taken against another event's
+hits. The interface gives the bound.
 
 To start the block, release both resets, wait until STATUS.stopped reads 1, write the wire
 positions, road words and CUT, and then write CTRL.run = 1. That write waits until the core has seen
@@ -386,8 +396,11 @@ margins".
 Every input was timed as driven by a sky130_fd_sc_hd__buf_2 and every output with a load of 20 fF
 (0.020 pF). Drive each input with that cell or a stronger one, and keep each output's load, wire
 included, at or below 20 fF. Transitions are limited to 1.0 ns on data and 0.5 ns on clocks. hresetn
-is timed for recovery and removal at the AHB budget. core_rst_n is not timed to a clock. Its wire
-inside the block to the synchronizer is bounded to 6.0 ns, and hold is not checked on it.
+is timed for recovery and removal at the AHB budget. It also crosses into core_clk at the event
+lead's reset synchronizer, and that crossing is bounded at 20.0 ns from the bus edge, one hclk
+period. The sign-off configuration names it as a reset crossing. core_rst_n is not timed to a
+clock. Its wire inside the block to the synchronizer is bounded to 6.0 ns, and hold is not checked
+on it.
 
 Two cases need care:
 
@@ -546,9 +559,10 @@ Scan
 
 Full scan stitches all 16,303 flip-flops into eight chains, chain n from scan_in[n] to scan_out[n].
 In functional use you hold scan_en and test_mode at 0. For a test you set test_mode to 1, which
-bypasses both reset synchronizers so that core_rst_n acts directly. With scan_en at 1 every chain
-shifts on both clocks driven in phase at 25 MHz, while you hold both resets released. Each chain end
-is gated with scan_en, so scan_out holds 0 in functional use.
+bypasses the reset synchronizers so that core_rst_n acts directly and also clears the event lead.
+With scan_en at 1 every chain shifts on both clocks driven in phase at 25 MHz, while you hold both
+resets released, because both reach flip-flops of the chains. Each chain end is gated with scan_en,
+so scan_out holds 0 in functional use.
 
 .. list-table::
    :header-rows: 1
@@ -568,6 +582,9 @@ The lengths are those of the scan stitch log of the layout of commit ce9f42e (8 
 all eight chains at 25 MHz on the routed netlist of that layout and found the same lengths. The
 release 1.5 run's scan stitch log and its make check-scan-shift give the same lengths again, with
 the inferred clock gates in place. A full load takes 2,038 shift cycles, 81.5 us at 25 MHz.
+Release 2.0 adds the event lead's six flip-flops to the chains (the lead, its clear register and its
+hresetn synchronizer), and its run's stitch log will give the new lengths. Release 1.7 built them
+from spare flip-flops outside the chains.
 
 The one lockup latch, scan_lockup_0 (sky130_fd_sc_hd__dlxtn_2 on the routed layout), sits in chain
 0 where it passes from hclk to core_clk flip-flops. It is open while hclk is low and gives the first
@@ -621,9 +638,9 @@ therefore meets the block on its met5 straps, running met5 onto each strap from 
 across the 10.12 um between the die edge and the strap end. Your met5 must not enter the bands
 between the straps.
 
-The sign-off of the release 1.7 run gives the workload's power at tt_025C_1v80 on the fix's layout,
-with 5 mW for each SRAM macro, as follows (141.78 mW on release 1.6, with 34.15 mW in the clock
-network). The 120,823 decap cells add 0.4 uW of leakage.
+The sign-off of the release 1.7 run gives the workload's power at tt_025C_1v80 on release 1.7's
+layout, with 5 mW for each SRAM macro, as follows (141.78 mW on release 1.6, with 34.15 mW in the
+clock network). The 120,823 decap cells add 0.4 uW of leakage.
 
 .. list-table::
    :header-rows: 1
@@ -664,27 +681,28 @@ named spare_xCCyRR_ROLE, with four tie cells (spare_xCCyRR_tie0 to tie3) that ho
 Every register of the block lies within 200 um of a cluster (make check-spare-cells).
 
 A metal-only fix is a stage of its own (make fix, flow/fix.tcl) on the released routed database.
-It reads the spares that it uses and their connections from a table (eco/event_lead_cells.tcl),
-finds the nets of the design that they join by query, disconnects the spares' inputs from their tie
-nets and connects them, and their outputs, to the logic. Where a spare takes over an existing net,
-the old driver moves to a new net. No cell is added, moved, resized or removed. The stage then takes
-the wiring off every net that it touched, holds every other net's wiring as fixed shapes, routes the
+It reads the spares that it uses and their connections from the script that FIX_CELLS names, finds
+the nets of the design that they join by query, disconnects the spares' inputs from their tie nets
+and connects them, and their outputs, to the logic. Where a spare takes over an existing net, the
+old driver moves to a new net. No cell is added, moved, resized or removed. The stage then takes the
+wiring off every net that it touched, holds every other net's wiring as fixed shapes, routes the
 touched nets alone in a global and a detailed route, and joins their new wiring to the routed DEF
-(flow/fix_splice.py, which fails if any other net or any cell differs from the release). The changed
-RTL is a patch (eco/rtl.patch) that make applies to a copy of the project and synthesizes with the
-release script, so that the sign-off's equivalence check compares the patched layout with the new
-netlist. The fix's own configuration (signoff/yecla_lrr_eco.toml) includes the same limits and
-compares the patched layout with the released one:
+(flow/fix_splice.py, which fails if any other net or any cell differs from the release).
+
+With FIX=1 the fix's layout becomes the final one, from which the GDS and the views are written.
+FIX_SDC names the constraints that the fix adds to constraints/func.sdc, and SIGNOFF_CONFIG the
+fix's own sign-off configuration. That configuration includes the same limits, names the netlist of
+the changed RTL for the equivalence check, and compares the fixed layout with the released one:
 
 .. code-block:: toml
 
    [frozen]
    start = "$flow/8_route.def"
    keep = ["base_layers", "pins", "outline"]
-   reason = "the fix reconnects spare cells of release 1.6 in metal alone"
+   reason = "the fix reconnects spare cells of the release in metal alone"
 
 A metal-only fix changes no spare in the base layers, and the check fails an except entry that
-matches no change, so the table names none.
+matches no change, so the section names none.
 
 A fix must also keep to these rules:
 
@@ -699,7 +717,7 @@ A fix must also keep to these rules:
   cuts a chain and stitches it in. Its clock goes to a leaf net of its clock that carries the enable
   the register needs (a gated leaf net, or a leaf of the free clock). An sdfrtp_1 takes the
   asynchronous reset of the domain whose clock it takes, as the other registers of that domain,
-  unless the fix's function asks for another, as the event lead's does.
+  unless the fix's function asks for another, as release 1.7's event lead did.
 - The spares are marked dont-touch. Lift that on the cells that the fix uses.
 - A spare whose pin the wiring of another net covers has no access point. Take the same role from
   the next cluster.
@@ -707,52 +725,9 @@ A fix must also keep to these rules:
   with status FIRM and have no signal pins, so removing some leaves the rest of the layout as it is.
   Recount the capacitance against the specification's figure after such a fix.
 
-The event lead fix
-~~~~~~~~~~~~~~~~~~
-
-Release 1.7 is such a fix. It builds the event lead from 41 spares of 14 clusters near the input
-units and along the way from the AHB side, where it synchronizes hresetn:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cluster
-     - Spares used
-     - Function
-   * - x12y02, x12y03
-     - sdfrtp_1 each
-     - hresetn synchronizer, reset by hresetn, clocked from free core_clk leaves
-   * - x10y03, x08y03, x05y03, x04y03, x02y03
-     - clkbuf_4 each
-     - repeaters that carry the synchronized hresetn 2.5 mm to the input units
-   * - x00y05
-     - and2, two nand2, two inverters, nor2, xor2, mux2, sdfrtp_1, sdfxtp_1, clkbuf_4
-     - hit_ready and the receiver's accept gate, the end of a hit event, the full reset and the
-       lead's clear register, the lead's change, bit 0 of the lead, a tap of cand_last
-   * - x01y04
-     - clkbuf_4, mux2, and2, nand2
-     - the buffer of the lead's clear, a step of the lead, the hold decoders
-   * - x01y05
-     - sdfrtp_1, mux2, inverter, nand2, clkbuf_4
-     - bit 1 of the lead, the candidate hold decoder, a tap of the lead's change
-   * - x00y04, x02y05
-     - inverter, mux2 and clkbuf_4; mux2
-     - the full reset, steps of the lead, a tap of bit 0
-   * - x00y06
-     - and2, nand2, inverter
-     - the end of a candidate event
-   * - x02y04
-     - sdfrtp_1, mux2, and2, two nand2, two inverters
-     - bit 2 of the lead, cand_ready, and the forced drop
-
-The six flip-flops that the fix uses stay outside full scan, with their scan enables tied low:
-spare_x12y02_rflop and spare_x12y03_rflop (the hresetn synchronizer), spare_x00y05_flop (the lead's
-clear), and spare_x00y05_rflop, spare_x01y05_rflop and spare_x02y04_rflop (the lead). ATPG sees them
-as unknown, and the fix's gates are not covered by scan test.
-
-``make signoff`` signs off both layouts, each with its configuration, and then runs the project's
-checks on the fix's layout, which is the one that the views and the GDS (build/flow/yecla_lrr_fix.gds)
-come from.
+Release 1.7 was such a fix, which built the event lead from 41 spares on release 1.6's layout.
+Release 2.0 takes the event lead into the RTL, with its flip-flops on the scan chains, and lays the
+block out again.
 
 Estimates
 ---------
@@ -783,14 +758,11 @@ give, so power and IR drop are estimates too.
 Views
 -----
 
-``make FIX=1 handoff`` writes the views of release 1.7 under build/flow/handoff_fix from the fix's
-layout, which is the final one, and streams its GDS beside them (``make handoff`` alone writes those
-of the release 1.6 layout under build/flow/handoff). The functional constraints of the fix's views
-add constraints/fix.sdc to constraints/func.sdc. The target stops if a constraint file names a path
-from the root or sources a file. ``make FIX=1 check-views`` then compares the views with each other
-and with the layout (doc/checks.rst, "Hand-off pins", "Timing views" and "GDS and abstract"), and
-``make signoff`` runs both. None of the views is committed, so run ``make FIX=1 handoff`` before you
-take them.
+``make handoff`` writes the views under build/flow/handoff from the routed layout and streams its
+GDS beside them. The target stops if a constraint file names a path from the root or sources a file.
+``make check-views`` then compares the views with each other and with the layout (Yecla-LRR checks,
+sections "Hand-off pins", "Timing views" and "GDS and abstract"), and ``make signoff`` runs both.
+None of the views is committed, so run ``make handoff`` before you take them.
 
 .. list-table::
    :header-rows: 1
@@ -800,55 +772,55 @@ take them.
      - Use it for
      - Target
    * - GDS
-     - build/flow/yecla_lrr_fix.gds
+     - build/flow/yecla_lrr.gds
      - chip assembly and DRC
-     - make FIX=1 handoff, make FIX=1 gds
+     - make handoff, make gds
    * - LEF abstract
-     - build/flow/handoff_fix/yecla_lrr.lef
+     - build/flow/handoff/yecla_lrr.lef
      - floorplan and routing of the chip: outline, signal pins, VDD and VSS on the met5 straps,
        antenna data, obstructions with met5 open along the straps
-     - make FIX=1 handoff
+     - make handoff
    * - pin order
      - flow/pin_order.txt (committed)
      - the side, layer and order of every signal pin, from which the layout places them. Change
        pins here, not in the abstract.
      - read by the pins stage
    * - netlist
-     - build/flow/handoff_fix/yecla_lrr.v
+     - build/flow/handoff/yecla_lrr.v
      - gate-level simulation and flat timing. It has no supply pins.
-     - make FIX=1 handoff
+     - make handoff
    * - netlist with supply pins
-     - build/flow/handoff_fix/yecla_lrr_supply.v
+     - build/flow/handoff/yecla_lrr_supply.v
      - chip LVS. It holds every cell of the layout that has devices, taps, decap cells, antenna
        diodes, spare cells and the SRAM macros included, with VPWR and VPB on VDD, VGND and VNB on
        VSS, and the macros' vccd1 on VDD and vssd1 on VSS. The fill cells sky130_fd_sc_hd__fill_1,
        _2, _4 and _8 are left out, because they hold no devices.
-     - make FIX=1 handoff
+     - make handoff
    * - SPEF
-     - build/flow/handoff_fix/yecla_lrr.spef
+     - build/flow/handoff/yecla_lrr.spef
      - flat timing with the netlist. It is one extraction, not one per corner.
-     - make FIX=1 handoff
+     - make handoff
    * - Liberty, slow aged
-     - build/flow/handoff_fix/yecla_lrr_slow.lib
+     - build/flow/handoff/yecla_lrr_slow.lib
      - chip setup at ss_100C_1v60, with the block's aging inside its checks. Apply the corner's
        derates to the instance.
-     - make FIX=1 handoff
+     - make handoff
    * - Liberty, fast fresh
-     - build/flow/handoff_fix/yecla_lrr_fast.lib
+     - build/flow/handoff/yecla_lrr_fast.lib
      - chip hold at ff_n40C_1v95. Apply the corner's derates to the instance.
-     - make FIX=1 handoff
+     - make handoff
    * - SDC, resolved
-     - build/flow/handoff_fix/yecla_lrr_func_slow.sdc, yecla_lrr_func_fast.sdc,
+     - build/flow/handoff/yecla_lrr_func_slow.sdc, yecla_lrr_func_fast.sdc,
        yecla_lrr_shift_slow.sdc, yecla_lrr_shift_fast.sdc
      - timing of the block on its own netlist and SPEF, in each mode at each corner. Each file is
        resolved, with the port budgets on this layout's reference registers, the corner's derates
        written out, and no sourced helper or path of this machine.
-     - make FIX=1 handoff
+     - make handoff
    * - SDC, model
-     - build/flow/handoff_fix/model_slow.sdc, model_fast.sdc
+     - build/flow/handoff/model_slow.sdc, model_fast.sdc
      - the functional constraints, without the port driving cells, from which each timing view was
        written
-     - make FIX=1 handoff
+     - make handoff
    * - SDC, source
      - constraints/func.sdc, constraints/shift.sdc
      - the project's own constraints. They read the corner from the environment and source a helper
@@ -902,7 +874,8 @@ The hand-off checks of the release 1.5 run passed (Yecla-LRR checks, "Hand-off v
 The timing check lists the setup figures of scan_in[0] and hresetn without comparing them, because
 each is set by a crossing to the other clock under a bound that ignores clock latency, which the view
 holds inside its arcs. The chain head behind scan_in[0] is an hclk flip-flop. hresetn's figure is set
-by the fix's crossing into core_clk, which reaches only the event lead's synchronizer and is bounded
-at 20 ns (constraints/fix.sdc). In the slow view the figures read 1.128 ns against 4.086 ns flat for
-scan_in[0] and 1.084 ns against 3.200 ns for hresetn, and in the fast view 0.264 against 1.437 ns
-and 0.038 against 1.230 ns, so time those two inputs on the netlist and SPEF, not on the view.
+by its crossing into core_clk, which reaches only the event lead's reset synchronizer and is bounded
+at 20.0 ns (see "Port budgets"). In the release 1.7 run's slow view the figures read 1.128 ns
+against 4.086 ns flat for scan_in[0] and 1.084 ns against 3.200 ns for hresetn, and in the fast view
+0.264 against 1.437 ns and 0.038 against 1.230 ns, so time those two inputs on the netlist and SPEF,
+not on the view.
