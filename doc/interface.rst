@@ -259,10 +259,11 @@ alone, because the candidate input then waits for a closed buffer.
 
 cand_ready is high when the core runs (CTRL.run seen as 1 in the core_clk domain) and the candidate
 input register can take a beat. An accepted beat waits in that register until the buffer under the
-read pointer is closed and, for a candidate, a record is free. It is then compared with that buffer
-(table below). The read pointer moves when a beat with cand_last or cand_empty is taken. A buffer is
-freed when the fetch of the last candidate that read it has ended, or at once when a cand_empty beat
-is taken for it. A cand_empty beat gives its res_empty beat once it is taken.
+read pointer is closed, and it is then compared with that buffer (table below). A beat that matches
+is taken once a record is free, while an older beat is dropped and an older buffer skipped at once.
+The read pointer moves when a beat with cand_last or cand_empty is taken. A buffer is freed when
+the fetch of the last candidate that read it has ended, or at once when a cand_empty beat is taken
+for it. A cand_empty beat gives its res_empty beat once it is taken.
 
 A hit buffer can therefore never be written and read at the same time, and the order of a hit
 write and a candidate read of the same buffer is fixed: every hit of an event is written before any
