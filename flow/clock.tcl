@@ -1146,6 +1146,47 @@ proc driver_slew {driver} {
 
 proc short_name {master} { string map {sky130_fd_sc_hd__ ""} $master }
 
+# A rib driver's output diffusion sets the side-area ratio that the rib's met4 may reach over its gates, so
+# balancing steps a rib driver no lower than the cell that keeps the rib within the antenna rule, with 5% in
+# hand. A lone leaf driver 500 um along an hclk rib broke the rule at clkbuf_8 (ratio 3,646 against 3,236).
+proc met4_antenna_rule {} {
+    set channel [open $::env(FLOW_VIEWS)/sky130_fd_sc_hd.tlef]
+    set text [read $channel]
+    close $channel
+    if {![regexp {LAYER met4\s.*?THICKNESS\s+([\d.]+)\s*;.*?ANTENNADIFFSIDEAREARATIO PWL \(((?:\s*\(\s*[\d.]+\s+[\d.]+\s*\))+)\s*\)} $text -> thickness points]} {
+        error "no thickness or side-area ratio rule for met4 in the technology view"
+    }
+    return [list $thickness [regexp -all -inline {[\d.]+} $points]]
+}
+lassign [met4_antenna_rule] met4_thickness side_ratio_rule
+
+proc allowed_side_ratio {diffusion} {
+    set points $::side_ratio_rule
+    foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+        if {$diffusion <= $x1} { return [expr {$y0 + ($diffusion - $x0) * ($y1 - $y0) / max($x1 - $x0, 1e-9)}] }
+    }
+    return [lindex $points end]
+}
+
+proc rib_keeps_antenna_rule {inst master} {
+    global db
+    set net [[$inst findITerm X] getNet]
+    lassign [pin_place [$inst findITerm X]] - - low
+    set high $low
+    set gates 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [pin_place $iterm] - - y
+        set low [expr {min($low, $y)}]
+        set high [expr {max($high, $y)}]
+        set gates [expr {$gates + [lindex [[[$iterm getMTerm] getDefaultAntennaModel] getGateArea] 0 0]}]
+    }
+    if {$gates <= 0.0} { return 1 }
+    set ratio [expr {2.0 * ($high - $low) * $::met4_thickness / $gates}]
+    set diffusion [lindex [[[$db findMaster $master] findMTerm X] getDiffArea] 0 0]
+    return [expr {1.05 * $ratio <= [allowed_side_ratio $diffusion]}]
+}
+
 # The cell that balancing steps for a branch driver, and its ladder: the delay cell ahead of a rib driver
 # where there is one, else the driver.
 proc stepped_cell {driver} {
@@ -1174,6 +1215,11 @@ foreach level {section rib} {
             lassign [stepped_cell $driver] inst ladder
             set step [expr {[lsearch -exact $ladder [[$inst getMaster] getName]] + 1}]
             if {$step >= [llength $ladder]} { lappend settled $driver; continue }
+            if {$level eq "rib" && $inst eq [$block findInst $driver] && ![rib_keeps_antenna_rule $inst [lindex $ladder $step]]} {
+                puts [format "clock: %s stays %s for the antenna rule of its rib" $driver [short_name [[$inst getMaster] getName]]]
+                lappend settled $driver
+                continue
+            }
             dict set stepped $driver [list [[$inst getMaster] getName] [dict get $branches $driver]]
             replace_tree_cell $inst [lindex $ladder $step]
         }
