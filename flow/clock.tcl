@@ -1187,6 +1187,21 @@ proc rib_keeps_antenna_rule {inst master} {
     return [expr {1.05 * $ratio <= [allowed_side_ratio $diffusion]}]
 }
 
+# A met4 drop from a met5 lane reaches a trunk driver's input with no diffusion on it until met5 is laid,
+# so it must stay within the side-area ratio of bare gates. A south rib driver stepped to clkbuf_4 under a
+# 64 um drop broke it (ratio 491 against 400). A delay cell's link carries the delay cell's output.
+proc drop_keeps_antenna_rule {inst master} {
+    global db
+    set net [[$inst findITerm A] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match clock_delay_* [[$driver getInst] getName]]} { return 1 }
+    lassign [pin_place [$inst findITerm A]] - - y
+    lassign [pin_place $driver] - - lane_y
+    set gate [lindex [[[[$db findMaster $master] findMTerm A] getDefaultAntennaModel] getGateArea] 0 0]
+    set ratio [expr {2.0 * abs($y - $lane_y) * $::met4_thickness / $gate}]
+    return [expr {1.05 * $ratio <= [allowed_side_ratio 0.0]}]
+}
+
 # The cell that balancing steps for a branch driver, and its ladder: the delay cell ahead of a rib driver
 # where there is one, else the driver.
 proc stepped_cell {driver} {
@@ -1217,6 +1232,11 @@ foreach level {section rib} {
             if {$step >= [llength $ladder]} { lappend settled $driver; continue }
             if {$level eq "rib" && $inst eq [$block findInst $driver] && ![rib_keeps_antenna_rule $inst [lindex $ladder $step]]} {
                 puts [format "clock: %s stays %s for the antenna rule of its rib" $driver [short_name [[$inst getMaster] getName]]]
+                lappend settled $driver
+                continue
+            }
+            if {![drop_keeps_antenna_rule $inst [lindex $ladder $step]]} {
+                puts [format "clock: %s stays %s for the antenna rule of its input drop" [$inst getName] [short_name [[$inst getMaster] getName]]]
                 lappend settled $driver
                 continue
             }
@@ -1299,6 +1319,32 @@ foreach name $port_leaves {
         $arrival $now $mean_arrival $slew]
 }
 puts "clock: [llength $port_leaves] port clusters, $delayed with a delay cell as their leaf driver"
+
+# Enlarge the far leaf drivers of a rib that its driver cannot keep within the antenna rule even at the
+# largest cell: a lone leaf 527 um along an hclk rib broke it under clkbuf_16 (ratio 3,968 against 3,872).
+set leaf_ladder [lmap cell {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16} { format sky130_fd_sc_hd__%s $cell }]
+foreach inst [$block getInsts] {
+    if {![string match clock_rib_* [$inst getName]]} continue
+    lassign [pin_place [$inst findITerm X]] - - rib_y
+    set leaves {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isOutputSignal] || [lsearch -exact $leaf_ladder [[[$iterm getInst] getMaster] getName]] < 0} continue
+        lassign [pin_place $iterm] - - y
+        lappend leaves [list [$iterm getInst] [expr {abs($y - $rib_y)}]]
+    }
+    foreach leaf [lsort -real -decreasing -index 1 $leaves] {
+        if {[rib_keeps_antenna_rule $inst [[$inst getMaster] getName]]} break
+        set leaf_inst [lindex $leaf 0]
+        set step [expr {[lsearch -exact $leaf_ladder [[$leaf_inst getMaster] getName]] + 1}]
+        if {$step >= [llength $leaf_ladder]} continue
+        puts [format "clock: %s takes %s for the antenna rule of %s" [$leaf_inst getName] \
+            [short_name [lindex $leaf_ladder $step]] [[[$inst findITerm X] getNet] getName]]
+        replace_tree_cell $leaf_inst [lindex $leaf_ladder $step] A
+    }
+    if {![rib_keeps_antenna_rule $inst [[$inst getMaster] getName]]} {
+        error "clock: [[[$inst findITerm X] getNet] getName] stays beyond the antenna rule with its leaf drivers enlarged"
+    }
+}
 
 # legalize the tree with the rest
 detailed_placement
