@@ -40,7 +40,9 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # clock gates on register groups that share an enable, with the hints that equivalence needs for them
 set_clock_gating {*}$::env(SYNTH_GATING)
-synthesize -stages $out/stages
+# Build at high effort, which keeps the better of a medium and a high build. At medium the block missed
+# its clock by 3.3% on the estimate, and the setup unit came out 2,500 cells larger.
+synthesize -effort high -stages $out/stages
 write_hints $out/hints
 write_netlist -flat -paths $out/$top.v
 
