@@ -3,7 +3,7 @@
 
 cd "$(dirname "$0")/../../.."
 seed=${SEED:-1}
-benches=${*:-event_buffers hit_rx cand_in fetch}
+benches=${*:-event_buffers hit_rx cand_in fetch event_lead event_lead_1_7}
 out=build/input/tests
 mkdir -p $out
 
@@ -14,10 +14,21 @@ models="-DFUNCTIONAL -DUNIT_DELAY= -v $cells/primitives.v -v $cells/sky130_fd_sc
 passed=0
 failed=0
 
+# Benches on a bad input, which must fail with the finding given: release 1.7's lead is never set right again
+declare -A finding=([event_lead_1_7]="lead register")
+
 # Report a run from its log; the macro models log every access, so those lines are left out
 check() {
   grep -v "Reading\|Writing\|warning" $2 | grep "bench:\|ERROR" | tail -4
-  if grep -q "bench: PASS" $2; then
+  if [ -n "${finding[$1]}" ]; then
+    if grep -q "bench: FAIL" $2 && grep -q "${finding[$1]}" $2; then
+      echo "$1: failed the bad input, as it must"
+      passed=$((passed + 1))
+    else
+      echo "$1: passed the bad input or failed for another reason, see $2"
+      failed=$((failed + 1))
+    fi
+  elif grep -q "bench: PASS" $2; then
     passed=$((passed + 1))
   else
     echo "$1: FAIL, see $2"
@@ -39,9 +50,10 @@ for unit in lrr_event_buffers lrr_hit_rx lrr_cand_in lrr_fetch yecla_lrr; do
 done
 
 for bench in $benches; do
+  top=tb_${bench%_1_7}
   echo "input: $bench in Verilator, seed $seed"
   if verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 2 --timescale 1ns/1ps \
-      --top-module tb_$bench -Mdir $out/$bench.obj -o tb $models -f tests/units/input/$bench.f \
+      --top-module $top -Mdir $out/$bench.obj -o tb $models -f tests/units/input/$bench.f \
       > $out/$bench.build.log 2>&1; then
     $out/$bench.obj/tb +verilator+seed+$seed > $out/$bench.verilator.log 2>&1
     check $bench $out/$bench.verilator.log
@@ -51,7 +63,7 @@ for bench in $benches; do
   fi
 
   echo "input: $bench in the simulator, seed $seed"
-  tools/simulate tb_$bench $seed $models -f tests/units/input/$bench.f > $out/$bench.sim.log 2>&1
+  tools/simulate $top $seed $models -f tests/units/input/$bench.f > $out/$bench.sim.log 2>&1
   check $bench $out/$bench.sim.log
 done
 
