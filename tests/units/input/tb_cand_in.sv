@@ -11,6 +11,8 @@ module tb_cand_in;
   logic rst_n = 1'b0;
   logic scan_en = 1'b0;
   logic run_core = 1'b0;
+  logic cands_held = 1'b0;
+  logic hits_held = 1'b0;
 
   always #(PERIOD / 2.0) clk = !clk;
 
@@ -38,6 +40,7 @@ module tb_cand_in;
   logic [3:0]  write_event;
   logic        read_pointer;
   logic        read_closed;
+  logic        next_closed;
   logic [3:0]  read_event;
   logic        read_release;
   logic [1:0]  fetch_pending;
@@ -50,6 +53,7 @@ module tb_cand_in;
   logic        take_last;
   logic        take_empty;
   logic        take_buffer;
+  logic [3:0]  distance;
   logic [7:0]  dropped_gray;
   logic [7:0]  skipped_gray;
   logic        input_busy;
@@ -492,6 +496,25 @@ module tb_cand_in;
     end
   end
 
+  // Check the head's distance to the read buffer, which the event lead reads
+  logic [3:0] head_number = '0;
+  int         distances_checked = 0;
+
+  always_ff @(posedge clk) begin
+    if (cand_valid && cand_ready) head_number <= cand_event;
+  end
+
+  always @(posedge clk) begin
+    #3;
+    if (rst_n && input_busy) begin
+      if (distance !== 4'(head_number - read_event)) begin
+        fail($sformatf("distance %0d for a head of event %0d and a read buffer of event %0d", distance,
+                       head_number, read_event));
+      end
+      distances_checked++;
+    end
+  end
+
   // Catch a beat that the reference has resolved but the design still holds
   int held_resolved = 0;
 
@@ -556,7 +579,8 @@ module tb_cand_in;
 
     $display("cand_in bench: %0d records (%0d empty tokens), %0d dropped, %0d skipped, %0d resets",
              records, empty_records, total_dropped, total_skipped, resets);
-    $display("cand_in bench: counters checked in %0d quiet cycles", counts_checked);
+    $display("cand_in bench: counters checked in %0d quiet cycles, distance in %0d busy cycles", counts_checked,
+             distances_checked);
     $display("cand_in bench: shortest acceptance to rec_valid %0d cycles", latency_min);
     if (total_dropped == 0 || total_skipped == 0) fail("no drop or no skip was exercised");
     if (errors == 0) begin

@@ -18,6 +18,7 @@ module tb_event_buffers;
   logic       read_pointer;
   logic       read_closed;
   logic [3:0] read_event;
+  logic       next_closed;
   logic [1:0] fetch_pending = '0;
 
   always #(PERIOD / 2.0) clk = !clk;
@@ -37,6 +38,7 @@ module tb_event_buffers;
   int releases = 0;
   int frees = 0;
   int held_by_fetch = 0;
+  int both_closed = 0;
   int pending_hold [2];
 
   task automatic fail(input string message);
@@ -58,6 +60,7 @@ module tb_event_buffers;
     if (write_open !== (state[model_write] == EMPTY)) fail("write_open");
     if (read_closed !== (state[model_read] == CLOSED)) fail("read_closed");
     if (read_closed && read_event !== stored_event[model_read]) fail("read_event");
+    if (next_closed !== (state[!model_read] == CLOSED)) fail("next_closed");
   endtask
 
   initial begin
@@ -117,6 +120,7 @@ module tb_event_buffers;
       @(posedge clk);
       #1;
       compare();
+      if (read_closed && next_closed) both_closed++;
 
       // Reset now and then in mid-traffic
       if ($urandom_range(0, 2999) == 0) begin
@@ -137,6 +141,8 @@ module tb_event_buffers;
 
     $display("event buffer bench: %0d closes, %0d releases, %0d frees, %0d cycles held by a fetch",
              closes, releases, frees, held_by_fetch);
+    $display("event buffer bench: %0d cycles with both buffers closed", both_closed);
+    if (both_closed == 0) fail("both buffers never closed together, next_closed not exercised");
     if (errors == 0) begin
       $display("event buffer bench: PASS");
     end else begin

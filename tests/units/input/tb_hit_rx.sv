@@ -20,6 +20,7 @@ module tb_hit_rx;
   logic [31:0] hit_data = '0;
   logic        hit_last = 1'b0;
   logic        hit_empty = 1'b0;
+  logic        hits_held = 1'b0;
 
   // buffers
   logic        write_pointer;
@@ -30,6 +31,7 @@ module tb_hit_rx;
   logic        read_release = 1'b0;
   logic        read_pointer;
   logic        read_closed;
+  logic        next_closed;
   logic [3:0]  read_event;
   logic [1:0]  fetch_pending = '0;
 
