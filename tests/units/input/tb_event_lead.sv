@@ -8,13 +8,19 @@ module tb_event_lead;
   localparam int  WATCHDOG = 3000;
   localparam int  FLIP_FLOPS = 6;
 
-  // Bounds to the first take, in events dropped or skipped and in core_clk cycles, with both sources
-  // sending every cycle. Misses fail the run only with +bound_checked.
+  // Bounds from a perturbation, or the last reset after it, in events dropped or skipped and in core_clk
+  // cycles, with both sources sending every cycle: to the lead right for good and to the first take.
+  // Release 1.7's progress proof (E17) gives the defaults until the recovery proof gives 2.0's. Misses
+  // fail the run only with +bound_checked.
+  int bound_right_events = 4;
+  int bound_right_cycles_one = 13;
+  int bound_right_cycles_two = 24;
   int bound_events = 4;
   int bound_cycles_one = 13;
   int bound_cycles_two = 24;
   bit bound_checked = 0;
   int repeats = 12;
+  int errors_shown = 30;
 
   logic clk = 1'b0;
   logic core_rst_n = 1'b0;
@@ -65,6 +71,9 @@ module tb_event_lead;
   logic        take_last;
   logic        take_empty;
   logic        take_buffer;
+`ifndef RELEASE_1_7
+  logic [3:0]  distance;
+`endif
   logic [7:0]  dropped_gray;
   logic [7:0]  skipped_gray;
   logic        input_busy;
@@ -107,7 +116,11 @@ module tb_event_lead;
     .rst_n_out (rst_n)
   );
 
+`ifdef RELEASE_1_7
   lrr_event_lead u_event_lead (.*);
+`else
+  lrr_event_lead u_event_lead (.*, .head_valid (input_busy), .head_last (take_last));
+`endif
 
   lrr_hit_rx u_hit_rx (.*);
 
@@ -189,8 +202,8 @@ module tb_event_lead;
 
   task automatic fail(input string message);
     errors++;
-    if (errors <= 30) $display("ERROR at cycle %0d (%s): %s", cycle, phase, message);
-    if (errors == 30) $display("event_lead bench: further errors are counted, not shown");
+    if (errors <= errors_shown) $display("ERROR at cycle %0d (%s): %s", cycle, phase, message);
+    if (errors == errors_shown) $display("event_lead bench: further errors are counted, not shown");
   endtask
 
   // Advance to the point of a cycle where the bench changes resets, run and pauses
@@ -257,6 +270,11 @@ module tb_event_lead;
     return hit_next - cand_next;
   endfunction
 
+  // A perturbation can let one stream run beyond the range, where the register holds the range's end
+  function automatic int held_lead();
+    return true_lead() > 3 ? 3 : true_lead() < -2 ? -2 : true_lead();
+  endfunction
+
   always_ff @(posedge clk) begin
     hit_handshake  <= hit_valid && hit_ready;
     cand_handshake <= cand_valid && cand_ready;
@@ -264,45 +282,69 @@ module tb_event_lead;
     cand_refused   <= cand_valid && !cand_ready;
   end
 
-  // Perturbation record: the lead is unknown until the first take after it
+  // Recovery record: the lead is unknown from a perturbation to the first measurement after it
   typedef enum int {
     MEASURE_ONE,
     MEASURE_TWO,
     MEASURE_RANDOM
   } measure_t;
 
+  typedef enum int {
+    POINT_RIGHT,
+    POINT_TAKE
+  } point_t;
+
   bit       lead_known = 1'b0;
+  bit       recovering = 1'b0;
   bit       perturbed = 1'b0;
+  bit       unmeasured = 1'b0;
+  bit       wrong_last = 1'b0;
+  bit       missed = 1'b0;
+  bit       gap_open = 1'b0;
+  bit       lost_hit = 1'b0;
+  int       lost_event = 0;
   string    perturbation = "";
   measure_t measure = MEASURE_RANDOM;
   int       start_cycle = 0;
-  int       perturb_cycle = 0;
   int       perturb_dropped = 0;
   int       perturb_skipped = 0;
   int       last_dropped = 0;
-  int       first_take_cycles = 0;
-  int       first_take_events = 0;
-  int       worst_cycles [3] = '{0, 0, 0};
-  int       worst_events [3] = '{0, 0, 0};
-  string    worst_cycles_by [3] = '{"", "", ""};
-  string    worst_events_by [3] = '{"", "", ""};
-  int       measured [3] = '{0, 0, 0};
-  int       over_bound = 0;
+  int       measurements = 0;
+  int       worst_cycles [2][3];
+  int       worst_events [2][3];
+  string    worst_cycles_by [2][3];
+  string    worst_events_by [2][3];
+  int       measured [2][3];
+  int       over_bound [2] = '{0, 0};
+  int       open_at_end = 0;
 
   function automatic measure_t shape_measure();
     return shape == SHAPE_ONE ? MEASURE_ONE : shape == SHAPE_TWO ? MEASURE_TWO : MEASURE_RANDOM;
   endfunction
 
   task automatic perturb(input string what);
+    if (recovering) close_recovery();
+    recovering      = 1'b1;
     perturbed       = 1'b1;
+    unmeasured      = 1'b1;
     lead_known      = 1'b0;
+    missed          = 1'b0;
+    gap_open        = 1'b0;
+    wrong_last      = 1'b0;
     perturbation    = what;
     measure         = shape_measure();
     start_cycle     = cycle;
-    perturb_cycle   = cycle;
     perturb_dropped = 0;
     perturb_skipped = 0;
     last_dropped    = -1000;
+  endtask
+
+  // Open the gap of a last beat counted without a reset: the block never sees that event end
+  task automatic lose(input bit hits, input int event_number, input logic last);
+    if (!refused_gap || !last) return;
+    gap_open   = 1'b1;
+    lost_hit   = hits;
+    lost_event = event_number;
   endtask
 
   // Hit source
@@ -318,6 +360,8 @@ module tb_event_lead;
       beats = hit_beats[event_number] == 0 ? 1 : hit_beats[event_number];
       for (int b = 0; b < beats; b++) begin
         bit counted;
+        // Present the next beat after the steering has seen the last one's lead
+        #1.5;
         wait (!hit_pause || epoch != hit_epoch);
         if (epoch != hit_epoch) break;
         hit_valid = 1'b1;
@@ -335,7 +379,7 @@ module tb_event_lead;
             hit_count_refused = 1'b0;
             counted = 1'b1;
             perturb($sformatf("E3 on the hit stream, event %0d beat %0d of %0d", event_number, b + 1, beats));
-            perturb_cycle = cycle - 1;
+            lose(1'b1, event_number, hit_last);
           end
         end while (!hit_handshake && !counted && epoch == hit_epoch);
         hit_valid = 1'b0;
@@ -365,6 +409,8 @@ module tb_event_lead;
       beats = cand_beats[event_number] == 0 ? 1 : cand_beats[event_number];
       for (int b = 0; b < beats; b++) begin
         bit counted;
+        // Present the next beat after the steering has seen the last one's lead
+        #1.5;
         wait (!cand_pause || epoch != cand_epoch);
         if (epoch != cand_epoch) break;
         cand_valid = 1'b1;
@@ -382,7 +428,7 @@ module tb_event_lead;
             cand_count_refused = 1'b0;
             counted = 1'b1;
             perturb($sformatf("E3 on the candidate stream, event %0d beat %0d of %0d", event_number, b + 1, beats));
-            perturb_cycle = cycle - 1;
+            lose(1'b0, event_number, cand_last);
           end
         end while (!cand_handshake && !counted && epoch == cand_epoch);
         cand_valid = 1'b0;
@@ -419,14 +465,32 @@ module tb_event_lead;
   int head_event = 0;
 
   always @(posedge clk) begin
+    int  head_distance;
+    bit  measuring;
+
+    // Find a measurement: the head meets a closed buffer at -3 to 4 while the clear is off
+    head_distance = head_event - buffer_event[read_pointer];
+    measuring     = input_busy && read_closed && u_event_lead.full_reset_n && head_distance >= -3 &&
+                    head_distance <= 4;
+    if (measuring) measurements++;
+    if (measuring && unmeasured) begin
+      unmeasured = 1'b0;
+      lead_known = 1'b1;
+    end
+    // Close the gap at the first measurement past the lost event
+    if (measuring && gap_open &&
+        (lost_hit ? buffer_event[read_pointer] > lost_event : head_event > lost_event)) begin
+      gap_open = 1'b0;
+    end
+
     if (write_beat && write_last) buffer_event[write_pointer] = hit_true;
     if (cand_valid && cand_ready) head_event = cand_true;
 
-    if (perturbed && u_cand_in.drop && head_event != last_dropped) begin
+    if (recovering && u_cand_in.drop && head_event != last_dropped) begin
       perturb_dropped++;
       last_dropped = head_event;
     end
-    if (perturbed && u_cand_in.skip) perturb_skipped++;
+    if (recovering && u_cand_in.skip) perturb_skipped++;
 
     if (take) begin
       takes++;
@@ -436,79 +500,123 @@ module tb_event_lead;
       end else if (take_event !== 4'(head_event)) begin
         fail($sformatf("take_event %0d for a candidate of event %0d", take_event, head_event));
       end
-      if (second_take) begin
-        second_take = 1'b0;
-        lead_known  = 1'b1;
-      end
-      // A take in the cycle of an upset meets a clear that still holds, so the first take counted is in a
-      // later cycle
-      if (perturbed && cycle > perturb_cycle) begin
+      // A take while a flip of the clear register holds the clear sets nothing
+      if (perturbed && u_event_lead.full_reset_n) begin
         perturbed = 1'b0;
-        lead_known = 1'b1;
-        first_take_cycles = cycle - start_cycle;
-        first_take_events = perturb_dropped + perturb_skipped;
-        note_first_take();
+        note(POINT_TAKE, cycle + 1 - start_cycle, perturb_dropped + perturb_skipped);
       end
     end
   end
 
-  task automatic note_first_take();
-    measured[measure]++;
-    if (first_take_cycles > worst_cycles[measure]) begin
-      worst_cycles[measure] = first_take_cycles;
-      worst_cycles_by[measure] = perturbation;
+  // Keep the worst figures of each traffic and check the bounds
+  task automatic note(input point_t point, input int cycles, input int events);
+    int    cycles_bound;
+    int    events_bound;
+    string point_name;
+    measured[point][measure]++;
+    if (cycles > worst_cycles[point][measure]) begin
+      worst_cycles[point][measure] = cycles;
+      worst_cycles_by[point][measure] = perturbation;
     end
-    if (first_take_events > worst_events[measure]) begin
-      worst_events[measure] = first_take_events;
-      worst_events_by[measure] = perturbation;
+    if (events > worst_events[point][measure]) begin
+      worst_events[point][measure] = events;
+      worst_events_by[point][measure] = perturbation;
     end
-    if (measure != MEASURE_RANDOM) begin
-      int cycles_bound;
+    if (measure == MEASURE_RANDOM) return;
+    if (point == POINT_RIGHT) begin
+      point_name   = "lead right";
+      events_bound = bound_right_events;
+      cycles_bound = measure == MEASURE_ONE ? bound_right_cycles_one : bound_right_cycles_two;
+    end else begin
+      point_name   = "first take";
+      events_bound = bound_events;
       cycles_bound = measure == MEASURE_ONE ? bound_cycles_one : bound_cycles_two;
-      if (first_take_cycles > cycles_bound || first_take_events > bound_events) begin
-        over_bound++;
-        if (bound_checked) begin
-          fail($sformatf("first take %0d cycles and %0d events after %s, bound %0d cycles and %0d events",
-                         first_take_cycles, first_take_events, perturbation, cycles_bound, bound_events));
-        end else if (over_bound <= 5) begin
-          $display("event_lead bench: first take %0d cycles and %0d events after %s in cycle %0d, over %0d cycles or %0d events",
-                   first_take_cycles, first_take_events, perturbation, start_cycle, cycles_bound, bound_events);
-        end
+    end
+    if (cycles > cycles_bound || events > events_bound) begin
+      over_bound[point]++;
+      if (bound_checked) begin
+        fail($sformatf("%s %0d cycles and %0d events after %s, bound %0d cycles and %0d events", point_name,
+                       cycles, events, perturbation, cycles_bound, events_bound));
+      end else if (over_bound[point] <= 5) begin
+        $display("event_lead bench: %s %0d cycles and %0d events after %s from cycle %0d, over %0d cycles or %0d events",
+                 point_name, cycles, events, perturbation, start_cycle, cycles_bound, events_bound);
       end
     end
   endtask
 
-  // Compare the lead register with the true lead once both have taken the edge. After a refused beat
-  // counted without a reset, the buffers or the input register skip an event, and the first take reloads
-  // the lead one off. That is a listed miss, and the lead must then be right from the second take.
+  // Close a recovery at the end of its settling: the lead has been right since the cycle after the last
+  // wrong one
+  int right_cycles = 0;
+  int right_events = 0;
+
+  task automatic close_recovery();
+    recovering = 1'b0;
+    if (wrong_last) begin
+      open_at_end++;
+      return;
+    end
+    note(POINT_RIGHT, right_cycles, right_events);
+  endtask
+
+  // Compare the lead register with the true lead once both have taken the edge. Two cases are let
+  // through and counted. While a perturbation holds the true lead beyond the range, the register holds
+  // the range's end at each measurement, and an event that the stream behind completes steps it one
+  // inward until the next. After a last beat counted without a reset, a measurement that still meets
+  // the lost event's buffer or input register beat sets the lead one off; that is a listed miss.
   bit lead_wrong = 1'b0;
   bit refused_gap = 1'b0;
-  bit second_take = 1'b0;
-  int listed_misses = 0;
+  int lead_before = 0;
+  int range_steps = 0;
+  int range_step_beats = 0;
+  int listed_misses [2] = '{0, 0};
+
+  function automatic bit stepped_in();
+    return (lead_before > 3 && true_lead() == lead_before - 1 && lead_register() == held_lead() - 1) ||
+           (lead_before < -2 && true_lead() == lead_before + 1 && lead_register() == held_lead() + 1);
+  endfunction
 
   always @(posedge clk) begin
     #3;
+    // Follow the lead through a recovery, reset cycles included
+    if (recovering) begin
+      if (lead_register() != true_lead()) begin
+        wrong_last = 1'b1;
+      end else if (wrong_last) begin
+        wrong_last   = 1'b0;
+        right_cycles = cycle - start_cycle;
+        right_events = perturb_dropped + perturb_skipped;
+      end
+    end
     if (lead_known) begin
       lead_checks++;
-      if (lead_register() != true_lead() && refused_gap && !second_take) begin
-        listed_misses++;
-        if (listed_misses <= 3) begin
-          $display("event_lead bench: listed miss at cycle %0d, lead register %0d, true lead %0d after the first take after %s",
-                   cycle, lead_register(), true_lead(), perturbation);
+      if (lead_register() == held_lead()) begin
+        if (!recovering && (true_lead() < -2 || true_lead() > 3)) begin
+          fail($sformatf("true lead %0d outside -2 to 3", true_lead()));
+          lead_known = 1'b0;
+          lead_wrong = 1'b1;
         end
-        lead_known  = 1'b0;
-        second_take = 1'b1;
-      end else if (lead_register() != true_lead()) begin
+      end else if (stepped_in()) begin
+        range_steps++;
+        if ((lead_before > 3 && hit_valid && hit_ready) || (lead_before < -2 && cand_valid && cand_ready)) begin
+          range_step_beats++;
+        end
+      end else if (gap_open) begin
+        if (!missed) begin
+          missed = 1'b1;
+          listed_misses[lost_hit]++;
+          if (listed_misses[0] + listed_misses[1] <= 3) begin
+            $display("event_lead bench: listed miss at cycle %0d, lead register %0d, true lead %0d after %s",
+                     cycle, lead_register(), true_lead(), perturbation);
+          end
+        end
+      end else begin
         fail($sformatf("lead register %0d (code %b), true lead %0d, %s", lead_register(), u_event_lead.lead,
                        true_lead(), perturbation == "" ? "no perturbation" : {"after ", perturbation}));
         lead_known = 1'b0;
         lead_wrong = 1'b1;
-      end else if (true_lead() < -2 || true_lead() > 3) begin
-        fail($sformatf("true lead %0d outside -2 to 3", true_lead()));
-        lead_known = 1'b0;
-        lead_wrong = 1'b1;
       end
     end
+    lead_before = true_lead();
   end
 
   // Catch a stop of both streams
@@ -531,9 +639,18 @@ module tb_event_lead;
     return !core_rst_n || !hresetn || !rst_n;
   endfunction
 
+  // Count a recovery from the last reset after its perturbation
   task automatic released();
     last_release = cycle;
-    if (perturbed) start_cycle = cycle;
+    if (recovering) begin
+      start_cycle     = cycle;
+      perturb_dropped = 0;
+      perturb_skipped = 0;
+      if (!wrong_last) begin
+        right_cycles = 0;
+        right_events = 0;
+      end
+    end
   endtask
 
   task automatic core_reset(input int length);
@@ -587,7 +704,10 @@ module tb_event_lead;
     released();
     run_request = 1'b1;
     if (restart) begin
+      recovering = 1'b0;
       perturbed  = 1'b0;
+      unmeasured = 1'b0;
+      wrong_last = 1'b0;
       lead_known = 1'b1;
       lead_wrong = 1'b0;
       stuck      = 1'b0;
@@ -664,11 +784,11 @@ module tb_event_lead;
     reached = 1'b0;
   endtask
 
-  // Wait for the first take after a perturbation, then let traffic run on
+  // Wait for the first take and the lead right after a perturbation, then let traffic run on
   task automatic settle(input int cycles);
     int waited;
     waited = 0;
-    while (perturbed && waited < WATCHDOG) begin
+    while ((perturbed || wrong_last) && waited < WATCHDOG) begin
       next_cycle();
       waited++;
     end
@@ -677,6 +797,7 @@ module tb_event_lead;
       perturbed = 1'b0;
     end
     repeat (cycles) next_cycle();
+    if (recovering) close_recovery();
     if (lead_wrong || stuck || !lead_known) resynchronize();
   endtask
 
@@ -953,23 +1074,37 @@ module tb_event_lead;
       string traffic_name;
       traffic_name = m == 0 ? "one-beat events sent every cycle" : m == 1 ? "two-beat events sent every cycle" :
                      "random traffic";
-      $display("event_lead bench: %s: %0d first takes, worst %0d cycles (%s), worst %0d events (%s)",
-               traffic_name, measured[m], worst_cycles[m], worst_cycles_by[m], worst_events[m], worst_events_by[m]);
+      for (int p = 0; p < 2; p++) begin
+        $display("event_lead bench: %s, %s: %0d recoveries, worst %0d cycles (%s), worst %0d events (%s)",
+                 traffic_name, p == POINT_RIGHT ? "lead right for good" : "first take", measured[p][m],
+                 worst_cycles[p][m], worst_cycles_by[p][m], worst_events[p][m], worst_events_by[p][m]);
+      end
     end
-    $display("event_lead bench: bound %0d events, %0d cycles (one beat), %0d cycles (two beats), %0s, %0d over",
-             bound_events, bound_cycles_one, bound_cycles_two, bound_checked ? "checked" : "reported", over_bound);
+    $display("event_lead bench: bound to the lead right %0d events, %0d cycles (one beat), %0d cycles (two beats), %0d over",
+             bound_right_events, bound_right_cycles_one, bound_right_cycles_two, over_bound[POINT_RIGHT]);
+    $display("event_lead bench: bound to the first take %0d events, %0d cycles (one beat), %0d cycles (two beats), %0d over",
+             bound_events, bound_cycles_one, bound_cycles_two, over_bound[POINT_TAKE]);
+    $display("event_lead bench: bounds %0s, %0d recoveries with the lead still wrong at their end", bound_checked ?
+             "checked" : "reported", open_at_end);
     $display("event_lead bench: %0d episodes (%0d with the lead not reached), %0d core resets, %0d hresetn alone, %0d full resets",
              episodes, not_reached, resets, hreset_alone, full_resets);
-    $display("event_lead bench: %0d listed misses (lead one off after the first take after E3 without a reset)",
-             listed_misses);
-    $display("event_lead bench: %0d takes checked, lead checked in %0d cycles, %0d cycles", takes, lead_checks, cycle);
+    $display("event_lead bench: %0d listed misses, lead off after E3 without a reset until a measurement past the lost event (%0d on the hit stream, %0d on the candidate stream)",
+             listed_misses[0] + listed_misses[1], listed_misses[1], listed_misses[0]);
+    $display("event_lead bench: %0d listed steps, register one inward of a true lead beyond the range until the next measurement (%0d of them let a beat of the stream ahead in)",
+             range_steps, range_step_beats);
+    $display("event_lead bench: %0d takes checked, %0d measurements, lead checked in %0d cycles, %0d cycles", takes,
+             measurements, lead_checks, cycle);
   endtask
 
   initial begin
+    void'($value$plusargs("bound_right_events=%d", bound_right_events));
+    void'($value$plusargs("bound_right_cycles_one=%d", bound_right_cycles_one));
+    void'($value$plusargs("bound_right_cycles_two=%d", bound_right_cycles_two));
     void'($value$plusargs("bound_events=%d", bound_events));
     void'($value$plusargs("bound_cycles_one=%d", bound_cycles_one));
     void'($value$plusargs("bound_cycles_two=%d", bound_cycles_two));
     void'($value$plusargs("repeats=%d", repeats));
+    void'($value$plusargs("errors_shown=%d", errors_shown));
     bound_checked = $test$plusargs("bound_checked");
 `ifdef RELEASE_1_7
     $display("event_lead bench: release 1.7 units");
@@ -1029,6 +1164,7 @@ module tb_event_lead;
     set_shape(SHAPE_RANDOM);
     repeat (500) next_cycle();
     if (perturbed) fail($sformatf("no take after %s", perturbation));
+    if (recovering) close_recovery();
 
     summary();
     if (not_reached > 0) fail($sformatf("%0d episodes did not reach their lead", not_reached));
