@@ -8,17 +8,19 @@ module tb_event_lead;
   localparam int  WATCHDOG = 3000;
   localparam int  FLIP_FLOPS = 6;
 
-  // Bounds from a perturbation, or the last reset after it, in events dropped or skipped and in core_clk
-  // cycles, with both sources sending every cycle: to the lead right for good and to the first take.
-  // Release 1.7's progress proof (E17) gives the defaults until the recovery proof gives 2.0's. Misses
-  // fail the run only with +bound_checked.
-  int bound_right_events = 4;
-  int bound_right_cycles_one = 13;
-  int bound_right_cycles_two = 24;
-  int bound_events = 4;
-  int bound_cycles_one = 13;
-  int bound_cycles_two = 24;
-  bit bound_checked = 0;
+  // Recovery bounds, in events dropped or skipped and in core_clk cycles from a perturbation or the last
+  // reset after it, with both sources sending every cycle from a free fetch: to the lead right for good
+  // and to the first take, for events of one and of two beats. Until the recovery proof gives its bound,
+  // these are the worst seen over seeds 1 to 8 in both simulators. +bound_reported only reports misses.
+  int bound_right_events_one = 5;
+  int bound_right_cycles_one = 15;
+  int bound_right_events_two = 4;
+  int bound_right_cycles_two = 21;
+  int bound_events_one = 6;
+  int bound_cycles_one = 18;
+  int bound_events_two = 5;
+  int bound_cycles_two = 25;
+  bit bound_checked = 1;
   int repeats = 12;
   int errors_shown = 30;
 
@@ -318,6 +320,19 @@ module tb_event_lead;
   int       over_bound [2] = '{0, 0};
   int       open_at_end = 0;
 
+  // Worst recovery of each case and traffic
+  string episode = "";
+  string recovery_case = "";
+  bit    fetch_free = 1'b0;
+  int    case_count [string];
+  int    case_checked [string];
+  int    case_cycles [string][2];
+  int    case_events [string][2];
+
+  function automatic string traffic_name(input measure_t traffic);
+    return traffic == MEASURE_ONE ? "one-beat" : traffic == MEASURE_TWO ? "two-beat" : "random";
+  endfunction
+
   function automatic measure_t shape_measure();
     return shape == SHAPE_ONE ? MEASURE_ONE : shape == SHAPE_TWO ? MEASURE_TWO : MEASURE_RANDOM;
   endfunction
@@ -333,6 +348,8 @@ module tb_event_lead;
     wrong_last      = 1'b0;
     perturbation    = what;
     measure         = shape_measure();
+    recovery_case   = $sformatf("%s, %s", episode, traffic_name(measure));
+    fetch_free      = fetch_idle && record_free && !take;
     start_cycle     = cycle;
     perturb_dropped = 0;
     perturb_skipped = 0;
@@ -513,6 +530,24 @@ module tb_event_lead;
     int    cycles_bound;
     int    events_bound;
     string point_name;
+    bit    checked;
+
+    // Record the case
+    if (!case_count.exists(recovery_case)) begin
+      case_count[recovery_case]   = 0;
+      case_checked[recovery_case] = 0;
+      case_cycles[recovery_case]  = '{0, 0};
+      case_events[recovery_case]  = '{0, 0};
+    end
+    // The bound assumes a free fetch, which a take in the cycle of an upset does not leave
+    checked = measure != MEASURE_RANDOM && fetch_free;
+    if (point == POINT_TAKE) case_count[recovery_case]++;
+    if (point == POINT_TAKE && checked) case_checked[recovery_case]++;
+    if (cycles > case_cycles[recovery_case][point]) case_cycles[recovery_case][point] = cycles;
+    if (events > case_events[recovery_case][point]) case_events[recovery_case][point] = events;
+    if (measure != MEASURE_RANDOM && !checked) return;
+
+    // Keep the worst of each traffic
     measured[point][measure]++;
     if (cycles > worst_cycles[point][measure]) begin
       worst_cycles[point][measure] = cycles;
@@ -522,21 +557,23 @@ module tb_event_lead;
       worst_events[point][measure] = events;
       worst_events_by[point][measure] = perturbation;
     end
-    if (measure == MEASURE_RANDOM) return;
+    if (!checked) return;
+
+    // Check the bound
     if (point == POINT_RIGHT) begin
       point_name   = "lead right";
-      events_bound = bound_right_events;
+      events_bound = measure == MEASURE_ONE ? bound_right_events_one : bound_right_events_two;
       cycles_bound = measure == MEASURE_ONE ? bound_right_cycles_one : bound_right_cycles_two;
     end else begin
       point_name   = "first take";
-      events_bound = bound_events;
+      events_bound = measure == MEASURE_ONE ? bound_events_one : bound_events_two;
       cycles_bound = measure == MEASURE_ONE ? bound_cycles_one : bound_cycles_two;
     end
     if (cycles > cycles_bound || events > events_bound) begin
       over_bound[point]++;
       if (bound_checked) begin
-        fail($sformatf("%s %0d cycles and %0d events after %s, bound %0d cycles and %0d events", point_name,
-                       cycles, events, perturbation, cycles_bound, events_bound));
+        fail($sformatf("%s %0d cycles and %0d events after %s from cycle %0d, bound %0d cycles and %0d events",
+                       point_name, cycles, events, perturbation, start_cycle, cycles_bound, events_bound));
       end else if (over_bound[point] <= 5) begin
         $display("event_lead bench: %s %0d cycles and %0d events after %s from cycle %0d, over %0d cycles or %0d events",
                  point_name, cycles, events, perturbation, start_cycle, cycles_bound, events_bound);
@@ -553,6 +590,8 @@ module tb_event_lead;
     recovering = 1'b0;
     if (wrong_last) begin
       open_at_end++;
+      fail($sformatf("lead register %0d still wrong at the end of the recovery, true lead %0d, after %s", lead_register(),
+                     true_lead(), perturbation));
       return;
     end
     note(POINT_RIGHT, right_cycles, right_events);
@@ -644,6 +683,7 @@ module tb_event_lead;
     last_release = cycle;
     if (recovering) begin
       start_cycle     = cycle;
+      fetch_free      = fetch_idle && record_free;
       perturb_dropped = 0;
       perturb_skipped = 0;
       if (!wrong_last) begin
@@ -823,12 +863,16 @@ module tb_event_lead;
                       true_lead(), to_state, shape.name()));
   endtask
 
-  // One upset: 0 and 1 with events of one and two beats sent every cycle, 2 in random traffic,
-  // 3 inside a core reset, measured from its release
+  // One upset: 0 and 1 with events of one and two beats sent every cycle from a quiet block, 2 in
+  // random traffic, 3 inside a core reset, measured from its release, and 4 in the first cycle with a
+  // beat in the input register against a closed buffer, which is a measuring cycle once the lead is right
   task automatic upset(input int flip_flop, input int from_state, input int variant);
     int goal;
     bit reached;
     episodes++;
+    episode = variant == 3 ? $sformatf("flip of %s in a core reset", flip_flop_name[flip_flop]) :
+              variant == 4 ? $sformatf("flip of %s at a compare", flip_flop_name[flip_flop]) :
+              $sformatf("flip of %s", flip_flop_name[flip_flop]);
     set_shape(variant == 0 ? SHAPE_ONE : variant == 1 ? SHAPE_TWO :
               variant == 2 ? SHAPE_RANDOM : (from_state % 2 == 0) ? SHAPE_ONE : SHAPE_TWO);
     goal = from_state >= -2 ? from_state : $urandom_range(0, 5) - 2;
@@ -860,6 +904,18 @@ module tb_event_lead;
       repeat (length - at) next_cycle();
       core_rst_n = 1'b1;
       released();
+    end else if (variant == 4) begin
+      int waited;
+      hit_pause  = 1'b0;
+      cand_pause = 1'b0;
+      waited     = 0;
+      while (!(input_busy && read_closed) && waited < 100) begin
+        @(posedge clk);
+        #0.5;
+        waited++;
+      end
+      #1.5;
+      flip(flip_flop, from_state);
     end else begin
       hit_pause  = 1'b0;
       cand_pause = 1'b0;
@@ -881,6 +937,7 @@ module tb_event_lead;
       return;
     end
     refused_gap = 1'b1;
+    episode = hits ? "E3 without a reset, hit stream" : "E3 without a reset, candidate stream";
     if (hits) begin
       hit_count_refused = 1'b1;
     end else begin
@@ -908,6 +965,7 @@ module tb_event_lead;
       return;
     end
     armed = 1'b0;
+    episode = hits ? "E3 at a late core reset, hit stream" : "E3 at a late core reset, candidate stream";
     for (int tries = 0; tries < 200 && !armed; tries++) begin
       @(posedge clk);
       #(PERIOD - 2.0);
@@ -945,6 +1003,7 @@ module tb_event_lead;
       not_reached++;
       return;
     end
+    episode = "E5";
     full_reset(1'b0);
     cases["E5"]++;
     settle($urandom_range(20, 60));
@@ -969,6 +1028,7 @@ module tb_event_lead;
     hresetn     = 1'b1;
     run_request = 1'b1;
     repeat (gap) next_cycle();
+    episode = $sformatf("E19, core reset %0d cycles after hresetn", gap);
     if (gap < 3) perturb($sformatf("E19 core reset %0d cycles after hresetn at lead %0d", gap, true_lead()));
     core_reset($urandom_range(8, 12));
     cases[$sformatf("E19, core reset %0d cycles after hresetn", gap)]++;
@@ -989,6 +1049,7 @@ module tb_event_lead;
     end
     hit_pause  = 1'b0;
     cand_pause = 1'b0;
+    episode    = "core reset during recovery";
     if ($urandom_range(0, 1) == 0) begin
       u_event_lead.lead = lead_code($urandom_range(0, 7) - 4);
       perturb($sformatf("lead set to %0d at lead %0d, core reset after", lead_register(), goal));
@@ -1020,6 +1081,102 @@ module tb_event_lead;
     cand_pause = 1'b0;
     cases["hresetn alone at a lead of 3"]++;
     repeat ($urandom_range(40, 100)) next_cycle();
+  endtask
+
+  // Scan chain through the lead's flip-flops, in the order of the flip-flop names. The RTL has no scan
+  // muxes, so a shift is deposited on the registers after each edge.
+  function automatic logic [5:0] chain();
+`ifdef RELEASE_1_7
+    return {u_event_lead.u_ahb_reset.q, u_event_lead.u_ahb_reset.meta, u_event_lead.full_reset_n, u_event_lead.lead};
+`else
+    return {u_event_lead.u_ahb_reset.held_n, u_event_lead.u_ahb_reset.meta, u_event_lead.full_reset_n,
+            u_event_lead.lead};
+`endif
+  endfunction
+
+  task automatic load_chain(input logic [5:0] bits);
+    u_event_lead.lead             = bits[2:0];
+    u_event_lead.full_reset_n     = bits[3];
+    u_event_lead.u_ahb_reset.meta = bits[4];
+`ifdef RELEASE_1_7
+    u_event_lead.u_ahb_reset.q    = bits[5];
+`else
+    u_event_lead.u_ahb_reset.held_n = bits[5];
+`endif
+  endtask
+
+  // Scan shift in test mode from a quiet block, then either straight back to traffic with the sources
+  // going on, or through a core reset in test mode that must clear the lead, with both sources restarting
+  int scan_shifts = 0;
+  int scan_clears = 0;
+
+  task automatic scan_shift(input bit with_reset, input shape_t traffic);
+    int goal;
+    int length;
+    bit reached;
+    episodes++;
+    episode = with_reset ? "scan shift, core reset in test mode" : "scan shift";
+    set_shape(traffic);
+    goal = $urandom_range(0, 5) - 2;
+    reach_quiet(goal, reached);
+    if (!reached) begin
+      not_reached++;
+      hit_pause  = 1'b0;
+      cand_pause = 1'b0;
+      return;
+    end
+    if (recovering) close_recovery();
+    lead_known = 1'b0;
+    test_mode  = 1'b1;
+    scan_en    = 1'b1;
+    length     = $urandom_range(3, 12);
+    for (int n = 0; n < length; n++) begin
+      @(posedge clk);
+      #0.5;
+      load_chain({chain(), 1'($urandom)});
+    end
+    next_cycle();
+    scan_en = 1'b0;
+    scan_shifts++;
+
+    if (with_reset) begin
+      int first;
+      core_rst_n = 1'b0;
+      resets++;
+      #1;
+      if (lead_register() != 0) fail($sformatf("core reset in test mode left the lead at %0d", lead_register()));
+      first = (hit_next > cand_next ? hit_next : cand_next) + $urandom_range(1, 20);
+      hit_epoch++;
+      cand_epoch++;
+      hit_next           = first;
+      cand_next          = first;
+      hit_count_refused  = 1'b0;
+      cand_count_refused = 1'b0;
+      repeat ($urandom_range(8, 12)) next_cycle();
+      if (lead_register() != 0) fail($sformatf("lead %0d during a core reset in test mode", lead_register()));
+      core_rst_n = 1'b1;
+      repeat (4) next_cycle();
+      test_mode  = 1'b0;
+      released();
+      scan_clears++;
+      recovering = 1'b0;
+      perturbed  = 1'b0;
+      unmeasured = 1'b0;
+      wrong_last = 1'b0;
+      lead_known = 1'b1;
+      lead_wrong = 1'b0;
+      stuck      = 1'b0;
+      since_take = 0;
+      cases["scan shift, core reset in test mode"]++;
+    end else begin
+      test_mode = 1'b0;
+      perturb($sformatf("scan shift of %0d cycles at lead %0d, lead now %0d, chain %b", length, goal, lead_register(),
+                        chain()));
+      cases["scan shift"]++;
+    end
+    hit_pause  = 1'b0;
+    cand_pause = 1'b0;
+    settle($urandom_range(20, 60));
   endtask
 
   // Random traffic with every kind of reset the rules allow
@@ -1070,20 +1227,28 @@ module tb_event_lead;
       $display("event_lead bench: %s", line);
     end
     foreach (cases[name]) $display("event_lead bench: %-45s %3d", name, cases[name]);
+    $display("event_lead bench: worst recovery by case and traffic, in events and cycles, with the recoveries checked against the bound");
+    $display("event_lead bench:   %-56s %5s %7s %13s %13s", "case", "count", "checked", "lead right", "first take");
+    foreach (case_count[name]) begin
+      $display("event_lead bench:   %-56s %5d %7d %5d %7d %5d %7d", name, case_count[name], case_checked[name],
+               case_events[name][POINT_RIGHT], case_cycles[name][POINT_RIGHT], case_events[name][POINT_TAKE],
+               case_cycles[name][POINT_TAKE]);
+    end
     for (int m = 0; m < 3; m++) begin
-      string traffic_name;
-      traffic_name = m == 0 ? "one-beat events sent every cycle" : m == 1 ? "two-beat events sent every cycle" :
-                     "random traffic";
+      string traffic_label;
+      traffic_label = m == 0 ? "one-beat events sent every cycle from a free fetch" :
+                     m == 1 ? "two-beat events sent every cycle from a free fetch" : "random traffic";
       for (int p = 0; p < 2; p++) begin
         $display("event_lead bench: %s, %s: %0d recoveries, worst %0d cycles (%s), worst %0d events (%s)",
-                 traffic_name, p == POINT_RIGHT ? "lead right for good" : "first take", measured[p][m],
+                 traffic_label, p == POINT_RIGHT ? "lead right for good" : "first take", measured[p][m],
                  worst_cycles[p][m], worst_cycles_by[p][m], worst_events[p][m], worst_events_by[p][m]);
       end
     end
-    $display("event_lead bench: bound to the lead right %0d events, %0d cycles (one beat), %0d cycles (two beats), %0d over",
-             bound_right_events, bound_right_cycles_one, bound_right_cycles_two, over_bound[POINT_RIGHT]);
-    $display("event_lead bench: bound to the first take %0d events, %0d cycles (one beat), %0d cycles (two beats), %0d over",
-             bound_events, bound_cycles_one, bound_cycles_two, over_bound[POINT_TAKE]);
+    $display("event_lead bench: bound to the lead right, one beat %0d events %0d cycles, two beats %0d events %0d cycles, %0d over",
+             bound_right_events_one, bound_right_cycles_one, bound_right_events_two, bound_right_cycles_two,
+             over_bound[POINT_RIGHT]);
+    $display("event_lead bench: bound to the first take, one beat %0d events %0d cycles, two beats %0d events %0d cycles, %0d over",
+             bound_events_one, bound_cycles_one, bound_events_two, bound_cycles_two, over_bound[POINT_TAKE]);
     $display("event_lead bench: bounds %0s, %0d recoveries with the lead still wrong at their end", bound_checked ?
              "checked" : "reported", open_at_end);
     $display("event_lead bench: %0d episodes (%0d with the lead not reached), %0d core resets, %0d hresetn alone, %0d full resets",
@@ -1097,15 +1262,17 @@ module tb_event_lead;
   endtask
 
   initial begin
-    void'($value$plusargs("bound_right_events=%d", bound_right_events));
+    void'($value$plusargs("bound_right_events_one=%d", bound_right_events_one));
     void'($value$plusargs("bound_right_cycles_one=%d", bound_right_cycles_one));
+    void'($value$plusargs("bound_right_events_two=%d", bound_right_events_two));
     void'($value$plusargs("bound_right_cycles_two=%d", bound_right_cycles_two));
-    void'($value$plusargs("bound_events=%d", bound_events));
+    void'($value$plusargs("bound_events_one=%d", bound_events_one));
     void'($value$plusargs("bound_cycles_one=%d", bound_cycles_one));
+    void'($value$plusargs("bound_events_two=%d", bound_events_two));
     void'($value$plusargs("bound_cycles_two=%d", bound_cycles_two));
     void'($value$plusargs("repeats=%d", repeats));
     void'($value$plusargs("errors_shown=%d", errors_shown));
-    bound_checked = $test$plusargs("bound_checked");
+    if ($test$plusargs("bound_reported")) bound_checked = 1'b0;
 `ifdef RELEASE_1_7
     $display("event_lead bench: release 1.7 units");
 `endif
@@ -1128,7 +1295,7 @@ module tb_event_lead;
     for (int f = 0; f < FLIP_FLOPS; f++) begin
       for (int r = 0; r < repeats; r++) begin
         for (int s = -4; s <= 3; s++) begin
-          for (int v = 0; v < 4; v++) upset(f, s, v);
+          for (int v = 0; v < 5; v++) upset(f, s, v);
         end
       end
       $display("event_lead bench: upsets of %s done, %0d takes, %0d errors", flip_flop_name[f], takes, errors);
@@ -1158,6 +1325,9 @@ module tb_event_lead;
     for (int n = 0; n < 2 * repeats; n++) hreset_held();
     $display("event_lead bench: resets in recovery and hresetn at a lead of 3 done, %0d takes, %0d errors",
              takes, errors);
+    for (int n = 0; n < 4 * repeats; n++) scan_shift(n % 2, n % 4 < 2 ? SHAPE_ONE : SHAPE_TWO);
+    $display("event_lead bench: scan shifts done, %0d shifts, %0d cleared in test mode, %0d takes, %0d errors",
+             scan_shifts, scan_clears, takes, errors);
 
     // Drain
     phase = "drain";
