@@ -38,7 +38,7 @@ check() {
 
 # Lint the units and the top
 echo "input: lint"
-for unit in lrr_event_buffers lrr_hit_rx lrr_cand_in lrr_fetch yecla_lrr; do
+for unit in lrr_event_buffers lrr_hit_rx lrr_cand_in lrr_event_lead lrr_fetch yecla_lrr; do
   if verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module $unit tests/units/input/lint.vlt \
       $models -f rtl/yecla_lrr.f > $out/lint_$unit.log 2>&1; then
     passed=$((passed + 1))
