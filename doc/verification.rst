@@ -356,6 +356,173 @@ offered in the first cycle after it). It checks the holds in every cycle, that a
 within 1500 cycles once both sources send with res_ready high, and, by flipping the inputs in
 mid-cycle, that hit_ready and cand_ready follow no input within a cycle.
 
+Event lead recovery bench
+-------------------------
+
+The unit bench tests/units/input/tb_event_lead.sv runs the release 2.0 event lead where it lives,
+on lrr_hit_rx, lrr_event_buffers, lrr_cand_in, lrr_event_lead and lrr_fetch together, wired as in
+the top. Two sources keep the interface's rules, send events of one beat, two beats or a random
+mix, and know the true number of every event that they send. From them the bench keeps the event
+of each buffer and of the beat in the input register, and the true lead, the hit source's events
+less the candidate source's. It then upsets the lead and the resets around it and watches the
+block find its way back. You run it with the other input benches, in both simulators::
+
+    tests/units/input/run.sh event_lead event_lead_1_7
+
+SEED picks the seed (1 by default). Each flip-flop, lead and kind of flip is run 12 times. A run
+takes about a minute in both simulators together, prints a line after each group of cases and ends
+with ``event_lead bench: PASS`` or
+``event_lead bench: FAIL``. event_lead_1_7 builds the same bench on release 1.7's input units
+(tests/cases/release_1_7), whose lead is only counted; it must fail with a wrong lead register,
+and it does, with about 5,700 errors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What the bench does
+   * - Flip
+     - inverts one of lead[0], lead[1], lead[2], full_reset_n, u_ahb_reset.meta and
+       u_ahb_reset.held_n by a deposit on the register, at each lead from -2 to 3 and at -4 and -3,
+       which it forces first. Each flip is made from a quiet block in one- and two-beat traffic,
+       in random traffic, inside a core reset, and in the first cycle with a beat against a
+       closed buffer.
+   * - E3 at a late core reset
+     - lets the core reset fall 1 ns before an edge at which a source sees ready, so that the
+       source counts a beat that the block never took
+   * - E3 without a reset
+     - a source counts a refused beat as sent
+   * - E5
+     - a full reset at each lead from -2 to 3 while both sources go on
+   * - E19
+     - a core reset one, two, three or four cycles after hresetn ends, with the sources going on.
+       At three and four the lead must be kept.
+   * - Core reset in recovery
+     - a core reset after a wrong lead or an E5, before the first take
+   * - hresetn at a lead of 3
+     - hresetn alone while the hits are held
+   * - Scan shift
+     - test_mode and scan_en at 1, 3 to 12 random bits shifted through the six flip-flops, then
+       back to traffic with the sources going on, or through a core reset in test mode, which
+       must clear the lead, with both sources restarting
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Pairing
+     - every take pairs the beat in the input register with the buffer of its own true event
+   * - Lead
+     - from the first measurement after a perturbation, the lead register equals the true lead in
+       every cycle, or the end of the range while the true lead is beyond it
+   * - Recovery
+     - the lead is still right when a recovery ends, 20 to 60 cycles after the first take with
+       the lead right
+   * - Bound
+     - events dropped or skipped and core_clk cycles from the perturbation, or from the last reset
+       after it, to the lead right for good and to the first take, for recoveries in one- and
+       two-beat traffic sent every cycle that start with the fetch and the record free
+   * - Test mode
+     - a core reset in test mode clears the lead at once
+   * - Progress
+     - a take at least every 3,000 cycles while both sources send
+
+The recovery proof is to give the bound. Until it does, the bench holds the worst that it saw over
+seeds 1 to 8 in both simulators, and a run that exceeds them fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - One-beat events
+     - Two-beat events
+   * - Lead right for good
+     - 5 events, 15 cycles
+     - 5 events, 21 cycles
+   * - First take
+     - 6 events, 18 cycles
+     - 6 events, 25 cycles
+
+Worst recovery seen per case, over the same 16 runs, in events dropped or skipped and in core_clk
+cycles, each as lead right for good and first take. A flip counts from the flip, a case with a
+reset from the release of its last reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - One-beat events
+     - Two-beat events
+   * - Flip of a lead bit, quiet block
+     - 3, 10; 3, 9
+     - 4, 14; 4, 18
+   * - Flip of full_reset_n, quiet block
+     - 3, 10; 3, 8
+     - 2, 10; 3, 16
+   * - Flip of meta or held_n, quiet block
+     - 3, 15; 3, 9
+     - 3, 15; 3, 17
+   * - Flip of any of the six at a compare
+     - 2, 3; 3, 7
+     - 3, 19; 3, 11
+   * - Flip of any of the six inside a core reset
+     - 3, 10; 4, 14
+     - 3, 19; 4, 25
+   * - E3 at a late core reset
+     - 3, 11; 4, 15
+     - 3, 15; 4, 23
+   * - E3 without a reset
+     - 3, 29; 4, 10
+     - 3, 55; 4, 18
+   * - E5
+     - 3, 10; 4, 14
+     - 3, 17; 4, 23
+   * - E19, one cycle apart
+     - 3, 10; 4, 14
+     - 3, 17; 4, 21
+   * - E19, two cycles apart
+     - 0, 0; 4, 16
+     - 0, 0; 4, 23
+   * - Core reset in recovery
+     - 5, 14; 6, 18
+     - 5, 21; 6, 25
+   * - Scan shift, back to traffic
+     - 2, 9; 3, 9
+     - 2, 11; 3, 17
+
+In random traffic the lead was right within 69 cycles and 4 events, except after E3 without a
+reset (117 cycles), and the first take came within 84 cycles. No take paired a candidate with
+another event's hits in any run, and E19 at three and four cycles kept the lead.
+
+Read the table with these points in mind:
+
+- After E3 without a reset, the block never sees the lost beat, and each measurement before the
+  read buffer or the input register passes the lost event sets the lead one off the sources'
+  numbering. The interface says that the next measurement puts a wrong lead right; here it takes
+  the first measurement past the lost event, which waits on the fetch. The bench lists these
+  cycles (about 20 a run) and the recoveries that exceed the bound through them (up to two a run)
+  and does not fail them. No take went wrong.
+- After a flip or an E5 leaves the true lead beyond -2 to 3, the register holds the end of the
+  range, and each event of the stream behind steps it one inward until the next measurement. The
+  bench lists these steps (about 350 a run); the interface describes them.
+- A core reset in recovery cost up to six events before the first take, two more than the four
+  of the interface, which promises four only after a reset within its rules.
+- E19 at two cycles kept the lead in every run: the bench releases hresetn 2 ns after a core_clk
+  edge, and the synchronizer has passed the release by the time the core reset falls. At other
+  phases it may clear the lead, and the bench allows either.
+
+The bench does not cover:
+
+- the scan chain itself. The RTL has no scan multiplexers, so the bench deposits the shift on the
+  six flip-flops in an order of its own; the netlist's chains are the scan shift check's.
+- an upset of any other register of the input units, or of two lead flip-flops at once, except
+  that the -4 and -3 cases force the lead before they flip another bit.
+- a flip-flop caught between its old and new value. Each flip is a whole-cycle deposit.
+- hclk. hresetn changes on core_clk, 2 ns after its edge.
+- the records' contents: the macro reads are held at 0, and only the pairing is checked.
+- traffic that breaks the interface's rules in other ways than E3, E5 and E19.
+
 Weaknesses of the RTL
 ---------------------
 
