@@ -367,14 +367,18 @@ of each buffer and of the beat in the input register, and the true lead, the hit
 less the candidate source's. It then upsets the lead and the resets around it and watches the
 block find its way back. You run it with the other input benches, in both simulators::
 
-    tests/units/input/run.sh event_lead event_lead_1_7
+    tests/units/input/run.sh event_lead event_lead_1_7 event_lead_bound
 
 SEED picks the seed (1 by default). Each flip-flop, lead and kind of flip is run 12 times. A run
 takes about a minute in both simulators together, prints a line after each group of cases and ends
 with ``event_lead bench: PASS`` or
 ``event_lead bench: FAIL``. event_lead_1_7 builds the same bench on release 1.7's input units
 (tests/cases/release_1_7), whose lead is only counted; it must fail with a wrong lead register,
-and it does, with about 5,700 errors.
+and it does, with about 5,700 errors. event_lead_bound runs the bench on the RTL with the
+interface's bound for a reset within the rules (4 events, and 13 or 24 cycles) in place of its
+own; recoveries from a wrong lead exceed it, and it must fail on the bound check, which it does
+about 40 times a run. Neither run shows the pairing check failing: release 1.7 never took a
+candidate against another event's hits in this bench.
 
 .. list-table::
    :header-rows: 1

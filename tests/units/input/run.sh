@@ -3,7 +3,7 @@
 
 cd "$(dirname "$0")/../../.."
 seed=${SEED:-1}
-benches=${*:-event_buffers hit_rx cand_in fetch event_lead event_lead_1_7}
+benches=${*:-event_buffers hit_rx cand_in fetch event_lead event_lead_1_7 event_lead_bound}
 out=build/input/tests
 mkdir -p $out
 
@@ -14,8 +14,10 @@ models="-DFUNCTIONAL -DUNIT_DELAY= -v $cells/primitives.v -v $cells/sky130_fd_sc
 passed=0
 failed=0
 
-# Benches on a bad input, which must fail with the finding given: release 1.7's lead is never set right again
-declare -A finding=([event_lead_1_7]="lead register")
+# Benches on a bad input, which must fail with the finding given: release 1.7's lead is never set right again,
+# and recoveries from a wrong lead exceed the interface's bound for a reset within the rules
+declare -A finding=([event_lead_1_7]="lead register" [event_lead_bound]=", bound ")
+declare -A options=([event_lead_bound]="+bound_events_one=4 +bound_cycles_one=13 +bound_events_two=4 +bound_cycles_two=24")
 
 # Report a run from its log; the macro models log every access, so those lines are left out
 check() {
@@ -51,11 +53,12 @@ done
 
 for bench in $benches; do
   top=tb_${bench%_1_7}
+  top=${top%_bound}
   echo "input: $bench in Verilator, seed $seed"
   if verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 2 --timescale 1ns/1ps \
       --top-module $top -Mdir $out/$bench.obj -o tb $models -f tests/units/input/$bench.f \
       > $out/$bench.build.log 2>&1; then
-    $out/$bench.obj/tb +verilator+seed+$seed > $out/$bench.verilator.log 2>&1
+    $out/$bench.obj/tb +verilator+seed+$seed ${options[$bench]} > $out/$bench.verilator.log 2>&1
     check $bench $out/$bench.verilator.log
   else
     echo "$bench: Verilator build failed, see $out/$bench.build.log"
@@ -63,7 +66,7 @@ for bench in $benches; do
   fi
 
   echo "input: $bench in the simulator, seed $seed"
-  tools/simulate $top $seed $models -f tests/units/input/$bench.f > $out/$bench.sim.log 2>&1
+  tools/simulate $top $seed $models -f tests/units/input/$bench.f ${options[$bench]} > $out/$bench.sim.log 2>&1
   check $bench $out/$bench.sim.log
 done
 
