@@ -3,7 +3,7 @@
 
 cd "$(dirname "$0")/../../.."
 seed=${SEED:-1}
-benches=${*:-event_buffers hit_rx cand_in fetch event_lead event_lead_1_7 event_lead_bound}
+benches=${*:-event_buffers hit_rx cand_in fetch event_lead event_lead_1_7 event_lead_bound event_lead_mispair}
 out=build/input/tests
 mkdir -p $out
 
@@ -15,9 +15,12 @@ passed=0
 failed=0
 
 # Benches on a bad input, which must fail with the finding given: release 1.7's lead is never set right again,
-# and recoveries from a wrong lead exceed the interface's bound for a reset within the rules
-declare -A finding=([event_lead_1_7]="lead register" [event_lead_bound]=", bound ")
-declare -A options=([event_lead_bound]="+bound_events_one=4 +bound_cycles_one=13 +bound_events_two=4 +bound_cycles_two=24")
+# recoveries from a wrong lead exceed the interface's bound for a reset within the rules, and a beat given
+# another event's number is taken against that event's hits
+declare -A finding=([event_lead_1_7]="lead register" [event_lead_bound]=", bound "
+  [event_lead_mispair]="taken against the hits")
+declare -A options=([event_lead_bound]="+bound_events_one=4 +bound_cycles_one=13 +bound_events_two=4 +bound_cycles_two=24"
+  [event_lead_mispair]="+mispair")
 
 # Report a run from its log; the macro models log every access, so those lines are left out
 check() {
@@ -54,6 +57,7 @@ done
 for bench in $benches; do
   top=tb_${bench%_1_7}
   top=${top%_bound}
+  top=${top%_mispair}
   echo "input: $bench in Verilator, seed $seed"
   if verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 2 --timescale 1ns/1ps \
       --top-module $top -Mdir $out/$bench.obj -o tb $models -f tests/units/input/$bench.f \

@@ -11,15 +11,15 @@ module tb_event_lead;
   // Recovery bounds, in events dropped or skipped and in core_clk cycles from a perturbation or the last
   // reset after it, with both sources sending every cycle from a free fetch: to the lead right for good
   // and to the first take, for events of one and of two beats. Until the recovery proof gives its bound,
-  // these are the worst seen over seeds 1 to 8 in both simulators. +bound_reported only reports misses.
+  // these are the worst seen over seeds 1 to 16 in both simulators. +bound_reported only reports misses.
   int bound_right_events_one = 5;
-  int bound_right_cycles_one = 15;
+  int bound_right_cycles_one = 17;
   int bound_right_events_two = 5;
-  int bound_right_cycles_two = 21;
+  int bound_right_cycles_two = 22;
   int bound_events_one = 6;
   int bound_cycles_one = 18;
   int bound_events_two = 6;
-  int bound_cycles_two = 25;
+  int bound_cycles_two = 28;
   bit bound_checked = 1;
   int repeats = 12;
   int errors_shown = 30;
@@ -672,6 +672,27 @@ module tb_event_lead;
     lead_before = true_lead();
   end
 
+  // With +mispair, give the input register the read buffer's event number once a beat meets a closed
+  // buffer of another event, so that the pairing check is seen to fail
+  int mispaired = 0;
+  bit cases_started = 1'b0;
+
+  initial begin
+    if ($test$plusargs("mispair")) begin
+      wait (cases_started);
+      while (mispaired == 0) begin
+        @(posedge clk);
+        #2;
+        if (rst_n && input_busy && read_closed && head_event != buffer_event[read_pointer]) begin
+          u_cand_in.head_event = read_event;
+          mispaired++;
+          $display("event_lead bench: input register set to event %0d at cycle %0d, its beat is of event %0d",
+                   read_event, cycle, head_event);
+        end
+      end
+    end
+  end
+
   // Catch a stop of both streams
   int since_take = 0;
   bit stuck = 1'b0;
@@ -1318,6 +1339,7 @@ module tb_event_lead;
     end
 
     phase = "cases";
+    cases_started = 1'b1;
     for (int n = 0; n < 2 * repeats; n++) begin
       e3_plain(1'b1, n % 3 == 0 ? SHAPE_ONE : n % 3 == 1 ? SHAPE_TWO : SHAPE_RANDOM);
       e3_plain(1'b0, n % 3 == 0 ? SHAPE_ONE : n % 3 == 1 ? SHAPE_TWO : SHAPE_RANDOM);

@@ -1,0 +1,1 @@
+-f tests/units/input/event_lead.f
