@@ -8,14 +8,19 @@ module tb_event_lead;
   localparam int  WATCHDOG = 3000;
   localparam int  FLIP_FLOPS = 6;
 
-  // Recovery bounds, in events dropped or skipped and in core_clk cycles from a perturbation or the last
-  // reset after it, with both sources sending every cycle from a free fetch: to the lead right for good
-  // and to the first take, for events of one and of two beats. Until the recovery proof gives its bound,
-  // these are the worst seen over seeds 1 to 16 in both simulators. +bound_reported only reports misses.
-  int bound_right_events_one = 5;
-  int bound_right_cycles_one = 17;
-  int bound_right_events_two = 5;
-  int bound_right_cycles_two = 22;
+  // Recovery bounds in events dropped or skipped and in core_clk cycles, for one- and two-beat events sent
+  // every cycle from a free fetch. Without a reset after the perturbation, the one-beat bound to the lead
+  // right for good is the recovery proof's (checked to 11 cycles after the upset so far); the others are
+  // the worst seen over seeds 1 to 16 in both simulators until the proof gives them. A recovery with a
+  // reset after its perturbation counts from the release of that reset. +bound_reported only reports misses.
+  int bound_right_events_one = 3;
+  int bound_right_cycles_one = 9;
+  int bound_right_events_two = 4;
+  int bound_right_cycles_two = 14;
+  int bound_reset_right_events_one = 5;
+  int bound_reset_right_cycles_one = 14;
+  int bound_reset_right_events_two = 5;
+  int bound_reset_right_cycles_two = 22;
   int bound_events_one = 6;
   int bound_cycles_one = 18;
   int bound_events_two = 6;
@@ -326,6 +331,9 @@ module tb_event_lead;
   string episode = "";
   string recovery_case = "";
   bit    fetch_free = 1'b0;
+  bit    after_reset = 1'b0;
+  int    right_cycles = 0;
+  int    right_events = 0;
   int    case_count [string];
   int    case_checked [string];
   int    case_cycles [string][2];
@@ -352,6 +360,9 @@ module tb_event_lead;
     measure         = shape_measure();
     recovery_case   = $sformatf("%s, %s", episode, traffic_name(measure));
     fetch_free      = fetch_idle && record_free && !take;
+    after_reset     = 1'b0;
+    right_cycles    = 0;
+    right_events    = 0;
     start_cycle     = cycle;
     perturb_dropped = 0;
     perturb_skipped = 0;
@@ -550,7 +561,11 @@ module tb_event_lead;
     if (events > case_events[recovery_case][point]) case_events[recovery_case][point] = events;
 
     // Find the bound
-    if (point == POINT_RIGHT) begin
+    if (point == POINT_RIGHT && after_reset) begin
+      point_name   = "lead right";
+      events_bound = measure == MEASURE_ONE ? bound_reset_right_events_one : bound_reset_right_events_two;
+      cycles_bound = measure == MEASURE_ONE ? bound_reset_right_cycles_one : bound_reset_right_cycles_two;
+    end else if (point == POINT_RIGHT) begin
       point_name   = "lead right";
       events_bound = measure == MEASURE_ONE ? bound_right_events_one : bound_right_events_two;
       cycles_bound = measure == MEASURE_ONE ? bound_right_cycles_one : bound_right_cycles_two;
@@ -587,8 +602,9 @@ module tb_event_lead;
     if (cycles > cycles_bound || events > events_bound) begin
       over_bound[point]++;
       if (bound_checked) begin
-        fail($sformatf("%s %0d cycles and %0d events after %s from cycle %0d, bound %0d cycles and %0d events",
-                       point_name, cycles, events, perturbation, start_cycle, cycles_bound, events_bound));
+        fail($sformatf("%s %0d cycles and %0d events after %s from cycle %0d (%s), bound %0d cycles and %0d events",
+                       point_name, cycles, events, perturbation, start_cycle, recovery_case, cycles_bound,
+                       events_bound));
       end else if (over_bound[point] <= 5) begin
         $display("event_lead bench: %s %0d cycles and %0d events after %s from cycle %0d, over %0d cycles or %0d events",
                  point_name, cycles, events, perturbation, start_cycle, cycles_bound, events_bound);
@@ -598,8 +614,6 @@ module tb_event_lead;
 
   // Close a recovery at the end of its settling: the lead has been right since the cycle after the last
   // wrong one
-  int right_cycles = 0;
-  int right_events = 0;
 
   task automatic close_recovery();
     recovering = 1'b0;
@@ -719,6 +733,7 @@ module tb_event_lead;
     if (recovering) begin
       start_cycle     = cycle;
       fetch_free      = fetch_idle && record_free;
+      after_reset     = 1'b1;
       perturb_dropped = 0;
       perturb_skipped = 0;
       if (!wrong_last) begin
@@ -1279,11 +1294,15 @@ module tb_event_lead;
                  worst_cycles[p][m], worst_cycles_by[p][m], worst_events[p][m], worst_events_by[p][m]);
       end
     end
-    $display("event_lead bench: bound to the lead right, one beat %0d events %0d cycles, two beats %0d events %0d cycles, %0d over",
-             bound_right_events_one, bound_right_cycles_one, bound_right_events_two, bound_right_cycles_two,
-             over_bound[POINT_RIGHT]);
-    $display("event_lead bench: bound to the first take, one beat %0d events %0d cycles, two beats %0d events %0d cycles, %0d over",
-             bound_events_one, bound_cycles_one, bound_events_two, bound_cycles_two, over_bound[POINT_TAKE]);
+    $display("event_lead bench: bound to the lead right, one beat %0d events %0d cycles, two beats %0d events %0d cycles",
+             bound_right_events_one, bound_right_cycles_one, bound_right_events_two, bound_right_cycles_two);
+    $display("event_lead bench: bound to the lead right after a reset, one beat %0d events %0d cycles, two beats %0d events %0d cycles",
+             bound_reset_right_events_one, bound_reset_right_cycles_one, bound_reset_right_events_two,
+             bound_reset_right_cycles_two);
+    $display("event_lead bench: bound to the first take, one beat %0d events %0d cycles, two beats %0d events %0d cycles",
+             bound_events_one, bound_cycles_one, bound_events_two, bound_cycles_two);
+    $display("event_lead bench: %0d recoveries over the bound to the lead right, %0d over the bound to the first take",
+             over_bound[POINT_RIGHT], over_bound[POINT_TAKE]);
     $display("event_lead bench: bounds %0s, %0d recoveries with the lead still wrong at their end", bound_checked ?
              "checked" : "reported", open_at_end);
     $display("event_lead bench: %0d episodes (%0d with the lead not reached), %0d core resets, %0d hresetn alone, %0d full resets",
@@ -1303,6 +1322,10 @@ module tb_event_lead;
     void'($value$plusargs("bound_right_cycles_one=%d", bound_right_cycles_one));
     void'($value$plusargs("bound_right_events_two=%d", bound_right_events_two));
     void'($value$plusargs("bound_right_cycles_two=%d", bound_right_cycles_two));
+    void'($value$plusargs("bound_reset_right_events_one=%d", bound_reset_right_events_one));
+    void'($value$plusargs("bound_reset_right_cycles_one=%d", bound_reset_right_cycles_one));
+    void'($value$plusargs("bound_reset_right_events_two=%d", bound_reset_right_events_two));
+    void'($value$plusargs("bound_reset_right_cycles_two=%d", bound_reset_right_cycles_two));
     void'($value$plusargs("bound_events_one=%d", bound_events_one));
     void'($value$plusargs("bound_cycles_one=%d", bound_cycles_one));
     void'($value$plusargs("bound_events_two=%d", bound_events_two));
