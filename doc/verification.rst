@@ -367,18 +367,33 @@ of each buffer and of the beat in the input register, and the true lead, the hit
 less the candidate source's. It then upsets the lead and the resets around it and watches the
 block find its way back. You run it with the other input benches, in both simulators::
 
-    tests/units/input/run.sh event_lead event_lead_1_7 event_lead_bound
+    tests/units/input/run.sh event_lead event_lead_1_7 event_lead_bound event_lead_mispair
 
 SEED picks the seed (1 by default). Each flip-flop, lead and kind of flip is run 12 times. A run
 takes about a minute in both simulators together, prints a line after each group of cases and ends
-with ``event_lead bench: PASS`` or
-``event_lead bench: FAIL``. event_lead_1_7 builds the same bench on release 1.7's input units
-(tests/cases/release_1_7), whose lead is only counted; it must fail with a wrong lead register,
-and it does, with about 5,700 errors. event_lead_bound runs the bench on the RTL with the
-interface's bound for a reset within the rules (4 events, and 13 or 24 cycles) in place of its
-own; recoveries from a wrong lead exceed it, and it must fail on the bound check, which it does
-about 40 times a run. Neither run shows the pairing check failing: release 1.7 never took a
-candidate against another event's hits in this bench.
+with ``event_lead bench: PASS`` or ``event_lead bench: FAIL``.
+
+The other three are bad inputs, on which the bench must fail with the finding given, and does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Input
+     - Finding
+   * - event_lead_1_7
+     - release 1.7's input units (tests/cases/release_1_7), whose lead is only counted
+     - a wrong lead register, about 5,700 errors a run
+   * - event_lead_bound
+     - the RTL, with the interface's bound for a reset within the rules (4 events, and 13 or 24
+       cycles) in place of the bench's bound to the first take
+     - recoveries over the bound, about 40 a run
+   * - event_lead_mispair
+     - the RTL, with the input register given the read buffer's event number once
+       (``+mispair``)
+     - a candidate taken against another event's hits
+
+The bench perturbs the lead in these cases, one after the other, with traffic between them:
 
 .. list-table::
    :header-rows: 1
@@ -410,6 +425,8 @@ candidate against another event's hits in this bench.
        back to traffic with the sources going on, or through a core reset in test mode, which
        must clear the lead, with both sources restarting
 
+It checks the following in every run. A miss fails the run, except the listed ones below:
+
 .. list-table::
    :header-rows: 1
 
@@ -432,8 +449,12 @@ candidate against another event's hits in this bench.
    * - Progress
      - a take at least every 3,000 cycles while both sources send
 
-The recovery proof is to give the bound. Until it does, the bench holds the worst that it saw over
-seeds 1 to 8 in both simulators, and a run that exceeds them fails:
+The bounds apply to recoveries in one- and two-beat traffic sent every cycle that start with the
+fetch and the record free, and a run that exceeds one fails. The recovery proof's working figure
+for one-beat events, the lead right from cycle 9 after an upset with at most 3 events dropped or
+skipped, checked so far to 11 cycles after the upset and not yet unbounded, is the bound to the
+lead right when no reset follows the perturbation. Until the proof gives the others, the bench
+holds the worst that it saw over seeds 1 to 16 in both simulators:
 
 .. list-table::
    :header-rows: 1
@@ -441,16 +462,23 @@ seeds 1 to 8 in both simulators, and a run that exceeds them fails:
    * - Point
      - One-beat events
      - Two-beat events
-   * - Lead right for good
-     - 5 events, 15 cycles
-     - 5 events, 21 cycles
+     - Source
+   * - Lead right, no reset after the perturbation
+     - 3 events, 9 cycles
+     - 4 events, 14 cycles
+     - recovery proof; seen
+   * - Lead right, from the release of a reset after it
+     - 5 events, 14 cycles
+     - 5 events, 22 cycles
+     - seen
    * - First take
      - 6 events, 18 cycles
-     - 6 events, 25 cycles
+     - 6 events, 28 cycles
+     - seen
 
-Worst recovery seen per case, over the same 16 runs, in events dropped or skipped and in core_clk
-cycles, each as lead right for good and first take. A flip counts from the flip, a case with a
-reset from the release of its last reset.
+Worst recovery seen per case over the same 32 runs, in events dropped or skipped and in core_clk
+cycles, as lead right for good and first take. A flip counts from the flip, a case with a reset
+from the release of its last reset.
 
 .. list-table::
    :header-rows: 1
@@ -459,54 +487,56 @@ reset from the release of its last reset.
      - One-beat events
      - Two-beat events
    * - Flip of a lead bit, quiet block
-     - 3, 10; 3, 9
+     - 2, 5; 3, 9
      - 4, 14; 4, 18
    * - Flip of full_reset_n, quiet block
-     - 3, 10; 3, 8
+     - 2, 4; 3, 8
      - 2, 10; 3, 16
    * - Flip of meta or held_n, quiet block
-     - 3, 15; 3, 9
-     - 3, 15; 3, 17
+     - 2, 5; 3, 9
+     - 2, 11; 3, 17
    * - Flip of any of the six at a compare
      - 2, 3; 3, 7
-     - 3, 19; 3, 11
+     - 2, 5; 3, 11
    * - Flip of any of the six inside a core reset
      - 3, 10; 4, 14
      - 3, 19; 4, 25
    * - E3 at a late core reset
      - 3, 11; 4, 15
-     - 3, 15; 4, 23
+     - 3, 17; 4, 23
    * - E3 without a reset
      - 3, 29; 4, 10
-     - 3, 55; 4, 18
+     - 3, 35; 4, 16
    * - E5
      - 3, 10; 4, 14
-     - 3, 17; 4, 23
+     - 3, 18; 4, 24
    * - E19, one cycle apart
      - 3, 10; 4, 14
-     - 3, 17; 4, 21
+     - 3, 17; 4, 23
    * - E19, two cycles apart
      - 0, 0; 4, 16
-     - 0, 0; 4, 23
+     - 0, 0; 4, 25
    * - Core reset in recovery
      - 5, 14; 6, 18
-     - 5, 21; 6, 25
+     - 5, 22; 6, 28
    * - Scan shift, back to traffic
-     - 2, 9; 3, 9
+     - 2, 5; 3, 9
      - 2, 11; 3, 17
 
-In random traffic the lead was right within 69 cycles and 4 events, except after E3 without a
-reset (117 cycles), and the first take came within 84 cycles. No take paired a candidate with
-another event's hits in any run, and E19 at three and four cycles kept the lead.
+In random traffic the lead was right within 82 cycles and 4 events, except after E3 without a
+reset (90 cycles), and the first take came within 95 cycles. No take paired a candidate with
+another event's hits in any run, E19 at three and four cycles kept the lead, and no flip without a
+reset after it exceeded the proof's bound.
 
 Read the table with these points in mind:
 
 - After E3 without a reset, the block never sees the lost beat, and each measurement before the
   read buffer or the input register passes the lost event sets the lead one off the sources'
   numbering. The interface says that the next measurement puts a wrong lead right; here it takes
-  the first measurement past the lost event, which waits on the fetch. The bench lists these
-  cycles (about 20 a run) and the recoveries that exceed the bound through them (up to two a run)
-  and does not fail them. No take went wrong.
+  the first measurement past the lost event, which waits on the fetch. The lead was then right only
+  29 cycles (one-beat) and 35 cycles (two-beat) after the lost beat, beyond the proof's 9, although
+  no flip-flop was upset. The bench lists these cycles (about 20 a run) and the recoveries that
+  exceed the bound through them (up to two a run) and does not fail them. No take went wrong.
 - After a flip or an E5 leaves the true lead beyond -2 to 3, the register holds the end of the
   range, and each event of the stream behind steps it one inward until the next measurement. The
   bench lists these steps (about 350 a run); the interface describes them.
@@ -526,6 +556,7 @@ The bench does not cover:
 - hclk. hresetn changes on core_clk, 2 ns after its edge.
 - the records' contents: the macro reads are held at 0, and only the pairing is checked.
 - traffic that breaks the interface's rules in other ways than E3, E5 and E19.
+- the hit and candidate events that pass while the lead is wrong, which the proof also bounds.
 
 Weaknesses of the RTL
 ---------------------
