@@ -9,14 +9,15 @@ module tb_event_lead;
   localparam int  FLIP_FLOPS = 6;
 
   // Recovery bounds in events dropped or skipped and in core_clk cycles, for one- and two-beat events sent
-  // every cycle from a free fetch. Without a reset after the perturbation, the one-beat bound to the lead
-  // right for good is the recovery proof's (checked to 11 cycles after the upset so far); the others are
-  // the worst seen over seeds 1 to 16 in both simulators until the proof gives them. A recovery with a
-  // reset after its perturbation counts from the release of that reset. +bound_reported only reports misses.
+  // every cycle from a free fetch. Without a reset after the perturbation, the bounds to the lead right
+  // for good are the recovery proof's: 3 events and 9 cycles for one-beat events (checked to cycle 12
+  // after the upset), 17 cycles for two-beat events (16 fails, 17 still open). The others are the worst
+  // seen over seeds 1 to 16 in both simulators until the proof gives them. A recovery with a reset
+  // after its perturbation counts from the release of that reset. +bound_reported only reports misses.
   int bound_right_events_one = 3;
   int bound_right_cycles_one = 9;
   int bound_right_events_two = 4;
-  int bound_right_cycles_two = 14;
+  int bound_right_cycles_two = 17;
   int bound_reset_right_events_one = 5;
   int bound_reset_right_cycles_one = 14;
   int bound_reset_right_events_two = 5;
