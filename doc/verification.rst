@@ -450,11 +450,14 @@ It checks the following in every run. A miss fails the run, except the listed on
      - a take at least every 3,000 cycles while both sources send
 
 The bounds apply to recoveries in one- and two-beat traffic sent every cycle that start with the
-fetch and the record free, and a run that exceeds one fails. The recovery proof's working figure
-for one-beat events, the lead right from cycle 9 after an upset with at most 3 events dropped or
-skipped, checked so far to 11 cycles after the upset and not yet unbounded, is the bound to the
-lead right when no reset follows the perturbation. Until the proof gives the others, the bench
-holds the worst that it saw over seeds 1 to 16 in both simulators:
+fetch and the record free, and a run that exceeds one fails. Where no reset follows the
+perturbation, the bound to the lead right is the recovery proof's. The proof upsets the lead, the
+clear register and both synchronizer stages to any value in one cycle, in any state where the
+pairing proof's invariants hold, with both sources sending every cycle, the fetch side free and no
+reset after. For one-beat events it finds the lead right from cycle 9 after the upset on, with at
+most 3 events dropped or skipped, checked to cycle 12 and not yet unbounded. For two-beat events
+16 cycles fail and 17 are still open. Until the proof gives the other figures, the bench holds the
+worst that it saw over seeds 1 to 16 in both simulators:
 
 .. list-table::
    :header-rows: 1
@@ -465,8 +468,8 @@ holds the worst that it saw over seeds 1 to 16 in both simulators:
      - Source
    * - Lead right, no reset after the perturbation
      - 3 events, 9 cycles
-     - 4 events, 14 cycles
-     - recovery proof; seen
+     - 4 events, 17 cycles
+     - proof; two-beat events seen
    * - Lead right, from the release of a reset after it
      - 5 events, 14 cycles
      - 5 events, 22 cycles
@@ -475,6 +478,10 @@ holds the worst that it saw over seeds 1 to 16 in both simulators:
      - 6 events, 18 cycles
      - 6 events, 28 cycles
      - seen
+
+The bench never came near the two-beat figure: its worst two-beat recovery without a reset took 14
+cycles, where the proof has a trace of 16. The bench did not reach the state of that trace, so its
+two-beat figures say less than the proof's.
 
 Worst recovery seen per case over the same 32 runs, in events dropped or skipped and in core_clk
 cycles, as lead right for good and first take. A flip counts from the flip, a case with a reset
