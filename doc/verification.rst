@@ -356,6 +356,215 @@ offered in the first cycle after it). It checks the holds in every cycle, that a
 within 1500 cycles once both sources send with res_ready high, and, by flipping the inputs in
 mid-cycle, that hit_ready and cand_ready follow no input within a cycle.
 
+Event lead recovery bench
+-------------------------
+
+The unit bench tests/units/input/tb_event_lead.sv runs the release 2.0 event lead where it lives,
+on lrr_hit_rx, lrr_event_buffers, lrr_cand_in, lrr_event_lead and lrr_fetch together, wired as in
+the top. Two sources keep the interface's rules, send events of one beat, two beats or a random
+mix, and know the true number of every event that they send. From them the bench keeps the event
+of each buffer and of the beat in the input register, and the true lead, the hit source's events
+less the candidate source's. It then upsets the lead and the resets around it and watches the
+block find its way back. You run it with the other input benches, in both simulators::
+
+    tests/units/input/run.sh event_lead event_lead_1_7 event_lead_bound event_lead_mispair
+
+SEED picks the seed (1 by default). Each flip-flop, lead and kind of flip is run 12 times. A run
+takes about a minute in both simulators together, prints a line after each group of cases and ends
+with ``event_lead bench: PASS`` or ``event_lead bench: FAIL``.
+
+The other three are bad inputs, on which the bench must fail with the finding given, and does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Input
+     - Finding
+   * - event_lead_1_7
+     - release 1.7's input units (tests/cases/release_1_7), whose lead is only counted
+     - a wrong lead register, about 5,700 errors a run
+   * - event_lead_bound
+     - the RTL, with the interface's bound for a reset within the rules (4 events, and 13 or 24
+       cycles) in place of the bench's bound to the first take
+     - recoveries over the bound, about 40 a run
+   * - event_lead_mispair
+     - the RTL, with the input register given the read buffer's event number once
+       (``+mispair``)
+     - a candidate taken against another event's hits
+
+The bench perturbs the lead in these cases, one after the other, with traffic between them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What the bench does
+   * - Flip
+     - inverts one of lead[0], lead[1], lead[2], full_reset_n, u_ahb_reset.meta and
+       u_ahb_reset.held_n by a deposit on the register, at each lead from -2 to 3 and at -4 and -3,
+       which it forces first. Each flip is made from a quiet block in one- and two-beat traffic,
+       in random traffic, inside a core reset, and in the first cycle with a beat against a
+       closed buffer.
+   * - E3 at a late core reset
+     - lets the core reset fall 1 ns before an edge at which a source sees ready, so that the
+       source counts a beat that the block never took
+   * - E3 without a reset
+     - a source counts a refused beat as sent
+   * - E5
+     - a full reset at each lead from -2 to 3 while both sources go on
+   * - E19
+     - a core reset one, two, three or four cycles after hresetn ends, with the sources going on.
+       At three and four the lead must be kept.
+   * - Core reset in recovery
+     - a core reset after a wrong lead or an E5, before the first take
+   * - hresetn at a lead of 3
+     - hresetn alone while the hits are held
+   * - Scan shift
+     - test_mode and scan_en at 1, 3 to 12 random bits shifted through the six flip-flops, then
+       back to traffic with the sources going on, or through a core reset in test mode, which
+       must clear the lead, with both sources restarting
+
+It checks the following in every run. A miss fails the run, except the listed ones below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Pairing
+     - every take pairs the beat in the input register with the buffer of its own true event
+   * - Lead
+     - from the first measurement after a perturbation, the lead register equals the true lead in
+       every cycle, or the end of the range while the true lead is beyond it
+   * - Recovery
+     - the lead is still right when a recovery ends, 20 to 60 cycles after the first take with
+       the lead right
+   * - Bound
+     - events dropped or skipped and core_clk cycles from the perturbation, or from the last reset
+       after it, to the lead right for good and to the first take, for recoveries in one- and
+       two-beat traffic sent every cycle that start with the fetch and the record free
+   * - Test mode
+     - a core reset in test mode clears the lead at once
+   * - Progress
+     - a take at least every 3,000 cycles while both sources send
+
+The bounds apply to recoveries in one- and two-beat traffic sent every cycle that start with the
+fetch and the record free, and a run that exceeds one fails. Where no reset follows the
+perturbation, the bound to the lead right is the recovery proof's. The proof upsets the lead, the
+clear register and both synchronizer stages to any value in one cycle, in any state where the
+pairing proof's invariants hold, with both sources sending every cycle, the fetch side free and no
+reset after. For one-beat events it finds the lead right from cycle 9 after the upset on, with at
+most 3 events dropped or skipped, checked to cycle 12 and not yet unbounded. For two-beat events
+16 cycles fail and 17 are still open. Until the proof gives the other figures, the bench holds the
+worst that it saw over seeds 1 to 16 in both simulators:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - One-beat events
+     - Two-beat events
+     - Source
+   * - Lead right, no reset after the perturbation
+     - 3 events, 9 cycles
+     - 4 events, 17 cycles
+     - proof; two-beat events seen
+   * - Lead right, from the release of a reset after it
+     - 5 events, 14 cycles
+     - 5 events, 22 cycles
+     - seen
+   * - First take
+     - 6 events, 18 cycles
+     - 6 events, 28 cycles
+     - seen
+
+The bench never came near the two-beat figure: its worst two-beat recovery without a reset took 14
+cycles, where the proof has a trace of 16. The bench did not reach the state of that trace, so its
+two-beat figures say less than the proof's.
+
+Worst recovery seen per case over the same 32 runs, in events dropped or skipped and in core_clk
+cycles, as lead right for good and first take. A flip counts from the flip, a case with a reset
+from the release of its last reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - One-beat events
+     - Two-beat events
+   * - Flip of a lead bit, quiet block
+     - 2, 5; 3, 9
+     - 4, 14; 4, 18
+   * - Flip of full_reset_n, quiet block
+     - 2, 4; 3, 8
+     - 2, 10; 3, 16
+   * - Flip of meta or held_n, quiet block
+     - 2, 5; 3, 9
+     - 2, 11; 3, 17
+   * - Flip of any of the six at a compare
+     - 2, 3; 3, 7
+     - 2, 5; 3, 11
+   * - Flip of any of the six inside a core reset
+     - 3, 10; 4, 14
+     - 3, 19; 4, 25
+   * - E3 at a late core reset
+     - 3, 11; 4, 15
+     - 3, 17; 4, 23
+   * - E3 without a reset
+     - 3, 29; 4, 10
+     - 3, 35; 4, 16
+   * - E5
+     - 3, 10; 4, 14
+     - 3, 18; 4, 24
+   * - E19, one cycle apart
+     - 3, 10; 4, 14
+     - 3, 17; 4, 23
+   * - E19, two cycles apart
+     - 0, 0; 4, 16
+     - 0, 0; 4, 25
+   * - Core reset in recovery
+     - 5, 14; 6, 18
+     - 5, 22; 6, 28
+   * - Scan shift, back to traffic
+     - 2, 5; 3, 9
+     - 2, 11; 3, 17
+
+In random traffic the lead was right within 82 cycles and 4 events, except after E3 without a
+reset (90 cycles), and the first take came within 95 cycles. No take paired a candidate with
+another event's hits in any run, E19 at three and four cycles kept the lead, and no flip without a
+reset after it exceeded the proof's bound.
+
+Read the table with these points in mind:
+
+- After E3 without a reset, the block never sees the lost beat, and each measurement before the
+  read buffer or the input register passes the lost event sets the lead one off the sources'
+  numbering. The interface says that the next measurement puts a wrong lead right; here it takes
+  the first measurement past the lost event, which waits on the fetch. The lead was then right only
+  29 cycles (one-beat) and 35 cycles (two-beat) after the lost beat, beyond the proof's 9, although
+  no flip-flop was upset. The bench lists these cycles (about 20 a run) and the recoveries that
+  exceed the bound through them (up to two a run) and does not fail them. No take went wrong.
+- After a flip or an E5 leaves the true lead beyond -2 to 3, the register holds the end of the
+  range, and each event of the stream behind steps it one inward until the next measurement. The
+  bench lists these steps (about 350 a run); the interface describes them.
+- A core reset in recovery cost up to six events before the first take, two more than the four
+  of the interface, which promises four only after a reset within its rules.
+- E19 at two cycles kept the lead in every run: the bench releases hresetn 2 ns after a core_clk
+  edge, and the synchronizer has passed the release by the time the core reset falls. At other
+  phases it may clear the lead, and the bench allows either.
+
+The bench does not cover:
+
+- the scan chain itself. The RTL has no scan multiplexers, so the bench deposits the shift on the
+  six flip-flops in an order of its own; the netlist's chains are the scan shift check's.
+- an upset of any other register of the input units, or of two lead flip-flops at once, except
+  that the -4 and -3 cases force the lead before they flip another bit.
+- a flip-flop caught between its old and new value. Each flip is a whole-cycle deposit.
+- hclk. hresetn changes on core_clk, 2 ns after its edge.
+- the records' contents: the macro reads are held at 0, and only the pairing is checked.
+- traffic that breaks the interface's rules in other ways than E3, E5 and E19.
+- the hit and candidate events that pass while the lead is wrong, which the proof also bounds.
+
 Weaknesses of the RTL
 ---------------------
 

@@ -3,7 +3,7 @@
 
 cd "$(dirname "$0")/../../.."
 seed=${SEED:-1}
-benches=${*:-event_buffers hit_rx cand_in fetch}
+benches=${*:-event_buffers hit_rx cand_in fetch event_lead event_lead_1_7 event_lead_bound event_lead_mispair}
 out=build/input/tests
 mkdir -p $out
 
@@ -14,10 +14,26 @@ models="-DFUNCTIONAL -DUNIT_DELAY= -v $cells/primitives.v -v $cells/sky130_fd_sc
 passed=0
 failed=0
 
+# Benches on a bad input, which must fail with the finding given: release 1.7's lead is never set right again,
+# recoveries from a wrong lead exceed the interface's bound for a reset within the rules, and a beat given
+# another event's number is taken against that event's hits
+declare -A finding=([event_lead_1_7]="lead register" [event_lead_bound]=", bound "
+  [event_lead_mispair]="taken against the hits")
+declare -A options=([event_lead_bound]="+bound_events_one=4 +bound_cycles_one=13 +bound_events_two=4 +bound_cycles_two=24"
+  [event_lead_mispair]="+mispair")
+
 # Report a run from its log; the macro models log every access, so those lines are left out
 check() {
   grep -v "Reading\|Writing\|warning" $2 | grep "bench:\|ERROR" | tail -4
-  if grep -q "bench: PASS" $2; then
+  if [ -n "${finding[$1]}" ]; then
+    if grep -q "bench: FAIL" $2 && grep -q "${finding[$1]}" $2; then
+      echo "$1: failed the bad input, as it must"
+      passed=$((passed + 1))
+    else
+      echo "$1: passed the bad input or failed for another reason, see $2"
+      failed=$((failed + 1))
+    fi
+  elif grep -q "bench: PASS" $2; then
     passed=$((passed + 1))
   else
     echo "$1: FAIL, see $2"
@@ -27,7 +43,7 @@ check() {
 
 # Lint the units and the top
 echo "input: lint"
-for unit in lrr_event_buffers lrr_hit_rx lrr_cand_in lrr_fetch yecla_lrr; do
+for unit in lrr_event_buffers lrr_hit_rx lrr_cand_in lrr_event_lead lrr_fetch yecla_lrr; do
   if verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module $unit tests/units/input/lint.vlt \
       $models -f rtl/yecla_lrr.f > $out/lint_$unit.log 2>&1; then
     passed=$((passed + 1))
@@ -39,11 +55,14 @@ for unit in lrr_event_buffers lrr_hit_rx lrr_cand_in lrr_fetch yecla_lrr; do
 done
 
 for bench in $benches; do
+  top=tb_${bench%_1_7}
+  top=${top%_bound}
+  top=${top%_mispair}
   echo "input: $bench in Verilator, seed $seed"
   if verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 2 --timescale 1ns/1ps \
-      --top-module tb_$bench -Mdir $out/$bench.obj -o tb $models -f tests/units/input/$bench.f \
+      --top-module $top -Mdir $out/$bench.obj -o tb $models -f tests/units/input/$bench.f \
       > $out/$bench.build.log 2>&1; then
-    $out/$bench.obj/tb +verilator+seed+$seed > $out/$bench.verilator.log 2>&1
+    $out/$bench.obj/tb +verilator+seed+$seed ${options[$bench]} > $out/$bench.verilator.log 2>&1
     check $bench $out/$bench.verilator.log
   else
     echo "$bench: Verilator build failed, see $out/$bench.build.log"
@@ -51,7 +70,7 @@ for bench in $benches; do
   fi
 
   echo "input: $bench in the simulator, seed $seed"
-  tools/simulate tb_$bench $seed $models -f tests/units/input/$bench.f > $out/$bench.sim.log 2>&1
+  tools/simulate $top $seed $models -f tests/units/input/$bench.f ${options[$bench]} > $out/$bench.sim.log 2>&1
   check $bench $out/$bench.sim.log
 done
 
