@@ -45,7 +45,7 @@ SDC_UNMATCHED := STA-036[0-9]|does nothing: one of its lists is empty
 UNCONSTRAINED := unconstrained endpoint
 
 .PHONY: all views synth floorplan place report picture early equiv check-floorplan check-floorplan-bad \
-	check-design-list signoff-design ci clean FORCE \
+	check-design-list check-units-input signoff-design ci clean FORCE \
 	spares clock groute decaps route eco gds handoff layout-picture signoff-targets signoff signoff-run fix
 .DELETE_ON_ERROR:
 
@@ -331,9 +331,13 @@ signoff-design: check-design-list
 	@echo "sign-off of design, bench, coverage and mutants"
 	@signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(FLOW_DIR)/signoff-design
 
+# input unit benches, the event lead recovery bench and its bad inputs among them
+check-units-input:
+	@bash tests/units/input/run.sh
+
 # The sign-off of design and bench comes last, so that a failing bench still leaves the layout results.
 ci: check-design-list report picture equiv early check-floorplan check-floorplan-bad check-formal check-formal-bad \
-	check-formal-fix check-formal-fix-bad check-fix-splice-bad signoff-design
+	check-formal-fix check-formal-fix-bad check-fix-splice-bad check-units-input signoff-design
 	@echo "ci: all steps passed"
 
 clean:

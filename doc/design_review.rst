@@ -1306,3 +1306,22 @@ written from the design and not from the RTL, found the fault of E20 as well.
      - With E20's fix the bound is stated from the perturbation or the last reset after it, in events
        and cycles, as the proof finds it.
      - proof recovery_bound; unit bench bound check
+   * - E31
+     - Synthesis warns that test_mode reaches the lead's clear by two paths of opposite sense, the
+       select of the test multiplexer. A change of test_mode while core_rst_n and the clear register
+       are both released can pulse the clear.
+     - minor
+     - test_mode is static in operation and changes only on entry to and exit from test, as for the
+       test multiplexers of the other reset synchronizers. A pulse clears the lead to 0, a value
+       that recovery puts right like any other.
+     - proof recovery (any lead value); reset X check
+   * - E32
+     - A transfer that a source counts and the block does not (E3) leaves the buffers without that
+       event, so until the candidate stream passes it the measurement reads the lead one below the
+       sources' count. In traffic sent every cycle the recovery bench saw the lead right 29 cycles
+       after the loss with events of one beat and 35 with two, against 9 and 17 after an upset.
+     - medium
+     - The measurement sees whether the other buffer is closed, not how far apart the two buffers'
+       events lie. No take pairs another event meanwhile, because the take still needs a distance of
+       0. The interface gives the bound after such a transfer apart, as measured and not proved.
+     - unit bench E3 cases, whose recoveries past the upset bound are listed
