@@ -598,16 +598,19 @@ check-formal-lane:
 check-formal-setup:
 	$(call prove,setup_c0,$(FORMAL_SETUP_TASKS))
 
-# event pairing of the input units, on the patched copy's units and on the release's
-FORMAL_FIX_TASKS ?= pairing progress progress_single ready normal
-check-formal-fix: $(ECO_SRC)/copy.ok
+# event pairing of the input units: the RTL's, and the earlier releases' copies under tests/cases
+FORMAL_FIX_TASKS ?= pairing progress progress_single ready normal same_1_7 recovery recovery_progress recovery_progress_single
+check-formal-fix:
 	$(call prove,event_pairing,$(FORMAL_FIX_TASKS))
 
-# The release units read the comparison's sign wrong once the hit stream is far enough ahead, and the
-# patched units pair wrongly when resets closer than the interface allows leave the sources going.
-check-formal-fix-bad: $(ECO_SRC)/copy.ok
-	$(call expect_failure,check-formal-fix,check-formal-fix FORMAL_FIX_TASKS=pairing_unpatched,event_pairing_pairing_unpatched\] DONE .FAIL)
-	$(call expect_failure,check-formal-fix,check-formal-fix FORMAL_FIX_TASKS=pairing_close_resets,event_pairing_pairing_close_resets\] DONE .FAIL)
+# Release 1.6's units read the comparison's sign wrong once the hit stream is far enough ahead. Resets
+# closer than the interface allows, with the sources going on, make the units of both 1.7 and the RTL
+# pair wrongly, and release 1.7's lead never corrects a value that an upset left in it.
+check-formal-fix-bad:
+	$(call expect_failure,check-formal-fix-1-6,check-formal-fix FORMAL_FIX_TASKS=pairing_1_6,event_pairing_pairing_1_6\] DONE .FAIL)
+	$(call expect_failure,check-formal-fix-close,check-formal-fix FORMAL_FIX_TASKS=pairing_close_resets,event_pairing_pairing_close_resets\] DONE .FAIL)
+	$(call expect_failure,check-formal-fix-close-1-7,check-formal-fix FORMAL_FIX_TASKS=close_resets_1_7,event_pairing_close_resets_1_7\] DONE .FAIL)
+	$(call expect_failure,check-formal-fix-recovery-1-7,check-formal-fix FORMAL_FIX_TASKS=recovery_1_7,event_pairing_recovery_1_7\] DONE .FAIL)
 
 # Lane 3 reaches 256 and so needs bit 8, scan_en at 1 runs an idle lane's clock, and a setup copy without
 # the second half of c0 leaves the first half in place for the downdate.

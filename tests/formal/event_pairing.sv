@@ -2,7 +2,7 @@
 
 // input units between the ports and the event buffers
 module event_units #(
-  parameter bit PATCHED = 1
+  parameter int RELEASE = 20
 ) (
   input  logic        clk,
   input  logic        core_reset_n,
@@ -58,36 +58,76 @@ module event_units #(
   logic       read_pointer;
   logic       read_closed;
   logic [3:0] read_event;
+  logic       next_closed;
 
-  // Give the checks one name for each internal decision, whichever units are read
+  // Give the checks one name for each internal decision, whichever units are read. The lead is
+  // given in two's complement for every release.
   logic       drop;
   logic       skip;
   logic       hits_held;
   logic       cands_held;
   logic [2:0] lead;
+  logic       lead_coded;
+  logic [1:0] ahb_state;
+  logic       discarding;
   logic [1:0] closed;
   logic [1:0] released;
+  logic [3:0] buffer_event [2];
   logic [4:0] hit_state;
   logic [22:0] cand_state;
 
-  assign closed   = u_event_buffers.closed;
-  assign released = u_event_buffers.released;
-
-  if (PATCHED) begin : g_patched
-    lrr_event_lead u_event_lead (
-      .clk        (clk),
-      .rst_n      (core_reset_n),
-      .hresetn    (hresetn),
-      .hit_valid  (hit_valid),
-      .hit_ready  (hit_ready),
-      .hit_last   (hit_last),
-      .cand_valid (cand_valid),
-      .cand_ready (cand_ready),
-      .cand_last  (cand_last),
-      .hits_held  (hits_held),
-      .cands_held (cands_held)
+  // hit receiver and candidate input
+  if (RELEASE == 16) begin : g_inputs
+    lrr_hit_rx u_hit_rx (
+      .clk           (clk),
+      .rst_n         (core_reset_n),
+      .hit_valid     (hit_valid),
+      .hit_ready     (hit_ready),
+      .hit_event     (hit_event),
+      .hit_addr      (hit_addr),
+      .hit_data      (hit_data),
+      .hit_last      (hit_last),
+      .hit_empty     (hit_empty),
+      .write_pointer (write_pointer),
+      .write_open    (write_open),
+      .write_beat    (write_beat),
+      .write_last    (write_last),
+      .write_event   (write_event),
+      .store_csb0    (store_csb0),
+      .store_web0    (store_web0),
+      .store_addr0   (store_addr0),
+      .store_din0    (store_din0)
     );
 
+    lrr_cand_in u_cand_in (
+      .clk          (clk),
+      .rst_n        (core_reset_n),
+      .cand_valid   (cand_valid),
+      .cand_ready   (cand_ready),
+      .cand_event   (cand_event),
+      .cand_road    (cand_road),
+      .cand_hits    (cand_hits),
+      .cand_last    (cand_last),
+      .cand_empty   (cand_empty),
+      .run_core     (run_core),
+      .read_pointer (read_pointer),
+      .read_closed  (read_closed),
+      .read_event   (read_event),
+      .read_release (read_release),
+      .record_free  (record_free),
+      .fetch_idle   (fetch_idle),
+      .take         (take),
+      .take_event   (take_event),
+      .take_road    (take_road),
+      .take_hits    (take_hits),
+      .take_last    (take_last),
+      .take_empty   (take_empty),
+      .take_buffer  (take_buffer),
+      .dropped_gray (dropped_gray),
+      .skipped_gray (skipped_gray),
+      .core_busy    (core_busy)
+    );
+  end else begin : g_inputs
     lrr_hit_rx u_hit_rx (
       .clk           (clk),
       .rst_n         (core_reset_n),
@@ -140,94 +180,124 @@ module event_units #(
       .skipped_gray (skipped_gray),
       .core_busy    (core_busy)
     );
+  end
 
-    assign drop = u_cand_in.drop;
-    assign skip = u_cand_in.skip;
-    assign lead = u_event_lead.lead;
-    assign hit_state  = {u_hit_rx.running, u_hit_rx.wrote, u_hit_rx.discarding,
-                         u_hit_rx.u_memory_reset.meta, u_hit_rx.u_memory_reset.q};
-    assign cand_state = {u_cand_in.head_valid, u_cand_in.dropped_count, u_cand_in.skipped_count,
-                         u_cand_in.head_valid ? {u_cand_in.head_event, u_cand_in.head_last, u_cand_in.head_empty} : 6'd0};
-  end else begin : g_release
-    lrr_hit_rx u_hit_rx (
-      .clk           (clk),
-      .rst_n         (core_reset_n),
-      .hit_valid     (hit_valid),
-      .hit_ready     (hit_ready),
-      .hit_event     (hit_event),
-      .hit_addr      (hit_addr),
-      .hit_data      (hit_data),
-      .hit_last      (hit_last),
-      .hit_empty     (hit_empty),
-      .write_pointer (write_pointer),
-      .write_open    (write_open),
-      .write_beat    (write_beat),
-      .write_last    (write_last),
-      .write_event   (write_event),
-      .store_csb0    (store_csb0),
-      .store_web0    (store_web0),
-      .store_addr0   (store_addr0),
-      .store_din0    (store_din0)
-    );
-
-    lrr_cand_in u_cand_in (
-      .clk          (clk),
-      .rst_n        (core_reset_n),
-      .cand_valid   (cand_valid),
-      .cand_ready   (cand_ready),
-      .cand_event   (cand_event),
-      .cand_road    (cand_road),
-      .cand_hits    (cand_hits),
-      .cand_last    (cand_last),
-      .cand_empty   (cand_empty),
-      .run_core     (run_core),
-      .read_pointer (read_pointer),
-      .read_closed  (read_closed),
-      .read_event   (read_event),
-      .read_release (read_release),
-      .record_free  (record_free),
-      .fetch_idle   (fetch_idle),
-      .take         (take),
-      .take_event   (take_event),
-      .take_road    (take_road),
-      .take_hits    (take_hits),
-      .take_last    (take_last),
-      .take_empty   (take_empty),
-      .take_buffer  (take_buffer),
-      .dropped_gray (dropped_gray),
-      .skipped_gray (skipped_gray),
-      .core_busy    (core_busy)
-    );
-
-    assign drop       = u_cand_in.drop;
-    assign skip       = u_cand_in.skip;
+  // event lead
+  if (RELEASE == 16) begin : g_lead
     assign hits_held  = 1'b0;
     assign cands_held = 1'b0;
     assign lead       = 3'b000;
-    assign hit_state  = {u_hit_rx.running, u_hit_rx.wrote, u_hit_rx.discarding,
-                         u_hit_rx.u_memory_reset.meta, u_hit_rx.u_memory_reset.q};
-    assign cand_state = {u_cand_in.head_valid, u_cand_in.dropped_count, u_cand_in.skipped_count,
-                         u_cand_in.head_valid ? {u_cand_in.head_event, u_cand_in.head_last, u_cand_in.head_empty} : 6'd0};
+    assign lead_coded = 1'b1;
+    assign ahb_state  = 2'b11;
+  end else if (RELEASE == 17) begin : g_lead
+    lrr_event_lead u_event_lead (
+      .clk        (clk),
+      .rst_n      (core_reset_n),
+      .hresetn    (hresetn),
+      .hit_valid  (hit_valid),
+      .hit_ready  (hit_ready),
+      .hit_last   (hit_last),
+      .cand_valid (cand_valid),
+      .cand_ready (cand_ready),
+      .cand_last  (cand_last),
+      .hits_held  (hits_held),
+      .cands_held (cands_held)
+    );
+
+    // Decode the Johnson code, with the unused codes as -4
+    always_comb begin
+      case (u_event_lead.lead)
+        3'b000:  lead = 3'd0;
+        3'b001:  lead = 3'd1;
+        3'b011:  lead = 3'd2;
+        3'b111:  lead = 3'd3;
+        3'b100:  lead = -3'd1;
+        3'b110:  lead = -3'd2;
+        default: lead = -3'd4;
+      endcase
+    end
+
+    assign lead_coded = u_event_lead.lead != 3'b010 && u_event_lead.lead != 3'b101;
+    assign ahb_state  = {u_event_lead.u_ahb_reset.q, u_event_lead.u_ahb_reset.meta};
+  end else begin : g_lead
+    lrr_event_lead u_event_lead (
+      .clk         (clk),
+      .rst_n       (core_reset_n),
+      .hresetn     (hresetn),
+      .test_mode   (1'b0),
+      .hit_valid   (hit_valid),
+      .hit_ready   (hit_ready),
+      .hit_last    (hit_last),
+      .cand_valid  (cand_valid),
+      .cand_ready  (cand_ready),
+      .cand_last   (cand_last),
+      .take        (take),
+      .take_last   (take_last),
+      .read_closed (read_closed),
+      .next_closed (next_closed),
+      .hits_held   (hits_held),
+      .cands_held  (cands_held)
+    );
+
+    assign lead       = u_event_lead.lead;
+    assign lead_coded = lead != 3'b100 && lead != 3'b101;
+    assign ahb_state  = {u_event_lead.u_ahb_reset.held_n, u_event_lead.u_ahb_reset.meta};
   end
 
-  lrr_event_buffers u_event_buffers (
-    .clk           (clk),
-    .rst_n         (core_reset_n),
-    .write_beat    (write_beat),
-    .write_last    (write_last),
-    .write_event   (write_event),
-    .write_pointer (write_pointer),
-    .write_open    (write_open),
-    .read_release  (read_release),
-    .read_pointer  (read_pointer),
-    .read_closed   (read_closed),
-    .read_event    (read_event),
-    .fetch_pending (fetch_pending)
-  );
+  // event buffers
+  if (RELEASE >= 20) begin : g_buffers
+    lrr_event_buffers u_event_buffers (
+      .clk           (clk),
+      .rst_n         (core_reset_n),
+      .write_beat    (write_beat),
+      .write_last    (write_last),
+      .write_event   (write_event),
+      .write_pointer (write_pointer),
+      .write_open    (write_open),
+      .read_release  (read_release),
+      .read_pointer  (read_pointer),
+      .read_closed   (read_closed),
+      .read_event    (read_event),
+      .next_closed   (next_closed),
+      .fetch_pending (fetch_pending)
+    );
+  end else begin : g_buffers
+    lrr_event_buffers u_event_buffers (
+      .clk           (clk),
+      .rst_n         (core_reset_n),
+      .write_beat    (write_beat),
+      .write_last    (write_last),
+      .write_event   (write_event),
+      .write_pointer (write_pointer),
+      .write_open    (write_open),
+      .read_release  (read_release),
+      .read_pointer  (read_pointer),
+      .read_closed   (read_closed),
+      .read_event    (read_event),
+      .fetch_pending (fetch_pending)
+    );
 
-  // Gather the state that both releases share, for the miter's invariants
+    assign next_closed = 1'b0;
+  end
+
+  assign drop            = g_inputs.u_cand_in.drop;
+  assign skip            = g_inputs.u_cand_in.skip;
+  assign discarding      = g_inputs.u_hit_rx.discarding;
+  assign closed          = g_buffers.u_event_buffers.closed;
+  assign released        = g_buffers.u_event_buffers.released;
+  assign buffer_event[0] = g_buffers.u_event_buffers.buffer_event[0];
+  assign buffer_event[1] = g_buffers.u_event_buffers.buffer_event[1];
+
+  assign hit_state  = {g_inputs.u_hit_rx.running, g_inputs.u_hit_rx.wrote, discarding,
+                       g_inputs.u_hit_rx.u_memory_reset.meta, g_inputs.u_hit_rx.u_memory_reset.q};
+  assign cand_state = {g_inputs.u_cand_in.head_valid, g_inputs.u_cand_in.dropped_count,
+                       g_inputs.u_cand_in.skipped_count,
+                       g_inputs.u_cand_in.head_valid ? {g_inputs.u_cand_in.head_event, g_inputs.u_cand_in.head_last,
+                                                        g_inputs.u_cand_in.head_empty} : 6'd0};
+
+  // Gather the state that every release shares, for the miters
   assign unit_state = {hit_state, closed, released, write_pointer, read_pointer,
-                       u_event_buffers.buffer_event[0], u_event_buffers.buffer_event[1], cand_state};
+                       buffer_event[0], buffer_event[1], cand_state};
   assign event_lead = lead;
 
 endmodule
@@ -375,7 +445,7 @@ endmodule
 
 // sources, resets and units, with free inputs
 module event_bench #(
-  parameter bit PATCHED     = 1,
+  parameter int RELEASE     = 20,
   parameter bit CORE_RESETS = 1,
   parameter int BEATS       = 0,
   parameter bit DATA        = 0,
@@ -473,7 +543,7 @@ module event_bench #(
     end
   end
 
-  event_units #(.PATCHED(PATCHED)) u_units (
+  event_units #(.RELEASE(RELEASE)) u_units (
     .clk           (clk),
     .core_reset_n  (core_reset_n),
     .hresetn       (hresetn),
@@ -516,12 +586,13 @@ module event_bench #(
 
 endmodule
 
-// (a) pairing in wide indices
+// (a) pairing in wide indices, (b) progress, (g) recovery from an upset lead
 module event_pairing #(
-  parameter bit PATCHED    = 1,
+  parameter int RELEASE    = 20,
   parameter bit SYNCED     = 0,
   parameter bit INVARIANTS = 1,
   parameter bit PROGRESS   = 0,
+  parameter bit RECOVERY   = 0,
   parameter int BEATS      = 0,
   parameter int CYCLES     = 255,
   parameter int EVENTS     = 255
@@ -538,7 +609,8 @@ module event_pairing #(
   input  logic        run_core,
   input  logic        record_free,
   input  logic        fetch_idle,
-  input  logic [1:0]  fetch_pending
+  input  logic [1:0]  fetch_pending,
+  input  logic        upset
 );
 
   logic [7:0] hit_index;
@@ -552,15 +624,16 @@ module event_pairing #(
   logic       read_closed;
   logic [1:0] closed;
   logic [1:0] released;
+  logic [1:0] unread;
   logic       head_before_all;
   logic       head_before_read;
   logic       read_before_head;
   logic       write_pointer;
-  logic [2:0] lead;
   logic [7:0] lead_value;
   logic       lead_coded;
+  logic       take;
 
-  event_bench #(.PATCHED(PATCHED), .SYNCED(SYNCED), .BEATS(BEATS)) u_bench (
+  event_bench #(.RELEASE(RELEASE), .SYNCED(SYNCED), .BEATS(BEATS)) u_bench (
     .clk           (clk),
     .core_reset_n  (core_reset_n),
     .hresetn       (hresetn),
@@ -594,12 +667,15 @@ module event_pairing #(
     .buffer_index  (buffer_index)
   );
 
-  assign head_valid   = u_bench.u_units.core_busy;
-  assign read_pointer = u_bench.u_units.read_pointer;
-  assign read_closed  = u_bench.u_units.read_closed;
-  assign closed       = u_bench.u_units.closed;
-  assign released     = u_bench.u_units.released;
-  assign read_index   = buffer_index[read_pointer];
+  assign take          = u_bench.u_units.take;
+  assign head_valid    = u_bench.u_units.core_busy;
+  assign read_pointer  = u_bench.u_units.read_pointer;
+  assign read_closed   = u_bench.u_units.read_closed;
+  assign closed        = u_bench.u_units.closed;
+  assign released      = u_bench.u_units.released;
+  assign write_pointer = u_bench.u_units.write_pointer;
+  assign read_index    = buffer_index[read_pointer];
+  assign unread        = closed & ~released;
 
   // Compare wide indices as signed distances
   assign head_before_read = read_closed && $signed(head_index - read_index) < 0;
@@ -608,82 +684,125 @@ module event_pairing #(
                             && !(closed[0] && !released[0] && $signed(head_index - buffer_index[0]) >= 0)
                             && !(closed[1] && !released[1] && $signed(head_index - buffer_index[1]) >= 0);
 
-  // Decode the Johnson-coded lead
-  assign lead       = u_bench.u_units.lead;
-  assign lead_coded = lead != 3'b010 && lead != 3'b101;
-  always_comb begin
-    case (lead)
-      3'b001:  lead_value = 8'd1;
-      3'b011:  lead_value = 8'd2;
-      3'b111:  lead_value = 8'd3;
-      3'b100:  lead_value = -8'd1;
-      3'b110:  lead_value = -8'd2;
-      default: lead_value = 8'd0;
-    endcase
+  assign lead_value = {{5{u_bench.u_units.event_lead[2]}}, u_bench.u_units.event_lead};
+  assign lead_coded = u_bench.u_units.lead_coded;
+
+  // (g) one upset of the lead's registers
+  logic upset_done = 1'b0;
+  logic upset_seen;
+  logic upset_past = 1'b0;
+  logic corrected = 1'b0;
+
+  // Mark the upset, and the first take from the second cycle with the upset values on. A take in
+  // the first cycle can be lost to a clear that the upset set in full_reset_n.
+  always_ff @(posedge clk) begin
+    if (upset) begin
+      upset_done <= 1'b1;
+    end
+    upset_past <= upset_seen;
+    if (upset_past && take) begin
+      corrected <= 1'b1;
+    end
   end
 
-  assign write_pointer = u_bench.u_units.write_pointer;
+  // Keep the mark a constant without upsets, for the induction
+  assign upset_seen = RECOVERY && upset_done;
 
-  // Check the invariants of the lead, the head and the buffers once power-on has begun
+  // Allow one upset, and only where the lead's registers are abstracted
   always_comb begin
-    if (PATCHED && INVARIANTS && u_bench.u_resets.started) begin
-      assert (lead_coded);
-      assert (lead_value == hit_index - cand_index);
+    if (!RECOVERY || upset_seen) begin
+      assume (!upset);
+    end
+  end
+
+  // Check the invariants of the lead from power-on to an upset, and those of the head and the
+  // buffers in every cycle
+  always_comb begin
+    if (RELEASE != 16 && INVARIANTS && u_bench.u_resets.started && !upset_seen) begin
+      invariant_coded: assert (lead_coded);
+      invariant_lead: assert (lead_value == hit_index - cand_index);
       if (SYNCED) begin
-        assert (u_bench.ahb_sync == {u_bench.u_units.g_patched.u_event_lead.u_ahb_reset.q,
-                                     u_bench.u_units.g_patched.u_event_lead.u_ahb_reset.meta});
+        invariant_synchronizer: assert (u_bench.ahb_sync == u_bench.u_units.ahb_state);
       end
+    end
+    if (RELEASE != 16 && INVARIANTS && u_bench.u_resets.started) begin
       if (head_valid) begin
-        assert (head_index == cand_index - {7'd0, u_bench.u_units.take_last});
-        assert (u_bench.u_units.take_event == head_index[3:0]);
+        invariant_head: assert (head_index == cand_index - {7'd0, u_bench.u_units.take_last});
+        invariant_head_event: assert (u_bench.u_units.take_event == head_index[3:0]);
       end
-      for (int b = 0; b < 2; b++) begin
-        if (closed[b]) begin
-          assert (u_bench.u_units.u_event_buffers.buffer_event[b] == buffer_index[b][3:0]);
-        end
-      end
+      invariant_buffer_event: assert ((!closed[0] || u_bench.u_units.buffer_event[0] == buffer_index[0][3:0])
+                                      && (!closed[1] || u_bench.u_units.buffer_event[1] == buffer_index[1][3:0]));
       if (closed[!write_pointer]) begin
-        assert (buffer_index[!write_pointer] == hit_index - 8'd1);
+        invariant_buffer_last: assert (buffer_index[!write_pointer] == hit_index - 8'd1);
       end
       if (closed[write_pointer]) begin
-        assert (buffer_index[write_pointer] == hit_index - 8'd2);
+        invariant_buffer_before: assert (buffer_index[write_pointer] == hit_index - 8'd2);
       end
-      if (u_bench.u_units.g_patched.u_hit_rx.discarding) begin
-        assert (closed == 2'b00);
+      if (u_bench.u_units.discarding) begin
+        invariant_discard: assert (closed == 2'b00);
       end
-      assert ((released & ~closed) == 2'b00);
+      invariant_released: assert ((released & ~closed) == 2'b00);
+      if (unread == 2'b00 || unread == 2'b11) begin
+        invariant_read_order: assert (read_pointer == write_pointer);
+      end else begin
+        invariant_read_single: assert (read_pointer != write_pointer && unread[read_pointer]);
+      end
     end
   end
 
-  // Check each decision of the candidate input
+  // Check each decision of the candidate input; after an upset only the take
   always_comb begin
-    if (u_bench.u_units.take) begin
-      assert (head_index == read_index);
+    if (take) begin
+      decision_take: assert (head_index == read_index);
     end
-    if (u_bench.u_units.drop) begin
-      assert (head_valid && (head_before_read || head_before_all));
+    if (u_bench.u_units.drop && !upset_seen) begin
+      decision_drop: assert (head_valid && (head_before_read || head_before_all));
     end
-    if (u_bench.u_units.skip) begin
-      assert (read_before_head);
+    if (u_bench.u_units.skip && !upset_seen) begin
+      decision_skip: assert (read_before_head);
     end
   end
 
-  // (b) progress after the last reset
+  // Bound the lead's error after the upset, with the unused codes read as -2
+  logic [7:0] lead_used;
+  assign lead_used = $signed(lead_value) < -8'sd2 ? -8'd2 : lead_value;
+
+  always_comb begin
+    if (RECOVERY) begin
+      recovery_marks: assert ((!corrected || upset_past) && (!upset_past || upset_seen));
+    end
+    if (RECOVERY && u_bench.u_resets.started && upset_seen) begin
+      recovery_drift: assert ($signed(hit_index - cand_index - lead_used) >= -8'sd8
+                              && $signed(hit_index - cand_index - lead_used) <= 8'sd8);
+    end
+  end
+
+  // Check the lead against the streams from the first take after the upset on
+  always_comb begin
+    if (RECOVERY && u_bench.u_resets.started && corrected) begin
+      recovery_coded: assert (lead_coded);
+      recovery_lead: assert (lead_value == hit_index - cand_index);
+    end
+  end
+
+  // (b) progress after the last reset, or after the upset
   logic       quiet;
+  logic       counting;
   logic       taken;
   logic [7:0] waiting;
   logic [7:0] missed;
 
-  assign quiet = core_reset_n && hresetn;
+  assign quiet    = core_reset_n && hresetn;
+  assign counting = RECOVERY ? upset_seen : quiet;
 
   // Count the cycles, and the events dropped or skipped, until the first take
   always_ff @(posedge clk) begin
-    if (!quiet) begin
+    if (!counting) begin
       taken   <= 1'b0;
       waiting <= '0;
       missed  <= '0;
     end else if (!taken) begin
-      taken <= u_bench.u_units.take;
+      taken <= take;
       if (waiting != 8'd255) begin
         waiting <= waiting + 8'd1;
       end
@@ -693,9 +812,10 @@ module event_pairing #(
     end
   end
 
-  // Keep both sources sending and the fetch side free after the last reset
+  // Keep both sources sending, the fetch side free and the resets off while counting
   always_comb begin
-    if (PROGRESS && quiet) begin
+    if (PROGRESS && counting) begin
+      assume (quiet);
       assume (hit_valid && cand_valid);
       assume (run_core == u_bench.core_run[1]);
       assume (record_free && fetch_idle && fetch_pending == 2'b00);
@@ -703,9 +823,9 @@ module event_pairing #(
   end
 
   always_comb begin
-    if (PROGRESS && quiet && !taken) begin
-      assert (waiting <= 8'(CYCLES));
-      assert (missed <= 8'(EVENTS));
+    if (PROGRESS && counting && !taken) begin
+      progress_cycles: assert (waiting <= 8'(CYCLES));
+      progress_events: assert (missed <= 8'(EVENTS));
     end
   end
 
@@ -764,7 +884,7 @@ module event_ready (
     // Give the second copy the first copy's inputs until the split
     assign i = own ? S[0] : 1'b0;
 
-    event_units #(.PATCHED(1)) u_units (
+    event_units u_units (
       .clk           (clk),
       .core_reset_n  (core_reset_n),
       .hresetn       (hresetn[i]),
@@ -816,10 +936,10 @@ module event_ready (
 
 endmodule
 
-`ifdef EVENT_NORMAL
-// patched units, read and renamed before this file
+`ifdef EVENT_MITER
+// units of the earlier release, read and renamed before this file
 (* blackbox *)
-module event_units_patched (
+module event_units_release (
   input  logic        clk,
   input  logic        core_reset_n,
   input  logic        hresetn,
@@ -856,14 +976,17 @@ module event_units_patched (
   output logic [1:0]  store_web0,
   output logic [17:0] store_addr0,
   output logic [63:0] store_din0,
-
   output logic [41:0] unit_state,
   output logic [2:0]  event_lead
 );
 endmodule
 
-// (c) release and patched units with one reset at power-on
-module event_normal (
+// (c) and (f) the earlier release's units beside the bench's, on the same inputs
+module event_miter #(
+  parameter bit CORE_RESETS = 1,
+  parameter bit SYNCED      = 1,
+  parameter bit EVERY_CYCLE = 1
+) (
   input  logic        clk,
   input  logic        core_reset_n,
   input  logic        hresetn,
@@ -903,8 +1026,10 @@ module event_normal (
   logic [41:0] unit_state;
   logic [2:0]  event_lead;
   logic [7:0]  lead_value;
+  logic        started;
+  logic        core_released;
 
-  event_bench #(.PATCHED(0), .CORE_RESETS(0), .DATA(1)) u_bench (
+  event_bench #(.RELEASE(20), .CORE_RESETS(CORE_RESETS), .SYNCED(SYNCED), .DATA(1)) u_bench (
     .clk           (clk),
     .core_reset_n  (core_reset_n),
     .hresetn       (hresetn),
@@ -927,7 +1052,7 @@ module event_normal (
     .full_reset    ()
   );
 
-  event_units_patched u_patched (
+  event_units_release u_release (
     .clk           (clk),
     .core_reset_n  (core_reset_n),
     .hresetn       (hresetn),
@@ -968,36 +1093,50 @@ module event_normal (
     .event_lead    (event_lead)
   );
 
-  // Decode the patched units' lead
+  assign started       = u_bench.u_resets.started;
+  assign core_released = u_bench.u_resets.core_released;
+  assign lead_value    = {{5{u_bench.u_units.event_lead[2]}}, u_bench.u_units.event_lead};
+
+  // Start the registers without a reset equal in both copies. These are the head and store
+  // registers, which reach the ports directly, and the store select's reset synchronizer.
   always_comb begin
-    case (event_lead)
-      3'b001:  lead_value = 8'd1;
-      3'b011:  lead_value = 8'd2;
-      3'b111:  lead_value = 8'd3;
-      3'b100:  lead_value = -8'd1;
-      3'b110:  lead_value = -8'd2;
-      default: lead_value = 8'd0;
-    endcase
+    if (EVERY_CYCLE && !started) begin
+      assume (unit_state == u_bench.u_units.unit_state);
+      assume (take_event == u_bench.u_units.take_event);
+      assume (take_road == u_bench.u_units.take_road);
+      assume (take_hits == u_bench.u_units.take_hits);
+      assume (take_last == u_bench.u_units.take_last);
+      assume (take_empty == u_bench.u_units.take_empty);
+      assume (store_csb0 == u_bench.u_units.store_csb0);
+      assume (store_web0 == u_bench.u_units.store_web0);
+      assume (store_addr0 == u_bench.u_units.store_addr0);
+      assume (store_din0 == u_bench.u_units.store_din0);
+    end
   end
 
-  // Check the invariants: equal state, and a lead inside -1 to 3. The event discarded after
-  // power-on counts in the lead, so it reaches 3 while the candidates have not started.
+  // Check the lead of the bench's units against the streams. Without core resets it stays inside
+  // -1 to 3, because the event discarded after power-on counts and the candidates have not started.
   always_comb begin
-    if (u_bench.u_resets.started) begin
-      assert (event_lead != 3'b010 && event_lead != 3'b101);
+    if (started) begin
+      assert (u_bench.u_units.lead_coded);
       assert (lead_value == u_bench.hit_index - u_bench.cand_index);
-      assert ($signed(lead_value) >= -8'sd1 && $signed(lead_value) <= 8'sd3);
+      if (!CORE_RESETS) begin
+        assert ($signed(lead_value) >= -8'sd1 && $signed(lead_value) <= 8'sd3);
+      end
+      if (EVERY_CYCLE) begin
+        assert (event_lead == u_bench.u_units.event_lead);
+      end
     end
-    if (u_bench.u_resets.core_released) begin
+    if (core_released || EVERY_CYCLE) begin
       assert (unit_state == u_bench.u_units.unit_state);
     end
   end
 
-  // Compare once power-on has ended. The head and store data registers have no reset, so their
-  // outputs are compared only where they are used: the take fields with take, a store's address
-  // and data while it is selected.
+  // Compare the ports. With equal starting registers they are equal in every cycle. Without, as
+  // for release 1.6, they are compared once power-on has ended, the take fields with take and a
+  // store's address and data while it is selected.
   always_comb begin
-    if (u_bench.u_resets.core_released) begin
+    if (core_released || EVERY_CYCLE) begin
       assert (hit_ready == u_bench.u_units.hit_ready);
       assert (cand_ready == u_bench.u_units.cand_ready);
       assert (take == u_bench.u_units.take);
@@ -1007,7 +1146,7 @@ module event_normal (
       assert (core_busy == u_bench.u_units.core_busy);
       assert (store_csb0 == u_bench.u_units.store_csb0);
       assert (store_web0 == u_bench.u_units.store_web0);
-      if (take) begin
+      if (take || EVERY_CYCLE) begin
         assert (take_event == u_bench.u_units.take_event);
         assert (take_road == u_bench.u_units.take_road);
         assert (take_hits == u_bench.u_units.take_hits);
@@ -1016,7 +1155,7 @@ module event_normal (
         assert (take_buffer == u_bench.u_units.take_buffer);
       end
       for (int b = 0; b < 2; b++) begin
-        if (!store_csb0[b]) begin
+        if (!store_csb0[b] || EVERY_CYCLE) begin
           assert (store_addr0[9*b +: 9] == u_bench.u_units.store_addr0[9*b +: 9]);
           assert (store_din0[32*b +: 32] == u_bench.u_units.store_din0[32*b +: 32]);
         end
