@@ -306,15 +306,20 @@ failed with a counterexample on commit 0902d66.
 Event pairing
 -------------
 
-``make check-formal-fix`` proves the event lead of release 1.7 (tests/formal/event_pairing.sby) on
-the patched copy's input units, lrr_hit_rx, lrr_event_buffers, lrr_cand_in and lrr_event_lead,
-with the SRAMs left out and the fetch side (record_free, fetch_idle, fetch_pending, run_core) free.
-Both sources are free inputs that keep the interface's rules: every event in order, beats held
+``make check-formal-fix`` proves the event lead of release 2.0 (tests/formal/event_pairing.sby) on
+the input units of the RTL, lrr_hit_rx, lrr_event_buffers, lrr_cand_in and lrr_event_lead, with the
+SRAMs left out, test_mode at 0 and the fetch side (record_free, fetch_idle, fetch_pending, run_core)
+free. Both sources are free inputs that keep the interface's rules: every event in order, beats held
 until they are transferred, empty events as one beat with the last flag, and an eight-bit event
 index whose low four bits are the port's number, so that events 16 apart differ. Core resets of at
 least eight cycles and hresetn of at least six core_clk cycles may start in any cycle, alone or
 together, and a full reset (both overlapping, or less than three core_clk cycles apart) restarts
-both sources from one event. Time is counted in core_clk cycles.
+both sources from one event. Time is counted in core_clk cycles. Copies of the input units of
+releases 1.6 and 1.7 are kept under tests/cases for the comparisons and for the bad cases.
+
+Every task but recovery runs PDR, so a result that closes holds for every depth. The progress
+tasks take the invariants and decisions that pairing proves as assumptions. The run times below
+are those of one ``make check-formal-fix`` with four tasks at a time.
 
 .. list-table::
    :header-rows: 1
@@ -325,28 +330,122 @@ both sources from one event. Time is counted in core_clk cycles.
    * - pairing
      - a take pairs the head with the buffer of its own event, a drop only takes a head older than
        its buffer or every buffer to come, and a skip only frees a buffer older than the head; with
-       invariants that the lead equals hit events less candidate events at the ports and that the
-       buffers hold the last two hit events
-     - proved unbounded (k-induction)
+       invariants that the lead equals hit events less candidate events at the ports, that the
+       buffers hold the last two hit events and that the read pointer selects the older unread
+       buffer
+     - proved unbounded (PDR), 4 s
    * - progress, progress_single
      - after the last reset, with both sources sending in every cycle and the fetch side free, a
        candidate is taken within 24 cycles (events of up to two beats) or 13 (one beat), with at
        most four events dropped or skipped before
-     - proved unbounded (PDR); 23 and 12 cycles fail
+     - proved unbounded (PDR), 113 s and 32 s; 23 cycles, 12 cycles and three events fail
    * - ready
      - two copies with equal registers and independent inputs give equal hit_ready and cand_ready,
        so neither has a path from an input port
-     - proved unbounded
+     - proved unbounded (PDR), 1 s
    * - normal
-     - with one full reset at power-on and no core reset after it, every output of the release 1.6
-       units and of the patched ones is equal in every cycle
-     - proved unbounded (PDR)
+     - with one full reset at power-on and no core reset after it, every output of release 1.6's
+       units and of the RTL's is equal in every cycle
+     - proved unbounded (PDR), 291 s
+   * - same_1_7
+     - with resets and sources within the rules, as for pairing, every output of the RTL's units
+       (hit_ready, cand_ready, take and its fields, read_release, the STATUS counts, core_busy and
+       the store ports) equals that of release 1.7's units in every cycle, from equal values in
+       the registers that have no reset
+     - proved unbounded (PDR), 160 s
+   * - recovery
+     - after an upset of the lead, every take pairs the head with the buffer of its own event, the
+       buffer invariants of pairing hold, the lead is off by at most eight events, and from the
+       first take in the second cycle after the upset on the lead equals hit events less
+       candidate events at the ports
+     - proved to 36 cycles from power-on (BMC), 120 s
+   * - recovery_progress, recovery_progress_single
+     - after an upset, with no reset after it, both sources sending in every cycle and the fetch
+       side free, a candidate is taken within 32 cycles, with at most eight events dropped or
+       skipped before
+     - fail at step 30, see below
 
-``make check-formal-fix-bad`` runs two inputs on which the proof must fail: pairing_unpatched, the
-release 1.6 units, where the hit stream runs nine events ahead after four core resets and the
-comparison reads the sign wrong (step 62), and pairing_close_resets, in which a core reset that
-starts one or two cycles after hresetn ends leaves the sources going although it clears the lead,
-against the interface's rule.
+The recovery tasks let the lead's flip-flops (lead, full_reset_n, and meta and held_n of the
+hresetn synchronizer) load any value, the unused codes -4 and -3 included, at the clock edge that
+ends one cycle that the solver picks. The script does this with the ``abstract -state -enable``
+pass of Yosys on those four flip-flops, after the asynchronous resets are made synchronous, so
+that an active clear or hresetn still holds its flip-flops as in silicon. The event numbers of the
+harness go on unchanged, so the upset stands for a flipped flip-flop, for a transfer that a source
+counts and the block does not, and for a full reset that the sources do not follow. The resets and
+sources keep the rules before and after the upset. Until the upset, pairing's invariants of the
+lead and its decisions are taken as assumptions. The progress bounds after an upset are counted
+from the first cycle with the upset values, and resets are excluded from that cycle on.
+
+Recovery is proved only to a depth of 36 cycles, because PDR did not close it in 15 minutes. The
+depth covers an upset in any of the first 35 cycles, the power-on reset of eight cycles included,
+with every cycle up to the 36th checked.
+
+Findings on release 2.0's lead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+There is no bound on the first take after an upset. An upset that sets the lead four events too
+high (3 while the candidate stream is one event ahead) leaves the block in a loop of four cycles
+that never takes a candidate. The forced drop at a lead of 3 removes each candidate from the input
+register before its buffer closes, that buffer is then skipped as older than the next candidate,
+and the lead steps between 2 and 3 with the streams. Without a take the lead is never reloaded.
+recovery_progress_single and recovery_progress both fail at step 30, when the ninth event is
+dropped or skipped, and a search with cover statements ran the loop for 84 cycles after the upset
+without a take. The table gives one turn of the loop from the trace of recovery_progress_single,
+where the upset is at step 10. The event numbers are those of the next event at each port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Lead
+     - Next hit event
+     - Next candidate event
+     - Head
+     - What happens
+   * - 20
+     - 2
+     - 32
+     - 34
+     - 33
+     - hit event 32 is transferred and closes its buffer
+   * - 21
+     - 3
+     - 33
+     - 34
+     - 33
+     - the buffer of event 32 is skipped, because the head is newer
+   * - 22
+     - 3
+     - 33
+     - 34
+     - 33
+     - the head is dropped at a lead of 3, with no buffer closed
+   * - 23
+     - 3
+     - 33
+     - 34
+     - empty
+     - candidate event 34 is accepted, and the lead falls to 2
+
+A take in the first cycle after the upset can be lost. If the upset clears full_reset_n, the clear
+holds the lead at 0 through that take's edge, so the lead stays off until the next take. Recovery
+therefore checks the lead from the first take in the second cycle after the upset on.
+
+Resets closer than the interface allows still break pairing (pairing_close_resets). The reload
+corrects the lead only at a take, and repeated clears that the sources do not follow, with no take
+between them, let the hit stream run ten events ahead of the candidates. At step 62 a candidate of
+event 57 is compared with the buffer of event 67, which reads as newer, and the buffer is skipped.
+The interface's reset rule is therefore still needed.
+
+``make check-formal-fix-bad`` runs four inputs on which the proof must fail:
+
+- pairing_1_6, release 1.6's units, where core resets let the hit stream run 16 events ahead and a
+  candidate of event 25 is taken against the buffer of event 41 (step 88, 16 s);
+- pairing_close_resets, as above, on the RTL (step 62, 264 s);
+- close_resets_1_7, the same resets on release 1.7's units, where the lead no longer equals the
+  streams' difference once the clear is not followed (step 24, 3 s);
+- recovery_1_7, the recovery task on release 1.7's units, whose lead is never set right again after
+  an upset (step 14, 2 s).
 
 The bench covers the same behaviour at the ports, in ``+test=resets`` (the wrap case, candidates
 stalled over 20 core resets, one candidate beat between 20 core resets, resets in the cycle of a
