@@ -59,6 +59,7 @@ module event_units #(
   logic       read_closed;
   logic [3:0] read_event;
   logic       next_closed;
+  logic [3:0] distance;
 
   // Give the checks one name for each internal decision, whichever units are read. The lead is
   // given in two's complement for every release.
@@ -69,6 +70,7 @@ module event_units #(
   logic [2:0] lead;
   logic       lead_coded;
   logic [1:0] ahb_state;
+  logic       lead_clear_n;
   logic       discarding;
   logic [1:0] closed;
   logic [1:0] released;
@@ -110,6 +112,59 @@ module event_units #(
       .cand_last    (cand_last),
       .cand_empty   (cand_empty),
       .run_core     (run_core),
+      .read_pointer (read_pointer),
+      .read_closed  (read_closed),
+      .read_event   (read_event),
+      .read_release (read_release),
+      .record_free  (record_free),
+      .fetch_idle   (fetch_idle),
+      .take         (take),
+      .take_event   (take_event),
+      .take_road    (take_road),
+      .take_hits    (take_hits),
+      .take_last    (take_last),
+      .take_empty   (take_empty),
+      .take_buffer  (take_buffer),
+      .dropped_gray (dropped_gray),
+      .skipped_gray (skipped_gray),
+      .core_busy    (core_busy)
+    );
+  end else if (RELEASE == 17) begin : g_inputs
+    lrr_hit_rx u_hit_rx (
+      .clk           (clk),
+      .rst_n         (core_reset_n),
+      .hit_valid     (hit_valid),
+      .hit_ready     (hit_ready),
+      .hit_event     (hit_event),
+      .hit_addr      (hit_addr),
+      .hit_data      (hit_data),
+      .hit_last      (hit_last),
+      .hit_empty     (hit_empty),
+      .hits_held     (hits_held),
+      .write_pointer (write_pointer),
+      .write_open    (write_open),
+      .write_beat    (write_beat),
+      .write_last    (write_last),
+      .write_event   (write_event),
+      .store_csb0    (store_csb0),
+      .store_web0    (store_web0),
+      .store_addr0   (store_addr0),
+      .store_din0    (store_din0)
+    );
+
+    lrr_cand_in u_cand_in (
+      .clk          (clk),
+      .rst_n        (core_reset_n),
+      .cand_valid   (cand_valid),
+      .cand_ready   (cand_ready),
+      .cand_event   (cand_event),
+      .cand_road    (cand_road),
+      .cand_hits    (cand_hits),
+      .cand_last    (cand_last),
+      .cand_empty   (cand_empty),
+      .run_core     (run_core),
+      .cands_held   (cands_held),
+      .hits_held    (hits_held),
       .read_pointer (read_pointer),
       .read_closed  (read_closed),
       .read_event   (read_event),
@@ -176,6 +231,7 @@ module event_units #(
       .take_last    (take_last),
       .take_empty   (take_empty),
       .take_buffer  (take_buffer),
+      .distance     (distance),
       .dropped_gray (dropped_gray),
       .skipped_gray (skipped_gray),
       .core_busy    (core_busy)
@@ -187,8 +243,9 @@ module event_units #(
     assign hits_held  = 1'b0;
     assign cands_held = 1'b0;
     assign lead       = 3'b000;
-    assign lead_coded = 1'b1;
-    assign ahb_state  = 2'b11;
+    assign lead_coded   = 1'b1;
+    assign ahb_state    = 2'b11;
+    assign lead_clear_n = 1'b1;
   end else if (RELEASE == 17) begin : g_lead
     lrr_event_lead u_event_lead (
       .clk        (clk),
@@ -217,8 +274,9 @@ module event_units #(
       endcase
     end
 
-    assign lead_coded = u_event_lead.lead != 3'b010 && u_event_lead.lead != 3'b101;
-    assign ahb_state  = {u_event_lead.u_ahb_reset.q, u_event_lead.u_ahb_reset.meta};
+    assign lead_coded   = u_event_lead.lead != 3'b010 && u_event_lead.lead != 3'b101;
+    assign ahb_state    = {u_event_lead.u_ahb_reset.q, u_event_lead.u_ahb_reset.meta};
+    assign lead_clear_n = u_event_lead.full_reset_n;
   end else begin : g_lead
     lrr_event_lead u_event_lead (
       .clk         (clk),
@@ -231,17 +289,19 @@ module event_units #(
       .cand_valid  (cand_valid),
       .cand_ready  (cand_ready),
       .cand_last   (cand_last),
-      .take        (take),
-      .take_last   (take_last),
+      .head_valid  (core_busy),
+      .head_last   (take_last),
+      .distance    (distance),
       .read_closed (read_closed),
       .next_closed (next_closed),
       .hits_held   (hits_held),
       .cands_held  (cands_held)
     );
 
-    assign lead       = u_event_lead.lead;
-    assign lead_coded = lead != 3'b100 && lead != 3'b101;
-    assign ahb_state  = {u_event_lead.u_ahb_reset.held_n, u_event_lead.u_ahb_reset.meta};
+    assign lead         = u_event_lead.lead;
+    assign lead_coded   = lead != 3'b100 && lead != 3'b101;
+    assign ahb_state    = {u_event_lead.u_ahb_reset.held_n, u_event_lead.u_ahb_reset.meta};
+    assign lead_clear_n = u_event_lead.full_reset_n;
   end
 
   // event buffers
@@ -304,7 +364,8 @@ endmodule
 
 // reset rules
 module event_resets #(
-  parameter bit CORE_RESETS = 1
+  parameter bit CORE_RESETS = 1,
+  parameter bit FREE_START  = 0
 ) (
   input  logic clk,
   input  logic core_reset_n,
@@ -312,36 +373,41 @@ module event_resets #(
   output logic full_reset
 );
 
-  logic       started = 1'b0;
+  logic       started = FREE_START;
   logic       core_released = 1'b0;
   logic [3:0] core_low = '0;
   logic [2:0] ahb_low = '0;
+  logic       core_whole = !FREE_START;
+  logic       ahb_whole = !FREE_START;
 
   // Count the low cycles of each reset
   always_ff @(posedge clk) begin
     started <= 1'b1;
     if (core_reset_n) begin
       core_released <= 1'b1;
+      core_whole    <= 1'b1;
       core_low      <= '0;
     end else if (core_low != 4'd8) begin
       core_low <= core_low + 4'd1;
     end
     if (hresetn) begin
-      ahb_low <= '0;
+      ahb_whole <= 1'b1;
+      ahb_low   <= '0;
     end else if (ahb_low != 3'd6) begin
       ahb_low <= ahb_low + 3'd1;
     end
   end
 
-  // Start with both resets, and end each only after its minimum length
+  // Start with both resets, and end each only after its minimum length. A reset that is already
+  // low in the first cycle of a free start may end at any time.
   always_comb begin
     if (!started) begin
       assume (!core_reset_n && !hresetn);
     end
-    if (core_reset_n) begin
+    if (core_reset_n && core_whole) begin
       assume (core_low == 4'd0 || core_low == 4'd8);
     end
-    if (hresetn) begin
+    if (hresetn && ahb_whole) begin
       assume (ahb_low == 3'd0 || ahb_low == 3'd6);
     end
     if (!CORE_RESETS && core_released) begin
@@ -369,11 +435,11 @@ module event_source #(
   output logic [7:0]       index
 );
 
-  logic             held = 1'b0;
+  logic             held;
   logic             held_last;
   logic             held_empty;
   logic [WIDTH-1:0] held_data;
-  logic [3:0]       sent = '0;
+  logic [3:0]       sent;
 
   // Move to the next event on its last beat, and restart with the other stream on a full reset
   always_ff @(posedge clk) begin
@@ -449,7 +515,8 @@ module event_bench #(
   parameter bit CORE_RESETS = 1,
   parameter int BEATS       = 0,
   parameter bit DATA        = 0,
-  parameter bit SYNCED      = 0
+  parameter bit SYNCED      = 0,
+  parameter bit FREE_START  = 0
 ) (
   input  logic        clk,
   input  logic        core_reset_n,
@@ -481,7 +548,7 @@ module event_bench #(
   logic        restart;
   logic [1:0]  core_run;
 
-  event_resets #(.CORE_RESETS(CORE_RESETS)) u_resets (
+  event_resets #(.CORE_RESETS(CORE_RESETS), .FREE_START(FREE_START)) u_resets (
     .clk          (clk),
     .core_reset_n (core_reset_n),
     .hresetn      (hresetn),
@@ -595,7 +662,10 @@ module event_pairing #(
   parameter bit RECOVERY   = 0,
   parameter int BEATS      = 0,
   parameter int CYCLES     = 255,
-  parameter int EVENTS     = 255
+  parameter int EVENTS     = 255,
+  parameter int HITS       = 255,
+  parameter int CANDIDATES = 255,
+  parameter bit FREE_START = 0
 ) (
   input  logic        clk,
   input  logic        core_reset_n,
@@ -633,7 +703,7 @@ module event_pairing #(
   logic       lead_coded;
   logic       take;
 
-  event_bench #(.RELEASE(RELEASE), .SYNCED(SYNCED), .BEATS(BEATS)) u_bench (
+  event_bench #(.RELEASE(RELEASE), .SYNCED(SYNCED), .BEATS(BEATS), .FREE_START(FREE_START)) u_bench (
     .clk           (clk),
     .core_reset_n  (core_reset_n),
     .hresetn       (hresetn),
@@ -715,38 +785,71 @@ module event_pairing #(
     end
   end
 
+  // invariants of pairing
+  logic lead_holds;
+  logic synchronizer_holds;
+  logic head_holds;
+  logic head_event_holds;
+  logic buffer_event_holds;
+  logic buffer_last_holds;
+  logic buffer_before_holds;
+  logic discard_holds;
+  logic released_holds;
+  logic read_order_holds;
+  logic read_single_holds;
+  logic units_hold;
+
+  assign lead_holds          = lead_coded && lead_value == hit_index - cand_index;
+  assign synchronizer_holds  = u_bench.ahb_sync == u_bench.u_units.ahb_state;
+  assign head_holds          = !head_valid || head_index == cand_index - {7'd0, u_bench.u_units.take_last};
+  assign head_event_holds    = !head_valid || u_bench.u_units.take_event == head_index[3:0];
+  assign buffer_event_holds  = (!closed[0] || u_bench.u_units.buffer_event[0] == buffer_index[0][3:0])
+                               && (!closed[1] || u_bench.u_units.buffer_event[1] == buffer_index[1][3:0]);
+  assign buffer_last_holds   = !closed[!write_pointer] || buffer_index[!write_pointer] == hit_index - 8'd1;
+  assign buffer_before_holds = !closed[write_pointer] || buffer_index[write_pointer] == hit_index - 8'd2;
+  assign discard_holds       = !u_bench.u_units.discarding || closed == 2'b00;
+  assign released_holds      = (released & ~closed) == 2'b00;
+  assign read_order_holds    = !(unread == 2'b00 || unread == 2'b11) || read_pointer == write_pointer;
+  assign read_single_holds   = unread == 2'b00 || unread == 2'b11 || (read_pointer != write_pointer && unread[read_pointer]);
+  assign units_hold          = head_holds && head_event_holds && buffer_event_holds && buffer_last_holds
+                               && buffer_before_holds && discard_holds && released_holds && read_order_holds
+                               && read_single_holds;
+
   // Check the invariants of the lead from power-on to an upset, and those of the head and the
   // buffers in every cycle
   always_comb begin
     if (RELEASE != 16 && INVARIANTS && u_bench.u_resets.started && !upset_seen) begin
       invariant_coded: assert (lead_coded);
-      invariant_lead: assert (lead_value == hit_index - cand_index);
+      invariant_lead: assert (lead_holds);
       if (SYNCED) begin
-        invariant_synchronizer: assert (u_bench.ahb_sync == u_bench.u_units.ahb_state);
+        invariant_synchronizer: assert (synchronizer_holds);
       end
     end
     if (RELEASE != 16 && INVARIANTS && u_bench.u_resets.started) begin
-      if (head_valid) begin
-        invariant_head: assert (head_index == cand_index - {7'd0, u_bench.u_units.take_last});
-        invariant_head_event: assert (u_bench.u_units.take_event == head_index[3:0]);
-      end
-      invariant_buffer_event: assert ((!closed[0] || u_bench.u_units.buffer_event[0] == buffer_index[0][3:0])
-                                      && (!closed[1] || u_bench.u_units.buffer_event[1] == buffer_index[1][3:0]));
-      if (closed[!write_pointer]) begin
-        invariant_buffer_last: assert (buffer_index[!write_pointer] == hit_index - 8'd1);
-      end
-      if (closed[write_pointer]) begin
-        invariant_buffer_before: assert (buffer_index[write_pointer] == hit_index - 8'd2);
-      end
-      if (u_bench.u_units.discarding) begin
-        invariant_discard: assert (closed == 2'b00);
-      end
-      invariant_released: assert ((released & ~closed) == 2'b00);
-      if (unread == 2'b00 || unread == 2'b11) begin
-        invariant_read_order: assert (read_pointer == write_pointer);
-      end else begin
-        invariant_read_single: assert (read_pointer != write_pointer && unread[read_pointer]);
-      end
+      invariant_head: assert (head_holds);
+      invariant_head_event: assert (head_event_holds);
+      invariant_buffer_event: assert (buffer_event_holds);
+      invariant_buffer_last: assert (buffer_last_holds);
+      invariant_buffer_before: assert (buffer_before_holds);
+      invariant_discard: assert (discard_holds);
+      invariant_released: assert (released_holds);
+      invariant_read_order: assert (read_order_holds);
+      invariant_read_single: assert (read_single_holds);
+    end
+  end
+
+  // With FREE_START, begin at the upset, from any state in which pairing's invariants hold. Pairing
+  // proves them in every reachable state, so this covers an upset at any time.
+  logic first = 1'b1;
+
+  always_ff @(posedge clk) begin
+    first <= 1'b0;
+  end
+
+  always_comb begin
+    if (FREE_START && first) begin
+      assume (upset);
+      assume (lead_holds && synchronizer_holds && units_hold);
     end
   end
 
@@ -785,29 +888,46 @@ module event_pairing #(
     end
   end
 
-  // (b) progress after the last reset, or after the upset
+  // (b) progress after the last reset, and (g) the bound after the upset
   logic       quiet;
   logic       counting;
   logic       taken;
+  logic       miss;
+  logic       hit_done;
+  logic       cand_done;
   logic [7:0] waiting;
   logic [7:0] missed;
+  logic [7:0] hits_passed;
+  logic [7:0] cands_passed;
 
-  assign quiet    = core_reset_n && hresetn;
-  assign counting = RECOVERY ? upset_seen : quiet;
+  assign quiet      = core_reset_n && hresetn;
+  assign counting   = RECOVERY ? upset_seen : quiet;
+  assign miss       = (u_bench.u_units.drop && u_bench.u_units.take_last) || u_bench.u_units.skip;
+  assign hit_done   = hit_valid && u_bench.hit_ready && hit_last;
+  assign cand_done  = cand_valid && u_bench.cand_ready && cand_last;
 
-  // Count the cycles, and the events dropped or skipped, until the first take
+  // Count the cycles, the events dropped or skipped and the events at the ports from the upset, or
+  // until the first take after the last reset
   always_ff @(posedge clk) begin
     if (!counting) begin
-      taken   <= 1'b0;
-      waiting <= '0;
-      missed  <= '0;
-    end else if (!taken) begin
+      taken        <= 1'b0;
+      waiting      <= '0;
+      missed       <= '0;
+      hits_passed  <= '0;
+      cands_passed <= '0;
+    end else if (!taken || RECOVERY) begin
       taken <= take;
       if (waiting != 8'd255) begin
         waiting <= waiting + 8'd1;
       end
-      if (missed != 8'd255 && ((u_bench.u_units.drop && u_bench.u_units.take_last) || u_bench.u_units.skip)) begin
+      if (missed != 8'd255 && miss) begin
         missed <= missed + 8'd1;
+      end
+      if (hits_passed != 8'd255 && hit_done) begin
+        hits_passed <= hits_passed + 8'd1;
+      end
+      if (cands_passed != 8'd255 && cand_done) begin
+        cands_passed <= cands_passed + 8'd1;
       end
     end
   end
@@ -822,10 +942,21 @@ module event_pairing #(
     end
   end
 
+  // After a reset, bound the first take. After the upset, bound the cycles from the upset and the
+  // events up to the last cycle with the lead wrong, that cycle's own included.
   always_comb begin
-    if (PROGRESS && counting && !taken) begin
+    if (PROGRESS && !RECOVERY && counting && !taken) begin
       progress_cycles: assert (waiting <= 8'(CYCLES));
       progress_events: assert (missed <= 8'(EVENTS));
+    end
+    if (PROGRESS && RECOVERY && counting && !lead_holds) begin
+      bound_cycles: assert (waiting < 8'(CYCLES));
+      bound_events: assert (missed + 8'(miss) <= 8'(EVENTS));
+      bound_hits: assert (hits_passed + 8'(hit_done) <= 8'(HITS));
+      bound_candidates: assert (cands_passed + 8'(cand_done) <= 8'(CANDIDATES));
+    end
+    if (PROGRESS && RECOVERY && counting && waiting >= 8'(CYCLES)) begin
+      settled_synchronizer: assert (synchronizer_holds && u_bench.u_units.lead_clear_n);
     end
   end
 
