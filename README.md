@@ -140,7 +140,7 @@ which also says which tool runs each step.
 | `make report-gate-enable` | setup and hold of every clock gate's enable against the gate's own clock, in both modes at every corner (part of `make signoff`) |
 | `make report-power-census BEFORE=folder` | the power of a release build's sign-off by unit and group, and the gates, load fractions and estimated saving of this build's netlist |
 | `make check-formal`, `make check-formal-bad` | the proofs that two bits left alive by the mutant check reach no output, and the same proofs on inputs where they must fail (Yecla-LRR verification plan, "Surviving mutants") |
-| `make check-formal-fix`, `make check-formal-fix-bad` | the proofs of the event lead on the patched input units, and on the release units and on resets closer than the interface allows, where they must fail (Yecla-LRR verification plan, "Event pairing") |
+| `make check-formal-fix`, `make check-formal-fix-bad` | the proofs of the event lead on the RTL's input units, with its recovery from an upset, and the inputs on which they must fail: release 1.6's and 1.7's units, resets closer than the interface allows and each recovery bound one lower (Yecla-LRR verification plan, "Event pairing") |
 | `bash tests/units/NAME/run.sh` | a unit bench (config, input, setup, lane, merge); the model self-test is in doc/reference_model.rst |
 
 build/ is a link that you make to a folder of your own (for example under /var/cache); nothing in
