@@ -317,9 +317,15 @@ together, and a full reset (both overlapping, or less than three core_clk cycles
 both sources from one event. Time is counted in core_clk cycles. Copies of the input units of
 releases 1.6 and 1.7 are kept under tests/cases for the comparisons and for the bad cases.
 
-Every task but recovery runs PDR, so a result that closes holds for every depth. The progress
-tasks take the invariants and decisions that pairing proves as assumptions. The run times below
-are those of one ``make check-formal-fix`` with four tasks at a time.
+The lead counts hit events less candidate events at the ports, from -2 to 3, and holds the stream
+that runs ahead. It also measures itself. Whenever the head meets a closed buffer at a distance of
+-3 to 4 events, it reloads from that distance and from whether the other buffer is closed, so that a
+wrong value does not wait for a take to be set right.
+
+The pairing, progress, ready and miter tasks run PDR, so a result that closes holds at every depth.
+The progress tasks take the invariants and decisions that pairing proves as assumptions. Recovery
+and the bounds after an upset run BMC, to the depths given below. The run times are those of one
+``make check-formal-fix`` with four tasks at a time.
 
 .. list-table::
    :header-rows: 1
@@ -333,37 +339,42 @@ are those of one ``make check-formal-fix`` with four tasks at a time.
        invariants that the lead equals hit events less candidate events at the ports, that the
        buffers hold the last two hit events and that the read pointer selects the older unread
        buffer
-     - proved unbounded (PDR), 4 s
+     - proved unbounded (PDR), 16 s
    * - progress, progress_single
      - after the last reset, with both sources sending in every cycle and the fetch side free, a
        candidate is taken within 24 cycles (events of up to two beats) or 13 (one beat), with at
        most four events dropped or skipped before
-     - proved unbounded (PDR), 113 s and 32 s; 23 cycles, 12 cycles and three events fail
+     - proved unbounded (PDR), 575 s and 75 s
    * - ready
      - two copies with equal registers and independent inputs give equal hit_ready and cand_ready,
        so neither has a path from an input port
-     - proved unbounded (PDR), 1 s
+     - proved unbounded (PDR), 3 s
    * - normal
      - with one full reset at power-on and no core reset after it, every output of release 1.6's
        units and of the RTL's is equal in every cycle
-     - proved unbounded (PDR), 291 s
+     - proved unbounded (PDR), 277 s
    * - same_1_7
      - with resets and sources within the rules, as for pairing, every output of the RTL's units
        (hit_ready, cand_ready, take and its fields, read_release, the STATUS counts, core_busy and
        the store ports) equals that of release 1.7's units in every cycle, from equal values in
        the registers that have no reset
-     - proved unbounded (PDR), 160 s
+     - proved unbounded (PDR), 544 s
    * - recovery
-     - after an upset of the lead, every take pairs the head with the buffer of its own event, the
-       buffer invariants of pairing hold, the lead is off by at most eight events, and from the
-       first take in the second cycle after the upset on the lead equals hit events less
-       candidate events at the ports
-     - proved to 36 cycles from power-on (BMC), 120 s
-   * - recovery_progress, recovery_progress_single
-     - after an upset, with no reset after it, both sources sending in every cycle and the fetch
-       side free, a candidate is taken within 32 cycles, with at most eight events dropped or
-       skipped before
-     - fail at step 30, see below
+     - after an upset of the lead, with resets and sources within the rules, every take pairs the
+       head with the buffer of its own event, the buffer invariants of pairing hold, the lead is
+       off by at most eight events, and from the first take in the second cycle after the upset
+       on the lead equals hit events less candidate events at the ports
+     - proved to 36 cycles from power-on (BMC), 431 s
+   * - recovery_progress_single
+     - after an upset in any state that meets pairing's invariants, with the progress rules and
+       events of one beat, the lead equals hit events less candidate events from the cycle of the
+       bound on, and no more events than the bound are dropped, skipped or transferred while it is
+       wrong (table below)
+     - proved to cycle 12 after the upset (BMC), 155 s
+   * - recovery_progress
+     - as recovery_progress_single, with events of up to two beats and the bounds of 17 cycles
+       and three events
+     - not decided, see below
 
 The recovery tasks let the lead's flip-flops (lead, full_reset_n, and meta and held_n of the
 hresetn synchronizer) load any value, the unused codes -4 and -3 included, at the clock edge that
@@ -373,79 +384,88 @@ that an active clear or hresetn still holds its flip-flops as in silicon. The ev
 harness go on unchanged, so the upset stands for a flipped flip-flop, for a transfer that a source
 counts and the block does not, and for a full reset that the sources do not follow. The resets and
 sources keep the rules before and after the upset. Until the upset, pairing's invariants of the
-lead and its decisions are taken as assumptions. The progress bounds after an upset are counted
-from the first cycle with the upset values, and resets are excluded from that cycle on.
+lead and its decisions are taken as assumptions.
 
-Recovery is proved only to a depth of 36 cycles, because PDR did not close it in 15 minutes. The
-depth covers an upset in any of the first 35 cycles, the power-on reset of eight cycles included,
-with every cycle up to the 36th checked.
+Recovery runs from power-on and is proved only to a depth of 36 cycles, because PDR did not close
+it in 15 minutes. The depth covers an upset in any of the first 35 cycles, the power-on reset of
+eight cycles included, with every cycle up to the 36th checked. A take in the first cycle after the
+upset is not checked against the lead. If the upset clears full_reset_n, the clear holds the lead
+at 0 through that take's edge, and the next measurement sets it right.
 
-Findings on release 2.0's lead
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Recovery bound
+~~~~~~~~~~~~~~
 
-There is no bound on the first take after an upset. An upset that sets the lead four events too
-high (3 while the candidate stream is one event ahead) leaves the block in a loop of four cycles
-that never takes a candidate. The forced drop at a lead of 3 removes each candidate from the input
-register before its buffer closes, that buffer is then skipped as older than the next candidate,
-and the lead steps between 2 and 3 with the streams. Without a take the lead is never reloaded.
-recovery_progress_single and recovery_progress both fail at step 30, when the ninth event is
-dropped or skipped, and a search with cover statements ran the loop for 84 cycles after the upset
-without a take. The table gives one turn of the loop from the trace of recovery_progress_single,
-where the upset is at step 10. The event numbers are those of the next event at each port.
+The bound tasks start in the cycle of the upset, from any state in which pairing's invariants hold
+(``FREE_START``). Pairing proves these invariants in every reachable state, so the upset may fall
+at any time after power-on, in mid-traffic, in a core reset or in its last cycle. A reset that is
+already low in that cycle may end in any later cycle. From the first cycle with the upset values,
+which is cycle 0, both sources send in every cycle, run_core is 1 once its synchronizer allows, the
+fetch side is free and no reset starts. An event counts as dropped when its last beat is dropped,
+and a skip counts the buffer's event. The event counts include the last cycle in which the lead is
+wrong.
 
 .. list-table::
    :header-rows: 1
 
-   * - Step
-     - Lead
-     - Next hit event
-     - Next candidate event
-     - Head
-     - What happens
-   * - 20
-     - 2
-     - 32
-     - 34
-     - 33
-     - hit event 32 is transferred and closes its buffer
-   * - 21
+   * - Events
+     - Lead right from cycle
+     - Dropped or skipped
+     - Hit events transferred
+     - Candidate events transferred
+     - Result
+   * - one beat
+     - 9
      - 3
-     - 33
-     - 34
-     - 33
-     - the buffer of event 32 is skipped, because the head is newer
-   * - 22
      - 3
-     - 33
-     - 34
-     - 33
-     - the head is dropped at a lead of 3, with no buffer closed
-   * - 23
      - 3
-     - 33
-     - 34
-     - empty
-     - candidate event 34 is accepted, and the lead falls to 2
+     - proved to cycle 12 (BMC)
+   * - up to two beats
+     - 17 or later
+     - 3 or more
+     - 3 or more
+     - 3 or more
+     - lower limits only
 
-A take in the first cycle after the upset can be lost. If the upset clears full_reset_n, the clear
-holds the lead at 0 through that take's edge, so the lead stays off until the next take. Recovery
-therefore checks the lead from the first take in the second cycle after the upset on.
+Each bound one lower fails, and the short tasks of ``make check-formal-fix-bad`` show it: 8 cycles
+at step 9 and 2 events at steps 4, 3
+and 6 for one beat, 16 cycles at step 17 and 2 events at
+steps 4, 3 and 6 for two beats. Within the depth
+of recovery_progress_single the lead stays right from cycle 9 on. No bound is proved beyond its
+depth, because PDR did not close the bound of one beat from power-on in 15 minutes. For events of two beats, BMC did not decide in 12 minutes whether the lead is right in
+cycle 17, and PDR did not in 15. With three events as the bound, BMC reached only cycle 10 in seven
+minutes. recovery_progress therefore stays out of ``make check-formal-fix`` until it closes.
 
-Resets closer than the interface allows still break pairing (pairing_close_resets). The reload
-corrects the lead only at a take, and repeated clears that the sources do not follow, with no take
-between them, let the hit stream run ten events ahead of the candidates. At step 62 a candidate of
-event 57 is compared with the buffer of event 67, which reads as newer, and the buffer is skipped.
-The interface's reset rule is therefore still needed.
+The slowest cases start in a core reset that cleared both buffers while the lead was at or near 3,
+with the upset setting it lower. The hit stream then runs further ahead than the lead can count,
+the reload at each compare stops at 3, and the lead is right only once enough candidates have been
+dropped. With events of two beats the same case takes at least 17 cycles.
 
-``make check-formal-fix-bad`` runs four inputs on which the proof must fail:
+Findings on release 2.0's lead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- pairing_1_6, release 1.6's units, where core resets let the hit stream run 16 events ahead and a
-  candidate of event 25 is taken against the buffer of event 41 (step 88, 16 s);
-- pairing_close_resets, as above, on the RTL (step 62, 264 s);
+The lead no longer waits for a take to be set right. For events of one beat, the loop that the
+earlier draft of the lead showed after an upset, in which the forced drop at a lead of 3 removed
+each candidate before its buffer closed, is gone, because the buffer that the head skips is now a
+measurement as well. For events of two beats no upper bound is proved, so such a loop is not ruled
+out there.
+
+Resets closer than the interface allows still break pairing (pairing_close_resets). Repeated
+clears that the sources do not follow, with no compare between them, let the hit stream run ten
+events ahead of the candidates. At step 108 the head of candidate event 52 meets the buffer of hit
+event 61, nine events apart, which reads as newer, and the buffer is skipped. The interface's
+reset rule is therefore still needed.
+
+``make check-formal-fix-bad`` runs these inputs, on which the proof must fail:
+
+- pairing_1_6, release 1.6's units, where core resets let the hit stream run ten events ahead and
+  the head of candidate event 34 reads the buffer of hit event 43 as newer and skips it (step 61,
+  92 s);
+- pairing_close_resets, as above, on the RTL (step 108, 111 s);
 - close_resets_1_7, the same resets on release 1.7's units, where the lead no longer equals the
-  streams' difference once the clear is not followed (step 24, 3 s);
+  streams' difference once the clear is not followed (step 15, 10 s);
 - recovery_1_7, the recovery task on release 1.7's units, whose lead is never set right again after
-  an upset (step 14, 2 s).
+  an upset (step 14, 7 s);
+- the eight short tasks, one per bound and event length, as above.
 
 The bench covers the same behaviour at the ports, in ``+test=resets`` (the wrap case, candidates
 stalled over 20 core resets, one candidate beat between 20 core resets, resets in the cycle of a
