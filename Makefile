@@ -557,7 +557,7 @@ check-formal-setup:
 
 # event pairing of the input units: the RTL's, and the earlier releases' copies under tests/cases. The
 # recovery bound for events of two beats (recovery_progress) is left out, because it does not close.
-FORMAL_FIX_TASKS ?= pairing progress progress_single ready normal same_1_7 recovery recovery_progress_single
+FORMAL_FIX_TASKS ?= pairing progress progress_single ready normal same_1_7 recovery recovery_any recovery_progress_single
 check-formal-fix:
 	$(call prove,event_pairing,$(FORMAL_FIX_TASKS))
 
