@@ -365,6 +365,10 @@ and the bounds after an upset run BMC, to the depths given below. The run times 
        off by at most eight events, and from the first take in the second cycle after the upset
        on the lead equals hit events less candidate events at the ports
      - proved to 36 cycles from power-on (BMC), 431 s
+   * - recovery_any
+     - as recovery, with the upset in any state that meets pairing's invariants (see the recovery
+       bound below) and resets and sources within the rules after it
+     - proved to cycle 22 after the upset (BMC), 373 s when run alone
    * - recovery_progress_single
      - after an upset in any state that meets pairing's invariants, with the progress rules and
        events of one beat, the lead equals hit events less candidate events from the cycle of the
@@ -390,7 +394,9 @@ Recovery runs from power-on and is proved only to a depth of 36 cycles, because 
 it in 15 minutes. The depth covers an upset in any of the first 35 cycles, the power-on reset of
 eight cycles included, with every cycle up to the 36th checked. A take in the first cycle after the
 upset is not checked against the lead. If the upset clears full_reset_n, the clear holds the lead
-at 0 through that take's edge, and the next measurement sets it right.
+at 0 through that take's edge, and the next measurement sets it right. recovery_any covers a later
+upset, for 23 cycles from the cycle with the upset values. Neither shows that pairing holds for
+every cycle after an upset. PDR ran 15 minutes on recovery_any without closing.
 
 Recovery bound
 ~~~~~~~~~~~~~~
@@ -431,7 +437,7 @@ at step 9 and 2 events at steps 4, 3
 and 6 for one beat, 16 cycles at step 17 and 2 events at
 steps 4, 3 and 6 for two beats. Within the depth
 of recovery_progress_single the lead stays right from cycle 9 on. No bound is proved beyond its
-depth, because PDR did not close the bound of one beat from power-on in 15 minutes. For events of two beats, BMC did not decide in 12 minutes whether the lead is right in
+depth, because PDR did not close the bound of one beat from power-on in 15 minutes. For events of two beats, BMC did not decide in 18 minutes whether the lead is right in
 cycle 17, and PDR did not in 15. With three events as the bound, BMC reached only cycle 10 in seven
 minutes. recovery_progress therefore stays out of ``make check-formal-fix`` until it closes.
 
