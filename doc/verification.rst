@@ -306,15 +306,26 @@ failed with a counterexample on commit 0902d66.
 Event pairing
 -------------
 
-``make check-formal-fix`` proves the event lead of release 1.7 (tests/formal/event_pairing.sby) on
-the patched copy's input units, lrr_hit_rx, lrr_event_buffers, lrr_cand_in and lrr_event_lead,
-with the SRAMs left out and the fetch side (record_free, fetch_idle, fetch_pending, run_core) free.
-Both sources are free inputs that keep the interface's rules: every event in order, beats held
+``make check-formal-fix`` proves the event lead of release 2.0 (tests/formal/event_pairing.sby) on
+the input units of the RTL, lrr_hit_rx, lrr_event_buffers, lrr_cand_in and lrr_event_lead, with the
+SRAMs left out, test_mode at 0 and the fetch side (record_free, fetch_idle, fetch_pending, run_core)
+free. Both sources are free inputs that keep the interface's rules: every event in order, beats held
 until they are transferred, empty events as one beat with the last flag, and an eight-bit event
 index whose low four bits are the port's number, so that events 16 apart differ. Core resets of at
 least eight cycles and hresetn of at least six core_clk cycles may start in any cycle, alone or
 together, and a full reset (both overlapping, or less than three core_clk cycles apart) restarts
-both sources from one event. Time is counted in core_clk cycles.
+both sources from one event. Time is counted in core_clk cycles. Copies of the input units of
+releases 1.6 and 1.7 are kept under tests/cases for the comparisons and for the bad cases.
+
+The lead counts hit events less candidate events at the ports, from -2 to 3, and holds the stream
+that runs ahead. It also measures itself. Whenever the head meets a closed buffer at a distance of
+-3 to 4 events, it reloads from that distance and from whether the other buffer is closed, so that a
+wrong value does not wait for a take to be set right.
+
+The pairing, progress, ready and miter tasks run PDR, so a result that closes holds at every depth.
+The progress tasks take the invariants and decisions that pairing proves as assumptions. Recovery
+and the bounds after an upset run BMC, to the depths given below. The run times are those of one
+``make check-formal-fix`` with four tasks at a time.
 
 .. list-table::
    :header-rows: 1
@@ -325,28 +336,142 @@ both sources from one event. Time is counted in core_clk cycles.
    * - pairing
      - a take pairs the head with the buffer of its own event, a drop only takes a head older than
        its buffer or every buffer to come, and a skip only frees a buffer older than the head; with
-       invariants that the lead equals hit events less candidate events at the ports and that the
-       buffers hold the last two hit events
-     - proved unbounded (k-induction)
+       invariants that the lead equals hit events less candidate events at the ports, that the
+       buffers hold the last two hit events and that the read pointer selects the older unread
+       buffer
+     - proved unbounded (PDR), 16 s
    * - progress, progress_single
      - after the last reset, with both sources sending in every cycle and the fetch side free, a
        candidate is taken within 24 cycles (events of up to two beats) or 13 (one beat), with at
        most four events dropped or skipped before
-     - proved unbounded (PDR); 23 and 12 cycles fail
+     - proved unbounded (PDR), 575 s and 75 s
    * - ready
      - two copies with equal registers and independent inputs give equal hit_ready and cand_ready,
        so neither has a path from an input port
-     - proved unbounded
+     - proved unbounded (PDR), 3 s
    * - normal
-     - with one full reset at power-on and no core reset after it, every output of the release 1.6
-       units and of the patched ones is equal in every cycle
-     - proved unbounded (PDR)
+     - with one full reset at power-on and no core reset after it, every output of release 1.6's
+       units and of the RTL's is equal in every cycle
+     - proved unbounded (PDR), 277 s
+   * - same_1_7
+     - with resets and sources within the rules, as for pairing, every output of the RTL's units
+       (hit_ready, cand_ready, take and its fields, read_release, the STATUS counts, core_busy and
+       the store ports) equals that of release 1.7's units in every cycle, from equal values in
+       the registers that have no reset
+     - proved unbounded (PDR), 544 s
+   * - recovery
+     - after an upset of the lead, with resets and sources within the rules, every take pairs the
+       head with the buffer of its own event, the buffer invariants of pairing hold, the lead is
+       off by at most eight events, and from the first take in the second cycle after the upset
+       on the lead equals hit events less candidate events at the ports
+     - proved to 36 cycles from power-on (BMC), 431 s
+   * - recovery_any
+     - as recovery, with the upset in any state that meets pairing's invariants (see the recovery
+       bound below) and resets and sources within the rules after it
+     - proved to cycle 22 after the upset (BMC), 373 s when run alone
+   * - recovery_progress_single
+     - after an upset in any state that meets pairing's invariants, with the progress rules and
+       events of one beat, the lead equals hit events less candidate events from the cycle of the
+       bound on, and no more events than the bound are dropped, skipped or transferred while it is
+       wrong (table below)
+     - proved to cycle 12 after the upset (BMC), 155 s
+   * - recovery_progress
+     - as recovery_progress_single, with events of up to two beats and the bounds of 17 cycles
+       and three events
+     - not decided, see below
 
-``make check-formal-fix-bad`` runs two inputs on which the proof must fail: pairing_unpatched, the
-release 1.6 units, where the hit stream runs nine events ahead after four core resets and the
-comparison reads the sign wrong (step 62), and pairing_close_resets, in which a core reset that
-starts one or two cycles after hresetn ends leaves the sources going although it clears the lead,
-against the interface's rule.
+The recovery tasks let the lead's flip-flops (lead, full_reset_n, and meta and held_n of the
+hresetn synchronizer) load any value, the unused codes -4 and -3 included, at the clock edge that
+ends one cycle that the solver picks. The script does this with the ``abstract -state -enable``
+pass of Yosys on those four flip-flops, after the asynchronous resets are made synchronous, so
+that an active clear or hresetn still holds its flip-flops as in silicon. The event numbers of the
+harness go on unchanged, so the upset stands for a flipped flip-flop, for a transfer that a source
+counts and the block does not, and for a full reset that the sources do not follow. The resets and
+sources keep the rules before and after the upset. Until the upset, pairing's invariants of the
+lead and its decisions are taken as assumptions.
+
+Recovery runs from power-on and is proved only to a depth of 36 cycles, because PDR did not close
+it in 15 minutes. The depth covers an upset in any of the first 35 cycles, the power-on reset of
+eight cycles included, with every cycle up to the 36th checked. A take in the first cycle after the
+upset is not checked against the lead. If the upset clears full_reset_n, the clear holds the lead
+at 0 through that take's edge, and the next measurement sets it right. recovery_any covers a later
+upset, for 23 cycles from the cycle with the upset values. Neither shows that pairing holds for
+every cycle after an upset. PDR ran 15 minutes on recovery_any without closing.
+
+Recovery bound
+~~~~~~~~~~~~~~
+
+The bound tasks start in the cycle of the upset, from any state in which pairing's invariants hold
+(``FREE_START``). Pairing proves these invariants in every reachable state, so the upset may fall
+at any time after power-on, in mid-traffic, in a core reset or in its last cycle. A reset that is
+already low in that cycle may end in any later cycle. From the first cycle with the upset values,
+which is cycle 0, both sources send in every cycle, run_core is 1 once its synchronizer allows, the
+fetch side is free and no reset starts. An event counts as dropped when its last beat is dropped,
+and a skip counts the buffer's event. The event counts include the last cycle in which the lead is
+wrong.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Events
+     - Lead right from cycle
+     - Dropped or skipped
+     - Hit events transferred
+     - Candidate events transferred
+     - Result
+   * - one beat
+     - 9
+     - 3
+     - 3
+     - 3
+     - proved to cycle 12 (BMC)
+   * - up to two beats
+     - 17 or later
+     - 3 or more
+     - 3 or more
+     - 3 or more
+     - lower limits only
+
+Each bound one lower fails, and the short tasks of ``make check-formal-fix-bad`` show it: 8 cycles
+at step 9 and 2 events at steps 4, 3
+and 6 for one beat, 16 cycles at step 17 and 2 events at
+steps 4, 3 and 6 for two beats. Within the depth
+of recovery_progress_single the lead stays right from cycle 9 on. No bound is proved beyond its
+depth, because PDR did not close the bound of one beat from power-on in 15 minutes. For events of two beats, BMC did not decide in 18 minutes whether the lead is right in
+cycle 17, and PDR did not in 15. With three events as the bound, BMC reached only cycle 10 in seven
+minutes. recovery_progress therefore stays out of ``make check-formal-fix`` until it closes.
+
+The slowest cases start in a core reset that cleared both buffers while the lead was at or near 3,
+with the upset setting it lower. The hit stream then runs further ahead than the lead can count,
+the reload at each compare stops at 3, and the lead is right only once enough candidates have been
+dropped. With events of two beats the same case takes at least 17 cycles.
+
+Findings on release 2.0's lead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lead no longer waits for a take to be set right. For events of one beat, the loop that the
+earlier draft of the lead showed after an upset, in which the forced drop at a lead of 3 removed
+each candidate before its buffer closed, is gone, because the buffer that the head skips is now a
+measurement as well. For events of two beats no upper bound is proved, so such a loop is not ruled
+out there.
+
+Resets closer than the interface allows still break pairing (pairing_close_resets). Repeated
+clears that the sources do not follow, with no compare between them, let the hit stream run ten
+events ahead of the candidates. At step 108 the head of candidate event 52 meets the buffer of hit
+event 61, nine events apart, which reads as newer, and the buffer is skipped. The interface's
+reset rule is therefore still needed.
+
+``make check-formal-fix-bad`` runs these inputs, on which the proof must fail:
+
+- pairing_1_6, release 1.6's units, where core resets let the hit stream run ten events ahead and
+  the head of candidate event 34 reads the buffer of hit event 43 as newer and skips it (step 61,
+  92 s);
+- pairing_close_resets, as above, on the RTL (step 108, 111 s);
+- close_resets_1_7, the same resets on release 1.7's units, where the lead no longer equals the
+  streams' difference once the clear is not followed (step 15, 10 s);
+- recovery_1_7, the recovery task on release 1.7's units, whose lead is never set right again after
+  an upset (step 14, 7 s);
+- the eight short tasks, one per bound and event length, as above.
 
 The bench covers the same behaviour at the ports, in ``+test=resets`` (the wrap case, candidates
 stalled over 20 core resets, one candidate beat between 20 core resets, resets in the cycle of a
