@@ -535,7 +535,8 @@ FORMAL := build/formal
 FORMAL_LANE_TASKS ?= lane0 lane1 lane2
 FORMAL_SETUP_TASKS ?= design
 
-.PHONY: check-formal check-formal-bad check-formal-lane check-formal-setup check-formal-fix check-formal-fix-bad
+.PHONY: check-formal check-formal-bad check-formal-lane check-formal-setup check-formal-fix check-formal-fix-bad \
+	check-formal-fix-open
 
 check-formal: check-formal-lane check-formal-setup
 
@@ -564,6 +565,17 @@ check-formal-setup:
 FORMAL_FIX_TASKS ?= pairing progress progress_single ready normal same_1_7 recovery recovery_any recovery_progress_single
 check-formal-fix:
 	$(call prove,event_pairing,$(FORMAL_FIX_TASKS))
+
+# The recovery bound for events of two beats, which no engine has decided: a listed miss, kept out of make ci
+# and stopped after 30 minutes
+check-formal-fix-open:
+	@mkdir -p $(FORMAL)
+	@echo "formal: event_pairing, task recovery_progress"
+	@timeout 1800 sby -f -j 1 --prefix $(FORMAL)/event_pairing_open tests/formal/event_pairing.sby recovery_progress \
+	    > $(FORMAL)/event_pairing_open.log 2>&1; \
+	    grep -qF "recovery_progress] DONE (PASS" $(FORMAL)/event_pairing_open.log \
+	        || { echo "FAIL event_pairing recovery_progress: not proved, see $(FORMAL)/event_pairing_open.log"; exit 1; }
+	@echo "formal: event_pairing recovery_progress proved"
 
 # Release 1.6's units read the comparison's sign wrong once the hit stream is far enough ahead. Resets
 # closer than the interface allows, with the sources going on, make the units of both 1.7 and the RTL

@@ -361,13 +361,42 @@ When the lead is wrong
 The lead can be wrong after an upset of one of its flip-flops, after a transfer that a source counts
 and the block does not (section "Resets"), or after a full reset that the sources do not follow,
 such as a core reset that starts one or two core_clk cycles after hresetn ends. It can then take any
-value. The next measurement that finds an m of -2 to 3 puts it right, and it stays right as long as
-the rules are kept. A measurement at a take always does, because d is 0 there. A measurement beyond
--2 to 3, which only a wrong lead allows, sets the lead to the end of the range, one or two off, and
-the correction waits for a later one. Until then the block can drop candidate beats, those whose
-hits are still to come included, skip buffers, and hold hit_ready or cand_ready low. It never takes
-a candidate against another event's hits, so a wrong lead costs candidates but gives no wrong
-result.
+value. After an upset or a reset, the next measurement that finds an m of -2 to 3 puts it right, and
+it stays right as long as the rules are kept. A measurement at a take always does, because d is 0
+there. A measurement beyond -2 to 3, which only a wrong lead allows, sets the lead to the end of the
+range, one or two off, and the correction waits for a later one. A transfer that the block does not
+see leaves the buffers without that event, so the measurements read the lead one low until the
+candidate stream has passed the lost event.
+
+Until the lead is right, the block can drop candidate beats, those whose hits are still to come
+included, skip buffers, and hold hit_ready or cand_ready low. It never takes a candidate against
+another event's hits, so a wrong lead costs candidates but gives no wrong result.
+
+The table gives the bounds with both sources sending in every cycle, CTRL.run at 1 and res_ready
+high. Cycles are core_clk cycles, counted from the first cycle with the wrong lead, or from the
+release of the last reset where a reset follows. Events are those dropped or skipped while the lead
+is wrong. Only the first row is proved, and only to the depth given in the Yecla-LRR verification
+plan, section "Event pairing". The other figures are the worst that the recovery bench saw in 32
+runs, and the verification plan lists them as measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Events of one beat
+     - Events of up to two beats
+   * - Upset, no reset after it
+     - right from cycle 9, at most 3 events
+     - right from cycle 17, at most 4 events (measured; the proof finds a case of 16 cycles and
+       leaves 17 undecided)
+   * - Full reset that the sources do not follow, or a core reset during recovery
+     - 14 cycles, at most 5 events
+     - 22 cycles, at most 5 events
+   * - Transfer that the block does not see
+     - 29 cycles, at most 3 events
+     - 35 cycles, at most 3 events
+
+The first take after a core reset during recovery can come six events after the release.
 
 Results
 -------
