@@ -1274,7 +1274,7 @@ written from the design and not from the RTL, found the fault of E20 as well.
      - Take and the forced drop are now exclusive, which closes E14. A freed buffer holds an older
        event and counts as open. A hit_last in the same cycle is counted, and a core reset cancels
        the head and the hit, so the lead is kept.
-     - proofs recovery and same_as_1_7
+     - proofs recovery and same_1_7
    * - E26
      - hresetn alone while the hits are held: hit_ready stays low for as long as CTRL.run is 0,
        which the interface did not say.
@@ -1299,13 +1299,13 @@ written from the design and not from the RTL, found the fault of E20 as well.
        port as release 1.7. cand_ready now also depends on the other buffer's state.
      - minor
      - The logic ahead of cand_ready is registered and stays within its output budget.
-     - proof same_as_1_7; sign-off slack on cand_ready
+     - proof same_1_7; sign-off slack on cand_ready
    * - E30
      - The bound as designed (the first take) had no limit for E20's case.
      - serious
      - With E20's fix the bound is stated from the perturbation or the last reset after it, in events
        and cycles, as the proof finds it.
-     - proof recovery_bound; unit bench bound check
+     - proofs recovery_progress_single (one beat, to a depth) and recovery_progress (two beats, undecided); unit bench bound check
    * - E31
      - Synthesis warns that test_mode reaches the lead's clear by two paths of opposite sense, the
        select of the test multiplexer. A change of test_mode while core_rst_n and the clear register
