@@ -1,11 +1,85 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit 6712aed, the last change to rtl/. After it an RTL change needs a reason
+Release 2.0
+-----------
+
+The RTL is frozen again at commit fc376d1, the last change to rtl/, which release 2.0 builds. The
+freeze of 6712aed was lifted for the event lead alone, in two commits, each naming the design review
+rows that call for it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Design review
+   * - 97cdfc6
+     - release 1.7's event lead patch taken into rtl/ (lrr_event_lead, and its ports on lrr_cand_in,
+       lrr_hit_rx and the top level)
+     - E1 to E19
+   * - fc376d1
+     - the lead measured at every compare and held within -2 to 3, the unused codes read as -2, the
+       candidate hold released while both buffers wait, the forced drop limited to a head whose
+       buffer is not closed, and the hresetn synchronizer with the test bypass
+     - E8, E14, E20 to E22, E25, E27, E30
+
+After it an RTL change again needs a reason from a report, a review or a failing test.
+
+Synthesis at high effort (commit ab523f6) builds the 2.0 RTL into these cells. The placed netlist is
+build/flow/6_place.v, after scan swap, global placement, scan stitch and the scan enable tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Synthesized cells
+     - Placed cells
+     - Registers
+   * - input (u_cand_in, u_event_buffers, u_event_lead, u_hit_rx)
+     - 656
+     - 784
+     - 230
+   * - fetch
+     - 2,223
+     - 3,118
+     - 1,057
+   * - setup
+     - 48,619
+     - 54,483
+     - 11,046
+   * - lanes (four)
+     - 21,464
+     - 24,582
+     - 2,400
+   * - merge
+     - 6,045
+     - 6,448
+     - 2,372
+   * - AHB slave and configuration
+     - 420
+     - 1,500
+     - 310
+   * - top level
+     - 232
+     - 61,158
+     - 13
+   * - total
+     - 79,659
+     - 152,073
+     - 17,428
+
+The lead's own unit, u_event_lead, holds 63 cells and 6 registers. The outline is release 1.6's,
+unchanged.
+
+First freeze
+------------
+
+The RTL was frozen at commit 6712aed, the last change to rtl/. After it an RTL change needs a reason
 from a report, a review or a failing test. Every figure below comes from that RTL.
 
 Synthesized and placed cells
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Cells count with the unit of the first register they feed (flow/unit_counts.py). The synthesized
 netlist is build/flow/synth/yecla_lrr.v, the placed one build/flow/6_place.v after scan swap,
@@ -56,7 +130,7 @@ The sign-off counts 109,222 placed cells without taps and fill on the first rout
 1.081 mm2 of cell area.
 
 Outline
--------
+~~~~~~~
 
 The floorplan stage derives the core from the synthesized area at 48% utilization:
 

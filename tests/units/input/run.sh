@@ -3,7 +3,7 @@
 
 cd "$(dirname "$0")/../../.."
 seed=${SEED:-1}
-benches=${*:-event_buffers hit_rx cand_in fetch event_lead event_lead_1_7 event_lead_bound event_lead_mispair}
+benches=${*:-event_buffers hit_rx cand_in fetch event_lead event_lead_1_7 event_lead_bound event_lead_mispair event_lead_hold_stuck}
 out=build/input/tests
 mkdir -p $out
 
@@ -15,10 +15,11 @@ passed=0
 failed=0
 
 # Benches on a bad input, which must fail with the finding given: release 1.7's lead is never set right again,
-# recoveries from a wrong lead exceed the interface's bound for a reset within the rules, and a beat given
-# another event's number is taken against that event's hits
+# recoveries from a wrong lead exceed the interface's bound for a reset within the rules, a beat given
+# another event's number is taken against that event's hits, and a candidate hold that ignores the other
+# buffer (the mutant that the sign-off's mutant check left alive) stops both streams at a lead of -2
 declare -A finding=([event_lead_1_7]="lead register" [event_lead_bound]=", bound "
-  [event_lead_mispair]="taken against the hits")
+  [event_lead_mispair]="taken against the hits" [event_lead_hold_stuck]="no take for")
 declare -A options=([event_lead_bound]="+bound_events_one=4 +bound_cycles_one=13 +bound_events_two=4 +bound_cycles_two=24"
   [event_lead_mispair]="+mispair")
 
@@ -54,10 +55,19 @@ for unit in lrr_event_buffers lrr_hit_rx lrr_cand_in lrr_event_lead lrr_fetch ye
   fi
 done
 
+# Write the lead with the candidate hold's other-buffer term stuck at 0
+mkdir -p $out/cases
+sed -f tests/cases/event_lead_hold_stuck.sed rtl/lrr_event_lead.sv > $out/cases/lrr_event_lead.sv
+if cmp -s rtl/lrr_event_lead.sv $out/cases/lrr_event_lead.sv; then
+  echo "input: tests/cases/event_lead_hold_stuck.sed no longer changes rtl/lrr_event_lead.sv"
+  failed=$((failed + 1))
+fi
+
 for bench in $benches; do
   top=tb_${bench%_1_7}
   top=${top%_bound}
   top=${top%_mispair}
+  top=${top%_hold_stuck}
   echo "input: $bench in Verilator, seed $seed"
   if verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 2 --timescale 1ns/1ps \
       --top-module $top -Mdir $out/$bench.obj -o tb $models -f tests/units/input/$bench.f \
