@@ -492,13 +492,13 @@ of each buffer and of the beat in the input register, and the true lead, the hit
 less the candidate source's. It then upsets the lead and the resets around it and watches the
 block find its way back. You run it with the other input benches, in both simulators::
 
-    tests/units/input/run.sh event_lead event_lead_1_7 event_lead_bound event_lead_mispair
+    tests/units/input/run.sh event_lead event_lead_1_7 event_lead_bound event_lead_mispair event_lead_hold_stuck
 
 SEED picks the seed (1 by default). Each flip-flop, lead and kind of flip is run 12 times. A run
 takes about a minute in both simulators together, prints a line after each group of cases and ends
 with ``event_lead bench: PASS`` or ``event_lead bench: FAIL``.
 
-The other three are bad inputs, on which the bench must fail with the finding given, and does:
+The other four are bad inputs, on which the bench must fail with the finding given, and does:
 
 .. list-table::
    :header-rows: 1
@@ -517,6 +517,11 @@ The other three are bad inputs, on which the bench must fail with the finding gi
      - the RTL, with the input register given the read buffer's event number once
        (``+mispair``)
      - a candidate taken against another event's hits
+   * - event_lead_hold_stuck
+     - the RTL, with the candidate hold's other-buffer term stuck at 0
+       (tests/cases/event_lead_hold_stuck.sed), the mutant of the lead that the sign-off's mutant
+       check leaves alive
+     - no take for 3,000 cycles at a lead of -2 with both buffers waiting, about 220 errors a run
 
 The bench perturbs the lead in these cases, one after the other, with traffic between them:
 
