@@ -34,16 +34,16 @@ proc report_corners {} {
     }
 }
 
-# Repair slew, with a quarter in hand, with the test inputs free in the func mode. Under case analysis their
+# Repair slew, with a quarter in hand unless told otherwise, with the test inputs free in the func mode. Under case analysis their
 # nets stay constant and the repair leaves them, while the sign-off holds them to the slew limit too.
-proc repair_design_with_test_inputs {} {
+proc repair_design_with_test_inputs {{margin 25}} {
     set test_inputs [get_ports {scan_en test_mode}]
     foreach mode {slow typical fast} {
         set_mode $mode
         unset_case_analysis $test_inputs
     }
     set_mode slow
-    repair_design -case_ports -slew_margin 25
+    repair_design -case_ports -slew_margin $margin
     foreach mode {slow typical fast} {
         set_mode $mode
         set_case_analysis 0 $test_inputs

@@ -71,6 +71,10 @@ repair_design_with_test_inputs
 # about 0.14 ns less than the global route in release 1.6. Without a margin the repair stops at zero.
 repair_timing -setup -setup_margin 0.9
 repair_timing -hold -hold_margin 0.05
+# Repair slew again, because the setup repair resizes without the slew margin, and with 40% in hand, because
+# the estimate on global routes reads long nets low: a scan enable buffer on an 865 um branch to a gate copy
+# read 0.694 ns here and 1.024 ns at ss in the sign-off, extracted.
+repair_design_with_test_inputs 40
 port_buffers_outermost
 detailed_placement
 check_placement
