@@ -513,6 +513,56 @@ without macros. Each record below gives the reports and the diagnosis.
      - 0
      - 102,330
      - 1.100
+   * - 2.0 trial, medium-effort netlist, to detailed route
+     - a1c8772 to 5dc75f5
+     - routed after the rib antenna floor; 82,065 synthesized cells, over the 82,000 goal
+     - +1.244 (global route)
+     - -
+     - +0.098 (global route)
+     - 0
+     - 0
+     - -
+     - -
+   * - 2.0 trial, high-effort netlist, full sign-off (release_2_0)
+     - 913bc82, ab523f6
+     - SIGNOFF FAIL: slew 1.024 ns on three pins of a scan enable branch, power 143.74 mW
+     - +1.137
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 102,034
+     - 1.111
+   * - 2.0 trial of the release flow, record written (release_2_0)
+     - ced988e
+     - partial sign-off: electrical, slack, power and the record's checks passed; 143.81 mW
+     - +1.155
+     - 0
+     - +0.079
+     - 0
+     - -
+     - -
+     - 1.114
+   * - 2.0 power tries: setup repair margins 0.6/0.6, 0.9/none, none/none (release_2_0)
+     - ced988e with the margins changed
+     - partial sign-off; 144.16, 143.17 and 143.20 mW, all over 143
+     - +1.161, +0.452, +0.433
+     - -
+     - +0.070, +0.067, +0.073
+     - 0
+     - -
+     - -
+     - -
+   * - release 2.0 run, make signoff --release from a clean checkout (release_2_0)
+     - 343d732
+     - sign-off running (27 checks passed, DRC under way); layout byte for byte the trial of ced988e
+     - +1.155 (trial)
+     - 0
+     - +0.079 (trial)
+     - 0
+     - -
+     - 102,358 (trial)
+     - 1.114 (trial)
 
 Records
 -------
@@ -520,6 +570,7 @@ Records
 .. toctree::
 
    release_notes
+   release_2_0
    spares_decaps
    release_1_6
    event_lead_fix

@@ -4,6 +4,28 @@ Yecla-LRR release notes
 Every release of Yecla-LRR is a commit on main, and its figures come from one sign-off run whose
 record is in runs/. The newest release comes first.
 
+Release 2.0
+-----------
+
+Release 2.0 is a full-layer revision, built from commit 343d732. The event lead of release 1.7 is
+now in the RTL (frozen again at fc376d1), and it corrects itself: it is measured whenever the
+candidate input register meets a closed buffer at a distance that the rules allow, so an upset of
+one of its flip-flops, a transfer that the block did not see or a full reset that the sources did
+not follow costs a few candidates and no wrong result (Yecla-LRR interface, "Event lead"; design
+review E20 to E32). Its six flip-flops, the hresetn synchronizer with its test bypass among them,
+are on the scan chains, and the synchronizer stands beside the core reset synchronizer. The block
+is laid out again with release 1.6's outline, macro plan and flow, with synthesis at high effort
+(79,659 cells), decaps at the corrected target of 8.13 nF at ss, and layout fixes for the clock
+root's track, the setup margin, the hresetn bound, the clock tree's antenna rules and slew on long
+nets (runs/release_2_0.rst).
+
+Release 2.0 is not signed off: the workload power goal is missed, 143.81 mW against 143 mW, after
+three layouts with less setup repair also missed it, and it stands in signoff/pending. Its release
+run, one ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of 343d732, rebuilt byte for
+byte the layout of the trial build from which the record was written. On that layout setup is
++1.155 ns and hold +0.079 ns, clock power 34.62 mW, the decaps hold 8.130 nF at ss, and the block
+has 79,659 synthesized and 102,358 placed cells (runs/release_2_0.rst).
+
 Release 1.7
 -----------
 
