@@ -7,25 +7,15 @@ its straps and connect its 332 signal pins at the edges. Nothing of the chip rou
 guide gives what you need for that, with each figure's run and commit from the run table
 (runs/index.rst).
 
-Release 1.4 replaced the layout of release 1.3, with clock gates that synthesis infers in the setup
-and merge units. Release 1.5 keeps that netlist, floorplan and placement, and rebuilds the clock
-trees so that every register of a clock passes the same number of cells, with the trunk laid from the
-clock plan before routing (see "Clocks"). The outline, the pins, the supplies and the scan chains
-keep their structure. The release 1.5 run is one ``make signoff`` with the release bars of a clean
-checkout of commit 764551b (runs/release_1_5.rst), and the figures that depend on the layout come
-from that run, unless a figure names another run. Figures that no change since has touched (pins,
-scan chains, supplies) still name the layout of commit ce9f42e, releases 1.1 and 1.2, on which they
-were taken.
+Release 2.0 lays the block out again from the RTL frozen at fc376d1, which takes release 1.7's event
+lead into the RTL with its flip-flops on the scan chains. Synthesis runs at high effort, decap cells
+fill the layout up to the specification's 8.13 nF at ss_100C_1v60, and the flow now repairs setup
+with a margin, repairs slew once more after it and keeps the clock drivers within the antenna rules.
+The outline, the pins, the supplies and the design of the clock trees are those of release 1.5. The
+release 2.0 run is one ``make signoff`` with the release bars of a clean checkout of commit 343d732,
+and every figure that depends on the layout comes from that run unless the figure names another.
 
-Release 2.0 takes release 1.7's event lead into the RTL and lays the block out again. Until the
-release 2.0 run replaces them, the figures of this guide are those of the runs that they name.
-
-The sign-off of the release 1.5 run passed every check but the record, which failed on the power and
-setup figures that the new trees move. The record was then written from the same build, and a second
-sign-off against it ended SIGNOFF PASS, with 30 checks passed, the lock and the record among them. Every project check that ``make signoff`` runs after the
-sign-off passed, the clock slew, clock trunk and hand-off checks included (see "Views"). The worst
-tree pin sees 0.438 ns on core_clk (clock_leaf_core_clk_2166/A) and 0.381 ns on hclk
-(clock_feed_hclk/A) at ss_100C_1v60, within the trees' design target of 0.45 ns.
+The release 2.0 run has not yet given its verdict.
 
 Outline and pins
 ----------------
@@ -47,7 +37,7 @@ Outline and pins
      - release 1.5 run, 764551b
    * - obstructions
      - li1 and met1 to met4 over the whole outline, met5 in bands between the supply straps
-     - LEF abstract, flow/handoff.tcl of 78b4e3a
+     - LEF abstract of the release 2.0 run (flow/handoff.tcl)
 
 The pins are placed from a hand-written pin order file, ``flow/pin_order.txt``, which the pins stage
 (``flow/pins.tcl``) reads. The layout and the abstract therefore give every pin the same side, layer
@@ -70,8 +60,8 @@ between u_wire_pos0 and u_road_const0. To move a pin, you edit the file. Make re
 and every later stage when the file changes.
 
 The positions below are pin centres in the block's coordinates (origin at the south-west corner),
-read from the routed DEF of the layout of commit ce9f42e. They are the same as on every layout since
-the pins of cb59f2f, because neither the floorplan nor the pin order file has changed since.
+read from the routed DEF of the release 2.0 run. No pin has moved since the pins of cb59f2f, because
+neither the floorplan nor the pin order file has changed since.
 
 .. list-table::
    :header-rows: 1
@@ -157,15 +147,16 @@ straps (see "Supplies").
 Synthesis infers clock gates (sky130_fd_sc_hd__sdlclkp_4) in the setup and merge units, each for up
 to eight registers that share an enable (Yecla-LRR specification, section "Inferred clock gates").
 The clock stage gives each group of a gate's registers beyond 100 um of half perimeter a copy of the
-gate. On the layout of release 1.5 the 1,092 gates of synthesis and their 1,088 copies drive 2,180
-gated nets, and the RTL gates and their copies number 2,083. The port registers without a gate are
-clustered apart, three to a leaf driver. None of the 138 port clusters needs the delay cell that
-releases 1.4 and 1.4.1 gave 27 of them.
+gate. On the layout of release 2.0 the 1,092 gates of synthesis and their 1,105 copies drive
+2,197 gated nets, and the RTL gates and their copies number 2,080. The port registers without a
+gate are clustered apart, three to a leaf driver. None of the 142 port clusters needs the delay cell
+that releases 1.4 and 1.4.1 gave 27 of them. These counts come from the clock stage's log of the
+release 2.0 run.
 
 The trees are balanced by load. Where a branch would reach its registers early at the slow corner,
 its section or rib driver, or the delay cell of a plain rib, is a slower cell. On the layout of
-release 1.5 the trees have 237 trunk nets below the ports (204 on core_clk, 33 on hclk, the 71 links
-from a delay cell to its rib driver included) and 4,621 leaf nets, and the drivers are these cells:
+release 2.0 the trees have 241 trunk nets below the ports (208 on core_clk, 33 on hclk, the 74 links
+from a delay cell to its rib driver included) and 4,640 leaf nets, and the drivers are these cells:
 
 .. list-table::
    :header-rows: 1
@@ -177,23 +168,23 @@ from a delay cell to its rib driver included) and 4,621 leaf nets, and the drive
      - clkdlybuf4s15_2
      - clkdlybuf4s25_2
    * - section, both clocks, 20
-     - 17
-     - 0
+     - 13
+     - 3
+     - 1
      - 3
      - 0
-     - 0
-   * - rib, both clocks, 131
-     - 115
-     - 14
-     - 0
-     - 2
-     - 0
-   * - delay cell ahead of a plain core_clk rib, 71
+   * - rib, both clocks, 132
+     - 122
+     - 9
+     - 1
      - 0
      - 0
-     - 32
-     - 35
-     - 4
+   * - delay cell ahead of a plain core_clk rib, 74
+     - 0
+     - 0
+     - 37
+     - 34
+     - 3
 
 The table below gives the mean clock arrival at the registers and the range and spread of their
 latencies, both from the sign-off's timing tables of the release 1.5 run.
@@ -409,10 +400,9 @@ Two cases need care:
   (8.0 + 8.0 ns of the 20 ns period), and its slack is in "Port margins".
 - scan_out[7] left the block straight from its chain-end gate, with no port buffer, on the layout
   rebuilt at f1666da. The flow now keeps a buffer of its own at every port but the two clocks, and
-  the clock and global route stages stop if one is missing (4f660ba). On the layout of commit
-  ce9f42e, as on those of releases 1.3 and 1.4, every one of the 128 outputs, scan_out[7]
-  included, is driven by its own output buffer.
-  Keep the load of every output within the 20 fF.
+  the clock and global route stages stop if one is missing (4f660ba). In the routed netlist of the
+  release 2.0 run every one of the 128 outputs, scan_out[7] included, is driven by its own output
+  buffer. Keep the load of every output within the 20 fF.
 
 Port margins
 ------------
@@ -598,7 +588,7 @@ Supplies
 The block has one supply pair, VDD and VSS, nominally 1.8 V. Its supply pins are the met5 straps of
 its grid, which run east-west across the whole core. The figures follow from flow/pdn.tcl of
 4f660ba, which centres the straps on met5 tracks with a grid offset of 14.62 um from the core's
-lower edge (10.88 um), and match the routed DEF of the layout of commit ce9f42e.
+lower edge (10.88 um), and match the routed DEF of the release 2.0 run.
 
 .. list-table::
    :header-rows: 1
@@ -625,10 +615,10 @@ lower edge (10.88 um), and match the routed DEF of the layout of commit ce9f42e.
 VSS and VDD straps alternate every 13.6 um, starting with VSS at the south. The met5 track midway
 between two neighbouring straps (y 32.30 um plus multiples of 13.6 um) is kept for the clock trunks,
 which are 3.2 um wide there and keep 3.2 um from both straps. No other met5 wire fits between the
-straps, and signal nets keep to met1 to met4, so the layout of release 1.5 has met5 wires besides the
-straps only on the trunks, 8,932 um of them (clock trunk check of the release 1.5 run). Under the straps
-the grid has met4 straps (1.6 um at 27.14 um) and met1 rails, and the met5 straps drop onto the
-macros' own met4 stripes. None of these lower layers is a pin.
+straps, and signal nets keep to met1 to met4, so the layout of release 2.0 has met5 wires besides
+the straps only on the trunks, 9,644 um of them (clock trunk check in the route stage of the release
+2.0 run). Under the straps the grid has met4 straps (1.6 um at 27.14 um) and met1 rails, and the
+met5 straps drop onto the macros' own met4 stripes. None of these lower layers is a pin.
 
 The abstract obstructs li1 and met1 to met4 over the whole outline. Its met5 obstruction is cut into
 bands between the straps (flow/handoff.tcl), so met5 stays open along every strap over the full
@@ -660,10 +650,11 @@ clock network). The 120,823 decap cells add 0.4 uW of leakage.
 
 The block holds decap cells for the charge that its clock tree and registers draw at each core_clk
 edge, sized so that the droop between VDD and VSS stays within 5% (90 mV) of the nominal 1.80 V
-(Yecla-LRR specification, "Decoupling"). The cells of the block are timed at 1.60 V, 11% below
-nominal. With the block's own static drop and droop at about 5.1%, your grid, package and regulator
-must keep the supply at the block's straps within about 6% of nominal, static drop on both rails
-included.
+(Yecla-LRR specification, "Decoupling"). On the layout of release 2.0, 216,376 decap cells give 8.13
+nF at ss_100C_1v60, the specification's figure (decap stage log of the release 2.0 run). The cells
+of the block are timed at 1.60 V, 11% below nominal. With the block's own static drop and droop at
+about 5.1%, your grid, package and regulator must keep the supply at the block's straps within about
+6% of nominal, static drop on both rails included.
 
 The chip's static IR budget is 3% on each rail. On the layout of release 1.5, with the 4.0 um
 straps, at that power, the block's own grid drops 0.482 mV on VDD (0.027%, at u_hit_store1) and
@@ -847,8 +838,8 @@ sign-off's timer and the view check time them. The layout tool's own timer can t
 switching together, which is faster. With that setting the slow view of the release 1.3 layout gave
 hrdata[1] an earliest clock to output of 5.766 ns instead of 5.863 ns, and the check failed
 (Yecla-LRR checks, "Timing views"). If your timer also times such inputs together, expect hrdata[1]
-up to 0.1 ns earlier at the slow corner than the view gives. That difference was not measured again
-on the layouts of releases 1.4 to 1.5. Its hold margin at your register is far larger (see "Port margins").
+up to 0.1 ns earlier at the slow corner than the view gives. That difference has not been measured
+on any later layout. Its hold margin at your register is far larger (see "Port margins").
 
 The hand-off checks of the release 1.5 run passed (Yecla-LRR checks, "Hand-off views").
 
