@@ -15,7 +15,13 @@ The outline, the pins, the supplies and the design of the clock trees are those 
 release 2.0 run is one ``make signoff`` with the release bars of a clean checkout of commit 343d732,
 and every figure that depends on the layout comes from that run unless the figure names another.
 
-The release 2.0 run has not yet given its verdict.
+The sign-off of the release 2.0 run was still running its DRC when this guide was written, so its
+verdict is not given here. The figures below that name the run's sign-off come from the timing and
+IR analyses that it had finished. The spare cell check and the hand-off checks of the pins, the GDS
+and the supply netlist were run on the layout and views of the release 2.0 run apart from the run,
+and the text says so where it uses them. Figures that the run had not yet reported (the workload
+power, the utilization, the port skew, the hot read margin and the timing views) still name the runs
+on which they were taken, and the clock slew of the trees is left out until the run gives it.
 
 Outline and pins
 ----------------
@@ -28,10 +34,10 @@ Outline and pins
      - Run, commit
    * - die
      - 3,116.96 x 2,078.08 um (6.477 mm2), ratio 1.500, long side east-west
-     - RTL freeze, 6712aed
+     - RTL freeze, 6712aed, read on the layout of the release 2.0 run
    * - core
      - 3,096.72 x 2,056.32 um, inset 10.12 um east and west, 10.88 um north and south
-     - RTL freeze, 6712aed
+     - RTL freeze, 6712aed, read on the layout of the release 2.0 run
    * - utilization
      - 48.0% (1.082 mm2 of cells, 1.901 mm2 of macros), 100,233 placed cells
      - release 1.5 run, 764551b
@@ -187,7 +193,7 @@ from a delay cell to its rib driver included) and 4,640 leaf nets, and the drive
      - 3
 
 The table below gives the mean clock arrival at the registers and the range and spread of their
-latencies, both from the sign-off's timing tables of the release 1.5 run.
+latencies, both from the sign-off's timing tables of the release 2.0 run.
 
 .. list-table::
    :header-rows: 1
@@ -199,41 +205,41 @@ latencies, both from the sign-off's timing tables of the release 1.5 run.
      - Spread
    * - core_clk
      - ss_100C_1v60
-     - 3.461 ns
-     - 3.148 to 3.671 ns
+     - 3.599 ns
+     - 3.286 to 3.809 ns
      - 0.523 ns
    * - core_clk
      - tt_025C_1v80
-     - 1.814 ns
-     - 1.643 to 1.924 ns
-     - 0.281 ns
+     - 1.885 ns
+     - 1.703 to 1.989 ns
+     - 0.286 ns
    * - core_clk
      - ff_n40C_1v95
-     - 1.190 ns
-     - 1.079 to 1.267 ns
-     - 0.188 ns
+     - 1.233 ns
+     - 1.104 to 1.313 ns
+     - 0.209 ns
    * - hclk
      - ss_100C_1v60
-     - 3.260 ns
-     - 2.978 to 3.429 ns
-     - 0.451 ns
+     - 3.470 ns
+     - 3.126 to 3.643 ns
+     - 0.516 ns
    * - hclk
      - tt_025C_1v80
-     - 1.718 ns
-     - 1.582 to 1.788 ns
-     - 0.206 ns
+     - 1.827 ns
+     - 1.644 to 1.903 ns
+     - 0.258 ns
    * - hclk
      - ff_n40C_1v95
-     - 1.130 ns
-     - 1.058 to 1.173 ns
-     - 0.115 ns
+     - 1.196 ns
+     - 1.097 to 1.248 ns
+     - 0.151 ns
 
-The spread over all core_clk registers at ss fell from 0.985 ns on release 1.4.1, where the
-registers behind an inferred gate arrived one gate delay after the others, to 0.523 ns.
-``make report-clock-cost`` on the same parasitics gives 0.561 ns (3.379 to 3.940 ns), against 1.058
-ns on release 1.4.1. The port skew, from the mean to the port register furthest from it, is 0.261 ns
-on core_clk and 0.170 ns on hclk at ss, within the limits of 0.5 ns on core_clk and 0.6 ns on hclk
-(see "Port budgets").
+The spread over all core_clk registers at ss is 0.523 ns, as on release 1.5, against 0.985 ns on
+release 1.4.1, where the registers behind an inferred gate arrived one gate delay after the others.
+The earliest hclk pin at every corner is that of the lockup latch scan_lockup_0 (see "Scan"), and
+the hclk flip-flops alone spread over 0.316 ns at ss. The sign-off allows a port skew, from the mean
+to the port register furthest from it, of 0.5 ns on core_clk and 0.6 ns on hclk (see "Port
+budgets").
 
 The constraints time each clock port, like every input, as driven by a sky130_fd_sc_hd__buf_2
 (set_driving_cell on all inputs in constraints/func.sdc and constraints/shift.sdc). They set no
@@ -407,11 +413,11 @@ Two cases need care:
 Port margins
 ------------
 
-The table gives the worst slack of each port group beyond its budget on the layout of release 1.5,
-in the func mode, from the timing tables of its sign-off run (timing/func/<corner>/sta.tsv
-under the sign-off's output folder). A hold margin of an input is how much earlier than the edge
-your logic may change it. A hold margin of an output is how much hold time your capturing register
-may ask for.
+The table gives the worst slack of each port group beyond its budget on the layout of release 2.0,
+in the func mode, from the timing tables of the sign-off of the release 2.0 run
+(timing/func/<corner>/sta.tsv under the sign-off's output folder). A hold margin of an input is how
+much earlier than the edge your logic may change it. A hold margin of an output is how much hold
+time your capturing register may ask for.
 
 The figures were taken as follows. The tables hold the worst path to every endpoint with its
 startpoint. An input's figure is the least slack among the endpoints whose worst path starts at a
@@ -419,10 +425,11 @@ port of the group, and an output's figure is the least slack among the group's o
 setup column is read at ss_100C_1v60, which carries the aging, and the hold columns at each corner.
 Because only each endpoint's worst path is kept, a port path to an endpoint whose worst path comes
 from elsewhere is not seen, so an input figure can be better than the port's own worst path. The
-hresetn row takes recovery and removal together with setup and hold to the reset synchronizer.
-Recovery is the worse at every corner, removal at ss and tt, and hold to the synchronizer at ff. The
-worst setup and hold paths to hreadyout and hresp start at hwdata[0] at every corner, so these two
-outputs appear only in the last row.
+hresetn row takes recovery and removal together with setup and hold to the reset synchronizers. Its
+setup figure is the recovery check at the event lead's reset synchronizer
+(u_event_lead.u_ahb_reset.meta), and its hold figures are removal checks at every corner. The worst
+setup and hold paths to hreadyout and hresp start at hwdata[0] at every corner, so these two outputs
+appear only in the last row.
 
 .. list-table::
    :header-rows: 1
@@ -433,69 +440,71 @@ outputs appear only in the last row.
      - Hold, tt
      - Hold, ff
    * - candidate inputs
-     - 3.893 ns
-     - 0.378 ns
-     - 0.242 ns
-     - 0.117 ns
+     - 1.267 ns
+     - 0.585 ns
+     - 0.356 ns
+     - 0.209 ns
    * - hit inputs
-     - 2.465 ns
-     - 0.441 ns
-     - 0.253 ns
-     - 0.121 ns
+     - 1.443 ns
+     - 0.631 ns
+     - 0.379 ns
+     - 0.210 ns
    * - res_ready
-     - 0.963 ns
-     - 0.949 ns
-     - 0.548 ns
-     - 0.325 ns
+     - 1.233 ns
+     - 0.922 ns
+     - 0.539 ns
+     - 0.321 ns
    * - AHB inputs
-     - 3.061 ns
-     - 0.224 ns
-     - 0.184 ns
-     - 0.113 ns
+     - 3.568 ns
+     - 0.147 ns
+     - 0.171 ns
+     - 0.105 ns
    * - hresetn (recovery, removal)
-     - 6.970 ns
-     - 0.333 ns
-     - 0.249 ns
-     - 0.134 ns
+     - 4.371 ns
+     - 0.348 ns
+     - 0.328 ns
+     - 0.213 ns
    * - scan_in
-     - 3.515 ns
-     - 1.262 ns
-     - 0.789 ns
-     - 0.521 ns
+     - 2.480 ns
+     - 0.949 ns
+     - 0.509 ns
+     - 0.320 ns
    * - cand_ready
-     - 1.953 ns
-     - 2.678 ns
-     - 1.348 ns
-     - 0.852 ns
+     - 2.403 ns
+     - 2.854 ns
+     - 1.442 ns
+     - 0.918 ns
    * - hit_ready
-     - 4.515 ns
-     - 1.301 ns
-     - 0.668 ns
-     - 0.410 ns
+     - 4.580 ns
+     - 1.402 ns
+     - 0.698 ns
+     - 0.422 ns
    * - result outputs
-     - 2.020 ns
-     - 1.465 ns
-     - 0.749 ns
-     - 0.466 ns
+     - 2.751 ns
+     - 1.632 ns
+     - 0.835 ns
+     - 0.513 ns
    * - hrdata from registers
-     - 2.714 ns
-     - 2.060 ns
-     - 1.068 ns
-     - 0.667 ns
+     - 2.737 ns
+     - 2.114 ns
+     - 1.096 ns
+     - 0.677 ns
    * - hwdata[0] to hreadyout and hresp
-     - 1.787 ns
-     - 1.073 ns
-     - 0.540 ns
-     - 0.335 ns
+     - 1.837 ns
+     - 1.178 ns
+     - 0.594 ns
+     - 0.365 ns
 
-res_ready has the least setup margin, 0.963 ns behind its 6.7 ns budget at ss aged (0.557 ns on
-release 1.4.1), so your logic must not exceed that budget. The least hold margins at the ports are
-those of the AHB and candidate inputs, 0.113 ns (hwdata[23] into u_road_const3) and 0.117 ns
-(cand_event[1]) at ff. The hit inputs have 0.121 ns there (0.140 ns on release 1.4.1), and the
-hwdata[0] path to hreadyout and hresp has 1.787 ns of setup margin (1.988 ns).
+res_ready has the least setup margin, 1.233 ns behind its 6.7 ns budget at ss aged (0.963 ns on
+release 1.5), so your logic must not exceed that budget. The candidate and hit inputs follow, with
+1.267 ns from cand_valid and 1.443 ns from hit_valid into the event lead's register, against 3.893
+and 2.465 ns on release 1.5, whose lead was not in the RTL. The least hold margin at the ports is
+that of the AHB inputs, 0.105 ns (hwdata[20] into u_road_const3) at ff (0.113 ns on release 1.5).
+The hit and candidate inputs have 0.210 ns (hit_data[3]) and 0.209 ns (cand_valid) there (0.121 and
+0.117 ns), and the hwdata[0] path to hreadyout and hresp has 1.837 ns of setup margin (1.787 ns).
 
 The shift mode gives the same hold figures at the inputs, and does not time hresetn. scan_out,
-which is constant in the func mode, has 1.484, 0.803 and 0.513 ns of hold in shift at ss, tt and ff.
+which is constant in the func mode, has 1.325, 0.712 and 0.454 ns of hold in shift at ss, tt and ff.
 
 AHB-Lite registers
 ------------------
@@ -547,40 +556,28 @@ The core copies CUT when it starts, so every result uses the CUT in force at tha
 Scan
 ----
 
-Full scan stitches all 16,303 flip-flops into eight chains, chain n from scan_in[n] to scan_out[n].
+Full scan stitches all 16,309 flip-flops into eight chains, chain n from scan_in[n] to scan_out[n].
 In functional use you hold scan_en and test_mode at 0. For a test you set test_mode to 1, which
 bypasses the reset synchronizers so that core_rst_n acts directly and also clears the event lead.
 With scan_en at 1 every chain shifts on both clocks driven in phase at 25 MHz, while you hold both
 resets released, because both reach flip-flops of the chains. Each chain end is gated with scan_en,
 so scan_out holds 0 in functional use.
 
-.. list-table::
-   :header-rows: 1
+The scan stitch log of the release 2.0 run gives 16,309 flip-flops in eight chains of 2,038 to 2,039
+and one lockup latch. Chain 0 begins with the hclk flip-flops and passes through the lockup latch to
+core_clk flip-flops, and chains 1 to 7 hold core_clk flip-flops only. Release 2.0 adds the event
+lead's six flip-flops to the chains (the lead, its clear register and its hresetn synchronizer),
+which release 1.7 built from spare flip-flops outside the chains. A full load takes 2,039 shift
+cycles, 81.56 us at 25 MHz. make check-scan-shift, which shifts all eight chains at 25 MHz on the
+routed netlist, had not yet run on this layout in the release 2.0 run when this guide was written.
+On release 1.5 it found the lengths of that layout's stitch log.
 
-   * - Chains
-     - Length
-     - Clocks
-   * - 0
-     - 2,037 flip-flops
-     - hclk flip-flops first, then core_clk, through the lockup latch
-   * - 1 to 7
-     - 2,038 flip-flops each
-     - core_clk
-
-The lengths are those of the scan stitch log of the layout of commit ce9f42e (8 chains of 2,037 to
-2,038, one lockup latch), the same as on every layout since 3138a2a. make check-scan-shift shifted
-all eight chains at 25 MHz on the routed netlist of that layout and found the same lengths. The
-release 1.5 run's scan stitch log and its make check-scan-shift give the same lengths again, with
-the inferred clock gates in place. A full load takes 2,038 shift cycles, 81.5 us at 25 MHz.
-Release 2.0 adds the event lead's six flip-flops to the chains (the lead, its clear register and its
-hresetn synchronizer), and its run's stitch log will give the new lengths. Release 1.7 built them
-from spare flip-flops outside the chains.
-
-The one lockup latch, scan_lockup_0 (sky130_fd_sc_hd__dlxtn_2 on the routed layout), sits in chain
-0 where it passes from hclk to core_clk flip-flops. It is open while hclk is low and gives the first
-core_clk flip-flop half a cycle of hold. It adds no shift cycle. Capture with scan_en at 0 and
-test_mode at 1 is not timed as a mode of its own, and core_rst_n acting directly in test mode is not
-timed in either mode, so keep core_rst_n released while you clock the chains.
+The one lockup latch, scan_lockup_0 (sky130_fd_sc_hd__dlxtn_2 in the routed netlist of the release
+2.0 run), sits in chain 0 where it passes from hclk to core_clk flip-flops. It is open while hclk is
+low and gives the first core_clk flip-flop half a cycle of hold. It adds no shift cycle. Capture
+with scan_en at 0 and test_mode at 1 is not timed as a mode of its own, and core_rst_n acting
+directly in test mode is not timed in either mode, so keep core_rst_n released while you clock the
+chains.
 
 Supplies
 --------
@@ -623,7 +620,8 @@ met5 straps drop onto the macros' own met4 stripes. None of these lower layers i
 The abstract obstructs li1 and met1 to met4 over the whole outline. Its met5 obstruction is cut into
 bands between the straps (flow/handoff.tcl), so met5 stays open along every strap over the full
 width of the die, from the west edge to the east edge, while the trunk lanes stay covered.
-``make check-views`` finds both ends of each of the 183 met5 wire pieces under that obstruction. Your grid
+On the layout of the release 2.0 run, check-view-pins (run apart from the run) finds both ends of
+each of the 179 met5 wire pieces under that obstruction. Your grid
 therefore meets the block on its met5 straps, running met5 onto each strap from the block edge
 across the 10.12 um between the die edge and the strap end. Your met5 must not enter the bands
 between the straps.
@@ -656,11 +654,12 @@ of the block are timed at 1.60 V, 11% below nominal. With the block's own static
 about 5.1%, your grid, package and regulator must keep the supply at the block's straps within about
 6% of nominal, static drop on both rails included.
 
-The chip's static IR budget is 3% on each rail. On the layout of release 1.5, with the 4.0 um
-straps, at that power, the block's own grid drops 0.482 mV on VDD (0.027%, at u_hit_store1) and
-0.520 mV on VSS (0.029%, at u_hit_store0), about 1.0% of the budget, so about 2.97% is left to the
-chip grid. The drop was computed with every strap held at its ideal voltage, so your grid must feed
-every strap. The drop added by the chip's connection to the straps is not measured yet.
+The chip's static IR budget is 3% on each rail. On the layout of release 2.0, with the 4.0 um
+straps, at the workload's power, the block's own grid drops 0.482 mV on VDD (0.027%, at
+u_hit_store1) and 0.520 mV on VSS (0.029%, at u_hit_store0), about 1.0% of the budget, so about
+2.97% is left to the chip grid (IR drop analysis of the sign-off of the release 2.0 run). The drop
+was computed with every strap held at its ideal voltage, so your grid must feed every strap. The
+drop added by the chip's connection to the straps is not measured yet.
 
 Spare cells and metal-only fixes
 --------------------------------
@@ -669,7 +668,9 @@ The layout carries clusters of spare cells, so that a functional fix after tape-
 metal layers alone (Yecla-LRR specification, "Spare cells"). Each cluster holds two inverters, two
 NAND2, a NOR2, an AND2, an XOR2, a MUX2, an sdfxtp_1 and an sdfrtp_1 flip-flop and a clkbuf_4, all
 named spare_xCCyRR_ROLE, with four tie cells (spare_xCCyRR_tie0 to tie3) that hold their inputs.
-Every register of the block lies within 200 um of a cluster (make check-spare-cells).
+Every register of the block lies within 200 um of a cluster (make check-spare-cells). On the routed
+DEF of the release 2.0 run the check, run apart from the run, finds 152 clusters of 2,280 cells and
+no register more than 181.8 um from one.
 
 A metal-only fix is a stage of its own (make fix, flow/fix.tcl) on the released routed database.
 It reads the spares that it uses and their connections from the script that FIX_CELLS names, finds
@@ -841,7 +842,9 @@ hrdata[1] an earliest clock to output of 5.766 ns instead of 5.863 ns, and the c
 up to 0.1 ns earlier at the slow corner than the view gives. That difference has not been measured
 on any later layout. Its hold margin at your register is far larger (see "Port margins").
 
-The hand-off checks of the release 1.5 run passed (Yecla-LRR checks, "Hand-off views").
+On the hand-off views of the release 2.0 run, the pin, GDS and supply netlist checks passed when
+run apart from the run (Yecla-LRR checks, "Hand-off views"). The timing view check had not yet run
+there, so its row gives the release 1.7 run.
 
 .. list-table::
    :header-rows: 1
@@ -850,16 +853,16 @@ The hand-off checks of the release 1.5 run passed (Yecla-LRR checks, "Hand-off v
      - Result
    * - check-view-pins
      - 332 signal pins on 4 sides in the order of the file in both the abstract and the DEF, 151
-       supply straps open, all 183 met5 wire pieces (all of them on the trunk) under the
+       supply straps open, all 179 met5 wire pieces (all of them on the trunk) under the
        obstruction at both ends
    * - check-view-timing (release 1.7 run)
      - 633 figures at each corner, the view within 21 ps of the flat block at the slow corner
        (hrdata[5] latest) and 2 ps at the fast one (res_road[3] latest)
    * - check-view-gds
      - 334 pins with 483 shapes and their labels, outline 3,116.96 x 2,078.08 um
-   * - check-view-supply (release 1.7 run)
-     - 282,563 instances with devices in the layout, the supply netlist and the hand-off netlist
-       alike (330,021 fill cells left out), 384,042 signal pins on the same nets, 1,011,432 supply
+   * - check-view-supply
+     - 378,144 instances with devices in the layout, the supply netlist and the hand-off netlist
+       alike (193,006 fill cells left out), 382,963 signal pins on the same nets, 1,393,756 supply
        pins on VDD and VSS
 
 The timing check lists the setup figures of scan_in[0] and hresetn without comparing them, because
