@@ -17,11 +17,15 @@ and every figure that depends on the layout comes from that run unless the figur
 
 The sign-off of the release 2.0 run was still running its DRC when this guide was written, so its
 verdict is not given here. The figures below that name the run's sign-off come from the timing and
-IR analyses that it had finished. The spare cell check and the hand-off checks of the pins, the GDS
-and the supply netlist were run on the layout and views of the release 2.0 run apart from the run,
-and the text says so where it uses them. Figures that the run had not yet reported (the workload
-power, the utilization, the port skew, the hot read margin and the timing views) still name the runs
-on which they were taken, and the clock slew of the trees is left out until the run gives it.
+IR analyses that it had finished. The clock slew, hot read, spare cell and hand-off checks of the
+pins, the GDS and the supply netlist were run on the layout, views and extracted parasitics of the
+release 2.0 run apart from the run, and the text says so where it uses them. Figures that the run
+had not yet reported (the workload power, the utilization, the port skew and the timing views) still
+name the runs on which they were taken.
+
+The clock slew check, run apart from the run on its parasitics at ss_100C_1v60, finds the worst tree
+pin at 0.418 ns on core_clk (u_setup.u_work_gate.u_cell_386/CLK) and 0.408 ns on hclk
+(clock_half_hclk_east/A), within the trees' design target of 0.45 ns.
 
 Outline and pins
 ----------------
@@ -737,8 +741,9 @@ that no view gives, both in the RTL frozen at 6712aed, and neither is confirmed 
    * - hot read, about 13 times the typical delay
      - every read on the core side takes a two-cycle slot, and the data is registered at the macro
        face 1.5 cycles after the falling edge
-     - worst face register slack 11.254 ns with every read at 13 times its typical delay (make
-       check-face-hot, release 1.5 run, parasitics extracted by the sign-off)
+     - worst face register slack 11.613 ns with every read at 13 times its typical delay (make
+       check-face-hot on the layout of the release 2.0 run and the parasitics that its sign-off
+       extracted, run apart from the run)
    * - hot write on the hit stores
      - hit_ready falls for one cycle after every hit written, so a hit store is written at most
        every second core_clk cycle (26.7 ns)
