@@ -17,9 +17,9 @@ and every figure that depends on the layout comes from that run unless the figur
 
 The sign-off of the release 2.0 run was still running its DRC when this guide was written, so its
 verdict is not given here. The figures below that name the run's sign-off come from the timing and
-IR analyses that it had finished. The clock slew, hot read, spare cell and hand-off checks of the
-pins, the GDS and the supply netlist were run on the layout, views and extracted parasitics of the
-release 2.0 run apart from the run, and the text says so where it uses them. Figures that the run
+IR analyses that it had finished. The scan shift, clock slew, hot read, spare cell and hand-off
+checks of the pins, the GDS and the supply netlist were run on the layout, views and extracted
+parasitics of the release 2.0 run apart from the run, and the text says so where it uses them. Figures that the run
 had not yet reported (the workload power, the utilization, the port skew and the timing views) still
 name the runs on which they were taken.
 
@@ -567,14 +567,28 @@ With scan_en at 1 every chain shifts on both clocks driven in phase at 25 MHz, w
 resets released, because both reach flip-flops of the chains. Each chain end is gated with scan_en,
 so scan_out holds 0 in functional use.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Length
+     - Clocks
+   * - 0
+     - 2,038 flip-flops
+     - hclk flip-flops first, then core_clk, through the lockup latch
+   * - 2 and 5
+     - 2,038 flip-flops each
+     - core_clk
+   * - 1, 3, 4, 6 and 7
+     - 2,039 flip-flops each
+     - core_clk
+
 The scan stitch log of the release 2.0 run gives 16,309 flip-flops in eight chains of 2,038 to 2,039
-and one lockup latch. Chain 0 begins with the hclk flip-flops and passes through the lockup latch to
-core_clk flip-flops, and chains 1 to 7 hold core_clk flip-flops only. Release 2.0 adds the event
-lead's six flip-flops to the chains (the lead, its clear register and its hresetn synchronizer),
-which release 1.7 built from spare flip-flops outside the chains. A full load takes 2,039 shift
-cycles, 81.56 us at 25 MHz. make check-scan-shift, which shifts all eight chains at 25 MHz on the
-routed netlist, had not yet run on this layout in the release 2.0 run when this guide was written.
-On release 1.5 it found the lengths of that layout's stitch log.
+and one lockup latch. make check-scan-shift, run apart from the run on its routed netlist, shifted
+all eight chains at 25 MHz and found the lengths in the table. Release 2.0 adds the event lead's six
+flip-flops to the chains (the lead, its clear register and its hresetn synchronizer), which release
+1.7 built from spare flip-flops outside the chains. A full load takes 2,039 shift cycles, 81.56 us at
+25 MHz.
 
 The one lockup latch, scan_lockup_0 (sky130_fd_sc_hd__dlxtn_2 in the routed netlist of the release
 2.0 run), sits in chain 0 where it passes from hclk to core_clk flip-flops. It is open while hclk is
