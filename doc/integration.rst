@@ -17,11 +17,11 @@ and every figure that depends on the layout comes from that run unless the figur
 
 The sign-off of the release 2.0 run was still running its DRC when this guide was written, so its
 verdict is not given here. The figures below that name the run's sign-off come from the timing and
-IR analyses that it had finished. The scan shift, clock slew, hot read, spare cell and hand-off
-checks of the pins, the GDS and the supply netlist were run on the layout, views and extracted
-parasitics of the release 2.0 run apart from the run, and the text says so where it uses them. Figures that the run
-had not yet reported (the workload power, the utilization, the port skew and the timing views) still
-name the runs on which they were taken.
+IR analyses that it had finished. Five of the project checks that ``make signoff`` runs after the
+sign-off (scan shift, clock slew, hot read, spare cells and the hand-off views) were run on the
+layout, views and extracted parasitics of the release 2.0 run apart from the run, and the text says
+so where it uses them. Figures that the run had not yet reported (the workload power, the
+utilization and the port skew) still name the runs on which they were taken.
 
 The clock slew check, run apart from the run on its parasitics at ss_100C_1v60, finds the worst tree
 pin at 0.418 ns on core_clk (u_setup.u_work_gate.u_cell_386/CLK) and 0.408 ns on hclk
@@ -587,8 +587,8 @@ The scan stitch log of the release 2.0 run gives 16,309 flip-flops in eight chai
 and one lockup latch. make check-scan-shift, run apart from the run on its routed netlist, shifted
 all eight chains at 25 MHz and found the lengths in the table. Release 2.0 adds the event lead's six
 flip-flops to the chains (the lead, its clear register and its hresetn synchronizer), which release
-1.7 built from spare flip-flops outside the chains. A full load takes 2,039 shift cycles, 81.56 us at
-25 MHz.
+1.7 built from spare flip-flops outside the chains. A full load takes 2,039 shift cycles, 81.56 us
+at 25 MHz.
 
 The one lockup latch, scan_lockup_0 (sky130_fd_sc_hd__dlxtn_2 in the routed netlist of the release
 2.0 run), sits in chain 0 where it passes from hclk to core_clk flip-flops. It is open while hclk is
@@ -848,10 +848,11 @@ clock-to-output arcs, which carry no derate, as the arcs of any library cell. Yo
 time the block's instance with the corner's cell derates, as you time your own cells: 0.95 early at
 both corners, and 1.1025 late at the slow corner (aging on top of on-chip variation, see
 constraints/func.sdc) or 1.05 late at the fast one. Without them every clock-to-output reads about
-9% optimistic at the slow corner. On the layout of release 1.5 the slow view with the derates
-gives res_valid 7.029 ns after the core_clk edge at the pin, against 7.016 ns in the flat block with
-aging and 6.686 ns without it (check-view-timing). The check does not time the view without derates,
-so this layout gives no figure for the error you would make without them.
+9% optimistic at the slow corner. On the layout of release 2.0 the slow view with the derates
+gives res_valid 6.738 ns after the core_clk edge at the pin, against 6.725 ns in the flat block with
+aging and 6.408 ns without it (check-view-timing on the views of the release 2.0 run, run apart
+from the run). The check does not time the view without derates, so this layout gives no figure for
+the error you would make without them.
 
 The views are written with the inputs of a gate that carry one signal timed one by one, as the
 sign-off's timer and the view check time them. The layout tool's own timer can time such inputs as
@@ -861,9 +862,8 @@ hrdata[1] an earliest clock to output of 5.766 ns instead of 5.863 ns, and the c
 up to 0.1 ns earlier at the slow corner than the view gives. That difference has not been measured
 on any later layout. Its hold margin at your register is far larger (see "Port margins").
 
-On the hand-off views of the release 2.0 run, the pin, GDS and supply netlist checks passed when
-run apart from the run (Yecla-LRR checks, "Hand-off views"). The timing view check had not yet run
-there, so its row gives the release 1.7 run.
+On the hand-off views of the release 2.0 run, the hand-off checks passed when run apart from the run
+(Yecla-LRR checks, "Hand-off views").
 
 .. list-table::
    :header-rows: 1
@@ -874,9 +874,9 @@ there, so its row gives the release 1.7 run.
      - 332 signal pins on 4 sides in the order of the file in both the abstract and the DEF, 151
        supply straps open, all 179 met5 wire pieces (all of them on the trunk) under the
        obstruction at both ends
-   * - check-view-timing (release 1.7 run)
-     - 633 figures at each corner, the view within 21 ps of the flat block at the slow corner
-       (hrdata[5] latest) and 2 ps at the fast one (res_road[3] latest)
+   * - check-view-timing
+     - 633 figures at each corner, the view within 25 ps of the flat block at the slow corner
+       (hrdata[19] latest) and 2 ps at the fast one (scan_in[2] setup)
    * - check-view-gds
      - 334 pins with 483 shapes and their labels, outline 3,116.96 x 2,078.08 um
    * - check-view-supply
@@ -888,7 +888,7 @@ The timing check lists the setup figures of scan_in[0] and hresetn without compa
 each is set by a crossing to the other clock under a bound that ignores clock latency, which the view
 holds inside its arcs. The chain head behind scan_in[0] is an hclk flip-flop. hresetn's figure is set
 by its crossing into core_clk, which reaches only the event lead's reset synchronizer and is bounded
-at 20.0 ns (see "Port budgets"). In the release 1.7 run's slow view the figures read 1.128 ns
-against 4.086 ns flat for scan_in[0] and 1.084 ns against 3.200 ns for hresetn, and in the fast view
-0.264 against 1.437 ns and 0.038 against 1.230 ns, so time those two inputs on the netlist and SPEF,
+at 20.0 ns (see "Port budgets"). In the slow view of the release 2.0 run the figures read 1.530 ns
+against 4.762 ns flat for scan_in[0] and 2.370 ns against 3.775 ns for hresetn, and in the fast view
+0.383 against 1.654 ns and 0.434 against 1.429 ns, so time those two inputs on the netlist and SPEF,
 not on the view.
