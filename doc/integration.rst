@@ -639,10 +639,9 @@ The abstract obstructs li1 and met1 to met4 over the whole outline. Its met5 obs
 bands between the straps (flow/handoff.tcl), so met5 stays open along every strap over the full
 width of the die, from the west edge to the east edge, while the trunk lanes stay covered.
 On the layout of the release 2.0 run, check-view-pins (run apart from the run) finds both ends of
-each of the 179 met5 wire pieces under that obstruction. Your grid
-therefore meets the block on its met5 straps, running met5 onto each strap from the block edge
-across the 10.12 um between the die edge and the strap end. Your met5 must not enter the bands
-between the straps.
+each of the 179 met5 wire pieces under that obstruction. Your grid therefore meets the block on its
+met5 straps, running met5 onto each strap from the block edge across the 10.12 um between the die
+edge and the strap end. Your met5 must not enter the bands between the straps.
 
 The sign-off of the release 1.7 run gives the workload's power at tt_025C_1v80 on release 1.7's
 layout, with 5 mW for each SRAM macro, as follows (141.78 mW on release 1.6, with 34.15 mW in the
