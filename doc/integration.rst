@@ -7,25 +7,25 @@ its straps and connect its 332 signal pins at the edges. Nothing of the chip rou
 guide gives what you need for that, with each figure's run and commit from the run table
 (runs/index.rst).
 
-Release 1.4 replaced the layout of release 1.3, with clock gates that synthesis infers in the setup
-and merge units. Release 1.5 keeps that netlist, floorplan and placement, and rebuilds the clock
-trees so that every register of a clock passes the same number of cells, with the trunk laid from the
-clock plan before routing (see "Clocks"). The outline, the pins, the supplies and the scan chains
-keep their structure. The release 1.5 run is one ``make signoff`` with the release bars of a clean
-checkout of commit 764551b (runs/release_1_5.rst), and the figures that depend on the layout come
-from that run, unless a figure names another run. Figures that no change since has touched (pins,
-scan chains, supplies) still name the layout of commit ce9f42e, releases 1.1 and 1.2, on which they
-were taken.
+Release 2.0 lays the block out again from the RTL frozen at fc376d1, which takes release 1.7's event
+lead into the RTL with its flip-flops on the scan chains. Synthesis runs at high effort, decap cells
+fill the layout up to the specification's 8.13 nF at ss_100C_1v60, and the flow now repairs setup
+with a margin, repairs slew once more after it and keeps the clock drivers within the antenna rules.
+The outline, the pins, the supplies and the design of the clock trees are those of release 1.5. The
+release 2.0 run is one ``make signoff`` with the release bars of a clean checkout of commit 343d732,
+and every figure that depends on the layout comes from that run unless the figure names another.
 
-Release 2.0 takes release 1.7's event lead into the RTL and lays the block out again. Until the
-release 2.0 run replaces them, the figures of this guide are those of the runs that they name.
+The sign-off of the release 2.0 run was still running its DRC when this guide was written, so its
+verdict is not given here. The figures below that name the run's sign-off come from the timing and
+IR analyses that it had finished. Five of the project checks that ``make signoff`` runs after the
+sign-off (scan shift, clock slew, hot read, spare cells and the hand-off views) were run on the
+layout, views and extracted parasitics of the release 2.0 run apart from the run, and the text says
+so where it uses them. Figures that the run had not yet reported (the workload power, the
+utilization and the port skew) still name the runs on which they were taken.
 
-The sign-off of the release 1.5 run passed every check but the record, which failed on the power and
-setup figures that the new trees move. The record was then written from the same build, and a second
-sign-off against it ended SIGNOFF PASS, with 30 checks passed, the lock and the record among them. Every project check that ``make signoff`` runs after the
-sign-off passed, the clock slew, clock trunk and hand-off checks included (see "Views"). The worst
-tree pin sees 0.438 ns on core_clk (clock_leaf_core_clk_2166/A) and 0.381 ns on hclk
-(clock_feed_hclk/A) at ss_100C_1v60, within the trees' design target of 0.45 ns.
+The clock slew check, run apart from the run on its parasitics at ss_100C_1v60, finds the worst tree
+pin at 0.418 ns on core_clk (u_setup.u_work_gate.u_cell_386/CLK) and 0.408 ns on hclk
+(clock_half_hclk_east/A), within the trees' design target of 0.45 ns.
 
 Outline and pins
 ----------------
@@ -38,16 +38,16 @@ Outline and pins
      - Run, commit
    * - die
      - 3,116.96 x 2,078.08 um (6.477 mm2), ratio 1.500, long side east-west
-     - RTL freeze, 6712aed
+     - RTL freeze, 6712aed, read on the layout of the release 2.0 run
    * - core
      - 3,096.72 x 2,056.32 um, inset 10.12 um east and west, 10.88 um north and south
-     - RTL freeze, 6712aed
+     - RTL freeze, 6712aed, read on the layout of the release 2.0 run
    * - utilization
      - 48.0% (1.082 mm2 of cells, 1.901 mm2 of macros), 100,233 placed cells
      - release 1.5 run, 764551b
    * - obstructions
      - li1 and met1 to met4 over the whole outline, met5 in bands between the supply straps
-     - LEF abstract, flow/handoff.tcl of 78b4e3a
+     - LEF abstract of the release 2.0 run (flow/handoff.tcl)
 
 The pins are placed from a hand-written pin order file, ``flow/pin_order.txt``, which the pins stage
 (``flow/pins.tcl``) reads. The layout and the abstract therefore give every pin the same side, layer
@@ -70,8 +70,8 @@ between u_wire_pos0 and u_road_const0. To move a pin, you edit the file. Make re
 and every later stage when the file changes.
 
 The positions below are pin centres in the block's coordinates (origin at the south-west corner),
-read from the routed DEF of the layout of commit ce9f42e. They are the same as on every layout since
-the pins of cb59f2f, because neither the floorplan nor the pin order file has changed since.
+read from the routed DEF of the release 2.0 run. No pin has moved since the pins of cb59f2f, because
+neither the floorplan nor the pin order file has changed since.
 
 .. list-table::
    :header-rows: 1
@@ -157,15 +157,16 @@ straps (see "Supplies").
 Synthesis infers clock gates (sky130_fd_sc_hd__sdlclkp_4) in the setup and merge units, each for up
 to eight registers that share an enable (Yecla-LRR specification, section "Inferred clock gates").
 The clock stage gives each group of a gate's registers beyond 100 um of half perimeter a copy of the
-gate. On the layout of release 1.5 the 1,092 gates of synthesis and their 1,088 copies drive 2,180
-gated nets, and the RTL gates and their copies number 2,083. The port registers without a gate are
-clustered apart, three to a leaf driver. None of the 138 port clusters needs the delay cell that
-releases 1.4 and 1.4.1 gave 27 of them.
+gate. On the layout of release 2.0 the 1,092 gates of synthesis and their 1,105 copies drive
+2,197 gated nets, and the RTL gates and their copies number 2,080. The port registers without a
+gate are clustered apart, three to a leaf driver. None of the 142 port clusters needs the delay cell
+that releases 1.4 and 1.4.1 gave 27 of them. These counts come from the clock stage's log of the
+release 2.0 run.
 
 The trees are balanced by load. Where a branch would reach its registers early at the slow corner,
 its section or rib driver, or the delay cell of a plain rib, is a slower cell. On the layout of
-release 1.5 the trees have 237 trunk nets below the ports (204 on core_clk, 33 on hclk, the 71 links
-from a delay cell to its rib driver included) and 4,621 leaf nets, and the drivers are these cells:
+release 2.0 the trees have 241 trunk nets below the ports (208 on core_clk, 33 on hclk, the 74 links
+from a delay cell to its rib driver included) and 4,640 leaf nets, and the drivers are these cells:
 
 .. list-table::
    :header-rows: 1
@@ -177,26 +178,26 @@ from a delay cell to its rib driver included) and 4,621 leaf nets, and the drive
      - clkdlybuf4s15_2
      - clkdlybuf4s25_2
    * - section, both clocks, 20
-     - 17
-     - 0
+     - 13
+     - 3
+     - 1
      - 3
      - 0
-     - 0
-   * - rib, both clocks, 131
-     - 115
-     - 14
-     - 0
-     - 2
-     - 0
-   * - delay cell ahead of a plain core_clk rib, 71
+   * - rib, both clocks, 132
+     - 122
+     - 9
+     - 1
      - 0
      - 0
-     - 32
-     - 35
-     - 4
+   * - delay cell ahead of a plain core_clk rib, 74
+     - 0
+     - 0
+     - 37
+     - 34
+     - 3
 
 The table below gives the mean clock arrival at the registers and the range and spread of their
-latencies, both from the sign-off's timing tables of the release 1.5 run.
+latencies, both from the sign-off's timing tables of the release 2.0 run.
 
 .. list-table::
    :header-rows: 1
@@ -208,41 +209,41 @@ latencies, both from the sign-off's timing tables of the release 1.5 run.
      - Spread
    * - core_clk
      - ss_100C_1v60
-     - 3.461 ns
-     - 3.148 to 3.671 ns
+     - 3.599 ns
+     - 3.286 to 3.809 ns
      - 0.523 ns
    * - core_clk
      - tt_025C_1v80
-     - 1.814 ns
-     - 1.643 to 1.924 ns
-     - 0.281 ns
+     - 1.885 ns
+     - 1.703 to 1.989 ns
+     - 0.286 ns
    * - core_clk
      - ff_n40C_1v95
-     - 1.190 ns
-     - 1.079 to 1.267 ns
-     - 0.188 ns
+     - 1.233 ns
+     - 1.104 to 1.313 ns
+     - 0.209 ns
    * - hclk
      - ss_100C_1v60
-     - 3.260 ns
-     - 2.978 to 3.429 ns
-     - 0.451 ns
+     - 3.470 ns
+     - 3.126 to 3.643 ns
+     - 0.516 ns
    * - hclk
      - tt_025C_1v80
-     - 1.718 ns
-     - 1.582 to 1.788 ns
-     - 0.206 ns
+     - 1.827 ns
+     - 1.644 to 1.903 ns
+     - 0.258 ns
    * - hclk
      - ff_n40C_1v95
-     - 1.130 ns
-     - 1.058 to 1.173 ns
-     - 0.115 ns
+     - 1.196 ns
+     - 1.097 to 1.248 ns
+     - 0.151 ns
 
-The spread over all core_clk registers at ss fell from 0.985 ns on release 1.4.1, where the
-registers behind an inferred gate arrived one gate delay after the others, to 0.523 ns.
-``make report-clock-cost`` on the same parasitics gives 0.561 ns (3.379 to 3.940 ns), against 1.058
-ns on release 1.4.1. The port skew, from the mean to the port register furthest from it, is 0.261 ns
-on core_clk and 0.170 ns on hclk at ss, within the limits of 0.5 ns on core_clk and 0.6 ns on hclk
-(see "Port budgets").
+The spread over all core_clk registers at ss is 0.523 ns, as on release 1.5, against 0.985 ns on
+release 1.4.1, where the registers behind an inferred gate arrived one gate delay after the others.
+The earliest hclk pin at every corner is that of the lockup latch scan_lockup_0 (see "Scan"), and
+the hclk flip-flops alone spread over 0.316 ns at ss. The sign-off allows a port skew, from the mean
+to the port register furthest from it, of 0.5 ns on core_clk and 0.6 ns on hclk (see "Port
+budgets").
 
 The constraints time each clock port, like every input, as driven by a sky130_fd_sc_hd__buf_2
 (set_driving_cell on all inputs in constraints/func.sdc and constraints/shift.sdc). They set no
@@ -409,19 +410,18 @@ Two cases need care:
   (8.0 + 8.0 ns of the 20 ns period), and its slack is in "Port margins".
 - scan_out[7] left the block straight from its chain-end gate, with no port buffer, on the layout
   rebuilt at f1666da. The flow now keeps a buffer of its own at every port but the two clocks, and
-  the clock and global route stages stop if one is missing (4f660ba). On the layout of commit
-  ce9f42e, as on those of releases 1.3 and 1.4, every one of the 128 outputs, scan_out[7]
-  included, is driven by its own output buffer.
-  Keep the load of every output within the 20 fF.
+  the clock and global route stages stop if one is missing (4f660ba). In the routed netlist of the
+  release 2.0 run every one of the 128 outputs, scan_out[7] included, is driven by its own output
+  buffer. Keep the load of every output within the 20 fF.
 
 Port margins
 ------------
 
-The table gives the worst slack of each port group beyond its budget on the layout of release 1.5,
-in the func mode, from the timing tables of its sign-off run (timing/func/<corner>/sta.tsv
-under the sign-off's output folder). A hold margin of an input is how much earlier than the edge
-your logic may change it. A hold margin of an output is how much hold time your capturing register
-may ask for.
+The table gives the worst slack of each port group beyond its budget on the layout of release 2.0,
+in the func mode, from the timing tables of the sign-off of the release 2.0 run
+(timing/func/<corner>/sta.tsv under the sign-off's output folder). A hold margin of an input is how
+much earlier than the edge your logic may change it. A hold margin of an output is how much hold
+time your capturing register may ask for.
 
 The figures were taken as follows. The tables hold the worst path to every endpoint with its
 startpoint. An input's figure is the least slack among the endpoints whose worst path starts at a
@@ -429,10 +429,11 @@ port of the group, and an output's figure is the least slack among the group's o
 setup column is read at ss_100C_1v60, which carries the aging, and the hold columns at each corner.
 Because only each endpoint's worst path is kept, a port path to an endpoint whose worst path comes
 from elsewhere is not seen, so an input figure can be better than the port's own worst path. The
-hresetn row takes recovery and removal together with setup and hold to the reset synchronizer.
-Recovery is the worse at every corner, removal at ss and tt, and hold to the synchronizer at ff. The
-worst setup and hold paths to hreadyout and hresp start at hwdata[0] at every corner, so these two
-outputs appear only in the last row.
+hresetn row takes recovery and removal together with setup and hold to the reset synchronizers. Its
+setup figure is the recovery check at the event lead's reset synchronizer
+(u_event_lead.u_ahb_reset.meta), and its hold figures are removal checks at every corner. The worst
+setup and hold paths to hreadyout and hresp start at hwdata[0] at every corner, so these two outputs
+appear only in the last row.
 
 .. list-table::
    :header-rows: 1
@@ -443,69 +444,71 @@ outputs appear only in the last row.
      - Hold, tt
      - Hold, ff
    * - candidate inputs
-     - 3.893 ns
-     - 0.378 ns
-     - 0.242 ns
-     - 0.117 ns
+     - 1.267 ns
+     - 0.585 ns
+     - 0.356 ns
+     - 0.209 ns
    * - hit inputs
-     - 2.465 ns
-     - 0.441 ns
-     - 0.253 ns
-     - 0.121 ns
+     - 1.443 ns
+     - 0.631 ns
+     - 0.379 ns
+     - 0.210 ns
    * - res_ready
-     - 0.963 ns
-     - 0.949 ns
-     - 0.548 ns
-     - 0.325 ns
+     - 1.233 ns
+     - 0.922 ns
+     - 0.539 ns
+     - 0.321 ns
    * - AHB inputs
-     - 3.061 ns
-     - 0.224 ns
-     - 0.184 ns
-     - 0.113 ns
+     - 3.568 ns
+     - 0.147 ns
+     - 0.171 ns
+     - 0.105 ns
    * - hresetn (recovery, removal)
-     - 6.970 ns
-     - 0.333 ns
-     - 0.249 ns
-     - 0.134 ns
+     - 4.371 ns
+     - 0.348 ns
+     - 0.328 ns
+     - 0.213 ns
    * - scan_in
-     - 3.515 ns
-     - 1.262 ns
-     - 0.789 ns
-     - 0.521 ns
+     - 2.480 ns
+     - 0.949 ns
+     - 0.509 ns
+     - 0.320 ns
    * - cand_ready
-     - 1.953 ns
-     - 2.678 ns
-     - 1.348 ns
-     - 0.852 ns
+     - 2.403 ns
+     - 2.854 ns
+     - 1.442 ns
+     - 0.918 ns
    * - hit_ready
-     - 4.515 ns
-     - 1.301 ns
-     - 0.668 ns
-     - 0.410 ns
+     - 4.580 ns
+     - 1.402 ns
+     - 0.698 ns
+     - 0.422 ns
    * - result outputs
-     - 2.020 ns
-     - 1.465 ns
-     - 0.749 ns
-     - 0.466 ns
+     - 2.751 ns
+     - 1.632 ns
+     - 0.835 ns
+     - 0.513 ns
    * - hrdata from registers
-     - 2.714 ns
-     - 2.060 ns
-     - 1.068 ns
-     - 0.667 ns
+     - 2.737 ns
+     - 2.114 ns
+     - 1.096 ns
+     - 0.677 ns
    * - hwdata[0] to hreadyout and hresp
-     - 1.787 ns
-     - 1.073 ns
-     - 0.540 ns
-     - 0.335 ns
+     - 1.837 ns
+     - 1.178 ns
+     - 0.594 ns
+     - 0.365 ns
 
-res_ready has the least setup margin, 0.963 ns behind its 6.7 ns budget at ss aged (0.557 ns on
-release 1.4.1), so your logic must not exceed that budget. The least hold margins at the ports are
-those of the AHB and candidate inputs, 0.113 ns (hwdata[23] into u_road_const3) and 0.117 ns
-(cand_event[1]) at ff. The hit inputs have 0.121 ns there (0.140 ns on release 1.4.1), and the
-hwdata[0] path to hreadyout and hresp has 1.787 ns of setup margin (1.988 ns).
+res_ready has the least setup margin, 1.233 ns behind its 6.7 ns budget at ss aged (0.963 ns on
+release 1.5), so your logic must not exceed that budget. The candidate and hit inputs follow, with
+1.267 ns from cand_valid and 1.443 ns from hit_valid into the event lead's register, against 3.893
+and 2.465 ns on release 1.5, whose lead was not in the RTL. The least hold margin at the ports is
+that of the AHB inputs, 0.105 ns (hwdata[20] into u_road_const3) at ff (0.113 ns on release 1.5).
+The hit and candidate inputs have 0.210 ns (hit_data[3]) and 0.209 ns (cand_valid) there (0.121 and
+0.117 ns), and the hwdata[0] path to hreadyout and hresp has 1.837 ns of setup margin (1.787 ns).
 
 The shift mode gives the same hold figures at the inputs, and does not time hresetn. scan_out,
-which is constant in the func mode, has 1.484, 0.803 and 0.513 ns of hold in shift at ss, tt and ff.
+which is constant in the func mode, has 1.325, 0.712 and 0.454 ns of hold in shift at ss, tt and ff.
 
 AHB-Lite registers
 ------------------
@@ -557,7 +560,7 @@ The core copies CUT when it starts, so every result uses the CUT in force at tha
 Scan
 ----
 
-Full scan stitches all 16,303 flip-flops into eight chains, chain n from scan_in[n] to scan_out[n].
+Full scan stitches all 16,309 flip-flops into eight chains, chain n from scan_in[n] to scan_out[n].
 In functional use you hold scan_en and test_mode at 0. For a test you set test_mode to 1, which
 bypasses the reset synchronizers so that core_rst_n acts directly and also clears the event lead.
 With scan_en at 1 every chain shifts on both clocks driven in phase at 25 MHz, while you hold both
@@ -571,26 +574,28 @@ so scan_out holds 0 in functional use.
      - Length
      - Clocks
    * - 0
-     - 2,037 flip-flops
+     - 2,038 flip-flops
      - hclk flip-flops first, then core_clk, through the lockup latch
-   * - 1 to 7
+   * - 2 and 5
      - 2,038 flip-flops each
      - core_clk
+   * - 1, 3, 4, 6 and 7
+     - 2,039 flip-flops each
+     - core_clk
 
-The lengths are those of the scan stitch log of the layout of commit ce9f42e (8 chains of 2,037 to
-2,038, one lockup latch), the same as on every layout since 3138a2a. make check-scan-shift shifted
-all eight chains at 25 MHz on the routed netlist of that layout and found the same lengths. The
-release 1.5 run's scan stitch log and its make check-scan-shift give the same lengths again, with
-the inferred clock gates in place. A full load takes 2,038 shift cycles, 81.5 us at 25 MHz.
-Release 2.0 adds the event lead's six flip-flops to the chains (the lead, its clear register and its
-hresetn synchronizer), and its run's stitch log will give the new lengths. Release 1.7 built them
-from spare flip-flops outside the chains.
+The scan stitch log of the release 2.0 run gives 16,309 flip-flops in eight chains of 2,038 to 2,039
+and one lockup latch. make check-scan-shift, run apart from the run on its routed netlist, shifted
+all eight chains at 25 MHz and found the lengths in the table. Release 2.0 adds the event lead's six
+flip-flops to the chains (the lead, its clear register and its hresetn synchronizer), which release
+1.7 built from spare flip-flops outside the chains. A full load takes 2,039 shift cycles, 81.56 us
+at 25 MHz.
 
-The one lockup latch, scan_lockup_0 (sky130_fd_sc_hd__dlxtn_2 on the routed layout), sits in chain
-0 where it passes from hclk to core_clk flip-flops. It is open while hclk is low and gives the first
-core_clk flip-flop half a cycle of hold. It adds no shift cycle. Capture with scan_en at 0 and
-test_mode at 1 is not timed as a mode of its own, and core_rst_n acting directly in test mode is not
-timed in either mode, so keep core_rst_n released while you clock the chains.
+The one lockup latch, scan_lockup_0 (sky130_fd_sc_hd__dlxtn_2 in the routed netlist of the release
+2.0 run), sits in chain 0 where it passes from hclk to core_clk flip-flops. It is open while hclk is
+low and gives the first core_clk flip-flop half a cycle of hold. It adds no shift cycle. Capture
+with scan_en at 0 and test_mode at 1 is not timed as a mode of its own, and core_rst_n acting
+directly in test mode is not timed in either mode, so keep core_rst_n released while you clock the
+chains.
 
 Supplies
 --------
@@ -598,7 +603,7 @@ Supplies
 The block has one supply pair, VDD and VSS, nominally 1.8 V. Its supply pins are the met5 straps of
 its grid, which run east-west across the whole core. The figures follow from flow/pdn.tcl of
 4f660ba, which centres the straps on met5 tracks with a grid offset of 14.62 um from the core's
-lower edge (10.88 um), and match the routed DEF of the layout of commit ce9f42e.
+lower edge (10.88 um), and match the routed DEF of the release 2.0 run.
 
 .. list-table::
    :header-rows: 1
@@ -625,18 +630,18 @@ lower edge (10.88 um), and match the routed DEF of the layout of commit ce9f42e.
 VSS and VDD straps alternate every 13.6 um, starting with VSS at the south. The met5 track midway
 between two neighbouring straps (y 32.30 um plus multiples of 13.6 um) is kept for the clock trunks,
 which are 3.2 um wide there and keep 3.2 um from both straps. No other met5 wire fits between the
-straps, and signal nets keep to met1 to met4, so the layout of release 1.5 has met5 wires besides the
-straps only on the trunks, 8,932 um of them (clock trunk check of the release 1.5 run). Under the straps
-the grid has met4 straps (1.6 um at 27.14 um) and met1 rails, and the met5 straps drop onto the
-macros' own met4 stripes. None of these lower layers is a pin.
+straps, and signal nets keep to met1 to met4, so the layout of release 2.0 has met5 wires besides
+the straps only on the trunks, 9,644 um of them (clock trunk check in the route stage of the release
+2.0 run). Under the straps the grid has met4 straps (1.6 um at 27.14 um) and met1 rails, and the
+met5 straps drop onto the macros' own met4 stripes. None of these lower layers is a pin.
 
 The abstract obstructs li1 and met1 to met4 over the whole outline. Its met5 obstruction is cut into
 bands between the straps (flow/handoff.tcl), so met5 stays open along every strap over the full
 width of the die, from the west edge to the east edge, while the trunk lanes stay covered.
-``make check-views`` finds both ends of each of the 183 met5 wire pieces under that obstruction. Your grid
-therefore meets the block on its met5 straps, running met5 onto each strap from the block edge
-across the 10.12 um between the die edge and the strap end. Your met5 must not enter the bands
-between the straps.
+On the layout of the release 2.0 run, check-view-pins (run apart from the run) finds both ends of
+each of the 179 met5 wire pieces under that obstruction. Your grid therefore meets the block on its
+met5 straps, running met5 onto each strap from the block edge across the 10.12 um between the die
+edge and the strap end. Your met5 must not enter the bands between the straps.
 
 The sign-off of the release 1.7 run gives the workload's power at tt_025C_1v80 on release 1.7's
 layout, with 5 mW for each SRAM macro, as follows (141.78 mW on release 1.6, with 34.15 mW in the
@@ -660,16 +665,18 @@ clock network). The 120,823 decap cells add 0.4 uW of leakage.
 
 The block holds decap cells for the charge that its clock tree and registers draw at each core_clk
 edge, sized so that the droop between VDD and VSS stays within 5% (90 mV) of the nominal 1.80 V
-(Yecla-LRR specification, "Decoupling"). The cells of the block are timed at 1.60 V, 11% below
-nominal. With the block's own static drop and droop at about 5.1%, your grid, package and regulator
-must keep the supply at the block's straps within about 6% of nominal, static drop on both rails
-included.
+(Yecla-LRR specification, "Decoupling"). On the layout of release 2.0, 216,376 decap cells give 8.13
+nF at ss_100C_1v60, the specification's figure (decap stage log of the release 2.0 run). The cells
+of the block are timed at 1.60 V, 11% below nominal. With the block's own static drop and droop at
+about 5.1%, your grid, package and regulator must keep the supply at the block's straps within about
+6% of nominal, static drop on both rails included.
 
-The chip's static IR budget is 3% on each rail. On the layout of release 1.5, with the 4.0 um
-straps, at that power, the block's own grid drops 0.482 mV on VDD (0.027%, at u_hit_store1) and
-0.520 mV on VSS (0.029%, at u_hit_store0), about 1.0% of the budget, so about 2.97% is left to the
-chip grid. The drop was computed with every strap held at its ideal voltage, so your grid must feed
-every strap. The drop added by the chip's connection to the straps is not measured yet.
+The chip's static IR budget is 3% on each rail. On the layout of release 2.0, with the 4.0 um
+straps, at the workload's power, the block's own grid drops 0.482 mV on VDD (0.027%, at
+u_hit_store1) and 0.520 mV on VSS (0.029%, at u_hit_store0), about 1.0% of the budget, so about
+2.97% is left to the chip grid (IR drop analysis of the sign-off of the release 2.0 run). The drop
+was computed with every strap held at its ideal voltage, so your grid must feed every strap. The
+drop added by the chip's connection to the straps is not measured yet.
 
 Spare cells and metal-only fixes
 --------------------------------
@@ -678,7 +685,9 @@ The layout carries clusters of spare cells, so that a functional fix after tape-
 metal layers alone (Yecla-LRR specification, "Spare cells"). Each cluster holds two inverters, two
 NAND2, a NOR2, an AND2, an XOR2, a MUX2, an sdfxtp_1 and an sdfrtp_1 flip-flop and a clkbuf_4, all
 named spare_xCCyRR_ROLE, with four tie cells (spare_xCCyRR_tie0 to tie3) that hold their inputs.
-Every register of the block lies within 200 um of a cluster (make check-spare-cells).
+Every register of the block lies within 200 um of a cluster (make check-spare-cells). On the routed
+DEF of the release 2.0 run the check, run apart from the run, finds 152 clusters of 2,280 cells and
+no register more than 181.8 um from one.
 
 A metal-only fix is a stage of its own (make fix, flow/fix.tcl) on the released routed database.
 It reads the spares that it uses and their connections from the script that FIX_CELLS names, finds
@@ -745,8 +754,9 @@ that no view gives, both in the RTL frozen at 6712aed, and neither is confirmed 
    * - hot read, about 13 times the typical delay
      - every read on the core side takes a two-cycle slot, and the data is registered at the macro
        face 1.5 cycles after the falling edge
-     - worst face register slack 11.254 ns with every read at 13 times its typical delay (make
-       check-face-hot, release 1.5 run, parasitics extracted by the sign-off)
+     - worst face register slack 11.613 ns with every read at 13 times its typical delay (make
+       check-face-hot on the layout of the release 2.0 run and the parasitics that its sign-off
+       extracted, run apart from the run)
    * - hot write on the hit stores
      - hit_ready falls for one cycle after every hit written, so a hit store is written at most
        every second core_clk cycle (26.7 ns)
@@ -837,20 +847,22 @@ clock-to-output arcs, which carry no derate, as the arcs of any library cell. Yo
 time the block's instance with the corner's cell derates, as you time your own cells: 0.95 early at
 both corners, and 1.1025 late at the slow corner (aging on top of on-chip variation, see
 constraints/func.sdc) or 1.05 late at the fast one. Without them every clock-to-output reads about
-9% optimistic at the slow corner. On the layout of release 1.5 the slow view with the derates
-gives res_valid 7.029 ns after the core_clk edge at the pin, against 7.016 ns in the flat block with
-aging and 6.686 ns without it (check-view-timing). The check does not time the view without derates,
-so this layout gives no figure for the error you would make without them.
+9% optimistic at the slow corner. On the layout of release 2.0 the slow view with the derates
+gives res_valid 6.738 ns after the core_clk edge at the pin, against 6.725 ns in the flat block with
+aging and 6.408 ns without it (check-view-timing on the views of the release 2.0 run, run apart
+from the run). The check does not time the view without derates, so this layout gives no figure for
+the error you would make without them.
 
 The views are written with the inputs of a gate that carry one signal timed one by one, as the
 sign-off's timer and the view check time them. The layout tool's own timer can time such inputs as
 switching together, which is faster. With that setting the slow view of the release 1.3 layout gave
 hrdata[1] an earliest clock to output of 5.766 ns instead of 5.863 ns, and the check failed
 (Yecla-LRR checks, "Timing views"). If your timer also times such inputs together, expect hrdata[1]
-up to 0.1 ns earlier at the slow corner than the view gives. That difference was not measured again
-on the layouts of releases 1.4 to 1.5. Its hold margin at your register is far larger (see "Port margins").
+up to 0.1 ns earlier at the slow corner than the view gives. That difference has not been measured
+on any later layout. Its hold margin at your register is far larger (see "Port margins").
 
-The hand-off checks of the release 1.5 run passed (Yecla-LRR checks, "Hand-off views").
+On the hand-off views of the release 2.0 run, the hand-off checks passed when run apart from the run
+(Yecla-LRR checks, "Hand-off views").
 
 .. list-table::
    :header-rows: 1
@@ -859,23 +871,23 @@ The hand-off checks of the release 1.5 run passed (Yecla-LRR checks, "Hand-off v
      - Result
    * - check-view-pins
      - 332 signal pins on 4 sides in the order of the file in both the abstract and the DEF, 151
-       supply straps open, all 183 met5 wire pieces (all of them on the trunk) under the
+       supply straps open, all 179 met5 wire pieces (all of them on the trunk) under the
        obstruction at both ends
-   * - check-view-timing (release 1.7 run)
-     - 633 figures at each corner, the view within 21 ps of the flat block at the slow corner
-       (hrdata[5] latest) and 2 ps at the fast one (res_road[3] latest)
+   * - check-view-timing
+     - 633 figures at each corner, the view within 25 ps of the flat block at the slow corner
+       (hrdata[19] latest) and 2 ps at the fast one (scan_in[2] setup)
    * - check-view-gds
      - 334 pins with 483 shapes and their labels, outline 3,116.96 x 2,078.08 um
-   * - check-view-supply (release 1.7 run)
-     - 282,563 instances with devices in the layout, the supply netlist and the hand-off netlist
-       alike (330,021 fill cells left out), 384,042 signal pins on the same nets, 1,011,432 supply
+   * - check-view-supply
+     - 378,144 instances with devices in the layout, the supply netlist and the hand-off netlist
+       alike (193,006 fill cells left out), 382,963 signal pins on the same nets, 1,393,756 supply
        pins on VDD and VSS
 
 The timing check lists the setup figures of scan_in[0] and hresetn without comparing them, because
 each is set by a crossing to the other clock under a bound that ignores clock latency, which the view
 holds inside its arcs. The chain head behind scan_in[0] is an hclk flip-flop. hresetn's figure is set
 by its crossing into core_clk, which reaches only the event lead's reset synchronizer and is bounded
-at 20.0 ns (see "Port budgets"). In the release 1.7 run's slow view the figures read 1.128 ns
-against 4.086 ns flat for scan_in[0] and 1.084 ns against 3.200 ns for hresetn, and in the fast view
-0.264 against 1.437 ns and 0.038 against 1.230 ns, so time those two inputs on the netlist and SPEF,
+at 20.0 ns (see "Port budgets"). In the slow view of the release 2.0 run the figures read 1.530 ns
+against 4.762 ns flat for scan_in[0] and 2.370 ns against 3.775 ns for hresetn, and in the fast view
+0.383 against 1.654 ns and 0.434 against 1.429 ns, so time those two inputs on the netlist and SPEF,
 not on the view.
