@@ -15,13 +15,12 @@ The outline, the pins, the supplies and the design of the clock trees are those 
 release 2.0 run is one ``make signoff`` with the release bars of a clean checkout of commit 343d732,
 and every figure that depends on the layout comes from that run unless the figure names another.
 
-The sign-off of the release 2.0 run was still running its DRC when this guide was written, so its
-verdict is not given here. The figures below that name the run's sign-off come from the timing and
-IR analyses that it had finished. Five of the project checks that ``make signoff`` runs after the
+The sign-off of the release 2.0 run ended SIGNOFF FAIL on its goals alone, because the workload power
+of 143.81 mW at tt_025C_1v80 misses the goal of 143 mW (see "Supplies"). The file
+signoff/pending lists that miss. The other 29 checks passed, the record among them. Five of the project checks that ``make signoff`` runs after the
 sign-off (scan shift, clock slew, hot read, spare cells and the hand-off views) were run on the
 layout, views and extracted parasitics of the release 2.0 run apart from the run, and the text says
-so where it uses them. Figures that the run had not yet reported (the workload power, the
-utilization and the port skew) still name the runs on which they were taken.
+so where it uses them.
 
 The clock slew check, run apart from the run on its parasitics at ss_100C_1v60, finds the worst tree
 pin at 0.418 ns on core_clk (u_setup.u_work_gate.u_cell_386/CLK) and 0.408 ns on hclk
@@ -43,8 +42,8 @@ Outline and pins
      - 3,096.72 x 2,056.32 um, inset 10.12 um east and west, 10.88 um north and south
      - RTL freeze, 6712aed, read on the layout of the release 2.0 run
    * - utilization
-     - 48.0% (1.082 mm2 of cells, 1.901 mm2 of macros), 100,233 placed cells
-     - release 1.5 run, 764551b
+     - 48.5% (1.114 mm2 of cells, 1.901 mm2 of macros), 102,358 placed cells
+     - release 2.0 run, 343d732
    * - obstructions
      - li1 and met1 to met4 over the whole outline, met5 in bands between the supply straps
      - LEF abstract of the release 2.0 run (flow/handoff.tcl)
@@ -241,8 +240,8 @@ latencies, both from the sign-off's timing tables of the release 2.0 run.
 The spread over all core_clk registers at ss is 0.523 ns, as on release 1.5, against 0.985 ns on
 release 1.4.1, where the registers behind an inferred gate arrived one gate delay after the others.
 The earliest hclk pin at every corner is that of the lockup latch scan_lockup_0 (see "Scan"), and
-the hclk flip-flops alone spread over 0.316 ns at ss. The sign-off allows a port skew, from the mean
-to the port register furthest from it, of 0.5 ns on core_clk and 0.6 ns on hclk (see "Port
+the hclk flip-flops alone spread over 0.316 ns at ss. The port skew, from the mean to the port register furthest from it, is 0.262 ns on core_clk and
+0.172 ns on hclk at ss, within the limits of 0.5 ns on core_clk and 0.6 ns on hclk (see "Port
 budgets").
 
 The constraints time each clock port, like every input, as driven by a sky130_fd_sc_hd__buf_2
@@ -341,10 +340,10 @@ each corner, and not from the clock pin. Your logic at the other end of a port m
 its clock edge when the block's registers see theirs, which is the tree latency (see "Clocks") after
 the edge at the clock pin. The Liberty views carry that latency in their arcs.
 
-On the layout of release 1.5 every port register sees the edge close to that mean. At ss the
-282 core_clk port registers lie within 0.261 ns of the mean of 3.461 ns (u_hit_rx.store_addr0[8] is
-furthest, at 3.200 ns), and the 276 hclk port registers within 0.170 ns of the mean of 3.260 ns,
-against the 0.5 and 0.6 ns that the sign-off allows. The margins in "Port margins" come from the
+On the layout of release 2.0 every port register sees the edge close to that mean. At ss the
+287 core_clk port registers lie within 0.262 ns of the mean of 3.599 ns (u_hit_rx.store_din0[28] is
+furthest, at 3.337 ns), and the 276 hclk port registers within 0.172 ns of the mean of 3.470 ns
+(u_config.reg_cut[0], at 3.643 ns, sign-off of the release 2.0 run), against the 0.5 and 0.6 ns that the sign-off allows. The margins in "Port margins" come from the
 same timing, with each register at its own latency, so they already include these offsets, and the
 timing views follow the flat block at every port (see "Views"). You need no allowance of your own as
 long as you keep to the budgets.
@@ -643,9 +642,10 @@ each of the 179 met5 wire pieces under that obstruction. Your grid therefore mee
 met5 straps, running met5 onto each strap from the block edge across the 10.12 um between the die
 edge and the strap end. Your met5 must not enter the bands between the straps.
 
-The sign-off of the release 1.7 run gives the workload's power at tt_025C_1v80 on release 1.7's
-layout, with 5 mW for each SRAM macro, as follows (141.78 mW on release 1.6, with 34.15 mW in the
-clock network). The 120,823 decap cells add 0.4 uW of leakage.
+The sign-off of the release 2.0 run gives the workload's power at tt_025C_1v80 on the layout of
+release 2.0, with 5 mW for each SRAM macro, as follows (142.08 mW on release 1.7, with 34.20 mW in
+the clock network). The 216,376 decap cells add 0.7 uW of leakage. The total misses the workload
+power goal of 143 mW.
 
 .. list-table::
    :header-rows: 1
@@ -653,15 +653,15 @@ clock network). The 120,823 decap cells add 0.4 uW of leakage.
    * - Part
      - Power
    * - clock network
-     - 34.20 mW
+     - 34.62 mW
    * - registers
-     - 24.68 mW
+     - 24.98 mW
    * - other logic
-     - 32.24 mW
+     - 33.25 mW
    * - SRAM macros
      - 50.96 mW
    * - total
-     - 142.08 mW
+     - 143.81 mW
 
 The block holds decap cells for the charge that its clock tree and registers draw at each core_clk
 edge, sized so that the droop between VDD and VSS stays within 5% (90 mV) of the nominal 1.80 V

@@ -555,14 +555,15 @@ without macros. Each record below gives the reports and the diagnosis.
      - -
    * - release 2.0 run, make signoff --release from a clean checkout (release_2_0)
      - 343d732
-     - sign-off running (27 checks passed, DRC under way); layout byte for byte the trial of ced988e
-     - +1.155 (trial)
+     - SIGNOFF FAIL, 29 passed, failed goals (power 143.81 mW, pending); record 19 of 19; every project
+       check passed; layout byte for byte the trial of ced988e
+     - +1.155
      - 0
-     - +0.079 (trial)
+     - +0.079
      - 0
-     - -
-     - 102,358 (trial)
-     - 1.114 (trial)
+     - 0
+     - 102,358
+     - 1.114
 
 Records
 -------

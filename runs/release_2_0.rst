@@ -7,7 +7,8 @@ func and shift modes at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with the rel
 the project's checks on the parasitics that the sign-off extracted.
 
 Stage times (s): synthesis 245, floorplan to scan stitch 38, spares 3, clock trees 155, global route
-155, decaps 3, detailed route 134, GDS 39, hand-off views 14. When this record was first written the sign-off had passed 27 checks and was running DRC.
+155, decaps 3, detailed route 134, GDS 39, hand-off views 14. Sign-off 6,619 s (DRC the last to end, at twice
+release 1.6's time, with 216,376 decap cells against 120,823), then the project's checks.
 
 The routed DEF, the routed netlist, the netlist with supply pins, the GDS and the synthesized
 netlist are byte for byte those of the trial build of the same flow from which runs/signoff.csv was
@@ -188,31 +189,58 @@ of 913bc82 and 5dc75f5.
 Sign-off (excerpt)
 ------------------
 
-The release run's sign-off, as far as it had run::
+::
 
     PASS  lock         3 of 3 items passed, 0 s
-    PASS  equiv        6 of 6 items passed, 574 s
+    PASS  equiv        6 of 6 items passed, 408 s
     PASS  coverage     3 of 3 items passed, 522 s
-    PASS  antenna      1 of 1 items passed, 688 s
-    PASS  electrical   19 of 19 items passed
-    PASS  slack        42 of 42 items passed
-    PASS  clocks       16 of 16 items passed
+    PASS  slack        42 of 42 items passed, 1492 s
     PASS  power        4 of 4 items passed, 2755 s
     PASS  gatesim      20 of 20 items passed, 3019 s
-    PASS  ir           2 of 2 items passed, 3072 s
     PASS  rtl          7 of 7 items passed, 3156 s
-    PASS  routing      6 of 6 items passed, 3265 s
-    PASS  mutants      2 of 2 items passed, 3473 s
     PASS  lvs          11 of 11 items passed, 3611 s
-
-The power check passes on its own items. The goal of 143 mW is judged by the goals check, which
-fails on 143.81 mW, as on the trial build. The full sign-off of the trial build of ab523f6, whose
-layout differs only by the last slew repair of 310 nets, ended::
-
-    PASS  drc          3 of 3 items passed
+    PASS  drc          3 of 3 items passed, 6619 s
     FAIL  goals        4 of 5 items passed, 0 s
-            fail power_mw: 143.74 (at most 143)
-    SIGNOFF FAIL yecla_lrr (not signed off): 27 passed; failed: electrical, goals
+            fail power_mw: 143.81 (at most 143) [open: 143.81 mW against 143 on the 2.0 layout ...]
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL yecla_lrr (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults
+
+The release bars count the pending power goal as a failure. Every other check passed: DRC with 0
+markers, LVS on 571,150 instances, antennas, routing (0 opens, shorts and rule violations, no net
+above met5), IR at 0.029% (0.52 mV), crossings (122), equivalence, the RTL comparison, gate-level
+simulation of both netlists, and timing in both modes at every corner. The record check compared
+all 17 recorded figures with the record of the trial build and found each equal. The clock check
+read port skew of 0.262 ns on core_clk and 0.172 ns on hclk at ss, and a spread of 0.523 ns over
+the sign-off's latencies. The project's clock cost report on the same parasitics reads a spread of
+0.562 ns over 16,030 core_clk register clock pins at ss (latency 3.527 to 4.088 ns) and 0.339 ns
+over 279 hclk ones.
+
+Project checks
+--------------
+
+::
+
+    scan shift: 304 spare flip-flops off the chains, every scan enable tied low
+    scan shift: PASS, 16309 flip-flops in 8 chains shift at 25 MHz
+    reset x: PASS, 534 samples of the control outputs known over 100 cycles
+    PASS core_clk func ss_100C_1v60: 25517 pins, worst 0.418 ns at u_setup.u_work_gate.u_cell_386/CLK, 0 over 0.50 ns, margin 0.082 ns
+    PASS hclk func ss_100C_1v60: 573 pins, worst 0.408 ns at clock_half_hclk_east/A, 0 over 0.50 ns, margin 0.092 ns
+    clock trunks: PASS, every clock net of core_clk and hclk keeps to its layers, and no other net reaches met5
+    spare cells: PASS, 152 clusters of 2,280 cells, 16,309 registers at most 181.8 um from a cluster
+    face hot: PASS worst face register slack 11.613 ns at 13 times the typical read
+    floorplan check: PASS
+    PASS inferred func ss_100C_1v60: 2197 gates, setup worst 2.389 ns at u_setup.clockgate$_466/GATE, hold worst 0.585 ns at clockgate$_909/GATE
+    PASS inferred func ff_n40C_1v95: 2197 gates, setup worst 5.043 ns at u_merge.clockgate$_7/GATE, hold worst 0.209 ns at clockgate$_909/GATE
+    PASS slow model within 0.050 ns of the flat block
+    view timing: 633 figures compared, worst difference 0.002 ns (scan_in[2] setup), report build/checks/view_timing/fast.rpt
+    view gds: PASS
+    view supply: PASS, 27 s
+
+Every project check passed, so make exited with status 2 only because the sign-off failed. The whole
+command took 161 minutes (9,680 s). The gate enables keep at least +2.389 ns of setup and +0.209 ns
+of hold in both modes at every corner, and the worst clock tree pin is 0.418 ns at ss, extracted.
+The supply netlist check read 378,144 instances (216,376 decaps among them), 382,963 signal pins and
+1,393,756 supply pins.
 
 Event lead in the layout
 ------------------------
@@ -303,8 +331,11 @@ What failed or went unchecked
 - The bounds after resets and after a transfer that the block does not see rest on the recovery
   bench alone.
 - Coverage at full precision is 99.767% of lines, under 99.8%.
-- The release run's DRC, goals, record and project checks had not ended when this record was first
-  written, and neither had a second sign-off of the release build.
+- No second full sign-off of the release build was run. The record that the release run compared
+  with was written from the trial build, whose layout is the release's byte for byte, and the
+  release run's record check found all 17 figures equal. A second sign-off of this layout takes
+  about 110 minutes of DRC alone, which did not fit after the release run. One was started beside
+  the release run on a copy of its build and was stopped when memory ran short.
 
 
 Proofs, benches, coverage and mutants

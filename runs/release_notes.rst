@@ -22,9 +22,11 @@ nets (runs/release_2_0.rst).
 Release 2.0 is not signed off: the workload power goal is missed, 143.81 mW against 143 mW, after
 three layouts with less setup repair also missed it, and it stands in signoff/pending. Its release
 run, one ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of 343d732, rebuilt byte for
-byte the layout of the trial build from which the record was written. On that layout setup is
-+1.155 ns and hold +0.079 ns, clock power 34.62 mW, the decaps hold 8.130 nF at ss, and the block
-has 79,659 synthesized and 102,358 placed cells (runs/release_2_0.rst).
+byte the layout of the trial build from which the record was written, and ended SIGNOFF FAIL with 29
+checks passed and the goals check failed on that figure alone. Every project check passed. Setup is
++1.155 ns and hold +0.079 ns, clock power 34.62 mW, the clock cost report reads a spread of 0.562 ns
+over all core_clk registers, the decaps hold 8.130 nF at ss, and the block has 79,659 synthesized
+and 102,358 placed cells (runs/release_2_0.rst).
 
 Release 1.7
 -----------

@@ -20,41 +20,48 @@ scan chains, and lays the block out again with release 1.6's flow, outline and m
 the corrected target of 8.13 nF, synthesis at high effort and five layout fixes
 (runs/release_2_0.rst). The RTL is frozen again at commit fc376d1 (runs/rtl_freeze.rst).
 
-**Release 2.0 is not signed off.** Its release run, one `make signoff SIGNOFF_ARGS=--release` from
-a clean checkout of commit 343d732 with an empty build folder, rebuilt the layout byte for byte as
-the trial build of the same flow (commit ced988e) from which runs/signoff.csv was recorded. On that
-trial every sign-off check that was run passed but the workload power goal: 143.81 mW against
-143 mW, which three layouts with less setup repair also missed and which stands in signoff/pending.
-A full sign-off of the high-effort layout before the last slew repair (commit ab523f6) passed DRC,
-LVS, IR, routing, antennas, crossings, equivalence, gate-level simulation and the rest, and failed
-only that goal and the slew that the repair then mended. The release run's sign-off had passed 27 checks and was running DRC when this README was
-written; its verdict is recorded in runs/release_2_0.rst.
+**Release 2.0 is not signed off.** Its release run, one `make signoff SIGNOFF_ARGS=--release` from a
+clean checkout of commit 343d732 with an empty build folder, ended SIGNOFF FAIL with 29 checks
+passed and one failed: the goals check, on the workload power goal, 143.81 mW against 143 mW. That
+goal stands in signoff/pending, and three layouts with less setup repair also missed it. DRC (0
+markers), LVS, antennas, routing, IR, crossings, equivalence, the RTL comparison, gate-level
+simulation, timing in both modes at every corner, and the record (19 of 19, against the trial build
+of the same flow, which the release run rebuilt byte for byte) passed.
+Every project check that `make signoff` runs after the sign-off passed on the release layout (scan
+shift, reset X, clock slew, clock trunks, spare cells, aging derates, hot SRAM reads, floorplan,
+gate enables and the hand-off views), and make exited with status 2, because the sign-off failed.
+The command took 161 minutes, 110 of them in the sign-off's DRC.
 
 ## Targets
 
-Release 2.0 figures come from the trial build of commit ced988e, whose routed DEF, routed netlist,
-netlist with supply pins, GDS and synthesized netlist have the same sha256 as the release run's
-(runs/release_2_0.rst), and name another run where they do. Release 1.7 figures are those of its
-release run (commit a6d1df7, runs/release_1_7.rst) on the fix's layout.
+Release 2.0 figures are those of its release run (commit 343d732, runs/release_2_0.rst), and
+release 1.7 figures those of its release run on the fix's layout (commit a6d1df7,
+runs/release_1_7.rst), unless a row names another run.
 
 | Target | Requirement | Release 2.0 | Release 1.7 | Run |
 |---|---|---|---|---|
-| Workload power | at most 143 mW (sign-off goal) | **143.81 mW, missed** (clock 34.62, sequential 24.98, combinational 33.25, macros 50.96) | 142.08 mW | trial ced988e, record run |
-| Clock power | at most 35.0 mW | 34.62 mW | 34.20 mW | trial ced988e, record run |
-| Setup, aged | at least +0.70 ns at ss with derate and OCV | +1.155 ns (func, ss_100C_1v60) | +0.769 ns | trial ced988e, record run |
-| Hold | at least +0.05 ns | +0.079 ns worst (ff) | +0.073 ns | trial ced988e, record run |
-| Transition | 1.0 ns data, 0.5 ns clock | met, 19 of 19 items | met | trial ced988e, electrical check |
-| Synthesized cells | at most 82,000 (sign-off goal) | 79,659 at high effort (17,428 registers) | 81,817 (82,191 patched) | trial ced988e, record run |
-| Placed cells, cell area, utilization | reported | 102,358, 1.114 mm2, 48.5% | 102,330, 1.100 mm2, 48.3% | trial ced988e, record run |
-| Outline | release 1.6's | 3,116.96 x 2,078.08 um, unchanged | same | trial ced988e, record run |
+| Workload power | at most 143 mW (sign-off goal) | **143.81 mW, missed** (clock 34.62, sequential 24.98, combinational 33.25, macros 50.96) | 142.08 mW | release run |
+| Clock power | at most 35.0 mW | 34.62 mW | 34.20 mW | release run |
+| Setup, aged | at least +0.70 ns at ss with derate and OCV | +1.155 ns (func, ss_100C_1v60, derate 1.1025) | +0.769 ns | release run |
+| Hold | at least +0.05 ns | +0.079 ns worst (ff) | +0.073 ns | release run |
+| Clock gate enables | at least +1.0 ns setup and +0.10 ns hold, both modes, every corner | +2.389 ns setup (func, ss), +0.209 ns hold (ff), both modes | +1.767 ns setup, +0.182 ns hold | make report-gate-enable, release run |
+| Transition | 1.0 ns data, 0.5 ns clock | met; worst data pin 0.766 ns at ss (an SRAM address pin) | met | release run |
+| Clock tree slew | design target 0.45 ns at ss, extracted | 0.418 ns (core_clk), 0.408 ns (hclk) | 0.440, 0.370 ns | make check-clock-slew, release run |
+| Port skew | 0.35 ns core_clk, 0.20 ns hclk at ss | 0.262 ns, 0.172 ns | 0.271, 0.171 ns | release run |
+| Clock skew | at most 0.60 ns over all core_clk registers at ss | 0.562 ns by the clock cost report over 16,030 register clock pins (0.523 ns by the sign-off's latencies) | 0.564 ns (0.525) | make report-clock-cost on the release build |
+| Synthesized cells | at most 82,000 (sign-off goal) | 79,659 at high effort (16,309 flip-flops) | 81,817 (82,191 patched) | release run |
+| Placed cells, cell area, utilization | reported | 102,358, 1.114 mm2, 48.5% | 102,330, 1.100 mm2, 48.3% | release run |
+| Outline | release 1.6's | 3,116.96 x 2,078.08 um, unchanged | same | release run |
+| Static IR | 3% per rail | 0.029% (0.52 mV) | 0.029% | release run |
+| DRC, LVS, antennas | 0 markers, LVS passes, 0 violations | 0 markers, LVS passes (571,150 instances), 0 antenna violations | same | release run |
+| Layers, clock trunks | no signal on met5; trunks clean at the first check | 0 signal nets on met5; met5 holds straps and 9.6 mm of clock trunk; every trunk net passes at the first check | 8.9 mm of trunk | make check-clock-trunks, release run |
 | Decoupling capacitance | at least 8.13 nF at ss (specification, "Decoupling") | 8.130 nF in 216,376 decap cells | 4.84 nF (old target) | release run, decaps stage |
-| Layers | no signal on met5 | 0 nets above met5; met5 holds straps and 9.6 mm of clock trunk | 8.9 mm of trunk | trial ced988e, record run |
-| Routing, antennas | 0 violations | 0 router violations, 0 opens, 0 antenna violations | 0 | trial ced988e; route stage of the release run |
-| Scan | eight chains within 10%, the lead's flip-flops on them | 16,309 flip-flops in 8 chains of 2,038 to 2,039 | 16,303 in chains of 2,037 to 2,038 | release run, scan stitch |
-| Latency, throughput | at most 400 core cycles; at least 208,000 candidates/s | 395 cycles; 337 cycles a candidate, 222,557/s | 395; 337 | trial ced988e, record run |
-| Coverage, mutants | 99.8% lines, 99.2% branches; 96.7% mutants | 99.767% lines, 99.431% branches; 96.667% mutants (29 of 30) | 99.76%, 99.42%; 96.67% | sign-off design run on fc376d1, same RTL and bench |
-| hresetn synchronizer | placed as the other synchronizers | meta and held_n 9.9 um apart, beside u_core_reset | two clusters, 2.5 mm | trial ced988e, routed DEF |
-
+| Spare cells | every register within 200 um of a cluster, release 1.6's mix | 152 clusters of 2,280 cells (15 each); every register within 181.8 um | 154 clusters, 186.9 um | make check-spare-cells, release run |
+| Scan | eight chains within 10%, the lead's flip-flops on them | 16,309 flip-flops in 8 chains of 2,038 to 2,039; shift check passed at 25 MHz; 304 spare flip-flops off the chains with their scan enables tied low | 16,303 in chains of 2,037 to 2,038 | make check-scan-shift, release run |
+| Views, supply netlist | checks pass | pins, GDS, supply netlist (378,144 instances, 382,963 signal pins, 1,393,756 supply pins) and timing views (slow model within 0.050 ns of the flat block, fast within 0.002 ns) pass | passed | make check-views, release run |
+| Latency, throughput | at most 400 core cycles; at least 208,000 candidates/s | 395 cycles; 337 cycles a candidate, 222,557/s (locked bench, RTL and both netlists) | 395; 337 | release run |
+| Coverage, mutants | 99.8% lines, 99.2% branches; 96.7% mutants | 99.767% lines, 99.431% branches; 96.667% mutants (29 of 30) | 99.76%, 99.42%; 96.67% | release run, locked bench |
+| hresetn synchronizer | placed as the other synchronizers | meta and held_n 9.9 um apart, beside u_core_reset | two clusters, 2.5 mm | release run, routed DEF |
 
 ## Open items and known weaknesses
 
