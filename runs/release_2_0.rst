@@ -242,6 +242,14 @@ of hold in both modes at every corner, and the worst clock tree pin is 0.418 ns 
 The supply netlist check read 378,144 instances (216,376 decaps among them), 382,963 signal pins and
 1,393,756 supply pins.
 
+Record
+------
+
+From the release build, ``signoff run signoff/yecla_lrr.toml -D final=8_route --record --only
+bench,placement,slack,power,size,constrained,exceptions,routing`` wrote runs/signoff.csv again
+(SIGNOFF PARTIAL, 8 passed). The file did not change, so the committed record is the release run's
+own. A second full sign-off against it was not run (see below).
+
 Event lead in the layout
 ------------------------
 
