@@ -17,8 +17,8 @@ band between them.
 Release 2.0 is a full-layer revision. It takes the event lead into the RTL, where it corrects itself
 after an upset or a reset sequence outside the interface's rules, puts its six flip-flops on the
 scan chains, and lays the block out again with release 1.6's flow, outline and macro plan, decaps at
-the corrected target of 8.13 nF, synthesis at high effort and five layout fixes
-(runs/release_2_0.rst). The RTL is frozen again at commit fc376d1 (runs/rtl_freeze.rst).
+the corrected target of 8.13 nF, synthesis at high effort and fixes to the
+clock plan and the repairs (runs/release_2_0.rst). The RTL is frozen again at commit fc376d1 (runs/rtl_freeze.rst).
 
 **Release 2.0 is not signed off.** Its release run, one `make signoff SIGNOFF_ARGS=--release` from a
 clean checkout of commit 343d732 with an empty build folder, ended SIGNOFF FAIL with 29 checks
@@ -27,10 +27,13 @@ goal stands in signoff/pending, and three layouts with less setup repair also mi
 markers), LVS, antennas, routing, IR, crossings, equivalence, the RTL comparison, gate-level
 simulation, timing in both modes at every corner, and the record (19 of 19, against the trial build
 of the same flow, which the release run rebuilt byte for byte) passed.
+
 Every project check that `make signoff` runs after the sign-off passed on the release layout (scan
 shift, reset X, clock slew, clock trunks, spare cells, aging derates, hot SRAM reads, floorplan,
 gate enables and the hand-off views), and make exited with status 2, because the sign-off failed.
-The command took 161 minutes, 110 of them in the sign-off's DRC.
+The command took 161 minutes, 110 of them in the sign-off, whose DRC ended last. The record written
+again from the release build equals the committed one. No second full sign-off of the release build
+was run, for lack of time after the release run (runs/release_2_0.rst).
 
 ## Targets
 
@@ -69,6 +72,8 @@ runs/release_1_7.rst), unless a row names another run.
   1.7, mostly combinational (+1.05 mW). Less setup repair saved at most 0.64 mW and lost the 0.70 ns
   setup target, and no layout without repair margin came under 143.2 mW. The high-effort netlist and
   the clock tree's antenna floors were not tried apart (runs/release_2_0.rst, "Workload power").
+- No second full sign-off of the release build was run after the record. The record equals the one
+  that the release run compared with, which passed 19 of 19, but the release bars were applied once.
 - Recovery of the event lead is proved only to a depth: recovery to 36 cycles from power-on,
   recovery_any to 22 cycles after an upset, and the one-beat bound (lead right from cycle 9, at most
   3 events) to cycle 12. The two-beat bound is undecided, and `make check-formal-fix-open` fails; the
