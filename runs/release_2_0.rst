@@ -7,8 +7,9 @@ func and shift modes at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with the rel
 the project's checks on the parasitics that the sign-off extracted.
 
 Stage times (s): synthesis 245, floorplan to scan stitch 38, spares 3, clock trees 155, global route
-155, decaps 3, detailed route 134, GDS 39, hand-off views 14. Sign-off 6,619 s (DRC the last to end, at twice
-release 1.6's time, with 216,376 decap cells against 120,823), then the project's checks.
+155, decaps 3, detailed route 134, GDS 39, hand-off views 14, sign-off 6,619, project checks about 26
+minutes. DRC ended last in the sign-off: the layout has 216,376 decap cells against release 1.6's
+120,823, and for half an hour a second sign-off ran beside it on a copy of the build.
 
 The routed DEF, the routed netlist, the netlist with supply pins, the GDS and the synthesized
 netlist are byte for byte those of the trial build of the same flow from which runs/signoff.csv was
@@ -307,8 +308,8 @@ Before and after
      - 395, 337
      - 395, 337
 
-The release 2.0 figures are those of the trial build of ced988e, which the release run rebuilt byte
-for byte.
+The release 2.0 figures are the release run's, equal to those of the trial build of ced988e, whose
+layout the release run rebuilt byte for byte.
 
 Files
 -----
