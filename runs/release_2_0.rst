@@ -7,8 +7,8 @@ func and shift modes at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with the rel
 the project's checks on the parasitics that the sign-off extracted.
 
 Stage times (s): synthesis 245, floorplan to scan stitch 38, spares 3, clock trees 155, global route
-155, decaps 3, detailed route 134, GDS 39, hand-off views 14, sign-off 6,619, project checks about 26
-minutes. DRC ended last in the sign-off: the layout has 216,376 decap cells against release 1.6's
+155, decaps 3, detailed route 134, GDS 39, hand-off views 14, sign-off 6,619, project checks 2,275 (38
+minutes). DRC ended last in the sign-off: the layout has 216,376 decap cells against release 1.6's
 120,823, and for half an hour a second sign-off ran beside it on a copy of the build.
 
 The routed DEF, the routed netlist, the netlist with supply pins, the GDS and the synthesized
