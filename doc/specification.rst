@@ -418,6 +418,8 @@ cycles) and the rate (337 of 360), so LANES is 4. The planned size is corrected 
 88,800 cells, which is 2.5 times the architecture's estimate, and the core grows with it at 48%
 utilization (section "Floorplan"). Clock gates inferred by synthesis in the setup and merge units
 later removed about 11,000 cells (see Inferred clock gates). The outline stays as it was frozen.
+Release 2.0, with the event lead in the RTL and synthesis at high effort, comes to 79,659 cells and
+16,309 flip-flops, 63 cells of them in the lead's own unit (runs/rtl_freeze.rst).
 
 Floorplan
 ---------
