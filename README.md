@@ -33,7 +33,9 @@ shift, reset X, clock slew, clock trunks, spare cells, aging derates, hot SRAM r
 gate enables and the hand-off views), and make exited with status 2, because the sign-off failed.
 The command took 161 minutes, 110 of them in the sign-off, whose DRC ended last. The record written
 again from the release build equals the committed one. No second full sign-off of the release build
-was run, for lack of time after the release run (runs/release_2_0.rst).
+was run, for lack of time after the release run (runs/release_2_0.rst). `make ci` passed on a clean
+clone of commit d5d02ef in 37 minutes, the proofs, their bad cases and the input unit benches among
+its steps; the commits after it change only documents.
 
 ## Targets
 
