@@ -340,6 +340,9 @@ What failed or went unchecked
 - The bounds after resets and after a transfer that the block does not see rest on the recovery
   bench alone.
 - Coverage at full precision is 99.767% of lines, under 99.8%.
+- The power rise was not traced to its source. A layout of the medium-effort netlist with the
+  release flow, to separate the netlist's share, failed the trunk check at detailed route (the
+  core_clk port net tapered to the default width on met4 for 14.3 um) and was not pursued.
 - No second full sign-off of the release build was run. The record that the release run compared
   with was written from the trial build, whose layout is the release's byte for byte, and the
   release run's record check found all 17 figures equal. A second sign-off of this layout takes
