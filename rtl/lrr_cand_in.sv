@@ -15,7 +15,7 @@ module lrr_cand_in (
 
   input  logic        run_core,
   input  logic        cands_held,
-  input  logic        hits_held,
+  input  logic        head_passed,
 
   // event buffers
   input  logic        read_pointer,
@@ -92,9 +92,11 @@ module lrr_cand_in (
 
   // Take a match once a record, and for a candidate the fetch engine, is free
   assign take         = matched && record_free && (head_empty || fetch_idle);
-  // A head beat while the hits are held is older than every buffer still to come. A closed buffer decides
-  // by its own event, so that a lead set wrong cannot drop a beat that pairs.
-  assign drop         = older || (head_valid && hits_held && !read_closed);
+  // A head beat whose event the hit stream has completed, by the event lead, while the buffer under the read
+  // pointer is not closed, has lost its buffer to a core reset or to the hit receiver's discard, and no buffer
+  // still to come holds its event. A closed buffer decides by its own event, so that a lead set wrong cannot
+  // drop a beat that pairs.
+  assign drop         = older || (head_passed && !read_closed);
   assign skip         = newer;
   assign read_release = (take && (head_last || head_empty)) || skip;
 

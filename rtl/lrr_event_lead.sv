@@ -25,7 +25,8 @@ module lrr_event_lead (
   input  logic       next_closed,
 
   output logic hits_held,
-  output logic cands_held
+  output logic cands_held,
+  output logic head_passed
 );
 
   logic              ahb_reset_n;
@@ -102,5 +103,10 @@ module lrr_event_lead (
   // waiting for a candidate the hits cannot go on, so the candidates are let in whatever the lead says.
   assign hits_held  = lead == 3'sd3;
   assign cands_held = lead_low && !(read_closed && next_closed);
+
+  // The hit stream has completed the event of the beat in the input register: the candidate stream has
+  // completed the events before it, and the beat's own when it is the last, so the lead is at least 1, or
+  // at least 0 for a last beat
+  assign head_passed = head_valid && !lead_now[2] && (lead_now != 3'sd0 || head_last);
 
 endmodule

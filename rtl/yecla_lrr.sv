@@ -67,6 +67,7 @@ module yecla_lrr #(
 
   // event lead
   logic                    hits_held;
+  logic                    head_passed;
   logic                    cands_held;
 
   // event buffers
@@ -321,7 +322,8 @@ module yecla_lrr #(
     .read_closed (read_closed),
     .next_closed (next_closed),
     .hits_held   (hits_held),
-    .cands_held  (cands_held)
+    .cands_held  (cands_held),
+    .head_passed (head_passed)
   );
 
   lrr_hit_rx u_hit_rx (
@@ -374,7 +376,7 @@ module yecla_lrr #(
     .cand_empty   (cand_empty),
     .run_core     (run_core),
     .cands_held   (cands_held),
-    .hits_held    (hits_held),
+    .head_passed  (head_passed),
     .read_pointer (read_pointer),
     .read_closed  (read_closed),
     .read_event   (read_event),

@@ -66,6 +66,7 @@ module event_units #(
   logic       drop;
   logic       skip;
   logic       hits_held;
+  logic       head_passed;
   logic       cands_held;
   logic [2:0] lead;
   logic       lead_coded;
@@ -217,7 +218,7 @@ module event_units #(
       .cand_empty   (cand_empty),
       .run_core     (run_core),
       .cands_held   (cands_held),
-      .hits_held    (hits_held),
+      .head_passed  (head_passed),
       .read_pointer (read_pointer),
       .read_closed  (read_closed),
       .read_event   (read_event),
@@ -295,7 +296,8 @@ module event_units #(
       .read_closed (read_closed),
       .next_closed (next_closed),
       .hits_held   (hits_held),
-      .cands_held  (cands_held)
+      .cands_held  (cands_held),
+      .head_passed (head_passed)
     );
 
     assign lead         = u_event_lead.lead;
