@@ -12,6 +12,7 @@ module tb_cand_in;
   logic scan_en = 1'b0;
   logic run_core = 1'b0;
   logic cands_held = 1'b0;
+  logic hits_held = 1'b0;
   logic head_passed = 1'b0;
 
   always #(PERIOD / 2.0) clk = !clk;
