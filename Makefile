@@ -258,7 +258,7 @@ layout-picture: $(FLOW_DIR)/reports/layout$(VIEW_SET).png
 # SIGNOFF_ARGS=--record writes runs/signoff.csv from the run, for the record check of later runs.
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS := check-scan-shift check-reset-x check-clock-slew check-clock-trunks check-spare-cells check-aging check-face-hot \
-	check-floorplan report-gate-enable \
+	check-floorplan report-gate-enable check-reset-withdrawal \
 	check-views
 
 signoff-targets:
@@ -355,11 +355,12 @@ CHECK_PAIRS := $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),$(mod
 .PHONY: report-clock-cost checks checks-bad check-scan-shift check-scan-shift-bad check-reset-x check-reset-x-rtl check-reset-x-netlist \
 	check-reset-x-bad check-clock-slew check-clock-slew-bad check-clock-trunks check-clock-trunks-bad check-spare-cells \
 	check-spare-cells-bad check-aging check-aging-bad check-face-hot check-face-hot-bad check-scan-shift-gate-bad check-scan-shift-spare-bad report-gate-enable \
-	check-fix-splice check-fix-splice-bad \
+	check-fix-splice check-fix-splice-bad check-reset-withdrawal check-reset-withdrawal-bad \
 	report-gate-enable-bad report-power-census
 
-checks: check-scan-shift check-reset-x check-clock-slew check-clock-trunks check-aging check-face-hot
+checks: check-scan-shift check-reset-x check-clock-slew check-clock-trunks check-aging check-face-hot check-reset-withdrawal
 checks-bad: check-scan-shift-bad check-scan-shift-gate-bad check-scan-shift-spare-bad check-reset-x-bad check-clock-slew-bad check-clock-trunks-bad \
+	check-reset-withdrawal-bad \
 	check-spare-cells-bad check-aging-bad check-face-hot-bad report-gate-enable-bad check-fix-splice-bad
 
 # Run a check on a bad input in a make of its own. It must fail, and its log must show the expected finding.
@@ -474,6 +475,18 @@ check-fix-splice:
 SPLICE_PATCHED ?= tests/cases/fix_splice_patched.def
 check-fix-splice-bad: check-fix-splice
 	$(call expect_failure,check-fix-splice,check-fix-splice SPLICE_PATCHED=tests/cases/fix_splice_moved.def,^FAIL net kept changed)
+
+# the core reset's withdrawal of the stream handshakes, through the clears, at every corner
+WITHDRAWAL_SDC ?= constraints/func.sdc constraints/reset_withdrawal.sdc
+WITHDRAWAL_PAIRS ?= $(foreach corner,$(CHECK_CORNERS),func:$(corner))
+check-reset-withdrawal:
+	@CHECK_DEF=$(CHECK_DEF) CHECK_CLOCKS=$(CHECK_CLOCKS) CHECK_SDC="$(WITHDRAWAL_SDC)" \
+	    checks/run_sessions.sh checks/reset_withdrawal.tcl $(CHECKS)/reset_withdrawal $(WITHDRAWAL_PAIRS)
+
+WITHDRAWAL_BAD := check-reset-withdrawal WITHDRAWAL_SDC="constraints/func.sdc tests/cases/reset_withdrawal_no_arcs.sdc" \
+	WITHDRAWAL_PAIRS=func:ss_100C_1v60
+check-reset-withdrawal-bad:
+	$(call expect_failure,check-reset-withdrawal,$(WITHDRAWAL_BAD),FAIL ss_100C_1v60: cand_ready: no path from core_rst_n)
 
 # derates as the sign-off reads the constraints
 check-aging:

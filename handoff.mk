@@ -12,7 +12,7 @@ VIEW_CORNERS := slow fast
 # A path that starts at the root, or a sourced file, would tie the constraints to this machine.
 MACHINE_PATH := (^|[[:space:]{"[])/[[:alnum:]_.]|^[[:space:]]*source[[:space:]]
 
-$(eval $(call stamp,handoff$(VIEW_SET),$(LAYOUT_SCRIPTS) flow/handoff.tcl flow/timing_view.tcl constraints/shift.sdc $(FLOW_EXTRA_SDC),$(FLOW_DIR)/$(FINAL).odb))
+$(eval $(call stamp,handoff$(VIEW_SET),$(LAYOUT_SCRIPTS) flow/handoff.tcl flow/timing_view.tcl constraints/shift.sdc constraints/reset_withdrawal.sdc $(FLOW_EXTRA_SDC),$(FLOW_DIR)/$(FINAL).odb))
 $(HANDOFF)/handoff.ok: $(STAMPS)/handoff$(VIEW_SET).hash
 	@rm -rf $(HANDOFF)
 	$(call layout,handoff)
@@ -29,10 +29,10 @@ handoff: $(FLOW_DIR)/$(TOP)$(VIEW_SET).gds $(HANDOFF)/handoff.ok
 
 # checks of the hand-off views
 .PHONY: check-views check-views-bad check-view-pins check-view-pins-bad check-view-timing check-view-timing-bad \
-	check-view-gds check-view-gds-bad check-view-supply check-view-supply-bad
+	check-view-gds check-view-gds-bad check-view-supply check-view-supply-bad check-view-arcs check-view-arcs-bad
 
-check-views: check-view-pins check-view-timing check-view-gds check-view-supply
-check-views-bad: check-view-pins-bad check-view-timing-bad check-view-gds-bad check-view-supply-bad
+check-views: check-view-pins check-view-timing check-view-arcs check-view-gds check-view-supply
+check-views-bad: check-view-pins-bad check-view-timing-bad check-view-arcs-bad check-view-gds-bad check-view-supply-bad
 
 # pins of the abstract and the routed layout against the netlist and the pin order
 VIEW_DEF ?= $(FLOW_DIR)/$(FINAL).def
@@ -62,6 +62,16 @@ check-view-timing:
 	        fi; \
 	    done; \
 	done
+
+# arcs of the core reset's withdrawal in each timing view
+VIEW_ARC_MODELS ?= $(foreach corner,$(VIEW_CORNERS),$(VIEW_MODELS)/$(TOP)_$(corner).lib)
+check-view-arcs:
+	@python3 checks/view_arcs.py compare --lib $(VIEW_ARC_MODELS)
+
+check-view-arcs-bad:
+	@mkdir -p $(CHECKS)/view_arcs_bad
+	@python3 checks/view_arcs.py strip --lib $(HANDOFF)/$(TOP)_slow.lib --output $(CHECKS)/view_arcs_bad/$(TOP)_slow.lib
+	$(call expect_failure,check-view-arcs,check-view-arcs VIEW_ARC_MODELS=$(CHECKS)/view_arcs_bad/$(TOP)_slow.lib,^FAIL .*cand_ready has no arc from core_rst_n)
 
 # The bad view is the slow one written from constraints without the aging derate.
 VIEW_BAD = $(CHECKS)/view_timing_bad

@@ -39,6 +39,9 @@ close $channel
 # Time this corner alone, with its own view and derates, so that the slow clock-to-output never stands in
 # the fast view.
 read_sdc -mode model $model_sdc
+# Carry the core reset's withdrawal of cand_ready, hit_ready and res_valid as arcs from core_rst_n. The timer
+# follows them only with clear arcs on, and those constraints make every other path through a clear false.
+read_sdc -mode model constraints/reset_withdrawal.sdc
 define_scene $corner -mode model -liberty [list $view {*}[lmap sram $srams { string cat $::env(FLOW_VIEWS)/$sram.lib }]]
 set_propagated_clock [all_clocks]
 read_spef $handoff/$top.spef
