@@ -289,8 +289,7 @@ count their cycles. The table follows the Yecla-LRR interface, section "Resets".
        has crossed over, and still sends the results of candidates already taken. If the event
        lead is 3 or both hit buffers are closed, hit_ready stays low until you write CTRL.run = 1.
    * - both together
-     - 8 core_clk and 4 hclk cycles, overlapping, with at least one core_clk edge while both are
-       asserted
+     - 8 core_clk and 4 hclk cycles, overlapping by at least one core_clk cycle
      - both of the above, and clears the event lead
 
 Memory contents survive both resets. Only a geometry write whose data phase is cut by hresetn may
@@ -310,9 +309,11 @@ and "Resets", sets these rules:
 - A source that leaves reset together with the core begins with one event without hits (a hit_empty
   beat) and the matching cand_empty beat. That cand_empty beat is dropped and counted in
   STATUS.dropped.
-- A reset of both together (core_rst_n and hresetn overlapping, or less than three core_clk cycles
-  apart) is a full reset: both sources must start again from one event, as at power-on. A core
-  reset alone and hresetn alone keep the sources going.
+- core_rst_n and hresetn overlapping by at least one core_clk cycle make a full reset: both sources
+  must start again from one event, as at power-on. With four or more core_clk cycles from the
+  release of the earlier to the assertion of the later, measured at the pins, they are a core reset
+  alone and hresetn alone, which keep the sources going. Keep the resets out of the band between,
+  where either can happen.
 - Drive core_rst_n from a register on core_clk, so that the ready signals that it withdraws reach
   the sources early in a cycle.
 

@@ -325,9 +325,11 @@ The lead is the hit count less the candidate count. It is held between -2 and 3 
 
 A core reset alone and hresetn alone keep the lead. A full reset clears it, as at power-on, and both
 sources must then start again from one event, because the block cannot tell a full reset from
-power-on. A core reset and hresetn make a full reset when they overlap or lie less than three
-core_clk cycles apart, since each reaches the lead through its two-stage synchronizer. Resets three
-or more cycles apart are separate.
+power-on. A core reset and hresetn make a full reset when they overlap by at least one core_clk
+cycle, and are separate when they lie four or more core_clk cycles apart, measured at the pins from
+the release of the earlier to the assertion of the later. Keep them out of the band between, where
+either can happen: each reaches the lead through its own synchronizer and path (Yecla-LRR
+microarchitecture, section "Event buffers and event lead").
 
 The block also measures the lead. In every cycle in which a beat waits in the input register and
 the buffer under the read pointer is closed at a d of -3 to 4, the lead is set to m = n + e - d,
@@ -359,8 +361,9 @@ When the lead is wrong
 ^^^^^^^^^^^^^^^^^^^^^^
 
 The lead can be wrong after an upset of one of its flip-flops, after a transfer that a source counts
-and the block does not (section "Resets"), or after a full reset that the sources do not follow,
-such as a core reset that starts one or two core_clk cycles after hresetn ends. It can then take any
+and the block does not (section "Resets"), after a full reset that the sources do not follow, or
+after a restart of the sources without one, as a core reset and hresetn in the band between a full
+reset and separate resets (section "Event lead") can give. It can then take any
 value. After an upset or a reset, the next measurement that finds an m of -2 to 3 puts it right, and
 it stays right as long as the rules are kept. A measurement at a take always does, because d is 0
 there. A measurement beyond -2 to 3, which only a wrong lead allows, sets the lead to the end of the
@@ -530,17 +533,15 @@ synchronized to that domain's clock, so a reset cannot cut an SRAM access short.
        stops taking candidates once the synchronizer passes it on; results of candidates already
        accepted are still sent. The event lead is kept.
    * - both together
-     - 8 core_clk cycles and 4 hclk cycles, overlapping, with at least one core_clk edge while both
-       are asserted
+     - 8 core_clk cycles and 4 hclk cycles, overlapping by at least one core_clk cycle
      - as both rows above, and clears the event lead. Both sources must start again from one event.
        If they go on instead, the lead is wrong until the block measures it again (section "Event
        lead").
 
 The event lead is cleared at a core_clk edge and holds no defined value before its first clear, so
-core_clk must give at least one rising edge while both resets are asserted, as power-on with a
-running clock gives. hresetn alone clears CTRL.run, and while run is 0 no candidate is accepted. If
-the lead is 3 or both buffers are closed, hit_ready therefore stays low until CTRL.run is written to
-1 again.
+power-on must be a full reset, with core_clk running. hresetn alone clears CTRL.run, and while run
+is 0 no candidate is accepted. If the lead is 3 or both buffers are closed, hit_ready therefore
+stays low until CTRL.run is written to 1 again.
 
 During hresetn the slave drives hreadyout high and hresp OKAY, as AHB-Lite requires, and the master
 is expected to share hresetn, so that no transfer is started into a slave in reset. An AHB transfer

@@ -107,10 +107,34 @@ head: the hit stream has completed the read buffer's event and, if next_closed o
 after it, and the candidate stream has completed the events before the head's and the head's own if
 head_last is set.
 
-hresetn enters core_clk through u_ahb_reset, an lrr_reset_sync. The register full_reset_n, which
-has no reset, loads core_reset_n or the synchronized hresetn, so it falls only at an edge at which
-both synchronized resets are asserted. Each synchronizer holds its reset for two edges after the
-pin is released, so resets less than three core_clk cycles apart still meet there. clear_n is
+hresetn enters core_clk through u_ahb_reset, an lrr_reset_sync, as core_rst_n does through
+u_core_reset at the top level. The register full_reset_n, which has no reset, loads core_reset_n or
+the synchronized hresetn, so it falls only at an edge at which both synchronized resets are
+asserted. A synchronizer asserts as soon as its pin's assertion reaches it and holds the reset for
+the first two edges after its pin's release reaches it. The lead is therefore cleared only if the
+later reset's assertion reaches its synchronizer before the second edge after the earlier reset's
+release reaches its own, and that edge comes one to two cycles after the release, by the phase of
+core_clk. With s the spacing at the pins, from the release of the earlier reset to the assertion of
+the later, and the paths from pin to synchronizer bounded at 20.0 ns (1.5 cycles) for hresetn and
+6.0 ns (0.45 cycle) for core_rst_n (constraints/func.sdc), the lead is cleared at every phase and
+delay when s is below one cycle minus the later reset's bound, and kept when s is at least two
+cycles plus the earlier reset's bound:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Earlier reset
+     - Always cleared
+     - Always kept
+   * - hresetn
+     - s below 0.55 cycle
+     - s of 3.5 cycles or more
+   * - core_rst_n
+     - s below -0.5 cycle (an overlap of more than half a cycle)
+     - s of 2.45 cycles or more
+
+The interface widens this band to an overlap of one cycle and a spacing of four cycles, which leaves
+margin for the first synchronizer stage and full_reset_n to resolve near its ends. clear_n is
 full_reset_n, or core_reset_n in test mode. The lead, full_reset_n and the two synchronizer
 flip-flops are on the scan chains.
 

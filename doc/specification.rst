@@ -1100,9 +1100,11 @@ Hazards
        It holds hit_ready low at a lead of 3 and cand_ready low at -2, and at 3 drops the beat in
        the candidate input register while no closed buffer waits to be read, so the numbers
        compared never lie more than four events apart, whatever the resets and stalls. A full
-       reset (both resets together, or less than three core_clk cycles apart) clears the lead from
-       a register, and both sources must then restart from one event. The interface, section
-       "Event lead", gives the bound on the events dropped or skipped after the last reset.
+       reset (both resets overlapping by at least one core_clk cycle) clears the lead from a
+       register, and both sources must then restart from one event. Resets four or more core_clk
+       cycles apart at the pins are separate, and a reset controller keeps out of the band between,
+       where either can happen. The interface, section "Event lead", gives the bound on the events
+       dropped or skipped after the last reset.
    * - Event lead wrong after an upset, a transfer that a source counts and the block does not, or
        a full reset that the sources do not follow
      - the lead is measured in every cycle in which the input register meets a closed read buffer
