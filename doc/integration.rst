@@ -294,8 +294,9 @@ count their cycles. The table follows the Yecla-LRR interface, section "Resets".
 
 Memory contents survive both resets. Only a geometry write whose data phase is cut by hresetn may
 leave its own word undefined. The AHB master must share hresetn. A transfer in the first hclk cycle
-after hresetn rises is taken, but STATUS.stopped reads 0 for two hclk cycles after hresetn, so a
-WIRE, ROAD or CUT write or a run = 1 write in those two cycles gets ERROR.
+after hresetn rises is taken, but STATUS.stopped reads 0 in that cycle, so a run = 1 write in it
+gets ERROR. A WIRE, ROAD or CUT write, which is decided in its address phase, gets ERROR in the
+first two.
 
 A core reset withdraws cand_ready, hit_ready and res_valid asynchronously. A neighbour that is not
 reset with the core must therefore treat them like any signal from a reset of another domain. A

@@ -446,22 +446,27 @@ read-only register gets an ERROR response and changes nothing. IDLE and BUSY tra
    * - 0x2008
      - STATUS
      - R
-     - bit 0 stopped, bit 1 core in reset, bits 15:8 dropped, bits 23:16 skipped
+     - bit 0 stopped, bit 1 core in reset, bits 15:8 dropped, bits 23:16 skipped; other bits read 0
    * - 0x200C
      - CUT
      - RW
      - bits 23:0 chi-square cut, in res_chi2 units; other bits read 0
 
 The hclk domain sees the core's reset state through a synchronizer, so STATUS bit 1 and the rules
-that depend on it follow a core reset one hclk edge after it asserts and three after it releases.
-Because STATUS.stopped reads 0 for two hclk cycles after hresetn, a WIRE, ROAD or CUT write or a
-run = 1 write in those cycles gets ERROR; reads and a write of run = 0 succeed.
+that depend on it follow a core reset one hclk edge after it asserts, and three after the core
+leaves reset, two core_clk edges after core_rst_n rises (the fourth or fifth hclk edge after
+core_rst_n rises, when it is driven from a core_clk register). A run = 1 write in the first hclk
+cycle after hresetn gets ERROR, because STATUS.stopped reads 0 then. A WIRE, ROAD or CUT write,
+which is decided in its address phase, gets ERROR in the first two. Reads and a write of run = 0
+succeed.
 
 STATUS.stopped is 1 when the core sees CTRL.run as 0 and holds no candidate, record, set or result.
-It is 0 while the core is in reset and for two hclk cycles after hresetn. STATUS.dropped and
-STATUS.skipped count modulo 256 from the last core reset. They are not defined while STATUS bit 1
-is set, for three hclk cycles after it falls, and for two hclk cycles after hresetn, because the
-counters cross the clocks bit by bit and a reset clears them at once.
+It is 0 while the core is in reset and in the first hclk cycle after hresetn. After a core reset
+with CTRL.run at 1, STATUS.stopped can read 1 for one hclk cycle after bit 1 falls, while the core's
+copy of run restarts. STATUS.dropped and STATUS.skipped count modulo 256 from the last core reset.
+They are not defined while STATUS bit 1 is set, for three hclk cycles after it falls, and for two
+hclk cycles after hresetn, because the counters cross the clocks bit by bit and a reset clears them
+at once.
 
 Access rules
 ~~~~~~~~~~~~
