@@ -275,7 +275,7 @@ bench measure at LANES = 4, with the five-lane figures for comparison.
      - 6 to 7
    * - Latency, accepted to res_valid (limit 400)
      - 395 (bench, latency run)
-     - about 333
+     - 349
    * - Sustained cycles a candidate (limit 360)
      - 337 (bench, workload run)
      - about 301
