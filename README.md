@@ -54,7 +54,7 @@ runs/release_1_7.rst), unless a row names another run.
 | Clock tree slew | design target 0.45 ns at ss, extracted | 0.418 ns (core_clk), 0.408 ns (hclk) | 0.440, 0.370 ns | make check-clock-slew, release run |
 | Port skew | 0.35 ns core_clk, 0.20 ns hclk at ss | 0.262 ns, 0.172 ns | 0.271, 0.171 ns | release run |
 | Clock skew | at most 0.60 ns over all core_clk registers at ss | 0.562 ns by the clock cost report over 16,030 register clock pins (0.523 ns by the sign-off's latencies) | 0.564 ns (0.525) | make report-clock-cost on the release build |
-| Synthesized cells | at most 82,000 (sign-off goal) | 79,659 at high effort (16,309 flip-flops) | 81,817 (82,191 patched) | release run |
+| Placed and synthesized cells | about 36,000 placed standard cells plus eight SRAM macros (requirements; specification, "Sizing", gives why the block is larger); at most 82,000 synthesized (sign-off goal) | **102,358 placed, missed**; 79,659 synthesized at high effort (16,309 flip-flops) | 102,330 placed; 81,817 synthesized (82,191 patched) | release run |
 | Placed cells, cell area, utilization | reported | 102,358, 1.114 mm2, 48.5% | 102,330, 1.100 mm2, 48.3% | release run |
 | Outline | release 1.6's | 3,116.96 x 2,078.08 um, unchanged | same | release run |
 | Static IR | 3% per rail | 0.029% (0.52 mV) | 0.029% | release run |
@@ -74,6 +74,10 @@ runs/release_1_7.rst), unless a row names another run.
   1.7, mostly combinational (+1.05 mW). Less setup repair saved at most 0.64 mW and lost the 0.70 ns
   setup target, and no layout without repair margin came under 143.2 mW. The high-effort netlist and
   the clock tree's antenna floors were not tried apart (runs/release_2_0.rst, "Workload power").
+- Size: the requirements give the block as about 36,000 placed standard cells plus eight SRAM
+  macros, on a die billed by area. Release 2.0 has 102,358 placed and 79,659 synthesized cells,
+  because the arithmetic is exact to wider widths than that estimate assumed (specification,
+  "Sizing").
 - No second full sign-off of the release build was run after the record. The record equals the one
   that the release run compared with, which passed 19 of 19, but the release bars were applied once.
 - Recovery of the event lead is proved only to a depth: recovery to 36 cycles from power-on,
