@@ -9,7 +9,8 @@ Ports
 -----
 
 Every port is synchronous to the clock named in its row. Inputs are sampled on the rising edge.
-A transfer on a valid/ready interface happens in a cycle in which both are high.
+A transfer on a valid/ready interface happens in a cycle in which both are high. A source holds a
+beat, valid included, until it is transferred.
 
 .. list-table::
    :header-rows: 1
@@ -406,12 +407,14 @@ Results
 
 Each taken candidate gives one result beat, and each taken cand_empty beat gives one beat with
 res_empty, res_last and the event's res_event, all other fields 0. Results leave in the order in which candidates were
-accepted. res_last copies cand_last. res_event and res_road copy the candidate's. While res_valid is
-high and res_ready low, every result field holds.
+accepted. res_last copies cand_last. res_event and res_road copy the candidate's. res_valid, once
+high, stays high until the result is transferred or a core reset drops it, and every result field
+holds meanwhile.
 
-A result's fields follow the section "Selection" of the specification. Latency from the cycle in
-which a candidate is accepted to the cycle in which its res_valid rises is at most 400 core_clk
-cycles when res_ready is high and no earlier candidate is in the block.
+A result's fields follow the section "Selection" of the specification. Latency to the cycle in
+which a candidate's res_valid rises, counted from the later of its acceptance and the transfer of
+its event's hit_last, is at most 400 core_clk cycles when res_ready is high and no earlier candidate
+is in the block.
 
 Registers
 ---------
