@@ -251,7 +251,9 @@ filling or closed. The write pointer selects the buffer that hits go into. The b
 closes that buffer, records its event number and moves the write pointer to the other buffer.
 hit_ready is low while the buffer under the write pointer is closed, so the stream waits until
 that buffer is freed. It is also low in the cycle after a hit is written, so a hit store is written
-at most every second cycle, because the kit gives no hot view of a write. The last write to an address within one event wins.
+at most every second cycle, because the kit gives no hot view of a write. It is also low at a lead
+of 3 (section "Event lead"), while the core is in reset and in the first core_clk cycle after it
+leaves reset (section "Resets"), and high in every other cycle. The last write to an address within one event wins.
 
 The hit stream never waits for the candidate stream. The hit source sends the hits of the next
 events whether or not the candidates of earlier events have been taken, and only hit_ready holds it
@@ -259,7 +261,7 @@ back. A source that held its hits back for candidates could deadlock the block a
 alone, because the candidate input then waits for a closed buffer.
 
 cand_ready is high when the core runs (CTRL.run seen as 1 in the core_clk domain) and the candidate
-input register can take a beat. An accepted beat waits in that register until the buffer under the
+input register, which holds one beat, is empty. An accepted beat waits in that register until the buffer under the
 read pointer is closed, and it is then compared with that buffer (table below). A beat that matches
 is taken once a record is free, while an older beat is dropped and an older buffer skipped at once.
 The read pointer moves when a beat with cand_last or cand_empty is taken. A buffer is freed when
