@@ -556,7 +556,9 @@ reload geometry while the block runs, write CTRL.run = 0, which completes at onc
 STATUS.stopped until it reads 1 (accepted candidates are finished and their results sent first),
 write the words, and write CTRL.run = 1. A stop never holds the bus, but it waits for res_ready, so
 a stalled result sink keeps stopped at 0. Reads of WIRE and ROAD take two wait states at any time.
-The core copies CUT when it starts, so every result uses the CUT in force at that start.
+The core copies CUT when it starts, so every result uses the CUT in force at that start, except that
+candidates accepted on a start whose copy an hresetn meets within three core_clk cycles may use
+either CUT value.
 
 Scan
 ----

@@ -510,9 +510,10 @@ Access rules
      - always
      - OKAY, no wait state
 
-The core copies CUT when its copy of CTRL.run rises, so a result always uses the CUT that was in
-force when the core was started. A write of 0 to CTRL.run stops new candidates from being taken.
-Candidates already accepted are finished and their results sent before stopped rises.
+The core copies CUT only when its copy of CTRL.run rises, on a run = 1 write or after a core reset
+with CTRL.run at 1, so a result uses the CUT that was in force when the core was started, except on
+a start that an hresetn meets (section "Resets"). A write of 0 to CTRL.run stops new candidates from
+being taken. Candidates already accepted are finished and their results sent before stopped rises.
 
 Resets
 ------
@@ -579,8 +580,8 @@ because cand_ready and hit_ready rise only once the synchronized reset has been 
 cand_ready, the run copy is 1.
 
 A geometry write whose data phase is cut by hresetn may leave its own word undefined. Every other
-word survives. Results of candidates taken in the three core_clk cycles around an hresetn that
-clears CUT may use either CUT value.
+word survives. Candidates accepted on a start whose CUT copy (section "Registers") an hresetn meets
+within three core_clk cycles may use either CUT value.
 
 Scan
 ----
