@@ -357,8 +357,11 @@ as it would without the lead.
 
 Within the rules, after the last reset, once both sources send in every cycle, CTRL.run is 1 and
 res_ready is high, at most four events are dropped or skipped before a candidate is taken again.
-That takes at most 13 core_clk cycles from the release of the resets with events of one beat, 24
-with events of up to two beats, and about 11 more for each further beat of an event.
+The first candidate that gives a result is accepted no later than 13 core_clk cycles after the
+release of the last reset or, after hresetn, after the cycle in which the core sees CTRL.run = 1
+again, whichever is later, with events of one beat (an event of one beat has one hit beat and one
+candidate beat), 24 with events of up to two beats, and about 11 more for each further beat of an
+event.
 
 When the lead is wrong
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -379,8 +382,9 @@ included, skip buffers, and hold hit_ready or cand_ready low. It never takes a c
 another event's hits, so a wrong lead costs candidates but gives no wrong result.
 
 The table gives the bounds with both sources sending in every cycle, CTRL.run at 1 and res_ready
-high. Cycles are core_clk cycles, counted from the first cycle with the wrong lead, or from the
-release of the last reset where a reset follows. Events are those dropped or skipped while the lead
+high. Cycles are core_clk cycles, counted from the first cycle with the wrong lead or, where a reset
+follows, from the release of the last reset or, after hresetn, from the cycle in which the core sees
+CTRL.run = 1 again, whichever is later. Events are those dropped or skipped while the lead
 is wrong. Only the first row is proved, and only to the depth given in the Yecla-LRR verification
 plan, section "Event pairing". The other figures are the worst that the recovery bench saw in 32
 runs, and the verification plan lists them as measured.
