@@ -568,7 +568,8 @@ In functional use you hold scan_en and test_mode at 0. For a test you set test_m
 bypasses the reset synchronizers so that core_rst_n acts directly and also clears the event lead.
 With scan_en at 1 every chain shifts on both clocks driven in phase at 25 MHz, while you hold both
 resets released, because both reach flip-flops of the chains. Each chain end is gated with scan_en,
-so scan_out holds 0 in functional use.
+so scan_out holds 0 in functional use. Shifting writes the SRAMs at random addresses, so write the
+wire positions and road words again after any scan operation.
 
 .. list-table::
    :header-rows: 1

@@ -524,9 +524,10 @@ Resets
 
 core_rst_n is asserted asynchronously and released through a two-stage synchronizer on core_clk.
 hresetn is applied directly to the AHB slave and the registers and is released in step with hclk.
-Memory contents survive both resets. Every register that drives an SRAM's chip select, write enable,
-mask or address is reset synchronously by a copy of its domain's reset whose assertion is
-synchronized to that domain's clock, so a reset cannot cut an SRAM access short.
+Memory contents survive both resets, but not a scan shift (section "Scan"). Every register that
+drives an SRAM's chip select, write enable, mask or address is reset synchronously by a copy of its
+domain's reset whose assertion is synchronized to that domain's clock, so a reset cannot cut an SRAM
+access short.
 
 .. list-table::
    :header-rows: 1
@@ -595,4 +596,5 @@ bypassed, so core_rst_n and hresetn act directly, and core_rst_n clears the even
 every other core_clk register. With scan_en at 1 every flip-flop, the event lead's included, shifts
 from scan_in[n] to scan_out[n] along eight chains, on both clocks driven in phase at 25 MHz. Hold
 core_rst_n and hresetn high during shift, because both reach flip-flops of the chains through their
-asynchronous resets.
+asynchronous resets. Shifting writes the SRAMs at random addresses, so write the wire positions and
+road words again after any scan operation.
