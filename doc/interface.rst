@@ -251,7 +251,7 @@ filling or closed. The write pointer selects the buffer that hits go into. The b
 closes that buffer, records its event number and moves the write pointer to the other buffer.
 hit_ready is low while the buffer under the write pointer is closed, so the stream waits until
 that buffer is freed. It is also low in the cycle after a hit is written, so a hit store is written
-at most every second cycle, because the kit gives no hot view of a write. It is also low at a lead
+at most every second cycle, because the kit gives no hot view of a write. Beyond these, it is low at a lead
 of 3 (section "Event lead"), while the core is in reset and in the first core_clk cycle after it
 leaves reset (section "Resets"), and high in every other cycle. The last write to an address within one event wins.
 
