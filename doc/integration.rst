@@ -289,14 +289,14 @@ count their cycles. The table follows the Yecla-LRR interface, section "Resets".
        has crossed over, and still sends the results of candidates already taken. If the event
        lead is 3 or both hit buffers are closed, hit_ready stays low until you write CTRL.run = 1.
    * - both together
-     - 8 core_clk and 4 hclk cycles, overlapping, with at least one core_clk edge while both are
-       asserted
+     - 8 core_clk and 4 hclk cycles, overlapping by at least one core_clk cycle
      - both of the above, and clears the event lead
 
 Memory contents survive both resets. Only a geometry write whose data phase is cut by hresetn may
 leave its own word undefined. The AHB master must share hresetn. A transfer in the first hclk cycle
-after hresetn rises is taken, but STATUS.stopped reads 0 for two hclk cycles after hresetn, so a
-WIRE, ROAD or CUT write or a run = 1 write in those two cycles gets ERROR.
+after hresetn rises is taken, but STATUS.stopped reads 0 in that cycle, so a run = 1 write in it
+gets ERROR. A WIRE, ROAD or CUT write, which is decided in its address phase, gets ERROR in the
+first two.
 
 A core reset withdraws cand_ready, hit_ready and res_valid asynchronously. A neighbour that is not
 reset with the core must therefore treat them like any signal from a reset of another domain. A
@@ -310,9 +310,11 @@ and "Resets", sets these rules:
 - A source that leaves reset together with the core begins with one event without hits (a hit_empty
   beat) and the matching cand_empty beat. That cand_empty beat is dropped and counted in
   STATUS.dropped.
-- A reset of both together (core_rst_n and hresetn overlapping, or less than three core_clk cycles
-  apart) is a full reset: both sources must start again from one event, as at power-on. A core
-  reset alone and hresetn alone keep the sources going.
+- core_rst_n and hresetn overlapping by at least one core_clk cycle make a full reset: both sources
+  must start again from one event, as at power-on. With four or more core_clk cycles from the
+  release of the earlier to the assertion of the later, measured at the pins, they are a core reset
+  alone and hresetn alone, which keep the sources going. Keep the resets out of the band between,
+  where either can happen.
 - Drive core_rst_n from a register on core_clk, so that the ready signals that it withdraws reach
   the sources early in a cycle.
 
@@ -554,7 +556,9 @@ reload geometry while the block runs, write CTRL.run = 0, which completes at onc
 STATUS.stopped until it reads 1 (accepted candidates are finished and their results sent first),
 write the words, and write CTRL.run = 1. A stop never holds the bus, but it waits for res_ready, so
 a stalled result sink keeps stopped at 0. Reads of WIRE and ROAD take two wait states at any time.
-The core copies CUT when it starts, so every result uses the CUT in force at that start.
+The core copies CUT when it starts, so every result uses the CUT in force at that start, except that
+candidates accepted on a start whose copy an hresetn meets within three core_clk cycles may use
+either CUT value.
 
 Scan
 ----
@@ -564,7 +568,8 @@ In functional use you hold scan_en and test_mode at 0. For a test you set test_m
 bypasses the reset synchronizers so that core_rst_n acts directly and also clears the event lead.
 With scan_en at 1 every chain shifts on both clocks driven in phase at 25 MHz, while you hold both
 resets released, because both reach flip-flops of the chains. Each chain end is gated with scan_en,
-so scan_out holds 0 in functional use.
+so scan_out holds 0 in functional use. Shifting writes the SRAMs at random addresses, so write the
+wire positions and road words again after any scan operation.
 
 .. list-table::
    :header-rows: 1

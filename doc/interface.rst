@@ -9,7 +9,8 @@ Ports
 -----
 
 Every port is synchronous to the clock named in its row. Inputs are sampled on the rising edge.
-A transfer on a valid/ready interface happens in a cycle in which both are high.
+A transfer on a valid/ready interface happens in a cycle in which both are high. A source holds a
+beat, valid included, until it is transferred.
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +251,9 @@ filling or closed. The write pointer selects the buffer that hits go into. The b
 closes that buffer, records its event number and moves the write pointer to the other buffer.
 hit_ready is low while the buffer under the write pointer is closed, so the stream waits until
 that buffer is freed. It is also low in the cycle after a hit is written, so a hit store is written
-at most every second cycle, because the kit gives no hot view of a write. The last write to an address within one event wins.
+at most every second cycle, because the kit gives no hot view of a write. Beyond these, it is low at a lead
+of 3 (section "Event lead"), while the core is in reset and in the first core_clk cycle after it
+leaves reset (section "Resets"), and high in every other cycle. The last write to an address within one event wins.
 
 The hit stream never waits for the candidate stream. The hit source sends the hits of the next
 events whether or not the candidates of earlier events have been taken, and only hit_ready holds it
@@ -258,7 +261,7 @@ back. A source that held its hits back for candidates could deadlock the block a
 alone, because the candidate input then waits for a closed buffer.
 
 cand_ready is high when the core runs (CTRL.run seen as 1 in the core_clk domain) and the candidate
-input register can take a beat. An accepted beat waits in that register until the buffer under the
+input register, which holds one beat, is empty. An accepted beat waits in that register until the buffer under the
 read pointer is closed, and it is then compared with that buffer (table below). A beat that matches
 is taken once a record is free, while an older beat is dropped and an older buffer skipped at once.
 The read pointer moves when a beat with cand_last or cand_empty is taken. A buffer is freed when
@@ -325,9 +328,11 @@ The lead is the hit count less the candidate count. It is held between -2 and 3 
 
 A core reset alone and hresetn alone keep the lead. A full reset clears it, as at power-on, and both
 sources must then start again from one event, because the block cannot tell a full reset from
-power-on. A core reset and hresetn make a full reset when they overlap or lie less than three
-core_clk cycles apart, since each reaches the lead through its two-stage synchronizer. Resets three
-or more cycles apart are separate.
+power-on. A core reset and hresetn make a full reset when they overlap by at least one core_clk
+cycle, and are separate when they lie four or more core_clk cycles apart, measured at the pins from
+the release of the earlier to the assertion of the later. Keep them out of the band between, where
+either can happen: each reaches the lead through its own synchronizer and path (Yecla-LRR
+microarchitecture, section "Event buffers and event lead").
 
 The block also measures the lead. In every cycle in which a beat waits in the input register and
 the buffer under the read pointer is closed at a d of -3 to 4, the lead is set to m = n + e - d,
@@ -352,15 +357,19 @@ as it would without the lead.
 
 Within the rules, after the last reset, once both sources send in every cycle, CTRL.run is 1 and
 res_ready is high, at most four events are dropped or skipped before a candidate is taken again.
-That takes at most 13 core_clk cycles from the release of the resets with events of one beat, 24
-with events of up to two beats, and about 11 more for each further beat of an event.
+The first candidate that gives a result is accepted no later than 13 core_clk cycles after the
+release of the last reset or, after hresetn, after the cycle in which the core sees CTRL.run = 1
+again, whichever is later, with events of one beat (an event of one beat has one hit beat and one
+candidate beat), 24 with events of up to two beats, and about 11 more for each further beat of an
+event.
 
 When the lead is wrong
 ^^^^^^^^^^^^^^^^^^^^^^
 
 The lead can be wrong after an upset of one of its flip-flops, after a transfer that a source counts
-and the block does not (section "Resets"), or after a full reset that the sources do not follow,
-such as a core reset that starts one or two core_clk cycles after hresetn ends. It can then take any
+and the block does not (section "Resets"), after a full reset that the sources do not follow, or
+after a restart of the sources without one, as a core reset and hresetn in the band between a full
+reset and separate resets (section "Event lead") can give. It can then take any
 value. After an upset or a reset, the next measurement that finds an m of -2 to 3 puts it right, and
 it stays right as long as the rules are kept. A measurement at a take always does, because d is 0
 there. A measurement beyond -2 to 3, which only a wrong lead allows, sets the lead to the end of the
@@ -373,8 +382,9 @@ included, skip buffers, and hold hit_ready or cand_ready low. It never takes a c
 another event's hits, so a wrong lead costs candidates but gives no wrong result.
 
 The table gives the bounds with both sources sending in every cycle, CTRL.run at 1 and res_ready
-high. Cycles are core_clk cycles, counted from the first cycle with the wrong lead, or from the
-release of the last reset where a reset follows. Events are those dropped or skipped while the lead
+high. Cycles are core_clk cycles, counted from the first cycle with the wrong lead or, where a reset
+follows, from the release of the last reset or, after hresetn, from the cycle in which the core sees
+CTRL.run = 1 again, whichever is later. Events are those dropped or skipped while the lead
 is wrong. Only the first row is proved, and only to the depth given in the Yecla-LRR verification
 plan, section "Event pairing". The other figures are the worst that the recovery bench saw in 32
 runs, and the verification plan lists them as measured.
@@ -403,12 +413,14 @@ Results
 
 Each taken candidate gives one result beat, and each taken cand_empty beat gives one beat with
 res_empty, res_last and the event's res_event, all other fields 0. Results leave in the order in which candidates were
-accepted. res_last copies cand_last. res_event and res_road copy the candidate's. While res_valid is
-high and res_ready low, every result field holds.
+accepted. res_last copies cand_last. res_event and res_road copy the candidate's. res_valid, once
+high, stays high until the result is transferred or a core reset drops it, and every result field
+holds meanwhile.
 
-A result's fields follow the section "Selection" of the specification. Latency from the cycle in
-which a candidate is accepted to the cycle in which its res_valid rises is at most 400 core_clk
-cycles when res_ready is high and no earlier candidate is in the block.
+A result's fields follow the section "Selection" of the specification. Latency to the cycle in
+which a candidate's res_valid rises, counted from the later of its acceptance and the transfer of
+its event's hit_last, is at most 400 core_clk cycles when res_ready is high and no earlier candidate
+is in the block.
 
 Registers
 ---------
@@ -443,22 +455,27 @@ read-only register gets an ERROR response and changes nothing. IDLE and BUSY tra
    * - 0x2008
      - STATUS
      - R
-     - bit 0 stopped, bit 1 core in reset, bits 15:8 dropped, bits 23:16 skipped
+     - bit 0 stopped, bit 1 core in reset, bits 15:8 dropped, bits 23:16 skipped; other bits read 0
    * - 0x200C
      - CUT
      - RW
      - bits 23:0 chi-square cut, in res_chi2 units; other bits read 0
 
 The hclk domain sees the core's reset state through a synchronizer, so STATUS bit 1 and the rules
-that depend on it follow a core reset one hclk edge after it asserts and three after it releases.
-Because STATUS.stopped reads 0 for two hclk cycles after hresetn, a WIRE, ROAD or CUT write or a
-run = 1 write in those cycles gets ERROR; reads and a write of run = 0 succeed.
+that depend on it follow a core reset one hclk edge after it asserts, and three after the core
+leaves reset, two core_clk edges after core_rst_n rises (the fourth or fifth hclk edge after
+core_rst_n rises, when it is driven from a core_clk register). A run = 1 write in the first hclk
+cycle after hresetn gets ERROR, because STATUS.stopped reads 0 then. A WIRE, ROAD or CUT write,
+which is decided in its address phase, gets ERROR in the first two. Reads and a write of run = 0
+succeed.
 
 STATUS.stopped is 1 when the core sees CTRL.run as 0 and holds no candidate, record, set or result.
-It is 0 while the core is in reset and for two hclk cycles after hresetn. STATUS.dropped and
-STATUS.skipped count modulo 256 from the last core reset. They are not defined while STATUS bit 1
-is set, for three hclk cycles after it falls, and for two hclk cycles after hresetn, because the
-counters cross the clocks bit by bit and a reset clears them at once.
+It is 0 while the core is in reset and in the first hclk cycle after hresetn. After a core reset
+with CTRL.run at 1, STATUS.stopped can read 1 for one hclk cycle after bit 1 falls, while the core's
+copy of run restarts. STATUS.dropped and STATUS.skipped count modulo 256 from the last core reset.
+They are not defined while STATUS bit 1 is set, for three hclk cycles after it falls, and for two
+hclk cycles after hresetn, because the counters cross the clocks bit by bit and a reset clears them
+at once.
 
 Access rules
 ~~~~~~~~~~~~
@@ -497,18 +514,20 @@ Access rules
      - always
      - OKAY, no wait state
 
-The core copies CUT when its copy of CTRL.run rises, so a result always uses the CUT that was in
-force when the core was started. A write of 0 to CTRL.run stops new candidates from being taken.
-Candidates already accepted are finished and their results sent before stopped rises.
+The core copies CUT only when its copy of CTRL.run rises, on a run = 1 write or after a core reset
+with CTRL.run at 1, so a result uses the CUT that was in force when the core was started, except on
+a start that an hresetn meets (section "Resets"). A write of 0 to CTRL.run stops new candidates from
+being taken. Candidates already accepted are finished and their results sent before stopped rises.
 
 Resets
 ------
 
 core_rst_n is asserted asynchronously and released through a two-stage synchronizer on core_clk.
 hresetn is applied directly to the AHB slave and the registers and is released in step with hclk.
-Memory contents survive both resets. Every register that drives an SRAM's chip select, write enable,
-mask or address is reset synchronously by a copy of its domain's reset whose assertion is
-synchronized to that domain's clock, so a reset cannot cut an SRAM access short.
+Memory contents survive both resets, but not a scan shift (section "Scan"). Every register that
+drives an SRAM's chip select, write enable, mask or address is reset synchronously by a copy of its
+domain's reset whose assertion is synchronized to that domain's clock, so a reset cannot cut an SRAM
+access short.
 
 .. list-table::
    :header-rows: 1
@@ -530,17 +549,15 @@ synchronized to that domain's clock, so a reset cannot cut an SRAM access short.
        stops taking candidates once the synchronizer passes it on; results of candidates already
        accepted are still sent. The event lead is kept.
    * - both together
-     - 8 core_clk cycles and 4 hclk cycles, overlapping, with at least one core_clk edge while both
-       are asserted
+     - 8 core_clk cycles and 4 hclk cycles, overlapping by at least one core_clk cycle
      - as both rows above, and clears the event lead. Both sources must start again from one event.
        If they go on instead, the lead is wrong until the block measures it again (section "Event
        lead").
 
 The event lead is cleared at a core_clk edge and holds no defined value before its first clear, so
-core_clk must give at least one rising edge while both resets are asserted, as power-on with a
-running clock gives. hresetn alone clears CTRL.run, and while run is 0 no candidate is accepted. If
-the lead is 3 or both buffers are closed, hit_ready therefore stays low until CTRL.run is written to
-1 again.
+power-on must be a full reset, with core_clk running. hresetn alone clears CTRL.run, and while run
+is 0 no candidate is accepted. If the lead is 3 or both buffers are closed, hit_ready therefore
+stays low until CTRL.run is written to 1 again.
 
 During hresetn the slave drives hreadyout high and hresp OKAY, as AHB-Lite requires, and the master
 is expected to share hresetn, so that no transfer is started into a slave in reset. An AHB transfer
@@ -568,8 +585,8 @@ because cand_ready and hit_ready rise only once the synchronized reset has been 
 cand_ready, the run copy is 1.
 
 A geometry write whose data phase is cut by hresetn may leave its own word undefined. Every other
-word survives. Results of candidates taken in the three core_clk cycles around an hresetn that
-clears CUT may use either CUT value.
+word survives. Candidates accepted on a start whose CUT copy (section "Registers") an hresetn meets
+within three core_clk cycles may use either CUT value.
 
 Scan
 ----
@@ -579,4 +596,5 @@ bypassed, so core_rst_n and hresetn act directly, and core_rst_n clears the even
 every other core_clk register. With scan_en at 1 every flip-flop, the event lead's included, shifts
 from scan_in[n] to scan_out[n] along eight chains, on both clocks driven in phase at 25 MHz. Hold
 core_rst_n and hresetn high during shift, because both reach flip-flops of the chains through their
-asynchronous resets.
+asynchronous resets. Shifting writes the SRAMs at random addresses, so write the wire positions and
+road words again after any scan operation.
