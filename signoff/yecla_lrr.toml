@@ -126,8 +126,10 @@ reason = "hresetn enters core_clk only through the reset synchronizer u_event_le
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
+to = ["u_ahb.phase", "u_ahb.data_select", "u_ahb.geometry_csb0", "u_ahb.geometry_web0", "u_ahb.u_macro_reset_sync.meta",
+      "u_config.reg_run", "u_config.reg_cut", "u_config.u_stopped_sync.*", "u_config.g_count_sync*"]
 modes = ["func"]
-reason = "in the hclk domain hresetn is released in step with hclk and timed for recovery and removal at the bus budget"
+reason = "in the hclk domain hresetn clears the AHB slave's state, CTRL.run, CUT and the hclk synchronizers, and resets the SRAM selects through their synchronized copy; it is released in step with hclk and timed for recovery and removal at the bus budget"
 
 # release 1.5: workload power with the balanced gated tree, and synthesized cells with the clock gates
 # that synthesis infers (release 1.4)
