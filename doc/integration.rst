@@ -320,8 +320,10 @@ and "Resets", sets these rules:
 
 With these rules the block pairs every candidate with its own event over any sequence of resets and
 stalls. Its event lead (the interface, section "Event lead") holds hit_ready low while the hit stream
-is three events ahead and cand_ready low while the candidate stream is two ahead, and drops the
-candidate beat that waits while the hits are held and no closed buffer is there to compare it with.
+is three events ahead and cand_ready low while the candidate stream is two ahead, and drops a
+candidate beat whose event the hit stream has already completed while no closed buffer is there to
+compare it with. So every accepted candidate is finished without further traffic, and a stop
+completes after any sequence of resets within these rules.
 In traffic without a core reset the lead never changes what the ports do.
 
 A break of the last two rules, or an upset of the lead's flip-flops, leaves the lead wrong until the
@@ -329,8 +331,8 @@ block measures it from its buffers and input register, at the latest at the next
 candidates can be dropped and buffers skipped, but no candidate is taken against another event's
 hits. The interface gives the bound.
 
-To start the block, release both resets, wait until STATUS.stopped reads 1, write the wire
-positions, road words and CUT, and then write CTRL.run = 1. That write waits until the core has seen
+To start the block, release both resets, wait until STATUS.stopped reads 1, which needs no traffic
+on either stream, write the wire positions, road words and CUT, and then write CTRL.run = 1. That write waits until the core has seen
 run.
 
 Port budgets
@@ -553,8 +555,9 @@ interface, section "Registers", gives the word formats and every response.
 WIRE, ROAD and CUT can be written only while CTRL.run is 0 and STATUS.stopped is 1. Otherwise the
 write gets ERROR and nothing is written, so the core never reads geometry that is being changed. To
 reload geometry while the block runs, write CTRL.run = 0, which completes at once, poll
-STATUS.stopped until it reads 1 (accepted candidates are finished and their results sent first),
-write the words, and write CTRL.run = 1. A stop never holds the bus, but it waits for res_ready, so
+STATUS.stopped until it reads 1 (accepted candidates are finished and their results sent first,
+without further traffic: a candidate whose hits a core reset lost is dropped and counted in
+STATUS.dropped), write the words, and write CTRL.run = 1. A stop never holds the bus, but it waits for res_ready, so
 a stalled result sink keeps stopped at 0. Reads of WIRE and ROAD take two wait states at any time.
 The core copies CUT when it starts, so every result uses the CUT in force at that start, except that
 candidates accepted on a start whose copy an hresetn meets within three core_clk cycles may use

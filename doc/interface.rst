@@ -264,6 +264,11 @@ cand_ready is high when the core runs (CTRL.run seen as 1 in the core_clk domain
 input register, which holds one beat, is empty. An accepted beat waits in that register until the buffer under the
 read pointer is closed, and it is then compared with that buffer (table below). A beat that matches
 is taken once a record is free, while an older beat is dropped and an older buffer skipped at once.
+A beat whose event the hit stream has already completed is dropped at once while the buffer under
+the read pointer is not closed (section "Event lead"), because its hits were lost in a core reset or
+discarded as the rest of the event that a reset cut, and no buffer still to come holds them. A beat
+therefore never waits for a buffer that the hit stream has passed, and every accepted beat is taken
+or dropped without further traffic on either stream.
 The read pointer moves when a beat with cand_last or cand_empty is taken. A buffer is freed when
 the fetch of the last candidate that read it has ended, or at once when a cand_empty beat is taken
 for it. A cand_empty beat gives its res_empty beat once it is taken.
@@ -314,10 +319,14 @@ The lead is the hit count less the candidate count. It is held between -2 and 3 
    * - 3
      - low
      - as above
-     - dropped at once while the buffer under the read pointer is not closed, counted in
-       STATUS.dropped, without a result, and the read pointer does not move. Once that buffer is
+     - dropped at once while the buffer under the read pointer is not closed. Once that buffer is
        closed, the beat is compared with it as above.
-   * - -1 to 2
+   * - 0 to 2
+     - as above
+     - as above
+     - compared with its buffer as above. At a lead of 1 or 2, and at 0 for the last beat of its
+       event, dropped at once while the buffer under the read pointer is not closed.
+   * - -1
      - as above
      - as above
      - compared with its buffer as above
@@ -325,6 +334,11 @@ The lead is the hit count less the candidate count. It is held between -2 and 3 
      - as above
      - low, except while both buffers are closed and neither has been passed by the read pointer
      - compared with its buffer as above
+
+A beat is dropped at once at these leads because the hit stream has then completed its event: the
+candidate stream has completed the events before it, and its own event too when the beat is the
+last. Such a drop is counted in STATUS.dropped, gives no result, and leaves the read pointer where
+it is.
 
 A core reset alone and hresetn alone keep the lead. A full reset clears it, as at power-on, and both
 sources must then start again from one event, because the block cannot tell a full reset from
@@ -347,7 +361,8 @@ the ports, which behave cycle for cycle as in release 1.7, where the lead was on
 lead right, the event of a beat in the input register lies between three events before and four
 events after the event of the buffer that it is compared with, so d has the sign and value of the
 true difference, and a candidate is taken only against the buffer that holds its own event. A beat
-that the block drops at a lead of 3 is then older than every buffer still to come. No hit beat is
+that the block drops while the buffer under the read pointer is not closed is then older than every
+buffer still to come. No hit beat is
 turned away by the lead: hit_ready only stays low.
 
 In traffic without a core reset after a full reset the lead stays between -1 and 3. Once the lead

@@ -77,8 +77,10 @@ lrr_cand_in holds one candidate beat (the head) and compares it with the buffer 
 pointer while that buffer is closed and not released. The distance is the head event less the
 buffer event, modulo 16, read as signed. A distance of 0 is a take once a record, and for a
 candidate the fetch engine, is free. A negative distance drops the head and a positive one skips the
-buffer. The head is also dropped at once while hits_held is high and read_closed is low (the forced
-drop). Because a closed read buffer decides by its own event, the forced drop never falls in the
+buffer. The head is also dropped at once while head_passed is high and read_closed is low (the
+forced drop). lrr_event_lead raises head_passed while the head is valid and the lead is at least 1,
+or at least 0 for the last beat of its event: the hit stream has then completed the head's event,
+whose buffer a core reset emptied or the hit receiver never wrote because it discarded the event. Because a closed read buffer decides by its own event, the forced drop never falls in the
 cycle of a take or a skip. cand_ready is run_core, an empty head and cands_held low.
 
 lrr_event_lead counts the lead, hit events less candidate events completed at the ports, in a
