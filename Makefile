@@ -479,12 +479,13 @@ check-fix-splice-bad: check-fix-splice
 # the core reset's withdrawal of the stream handshakes, through the clears, at every corner
 WITHDRAWAL_SDC ?= constraints/func.sdc constraints/reset_withdrawal.sdc
 WITHDRAWAL_PAIRS ?= $(foreach corner,$(CHECK_CORNERS),func:$(corner))
+WITHDRAWAL_OUT ?= $(CHECKS)/reset_withdrawal
 check-reset-withdrawal:
 	@CHECK_DEF=$(CHECK_DEF) CHECK_CLOCKS=$(CHECK_CLOCKS) CHECK_SDC="$(WITHDRAWAL_SDC)" \
-	    checks/run_sessions.sh checks/reset_withdrawal.tcl $(CHECKS)/reset_withdrawal $(WITHDRAWAL_PAIRS)
+	    checks/run_sessions.sh checks/reset_withdrawal.tcl $(WITHDRAWAL_OUT) $(WITHDRAWAL_PAIRS)
 
 WITHDRAWAL_BAD := check-reset-withdrawal WITHDRAWAL_SDC="constraints/func.sdc tests/cases/reset_withdrawal_no_arcs.sdc" \
-	WITHDRAWAL_PAIRS=func:ss_100C_1v60
+	WITHDRAWAL_PAIRS=func:ss_100C_1v60 WITHDRAWAL_OUT=$(CHECKS)/reset_withdrawal_bad
 check-reset-withdrawal-bad:
 	$(call expect_failure,check-reset-withdrawal,$(WITHDRAWAL_BAD),FAIL ss_100C_1v60: cand_ready: no path from core_rst_n)
 
