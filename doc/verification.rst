@@ -695,6 +695,33 @@ The bench does not cover:
 - traffic that breaks the interface's rules in other ways than E3, E5 and E19.
 - the hit and candidate events that pass while the lead is wrong, which the proof also bounds.
 
+Stop after a core reset bench
+-----------------------------
+
+The unit bench tests/units/input/tb_stop_after_reset.sv checks that a candidate accepted for an
+event whose hits a core reset alone lost is finished without further traffic, so that a stop
+completes. It runs lrr_hit_rx, lrr_event_buffers, lrr_cand_in, lrr_event_lead and lrr_fetch with
+the core reset synchronizer, lrr_config and lrr_ahb_slave, wired as in the top, both clocks at their
+rated frequencies, and writes CTRL and reads STATUS over AHB-Lite. Each record is released as soon
+as it is presented, in place of setup, lanes and merge, whose core_busy bits are 0. After a full
+reset and events 8 (no hits) to 11, the hit source sends the 12 beats of event 12, the last in
+core_clk cycle t, and the candidate source holds that event's candidate. core_rst_n is low from t +
+22 to t + 30, the candidate is accepted in t + 41, nothing more is sent, and about 50 cycles later
+CTRL.run = 0 is written (case 1) or hresetn pulses alone (case 2). STATUS is then read every 20
+hclk cycles. The bench checks that the beat leaves the input register in at most one cycle, that it
+gives no take and no record and is counted once (STATUS.dropped 1, STATUS.skipped 0), that
+STATUS.stopped reads 1 at the first read, and that a WIRE write and CTRL.run = 1 then get OKAY and
+the next two events pair (the first dropped, its hits discarded after the reset; the second taken).
+It runs with the other input benches, in both simulators, in a few seconds::
+
+    tests/units/input/run.sh stop_after_reset stop_after_reset_passed_at_3
+
+The bad input stop_after_reset_passed_at_3 builds the lead with the head counted as passed by the
+hit stream only at a lead of 3 (tests/cases/event_lead_passed_at_3.sed), which is the drop of
+release 2.0. The bench must fail on it with the beat still in the input register, and does: the
+beat stays there, STATUS.stopped stays 0 for the 60 reads watched, and the WIRE and CTRL.run = 1
+writes get ERROR, in both cases.
+
 Weaknesses of the RTL
 ---------------------
 

@@ -3,7 +3,8 @@
 
 cd "$(dirname "$0")/../../.."
 seed=${SEED:-1}
-benches=${*:-event_buffers hit_rx cand_in fetch event_lead event_lead_1_7 event_lead_bound event_lead_mispair event_lead_hold_stuck}
+benches=${*:-event_buffers hit_rx cand_in fetch event_lead event_lead_1_7 event_lead_bound event_lead_mispair event_lead_hold_stuck
+  stop_after_reset stop_after_reset_passed_at_3}
 out=build/input/tests
 mkdir -p $out
 
@@ -17,9 +18,12 @@ failed=0
 # Benches on a bad input, which must fail with the finding given: release 1.7's lead is never set right again,
 # recoveries from a wrong lead exceed the interface's bound for a reset within the rules, a beat given
 # another event's number is taken against that event's hits, and a candidate hold that ignores the other
-# buffer (the mutant that the sign-off's mutant check left alive) stops both streams at a lead of -2
+# buffer (the mutant that the sign-off's mutant check left alive) stops both streams at a lead of -2, and
+# a head beat counted as passed by the hit stream only at a lead of 3 (the release rule) waits forever
+# after a core reset that lost its event's hits, so no stop completes
 declare -A finding=([event_lead_1_7]="lead register" [event_lead_bound]=", bound "
-  [event_lead_mispair]="taken against the hits" [event_lead_hold_stuck]="no take for")
+  [event_lead_mispair]="taken against the hits" [event_lead_hold_stuck]="no take for"
+  [stop_after_reset_passed_at_3]="still in the input register")
 declare -A options=([event_lead_bound]="+bound_events_one=4 +bound_cycles_one=13 +bound_events_two=4 +bound_cycles_two=24"
   [event_lead_mispair]="+mispair")
 
@@ -63,11 +67,20 @@ if cmp -s rtl/lrr_event_lead.sv $out/cases/lrr_event_lead.sv; then
   failed=$((failed + 1))
 fi
 
+# Write the lead with the head passed only at a lead of 3
+mkdir -p $out/cases/passed_at_3
+sed -f tests/cases/event_lead_passed_at_3.sed rtl/lrr_event_lead.sv > $out/cases/passed_at_3/lrr_event_lead.sv
+if cmp -s rtl/lrr_event_lead.sv $out/cases/passed_at_3/lrr_event_lead.sv; then
+  echo "input: tests/cases/event_lead_passed_at_3.sed no longer changes rtl/lrr_event_lead.sv"
+  failed=$((failed + 1))
+fi
+
 for bench in $benches; do
   top=tb_${bench%_1_7}
   top=${top%_bound}
   top=${top%_mispair}
   top=${top%_hold_stuck}
+  top=${top%_passed_at_3}
   echo "input: $bench in Verilator, seed $seed"
   if verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 2 --timescale 1ns/1ps \
       --top-module $top -Mdir $out/$bench.obj -o tb $models -f tests/units/input/$bench.f \
