@@ -579,12 +579,14 @@ check-formal-fix-open:
 
 # Release 1.6's units read the comparison's sign wrong once the hit stream is far enough ahead. Resets
 # closer than the interface allows, with the sources going on, make the units of both 1.7 and the RTL
-# pair wrongly, and release 1.7's lead never corrects a value that an upset left in it. Each bound after
-# an upset, one cycle or one event lower, is missed.
+# pair wrongly, and release 1.7's lead never corrects a value that an upset left in it. After a core reset
+# alone, the RTL drops a passed head below a lead of 3 that is not of the discarded event, which pairing
+# allows only after such a reset. Each bound after an upset, one cycle or one event lower, is missed.
 check-formal-fix-bad:
 	$(call expect_failure,check-formal-fix-1-6,check-formal-fix FORMAL_FIX_TASKS=pairing_1_6,event_pairing_pairing_1_6\] DONE .FAIL)
 	$(call expect_failure,check-formal-fix-close,check-formal-fix FORMAL_FIX_TASKS=pairing_close_resets,event_pairing_pairing_close_resets\] DONE .FAIL)
 	$(call expect_failure,check-formal-fix-close-1-7,check-formal-fix FORMAL_FIX_TASKS=close_resets_1_7,event_pairing_close_resets_1_7\] DONE .FAIL)
+	$(call expect_failure,check-formal-fix-passed-core-resets,check-formal-fix FORMAL_FIX_TASKS=passed_core_resets,Assert failed in event_pairing: decision_passed)
 	$(call expect_failure,check-formal-fix-recovery-1-7,check-formal-fix FORMAL_FIX_TASKS=recovery_1_7,event_pairing_recovery_1_7\] DONE .FAIL)
 	$(call expect_failure,check-formal-fix-short-cycles-single,check-formal-fix FORMAL_FIX_TASKS=short_cycles_single,Assert failed in event_pairing: bound_cycles)
 	$(call expect_failure,check-formal-fix-short-cycles,check-formal-fix FORMAL_FIX_TASKS=short_cycles,Assert failed in event_pairing: bound_cycles)
