@@ -81,6 +81,7 @@ module tb_event_lead;
   logic        take_buffer;
 `ifndef RELEASE_1_7
   logic [3:0]  distance;
+  logic        head_passed;
 `endif
   logic [7:0]  dropped_gray;
   logic [7:0]  skipped_gray;
