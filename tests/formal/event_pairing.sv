@@ -1303,9 +1303,9 @@ module event_miter #(
     end
   end
 
-  // Compare the ports. With equal starting registers they are equal in every cycle. Without, as
-  // for release 1.6, they are compared once power-on has ended, the take fields with take and a
-  // store's address and data while it is selected.
+  // Compare the ports. With equal starting registers they are equal in every cycle of the traces
+  // kept. Without, as for release 1.6, they are compared once power-on has ended, the take fields
+  // with take and a store's address and data while it is selected.
   always_comb begin
     if (core_released || EVERY_CYCLE) begin
       assert (hit_ready == u_bench.u_units.hit_ready);
