@@ -15,12 +15,15 @@ module lrr_cand_in (
 
   input  logic        run_core,
   input  logic        cands_held,
+  input  logic        hits_held,
   input  logic        head_passed,
 
   // event buffers
   input  logic        read_pointer,
   input  logic        read_closed,
   input  logic [3:0]  read_event,
+  input  logic        none_closed,
+  input  logic        hit_valid,
   output logic        read_release,
 
   // hand-over to fetch
@@ -92,11 +95,13 @@ module lrr_cand_in (
 
   // Take a match once a record, and for a candidate the fetch engine, is free
   assign take         = matched && record_free && (head_empty || fetch_idle);
-  // A head beat whose event the hit stream has completed, by the event lead, while the buffer under the read
-  // pointer is not closed, has lost its buffer to a core reset or to the hit receiver's discard, and no buffer
-  // still to come holds its event. A closed buffer decides by its own event, so that a lead set wrong cannot
-  // drop a beat that pairs.
-  assign drop         = older || (head_passed && !read_closed);
+  // A head beat while the hits are held is older than every buffer still to come. So is a head whose event the
+  // hit stream has completed, by the event lead, while no buffer has closed since the core reset: a core reset
+  // emptied its buffer, or the hit receiver discarded its event. That head is dropped once the hit source
+  // pauses, because the next buffer to close would drop it only after more traffic. While hits arrive the next
+  // buffer decides, so a lead set wrong by an upset drops no beat here in traffic that sends in every cycle. A
+  // closed buffer decides by its own event, so that a lead set wrong cannot drop a beat that pairs.
+  assign drop         = older || (head_valid && !read_closed && (hits_held || (head_passed && none_closed && !hit_valid)));
   assign skip         = newer;
   assign read_release = (take && (head_last || head_empty)) || skip;
 

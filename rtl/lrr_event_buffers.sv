@@ -17,6 +17,7 @@ module lrr_event_buffers (
   output logic       read_closed,
   output logic [3:0] read_event,
   output logic       next_closed,
+  output logic       none_closed,
 
   // fetches still reading each buffer
   input  logic [1:0] fetch_pending
@@ -73,6 +74,15 @@ module lrr_event_buffers (
       if (read_release) begin
         read_pointer <= !read_pointer;
       end
+    end
+  end
+
+  // Note whether a buffer has closed since the core reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      none_closed <= 1'b1;
+    end else if (write_beat && write_last) begin
+      none_closed <= 1'b0;
     end
   end
 

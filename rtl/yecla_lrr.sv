@@ -68,6 +68,7 @@ module yecla_lrr #(
   // event lead
   logic                    hits_held;
   logic                    head_passed;
+  logic                    none_closed;
   logic                    cands_held;
 
   // event buffers
@@ -361,6 +362,7 @@ module yecla_lrr #(
     .read_closed   (read_closed),
     .read_event    (read_event),
     .next_closed   (next_closed),
+    .none_closed   (none_closed),
     .fetch_pending (fetch_pending)
   );
 
@@ -376,10 +378,13 @@ module yecla_lrr #(
     .cand_empty   (cand_empty),
     .run_core     (run_core),
     .cands_held   (cands_held),
+    .hits_held    (hits_held),
     .head_passed  (head_passed),
     .read_pointer (read_pointer),
     .read_closed  (read_closed),
     .read_event   (read_event),
+    .none_closed  (none_closed),
+    .hit_valid    (hit_valid),
     .read_release (read_release),
     .record_free  (record_free),
     .fetch_idle   (fetch_idle),

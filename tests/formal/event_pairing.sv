@@ -67,6 +67,7 @@ module event_units #(
   logic       skip;
   logic       hits_held;
   logic       head_passed;
+  logic       none_closed;
   logic       passed_drop;
   logic       cands_held;
   logic [2:0] lead;
@@ -219,10 +220,13 @@ module event_units #(
       .cand_empty   (cand_empty),
       .run_core     (run_core),
       .cands_held   (cands_held),
+      .hits_held    (hits_held),
       .head_passed  (head_passed),
       .read_pointer (read_pointer),
       .read_closed  (read_closed),
       .read_event   (read_event),
+      .none_closed  (none_closed),
+      .hit_valid    (hit_valid),
       .read_release (read_release),
       .record_free  (record_free),
       .fetch_idle   (fetch_idle),
@@ -325,6 +329,7 @@ module event_units #(
       .read_closed   (read_closed),
       .read_event    (read_event),
       .next_closed   (next_closed),
+      .none_closed   (none_closed),
       .fetch_pending (fetch_pending)
     );
   end else begin : g_buffers
@@ -348,9 +353,9 @@ module event_units #(
 
   assign drop            = g_inputs.u_cand_in.drop;
   assign skip            = g_inputs.u_cand_in.skip;
-  // Drop of a head whose event the hit stream has passed, below a lead of 3 and with the read buffer
-  // not closed, which only the RTL's lead makes
-  assign passed_drop     = head_passed && !read_closed && !hits_held;
+  // Drop of a head whose event the hit stream has passed, below a lead of 3, with the read buffer not
+  // closed, no buffer closed since the core reset and the hit source paused, which only the RTL's lead makes
+  assign passed_drop     = head_passed && !read_closed && !hits_held && none_closed && !hit_valid;
   assign discarding      = g_inputs.u_hit_rx.discarding;
   assign closed          = g_buffers.u_event_buffers.closed;
   assign released        = g_buffers.u_event_buffers.released;
@@ -807,6 +812,7 @@ module event_pairing #(
   logic released_holds;
   logic read_order_holds;
   logic read_single_holds;
+  logic none_closed_holds;
   logic units_hold;
 
   assign lead_holds          = lead_coded && lead_value == hit_index - cand_index;
@@ -821,9 +827,10 @@ module event_pairing #(
   assign released_holds      = (released & ~closed) == 2'b00;
   assign read_order_holds    = !(unread == 2'b00 || unread == 2'b11) || read_pointer == write_pointer;
   assign read_single_holds   = unread == 2'b00 || unread == 2'b11 || (read_pointer != write_pointer && unread[read_pointer]);
+  assign none_closed_holds   = RELEASE < 20 || !u_bench.u_units.none_closed || closed == 2'b00;
   assign units_hold          = head_holds && head_event_holds && buffer_event_holds && buffer_last_holds
                                && buffer_before_holds && discard_holds && released_holds && read_order_holds
-                               && read_single_holds;
+                               && read_single_holds && none_closed_holds;
 
   // Check the invariants of the lead from power-on to an upset, and those of the head and the
   // buffers in every cycle
@@ -845,6 +852,7 @@ module event_pairing #(
       invariant_released: assert (released_holds);
       invariant_read_order: assert (read_order_holds);
       invariant_read_single: assert (read_single_holds);
+      invariant_none_closed: assert (none_closed_holds);
     end
   end
 

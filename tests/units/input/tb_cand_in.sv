@@ -42,6 +42,7 @@ module tb_cand_in;
   logic        read_pointer;
   logic        read_closed;
   logic        next_closed;
+  logic        none_closed;
   logic [3:0]  read_event;
   logic        read_release;
   logic [1:0]  fetch_pending;

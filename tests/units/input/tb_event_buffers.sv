@@ -19,6 +19,7 @@ module tb_event_buffers;
   logic       read_closed;
   logic [3:0] read_event;
   logic       next_closed;
+  logic       none_closed;
   logic [1:0] fetch_pending = '0;
 
   always #(PERIOD / 2.0) clk = !clk;

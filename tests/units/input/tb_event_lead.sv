@@ -67,6 +67,7 @@ module tb_event_lead;
   logic        read_pointer;
   logic        read_closed;
   logic        next_closed;
+  logic        none_closed;
   logic [3:0]  read_event;
   logic        read_release;
   logic [1:0]  fetch_pending;

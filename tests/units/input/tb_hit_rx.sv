@@ -32,6 +32,7 @@ module tb_hit_rx;
   logic        read_pointer;
   logic        read_closed;
   logic        next_closed;
+  logic        none_closed;
   logic [3:0]  read_event;
   logic [1:0]  fetch_pending = '0;
 

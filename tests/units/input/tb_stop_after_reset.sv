@@ -102,6 +102,7 @@ module tb_stop_after_reset;
   logic        read_pointer;
   logic        read_closed;
   logic        next_closed;
+  logic        none_closed;
   logic [3:0]  read_event;
   logic        read_release;
   logic [1:0]  fetch_pending;
