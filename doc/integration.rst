@@ -320,10 +320,11 @@ and "Resets", sets these rules:
 
 With these rules the block pairs every candidate with its own event over any sequence of resets and
 stalls. Its event lead (the interface, section "Event lead") holds hit_ready low while the hit stream
-is three events ahead and cand_ready low while the candidate stream is two ahead, and drops a
-candidate beat whose event the hit stream has already completed while no closed buffer is there to
-compare it with. So every accepted candidate is finished without further traffic, and a stop
-completes after any sequence of resets within these rules.
+is three events ahead and cand_ready low while the candidate stream is two ahead. It drops a
+candidate beat whose hits a core reset lost, or that the hit receiver discarded after it, once the
+hit source pauses with no closed buffer to compare the beat with. So every accepted candidate is
+finished without further traffic, and a stop completes after any sequence of resets within these
+rules.
 In traffic without a core reset the lead never changes what the ports do.
 
 A break of the last two rules, or an upset of the lead's flip-flops, leaves the lead wrong until the

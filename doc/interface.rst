@@ -264,11 +264,10 @@ cand_ready is high when the core runs (CTRL.run seen as 1 in the core_clk domain
 input register, which holds one beat, is empty. An accepted beat waits in that register until the buffer under the
 read pointer is closed, and it is then compared with that buffer (table below). A beat that matches
 is taken once a record is free, while an older beat is dropped and an older buffer skipped at once.
-A beat whose event the hit stream has already completed is dropped at once while the buffer under
-the read pointer is not closed (section "Event lead"), because its hits were lost in a core reset or
-discarded as the rest of the event that a reset cut, and no buffer still to come holds them. A beat
-therefore never waits for a buffer that the hit stream has passed, and every accepted beat is taken
-or dropped without further traffic on either stream.
+A beat can also wait for hits that a core reset lost, or that the hit receiver discarded as the rest
+of the event that a reset cut. The next buffer to close drops it as older, and if the hit source
+stops first, the event lead drops it (section "Event lead"), so every accepted beat is taken or
+dropped without further traffic on either stream.
 The read pointer moves when a beat with cand_last or cand_empty is taken. A buffer is freed when
 the fetch of the last candidate that read it has ended, or at once when a cand_empty beat is taken
 for it. A cand_empty beat gives its res_empty beat once it is taken.
@@ -325,7 +324,8 @@ The lead is the hit count less the candidate count. It is held between -2 and 3 
      - as above
      - as above
      - compared with its buffer as above. At a lead of 1 or 2, and at 0 for the last beat of its
-       event, dropped at once while the buffer under the read pointer is not closed.
+       event, dropped in a cycle in which no buffer has closed since the last core reset and
+       hit_valid is low.
    * - -1
      - as above
      - as above
@@ -335,10 +335,13 @@ The lead is the hit count less the candidate count. It is held between -2 and 3 
      - low, except while both buffers are closed and neither has been passed by the read pointer
      - compared with its buffer as above
 
-A beat is dropped at once at these leads because the hit stream has then completed its event: the
-candidate stream has completed the events before it, and its own event too when the beat is the
-last. Such a drop is counted in STATUS.dropped, gives no result, and leaves the read pointer where
-it is.
+At these leads the hit stream has completed the beat's event: the candidate stream has completed the
+events before it, and its own event too when the beat is the last. With no buffer closed since the
+core reset, that event's hits were lost in the reset or discarded after it, and a beat waits only
+until the next buffer closes, so the block drops it early only once the hit source pauses. Such a
+drop is counted in STATUS.dropped, gives no result, and leaves the read pointer where it is. With
+both sources sending in every cycle it never happens, so the recovery bounds below hold as they
+are.
 
 A core reset alone and hresetn alone keep the lead. A full reset clears it, as at power-on, and both
 sources must then start again from one event, because the block cannot tell a full reset from
@@ -357,18 +360,22 @@ thus measured at every comparison that the rules allow, whether the beat is then
 skips the buffer, or waits for a record.
 
 Within the rules of this document m always equals the count, so the measurement changes nothing at
-the ports, which behave cycle for cycle as in release 1.7, where the lead was only counted. With the
+the ports, which behave cycle for cycle as in release 1.7, where the lead was only counted, until
+the block drops a beat whose hits were lost or discarded because the hit source paused (above).
+Release 1.7 kept such a beat until the next buffer closed. With the
 lead right, the event of a beat in the input register lies between three events before and four
 events after the event of the buffer that it is compared with, so d has the sign and value of the
 true difference, and a candidate is taken only against the buffer that holds its own event. A beat
-that the block drops while the buffer under the read pointer is not closed is then older than every
-buffer still to come. No hit beat is
+that the block drops without a closed buffer to compare it with is then older than every buffer
+still to come. No hit beat is
 turned away by the lead: hit_ready only stays low.
 
 In traffic without a core reset after a full reset the lead stays between -1 and 3. Once the lead
 is right, it reaches 3 in such traffic only while both buffers are closed, when hit_ready is low
 anyway and a beat in the input register is older than both buffers. Every port then behaves exactly
-as it would without the lead.
+as it would without the lead, except that a beat of the event discarded after the full reset is
+dropped as soon as that event's hits are complete, if the hit source pauses then, rather than when
+the next buffer closes.
 
 Within the rules, after the last reset, once both sources send in every cycle, CTRL.run is 1 and
 res_ready is high, at most four events are dropped or skipped before a candidate is taken again.

@@ -77,10 +77,15 @@ lrr_cand_in holds one candidate beat (the head) and compares it with the buffer 
 pointer while that buffer is closed and not released. The distance is the head event less the
 buffer event, modulo 16, read as signed. A distance of 0 is a take once a record, and for a
 candidate the fetch engine, is free. A negative distance drops the head and a positive one skips the
-buffer. The head is also dropped at once while head_passed is high and read_closed is low (the
-forced drop). lrr_event_lead raises head_passed while the head is valid and the lead is at least 1,
-or at least 0 for the last beat of its event: the hit stream has then completed the head's event,
-whose buffer a core reset emptied or the hit receiver never wrote because it discarded the event. Because a closed read buffer decides by its own event, the forced drop never falls in the
+buffer. The head is also dropped while read_closed is low in two cases (the forced drop): while
+hits_held is high, and while head_passed and none_closed are high and hit_valid is low.
+lrr_event_lead raises head_passed while the head is valid and the lead is at least 1, or at least 0
+for the last beat of its event, so the hit stream has completed the head's event. lrr_event_buffers
+sets none_closed at a core reset and clears it when a buffer closes. With no buffer closed since the
+reset, the head's buffer was emptied by the reset or never written, because the hit receiver
+discarded its event. The next buffer to close would drop the head as older, so this drop waits for
+the hit source to pause, and a lead set wrong by an upset drops no beat through it while hits
+arrive in every cycle. Because a closed read buffer decides by its own event, the forced drop never falls in the
 cycle of a take or a skip. cand_ready is run_core, an empty head and cands_held low.
 
 lrr_event_lead counts the lead, hit events less candidate events completed at the ports, in a
