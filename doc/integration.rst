@@ -315,8 +315,9 @@ and "Resets", sets these rules:
   release of the earlier to the assertion of the later, measured at the pins, they are a core reset
   alone and hresetn alone, which keep the sources going. Keep the resets out of the band between,
   where either can happen.
-- Drive core_rst_n from a register on core_clk, so that the ready signals that it withdraws reach
-  the sources early in a cycle.
+- Drive core_rst_n from a register on core_clk, and count no candidate or hit beat and take no
+  result at the first core_clk edge after it falls, because the withdrawal of cand_ready, hit_ready
+  and res_valid can reach the ports after that edge (see "Port budgets").
 
 With these rules the block pairs every candidate with its own event over any sequence of resets and
 stalls. Its event lead (the interface, section "Event lead") holds hit_ready low while the hit stream

@@ -589,10 +589,13 @@ the SRAM selects is released together with hresetn, so that transfer reaches the
 A core reset withdraws cand_ready, hit_ready and res_valid asynchronously, without a transfer, so
 that no port takes a beat into logic in reset. A neighbour that is not reset with the core must
 therefore sample them only in its own clock domain's timing, as for any reset of another domain.
-Drive core_rst_n from a register on core_clk, so that it falls early in a cycle and the withdrawn
-ready signals reach the neighbours before the next edge. A reset that falls just before an edge can
-let a source count a transfer that the block did not take, or leave the lead's flip-flops with a mix
-of their old and new values. The lead is then wrong until the block measures it again (section
+Drive core_rst_n from a register on core_clk, so that it falls early in a cycle. The withdrawal
+still takes longer than a core_clk cycle at the slow corner (Yecla-LRR integration guide, section
+"Port budgets"), so the three signals can read high at the first core_clk edge after core_rst_n
+falls. A source must not count a beat as transferred at that edge, nor a sink take a result there.
+A source that does, or a reset that falls just before an edge, can leave the lead counting a
+transfer that the block did not take, or the lead's flip-flops with a mix of their old and new
+values. The lead is then wrong until the block measures it again (section
 "Event lead"), and candidates can be lost until then.
 
 Every core reset, power-up included, makes the hit receiver discard the hit stream up to and
