@@ -28,9 +28,11 @@ When the block takes a candidate beat, the testbench pairs it with the buffer un
 pointer by the event comparison of the interface document. A taken candidate gets its radii,
 straw IDs, wire positions and road word from the image, and ``lrr_resolve`` gives the expected
 result. Results are compared in order, field by field, including res_event, res_road, res_last
-and res_empty. Where the documents allow two results, the testbench accepts either: a candidate
-taken within three core_clk cycles of an hresetn may use CUT 0, and an invalid candidate (see
-"Valid inputs" in the specification) may give the result of four or of five lanes.
+and res_empty. Where the documents allow two results, the testbench accepts either. Candidates
+accepted on a start whose CUT copy an hresetn meets within three core_clk cycles may use either
+CUT value. For this the testbench also accepts the result with CUT 0 for a candidate accepted
+within three core_clk cycles of an hresetn. An invalid candidate (see "Valid inputs" in the
+specification) may give the result of four or of five lanes.
 
 Stimuli are generated in the testbench from ``+seed``, with its own generator, so a run does not
 depend on the simulator's seeding and reads or writes no file. Tracks are straight lines through
@@ -306,26 +308,49 @@ failed with a counterexample on commit 0902d66.
 Event pairing
 -------------
 
-``make check-formal-fix`` proves the event lead of release 2.0 (tests/formal/event_pairing.sby) on
-the input units of the RTL, lrr_hit_rx, lrr_event_buffers, lrr_cand_in and lrr_event_lead, with the
-SRAMs left out, test_mode at 0 and the fetch side (record_free, fetch_idle, fetch_pending, run_core)
-free. Both sources are free inputs that keep the interface's rules: every event in order, beats held
-until they are transferred, empty events as one beat with the last flag, and an eight-bit event
-index whose low four bits are the port's number, so that events 16 apart differ. Core resets of at
-least eight cycles and hresetn of at least six core_clk cycles may start in any cycle, alone or
-together, and a full reset (both overlapping, or less than three core_clk cycles apart) restarts
-both sources from one event. Time is counted in core_clk cycles. Copies of the input units of
-releases 1.6 and 1.7 are kept under tests/cases for the comparisons and for the bad cases.
+``make check-formal-fix`` proves the event lead and the decisions of the candidate input
+(tests/formal/event_pairing.sby) on the input units of the RTL, lrr_hit_rx, lrr_event_buffers,
+lrr_cand_in and lrr_event_lead, with the SRAMs left out, test_mode at 0 and the fetch side
+(record_free, fetch_idle, fetch_pending, run_core) free. Both sources are free inputs that keep the
+interface's rules: every event in order, beats held until they are transferred, empty events as one
+beat with the last flag, and an eight-bit event index whose low four bits are the port's number, so
+that events 16 apart differ. Core resets of at least eight cycles and hresetn of at least six
+core_clk cycles may start in any cycle, alone or together. Time is counted in core_clk cycles.
+Copies of the input units of releases 1.6 and 1.7 are kept under tests/cases for the comparisons
+and for the bad cases.
+
+Resets that are low together in a cycle, or a core reset that starts in the two cycles after
+hresetn ends, while the lead's synchronized copy of hresetn is still low, make a full reset and
+restart both sources from one event. Any other pair of resets is separate, and the sources go on.
+This covers both cases of the rule in the Yecla-LRR interface, section "Event lead". A core reset
+and hresetn make a full reset when they overlap by at least one core_clk cycle, and are separate
+when four or more core_clk cycles lie between the release of the one and the assertion of the
+other, measured at the pins. The band between must be avoided. pairing_close_resets below shows
+what a source that goes on after a core reset in the two cycles after hresetn does to pairing.
 
 The lead counts hit events less candidate events at the ports, from -2 to 3, and holds the stream
 that runs ahead. It also measures itself. Whenever the head meets a closed buffer at a distance of
 -3 to 4 events, it reloads from that distance and from whether the other buffer is closed, so that a
 wrong value does not wait for a take to be set right.
 
+The candidate input drops a head that is older than its closed buffer. While the buffer under the
+read pointer is not closed, it also drops the head in two cases:
+
+- at a lead of 3 (hits_held),
+- when the lead shows that the hit stream has completed the head's event (head_passed: a lead of 1
+  or more, or 0 or more for the last beat of the event) while no buffer has closed since the core
+  reset (none_closed) and hit_valid is low.
+
+The register none_closed of lrr_event_buffers is set by the core reset and cleared when a buffer
+closes. The proofs call the second case passed_drop. It finishes a candidate whose hits a core
+reset lost, or that the hit receiver discarded, without further traffic. It cannot fire while the
+hit source sends in every cycle, as the progress tasks and the recovery bounds assume while they
+count.
+
 The pairing, progress, ready and miter tasks run PDR, so a result that closes holds at every depth.
 The progress tasks take the invariants and decisions that pairing proves as assumptions. Recovery
-and the bounds after an upset run BMC, to the depths given below. The run times are those of one
-``make check-formal-fix`` with four tasks at a time.
+and the bounds after an upset run BMC, to the depths given below. All nine tasks passed in the run
+on commit a03ac40, four at a time on four cores, and the times are its wall-clock times.
 
 .. list-table::
    :header-rows: 1
@@ -335,50 +360,60 @@ and the bounds after an upset run BMC, to the depths given below. The run times 
      - Result
    * - pairing
      - a take pairs the head with the buffer of its own event, a drop only takes a head older than
-       its buffer or every buffer to come, and a skip only frees a buffer older than the head; with
-       invariants that the lead equals hit events less candidate events at the ports, that the
-       buffers hold the last two hit events and that the read pointer selects the older unread
-       buffer
-     - proved unbounded (PDR), 16 s
+       its buffer or every buffer to come, a skip only frees a buffer older than the head, and,
+       without a core reset alone since the last full reset, passed_drop only takes a beat of the
+       event that the hit receiver discarded last (decision_passed). The invariants are that the
+       lead equals hit events less candidate events at the ports, that the buffers hold the last two
+       hit events, that the read pointer selects the older unread buffer and that no buffer is
+       closed while none_closed is set.
+     - proved unbounded (PDR), 14 s
    * - progress, progress_single
      - after the last reset, with both sources sending in every cycle and the fetch side free, a
        candidate is taken within 24 cycles (events of up to two beats) or 13 (one beat), with at
        most four events dropped or skipped before
-     - proved unbounded (PDR), 575 s and 75 s
+     - proved unbounded (PDR), 407 s and 63 s
    * - ready
      - two copies with equal registers and independent inputs give equal hit_ready and cand_ready,
        so neither has a path from an input port
      - proved unbounded (PDR), 3 s
    * - normal
      - with one full reset at power-on and no core reset after it, every output of release 1.6's
-       units and of the RTL's is equal in every cycle
-     - proved unbounded (PDR), 277 s
+       units and of the RTL's is equal in every cycle of every trace in which passed_drop never
+       fires
+     - proved unbounded (PDR), 213 s
    * - same_1_7
      - with resets and sources within the rules, as for pairing, every output of the RTL's units
        (hit_ready, cand_ready, take and its fields, read_release, the STATUS counts, core_busy and
-       the store ports) equals that of release 1.7's units in every cycle, from equal values in
-       the registers that have no reset
-     - proved unbounded (PDR), 544 s
+       the store ports) equals that of release 1.7's units in every cycle of every trace in which
+       passed_drop never fires, from equal values in the registers that have no reset
+     - proved unbounded (PDR), 421 s
    * - recovery
      - after an upset of the lead, with resets and sources within the rules, every take pairs the
        head with the buffer of its own event, the buffer invariants of pairing hold, the lead is
        off by at most eight events, and from the first take in the second cycle after the upset
        on the lead equals hit events less candidate events at the ports
-     - proved to 36 cycles from power-on (BMC), 431 s
+     - proved to 36 cycles from power-on (BMC, depth 36), 285 s
    * - recovery_any
      - as recovery, with the upset in any state that meets pairing's invariants (see the recovery
        bound below) and resets and sources within the rules after it
-     - proved to cycle 22 after the upset (BMC), 373 s when run alone
+     - proved to cycle 22 after the upset (BMC, depth 24), 241 s
    * - recovery_progress_single
      - after an upset in any state that meets pairing's invariants, with the progress rules and
        events of one beat, the lead equals hit events less candidate events from the cycle of the
        bound on, and no more events than the bound are dropped, skipped or transferred while it is
        wrong (table below)
-     - proved to cycle 12 after the upset (BMC), 155 s
+     - proved to cycle 12 after the upset (BMC, depth 14), 307 s
    * - recovery_progress
      - as recovery_progress_single, with events of up to two beats and the bounds of 17 cycles
        and three events
-     - not decided, see below
+     - not decided and not part of ``make check-formal-fix``, see below
+
+The miters leave out the traces with passed_drop because releases 1.6 and 1.7 keep that beat in
+the input register until the next buffer closes, so their ports differ from the cycle after the
+drop on. Pairing covers those traces instead. Without a core reset alone, decision_passed limits
+the drop to the beat of the event that the hit receiver discarded. After a core reset alone the
+drop can also take a beat of another event, as passed_core_resets below shows. That is the case
+that the drop is for, a candidate whose buffer the reset emptied.
 
 The recovery tasks let the lead's flip-flops (lead, full_reset_n, and meta and held_n of the
 hresetn synchronizer) load any value, the unused codes -4 and -3 included, at the clock edge that
@@ -388,15 +423,16 @@ that an active clear or hresetn still holds its flip-flops as in silicon. The ev
 harness go on unchanged, so the upset stands for a flipped flip-flop, for a transfer that a source
 counts and the block does not, and for a full reset that the sources do not follow. The resets and
 sources keep the rules before and after the upset. Until the upset, pairing's invariants of the
-lead and its decisions are taken as assumptions.
+lead and its decisions, decision_passed included, are taken as assumptions.
 
-Recovery runs from power-on and is proved only to a depth of 36 cycles, because PDR did not close
-it in 15 minutes. The depth covers an upset in any of the first 35 cycles, the power-on reset of
-eight cycles included, with every cycle up to the 36th checked. A take in the first cycle after the
-upset is not checked against the lead. If the upset clears full_reset_n, the clear holds the lead
-at 0 through that take's edge, and the next measurement sets it right. recovery_any covers a later
-upset, for 23 cycles from the cycle with the upset values. Neither shows that pairing holds for
-every cycle after an upset. PDR ran 15 minutes on recovery_any without closing.
+Recovery runs from power-on and is proved only to a depth of 36 cycles. The depth covers an upset
+in any of the first 35 cycles, the power-on reset of eight cycles included, with every cycle up to
+the 36th checked. A take in the first cycle after the upset is not checked against the lead. If the
+upset clears full_reset_n, the clear holds the lead at 0 through that take's edge, and the next
+measurement sets it right. recovery_any covers a later upset, for 23 cycles from the cycle with the
+upset values. Neither shows that pairing holds for every cycle after an upset. Both run as BMC
+because PDR closed neither in 15 minutes in the runs on the release 2.0 input units. PDR was not
+tried on them again on commit a03ac40.
 
 Recovery bound
 ~~~~~~~~~~~~~~
@@ -406,9 +442,9 @@ The bound tasks start in the cycle of the upset, from any state in which pairing
 at any time after power-on, in mid-traffic, in a core reset or in its last cycle. A reset that is
 already low in that cycle may end in any later cycle. From the first cycle with the upset values,
 which is cycle 0, both sources send in every cycle, run_core is 1 once its synchronizer allows, the
-fetch side is free and no reset starts. An event counts as dropped when its last beat is dropped,
-and a skip counts the buffer's event. The event counts include the last cycle in which the lead is
-wrong.
+fetch side is free and no reset starts. passed_drop therefore never fires in the counted cycles. An
+event counts as dropped when its last beat is dropped, and a skip counts the buffer's event. The
+event counts include the last cycle in which the lead is wrong.
 
 .. list-table::
    :header-rows: 1
@@ -432,46 +468,75 @@ wrong.
      - 3 or more
      - lower limits only
 
-Each bound one lower fails, and the short tasks of ``make check-formal-fix-bad`` show it: 8 cycles
-at step 9 and 2 events at steps 4, 3
-and 6 for one beat, 16 cycles at step 17 and 2 events at
-steps 4, 3 and 6 for two beats. Within the depth
-of recovery_progress_single the lead stays right from cycle 9 on. No bound is proved beyond its
-depth, because PDR did not close the bound of one beat from power-on in 15 minutes. For events of two beats, BMC did not decide in 18 minutes whether the lead is right in
-cycle 17, and PDR did not in 15. With three events as the bound, BMC reached only cycle 10 in seven
-minutes. recovery_progress therefore stays out of ``make check-formal-fix`` until it closes.
+Each bound one lower fails, as the short tasks of ``make check-formal-fix-bad`` show (table below).
+Within the depth of recovery_progress_single the lead stays right from cycle 9 on. No bound is
+proved beyond its depth. On the release 2.0 RTL (commit fc376d1), PDR did not close the
+one-beat bound from power-on in 15 minutes. For events of two beats, BMC did not decide in 18
+minutes whether the lead is right in cycle 17, and PDR did not in 15. With three events as the
+bound, BMC reached only cycle 10 in seven minutes. None of these attempts was repeated on commit
+a03ac40, and recovery_progress stays out of ``make check-formal-fix`` until it closes.
 
 The slowest cases start in a core reset that cleared both buffers while the lead was at or near 3,
 with the upset setting it lower. The hit stream then runs further ahead than the lead can count,
 the reload at each compare stops at 3, and the lead is right only once enough candidates have been
 dropped. With events of two beats the same case takes at least 17 cycles.
 
-Findings on release 2.0's lead
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Findings on the lead
+~~~~~~~~~~~~~~~~~~~~
 
-The lead no longer waits for a take to be set right. For events of one beat, the loop that the
-earlier draft of the lead showed after an upset, in which the forced drop at a lead of 3 removed
-each candidate before its buffer closed, is gone, because the buffer that the head skips is now a
-measurement as well. For events of two beats no upper bound is proved, so such a loop is not ruled
-out there.
+The lead does not wait for a take to be set right, because every compare of the head with a closed
+buffer measures it, the buffer that the head skips included. For events of one beat, the bound
+above rules out, within its depth, a loop in which the drop at a lead of 3 removes each candidate
+before its buffer closes. For events of two beats no upper bound is proved, so such a loop is not
+ruled out there.
 
-Resets closer than the interface allows still break pairing (pairing_close_resets). Repeated
-clears that the sources do not follow, with no compare between them, let the hit stream run ten
-events ahead of the candidates. At step 108 the head of candidate event 52 meets the buffer of hit
-event 61, nine events apart, which reads as newer, and the buffer is skipped. The interface's
-reset rule is therefore still needed.
+Resets closer than the interface allows still break pairing. pairing_close_resets lets the sources
+go on after a core reset that starts in the two cycles after hresetn ends, and the block can then
+drop a head that is neither older than its buffer nor older than every buffer to come. The
+interface's reset rule is therefore still needed.
 
-``make check-formal-fix-bad`` runs these inputs, on which the proof must fail:
+``make check-formal-fix-bad`` runs the inputs below, on which the proofs must fail. In the run on
+commit a03ac40 all 13 failed on the check given, at these steps of their counterexamples.
 
-- pairing_1_6, release 1.6's units, where core resets let the hit stream run ten events ahead and
-  the head of candidate event 34 reads the buffer of hit event 43 as newer and skips it (step 61,
-  92 s);
-- pairing_close_resets, as above, on the RTL (step 108, 111 s);
-- close_resets_1_7, the same resets on release 1.7's units, where the lead no longer equals the
-  streams' difference once the clear is not followed (step 15, 10 s);
-- recovery_1_7, the recovery task on release 1.7's units, whose lead is never set right again after
-  an upset (step 14, 7 s);
-- the eight short tasks, one per bound and event length, as above.
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Input
+     - Failed check
+     - Step, time
+   * - pairing_1_6
+     - release 1.6's units, whose comparison reads the sign wrong once core resets let the hit
+       stream run far enough ahead
+     - decision_drop
+     - 123, 60 s
+   * - pairing_close_resets
+     - the RTL, with the sources going on after a core reset in the two cycles after hresetn ends
+     - decision_drop
+     - 38, 17 s
+   * - close_resets_1_7
+     - the same resets on release 1.7's units, whose lead then no longer equals hit events less
+       candidate events
+     - invariant_lead
+     - 20, 5 s
+   * - passed_core_resets
+     - pairing, with decision_passed checked after core resets alone as well
+     - decision_passed
+     - 44, 11 s
+   * - recovery_1_7
+     - the recovery task on release 1.7's units, whose lead is never set right again after an
+       upset
+     - recovery_lead
+     - 14, 4 s
+   * - short_cycles_single, short_events_single, short_hits_single, short_candidates_single
+     - the one-beat bound with 8 cycles, or with 2 events dropped or skipped, 2 hit events or 2
+       candidate events
+     - bound_cycles, bound_events, bound_hits, bound_candidates
+     - 9, 4, 3 and 6, each in 7 s or less
+   * - short_cycles, short_events, short_hits, short_candidates
+     - the two-beat bound with 16 cycles, or with 2 events of each kind
+     - bound_cycles, bound_events, bound_hits, bound_candidates
+     - 17, 4, 3 and 6, short_cycles in 111 s and the others in 2 s or less
 
 The bench covers the same behaviour at the ports, in ``+test=resets`` (the wrap case, candidates
 stalled over 20 core resets, one candidate beat between 20 core resets, resets in the cycle of a
@@ -484,8 +549,8 @@ mid-cycle, that hit_ready and cand_ready follow no input within a cycle.
 Event lead recovery bench
 -------------------------
 
-The unit bench tests/units/input/tb_event_lead.sv runs the release 2.0 event lead where it lives,
-on lrr_hit_rx, lrr_event_buffers, lrr_cand_in, lrr_event_lead and lrr_fetch together, wired as in
+The unit bench tests/units/input/tb_event_lead.sv runs the RTL's event lead where it lives, on
+lrr_hit_rx, lrr_event_buffers, lrr_cand_in, lrr_event_lead and lrr_fetch together, wired as in
 the top. Two sources keep the interface's rules, send events of one beat, two beats or a random
 mix, and know the true number of every event that they send. From them the bench keeps the event
 of each buffer and of the beat in the input register, and the true lead, the hit source's events
@@ -496,9 +561,12 @@ block find its way back. You run it with the other input benches, in both simula
 
 SEED picks the seed (1 by default). Each flip-flop, lead and kind of flip is run 12 times. A run
 takes about a minute in both simulators together, prints a line after each group of cases and ends
-with ``event_lead bench: PASS`` or ``event_lead bench: FAIL``.
+with ``event_lead bench: PASS`` or ``event_lead bench: FAIL``. On commit a03ac40 the bench passed
+with seeds 1, 2 and 3 in both simulators.
 
-The other four are bad inputs, on which the bench must fail with the finding given, and does:
+The other four are bad inputs, on which the bench must fail with the finding given. In the run on
+commit a03ac40 (seed 1) each failed with its finding in both simulators, with the errors below
+(Verilator, then the simulator).
 
 .. list-table::
    :header-rows: 1
@@ -506,22 +574,27 @@ The other four are bad inputs, on which the bench must fail with the finding giv
    * - Run
      - Input
      - Finding
+     - Errors
    * - event_lead_1_7
      - release 1.7's input units (tests/cases/release_1_7), whose lead is only counted
-     - a wrong lead register, about 5,700 errors a run
+     - a wrong lead register
+     - 5,793 and 5,738
    * - event_lead_bound
      - the RTL, with the interface's bound for a reset within the rules (4 events, and 13 or 24
        cycles) in place of the bench's bound to the first take
-     - recoveries over the bound, about 40 a run
+     - recoveries over the bound
+     - 47 and 48
    * - event_lead_mispair
      - the RTL, with the input register given the read buffer's event number once
        (``+mispair``)
      - a candidate taken against another event's hits
+     - 1 and 2
    * - event_lead_hold_stuck
      - the RTL, with the candidate hold's other-buffer term stuck at 0
        (tests/cases/event_lead_hold_stuck.sed), the mutant of the lead that the sign-off's mutant
        check leaves alive
-     - no take for 3,000 cycles at a lead of -2 with both buffers waiting, about 220 errors a run
+     - no take for 3,000 cycles at a lead of -2 with both buffers waiting
+     - 246 and 192
 
 The bench perturbs the lead in these cases, one after the other, with traffic between them:
 
@@ -545,7 +618,8 @@ The bench perturbs the lead in these cases, one after the other, with traffic be
      - a full reset at each lead from -2 to 3 while both sources go on
    * - E19
      - a core reset one, two, three or four cycles after hresetn ends, with the sources going on.
-       At three and four the lead must be kept.
+       At three and four the lead must be kept, although three lies in the band that the
+       interface tells you to avoid.
    * - Core reset in recovery
      - a core reset after a wrong lead or an E5, before the first take
    * - hresetn at a lead of 3
@@ -580,14 +654,17 @@ It checks the following in every run. A miss fails the run, except the listed on
      - a take at least every 3,000 cycles while both sources send
 
 The bounds apply to recoveries in one- and two-beat traffic sent every cycle that start with the
-fetch and the record free, and a run that exceeds one fails. Where no reset follows the
-perturbation, the bound to the lead right is the recovery proof's. The proof upsets the lead, the
-clear register and both synchronizer stages to any value in one cycle, in any state where the
-pairing proof's invariants hold, with both sources sending every cycle, the fetch side free and no
-reset after. For one-beat events it finds the lead right from cycle 9 after the upset on, with at
-most 3 events dropped or skipped, checked to cycle 12 and not yet unbounded. For two-beat events
-16 cycles fail and 17 are still open. Until the proof gives the other figures, the bench holds the
-worst that it saw over seeds 1 to 16 in both simulators:
+fetch and the record free, and a run that exceeds one fails. In that traffic the hit source sends
+in every cycle, so the drop of a passed head cannot fire. None of the bounds is proved for the
+bench's recoveries.
+Where no reset follows the perturbation, the bench takes the figures of the recovery proof for the
+lead right. The proof upsets the lead, the clear register and both synchronizer stages to any value
+in one cycle, in any state where the pairing proof's invariants hold, with both sources sending
+every cycle, the fetch side free and no reset after. For one-beat events it finds the lead right
+from cycle 9 after the upset on, with at most 3 events dropped or skipped, checked only to cycle
+12. For two-beat events 16 cycles fail and 17 are undecided, so 17 cycles is a lower limit and not
+a bound. Every other figure is the worst that the bench saw over seeds 1 to 16 in both simulators
+on the release 2.0 RTL (commit fc376d1):
 
 .. list-table::
    :header-rows: 1
@@ -599,7 +676,7 @@ worst that it saw over seeds 1 to 16 in both simulators:
    * - Lead right, no reset after the perturbation
      - 3 events, 9 cycles
      - 4 events, 17 cycles
-     - proof; two-beat events seen
+     - one-beat events and two-beat cycles from the proof, two-beat events seen
    * - Lead right, from the release of a reset after it
      - 5 events, 14 cycles
      - 5 events, 22 cycles
@@ -609,13 +686,14 @@ worst that it saw over seeds 1 to 16 in both simulators:
      - 6 events, 28 cycles
      - seen
 
-The bench never came near the two-beat figure: its worst two-beat recovery without a reset took 14
-cycles, where the proof has a trace of 16. The bench did not reach the state of that trace, so its
-two-beat figures say less than the proof's.
+In those runs the bench never came near the two-beat figure: its worst two-beat recovery without a
+reset took 14 cycles, where the proof has a trace of 16. The bench did not reach the state of that
+trace, so its two-beat figures say less than the proof's. On commit a03ac40 the bench ran seeds 1 to
+3 only, within the bounds, and the figures below were not measured again.
 
-Worst recovery seen per case over the same 32 runs, in events dropped or skipped and in core_clk
-cycles, as lead right for good and first take. A flip counts from the flip, a case with a reset
-from the release of its last reset.
+Worst recovery seen per case over the same 32 runs on the release 2.0 RTL, in events dropped or
+skipped and in core_clk cycles, as lead right for good and first take. A flip counts from the flip,
+a case with a reset from the release of its last reset.
 
 .. list-table::
    :header-rows: 1
@@ -694,38 +772,55 @@ The bench does not cover:
 - the records' contents: the macro reads are held at 0, and only the pairing is checked.
 - traffic that breaks the interface's rules in other ways than E3, E5 and E19.
 - the hit and candidate events that pass while the lead is wrong, which the proof also bounds.
+- which beat a drop takes. The bench counts drops and holds no model of the drop rules, so that is
+  left to the pairing proof (decision_drop and decision_passed).
 
 Stop after a core reset bench
 -----------------------------
 
 The unit bench tests/units/input/tb_stop_after_reset.sv checks that a candidate accepted for an
-event whose hits a core reset alone lost is finished without further traffic, so that a stop
-completes. It runs lrr_hit_rx, lrr_event_buffers, lrr_cand_in, lrr_event_lead and lrr_fetch with
-the core reset synchronizer, lrr_config and lrr_ahb_slave, wired as in the top, both clocks at their
-rated frequencies, and writes CTRL and reads STATUS over AHB-Lite. Each record is released as soon
-as it is presented, in place of setup, lanes and merge, whose core_busy bits are 0. After a full
-reset and events 8 (no hits) to 11, the hit source sends the 12 beats of event 12, the last in
-core_clk cycle t, and the candidate source holds that event's candidate. core_rst_n is low from t +
-22 to t + 30, the candidate is accepted in t + 41, nothing more is sent, and about 50 cycles later
-CTRL.run = 0 is written (case 1) or hresetn pulses alone (case 2). STATUS is then read every 20
-hclk cycles. The bench checks that the beat leaves the input register in at most one cycle, that it
-gives no take and no record and is counted once (STATUS.dropped 1, STATUS.skipped 0), that
-STATUS.stopped reads 1 at the first read, and that a WIRE write and CTRL.run = 1 then get OKAY and
-the next two events pair (the first dropped, its hits discarded after the reset; the second taken).
-It runs with the other input benches, in both simulators, in a few seconds::
+event whose hits a core reset alone lost, after the hit stream had completed that event, is dropped
+without further traffic, so that a stop completes and the block can be loaded and started again.
+It runs lrr_hit_rx, lrr_event_buffers, lrr_cand_in, lrr_event_lead and lrr_fetch with the core
+reset synchronizer, lrr_config and lrr_ahb_slave, wired as in the top, with both clocks at their
+rated frequencies, and reaches CTRL, STATUS and WIRE over AHB-Lite. Each record is released as soon
+as it is presented, in place of setup, lanes and merge, whose core_busy bits are 0, and the
+memories read 0.
+
+Each of its two cases starts with a full reset and CTRL.run = 1, then sends event 8 without hits
+and events 9 to 11 with three hits and one candidate each, which are taken. The hit source then
+sends the 12 beats of event 12, the last in core_clk cycle t, while the candidate source holds that
+event's candidate. core_rst_n is low from t + 22 to t + 30, which empties the closed buffer of event
+12. The candidate is accepted in t + 41, and nothing more is sent, so no buffer closes and hit_valid
+stays low. In t + 91, CTRL.run = 0 is written (case 1) or hresetn is pulsed alone for 5 hclk cycles
+(case 2), and STATUS is then read every 20 hclk cycles. The bench checks that:
+
+- the beat leaves the input register within one cycle of its acceptance,
+- from the core reset to the restart there is no take and no record, STATUS.dropped reads 1 and
+  STATUS.skipped 0,
+- STATUS.stopped reads 1 at the first read,
+- a WIRE write and CTRL.run = 1 then get OKAY, and of the events 13 and 14 that follow, the first
+  is dropped, because its hits are discarded as the first event after the core reset, and the
+  second is taken.
+
+It is one of the input benches, and you can run it alone with its bad input, in both simulators::
 
     tests/units/input/run.sh stop_after_reset stop_after_reset_passed_at_3
 
-The bad input stop_after_reset_passed_at_3 builds the lead with the head counted as passed by the
-hit stream only at a lead of 3 (tests/cases/event_lead_passed_at_3.sed), which is the drop of
-release 2.0. The bench must fail on it with the beat still in the input register, and does: the
-beat stays there, STATUS.stopped stays 0 for the 60 reads watched, and the WIRE and CTRL.run = 1
-writes get ERROR, in both cases.
+The bad input stop_after_reset_passed_at_3 builds the lead with head_passed set only at a lead of 3
+(tests/cases/event_lead_passed_at_3.sed), so the candidate input drops a head without a closed
+buffer only while the hits are held, as in release 2.0. The bench must fail on it with the beat
+still in the input register.
+
+In the run on commit a03ac40 both cases passed in both simulators. On the bad input the bench
+failed as it must, with 12 errors in each simulator: in both cases the beat stayed in the input
+register, STATUS.stopped stayed 0 for the 60 reads watched, STATUS.dropped read 0, and the WIRE and
+CTRL.run = 1 writes got ERROR.
 
 Weaknesses of the RTL
 ---------------------
 
-The RTL is frozen, so these findings are recorded here and not fixed.
+These findings are recorded here and are not fixed in the RTL.
 
 - Lanes 0, 1 and 2 each keep bit 8 of their walk count in a flip-flop that serves no function. Only
   lane 3 counts to 256. The same bound keeps lane 0's count at 64 or below while it walks, so its
@@ -820,3 +915,6 @@ What is not checked
 - Timing: the runs have no delays, and the clock crossings are checked only functionally.
 - The exact cycle in which cand_ready falls after CTRL.run = 0 (only that it is low 12 core_clk
   cycles later) and the number of wait states of a CTRL.run = 1 write (only that there is one).
+- The cycle in which the block drops a passed head, in the top-level testbench. Its model drops a
+  waiting candidate without a closed buffer only at a lead of 3, and otherwise when the next buffer
+  closes, as older.

@@ -9,11 +9,12 @@ module tb_event_lead;
   localparam int  FLIP_FLOPS = 6;
 
   // Recovery bounds in events dropped or skipped and in core_clk cycles, for one- and two-beat events sent
-  // every cycle from a free fetch. Without a reset after the perturbation, the bounds to the lead right
-  // for good are the recovery proof's: 3 events and 9 cycles for one-beat events (checked to cycle 12
-  // after the upset), 17 cycles for two-beat events (16 fails, 17 still open). The others are the worst
-  // seen over seeds 1 to 16 in both simulators until the proof gives them. A recovery with a reset
-  // after its perturbation counts from the release of that reset. +bound_reported only reports misses.
+  // every cycle from a free fetch. None is proved for these recoveries. Without a reset after the
+  // perturbation, the one-beat bounds to the lead right for good take the recovery proof's figures of
+  // 3 events and 9 cycles, which it checks only to cycle 12 after the upset. The two-beat 17 cycles is
+  // the proof's lower limit (16 fails, 17 undecided). The others are the worst seen over seeds 1 to 16
+  // in both simulators on the release 2.0 RTL. A recovery with a reset after its perturbation counts
+  // from the release of that reset. +bound_reported only reports misses.
   int bound_right_events_one = 3;
   int bound_right_cycles_one = 9;
   int bound_right_events_two = 4;
