@@ -1,43 +1,4 @@
-// Stop after a core reset that lost the hits of an accepted candidate (issue 34, item 1)
-//
-// Written from the interface ("Candidate and hit streams", "Event lead", "Resets") and the integration
-// guide ("AHB-Lite registers", "Resets"). A candidate beat accepted for an event whose hits a core reset
-// alone lost, the hit stream having completed that event before the reset, must be finished without
-// further traffic: it gives no result, STATUS.dropped counts it once, and a stop completes, so software
-// can reload geometry and start the block. Case 1 stops with a CTRL.run = 0 write, case 2 with hresetn
-// alone.
-//
-// The input units run as in the top: the core reset through its synchronizer, the event lead with
-// hresetn at its synchronizer, the hit receiver, the event buffers, the candidate input and the fetch,
-// with lrr_config and lrr_ahb_slave, so that CTRL and STATUS are written and read over AHB-Lite. Setup,
-// lanes and merge are left out: each record is released as soon as it is presented, which stands for
-// its result leaving with res_ready high, and their core_busy bits are 0. The memories read 0.
-//
-// Sequence of each case, in core_clk cycles (cycle c ends at the edge that samples its transfers):
-//   full reset, STATUS.stopped polled to 1, CTRL.run = 1
-//   event 8 without hits (hit_empty, cand_empty), the first after the reset, then events 9 to 11 with
-//   three hits and one candidate each, all taken and their records released
-//   event 12: 12 hit beats, the last with hit_last in cycle t, its one candidate held back
-//   core_rst_n low just after the edge that starts cycle t + 22, high just after the one that starts t + 30
-//   the event 12 candidate (cand_last = 1, cand_empty = 0) offered in cycle t + 41, and accepted there
-//   nothing more on either stream; in cycle t + 91, a CTRL.run = 0 write (case 1) or an hresetn pulse of
-//   5 hclk cycles (case 2), then STATUS read every 20 hclk cycles
-//   once stopped: a WIRE write and CTRL.run = 1, both OKAY, then events 13 (its hits discarded as the
-//   first after the core reset, so its candidate is dropped) and 14 (taken)
-//
-// Bounds checked:
-//   - the beat leaves the input register at once: core_busy of the candidate input is high in at most
-//     bound_busy_cycles (1) cycle after the acceptance, as for the interface's other drops ("dropped at
-//     once"); the bench reports the cycles measured
-//   - from the core reset to the restart, no take and no record; STATUS.dropped and the candidate
-//     input's dropped count read 1 (the counts restart at 0 with the core reset), STATUS.skipped 0
-//   - STATUS.stopped reads 1 at the first poll, 20 hclk cycles after the run = 0 write completes or
-//     hresetn rises (run and stopped each cross through a two-stage synchronizer); the bench reports
-//     the hclk cycles to the rise. With the beat stuck it polls watch_polls (60) times, about 1,800
-//     core_clk cycles, and fails
-//
-// The event lead and the candidate input are connected by name (.*), so the bench also builds on units
-// whose candidate input still takes hits_held from the lead in place of head_passed.
+// Stop after a core reset bench
 
 `timescale 1ns / 1ps
 
