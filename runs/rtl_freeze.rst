@@ -1,6 +1,32 @@
 RTL freeze
 ==========
 
+Release 2.1
+-----------
+
+The RTL is frozen again at commit a03ac40, which release 2.1 builds. The freeze of fc376d1 was lifted
+for one fault alone, found by a test that now fails on the 2.0 RTL (the stop after a core reset
+bench, Yecla-LRR verification plan): a candidate whose hits a core reset lost waited in the input
+register until more traffic came, so a stop never completed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+   * - 91d93dc
+     - the event lead tells the candidate input when the hit stream has completed the head's event
+       (head_passed), and the input drops such a head while the read buffer is not closed
+   * - a03ac40
+     - that drop limited to the time before any buffer has closed since the core reset (none_closed in
+       lrr_event_buffers) and to cycles with hit_valid low, so that an upset of the lead costs no
+       more events than in release 2.0
+
+Synthesis at high effort builds the 2.1 RTL into 79,225 cells and 17,429 registers (the trial build
+of the 2.1 flow inputs), against 79,659 and 17,428 for 2.0. The input units come to 638 cells against
+656, and synthesis draws every unit anew after a change of the text, so the other units moved too
+(setup +186, fetch +162, merge -296, lanes -485, AHB slave and configuration -6, top level +23).
+
 Release 2.0
 -----------
 
