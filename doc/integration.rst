@@ -408,6 +408,42 @@ period. The sign-off configuration names it as a reset crossing. core_rst_n is n
 clock. Its wire inside the block to the synchronizer is bounded to 6.0 ns, and hold is not checked
 on it.
 
+A core reset also withdraws cand_ready, hit_ready and res_valid, through the synchronizer's clear,
+the reset tree and the clears of the registers behind each port. constraints/reset_withdrawal.sdc
+bounds each of these paths by the core_clk period less 0.4 ns of uncertainty, the port's output
+budget and a 1.0 ns arrival of core_rst_n after the edge of the core_clk register that drives it.
+The timer follows them only with clear arcs on, which that file turns on for the sessions that read
+it, and the sign-off's timing, which reads the mode constraints alone, does not time them.
+``make check-reset-withdrawal`` times them at each corner with the sign-off's parasitics, and the
+timing views carry them as arcs from core_rst_n. The latest arrival is how late after a core_clk edge
+core_rst_n may reach its pin for the withdrawal to leave the port within its output budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Withdrawal at ss (latest arrival)
+     - at tt
+     - at ff
+   * - cand_ready
+     - 12.029 ns (none, -5.096 ns)
+     - 5.907 ns (1.026 ns)
+     - 3.811 ns (3.122 ns)
+   * - hit_ready
+     - 11.474 ns (none, -3.841 ns)
+     - 5.710 ns (1.923 ns)
+     - 3.702 ns (3.931 ns)
+   * - res_valid
+     - 7.905 ns (none, -1.672 ns)
+     - 3.892 ns (2.341 ns)
+     - 2.504 ns (3.729 ns)
+
+The figures are those of the release 2.1 layout with the sign-off's parasitics of its trial build,
+which the release run rebuilt. At ss, aged, no arrival meets the budgets, and cand_ready's withdrawal
+ends 12.029 ns after core_rst_n falls, so at the first core_clk edge after core_rst_n falls the three
+signals can still read high at your registers. Count no candidate or hit beat and take no result at
+that edge. The bound is missed and listed as open (README).
+
 Two cases need care:
 
 - hreadyout and hresp depend on hwdata[0] without a register between them, because the slave decides
