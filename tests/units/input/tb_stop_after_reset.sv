@@ -264,11 +264,12 @@ module tb_stop_after_reset;
     cand_handshake <= cand_valid && cand_ready;
   end
 
-  // Sources: beats presented just after an edge, held until transferred
-  task automatic send_hits(input int event_number, input int beats);
+  // Sources: beats presented just after an edge, held until transferred. send_hit_beats sends number beats
+  // from beat first of an event, so that the hit source can pause inside an event and finish it later.
+  task automatic send_hit_beats(input int event_number, input int beats, input int first, input int number);
     int count;
     count = beats == 0 ? 1 : beats;
-    for (int b = 0; b < count; b++) begin
+    for (int b = first; b < first + number; b++) begin
       #1;
       hit_valid = 1'b1;
       hit_event = 4'(event_number);
@@ -282,6 +283,10 @@ module tb_stop_after_reset;
       end while (!hit_handshake);
       hit_valid = 1'b0;
     end
+  endtask
+
+  task automatic send_hits(input int event_number, input int beats);
+    send_hit_beats(event_number, beats, 0, beats == 0 ? 1 : beats);
   endtask
 
   task automatic send_candidate(input int event_number, input bit empty);
@@ -312,9 +317,11 @@ module tb_stop_after_reset;
   int last_take_event = -1;
   int last_record_event = -1;
   int last_accept_cycle = -1;
+  int hit_beat_cycle = -1;
   int hit_last_cycle = -1;
   int hit_last_event = -1;
   bit watching = 1'b0;
+  int watch_writes = 0;
   int watch_takes = 0;
   int watch_records = 0;
   int accept_cycle = -1;
@@ -327,10 +334,12 @@ module tb_stop_after_reset;
   int stopped_hcycle = -1;
 
   always @(posedge clk) begin
+    if (hit_valid && hit_ready) hit_beat_cycle = cycle;
     if (hit_valid && hit_ready && hit_last) begin
       hit_last_cycle = cycle;
       hit_last_event = int'(hit_event);
     end
+    if (watching && write_beat) watch_writes++;
     if (cand_valid && cand_ready) begin
       accepts++;
       last_accept_cycle = cycle;
@@ -462,8 +471,9 @@ module tb_stop_after_reset;
     core_cycles(4);
   endtask
 
-  // One case of item 1: by_hresetn selects hresetn alone in place of the run = 0 write
-  task automatic run_case(input int number, input bit by_hresetn);
+  // One case: by_hresetn selects hresetn alone in place of the run = 0 write, and hits_after_reset lets the
+  // hit source send event 13 and part of event 14 after the core reset, before the event 12 candidate
+  task automatic run_case(input int number, input bit by_hresetn, input bit hits_after_reset);
     string       name;
     string       stop_name;
     bit          started;
@@ -475,13 +485,17 @@ module tb_stop_after_reset;
     int          stop_hcycle;
     int          takes_before;
     int          records_before;
+    int          lead_before;
+    int          present_cycle;
     logic [31:0] status;
     logic [31:0] rdata;
 
-    name      = by_hresetn ? "hresetn alone" : "CTRL.run = 0";
+    name      = by_hresetn ? "hresetn alone" :
+                hits_after_reset ? "CTRL.run = 0, hits paused in event 14" : "CTRL.run = 0";
     stop_name = by_hresetn ? "rise of hresetn" : "end of the run = 0 write";
     phase = $sformatf("case %0d, %s", number, name);
     watching        = 1'b0;
+    watch_writes    = 0;
     accept_cycle    = -1;
     busy_cycles     = 0;
     busy_fall_cycle = -1;
@@ -533,16 +547,42 @@ module tb_stop_after_reset;
     to_cycle(t + 30);
     core_rst_n = 1'b1;
 
-    // The event 12 candidate in cycle t + 41
-    to_cycle(t + 41);
-    if (!cand_ready) fail("cand_ready low in cycle t + 41");
+    // Event 13, discarded as the first after the core reset, and 2 of the 4 beats of event 14; the hit source
+    // then pauses with event 14 open, so no buffer has closed since the core reset
+    if (hits_after_reset) begin
+      send_hits(13, 3);
+      send_hit_beats(14, 4, 0, 2);
+      core_cycles(4);
+    end else begin
+      to_cycle(t + 41);
+    end
+
+    // Check the beats written and the lead. The hit stream has completed events 8 to 12, and 13 in case 3, and
+    // the candidate stream 8 to 11.
+    if (watch_writes != (hits_after_reset ? 2 : 0)) begin
+      fail($sformatf("%0d hit beats written since the core reset, %0d expected", watch_writes, hits_after_reset ? 2 : 0));
+    end
+    lead_before = int'(u_event_lead.lead);
+    if (lead_before != (hits_after_reset ? 2 : 1)) begin
+      fail($sformatf("lead %0d before the event 12 candidate, %0d expected", lead_before, hits_after_reset ? 2 : 1));
+    end
+
+    // The event 12 candidate, accepted in the cycle in which it is presented
+    present_cycle = cycle;
+    if (!cand_ready) fail($sformatf("cand_ready low in cycle t + %0d", present_cycle - t));
     send_candidate(12, 1'b0);
     accept_cycle = last_accept_cycle;
-    if (accept_cycle != t + 41) fail($sformatf("event 12 candidate accepted in cycle t + %0d, t + 41 expected",
-                                               accept_cycle - t));
+    if (accept_cycle != present_cycle) begin
+      fail($sformatf("event 12 candidate accepted in cycle t + %0d, t + %0d expected", accept_cycle - t,
+                     present_cycle - t));
+    end
+    if (hits_after_reset) begin
+      $display("stop_after_reset bench: case %0d (%s): event 13 and 2 beats of event 14 sent by t + %0d, %0d beats written, lead %0d before the event 12 candidate",
+               number, name, hit_beat_cycle - t, watch_writes, lead_before);
+    end
 
-    // Nothing more is sent; about 50 cycles later, the stop
-    to_cycle(t + 91);
+    // Nothing more is sent; 50 cycles after the acceptance, the stop
+    to_cycle(accept_cycle + 50);
     @(posedge hclk);
     #1;
     stop_cycle     = cycle;
@@ -580,6 +620,9 @@ module tb_stop_after_reset;
                number, name, polls, stopped_hcycle - stop_hcycle, stop_name);
     end
     if (status[1]) fail("STATUS bit 1 (core in reset) set");
+    if (int'(u_event_lead.lead) != lead_before - 1) begin
+      fail($sformatf("lead %0d after the event 12 candidate, %0d expected", int'(u_event_lead.lead), lead_before - 1));
+    end
     if (status[15:8] != 8'd1 || binary(dropped_gray) != 1) begin
       fail($sformatf("STATUS.dropped %0d, candidate input count %0d, after the core reset; 1 expected (the event 12 beat, once)",
                      status[15:8], binary(dropped_gray)));
@@ -602,37 +645,51 @@ module tb_stop_after_reset;
     stopping = 1'b0;
     core_cycles(4);
 
-    // Events 13 and 14: the first after the core reset loses its hits, so its candidate is dropped
+    // Events 13 and 14, and 15 in case 3: event 13 lost its hits after the core reset, so its candidate is dropped
     takes_before   = takes;
     records_before = records;
     fork
       begin
-        send_hits(13, 2);
-        send_hits(14, 2);
+        if (hits_after_reset) begin
+          send_hit_beats(14, 4, 2, 2);
+          send_hits(15, 2);
+        end else begin
+          send_hits(13, 2);
+          send_hits(14, 2);
+        end
       end
       begin
         send_candidate(13, 1'b0);
         send_candidate(14, 1'b0);
+        if (hits_after_reset) send_candidate(15, 1'b0);
       end
     join
-    for (int waited = 0; waited < 500 && (records - records_before < 1 || fetch_busy || input_busy); waited++) begin
+    for (int waited = 0; waited < 500 && (records - records_before < (hits_after_reset ? 2 : 1) || fetch_busy ||
+                                          input_busy); waited++) begin
       core_cycles(1);
     end
-    if (takes - takes_before != 1 || last_take_event != 14 || records - records_before != 1) begin
+    if (hits_after_reset) begin
+      if (takes - takes_before != 2 || last_take_event != 15 || records - records_before != 2) begin
+        fail($sformatf("after the restart: %0d takes and %0d records, last of event %0d; events 14 and 15 expected",
+                       takes - takes_before, records - records_before, last_take_event));
+      end
+    end else if (takes - takes_before != 1 || last_take_event != 14 || records - records_before != 1) begin
       fail($sformatf("after the restart: %0d takes and %0d records, last of event %0d; one of event 14 expected",
                      takes - takes_before, records - records_before, last_take_event));
     end
     if (binary(dropped_gray) != 2) fail($sformatf("after the restart: dropped %0d, 2 expected", binary(dropped_gray)));
-    $display("stop_after_reset bench: case %0d (%s): restarted, event 13 dropped, event 14 taken, dropped %0d, %0d errors",
-             number, name, binary(dropped_gray), errors);
+    if (int'(u_event_lead.lead) != 0) fail($sformatf("lead %0d after the restart, 0 expected", int'(u_event_lead.lead)));
+    $display("stop_after_reset bench: case %0d (%s): restarted, event 13 dropped, %s taken, dropped %0d, %0d errors",
+             number, name, hits_after_reset ? "events 14 and 15" : "event 14", binary(dropped_gray), errors);
   endtask
 
   initial begin
     void'($value$plusargs("bound_busy_cycles=%d", bound_busy_cycles));
     void'($value$plusargs("watch_polls=%d", watch_polls));
     $display("stop_after_reset bench: candidate of an event whose hits a core reset lost, then a stop");
-    run_case(1, 1'b0);
-    run_case(2, 1'b1);
+    run_case(1, 1'b0, 1'b0);
+    run_case(2, 1'b1, 1'b0);
+    run_case(3, 1'b0, 1'b1);
     if (errors == 0) begin
       $display("stop_after_reset bench: PASS");
     end else begin
