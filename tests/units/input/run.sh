@@ -4,7 +4,8 @@
 cd "$(dirname "$0")/../../.."
 seed=${SEED:-1}
 benches=${*:-event_buffers hit_rx cand_in fetch event_lead event_lead_1_7 event_lead_bound event_lead_mispair event_lead_hold_stuck
-  stop_after_reset stop_after_reset_passed_at_3}
+  stop_after_reset stop_after_reset_passed_at_3 stop_after_reset_none_closed_inverted
+  stop_after_reset_close_any_beat}
 out=build/input/tests
 mkdir -p $out
 
@@ -20,10 +21,14 @@ failed=0
 # another event's number is taken against that event's hits, and a candidate hold that ignores the other
 # buffer (the mutant that the sign-off's mutant check left alive) stops both streams at a lead of -2, and
 # a head beat counted as passed by the hit stream only at a lead of 3 (the release rule) waits forever
-# after a core reset that lost its event's hits, so no stop completes
+# after a core reset that lost its event's hits, so no stop completes. The same beat waits forever when
+# none_closed is inverted, or when any written hit beat clears it while the event after a discarded one
+# is still open (the two mutants of none_closed that the sign-off's mutant check left alive).
 declare -A finding=([event_lead_1_7]="lead register" [event_lead_bound]=", bound "
   [event_lead_mispair]="taken against the hits" [event_lead_hold_stuck]="no take for"
-  [stop_after_reset_passed_at_3]="still in the input register")
+  [stop_after_reset_passed_at_3]="still in the input register"
+  [stop_after_reset_none_closed_inverted]="still in the input register"
+  [stop_after_reset_close_any_beat]="still in the input register")
 declare -A options=([event_lead_bound]="+bound_events_one=4 +bound_cycles_one=13 +bound_events_two=4 +bound_cycles_two=24"
   [event_lead_mispair]="+mispair")
 
@@ -75,12 +80,31 @@ if cmp -s rtl/lrr_event_lead.sv $out/cases/passed_at_3/lrr_event_lead.sv; then
   failed=$((failed + 1))
 fi
 
+# Write the event buffers with none_closed inverted
+mkdir -p $out/cases/none_closed_inverted
+sed -f tests/cases/event_buffers_none_closed_inverted.sed rtl/lrr_event_buffers.sv \
+  > $out/cases/none_closed_inverted/lrr_event_buffers.sv
+if cmp -s rtl/lrr_event_buffers.sv $out/cases/none_closed_inverted/lrr_event_buffers.sv; then
+  echo "input: tests/cases/event_buffers_none_closed_inverted.sed no longer changes rtl/lrr_event_buffers.sv"
+  failed=$((failed + 1))
+fi
+
+# Write the event buffers with none_closed cleared by any written hit beat
+mkdir -p $out/cases/close_any_beat
+sed -f tests/cases/event_buffers_close_any_beat.sed rtl/lrr_event_buffers.sv > $out/cases/close_any_beat/lrr_event_buffers.sv
+if cmp -s rtl/lrr_event_buffers.sv $out/cases/close_any_beat/lrr_event_buffers.sv; then
+  echo "input: tests/cases/event_buffers_close_any_beat.sed no longer changes rtl/lrr_event_buffers.sv"
+  failed=$((failed + 1))
+fi
+
 for bench in $benches; do
   top=tb_${bench%_1_7}
   top=${top%_bound}
   top=${top%_mispair}
   top=${top%_hold_stuck}
   top=${top%_passed_at_3}
+  top=${top%_none_closed_inverted}
+  top=${top%_close_any_beat}
   echo "input: $bench in Verilator, seed $seed"
   if verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 2 --timescale 1ns/1ps \
       --top-module $top -Mdir $out/$bench.obj -o tb $models -f tests/units/input/$bench.f \
