@@ -787,35 +787,120 @@ rated frequencies, and reaches CTRL, STATUS and WIRE over AHB-Lite. Each record 
 as it is presented, in place of setup, lanes and merge, whose core_busy bits are 0, and the
 memories read 0.
 
-Each of its two cases starts with a full reset and CTRL.run = 1, then sends event 8 without hits
+Each of its three cases starts with a full reset and CTRL.run = 1, then sends event 8 without hits
 and events 9 to 11 with three hits and one candidate each, which are taken. The hit source then
 sends the 12 beats of event 12, the last in core_clk cycle t, while the candidate source holds that
 event's candidate. core_rst_n is low from t + 22 to t + 30, which empties the closed buffer of event
-12. The candidate is accepted in t + 41, and nothing more is sent, so no buffer closes and hit_valid
-stays low. In t + 91, CTRL.run = 0 is written (case 1) or hresetn is pulsed alone for 5 hclk cycles
-(case 2), and STATUS is then read every 20 hclk cycles. The bench checks that:
+12. The cases differ in what follows:
 
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - After the core reset
+     - Stop
+   * - 1
+     - nothing is sent until the candidate is accepted in t + 41
+     - CTRL.run = 0 is written
+   * - 2
+     - as in case 1
+     - hresetn is pulsed alone for 5 hclk cycles
+   * - 3
+     - the hit source sends event 13 (3 beats), which the hit receiver discards as the first after
+       the core reset, then 2 of the 4 beats of event 14, and pauses with event 14 open. The
+       candidate is accepted in the fifth cycle after the last hit beat.
+     - CTRL.run = 0 is written
+
+Nothing more is sent after the candidate, so no buffer closes and hit_valid stays low. The stop
+comes 50 cycles after the acceptance, and STATUS is then read every 20 hclk cycles. Before the
+acceptance the hit stream has completed events 8 to 12 (8 to 13 in case 3) and the candidate stream
+events 8 to 11, so the lead is 1 (2 in case 3). The acceptance brings it to 0 (1 in case 3), at
+which the Yecla-LRR interface, section "Event lead", drops the beat, because it is the last of its
+event, no buffer has closed since the core reset and hit_valid is low. The bench checks that:
+
+- the lead register reads 1 before the acceptance (2 in case 3) and one less after the stop, and
+  the hit receiver has written no hit beat since the core reset (the 2 beats of event 14 in case 3),
 - the beat leaves the input register within one cycle of its acceptance,
 - from the core reset to the restart there is no take and no record, STATUS.dropped reads 1 and
   STATUS.skipped 0,
 - STATUS.stopped reads 1 at the first read,
-- a WIRE write and CTRL.run = 1 then get OKAY, and of the events 13 and 14 that follow, the first
-  is dropped, because its hits are discarded as the first event after the core reset, and the
-  second is taken.
+- a WIRE write and CTRL.run = 1 then get OKAY, and pairing goes on. In cases 1 and 2 the sources
+  send events 13 and 14, and in case 3 the hit source finishes event 14 and sends event 15 while
+  the candidate source sends events 13 to 15. The event 13 candidate is dropped, because its hits
+  were discarded as the first event after the core reset, the later candidates are taken, and the
+  lead reads 0.
 
-It is one of the input benches, and you can run it alone with its bad input, in both simulators::
+Case 3 is the only case in which hit beats are written while no buffer has closed since the core
+reset. It therefore alone tells none_closed cleared by the last beat of an event from none_closed
+cleared by any beat.
 
-    tests/units/input/run.sh stop_after_reset stop_after_reset_passed_at_3
+It is one of the input benches, and you can run it alone with its bad inputs, in both simulators::
 
-The bad input stop_after_reset_passed_at_3 builds the lead with head_passed set only at a lead of 3
-(tests/cases/event_lead_passed_at_3.sed), so the candidate input drops a head without a closed
-buffer only while the hits are held, as in release 2.0. The bench must fail on it with the beat
-still in the input register.
+    tests/units/input/run.sh stop_after_reset stop_after_reset_passed_at_3 \
+        stop_after_reset_none_closed_inverted stop_after_reset_close_any_beat
 
-In the run on commit a03ac40 both cases passed in both simulators. On the bad input the bench
-failed as it must, with 12 errors in each simulator: in both cases the beat stayed in the input
-register, STATUS.stopped stayed 0 for the 60 reads watched, STATUS.dropped read 0, and the WIRE and
-CTRL.run = 1 writes got ERROR.
+Each bad input is a copy of one RTL file changed by a sed script, and the bench must fail on it with
+the beat still in the input register. run.sh reports a script that no longer changes its file as a
+failure. The last two are the mutants of none_closed that the sign-off's mutant check left alive
+(survivors 11 and 101).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Input
+   * - stop_after_reset_passed_at_3
+     - the lead with head_passed set only at a lead of 3 (tests/cases/event_lead_passed_at_3.sed),
+       so the candidate input drops a head without a closed buffer only while the hits are held, as
+       in release 2.0
+   * - stop_after_reset_none_closed_inverted
+     - the event buffers with none_closed inverted, so the core reset clears it and the close of a
+       buffer sets it (tests/cases/event_buffers_none_closed_inverted.sed). This is survivor 11
+       (rtl/lrr_event_buffers.sv, line 81).
+   * - stop_after_reset_close_any_beat
+     - the event buffers with none_closed cleared by every written hit beat in place of
+       ``write_beat && write_last`` (tests/cases/event_buffers_close_any_beat.sed). This is survivor
+       101 (rtl/lrr_event_buffers.sv, line 84).
+
+The results below come from the full run of tests/units/input/run.sh with seed 1 on commit 9a39313,
+whose RTL is that of commit a03ac40. The run ended with 32 passed and 0 failed. The two simulators
+gave the same errors at the same cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result in each simulator
+     - Errors
+     - Cases that failed
+   * - stop_after_reset
+     - PASS
+     - 0
+     - none
+   * - stop_after_reset_passed_at_3
+     - FAIL, as it must
+     - 18
+     - 1, 2 and 3
+   * - stop_after_reset_none_closed_inverted
+     - FAIL, as it must
+     - 18
+     - 1, 2 and 3
+   * - stop_after_reset_close_any_beat
+     - FAIL, as it must
+     - 6
+     - 3
+
+Every failing case gave the same six errors. The beat stayed in the input register, which is
+reported once at the bound ("event 12 beat still in the input register 2 cycles after its
+acceptance, bound 1") and again at the end of the watch. STATUS.stopped stayed 0 for the 60 reads
+watched, STATUS.dropped read 0, and the WIRE and CTRL.run = 1 writes got ERROR.
+
+Cases 1 and 2 catch survivor 11 as well as case 3, because the inverted register reads 0 from the
+core reset until a buffer closes, so the forced drop cannot fire before the stop. Only case 3
+catches survivor 101.
+Cases 1 and 2 pass on it, with event 13 dropped and event 14 taken after the restart. The sign-off's
+mutant check runs only the top-level testbench, so these runs leave its count unchanged, and it was
+not run for this change.
 
 Weaknesses of the RTL
 ---------------------
