@@ -194,13 +194,8 @@ Mutants
 
 The sign-off command's mutant check runs the testbench with one mutant at a time in the RTL and
 counts the mutant as caught when any run in the table above fails or hangs. The figures below come
-from this run on commit 0902d66::
-
-    signoff run signoff/yecla_lrr.toml -j 4 --only lock,design,bench,coverage,mutants --out build/so_mut
-
-It ended SIGNOFF PARTIAL, with lock, design, bench, coverage and mutants passed and the layout
-checks not run. Coverage was 99.763% of lines and 99.223% of branches. The draw and every verdict
-are the same as in the release 1.2 sign-off, since neither the RTL nor the seed changed.
+from the sign-off of the release 2.1 run (commit a7d884c), which drew its mutants on the 2.1 RTL.
+Coverage there was 99.768% of lines and 99.434% of branches.
 
 .. list-table::
    :header-rows: 1
@@ -215,42 +210,55 @@ are the same as in the release 1.2 sign-off, since neither the RTL nor the seed 
      - Bar
    * - all modules
      - 30
-     - 29
-     - 1 (number 30)
-     - 2 (numbers 5, 14)
-     - 2 (numbers 12, 16)
-     - 96.7%
+     - 28
+     - 2 (numbers 11, 32)
+     - 2 (numbers 5, 15)
+     - 2 (numbers 13, 17)
+     - 93.3%
      - 85%
    * - control logic
      - 20
-     - 19
-     - 1 (number 107)
+     - 17
+     - 3 (numbers 99, 101, 110)
      - 0
      - 1 (number 90)
-     - 95.0%
+     - 85.0%
      - 70%
 
 Surviving mutants
 -----------------
 
-No run can catch either survivor, because the bit that each one changes never reaches an output in
-functional use. The sign-off's own proof leaves both undecided, so they stay in its count as
-survivors. ``make check-formal`` proves both claims, as described below.
+Three survivors are in the event lead's logic, where the top-level testbench never pauses the hit
+source after a core reset and never holds the candidate stream two events ahead with both buffers
+closed. The input unit benches catch each of them on a copy of the RTL with the mutant written in by
+a sed script, and run.sh expects the failure. No run can catch the other two, because the bit that
+each one changes never reaches an output in functional use. The sign-off's own proof leaves both
+undecided, so they stay in its count as survivors. ``make check-formal`` proves both claims, as
+described below.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Change
-     - Why no run sees it
-   * - 30
+     - Caught by, or why no run sees it
+   * - 11
+     - ``none_closed`` inverted (rtl/lrr_event_buffers.sv, line 81)
+     - the stop after a core reset bench, cases 1 to 3, on tests/cases/event_buffers_none_closed_inverted.sed
+   * - 99
+     - ``next_closed`` stuck at 0 in the candidate hold (rtl/lrr_event_lead.sv, line 105)
+     - the event lead recovery bench, on tests/cases/event_lead_hold_stuck.sed
+   * - 101
+     - ``write_last`` stuck at 1 in the clear of ``none_closed`` (rtl/lrr_event_buffers.sv, line 84)
+     - the stop after a core reset bench, case 3, on tests/cases/event_buffers_close_any_beat.sed
+   * - 32
      - bit 8 of the walk count ``ahead`` of lane 2 stuck at 0 (rtl/lrr_lane.sv, line 171)
      - Lane 2 walks Gray indices 128 to 191 of the full set and 64 to 95 of a drop-one set. Its
        count starts two indices ahead and the walk stops when the count reaches the last index
        plus one, so the count never exceeds 193 and bit 8 is always 0. The lane reads the count
        only while it walks, because its clock gate opens only for a walk or a set switch while
        scan_en is 0, and a set switch loads the count without reading it.
-   * - 107
+   * - 110
      - ``stage_t[0]`` stuck at 1 as the condition of the write of ``c0_full`` (rtl/lrr_setup.sv,
        line 1162)
      - The full set sums c0 over two issues, at steps 33 and 34 of its program. The mutant also
