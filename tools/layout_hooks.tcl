@@ -33,3 +33,8 @@ proc time_inputs_one_by_one {} {
 proc port_register_pins {inputs outputs} {
     return [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]]
 }
+
+# Return the register pins that feed the named output ports through logic alone.
+proc output_register_pins {outputs} {
+    return [get_fanin -to $outputs -startpoints_only -flat]
+}
