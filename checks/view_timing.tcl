@@ -87,6 +87,13 @@ proc apply_constraints {lines propagated} {
         }
     }
     if {$propagated} { set_propagated_clock [all_clocks] }
+
+    # Leave the core reset's withdrawal out of the outputs' figures. The model carries it as arcs from
+    # core_rst_n, which the flat block times only with clear arcs on, and the withdrawal and view arc
+    # checks judge it, while the figures here are clock to output.
+    if {[get_ports -quiet core_rst_n] ne ""} {
+        set_false_path -from [get_ports core_rst_n] -to [all_outputs]
+    }
 }
 
 # Read the worst setup and hold figure of each port: for an input its setup and hold constraint, for an

@@ -39,9 +39,50 @@ close $channel
 # Time this corner alone, with its own view and derates, so that the slow clock-to-output never stands in
 # the fast view.
 read_sdc -mode model $model_sdc
+
 # Carry the core reset's withdrawal of cand_ready, hit_ready and res_valid as arcs from core_rst_n. The timer
-# follows them only with clear arcs on, and those constraints make every other path through a clear false.
+# follows it only with clear arcs on, and the model then takes every clear arc, whatever the constraints make
+# false. So every clear arc is disabled but those of the synchronizer and of the registers that the reset
+# tree clears behind the three ports, and so is the synchronizer's clock arc, because its output falls only
+# through its own clear.
+set withdrawal_ports [get_ports {cand_ready hit_ready res_valid}]
+set behind [dict create]
+foreach pin [output_register_pins $withdrawal_ports] {
+    dict set behind [get_full_name [get_cells -of_objects $pin]] 1
+}
+set synchronizer [get_cells {u_core_reset.held_n*}]
+set tree [dict create [get_full_name $synchronizer] 1]
+set queue [get_nets -of_objects [get_pins -of_objects $synchronizer -filter "direction == output"]]
+set seen [dict create]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [get_full_name $net]]} continue
+    dict set seen [get_full_name $net] 1
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $pin lib_pin_name] in {RESET_B SET_B}} {
+            if {[dict exists $behind [get_full_name $cell]]} { dict set tree [get_full_name $cell] 1 }
+        } elseif {[regexp {__(clk)?(buf|inv|mux2i|mux2)_} [get_property $cell ref_name]]} {
+            lappend queue {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        }
+    }
+}
+set clears_sdc $flow_dir/timing_view_clears_$corner.sdc
+set channel [open $clears_sdc w]
+puts $channel "set_disable_timing -from CLK -to Q \[get_cells {[get_full_name $synchronizer]}\]"
+set disabled 0
+foreach pin [get_pins -hierarchical -filter "lib_pin_name == RESET_B || lib_pin_name == SET_B"] {
+    set cell [get_cells -of_objects $pin]
+    if {[dict exists $tree [get_full_name $cell]]} continue
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        puts $channel "set_disable_timing -from [get_property $pin lib_pin_name] -to [get_property $output lib_pin_name] \[get_cells {[get_full_name $cell]}\]"
+        incr disabled
+    }
+}
+close $channel
+puts "timing view: [expr {[dict size $tree] - 1}] registers behind the withdrawal ports keep their clear arcs, $disabled clear arcs disabled"
 read_sdc -mode model constraints/reset_withdrawal.sdc
+read_sdc -mode model $clears_sdc
 define_scene $corner -mode model -liberty [list $view {*}[lmap sram $srams { string cat $::env(FLOW_VIEWS)/$sram.lib }]]
 set_propagated_clock [all_clocks]
 read_spef $handoff/$top.spef
