@@ -7,24 +7,31 @@ its straps and connect its 332 signal pins at the edges. Nothing of the chip rou
 guide gives what you need for that, with each figure's run and commit from the run table
 (runs/index.rst).
 
-Release 2.0 lays the block out again from the RTL frozen at fc376d1, which takes release 1.7's event
-lead into the RTL with its flip-flops on the scan chains. Synthesis runs at high effort, decap cells
-fill the layout up to the specification's 8.13 nF at ss_100C_1v60, and the flow now repairs setup
-with a margin, repairs slew once more after it and keeps the clock drivers within the antenna rules.
-The outline, the pins, the supplies and the design of the clock trees are those of release 1.5. The
-release 2.0 run is one ``make signoff`` with the release bars of a clean checkout of commit 343d732,
-and every figure that depends on the layout comes from that run unless the figure names another.
+Release 2.1 lays the block out again from the RTL frozen at a03ac40, with release 2.0's flow. In
+that RTL the event lead's forced drop also takes a candidate whose hits a core reset lost or the hit
+receiver discarded, once the hit source pauses. The core reset's withdrawal of cand_ready, hit_ready
+and res_valid is bounded in constraints/reset_withdrawal.sdc, timed by ``make
+check-reset-withdrawal`` and carried in the timing views (see "Port budgets"). The event lead is in
+the RTL with its flip-flops on the scan chains, as in release 2.0. Synthesis runs at high effort,
+decap cells fill the layout up to the specification's 8.13 nF at ss_100C_1v60, and the flow repairs
+setup with a margin, repairs slew once more after it and keeps the clock drivers within the antenna
+rules. The outline, the pins, the supplies and the design of the clock trees are those of release
+1.5. The release 2.1 run is one ``make signoff`` with the release bars of a clean checkout of commit
+a7d884c, and every figure that depends on the layout comes from that run unless the figure names
+another.
 
-The sign-off of the release 2.0 run ended SIGNOFF FAIL on its goals alone, because the workload power
-of 143.81 mW at tt_025C_1v80 misses the goal of 143 mW (see "Supplies"). The file
-signoff/pending lists that miss. The other 29 checks passed, the record among them. Five of the project checks that ``make signoff`` runs after the
-sign-off (scan shift, clock slew, hot read, spare cells and the hand-off views) were run on the
-layout, views and extracted parasitics of the release 2.0 run apart from the run, and the text says
-so where it uses them.
+The sign-off of the release 2.1 run ended SIGNOFF FAIL on its goals alone, because the workload power
+of 143.79 mW at tt_025C_1v80 misses the goal of 143 mW (see "Supplies"). The other 29 checks passed,
+the record among them. Of the project checks that ``make signoff`` runs after the sign-off, two
+failed: check-reset-withdrawal at ss_100C_1v60 (see "Port budgets") and check-views, whose timing
+check failed at the slow corner (see "Views"). The file signoff/pending lists the power and
+withdrawal misses. The other project checks passed. check-views stops at its first failure, so its
+checks after the timing check did not run in the release run. The supply netlist check was run on
+the views of the release 2.1 run apart from the run, and the text says so where it uses it.
 
-The clock slew check, run apart from the run on its parasitics at ss_100C_1v60, finds the worst tree
-pin at 0.418 ns on core_clk (u_setup.u_work_gate.u_cell_386/CLK) and 0.408 ns on hclk
-(clock_half_hclk_east/A), within the trees' design target of 0.45 ns.
+The clock slew check of the release 2.1 run, on its parasitics at ss_100C_1v60, finds the worst tree
+pin at 0.427 ns on core_clk (u_lane[2].u_lane.u_gate.u_cell_1691/CLK) and 0.417 ns on hclk
+(clock_feed_hclk/A), within the trees' design target of 0.45 ns.
 
 Outline and pins
 ----------------
@@ -37,16 +44,16 @@ Outline and pins
      - Run, commit
    * - die
      - 3,116.96 x 2,078.08 um (6.477 mm2), ratio 1.500, long side east-west
-     - RTL freeze, 6712aed, read on the layout of the release 2.0 run
+     - RTL freeze, 6712aed, read on the layout of the release 2.1 run
    * - core
      - 3,096.72 x 2,056.32 um, inset 10.12 um east and west, 10.88 um north and south
-     - RTL freeze, 6712aed, read on the layout of the release 2.0 run
+     - RTL freeze, 6712aed, read on the layout of the release 2.1 run
    * - utilization
-     - 48.5% (1.114 mm2 of cells, 1.901 mm2 of macros), 102,358 placed cells
-     - release 2.0 run, 343d732
+     - 48.6% (1.120 mm2 of cells, 1.901 mm2 of macros), 101,711 placed cells
+     - release 2.1 run, a7d884c
    * - obstructions
      - li1 and met1 to met4 over the whole outline, met5 in bands between the supply straps
-     - LEF abstract of the release 2.0 run (flow/handoff.tcl)
+     - LEF abstract of the release 2.1 run (flow/handoff.tcl)
 
 The pins are placed from a hand-written pin order file, ``flow/pin_order.txt``, which the pins stage
 (``flow/pins.tcl``) reads. The layout and the abstract therefore give every pin the same side, layer
@@ -69,7 +76,7 @@ between u_wire_pos0 and u_road_const0. To move a pin, you edit the file. Make re
 and every later stage when the file changes.
 
 The positions below are pin centres in the block's coordinates (origin at the south-west corner),
-read from the routed DEF of the release 2.0 run. No pin has moved since the pins of cb59f2f, because
+read from the routed DEF of the release 2.1 run. No pin has moved since the pins of cb59f2f, because
 neither the floorplan nor the pin order file has changed since.
 
 .. list-table::
@@ -156,16 +163,16 @@ straps (see "Supplies").
 Synthesis infers clock gates (sky130_fd_sc_hd__sdlclkp_4) in the setup and merge units, each for up
 to eight registers that share an enable (Yecla-LRR specification, section "Inferred clock gates").
 The clock stage gives each group of a gate's registers beyond 100 um of half perimeter a copy of the
-gate. On the layout of release 2.0 the 1,092 gates of synthesis and their 1,105 copies drive
-2,197 gated nets, and the RTL gates and their copies number 2,080. The port registers without a
-gate are clustered apart, three to a leaf driver. None of the 142 port clusters needs the delay cell
+gate. On the layout of release 2.1 the 1,092 gates of synthesis and their 1,056 copies drive
+2,148 gated nets, and the RTL gates and their copies number 2,078. The port registers without a
+gate are clustered apart, three to a leaf driver. None of the 148 port clusters needs the delay cell
 that releases 1.4 and 1.4.1 gave 27 of them. These counts come from the clock stage's log of the
-release 2.0 run.
+release 2.1 run.
 
 The trees are balanced by load. Where a branch would reach its registers early at the slow corner,
 its section or rib driver, or the delay cell of a plain rib, is a slower cell. On the layout of
-release 2.0 the trees have 241 trunk nets below the ports (208 on core_clk, 33 on hclk, the 74 links
-from a delay cell to its rib driver included) and 4,640 leaf nets, and the drivers are these cells:
+release 2.1 the trees have 233 trunk nets below the ports (200 on core_clk, 33 on hclk, the 71 links
+from a delay cell to its rib driver included) and 4,585 leaf nets, and the drivers are these cells:
 
 .. list-table::
    :header-rows: 1
@@ -176,27 +183,27 @@ from a delay cell to its rib driver included) and 4,640 leaf nets, and the drive
      - clkbuf_4
      - clkdlybuf4s15_2
      - clkdlybuf4s25_2
-   * - section, both clocks, 20
-     - 13
-     - 3
+   * - section, both clocks, 18
+     - 12
+     - 2
      - 1
      - 3
      - 0
-   * - rib, both clocks, 132
-     - 122
-     - 9
-     - 1
+   * - rib, both clocks, 127
+     - 112
+     - 15
      - 0
      - 0
-   * - delay cell ahead of a plain core_clk rib, 74
+     - 0
+   * - delay cell ahead of a plain core_clk rib, 71
      - 0
      - 0
+     - 33
      - 37
-     - 34
-     - 3
+     - 1
 
 The table below gives the mean clock arrival at the registers and the range and spread of their
-latencies, both from the sign-off's timing tables of the release 2.0 run.
+latencies, both from the sign-off's timing tables of the release 2.1 run.
 
 .. list-table::
    :header-rows: 1
@@ -208,41 +215,41 @@ latencies, both from the sign-off's timing tables of the release 2.0 run.
      - Spread
    * - core_clk
      - ss_100C_1v60
-     - 3.599 ns
-     - 3.286 to 3.809 ns
-     - 0.523 ns
+     - 3.539 ns
+     - 3.158 to 3.731 ns
+     - 0.574 ns
    * - core_clk
      - tt_025C_1v80
-     - 1.885 ns
-     - 1.703 to 1.989 ns
-     - 0.286 ns
+     - 1.852 ns
+     - 1.617 to 1.948 ns
+     - 0.330 ns
    * - core_clk
      - ff_n40C_1v95
-     - 1.233 ns
-     - 1.104 to 1.313 ns
-     - 0.209 ns
+     - 1.215 ns
+     - 1.047 to 1.284 ns
+     - 0.237 ns
    * - hclk
      - ss_100C_1v60
-     - 3.470 ns
-     - 3.126 to 3.643 ns
-     - 0.516 ns
+     - 3.396 ns
+     - 3.202 to 3.567 ns
+     - 0.365 ns
    * - hclk
      - tt_025C_1v80
-     - 1.827 ns
-     - 1.644 to 1.903 ns
-     - 0.258 ns
+     - 1.790 ns
+     - 1.691 to 1.869 ns
+     - 0.178 ns
    * - hclk
      - ff_n40C_1v95
-     - 1.196 ns
-     - 1.097 to 1.248 ns
-     - 0.151 ns
+     - 1.172 ns
+     - 1.114 to 1.221 ns
+     - 0.108 ns
 
-The spread over all core_clk registers at ss is 0.523 ns, as on release 1.5, against 0.985 ns on
-release 1.4.1, where the registers behind an inferred gate arrived one gate delay after the others.
-The earliest hclk pin at every corner is that of the lockup latch scan_lockup_0 (see "Scan"), and
-the hclk flip-flops alone spread over 0.316 ns at ss. The port skew, from the mean to the port register furthest from it, is 0.262 ns on core_clk and
-0.172 ns on hclk at ss, within the limits of 0.5 ns on core_clk and 0.6 ns on hclk (see "Port
-budgets").
+The spread over all core_clk registers at ss is 0.574 ns (0.523 ns on release 2.0), against 0.985 ns
+on release 1.4.1, where the registers behind an inferred gate arrived one gate delay after the
+others. The earliest hclk pin at ss and tt is that of the lockup latch scan_lockup_0 (see "Scan"),
+and the hclk flip-flops alone spread over 0.313 ns at ss. The port skew, from the mean to the port
+register furthest from it, is 0.305 ns on core_clk and 0.171 ns on hclk at ss, within the limits of
+0.5 ns on core_clk and 0.6 ns on hclk (see "Port budgets").
 
 The constraints time each clock port, like every input, as driven by a sky130_fd_sc_hd__buf_2
 (set_driving_cell on all inputs in constraints/func.sdc and constraints/shift.sdc). They set no
@@ -346,12 +353,13 @@ each corner, and not from the clock pin. Your logic at the other end of a port m
 its clock edge when the block's registers see theirs, which is the tree latency (see "Clocks") after
 the edge at the clock pin. The Liberty views carry that latency in their arcs.
 
-On the layout of release 2.0 every port register sees the edge close to that mean. At ss the
-287 core_clk port registers lie within 0.262 ns of the mean of 3.599 ns (u_hit_rx.store_din0[28] is
-furthest, at 3.337 ns), and the 276 hclk port registers within 0.172 ns of the mean of 3.470 ns
-(u_config.reg_cut[0], at 3.643 ns, sign-off of the release 2.0 run), against the 0.5 and 0.6 ns that the sign-off allows. The margins in "Port margins" come from the
-same timing, with each register at its own latency, so they already include these offsets, and the
-timing views follow the flat block at every port (see "Views"). You need no allowance of your own as
+On the layout of release 2.1 every port register sees the edge close to that mean. At ss the 304
+core_clk port registers lie within 0.305 ns of the mean of 3.539 ns (u_hit_rx.store_din0[29] is
+furthest, at 3.234 ns), and the 276 hclk port registers within 0.171 ns of the mean of 3.396 ns
+(u_config.reg_cut[15], at 3.567 ns, sign-off of the release 2.1 run), against the 0.5 and 0.6 ns
+that the sign-off allows. The margins in "Port margins" come from the same timing, with each
+register at its own latency, so they already include these offsets, and the timing views follow the
+flat block at every port but the figures that "Views" names. You need no allowance of your own as
 long as you keep to the budgets.
 
 An input budget is the time that your logic may take from the edge to the pin. An output budget is
@@ -452,14 +460,14 @@ Two cases need care:
 - scan_out[7] left the block straight from its chain-end gate, with no port buffer, on the layout
   rebuilt at f1666da. The flow now keeps a buffer of its own at every port but the two clocks, and
   the clock and global route stages stop if one is missing (4f660ba). In the routed netlist of the
-  release 2.0 run every one of the 128 outputs, scan_out[7] included, is driven by its own output
+  release 2.1 run every one of the 128 outputs, scan_out[7] included, is driven by its own output
   buffer. Keep the load of every output within the 20 fF.
 
 Port margins
 ------------
 
-The table gives the worst slack of each port group beyond its budget on the layout of release 2.0,
-in the func mode, from the timing tables of the sign-off of the release 2.0 run
+The table gives the worst slack of each port group beyond its budget on the layout of release 2.1,
+in the func mode, from the timing tables of the sign-off of the release 2.1 run
 (timing/func/<corner>/sta.tsv under the sign-off's output folder). A hold margin of an input is how
 much earlier than the edge your logic may change it. A hold margin of an output is how much hold
 time your capturing register may ask for.
@@ -472,9 +480,9 @@ Because only each endpoint's worst path is kept, a port path to an endpoint whos
 from elsewhere is not seen, so an input figure can be better than the port's own worst path. The
 hresetn row takes recovery and removal together with setup and hold to the reset synchronizers. Its
 setup figure is the recovery check at the event lead's reset synchronizer
-(u_event_lead.u_ahb_reset.meta), and its hold figures are removal checks at every corner. The worst
-setup and hold paths to hreadyout and hresp start at hwdata[0] at every corner, so these two outputs
-appear only in the last row.
+(u_event_lead.u_ahb_reset.held_n), and its hold figures are removal checks at every corner. The
+worst setup and hold paths to hreadyout and hresp start at hwdata[0] at every corner, so these two
+outputs appear only in the last row.
 
 .. list-table::
    :header-rows: 1
@@ -485,71 +493,73 @@ appear only in the last row.
      - Hold, tt
      - Hold, ff
    * - candidate inputs
-     - 1.267 ns
-     - 0.585 ns
-     - 0.356 ns
-     - 0.209 ns
+     - 3.809 ns
+     - 0.421 ns
+     - 0.281 ns
+     - 0.153 ns
    * - hit inputs
-     - 1.443 ns
-     - 0.631 ns
-     - 0.379 ns
-     - 0.210 ns
+     - 1.928 ns
+     - 0.501 ns
+     - 0.298 ns
+     - 0.152 ns
    * - res_ready
-     - 1.233 ns
-     - 0.922 ns
-     - 0.539 ns
-     - 0.321 ns
+     - 1.514 ns
+     - 0.655 ns
+     - 0.418 ns
+     - 0.248 ns
    * - AHB inputs
-     - 3.568 ns
-     - 0.147 ns
-     - 0.171 ns
-     - 0.105 ns
+     - 3.810 ns
+     - 0.167 ns
+     - 0.170 ns
+     - 0.110 ns
    * - hresetn (recovery, removal)
-     - 4.371 ns
-     - 0.348 ns
-     - 0.328 ns
-     - 0.213 ns
+     - 5.609 ns
+     - 0.332 ns
+     - 0.311 ns
+     - 0.215 ns
    * - scan_in
-     - 2.480 ns
-     - 0.949 ns
-     - 0.509 ns
-     - 0.320 ns
+     - 3.349 ns
+     - 1.279 ns
+     - 0.739 ns
+     - 0.462 ns
    * - cand_ready
-     - 2.403 ns
-     - 2.854 ns
-     - 1.442 ns
-     - 0.918 ns
+     - 2.235 ns
+     - 2.059 ns
+     - 1.030 ns
+     - 0.642 ns
    * - hit_ready
-     - 4.580 ns
-     - 1.402 ns
-     - 0.698 ns
-     - 0.422 ns
+     - 4.750 ns
+     - 1.444 ns
+     - 0.716 ns
+     - 0.432 ns
    * - result outputs
-     - 2.751 ns
-     - 1.632 ns
-     - 0.835 ns
-     - 0.513 ns
+     - 2.352 ns
+     - 1.770 ns
+     - 0.905 ns
+     - 0.565 ns
    * - hrdata from registers
-     - 2.737 ns
-     - 2.114 ns
-     - 1.096 ns
-     - 0.677 ns
+     - 2.135 ns
+     - 2.032 ns
+     - 1.023 ns
+     - 0.631 ns
    * - hwdata[0] to hreadyout and hresp
-     - 1.837 ns
-     - 1.178 ns
-     - 0.594 ns
-     - 0.365 ns
+     - 1.748 ns
+     - 1.150 ns
+     - 0.600 ns
+     - 0.385 ns
 
-res_ready has the least setup margin, 1.233 ns behind its 6.7 ns budget at ss aged (0.963 ns on
-release 1.5), so your logic must not exceed that budget. The candidate and hit inputs follow, with
-1.267 ns from cand_valid and 1.443 ns from hit_valid into the event lead's register, against 3.893
-and 2.465 ns on release 1.5, whose lead was not in the RTL. The least hold margin at the ports is
-that of the AHB inputs, 0.105 ns (hwdata[20] into u_road_const3) at ff (0.113 ns on release 1.5).
-The hit and candidate inputs have 0.210 ns (hit_data[3]) and 0.209 ns (cand_valid) there (0.121 and
-0.117 ns), and the hwdata[0] path to hreadyout and hresp has 1.837 ns of setup margin (1.787 ns).
+res_ready has the least setup margin, 1.514 ns behind its 6.7 ns budget at ss aged (1.233 ns on
+release 2.0), so your logic must not exceed that budget. The hit inputs follow, with 1.928 ns from
+hit_valid into the event lead's register (1.443 ns). The candidate inputs read 3.809 ns, from
+cand_hits[57] into the candidate input register, because cand_valid's path into the lead's register,
+which gave their 1.267 ns on release 2.0, is no longer the worst path to that register and does not
+show in the tables. The least hold margin at the ports is that of the AHB inputs, 0.110 ns
+(hwdata[9] into u_road_const3) at ff (0.105 ns on release 2.0). The hit and candidate inputs have
+0.152 ns (hit_addr[0]) and 0.153 ns (cand_event[0]) there (0.210 and 0.209 ns), and the hwdata[0]
+path to hreadyout and hresp has 1.748 ns of setup margin (1.837 ns).
 
 The shift mode gives the same hold figures at the inputs, and does not time hresetn. scan_out,
-which is constant in the func mode, has 1.325, 0.712 and 0.454 ns of hold in shift at ss, tt and ff.
+which is constant in the func mode, has 1.338, 0.717 and 0.459 ns of hold in shift at ss, tt and ff.
 
 AHB-Lite registers
 ------------------
@@ -604,7 +614,7 @@ either CUT value.
 Scan
 ----
 
-Full scan stitches all 16,309 flip-flops into eight chains, chain n from scan_in[n] to scan_out[n].
+Full scan stitches all 16,310 flip-flops into eight chains, chain n from scan_in[n] to scan_out[n].
 In functional use you hold scan_en and test_mode at 0. For a test you set test_mode to 1, which
 bypasses the reset synchronizers so that core_rst_n acts directly and also clears the event lead.
 With scan_en at 1 every chain shifts on both clocks driven in phase at 25 MHz, while you hold both
@@ -621,22 +631,21 @@ wire positions and road words again after any scan operation.
    * - 0
      - 2,038 flip-flops
      - hclk flip-flops first, then core_clk, through the lockup latch
-   * - 2 and 5
-     - 2,038 flip-flops each
+   * - 4
+     - 2,038 flip-flops
      - core_clk
-   * - 1, 3, 4, 6 and 7
+   * - 1, 2, 3, 5, 6 and 7
      - 2,039 flip-flops each
      - core_clk
 
-The scan stitch log of the release 2.0 run gives 16,309 flip-flops in eight chains of 2,038 to 2,039
-and one lockup latch. make check-scan-shift, run apart from the run on its routed netlist, shifted
-all eight chains at 25 MHz and found the lengths in the table. Release 2.0 adds the event lead's six
-flip-flops to the chains (the lead, its clear register and its hresetn synchronizer), which release
-1.7 built from spare flip-flops outside the chains. A full load takes 2,039 shift cycles, 81.56 us
-at 25 MHz.
+The scan stitch log of the release 2.1 run gives 16,310 flip-flops in eight chains of 2,038 to 2,039
+and one lockup latch. make check-scan-shift, in the release run on its routed netlist, shifted all
+eight chains at 25 MHz and found the lengths in the table. The event lead's six flip-flops (the
+lead, its clear register and its hresetn synchronizer) are on the chains. A full load takes 2,039
+shift cycles, 81.56 us at 25 MHz.
 
-The one lockup latch, scan_lockup_0 (sky130_fd_sc_hd__dlxtn_2 in the routed netlist of the release
-2.0 run), sits in chain 0 where it passes from hclk to core_clk flip-flops. It is open while hclk is
+The one lockup latch, scan_lockup_0 (sky130_fd_sc_hd__dlxtn_1 in the routed netlist of the release
+2.1 run), sits in chain 0 where it passes from hclk to core_clk flip-flops. It is open while hclk is
 low and gives the first core_clk flip-flop half a cycle of hold. It adds no shift cycle. Capture
 with scan_en at 0 and test_mode at 1 is not timed as a mode of its own, and core_rst_n acting
 directly in test mode is not timed in either mode, so keep core_rst_n released while you clock the
@@ -648,7 +657,7 @@ Supplies
 The block has one supply pair, VDD and VSS, nominally 1.8 V. Its supply pins are the met5 straps of
 its grid, which run east-west across the whole core. The figures follow from flow/pdn.tcl of
 4f660ba, which centres the straps on met5 tracks with a grid offset of 14.62 um from the core's
-lower edge (10.88 um), and match the routed DEF of the release 2.0 run.
+lower edge (10.88 um), and match the routed DEF of the release 2.1 run.
 
 .. list-table::
    :header-rows: 1
@@ -675,22 +684,22 @@ lower edge (10.88 um), and match the routed DEF of the release 2.0 run.
 VSS and VDD straps alternate every 13.6 um, starting with VSS at the south. The met5 track midway
 between two neighbouring straps (y 32.30 um plus multiples of 13.6 um) is kept for the clock trunks,
 which are 3.2 um wide there and keep 3.2 um from both straps. No other met5 wire fits between the
-straps, and signal nets keep to met1 to met4, so the layout of release 2.0 has met5 wires besides
-the straps only on the trunks, 9,644 um of them (clock trunk check in the route stage of the release
-2.0 run). Under the straps the grid has met4 straps (1.6 um at 27.14 um) and met1 rails, and the
+straps, and signal nets keep to met1 to met4, so the layout of release 2.1 has met5 wires besides
+the straps only on the trunks, 8,842 um of them (clock trunk check in the route stage of the release
+2.1 run). Under the straps the grid has met4 straps (1.6 um at 27.14 um) and met1 rails, and the
 met5 straps drop onto the macros' own met4 stripes. None of these lower layers is a pin.
 
 The abstract obstructs li1 and met1 to met4 over the whole outline. Its met5 obstruction is cut into
 bands between the straps (flow/handoff.tcl), so met5 stays open along every strap over the full
-width of the die, from the west edge to the east edge, while the trunk lanes stay covered.
-On the layout of the release 2.0 run, check-view-pins (run apart from the run) finds both ends of
-each of the 179 met5 wire pieces under that obstruction. Your grid therefore meets the block on its
-met5 straps, running met5 onto each strap from the block edge across the 10.12 um between the die
-edge and the strap end. Your met5 must not enter the bands between the straps.
+width of the die, from the west edge to the east edge, while the trunk lanes stay covered. In the
+release 2.1 run, check-view-pins finds both ends of each of the 173 met5 wire pieces of its layout
+under that obstruction. Your grid therefore meets the block on its met5 straps, running met5 onto
+each strap from the block edge across the 10.12 um between the die edge and the strap end. Your met5
+must not enter the bands between the straps.
 
-The sign-off of the release 2.0 run gives the workload's power at tt_025C_1v80 on the layout of
-release 2.0, with 5 mW for each SRAM macro, as follows (142.08 mW on release 1.7, with 34.20 mW in
-the clock network). The 216,376 decap cells add 0.7 uW of leakage. The total misses the workload
+The sign-off of the release 2.1 run gives the workload's power at tt_025C_1v80 on the layout of
+release 2.1, with 5 mW for each SRAM macro, as follows (143.81 mW on release 2.0, with 34.62 mW in
+the clock network). The 216,438 decap cells add 0.7 uW of leakage. The total misses the workload
 power goal of 143 mW.
 
 .. list-table::
@@ -699,28 +708,28 @@ power goal of 143 mW.
    * - Part
      - Power
    * - clock network
-     - 34.62 mW
+     - 34.10 mW
    * - registers
-     - 24.98 mW
+     - 24.93 mW
    * - other logic
-     - 33.25 mW
+     - 33.80 mW
    * - SRAM macros
      - 50.96 mW
    * - total
-     - 143.81 mW
+     - 143.79 mW
 
 The block holds decap cells for the charge that its clock tree and registers draw at each core_clk
 edge, sized so that the droop between VDD and VSS stays within 5% (90 mV) of the nominal 1.80 V
-(Yecla-LRR specification, "Decoupling"). On the layout of release 2.0, 216,376 decap cells give 8.13
-nF at ss_100C_1v60, the specification's figure (decap stage log of the release 2.0 run). The cells
+(Yecla-LRR specification, "Decoupling"). On the layout of release 2.1, 216,438 decap cells give 8.13
+nF at ss_100C_1v60, the specification's figure (decap stage log of the release 2.1 run). The cells
 of the block are timed at 1.60 V, 11% below nominal. With the block's own static drop and droop at
 about 5.1%, your grid, package and regulator must keep the supply at the block's straps within about
 6% of nominal, static drop on both rails included.
 
-The chip's static IR budget is 3% on each rail. On the layout of release 2.0, with the 4.0 um
+The chip's static IR budget is 3% on each rail. On the layout of release 2.1, with the 4.0 um
 straps, at the workload's power, the block's own grid drops 0.482 mV on VDD (0.027%, at
 u_hit_store1) and 0.520 mV on VSS (0.029%, at u_hit_store0), about 1.0% of the budget, so about
-2.97% is left to the chip grid (IR drop analysis of the sign-off of the release 2.0 run). The drop
+2.97% is left to the chip grid (IR drop analysis of the sign-off of the release 2.1 run). The drop
 was computed with every strap held at its ideal voltage, so your grid must feed every strap. The
 drop added by the chip's connection to the straps is not measured yet.
 
@@ -731,9 +740,9 @@ The layout carries clusters of spare cells, so that a functional fix after tape-
 metal layers alone (Yecla-LRR specification, "Spare cells"). Each cluster holds two inverters, two
 NAND2, a NOR2, an AND2, an XOR2, a MUX2, an sdfxtp_1 and an sdfrtp_1 flip-flop and a clkbuf_4, all
 named spare_xCCyRR_ROLE, with four tie cells (spare_xCCyRR_tie0 to tie3) that hold their inputs.
-Every register of the block lies within 200 um of a cluster (make check-spare-cells). On the routed
-DEF of the release 2.0 run the check, run apart from the run, finds 152 clusters of 2,280 cells and
-no register more than 181.8 um from one.
+Every register of the block lies within 200 um of a cluster (make check-spare-cells). In the release
+2.1 run the check finds 153 clusters of 2,295 cells on the routed DEF and no register more than
+191.3 um from one.
 
 A metal-only fix is a stage of its own (make fix, flow/fix.tcl) on the released routed database.
 It reads the spares that it uses and their connections from the script that FIX_CELLS names, finds
@@ -781,8 +790,8 @@ A fix must also keep to these rules:
   Recount the capacitance against the specification's figure after such a fix.
 
 Release 1.7 was such a fix, which built the event lead from 41 spares on release 1.6's layout.
-Release 2.0 takes the event lead into the RTL, with its flip-flops on the scan chains, and lays the
-block out again.
+Since release 2.0 the lead is in the RTL, with its flip-flops on the scan chains, and the layout uses
+no spare.
 
 Estimates
 ---------
@@ -800,9 +809,9 @@ that no view gives, both in the RTL frozen at 6712aed, and neither is confirmed 
    * - hot read, about 13 times the typical delay
      - every read on the core side takes a two-cycle slot, and the data is registered at the macro
        face 1.5 cycles after the falling edge
-     - worst face register slack 11.613 ns with every read at 13 times its typical delay (make
-       check-face-hot on the layout of the release 2.0 run and the parasitics that its sign-off
-       extracted, run apart from the run)
+     - worst face register slack 10.897 ns with every read at 13 times its typical delay (make
+       check-face-hot in the release 2.1 run, on its layout and the parasitics that its sign-off
+       extracted)
    * - hot write on the hit stores
      - hit_ready falls for one cycle after every hit written, so a hit store is written at most
        every second core_clk cycle (26.7 ns)
@@ -893,11 +902,10 @@ clock-to-output arcs, which carry no derate, as the arcs of any library cell. Yo
 time the block's instance with the corner's cell derates, as you time your own cells: 0.95 early at
 both corners, and 1.1025 late at the slow corner (aging on top of on-chip variation, see
 constraints/func.sdc) or 1.05 late at the fast one. Without them every clock-to-output reads about
-9% optimistic at the slow corner. On the layout of release 2.0 the slow view with the derates
-gives res_valid 6.738 ns after the core_clk edge at the pin, against 6.725 ns in the flat block with
-aging and 6.408 ns without it (check-view-timing on the views of the release 2.0 run, run apart
-from the run). The check does not time the view without derates, so this layout gives no figure for
-the error you would make without them.
+9% optimistic at the slow corner. On the layout of release 2.1 the slow view with the derates gives
+res_offset[4] 7.521 ns after the core_clk edge at the pin, against 7.509 ns in the flat block with
+aging and 7.155 ns without it (check-view-timing in the release 2.1 run). The check does not time
+the view without derates, so this layout gives no figure for the error you would make without them.
 
 The views are written with the inputs of a gate that carry one signal timed one by one, as the
 sign-off's timer and the view check time them. The layout tool's own timer can time such inputs as
@@ -907,8 +915,10 @@ hrdata[1] an earliest clock to output of 5.766 ns instead of 5.863 ns, and the c
 up to 0.1 ns earlier at the slow corner than the view gives. That difference has not been measured
 on any later layout. Its hold margin at your register is far larger (see "Port margins").
 
-On the hand-off views of the release 2.0 run, the hand-off checks passed when run apart from the run
-(Yecla-LRR checks, "Hand-off views").
+The hand-off checks (Yecla-LRR checks, "Hand-off views") gave these results on the hand-off views
+of the release 2.1 run. The timing check failed at the slow corner, and check-views stopped there,
+so the fast corner and the arc, GDS and supply netlist checks were not run in the release run. The
+supply netlist check was then run on its views apart from the run.
 
 .. list-table::
    :header-rows: 1
@@ -917,23 +927,33 @@ On the hand-off views of the release 2.0 run, the hand-off checks passed when ru
      - Result
    * - check-view-pins
      - 332 signal pins on 4 sides in the order of the file in both the abstract and the DEF, 151
-       supply straps open, all 179 met5 wire pieces (all of them on the trunk) under the
+       supply straps open, all 173 met5 wire pieces (all of them on the trunk) under the
        obstruction at both ends
    * - check-view-timing
-     - 633 figures at each corner, the view within 25 ps of the flat block at the slow corner
-       (hrdata[19] latest) and 2 ps at the fast one (scan_in[2] setup)
+     - failed at the slow corner, where 28 of 633 figures differ from the flat block by more than
+       the 50 ps tolerance. The others are within 18 ps (hrdata[12] and hrdata[25] latest). The fast
+       corner was not timed (within 2 ps on the release 2.0 views, scan_in[2] setup).
    * - check-view-gds
-     - 334 pins with 483 shapes and their labels, outline 3,116.96 x 2,078.08 um
+     - not run on the release 2.1 views. On the release 2.0 views, 334 pins with 483 shapes and
+       their labels, outline 3,116.96 x 2,078.08 um.
    * - check-view-supply
-     - 378,144 instances with devices in the layout, the supply netlist and the hand-off netlist
-       alike (193,006 fill cells left out), 382,963 signal pins on the same nets, 1,393,756 supply
+     - 377,559 instances with devices in the layout, the supply netlist and the hand-off netlist
+       alike (191,135 fill cells left out), 381,830 signal pins on the same nets, 1,391,416 supply
        pins on VDD and VSS
+
+The timing views are written with the clear arcs that constraints/reset_withdrawal.sdc turns on, so
+both views hold arcs from core_rst_n to cand_ready, hit_ready and res_valid, and from hresetn to
+hreadyout, hresp and every hrdata bit. The flat block in the check is timed without clear arcs, as
+the sign-off times it. The 28 figures that differ are the latest of cand_ready, hit_ready and
+res_valid, which the view gives 8.8 to 12.0 ns later than the flat block (cand_ready 19.266 ns
+against 8.330 ns), and the earliest of 25 hrdata bits, which it gives 0.19 to 1.50 ns earlier
+(hrdata[16] 4.016 ns against 5.512 ns).
 
 The timing check lists the setup figures of scan_in[0] and hresetn without comparing them, because
 each is set by a crossing to the other clock under a bound that ignores clock latency, which the view
 holds inside its arcs. The chain head behind scan_in[0] is an hclk flip-flop. hresetn's figure is set
 by its crossing into core_clk, which reaches only the event lead's reset synchronizer and is bounded
-at 20.0 ns (see "Port budgets"). In the slow view of the release 2.0 run the figures read 1.530 ns
-against 4.762 ns flat for scan_in[0] and 2.370 ns against 3.775 ns for hresetn, and in the fast view
-0.383 against 1.654 ns and 0.434 against 1.429 ns, so time those two inputs on the netlist and SPEF,
-not on the view.
+at 20.0 ns (see "Port budgets"). In the slow view of the release 2.1 run the figures read 0.753 ns
+against 3.751 ns flat for scan_in[0] and 11.109 ns against 2.578 ns for hresetn. In the fast view of
+the release 2.0 run they read 0.383 against 1.654 ns and 0.434 against 1.429 ns, and the release 2.1
+run did not time its fast view. Time those two inputs on the netlist and SPEF, not on the view.
