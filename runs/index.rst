@@ -564,6 +564,40 @@ without macros. Each record below gives the reports and the diagnosis.
      - 0
      - 102,358
      - 1.114
+   * - trial of the first stop mend, proofs and recovery bench (release_2_1)
+     - 91d93dc
+     - proofs: recovery_progress_single failed (a fourth event), short_cycles_single passed; recovery
+       bench missed its two-beat bounds; the drop limited in a03ac40
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - trial build of the 2.1 flow inputs, partial sign-off with --record (release_2_1)
+     - a03ac40
+     - 10 checks passed; runs/signoff.csv recorded; withdrawal missed at ss (cand_ready 12.029 ns
+       against 5.933)
+     - +1.314
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 101,711
+     - 1.120
+   * - release 2.1 run, make signoff --release from a clean checkout (release_2_1)
+     - a7d884c
+     - SIGNOFF FAIL, 29 passed, failed goals (power 143.79 mW, pending); record 19 of 19; project
+       checks failed: check-reset-withdrawal (pending) and check-views, passed on views rewritten
+       at d654e39
+     - +1.314
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 101,711
+     - 1.120
 
 Records
 -------
@@ -571,6 +605,7 @@ Records
 .. toctree::
 
    release_notes
+   release_2_1
    release_2_0
    spares_decaps
    release_1_6
