@@ -22,12 +22,12 @@ another.
 
 The sign-off of the release 2.1 run ended SIGNOFF FAIL on its goals alone, because the workload power
 of 143.79 mW at tt_025C_1v80 misses the goal of 143 mW (see "Supplies"). The other 29 checks passed,
-the record among them. Of the project checks that ``make signoff`` runs after the sign-off, two
-failed: check-reset-withdrawal at ss_100C_1v60 (see "Port budgets") and check-views, whose timing
-check failed at the slow corner (see "Views"). The file signoff/pending lists the power and
-withdrawal misses. The other project checks passed. check-views stops at its first failure, so its
-checks after the timing check did not run in the release run. The supply netlist check was run on
-the views of the release 2.1 run apart from the run, and the text says so where it uses it.
+the record among them. Of the project checks that ``make signoff`` runs after the sign-off,
+check-reset-withdrawal failed at ss_100C_1v60 (see "Port budgets"), and check-views failed at its
+timing check, on views that carried every clear arc. The file signoff/pending lists the power and
+withdrawal misses, and the other project checks passed. The hand-off views were then written again
+from the same build at commit d654e39, with only the withdrawal's clear arcs, and check-views
+passed on them (see "Views"). The figures of the views below are those of the rewritten views.
 
 The clock slew check of the release 2.1 run, on its parasitics at ss_100C_1v60, finds the worst tree
 pin at 0.427 ns on core_clk (u_lane[2].u_lane.u_gate.u_cell_1691/CLK) and 0.417 ns on hclk
@@ -359,7 +359,7 @@ furthest, at 3.234 ns), and the 276 hclk port registers within 0.171 ns of the m
 (u_config.reg_cut[15], at 3.567 ns, sign-off of the release 2.1 run), against the 0.5 and 0.6 ns
 that the sign-off allows. The margins in "Port margins" come from the same timing, with each
 register at its own latency, so they already include these offsets, and the timing views follow the
-flat block at every port but the figures that "Views" names. You need no allowance of your own as
+flat block at every port (see "Views"). You need no allowance of your own as
 long as you keep to the budgets.
 
 An input budget is the time that your logic may take from the edge to the pin. An output budget is
@@ -904,8 +904,9 @@ both corners, and 1.1025 late at the slow corner (aging on top of on-chip variat
 constraints/func.sdc) or 1.05 late at the fast one. Without them every clock-to-output reads about
 9% optimistic at the slow corner. On the layout of release 2.1 the slow view with the derates gives
 res_offset[4] 7.521 ns after the core_clk edge at the pin, against 7.509 ns in the flat block with
-aging and 7.155 ns without it (check-view-timing in the release 2.1 run). The check does not time
-the view without derates, so this layout gives no figure for the error you would make without them.
+aging and 7.155 ns without it (check-view-timing on the views written again from the release 2.1
+build). The check does not time the view without derates, so this layout gives no figure for the
+error you would make without them.
 
 The views are written with the inputs of a gate that carry one signal timed one by one, as the
 sign-off's timer and the view check time them. The layout tool's own timer can time such inputs as
@@ -916,9 +917,7 @@ up to 0.1 ns earlier at the slow corner than the view gives. That difference has
 on any later layout. Its hold margin at your register is far larger (see "Port margins").
 
 The hand-off checks (Yecla-LRR checks, "Hand-off views") gave these results on the hand-off views
-of the release 2.1 run. The timing check failed at the slow corner, and check-views stopped there,
-so the fast corner and the arc, GDS and supply netlist checks were not run in the release run. The
-supply netlist check was then run on its views apart from the run.
+written again from the release 2.1 build at commit d654e39.
 
 .. list-table::
    :header-rows: 1
@@ -930,30 +929,28 @@ supply netlist check was then run on its views apart from the run.
        supply straps open, all 173 met5 wire pieces (all of them on the trunk) under the
        obstruction at both ends
    * - check-view-timing
-     - failed at the slow corner, where 28 of 633 figures differ from the flat block by more than
-       the 50 ps tolerance. The others are within 18 ps (hrdata[12] and hrdata[25] latest). The fast
-       corner was not timed (within 2 ps on the release 2.0 views, scan_in[2] setup).
+     - 633 figures at each corner; the slow model within 18 ps of the flat block (hrdata[25]
+       latest) and the fast within 7 ps (hrdata[10] latest)
+   * - check-view-arcs
+     - both views have arcs from core_rst_n to cand_ready, hit_ready and res_valid
    * - check-view-gds
-     - not run on the release 2.1 views. On the release 2.0 views, 334 pins with 483 shapes and
-       their labels, outline 3,116.96 x 2,078.08 um.
+     - 334 pins with 483 shapes and their labels, outline 3,116.96 x 2,078.08 um
    * - check-view-supply
      - 377,559 instances with devices in the layout, the supply netlist and the hand-off netlist
        alike (191,135 fill cells left out), 381,830 signal pins on the same nets, 1,391,416 supply
        pins on VDD and VSS
 
-The timing views are written with the clear arcs that constraints/reset_withdrawal.sdc turns on, so
-both views hold arcs from core_rst_n to cand_ready, hit_ready and res_valid, and from hresetn to
-hreadyout, hresp and every hrdata bit. The flat block in the check is timed without clear arcs, as
-the sign-off times it. The 28 figures that differ are the latest of cand_ready, hit_ready and
-res_valid, which the view gives 8.8 to 12.0 ns later than the flat block (cand_ready 19.266 ns
-against 8.330 ns), and the earliest of 25 hrdata bits, which it gives 0.19 to 1.50 ns earlier
-(hrdata[16] 4.016 ns against 5.512 ns).
+The timing views carry the core reset's withdrawal as arcs from core_rst_n to cand_ready, hit_ready
+and res_valid (see "Port budgets"). The model is written with clear arcs on, but every clear arc is
+disabled except those of the core reset synchronizer and of the ten registers that its tree clears
+behind those three ports, so no other clear reaches the model. The view check compares clock-to-output
+figures, and leaves the paths from core_rst_n out of them, because the flat block is timed without
+clear arcs, as the sign-off times it.
 
 The timing check lists the setup figures of scan_in[0] and hresetn without comparing them, because
 each is set by a crossing to the other clock under a bound that ignores clock latency, which the view
 holds inside its arcs. The chain head behind scan_in[0] is an hclk flip-flop. hresetn's figure is set
 by its crossing into core_clk, which reaches only the event lead's reset synchronizer and is bounded
-at 20.0 ns (see "Port budgets"). In the slow view of the release 2.1 run the figures read 0.753 ns
-against 3.751 ns flat for scan_in[0] and 11.109 ns against 2.578 ns for hresetn. In the fast view of
-the release 2.0 run they read 0.383 against 1.654 ns and 0.434 against 1.429 ns, and the release 2.1
-run did not time its fast view. Time those two inputs on the netlist and SPEF, not on the view.
+at 20.0 ns (see "Port budgets"). In the slow view written again from the release 2.1 build they read 0.753 ns against 3.751 ns flat
+for scan_in[0] and 2.312 ns against 2.578 ns for hresetn, and in the fast view 0.136 against 1.324 ns
+and 0.474 against 0.988 ns. Time those two inputs on the netlist and SPEF, not on the view.

@@ -34,7 +34,13 @@ Two targets are missed and stand in signoff/pending: the workload power goal (14
 143 mW) and the core reset withdrawal at ss, which takes 12.029 ns to cand_ready against 5.933 ns
 (make check-reset-withdrawal; met at tt and ff). Of the project checks that `make signoff` runs
 after the sign-off, check-reset-withdrawal failed on that miss and check-views failed at its timing
-check, and every other one passed. @VIEWFIX@
+check, and every other one passed. The view check failed because the timing views took every
+clear arc with the withdrawal's. With the views written again from the same build at commit
+d654e39, which keeps only the withdrawal's clear arcs, and the check comparing clock-to-output
+figures without the withdrawal, check-views passed (slow model within 0.018 ns of the flat block,
+fast within 0.007 ns, arcs from core_rst_n in both views). That rebuild redid the layout stages,
+because a hook of theirs changed, and gave the same routed DEF, routed netlist and GDS byte for
+byte.
 
 ## Targets
 
@@ -63,7 +69,7 @@ names another run.
 | Decoupling capacitance | at least 8.13 nF at ss (specification, "Decoupling") | 8.130 nF in 216,438 decap cells | 8.130 nF in 216,376 | release run, decaps stage |
 | Spare cells | every register within 200 um of a cluster, release 1.6's mix | 153 clusters of 2,295 cells (15 each); every register within 191.3 um | 152 clusters, 181.8 um | make check-spare-cells, release run |
 | Scan | eight chains within 10%, the lead's flip-flops on them | 16,310 flip-flops in 8 chains of 2,038 to 2,039; shift check passed at 25 MHz; 306 spare flip-flops off the chains with their scan enables tied low | 16,309 in the same chains | make check-scan-shift, release run |
-| Views, supply netlist | checks pass, withdrawal arcs in the timing views | @VIEWS@ | passed | make check-views, release run |
+| Views, supply netlist | checks pass, withdrawal arcs in the timing views | pins, GDS, supply netlist (377,559 instances, 381,830 signal pins, 1,391,416 supply pins), timing views and their withdrawal arcs pass on views rewritten at d654e39 from the release build; the release run's own view timing check failed (runs/release_2_1.rst) | passed | make check-views, release run |
 | Latency, throughput | at most 400 core cycles; at least 208,000 candidates/s | 395 cycles; 337 cycles a candidate, 222,557/s (locked bench, RTL and both netlists) | 395; 337 | release run |
 | Coverage, mutants | 99.8% lines, 99.2% branches; 96.7% mutants | 99.768% lines, 99.434% branches; 93.333% mutants (28 of 30), 85.0% in control logic | 99.767%, 99.431%; 96.667% | release run, locked bench |
 | hresetn synchronizer | placed as the other synchronizers | meta and held_n 10.0 um apart, beside u_core_reset | 9.9 um apart, beside u_core_reset | release run, routed DEF |
@@ -161,7 +167,8 @@ it is committed.
 
 ## Releases
 
-The current release is 2.1, built from commit a7d884c (runs/release_2_1.rst). Release 2.0 was
+The current release is 2.1 (runs/release_2_1.rst). Its layout is built from commit a7d884c, and its
+hand-off views from commit d654e39, whose flow builds the same layout byte for byte. Release 2.0 was
 built from commit 343d732 (runs/release_2_0.rst). Every release is described in
 [runs/release_notes.rst](runs/release_notes.rst).
 
