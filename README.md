@@ -40,7 +40,8 @@ d654e39, which keeps only the withdrawal's clear arcs, and the check comparing c
 figures without the withdrawal, check-views passed (slow model within 0.018 ns of the flat block,
 fast within 0.007 ns, arcs from core_rst_n in both views). That rebuild redid the layout stages,
 because a hook of theirs changed, and gave the same routed DEF, routed netlist and GDS byte for
-byte.
+byte. `make ci` passed on a clean clone of commit 558a85c in 42 minutes, and the commits
+after it change only documents.
 
 ## Targets
 
