@@ -213,12 +213,14 @@ sha256 of the release build (first 16 digits): synthesized netlist 2c4e0206edb5c
 2d22f0059ff92804, routed netlist f91b6f375e8a37ca, GDS 6c6b56affd76d8cd, netlist with supply pins
 ecbb2e91c6c3d079. The first four equal the trial build's.
 
-Not run
--------
+CI and what was not run
+-----------------------
 
-No second full sign-off of the release build was run. The clock cost report (make
-report-clock-cost) was not run on this build. ``make ci`` (through .ci/run, with an empty HOME) passed on a clean
-clone of commit 558a85c in 42 minutes, with the input unit benches (32 passed), the event lead's
-proofs and their bad cases, and the sign-off of lock, design, bench, coverage and mutants. The
-commits after it change only documents.
+``make ci`` (through .ci/run, with an empty HOME) passed on a clean clone of commit 558a85c in 42
+minutes, with the input unit benches (32 passed), the event lead's proofs and their bad cases, and
+the sign-off of lock, design, bench, coverage and mutants. The commits after it change only
+documents.
 
+No second full sign-off of the release build was run, and the clock cost report (make
+report-clock-cost) was not run on this build. The two-beat recovery bound stays undecided (make
+check-formal-fix-open was not run again).
