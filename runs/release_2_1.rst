@@ -221,6 +221,10 @@ minutes, with the input unit benches (32 passed), the event lead's proofs and th
 the sign-off of lock, design, bench, coverage and mutants. The commits after it change only
 documents.
 
-No second full sign-off of the release build was run, and the clock cost report (make
-report-clock-cost) was not run on this build. The two-beat recovery bound stays undecided (make
+The clock cost report (make report-clock-cost, with CHECK_SPEF_DIR set to the sign-off's
+parasitics) was run on the release build after the run. At ss it gives the 16,031 core_clk register
+clock pins a latency of 3.389 to 4.005 ns, a spread of 0.616 ns against the target of 0.60 ns, where
+release 2.0 gave 0.562 ns. The miss stands in signoff/pending, and its cause was not traced.
+
+No second full sign-off of the release build was run. The two-beat recovery bound stays undecided (make
 check-formal-fix-open was not run again).

@@ -21,7 +21,8 @@ spacing band, STATUS timing after both resets, the five-lane latency and the han
 Release 2.1 is not signed off. Its release run ended SIGNOFF FAIL with 29 checks passed and the
 goals check failed on the workload power goal alone (143.79 mW against 143 mW), and the record passed
 19 of 19. The withdrawal misses its bound at ss, aged (12.029 ns to cand_ready against 5.933 ns), and
-is met at tt and ff. Both misses stand in signoff/pending. The view timing check failed in the release
+is met at tt and ff. The clock cost report gives a core_clk spread of 0.616 ns at ss against the
+0.60 ns target. The three misses stand in signoff/pending. The view timing check failed in the release
 run and passed on views rewritten from the same build (runs/release_2_1.rst). Setup is +1.314 ns and
 hold +0.076 ns, and the block has 79,225 synthesized and 101,711 placed cells.
 

@@ -30,9 +30,11 @@ at every corner, coverage, mutants and the record (19 of 19, against the record 
 that the release run rebuilt byte for byte) passed. The command took 163 minutes, 105 of them in
 the sign-off, whose DRC ended last, and make exited with status 2.
 
-Two targets are missed and stand in signoff/pending: the workload power goal (143.79 mW against
-143 mW) and the core reset withdrawal at ss, which takes 12.029 ns to cand_ready against 5.933 ns
-(make check-reset-withdrawal; met at tt and ff). Of the project checks that `make signoff` runs
+Three targets are missed and stand in signoff/pending: the workload power goal (143.79 mW against
+143 mW), the core reset withdrawal at ss, which takes 12.029 ns to cand_ready against 5.933 ns
+(make check-reset-withdrawal; met at tt and ff), and the clock skew, a spread of 0.616 ns over all
+core_clk registers at ss against 0.60 ns (make report-clock-cost, run on the release build after
+the run). Of the project checks that `make signoff` runs
 after the sign-off, check-reset-withdrawal failed on that miss and check-views failed at its timing
 check, and every other one passed. The view check failed because the timing views took every
 clear arc with the withdrawal's. With the views written again from the same build at commit
@@ -60,7 +62,7 @@ names another run.
 | Transition | 1.0 ns data, 0.5 ns clock | met; worst data pin 0.788 ns at ss (an SRAM address pin) | met, 0.766 ns | release run |
 | Clock tree slew | design target 0.45 ns at ss, extracted | 0.427 ns (core_clk), 0.417 ns (hclk) | 0.418, 0.408 ns | make check-clock-slew, release run |
 | Port skew | 0.35 ns core_clk, 0.20 ns hclk at ss | 0.305 ns, 0.171 ns | 0.262, 0.172 ns | release run |
-| Clock skew | at most 0.60 ns over all core_clk registers at ss | 0.574 ns by the sign-off's latencies; the clock cost report was not run on this build | 0.562 ns by the clock cost report (0.523 ns by the sign-off's latencies) | release run |
+| Clock skew | at most 0.60 ns over all core_clk registers at ss | **0.616 ns by the clock cost report over 16,031 register clock pins, missed** (0.574 ns by the sign-off's latencies) | 0.562 ns (0.523 ns) | make report-clock-cost on the release build |
 | Placed and synthesized cells | about 36,000 placed standard cells plus eight SRAM macros (requirements; specification, "Sizing", gives why the block is larger); at most 82,000 synthesized (sign-off goal) | **101,711 placed, missed**; 79,225 synthesized at high effort (16,310 flip-flops) | 102,358 placed; 79,659 synthesized | release run |
 | Placed cells, cell area, utilization | reported | 101,711, 1.120 mm2, 48.6% | 102,358, 1.114 mm2, 48.5% | release run |
 | Outline | release 1.6's | 3,116.96 x 2,078.08 um, unchanged | same | release run |
@@ -91,6 +93,10 @@ names another run.
   tried. The documents tell the neighbours to count no beat and take no result at the first core_clk
   edge after core_rst_n falls. The sign-off's own timing does not see these paths, because it reads
   the mode constraints with the clear arcs off.
+- Clock skew: the clock cost report on the release build, with the sign-off's parasitics at ss,
+  gives the core_clk registers a latency of 3.389 to 4.005 ns, a spread of 0.616 ns against the
+  target of 0.60 ns (signoff/pending), where release 2.0 gave 0.562 ns. The sign-off's own latencies
+  read 0.574 ns. The cause was not traced.
 - Size: the requirements give the block as about 36,000 placed standard cells plus eight SRAM
   macros, on a die billed by area. Release 2.1 has 101,711 placed and 79,225 synthesized cells,
   because the arithmetic is exact to wider widths than that estimate assumed (specification,
