@@ -74,7 +74,7 @@ names another run.
 | Scan | eight chains within 10%, the lead's flip-flops on them | 16,310 flip-flops in 8 chains of 2,038 to 2,039; shift check passed at 25 MHz; 306 spare flip-flops off the chains with their scan enables tied low | 16,309 in the same chains | make check-scan-shift, release run |
 | Views, supply netlist | checks pass, withdrawal arcs in the timing views | pins, GDS, supply netlist (377,559 instances, 381,830 signal pins, 1,391,416 supply pins), timing views and their withdrawal arcs pass on views rewritten at d654e39 from the release build; the release run's own view timing check failed (runs/release_2_1.rst) | passed | make check-views, release run |
 | Latency, throughput | at most 400 core cycles; at least 208,000 candidates/s | 395 cycles; 337 cycles a candidate, 222,557/s (locked bench, RTL and both netlists) | 395; 337 | release run |
-| Coverage, mutants | 99.8% lines, 99.2% branches; 96.7% mutants | 99.768% lines, 99.434% branches; 93.333% mutants (28 of 30), 85.0% in control logic | 99.767%, 99.431%; 96.667% | release run, locked bench |
+| Coverage, mutants | 99.8% lines, 99.2% branches; 96.7% mutants | **99.768% lines, missed**; 99.434% branches; **93.333% mutants (28 of 30), missed**; 85.0% in control logic | 99.767%, 99.431%; 96.667% | release run, locked bench |
 | hresetn synchronizer | placed as the other synchronizers | meta and held_n 10.0 um apart, beside u_core_reset | 9.9 um apart, beside u_core_reset | release run, routed DEF |
 
 ## Open items and known weaknesses
@@ -101,11 +101,12 @@ names another run.
   macros, on a die billed by area. Release 2.1 has 101,711 placed and 79,225 synthesized cells,
   because the arithmetic is exact to wider widths than that estimate assumed (specification,
   "Sizing").
-- Mutants: the sign-off's draw on the 2.1 RTL scores 93.3% (28 of 30) and 85.0% in control logic (17
-  of 20), against 96.7% and 95.0% on 2.0. Three survivors lie in the event lead's logic, which the
-  locked top-level testbench does not reach in the needed way, and only the input unit benches catch
-  them (Yecla-LRR verification plan, "Surviving mutants"). The top-level testbench's model does not
-  model the drop of a candidate whose hits a core reset lost.
+- Mutants: the target of 96.7% is missed on release 2.1. The sign-off's draw scores 93.333% (28 of
+  30) and 85.0% in control logic (17 of 20). Three survivors lie in the event lead's logic, two of
+  them in the drop of a candidate whose hits a core reset lost. The locked top-level testbench does
+  not reach that logic in the needed way and its model has no such drop; only the input unit benches
+  catch the three (Yecla-LRR verification plan, "Surviving mutants"). The sign-off's own mutant bar
+  passes.
 - No second full sign-off of the release build was run. The record that the release run compared
   with comes from a partial sign-off of the trial build of the same flow inputs, whose layout the
   release run rebuilt byte for byte, and the release bars were applied once.
@@ -124,8 +125,8 @@ names another run.
 - Synthesis warns that test_mode reaches the lead's clear by two paths of opposite sense, so a
   change of test_mode with both resets released can pulse the clear (design review E31). test_mode
   is static in operation.
-- Coverage is 99.768% of lines, under the 99.8% target at full precision (the same three unreachable
-  lines as release 1.6).
+- Coverage: the line target of 99.8% is missed on release 2.1, at 99.768% (the same three
+  unreachable lines as release 1.6).
 - The sign-off's comparison with the RTL is not a full proof: some compare points, mostly in the
   lanes, rest on random runs, and every comparison holds scan_en at 0 (Yecla-LRR verification plan,
   "Netlists against the RTL").
