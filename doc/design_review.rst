@@ -1116,8 +1116,8 @@ and the check or run that covers each.
        apart count as one full reset, and a clear built from two reset nets by a gate can give a
        pulse too short to clear every bit.
      - medium
-     - The clear now comes from a register, so it clears every bit or none. The interface counts
-       resets less than three core_clk cycles apart as one full reset (see E19).
+     - The clear now comes from a register, so it clears every bit or none. The interface states
+       which resets make a full reset (see E19).
      - reset X check; proof pairing_close_resets; bench test=resets (resets at their minimum length)
    * - E8
      - The new flip-flops stay off the chains, and the hresetn synchronizer has no test bypass, so
@@ -1195,8 +1195,10 @@ and the check or run that covers each.
        after hresetn ends meets the synchronized hresetn, so the lead is cleared while the sources go
        on. Six such resets took a candidate against the event 16 later.
      - serious
-     - The interface now counts a core reset and hresetn less than three core_clk cycles apart as a
-       full reset, after which both sources restart. Under that rule the proof closes unbounded.
+     - The interface makes a core reset and hresetn that overlap by at least one core_clk cycle a
+       full reset, after which both sources restart, and resets four or more core_clk cycles apart
+       at the pins separate; a reset controller keeps out of the band between. The proof pairing
+       covers both cases; pairing_close_resets, in the band, must fail.
      - proof pairing; proof pairing_close_resets, which keeps the counterexample and must fail
 
 Event lead in the RTL
