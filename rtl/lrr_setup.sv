@@ -383,6 +383,7 @@ module lrr_setup #(
   logic [2:0] drop_launch_j;
   logic       switch_to_build;
   logic       switch_allowed;
+  logic       handover;
 
   logic [7:0] usable;
   logic       recip_ready;
@@ -403,13 +404,15 @@ module lrr_setup #(
   assign full_end    = full_run && (full_step == FULL_LAST);
   assign drop_end    = drop_run && (drop_step == DROP_LAST);
 
-  // Switch when every lane is done and the next set is built, or close the
-  // last set of a candidate at once so that its result is not held back; the
-  // full set waits for its job, which the merge may still refuse
-  assign switch_allowed  = next_ready ? ((next_index != 4'd0) || job_done)
-                                      : (walking && walk_index == 4'd8);
+  // Switch when every lane is done and the next set can be handed over, or
+  // close the last set of a candidate at once so that its result is not held
+  // back. A full set is handed over only once its job is queued. The closing
+  // switch must not wait for that job, because the queue slot it needs may be
+  // freed only by the result that this switch releases.
+  assign handover        = next_ready && ((next_index != 4'd0) || job_done);
+  assign switch_allowed  = handover || (walking && walk_index == 4'd8);
   assign set_switch      = (&lane_done) && !merge_hold && switch_allowed;
-  assign switch_to_build = set_switch && next_ready && (next_index <= 4'd7);
+  assign switch_to_build = set_switch && handover && (next_index <= 4'd7);
   assign drop_launch_j   = switch_to_build ? next_index[2:0] : drop_j;
   assign drop_launch     = (switch_to_build || drop_wait) && recip_ready;
 
@@ -553,9 +556,11 @@ module lrr_setup #(
 
       // Hand over built sets
       if (set_switch) begin
-        walking    <= next_ready;
+        walking    <= handover;
         walk_index <= next_index;
-        next_ready <= 1'b0;
+        if (handover) begin
+          next_ready <= 1'b0;
+        end
       end
       if (full_end) begin
         next_ready  <= 1'b1;
@@ -1323,7 +1328,7 @@ module lrr_setup #(
   assign table_fill        = fill_packed;
   assign start_y[8*31-1:0] = y0_packed;
   assign start_chi2[34:0]  = c0_next;
-  assign set_next_valid    = next_ready;
+  assign set_next_valid    = handover;
   assign set_next_index    = next_index;
   assign set_usable        = next_usable;
 
