@@ -919,7 +919,17 @@ foreach item $plan_columns {
 proc clear_lane {x {pins X}} {
     global footprint_gap
     set track [free_track $x $footprint_gap 150.0 $pins]
-    if {$track eq ""} { error "no met4 track within 150 um of $x um is free for a trunk driver" }
+
+    # Take the nearest free gap further out where every gap between the straps within 150 um already holds
+    # a driver. The straps leave one driver a gap, and where the hclk columns stand between those of
+    # core_clk, their ribs and drivers can fill 300 um of the band.
+    if {$track eq ""} {
+        set track [free_track $x $footprint_gap 600.0 $pins]
+        if {$track ne ""} {
+            puts [format "clock: no met4 track free within 150 um of %.2f um, trunk driver on %.2f um" $x $track]
+        }
+    }
+    if {$track eq ""} { error "no met4 track within 600 um of $x um is free for a trunk driver" }
     return $track
 }
 
