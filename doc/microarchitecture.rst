@@ -239,8 +239,9 @@ token at once after pushing its job.
 Jobs, setup to merge
 --------------------
 
-Setup pushes one job for each record when it starts on it, so the merge sends results in candidate
-order.
+Setup pushes one job for each record, for a candidate once its reference P is formed and for an
+empty token at once, so the merge sends results in record order. The merge queues up to four jobs
+and pops the head when it writes the head's result.
 
 .. list-table::
    :header-rows: 1
@@ -330,9 +331,19 @@ Sets, setup to lanes and merge
      - 1
      - setup must not raise set_switch in this cycle
 
-Setup raises set_switch only when every lane_done is high, the next set's table and start states
-are complete or no set is left to walk, and merge_hold is low. The merge raises merge_hold when
-closing the walked set would need a result slot that is still occupied.
+Setup raises set_switch when every lane_done is high, merge_hold is low, and either the next set
+can be handed over or the walked set is a candidate's last (drop-one set 7). The next set can be
+handed over once its table and start states are complete and, for a full set, once the candidate's
+job is queued, because setup releases the record before the last set is walked.
+
+A switch that closes a candidate's last set does not wait for the next candidate's job. The queue
+can be full of empty jobs queued behind the walked candidate's job, and they leave only after its
+result, which that switch releases. Such a switch has set_next_valid low, the lanes go idle, and the
+next full set follows in a switch of its own once its job is queued.
+
+The merge raises merge_hold while the walked set is drop-one set 7 and the result register is
+occupied, the queue is empty or an empty job heads it. The candidate's result is then written in
+the cycle it is formed.
 
 Core status and configuration
 -----------------------------
