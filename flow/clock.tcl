@@ -513,13 +513,21 @@ proc build_tree {port columns lane feed_lane section_lane quarter_span} {
     # half drivers, and below them the quarter, section and rib drivers
     set feeds [dict create]
     set places [dict create]
+    set west_track ""
     foreach half {west east} offset {-8.0 8.0} {
         set members {}
         foreach column $columns {
             if {($half eq "west") == ($column < $band_centre)} { lappend members $column }
         }
         if {![llength $members]} continue
-        set half_net [driver clock_half_${port}_$half $feed [driver_lane [expr {$middle + $offset}]] $lane X]
+
+        # Keep the east half's driver east of the west one. Where the middle of the band is full, the nearest
+        # free tracks can lie the other way round, and the two half nets then overlap on their met5 lane:
+        # half_hclk_west was pushed 27 um off to another lane, and its drop onto a section driver's input
+        # broke the antenna rule on met4 (ratio 414 against 400).
+        set half_track [driver_lane [expr {$middle + $offset}] X [expr {$half eq "east" ? $west_track : ""}]]
+        if {$half eq "west"} { set west_track $half_track }
+        set half_net [driver clock_half_${port}_$half $feed $half_track $lane X]
         lappend trunk $half_net
         # A half wider than quarter_span gets two quarter drivers on the feed track. Each stands halfway
         # between the half driver and the section driver of its quarter that lies furthest from it, so that
@@ -864,10 +872,11 @@ proc footprint_free {x gap {pins X}} {
 }
 
 # the free track nearest a place, within a reach
-proc free_track {x gap reach {pins X}} {
+proc free_track {x gap reach {pins X} {west_limit ""}} {
     global met4_tracks
     set near {}
     foreach track $met4_tracks {
+        if {$west_limit ne "" && $track <= $west_limit} continue
         if {abs($track - $x) <= $reach} { lappend near [list $track [expr {abs($track - $x)}]] }
     }
     foreach pair [lsort -real -index 1 $near] {
@@ -916,15 +925,15 @@ foreach item $plan_columns {
 }
 
 # Place the other trunk drivers on the free track nearest their place, clear of the ribs.
-proc clear_lane {x {pins X}} {
+proc clear_lane {x {pins X} {west_limit ""}} {
     global footprint_gap
-    set track [free_track $x $footprint_gap 150.0 $pins]
+    set track [free_track $x $footprint_gap 150.0 $pins $west_limit]
 
     # Take the nearest free gap further out where every gap between the straps within 150 um already holds
     # a driver. The straps leave one driver a gap, and where the hclk columns stand between those of
     # core_clk, their ribs and drivers can fill 300 um of the band.
     if {$track eq ""} {
-        set track [free_track $x $footprint_gap 600.0 $pins]
+        set track [free_track $x $footprint_gap 600.0 $pins $west_limit]
         if {$track ne ""} {
             puts [format "clock: no met4 track free within 150 um of %.2f um, trunk driver on %.2f um" $x $track]
         }
@@ -933,8 +942,8 @@ proc clear_lane {x {pins X}} {
     return $track
 }
 
-proc driver_lane {x {pins X}} {
-    set track [clear_lane $x $pins]
+proc driver_lane {x {pins X} {west_limit ""}} {
+    set track [clear_lane $x $pins $west_limit]
     reserve_footprint $track $pins
     return $track
 }
