@@ -45,7 +45,7 @@ SDC_UNMATCHED := STA-036[0-9]|does nothing: one of its lists is empty
 UNCONSTRAINED := unconstrained endpoint
 
 .PHONY: all views synth floorplan place report picture early equiv check-floorplan check-floorplan-bad \
-	check-design-list check-units-input signoff-design ci clean FORCE \
+	check-design-list check-units-input check-units-setup-merge check-units-setup-merge-bad signoff-design ci clean FORCE \
 	spares clock groute decaps route eco gds handoff layout-picture signoff-targets signoff signoff-run fix
 .DELETE_ON_ERROR:
 
@@ -335,9 +335,25 @@ signoff-design: check-design-list
 check-units-input:
 	@bash tests/units/input/run.sh
 
+# setup and merge behind a stalled result sink, at LANES 4 and 5 in both simulators
+check-units-setup-merge:
+	@bash tests/units/setup_merge/run.sh
+
+# The same bench on a setup whose closing switch waits for the next full set's job must fail, and fail by
+# the hang rather than by a build error.
+check-units-setup-merge-bad:
+	@echo "check-units-setup-merge: on a bad input, which must fail"
+	@if SED=tests/cases/setup_switch_waits_for_job.sed OUT=build/setup_merge_bad NO_SIM=1 LANES_LIST=4 \
+	    bash tests/units/setup_merge/run.sh; then \
+	    echo "check-units-setup-merge: the bad input passed"; exit 1; fi
+	@grep -q "hang:" build/setup_merge_bad/verilator4.log || \
+	    { echo "check-units-setup-merge: the bad input failed without a hang"; exit 1; }
+	@echo "check-units-setup-merge: failed the bad input by a hang, as it must"
+
 # The sign-off of design and bench comes last, so that a failing bench still leaves the layout results.
 ci: check-design-list report picture equiv early check-floorplan check-floorplan-bad check-formal check-formal-bad \
-	check-formal-fix check-formal-fix-bad check-fix-splice-bad check-units-input signoff-design
+	check-formal-fix check-formal-fix-bad check-fix-splice-bad check-units-input check-units-setup-merge \
+	check-units-setup-merge-bad signoff-design
 	@echo "ci: all steps passed"
 
 clean:
