@@ -910,6 +910,76 @@ Cases 1 and 2 pass on it, with event 13 dropped and event 14 taken after the res
 mutant check runs only the top-level testbench, so these runs leave its count unchanged, and it was
 not run for this change.
 
+Setup and merge bench
+---------------------
+
+The unit bench tests/units/setup_merge/lrr_setup_merge_tb.sv runs lrr_setup, the LANES lanes and
+lrr_merge, wired as in the top, in front of a result sink that may hold res_ready low for as long
+as it likes, which the Yecla-LRR interface, section "Results", allows. A model of fetch offers each
+record in the cycle after setup releases the one before. Each case starts from a reset and offers
+two candidates of event 13 (A1, then A2 with its last flag), then N empty records of the following
+events, then the three candidates of the next event (E1 to E3). The expected results come from
+``lrr_resolve`` with a CUT of 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result sink
+     - N
+   * - res_ready low from the reset to cycle 2000
+     - 0 to 15
+   * - res_ready high throughout
+     - 0 to 4
+   * - res_ready low until A1's result is on res_valid
+     - 0 to 4
+   * - res_ready low until 10, 50, 70 or 200 cycles after A2's last set is switched in
+     - 0 to 4
+
+Once res_ready rises it stays high. The bench checks that:
+
+- A1's result is the first on res_valid, and a result that the sink holds neither changes nor
+  falls;
+- the results leave in record order (A1, A2, N beats with res_empty, E1 to E3), compared field by
+  field;
+- every result leaves within 3000 cycles of res_ready rising, or the case fails as a hang, and a
+  watchdog ends the run;
+- two cycles after the last result, core_busy of setup and merge and res_valid are low, and every
+  lane_done and job_ready are high;
+- in the cases held to cycle 2000, A1's result was on res_valid, A2's last set was switched in and,
+  with N of 3 or less, E1 was offered before res_ready rose.
+
+The 50 and 70 cycle releases bracket the cycle in which E's full set is complete. The hang needs the
+queue full behind A2's job with E's full set waiting, which takes exactly three empty records. With
+four or more, the fourth is still in setup when the queue fills, E1 is not taken, and setup closes
+A2's last set at once with no set to follow. The cases held to cycle 2000 run N up to 15 because a
+deeper queue only moves the hang: with the queue made eight deep in a copy of the merge, the
+simulator run hung at N = 7.
+
+``make check-units-setup-merge`` runs the bench in Verilator and in the simulator at LANES 4 and 5,
+and ``make check-units-setup-merge-bad`` runs it in Verilator at LANES 4 on a setup edited so that
+the switch that closes a candidate's last set waits for the next full set's job
+(tests/cases/setup_switch_waits_for_job.sed), where it must fail by a hang. Both are part of
+``make ci``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Result
+   * - commit 7b9bf94
+     - 46 of 46 cases pass in each of the four runs
+   * - release 2.1 (the setup of commit a03ac40)
+     - 43 of 46 in each of the four runs, and with seeds 2 and 3 in the simulator. The three cases
+       with N = 3 held to cycle 2000, or released 70 or 200 cycles after A2's last set, hang with 7
+       results owed and job_ready low from cycle 683 at LANES 4 (611 at LANES 5) on
+   * - tests/cases/setup_switch_waits_for_job.sed on commit 7b9bf94
+     - 43 of 46, the same three cases hang, so check-units-setup-merge-bad passes
+
+The bench has these limits. Records come from a model, back to back, not from the fetch unit. One
+pattern of candidates is used, with a CUT of 3, and job_ready holds setup back only when the queue
+is full. The release points of 50 and 70 cycles follow the setup's present timing, while the cases
+held to cycle 2000 do not depend on it.
+
 Weaknesses of the RTL
 ---------------------
 
@@ -1008,6 +1078,8 @@ What is not checked
 - Timing: the runs have no delays, and the clock crossings are checked only functionally.
 - The exact cycle in which cand_ready falls after CTRL.run = 0 (only that it is low 12 core_clk
   cycles later) and the number of wait states of a CTRL.run = 1 write (only that there is one).
+- A result sink that holds a result while empty events queue behind a candidate, in the top-level
+  testbench. The setup and merge bench covers it at unit level.
 - The cycle in which the block drops a passed head, in the top-level testbench. Its model drops a
   waiting candidate without a closed buffer only at a lead of 3, and otherwise when the next buffer
   closes, as older.
