@@ -7,31 +7,33 @@ its straps and connect its 332 signal pins at the edges. Nothing of the chip rou
 guide gives what you need for that, with each figure's run and commit from the run table
 (runs/index.rst).
 
-Release 2.1 lays the block out again from the RTL frozen at a03ac40, with release 2.0's flow. In
-that RTL the event lead's forced drop also takes a candidate whose hits a core reset lost or the hit
-receiver discarded, once the hit source pauses. The core reset's withdrawal of cand_ready, hit_ready
-and res_valid is bounded in constraints/reset_withdrawal.sdc, timed by ``make
-check-reset-withdrawal`` and carried in the timing views (see "Port budgets"). The event lead is in
-the RTL with its flip-flops on the scan chains, as in release 2.0. Synthesis runs at high effort,
-decap cells fill the layout up to the specification's 8.13 nF at ss_100C_1v60, and the flow repairs
-setup with a margin, repairs slew once more after it and keeps the clock drivers within the antenna
-rules. The outline, the pins, the supplies and the design of the clock trees are those of release
-1.5. The release 2.1 run is one ``make signoff`` with the release bars of a clean checkout of commit
-a7d884c, and every figure that depends on the layout comes from that run unless the figure names
-another.
+Release 2.2 lays the block out again from the RTL frozen at 5187480. In that RTL the setup unit
+closes a candidate's last set without waiting for the next candidate's job, so a stalled result sink
+with three empty events queued can no longer hang the block. No port, register or timing rule of the
+interface changed. The core reset's withdrawal of cand_ready, hit_ready and res_valid is bounded in
+constraints/reset_withdrawal.sdc, timed by ``make check-reset-withdrawal`` and carried in the timing
+views (see "Port budgets"). The event lead is in the RTL with its flip-flops on the scan chains.
+Synthesis runs at high effort, decap cells fill the layout up to the specification's 8.13 nF at
+ss_100C_1v60, and the flow repairs setup with a margin, repairs slew once more after it and keeps the
+clock drivers within the antenna rules. Placement gives core_clk 25 columns (24 on release 2.1). The
+clock stage places a trunk driver in the nearest free strap gap up to 600 um away when no gap within
+150 um is free, which puts the hclk section driver of the columns at 1,659 and 1,777 um at 1,877.26
+um, and it keeps the east half driver east of the west one. The outline, the pins, the supplies and
+the rest of the design of the clock trees are those of release 1.5. The release 2.2 run is one ``make
+signoff`` with the release bars of a clean clone of commit 7b9bf94 with an empty build folder, and
+every figure that depends on the layout comes from that run unless the figure names another.
 
-The sign-off of the release 2.1 run ended SIGNOFF FAIL on its goals alone, because the workload power
-of 143.79 mW at tt_025C_1v80 misses the goal of 143 mW (see "Supplies"). The other 29 checks passed,
-the record among them. Of the project checks that ``make signoff`` runs after the sign-off,
-check-reset-withdrawal failed at ss_100C_1v60 (see "Port budgets"), and check-views failed at its
-timing check, on views that carried every clear arc. The file signoff/pending lists the power and
-withdrawal misses, and the other project checks passed. The hand-off views were then written again
-from the same build at commit d654e39, with only the withdrawal's clear arcs, and check-views
-passed on them (see "Views"). The figures of the views below are those of the rewritten views.
+The sign-off of the release 2.2 run ended SIGNOFF FAIL on its goals alone, because the workload power
+of 143.88 mW at tt_025C_1v80 misses the goal of 143 mW (see "Supplies"). 28 other checks passed,
+the record among them, and the lock check was not applicable in the run. Of the project checks that
+``make signoff`` runs after the sign-off, check-reset-withdrawal failed at ss_100C_1v60 (see "Port
+budgets"), and the others passed, check-views among them. The file signoff/pending lists the power
+and withdrawal misses.
 
-The clock slew check of the release 2.1 run, on its parasitics at ss_100C_1v60, finds the worst tree
-pin at 0.427 ns on core_clk (u_lane[2].u_lane.u_gate.u_cell_1691/CLK) and 0.417 ns on hclk
-(clock_feed_hclk/A), within the trees' design target of 0.45 ns.
+The clock slew check of the release 2.2 run, on its parasitics at ss_100C_1v60, finds the worst tree
+pin at 0.432 ns on core_clk (clock_leaf_core_clk_2167/A), within the trees' design target of 0.45
+ns, and at 0.464 ns on hclk (clock_feed_hclk/A), above that target and 0.036 ns within the 0.5 ns
+limit of the constraints.
 
 Outline and pins
 ----------------
@@ -44,16 +46,16 @@ Outline and pins
      - Run, commit
    * - die
      - 3,116.96 x 2,078.08 um (6.477 mm2), ratio 1.500, long side east-west
-     - RTL freeze, 6712aed, read on the layout of the release 2.1 run
+     - RTL freeze, 6712aed, read on the layout of the release 2.2 run
    * - core
      - 3,096.72 x 2,056.32 um, inset 10.12 um east and west, 10.88 um north and south
-     - RTL freeze, 6712aed, read on the layout of the release 2.1 run
+     - RTL freeze, 6712aed, read on the layout of the release 2.2 run
    * - utilization
-     - 48.6% (1.120 mm2 of cells, 1.901 mm2 of macros), 101,711 placed cells
-     - release 2.1 run, a7d884c
+     - 48.6% (1.118 mm2 of cells, 1.901 mm2 of macros), 103,082 placed cells
+     - release 2.2 run, 7b9bf94
    * - obstructions
      - li1 and met1 to met4 over the whole outline, met5 in bands between the supply straps
-     - LEF abstract of the release 2.1 run (flow/handoff.tcl)
+     - LEF abstract of the release 2.2 run (flow/handoff.tcl)
 
 The pins are placed from a hand-written pin order file, ``flow/pin_order.txt``, which the pins stage
 (``flow/pins.tcl``) reads. The layout and the abstract therefore give every pin the same side, layer
@@ -76,7 +78,7 @@ between u_wire_pos0 and u_road_const0. To move a pin, you edit the file. Make re
 and every later stage when the file changes.
 
 The positions below are pin centres in the block's coordinates (origin at the south-west corner),
-read from the routed DEF of the release 2.1 run. No pin has moved since the pins of cb59f2f, because
+read from the routed DEF of the release 2.2 run. No pin has moved since the pins of cb59f2f, because
 neither the floorplan nor the pin order file has changed since.
 
 .. list-table::
@@ -163,16 +165,16 @@ straps (see "Supplies").
 Synthesis infers clock gates (sky130_fd_sc_hd__sdlclkp_4) in the setup and merge units, each for up
 to eight registers that share an enable (Yecla-LRR specification, section "Inferred clock gates").
 The clock stage gives each group of a gate's registers beyond 100 um of half perimeter a copy of the
-gate. On the layout of release 2.1 the 1,092 gates of synthesis and their 1,056 copies drive
-2,148 gated nets, and the RTL gates and their copies number 2,078. The port registers without a
-gate are clustered apart, three to a leaf driver. None of the 148 port clusters needs the delay cell
-that releases 1.4 and 1.4.1 gave 27 of them. These counts come from the clock stage's log of the
-release 2.1 run.
+gate. On the layout of release 2.2 the 1,081 gates of synthesis and their 1,163 copies drive
+2,244 gated nets, and the RTL gates and their copies number 2,097. The port registers without a
+gate are clustered apart, three to a leaf driver. Of the 177 port clusters, one on hclk
+(clock_leaf_hclk_57) arrives early enough to take a delay cell as its leaf driver, where releases
+1.4 and 1.4.1 gave one to 27. These counts come from the clock stage's log of the release 2.2 run.
 
 The trees are balanced by load. Where a branch would reach its registers early at the slow corner,
 its section or rib driver, or the delay cell of a plain rib, is a slower cell. On the layout of
-release 2.1 the trees have 233 trunk nets below the ports (200 on core_clk, 33 on hclk, the 71 links
-from a delay cell to its rib driver included) and 4,585 leaf nets, and the drivers are these cells:
+release 2.2 the trees have 238 trunk nets below the ports (206 on core_clk, 32 on hclk, the 72 links
+from a delay cell to its rib driver included) and 4,745 leaf nets, and the drivers are these cells:
 
 .. list-table::
    :header-rows: 1
@@ -183,27 +185,27 @@ from a delay cell to its rib driver included) and 4,585 leaf nets, and the drive
      - clkbuf_4
      - clkdlybuf4s15_2
      - clkdlybuf4s25_2
-   * - section, both clocks, 18
-     - 12
+   * - section, both clocks, 20
+     - 15
+     - 1
      - 2
      - 1
-     - 3
-     - 0
-   * - rib, both clocks, 127
-     - 112
-     - 15
-     - 0
-     - 0
-     - 0
-   * - delay cell ahead of a plain core_clk rib, 71
-     - 0
-     - 0
-     - 33
-     - 37
      - 1
+   * - rib, both clocks, 131
+     - 120
+     - 10
+     - 0
+     - 1
+     - 0
+   * - delay cell ahead of a plain core_clk rib, 72
+     - 0
+     - 0
+     - 26
+     - 44
+     - 2
 
 The table below gives the mean clock arrival at the registers and the range and spread of their
-latencies, both from the sign-off's timing tables of the release 2.1 run.
+latencies, both from the sign-off's timing tables of the release 2.2 run.
 
 .. list-table::
    :header-rows: 1
@@ -215,41 +217,42 @@ latencies, both from the sign-off's timing tables of the release 2.1 run.
      - Spread
    * - core_clk
      - ss_100C_1v60
-     - 3.539 ns
-     - 3.158 to 3.731 ns
-     - 0.574 ns
+     - 3.551 ns
+     - 3.173 to 3.810 ns
+     - 0.636 ns
    * - core_clk
      - tt_025C_1v80
-     - 1.852 ns
-     - 1.617 to 1.948 ns
-     - 0.330 ns
+     - 1.860 ns
+     - 1.635 to 1.992 ns
+     - 0.357 ns
    * - core_clk
      - ff_n40C_1v95
-     - 1.215 ns
-     - 1.047 to 1.284 ns
-     - 0.237 ns
+     - 1.217 ns
+     - 1.059 to 1.298 ns
+     - 0.238 ns
    * - hclk
      - ss_100C_1v60
-     - 3.396 ns
-     - 3.202 to 3.567 ns
-     - 0.365 ns
+     - 3.422 ns
+     - 3.019 to 3.569 ns
+     - 0.550 ns
    * - hclk
      - tt_025C_1v80
-     - 1.790 ns
-     - 1.691 to 1.869 ns
-     - 0.178 ns
+     - 1.799 ns
+     - 1.564 to 1.860 ns
+     - 0.296 ns
    * - hclk
      - ff_n40C_1v95
-     - 1.172 ns
-     - 1.114 to 1.221 ns
-     - 0.108 ns
+     - 1.174 ns
+     - 1.033 to 1.218 ns
+     - 0.185 ns
 
-The spread over all core_clk registers at ss is 0.574 ns (0.523 ns on release 2.0), against 0.985 ns
+The spread over all core_clk registers at ss is 0.636 ns (0.574 ns on release 2.1), against 0.985 ns
 on release 1.4.1, where the registers behind an inferred gate arrived one gate delay after the
-others. The earliest hclk pin at ss and tt is that of the lockup latch scan_lockup_0 (see "Scan"),
-and the hclk flip-flops alone spread over 0.313 ns at ss. The port skew, from the mean to the port
-register furthest from it, is 0.305 ns on core_clk and 0.171 ns on hclk at ss, within the limits of
-0.5 ns on core_clk and 0.6 ns on hclk (see "Port budgets").
+others. The earliest hclk pin at every corner is that of the lockup latch scan_lockup_0 (see
+"Scan"), 0.236 ns ahead of the earliest hclk flip-flop at ss, and the hclk flip-flops alone spread
+over 0.314 ns at ss. The port skew, from the mean to the port register furthest from it, is 0.304 ns
+on core_clk and 0.167 ns on hclk at ss, within the limits of 0.5 ns on core_clk and 0.6 ns on hclk
+(see "Port budgets").
 
 The constraints time each clock port, like every input, as driven by a sky130_fd_sc_hd__buf_2
 (set_driving_cell on all inputs in constraints/func.sdc and constraints/shift.sdc). They set no
@@ -353,10 +356,10 @@ each corner, and not from the clock pin. Your logic at the other end of a port m
 its clock edge when the block's registers see theirs, which is the tree latency (see "Clocks") after
 the edge at the clock pin. The Liberty views carry that latency in their arcs.
 
-On the layout of release 2.1 every port register sees the edge close to that mean. At ss the 304
-core_clk port registers lie within 0.305 ns of the mean of 3.539 ns (u_hit_rx.store_din0[29] is
-furthest, at 3.234 ns), and the 276 hclk port registers within 0.171 ns of the mean of 3.396 ns
-(u_config.reg_cut[15], at 3.567 ns, sign-off of the release 2.1 run), against the 0.5 and 0.6 ns
+On the layout of release 2.2 every port register sees the edge close to that mean. At ss the 304
+core_clk port registers lie within 0.304 ns of the mean of 3.551 ns (u_hit_rx.store_din0[25] is
+furthest, at 3.247 ns), and the 276 hclk port registers within 0.167 ns of the mean of 3.422 ns
+(u_ahb.geometry_face[9], at 3.255 ns, sign-off of the release 2.2 run), against the 0.5 and 0.6 ns
 that the sign-off allows. The margins in "Port margins" come from the same timing, with each
 register at its own latency, so they already include these offsets, and the timing views follow the
 flat block at every port (see "Views"). You need no allowance of your own as
@@ -434,23 +437,23 @@ core_rst_n may reach its pin for the withdrawal to leave the port within its out
      - at tt
      - at ff
    * - cand_ready
-     - 12.029 ns (none, -5.096 ns)
-     - 5.907 ns (1.026 ns)
-     - 3.811 ns (3.122 ns)
+     - 10.217 ns (none, -3.284 ns)
+     - 5.251 ns (1.682 ns)
+     - 3.444 ns (3.489 ns)
    * - hit_ready
-     - 11.474 ns (none, -3.841 ns)
-     - 5.710 ns (1.923 ns)
-     - 3.702 ns (3.931 ns)
+     - 10.333 ns (none, -2.700 ns)
+     - 5.316 ns (2.317 ns)
+     - 3.482 ns (4.151 ns)
    * - res_valid
-     - 7.905 ns (none, -1.672 ns)
-     - 3.892 ns (2.341 ns)
-     - 2.504 ns (3.729 ns)
+     - 7.480 ns (none, -1.247 ns)
+     - 3.715 ns (2.518 ns)
+     - 2.353 ns (3.880 ns)
 
-The figures are those of the release 2.1 layout with the sign-off's parasitics of its trial build,
-which the release run rebuilt. At ss, aged, no arrival meets the budgets, and cand_ready's withdrawal
-ends 12.029 ns after core_rst_n falls, so at the first core_clk edge after core_rst_n falls the three
-signals can still read high at your registers. Count no candidate or hit beat and take no result at
-that edge. The bound is missed and listed as open (README).
+The figures are those of make check-reset-withdrawal in the release 2.2 run, on its layout and the
+parasitics that its sign-off extracted. At ss, aged, no arrival meets the budgets, and hit_ready's
+withdrawal ends 10.333 ns after core_rst_n falls, so at the first core_clk edge after core_rst_n
+falls the three signals can still read high at your registers. Count no candidate or hit beat and
+take no result at that edge. The bound is missed and listed as open (README).
 
 Two cases need care:
 
@@ -460,14 +463,14 @@ Two cases need care:
 - scan_out[7] left the block straight from its chain-end gate, with no port buffer, on the layout
   rebuilt at f1666da. The flow now keeps a buffer of its own at every port but the two clocks, and
   the clock and global route stages stop if one is missing (4f660ba). In the routed netlist of the
-  release 2.1 run every one of the 128 outputs, scan_out[7] included, is driven by its own output
+  release 2.2 run every one of the 128 outputs, scan_out[7] included, is driven by its own output
   buffer. Keep the load of every output within the 20 fF.
 
 Port margins
 ------------
 
-The table gives the worst slack of each port group beyond its budget on the layout of release 2.1,
-in the func mode, from the timing tables of the sign-off of the release 2.1 run
+The table gives the worst slack of each port group beyond its budget on the layout of release 2.2,
+in the func mode, from the timing tables of the sign-off of the release 2.2 run
 (timing/func/<corner>/sta.tsv under the sign-off's output folder). A hold margin of an input is how
 much earlier than the edge your logic may change it. A hold margin of an output is how much hold
 time your capturing register may ask for.
@@ -480,7 +483,7 @@ Because only each endpoint's worst path is kept, a port path to an endpoint whos
 from elsewhere is not seen, so an input figure can be better than the port's own worst path. The
 hresetn row takes recovery and removal together with setup and hold to the reset synchronizers. Its
 setup figure is the recovery check at the event lead's reset synchronizer
-(u_event_lead.u_ahb_reset.held_n), and its hold figures are removal checks at every corner. The
+(u_event_lead.u_ahb_reset.meta), and its hold figures are removal checks at every corner. The
 worst setup and hold paths to hreadyout and hresp start at hwdata[0] at every corner, so these two
 outputs appear only in the last row.
 
@@ -493,73 +496,72 @@ outputs appear only in the last row.
      - Hold, tt
      - Hold, ff
    * - candidate inputs
-     - 3.809 ns
-     - 0.421 ns
-     - 0.281 ns
-     - 0.153 ns
+     - 2.513 ns
+     - 0.548 ns
+     - 0.308 ns
+     - 0.157 ns
    * - hit inputs
-     - 1.928 ns
-     - 0.501 ns
-     - 0.298 ns
-     - 0.152 ns
-   * - res_ready
-     - 1.514 ns
-     - 0.655 ns
-     - 0.418 ns
-     - 0.248 ns
-   * - AHB inputs
-     - 3.810 ns
-     - 0.167 ns
+     - 1.722 ns
+     - 0.580 ns
+     - 0.327 ns
      - 0.170 ns
-     - 0.110 ns
+   * - res_ready
+     - 1.167 ns
+     - 0.822 ns
+     - 0.517 ns
+     - 0.316 ns
+   * - AHB inputs
+     - 3.237 ns
+     - 0.237 ns
+     - 0.206 ns
+     - 0.132 ns
    * - hresetn (recovery, removal)
-     - 5.609 ns
-     - 0.332 ns
-     - 0.311 ns
-     - 0.215 ns
+     - 4.769 ns
+     - 0.559 ns
+     - 0.487 ns
+     - 0.328 ns
    * - scan_in
-     - 3.349 ns
-     - 1.279 ns
-     - 0.739 ns
-     - 0.462 ns
+     - 4.607 ns
+     - 0.573 ns
+     - 0.331 ns
+     - 0.181 ns
    * - cand_ready
-     - 2.235 ns
-     - 2.059 ns
-     - 1.030 ns
-     - 0.642 ns
+     - 2.512 ns
+     - 1.856 ns
+     - 0.928 ns
+     - 0.557 ns
    * - hit_ready
-     - 4.750 ns
-     - 1.444 ns
-     - 0.716 ns
-     - 0.432 ns
+     - 4.645 ns
+     - 1.647 ns
+     - 0.847 ns
+     - 0.515 ns
    * - result outputs
-     - 2.352 ns
-     - 1.770 ns
-     - 0.905 ns
-     - 0.565 ns
+     - 2.357 ns
+     - 1.731 ns
+     - 0.883 ns
+     - 0.544 ns
    * - hrdata from registers
-     - 2.135 ns
-     - 2.032 ns
-     - 1.023 ns
-     - 0.631 ns
+     - 2.471 ns
+     - 2.061 ns
+     - 1.063 ns
+     - 0.669 ns
    * - hwdata[0] to hreadyout and hresp
-     - 1.748 ns
-     - 1.150 ns
-     - 0.600 ns
-     - 0.385 ns
+     - 2.010 ns
+     - 1.035 ns
+     - 0.533 ns
+     - 0.331 ns
 
-res_ready has the least setup margin, 1.514 ns behind its 6.7 ns budget at ss aged (1.233 ns on
-release 2.0), so your logic must not exceed that budget. The hit inputs follow, with 1.928 ns from
-hit_valid into the event lead's register (1.443 ns). The candidate inputs read 3.809 ns, from
-cand_hits[57] into the candidate input register, because cand_valid's path into the lead's register,
-which gave their 1.267 ns on release 2.0, is no longer the worst path to that register and does not
-show in the tables. The least hold margin at the ports is that of the AHB inputs, 0.110 ns
-(hwdata[9] into u_road_const3) at ff (0.105 ns on release 2.0). The hit and candidate inputs have
-0.152 ns (hit_addr[0]) and 0.153 ns (cand_event[0]) there (0.210 and 0.209 ns), and the hwdata[0]
-path to hreadyout and hresp has 1.748 ns of setup margin (1.837 ns).
+res_ready has the least setup margin, 1.167 ns behind its 6.7 ns budget at ss aged (1.514 ns on
+release 2.1), so your logic must not exceed that budget. The hit inputs follow, with 1.722 ns from
+hit_valid into the event lead's register (1.928 ns). The candidate inputs read 2.513 ns, from
+cand_valid into the candidate input register (3.809 ns, from cand_hits[57]). The least hold margin
+at the ports is that of the AHB inputs, 0.132 ns (hwdata[31] into u_road_const3) at ff (0.110 ns on
+release 2.1). The hit and candidate inputs have 0.170 ns (hit_addr[2]) and 0.157 ns (cand_hits[44])
+there (0.152 and 0.153 ns), and the hwdata[0] path to hreadyout and hresp has 2.010 ns of setup
+margin (1.748 ns).
 
 The shift mode gives the same hold figures at the inputs, and does not time hresetn. scan_out,
-which is constant in the func mode, has 1.338, 0.717 and 0.459 ns of hold in shift at ss, tt and ff.
+which is constant in the func mode, has 1.346, 0.721 and 0.462 ns of hold in shift at ss, tt and ff.
 
 AHB-Lite registers
 ------------------
@@ -638,14 +640,14 @@ wire positions and road words again after any scan operation.
      - 2,039 flip-flops each
      - core_clk
 
-The scan stitch log of the release 2.1 run gives 16,310 flip-flops in eight chains of 2,038 to 2,039
+The scan stitch log of the release 2.2 run gives 16,310 flip-flops in eight chains of 2,038 to 2,039
 and one lockup latch. make check-scan-shift, in the release run on its routed netlist, shifted all
 eight chains at 25 MHz and found the lengths in the table. The event lead's six flip-flops (the
 lead, its clear register and its hresetn synchronizer) are on the chains. A full load takes 2,039
 shift cycles, 81.56 us at 25 MHz.
 
 The one lockup latch, scan_lockup_0 (sky130_fd_sc_hd__dlxtn_1 in the routed netlist of the release
-2.1 run), sits in chain 0 where it passes from hclk to core_clk flip-flops. It is open while hclk is
+2.2 run), sits in chain 0 where it passes from hclk to core_clk flip-flops. It is open while hclk is
 low and gives the first core_clk flip-flop half a cycle of hold. It adds no shift cycle. Capture
 with scan_en at 0 and test_mode at 1 is not timed as a mode of its own, and core_rst_n acting
 directly in test mode is not timed in either mode, so keep core_rst_n released while you clock the
@@ -657,7 +659,7 @@ Supplies
 The block has one supply pair, VDD and VSS, nominally 1.8 V. Its supply pins are the met5 straps of
 its grid, which run east-west across the whole core. The figures follow from flow/pdn.tcl of
 4f660ba, which centres the straps on met5 tracks with a grid offset of 14.62 um from the core's
-lower edge (10.88 um), and match the routed DEF of the release 2.1 run.
+lower edge (10.88 um), and match the routed DEF of the release 2.2 run.
 
 .. list-table::
    :header-rows: 1
@@ -684,22 +686,22 @@ lower edge (10.88 um), and match the routed DEF of the release 2.1 run.
 VSS and VDD straps alternate every 13.6 um, starting with VSS at the south. The met5 track midway
 between two neighbouring straps (y 32.30 um plus multiples of 13.6 um) is kept for the clock trunks,
 which are 3.2 um wide there and keep 3.2 um from both straps. No other met5 wire fits between the
-straps, and signal nets keep to met1 to met4, so the layout of release 2.1 has met5 wires besides
-the straps only on the trunks, 8,842 um of them (clock trunk check in the route stage of the release
-2.1 run). Under the straps the grid has met4 straps (1.6 um at 27.14 um) and met1 rails, and the
+straps, and signal nets keep to met1 to met4, so the layout of release 2.2 has met5 wires besides
+the straps only on the trunks, 9,013 um of them (clock trunk check in the route stage of the release
+2.2 run). Under the straps the grid has met4 straps (1.6 um at 27.14 um) and met1 rails, and the
 met5 straps drop onto the macros' own met4 stripes. None of these lower layers is a pin.
 
 The abstract obstructs li1 and met1 to met4 over the whole outline. Its met5 obstruction is cut into
 bands between the straps (flow/handoff.tcl), so met5 stays open along every strap over the full
 width of the die, from the west edge to the east edge, while the trunk lanes stay covered. In the
-release 2.1 run, check-view-pins finds both ends of each of the 173 met5 wire pieces of its layout
+release 2.2 run, check-view-pins finds both ends of each of the 175 met5 wire pieces of its layout
 under that obstruction. Your grid therefore meets the block on its met5 straps, running met5 onto
 each strap from the block edge across the 10.12 um between the die edge and the strap end. Your met5
 must not enter the bands between the straps.
 
-The sign-off of the release 2.1 run gives the workload's power at tt_025C_1v80 on the layout of
-release 2.1, with 5 mW for each SRAM macro, as follows (143.81 mW on release 2.0, with 34.62 mW in
-the clock network). The 216,438 decap cells add 0.7 uW of leakage. The total misses the workload
+The sign-off of the release 2.2 run gives the workload's power at tt_025C_1v80 on the layout of
+release 2.2, with 5 mW for each SRAM macro, as follows (143.79 mW on release 2.1, with 34.10 mW in
+the clock network). The 216,684 decap cells add 0.7 uW of leakage. The total misses the workload
 power goal of 143 mW.
 
 .. list-table::
@@ -708,28 +710,28 @@ power goal of 143 mW.
    * - Part
      - Power
    * - clock network
-     - 34.10 mW
+     - 34.80 mW
    * - registers
-     - 24.93 mW
+     - 24.99 mW
    * - other logic
-     - 33.80 mW
+     - 33.12 mW
    * - SRAM macros
      - 50.96 mW
    * - total
-     - 143.79 mW
+     - 143.88 mW
 
 The block holds decap cells for the charge that its clock tree and registers draw at each core_clk
 edge, sized so that the droop between VDD and VSS stays within 5% (90 mV) of the nominal 1.80 V
-(Yecla-LRR specification, "Decoupling"). On the layout of release 2.1, 216,438 decap cells give 8.13
-nF at ss_100C_1v60, the specification's figure (decap stage log of the release 2.1 run). The cells
+(Yecla-LRR specification, "Decoupling"). On the layout of release 2.2, 216,684 decap cells give 8.13
+nF at ss_100C_1v60, the specification's figure (decap stage log of the release 2.2 run). The cells
 of the block are timed at 1.60 V, 11% below nominal. With the block's own static drop and droop at
 about 5.1%, your grid, package and regulator must keep the supply at the block's straps within about
 6% of nominal, static drop on both rails included.
 
-The chip's static IR budget is 3% on each rail. On the layout of release 2.1, with the 4.0 um
+The chip's static IR budget is 3% on each rail. On the layout of release 2.2, with the 4.0 um
 straps, at the workload's power, the block's own grid drops 0.482 mV on VDD (0.027%, at
 u_hit_store1) and 0.520 mV on VSS (0.029%, at u_hit_store0), about 1.0% of the budget, so about
-2.97% is left to the chip grid (IR drop analysis of the sign-off of the release 2.1 run). The drop
+2.97% is left to the chip grid (IR drop analysis of the sign-off of the release 2.2 run). The drop
 was computed with every strap held at its ideal voltage, so your grid must feed every strap. The
 drop added by the chip's connection to the straps is not measured yet.
 
@@ -741,8 +743,8 @@ metal layers alone (Yecla-LRR specification, "Spare cells"). Each cluster holds 
 NAND2, a NOR2, an AND2, an XOR2, a MUX2, an sdfxtp_1 and an sdfrtp_1 flip-flop and a clkbuf_4, all
 named spare_xCCyRR_ROLE, with four tie cells (spare_xCCyRR_tie0 to tie3) that hold their inputs.
 Every register of the block lies within 200 um of a cluster (make check-spare-cells). In the release
-2.1 run the check finds 153 clusters of 2,295 cells on the routed DEF and no register more than
-191.3 um from one.
+2.2 run the check finds 154 clusters of 2,310 cells on the routed DEF and no register more than
+182.9 um from one.
 
 A metal-only fix is a stage of its own (make fix, flow/fix.tcl) on the released routed database.
 It reads the spares that it uses and their connections from the script that FIX_CELLS names, finds
@@ -809,8 +811,8 @@ that no view gives, both in the RTL frozen at 6712aed, and neither is confirmed 
    * - hot read, about 13 times the typical delay
      - every read on the core side takes a two-cycle slot, and the data is registered at the macro
        face 1.5 cycles after the falling edge
-     - worst face register slack 10.897 ns with every read at 13 times its typical delay (make
-       check-face-hot in the release 2.1 run, on its layout and the parasitics that its sign-off
+     - worst face register slack 11.252 ns with every read at 13 times its typical delay (make
+       check-face-hot in the release 2.2 run, on its layout and the parasitics that its sign-off
        extracted)
    * - hot write on the hit stores
      - hit_ready falls for one cycle after every hit written, so a hit store is written at most
@@ -902,10 +904,9 @@ clock-to-output arcs, which carry no derate, as the arcs of any library cell. Yo
 time the block's instance with the corner's cell derates, as you time your own cells: 0.95 early at
 both corners, and 1.1025 late at the slow corner (aging on top of on-chip variation, see
 constraints/func.sdc) or 1.05 late at the fast one. Without them every clock-to-output reads about
-9% optimistic at the slow corner. On the layout of release 2.1 the slow view with the derates gives
-res_offset[4] 7.521 ns after the core_clk edge at the pin, against 7.509 ns in the flat block with
-aging and 7.155 ns without it (check-view-timing on the views written again from the release 2.1
-build). The check does not time the view without derates, so this layout gives no figure for the
+9% optimistic at the slow corner. On the layout of release 2.2 the slow view with the derates gives
+res_offset[4] 7.425 ns after the core_clk edge at the pin, against 7.414 ns in the flat block with
+aging and 7.065 ns without it (check-view-timing in the release 2.2 run). The check does not time the view without derates, so this layout gives no figure for the
 error you would make without them.
 
 The views are written with the inputs of a gate that carry one signal timed one by one, as the
@@ -917,7 +918,7 @@ up to 0.1 ns earlier at the slow corner than the view gives. That difference has
 on any later layout. Its hold margin at your register is far larger (see "Port margins").
 
 The hand-off checks (Yecla-LRR checks, "Hand-off views") gave these results on the hand-off views
-written again from the release 2.1 build at commit d654e39.
+of the release 2.2 run.
 
 .. list-table::
    :header-rows: 1
@@ -926,18 +927,18 @@ written again from the release 2.1 build at commit d654e39.
      - Result
    * - check-view-pins
      - 332 signal pins on 4 sides in the order of the file in both the abstract and the DEF, 151
-       supply straps open, all 173 met5 wire pieces (all of them on the trunk) under the
+       supply straps open, all 175 met5 wire pieces (all of them on the trunk) under the
        obstruction at both ends
    * - check-view-timing
-     - 633 figures at each corner; the slow model within 18 ps of the flat block (hrdata[25]
-       latest) and the fast within 7 ps (hrdata[10] latest)
+     - 633 figures at each corner; the slow model within 22 ps of the flat block (hrdata[27]
+       latest) and the fast within 2 ps (hrdata[18] earliest)
    * - check-view-arcs
      - both views have arcs from core_rst_n to cand_ready, hit_ready and res_valid
    * - check-view-gds
      - 334 pins with 483 shapes and their labels, outline 3,116.96 x 2,078.08 um
    * - check-view-supply
-     - 377,559 instances with devices in the layout, the supply netlist and the hand-off netlist
-       alike (191,135 fill cells left out), 381,830 signal pins on the same nets, 1,391,416 supply
+     - 379,176 instances with devices in the layout, the supply netlist and the hand-off netlist
+       alike (193,172 fill cells left out), 385,093 signal pins on the same nets, 1,397,884 supply
        pins on VDD and VSS
 
 The timing views carry the core reset's withdrawal as arcs from core_rst_n to cand_ready, hit_ready
@@ -948,9 +949,10 @@ figures, and leaves the paths from core_rst_n out of them, because the flat bloc
 clear arcs, as the sign-off times it.
 
 The timing check lists the setup figures of scan_in[0] and hresetn without comparing them, because
-each is set by a crossing to the other clock under a bound that ignores clock latency, which the view
-holds inside its arcs. The chain head behind scan_in[0] is an hclk flip-flop. hresetn's figure is set
-by its crossing into core_clk, which reaches only the event lead's reset synchronizer and is bounded
-at 20.0 ns (see "Port budgets"). In the slow view written again from the release 2.1 build they read 0.753 ns against 3.751 ns flat
-for scan_in[0] and 2.312 ns against 2.578 ns for hresetn, and in the fast view 0.136 against 1.324 ns
-and 0.474 against 0.988 ns. Time those two inputs on the netlist and SPEF, not on the view.
+each is set by a crossing to the other clock under a bound that ignores clock latency, which the
+view holds inside its arcs. The chain head behind scan_in[0] is an hclk flip-flop. hresetn's figure
+is set by its crossing into core_clk, which reaches only the event lead's reset synchronizer and is
+bounded at 20.0 ns (see "Port budgets"). In the slow view of the release 2.2 run they read -0.547 ns
+against 2.405 ns flat for scan_in[0] and 1.383 ns against 3.360 ns for hresetn, and in the fast view
+-0.204 against 0.951 ns and 0.269 against 1.321 ns. Time those two inputs on the netlist and SPEF,
+not on the view.
