@@ -194,8 +194,8 @@ Mutants
 
 The sign-off command's mutant check runs the testbench with one mutant at a time in the RTL and
 counts the mutant as caught when any run in the table above fails or hangs. The figures below come
-from the sign-off of the release 2.1 run (commit a7d884c), which drew its mutants on the 2.1 RTL.
-Coverage there was 99.768% of lines and 99.434% of branches.
+from the sign-off of the release 2.2 run (commit 7b9bf94), which drew its mutants on the 2.2 RTL.
+Coverage there was 99.767% of lines and 99.434% of branches.
 
 .. list-table::
    :header-rows: 1
@@ -218,11 +218,11 @@ Coverage there was 99.768% of lines and 99.434% of branches.
      - 85%
    * - control logic
      - 20
-     - 17
-     - 3 (numbers 99, 101, 110)
+     - 18
+     - 2 (numbers 99, 101)
      - 0
      - 1 (number 90)
-     - 85.0%
+     - 90.0%
      - 70%
 
 Surviving mutants
@@ -231,10 +231,11 @@ Surviving mutants
 Three survivors are in the event lead's logic, where the top-level testbench never pauses the hit
 source after a core reset and never holds the candidate stream two events ahead with both buffers
 closed. The input unit benches catch each of them on a copy of the RTL with the mutant written in by
-a sed script, and run.sh expects the failure. No run can catch the other two, because the bit that
-each one changes never reaches an output in functional use. The sign-off's own proof leaves both
-undecided, so they stay in its count as survivors. ``make check-formal`` proves both claims, as
-described below.
+a sed script, and run.sh expects the failure. No run can catch survivor 32, or mutant 110, which
+survived the draw on the 2.1 RTL and was not drawn on 2.2, because the bit that each one changes
+never reaches an output in functional use. The sign-off's own proof leaves both undecided, so they
+stay in its count as survivors when drawn. ``make check-formal`` proves both claims, as described
+below.
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +261,7 @@ described below.
        scan_en is 0, and a set switch loads the count without reading it.
    * - 110
      - ``stage_t[0]`` stuck at 1 as the condition of the write of ``c0_full`` (rtl/lrr_setup.sv,
-       line 1162)
+       line 1166)
      - The full set sums c0 over two issues, at steps 33 and 34 of its program. The mutant also
        writes the sum of the first half, one cycle before the whole sum replaces it. Only the
        drop-one downdate (OP_DROP_TC) reads ``c0_full``, and no drop-one set is built while the

@@ -601,10 +601,53 @@ without macros. Each record below gives the reports and the diagnosis.
 
 Records
 -------
+   * - trial build of the 2.2 flow inputs, run 1 (release_2_2)
+     - 5187480
+     - clock trees: stopped, no met4 track within 150 um of 1718.1 um free for an hclk section driver
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - trial build of the 2.2 flow inputs, run 2 (release_2_2)
+     - 4d34dcf
+     - detailed route: stopped on one antenna violation, half_hclk_west at clock_section_hclk_0/A
+       (met4 side-area ratio 414 against 400)
+     - +1.352 (global route)
+     - -
+     - +0.101 (global route)
+     - 0
+     - 0
+     - -
+     - -
+   * - trial build of the 2.2 flow inputs, partial sign-off with --record (release_2_2)
+     - 333c79e
+     - 10 checks passed; runs/signoff.csv recorded; power 143.88 mW
+     - +1.167
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 103,082
+     - 1.118
+   * - release 2.2 run, make signoff --release from a clean clone (release_2_2)
+     - 7b9bf94
+     - SIGNOFF FAIL, 28 passed, failed goals (power 143.88 mW, pending), lock not applicable; record
+       19 of 19; project checks failed: check-reset-withdrawal (pending)
+     - +1.167
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 103,082
+     - 1.118
 
 .. toctree::
 
    release_notes
+   release_2_2
    release_2_1
    release_2_0
    spares_decaps

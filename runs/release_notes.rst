@@ -4,6 +4,27 @@ Yecla-LRR release notes
 Every release of Yecla-LRR is a commit on main, and its figures come from one sign-off run whose
 record is in runs/. The newest release comes first.
 
+Release 2.2
+-----------
+
+Release 2.2 is built from commit 7b9bf94, with the RTL frozen again at 5187480. A result sink that
+holds a result while a candidate finishes, followed by three events without candidates, no longer
+stops the block for good: the set switch that closes a candidate's last set no longer waits for the
+next candidate's job, which could only enter the merge's queue once the finished candidate's result
+had left. Results follow in order once res_ready is high, and a stop completes. Latency and throughput are unchanged
+(395 and 337 cycles at four lanes, 349 and 301 at five). The setup and merge bench, run in make ci,
+covers the case at both lane counts and fails on release 2.1's setup. Two fixes to the clock tree
+stage place the hclk trunk drivers that the new placement crowded out (runs/release_2_2.rst).
+
+Release 2.2 is not signed off. Its release run ended SIGNOFF FAIL with 28 checks passed and the
+goals check failed on the workload power goal alone (143.88 mW against 143 mW), with the lock item
+not applicable in that run, and the record passed 19 of 19. The withdrawal still misses its bound
+at ss, aged (10.217 ns to cand_ready against 5.933 ns, 12.029 ns on 2.1), and is met at tt and ff.
+The clock cost report gives a core_clk spread of 0.683 ns at ss against the 0.60 ns target. The
+three misses stand in signoff/pending. The hclk tree's worst slew at ss is 0.464 ns, within the
+0.50 ns limit and over the trees' 0.45 ns design target. Setup is +1.167 ns and hold +0.070 ns, and
+the block has 80,445 synthesized and 103,082 placed cells.
+
 Release 2.1
 -----------
 

@@ -1,6 +1,31 @@
 RTL freeze
 ==========
 
+Release 2.2
+-----------
+
+The RTL is frozen again at commit 5187480, which release 2.2 builds. The freeze of a03ac40 was lifted
+for one fault alone, found by a test that now fails on the 2.1 RTL (the setup and merge bench,
+Yecla-LRR verification plan). While the result sink held a result, a candidate finished its last
+set, three empty jobs filled the merge's queue behind its job, and the next candidate's job was
+refused. The switch that would close the last set also handed over the next full set, which waited
+for that job, so the queue never drained and the block stopped for good.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+   * - 5187480
+     - the switch that closes a candidate's last set is made without waiting for the next full
+       set's job, with set_next_valid low, and the full set follows in a switch of its own once its
+       job is queued
+
+Synthesis builds the 2.2 RTL into 80,445 cells (the trial build of the 2.2 flow inputs) against
+79,225 for 2.1, with the same 16,310 registers. The setup unit, which is built apart, comes to
+48,378 cells against 47,749, and the merge is unchanged at 5,315. The rest of the block, drawn anew,
+grew by 591 cells.
+
 Release 2.1
 -----------
 
