@@ -418,9 +418,9 @@ cycles) and the rate (337 of 360), so LANES is 4. The planned size is corrected 
 88,800 cells, which is 2.5 times the architecture's estimate, and the core grows with it at 48%
 utilization (section "Floorplan"). Clock gates inferred by synthesis in the setup and merge units
 later removed about 11,000 cells (see Inferred clock gates). The outline stays as it was frozen.
-Release 2.1, with the event lead in the RTL and synthesis at high effort, comes to 79,225 cells and
-16,310 flip-flops, 45 cells of them in the lead's own unit (runs/rtl_freeze.rst, and for the lead's
-unit the synthesis unit counts of the release 2.1 run).
+Release 2.2, with the event lead in the RTL and synthesis at high effort, comes to 80,445 cells and
+16,310 flip-flops, 52 cells of them in the lead's own unit (runs/rtl_freeze.rst, and for the lead's
+unit the synthesis unit counts of the release 2.2 run).
 
 Floorplan
 ---------

@@ -21,10 +21,11 @@ for that job, so the queue never drained and the block stopped for good.
        set's job, with set_next_valid low, and the full set follows in a switch of its own once its
        job is queued
 
-Synthesis builds the 2.2 RTL into 80,445 cells (the trial build of the 2.2 flow inputs) against
-79,225 for 2.1, with the same 16,310 registers. The setup unit, which is built apart, comes to
-48,378 cells against 47,749, and the merge is unchanged at 5,315. The rest of the block, drawn anew,
-grew by 591 cells.
+Synthesis builds the 2.2 RTL into 80,445 cells and 16,310 flip-flops (the trial build of the 2.2
+flow inputs) against 79,225 and 16,310 for 2.1. By the unit counts of the release run the setup
+unit grew by 613 cells to 49,418. Synthesis draws every unit anew after a change of the text, so the
+other units moved too (lanes +604, merge +163, fetch -146, top level -21, AHB slave and
+configuration +6, input units +1).
 
 Release 2.1
 -----------
