@@ -101,8 +101,8 @@ workload power goal alone::
     SIGNOFF FAIL yecla_lrr (not signed off): 28 passed; failed: goals; not applicable: lock, frozen, rebuilt, levels, faults
 
 The lock item was not applicable, because the clone stood in a folder from which the locked limits
-are not reachable (``there is no ../shared/lock, so nothing was compared``). The release of 2.1 was
-counted with lock among its 29 passed checks. ``signoff lock`` passed on the commits of this release
+are not reachable, so nothing was compared. The release run of 2.1 counted lock among its 29 passed
+checks. ``signoff lock`` passed on the commits of this release
 in the working copy. DRC (236 rules, 0 markers), LVS, antennas, routing, IR, crossings, equivalence,
 the RTL comparison, gate-level simulation, timing in both modes at every corner, coverage and
 mutants passed.
